@@ -1,0 +1,643 @@
+// ----------------------------------------------------------------------------
+// vru_resync_sequencer.sv
+// Minority resync, full rollback and restore ports
+// ----------------------------------------------------------------------------
+
+module vru_resync_sequencer #(
+  parameter int LOG_DEPTH   = 256,
+  parameter int ADDR_W      = $clog2(LOG_DEPTH),
+  parameter int PTR_W       = ADDR_W + 1,
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Decision
+  input  logic                        start_minority,
+  input  logic                        start_full,
+  input  logic [1:0]                  minority,
+  input  logic [1:0]                  reference,
+  input  logic                        pending,
+
+  // Log state
+  input  logic [2:0][PTR_W-1:0]       head,
+  input  logic [2:0][PTR_W-1:0]       close_index,
+  input  logic [2:0][PTR_W-1:0]       checkpoint,
+  input  logic [2:0][PTR_W-1:0]       count,
+  input  logic [2:0][31:0]            start_closed,
+  input  logic [2:0][31:0]            start_open,
+  input  logic [2:0][31:0]            last_pc,
+  input  logic [2:0][1:0]             last_type,
+  input  logic [2:0][4:0]             last_rd,
+  input  logic [2:0][31:0]            last_old,
+
+  // Log reads
+  output logic [2:0]                  read_en,
+  output logic [2:0][ADDR_W-1:0]      read_index,
+  input  logic [2:0][31:0]            read_address,
+  input  logic [2:0][31:0]            read_old,
+  input  logic [2:0][31:0]            read_new,
+
+  // Log copy
+  output logic [2:0]                  copy_en,
+  output logic [ADDR_W-1:0]           copy_index,
+  output logic [31:0]                 copy_address,
+  output logic [31:0]                 copy_old,
+  output logic [31:0]                 copy_new,
+
+  // Log state load
+  output logic [2:0]                  load_en,
+  output logic [2:0][PTR_W-1:0]       load_head,
+  output logic [2:0][PTR_W-1:0]       load_close_index,
+  output logic [2:0][PTR_W-1:0]       load_checkpoint,
+  output logic [2:0][PTR_W-1:0]       load_count,
+  output logic [2:0][31:0]            load_start_closed,
+  output logic [2:0][31:0]            load_start_open,
+  output logic [2:0][31:0]            load_last_pc,
+  output logic [2:0][1:0]             load_last_type,
+  output logic [2:0][4:0]             load_last_rd,
+  output logic [2:0][31:0]            load_last_old,
+
+  // Signatures
+  input  logic [2:0][31:0]            crc,
+  input  logic [2:0][31:0]            crc_prev,
+  output logic                        crc_load_en,
+  output logic [31:0]                 crc_load_value,
+  output logic [31:0]                 crc_load_prev,
+
+  // Shadow register files
+  output logic [4:0]                  shadow_read_addr,
+  input  logic [2:0][31:0]            shadow_read_data,
+  output logic [2:0]                  shadow_write_en,
+  output logic [2:0][4:0]             shadow_write_addr,
+  output logic [2:0][31:0]            shadow_write_data,
+
+  // Restore ports
+  input  logic [2:0]                  restore_ready,
+  output logic [2:0][3:0]             restore_op,
+  output logic [2:0][31:0]            restore_addr,
+  output logic [2:0][31:0]            restore_data,
+  output logic [2:0][3:0]             restore_mask,
+
+  // Status
+  output logic                        recovery_done,
+  output logic                        recovery_abort,
+  output logic                        event_resync_done,
+  output logic                        event_rollback_done,
+  output logic [15:0]                 last_recovery_cycles
+);
+
+  localparam logic [31:0] CRC_INIT       = 32'hFFFF_FFFF;
+  localparam int          MINORITY_BOUND = 2 * LOG_DEPTH + 48;
+  localparam int          FULL_BOUND     = LOG_DEPTH + 14;
+  localparam int          QUEUE_W        = $clog2(QUEUE_DEPTH);
+
+  localparam logic [1:0] TYPE_NONE     = 2'd0;
+  localparam logic [1:0] TYPE_REGISTER = 2'd1;
+  localparam logic [1:0] TYPE_STORE    = 2'd2;
+
+  localparam logic [1:0] OP_IDLE     = 2'd0;
+  localparam logic [1:0] OP_REGISTER = 2'd1;
+  localparam logic [1:0] OP_MEMORY   = 2'd2;
+  localparam logic [1:0] OP_SET_PC   = 2'd3;
+
+  localparam logic [1:0] KIND_UNDO     = 2'd0;
+  localparam logic [1:0] KIND_REDO     = 2'd1;
+  localparam logic [1:0] KIND_REGISTER = 2'd2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    ISSUE,
+    SET_PC
+  } state_t;
+
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [31:0] addr;
+    logic [31:0] data;
+  } command_t;
+
+  typedef struct packed {
+    logic              valid;
+    logic [1:0]        kind;
+    logic [ADDR_W-1:0] index;
+  } tag_t;
+
+  // ==========================================================================
+  // Sequence state
+  // ==========================================================================
+
+  state_t      state;
+  logic        mode_minority;
+  logic [1:0]  core_m;
+  logic [1:0]  core_a;
+  logic        drop_last;
+  logic        last_in_closed;
+  logic [31:0] restart_pc;
+  logic [15:0] cycles;
+
+  logic        starting;
+  logic        all_drained;
+  logic        pc_all_taken;
+  logic        finished;
+  logic        over_bound;
+  logic [15:0] bound;
+
+  assign starting = start_minority | start_full;
+
+  assign bound = mode_minority ? 16'(MINORITY_BOUND) : 16'(FULL_BOUND);
+
+  assign over_bound = (state != IDLE) && (cycles == bound) && !finished;
+
+  assign finished = (state == SET_PC) && pc_all_taken;
+
+  assign recovery_done  = finished;
+  assign recovery_abort = over_bound;
+
+  // ==========================================================================
+  // Preparation
+  // ==========================================================================
+
+  // The reference majority's newest record is undone and executed again,
+  // unless it is a store, which never branches and restarts after itself.
+  logic              a_has_entries;
+  logic              drop_candidate;
+  logic [PTR_W-1:0]  a_occupancy;
+  logic [31:0]       a_last_pc;
+  logic [31:0]       majority_start;
+
+  assign a_occupancy    = head[core_a] - checkpoint[core_a];
+  assign a_has_entries  = a_occupancy != '0;
+  assign a_last_pc      = last_pc[core_a];
+  assign drop_candidate = a_has_entries
+                          && (last_type[core_a] == TYPE_NONE || last_type[core_a] == TYPE_REGISTER);
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      if (pending) begin
+        majority_start[b] = (start_closed[0][b] & start_closed[1][b])
+                            | (start_closed[0][b] & start_closed[2][b])
+                            | (start_closed[1][b] & start_closed[2][b]);
+      end else begin
+        majority_start[b] = (start_open[0][b] & start_open[1][b])
+                            | (start_open[0][b] & start_open[2][b])
+                            | (start_open[1][b] & start_open[2][b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      mode_minority  <= 1'b0;
+      core_m         <= 2'd0;
+      core_a         <= 2'd0;
+      drop_last      <= 1'b0;
+      last_in_closed <= 1'b0;
+      restart_pc     <= '0;
+      cycles         <= '0;
+    end else if (over_bound) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (starting) begin
+            state         <= PREPARE;
+            mode_minority <= start_minority;
+            core_m        <= minority;
+            core_a        <= reference;
+            cycles        <= 16'd2;
+          end
+        end
+        PREPARE: begin
+          state <= ISSUE;
+          if (mode_minority) begin
+            drop_last      <= drop_candidate;
+            last_in_closed <= head[core_a] == close_index[core_a];
+            restart_pc     <= drop_candidate ? a_last_pc : a_last_pc + 32'd4;
+          end else begin
+            drop_last      <= 1'b0;
+            last_in_closed <= 1'b0;
+            restart_pc     <= majority_start;
+          end
+        end
+        ISSUE: begin
+          if (all_drained) begin
+            state <= SET_PC;
+          end
+        end
+        default: begin
+          if (finished) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+
+      if (state != IDLE) begin
+        cycles <= cycles + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read issue
+  // ==========================================================================
+
+  logic [2:0][PTR_W-1:0]  undo_left;
+  logic [2:0][ADDR_W-1:0] undo_index;
+  logic [PTR_W-1:0]       redo_left;
+  logic [ADDR_W-1:0]      redo_index;
+  logic [4:0]             register_left;
+  logic [4:0]             register_index;
+
+  logic [2:0]             can_issue;
+  logic [2:0]             issue_undo;
+  logic                   issue_redo;
+  logic                   issue_register;
+  logic                   issue_done;
+
+  tag_t [2:0]             tag1;
+  tag_t [2:0]             tag2;
+  logic [2:0][QUEUE_W:0]  queue_count;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      can_issue[p]  = (32'(tag1[p].valid) + 32'(tag2[p].valid) + 32'(queue_count[p])) < QUEUE_DEPTH;
+      issue_undo[p] = (state == ISSUE) && can_issue[p] && (undo_left[p] != '0);
+    end
+  end
+
+  // The redo and the register copy only run on the minority port, after its undo.
+  assign issue_redo = (state == ISSUE) && mode_minority && can_issue[core_m]
+                      && (undo_left[core_m] == '0) && (redo_left != '0);
+
+  assign issue_register = (state == ISSUE) && mode_minority && can_issue[core_m]
+                          && (undo_left[core_m] == '0) && (redo_left == '0) && (register_left != '0);
+
+  assign issue_done = (undo_left == '0) && (redo_left == '0) && (register_left == '0);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (issue_redo && core_a == 2'(k)) begin
+        read_en[k]    = 1'b1;
+        read_index[k] = redo_index;
+      end else begin
+        read_en[k]    = issue_undo[k];
+        read_index[k] = undo_index[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      undo_left        <= '0;
+      undo_index       <= '0;
+      redo_left        <= '0;
+      redo_index       <= '0;
+      register_left    <= '0;
+      register_index   <= '0;
+      shadow_read_addr <= '0;
+    end else if (over_bound) begin
+      undo_left     <= '0;
+      redo_left     <= '0;
+      register_left <= '0;
+    end else if (state == PREPARE) begin
+      for (int k = 0; k < 3; k++) begin
+        undo_index[k] <= ADDR_W'(head[k] - 1'b1);
+        if (!mode_minority || core_m == 2'(k)) begin
+          undo_left[k] <= head[k] - checkpoint[k];
+        end else begin
+          undo_left[k] <= '0;
+        end
+      end
+      redo_index     <= checkpoint[core_a][ADDR_W-1:0];
+      redo_left      <= mode_minority ? a_occupancy - PTR_W'(drop_candidate) : '0;
+      register_left  <= mode_minority ? 5'd31 : 5'd0;
+      register_index <= 5'd1;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (issue_undo[k]) begin
+          undo_left[k]  <= undo_left[k] - 1'b1;
+          undo_index[k] <= undo_index[k] - 1'b1;
+        end
+      end
+      if (issue_redo) begin
+        redo_left  <= redo_left - 1'b1;
+        redo_index <= redo_index + 1'b1;
+      end
+      if (issue_register) begin
+        register_left    <= register_left - 1'b1;
+        register_index   <= register_index + 1'b1;
+        shadow_read_addr <= register_index;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read pipeline tags
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1 <= '0;
+      tag2 <= '0;
+    end else if (over_bound) begin
+      tag1 <= '0;
+      tag2 <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        tag1[p].valid <= 1'b0;
+        tag1[p].kind  <= KIND_UNDO;
+        tag1[p].index <= undo_index[p];
+        if (issue_undo[p]) begin
+          tag1[p].valid <= 1'b1;
+        end else if (issue_redo && core_m == 2'(p)) begin
+          tag1[p].valid <= 1'b1;
+          tag1[p].kind  <= KIND_REDO;
+          tag1[p].index <= redo_index;
+        end else if (issue_register && core_m == 2'(p)) begin
+          tag1[p].valid <= 1'b1;
+          tag1[p].kind  <= KIND_REGISTER;
+          tag1[p].index <= ADDR_W'(register_index);
+        end
+      end
+      tag2 <= tag1;
+    end
+  end
+
+  // Shadow data of the reference majority, registered on both sides of the mux
+  logic [31:0] shadow_data;
+
+  always_ff @(posedge clk) begin
+    shadow_data <= shadow_read_data[core_a];
+  end
+
+  // ==========================================================================
+  // Commands from read data
+  // ==========================================================================
+
+  logic [2:0]             command_valid;
+  command_t [2:0]         command;
+  logic [2:0][31:0]       word_address;
+  logic [2:0][31:0]       word_old;
+  logic [2:0][31:0]       word_new;
+  logic [2:0][1:0]        word_type;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      if (tag2[p].kind == KIND_REDO) begin
+        word_address[p] = read_address[core_a];
+        word_old[p]     = read_old[core_a];
+        word_new[p]     = read_new[core_a];
+      end else begin
+        word_address[p] = read_address[p];
+        word_old[p]     = read_old[p];
+        word_new[p]     = read_new[p];
+      end
+      word_type[p] = word_address[p][31:30];
+
+      command_valid[p]        = 1'b0;
+      command[p].op           = OP_IDLE;
+      command[p].addr         = {word_address[p][29:0], 2'b00};
+      command[p].data         = word_old[p];
+      shadow_write_en[p]      = 1'b0;
+      shadow_write_addr[p]    = word_address[p][4:0];
+      shadow_write_data[p]    = word_old[p];
+
+      case (tag2[p].kind)
+        KIND_UNDO: begin
+          if (word_type[p] == TYPE_REGISTER) begin
+            command_valid[p]     = tag2[p].valid;
+            command[p].op        = OP_REGISTER;
+            command[p].addr      = {27'd0, word_address[p][4:0]};
+            shadow_write_en[p]   = tag2[p].valid;
+          end else if (word_type[p] == TYPE_STORE) begin
+            command_valid[p]     = tag2[p].valid;
+            command[p].op        = OP_MEMORY;
+          end
+        end
+        KIND_REDO: begin
+          command[p].data = word_new[p];
+          if (word_type[p] == TYPE_STORE) begin
+            command_valid[p] = tag2[p].valid;
+            command[p].op    = OP_MEMORY;
+          end
+        end
+        default: begin
+          command_valid[p]     = tag2[p].valid;
+          command[p].op        = OP_REGISTER;
+          command[p].addr      = {27'd0, tag2[p].index[4:0]};
+          command[p].data      = shadow_data;
+          shadow_write_en[p]   = tag2[p].valid;
+          shadow_write_addr[p] = tag2[p].index[4:0];
+          shadow_write_data[p] = shadow_data;
+        end
+      endcase
+
+      // Undo of the dropped record on both majority cores
+      if (state == PREPARE && mode_minority && drop_candidate && last_type[core_a] == TYPE_REGISTER
+          && core_m != 2'(p)) begin
+        shadow_write_en[p]   = 1'b1;
+        shadow_write_addr[p] = last_rd[p];
+        shadow_write_data[p] = last_old[p];
+      end
+    end
+  end
+
+  // Every redo entry is copied into the minority's log at the same index.
+  always_comb begin
+    copy_index   = tag2[core_m].index;
+    copy_address = read_address[core_a];
+    copy_old     = read_old[core_a];
+    copy_new     = read_new[core_a];
+    for (int k = 0; k < 3; k++) begin
+      copy_en[k] = tag2[k].valid && tag2[k].kind == KIND_REDO;
+    end
+  end
+
+  // ==========================================================================
+  // Command queues and restore output registers
+  // ==========================================================================
+
+  command_t [2:0][QUEUE_DEPTH-1:0] queue;
+  logic [2:0][QUEUE_W-1:0]         queue_read;
+  logic [2:0][QUEUE_W-1:0]         queue_write;
+
+  logic [2:0]                      taken;
+  logic [2:0]                      output_free;
+  logic [2:0]                      port_idle;
+  logic [2:0]                      push;
+  logic [2:0]                      pop;
+  logic [2:0]                      direct;
+  logic [2:0]                      undo_last_load;
+  logic                            set_pc_load;
+  command_t [2:0]                  single;
+  logic [2:0]                      pc_waiting;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      taken[p]       = (restore_op[p] != 4'd0) && restore_ready[p];
+      output_free[p] = (restore_op[p] == 4'd0) || taken[p];
+      port_idle[p]   = !tag1[p].valid && !tag2[p].valid && (queue_count[p] == '0) && output_free[p];
+      pop[p]         = output_free[p] && (queue_count[p] != '0);
+      direct[p]      = output_free[p] && (queue_count[p] == '0) && command_valid[p];
+      push[p]        = command_valid[p] && !direct[p];
+
+      undo_last_load[p] = (state == PREPARE) && mode_minority && drop_candidate
+                          && (last_type[core_a] == TYPE_REGISTER) && (core_m != 2'(p));
+
+      single[p].op   = undo_last_load[p] ? OP_REGISTER : OP_SET_PC;
+      single[p].addr = undo_last_load[p] ? {27'd0, last_rd[p]} : restart_pc;
+      single[p].data = undo_last_load[p] ? last_old[p] : 32'd0;
+    end
+  end
+
+  assign all_drained = (state == ISSUE) && issue_done && (&port_idle);
+
+  assign set_pc_load = all_drained && !over_bound;
+
+  assign pc_all_taken = (pc_waiting & ~taken) == 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count  <= '0;
+      queue_read   <= '0;
+      queue_write  <= '0;
+      restore_op   <= '0;
+      restore_addr <= '0;
+      restore_data <= '0;
+      restore_mask <= '0;
+      pc_waiting   <= '0;
+    end else if (over_bound) begin
+      queue_count  <= '0;
+      queue_read   <= '0;
+      queue_write  <= '0;
+      restore_op   <= '0;
+      restore_addr <= '0;
+      restore_data <= '0;
+      restore_mask <= '0;
+      pc_waiting   <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (push[p]) begin
+          queue_write[p] <= queue_write[p] + 1'b1;
+        end
+        if (pop[p]) begin
+          queue_read[p] <= queue_read[p] + 1'b1;
+        end
+        queue_count[p] <= queue_count[p] + (QUEUE_W+1)'(push[p]) - (QUEUE_W+1)'(pop[p]);
+
+        if (pop[p]) begin
+          restore_op[p]   <= {2'b00, queue[p][queue_read[p]].op};
+          restore_addr[p] <= queue[p][queue_read[p]].addr;
+          restore_data[p] <= queue[p][queue_read[p]].data;
+          restore_mask[p] <= 4'hF;
+        end else if (direct[p]) begin
+          restore_op[p]   <= {2'b00, command[p].op};
+          restore_addr[p] <= command[p].addr;
+          restore_data[p] <= command[p].data;
+          restore_mask[p] <= 4'hF;
+        end else if (undo_last_load[p] || set_pc_load) begin
+          restore_op[p]   <= {2'b00, single[p].op};
+          restore_addr[p] <= single[p].addr;
+          restore_data[p] <= single[p].data;
+          restore_mask[p] <= undo_last_load[p] ? 4'hF : 4'h0;
+        end else if (taken[p]) begin
+          restore_op[p]   <= 4'd0;
+          restore_addr[p] <= '0;
+          restore_data[p] <= '0;
+          restore_mask[p] <= '0;
+        end
+      end
+
+      if (set_pc_load) begin
+        pc_waiting <= 3'b111;
+      end else begin
+        pc_waiting <= pc_waiting & ~taken;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (push[p]) begin
+        queue[p][queue_write[p]] <= command[p];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Log state at the end
+  // ==========================================================================
+
+  // After a resync the minority takes the reference majority's state and
+  // both majority cores drop their newest record if it is re-executed.
+  // After a rollback every log is empty at its checkpoint.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0]       source;
+      logic [PTR_W-1:0] new_head;
+      source   = (mode_minority && core_m == 2'(k)) ? core_a : 2'(k);
+      new_head = head[source] - PTR_W'(drop_last);
+
+      load_en[k]           = finished;
+      load_start_closed[k] = start_closed[source];
+      load_start_open[k]   = start_open[source];
+      load_last_pc[k]      = last_pc[source];
+      load_last_type[k]    = last_type[source];
+      load_last_rd[k]      = last_rd[source];
+      load_last_old[k]     = last_old[source];
+
+      if (!mode_minority) begin
+        load_head[k]        = checkpoint[k];
+        load_close_index[k] = checkpoint[k];
+        load_checkpoint[k]  = checkpoint[k];
+        load_count[k]       = '0;
+      end else if (drop_last && last_in_closed) begin
+        load_head[k]        = new_head;
+        load_close_index[k] = new_head;
+        load_checkpoint[k]  = new_head;
+        load_count[k]       = '0;
+      end else begin
+        load_head[k]        = new_head;
+        load_close_index[k] = close_index[source];
+        load_checkpoint[k]  = close_index[source];
+        load_count[k]       = count[source] - PTR_W'(drop_last);
+      end
+    end
+  end
+
+  always_comb begin
+    crc_load_en = finished;
+    if (!mode_minority || (drop_last && last_in_closed)) begin
+      crc_load_value = CRC_INIT;
+      crc_load_prev  = CRC_INIT;
+    end else if (drop_last) begin
+      crc_load_value = crc_prev[core_a];
+      crc_load_prev  = CRC_INIT;
+    end else begin
+      crc_load_value = crc[core_a];
+      crc_load_prev  = crc_prev[core_a];
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_resync_done    <= 1'b0;
+      event_rollback_done  <= 1'b0;
+      last_recovery_cycles <= '0;
+    end else begin
+      event_resync_done   <= finished && mode_minority;
+      event_rollback_done <= finished && !mode_minority;
+      if (finished) begin
+        last_recovery_cycles <= cycles;
+      end
+    end
+  end
+
+endmodule
