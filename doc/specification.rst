@@ -1,0 +1,748 @@
+=====================================
+Voter and Resync Unit: Specification
+=====================================
+
+1 Design
+========
+
+The voter and resync unit (VRU) sits beside three lockstepped RV32IM cores
+of a radiation-tolerant microcontroller. It accepts one retire record from
+each core in every cycle, folds each record into that core's running CRC-32C
+signature, and writes every retirement into that core's undo log. At the end
+of each interval the three signatures are voted 2-of-3. When one core
+disagrees, the unit restores it from the other two. When disagreement
+repeats, it rolls all three cores back to the last agreed checkpoint, and on
+the third strike it requests a reset.
+
+Two checkpoints are kept so that one agreed copy of the state always
+exists, as in *The Embedded Reliable Processing System (TERPS): A Robust
+Architecture that Achieves Forward Progress in Near-Continuous
+Electromagnetic Interference*, section 3.1. Repeated disagreement before
+the next agreement escalates, as in *A Low-Cost SEE Mitigation Solution for
+Soft-Processors Embedded in Systems On Programmable Chips*, section 4.1.
+
+The unit is one flat hardened block, ``vru``, in sky130hd with nine SRAM
+macros. It is flat because the stall path crosses all three core lanes in
+one cycle, and a partition edge on that path would cost a port budget on
+each side. The ports and registers are specified in doc/interface.rst.
+
+The following table lists the parameters and fixed names of the block.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Top module                     ``vru``
+Log depth ``LOG_DEPTH`` (D)    256 entries per core (128 to 512 allowed)
+Default interval length        D/2 = 128 retirements
+Core clock ``clk``             75 MHz (13.333 ns)
+APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
+Scan shift clock               20 MHz (50 ns) on both clock pins
+Resets                         ``rst_n`` (core domain), ``presetn`` (APB
+                               domain), both active low
+Planned size                   about 32,000 cells and nine SRAM macros
+=============================  ==========================================
+
+The RTL is partitioned into the units below, listed with a first estimate
+of synthesized cells before scan, clock tree, repair and spares.
+
+=========================  =========  =====================================================  ============
+Unit                       Instances  Function                                               Cells
+=========================  =========  =====================================================  ============
+``vru_stall_control``      1          log occupancy flags and the combinational stall        150
+``vru_signature``          3          two-stage parallel CRC-32C over the 170-bit record     1,700 each
+``vru_resync_sequencer``   1          undo, redo, register copy, restore outputs             1,300
+``vru_voter``              1          interval close, 2-of-3 compare, strike count           600
+``vru_undo_log``           3          three SRAM wrappers, pointers, interval start PCs      500 each
+``vru_shadow_regfile``     3          31 x 32 gated flops and read mux                       2,200 each
+``vru_retire_port``        3          input register, type decode, store word merge          250 each
+``vru_apb_regs``           1          APB3 slave, clock crossing, registers and counters     1,500
+=========================  =========  =====================================================  ============
+
+The sum is about 17,000 cells. SRAMs, clock gates and synchronizers stand
+behind the wrappers ``vru_log_sram``, ``vru_clock_gate``, ``vru_sync`` and
+``vru_reset_sync``. The first synthesis counts the real size, and the
+outline is fixed from that count (section 12).
+
+2 Retirement and pipeline
+=========================
+
+2.1 Acceptance
+--------------
+
+A record is accepted in a cycle in which ``retK_valid`` is high and
+``retK_stall`` is low, at the rising edge of ``clk`` that ends the cycle.
+The three stall outputs are always equal. A record presented while stall is
+high is not accepted and is not recorded. The unit sustains one accepted
+record per core per cycle for as long as no interval close is held
+(section 8).
+
+2.2 Record type
+---------------
+
+Each accepted record is given a type, decided in the priority order of the
+following table. An I/O record without a store mask is an ordinary record.
+
+====  ===========  ==================================================
+Type  Name         Condition
+====  ===========  ==================================================
+3     I/O store    ``io`` = 1 and ``st_mask`` /= 0
+2     store        ``io`` = 0 and ``st_mask`` /= 0
+1     register     ``st_mask`` = 0 and ``rd`` /= 0
+0     none         any other record (branches, writes to x0, I/O loads
+                   with ``rd`` = 0)
+====  ===========  ==================================================
+
+Every accepted record takes one log entry and counts toward the interval
+length, whatever its type.
+
+2.3 Pipeline
+------------
+
+The following table gives the pipeline, counted from the cycle in which a
+record is accepted. The close of an interval is decided in cycle 0 and a
+close marker travels with the record through the CRC stages, so the
+signatures are compared only after the interval's last record has been
+folded in.
+
+=====  =================================================================
+Cycle  Action
+=====  =================================================================
+0      Record presented and accepted. Stall and the close are decided
+       from the valid, I/O and mask inputs and registered counts.
+1      Record registered at the pins. Log entry written on port 0 at the
+       head. Shadow register written for type 1. CRC stage 1 registers
+       the record term with the close marker. Counts updated.
+2      CRC stage 2 folds the record term into the running CRC. At a
+       close each lane registers its signature.
+3      The three signatures are compared and the outcome is registered
+       at the end of the cycle.
+4      The decision is visible. The vote-pending flag falls after a
+       unanimous vote, and a recovery starts after any other. A
+       retirement held by a close stall can be accepted.
+=====  =================================================================
+
+The vote latency is the cycle in which a close-stalled record is accepted
+minus the cycle of the last retirement of the closed interval. Its design
+value is 4 cycles against a limit of 5. The vote-pending flag is high in
+cycles 1 to 3.
+
+3 Undo log and shadow registers
+===============================
+
+Each core has one log of D entries held in three macros at the same index.
+The following table gives the three words of an entry. The byte mask ``BM``
+widens each bit of ``st_mask`` to 8 bits, with bit 0 covering bits [7:0].
+
+=========================  ======================================================================
+Word                       Contents
+=========================  ======================================================================
+A (address and type)       [31:30] type. [29:0] ``st_addr[31:2]`` for types 2 and 3,
+                           ``{25'b0, rd}`` for type 1, zero for type 0.
+O (old value)              ``old`` for types 1 to 3, zero for type 0.
+N (new value)              ``result`` for type 1. ``(old & ~BM) | (st_data & BM)`` for types 2
+                           and 3. Zero for type 0.
+=========================  ======================================================================
+
+The log holds the entries since the last agreed checkpoint. These are at
+most two intervals, the closed interval C whose vote is pending and the
+open interval O. Each interval holds at most its length L, and L is at most
+D/2, so the log never holds more than D entries and never overflows.
+
+Each core also has a shadow register file of registers 1 to 31, 32 bits
+each, reset to zero by ``rst_n``. A type 1 record writes its result to
+``shadow[rd]`` in cycle 1. Register 0 does not exist and reads zero.
+
+For each core the unit keeps the PC, type, ``rd`` and old value of its
+newest logged record in registers, so that a recovery can choose its
+restart point without reading the log.
+
+4 Signature
+===========
+
+The signature is a CRC-32C over each record. The record vector R has 170
+bits and is formed with the most significant bit first as follows. Fields
+are taken as presented, whatever the type.
+
+``R = {pc[31:0], result[31:0], rd[4:0], st_addr[31:0], st_data[31:0], st_mask[3:0], old[31:0], io}``
+
+Bit 169 is ``pc[31]`` and bit 0 is ``io``. The CRC is defined exactly as
+follows.
+
+* Polynomial 0x1EDC6F41 (Castagnoli), not reflected.
+* Bits are fed most significant first, R[169] down to R[0], one record
+  after the other in acceptance order.
+* One bit step is ``fb = crc[31] ^ bit`` followed by
+  ``crc = {crc[30:0], 1'b0} ^ (fb ? 32'h1EDC6F41 : 32'h0)``.
+* The initial value at the start of every interval is 0xFFFFFFFF, and no
+  final XOR is applied.
+
+The signature of an interval is the CRC over its records. Only the order
+within one core matters. This is not the reflected form used by storage
+protocols, so the usual check value does not apply. The following table
+gives check values of the definition above, each from the initial value.
+
+==========  ======================================================================
+Signature   Input
+==========  ======================================================================
+0xC53AF971  one record, every field zero
+0x16DDF244  one record, ``pc`` = 0x100, ``result`` = 5, ``rd`` = 1, other fields zero
+0x772A8158  the record above, then a record with ``pc`` = 0x104, ``st_addr`` =
+            0x80000010, ``st_data`` = 0x0000AB00, ``st_mask`` = 0x2, ``old`` =
+            0x11223344 and other fields zero
+==========  ======================================================================
+
+The update is parallel and has two stages, ``crc' = A·crc ^ B·R``. Stage 1
+registers the record term B·R in cycle 1, and stage 2 folds it into the
+running CRC in cycle 2. Each output bit of B·R depends on 61 to 93 record
+bits (86 on average), which takes seven levels of XOR2. Stage 2 has at most
+23 CRC bits and the stage 1 bit, or five levels.
+
+5 Intervals and checkpoints
+===========================
+
+5.1 Close rules
+---------------
+
+A checkpoint is the boundary between two intervals. Each core counts the
+records accepted into its open interval. The interval length L follows the
+INTERVAL register while the open interval is empty on all three cores, and
+is frozen when its first record is accepted. All three cores
+close in the same cycle, so a core that lags, hangs or closes early shows a
+different signature and is voted out like any other fault.
+
+In the rules below, ``count_k`` is core k's count at the start of the cycle.
+The following table gives the two close rules in their order of priority.
+
+========  ===========  ===========================================================  ====================================
+Priority  Close        Condition in a cycle                                         Records of this cycle
+========  ===========  ===========================================================  ====================================
+1         I/O close    some core presents a type 3 record with valid high and       belong to the new interval, and the
+                       its own ``count_k`` /= 0                                     I/O store is its first record
+2         Count close  some core has a record accepted and ``count_k + 1`` >= L     are the last of the closing interval
+========  ===========  ===========================================================  ====================================
+
+A close happens only in a cycle in which the stalls are low, so an I/O store
+presented in a stalled cycle closes nothing in that cycle.
+
+A close never happens while a vote is pending or a recovery runs. The
+retirements of such a cycle are stalled on all three cores (section 8), so
+the log never holds more than two intervals. An I/O store whose own core has
+an empty open interval causes no close and is accepted at once.
+
+5.2 Interval length
+-------------------
+
+A write to INTERVAL is clamped to ``max(16, min(D/2, value[15:0]))`` and
+takes effect from the next interval whose first record is accepted after
+the write. The lower clamp of 16 keeps a
+count close from falling within the three cycles of a pending vote. Because
+the close compares with "at or above", a length written below the current
+count closes the next interval normally and never leaves one open.
+
+5.3 Interval start PC
+---------------------
+
+For each core and each interval in the log the unit keeps a start PC. It is
+the PC of the first record accepted into the empty interval, or that PC + 4
+when the record is an I/O store, so that a rollback to that interval never
+repeats the device write.
+
+6 Votes and strikes
+===================
+
+Each close is followed by a vote of the three signatures. When exactly one
+pair agrees, the third core is the minority m. The reference majority a is
+the core that follows m in rotation (core 1 for m = 0, core 2 for m = 1 and
+core 0 for m = 2), and b is the other. The rotation lets every core serve as
+the reference, so no core's shadow register file or new-value macro is left
+unread and removed by synthesis. A strike is a
+vote that is not unanimous, and the strike count (0 to 3, saturating) is
+cleared by a unanimous vote. The following table gives the outcome of each
+vote by the strike count after it.
+
+==============  ========================  =====================================  ===============================
+Vote            Strike count after vote   Action                                 Checkpoint
+==============  ========================  =====================================  ===============================
+unanimous       0                         none                                   advances to the end of C
+two agree       1                         minority resync                        advances when the resync ends
+all differ      1                         full rollback                          stays
+not unanimous   2                         full rollback                          stays
+not unanimous   3                         ``reset_req`` asserted                 stays
+==============  ========================  =====================================  ===============================
+
+With ``reset_req`` asserted, all stalls stay high and the restore ports
+stay idle until ``rst_n``. Nothing else happens.
+
+7 Recovery
+==========
+
+7.1 Minority resync
+-------------------
+
+A minority resync stalls all cores and drives the minority core's restore
+port. Its restart point comes from the unit's own records and never from a
+record that the cores have yet to present, because a core in a long divide
+or in ``wfi`` presents none. Let R be core a's newest log entry.
+
+* If R is a store (type 2 or 3) it is kept, and the restart PC is
+  R's PC + 4. A store never branches, so PC + 4 is its successor.
+* Otherwise R is dropped on every core and executed again, and the restart
+  PC is R's PC. If R is of type 1, cores a and b each receive a register write of their own last old
+  value to their own last ``rd`` on their own ports, first in their
+  sequence, and their shadow registers are written in the same way.
+
+A dropped R leaves the logs of cores a and b when the resync ends, so that a
+full rollback after an abort still undoes it on every core. If R was the
+last entry of C (O empty), the checkpoint then moves to R's index and O
+restarts empty with the initial CRC. If R was in O, O's count falls by one
+and its CRC returns to core a's CRC before R, which each lane keeps. The
+minority is undone from its own newest entry as it stood at the decision.
+
+The sequence on port m then runs as follows, one command per cycle while the
+minority's ready input allows.
+
+1. Undo. The minority's entries are walked from its newest entry down to
+   the checkpoint. Type 1 sends a register write of the old value, type 2 a
+   memory write of the old word, and types 0 and 3 send nothing.
+2. Redo. Core a's entries are walked from the checkpoint up to its newest
+   entry, without R when R was dropped. Type 2 sends a memory write of the
+   new word, and other types send nothing. Every entry walked is also
+   copied into the minority's log at the same index, so its log equals a's.
+3. Registers. Registers 1 to 31 are written from a's shadow register file,
+   and m's shadow register file is written with the same values.
+4. Set PC. A set-PC command with the restart PC is presented on all three
+   ports in the same cycle, once every port has taken its earlier commands.
+
+I/O store entries are never undone or redone. The minority's pointers,
+counts, interval start PCs, newest-record registers and CRC are loaded from
+core a when the resync ends, so an abort leaves them untouched. The resync
+ends when all three set-PC commands have been taken. The
+checkpoint then advances to the end of C, the vote-pending flag, which
+stays high through every recovery, clears, and the strike count stays at 1.
+
+7.2 Full rollback
+-----------------
+
+A full rollback runs on all three restore ports at once. Each core's
+entries are walked from its newest entry down to the checkpoint. Type 1
+sends a register write of the old value and writes the same value into that
+core's shadow register, type 2 sends a memory write of the old word, and
+types 0 and 3 send nothing. A set-PC command then follows on all three ports
+in the same cycle, once each port has taken its earlier commands.
+
+The restart PC is the bitwise 2-of-3 majority of the three cores' start PCs
+of the oldest interval in the log (C when a vote was pending, otherwise O).
+It is voted because no signature covers it. After the rollback the logs are
+empty at the checkpoint, the counts are zero, the CRCs hold their initial
+value and a new interval opens.
+
+A full rollback never repeats the I/O store that opened the oldest interval,
+because that interval's start PC is the store's PC + 4. An I/O store that
+opened the newer interval O lies after the restart point and is executed
+again. In the base revision such a store has already left before C was
+agreed, and respin (a) removes this case (section 15).
+
+7.3 Restart
+-----------
+
+Every recovery ends with set-PC on all three ports, so that all three cores
+restart from a flushed pipeline together. The stalls then stay high until a
+cycle in which all three ``retK_valid`` inputs are high. In that cycle the
+stalls are low and the three records are accepted together.
+
+7.4 Bounds and aborts
+---------------------
+
+A recovery is timed from the first cycle after its decision (cycle 4 of
+section 2.3) to the cycle in which the last set-PC is taken, both included.
+With ready high, one log entry is walked per cycle whether or not it sends a
+command, so a walk takes as many cycles as the log has entries, at most D.
+The sequencer start, the SRAM read latency of two cycles, the command
+register and the changes between phases add five cycles.
+
+The following table counts the phases of a minority resync with ready high.
+
+=====================================================  ============  ==========
+Phase                                                  Cycles        At D = 256
+=====================================================  ============  ==========
+undo walk of the minority's entries                    at most D     256
+redo walk of core a's entries                          at most D     256
+register copy, registers 1 to 31                       31            31
+set PC                                                 1             1
+start, read latency and phase changes                  5             5
+total                                                  2D + 37       549
+margin                                                 11            11
+bound                                                  2D + 48       560
+=====================================================  ============  ==========
+
+The following table counts the phases of a full rollback, whose three ports
+walk their own logs in parallel.
+
+=====================================================  ============  ==========
+Phase                                                  Cycles        At D = 256
+=====================================================  ============  ==========
+undo walk of the longest of the three logs             at most D     256
+set PC                                                 1             1
+start, read latency and phase changes                  5             5
+total                                                  D + 6         262
+margin                                                 8             8
+bound                                                  D + 14        270
+=====================================================  ============  ==========
+
+A core that holds ready low stretches a recovery. A recovery that reaches
+its bound is aborted. The restore ports go idle, dropping any command being
+held, the strike count rises by one, and the table of section 6 is applied
+with the new count. An aborted minority resync (count 2) therefore becomes
+a full rollback, and an aborted full rollback becomes another full rollback
+at count 2 or raises ``reset_req`` at count 3. The recovery that follows an
+abort starts one cycle later and is timed afresh. LAST_RECOVERY is not
+updated by an aborted recovery.
+
+The testbench cannot see the decision cycle. It measures from the closed
+interval's last retirement (cycle 0), which is four cycles longer, so its
+figures are conservative. The sign-off goals scale them to a depth of 256
+before they are held to the bounds.
+
+7.5 Limitations
+---------------
+
+An aborted minority resync may leave the minority's log partly copied from
+core a. The full rollback that follows restores the minority exactly only if
+the abort came during the undo phase. Any remaining difference is found by
+the next vote.
+
+A minority resync copies core a's open interval, which no vote has covered
+yet. If core a has a fault there, the minority inherits it, the next vote
+finds the two against core b, and the second strike gives a full rollback.
+
+When the two agreeing cores have no entry since the checkpoint (one core ran
+alone), there is no R. The unit then restarts at core a's newest PC + 4 and
+drops nothing, which is the wrong restart point when that record was a
+branch. The next vote catches a wrong restart. Exact recovery of registers also needs every core register to
+start at zero after ``rst_n``, because the shadow registers do.
+
+8 Stall
+=======
+
+All three ``retK_stall`` outputs are high together in any cycle in which
+one of the following holds.
+
+* The core domain is in reset (synchronized ``rst_n`` low) or
+  ``reset_req`` is set.
+* A recovery runs.
+* A recovery has ended and the restart wait of section 7.3 has not yet seen
+  all three valid inputs high.
+* A vote is pending or a recovery runs, and the cycle would close an
+  interval by either rule of section 5.1.
+
+Otherwise the stalls are low. The stall reads only registered state and the
+combinational inputs ``retK_valid``, ``retK_io`` and ``retK_st_mask`` of the
+three cores. The close conditions use a registered flag per core for
+``count_k >= L - 1`` and another for ``count_k /= 0``, so the path from the
+pins to the stall outputs is at most three gate levels besides buffers.
+A close held by the stall costs at most three stalled cycles after a
+unanimous vote (an I/O store presented in cycle 1 is accepted in cycle 4).
+
+9 Clocks, resets and crossings
+==============================
+
+9.1 Clocks and modes
+--------------------
+
+``clk`` runs the whole datapath, the logs and the register file. ``pclk``
+runs only the APB front end. The following table gives the two timing modes.
+
+=========  ===========================  =========================  ======================================
+Mode       ``clk``                      ``pclk``                   Case analysis
+=========  ===========================  =========================  ======================================
+``func``   13.333 ns                    40 ns, asynchronous        ``scan_en`` = 0, ``test_mode`` = 0
+``shift``  50 ns                        50 ns, asynchronous        ``scan_en`` = 1, ``test_mode`` = 1
+=========  ===========================  =========================  ======================================
+
+Scan capture runs at the shift clock with ``scan_en`` low. Its paths are the
+functional paths at a longer period, so the ``func`` constraints cover them.
+
+9.2 Reset of each domain alone
+------------------------------
+
+Each reset can be asserted alone. Both assert asynchronously and release
+through a two-flop synchronizer in their own domain, which ``test_mode``
+bypasses.
+
+While ``rst_n`` is low, all stalls are high, the restore ports are idle,
+``irq`` and ``reset_req`` are low, the logs are empty, the shadow registers
+and counters are zero and INTERVAL returns to D/2. The stalls fall at the
+third rising edge of ``clk`` after ``rst_n`` rises, one cycle after the
+synchronized reset releases. The APB side keeps
+running and completes every access with an error while it sees the core
+domain in reset (doc/interface.rst, section 5).
+
+While ``presetn`` is low, the core domain goes on voting and keeps all its
+registers. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low, and no
+transfer is accepted. An access in flight is abandoned, and the crossing
+returns to a state from which the next access starts cleanly.
+
+9.3 APB crossing
+----------------
+
+An APB access is passed to the core domain by a four-phase handshake
+through two-flop synchronizers.
+
+1. The ``pclk`` side raises a request, and holds the address, the write flag
+   and the write data stable while it is high.
+2. The core side performs the access in one ``clk`` cycle, holds the read
+   data and raises an acknowledge.
+3. The ``pclk`` side sees the acknowledge, drives ``apb_pready`` high for
+   one cycle with the read data and error flag, sets a ``done`` level and
+   drops the request.
+4. The core side drops the acknowledge, and ``done`` falls when the ``pclk``
+   side sees it low.
+
+The rising edge of the synchronized ``done`` is the completion indication.
+It tells the core domain that an access has completed on the APB side, and a
+``presetn`` that cuts an access short never raises it. The base revision
+carries it for the clear-on-read flag of respin (b). A new request is raised
+only after the acknowledge of the previous one has fallen.
+
+10 Test and clock gating
+========================
+
+Every flop is a scan flop. Nine chains are planned, eight on ``clk`` of about
+600 flops and one on ``pclk``, stitched by location after the first global
+placement. No chain crosses a clock domain and none ends on the first stage
+of a synchronizer.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``vru_clock_gate``,
+with the test enable on ``scan_en``, so every gated clock runs during shift.
+The shadow register files use one gate per register. ``test_mode`` bypasses
+the reset synchronizers, so the tester controls both resets directly. The
+SRAM chip selects are held inactive while ``scan_en`` is high.
+
+11 Memories
+===========
+
+Each core's log uses three ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
+(479.78 x 397.5 um), nine in all. Port 0 is only written, on retirement or by
+the minority copy. Port 1 is only read, by the sequencer. The wrapper holds
+both chip selects inactive while ``scan_en`` is high. Read data appears after
+the falling edge of ``clk`` and is registered beside the macro at the next
+rising edge, so an address presented in cycle N gives data in cycle N + 2.
+
+The macros come with a typical Liberty view only. Every SRAM timing and power
+figure in this document is therefore an estimate. The view also sets a
+0.04 ns limit on the transition at the address and mask pins that no cell of
+the library meets, and how the sign-off slew check treats those pins will be
+recorded in the run records. The constraints give the macro arcs twice the
+derate of the cells for the same reason.
+
+The log depth moves the placed size most. The following table gives what
+each allowed depth implies. At 128 the 256-word macro is used with its upper
+half unused, because the kit has no shallower macro.
+
+=====  =====================================  ==========  ========  =========  ==========  ================
+D      Macro                                  Macro area  Interval  Minority   Full        Macro row
+                                                                    bound      bound       length
+=====  =====================================  ==========  ========  =========  ==========  ================
+128    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   64        304        142         1,519 to 1,559 um
+256    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   128       560        270         1,519 to 1,559 um
+512    ``sky130_sram_2kbyte_1rw1r_32x512_8``  2.561 mm2   256       1,072      526         2,129 to 2,169 um
+=====  =====================================  ==========  ========  =========  ==========  ================
+
+The depth is chosen by a trial synthesis at 128, 256 and 512. The depth whose
+cell count lies nearest the estimate of 32,000 is chosen. Where the counts
+lie within 2% of each other, 256 is kept, because 512 grows the macro area by
+half for no function. A depth of 512 also needs a new floorplan, because its
+macro row is longer than the core is wide (section 12.2). The following
+table holds the trial counts.
+
+=====  ===========================================  =========================================
+D      Cells after synthesis                        Standard-cell area
+=====  ===========================================  =========================================
+128    to be measured by the first synthesis run    to be measured by the first synthesis run
+256    to be measured by the first synthesis run    to be measured by the first synthesis run
+512    to be measured by the first synthesis run    to be measured by the first synthesis run
+=====  ===========================================  =========================================
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a rectangle of 1.3:1 with its long edges west and east, at
+46% utilization counting cells, taps and macros over the core area. The nine
+macros take 9 x 479.78 x 397.5 um = 1.716 mm2. The standard-cell area is
+taken as 0.19 to 0.30 mm2 until the first synthesis measures it. The
+following table derives the core from the two ends of that range.
+
+=================================  ================  ================
+Quantity                           Cells 0.19 mm2    Cells 0.30 mm2
+=================================  ================  ================
+core area, (macros + cells)/0.46   4.144 mm2         4.384 mm2
+width, sqrt(area/1.3)              1,785 um          1,836 um
+height, 1.3 x width                2,321 um          2,387 um
+height left beside three rows      1,129 um          1,195 um
+=================================  ================  ================
+
+A macro row holds three unrotated macros with two gaps of 40 to 60 um, so it
+is 3 x 479.78 + 2 x gap = 1,519 to 1,559 um long. The west strip takes the
+rest of the width and must lie between 220 and 280 um. The gaps are widened
+first within their range, and the strip takes what is left. The width must
+therefore lie between 1,739 and 1,839 um, which at 46% and 1.3:1 holds
+0.093 to 0.307 mm2 of standard cells and taps. The outline is fixed at RTL
+freeze from the measured cell area, and the floorplan script stops on a row
+that does not fit.
+
+12.2 Lane bands and macro rows
+------------------------------
+
+The block is divided into three lane bands, core 0 north, core 1 middle and
+core 2 south, in the order of the cores west of the unit. Each band holds its
+core's retire and restore pins on the west edge, its retire port, signature
+and shadow register file in the west strip, and a row of its three log
+macros flush with the east core edge. The macros in a row are, from west to
+east, the address and type macro, the old value macro and the new value
+macro. Soft blockages keep the placer out of the gaps between macros.
+
+In R0 the port 0 (write) pins of the macro lie on its bottom edge and the
+port 1 (read) pins on its top edge. The rows are flipped so that each write
+side faces its lane's logic channel and each read side faces a channel
+toward the sequencer in the middle band. The following table gives the rows
+from north to south, with four horizontal channels of 282 to 299 um between
+and beside them.
+
+=====  ===========  ===========  ==============================  ================================
+Row    Position     Orientation  Write pins face                 Read pins face
+=====  ===========  ===========  ==============================  ================================
+0      south side   MX           north, lane 0 channel           south, channel between rows 0
+       of band 0                                                 and 1
+1      north side   R0           south, lane 1 channel           north, channel between rows 0
+       of band 1                                                 and 1
+2      north side   R0           south, lane 2 channel at the    north, lane 1 channel
+       of band 2                 south edge
+=====  ===========  ===========  ==============================  ================================
+
+Only R0 and MX are used. Both keep the macros unrotated, so the met5 straps
+cross their met4 supply stripes, and both keep the port 0 select pins on the
+west side of each macro, toward the strip.
+
+12.3 Placement of the logic and pins
+------------------------------------
+
+The ``retK_valid``, ``retK_io``, ``retK_st_mask`` and ``retK_stall`` pins of
+all three cores are placed together at the middle of the west edge, and the
+stall control is placed beside them. The other retire and restore pins of
+each core lie on the west edge within its band. The voter and the sequencer
+sit in the west strip of the middle band. The APB front end and the register
+file sit in the north-west corner, below the APB pins. The north edge holds
+the APB pins, ``clk`` above the west strip, ``pclk``, both resets, ``irq``,
+``reset_req`` and the scan pins.
+
+Each core has 171 retire inputs, one stall output, 72 restore outputs and one
+ready input, so the west edge carries 735 signal pins. On a west edge of
+2,321 um or more that is one pin every 3.2 um, against a met3 track pitch of
+0.68 um. The north edge carries 107 signal pins above a strip of at least
+220 um, one every 2.1 um.
+
+12.4 Spare cells
+----------------
+
+Spare cells take at least 3% of the standard-cell area. Each cluster holds a
+NAND2, a NOR2, an inverter, a mux2, a buffer and a scan flop with their
+inputs tied, about 19.3 um long and 52.6 um2 with the smallest drives. Spare
+flops are clocked from the ``clk`` tree, and from the ``pclk`` tree in the
+APB corner.
+
+Every logic cell must lie within 100 um of a spare of each type. On a square
+grid of pitch p, the farthest point lies at the centre of a square, and the
+farthest type of a cluster may lie a further 10 um along the row, so the
+worst distance is about sqrt((p/2 + 10)^2 + (p/2)^2). This stays within
+100 um only for p up to 131 um. A pitch of 140 um gives 106 um and fails. The
+clusters therefore stand on a grid of about 90 um (71 um worst distance) over
+every region with logic, and more densely beside the stall control and the
+APB register file. The 29 um of margin covers clusters that legalization
+moves or that a macro edge displaces.
+
+At 3% of 0.19 to 0.30 mm2 there are 108 to 171 clusters, which cover 0.88 to
+1.39 mm2 at a 90 um pitch. The free area beside the macros is about 2.4 mm2,
+so the placement density must keep the logic within about that area, or the
+spare area rises above 3%. The pitch is set so that the measured distance
+holds with the area near 3%, and both figures will be recorded in the run
+records.
+
+13 Power grid
+=============
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+The met5 straps cross the macros and join their met4 supply stripes, so all
+nine macros are connected through met5. The supply enters at the met5 strap
+ends on the west and east edges, where the chip's ring meets the block, and
+the drop is judged from there. Signals route on met1 to met5.
+
+The static drop must stay within 3% per rail at the slow corner, or 48 mV at
+1.60 V. The SRAM power is taken as 6 mW per macro, an estimate, which gives
+54 mW or 34 mA for the nine. The macros are flush with the east edge, so the
+east feed reaches them over the shortest length of met5. The standard-cell
+power comes from the activity of the sustained workload, and it and the
+measured drop will be recorded in the run records.
+
+14 Timing budgets
+=================
+
+Budgets count from the mean clock arrival at the registers, with 0.4 ns of
+setup uncertainty, 50 ps of hold uncertainty and 5% OCV derate. Setup is
+checked at ss, 1.60 V, 100 C and hold also at ff. The following table
+derives the time left inside the block on each boundary path.
+
+===================================  ===========================  ================================
+Path                                 Derivation                   Time in the block
+===================================  ===========================  ================================
+retire inputs to pin registers       13.333 - 5.3 - 0.4           7.633 ns
+retire inputs to stall outputs       13.333 - 5.3 - 3.3 - 0.4     4.333 ns
+state flags to stall outputs         13.333 - 3.3 - 0.4           9.633 ns
+restore registers to outputs         13.333 - 6.0 - 0.4           6.933 ns
+``restoreK_ready`` to registers      13.333 - 6.0 - 0.4           6.933 ns
+APB inputs and outputs               40 - 20 - 0.4                19.6 ns
+``irq``, ``reset_req``               13.333 - 5.3 - 0.4           7.633 ns
+SRAM read data to its register       13.333 - 7.0 - 0.4           5.933 ns (estimate)
+===================================  ===========================  ================================
+
+The stall path is the hardest. Its 4.333 ns must cover a derated path, so the
+undivided delay may be 4.333/1.05 = 4.127 ns. The base revision keeps 1.0 ns
+of slack at the slow corner on it, so that respin (a) can add spare gates,
+which leaves 3.333 ns derated, or 3.17 ns before derate, for the input
+buffers, at most three gate levels, the output buffers and the wire. The pins
+and the stall control sit together at the middle of the west edge for this
+reason.
+
+Every other output leaves from a register beside its pin. The CRC stage 1
+tree has seven XOR2 levels in one cycle, and the SRAM read data is registered
+beside the macro before it crosses any channel. Each crossing and each
+asynchronous input is held to one ``clk`` period of delay, so the address and
+data held by the APB request arrive before the request passes its
+synchronizer.
+
+15 Respin provisions
+====================
+
+Two changes are prepared for the next stepping. Each is a script on the
+routed database that uses spare cells only, proved equivalent to the changed
+RTL, and leaves everything at li1 and below and the clock tree unchanged.
+
+* Respin (a) holds a retiring I/O store until every earlier retirement is
+  agreed. The base revision already closes the interval before each I/O
+  store and keeps a registered vote-pending flag, so the change is a few
+  spare gates on the stall output, within the 1.0 ns kept on that path.
+* Respin (b) adds a sticky, clear-on-read flag for an escalated rollback.
+  STATUS bit 8 is reserved for it and reads zero. The escalation exists as a
+  net in the core domain. The flag may clear only on the completion
+  indication of section 9.3, because a read cut short by ``presetn`` must not
+  lose it.
+
+16 Findings of the models
+=========================
+
+The close, vote and recovery rules and the APB crossing are model-checked
+before their RTL is written. The protocol models' findings, the decisions
+their writer had to take and what each model leaves out are recorded in the
+model documentation (model/README.rst).
