@@ -164,6 +164,7 @@ module vru_apb_regs #(
           end
         end
 
+        // RELEASE
         default: begin
           if (!acknowledge_seen) begin
             done         <= 1'b0;
