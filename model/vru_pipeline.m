@@ -381,3 +381,8 @@ invariant "pending only with a closed interval"
 
 liveness "vote resolves"
   !closed_truth.active;
+
+-- reachability of the rare cases
+cover "failed vote" recovery;
+cover "record held by a pending vote" held & pending;
+cover "I/O close in flight" stage2.valid & stage2.close_before;

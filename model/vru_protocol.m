@@ -855,3 +855,10 @@ invariant "bound kept"
 
 liveness "recovery ends"
   phase = NORMAL & !restart_wait;
+
+-- reachability of the rare cases
+cover "reset request" phase = RESETREQ;
+cover "rollback after two strikes" phase = ROLLBACK & strikes = 2;
+cover "rollback on a three-way split" phase = ROLLBACK & strikes = 1;
+cover "newest register record dropped" dropped & phase = COPY;
+cover "I/O store held by a pending vote" pending & kind_at(pc[0]) = IOSTORE & opened != 0;

@@ -1,0 +1,742 @@
+# ----------------------------------------------------------------------------
+# vru_model.py    Transaction-level reference model of the VRU
+# ----------------------------------------------------------------------------
+"""Reference model of the voter and resync unit at transaction level.
+
+The model is fed the accepted retirements in order, one call per cycle with
+the records of the cores that retired in that cycle, together with interval
+length writes and core-domain resets.  It follows the rules of the
+specification's sections on the retire record, the signature, intervals and
+votes, the minority resync and the full rollback.
+
+Modelled:
+  - record type, log entry words (address and type, old, new), log pointers
+  - shadow register files (registers 1 to 31)
+  - running CRC-32C per core, crc_prev, signatures of closed intervals
+  - count close and I/O close, interval length latch and clamp
+  - interval start PCs, including PC + 4 for an interval opened by an I/O store
+  - vote outcome, strike count, action
+  - the ordered restore commands of every recovery on each port, and the
+    state after it (restart PC, dropped newest record, copied minority lane)
+  - reset request at the third strike
+
+Not modelled:
+  - cycles: vote latency, the vote-pending stall, recovery cycle counts,
+    restart wait, ready back-pressure and the APB side
+  - the moment at which a vote is decided.  The caller calls decide() once
+    the records of the cycles before the decision have been given.
+  - a recovery cut short on its bound.  abort() escalates, but the restore
+    commands of the escalated recovery are not predicted, because they
+    depend on how far the aborted one had gone.  resynchronise() rebuilds
+    the state from the commands that were seen.
+  - the cycle at which an interval length write reaches the core domain
+    (the write is taken to apply from the next interval opened after it)
+
+The interval length is latched at reset and at every close, or, with
+length_latch="first", when the first record enters an empty interval.  The
+undo of the minority starts at its own newest entry, before the newest
+record is dropped from the other lanes.
+"""
+
+import copy
+import sys
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+MASK32 = 0xFFFFFFFF
+CRC_POLY = 0x1EDC6F41
+CRC_INIT = 0xFFFFFFFF
+RECORD_BITS = 170
+LOG_DEPTH = 256
+CORES = (0, 1, 2)
+
+TYPE_NONE = 0
+TYPE_REGISTER = 1
+TYPE_STORE = 2
+TYPE_IO_STORE = 3
+
+OP_IDLE = 0
+OP_REGISTER = 1
+OP_MEMORY = 2
+OP_SET_PC = 3
+
+UNANIMOUS = "unanimous"
+TWO_AGREE = "two agree"
+ALL_DIFFER = "all differ"
+
+ACTION_NONE = "none"
+ACTION_MINORITY = "minority resync"
+ACTION_FULL = "full rollback"
+ACTION_RESET = "reset request"
+
+
+class SequenceError(Exception):
+    """The sequence of events breaks a rule that the unit itself enforces."""
+
+
+class ModelGap(Exception):
+    """The rules give no single answer for this case."""
+
+
+# ----------------------------------------------------------------------------
+# CRC-32C, MSB first, not reflected
+# ----------------------------------------------------------------------------
+
+def crc_bits(crc, value, width):
+    for position in range(width - 1, -1, -1):
+        feedback = ((crc >> 31) ^ (value >> position)) & 1
+        crc = (crc << 1) & MASK32
+        if feedback:
+            crc ^= CRC_POLY
+    return crc
+
+
+def _byte_table():
+    table = []
+    for byte in range(256):
+        table.append(crc_bits(0, byte, 8))
+    return table
+
+
+CRC_TABLE = _byte_table()
+
+
+def crc_bytes(crc, value, width):
+    # Leading bits that do not fill a byte go through the bit loop first.
+    head = width % 8
+    if head:
+        crc = crc_bits(crc, value >> (width - head), head)
+    for shift in range(width - head - 8, -1, -8):
+        byte = (value >> shift) & 0xFF
+        crc = ((crc << 8) & MASK32) ^ CRC_TABLE[((crc >> 24) ^ byte) & 0xFF]
+    return crc
+
+
+def bit_reverse(value, width):
+    result = 0
+    for _ in range(width):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Records and commands
+# ----------------------------------------------------------------------------
+
+class Record:
+    __slots__ = ("pc", "rd", "result", "st_addr", "st_data", "st_mask", "old", "io")
+
+    def __init__(self, pc, rd, result, st_addr=0, st_data=0, st_mask=0, old=0, io=0):
+        self.pc = pc & MASK32
+        self.rd = rd & 0x1F
+        self.result = result & MASK32
+        self.st_addr = st_addr & MASK32
+        self.st_data = st_data & MASK32
+        self.st_mask = st_mask & 0xF
+        self.old = old & MASK32
+        self.io = io & 1
+
+    @property
+    def kind(self):
+        if self.st_mask != 0:
+            return TYPE_IO_STORE if self.io else TYPE_STORE
+        if self.rd != 0:
+            return TYPE_REGISTER
+        return TYPE_NONE
+
+    def vector(self):
+        value = self.pc
+        value = (value << 32) | self.result
+        value = (value << 5) | self.rd
+        value = (value << 32) | self.st_addr
+        value = (value << 32) | self.st_data
+        value = (value << 4) | self.st_mask
+        value = (value << 32) | self.old
+        value = (value << 1) | self.io
+        return value
+
+    def __repr__(self):
+        return ("Record(pc=%08x rd=%d result=%08x st_addr=%08x st_data=%08x "
+                "st_mask=%x old=%08x io=%d)" % (self.pc, self.rd, self.result, self.st_addr,
+                                               self.st_data, self.st_mask, self.old, self.io))
+
+
+def byte_lanes(mask):
+    lanes = 0
+    for byte in range(4):
+        if (mask >> byte) & 1:
+            lanes |= 0xFF << (8 * byte)
+    return lanes
+
+
+class LogEntry:
+    __slots__ = ("word_address", "word_old", "word_new", "pc")
+
+    def __init__(self, word_address=0, word_old=0, word_new=0, pc=0):
+        self.word_address = word_address
+        self.word_old = word_old
+        self.word_new = word_new
+        self.pc = pc
+
+    @classmethod
+    def from_record(cls, record):
+        kind = record.kind
+        if kind in (TYPE_STORE, TYPE_IO_STORE):
+            lanes = byte_lanes(record.st_mask)
+            merged = (record.old & ~lanes & MASK32) | (record.st_data & lanes)
+            return cls((kind << 30) | (record.st_addr >> 2), record.old, merged, record.pc)
+        if kind == TYPE_REGISTER:
+            return cls((kind << 30) | record.rd, record.old, record.result, record.pc)
+        return cls(0, 0, 0, record.pc)
+
+    @property
+    def kind(self):
+        return self.word_address >> 30
+
+    @property
+    def target(self):
+        return self.word_address & 0x3FFFFFFF
+
+    def words(self):
+        return (self.word_address, self.word_old, self.word_new)
+
+
+class Command:
+    __slots__ = ("op", "addr", "data", "mask")
+
+    def __init__(self, op, addr, data, mask):
+        self.op = op
+        self.addr = addr & MASK32
+        self.data = data & MASK32
+        self.mask = mask & 0xF
+
+    def __eq__(self, other):
+        return (self.op, self.addr, self.data, self.mask) == (other.op, other.addr, other.data, other.mask)
+
+    def __repr__(self):
+        names = {OP_REGISTER: "reg", OP_MEMORY: "mem", OP_SET_PC: "pc"}
+        return "%s op=%d addr=%08x data=%08x mask=%x" % (
+            names.get(self.op, "?"), self.op, self.addr, self.data, self.mask)
+
+
+def register_write(rd, value):
+    return Command(OP_REGISTER, rd, value, 0xF)
+
+
+def memory_write(word_address, value):
+    return Command(OP_MEMORY, word_address << 2, value, 0xF)
+
+
+def set_pc(pc):
+    return Command(OP_SET_PC, pc, 0, 0)
+
+
+def undo_command(entry):
+    if entry.kind == TYPE_REGISTER:
+        return register_write(entry.target, entry.word_old)
+    if entry.kind == TYPE_STORE:
+        return memory_write(entry.target, entry.word_old)
+    return None
+
+
+def majority(first, second, third):
+    return (first & second) | (first & third) | (second & third)
+
+
+# ----------------------------------------------------------------------------
+# One core's lane
+# ----------------------------------------------------------------------------
+
+class Lane:
+    def __init__(self, depth):
+        self.depth = depth
+        self.log = [LogEntry() for _ in range(depth)]
+        self.checkpoint = 0
+        self.closed_count = 0
+        self.open_count = 0
+        self.shadow = [0] * 32
+        self.crc = CRC_INIT
+        self.crc_prev = CRC_INIT
+        self.signature = None
+        self.start_pc_closed = None
+        self.start_pc_open = None
+        self.last = None
+
+    @property
+    def head(self):
+        return (self.checkpoint + self.closed_count + self.open_count) % self.depth
+
+    @property
+    def occupancy(self):
+        return self.closed_count + self.open_count
+
+    def entries(self):
+        """Log indices from the checkpoint to the newest entry."""
+        return [(self.checkpoint + offset) % self.depth for offset in range(self.occupancy)]
+
+    def append(self, record):
+        if self.occupancy >= self.depth:
+            raise SequenceError("log overflow")
+        self.log[self.head] = LogEntry.from_record(record)
+        if self.open_count == 0:
+            step = 4 if record.kind == TYPE_IO_STORE else 0
+            self.start_pc_open = (record.pc + step) & MASK32
+        self.open_count += 1
+        if record.kind == TYPE_REGISTER:
+            self.shadow[record.rd] = record.result
+        self.crc_prev = self.crc
+        self.crc = crc_bytes(self.crc, record.vector(), RECORD_BITS)
+        self.last = record
+
+    def close(self):
+        self.signature = self.crc
+        self.closed_count = self.open_count
+        self.open_count = 0
+        self.start_pc_closed = self.start_pc_open
+        self.start_pc_open = None
+        self.crc = CRC_INIT
+        self.crc_prev = CRC_INIT
+
+    def agree(self):
+        self.checkpoint = (self.checkpoint + self.closed_count) % self.depth
+        self.closed_count = 0
+        self.start_pc_closed = None
+        self.signature = None
+
+    def drop_newest(self):
+        if self.open_count > 0:
+            self.open_count -= 1
+            self.crc = self.crc_prev
+            if self.open_count == 0:
+                self.start_pc_open = None
+        elif self.closed_count > 0:
+            self.closed_count -= 1
+            self.crc = CRC_INIT
+            self.crc_prev = CRC_INIT
+            if self.closed_count == 0:
+                self.start_pc_closed = None
+        else:
+            raise ModelGap("newest record dropped from an empty log")
+
+    def empty(self):
+        self.closed_count = 0
+        self.open_count = 0
+        self.crc = CRC_INIT
+        self.crc_prev = CRC_INIT
+        self.signature = None
+        self.start_pc_closed = None
+        self.start_pc_open = None
+
+    def write_shadow(self, rd, value):
+        if rd != 0:
+            self.shadow[rd] = value & MASK32
+
+    def snapshot(self):
+        return {
+            "checkpoint": self.checkpoint,
+            "head": self.head,
+            "closed_count": self.closed_count,
+            "open_count": self.open_count,
+            "crc": self.crc,
+            "crc_prev": self.crc_prev,
+            "start_pc_closed": self.start_pc_closed,
+            "start_pc_open": self.start_pc_open,
+            "shadow": list(self.shadow),
+            "log": [self.log[index].words() for index in self.entries()],
+        }
+
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+class Close:
+    def __init__(self, kind, counts, signatures, cycle):
+        self.kind = kind
+        self.counts = counts
+        self.signatures = signatures
+        self.cycle = cycle
+
+    def __repr__(self):
+        return "Close(%s counts=%s signatures=%s)" % (
+            self.kind, self.counts, " ".join("%08x" % value for value in self.signatures))
+
+
+class Decision:
+    def __init__(self, signatures, outcome, strikes, action):
+        self.signatures = signatures
+        self.outcome = outcome
+        self.strikes = strikes
+        self.action = action
+        self.minority = None
+        self.majority = None
+        self.restart_pc = None
+        self.dropped_newest = False
+        self.commands = {core: [] for core in CORES}
+        self.bound = 0
+        self.predicted = True
+        self.close = None
+
+    def __repr__(self):
+        text = "Decision(%s strikes=%d action=%s signatures=%s" % (
+            self.outcome, self.strikes, self.action,
+            " ".join("%08x" % value for value in self.signatures))
+        if self.minority is not None:
+            text += " minority=%d majority=%d,%d" % (self.minority, self.majority[0], self.majority[1])
+        if self.restart_pc is not None:
+            text += " restart=%08x" % self.restart_pc
+        return text + ")"
+
+
+# ----------------------------------------------------------------------------
+# The unit
+# ----------------------------------------------------------------------------
+
+class VoterResyncUnit:
+    def __init__(self, depth=LOG_DEPTH, length_latch="close"):
+        if length_latch not in ("close", "first"):
+            raise ValueError("length_latch must be close or first")
+        self.depth = depth
+        self.length_latch = length_latch
+        self.reset()
+
+    def reset(self):
+        self.lanes = [Lane(self.depth) for _ in CORES]
+        self.interval_register = self.depth // 2
+        self.length = self.interval_register
+        self.vote_pending = False
+        self.pending_close = None
+        self.strikes = 0
+        self.reset_request = False
+        self.recovery_snapshot = None
+
+    def write_interval(self, value):
+        self.interval_register = max(16, min(self.depth // 2, value & 0xFFFF))
+
+    # ------------------------------------------------------------------------
+    # Retirement
+    # ------------------------------------------------------------------------
+
+    def interval_empty(self):
+        return all(lane.open_count == 0 for lane in self.lanes)
+
+    def close_kind(self, records):
+        """The close that these records would cause: "io", "count" or None."""
+        if self.length_latch == "first" and self.interval_empty():
+            return None
+        for core, record in records.items():
+            if record.kind == TYPE_IO_STORE and self.lanes[core].open_count != 0:
+                return "io"
+        for core in records:
+            if self.lanes[core].open_count + 1 >= self.length:
+                return "count"
+        return None
+
+    def retire(self, records, cycle=None):
+        """Accept one cycle's records, a dict from core to Record.
+
+        Returns the Close of an interval closed by this cycle, or None.
+        """
+        if self.reset_request:
+            raise SequenceError("retirement accepted while the reset request is raised")
+        if not records:
+            return None
+
+        kind = self.close_kind(records)
+        if kind is not None and self.vote_pending:
+            raise SequenceError("interval closed while a vote is pending")
+
+        closed = None
+        if kind == "io":
+            closed = self._close("io", cycle)
+        if self.length_latch == "first" and self.interval_empty():
+            self.length = self.interval_register
+        for core in sorted(records):
+            self.lanes[core].append(records[core])
+        if kind == "count":
+            closed = self._close("count", cycle)
+        return closed
+
+    def _close(self, kind, cycle):
+        counts = [lane.open_count for lane in self.lanes]
+        for lane in self.lanes:
+            lane.close()
+        if self.length_latch == "close":
+            self.length = self.interval_register
+        self.vote_pending = True
+        signatures = [lane.signature for lane in self.lanes]
+        self.pending_close = Close(kind, counts, signatures, cycle)
+        return self.pending_close
+
+    # ------------------------------------------------------------------------
+    # Vote
+    # ------------------------------------------------------------------------
+
+    @staticmethod
+    def compare(signatures):
+        equal01 = signatures[0] == signatures[1]
+        equal02 = signatures[0] == signatures[2]
+        equal12 = signatures[1] == signatures[2]
+        if equal01 and equal02:
+            return UNANIMOUS, None, None
+        if equal01:
+            return TWO_AGREE, 2, (0, 1)
+        if equal02:
+            return TWO_AGREE, 1, (0, 2)
+        if equal12:
+            return TWO_AGREE, 0, (1, 2)
+        return ALL_DIFFER, None, None
+
+    def decide(self):
+        """Resolve the pending vote and run its action; None if none pends."""
+        if not self.vote_pending:
+            return None
+        signatures = [lane.signature for lane in self.lanes]
+        outcome, minority, pair = self.compare(signatures)
+        close = self.pending_close
+
+        if outcome == UNANIMOUS:
+            self.strikes = 0
+            decision = Decision(signatures, outcome, 0, ACTION_NONE)
+            for lane in self.lanes:
+                lane.agree()
+            self.vote_pending = False
+            self.pending_close = None
+            decision.close = close
+            return decision
+
+        self.strikes = min(3, self.strikes + 1)
+        self.recovery_snapshot = copy.deepcopy(self.lanes)
+        if self.strikes == 3:
+            decision = self._raise_reset_request(signatures, outcome)
+        elif self.strikes == 1 and outcome == TWO_AGREE:
+            decision = self._minority_resync(signatures, outcome, minority, pair)
+        else:
+            decision = self._full_rollback(signatures, outcome)
+        decision.close = close
+        return decision
+
+    def _raise_reset_request(self, signatures, outcome):
+        self.reset_request = True
+        return Decision(signatures, outcome, self.strikes, ACTION_RESET)
+
+    # ------------------------------------------------------------------------
+    # Minority resync
+    # ------------------------------------------------------------------------
+
+    def _minority_resync(self, signatures, outcome, minority, pair):
+        decision = Decision(signatures, outcome, self.strikes, ACTION_MINORITY)
+        decision.minority = minority
+        decision.majority = pair
+        decision.bound = 2 * self.depth + 48
+        reference, other = pair
+        lane_minority = self.lanes[minority]
+        lane_reference = self.lanes[reference]
+        newest = lane_reference.last
+        if lane_reference.occupancy == 0 or newest is None:
+            raise ModelGap("reference majority log is empty, so no restart record exists")
+
+        # Restart point
+        if newest.kind in (TYPE_STORE, TYPE_IO_STORE):
+            decision.restart_pc = (newest.pc + 4) & MASK32
+        else:
+            decision.restart_pc = newest.pc
+            decision.dropped_newest = True
+            for core in pair:
+                lane = self.lanes[core]
+                if newest.kind == TYPE_REGISTER:
+                    decision.commands[core].append(register_write(lane.last.rd, lane.last.old))
+                    lane.write_shadow(lane.last.rd, lane.last.old)
+
+        # Undo on the minority
+        for index in reversed(lane_minority.entries()):
+            command = undo_command(lane_minority.log[index])
+            if command is not None:
+                decision.commands[minority].append(command)
+
+        if decision.dropped_newest:
+            for core in pair:
+                self.lanes[core].drop_newest()
+
+        # Redo and log copy
+        for index in lane_reference.entries():
+            entry = lane_reference.log[index]
+            if entry.kind == TYPE_STORE:
+                decision.commands[minority].append(memory_write(entry.target, entry.word_new))
+            lane_minority.log[index] = copy.copy(entry)
+
+        # Register copy
+        for rd in range(1, 32):
+            value = lane_reference.shadow[rd]
+            decision.commands[minority].append(register_write(rd, value))
+            lane_minority.shadow[rd] = value
+
+        for core in CORES:
+            decision.commands[core].append(set_pc(decision.restart_pc))
+
+        # Minority lane state from the reference
+        lane_minority.checkpoint = lane_reference.checkpoint
+        lane_minority.closed_count = lane_reference.closed_count
+        lane_minority.open_count = lane_reference.open_count
+        lane_minority.crc = lane_reference.crc
+        lane_minority.crc_prev = lane_reference.crc_prev
+        lane_minority.start_pc_closed = lane_reference.start_pc_closed
+        lane_minority.start_pc_open = lane_reference.start_pc_open
+        lane_minority.last = lane_reference.last
+
+        for lane in self.lanes:
+            lane.agree()
+        self.vote_pending = False
+        self.pending_close = None
+        return decision
+
+    # ------------------------------------------------------------------------
+    # Full rollback
+    # ------------------------------------------------------------------------
+
+    def _restart_pc_vote(self):
+        if self.vote_pending:
+            starts = [lane.start_pc_closed for lane in self.lanes]
+        else:
+            starts = [lane.start_pc_open for lane in self.lanes]
+        if None not in starts:
+            return majority(*starts)
+        known = [value for value in starts if value is not None]
+        if len(known) == 2 and known[0] == known[1]:
+            return known[0]
+        raise ModelGap("interval start PC missing on a core: %s" % starts)
+
+    def _full_rollback(self, signatures, outcome):
+        decision = Decision(signatures, outcome, self.strikes, ACTION_FULL)
+        decision.bound = self.depth + 14
+        decision.restart_pc = self._restart_pc_vote()
+        for core in CORES:
+            lane = self.lanes[core]
+            for index in reversed(lane.entries()):
+                entry = lane.log[index]
+                command = undo_command(entry)
+                if command is None:
+                    continue
+                decision.commands[core].append(command)
+                if entry.kind == TYPE_REGISTER:
+                    lane.write_shadow(entry.target, entry.word_old)
+            decision.commands[core].append(set_pc(decision.restart_pc))
+            lane.empty()
+        self.vote_pending = False
+        self.pending_close = None
+        return decision
+
+    # ------------------------------------------------------------------------
+    # Recovery cut short on its bound
+    # ------------------------------------------------------------------------
+
+    def abort(self):
+        """Escalate a recovery that ran past its bound.
+
+        The state goes back to the one before the recovery.  The returned
+        Decision carries no predicted commands (predicted is False).
+        """
+        if self.recovery_snapshot is None:
+            raise SequenceError("abort without a recovery")
+        self.lanes = copy.deepcopy(self.recovery_snapshot)
+        self.vote_pending = True
+        self.strikes = min(3, self.strikes + 1)
+        signatures = [lane.signature for lane in self.lanes]
+        if self.strikes == 3:
+            decision = self._raise_reset_request(signatures, "aborted")
+            self.vote_pending = False
+            return decision
+        decision = Decision(signatures, "aborted", self.strikes, ACTION_FULL)
+        decision.bound = self.depth + 14
+        decision.predicted = False
+        return decision
+
+    def resynchronise(self, observed):
+        """Finish an unpredicted full rollback from the commands seen.
+
+        observed maps each core to the commands taken on its port since the
+        recovery started.  Register writes land in the shadows, and the logs
+        are left empty as after any full rollback.
+        """
+        for core in CORES:
+            lane = self.lanes[core]
+            for command in observed.get(core, []):
+                if command.op == OP_REGISTER:
+                    lane.write_shadow(command.addr & 0x1F, command.data)
+            lane.empty()
+        self.vote_pending = False
+        self.pending_close = None
+        self.recovery_snapshot = None
+
+    def snapshot(self):
+        return {
+            "interval_register": self.interval_register,
+            "length": self.length,
+            "vote_pending": self.vote_pending,
+            "strikes": self.strikes,
+            "reset_request": self.reset_request,
+            "lanes": [lane.snapshot() for lane in self.lanes],
+        }
+
+
+# ----------------------------------------------------------------------------
+# Self-test of the CRC
+# ----------------------------------------------------------------------------
+
+# CRC-32C check value of the ASCII string 123456789 in its usual reflected
+# form with final XOR.  The unit's CRC is the bit mirror of that register
+# without the final XOR when each input byte is fed mirrored.
+CHECK_STRING = b"123456789"
+CHECK_REFLECTED = 0xE3069283
+CHECK_FORWARD = 0x3EB69F38
+
+# Record used by the self-test, with its signature from an initial register
+# of all ones.  The figure was computed by the bit loop and again by a
+# reflected loop (polynomial 0x82F63B78) over the mirrored vector.
+TEST_RECORD = Record(pc=0x00001000, rd=5, result=0xDEADBEEF, st_addr=0x20000004,
+                     st_data=0x00AB0000, st_mask=0x4, old=0x12345678, io=1)
+TEST_RECORD_CRC = 0xD19E5947
+
+
+def self_test():
+    failures = []
+
+    mirrored = 0
+    for byte in CHECK_STRING:
+        mirrored = (mirrored << 8) | bit_reverse(byte, 8)
+    width = 8 * len(CHECK_STRING)
+    forward_bits = crc_bits(CRC_INIT, mirrored, width)
+    forward_bytes = crc_bytes(CRC_INIT, mirrored, width)
+    from_reflected = bit_reverse(CHECK_REFLECTED ^ MASK32, 32)
+    if not forward_bits == forward_bytes == from_reflected == CHECK_FORWARD:
+        failures.append("check string: bits %08x bytes %08x from reflected %08x typed %08x"
+                        % (forward_bits, forward_bytes, from_reflected, CHECK_FORWARD))
+
+    vector = TEST_RECORD.vector()
+    if vector >> (RECORD_BITS - 32) != TEST_RECORD.pc or vector & 1 != TEST_RECORD.io:
+        failures.append("record vector layout")
+    record_bits = crc_bits(CRC_INIT, vector, RECORD_BITS)
+    record_bytes = crc_bytes(CRC_INIT, vector, RECORD_BITS)
+    if not record_bits == record_bytes == TEST_RECORD_CRC:
+        failures.append("test record: bits %08x bytes %08x typed %08x"
+                        % (record_bits, record_bytes, TEST_RECORD_CRC))
+
+    # Linearity over GF(2) in the state, as the two-stage hardware uses it
+    zero_state = crc_bits(0, vector, RECORD_BITS)
+    state_only = crc_bits(CRC_INIT, 0, RECORD_BITS)
+    if zero_state ^ state_only != record_bits:
+        failures.append("superposition of state and record terms")
+
+    return failures
+
+
+if __name__ == "__main__":
+    problems = self_test()
+    for problem in problems:
+        print("CRC SELF-TEST FAIL: " + problem)
+    if problems:
+        sys.exit(1)
+    print("CRC self-test passed")
