@@ -1,0 +1,262 @@
+# ==============================================================================
+# floorplan.tcl : outline, log macro rows, keep-outs and pins
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# ------------------------------------------------------------------------------
+# Measured area
+# ------------------------------------------------------------------------------
+# Flops are counted at the area of their scan twins, which replace them right
+# after this step, so that the outline holds the scanned netlist.
+foreach lib [$db getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_w     [um [$site getWidth]]
+set row_h      [um [$site getHeight]]
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_w      [um [$tap_master getWidth]]
+
+set cell_area  0.0
+set scan_extra 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regsub {__df} [$master getName] {__sdf} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set scan_extra [expr {$scan_extra + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Log macros by lane
+# ------------------------------------------------------------------------------
+set lanes {{} {} {}}
+foreach inst $macros {
+  if {![regexp {(?:u_log|lane\\?\[)(\d)(?:\\?\])?[./].*u_macro$} [$inst getName] -> lane]} {
+    utl::error FLW 1 "Macro [$inst getName] is not a log macro."
+  }
+  lset lanes $lane [lsort [concat [lindex $lanes $lane] [list [$inst getName]]]]
+}
+foreach lane {0 1 2} {
+  if {[llength [lindex $lanes $lane]] != 3} {
+    utl::error FLW 2 "Lane $lane has [llength [lindex $lanes $lane]] log macros, not 3."
+  }
+}
+
+set macro_master [[lindex $macros 0] getMaster]
+set macro_w      [um [$macro_master getWidth]]
+set macro_h      [um [$macro_master getHeight]]
+set macro_area   [expr {[llength $macros] * $macro_w * $macro_h}]
+
+# ------------------------------------------------------------------------------
+# Core outline
+# ------------------------------------------------------------------------------
+# Utilization counts cells, taps and macros over the core. Taps stand one in
+# every two tap distances of each row that is not under a macro.
+set target     [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect     $::env(CORE_ASPECT_RATIO)
+set tap_share  [expr {$tap_w / 28.0}]
+set std_area   [expr {$cell_area + $scan_extra}]
+set core_area  [expr {($std_area + $macro_area * (1.0 - $tap_share)) / ($target - $tap_share)}]
+
+set core_w [snap_down [expr {sqrt($core_area / $aspect)}] $site_w]
+set core_h [snap_down [expr {$core_w * $aspect}] $row_h]
+
+# ------------------------------------------------------------------------------
+# Macro row fit
+# ------------------------------------------------------------------------------
+# Each lane's three macros stand in one row, flush with the east core edge,
+# and the lane's logic strip takes the rest of the width.
+set strip_min $::env(FLOORPLAN_STRIP_MIN_UM)
+set gap_max   $::env(FLOORPLAN_GAP_MAX_UM)
+set gap_min   $::env(FLOORPLAN_GAP_MIN_UM)
+
+set gap [expr {min($gap_max, ($core_w - 3 * $macro_w - $strip_min) / 2.0)}]
+set gap [snap_down $gap $site_w]
+if {$gap < $gap_min} {
+  utl::error FLW 3 [format "Macro row of %.2f um and %.0f um strip exceed the core width of %.2f um." \
+    [expr {3 * $macro_w + 2 * $gap_min}] $strip_min $core_w]
+}
+set strip [expr {$core_w - 3 * $macro_w - 2 * $gap}]
+
+set channel_h [expr {($core_h - 3 * $macro_h) / 4.0}]
+if {$channel_h < 100.0} {
+  utl::error FLW 4 [format "Channels of %.1f um between macro rows are too narrow." $channel_h]
+}
+
+# ------------------------------------------------------------------------------
+# Die and rows
+# ------------------------------------------------------------------------------
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_w) * $site_w}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_h) * $row_h}]
+set core_x0  $margin_x
+set core_y0  $margin_y
+set core_x1  [expr {$core_x0 + $core_w}]
+set core_y1  [expr {$core_y0 + $core_h}]
+set die_x1   [expr {$core_x1 + $margin_x}]
+set die_y1   [expr {$core_y1 + $margin_y}]
+
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+initialize_floorplan \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site      $::env(PLACE_SITE)
+
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
+  source $::env(MAKE_TRACKS)
+} else {
+  source $::env(PLATFORM_DIR)/make_tracks.tcl
+}
+
+utl::info FLW 10 [format "Cells %.0f um2 (scan %+.0f), macros %.0f um2." $cell_area $scan_extra $macro_area]
+utl::info FLW 11 [format "Core %.2f x %.2f um, die %.2f x %.2f um." $core_w $core_h $die_x1 $die_y1]
+utl::info FLW 12 [format "West strip %.2f um, macro gaps %.2f um, channels %.1f um." $strip $gap $channel_h]
+
+# ------------------------------------------------------------------------------
+# Macro rows
+# ------------------------------------------------------------------------------
+# North to south: lane 0 channel, row 0 (MX), shared read channel, row 1 (R0),
+# lane 1 channel, row 2 (R0), lane 2 channel. Write ports sit on the bottom
+# edge in R0, so each row's write side faces its own lane's channel and its
+# read side the channel that it shares with a neighbour.
+#
+# Each top edge sits 0.8 to 1.5 um above a multiple of 6.9 um, where the router
+# finds the SRAM pins; the bottom edge stays on a row boundary.
+proc macro_bottom {nominal core_y0 row_h macro_h} {
+  set base [expr {round(($nominal - $core_y0) / $row_h)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set y   [expr {$core_y0 + ($base + $step) * $row_h}]
+    set top [expr {$y + $macro_h}]
+    set rem [expr {$top - 6.9 * floor($top / 6.9)}]
+    if {$rem >= 0.8 && $rem <= 1.5} {
+      return $y
+    }
+  }
+  utl::error FLW 5 "No macro row position near $nominal um meets the 6.9 um rule."
+}
+
+set row_bottom [dict create]
+dict set row_bottom 2 [macro_bottom [expr {$core_y0 + $channel_h}] $core_y0 $row_h $macro_h]
+dict set row_bottom 1 [macro_bottom [expr {$core_y0 + 2 * $channel_h + $macro_h}] $core_y0 $row_h $macro_h]
+dict set row_bottom 0 [macro_bottom [expr {$core_y0 + 3 * $channel_h + 2 * $macro_h}] $core_y0 $row_h $macro_h]
+set row_orient [dict create 0 MX 1 R0 2 R0]
+
+foreach lane {0 1 2} {
+  set y [dict get $row_bottom $lane]
+  set x [expr {$core_x1 - 3 * $macro_w - 2 * $gap}]
+  foreach name [lindex $lanes $lane] {
+    place_macro -macro_name $name -location [list $x $y] \
+      -orientation [dict get $row_orient $lane] -exact
+    [$block findInst $name] setPlacementStatus LOCKED
+    set x [expr {$x + $macro_w + $gap}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+# Soft blockages fill each gap between macros and reach into the channels
+# above and below, because routes fan out of a gap there and the placer would
+# otherwise crowd the gap's mouths.
+set mouth 20.0
+foreach lane {0 1 2} {
+  set y0 [expr {[dict get $row_bottom $lane] - $mouth}]
+  set y1 [expr {[dict get $row_bottom $lane] + $macro_h + $mouth}]
+  foreach gap_index {1 2} {
+    set gx0 [expr {$core_x1 - (3 - $gap_index) * ($macro_w + $gap)}]
+    set gx1 [expr {$gx0 + $gap}]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($gx0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($gx1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Band edges lie in the middle of the channels between the rows.
+set band_top [dict create \
+  0 $core_y1 \
+  1 [expr {([dict get $row_bottom 1] + $macro_h + [dict get $row_bottom 0]) / 2.0}] \
+  2 [expr {([dict get $row_bottom 2] + $macro_h + [dict get $row_bottom 1]) / 2.0}]]
+set band_bottom [dict create \
+  0 [dict get $band_top 1] \
+  1 [dict get $band_top 2] \
+  2 $core_y0]
+
+set west_layer  met3
+set north_layer met2
+
+# The valid, I/O and stall pins of all three cores stand together at the
+# middle of the west edge, beside the stall control.
+set track_y0  0.34
+set track_y   0.68
+set mid_y     [expr {($core_y0 + $core_y1) / 2.0}]
+set stall_pins {}
+foreach core {0 1 2} {
+  lappend stall_pins ret${core}_valid ret${core}_io ret${core}_stall
+}
+set pin_pitch [expr {4 * $track_y}]
+set first_y   [expr {$mid_y + ([llength $stall_pins] - 1) / 2.0 * $pin_pitch}]
+set first_y   [expr {$track_y0 + round(($first_y - $track_y0) / $track_y) * $track_y}]
+set index 0
+foreach name $stall_pins {
+  place_pin -pin_name $name -layer $west_layer \
+    -location [list 0 [expr {$first_y - $index * $pin_pitch}]] -force_to_die_boundary
+  incr index
+}
+set window_lo [expr {$first_y - ([llength $stall_pins] - 1) * $pin_pitch - 10.0}]
+set window_hi [expr {$first_y + 10.0}]
+
+# Retire and restore pins per core, each in its own band
+foreach core {0 1 2} {
+  set names {}
+  foreach port [get_ports [list ret${core}_* restore${core}_*]] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $stall_pins $name] < 0} {
+      lappend names $name
+    }
+  }
+  set_io_pin_constraint -pin_names $names \
+    -region [format "left:%.2f-%.2f" [dict get $band_bottom $core] [dict get $band_top $core]]
+}
+
+# APB, clocks, resets, status and scan on the north edge above the west strip
+set north {}
+foreach port [get_ports {apb_* clk pclk rst_n presetn irq reset_req scan_* test_mode}] {
+  lappend north [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $north \
+  -region [format "top:%.2f-%.2f" $core_x0 [expr {$core_x0 + $strip}]]
+
+place_pins -hor_layers $west_layer -ver_layers $north_layer \
+  -corner_avoidance 20 \
+  -exclude [format "left:%.2f-%.2f" $window_lo $window_hi]
