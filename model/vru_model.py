@@ -32,8 +32,8 @@ Not modelled:
   - the cycle at which an interval length write reaches the core domain
     (the write is taken to apply from the next interval opened after it)
 
-The interval length is latched at reset and at every close, or, with
-length_latch="first", when the first record enters an empty interval.  The
+The interval length is latched when the first record enters an empty
+interval, or, with length_latch="close", at reset and at every close.  The
 undo of the minority starts at its own newest entry, before the newest
 record is dropped from the other lanes.
 """
@@ -104,7 +104,7 @@ CRC_TABLE = _byte_table()
 
 
 def crc_bytes(crc, value, width):
-    # Leading bits that do not fill a byte go through the bit loop first.
+    # Bits ahead of the first whole byte go through the bit loop.
     head = width % 8
     if head:
         crc = crc_bits(crc, value >> (width - head), head)
@@ -141,8 +141,10 @@ class Record:
 
     @property
     def kind(self):
+        if self.io:
+            return TYPE_IO_STORE
         if self.st_mask != 0:
-            return TYPE_IO_STORE if self.io else TYPE_STORE
+            return TYPE_STORE
         if self.rd != 0:
             return TYPE_REGISTER
         return TYPE_NONE
@@ -396,7 +398,7 @@ class Decision:
 # ----------------------------------------------------------------------------
 
 class VoterResyncUnit:
-    def __init__(self, depth=LOG_DEPTH, length_latch="close"):
+    def __init__(self, depth=LOG_DEPTH, length_latch="first"):
         if length_latch not in ("close", "first"):
             raise ValueError("length_latch must be close or first")
         self.depth = depth
@@ -482,10 +484,12 @@ class VoterResyncUnit:
         equal12 = signatures[1] == signatures[2]
         if equal01 and equal02:
             return UNANIMOUS, None, None
+        # The reference is the core after the minority in rotation, so that
+        # every lane's shadow and log can be the source of a copy.
         if equal01:
             return TWO_AGREE, 2, (0, 1)
         if equal02:
-            return TWO_AGREE, 1, (0, 2)
+            return TWO_AGREE, 1, (2, 0)
         if equal12:
             return TWO_AGREE, 0, (1, 2)
         return ALL_DIFFER, None, None
