@@ -8,6 +8,7 @@
     "rtl/vru_signature.sv",
     "rtl/vru_shadow_regfile.sv",
     "rtl/vru_apb_regs.sv",
+    "rtl/vru_stall_gate.sv",
     "rtl/vru_stall_control.sv",
     "rtl/vru_retire_port.sv",
     "rtl/vru_undo_log.sv",

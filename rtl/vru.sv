@@ -152,13 +152,14 @@ module vru #(
   logic                  close_after;
   logic                  restart_wait;
   logic [2:0][PTR_W-1:0] count;
-  logic [2:0][PTR_W-1:0] count_next;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]           interval_length;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  hold_next;
-  logic                  pending_next;
+  logic                  pending_hold;
   logic                  recovery_done;
+  logic [2:0]            load_en;
+  logic [2:0][PTR_W-1:0] load_count;
 
   vru_stall_control #(
     .COUNT_W (PTR_W)
@@ -167,18 +168,18 @@ module vru #(
     .rst_n           (core_rst_n),
     .ret_valid       (ret_valid),
     .ret_io          (ret_io),
-    .ret_st_mask     (ret_st_mask),
-    .count           (count),
-    .count_next      (count_next),
     .interval_length (interval_length[PTR_W:0]),
+    .load_en         (load_en),
+    .load_count      (load_count),
     .hold_next       (hold_next),
-    .pending_next    (pending_next),
+    .pending_hold    (pending_hold),
     .recovery_done   (recovery_done),
     .stall           (stall),
     .accept          (accept),
     .close_before    (close_before),
     .close_after     (close_after),
-    .restart_wait    (restart_wait)
+    .restart_wait    (restart_wait),
+    .count           (count)
   );
 
   assign ret0_stall = stall;
@@ -229,7 +230,7 @@ module vru #(
     .reference            (reference),
     .advance              (advance),
     .pending              (pending),
-    .pending_next         (pending_next),
+    .pending_hold         (pending_hold),
     .recovery             (recovery),
     .hold_next            (hold_next),
     .reset_req            (reset_req),
@@ -276,11 +277,9 @@ module vru #(
   logic [31:0]            copy_old;
   logic [31:0]            copy_new;
 
-  logic [2:0]             load_en;
   logic [2:0][PTR_W-1:0]  load_head;
   logic [2:0][PTR_W-1:0]  load_close_index;
   logic [2:0][PTR_W-1:0]  load_checkpoint;
-  logic [2:0][PTR_W-1:0]  load_count;
   logic [2:0][31:0]       load_start_closed;
   logic [2:0][31:0]       load_start_open;
   logic [2:0][31:0]       load_last_pc;
@@ -364,9 +363,6 @@ module vru #(
       .clk               (clk),
       .rst_n             (core_rst_n),
       .scan_en           (scan_en),
-      .accept            (accept[k]),
-      .close_before      (close_before),
-      .close_after       (close_after),
       .rec_valid         (rec_valid[k]),
       .rec_type          (rec_type[k]),
       .rec_pc            (rec_pc[k]),
@@ -392,7 +388,6 @@ module vru #(
       .load_head         (load_head[k]),
       .load_close_index  (load_close_index[k]),
       .load_checkpoint   (load_checkpoint[k]),
-      .load_count        (load_count[k]),
       .load_start_closed (load_start_closed[k]),
       .load_start_open   (load_start_open[k]),
       .load_last_pc      (load_last_pc[k]),
@@ -402,8 +397,6 @@ module vru #(
       .head              (head[k]),
       .close_index       (close_index[k]),
       .checkpoint        (checkpoint[k]),
-      .count             (count[k]),
-      .count_next        (count_next[k]),
       .occupancy         (occupancy[k]),
       .start_closed      (start_closed[k]),
       .start_open        (start_open[k]),

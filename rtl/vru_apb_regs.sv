@@ -123,11 +123,25 @@ module vru_apb_regs #(
 
   // Handshake and response
   // A request left open when the core domain enters reset is answered here
-  // with an error, and its request is withdrawn.
+  // with an error, and its request is withdrawn. The request is written as
+  // set and clear terms, so that no state leaves it undefined.
+  logic request_set;
+  logic request_clear;
+
+  assign request_set   = (bridge_state == IDLE) & start & core_running;
+  assign request_clear = (bridge_state == REQUEST) & (acknowledge_seen | ~core_running);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_set | (request & ~request_clear);
+    end
+  end
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       bridge_state <= RELEASE;
-      request      <= 1'b0;
       done         <= 1'b0;
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
@@ -140,7 +154,6 @@ module vru_apb_regs #(
       case (bridge_state)
         IDLE: begin
           if (start && core_running) begin
-            request      <= 1'b1;
             bridge_state <= REQUEST;
           end else if (start) begin
             apb_pready  <= 1'b1;
@@ -153,13 +166,11 @@ module vru_apb_regs #(
             apb_pready   <= 1'b1;
             apb_pslverr  <= held_error;
             apb_prdata   <= held_rdata;
-            request      <= 1'b0;
             done         <= 1'b1;
             bridge_state <= RELEASE;
           end else if (!core_running) begin
             apb_pready   <= 1'b1;
             apb_pslverr  <= 1'b1;
-            request      <= 1'b0;
             bridge_state <= RELEASE;
           end
         end
@@ -221,10 +232,8 @@ module vru_apb_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= access | (acknowledge & request_seen);
     end
   end
 

@@ -133,27 +133,103 @@ module vru_resync_sequencer #(
   logic [1:0]  core_m;
   logic [1:0]  core_a;
   logic        drop_last;
+  logic        undo_newest;
   logic        last_in_closed;
   logic [31:0] restart_pc;
   logic [15:0] cycles;
 
   logic        starting;
   logic        all_drained;
-  logic        pc_all_taken;
+  logic [2:0]  pc_waiting;
   logic        finished;
   logic        over_bound;
   logic [15:0] bound;
 
   assign starting = start_minority | start_full;
 
-  assign bound = mode_minority ? 16'(MINORITY_BOUND) : 16'(FULL_BOUND);
+  // The set-PC takes are registered before the recovery ends, so that no
+  // ready input reaches the voter or the stall flags. The end and the bound
+  // check therefore come one cycle after the last take.
+  assign bound = mode_minority ? 16'(MINORITY_BOUND + 1) : 16'(FULL_BOUND + 1);
 
   assign over_bound = (state != IDLE) && (cycles == bound) && !finished;
 
-  assign finished = (state == SET_PC) && pc_all_taken;
+  assign finished = (state == SET_PC) && (pc_waiting == 3'b000);
 
   assign recovery_done  = finished;
   assign recovery_abort = over_bound;
+
+  // ==========================================================================
+  // Reference and minority views
+  // ==========================================================================
+
+  // Core numbers are two bits wide, so every read by core number is an
+  // explicit choice, and the unused code reads core 0.
+  function automatic logic [31:0] pick_word(input logic [2:0][31:0] values, input logic [1:0] core);
+    case (core)
+      2'd1:    return values[1];
+      2'd2:    return values[2];
+      default: return values[0];
+    endcase
+  endfunction
+
+  function automatic logic [PTR_W-1:0] pick_pointer(input logic [2:0][PTR_W-1:0] values, input logic [1:0] core);
+    case (core)
+      2'd1:    return values[1];
+      2'd2:    return values[2];
+      default: return values[0];
+    endcase
+  endfunction
+
+  function automatic logic [4:0] pick_register(input logic [2:0][4:0] values, input logic [1:0] core);
+    case (core)
+      2'd1:    return values[1];
+      2'd2:    return values[2];
+      default: return values[0];
+    endcase
+  endfunction
+
+  function automatic logic [1:0] pick_type(input logic [2:0][1:0] values, input logic [1:0] core);
+    case (core)
+      2'd1:    return values[1];
+      2'd2:    return values[2];
+      default: return values[0];
+    endcase
+  endfunction
+
+  logic [PTR_W-1:0]  a_head;
+  logic [PTR_W-1:0]  a_checkpoint;
+  logic [PTR_W-1:0]  a_close_index;
+  logic [PTR_W-1:0]  a_count;
+  logic [31:0]       a_start_closed;
+  logic [31:0]       a_start_open;
+  logic [31:0]       a_last_pc;
+  logic [1:0]        a_last_type;
+  logic [4:0]        a_last_rd;
+  logic [31:0]       a_last_old;
+  logic [31:0]       a_crc;
+  logic [31:0]       a_crc_prev;
+  logic [31:0]       a_read_address;
+  logic [31:0]       a_read_old;
+  logic [31:0]       a_read_new;
+  logic [31:0]       a_shadow;
+
+  assign a_head         = pick_pointer(head, core_a);
+  assign a_checkpoint   = pick_pointer(checkpoint, core_a);
+  assign a_close_index  = pick_pointer(close_index, core_a);
+  assign a_count        = pick_pointer(count, core_a);
+  assign a_start_closed = pick_word(start_closed, core_a);
+  assign a_start_open   = pick_word(start_open, core_a);
+  assign a_last_pc      = pick_word(last_pc, core_a);
+  assign a_last_type    = pick_type(last_type, core_a);
+  assign a_last_rd      = pick_register(last_rd, core_a);
+  assign a_last_old     = pick_word(last_old, core_a);
+  assign a_crc          = pick_word(crc, core_a);
+  assign a_crc_prev     = pick_word(crc_prev, core_a);
+  assign a_read_address = pick_word(read_address, core_a);
+  assign a_read_old     = pick_word(read_old, core_a);
+  assign a_read_new     = pick_word(read_new, core_a);
+  assign a_shadow       = pick_word(shadow_read_data, core_a);
 
   // ==========================================================================
   // Preparation
@@ -164,14 +240,11 @@ module vru_resync_sequencer #(
   logic              a_has_entries;
   logic              drop_candidate;
   logic [PTR_W-1:0]  a_occupancy;
-  logic [31:0]       a_last_pc;
   logic [31:0]       majority_start;
 
-  assign a_occupancy    = head[core_a] - checkpoint[core_a];
+  assign a_occupancy    = a_head - a_checkpoint;
   assign a_has_entries  = a_occupancy != '0;
-  assign a_last_pc      = last_pc[core_a];
-  assign drop_candidate = a_has_entries
-                          && (last_type[core_a] == TYPE_NONE || last_type[core_a] == TYPE_REGISTER);
+  assign drop_candidate = a_has_entries && (a_last_type == TYPE_NONE || a_last_type == TYPE_REGISTER);
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
@@ -184,6 +257,17 @@ module vru_resync_sequencer #(
                             | (start_open[0][b] & start_open[2][b])
                             | (start_open[1][b] & start_open[2][b]);
       end
+    end
+  end
+
+  // The dropped register record is undone on the majority ports in the first
+  // issue cycle, from a flag registered here, so that the choice of the
+  // reference core stays off the shadow register and restore port inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      undo_newest <= 1'b0;
+    end else begin
+      undo_newest <= (state == PREPARE) && mode_minority && drop_candidate && (a_last_type == TYPE_REGISTER);
     end
   end
 
@@ -214,7 +298,7 @@ module vru_resync_sequencer #(
           state <= ISSUE;
           if (mode_minority) begin
             drop_last      <= drop_candidate;
-            last_in_closed <= head[core_a] == close_index[core_a];
+            last_in_closed <= a_head == a_close_index;
             restart_pc     <= drop_candidate ? a_last_pc : a_last_pc + 32'd4;
           end else begin
             drop_last      <= 1'b0;
@@ -268,12 +352,35 @@ module vru_resync_sequencer #(
     end
   end
 
-  // The redo and the register copy only run on the minority port, after its undo.
-  assign issue_redo = (state == ISSUE) && mode_minority && can_issue[core_m]
-                      && (undo_left[core_m] == '0) && (redo_left != '0);
+  logic              m_can_issue;
+  logic              m_undo_done;
+  logic [ADDR_W-1:0] m_copy_index;
 
-  assign issue_register = (state == ISSUE) && mode_minority && can_issue[core_m]
-                          && (undo_left[core_m] == '0) && (redo_left == '0) && (register_left != '0);
+  always_comb begin
+    case (core_m)
+      2'd1: begin
+        m_can_issue  = can_issue[1];
+        m_undo_done  = undo_left[1] == '0;
+        m_copy_index = tag2[1].index;
+      end
+      2'd2: begin
+        m_can_issue  = can_issue[2];
+        m_undo_done  = undo_left[2] == '0;
+        m_copy_index = tag2[2].index;
+      end
+      default: begin
+        m_can_issue  = can_issue[0];
+        m_undo_done  = undo_left[0] == '0;
+        m_copy_index = tag2[0].index;
+      end
+    endcase
+  end
+
+  // The redo and the register copy only run on the minority port, after its undo.
+  assign issue_redo = (state == ISSUE) && mode_minority && m_can_issue && m_undo_done && (redo_left != '0);
+
+  assign issue_register = (state == ISSUE) && mode_minority && m_can_issue && m_undo_done
+                          && (redo_left == '0) && (register_left != '0);
 
   assign issue_done = (undo_left == '0) && (redo_left == '0) && (register_left == '0);
 
@@ -311,7 +418,7 @@ module vru_resync_sequencer #(
           undo_left[k] <= '0;
         end
       end
-      redo_index     <= checkpoint[core_a][ADDR_W-1:0];
+      redo_index     <= a_checkpoint[ADDR_W-1:0];
       redo_left      <= mode_minority ? a_occupancy - PTR_W'(drop_candidate) : '0;
       register_left  <= mode_minority ? 5'd31 : 5'd0;
       register_index <= 5'd1;
@@ -370,7 +477,7 @@ module vru_resync_sequencer #(
   logic [31:0] shadow_data;
 
   always_ff @(posedge clk) begin
-    shadow_data <= shadow_read_data[core_a];
+    shadow_data <= a_shadow;
   end
 
   // ==========================================================================
@@ -387,9 +494,9 @@ module vru_resync_sequencer #(
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       if (tag2[p].kind == KIND_REDO) begin
-        word_address[p] = read_address[core_a];
-        word_old[p]     = read_old[core_a];
-        word_new[p]     = read_new[core_a];
+        word_address[p] = a_read_address;
+        word_old[p]     = a_read_old;
+        word_new[p]     = a_read_new;
       end else begin
         word_address[p] = read_address[p];
         word_old[p]     = read_old[p];
@@ -436,8 +543,7 @@ module vru_resync_sequencer #(
       endcase
 
       // Undo of the dropped record on both majority cores
-      if (state == PREPARE && mode_minority && drop_candidate && last_type[core_a] == TYPE_REGISTER
-          && core_m != 2'(p)) begin
+      if (undo_newest && core_m != 2'(p)) begin
         shadow_write_en[p]   = 1'b1;
         shadow_write_addr[p] = last_rd[p];
         shadow_write_data[p] = last_old[p];
@@ -447,10 +553,10 @@ module vru_resync_sequencer #(
 
   // Every redo entry is copied into the minority's log at the same index.
   always_comb begin
-    copy_index   = tag2[core_m].index;
-    copy_address = read_address[core_a];
-    copy_old     = read_old[core_a];
-    copy_new     = read_new[core_a];
+    copy_index   = m_copy_index;
+    copy_address = a_read_address;
+    copy_old     = a_read_old;
+    copy_new     = a_read_new;
     for (int k = 0; k < 3; k++) begin
       copy_en[k] = tag2[k].valid && tag2[k].kind == KIND_REDO;
     end
@@ -473,7 +579,6 @@ module vru_resync_sequencer #(
   logic [2:0]                      undo_last_load;
   logic                            set_pc_load;
   command_t [2:0]                  single;
-  logic [2:0]                      pc_waiting;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
@@ -484,8 +589,7 @@ module vru_resync_sequencer #(
       direct[p]      = output_free[p] && (queue_count[p] == '0) && command_valid[p];
       push[p]        = command_valid[p] && !direct[p];
 
-      undo_last_load[p] = (state == PREPARE) && mode_minority && drop_candidate
-                          && (last_type[core_a] == TYPE_REGISTER) && (core_m != 2'(p));
+      undo_last_load[p] = undo_newest && (core_m != 2'(p));
 
       single[p].op   = undo_last_load[p] ? OP_REGISTER : OP_SET_PC;
       single[p].addr = undo_last_load[p] ? {27'd0, last_rd[p]} : restart_pc;
@@ -496,8 +600,6 @@ module vru_resync_sequencer #(
   assign all_drained = (state == ISSUE) && issue_done && (&port_idle);
 
   assign set_pc_load = all_drained && !over_bound;
-
-  assign pc_all_taken = (pc_waiting & ~taken) == 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -576,18 +678,24 @@ module vru_resync_sequencer #(
   // After a rollback every log is empty at its checkpoint.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [1:0]       source;
+      logic             from_reference;
+      logic [PTR_W-1:0] source_head;
+      logic [PTR_W-1:0] source_close_index;
+      logic [PTR_W-1:0] source_count;
       logic [PTR_W-1:0] new_head;
-      source   = (mode_minority && core_m == 2'(k)) ? core_a : 2'(k);
-      new_head = head[source] - PTR_W'(drop_last);
+      from_reference     = mode_minority && core_m == 2'(k);
+      source_head        = from_reference ? a_head : head[k];
+      source_close_index = from_reference ? a_close_index : close_index[k];
+      source_count       = from_reference ? a_count : count[k];
+      new_head           = source_head - PTR_W'(drop_last);
 
       load_en[k]           = finished;
-      load_start_closed[k] = start_closed[source];
-      load_start_open[k]   = start_open[source];
-      load_last_pc[k]      = last_pc[source];
-      load_last_type[k]    = last_type[source];
-      load_last_rd[k]      = last_rd[source];
-      load_last_old[k]     = last_old[source];
+      load_start_closed[k] = from_reference ? a_start_closed : start_closed[k];
+      load_start_open[k]   = from_reference ? a_start_open : start_open[k];
+      load_last_pc[k]      = from_reference ? a_last_pc : last_pc[k];
+      load_last_type[k]    = from_reference ? a_last_type : last_type[k];
+      load_last_rd[k]      = from_reference ? a_last_rd : last_rd[k];
+      load_last_old[k]     = from_reference ? a_last_old : last_old[k];
 
       if (!mode_minority) begin
         load_head[k]        = checkpoint[k];
@@ -601,9 +709,9 @@ module vru_resync_sequencer #(
         load_count[k]       = '0;
       end else begin
         load_head[k]        = new_head;
-        load_close_index[k] = close_index[source];
-        load_checkpoint[k]  = close_index[source];
-        load_count[k]       = count[source] - PTR_W'(drop_last);
+        load_close_index[k] = source_close_index;
+        load_checkpoint[k]  = source_close_index;
+        load_count[k]       = source_count - PTR_W'(drop_last);
       end
     end
   end
@@ -614,11 +722,11 @@ module vru_resync_sequencer #(
       crc_load_value = CRC_INIT;
       crc_load_prev  = CRC_INIT;
     end else if (drop_last) begin
-      crc_load_value = crc_prev[core_a];
+      crc_load_value = a_crc_prev;
       crc_load_prev  = CRC_INIT;
     end else begin
-      crc_load_value = crc[core_a];
-      crc_load_prev  = crc_prev[core_a];
+      crc_load_value = a_crc;
+      crc_load_prev  = a_crc_prev;
     end
   end
 
@@ -635,7 +743,7 @@ module vru_resync_sequencer #(
       event_resync_done   <= finished && mode_minority;
       event_rollback_done <= finished && !mode_minority;
       if (finished) begin
-        last_recovery_cycles <= cycles;
+        last_recovery_cycles <= cycles - 16'd1;
       end
     end
   end

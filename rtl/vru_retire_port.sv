@@ -68,9 +68,13 @@ module vru_retire_port (
   // Type decode
   // ==========================================================================
 
+  // The I/O flag alone marks a device store, so that the stall cone needs
+  // no byte mask.
   always_comb begin
-    if (st_mask != 4'b0000) begin
-      rec_type = io ? TYPE_IO_STORE : TYPE_STORE;
+    if (io) begin
+      rec_type = TYPE_IO_STORE;
+    end else if (st_mask != 4'b0000) begin
+      rec_type = TYPE_STORE;
     end else if (rec_rd != 5'd0) begin
       rec_type = TYPE_REGISTER;
     end else begin

@@ -12,11 +12,6 @@ module vru_undo_log #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Acceptance cycle
-  input  logic              accept,
-  input  logic              close_before,
-  input  logic              close_after,
-
   // Registered record
   input  logic              rec_valid,
   input  logic [1:0]        rec_type,
@@ -51,7 +46,6 @@ module vru_undo_log #(
   input  logic [PTR_W-1:0]  load_head,
   input  logic [PTR_W-1:0]  load_close_index,
   input  logic [PTR_W-1:0]  load_checkpoint,
-  input  logic [PTR_W-1:0]  load_count,
   input  logic [31:0]       load_start_closed,
   input  logic [31:0]       load_start_open,
   input  logic [31:0]       load_last_pc,
@@ -63,8 +57,6 @@ module vru_undo_log #(
   output logic [PTR_W-1:0]  head,
   output logic [PTR_W-1:0]  close_index,
   output logic [PTR_W-1:0]  checkpoint,
-  output logic [PTR_W-1:0]  count,
-  output logic [PTR_W-1:0]  count_next,
   output logic [PTR_W-1:0]  occupancy,
   output logic [31:0]       start_closed,
   output logic [31:0]       start_open,
@@ -130,30 +122,6 @@ module vru_undo_log #(
     .rd_addr (read_index),
     .rd_data (read_new)
   );
-
-  // ==========================================================================
-  // Open interval count
-  // ==========================================================================
-
-  always_comb begin
-    if (load_en) begin
-      count_next = load_count;
-    end else if (close_after) begin
-      count_next = '0;
-    end else if (close_before) begin
-      count_next = {{(PTR_W-1){1'b0}}, accept};
-    end else begin
-      count_next = count + {{(PTR_W-1){1'b0}}, accept};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
-    end
-  end
 
   // ==========================================================================
   // Pointers

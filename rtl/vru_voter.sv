@@ -32,7 +32,7 @@ module vru_voter (
   // State
   output logic        advance,
   output logic        pending,
-  output logic        pending_next,
+  output logic        pending_hold,
   output logic        recovery,
   output logic        hold_next,
   output logic        reset_req,
@@ -136,7 +136,7 @@ module vru_voter (
   assign recovery_next  = (resync_next | rollback_next) | (recovery & ~recovery_done & ~escalate);
 
   assign hold_next    = reset_req_next | recovery_next;
-  assign pending_next = (close_before | close_after) | (pending & ~agreed & ~recovery_done);
+  assign pending_hold = pending & ~agreed & ~recovery_done;
 
   assign advance = agreed;
 
@@ -150,7 +150,7 @@ module vru_voter (
       strikes   <= strikes_next;
       reset_req <= reset_req_next;
       recovery  <= recovery_next;
-      pending   <= pending_next;
+      pending   <= close_before | close_after | pending_hold;
     end
   end
 
