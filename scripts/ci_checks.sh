@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci_checks.sh : checks run at every landing
+# ==============================================================================
+# Each step runs even when an earlier one failed, so one log shows every miss.
+# A step that cannot run counts as failed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+LOG=build/ci
+mkdir -p "$LOG"
+
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$LOG/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOG/$name.log:"
+    tail -n 25 "$LOG/$name.log"
+  fi
+}
+
+# expects the command to fail and to print the given text
+step_fails() {
+  local name=$1
+  local text=$2
+  shift 2
+  local start=$SECONDS
+  echo "=== $name (bad input, must fail)"
+  if "$@" > "$LOG/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "FAIL $name: the check passed on a bad input"
+  elif grep -q -- "$text" "$LOG/$name.log"; then
+    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "FAIL $name: failed without the expected message '$text'"
+    tail -n 15 "$LOG/$name.log"
+  fi
+}
+
+# signoff exits non-zero on FAIL and ERROR; OPEN and PARTIAL exit 0
+run_signoff() {
+  local out=$1
+  shift
+  signoff run signoff/vru.toml -j "$THREADS" "$@" --out "$out"
+}
+
+# ------------------------------------------------------------------------------
+# Function: lock, design, bench, mutants
+# ------------------------------------------------------------------------------
+step signoff_function run_signoff build/signoff/ci_function --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------------------
+# Reference model against the bench transcript
+# ------------------------------------------------------------------------------
+step trace_checker_cases python3 scripts/check_trace_cases.py
+step trace_against_model bash scripts/bench_trace.sh
+
+# ------------------------------------------------------------------------------
+# Synthesis, equivalence, flow through placement
+# ------------------------------------------------------------------------------
+step synthesis make synth THREADS="$THREADS"
+step equivalence make eq THREADS="$THREADS"
+step placement make place THREADS="$THREADS"
+step placed_constraints make check-placed
+step_fails placed_bad_input "CHECK PLACED FAIL" make check-placed-bad
+step floorplan_targets make check-floorplan
+step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+step scan_chains make scan-chains
+step_fails scan_chains_bad_input "chain breaks" make scan-chains-bad
+step xprop make xprop THREADS="$THREADS"
+step_fails xprop_bad_input "XPROP FAIL" make xprop-bad THREADS="$THREADS"
+step signoff_early run_signoff build/signoff/ci_early --early build/vru/place/vru.def
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
