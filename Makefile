@@ -30,7 +30,7 @@ endef
 $(eval $(call stamp_rule,rtl,$(sort $(wildcard rtl/*.sv)) design.json))
 $(eval $(call stamp_rule,sdc,$(sort $(wildcard constraints/*.sdc))))
 PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_replace.tcl scan_stitch.tcl \
-                 spares.tcl tie_padding.tcl placed.tcl
+                 spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc
 
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))

@@ -17,7 +17,8 @@ export NUM_CORES             ?= 4
 # in later stages stops the stock flow from placing them again.
 export KEEP_VARS              = 1
 
-export SDC_FILE              ?= $(PROJECT_DIR)/constraints/vru_func.sdc
+export VRU_FUNC_SDC           = $(PROJECT_DIR)/constraints/vru_func.sdc
+export SDC_FILE              ?= $(PROJECT_DIR)/flow/vru_flow.sdc
 
 # ------------------------------------------------------------------------------
 # Log macros
