@@ -18,24 +18,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "pclk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vru_tb",
-    "files": ["tb/vru_bench_pkg.sv", "tb/vru_bench_core.sv", "tb/vru_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/vru_bench_pkg.sv",
+      "tb/vru_bench_core.sv",
+      "tb/vru_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "timescale": "1ns/1ps",
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=escalation",
+      "+test=upsets +seed=1",
+      "+test=upsets +seed=2",
+      "+test=closes",
+      "+test=device",
+      "+test=ready",
+      "+test=valid",
+      "+test=resets",
+      "+test=apb",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vru_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vru_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vru_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,456 @@
+// ----------------------------------------------------------------------------
+// vru_bench_pkg.sv : program model of the bench cores
+// ----------------------------------------------------------------------------
+
+package vru_bench_pkg;
+
+  // ==========================================================================
+  // Address map of the bench cores
+  // ==========================================================================
+
+  localparam logic [31:0] CODE_BASE    = 32'h0000_1000;
+  localparam int          CODE_WORDS   = 8192;
+  localparam logic [31:0] MEMORY_BASE  = 32'h0002_0000;
+  localparam int          MEMORY_WORDS = 256;
+  localparam logic [31:0] DEVICE_BASE  = 32'h4000_0000;
+  localparam logic [31:0] CRC_INIT     = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC_POLY     = 32'h1EDC_6F41;
+
+  typedef enum int {
+    KIND_ALU,
+    KIND_LOAD,
+    KIND_STORE,
+    KIND_BRANCH,
+    KIND_JUMP,
+    KIND_IO_STORE,
+    KIND_IO_LOAD
+  } kind_t;
+
+  typedef enum int {
+    FIELD_PC,
+    FIELD_RESULT,
+    FIELD_RD,
+    FIELD_ST_ADDR,
+    FIELD_ST_DATA,
+    FIELD_ST_MASK,
+    FIELD_OLD,
+    FIELD_IO,
+    FIELD_REGISTER
+  } field_t;
+
+  typedef struct {
+    logic [31:0] pc;
+    logic [4:0]  rd;
+    logic [31:0] result;
+    logic [31:0] st_addr;
+    logic [31:0] st_data;
+    logic [3:0]  st_mask;
+    logic [31:0] old;
+    logic        io;
+    logic [31:0] next_pc;
+  } record_t;
+
+  typedef struct {
+    logic [31:0] pc;
+    logic [31:0] addr;
+    logic [31:0] data;
+    logic [3:0]  mask;
+    longint      cycle;
+  } device_write_t;
+
+  // ==========================================================================
+  // Program image
+  // ==========================================================================
+
+  // The instruction at each PC is a hash of the PC and the seed. Patches turn
+  // chosen PCs into I/O stores, so a test can place a device write exactly and
+  // a re-execution after a restore meets the same instruction again.
+  logic [31:0] program_seed  = 32'h5eed_0001;
+  int          io_store_rate = 0;
+  kind_t       patch [logic [31:0]];
+  longint      bench_cycle   = 0;
+
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb_352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846c_a68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] code_index(input logic [31:0] pc);
+    logic [31:0] offset;
+    offset = (pc - CODE_BASE) >> 2;
+    return offset % CODE_WORDS;
+  endfunction
+
+  function automatic logic [31:0] code_target(input logic [31:0] pc, input logic [31:0] hops);
+    return CODE_BASE + 4 * ((code_index(pc) + hops) % CODE_WORDS);
+  endfunction
+
+  function automatic kind_t instruction_kind(input logic [31:0] pc);
+    logic [31:0] hash;
+    hash = mix(pc ^ program_seed);
+    if (code_index(pc) == CODE_WORDS - 1)
+      return KIND_JUMP;
+    if (patch.exists(pc))
+      return patch[pc];
+    if (int'(hash[9:0]) < io_store_rate)
+      return KIND_IO_STORE;
+    case (hash[13:10])
+      4'd7, 4'd8:   return KIND_LOAD;
+      4'd9, 4'd10:  return KIND_STORE;
+      4'd11, 4'd12: return KIND_BRANCH;
+      4'd13:        return KIND_JUMP;
+      4'd14:        return KIND_IO_LOAD;
+      default:      return KIND_ALU;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] operand_hash(input logic [31:0] pc);
+    return mix(mix(pc ^ program_seed) ^ 32'h9e37_79b9);
+  endfunction
+
+  function automatic logic [31:0] merge_word(input logic [31:0] old, input logic [31:0] data,
+                                             input logic [3:0] mask);
+    logic [31:0] lanes;
+    lanes = {{8{mask[3]}}, {8{mask[2]}}, {8{mask[1]}}, {8{mask[0]}}};
+    return (old & ~lanes) | (data & lanes);
+  endfunction
+
+  // The io flag alone marks an I/O store; device loads retire with io low
+  function automatic int record_type(input record_t r);
+    if (r.io)
+      return 3;
+    if (r.st_mask != 0)
+      return 2;
+    if (r.rd != 0)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] memory_word(input logic [31:0] address);
+    return ((address - MEMORY_BASE) >> 2) % MEMORY_WORDS;
+  endfunction
+
+  // ==========================================================================
+  // CRC-32C over the 170-bit record
+  // ==========================================================================
+
+  function automatic logic [31:0] crc_fold(input logic [31:0] crc, input record_t r);
+    logic [169:0] vector;
+    logic [31:0]  value;
+    logic         feedback;
+    vector = {r.pc, r.result, r.rd, r.st_addr, r.st_data, r.st_mask, r.old, r.io};
+    value  = crc;
+    for (int i = 169; i >= 0; i--) begin
+      feedback = value[31] ^ vector[i];
+      value    = {value[30:0], 1'b0} ^ (feedback ? CRC_POLY : 32'h0);
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Architectural state of one core
+  // ==========================================================================
+
+  class bench_machine;
+    logic [31:0]   regs [32];
+    logic [31:0]   memory [MEMORY_WORDS];
+    logic [31:0]   pc;
+    device_write_t device_log [$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int i = 0; i < 32; i++)
+        regs[i] = 32'h0;
+      for (int i = 0; i < MEMORY_WORDS; i++)
+        memory[i] = mix(i ^ 32'hc0de_0000);
+      pc = CODE_BASE;
+      device_log.delete();
+    endfunction
+
+    function logic [31:0] read_register(input logic [4:0] index);
+      return (index == 0) ? 32'h0 : regs[index];
+    endfunction
+
+    // Record of the instruction at pc, from the current state
+    function record_t fetch();
+      record_t     r;
+      kind_t       kind;
+      logic [31:0] hash;
+      logic [4:0]  rd;
+      logic [31:0] source1;
+      logic [31:0] source2;
+      logic [31:0] immediate;
+      logic [31:0] word;
+      logic [3:0]  mask;
+
+      kind      = instruction_kind(pc);
+      hash      = operand_hash(pc);
+      rd        = hash[4:0];
+      source1   = read_register(hash[9:5]);
+      source2   = read_register(hash[14:10]);
+      immediate = {{18{hash[31]}}, hash[31:18]};
+
+      r.pc      = pc;
+      r.rd      = 5'd0;
+      r.result  = 32'h0;
+      r.st_addr = 32'h0;
+      r.st_data = 32'h0;
+      r.st_mask = 4'h0;
+      r.old     = 32'h0;
+      r.io      = 1'b0;
+      r.next_pc = pc + 4;
+
+      case (kind)
+        KIND_ALU: begin
+          r.rd = rd;
+          case (hash[17:15])
+            3'd0: r.result = source1 + source2;
+            3'd1: r.result = source1 - source2;
+            3'd2: r.result = source1 ^ source2;
+            3'd3: r.result = source1 + immediate;
+            3'd4: r.result = source1 ^ (immediate << 7);
+            3'd5: r.result = source1 + (source2 << 3) + 32'd1;
+            3'd6: r.result = {source1[26:0], source1[31:27]} ^ source2;
+            default: r.result = immediate << 12 | hash[11:0];
+          endcase
+          r.old = read_register(rd);
+        end
+        KIND_LOAD: begin
+          word     = (source1 + immediate) % MEMORY_WORDS;
+          r.rd     = rd;
+          r.result = memory[word];
+          r.old    = read_register(rd);
+        end
+        KIND_STORE: begin
+          word = (source1 + immediate) % MEMORY_WORDS;
+          case (hash[20:18])
+            3'd2:    mask = 4'b0011;
+            3'd3:    mask = 4'b1100;
+            3'd4:    mask = 4'b0001;
+            3'd5:    mask = 4'b0010;
+            3'd6:    mask = 4'b0100;
+            3'd7:    mask = 4'b1000;
+            default: mask = 4'b1111;
+          endcase
+          r.st_mask = mask;
+          r.st_addr = MEMORY_BASE + 4 * word;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (mask[lane]) begin
+              r.st_addr[1:0] = 2'(lane);
+              break;
+            end
+          end
+          r.st_data = source2 ^ {hash[7:0], hash[15:8], hash[23:16], hash[31:24]};
+          r.old     = memory[word];
+
+          // A store's rd field is not a destination; some stores carry junk there
+          r.rd      = hash[29] ? rd : 5'd0;
+        end
+        KIND_BRANCH: begin
+          if (source1[hash[22:18]])
+            r.next_pc = code_target(pc, 2 + hash[25:22]);
+        end
+        KIND_JUMP: begin
+          r.rd      = rd;
+          r.result  = pc + 4;
+          r.old     = read_register(rd);
+          r.next_pc = code_target(pc, 2 + hash[25:22]);
+        end
+        KIND_IO_STORE: begin
+          r.io      = 1'b1;
+          r.st_addr = DEVICE_BASE + 4 * hash[3:0];
+          r.st_data = source2 ^ pc;
+          r.st_mask = 4'b1111;
+          r.rd      = hash[29] ? rd : 5'd0;
+        end
+        KIND_IO_LOAD: begin
+          r.rd     = rd;
+          r.result = mix(pc ^ 32'h0000_10ad);
+          r.old    = read_register(rd);
+        end
+        default: ;
+      endcase
+
+      if (r.rd == 0)
+        r.old = (kind == KIND_STORE) ? r.old : 32'h0;
+      return r;
+    endfunction
+
+    // Commit one retired record to the state
+    function void commit(input record_t r);
+      logic [31:0]   word;
+      device_write_t write;
+      case (record_type(r))
+        1: regs[r.rd] = r.result;
+        2: begin
+          word = memory_word(r.st_addr);
+          memory[word] = merge_word(memory[word], r.st_data, r.st_mask);
+        end
+        3: begin
+          write.pc   = r.pc;
+          write.addr = r.st_addr;
+          write.data = r.st_data;
+          write.mask  = r.st_mask;
+          write.cycle = bench_cycle;
+          device_log.push_back(write);
+        end
+        default: ;
+      endcase
+      pc = r.next_pc;
+    endfunction
+
+    // Corrupted record for one field. The effect record is what the core
+    // really does: faults in the core's datapath change its state as the
+    // record says, faults on the record path (pc, old, io) leave it clean.
+    function bit corrupt(input record_t clean, input field_t field, input int bit_index,
+                         output record_t shown, output record_t effect);
+      logic [31:0] word;
+      int          lane;
+      shown  = clean;
+      effect = clean;
+      case (field)
+        FIELD_PC: begin
+          shown.pc = clean.pc ^ (32'h1 << (2 + bit_index % 30));
+        end
+        FIELD_RESULT: begin
+          shown.result = clean.result ^ (32'h1 << (bit_index % 32));
+          effect = shown;
+        end
+        FIELD_RD: begin
+          if (record_type(clean) != 1)
+            return 0;
+          shown.rd = clean.rd ^ 5'(1 << (bit_index % 5));
+          if (shown.rd == 0)
+            shown.rd = clean.rd ^ 5'd3;
+          shown.old = read_register(shown.rd);
+          effect = shown;
+        end
+        FIELD_ST_ADDR: begin
+          if (record_type(clean) != 2)
+            return 0;
+          word = memory_word(clean.st_addr) ^ (32'h1 << (bit_index % 8));
+          shown.st_addr = MEMORY_BASE + 4 * word + {30'h0, clean.st_addr[1:0]};
+          shown.old = memory[word];
+          effect = shown;
+        end
+        FIELD_ST_DATA: begin
+          if (record_type(clean) != 2)
+            return 0;
+          lane = clean.st_addr[1:0];
+          shown.st_data = clean.st_data ^ (32'h1 << (8 * lane + bit_index % 8));
+          effect = shown;
+        end
+        FIELD_ST_MASK: begin
+          if (record_type(clean) != 2)
+            return 0;
+          shown.st_mask = clean.st_mask ^ 4'(1 << (bit_index % 4));
+          if (shown.st_mask == 0)
+            shown.st_mask = 4'b1111;
+          effect = shown;
+        end
+        FIELD_OLD: begin
+          if (record_type(clean) == 0 || record_type(clean) == 3)
+            return 0;
+          shown.old = clean.old ^ (32'h1 << (bit_index % 32));
+        end
+        FIELD_IO: begin
+          if (clean.io)
+            return 0;
+          shown.io = 1'b1;
+        end
+        default: return 0;
+      endcase
+      return 1;
+    endfunction
+
+    // Upset of a register that the next instruction reads, so that its
+    // result is certain to differ
+    function bit upset_register(input int bit_index);
+      logic [31:0] hash;
+      logic [4:0]  source1;
+      hash    = operand_hash(pc);
+      source1 = hash[9:5];
+      if (instruction_kind(pc) != KIND_ALU || hash[4:0] == 0 || source1 == 0)
+        return 0;
+      if (hash[17:15] > 3'd4 || (hash[17:15] < 3'd3 && hash[14:10] == source1))
+        return 0;
+      regs[source1] = regs[source1] ^ (32'h1 << (bit_index % 31));
+      return 1;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Settings and fault requests of one bench core
+  // ==========================================================================
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_PULSE  = 2;
+  localparam int READY_RANDOM = 3;
+
+  class core_control;
+    int          restart_latency = 0;
+    int          ready_mode      = READY_ALWAYS;
+    int          ready_period    = 300;
+    logic [31:0] ready_seed      = 32'h0;
+    bit          hold_valid_low  = 0;
+
+    bit          fault_armed     = 0;
+    field_t      fault_field     = FIELD_PC;
+    int          fault_bit       = 0;
+    int          faults_applied  = 0;
+    bit          showing_fault   = 0;
+    bit          diverged        = 0;
+    bit          unlogged        = 0;
+    longint      diverged_since  = 0;
+    longint      windows_start [$];
+    longint      windows_end [$];
+    int          bad_commands    = 0;
+
+    // The core's own state may differ from the reference from now until
+    // the end of the next recovery.
+    function void mark_diverged();
+      if (!diverged) begin
+        diverged       = 1;
+        diverged_since = bench_cycle;
+      end
+    endfunction
+
+    function void mark_restored();
+      if (diverged) begin
+        windows_start.push_back(diverged_since);
+        windows_end.push_back(bench_cycle);
+        diverged = 0;
+      end
+      unlogged = 0;
+    endfunction
+
+    function bit in_window(input longint cycle);
+      if (diverged && cycle >= diverged_since)
+        return 1;
+      foreach (windows_start[i])
+        if (cycle >= windows_start[i] && cycle <= windows_end[i])
+          return 1;
+      return 0;
+    endfunction
+
+    function void reset();
+      fault_armed   = 0;
+      showing_fault = 0;
+      diverged      = 0;
+      unlogged      = 0;
+      windows_start.delete();
+      windows_end.delete();
+    endfunction
+  endclass
+
+endpackage

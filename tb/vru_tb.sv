@@ -1,0 +1,1378 @@
+// ----------------------------------------------------------------------------
+// vru_tb.sv : self-checking top-level testbench of the voter
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module vru_tb;
+  import vru_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns = 13.333;
+  logic clk       = 1'b0;
+  logic pclk      = 1'b0;
+  logic rst_n     = 1'b0;
+  logic presetn   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an offset that no multiple of the core period meets
+  initial begin
+    #3.71;
+    forever #20.0 pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Nets
+  // ==========================================================================
+
+  logic [2:0]  ret_valid;
+  logic [31:0] ret_pc      [3];
+  logic [4:0]  ret_rd      [3];
+  logic [31:0] ret_result  [3];
+  logic [31:0] ret_st_addr [3];
+  logic [31:0] ret_st_data [3];
+  logic [3:0]  ret_st_mask [3];
+  logic [31:0] ret_old     [3];
+  logic [2:0]  ret_io;
+  logic [2:0]  ret_stall;
+  logic [3:0]  restore_op   [3];
+  logic [31:0] restore_addr [3];
+  logic [31:0] restore_data [3];
+  logic [3:0]  restore_mask [3];
+  logic [2:0]  restore_ready;
+
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = 12'h0;
+  logic [31:0] apb_pwdata  = 32'h0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic        reset_req;
+  logic        test_mode   = 1'b0;
+  logic [8:0]  scan_out;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  vru dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .ret0_valid     (ret_valid[0]),
+    .ret0_pc        (ret_pc[0]),
+    .ret0_rd        (ret_rd[0]),
+    .ret0_result    (ret_result[0]),
+    .ret0_st_addr   (ret_st_addr[0]),
+    .ret0_st_data   (ret_st_data[0]),
+    .ret0_st_mask   (ret_st_mask[0]),
+    .ret0_old       (ret_old[0]),
+    .ret0_io        (ret_io[0]),
+    .ret1_valid     (ret_valid[1]),
+    .ret1_pc        (ret_pc[1]),
+    .ret1_rd        (ret_rd[1]),
+    .ret1_result    (ret_result[1]),
+    .ret1_st_addr   (ret_st_addr[1]),
+    .ret1_st_data   (ret_st_data[1]),
+    .ret1_st_mask   (ret_st_mask[1]),
+    .ret1_old       (ret_old[1]),
+    .ret1_io        (ret_io[1]),
+    .ret2_valid     (ret_valid[2]),
+    .ret2_pc        (ret_pc[2]),
+    .ret2_rd        (ret_rd[2]),
+    .ret2_result    (ret_result[2]),
+    .ret2_st_addr   (ret_st_addr[2]),
+    .ret2_st_data   (ret_st_data[2]),
+    .ret2_st_mask   (ret_st_mask[2]),
+    .ret2_old       (ret_old[2]),
+    .ret2_io        (ret_io[2]),
+    .ret0_stall     (ret_stall[0]),
+    .ret1_stall     (ret_stall[1]),
+    .ret2_stall     (ret_stall[2]),
+    .restore0_op    (restore_op[0]),
+    .restore0_addr  (restore_addr[0]),
+    .restore0_data  (restore_data[0]),
+    .restore0_mask  (restore_mask[0]),
+    .restore0_ready (restore_ready[0]),
+    .restore1_op    (restore_op[1]),
+    .restore1_addr  (restore_addr[1]),
+    .restore1_data  (restore_data[1]),
+    .restore1_mask  (restore_mask[1]),
+    .restore1_ready (restore_ready[1]),
+    .restore2_op    (restore_op[2]),
+    .restore2_addr  (restore_addr[2]),
+    .restore2_data  (restore_data[2]),
+    .restore2_mask  (restore_mask[2]),
+    .restore2_ready (restore_ready[2]),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .irq            (irq),
+    .reset_req      (reset_req),
+    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_in        (9'h0),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench cores
+  // ==========================================================================
+
+  vru_bench_core core0 (
+    .clk (clk), .rst_n (rst_n),
+    .ret_valid (ret_valid[0]), .ret_pc (ret_pc[0]), .ret_rd (ret_rd[0]), .ret_result (ret_result[0]),
+    .ret_st_addr (ret_st_addr[0]), .ret_st_data (ret_st_data[0]), .ret_st_mask (ret_st_mask[0]),
+    .ret_old (ret_old[0]), .ret_io (ret_io[0]), .ret_stall (ret_stall[0]),
+    .restore_op (restore_op[0]), .restore_addr (restore_addr[0]), .restore_data (restore_data[0]),
+    .restore_mask (restore_mask[0]), .restore_ready (restore_ready[0])
+  );
+
+  vru_bench_core core1 (
+    .clk (clk), .rst_n (rst_n),
+    .ret_valid (ret_valid[1]), .ret_pc (ret_pc[1]), .ret_rd (ret_rd[1]), .ret_result (ret_result[1]),
+    .ret_st_addr (ret_st_addr[1]), .ret_st_data (ret_st_data[1]), .ret_st_mask (ret_st_mask[1]),
+    .ret_old (ret_old[1]), .ret_io (ret_io[1]), .ret_stall (ret_stall[1]),
+    .restore_op (restore_op[1]), .restore_addr (restore_addr[1]), .restore_data (restore_data[1]),
+    .restore_mask (restore_mask[1]), .restore_ready (restore_ready[1])
+  );
+
+  vru_bench_core core2 (
+    .clk (clk), .rst_n (rst_n),
+    .ret_valid (ret_valid[2]), .ret_pc (ret_pc[2]), .ret_rd (ret_rd[2]), .ret_result (ret_result[2]),
+    .ret_st_addr (ret_st_addr[2]), .ret_st_data (ret_st_data[2]), .ret_st_mask (ret_st_mask[2]),
+    .ret_old (ret_old[2]), .ret_io (ret_io[2]), .ret_stall (ret_stall[2]),
+    .restore_op (restore_op[2]), .restore_addr (restore_addr[2]), .restore_data (restore_data[2]),
+    .restore_mask (restore_mask[2]), .restore_ready (restore_ready[2])
+  );
+
+  bench_machine machines [3];
+  core_control  controls [3];
+
+  // ==========================================================================
+  // Errors, figures and trace
+  // ==========================================================================
+
+  localparam int LOG_DEPTH        = 256;
+  localparam int MINORITY_BOUND   = 2 * LOG_DEPTH + 48;
+  localparam int ROLLBACK_BOUND   = LOG_DEPTH + 14;
+  localparam int KIND_MINORITY    = 1;
+  localparam int KIND_ROLLBACK    = 2;
+
+  longint cycle               = 0;
+  int     error_count         = 0;
+  bit     trace               = 0;
+  bit     show_ports          = 0;
+  int     vote_latency_worst  = -1;
+  int     minority_worst      = -1;
+  int     rollback_worst      = -1;
+  int     retire_per_kcycle   = -1;
+  bit     figures_recovery    = 0;
+
+  // A run stops at its hundredth error, so a broken design costs little time
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 60)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count == 100) begin
+      $display("cycles %0d, errors %0d", cycle, error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic string record_text(input record_t r);
+    return $sformatf("%08x %0d %08x %08x %08x %0x %08x %0d", r.pc, r.rd, r.result, r.st_addr,
+                     r.st_data, r.st_mask, r.old, r.io);
+  endfunction
+
+  function automatic record_t pin_record(input int k);
+    record_t r;
+    r.pc      = ret_pc[k];
+    r.rd      = ret_rd[k];
+    r.result  = ret_result[k];
+    r.st_addr = ret_st_addr[k];
+    r.st_data = ret_st_data[k];
+    r.st_mask = ret_st_mask[k];
+    r.old     = ret_old[k];
+    r.io      = ret_io[k];
+    r.next_pc = 32'h0;
+    return r;
+  endfunction
+
+  function automatic bit same_record(input record_t a, input record_t b);
+    return a.pc == b.pc && a.rd == b.rd && a.result == b.result && a.st_addr == b.st_addr
+        && a.st_data == b.st_data && a.st_mask == b.st_mask && a.old == b.old && a.io == b.io;
+  endfunction
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+
+  typedef struct {
+    record_t record;
+    longint  cycle;
+  } history_t;
+
+  bench_machine reference;
+  history_t     history [$];
+  int           position        = 0;
+
+  // Intervals: the open one (O) and the closed one whose vote is pending (C)
+  int           count           = 0;
+  int           open_start      = 0;
+  bit           open_io         = 0;
+  int           length_open     = LOG_DEPTH / 2;
+  int           length_register = LOG_DEPTH / 2;
+  bit           pending         = 0;
+  longint       close_cycle     = -100;
+  int           closed_start    = 0;
+  bit           closed_io       = 0;
+  logic [31:0]  crc       [3];
+  logic [31:0]  crc_prev  [3];
+  logic [31:0]  signature [3];
+
+  // Votes and recoveries
+  int           strikes         = 0;
+  int           votes_model     = 0;
+  int           strikes_model   = 0;
+  int           resyncs_model   = 0;
+  int           rollbacks_model = 0;
+  int           aborts_model    = 0;
+  int           recoveries_done = 0;
+  logic [3:0]   events_model    = 4'h0;
+  logic [3:0]   enable_model    = 4'h0;
+  longint       irq_stable      = 0;
+  bit           irq_hold        = 0;
+  int           last_minority   = 3;
+  bit           minority_known  = 1;
+  bit           last_aborted    = 0;
+  int           last_recovery   = 0;
+
+  bit           recovery_active = 0;
+  int           recovery_kind   = 0;
+  int           minority        = 0;
+  int           majority        = 0;
+  longint       recovery_close  = 0;
+  longint       decision_cycle  = 0;
+  longint       deadline        = 0;
+  longint       abort_window    = -100;
+  bit           after_abort     = 0;
+  int           port_commands [3];
+  bit           setpc_presented = 0;
+  bit           setpc_taken   [3];
+  logic [31:0]  setpc_address   = 32'h0;
+  bit           end_check       = 0;
+  longint       end_cycle       = 0;
+  bit           restart_wait    = 0;
+  bit           reset_expected  = 0;
+  longint       reset_cycle     = 0;
+  longint       rise_cycle      = 0;
+  bit           waiting_closer  = 0;
+  logic [3:0]   previous_op   [3];
+  record_t      previous_command [3];
+  bit           previous_taken [3];
+  longint       accepted_total [3];
+
+  function automatic void model_reset();
+    reference.reset();
+    history.delete();
+    position        = 0;
+    count           = 0;
+    open_start      = 0;
+    open_io         = 0;
+    length_open     = LOG_DEPTH / 2;
+    length_register = LOG_DEPTH / 2;
+    pending         = 0;
+    close_cycle     = -100;
+    strikes         = 0;
+    votes_model     = 0;
+    strikes_model   = 0;
+    resyncs_model   = 0;
+    rollbacks_model = 0;
+    events_model    = 4'h0;
+    enable_model    = 4'h0;
+    irq_stable      = cycle;
+    last_minority   = 3;
+    minority_known  = 1;
+    last_aborted    = 0;
+    last_recovery   = 0;
+    recovery_active = 0;
+    restart_wait    = 0;
+    reset_expected  = 0;
+    end_check       = 0;
+    waiting_closer  = 0;
+    abort_window    = -100;
+    for (int k = 0; k < 3; k++) begin
+      crc[k]            = CRC_INIT;
+      crc_prev[k]       = CRC_INIT;
+      signature[k]      = CRC_INIT;
+      previous_op[k]    = 4'd0;
+      previous_taken[k] = 0;
+      controls[k].reset();
+    end
+  endfunction
+
+  initial begin
+    for (int k = 0; k < 3; k++) begin
+      machines[k]       = new();
+      controls[k]       = new();
+      accepted_total[k] = 0;
+    end
+    core0.machine = machines[0];
+    core1.machine = machines[1];
+    core2.machine = machines[2];
+    core0.control = controls[0];
+    core1.control = controls[1];
+    core2.control = controls[2];
+    reference = new();
+    model_reset();
+    trace      = $test$plusargs("trace");
+    show_ports = $test$plusargs("ports");
+  end
+
+  always @(negedge rst_n) begin
+    if (reference != null)
+      model_reset();
+  end
+
+  // Stalls fall at the third clock edge after rst_n rises, or at the first
+  // when test_mode bypasses the reset synchronizer
+  int release_cycles = 3;
+
+  always @(posedge rst_n) begin
+    rise_cycle     = cycle;
+    release_cycles = test_mode ? 1 : 3;
+    if (trace)
+      $display("TRACE RST %0d", cycle);
+  end
+
+  always @(negedge clk)
+    bench_cycle = cycle;
+
+  // ==========================================================================
+  // Observer, once per core clock cycle
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (reference != null)
+      observe();
+    cycle++;
+  end
+
+  int reset_low_cycles = 0;
+
+  function automatic void observe();
+    if (!rst_n) begin
+      // Judge nothing before the reset has been seen by a clock edge
+      reset_low_cycles++;
+      if (reset_low_cycles < 3)
+        return;
+      for (int k = 0; k < 3; k++) begin
+        if (!ret_stall[k])
+          fail($sformatf("stall of core %0d low while rst_n is low", k));
+        if (restore_op[k] != 4'd0)
+          fail($sformatf("restore port %0d not idle while rst_n is low", k));
+      end
+      if (irq || reset_req)
+        fail("irq or reset_req high while rst_n is low");
+      return;
+    end
+    reset_low_cycles = 0;
+
+    if (!(ret_stall[0] == ret_stall[1] && ret_stall[1] == ret_stall[2]))
+      fail($sformatf("stall outputs differ: %b", ret_stall));
+
+    if (pending && !recovery_active && !reset_expected && cycle >= close_cycle + 4)
+      resolve_vote();
+    if (recovery_active && cycle > deadline)
+      abort_recovery();
+
+    observe_retire();
+    observe_restore();
+    observe_outputs();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Retirement, stall and interval closes
+  // --------------------------------------------------------------------------
+
+  function automatic void observe_retire();
+    record_t pins [3];
+    bit      stall;
+    bit      all_valid;
+    bit      any_valid;
+    bit      io_present;
+    bit      would_io;
+    bit      would_count;
+
+    stall       = ret_stall[0];
+    all_valid   = &ret_valid;
+    any_valid   = |ret_valid;
+    io_present  = 0;
+    for (int k = 0; k < 3; k++) begin
+      pins[k] = pin_record(k);
+      if (ret_valid[k] && record_type(pins[k]) == 3)
+        io_present = 1;
+    end
+    would_io    = io_present && count != 0;
+    would_count = any_valid && count + 1 >= length_open;
+
+    // Stall against the model
+    if (recovery_active) begin
+      if (!stall)
+        fail("stall low while a recovery runs");
+    end else if (reset_expected) begin
+      if (!stall && cycle >= reset_cycle + 3)
+        fail("stall low after reset_req");
+    end else if (restart_wait) begin
+      // The unit may take one cycle after the last set-PC to end the recovery
+      if (all_valid && stall && cycle > end_cycle + 1)
+        fail("stall still high in a cycle with all three cores valid after the restart");
+      if (!all_valid && any_valid && !stall)
+        fail($sformatf("stall low before all three cores restarted (valid %b)", ret_valid));
+    end else if (cycle < rise_cycle + release_cycles - 1) begin
+      if (!stall && any_valid)
+        fail("stall low before the synchronized reset was released");
+    end else if (stall && cycle >= rise_cycle + release_cycles) begin
+      if (!(pending && (would_io || would_count || io_present)))
+        fail($sformatf("unexpected stall (count %0d of %0d, pending %0d)", count, length_open, pending));
+    end
+
+    if (stall && pending && !recovery_active && !reset_expected && cycle < close_cycle + 4
+        && (would_io || would_count))
+      waiting_closer = 1;
+
+    for (int k = 0; k < 3; k++)
+      if (ret_valid[k] && !stall)
+        accepted_total[k]++;
+
+    if (stall || !any_valid)
+      return;
+    if (!all_valid) begin
+      fail($sformatf("records accepted from only some cores (valid %b), lockstep lost", ret_valid));
+      return;
+    end
+    restart_wait = 0;
+    accept_all(pins, would_io, would_count);
+  endfunction
+
+  function automatic void accept_all(input record_t pins [3], input bit would_io, input bit would_count);
+    record_t clean;
+    int      latency;
+
+    // Vote latency and closes during a pending vote
+    if (would_io || would_count) begin
+      if (pending)
+        fail($sformatf("interval closed %0d cycles after the previous close, while its vote was pending",
+                       cycle - close_cycle));
+      if (waiting_closer) begin
+        latency = int'(cycle - close_cycle);
+        if (latency > 5)
+          fail($sformatf("vote latency %0d cycles", latency));
+        if (latency > vote_latency_worst)
+          vote_latency_worst = latency;
+      end
+    end
+    waiting_closer = 0;
+
+    // Reference step
+    clean = reference.fetch();
+    if (position < history.size()) begin
+      if (!same_record(history[position].record, clean))
+        note($sformatf("re-executed record differs at position %0d", position));
+      if (record_type(clean) == 3)
+        note($sformatf("speculative device write at pc %08x repeated after a rollback", clean.pc));
+      history[position].record = clean;
+      history[position].cycle  = cycle;
+    end else begin
+      history_t entry;
+      entry.record = clean;
+      entry.cycle  = cycle;
+      history.push_back(entry);
+    end
+    reference.commit(clean);
+    position++;
+
+    for (int k = 0; k < 3; k++) begin
+      if (trace)
+        $display("TRACE ACC %0d %0d %s", cycle, k, record_text(pins[k]));
+      if (!controls[k].diverged && !controls[k].showing_fault && !same_record(pins[k], clean))
+        fail($sformatf("core %0d record [%s] differs from the reference [%s]", k,
+                       record_text(pins[k]), record_text(clean)));
+    end
+
+    // Interval bookkeeping and signatures
+    if (would_io)
+      close_interval();
+    if (count == 0) begin
+      open_start  = position - 1;
+      open_io     = record_type(clean) == 3;
+      length_open = length_register;
+    end
+    for (int k = 0; k < 3; k++) begin
+      crc_prev[k] = crc[k];
+      crc[k]      = crc_fold(crc[k], pins[k]);
+    end
+    count++;
+    if (!would_io && count >= length_open)
+      close_interval();
+  endfunction
+
+  function automatic void close_interval();
+    for (int k = 0; k < 3; k++) begin
+      signature[k] = crc[k];
+      crc[k]       = CRC_INIT;
+      crc_prev[k]  = CRC_INIT;
+    end
+    closed_start = open_start;
+    closed_io    = open_io;
+    close_cycle  = cycle;
+    pending      = 1;
+    count        = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Vote outcome, strikes and escalation
+  // --------------------------------------------------------------------------
+
+  function automatic void resolve_vote();
+    bit equal01;
+    bit equal02;
+    bit equal12;
+    equal01 = signature[0] == signature[1];
+    equal02 = signature[0] == signature[2];
+    equal12 = signature[1] == signature[2];
+    votes_model++;
+    if (equal01 && equal02) begin
+      strikes = 0;
+      pending = 0;
+      return;
+    end
+    strikes_model++;
+    if (strikes < 3)
+      strikes++;
+    note($sformatf("vote on the interval closed at cycle %0d: signatures %08x %08x %08x, strike %0d",
+                   close_cycle, signature[0], signature[1], signature[2], strikes));
+    if (equal01 || equal02 || equal12)
+      minority_known = 0;
+    if (strikes == 1 && (equal01 || equal02 || equal12)) begin
+      minority       = equal12 ? 0 : (equal02 ? 1 : 2);
+      majority       = (minority + 1) % 3;
+      last_minority  = minority;
+      minority_known = 1;
+      start_recovery(KIND_MINORITY, cycle, 0);
+    end else if (strikes <= 2)
+      start_recovery(KIND_ROLLBACK, cycle, 0);
+    else
+      expect_reset(cycle);
+  endfunction
+
+  function automatic void start_recovery(input int kind, input longint decision, input bit escalated);
+    recovery_active = 1;
+    recovery_kind   = kind;
+    recovery_close  = close_cycle;
+    decision_cycle  = decision;
+    deadline        = decision + ((kind == KIND_MINORITY) ? MINORITY_BOUND : ROLLBACK_BOUND) + 3;
+    after_abort     = escalated;
+    setpc_presented = 0;
+    if (!escalated)
+      last_aborted = 0;
+    waiting_closer  = 0;
+    for (int k = 0; k < 3; k++) begin
+      port_commands[k] = 0;
+      setpc_taken[k]   = 0;
+    end
+    if (kind == KIND_MINORITY)
+      resyncs_model++;
+    else
+      rollbacks_model++;
+  endfunction
+
+  function automatic void expect_reset(input longint decision);
+    recovery_active = 0;
+    reset_expected  = 1;
+    reset_cycle     = decision;
+    set_events(4'b0100);
+  endfunction
+
+  function automatic void abort_recovery();
+    note($sformatf("recovery started at cycle %0d ran past its bound", decision_cycle));
+    aborts_model++;
+    strikes_model++;
+    if (strikes < 3)
+      strikes++;
+    last_aborted = 1;
+    set_events(4'b1000);
+    abort_window = cycle + 6;
+    recovery_active = 0;
+    if (strikes <= 2)
+      start_recovery(KIND_ROLLBACK, cycle - 3, 1);
+    else
+      expect_reset(cycle - 4);
+  endfunction
+
+  function automatic void set_events(input logic [3:0] bits);
+    events_model = events_model | bits;
+    irq_stable   = cycle;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Restore ports
+  // --------------------------------------------------------------------------
+
+  function automatic void observe_restore();
+    bit      in_abort;
+    bit      any_setpc;
+    record_t command;
+
+    in_abort = (recovery_active && cycle >= deadline - 6) || cycle <= abort_window;
+    if (show_ports && (recovery_active || restore_op[0] != 0 || restore_op[1] != 0 || restore_op[2] != 0))
+      $display("PORTS %0d %0d/%0d %0d/%0d %0d/%0d stall %b", cycle, restore_op[0], restore_ready[0],
+               restore_op[1], restore_ready[1], restore_op[2], restore_ready[2], ret_stall);
+    any_setpc = 0;
+    for (int k = 0; k < 3; k++) begin
+      logic [3:0]  op;
+      logic [31:0] address;
+      logic [31:0] data;
+      logic [3:0]  mask;
+      op      = restore_op[k];
+      address = restore_addr[k];
+      data    = restore_data[k];
+      mask    = restore_mask[k];
+      command.pc      = {28'h0, op};
+      command.st_addr = address;
+      command.st_data = data;
+      command.st_mask = mask;
+
+      case (op)
+        4'd0: if (address != 0 || data != 0 || mask != 0)
+                fail($sformatf("idle restore port %0d has nonzero fields", k));
+        4'd1: if (address[31:5] != 0 || address[4:0] == 0 || mask != 4'hF)
+                fail($sformatf("malformed register write on port %0d: %08x %0x", k, address, mask));
+        4'd2: if (address[1:0] != 0 || mask != 4'hF || address < MEMORY_BASE
+                  || address >= MEMORY_BASE + 4 * MEMORY_WORDS)
+                fail($sformatf("malformed memory write on port %0d: %08x %0x", k, address, mask));
+        4'd3: if (data != 0 || mask != 0)
+                fail($sformatf("malformed set-PC on port %0d", k));
+        default: fail($sformatf("reserved restore op %0d on port %0d", op, k));
+      endcase
+
+      if (previous_op[k] != 0 && !previous_taken[k] && !in_abort
+          && (command.pc != previous_command[k].pc || address != previous_command[k].st_addr
+              || data != previous_command[k].st_data || mask != previous_command[k].st_mask))
+        fail($sformatf("restore port %0d changed a command before it was taken", k));
+      if (op != 0 && !recovery_active && !in_abort)
+        fail($sformatf("restore command op %0d on port %0d without a failed vote", op, k));
+      if (op != 0 && !ret_stall[k])
+        fail($sformatf("restore command on port %0d while its stall is low", k));
+
+      previous_op[k]      = op;
+      previous_command[k] = command;
+      previous_taken[k]   = op != 0 && restore_ready[k];
+
+      if (op == 4'd3)
+        any_setpc = 1;
+      if (op != 0 && restore_ready[k]) begin
+        if (trace)
+          $display("TRACE CMD %0d %0d %0d %08x %08x %0x", cycle, k, op, address, data, mask);
+        if (recovery_active) begin
+          if (setpc_taken[k])
+            fail($sformatf("command on port %0d after its set-PC was taken", k));
+          if (op == 4'd3)
+            setpc_taken[k] = 1;
+          else
+            port_commands[k]++;
+        end
+      end
+    end
+
+    // Set-PC is presented on all three ports in one cycle
+    if (recovery_active && any_setpc && !setpc_presented) begin
+      setpc_presented = 1;
+      setpc_address   = restore_addr[0];
+      for (int k = 0; k < 3; k++)
+        if (restore_op[k] != 4'd3 || restore_addr[k] != restore_addr[0])
+          fail($sformatf("set-PC not presented on all three ports together (port %0d op %0d)",
+                         k, restore_op[k]));
+    end
+
+    if (recovery_active && setpc_taken[0] && setpc_taken[1] && setpc_taken[2]) begin
+      recovery_active = 0;
+      restart_wait    = 1;
+      end_check       = 1;
+      end_cycle       = cycle;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Status outputs
+  // --------------------------------------------------------------------------
+
+  function automatic void observe_outputs();
+    bit expected_irq;
+    if (reset_req) begin
+      if (!reset_expected && !(recovery_active && cycle >= deadline - 8))
+        fail("reset_req raised without a third strike");
+    end else if (reset_expected && cycle >= reset_cycle + 3)
+      fail("reset_req not raised after the third strike");
+    if (reset_expected && cycle >= reset_cycle + 3)
+      for (int k = 0; k < 3; k++)
+        if (restore_op[k] != 4'd0)
+          fail($sformatf("restore port %0d active after reset_req", k));
+
+    // The model learns of an abort, and of an enable or clear written over
+  // APB, a few cycles after the unit
+    expected_irq = |(events_model & enable_model);
+    if (cycle >= irq_stable + 4 && !irq_hold && cycle > abort_window && !(recovery_active && cycle >= deadline - 6)
+        && irq != expected_irq)
+      fail($sformatf("irq is %0d, expected %0d (events %b, enable %b)", irq, expected_irq,
+                     events_model, enable_model));
+  endfunction
+
+  // ==========================================================================
+  // Recovery end: restart point and state against the reference
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (end_check && rst_n) begin
+      end_check = 0;
+      finish_recovery();
+    end
+  end
+
+  function automatic logic [31:0] pc_at(input int p);
+    return (p >= position) ? reference.pc : history[p].record.pc;
+  endfunction
+
+  function automatic void finish_recovery();
+    int  restart;
+    int  expected;
+    int  busy_ports;
+    int  seen_minority;
+    int  seen_kind;
+    int  last_type;
+    int  cycles;
+    bit  dropped;
+    bit  in_closed;
+
+    // Which recovery ran, from the commands on the three ports
+    busy_ports    = 0;
+    seen_minority = -1;
+    for (int k = 0; k < 3; k++)
+      if (port_commands[k] >= 31) begin
+        busy_ports++;
+        seen_minority = k;
+      end
+    seen_kind = KIND_ROLLBACK;
+    if (busy_ports == 1) begin
+      seen_kind = KIND_MINORITY;
+      for (int k = 0; k < 3; k++)
+        if (k != seen_minority && port_commands[k] > 1)
+          seen_kind = KIND_ROLLBACK;
+    end
+    if (seen_kind != recovery_kind)
+      fail($sformatf("expected a %s, the commands (%0d %0d %0d) show a %s",
+                     recovery_kind == KIND_MINORITY ? "minority resync" : "full rollback",
+                     port_commands[0], port_commands[1], port_commands[2],
+                     seen_kind == KIND_MINORITY ? "minority resync" : "full rollback"));
+    else if (seen_kind == KIND_MINORITY && seen_minority != minority)
+      fail($sformatf("minority resync restored core %0d, the vote gave core %0d", seen_minority, minority));
+
+    // Restart position in the reference stream
+    restart = -1;
+    for (int p = position; p >= 0 && p >= position - 700; p--)
+      if (pc_at(p) == setpc_address) begin
+        restart = p;
+        break;
+      end
+    if (recovery_kind == KIND_MINORITY) begin
+      last_type = record_type(history[position - 1].record);
+      expected  = (last_type >= 2) ? position : position - 1;
+    end else
+      expected = closed_start + (closed_io ? 1 : 0);
+    if (restart != expected) begin
+      fail($sformatf("restart at pc %08x (position %0d), expected pc %08x (position %0d)",
+                     setpc_address, restart, pc_at(expected), expected));
+      if (restart < 0)
+        restart = expected;
+    end
+    if (restart < position && record_type(history[restart].record) == 3)
+      fail($sformatf("restart at an I/O store already sent to the device, pc %08x", setpc_address));
+
+    // Roll the reference back to the restart point
+    dropped   = restart == position - 1;
+    in_closed = count == 0;
+    for (int p = position - 1; p >= restart; p--) begin
+      record_t r;
+      r = history[p].record;
+      case (record_type(r))
+        1: reference.regs[r.rd] = r.old;
+        2: reference.memory[memory_word(r.st_addr)] = r.old;
+        default: ;
+      endcase
+    end
+    reference.pc = pc_at(restart);
+    position     = restart;
+
+    compare_states(1);
+    compare_devices();
+
+    // Intervals after the recovery
+    if (recovery_kind == KIND_MINORITY) begin
+      if (dropped && in_closed) begin
+        open_start = position;
+        count      = 0;
+        for (int k = 0; k < 3; k++)
+          crc[k] = CRC_INIT;
+      end else begin
+        // Every lane takes the reference majority's running signature
+        if (dropped)
+          count--;
+        signature[0] = dropped ? crc_prev[majority] : crc[majority];
+        for (int k = 0; k < 3; k++) begin
+          crc[k]      = signature[0];
+          crc_prev[k] = signature[0];
+        end
+      end
+      set_events(4'b0001);
+    end else begin
+      open_start = position;
+      count      = 0;
+      for (int k = 0; k < 3; k++)
+        crc[k] = CRC_INIT;
+      set_events(4'b0010);
+    end
+    pending = 0;
+    recoveries_done++;
+
+    // Figures and bounds
+    cycles        = int'(end_cycle - recovery_close);
+    last_recovery = int'(end_cycle - decision_cycle);
+    if (end_cycle - decision_cycle > ((recovery_kind == KIND_MINORITY) ? MINORITY_BOUND : ROLLBACK_BOUND) + 1)
+      fail($sformatf("recovery took %0d cycles after its decision, past its bound", last_recovery));
+    if (!after_abort && figures_recovery) begin
+      if (recovery_kind == KIND_MINORITY && cycles > minority_worst)
+        minority_worst = cycles;
+      if (recovery_kind == KIND_ROLLBACK && cycles > rollback_worst)
+        rollback_worst = cycles;
+    end
+    note($sformatf("%s ended, %0d cycles after the close, restart pc %08x",
+                   recovery_kind == KIND_MINORITY ? "minority resync" : "full rollback", cycles,
+                   setpc_address));
+  endfunction
+
+  // After a recovery a core may still differ where the unit cannot see it
+  // yet: an upset that it has not voted on, or a register upset that only a
+  // minority resync (which copies every register) can repair.
+  function automatic void compare_states(input bit after_recovery);
+    for (int k = 0; k < 3; k++) begin
+      int differences;
+      bit must_match;
+      must_match = 1;
+      if (after_recovery && controls[k].diverged) begin
+        if (recovery_kind == KIND_MINORITY)
+          must_match = k == minority && !controls[majority].diverged;
+        else
+          must_match = !controls[k].unlogged;
+      end
+      if (!must_match) begin
+        if (!same_state(k))
+          note($sformatf("core %0d keeps an upset that this recovery does not repair", k));
+        else
+          controls[k].mark_restored();
+        continue;
+      end
+      differences = 0;
+      for (int r = 1; r < 32; r++)
+        if (machines[k].regs[r] !== reference.regs[r]) begin
+          if (differences < 3)
+            fail($sformatf("core %0d register x%0d is %08x, reference %08x", k, r,
+                           machines[k].regs[r], reference.regs[r]));
+          differences++;
+        end
+      for (int w = 0; w < MEMORY_WORDS; w++)
+        if (machines[k].memory[w] !== reference.memory[w]) begin
+          if (differences < 3)
+            fail($sformatf("core %0d memory word %08x is %08x, reference %08x", k,
+                           MEMORY_BASE + 4 * w, machines[k].memory[w], reference.memory[w]));
+          differences++;
+        end
+      if (machines[k].pc !== reference.pc) begin
+        fail($sformatf("core %0d restarts at %08x, reference at %08x", k, machines[k].pc, reference.pc));
+        differences++;
+      end
+      if (differences == 0)
+        controls[k].mark_restored();
+      if (controls[k].bad_commands != 0)
+        fail($sformatf("core %0d took %0d restore commands it could not apply", k,
+                       controls[k].bad_commands));
+    end
+  endfunction
+
+  function automatic bit same_state(input int k);
+    for (int r = 1; r < 32; r++)
+      if (machines[k].regs[r] !== reference.regs[r])
+        return 0;
+    for (int w = 0; w < MEMORY_WORDS; w++)
+      if (machines[k].memory[w] !== reference.memory[w])
+        return 0;
+    return machines[k].pc === reference.pc;
+  endfunction
+
+  // Device writes outside each core's own divergence windows must match the
+  // reference one for one, so a write is neither lost nor sent twice
+  function automatic void compare_devices();
+    for (int k = 0; k < 3; k++) begin
+      device_write_t mine [$];
+      device_write_t theirs [$];
+      foreach (machines[k].device_log[i])
+        if (!controls[k].in_window(machines[k].device_log[i].cycle))
+          mine.push_back(machines[k].device_log[i]);
+      foreach (reference.device_log[i])
+        if (!controls[k].in_window(reference.device_log[i].cycle))
+          theirs.push_back(reference.device_log[i]);
+      if (mine.size() != theirs.size())
+        fail($sformatf("core %0d sent %0d device writes, the reference %0d", k, mine.size(), theirs.size()));
+      else
+        foreach (mine[i])
+          if (mine[i].addr != theirs[i].addr || mine[i].data != theirs[i].data || mine[i].pc != theirs[i].pc) begin
+            fail($sformatf("core %0d device write %0d differs from the reference", k, i));
+            break;
+          end
+    end
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_INTERVAL      = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_EVENTS        = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h010;
+  localparam logic [11:0] REG_VOTES         = 12'h014;
+  localparam logic [11:0] REG_STRIKES       = 12'h018;
+  localparam logic [11:0] REG_RESYNCS       = 12'h01C;
+  localparam logic [11:0] REG_ROLLBACKS     = 12'h020;
+  localparam logic [11:0] REG_LAST_RECOVERY = 12'h024;
+  localparam logic [11:0] REG_OCCUPANCY     = 12'h028;
+  localparam logic [31:0] ID_VALUE          = 32'h5652_0100;
+
+  logic [31:0] apb_data;
+  bit          apb_error;
+  bit          apb_done;
+  int          apb_waited;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+      int waited;
+    waited     = 0;
+    apb_waited = 0;
+    apb_done   = 0;
+    if (write && (address[11:2] == REG_EVENTS[11:2] || address[11:2] == REG_IRQ_ENABLE[11:2]))
+      irq_hold = 1;
+    // Inputs change 1 ns after the edge, outputs are sampled at the edge
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn)
+        break;
+      if (apb_pready === 1'b1) begin
+        apb_done = 1;
+        break;
+      end
+      apb_waited++;
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("APB access to %03x did not complete", address));
+        break;
+      end
+    end
+    apb_data  = apb_prdata;
+    apb_error = apb_pslverr;
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    if (apb_done && write && address[11:2] == REG_INTERVAL[11:2] && !apb_error) begin
+      if (trace)
+        $display("TRACE LEN %0d %08x", cycle, data);
+      length_register = (data[15:0] < 16) ? 16 : ((data[15:0] > LOG_DEPTH / 2) ? LOG_DEPTH / 2 : int'(data[15:0]));
+    end
+    if (apb_done && write && address[11:2] == REG_IRQ_ENABLE[11:2] && !apb_error) begin
+      enable_model = data[3:0];
+      irq_stable   = cycle;
+    end
+    if (apb_done && write && address[11:2] == REG_EVENTS[11:2] && !apb_error) begin
+      events_model = events_model & ~data[3:0];
+      irq_stable   = cycle;
+    end
+    irq_hold = 0;
+  endtask
+
+  // One process drives the bus, so that each access in a test is only a
+  // request and a wait, which keeps the compiled test sequences small
+  bit          apb_request         = 0;
+  bit          apb_request_write   = 0;
+  logic [11:0] apb_request_address = 12'h0;
+  logic [31:0] apb_request_data    = 32'h0;
+
+  always begin
+    wait (apb_request);
+    apb_access(apb_request_write, apb_request_address, apb_request_data);
+    apb_request = 0;
+  end
+
+  task automatic apb_do(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_data    = data;
+    apb_request         = 1;
+    wait (!apb_request);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_do(1, address, data);
+    if (apb_done && apb_error)
+      fail($sformatf("APB write to %03x answered pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_do(0, address, 32'h0);
+    data = apb_data;
+    if (apb_done && apb_error)
+      fail($sformatf("APB read of %03x answered pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string name);
+    apb_do(0, address, 32'h0);
+    if (apb_done && apb_error)
+      fail($sformatf("APB read of %03x answered pslverr", address));
+    if ((apb_data & mask) !== (expected & mask))
+      fail($sformatf("%s reads %08x, expected %08x (mask %08x)", name, apb_data, expected, mask));
+  endtask
+
+  // Outputs of the APB side in reset
+  int presetn_low_cycles = 0;
+
+  always @(posedge pclk) begin
+    presetn_low_cycles = presetn ? 0 : presetn_low_cycles + 1;
+    if (presetn_low_cycles >= 2
+        && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+      fail("APB outputs not quiet while presetn is low");
+  end
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  task automatic tick(input int cycles = 1);
+      repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic power_up();
+      rst_n   = 1'b0;
+    presetn = 1'b0;
+    tick(6);
+    #2.3;
+    presetn = 1'b1;
+    tick(3);
+    #4.1;
+    rst_n = 1'b1;
+    tick(8);
+  endtask
+
+  task automatic pulse_rst_n(input int cycles);
+      #3.1;
+    rst_n = 1'b0;
+    tick(cycles);
+    #5.3;
+    rst_n = 1'b1;
+    tick(1);
+  endtask
+
+  task automatic hold_valid(input bit low);
+      for (int k = 0; k < 3; k++)
+      controls[k].hold_valid_low = low;
+  endtask
+
+  task automatic set_latencies(input int l0, input int l1, input int l2);
+      controls[0].restart_latency = l0;
+    controls[1].restart_latency = l1;
+    controls[2].restart_latency = l2;
+  endtask
+
+  task automatic set_ready(input int mode, input int period = 300);
+      for (int k = 0; k < 3; k++) begin
+      controls[k].ready_mode   = mode;
+      controls[k].ready_period = period;
+      controls[k].ready_seed   = program_seed ^ 32'(k * 7919);
+    end
+  endtask
+
+  // Wait until the open interval holds a given number of records, so that
+  // the record presented next is its record number value + 1
+  task automatic wait_count(input int value);
+      int waited;
+    waited = 0;
+    while (!(count == value && !recovery_active && !restart_wait && !reset_expected && !end_check)) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("open interval never reached %0d records", value));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_recovery();
+      int done;
+    int waited;
+    done   = recoveries_done;
+    waited = 0;
+    while (recoveries_done == done && !reset_expected) begin
+      tick();
+      waited++;
+      if (waited > 3000) begin
+        fail("no recovery ended");
+        return;
+      end
+    end
+    tick(2);
+  endtask
+
+  task automatic wait_vote();
+      int votes;
+    int waited;
+    votes  = votes_model;
+    waited = 0;
+    while (votes_model == votes) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail("no vote held");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet();
+      int waited;
+    waited = 0;
+    while ((pending || recovery_active || end_check || restart_wait) && !reset_expected) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail("unit never became quiet");
+        return;
+      end
+    end
+  endtask
+
+  task automatic inject(input int k, input field_t field, input int bit_index);
+      int applied;
+    int waited;
+    applied = controls[k].faults_applied;
+    controls[k].fault_field = field;
+    controls[k].fault_bit   = bit_index;
+    controls[k].fault_armed = 1;
+    waited = 0;
+    while (controls[k].faults_applied == applied) begin
+      if (reset_expected) begin
+        controls[k].fault_armed = 0;
+        return;
+      end
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("fault on field %s of core %0d never applied", field.name(), k));
+        controls[k].fault_armed = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic upset_register(input int k, input int bit_index);
+      int waited;
+    waited = 0;
+    while (!machines[k].upset_register(bit_index)) begin
+      if (reset_expected)
+        return;
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("no register upset possible in core %0d", k));
+        return;
+      end
+    end
+    controls[k].mark_diverged();
+    controls[k].unlogged = 1;
+    tick();
+  endtask
+
+  task automatic upset(input int k, input field_t field, input int bit_index);
+      if (field == FIELD_REGISTER)
+      upset_register(k, bit_index);
+    else
+      inject(k, field, bit_index);
+  endtask
+
+  // Turn the instruction presented in the coming cycle into a given kind
+  task automatic patch_next(input kind_t kind);
+      for (int tries = 0; tries < 8; tries++) begin
+      if (code_index(reference.pc) != CODE_WORDS - 1) begin
+        patch[reference.pc] = kind;
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // Cores, counters and status against the model, with retirement paused
+  task automatic run_checkpoint(input string label);
+      logic [31:0] status;
+    logic [31:0] occupancy;
+    wait_quiet();
+    hold_valid(1);
+    tick(8);
+    compare_states(0);
+    compare_devices();
+    apb_expect(REG_VOTES, votes_model, 32'hFFFF_FFFF, "VOTES");
+    apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES");
+    apb_expect(REG_RESYNCS, resyncs_model, 32'hFFFF_FFFF, "RESYNCS");
+    apb_expect(REG_ROLLBACKS, rollbacks_model, 32'hFFFF_FFFF, "ROLLBACKS");
+    apb_expect(REG_EVENTS, events_model, 32'hFFFF_FFFF, "EVENTS");
+    apb_expect(REG_INTERVAL, length_register, 32'hFFFF_FFFF, "INTERVAL");
+    status = {22'h0, last_aborted, 1'b0, 2'(last_minority), 2'(strikes), 4'b0000};
+    status[3] = reset_expected;
+    apb_expect(REG_STATUS, status, minority_known ? 32'hFFFF_FFFF : 32'hFFFF_FF3F, "STATUS");
+    occupancy = {3'h0, 9'(count), 1'b0, 9'(count), 1'b0, 9'(count)};
+    apb_expect(REG_OCCUPANCY, occupancy, 32'hFFFF_FFFF, "OCCUPANCY");
+    if (error_count == 0)
+      note($sformatf("checkpoint %s: %0d votes, %0d strikes, %0d resyncs, %0d rollbacks",
+                     label, votes_model, strikes_model, resyncs_model, rollbacks_model));
+    hold_valid(0);
+    tick();
+  endtask
+
+  bit    checkpoint_request = 0;
+  string checkpoint_label   = "";
+
+  always begin
+    wait (checkpoint_request);
+    run_checkpoint(checkpoint_label);
+    checkpoint_request = 0;
+  end
+
+  task automatic checkpoint(input string label);
+    checkpoint_label   = label;
+    checkpoint_request = 1;
+    wait (!checkpoint_request);
+  endtask
+
+  task automatic expect_totals(input int resyncs, input int rollbacks, input string label);
+      if (resyncs_model != resyncs || rollbacks_model != rollbacks)
+      fail($sformatf("%s: %0d resyncs and %0d rollbacks, expected %0d and %0d", label,
+                     resyncs_model, rollbacks_model, resyncs, rollbacks));
+  endtask
+
+  task automatic finish_run();
+      tick(4);
+    if (vote_latency_worst >= 0)
+      $display("FIGURE vote_latency_cycles %0d", vote_latency_worst);
+    if (retire_per_kcycle >= 0) begin
+      $display("FIGURE retire_per_kcycle %0d", retire_per_kcycle);
+      $display("FIGURE log_depth %0d", LOG_DEPTH);
+    end
+    if (minority_worst >= 0)
+      $display("FIGURE minority_resync_cycles %0d", minority_worst);
+    if (rollback_worst >= 0)
+      $display("FIGURE full_rollback_cycles %0d", rollback_worst);
+    $display("cycles %0d, errors %0d", cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  `include "vru_tb_tests.svh"
+
+  string test_name = "workload";
+  int    seed      = 1;
+  bit    started   = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    program_seed = mix(32'(seed) ^ 32'h5eed_0000);
+    #1;
+    power_up();
+    if (!(test_name inside {"workload", "escalation", "upsets", "closes", "device", "ready", "valid",
+                            "resets", "apb", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  // Each test is a process of its own, which keeps the compiled code small
+  initial begin wait (started); if (test_name == "workload")   begin test_workload();   finish_run(); end end
+  initial begin wait (started); if (test_name == "escalation") begin test_escalation(); finish_run(); end end
+  initial begin wait (started); if (test_name == "upsets")     begin test_upsets();     finish_run(); end end
+  initial begin wait (started); if (test_name == "closes")     begin test_closes();     finish_run(); end end
+  initial begin wait (started); if (test_name == "device")     begin test_device();     finish_run(); end end
+  initial begin wait (started); if (test_name == "ready")      begin test_ready();      finish_run(); end end
+  initial begin wait (started); if (test_name == "valid")      begin test_valid();      finish_run(); end end
+  initial begin wait (started); if (test_name == "resets")     begin test_resets();     finish_run(); end end
+  initial begin wait (started); if (test_name == "apb")        begin test_apb();        finish_run(); end end
+  initial begin wait (started); if (test_name == "random")     begin test_random();     finish_run(); end end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 60000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    repeat (limit) @(posedge clk);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

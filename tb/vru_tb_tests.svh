@@ -1,0 +1,758 @@
+// ----------------------------------------------------------------------------
+// vru_tb_tests.svh : test sequences of the voter testbench
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Common steps
+// ============================================================================
+
+logic [31:0] random_state = 32'h1;
+
+function automatic int random_below(input int limit);
+  random_state = mix(random_state + 32'h9e37_79b9);
+  return int'(random_state % 32'(limit));
+endfunction
+
+// Consecutive I/O stores from the record presented next; stores never branch
+task automatic patch_run(input int stores);
+  for (int tries = 0; tries < 8; tries++) begin
+    if (code_index(reference.pc) + stores < CODE_WORDS - 1) begin
+      for (int i = 0; i < stores; i++)
+        patch[reference.pc + 4 * i] = KIND_IO_STORE;
+      return;
+    end
+    tick();
+  end
+endtask
+
+// Length writes are made in a non-empty interval with retirement paused, so
+// that the model and the unit latch the new length at the same close
+task automatic set_interval(input logic [31:0] value);
+  while (count == 0 || recovery_active || restart_wait || end_check)
+    tick();
+  hold_valid(1);
+  tick(2);
+  apb_write(REG_INTERVAL, value);
+  hold_valid(0);
+  tick();
+endtask
+
+task automatic wait_abort();
+  int aborts;
+  int waited;
+  aborts = aborts_model;
+  waited = 0;
+  while (aborts_model == aborts && !reset_expected) begin
+    tick();
+    waited++;
+    if (waited > 3000) begin
+      fail("no recovery was aborted");
+      return;
+    end
+  end
+endtask
+
+task automatic wait_reset_request();
+  int waited;
+  waited = 0;
+  while (!reset_expected) begin
+    tick();
+    waited++;
+    if (waited > 4000) begin
+      fail("reset_req was never expected");
+      return;
+    end
+  end
+  tick(12);
+  if (!reset_req)
+    fail("reset_req low after the third strike");
+endtask
+
+task automatic expect_unanimous(input string label);
+  wait_vote();
+  if (strikes != 0)
+    fail($sformatf("%s: the vote after the recovery was not unanimous", label));
+endtask
+
+// Close the interval with its last record corrupted
+task automatic upset_last_record(input int k, input field_t field, input int bit_index);
+  wait_count(length_open - 1);
+  inject(k, field, bit_index);
+endtask
+
+// ============================================================================
+// Sustained workload
+// ============================================================================
+
+task automatic test_workload();
+  longint start_count [3];
+  longint rate;
+  int     window;
+
+  io_store_rate = 0;
+  tick(200);
+
+  // Retirement with every valid high, no fault and no device access
+  window = 2000;
+  for (int k = 0; k < 3; k++)
+    start_count[k] = accepted_total[k];
+  tick(window);
+  retire_per_kcycle = 1000000;
+  for (int k = 0; k < 3; k++) begin
+    rate = (accepted_total[k] - start_count[k]) * 1000 / window;
+    if (rate < retire_per_kcycle)
+      retire_per_kcycle = int'(rate);
+  end
+  if (retire_per_kcycle < 1000)
+    fail($sformatf("%0d retirements per 1000 cycles", retire_per_kcycle));
+  checkpoint("sustained retirement");
+
+  // Device traffic, with I/O stores placed in the four cycles after a close
+  io_store_rate = 8;
+  for (int i = 0; i < 12; i++) begin
+    wait_count(length_open - 1);
+    tick();
+    tick(i % 4);
+    patch_next(KIND_IO_STORE);
+    tick(20);
+  end
+  tick(1500);
+  checkpoint("device traffic");
+  if (vote_latency_worst < 0)
+    fail("no record met a pending vote");
+endtask
+
+// ============================================================================
+// Escalation over full intervals
+// ============================================================================
+
+task automatic test_escalation();
+  io_store_rate    = 0;
+  figures_recovery = 1;
+  set_latencies(0, 3, 7);
+  tick(300);
+
+  // Single upset in the last record of a full interval
+  upset_last_record(1, FIELD_RESULT, 5);
+  wait_recovery();
+  expect_unanimous("minority resync");
+  expect_totals(1, 0, "minority resync");
+  checkpoint("minority resync");
+
+  // Three-way split over a full interval
+  wait_count(40);
+  inject(0, FIELD_ST_DATA, 3);
+  upset_last_record(2, FIELD_RESULT, 9);
+  wait_recovery();
+  expect_unanimous("three-way split");
+  expect_totals(1, 1, "three-way split");
+  checkpoint("three-way split");
+
+  // Second disagreement before agreement
+  wait_count(60);
+  inject(2, FIELD_PC, 4);
+  wait_recovery();
+  wait_count(30);
+  inject(0, FIELD_RD, 1);
+  wait_recovery();
+  expect_unanimous("second disagreement");
+  expect_totals(2, 2, "second disagreement");
+  checkpoint("second disagreement");
+
+  // Third disagreement raises the reset request
+  apb_write(REG_IRQ_ENABLE, 32'h4);
+  wait_count(50);
+  inject(1, FIELD_OLD, 7);
+  wait_recovery();
+  wait_count(20);
+  inject(2, FIELD_ST_ADDR, 2);
+  wait_recovery();
+  wait_count(10);
+  inject(0, FIELD_RESULT, 0);
+  wait_reset_request();
+  expect_totals(3, 3, "third disagreement");
+  apb_expect(REG_STATUS, 32'h0000_0038, 32'h0000_0038, "STATUS with reset_req");
+  apb_expect(REG_EVENTS, 32'h4, 32'h4, "EVENTS with reset_req");
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES");
+  tick(40);
+
+  pulse_rst_n(10);
+  tick(400);
+  checkpoint("after reset");
+endtask
+
+// ============================================================================
+// Single upsets in every field and core
+// ============================================================================
+
+task automatic test_upsets();
+  field_t fields [9] = '{FIELD_PC, FIELD_RESULT, FIELD_RD, FIELD_ST_ADDR, FIELD_ST_DATA,
+                         FIELD_ST_MASK, FIELD_OLD, FIELD_IO, FIELD_REGISTER};
+  int     resyncs;
+  int     k;
+
+  io_store_rate = 0;
+  if (seed % 2 == 1)
+    set_latencies(0, 4, 9);
+  else begin
+    set_latencies(6, 0, 2);
+    set_ready(READY_RANDOM);
+  end
+  set_interval(32);
+  tick(100);
+
+  resyncs = 0;
+  for (int round = 0; round < 3; round++) begin
+    for (int f = 0; f < 9; f++) begin
+      k = (f + round + seed) % 3;
+      wait_count(2 + (f * 5 + round * 3) % 24);
+      upset(k, fields[f], f * 7 + round * 3 + seed);
+      wait_recovery();
+      expect_unanimous($sformatf("upset of %s in core %0d", fields[f].name(), k));
+      resyncs++;
+      expect_totals(resyncs, 0, $sformatf("upset of %s in core %0d", fields[f].name(), k));
+    end
+    checkpoint($sformatf("upset round %0d", round));
+  end
+endtask
+
+// ============================================================================
+// Closes: corrupted last records, I/O stores after a close, length writes
+// ============================================================================
+
+task automatic test_closes();
+  io_store_rate = 0;
+  set_latencies(2, 0, 5);
+  tick(200);
+
+  // Last record of a count-closed interval
+  upset_last_record(2, FIELD_RESULT, 11);
+  wait_recovery();
+  expect_unanimous("count close");
+  expect_totals(1, 0, "count close");
+
+  // Last record before an I/O close
+  wait_count(50);
+  inject(0, FIELD_PC, 6);
+  patch_next(KIND_IO_STORE);
+  wait_recovery();
+  expect_unanimous("I/O close");
+  expect_totals(2, 0, "I/O close");
+  checkpoint("corrupted last records");
+
+  // I/O store in each of the four cycles after a count close
+  for (int offset = 1; offset <= 4; offset++) begin
+    wait_count(length_open - 1);
+    tick();
+    tick(offset - 1);
+    patch_next(KIND_IO_STORE);
+    tick(12);
+  end
+
+  // Three back-to-back I/O stores, in mid-interval and right after a close
+  wait_count(40);
+  patch_run(3);
+  tick(30);
+  wait_count(length_open - 1);
+  tick();
+  patch_run(3);
+  tick(30);
+  checkpoint("I/O stores after closes");
+
+  // Length 0 written in mid-interval: clamped, applies at the next interval
+  wait_count(30);
+  set_interval(0);
+  wait_count(length_open - 1);
+  tick(2);
+  patch_next(KIND_IO_STORE);
+  for (int i = 0; i < 3; i++) begin
+    wait_count(15);
+    tick(2);
+    patch_next(KIND_IO_STORE);
+  end
+  checkpoint("length 0");
+
+  // Length back to 128, then a length below the current count
+  wait_count(8);
+  set_interval(128);
+  wait_count(80);
+  set_interval(40);
+  wait_count(length_open - 1);
+  tick(2);
+  patch_next(KIND_IO_STORE);
+  wait_count(39);
+  tick(2);
+  patch_next(KIND_IO_STORE);
+  tick(100);
+  checkpoint("length below the count");
+  if (vote_latency_worst < 0)
+    fail("no record met a pending vote");
+
+  // A new length also applies to an interval that an I/O store opens
+  set_interval(128);
+  wait_vote();
+  wait_count(20);
+  set_interval(32);
+  wait_count(60);
+  patch_next(KIND_IO_STORE);
+  tick(2);
+  wait_count(length_open - 1);
+  tick(2);
+  patch_next(KIND_IO_STORE);
+  tick(40);
+  checkpoint("length after an I/O close");
+  set_interval(128);
+  tick(300);
+  checkpoint("closes");
+endtask
+
+// ============================================================================
+// Device writes across full rollbacks
+// ============================================================================
+
+task automatic test_device();
+  io_store_rate = 0;
+  set_latencies(1, 5, 0);
+  tick(200);
+
+  // Interval opened by an I/O store, rolled back by a three-way split
+  wait_count(50);
+  patch_next(KIND_IO_STORE);
+  tick(4);
+  wait_count(20);
+  inject(0, FIELD_RESULT, 2);
+  inject(1, FIELD_ST_DATA, 5);
+  wait_recovery();
+  expect_unanimous("three-way split after an I/O store");
+  expect_totals(0, 1, "three-way split after an I/O store");
+  checkpoint("rollback of an I/O-opened interval");
+
+  // Minority resync on an I/O close, then a second disagreement in the
+  // interval that the I/O store opened
+  wait_count(40);
+  inject(2, FIELD_RD, 3);
+  wait_count(70);
+  patch_next(KIND_IO_STORE);
+  wait_recovery();
+  wait_count(30);
+  inject(1, FIELD_RESULT, 8);
+  wait_recovery();
+  expect_unanimous("escalation after an I/O store");
+  expect_totals(1, 2, "escalation after an I/O store");
+  checkpoint("escalation of an I/O-opened interval");
+endtask
+
+// ============================================================================
+// Ready held low or pulsed during recoveries
+// ============================================================================
+
+task automatic test_ready();
+  io_store_rate = 0;
+  set_latencies(0, 2, 4);
+  tick(200);
+
+  // Ready low on the minority port: abort, then a full rollback
+  controls[1].ready_mode = READY_LOW;
+  upset_last_record(1, FIELD_RESULT, 4);
+  wait_abort();
+  controls[1].ready_mode = READY_ALWAYS;
+  wait_recovery();
+  expect_unanimous("minority resync aborted");
+  expect_totals(1, 1, "minority resync aborted");
+  checkpoint("minority resync aborted");
+
+  // Ready low on one port during a full rollback: abort, then a second rollback
+  controls[2].ready_mode = READY_LOW;
+  wait_count(30);
+  inject(0, FIELD_RESULT, 6);
+  upset_last_record(1, FIELD_RESULT, 1);
+  wait_abort();
+  controls[2].ready_mode = READY_ALWAYS;
+  wait_recovery();
+  expect_unanimous("full rollback aborted");
+  expect_totals(1, 3, "full rollback aborted");
+  checkpoint("full rollback aborted");
+
+  // Ready pulsed every 200 cycles: the resync and the rollback after it both
+  // run out of time, and the third strike raises the reset request
+  set_ready(READY_PULSE, 200);
+  upset_last_record(2, FIELD_OLD, 3);
+  wait_reset_request();
+  apb_expect(REG_STATUS, 32'h0000_0208, 32'h0000_0208, "STATUS after two aborts");
+  apb_expect(REG_EVENTS, 32'hC, 32'hC, "EVENTS after two aborts");
+  set_ready(READY_ALWAYS);
+  pulse_rst_n(8);
+  tick(300);
+  checkpoint("after the reset request");
+
+  // Ready held low on every port in a rollback at the second strike
+  upset_last_record(0, FIELD_RESULT, 2);
+  wait_recovery();
+  set_ready(READY_LOW);
+  wait_count(30);
+  inject(2, FIELD_RESULT, 12);
+  wait_reset_request();
+  set_ready(READY_ALWAYS);
+  pulse_rst_n(8);
+  tick(300);
+  checkpoint("after the second reset request");
+endtask
+
+// ============================================================================
+// Majority cores idle through the resync
+// ============================================================================
+
+task automatic test_valid();
+  kind_t kind;
+  int    minority_core;
+  int    done;
+  bit    in_open;
+
+  io_store_rate = 0;
+  set_latencies(3, 0, 6);
+  tick(200);
+
+  for (int variant = 0; variant < 4; variant++) begin
+    minority_core = variant % 3;
+    kind          = (variant % 2 == 0) ? KIND_STORE : KIND_ALU;
+    in_open       = variant >= 2;
+
+    wait_count(40);
+    inject(minority_core, FIELD_RESULT, variant + 3);
+    wait_count(length_open - 1);
+    if (!in_open)
+      patch_next(kind);
+    tick();
+    if (in_open) begin
+      tick();
+      patch_next(kind);
+      tick();
+    end
+    hold_valid(1);
+
+    // Only the minority presents a record while the resync runs
+    while (!recovery_active)
+      tick();
+    controls[minority_core].hold_valid_low = 0;
+    done = recoveries_done;
+    while (recoveries_done == done)
+      tick();
+    tick(6);
+    hold_valid(0);
+    expect_unanimous($sformatf("majority idle, variant %0d", variant));
+  end
+  expect_totals(4, 0, "majority idle");
+  checkpoint("majority idle");
+endtask
+
+// ============================================================================
+// Resets of each domain alone
+// ============================================================================
+
+task automatic test_resets();
+  int votes;
+
+  io_store_rate = 4;
+  set_latencies(0, 1, 2);
+  tick(300);
+
+  // rst_n alone in mid-traffic; the APB side answers with an error
+  #3.1;
+  rst_n = 1'b0;
+  tick(12);
+  apb_do(0, REG_ID, 32'h0);
+  if (!apb_done || !apb_error || apb_data != 32'h0)
+    fail($sformatf("read in core reset: done %0d pslverr %0d data %08x", apb_done, apb_error, apb_data));
+  apb_do(1, REG_INTERVAL, 32'd20);
+  if (!apb_done || !apb_error)
+    fail("write in core reset not refused");
+  tick(3);
+  #4.4;
+  rst_n = 1'b1;
+
+  // Access in the first cycle after the reset: retirement resumes at once
+  apb_do(0, REG_ID, 32'h0);
+  if (!apb_done)
+    fail("read after the core reset did not complete");
+  else if (apb_error ? apb_data != 32'h0 : apb_data != ID_VALUE)
+    fail($sformatf("read after the core reset: pslverr %0d data %08x", apb_error, apb_data));
+  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after a refused write");
+  tick(400);
+  checkpoint("after rst_n");
+
+  // rst_n in the middle of a resync
+  controls[0].ready_mode = READY_RANDOM;
+  wait_count(60);
+  inject(0, FIELD_RESULT, 3);
+  while (!(recovery_active && port_commands[0] > 10))
+    tick();
+  pulse_rst_n(6);
+  controls[0].ready_mode = READY_ALWAYS;
+  tick(400);
+  checkpoint("after rst_n in a resync");
+
+  // presetn alone in the access phase of a read; voting goes on
+  votes = votes_model;
+  fork
+    apb_do(0, REG_VOTES, 32'h0);
+    begin
+      wait (apb_penable === 1'b1);
+      #27.3;
+      presetn = 1'b0;
+    end
+  join
+  if (apb_done)
+    fail("read completed although presetn cut it short");
+  tick(400);
+  if (votes_model == votes)
+    fail("no vote held while presetn was low");
+  #11.9;
+  presetn = 1'b1;
+  apb_do(0, REG_ID, 32'h0);
+  if (!apb_done || apb_error || apb_data != ID_VALUE)
+    fail($sformatf("read after presetn: done %0d pslverr %0d data %08x", apb_done, apb_error, apb_data));
+  apb_write(REG_IRQ_ENABLE, 32'h3);
+  apb_expect(REG_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF, "IRQ_ENABLE after presetn");
+  checkpoint("after presetn");
+
+  // presetn at each step of the handshake, held one to three pclk periods
+  for (int step = 0; step < 8; step++) begin
+    logic [31:0] previous;
+    previous = enable_model;
+    fork
+      apb_do(step % 2, step % 2 ? REG_IRQ_ENABLE : REG_VOTES, 32'(step % 4));
+      begin
+        wait (apb_penable === 1'b1);
+        #(20.0 * step + 7.3);
+        presetn = 1'b0;
+      end
+    join
+    #(40.0 * (1 + step % 3) + 3.1);
+    presetn = 1'b1;
+    apb_do(0, REG_IRQ_ENABLE, 32'h0);
+    if (!apb_done || apb_error || !(apb_data == previous || (step % 2 == 1 && apb_data == 32'(step % 4))))
+      fail($sformatf("read after presetn at step %0d: done %0d pslverr %0d data %08x", step, apb_done,
+                     apb_error, apb_data));
+    apb_write(REG_IRQ_ENABLE, 32'(step % 4));
+    apb_expect(REG_IRQ_ENABLE, 32'(step % 4), 32'hFFFF_FFFF, "IRQ_ENABLE after presetn");
+  end
+  apb_write(REG_IRQ_ENABLE, 32'h0);
+  checkpoint("after presetn at each step");
+
+  // Both reset synchronizers bypassed in test mode
+  test_mode = 1'b1;
+  tick(2);
+  #2.9;
+  presetn = 1'b0;
+  rst_n   = 1'b0;
+  tick(12);
+  #1.7;
+  presetn = 1'b1;
+  rst_n   = 1'b1;
+  apb_do(0, REG_ID, 32'h0);
+  if (!apb_done || apb_data != (apb_error ? 32'h0 : ID_VALUE))
+    fail($sformatf("read after reset in test mode: pslverr %0d data %08x", apb_error, apb_data));
+  tick(300);
+  checkpoint("test mode");
+  test_mode = 1'b0;
+  tick(2);
+endtask
+
+// ============================================================================
+// Register map
+// ============================================================================
+
+task automatic test_apb();
+  logic [11:0] unmapped [5] = '{12'h02C, 12'h030, 12'h100, 12'h7FC, 12'hFFC};
+  logic [11:0] read_only [7] = '{REG_STATUS, REG_VOTES, REG_STRIKES, REG_RESYNCS, REG_ROLLBACKS,
+                                 REG_LAST_RECOVERY, REG_OCCUPANCY};
+  logic [31:0] data;
+  int          done;
+
+  io_store_rate = 0;
+  set_latencies(2, 2, 0);
+
+  // Identity and decoding
+  apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+  apb_expect(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at offset 3");
+  apb_do(1, REG_ID, 32'h1234_5678);
+  if (apb_error)
+    fail("write to ID answered pslverr");
+  apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+  foreach (unmapped[i]) begin
+    apb_do(0, unmapped[i], 32'h0);
+    if (!apb_done || !apb_error || apb_data != 32'h0)
+      fail($sformatf("read of unmapped %03x: pslverr %0d data %08x", unmapped[i], apb_error, apb_data));
+    apb_do(1, unmapped[i], 32'hFFFF_FFFF);
+    if (!apb_done || !apb_error)
+      fail($sformatf("write to unmapped %03x: pslverr %0d", unmapped[i], apb_error));
+  end
+
+  // Values after reset
+  hold_valid(1);
+  tick(8);
+  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after reset");
+  apb_expect(REG_STATUS, 32'h0000_00C0, 32'hFFFF_FFFF, "STATUS after reset");
+  apb_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
+  apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after reset");
+  apb_expect(REG_LAST_RECOVERY, 32'h0, 32'hFFFF_FFFF, "LAST_RECOVERY after reset");
+  hold_valid(0);
+  tick(300);
+  checkpoint("reset values");
+
+  // Length clamps
+  hold_valid(1);
+  tick(2);
+  apb_write(REG_INTERVAL, 32'd0);
+  apb_expect(REG_INTERVAL, 32'd16, 32'hFFFF_FFFF, "INTERVAL written 0");
+  apb_write(REG_INTERVAL, 32'd1000);
+  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL written 1000");
+  apb_write(REG_INTERVAL, 32'h0001_0040);
+  apb_expect(REG_INTERVAL, 32'd64, 32'hFFFF_FFFF, "INTERVAL written 0x10040");
+  apb_write(REG_INTERVAL, 32'd15);
+  apb_expect(REG_INTERVAL, 32'd16, 32'hFFFF_FFFF, "INTERVAL written 15");
+  apb_write(REG_INTERVAL, 32'd17);
+  apb_expect(REG_INTERVAL, 32'd17, 32'hFFFF_FFFF, "INTERVAL written 17");
+  apb_write(REG_INTERVAL, 32'd129);
+  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL written 129");
+  apb_write(REG_INTERVAL, 32'd48);
+  apb_expect(REG_INTERVAL, 32'd48, 32'hFFFF_FFFF, "INTERVAL written 48");
+
+  // Enables and read-only registers
+  apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  apb_expect(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF, "IRQ_ENABLE written all ones");
+  apb_write(REG_IRQ_ENABLE, 32'h0);
+  apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE written 0");
+  foreach (read_only[i]) begin
+    apb_do(1, read_only[i], 32'hFFFF_FFFF);
+    if (apb_error)
+      fail($sformatf("write to read-only %03x answered pslverr", read_only[i]));
+  end
+  hold_valid(0);
+  tick(200);
+  checkpoint("after writes to read-only registers");
+
+  // Event, W1C and irq of a minority resync
+  apb_write(REG_IRQ_ENABLE, 32'h1);
+  wait_count(20);
+  inject(1, FIELD_RESULT, 1);
+  wait_recovery();
+  tick(6);
+  apb_expect(REG_EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after a resync");
+  apb_read(REG_LAST_RECOVERY, data);
+  if (int'(data) < last_recovery - 1 || int'(data) > last_recovery + 2)
+    fail($sformatf("LAST_RECOVERY reads %0d, measured %0d", data, last_recovery));
+  apb_write(REG_EVENTS, 32'hE);
+  apb_expect(REG_EVENTS, 32'h1, 32'hFFFF_FFFF, "EVENTS after clearing other bits");
+  tick(6);
+  if (!irq)
+    fail("irq low with a pending enabled event");
+  apb_write(REG_EVENTS, 32'h1);
+  apb_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after clearing");
+  tick(6);
+  if (irq)
+    fail("irq high after the event was cleared");
+  expect_unanimous("resync with irq");
+
+  // Status while a resync waits on ready, and an event that is not enabled
+  apb_write(REG_IRQ_ENABLE, 32'h2);
+  controls[2].ready_mode = READY_LOW;
+  wait_count(25);
+  inject(2, FIELD_ST_DATA, 4);
+  while (!recovery_active)
+    tick();
+  tick(20);
+  apb_expect(REG_STATUS, 32'h0000_0012, 32'h0000_0036, "STATUS during a resync");
+  controls[2].ready_mode = READY_ALWAYS;
+  hold_valid(1);
+  wait_recovery();
+  tick(4);
+  apb_expect(REG_STATUS, 32'h0000_0094, 32'h0000_00F6, "STATUS in restart wait");
+  hold_valid(0);
+  expect_unanimous("resync with ready low");
+  if (irq)
+    fail("irq high with a pending event that is not enabled");
+
+  // Full rollback event
+  wait_count(10);
+  inject(0, FIELD_RESULT, 30);
+  inject(2, FIELD_RESULT, 31);
+  wait_recovery();
+  tick(6);
+  if (!irq)
+    fail("irq low after a full rollback with its enable set");
+  apb_expect(REG_EVENTS, 32'h3, 32'hFFFF_FFFF, "EVENTS after a rollback");
+  apb_read(REG_LAST_RECOVERY, data);
+  if (int'(data) < last_recovery - 1 || int'(data) > last_recovery + 2)
+    fail($sformatf("LAST_RECOVERY reads %0d, measured %0d", data, last_recovery));
+  apb_write(REG_EVENTS, 32'hF);
+  expect_unanimous("rollback with irq");
+  expect_totals(2, 1, "register test");
+  checkpoint("register map");
+endtask
+
+// ============================================================================
+// Random faults
+// ============================================================================
+
+task automatic test_random();
+  int     lengths [4] = '{16, 32, 64, 128};
+  field_t field;
+  int     first;
+  int     second;
+  longint injected;
+
+  random_state  = program_seed;
+  io_store_rate = 2;
+  tick(100);
+  for (int episode = 0; episode < 24; episode++) begin
+    if (episode % 6 == 0)
+      set_interval(lengths[random_below(4)]);
+    set_latencies(random_below(9), random_below(9), random_below(9));
+    set_ready(random_below(3) == 0 ? READY_RANDOM : READY_ALWAYS);
+
+    first = random_below(3);
+    wait_count(random_below(((length_open < length_register) ? length_open : length_register) - 1));
+    injected = cycle;
+    field = field_t'(random_below(9));
+    note($sformatf("random episode %0d: %s in core %0d", episode, field.name(), first));
+    upset(first, field, random_below(32));
+
+    // A second upset in another core, either in the same interval or in the
+    // interval after the recovery. An upset of a majority core between a close
+    // and its decision is left out: the resync copies that core's view.
+    if (random_below(3) == 0) begin
+      second = (first + 1 + random_below(2)) % 3;
+      if (random_below(2) == 0 && !pending && count + 30 < length_open)
+        tick(random_below(20));
+      else begin
+        wait_vote();
+        wait_quiet();
+        if (!reset_expected)
+          wait_count(2 + random_below(8));
+      end
+      field = field_t'(random_below(3));
+      if (!reset_expected) begin
+        note($sformatf("random episode %0d: %s in core %0d", episode, field.name(), second));
+        upset(second, field, random_below(32));
+      end
+    end
+
+    // Until every upset has been voted out and the unit is quiet
+    while (close_cycle <= injected + 40 || pending || recovery_active || end_check || restart_wait
+           || reset_expected || controls[0].diverged || controls[1].diverged || controls[2].diverged) begin
+      if (reset_expected) begin
+        tick(20);
+        pulse_rst_n(5);
+      end
+      tick();
+      if (cycle > injected + 6000) begin
+        fail("upsets never voted out");
+        break;
+      end
+    end
+    if (episode % 4 == 3)
+      checkpoint($sformatf("random episode %0d", episode));
+  end
+  checkpoint("random");
+endtask
