@@ -53,27 +53,32 @@ relies on the following behaviour.
 * Each retired instruction gives exactly one record in program order,
   branches and writes to x0 included, with every field driven whenever
   ``retK_valid`` is high. The inputs arrive within 5.3 ns of the clock edge.
+* ``retK_io`` is high only for a device store. The block treats every
+  record with ``retK_io`` high as an I/O store, which closes a non-empty
+  interval, so a device load is presented with ``retK_io`` low.
 * ``retK_old`` holds the old value of the destination register, or of the
   whole word that a store writes. For an I/O store the old value is logged
   but never used, and a core should drive zero there rather than read the
   device.
-* ``retK_valid``, ``retK_io`` and ``retK_st_mask`` never depend on any
-  ``retK_stall`` in the same cycle, because the stall is combinational from
-  them. The commit stage uses the stall in the same cycle, which arrives
-  3.3 ns before the next edge.
+* ``retK_valid`` and ``retK_io`` never depend on any ``retK_stall`` in the
+  same cycle, because the stall is combinational from them. The commit stage
+  uses the stall in the same cycle, which arrives 3.3 ns before the next
+  edge.
 * Restore commands are taken in order and obeyed: a register write sets the
   register, a memory write replaces the whole word in the core's own memory
   and leaves no stale copy in any cache, and set PC flushes the pipeline and
   restarts fetching at the given address. A command that is withdrawn before
   it is taken is ignored. Ready may be tied high.
-* A core accepts restore commands while it is stalled. All three cores
+* A core accepts restore commands whenever it is stalled, also after it
+  has taken a set-PC of a recovery that was then aborted. All three cores
   receive set PC at the end of every recovery, and the majority cores may
   receive one register write before it.
 
-In the base revision a device store leaves the core when it retires. A full
-rollback can therefore repeat a device store that opened the newer of the two
-intervals in the log (doc/specification.rst, section 7.2), and the fault
-handler of the software must tolerate that until respin (a).
+In the base revision a device store leaves the core when it retires. An I/O
+store that closed an interval is therefore executed again when that
+interval's vote fails into a full rollback (doc/specification.rst,
+section 7.2), and the software must tolerate the repeated device write until
+respin (a).
 
 4 Floorplan and pins
 ====================
@@ -89,8 +94,8 @@ Edge   Layer   Pins
 =====  ======  ==============================================================
 west   met3    retire, stall and restore pins, each core within its band
                (core 0 north, core 1 middle, core 2 south), with the valid,
-               I/O, store mask and stall pins of all three cores grouped at
-               the middle of the edge
+               I/O and stall pins of all three cores grouped at the middle
+               of the edge
 north  met2    APB, ``clk``, ``pclk``, both resets, ``irq``, ``reset_req``
                and the scan pins, above the west strip of the block
 west   met5    VDD and VSS strap ends
@@ -133,13 +138,15 @@ Mode       ``scan_en``  ``test_mode``  Clocks
 Scan capture runs with ``scan_en`` low and ``test_mode`` high at the shift
 clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
-50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each
-from ``scan_in`` to ``scan_out`` of its own number. The chain lengths will be
-recorded in the run records. ``test_mode`` bypasses both reset synchronizers, so
-the tester drives the resets directly. Every clock gate is enabled while
-``scan_en`` is high. The SRAM chip selects are held inactive while
-``scan_en`` is high, and the macros are not covered by scan. The block has no
-memory self-test.
+50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
+``scan_in`` to ``scan_out`` of its own number. In the first placed layout the
+``clk`` chains hold 777 or 778 flops and the ``pclk`` chain 70, and the final
+lengths will be recorded in the run records. Each ``scan_out`` is gated by
+``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
+synchronizers, so the tester drives the resets directly. Every clock gate is
+enabled while ``scan_en`` is high. The SRAM chip selects are held inactive
+while ``scan_en`` is high, and the macros are not covered by scan. The block
+has no memory self-test.
 
 7 Hand-off views
 ================
@@ -181,9 +188,15 @@ do not change. The base revision carries the following provisions.
   already closes before each I/O store. Respin (a) uses them to hold a
   retiring I/O store until every earlier retirement is agreed.
 * The stall path keeps 1.0 ns of slack at the slow corner for the spare
-  gates of respin (a).
-* Spare clusters of NAND2, NOR2, inverter, mux2, buffer and scan flop take
-  at least 3% of the standard-cell area on a grid of about 90 um.
+  gates of respin (a). The flow times the stall outputs against an output
+  delay 1.0 ns longer than their budget, while sign-off and the delivered
+  constraints use the budget itself.
+* Spare clusters of NAND2, NOR2, inverter, mux2, buffer and scan flop stand
+  on a staggered lattice with added clusters in the gaps it misses, so that
+  they take at least 3% of the standard-cell area with a spare of each type
+  within 100 um of every logic cell. The first placed runs gave about 3.2% to
+  3.8%, and the measured share and distance will be recorded in the run
+  records.
 
 After respin (a) a core may see its stall held on an I/O store for longer,
 until the vote on the interval ahead of it has resolved. After respin (b) the

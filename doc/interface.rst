@@ -28,7 +28,7 @@ Name                Dir    Width  Clock  Budget          Description
 ``retK_st_mask``    in     4      clk    5.3 ns          store byte mask, 0 when nothing is stored
 ``retK_old``        in     32     clk    5.3 ns          old value of the written register, or of the whole
                                                          stored word
-``retK_io``         in     1      clk    5.3 ns          the access goes to a device
+``retK_io``         in     1      clk    5.3 ns          the record is a device store, 0 for a device load
 ``retK_stall``      out    1      clk    3.3 ns          record not accepted in this cycle, combinational
 ``restoreK_op``     out    4      clk    6.0 ns          restore command code, registered
 ``restoreK_addr``   out    32     clk    6.0 ns          register number, word address or PC, registered
@@ -48,7 +48,7 @@ Name                Dir    Width  Clock  Budget          Description
 ``scan_en``         in     1      test   20 ns shift     scan shift enable, low in functional use
 ``test_mode``       in     1      test   20 ns shift     bypasses the reset synchronizers, low in functional use
 ``scan_in``         in     9      test   20 ns shift     scan chain inputs
-``scan_out``        out    9      test   20 ns shift     scan chain outputs
+``scan_out``        out    9      test   20 ns shift     scan chain outputs, low while ``scan_en`` is low
 ==================  =====  =====  =====  ==============  =========================================================
 
 In the ``shift`` mode both clocks run at 50 ns and every port has 20 ns each
@@ -65,16 +65,18 @@ a later cycle. The unit does not require the same record to be presented
 again, because nothing of a record that was not accepted is kept.
 
 The three stall outputs are always equal. Each is combinational from the
-``retK_valid``, ``retK_io`` and ``retK_st_mask`` inputs of all three cores and
-from registered state. A core's valid, I/O flag and store mask must therefore
-never depend on any stall output in the same cycle. The conditions for stall
-are listed in the specification, section 8.
+``retK_valid`` and ``retK_io`` inputs of all three cores and from registered
+state, and the byte masks do not reach it. A core's valid and I/O flag must
+therefore never depend on any stall output in the same cycle. The conditions
+for stall are listed in the specification, section 8.
 
 The record is decoded as listed in the specification, section 2.2. A record
-with ``retK_rd`` of zero writes no register, and one with ``retK_st_mask`` of
-zero stores nothing. The record feeds the signature as presented, whatever its
-type, so every field must be driven to a defined value whenever
-``retK_valid`` is high.
+with ``retK_io`` high is an I/O store whatever its ``retK_st_mask``, and it
+closes a non-empty interval, so a device load must be presented with
+``retK_io`` low. Otherwise a record with ``retK_rd`` of zero writes no
+register, and one with ``retK_st_mask`` of zero stores nothing. The record
+feeds the signature as presented, whatever its type, so every field must be
+driven to a defined value whenever ``retK_valid`` is high.
 
 3 Restore port
 ==============
@@ -109,14 +111,16 @@ Commands on one port are taken in the order sent. Ready has no effect while
 the op is idle, and a core that can always take a command may tie it high.
 
 A command that has not been taken is withdrawn in two cases only. When a
-recovery reaches its bound, the op returns to idle in the next cycle. When
-``rst_n`` is asserted, the op returns to idle at once. A core must take no
-action on a command that was withdrawn.
+recovery has not had all its set-PC commands taken by its bound, it is
+aborted in the cycle after the bound, and the op is idle from the cycle after
+the abort. When ``rst_n`` is asserted, the op returns to idle at once. A core
+must take no action on a command that was withdrawn, and must take restore
+commands whenever it is stalled.
 
 Every recovery ends with a set-PC command on all three ports, presented in
-the same cycle. The recovery ends when all three have been taken, and the
-stalls then stay high until a cycle in which all three ``retK_valid`` inputs
-are high.
+the same cycle. The recovery ends one cycle after the last of the three is
+taken, and the stalls stay high in that cycle and then until a cycle in
+which all three ``retK_valid`` inputs are high.
 
 4 Registers
 ===========
@@ -127,9 +131,11 @@ are high.
 The registers are reached over APB3 with 32-bit accesses at byte offsets,
 and ``apb_paddr[1:0]`` is ignored. Each access goes through the clock
 crossing of the specification, section 9.3, and ``apb_pready`` stays low
-until it completes. The number of wait states depends on the phase between
-the two clocks and is about three to four ``pclk`` cycles, so a bus master
-must accept any number. A read returns the value of the register in the
+until it completes. An isolated access spends 4 ``pclk`` cycles in its
+access phase, and an access that follows another directly up to 6. The first
+access after a core reset can wait up to 15 ``clk`` cycles longer (section
+5). A bus master must therefore accept any number of wait states. A read
+returns the value of the register in the
 ``clk`` cycle in which the core side performs the access. A write to a
 read-only register is ignored without an error. An access to an offset that
 is not in the map reads zero, writes nothing and completes with
@@ -201,8 +207,9 @@ Bits     Field          Access  Reset  Description
 [7:6]    LAST_MINORITY  RO      3      minority core of the last minority resync, 3 when none
                                        has run since reset
 [8]      unused         RO      0      reserved for respin (b), reads zero
-[9]      ABORTED        RO      0      set when a recovery is aborted on its bound, cleared when
-                                       the next vote that is not unanimous starts a recovery
+[9]      ABORTED        RO      0      set when a recovery is aborted on its bound, cleared by the
+                                       next vote that is not unanimous, whether it starts a
+                                       recovery or raises ``reset_req``
 [31:10]  unused         RO      0      reads zero
 =======  =============  ======  =====  ==========================================================
 
@@ -216,8 +223,10 @@ effect.
 =======  ==============  ======  =====  ======================================================
 Bits     Field           Access  Reset  Set when
 =======  ==============  ======  =====  ======================================================
-[0]      RESYNC_DONE     RW1C    0      a minority resync ends (last set-PC taken)
-[1]      ROLLBACK_DONE   RW1C    0      a full rollback ends (last set-PC taken)
+[0]      RESYNC_DONE     RW1C    0      a minority resync ends, one cycle after its last set-PC
+                                        is taken
+[1]      ROLLBACK_DONE   RW1C    0      a full rollback ends, one cycle after its last set-PC is
+                                        taken
 [2]      RESET_REQUEST   RW1C    0      ``reset_req`` rises
 [3]      ABORT           RW1C    0      a recovery is aborted on its bound
 [31:4]   unused          RO      0      reads zero
@@ -299,7 +308,10 @@ The APB side learns of a core-domain reset through a two-flop synchronizer
 on ``pclk``. While it sees the core domain in reset, every access completes
 with ``apb_pslverr`` high and ``apb_prdata`` zero, without waiting for the
 core domain. ``rst_n`` must be held low for at least three ``pclk`` cycles
-so that the APB side sees every core-domain reset.
+so that the APB side sees every core-domain reset. After the synchronized
+``rst_n`` releases, the core side waits 15 ``clk`` cycles before it performs
+a request, so that a request answered with an error during the reset is
+never carried out afterwards.
 
 While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
 are low and no transfer is accepted. The core domain keeps voting and keeps
@@ -343,18 +355,22 @@ The outcomes at the resets are as follows.
 * ``rst_n`` asserted with no access in flight. Accesses complete with
   ``apb_pslverr`` high and zero data from the cycle in which the APB side
   sees the reset.
-* ``rst_n`` asserted during an access. The access completes normally when
-  the core side performed it before the reset, or otherwise with
-  ``apb_pslverr`` high and zero data. Either outcome is correct, and the
-  reset clears the effect of a write in both cases.
-* First access after ``rst_n`` rises. An access that starts within three
-  ``pclk`` cycles after ``rst_n`` rises may still complete with
-  ``apb_pslverr`` high. A later one completes normally and reads reset
-  values.
+* ``rst_n`` asserted during an access. When the APB side sees the
+  acknowledge before it sees the reset, the access completes normally with
+  the data read before the reset. Otherwise it completes with
+  ``apb_pslverr`` high and zero data, and its request is withdrawn and not
+  performed after the reset. Either outcome is correct, and the reset clears
+  the effect of a write in both cases.
+* First access after ``rst_n`` rises. An access that starts while the APB
+  side still sees the core domain in reset, up to three ``pclk`` cycles
+  after ``rst_n`` rises, completes at once with ``apb_pslverr`` high. A
+  later one waits until the core side has ended its 15-cycle wait, then
+  completes normally and reads reset values.
 * ``presetn`` asserted during an access. The access is abandoned, and its
-  master must start it again. A write that had reached the core side takes
-  effect, and one that had not is lost. A read has no side effect. The
-  completion indication is not raised.
+  master must start it again. A write whose request had already crossed may
+  or may not take effect in the core domain, so the master must not rely on
+  either. A read has no side effect. The completion indication is not
+  raised.
 * First access after ``presetn`` rises. An access presented while the APB
   side is still held by its synchronized reset waits with ``apb_pready``
   low and is then performed normally. If the core side still holds the
@@ -363,8 +379,9 @@ The outcomes at the resets are as follows.
 6.4 I/O store during a pending vote
 -----------------------------------
 
-An I/O store presented while a vote is pending, by a core whose open
-interval is not empty, is stalled until the vote resolves. After a unanimous
+An I/O store (a record with ``retK_io`` high) presented while a vote is
+pending, by a core whose open interval is not empty, is stalled until the
+vote resolves. After a unanimous
 vote it is accepted in cycle 4 at the earliest, as the first record of a new
 interval, and the records of the other cores accepted in that cycle join the
 new interval too. After any other vote the recovery stall holds it. An I/O
@@ -383,14 +400,15 @@ accepted in one cycle always belong to the same interval.
 ----------------------------------
 
 The length follows INTERVAL while the open interval is empty on all three
-cores and is frozen when its first record is accepted. A write in
-mid-interval therefore applies from the next interval, and a write while the
-open interval is still empty, for example after a reset or a full rollback,
-applies to that interval. A value below the current count does not close the
-current interval early. A write performed by the core side in the cycle in
-which the first record is accepted applies from the interval after. The
-testbench cannot see that cycle, so it must either pause retirement around
-the write or accept either length for the interval that starts then.
+cores and is frozen when its first record is accepted. A write in mid-interval
+therefore applies from the next interval, and a write while the open interval
+is still empty, for example after a reset or a full rollback, applies to that
+interval. An interval that an I/O store opens on an I/O close takes the length
+held in that cycle. A value below the current count does not close the current
+interval early. A write performed by the core side in the cycle in which the
+first record is accepted applies from the interval after. The testbench cannot
+see that cycle, so it must either pause retirement around the write or accept
+either length for the interval that starts then.
 
 6.7 EVENTS set and cleared in one cycle
 ---------------------------------------
@@ -408,21 +426,21 @@ or after the increment. The order is free, and no increment is lost.
 6.9 Set PC on three ports with different ready
 ----------------------------------------------
 
-The three set-PC commands are presented in the same cycle. Each port takes
-its command in the first cycle in which its ready is high, so the takes may
-fall in different cycles, and their order is free. A port that has taken its
-command returns to idle and stays there. The recovery ends in the cycle of
-the last take, and LAST_RECOVERY counts to that cycle. A core that has taken
-its set-PC and restarts may present records at once. They stay stalled until
-a cycle in which all three valid inputs are high, and are accepted together
-in that cycle.
+The three set-PC commands are presented in the same cycle. Each port takes its
+command in the first cycle in which its ready is high, so the takes may fall
+in different cycles, and their order is free. A port that has taken its
+command returns to idle and stays there. The recovery ends in the cycle after
+the last take, and LAST_RECOVERY counts to the cycle of the last take. A core
+that has taken its set-PC and restarts may present records at once. They stay
+stalled until a cycle in which all three valid inputs are high, and are
+accepted together in that cycle.
 
 6.10 Restore command held while ready is low
 --------------------------------------------
 
-A command presented while ready is low is held unchanged, and no later
-command on that port is presented until it is taken. The other ports go on
+A command presented while ready is low is held unchanged, and no later command
+on that port is presented until it is taken. The other ports go on
 independently, except that set PC waits for every port. The recovery bound
-goes on counting while ready is low. When the bound is reached the command
-is withdrawn (section 3.2), and the abort follows the specification,
-section 7.4. An ``rst_n`` during the hold withdraws it at once.
+goes on counting while ready is low. When the bound passes without every
+set-PC taken the command is withdrawn (section 3.2), and the abort follows the
+specification, section 7.4. An ``rst_n`` during the hold withdraws it at once.

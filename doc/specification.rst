@@ -39,7 +39,8 @@ APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift clock               20 MHz (50 ns) on both clock pins
 Resets                         ``rst_n`` (core domain), ``presetn`` (APB
                                domain), both active low
-Planned size                   about 32,000 cells and nine SRAM macros
+Size after synthesis           24,299 cells at D = 256, nine SRAM macros
+                               among them (32,000 planned)
 =============================  ==========================================
 
 The RTL is partitioned into the units below, listed with a first estimate
@@ -48,7 +49,7 @@ of synthesized cells before scan, clock tree, repair and spares.
 =========================  =========  =====================================================  ============
 Unit                       Instances  Function                                               Cells
 =========================  =========  =====================================================  ============
-``vru_stall_control``      1          log occupancy flags and the combinational stall        150
+``vru_stall_control``      1          interval close, count flags and two stall gates        150
 ``vru_signature``          3          two-stage parallel CRC-32C over the 170-bit record     1,700 each
 ``vru_resync_sequencer``   1          undo, redo, register copy, restore outputs             1,300
 ``vru_voter``              1          interval close, 2-of-3 compare, strike count           600
@@ -60,8 +61,8 @@ Unit                       Instances  Function                                  
 
 The sum is about 17,000 cells. SRAMs, clock gates and synchronizers stand
 behind the wrappers ``vru_log_sram``, ``vru_clock_gate``, ``vru_sync`` and
-``vru_reset_sync``. The first synthesis counts the real size, and the
-outline is fixed from that count (section 12).
+``vru_reset_sync``. The synthesized block holds 24,299 cells, and the
+outline is computed from its measured area (sections 11 and 12).
 
 2 Retirement and pipeline
 =========================
@@ -80,20 +81,22 @@ record per core per cycle for as long as no interval close is held
 ---------------
 
 Each accepted record is given a type, decided in the priority order of the
-following table. An I/O record without a store mask is an ordinary record.
+following table. ``io`` marks a device write, so a record with ``io`` = 1 is
+an I/O store whatever its ``st_mask``, and a core presents a device load
+with ``io`` = 0 as an ordinary record.
 
 ====  ===========  ==================================================
 Type  Name         Condition
 ====  ===========  ==================================================
-3     I/O store    ``io`` = 1 and ``st_mask`` /= 0
+3     I/O store    ``io`` = 1
 2     store        ``io`` = 0 and ``st_mask`` /= 0
-1     register     ``st_mask`` = 0 and ``rd`` /= 0
-0     none         any other record (branches, writes to x0, I/O loads
-                   with ``rd`` = 0)
+1     register     ``io`` = 0, ``st_mask`` = 0 and ``rd`` /= 0
+0     none         any other record (branches, writes to x0)
 ====  ===========  ==================================================
 
 Every accepted record takes one log entry and counts toward the interval
-length, whatever its type.
+length, whatever its type. An I/O store with a zero mask is logged with its
+new word equal to its old word.
 
 2.3 Pipeline
 ------------
@@ -108,7 +111,7 @@ folded in.
 Cycle  Action
 =====  =================================================================
 0      Record presented and accepted. Stall and the close are decided
-       from the valid, I/O and mask inputs and registered counts.
+       from the valid and I/O inputs and registered flags.
 1      Record registered at the pins. Log entry written on port 0 at the
        head. Shadow register written for type 1. CRC stage 1 registers
        the record term with the close marker. Counts updated.
@@ -117,13 +120,15 @@ Cycle  Action
 3      The three signatures are compared and the outcome is registered
        at the end of the cycle.
 4      The decision is visible. The vote-pending flag falls after a
-       unanimous vote, and a recovery starts after any other. A
-       retirement held by a close stall can be accepted.
+       unanimous vote, and a retirement held by a close stall can be
+       accepted. After any other vote the recovery flag is set and
+       every core is stalled from this cycle.
 =====  =================================================================
 
 The vote latency is the cycle in which a close-stalled record is accepted
-minus the cycle of the last retirement of the closed interval. Its design
-value is 4 cycles against a limit of 5. The vote-pending flag is high in
+minus the cycle of the last retirement of the closed interval, or of the I/O
+store after an I/O close. Its design value is 4 cycles against a limit of
+5. The vote-pending flag is high in
 cycles 1 to 3.
 
 3 Undo log and shadow registers
@@ -205,10 +210,12 @@ bits (86 on average), which takes seven levels of XOR2. Stage 2 has at most
 
 A checkpoint is the boundary between two intervals. Each core counts the
 records accepted into its open interval. The interval length L follows the
-INTERVAL register while the open interval is empty on all three cores, and
-is frozen when its first record is accepted. All three cores
-close in the same cycle, so a core that lags, hangs or closes early shows a
-different signature and is voted out like any other fault.
+INTERVAL register while the open interval is empty on all three cores, and is
+frozen when its first record is accepted. After an I/O close the I/O store
+opens the new interval, and L is taken from the register in that cycle as
+well. All three cores close in the same cycle, so a core that lags, hangs or
+closes early shows a different signature and is voted out like any other
+fault.
 
 In the rules below, ``count_k`` is core k's count at the start of the cycle.
 The following table gives the two close rules in their order of priority.
@@ -216,7 +223,7 @@ The following table gives the two close rules in their order of priority.
 ========  ===========  ===========================================================  ====================================
 Priority  Close        Condition in a cycle                                         Records of this cycle
 ========  ===========  ===========================================================  ====================================
-1         I/O close    some core presents a type 3 record with valid high and       belong to the new interval, and the
+1         I/O close    some core presents a record with valid and ``io`` high and   belong to the new interval, and the
                        its own ``count_k`` /= 0                                     I/O store is its first record
 2         Count close  some core has a record accepted and ``count_k + 1`` >= L     are the last of the closing interval
 ========  ===========  ===========================================================  ====================================
@@ -287,9 +294,10 @@ or in ``wfi`` presents none. Let R be core a's newest log entry.
 * If R is a store (type 2 or 3) it is kept, and the restart PC is
   R's PC + 4. A store never branches, so PC + 4 is its successor.
 * Otherwise R is dropped on every core and executed again, and the restart
-  PC is R's PC. If R is of type 1, cores a and b each receive a register write of their own last old
-  value to their own last ``rd`` on their own ports, first in their
-  sequence, and their shadow registers are written in the same way.
+  PC is R's PC. If R is of type 1, cores a and b each receive a register
+  write of their own last old value to their own last ``rd`` on their own
+  ports, first in their sequence, and their shadow registers are written in
+  the same way.
 
 A dropped R leaves the logs of cores a and b when the resync ends, so that a
 full rollback after an abort still undoes it on every core. If R was the
@@ -314,11 +322,13 @@ minority's ready input allows.
    ports in the same cycle, once every port has taken its earlier commands.
 
 I/O store entries are never undone or redone. The minority's pointers,
-counts, interval start PCs, newest-record registers and CRC are loaded from
-core a when the resync ends, so an abort leaves them untouched. The resync
-ends when all three set-PC commands have been taken. The
-checkpoint then advances to the end of C, the vote-pending flag, which
-stays high through every recovery, clears, and the strike count stays at 1.
+counts, interval start PCs and newest-record registers are loaded from core
+a when the resync ends, and so is the CRC of all three lanes (core a's CRC,
+its CRC before R when R was dropped from O, or the initial value when R was
+the last entry of C). The resync ends one cycle after the last set-PC
+command is taken. The checkpoint then advances to the end of C, the
+vote-pending flag, which stays high through every recovery, clears, and the
+strike count stays at 1.
 
 7.2 Full rollback
 -----------------
@@ -338,65 +348,77 @@ value and a new interval opens.
 
 A full rollback never repeats the I/O store that opened the oldest interval,
 because that interval's start PC is the store's PC + 4. An I/O store that
-opened the newer interval O lies after the restart point and is executed
-again. In the base revision such a store has already left before C was
-agreed, and respin (a) removes this case (section 15).
+closed C opens O without a stall, because no vote is pending yet. If C's
+vote then fails into a full rollback, the restart is C's start PC and that
+I/O store is executed again. This is the DR-4 limit of the base revision,
+in which a device write leaves before the records ahead of it are agreed.
+Respin (a) removes it (section 15). The rollback ends one cycle after the
+last set-PC is taken.
 
 7.3 Restart
 -----------
 
 Every recovery ends with set-PC on all three ports, so that all three cores
-restart from a flushed pipeline together. The stalls then stay high until a
-cycle in which all three ``retK_valid`` inputs are high. In that cycle the
-stalls are low and the three records are accepted together.
+restart from a flushed pipeline together. The stalls stay high in the cycle
+in which the recovery ends, and then until a cycle in which all three
+``retK_valid`` inputs are high. In that cycle the stalls are low and the
+three records are accepted together.
 
 7.4 Bounds and aborts
 ---------------------
 
 A recovery is timed from the first cycle after its decision (cycle 4 of
-section 2.3) to the cycle in which the last set-PC is taken, both included.
-With ready high, one log entry is walked per cycle whether or not it sends a
-command, so a walk takes as many cycles as the log has entries, at most D.
-The sequencer start, the SRAM read latency of two cycles, the command
-register and the changes between phases add five cycles.
+section 2.3), which counts as its cycle 1. With ready high, one log entry is
+read per cycle whether or not it sends a command. The following table counts
+the phases up to the cycle in which the last set-PC is taken, for n_m, n_a
+and n_k entries in the logs of the minority, of core a and of core k at the
+decision.
 
-The following table counts the phases of a minority resync with ready high.
+=====================================================  =================  ===============
+Phase                                                  Minority resync    Full rollback
+=====================================================  =================  ===============
+start and preparation                                  2                  2
+undo walk                                              n_m                max n_k
+redo walk (one less when R is dropped)                 n_a                0
+register copy, registers 1 to 31                       31                 0
+read latency and command register of the last read     3                  3
+set PC                                                 1                  1
+total to the last set-PC taken                         n_m + n_a + 37     max n_k + 6
+=====================================================  =================  ===============
 
-=====================================================  ============  ==========
-Phase                                                  Cycles        At D = 256
-=====================================================  ============  ==========
-undo walk of the minority's entries                    at most D     256
-redo walk of core a's entries                          at most D     256
-register copy, registers 1 to 31                       31            31
-set PC                                                 1             1
-start, read latency and phase changes                  5             5
-total                                                  2D + 37       549
-margin                                                 11            11
-bound                                                  2D + 48       560
-=====================================================  ============  ==========
+The recovery ends one cycle after the last set-PC is taken, because the
+takes are registered before they reach the voter and the stall flags. A log
+holds at most L + 3 entries at a decision. The closed interval holds at most
+L, and at most three records are accepted in cycles 1 to 3 (after an I/O
+close, C holds at most L - 1 and O the I/O store and three more). At
+L = D/2 = 128 that is 131 entries, or 299 cycles for a minority resync and
+137 for a full rollback up to the last set-PC taken. Short simulations of the
+RTL with a full interval of 128 gave these two figures, and the bench run
+records are to confirm them.
 
-The following table counts the phases of a full rollback, whose three ports
-walk their own logs in parallel.
+The following table holds the bounds against a log of D - 1 entries in
+every walk, which is more than a log can hold at a decision, counted to the
+end of the recovery.
 
-=====================================================  ============  ==========
-Phase                                                  Cycles        At D = 256
-=====================================================  ============  ==========
-undo walk of the longest of the three logs             at most D     256
-set PC                                                 1             1
-start, read latency and phase changes                  5             5
-total                                                  D + 6         262
-margin                                                 8             8
-bound                                                  D + 14        270
-=====================================================  ============  ==========
+====================  ==================  ==========  ==============  ==========
+Recovery              Worst case          At D = 256  Bound           At D = 256
+====================  ==================  ==========  ==============  ==========
+minority resync       2(D - 1) + 38       548         2D + 48         560
+full rollback         (D - 1) + 7         262         D + 14          270
+====================  ==================  ==========  ==============  ==========
 
-A core that holds ready low stretches a recovery. A recovery that reaches
-its bound is aborted. The restore ports go idle, dropping any command being
-held, the strike count rises by one, and the table of section 6 is applied
-with the new count. An aborted minority resync (count 2) therefore becomes
-a full rollback, and an aborted full rollback becomes another full rollback
-at count 2 or raises ``reset_req`` at count 3. The recovery that follows an
-abort starts one cycle later and is timed afresh. LAST_RECOVERY is not
-updated by an aborted recovery.
+A core that holds ready low stretches a recovery. The bound is checked in the
+cycle after it. A recovery whose set-PC commands have not all been taken by
+its bound cycle is aborted in the next cycle. The restore ports go idle,
+dropping any command being held, the strike count rises by one, and the table
+of section 6 is applied with the new count. An aborted minority resync (count
+2) therefore becomes a full rollback, and an aborted full rollback becomes
+another full rollback at count 2 or raises ``reset_req`` at count 3. The
+recovery that follows an abort starts one cycle later and is timed afresh. An
+abort leaves every log pointer as it was at the decision, with R still in the
+logs, so the full rollback that follows undoes R again on cores a and b, which
+is harmless because an undo writes old values. LAST_RECOVERY counts up to the
+last set-PC taken and is not updated by an aborted recovery.
 
 The testbench cannot see the decision cycle. It measures from the closed
 interval's last retirement (cycle 0), which is four cycles longer, so its
@@ -413,13 +435,22 @@ the next vote.
 
 A minority resync copies core a's open interval, which no vote has covered
 yet. If core a has a fault there, the minority inherits it, the next vote
-finds the two against core b, and the second strike gives a full rollback.
+finds the two against core b, and the second strike gives a full rollback,
+which restores the agreed checkpoint. Because all three CRC lanes take core
+a's value, a second fault of core b in the open interval before the decision
+is not seen by the next vote.
+
+A recovery can reach its bound after some ports have taken their set-PC.
+Those cores are flushed but stay stalled, take the commands of the full
+rollback that follows and restart again at its set-PC. A core must therefore
+take restore commands whenever it is stalled.
 
 When the two agreeing cores have no entry since the checkpoint (one core ran
 alone), there is no R. The unit then restarts at core a's newest PC + 4 and
 drops nothing, which is the wrong restart point when that record was a
-branch. The next vote catches a wrong restart. Exact recovery of registers also needs every core register to
-start at zero after ``rst_n``, because the shadow registers do.
+branch. The next vote catches a wrong restart. Exact recovery of registers
+also needs every core register to start at zero after ``rst_n``, because the
+shadow registers do.
 
 8 Stall
 =======
@@ -429,19 +460,29 @@ one of the following holds.
 
 * The core domain is in reset (synchronized ``rst_n`` low) or
   ``reset_req`` is set.
-* A recovery runs.
+* A recovery runs, from cycle 4 of the failed vote that starts it to the
+  cycle in which it ends.
 * A recovery has ended and the restart wait of section 7.3 has not yet seen
   all three valid inputs high.
 * A vote is pending or a recovery runs, and the cycle would close an
   interval by either rule of section 5.1.
 
-Otherwise the stalls are low. The stall reads only registered state and the
-combinational inputs ``retK_valid``, ``retK_io`` and ``retK_st_mask`` of the
-three cores. The close conditions use a registered flag per core for
-``count_k >= L - 1`` and another for ``count_k /= 0``, so the path from the
-pins to the stall outputs is at most three gate levels besides buffers.
-A close held by the stall costs at most three stalled cycles after a
-unanimous vote (an I/O store presented in cycle 1 is accepted in cycle 4).
+Otherwise the stalls are low. The stall is combinational from the six
+inputs ``retK_valid`` and ``retK_io`` and from registered flags only, and
+the byte masks are not in its cone. The flags are a hold flag (reset,
+``reset_req`` or a recovery), the restart-wait flag and, for each core, a
+limit flag for ``count_k >= L - 1`` and an I/O flag for ``count_k /= 0``,
+both set only while a vote is pending or a recovery runs. Core k holds a
+close when its valid is high and either its limit flag is set or its I/O
+flag and ``io`` are both high. The stall is the OR of the three held closes
+with the hold flag and the restart-wait term.
+
+The logic is built twice (``vru_stall_gate``). One copy with its own flag
+registers drives only the three stall outputs, and the other decides
+acceptance and the closes inside the unit, so that synthesis cannot merge
+the pin path with the internal loads. A close held by the stall costs at
+most three stalled cycles after a unanimous vote (an I/O store presented in
+cycle 1 is accepted in cycle 4).
 
 9 Clocks, resets and crossings
 ==============================
@@ -473,9 +514,9 @@ While ``rst_n`` is low, all stalls are high, the restore ports are idle,
 ``irq`` and ``reset_req`` are low, the logs are empty, the shadow registers
 and counters are zero and INTERVAL returns to D/2. The stalls fall at the
 third rising edge of ``clk`` after ``rst_n`` rises, one cycle after the
-synchronized reset releases. The APB side keeps
-running and completes every access with an error while it sees the core
-domain in reset (doc/interface.rst, section 5).
+synchronized reset releases. The APB side keeps running and completes every
+access with an error while it sees the core domain in reset
+(doc/interface.rst, section 5).
 
 While ``presetn`` is low, the core domain goes on voting and keeps all its
 registers. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low, and no
@@ -504,13 +545,31 @@ It tells the core domain that an access has completed on the APB side, and a
 carries it for the clear-on-read flag of respin (b). A new request is raised
 only after the acknowledge of the previous one has fallen.
 
+Because the request and the acknowledge each cross two flops, an isolated
+access spends 4 ``pclk`` cycles in its access phase, and an access that
+follows another directly up to 6, while it waits for the previous
+acknowledge to fall. An access made while the APB side sees the core domain
+in reset completes in its first access-phase cycle with an error.
+
+After the synchronized ``rst_n`` releases, the core side waits 15 ``clk``
+cycles (200 ns) before it performs a request. The APB side can take up to
+about 120 ns to withdraw a request that it answered with an error during the
+reset, and without the wait such a request would be carried out afterwards.
+A request still open after the wait, from an ``rst_n`` pulse too short for
+the APB side to see, is performed and answered normally. The completion
+indication is masked during the wait. The read data and error flag held for
+the APB side have no reset, so that a core reset cannot change them while
+``pclk`` samples them.
+
 10 Test and clock gating
 ========================
 
-Every flop is a scan flop. Nine chains are planned, eight on ``clk`` of about
-600 flops and one on ``pclk``, stitched by location after the first global
-placement. No chain crosses a clock domain and none ends on the first stage
-of a synchronizer.
+Every flop is a scan flop. Nine chains are stitched by location after the
+first global placement, eight on ``clk`` and one on ``pclk``. In the first
+placed layout the ``clk`` chains hold 777 or 778 flops each and the ``pclk``
+chain 70. No chain crosses a clock domain and none ends on the first stage
+of a synchronizer. The last flop of each chain drives ``scan_out`` through
+an AND2 with ``scan_en``, so every ``scan_out`` is low in functional use.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``vru_clock_gate``,
 with the test enable on ``scan_en``, so every gated clock runs during shift.
@@ -553,15 +612,20 @@ cell count lies nearest the estimate of 32,000 is chosen. Where the counts
 lie within 2% of each other, 256 is kept, because 512 grows the macro area by
 half for no function. A depth of 512 also needs a new floorplan, because its
 macro row is longer than the core is wide (section 12.2). The following
-table holds the trial counts.
+table holds the trial counts from the run record runs/synthesis_depth.rst,
+at the slow corner with registers kept one to one. The cells include the
+nine macros.
 
-=====  ===========================================  =========================================
-D      Cells after synthesis                        Standard-cell area
-=====  ===========================================  =========================================
-128    to be measured by the first synthesis run    to be measured by the first synthesis run
-256    to be measured by the first synthesis run    to be measured by the first synthesis run
-512    to be measured by the first synthesis run    to be measured by the first synthesis run
-=====  ===========================================  =========================================
+=====  =====================  ==========================
+D      Cells after synthesis  Standard-cell area (um2)
+=====  =====================  ==========================
+128    24,117                 270,088
+256    24,299                 272,093
+512    24,453                 274,284
+=====  =====================  ==========================
+
+The counts lie within 1.4% of each other, because the depth changes only
+pointer and count widths, so 256 is kept.
 
 12 Floorplan
 ============
@@ -571,9 +635,10 @@ D      Cells after synthesis                        Standard-cell area
 
 The outline is a rectangle of 1.3:1 with its long edges west and east, at
 46% utilization counting cells, taps and macros over the core area. The nine
-macros take 9 x 479.78 x 397.5 um = 1.716 mm2. The standard-cell area is
-taken as 0.19 to 0.30 mm2 until the first synthesis measures it. The
-following table derives the core from the two ends of that range.
+macros take 9 x 479.78 x 397.5 um = 1.716 mm2. The standard-cell area was
+taken as 0.19 to 0.30 mm2 before synthesis, which measured 0.272 mm2 at
+D = 256 (section 11). The following table derives the core from the two ends
+of that range.
 
 =================================  ================  ================
 Quantity                           Cells 0.19 mm2    Cells 0.30 mm2
@@ -629,14 +694,14 @@ west side of each macro, toward the strip.
 12.3 Placement of the logic and pins
 ------------------------------------
 
-The ``retK_valid``, ``retK_io``, ``retK_st_mask`` and ``retK_stall`` pins of
-all three cores are placed together at the middle of the west edge, and the
-stall control is placed beside them. The other retire and restore pins of
-each core lie on the west edge within its band. The voter and the sequencer
-sit in the west strip of the middle band. The APB front end and the register
-file sit in the north-west corner, below the APB pins. The north edge holds
-the APB pins, ``clk`` above the west strip, ``pclk``, both resets, ``irq``,
-``reset_req`` and the scan pins.
+The ``retK_valid``, ``retK_io`` and ``retK_stall`` pins of all three cores,
+nine in all, are placed together at the middle of the west edge, and the stall
+control is placed beside them. The other retire and restore pins of each core,
+the byte masks included, lie on the west edge within its band. The voter and
+the sequencer sit in the west strip of the middle band. The APB front end and
+the register file sit in the north-west corner, below the APB pins. The north
+edge holds the APB pins, ``clk`` above the west strip, ``pclk``, both resets,
+``irq``, ``reset_req`` and the scan pins.
 
 Each core has 171 retire inputs, one stall output, 72 restore outputs and one
 ready input, so the west edge carries 735 signal pins. On a west edge of
@@ -647,28 +712,22 @@ ready input, so the west edge carries 735 signal pins. On a west edge of
 12.4 Spare cells
 ----------------
 
-Spare cells take at least 3% of the standard-cell area. Each cluster holds a
-NAND2, a NOR2, an inverter, a mux2, a buffer and a scan flop with their
-inputs tied, about 19.3 um long and 52.6 um2 with the smallest drives. Spare
-flops are clocked from the ``clk`` tree, and from the ``pclk`` tree in the
-APB corner.
+Spare cells take at least 3% of the standard-cell area, and every logic cell
+must lie within 100 um of a spare of each type. Each cluster holds a NAND2,
+a NOR2, an inverter, a mux2, a buffer and a scan flop, the smallest drive of
+each, with their inputs tied low by one tie cell. A cluster is 20.7 um long
+and 56.3 um2. Spare flops are clocked from the ``clk`` tree, and from the
+``pclk`` tree in the APB corner.
 
-Every logic cell must lie within 100 um of a spare of each type. On a square
-grid of pitch p, the farthest point lies at the centre of a square, and the
-farthest type of a cluster may lie a further 10 um along the row, so the
-worst distance is about sqrt((p/2 + 10)^2 + (p/2)^2). This stays within
-100 um only for p up to 131 um. A pitch of 140 um gives 106 um and fails. The
-clusters therefore stand on a grid of about 90 um (71 um worst distance) over
-every region with logic, and more densely beside the stall control and the
-APB register file. The 29 um of margin covers clusters that legalization
-moves or that a macro edge displaces.
-
-At 3% of 0.19 to 0.30 mm2 there are 108 to 171 clusters, which cover 0.88 to
-1.39 mm2 at a 90 um pitch. The free area beside the macros is about 2.4 mm2,
-so the placement density must keep the logic within about that area, or the
-spare area rises above 3%. The pitch is set so that the measured distance
-holds with the area near 3%, and both figures will be recorded in the run
-records.
+The clusters stand on a staggered lattice over every row, on which no point
+lies farther than p/sqrt(3) from a cluster at pitch p. The pitch starts at
+90 um and is widened while the clusters take more than 3% of the cell area,
+but never so far that a point lies beyond 100 um less half a cluster and
+2 um of legalization (87.65 um) from a cluster centre. A scan on a 15 um grid
+then adds a cluster wherever a free point is still out of that reach, such
+as in the gaps between macros. The first placed runs gave 3.2% to 3.8% of
+the cell area. The measured share and distance of the routed layout will be
+recorded in the run records.
 
 13 Power grid
 =============
@@ -713,7 +772,9 @@ of slack at the slow corner on it, so that respin (a) can add spare gates,
 which leaves 3.333 ns derated, or 3.17 ns before derate, for the input
 buffers, at most three gate levels, the output buffers and the wire. The pins
 and the stall control sit together at the middle of the west edge for this
-reason.
+reason. The flow times the stall outputs against an output delay 1.0 ns
+longer than their budget (flow/vru_flow.sdc), so that its repair keeps the
+margin, while sign-off reads constraints/vru_func.sdc alone.
 
 Every other output leaves from a register beside its pin. The CRC stage 1
 tree has seven XOR2 levels in one cycle, and the SRAM read data is registered
@@ -742,7 +803,38 @@ RTL, and leaves everything at li1 and below and the clock tree unchanged.
 16 Findings of the models
 =========================
 
-The close, vote and recovery rules and the APB crossing are model-checked
-before their RTL is written. The protocol models' findings, the decisions
-their writer had to take and what each model leaves out are recorded in the
-model documentation (model/README.rst).
+The close, vote and recovery rules were model-checked before their RTL was
+written, with three cores, a log of 4 entries, an interval length of 2 and
+two faults (model/README.rst). The following table gives the runs of
+``make model``, which passed.
+
+===============================  ==========  ===================================================
+Check                            States      Rules
+===============================  ==========  ===================================================
+protocol model                   2,291,978   the base rules of sections 5 to 8
+protocol model, I/O store held   1,490,193   respin (a), no device write ever repeated
+pipeline model                   11,012      cycles 0 to 4 of section 2.3
+===============================  ==========  ===================================================
+
+The models led to the following rules, which this specification states.
+
+* The record R dropped by a minority resync stays in every log until the
+  resync ends, and the minority is undone from its own newest entry at the
+  decision (section 7.1). A head moved back at the decision left the
+  majority's register write of R outside the log after an abort.
+* A failed vote stalls from cycle 4 (section 8). A recovery flag one cycle
+  later let a close in cycle 4 open a third interval.
+* An I/O store that closed an interval before that interval's vote failed
+  into a full rollback is executed again (section 7.2). This is the DR-4
+  limit of the base revision, and only the held I/O store of respin (a)
+  passes the strict rule that no device write is repeated.
+* A minority resync copies core a's unvoted open interval, so a fault there
+  reaches the minority and the next vote escalates to a full rollback
+  (section 7.5).
+* A core that took its set-PC before an abort stays stalled and takes the
+  commands of the following rollback (section 7.5).
+* The decision is seen 4 cycles after the close. After idle cycles ahead of
+  an I/O store, the vote latency counts from the I/O store.
+
+The models leave out faults in PCs, types and addresses, cores that lag
+each other, the APB side and interval lengths other than 2.
