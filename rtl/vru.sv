@@ -513,9 +513,11 @@ module vru #(
   // Registers
   // ==========================================================================
 
-  // The completion pulse is kept for the respin's clear-on-read flag.
+  // The completion pulse has no load in the base revision. It is kept through
+  // synthesis because the respin's clear-on-read flag is built on it from
+  // spare cells, which cannot rebuild its synchronizer.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic read_complete;
+  (* keep *) logic read_complete;
   /* verilator lint_on UNUSEDSIGNAL */
 
   vru_apb_regs #(
