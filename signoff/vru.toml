@@ -28,8 +28,11 @@ sdc  = ["constraints/vru_shift.sdc"]
 # ------------------------------------------------------------------------------
 # Log macros
 # ------------------------------------------------------------------------------
+# The flow's run-time LEF adds antenna gate areas to the macro's inputs, so
+# that the router protects the nets into them.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # ------------------------------------------------------------------------------
@@ -41,3 +44,54 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name   = ["clk", "pclk", "rst_n", "presetn"]
 modes  = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_en gates at the chain ends are added by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.done"]
+reason = "four-phase handshake of the APB bridge, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_address", "u_apb_regs.held_wdata", "u_apb_regs.held_write"]
+reason = "held stable by the APB side while the request is high; the core side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_rdata", "u_apb_regs.held_error"]
+reason = "held by the core side from the access until the request falls; the APB side reads them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "presetn"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset tells the APB side that the core domain is in reset, through a two-flop synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned and no register has writable bits above 15"
