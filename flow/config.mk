@@ -83,21 +83,13 @@ export SPARE_PITCH_UM         = 90
 export SPARE_AREA_PCT         = 3
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
-# ------------------------------------------------------------------------------
-# Port budgets follow the built tree, so timing is repaired only after the
-# constraints are read again with the tree in place.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_done.tcl
-export VRU_SDC                = $(SDC_FILE)
-
-export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.0
-export TNS_END_PERCENT        = 100
-
-# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met5
 export MIN_CLK_ROUTING_LAYER  = met3
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+include $(FLOW_DIR)/backend.mk

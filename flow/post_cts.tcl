@@ -1,0 +1,278 @@
+# ==============================================================================
+# post_cts.tcl : macro clocks on the tree, constraints again, repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Register leaves
+# ------------------------------------------------------------------------------
+# A leaf is a net of the tree that clocks rising-edge registers and reaches
+# the clock port through buffers and pairs of inverters alone. Leaves behind
+# a clock gate are left out, because a macro hung there would stop with it.
+proc buffered_from_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+    if {[get_property $cell is_inverter]} {
+      incr inversions
+    } elseif {![get_property $cell is_buffer]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc register_leaves {clock_name} {
+  set leaves [dict create]
+  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[dict exists $leaves [$net getName]] || ![buffered_from_port $net]} {
+      continue
+    }
+    dict set leaves [$net getName] [[[$net getFirstOutput] getInst] getLocation]
+  }
+  return $leaves
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+# Each pin goes to the nearest leaf of the clock that it was taken from, so
+# that a macro sees the latency of the registers beside it. Clocks are named
+# after their ports.
+set leaves_of [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set clock_name [[lindex [[$block findNet $root_name] getBTerms] 0] getName]
+  if {![dict exists $leaves_of $clock_name]} {
+    dict set leaves_of $clock_name [register_leaves $clock_name]
+  }
+
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  dict for {net_name location} [dict get $leaves_of $clock_name] {
+    lassign $location lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 41 "No register leaf of $clock_name for $inst_name/$pin_name."
+  }
+  $iterm connect [$block findNet $best]
+  utl::info FLW 42 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name $best \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Macro input buffers
+# ------------------------------------------------------------------------------
+# The address and control buses of a lane reach all three of its macros, and
+# their wires cross the macros on met5. A pin at a macro's east edge has no
+# rows beside it for a diode, and the via down from met5 breaks the antenna
+# rule at its small gate. Each macro pin on such a bus, or far from its
+# driver, therefore gets its own buffer just outside the macro, so the wire
+# into the pin stays short and low and the long wire ends on cell inputs that
+# a diode can protect. The buffers are kept from repair, which would remove
+# them again.
+set halo [expr {round(10 * $dbu)}]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc in_free_core {x y core boxes} {
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set far_limit [expr {round($::env(MACRO_BUFFER_REACH_UM) * $dbu)}]
+set bus_pins  {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" || $net eq "NULL"} {
+      continue
+    }
+    set macros_on_net {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] isBlock]} {
+        lappend macros_on_net [[$other getInst] getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    set far 0
+    if {$driver ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set far [expr {abs($driver_x - $x) + abs($driver_y - $y) > $far_limit}]
+    }
+    if {$far || [llength [lsort -unique $macros_on_net]] > 1} {
+      lappend bus_pins $iterm
+    }
+  }
+}
+
+foreach iterm $bus_pins {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+
+  # Straight out of the macro edge that holds the pin, else into the channel
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $halo}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $halo}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $halo}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $halo}]]]
+  set place ""
+  foreach {distance point} [lsort -stride 2 -integer -index 0 $edges] {
+    if {[in_free_core {*}$point $core $macro_boxes]} {
+      set place $point
+      break
+    }
+  }
+  if {$place eq ""} {
+    set inside_x [expr {min(max($x, [$core xMin] + $halo), [$core xMax] - $halo)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set place [list $inside_x [expr {[$box yMin] - $halo}]]
+    } else {
+      set place [list $inside_x [expr {[$box yMax] + $halo}]]
+    }
+  }
+
+  lassign $place buffer_x buffer_y
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -load_pins [sta::db_to_sta_pin $iterm] \
+    -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+    -buffer_name macro_input -net_name macro_input]
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+utl::info FLW 45 "[llength $bus_pins] macro pins on buses or far from their drivers buffered."
+
+# ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+# Every spare flop must hang on a leaf of its clock, so that a later change
+# can use it without touching the tree.
+set on_root 0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  incr spare_count
+  set net [[$inst findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    incr on_root
+    utl::warn FLW 43 "Spare flop [$inst getName] hangs on the clock port net [$net getName]."
+  }
+}
+utl::info FLW 44 "$spare_count spare flops, $on_root of them off the tree."
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+# SDC_FILE is unset in this stage, so the flow's constraints, with their
+# stall margin, come from VRU_SDC. The port delays then follow the mean
+# arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(VRU_SDC)
+estimate_parasitics -placement
+
+report_stage 4_cts_before_repair
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port that switches needs a buffer between it and any logic. Repair
+# removes those of the scan inputs, which the functional constraints hold
+# constant, and the scan outputs leave straight from their gates, so a port
+# whose net meets anything but buffers gets one here, kept from later repair.
+# Clock ports are left to the tree.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta [$iterm getInst]]]
+    if {![get_property $cell is_buffer]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [sta::db_net_to_sta $net] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  incr port_buffers
+  utl::info FLW 46 "Port [$bterm getName] buffered."
+}
+utl::info FLW 47 "$port_buffers ports buffered."
+
+# ------------------------------------------------------------------------------
+# Shift mode hold
+# ------------------------------------------------------------------------------
+# The functional constraints hold the scan inputs and enable constant, so the
+# paths from the scan inputs into the first flop of each chain are timed in
+# shift mode alone. Hold is repaired once under the shift constraints, and
+# the flow's constraints are then read again. This repair cannot see
+# functional setup, so it pads only ends that miss by more than a small
+# margin, never those that the functional repair left short of its own.
+unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
+source $::env(VRU_SHIFT_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -match_cell_footprint
+source $::env(VRU_SDC)
+estimate_parasitics -placement
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 4_cts
+write_def $::env(RESULTS_DIR)/4_cts.def
