@@ -104,7 +104,6 @@ module vru_signature (
 
   logic [31:0] crc_term;
   logic [31:0] fold_value;
-  logic        close_with_record;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -112,8 +111,7 @@ module vru_signature (
     end
   end
 
-  assign fold_value        = crc_term ^ stage_term;
-  assign close_with_record = stage_valid & stage_close_after;
+  assign fold_value = crc_term ^ stage_term;
 
   // Running CRC
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,7 +124,7 @@ module vru_signature (
     end else if (stage_close_before) begin
       crc      <= stage_valid ? (INIT_FOLD ^ stage_term) : INIT;
       crc_prev <= INIT;
-    end else if (close_with_record) begin
+    end else if (stage_close_after) begin
       crc      <= INIT;
       crc_prev <= INIT;
     end else if (stage_valid) begin
@@ -140,15 +138,16 @@ module vru_signature (
     if (!rst_n) begin
       sig_valid <= 1'b0;
     end else begin
-      sig_valid <= stage_close_before | close_with_record;
+      sig_valid <= stage_close_before | stage_close_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_close_before) begin
       signature <= crc;
-    end else if (close_with_record) begin
-      signature <= fold_value;
+    end else if (stage_close_after) begin
+      // A lane without a record in the closing cycle closes on its running CRC
+      signature <= stage_valid ? fold_value : crc;
     end
   end
 
