@@ -88,7 +88,7 @@ module vru_bench_core
           machine.regs[restore_addr[4:0]] = restore_data;
       end
       4'd2: begin
-        if (restore_addr >= MEMORY_BASE && restore_addr < MEMORY_BASE + 4 * MEMORY_WORDS)
+        if (restore_addr >= memory_base && restore_addr < memory_base + 4 * MEMORY_WORDS)
           machine.memory[memory_word(restore_addr)] = restore_data;
         else
           control.bad_commands++;

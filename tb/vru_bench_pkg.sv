@@ -8,11 +8,8 @@ package vru_bench_pkg;
   // Address map of the bench cores
   // ==========================================================================
 
-  localparam logic [31:0] CODE_BASE    = 32'h0000_1000;
   localparam int          CODE_WORDS   = 8192;
-  localparam logic [31:0] MEMORY_BASE  = 32'h0002_0000;
   localparam int          MEMORY_WORDS = 256;
-  localparam logic [31:0] DEVICE_BASE  = 32'h4000_0000;
   localparam logic [31:0] CRC_INIT     = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_POLY     = 32'h1EDC_6F41;
 
@@ -65,6 +62,11 @@ package vru_bench_pkg;
   // The instruction at each PC is a hash of the PC and the seed. Patches turn
   // chosen PCs into I/O stores, so a test can place a device write exactly and
   // a re-execution after a restore meets the same instruction again.
+  // Each run places code, data and devices at its own addresses, so that
+  // every PC and address bit is seen both high and low over the runs
+  logic [31:0] code_base     = 32'h0000_1000;
+  logic [31:0] memory_base   = 32'h0002_0000;
+  logic [31:0] device_base   = 32'h4000_0000;
   logic [31:0] program_seed  = 32'h5eed_0001;
   int          io_store_rate = 0;
   kind_t       patch [logic [31:0]];
@@ -81,14 +83,24 @@ package vru_bench_pkg;
     return x;
   endfunction
 
+  function automatic void place_program(input logic [31:0] key);
+    logic [31:0] hash;
+    hash        = mix(key ^ 32'h0bad_cafe);
+    code_base   = {hash[31:15], 15'h0};
+    hash        = mix(hash);
+    memory_base = {hash[31:10], 10'h0};
+    hash        = mix(hash);
+    device_base = {hash[31:6], 6'h0};
+  endfunction
+
   function automatic logic [31:0] code_index(input logic [31:0] pc);
     logic [31:0] offset;
-    offset = (pc - CODE_BASE) >> 2;
+    offset = (pc - code_base) >> 2;
     return offset % CODE_WORDS;
   endfunction
 
   function automatic logic [31:0] code_target(input logic [31:0] pc, input logic [31:0] hops);
-    return CODE_BASE + 4 * ((code_index(pc) + hops) % CODE_WORDS);
+    return code_base + 4 * ((code_index(pc) + hops) % CODE_WORDS);
   endfunction
 
   function automatic kind_t instruction_kind(input logic [31:0] pc);
@@ -133,7 +145,7 @@ package vru_bench_pkg;
   endfunction
 
   function automatic logic [31:0] memory_word(input logic [31:0] address);
-    return ((address - MEMORY_BASE) >> 2) % MEMORY_WORDS;
+    return ((address - memory_base) >> 2) % MEMORY_WORDS;
   endfunction
 
   // ==========================================================================
@@ -172,7 +184,7 @@ package vru_bench_pkg;
         regs[i] = 32'h0;
       for (int i = 0; i < MEMORY_WORDS; i++)
         memory[i] = mix(i ^ 32'hc0de_0000);
-      pc = CODE_BASE;
+      pc = code_base;
       device_log.delete();
     endfunction
 
@@ -242,7 +254,7 @@ package vru_bench_pkg;
             default: mask = 4'b1111;
           endcase
           r.st_mask = mask;
-          r.st_addr = MEMORY_BASE + 4 * word;
+          r.st_addr = memory_base + 4 * word;
           for (int lane = 0; lane < 4; lane++) begin
             if (mask[lane]) begin
               r.st_addr[1:0] = 2'(lane);
@@ -267,7 +279,7 @@ package vru_bench_pkg;
         end
         KIND_IO_STORE: begin
           r.io      = 1'b1;
-          r.st_addr = DEVICE_BASE + 4 * hash[3:0];
+          r.st_addr = device_base + 4 * hash[3:0];
           r.st_data = source2 ^ pc;
           r.st_mask = 4'b1111;
           r.rd      = hash[29] ? rd : 5'd0;
@@ -338,7 +350,7 @@ package vru_bench_pkg;
           if (record_type(clean) != 2)
             return 0;
           word = memory_word(clean.st_addr) ^ (32'h1 << (bit_index % 8));
-          shown.st_addr = MEMORY_BASE + 4 * word + {30'h0, clean.st_addr[1:0]};
+          shown.st_addr = memory_base + 4 * word + {30'h0, clean.st_addr[1:0]};
           shown.old = memory[word];
           effect = shown;
         end
@@ -411,6 +423,7 @@ package vru_bench_pkg;
     bit          showing_fault   = 0;
     bit          diverged        = 0;
     bit          unlogged        = 0;
+    bit          lagging         = 0;
     longint      diverged_since  = 0;
     longint      windows_start [$];
     longint      windows_end [$];
@@ -432,6 +445,7 @@ package vru_bench_pkg;
         diverged = 0;
       end
       unlogged = 0;
+      lagging  = 0;
     endfunction
 
     function bit in_window(input longint cycle);
@@ -448,6 +462,7 @@ package vru_bench_pkg;
       showing_fault = 0;
       diverged      = 0;
       unlogged      = 0;
+      lagging       = 0;
       windows_start.delete();
       windows_end.delete();
     endfunction

@@ -240,6 +240,7 @@ module vru_tb;
 
   // Intervals: the open one (O) and the closed one whose vote is pending (C)
   int           count           = 0;
+  int           counts [3];
   int           open_start      = 0;
   bit           open_io         = 0;
   int           length_open     = LOG_DEPTH / 2;
@@ -298,7 +299,7 @@ module vru_tb;
     reference.reset();
     history.delete();
     position        = 0;
-    count           = 0;
+    set_counts(0);
     open_start      = 0;
     open_io         = 0;
     length_open     = LOG_DEPTH / 2;
@@ -419,24 +420,28 @@ module vru_tb;
 
   function automatic void observe_retire();
     record_t pins [3];
+    bit      accept [3];
     bit      stall;
     bit      all_valid;
     bit      any_valid;
-    bit      io_present;
     bit      would_io;
     bit      would_count;
+    int      leaders_in;
+    int      leaders_out;
 
+    // Close rules per core, as the unit applies them
     stall       = ret_stall[0];
     all_valid   = &ret_valid;
     any_valid   = |ret_valid;
-    io_present  = 0;
+    would_io    = 0;
+    would_count = 0;
     for (int k = 0; k < 3; k++) begin
       pins[k] = pin_record(k);
-      if (ret_valid[k] && record_type(pins[k]) == 3)
-        io_present = 1;
+      if (ret_valid[k] && record_type(pins[k]) == 3 && counts[k] != 0)
+        would_io = 1;
+      if (ret_valid[k] && counts[k] + 1 >= length_open)
+        would_count = 1;
     end
-    would_io    = io_present && count != 0;
-    would_count = any_valid && count + 1 >= length_open;
 
     // Stall against the model
     if (recovery_active) begin
@@ -451,11 +456,12 @@ module vru_tb;
         fail("stall still high in a cycle with all three cores valid after the restart");
       if (!all_valid && any_valid && !stall)
         fail($sformatf("stall low before all three cores restarted (valid %b)", ret_valid));
-    end else if (cycle < rise_cycle + release_cycles - 1) begin
+    end else if (cycle < rise_cycle + release_cycles) begin
       if (!stall && any_valid)
         fail("stall low before the synchronized reset was released");
     end else if (stall && cycle >= rise_cycle + release_cycles) begin
-      if (!(pending && (would_io || would_count || io_present)))
+      // An I/O store into an empty interval closes nothing, so it is not held
+      if (!(pending && (would_io || would_count)))
         fail($sformatf("unexpected stall (count %0d of %0d, pending %0d)", count, length_open, pending));
     end
 
@@ -463,21 +469,35 @@ module vru_tb;
         && (would_io || would_count))
       waiting_closer = 1;
 
-    for (int k = 0; k < 3; k++)
-      if (ret_valid[k] && !stall)
+    for (int k = 0; k < 3; k++) begin
+      accept[k] = ret_valid[k] && !stall;
+      if (accept[k])
         accepted_total[k]++;
-
+    end
     if (stall || !any_valid)
       return;
-    if (!all_valid) begin
+
+    // Cores that a test has not set back retire in lockstep
+    leaders_in  = 0;
+    leaders_out = 0;
+    for (int k = 0; k < 3; k++)
+      if (!controls[k].lagging) begin
+        if (accept[k])
+          leaders_in++;
+        else
+          leaders_out++;
+      end
+    if (leaders_in != 0 && leaders_out != 0) begin
       fail($sformatf("records accepted from only some cores (valid %b), lockstep lost", ret_valid));
       return;
     end
-    restart_wait = 0;
-    accept_all(pins, would_io, would_count);
+    if (all_valid)
+      restart_wait = 0;
+    accept_cycle(pins, accept, leaders_in != 0, would_io, would_count);
   endfunction
 
-  function automatic void accept_all(input record_t pins [3], input bit would_io, input bit would_count);
+  function automatic void accept_cycle(input record_t pins [3], input bit accept [3], input bit leaders,
+                                       input bit would_io, input bit would_count);
     record_t clean;
     int      latency;
 
@@ -496,28 +516,32 @@ module vru_tb;
     end
     waiting_closer = 0;
 
-    // Reference step
-    clean = reference.fetch();
-    if (position < history.size()) begin
-      if (!same_record(history[position].record, clean))
-        note($sformatf("re-executed record differs at position %0d", position));
-      if (record_type(clean) == 3)
-        note($sformatf("speculative device write at pc %08x repeated after a rollback", clean.pc));
-      history[position].record = clean;
-      history[position].cycle  = cycle;
-    end else begin
-      history_t entry;
-      entry.record = clean;
-      entry.cycle  = cycle;
-      history.push_back(entry);
+    // Reference step, with the cores in lockstep
+    if (leaders) begin
+      clean = reference.fetch();
+      if (position < history.size()) begin
+        if (!same_record(history[position].record, clean))
+          note($sformatf("re-executed record differs at position %0d", position));
+        if (record_type(clean) == 3)
+          note($sformatf("speculative device write at pc %08x repeated after a rollback", clean.pc));
+        history[position].record = clean;
+        history[position].cycle  = cycle;
+      end else begin
+        history_t entry;
+        entry.record = clean;
+        entry.cycle  = cycle;
+        history.push_back(entry);
+      end
+      reference.commit(clean);
+      position++;
     end
-    reference.commit(clean);
-    position++;
 
     for (int k = 0; k < 3; k++) begin
+      if (!accept[k])
+        continue;
       if (trace)
         $display("TRACE ACC %0d %0d %s", cycle, k, record_text(pins[k]));
-      if (!controls[k].diverged && !controls[k].showing_fault && !same_record(pins[k], clean))
+      if (leaders && !controls[k].diverged && !controls[k].showing_fault && !same_record(pins[k], clean))
         fail($sformatf("core %0d record [%s] differs from the reference [%s]", k,
                        record_text(pins[k]), record_text(clean)));
     end
@@ -525,17 +549,20 @@ module vru_tb;
     // Interval bookkeeping and signatures
     if (would_io)
       close_interval();
-    if (count == 0) begin
+    if (leaders && count == 0) begin
       open_start  = position - 1;
       open_io     = record_type(clean) == 3;
       length_open = length_register;
     end
-    for (int k = 0; k < 3; k++) begin
-      crc_prev[k] = crc[k];
-      crc[k]      = crc_fold(crc[k], pins[k]);
-    end
-    count++;
-    if (!would_io && count >= length_open)
+    for (int k = 0; k < 3; k++)
+      if (accept[k]) begin
+        crc_prev[k] = crc[k];
+        crc[k]      = crc_fold(crc[k], pins[k]);
+        counts[k]++;
+      end
+    count = (counts[0] > counts[1]) ? counts[0] : counts[1];
+    count = (counts[2] > count) ? counts[2] : count;
+    if (!would_io && would_count)
       close_interval();
   endfunction
 
@@ -549,7 +576,13 @@ module vru_tb;
     closed_io    = open_io;
     close_cycle  = cycle;
     pending      = 1;
-    count        = 0;
+    set_counts(0);
+  endfunction
+
+  function automatic void set_counts(input int value);
+    count = value;
+    for (int k = 0; k < 3; k++)
+      counts[k] = value;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -670,8 +703,8 @@ module vru_tb;
                 fail($sformatf("idle restore port %0d has nonzero fields", k));
         4'd1: if (address[31:5] != 0 || address[4:0] == 0 || mask != 4'hF)
                 fail($sformatf("malformed register write on port %0d: %08x %0x", k, address, mask));
-        4'd2: if (address[1:0] != 0 || mask != 4'hF || address < MEMORY_BASE
-                  || address >= MEMORY_BASE + 4 * MEMORY_WORDS)
+        4'd2: if (address[1:0] != 0 || mask != 4'hF || address < memory_base
+                  || address >= memory_base + 4 * MEMORY_WORDS)
                 fail($sformatf("malformed memory write on port %0d: %08x %0x", k, address, mask));
         4'd3: if (data != 0 || mask != 0)
                 fail($sformatf("malformed set-PC on port %0d", k));
@@ -842,13 +875,12 @@ module vru_tb;
     if (recovery_kind == KIND_MINORITY) begin
       if (dropped && in_closed) begin
         open_start = position;
-        count      = 0;
+        set_counts(0);
         for (int k = 0; k < 3; k++)
           crc[k] = CRC_INIT;
       end else begin
         // Every lane takes the reference majority's running signature
-        if (dropped)
-          count--;
+        set_counts(dropped ? count - 1 : count);
         signature[0] = dropped ? crc_prev[majority] : crc[majority];
         for (int k = 0; k < 3; k++) begin
           crc[k]      = signature[0];
@@ -858,7 +890,7 @@ module vru_tb;
       set_events(4'b0001);
     end else begin
       open_start = position;
-      count      = 0;
+      set_counts(0);
       for (int k = 0; k < 3; k++)
         crc[k] = CRC_INIT;
       set_events(4'b0010);
@@ -915,7 +947,7 @@ module vru_tb;
         if (machines[k].memory[w] !== reference.memory[w]) begin
           if (differences < 3)
             fail($sformatf("core %0d memory word %08x is %08x, reference %08x", k,
-                           MEMORY_BASE + 4 * w, machines[k].memory[w], reference.memory[w]));
+                           memory_base + 4 * w, machines[k].memory[w], reference.memory[w]));
           differences++;
         end
       if (machines[k].pc !== reference.pc) begin
@@ -1020,6 +1052,8 @@ module vru_tb;
     end
     apb_data  = apb_prdata;
     apb_error = apb_pslverr;
+    if (show_ports)
+      $display("APB %0d %03x waited %0d done %0d error %0d", cycle, address, apb_waited, apb_done, apb_error);
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -1334,15 +1368,23 @@ module vru_tb;
 
   `include "vru_tb_tests.svh"
 
-  string test_name = "workload";
-  int    seed      = 1;
+  string       test_name = "workload";
+  int          seed      = 1;
+  logic [31:0] placement;
   bit    started   = 0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     program_seed = mix(32'(seed) ^ 32'h5eed_0000);
+    placement    = program_seed;
+    for (int i = 0; i < test_name.len(); i++)
+      placement = mix(placement ^ 32'(test_name[i]));
+    place_program(placement);
     #1;
+    for (int k = 0; k < 3; k++)
+      machines[k].reset();
+    model_reset();
     power_up();
     if (!(test_name inside {"workload", "escalation", "upsets", "closes", "device", "ready", "valid",
                             "resets", "apb", "random"})) begin

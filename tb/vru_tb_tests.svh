@@ -26,7 +26,7 @@ task automatic patch_run(input int stores);
 endtask
 
 // Length writes are made in a non-empty interval with retirement paused, so
-// that the model and the unit latch the new length at the same close
+// that the model and the unit apply the new length to the same interval
 task automatic set_interval(input logic [31:0] value);
   while (count == 0 || recovery_active || restart_wait || end_check)
     tick();
@@ -35,6 +35,19 @@ task automatic set_interval(input logic [31:0] value);
   apb_write(REG_INTERVAL, value);
   hold_valid(0);
   tick();
+endtask
+
+task automatic wait_recovery_start();
+  int waited;
+  waited = 0;
+  while (!recovery_active) begin
+    tick();
+    waited++;
+    if (waited > 200) begin
+      fail("no recovery started");
+      return;
+    end
+  end
 endtask
 
 task automatic wait_abort();
@@ -59,7 +72,7 @@ task automatic wait_reset_request();
     tick();
     waited++;
     if (waited > 4000) begin
-      fail("reset_req was never expected");
+      fail("no third strike came");
       return;
     end
   end
@@ -72,6 +85,18 @@ task automatic expect_unanimous(input string label);
   wait_vote();
   if (strikes != 0)
     fail($sformatf("%s: the vote after the recovery was not unanimous", label));
+endtask
+
+// Minority resync in the first records after a reset, closed early by an I/O
+// store, so that the registers that the reference majority's shadow copies
+// are still mostly the zeros of the reset
+task automatic early_resync(input int k);
+  wait_count(2);
+  inject(k, FIELD_PC, 5);
+  tick(2);
+  patch_next(KIND_IO_STORE);
+  wait_recovery();
+  expect_unanimous($sformatf("resync of core %0d after a reset", k));
 endtask
 
 // Close the interval with its last record corrupted
@@ -177,6 +202,7 @@ task automatic test_escalation();
   tick(40);
 
   pulse_rst_n(10);
+  early_resync(0);
   tick(400);
   checkpoint("after reset");
 endtask
@@ -382,6 +408,7 @@ task automatic test_ready();
   apb_expect(REG_EVENTS, 32'hC, 32'hC, "EVENTS after two aborts");
   set_ready(READY_ALWAYS);
   pulse_rst_n(8);
+  early_resync(1);
   tick(300);
   checkpoint("after the reset request");
 
@@ -394,6 +421,7 @@ task automatic test_ready();
   wait_reset_request();
   set_ready(READY_ALWAYS);
   pulse_rst_n(8);
+  early_resync(2);
   tick(300);
   checkpoint("after the second reset request");
 endtask
@@ -405,7 +433,6 @@ endtask
 task automatic test_valid();
   kind_t kind;
   int    minority_core;
-  int    done;
   bit    in_open;
 
   io_store_rate = 0;
@@ -431,18 +458,34 @@ task automatic test_valid();
     hold_valid(1);
 
     // Only the minority presents a record while the resync runs
-    while (!recovery_active)
-      tick();
+    wait_recovery_start();
     controls[minority_core].hold_valid_low = 0;
-    done = recoveries_done;
-    while (recoveries_done == done)
-      tick();
-    tick(6);
+    wait_recovery();
+    tick(4);
     hold_valid(0);
     expect_unanimous($sformatf("majority idle, variant %0d", variant));
   end
   expect_totals(4, 0, "majority idle");
   checkpoint("majority idle");
+
+  // A core that falls one cycle behind, hangs for a while, or misses the
+  // cycle of an I/O close or of a count close is voted out and restarted
+  // with the others
+  for (int variant = 0; variant < 4; variant++) begin
+    minority_core = (variant + 1) % 3;
+    wait_count(variant == 3 ? length_open - 1 : 30 + 10 * variant);
+    if (variant == 2)
+      patch_next(KIND_IO_STORE);
+    controls[minority_core].lagging = 1;
+    controls[minority_core].mark_diverged();
+    controls[minority_core].hold_valid_low = 1;
+    tick(variant == 1 ? 25 : 1);
+    controls[minority_core].hold_valid_low = 0;
+    wait_recovery();
+    expect_unanimous($sformatf("core %0d behind, variant %0d", minority_core, variant));
+  end
+  expect_totals(8, 0, "core behind");
+  checkpoint("core behind");
 endtask
 
 // ============================================================================
@@ -451,6 +494,8 @@ endtask
 
 task automatic test_resets();
   int votes;
+  int slowest_bypassed;
+  int fastest_normal;
 
   io_store_rate = 4;
   set_latencies(0, 1, 2);
@@ -477,6 +522,7 @@ task automatic test_resets();
   else if (apb_error ? apb_data != 32'h0 : apb_data != ID_VALUE)
     fail($sformatf("read after the core reset: pslverr %0d data %08x", apb_error, apb_data));
   apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after a refused write");
+  early_resync(0);
   tick(400);
   checkpoint("after rst_n");
 
@@ -484,12 +530,41 @@ task automatic test_resets();
   controls[0].ready_mode = READY_RANDOM;
   wait_count(60);
   inject(0, FIELD_RESULT, 3);
-  while (!(recovery_active && port_commands[0] > 10))
+  wait_recovery_start();
+  for (int i = 0; i < 100 && port_commands[0] <= 10; i++)
     tick();
   pulse_rst_n(6);
   controls[0].ready_mode = READY_ALWAYS;
+  early_resync(1);
   tick(400);
   checkpoint("after rst_n in a resync");
+
+  // rst_n at each step of an APB access
+  for (int step = 0; step < 8; step++) begin
+    int length;
+    set_interval(32'(16 + step));
+    length = length_register;
+    fork
+      apb_do(0, REG_INTERVAL, 32'h0);
+      begin
+        wait (apb_penable === 1'b1);
+        #(20.0 * step + 5.3);
+        rst_n = 1'b0;
+      end
+    join
+    if (!apb_done || (apb_error ? apb_data != 32'h0 : (apb_data != 32'(length) && apb_data != 32'd128)))
+      fail($sformatf("read cut by rst_n at step %0d: done %0d pslverr %0d data %08x", step, apb_done,
+                     apb_error, apb_data));
+    tick(12);
+    #2.2;
+    rst_n = 1'b1;
+    tick(6);
+    apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after rst_n");
+    tick(40);
+  end
+  early_resync(2);
+  tick(200);
+  checkpoint("after rst_n in APB accesses");
 
   // presetn alone in the access phase of a read; voting goes on
   votes = votes_model;
@@ -515,7 +590,10 @@ task automatic test_resets();
   apb_expect(REG_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF, "IRQ_ENABLE after presetn");
   checkpoint("after presetn");
 
-  // presetn at each step of the handshake, held one to three pclk periods
+  // presetn at each step of the handshake, held one to three pclk periods.
+  // Events are cleared first, because a cut write may or may not have changed
+  // the enables.
+  apb_write(REG_EVENTS, 32'hF);
   for (int step = 0; step < 8; step++) begin
     logic [31:0] previous;
     previous = enable_model;
@@ -539,6 +617,31 @@ task automatic test_resets();
   apb_write(REG_IRQ_ENABLE, 32'h0);
   checkpoint("after presetn at each step");
 
+  // presetn alone, then a read at once: test mode bypasses the two-flop
+  // release, so the read must finish sooner than without it
+  slowest_bypassed = 0;
+  fastest_normal   = 1000;
+  for (int mode = 0; mode < 2; mode++) begin
+    for (int phase = 0; phase < 4; phase++) begin
+      test_mode = 1'(mode);
+      #(3.3 * phase + 1.1);
+      presetn = 1'b0;
+      #(85.0);
+      presetn = 1'b1;
+      apb_do(0, REG_ID, 32'h0);
+      if (!apb_done || apb_error || apb_data != ID_VALUE)
+        fail($sformatf("read after presetn: done %0d pslverr %0d data %08x", apb_done, apb_error, apb_data));
+      if (mode == 1 && apb_waited > slowest_bypassed)
+        slowest_bypassed = apb_waited;
+      if (mode == 0 && apb_waited < fastest_normal)
+        fastest_normal = apb_waited;
+      tick(5);
+    end
+  end
+  if (slowest_bypassed >= fastest_normal)
+    fail($sformatf("read after presetn in test mode waited %0d pclk cycles, %0d without test mode",
+                   slowest_bypassed, fastest_normal));
+
   // Both reset synchronizers bypassed in test mode
   test_mode = 1'b1;
   tick(2);
@@ -552,6 +655,7 @@ task automatic test_resets();
   apb_do(0, REG_ID, 32'h0);
   if (!apb_done || apb_data != (apb_error ? 32'h0 : ID_VALUE))
     fail($sformatf("read after reset in test mode: pslverr %0d data %08x", apb_error, apb_data));
+  early_resync(2);
   tick(300);
   checkpoint("test mode");
   test_mode = 1'b0;
@@ -659,8 +763,7 @@ task automatic test_apb();
   controls[2].ready_mode = READY_LOW;
   wait_count(25);
   inject(2, FIELD_ST_DATA, 4);
-  while (!recovery_active)
-    tick();
+  wait_recovery_start();
   tick(20);
   apb_expect(REG_STATUS, 32'h0000_0012, 32'h0000_0036, "STATUS during a resync");
   controls[2].ready_mode = READY_ALWAYS;
@@ -731,7 +834,13 @@ task automatic test_random();
         if (!reset_expected)
           wait_count(2 + random_below(8));
       end
-      field = field_t'(random_below(3));
+
+      // The upset goes into the record presented next, which must neither
+      // close an interval nor follow a close
+      while (!reset_expected && (pending || recovery_active || restart_wait || end_check
+             || count + 2 >= length_open || instruction_kind(reference.pc) == KIND_IO_STORE))
+        tick();
+      field = field_t'(random_below(2));
       if (!reset_expected) begin
         note($sformatf("random episode %0d: %s in core %0d", episode, field.name(), second));
         upset(second, field, random_below(32));
