@@ -30,7 +30,7 @@ endef
 $(eval $(call stamp_rule,rtl,$(sort $(wildcard rtl/*.sv)) design.json))
 $(eval $(call stamp_rule,sdc,$(sort $(wildcard constraints/*.sdc))))
 PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_replace.tcl scan_stitch.tcl \
-                 spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc
+                 spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc keep_cells.tcl
 
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))
@@ -104,6 +104,44 @@ model:
 picture: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACE_DEF)) LAYOUT_PNG=$(abspath $(BUILD)/place/vru.png) \
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+# The whole sign-off run, then the project's own checks on the final layout:
+# scan shift through every chain, the unknown-after-reset simulation, the
+# spare distance and the floorplan targets.
+.PHONY: signoff own-checks handoff
+
+signoff: $(FINAL_DEF) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vru || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FINAL_DEF)
+	status=0; \
+	$(MAKE) scan-chains scan-shift LAYOUT_DEF=$(FINAL_DEF) SCAN_DIR=$(BUILD)/checks/scan_final || status=1; \
+	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) xprop || status=1; \
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Supply feed points for the drop analysis, written by the power grid stage
+FEED_POINTS := $(ORFS_RESULT)/feed_points.toml
+
+.PHONY: power-sources
+power-sources: $(PLACE_DEF)
+	{ sed -n '1,/^$$/p' signoff/vru_power.toml; echo "[power]"; cat $(FEED_POINTS); } > $(BUILD)/vru_power.toml
+	mv $(BUILD)/vru_power.toml signoff/vru_power.toml
+
+# Hand-off views, the spare-cell map and the constraints of each mode
+handoff: views
+	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF)
+	mkdir -p $(BUILD)/handoff
+	cp $(VIEWS)/vru.gds $(VIEWS)/vru.lef $(VIEWS)/vru.v $(BUILD)/handoff/
+	cp $(VIEWS)/vru_*.lib $(VIEWS)/vru_*.spef $(VIEWS)/vru_func.sdc $(VIEWS)/vru_shift.sdc $(BUILD)/handoff/
+	cp $(SPARE_MAP) $(BUILD)/handoff/vru_spares.csv
 
 # ------------------------------------------------------------------------------
 # Continuous integration

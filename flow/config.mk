@@ -55,6 +55,7 @@ export FLOORPLAN_STRIP_MIN_UM = 220
 export FLOORPLAN_GAP_MAX_UM   = 60
 export FLOORPLAN_GAP_MIN_UM   = 40
 
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/keep_cells.tcl
 export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
