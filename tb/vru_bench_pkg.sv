@@ -468,4 +468,174 @@ package vru_bench_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // One lane of the unit and its restore port
+  // ==========================================================================
+
+  typedef struct {
+    logic [3:0]  op;
+    logic [31:0] addr;
+    logic [31:0] data;
+  } command_t;
+
+  // Log since the checkpoint, shadow registers and newest record of one
+  // lane as the unit holds them, and the commands that its restore port must
+  // take in the running recovery. A lane is not known after an aborted
+  // resync, which may have copied part of the reference majority's log.
+  class lane_model;
+    record_t     entries [$];
+    int          closed;
+    bit          known;
+    bit          shadow_known;
+    logic [31:0] shadow [32];
+    record_t     last;
+    command_t    expected [$];
+    int          taken;
+    bit          checked;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      entries.delete();
+      expected.delete();
+      closed       = 0;
+      known        = 1;
+      shadow_known = 1;
+      last         = '{default: '0};
+      taken        = 0;
+      checked      = 0;
+      for (int r = 0; r < 32; r++)
+        shadow[r] = 32'h0;
+    endfunction
+
+    function void accept(input record_t r);
+      entries.push_back(r);
+      last = r;
+      if (record_type(r) == 1)
+        shadow[r.rd] = r.result;
+    endfunction
+
+    function void close();
+      closed = entries.size();
+    endfunction
+
+    // Checkpoint moved to the end of the closed interval
+    function void advance();
+      for (int i = 0; i < closed && entries.size() != 0; i++)
+        void'(entries.pop_front());
+      closed = 0;
+    endfunction
+
+    function int size();
+      return entries.size();
+    endfunction
+
+    function record_t newest();
+      return (entries.size() != 0) ? entries[entries.size() - 1] : last;
+    endfunction
+
+    function void drop_newest();
+      if (entries.size() != 0)
+        void'(entries.pop_back());
+    endfunction
+
+    function void undo_last();
+      shadow[last.rd] = last.old;
+    endfunction
+
+    function void copy_from(input lane_model source);
+      entries      = source.entries;
+      closed       = source.closed;
+      known        = source.known;
+      shadow       = source.shadow;
+      shadow_known = source.shadow_known;
+      last         = source.last;
+    endfunction
+
+    // Full rollback: every entry undone, newest first
+    function void rollback();
+      for (int i = entries.size() - 1; i >= 0; i--)
+        if (record_type(entries[i]) == 1)
+          shadow[entries[i].rd] = entries[i].old;
+      if (!known)
+        shadow_known = 0;
+      entries.delete();
+      closed = 0;
+      known  = 1;
+    endfunction
+
+    function void expect_command(input int op, input logic [31:0] address, input logic [31:0] data);
+      command_t command;
+      command.op   = 4'(op);
+      command.addr = address;
+      command.data = data;
+      expected.push_back(command);
+    endfunction
+
+    // Undo of a log, newest entry first
+    function void expect_undo(input lane_model lane);
+      for (int i = lane.entries.size() - 1; i >= 0; i--) begin
+        record_t r;
+        r = lane.entries[i];
+        case (record_type(r))
+          1: expect_command(1, {27'h0, r.rd}, r.old);
+          2: expect_command(2, {r.st_addr[31:2], 2'b00}, r.old);
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // Stores of the reference majority's log, oldest first, without the
+    // dropped record, then registers 1 to 31 from its shadow
+    function void expect_redo(input lane_model reference, input bit dropped);
+      logic [31:0] copied [32];
+      for (int i = 0; i < reference.entries.size() - (dropped ? 1 : 0); i++) begin
+        record_t r;
+        r = reference.entries[i];
+        if (record_type(r) == 2)
+          expect_command(2, {r.st_addr[31:2], 2'b00}, merge_word(r.old, r.st_data, r.st_mask));
+      end
+      copied = reference.shadow;
+      if (dropped && record_type(reference.last) == 1)
+        copied[reference.last.rd] = reference.last.old;
+      for (int i = 1; i < 32; i++)
+        expect_command(1, 32'(i), reference.shadow_known ? copied[i] : 32'hx);
+    endfunction
+
+    function void start_commands(input bit check);
+      expected.delete();
+      taken   = 0;
+      checked = check && known;
+    endfunction
+
+    // A command taken on the port, against the list; returns the failure
+    function string take(input command_t command);
+      command_t expected_command;
+      if (!checked)
+        return "";
+      if (command.op == 4'd3) begin
+        checked = 0;
+        if (taken != expected.size())
+          return $sformatf("took its set-PC after %0d commands, expected %0d", taken, expected.size());
+        return "";
+      end
+      if (taken >= expected.size()) begin
+        checked = 0;
+        return $sformatf("took an extra command %0d %08x %08x", command.op, command.addr, command.data);
+      end
+      expected_command = expected[taken];
+      if (command.op != expected_command.op || command.addr != expected_command.addr
+          || (!$isunknown(expected_command.data) && command.data != expected_command.data)) begin
+        checked = 0;
+        return $sformatf("took command %0d as %0d %08x %08x, expected %0d %08x %08x", taken, command.op,
+                         command.addr, command.data, expected_command.op, expected_command.addr,
+                         expected_command.data);
+      end
+      taken++;
+      return "";
+    endfunction
+  endclass
+
 endpackage

@@ -294,6 +294,8 @@ module vru_tb;
   record_t      previous_command [3];
   bit           previous_taken [3];
   longint       accepted_total [3];
+  lane_model    lanes [3];
+  bit           resync_dropped  = 0;
 
   function automatic void model_reset();
     reference.reset();
@@ -331,6 +333,7 @@ module vru_tb;
       previous_op[k]    = 4'd0;
       previous_taken[k] = 0;
       controls[k].reset();
+      lanes[k].reset();
     end
   endfunction
 
@@ -338,6 +341,7 @@ module vru_tb;
     for (int k = 0; k < 3; k++) begin
       machines[k]       = new();
       controls[k]       = new();
+      lanes[k]          = new();
       accepted_total[k] = 0;
     end
     core0.machine = machines[0];
@@ -559,6 +563,7 @@ module vru_tb;
         crc_prev[k] = crc[k];
         crc[k]      = crc_fold(crc[k], pins[k]);
         counts[k]++;
+        lanes[k].accept(pins[k]);
       end
     count = (counts[0] > counts[1]) ? counts[0] : counts[1];
     count = (counts[2] > count) ? counts[2] : count;
@@ -568,6 +573,7 @@ module vru_tb;
 
   function automatic void close_interval();
     for (int k = 0; k < 3; k++) begin
+      lanes[k].close();
       signature[k] = crc[k];
       crc[k]       = CRC_INIT;
       crc_prev[k]  = CRC_INIT;
@@ -600,6 +606,8 @@ module vru_tb;
     if (equal01 && equal02) begin
       strikes = 0;
       pending = 0;
+      for (int k = 0; k < 3; k++)
+        lanes[k].advance();
       return;
     end
     strikes_model++;
@@ -640,6 +648,55 @@ module vru_tb;
       resyncs_model++;
     else
       rollbacks_model++;
+    expect_commands(kind, escalated);
+  endfunction
+
+  // Commands that each port must take, in order, before its set-PC. The
+  // reference majority's newest record is dropped unless it is a store, and
+  // a dropped register write is undone first on both majority ports.
+  function automatic void expect_commands(input int kind, input bit escalated);
+    record_t newest;
+    for (int k = 0; k < 3; k++)
+      lanes[k].start_commands(!escalated);
+    if (kind == KIND_ROLLBACK) begin
+      for (int k = 0; k < 3; k++)
+        lanes[k].expect_undo(lanes[k]);
+      return;
+    end
+
+    newest         = lanes[majority].newest();
+    resync_dropped = lanes[majority].size() != 0 && record_type(newest) <= 1;
+    if (resync_dropped && record_type(newest) == 1)
+      for (int k = 0; k < 3; k++)
+        if (k != minority)
+          lanes[k].expect_command(1, {27'h0, lanes[k].last.rd}, lanes[k].last.old);
+    lanes[minority].expect_undo(lanes[minority]);
+    lanes[minority].expect_redo(lanes[majority], resync_dropped);
+    if (!lanes[majority].known)
+      lanes[minority].checked = 0;
+  endfunction
+
+  // Logs, shadows and newest records as a recovery leaves them
+  function automatic void update_lanes();
+    bit in_closed;
+    if (recovery_kind == KIND_ROLLBACK) begin
+      for (int k = 0; k < 3; k++)
+        lanes[k].rollback();
+      return;
+    end
+    in_closed = lanes[majority].size() == lanes[majority].closed;
+    if (resync_dropped && record_type(lanes[majority].last) == 1)
+      for (int k = 0; k < 3; k++)
+        if (k != minority)
+          lanes[k].undo_last();
+    lanes[minority].copy_from(lanes[majority]);
+    for (int k = 0; k < 3; k++) begin
+      if (resync_dropped)
+        lanes[k].drop_newest();
+      if (resync_dropped && in_closed)
+        lanes[k].closed = lanes[k].size();
+      lanes[k].advance();
+    end
   endfunction
 
   function automatic void expect_reset(input longint decision);
@@ -650,6 +707,14 @@ module vru_tb;
   endfunction
 
   function automatic void abort_recovery();
+    if (recovery_kind == KIND_MINORITY) begin
+      lanes[minority].known        = 0;
+      lanes[minority].shadow_known = 0;
+      if (resync_dropped && record_type(lanes[majority].last) == 1)
+        for (int k = 0; k < 3; k++)
+          if (k != minority)
+            lanes[k].undo_last();
+    end
     note($sformatf("recovery started at cycle %0d ran past its bound", decision_cycle));
     aborts_model++;
     strikes_model++;
@@ -732,6 +797,16 @@ module vru_tb;
         if (recovery_active) begin
           if (setpc_taken[k])
             fail($sformatf("command on port %0d after its set-PC was taken", k));
+          if (!in_abort) begin
+            command_t taken;
+            string    problem;
+            taken.op   = op;
+            taken.addr = address;
+            taken.data = data;
+            problem    = lanes[k].take(taken);
+            if (problem != "")
+              fail($sformatf("port %0d %s", k, problem));
+          end
           if (op == 4'd3)
             setpc_taken[k] = 1;
           else
@@ -870,6 +945,7 @@ module vru_tb;
 
     compare_states(1);
     compare_devices();
+    update_lanes();
 
     // Intervals after the recovery
     if (recovery_kind == KIND_MINORITY) begin

@@ -99,6 +99,51 @@ task automatic early_resync(input int k);
   expect_unanimous($sformatf("resync of core %0d after a reset", k));
 endtask
 
+// Minority resync of core k in the first two records after an rst_n in
+// mid-traffic, with the other cores idle from the closing I/O store on. The
+// registers that no record has written since the reset are copied from the
+// reference majority's shadow as the zeros of the reset.
+task automatic resync_after_reset(input int k);
+  hold_valid(1);
+  tick(4);
+  pulse_rst_n(6);
+  tick(4);
+  hold_valid(0);
+  inject(k, FIELD_PC, 7);
+  patch_next(KIND_IO_STORE);
+  tick();
+  hold_valid(1);
+  wait_recovery();
+  hold_valid(0);
+  expect_unanimous($sformatf("resync of core %0d right after rst_n", k));
+endtask
+
+// Lowest PC bit above the code window that is low in every PC of the run
+function automatic int low_pc_bit();
+  for (int i = 16; i < 32; i++)
+    if (!code_base[i])
+      return i;
+  return 15;
+endfunction
+
+// Minority resync of core m whose decision finds core b's first record of
+// the open interval with a wrong PC. The resync gives every lane core a's
+// signature, so the fault stays unseen, but b's start PC of that interval
+// is wrong. A fault in the same interval then gives a full rollback at the
+// second strike, which must restart at the 2-of-3 start PC.
+task automatic split_start_pc(input int m, input int pc_bit);
+  int b;
+  b = (m + 2) % 3;
+  wait_count(length_open - 1);
+  inject(m, FIELD_RESULT, 3 + m);
+  inject(b, FIELD_PC, pc_bit - 2);
+  wait_recovery();
+  wait_count(10);
+  inject(m, FIELD_RESULT, 9);
+  wait_recovery();
+  expect_unanimous($sformatf("start PCs split, minority %0d", m));
+endtask
+
 // Close the interval with its last record corrupted
 task automatic upset_last_record(input int k, input field_t field, input int bit_index);
   wait_count(length_open - 1);
@@ -240,6 +285,11 @@ task automatic test_upsets();
     end
     checkpoint($sformatf("upset round %0d", round));
   end
+
+  for (int m = 0; m < 3; m++)
+    split_start_pc(m, low_pc_bit());
+  expect_totals(resyncs + 3, 3, "start PCs split");
+  checkpoint("start PCs split");
 endtask
 
 // ============================================================================
@@ -496,6 +546,7 @@ task automatic test_resets();
   int votes;
   int slowest_bypassed;
   int fastest_normal;
+  int isolated_wait;
 
   io_store_rate = 4;
   set_latencies(0, 1, 2);
@@ -619,8 +670,14 @@ task automatic test_resets();
 
   // presetn alone, then a read at once: test mode bypasses the two-flop
   // release, so the read must finish sooner than without it
+  // After it leaves reset the APB side must see the acknowledge low through
+  // its two-flop synchronizer before it raises a request, so the first
+  // access takes at least one cycle more than an isolated one, and two
+  // more without test mode for the release of its reset synchronizer.
   slowest_bypassed = 0;
   fastest_normal   = 1000;
+  apb_do(0, REG_ID, 32'h0);
+  isolated_wait = apb_waited;
   for (int mode = 0; mode < 2; mode++) begin
     for (int phase = 0; phase < 4; phase++) begin
       test_mode = 1'(mode);
@@ -631,6 +688,9 @@ task automatic test_resets();
       apb_do(0, REG_ID, 32'h0);
       if (!apb_done || apb_error || apb_data != ID_VALUE)
         fail($sformatf("read after presetn: done %0d pslverr %0d data %08x", apb_done, apb_error, apb_data));
+      if (apb_waited < isolated_wait + (mode == 1 ? 1 : 3))
+        fail($sformatf("first read after presetn waited %0d pclk cycles, an isolated read %0d (test mode %0d)",
+                       apb_waited, isolated_wait, mode));
       if (mode == 1 && apb_waited > slowest_bypassed)
         slowest_bypassed = apb_waited;
       if (mode == 0 && apb_waited < fastest_normal)
@@ -660,6 +720,14 @@ task automatic test_resets();
   checkpoint("test mode");
   test_mode = 1'b0;
   tick(2);
+
+  // rst_n after the registers were written, then a resync at once
+  for (int k = 0; k < 3; k++) begin
+    tick(300);
+    resync_after_reset(k);
+  end
+  tick(100);
+  checkpoint("resyncs right after rst_n");
 endtask
 
 // ============================================================================
