@@ -9,6 +9,12 @@ set block   [ord::get_db_block]
 set db      [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
+# The completion pulse's cells were held only through dead-logic removal;
+# they are swapped and stitched like every other cell.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
 set swapped 0
 set missing {}
 foreach inst [$block getInsts] {

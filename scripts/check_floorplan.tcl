@@ -409,8 +409,12 @@ proc scan_loads {net} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend loads $inst
-    } elseif {[regexp {__(buf_\d+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(buf_\d+|clkbuf_\d+|dlygate\w+|dlymetal\w+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
       lassign [scan_loads [[$inst findITerm X] getNet]] more_loads more_ports
+      set loads [concat $loads $more_loads]
+      set ports [concat $ports $more_ports]
+    } elseif {[regexp {__(inv_\d+|clkinv_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+      lassign [scan_loads [[$inst findITerm Y] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
     }
@@ -520,9 +524,11 @@ while {[llength $pending] > 0} {
     if {![$iterm isInputSignal]} { continue }
     incr fanout
     if {[[$iterm getMTerm] getName] eq "SCE"} { incr enables }
-    set output [[$iterm getInst] findITerm X]
-    if {$output ne "NULL" && [string match "*__buf*" [[[$iterm getInst] getMaster] getName]]} {
-      lappend pending [$output getNet]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$} $master]} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
     }
   }
   if {$fanout > $widest} {

@@ -144,10 +144,8 @@ def next_link(cells, loads, port_loads, net):
             elif pin == "A" and INVERT_CELL.search(master) and "Y" in connections:
                 frontier.append((connections["Y"], parity ^ 1))
             elif pin == "A" and re.search(r"__and2_\d+$", master) and "X" in connections:
-                out = connections["X"]
-                for port in port_loads.get(out, []):
-                    if port.startswith("scan_out["):
-                        found.append(("port", port, parity))
+                # the scan_en gate at the chain end, with the port's buffers after it
+                frontier.append((connections["X"], parity))
     return found
 
 

@@ -2,7 +2,7 @@
 # vru.toml : sign-off configuration of the voter and resync unit
 # ==============================================================================
 
-include = "signoff/vru.limits.toml"
+include = ["signoff/vru.limits.toml", "signoff/vru_power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -95,3 +95,13 @@ names  = ["apb_paddr[0]", "apb_paddr[1]",
           "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB addresses are word aligned and no register has writable bits above 15"
+
+# ------------------------------------------------------------------------------
+# Macro pins
+# ------------------------------------------------------------------------------
+# The macros' Liberty gives the address and write-mask pins a 0.04 ns slew
+# limit that no driver of the cell library meets; they are held to the SDC's
+# transition limit instead, and the macro samples them at its clock edge.
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns slew limit on address and mask pins is met by no cell of the library"
