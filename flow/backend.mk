@@ -34,7 +34,9 @@ export CTS_ARGS         = -max_skew $(CTS_MAX_SKEW_NS) \
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-export SETUP_SLACK_MARGIN       = 0.05
+# The setup margin covers what detailed routes add over the global ones: the
+# clock-gate enables lost up to 0.35 ns there, and 0.05 ns left one short.
+export SETUP_SLACK_MARGIN       = 0.20
 export HOLD_SLACK_MARGIN        = 0.10
 export SHIFT_HOLD_SLACK_MARGIN  = 0.02
 export TNS_END_PERCENT          = 100
@@ -56,8 +58,8 @@ export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/antennas.tcl
 
 # Slew and capacitance are repaired again after the diodes, with a margin in
 # percent of the limit for what the detailed routes add.
-export GRT_SLEW_MARGIN = 25
-export GRT_CAP_MARGIN  = 25
+export GRT_SLEW_MARGIN = 40
+export GRT_CAP_MARGIN  = 40
 
 # ------------------------------------------------------------------------------
 # Detailed route

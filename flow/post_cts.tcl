@@ -228,8 +228,8 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 # Every port that switches needs a buffer between it and any logic. Repair
 # removes those of the scan inputs, which the functional constraints hold
 # constant, and the scan outputs leave straight from their gates, so a port
-# whose net meets anything but buffers gets one here, kept from later repair.
-# Clock ports are left to the tree.
+# whose net meets anything but buffers gets one here, beside the pin and kept
+# from later repair. Clock ports are left to the tree.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -246,7 +246,11 @@ foreach bterm [$block getBTerms] {
   if {!$logic} {
     continue
   }
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [sta::db_net_to_sta $net] \
+  set pin_box  [$bterm getBBox]
+  set buffer_x [expr {min(max([$pin_box xCenter], [$core xMin] + $halo), [$core xMax] - $halo)}]
+  set buffer_y [expr {min(max([$pin_box yCenter], [$core yMin] + $halo), [$core yMax] - $halo)}]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [sta::db_net_to_sta $net] \
+    -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name port_buffer -net_name port_buffer]
   set_dont_touch $buffer
   incr port_buffers
@@ -261,8 +265,8 @@ utl::info FLW 47 "$port_buffers ports buffered."
 # paths from the scan inputs into the first flop of each chain are timed in
 # shift mode alone. Hold is repaired once under the shift constraints, and
 # the flow's constraints are then read again. This repair cannot see
-# functional setup, so it pads only ends that miss by more than a small
-# margin, never those that the functional repair left short of its own.
+# functional setup, so it aims at a small margin of its own and leaves alone
+# the ends that the functional repair kept short of the full one.
 unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
 source $::env(VRU_SHIFT_SDC)
 estimate_parasitics -placement
