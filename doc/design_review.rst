@@ -19,7 +19,8 @@ flow step.
 The following table lists the findings. D is the log depth. A run named
 +test=NAME is a run of the testbench, as listed in tb/plusargs.txt, and make
 model runs the model checks (model/README.rst). The state is "run" when the
-covering runs and steps have been run, and "planned" otherwise. The results
+covering runs and steps have been run, "part" when some of them have, and
+"planned" otherwise. The results
 of the runs will be recorded in the run records.
 
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
@@ -73,21 +74,23 @@ of the runs will be recorded in the run records.
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-7  | high     | A strip of 280 um and three macros of    | The width follows from the measured    | The floorplan step (flow/floorplan.tcl)  | run     |
 |       |          | 479.78 um with two 60 um gaps need 1,839 | area. The macros stay unrotated with   | stops on a macro row that does not fit,  |         |
-|       |          | um, more than the core width of 1,836 um | gaps of 40 to 60 um and the strip      | and was seen to stop. The placement      |         |
-|       |          | at 46% and 1.3:1, and far more at a      | takes the rest (220 to 280 um). A      | check scripts/check_floorplan.tcl (make  |         |
-|       |          | depth of 512.                            | depth of 512 needs a new floorplan.    | check-floorplan) holds the strip, gaps   |         |
-|       |          |                                          |                                        | and orientations and is still to run in  |         |
-|       |          |                                          |                                        | CI.                                      |         |
+|       |          | um, more than the core width of 1,836 um | gaps of 40 to 60 um and the strip      | and was seen to stop. The check          |         |
+|       |          | at 46% and 1.3:1, and far more at a      | takes the rest (220 to 280 um). A      | scripts/check_floorplan.tcl holds strip, |         |
+|       |          | depth of 512.                            | depth of 512 needs a new floorplan.    | gaps and orientations on the placed      |         |
+|       |          |                                          |                                        | layout in CI and on the routed layout in |         |
+|       |          |                                          |                                        | make own-checks                          |         |
+|       |          |                                          |                                        | (runs/first_full_pass.rst).              |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-8  | high     | Spare clusters on a 140 um grid leave a  | Clusters stand on a staggered lattice  | scripts/spare_distance.py (make spares)  | run     |
 |       |          | cell at the centre of a square 99 um     | over every row, with its pitch capped  | measures every logic cell against each   |         |
 |       |          | from the cluster origin and up to about  | by the 100 um reach, and further       | of the six types. On the first placed    |         |
 |       |          | 108 um from its farthest spare type,     | clusters fill the gaps it misses.      | layout it found one repair buffer 111 um |         |
-|       |          | against the 100 um rule.                 |                                        | from its nearest spare. The lattice now  |         |
-|       |          |                                          |                                        | covers every row, and the check is to be |         |
-|       |          |                                          |                                        | repeated on the routed layout.           |         |
+|       |          | against the 100 um rule.                 |                                        | from its nearest spare. On the routed    |         |
+|       |          |                                          |                                        | layout of run 6 the worst distance is    |         |
+|       |          |                                          |                                        | 97.8 um, at 3.30% of the cell area       |         |
+|       |          |                                          |                                        | (runs/first_full_pass.rst).              |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-9  | medium   | A clear-on-read flag cleared by the      | The flag clears only on the completion | +test=resets asserts presetn in the      | run     |
+| DR-9  | medium   | A clear-on-read flag cleared by the      | The flag clears only on the completion | +test=resets asserts presetn in the      | part    |
 |       |          | core-side read strobe was lost when      | indication from the pclk side, which   | access phase of a read, and at each step |         |
 |       |          | presetn cut the read short before        | the base handshake already carries.    | of the handshake, in the base revision.  |         |
 |       |          | apb_pready.                              |                                        | The respin bench, which asserts presetn  |         |

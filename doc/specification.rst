@@ -658,6 +658,29 @@ therefore lie between 1,739 and 1,839 um, which at 46% and 1.3:1 holds
 freeze from the measured cell area, and the floorplan script stops on a row
 that does not fit.
 
+The RTL is frozen at commit d1de6c6. The following table gives the outline
+that the floorplan script derives at that commit from the synthesized cell
+area, with the scan flops counted at their scan size (run record
+runs/first_full_pass.rst).
+
+=================================  ==========================
+Quantity                           At RTL freeze
+=================================  ==========================
+standard cells, synthesized        0.268 mm2
+added by the scan flops            0.040 mm2
+macros                             1.716 mm2
+core                               1,860.24 x 2,418.08 um
+die (10 um margin)                 1,880.48 x 2,439.84 um
+aspect, height over width          1.300
+west strip, macro gaps, channels   301.3 um, 59.8 um, 306.4 um
+=================================  ==========================
+
+The core is wider than the 1,839 um of the table above, because the scan
+flops bring the cells to 0.308 mm2, just over the upper end of the range. The
+gaps stand at their 60 um limit and the strip takes the rest, 301 um, which
+is 21 um more than planned and leaves the logic more room. Placement
+utilization, with taps, repair buffers and spares, is about 48%.
+
 12.2 Lane bands and macro rows
 ------------------------------
 

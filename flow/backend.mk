@@ -21,12 +21,13 @@ export MACRO_BUFFER_REACH_UM  = 100
 
 # Port registers must stay within 300 ps of the mean arrival, so the skew is
 # bounded well inside that. The slew aim is set at the slow corner, where it
-# reads about 1.2 times the typical slew, so 0.17 ns keeps the typical
-# clock-pin slew under 150 ps (0.25 ns gave 202 ps). Sink clusters are left to
-# the tree builder: small fixed clusters doubled the buffers and added 0.8 ns
-# of latency, which the 5% derate then charges to every port path.
+# reads about 1.2 times the typical slew. 0.25 ns gave 202 ps at typical and
+# 0.17 ns left one spare flop at 156 ps after routing, so 0.15 ns is aimed at.
+# Sink clusters are left to the tree builder: small fixed clusters doubled the
+# buffers and added 0.8 ns of latency, which the 5% derate then charges to
+# every port path.
 export CTS_MAX_SKEW_NS  = 0.15
-export CTS_MAX_SLEW_NS  = 0.17
+export CTS_MAX_SLEW_NS  = 0.15
 export CTS_ARGS         = -max_skew $(CTS_MAX_SKEW_NS) \
                           -max_slew $(CTS_MAX_SLEW_NS) \
                           -apply_ndr root_only
