@@ -119,13 +119,25 @@ signoff: $(FINAL_DEF) views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: $(FINAL_DEF)
+own-checks: $(FINAL_DEF) views
 	status=0; \
 	$(MAKE) scan-chains scan-shift LAYOUT_DEF=$(FINAL_DEF) SCAN_DIR=$(BUILD)/checks/scan_final || status=1; \
 	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) xprop || status=1; \
 	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) stall-slack || status=1; \
 	exit $$status
+
+# Stall slack at the slow corner against the 1.0 ns kept for the respin,
+# from the routed netlist and its parasitics; the bad case must fail
+.PHONY: stall-slack stall-slack-bad
+STALL_INPUTS = STALL_NETLIST=$(VIEWS)/vru.v STALL_SPEF=$(VIEWS)/vru_ss.spef
+
+stall-slack: views
+	$(STALL_INPUTS) STALL_SDC=constraints/vru_func.sdc $(OPENROAD) -no_init -exit scripts/stall_slack.tcl
+
+stall-slack-bad: views
+	$(STALL_INPUTS) STALL_SDC=tests/cases/stall_late.sdc $(OPENROAD) -no_init -exit scripts/stall_slack.tcl
 
 # Supply feed points for the drop analysis, written by the power grid stage
 FEED_POINTS := $(ORFS_RESULT)/feed_points.toml

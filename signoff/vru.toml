@@ -6,13 +6,18 @@ include = ["signoff/vru.limits.toml", "signoff/vru_power.toml"]
 design  = "design.json"
 patience = 3
 
+# The build folder of the layout to judge; a trial layout of the same commit
+# is judged with -D build=FOLDER
+[vars]
+build = "build/vru"
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
 [files]
-synth = "build/vru/synth/vru.v"
-def   = "build/vru/final/vru.def"
-gds   = "build/vru/final/vru.gds"
+synth = "$build/synth/vru.v"
+def   = "$build/final/vru.def"
+gds   = "$build/final/vru.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
