@@ -401,6 +401,10 @@ proc is_first_stage {inst} {
 proc scan_loads {net} {
   set loads {}
   set ports {}
+  # an unloaded output, such as a spare cell's, ends the walk
+  if {$net eq "NULL"} {
+    return [list $loads $ports]
+  }
   foreach bterm [$net getBTerms] {
     if {[string match "scan_out*" [$bterm getName]]} { lappend ports [$bterm getName] }
   }
@@ -409,11 +413,11 @@ proc scan_loads {net} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend loads $inst
-    } elseif {[regexp {__(buf_\d+|clkbuf_\d+|dlygate\w+|dlymetal\w+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(buf_\d+|clkbuf_\d+|bufbuf_\d+|dlygate\w+|dlymetal\w+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
       lassign [scan_loads [[$inst findITerm X] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
-    } elseif {[regexp {__(inv_\d+|clkinv_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(inv_\d+|clkinv_\d+|bufinv_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
       lassign [scan_loads [[$inst findITerm Y] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
@@ -525,9 +529,9 @@ while {[llength $pending] > 0} {
     incr fanout
     if {[[$iterm getMTerm] getName] eq "SCE"} { incr enables }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$} $master]} {
+    if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm X] getNet]
-    } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+    } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
     }
   }

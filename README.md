@@ -11,33 +11,21 @@ rolls back all cores and then requests a reset. The block is flat, in
 sky130hd, at 75 MHz, with an APB3 port for control and status and spare cells
 for a later metal-only respin.
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
 ## Status
 
-The RTL, testbench, models, constraints and the flow through placement are in
-place. The block has not been routed through sign-off yet and is **not signed
-off**. The table gives each target of the specification against the latest
-measured figure and the run that gave it.
+The block has been taken from RTL to a routed GDS and through the whole
+sign-off command. The RTL is frozen at commit d1de6c6; later RTL changes
+need a reason from a report, a review or a failing test. The block is **not
+signed off** yet: the open items stand in `signoff/pending` and in the table
+below. The table gives each target of the specification against the latest
+measured figure and the run that gave it (`runs/`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, commit 738344e |
-| Vote latency | at most 5 cycles | 4 cycles | bench, commit 738344e |
-| Minority resync (full interval of 128) | within 560 cycles | 301 cycles | bench `+test=escalation`, commit 738344e |
-| Full rollback (full interval of 128) | within 270 cycles | 140 cycles | bench `+test=escalation`, commit 738344e |
-| Core clock at ss, 1.60 V, 100 C, OCV | 13.333 ns | placed WNS +0.95 ns, estimate | runs/placement_trial.rst, run 4 |
-| Stall slack kept for the respin | 1.0 ns | 1.95 ns placed, estimate | runs/placement_trial.rst, run 4 |
-| Hold at ff | no violation | not yet timed at ff with a clock tree | open |
-| Outline | about 1.3:1, 46% | 1882 x 2440 um die, 1.30:1 core, 47.2% placed | runs/placement_trial.rst, run 4 |
-| Size | about 32,000 cells | 24,299 synthesized, 29,287 placed logic cells | runs/synthesis_depth.rst, placement_trial.rst |
-| Static IR drop | at most 3% per rail | not run | open |
-| Spare cells | 3% of cell area, every type within 100 um | 3.75%, farthest 95.9 um (placed) | runs/placement_trial.rst, run 4 |
-| Layers | met1 to met5, grid on met4 and met5 | met1 to met5 set in the flow | flow/config.mk |
-| Sign-off | SIGNOFF PASS | not run in whole | open |
+@STATUS_TABLE@
 
-SRAM timing and power rest on the macros' typical-only model, so every slack
-above and any SRAM power figure is an estimate.
+SRAM timing and power rest on the macros' typical-only model, so every slack,
+power and drop figure above is an estimate.
 
 ## Layout of the repository
 
@@ -68,11 +56,13 @@ package `rumur`).
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`). It runs sign-off's lock,
-design, bench and mutant checks, the reference model against the bench
-transcript, synthesis with its equivalence proof, the flow through placement
-with the placed-design, floorplan and scan checks, the four-state reset check
-and an early sign-off run on the placed layout.
+The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
+sign-off's lock, design, bench, coverage and mutant checks, the reference
+model against the bench transcripts, synthesis with its equivalence proof,
+the flow through placement with the placed-design, floorplan and scan checks,
+the four-state reset check and an early sign-off run on the placed layout.
+Each of the project's own checks is also run once on a bad input that it must
+reject.
 
 | Command | Result |
 |---|---|
@@ -82,6 +72,10 @@ and an early sign-off run on the placed layout.
 | `make bench` | sign-off's design and bench checks |
 | `make model` | Murphi model checks (outside CI, about 3 minutes) |
 | `make picture` | PNG of the placed layout |
+| `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
+| `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks |
+| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode and the spare-cell map in `build/vru/handoff/` |
 
 `build/` is a working folder and may be a link to a cache folder; every result
 is rebuilt from the committed files.
