@@ -62,9 +62,9 @@ run_signoff() {
 }
 
 # ------------------------------------------------------------------------------
-# Function: lock, design, bench, mutants
+# Function: lock, design, bench, coverage, mutants
 # ------------------------------------------------------------------------------
-step signoff_function run_signoff build/signoff/ci_function --only lock,design,bench,mutants
+step signoff_function run_signoff build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Reference model against the bench transcript
