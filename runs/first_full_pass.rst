@@ -8,7 +8,7 @@ First full pass to GDS and sign-off
 The full-size block was taken from synthesis through floorplan, scan,
 placement, spare cells, clock trees, repair at the slow and fast corners,
 global and detailed routing, antenna repair, fill and GDS, and the whole
-sign-off command was run on the result twice. Four to six threads; one pass
+sign-off command was run on the result three times. Four to six threads; one pass
 from synthesis to GDS took about 7 minutes, and a whole sign-off run about
 45 minutes at eight threads.
 
@@ -16,8 +16,10 @@ from synthesis to GDS took about 7 minutes, and a whole sign-off run about
 Run          Layout                                      Sign-off
 ===========  ==========================================  =======================
 5            RTL of commit ecd5330, flow of a9e5252      SIGNOFF FAIL, 6 checks
-6            RTL of commit d1de6c6 (RTL freeze), flow    see section 4
-             of 60a6e57
+6            RTL of commit d1de6c6 (RTL freeze), flow    SIGNOFF FAIL, clocks
+             of bb72fb6
+9            as run 6, with the tree's slew aim at 0.15  SIGNOFF FAIL, drc
+             ns (commit c58eb2f)
 ===========  ==========================================  =======================
 
 SRAM timing rests on the macros' typical-only view and SRAM power on 6 mW a
@@ -61,7 +63,53 @@ The causes and fixes:
 - record: the first whole run cannot compare with an earlier one; run 6 is
   recorded.
 
-3 Flow figures of run 6
+3 Runs 6 and 9
+==============
+
+Run 6 passed 28 checks and failed one::
+
+    FAIL  clocks       slew/func/tt_025C_1v80: 156.24 ps (at most 150), spare_33_flop/CLK; 1 of 6532 pins over
+
+Run 9 lowered the tree's slew aim from 0.17 to 0.15 ns at the slow corner.
+Its clock slew at the typical corner is 124.9 ps, and clocks passed. It
+failed one other check::
+
+    FAIL  drc          rule/ct.1_b: 10 of 'ct.1_b : maximum length of mcon : 0.17um'
+                       at (17.13, 1921.93) in vru, (17.13, 1924.32) in vru, ... and 7 more
+
+All ten markers lie in five scan flops with an asynchronous set
+(sky130_fd_sc_hd__sdfstp_1), at the li1 part of the SET_B pin. The cell's
+LEF gives that pin li1 and met1 shapes that overlap there with no contact
+listed, so the cell most likely has a contact of its own under the met1; the
+router's contact beside it would then merge with it into one longer contact.
+The cell's layout was not opened to confirm this. Run 6, routed from the same
+placement with a slightly different tree, has no such marker. The item stands
+in signoff/pending.
+
+The following table gives the sign-off figures of run 9.
+
+===================================  ==============================
+Figure                               Run 9
+===================================  ==============================
+Setup slack, func, ss (ns)           0.862 (reset recovery path)
+Setup slack, shift, ss (ns)          3.254
+Hold slack, ff, both modes (ns)      0.092
+Clock latency, skew (ns)             3.63, 0.67; ports within 0.14
+Clock slew at tt (ps)                124.9
+Power (mW)                           113.5, of which macros 80.0
+Static drop                          0.27% (4.3 mV)
+Cell area (um2), utilization         379,429, 47.6%
+Router violations, DRC, LVS          0, 10 markers (ct.1_b), clean
+Mutants, default draw                passed (26 of 30, 17 of 20)
+===================================  ==============================
+
+The stall slack against the 1.0 ns that the specification keeps for the
+respin was measured by scripts/stall_slack.tcl on run 9's routed netlist and
+slow-corner parasitics: 1.939 ns, worst from ret1_io to ret2_stall. With the
+stall outputs moved 3 ns earlier (tests/cases/stall_late.sdc) the same check
+fails at -1.061 ns.
+
+4 Flow figures of run 6
 =======================
 
 The following table gives the flow's own figures at each stage, at the slow
@@ -92,10 +140,11 @@ Detailed routing still ended with no violation. The overflow is not zero,
 which the flow's own rule asks for before detailed routing; it is listed as
 open below.
 
-4 Own checks on run 6
-=====================
+5 Own checks on runs 6 and 9
+============================
 
-The project's own scripts ran on the routed DEF of run 6 (make own-checks):
+The project's own scripts ran on the routed DEFs of runs 6 and 9 (make
+own-checks), with the same results on both; the figures are run 6's:
 
 - scan shift through every chain (Icarus, cell models): SCAN PASS, nine
   chains of 779, 779, 780, 779, 779, 780, 779, 780 flops on clk and 71 on
@@ -112,7 +161,7 @@ The project's own scripts ran on the routed DEF of run 6 (make own-checks):
   grid on met1, met4 and met5, nine chains, scan_en through a tree of at most
   48 loads.
 
-5 Not checked
+6 Not checked
 =============
 
 The sign-off DRC deck judges no density rules (a note of the command). The

@@ -1,26 +1,36 @@
-==============
+===========
 Run records
-==============
+===========
 
 1 Table of runs
 ===============
 
 Each row is one run that decided something. WNS, TNS and hold are at the
-slow corner (ss, 1.60 V, 100 C) for setup and the fast corner for hold where
-the stage times it, from the flow's own estimate unless the row names
-sign-off. Area is that of standard cells and taps, without macros.
+slow corner (ss, 1.60 V, 100 C) for setup and at the fast corner for hold
+where the stage times it. They come from the flow's own estimate, or from the
+whole sign-off run where the stage is sign-off. Overflow is the global
+router's, against its adjusted capacity, and DRC is the sign-off deck's
+marker count. Area is that of standard cells and taps without macros, except
+in sign-off rows, where it is sign-off's cell area, which leaves taps out.
 SRAM timing rests on a typical-only view, so every slack here is an
 estimate.
 
-===  ====================  =========  =========  ========  =========  ========  =======  ==========  ===================
-No.  Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
-===  ====================  =========  =========  ========  =========  ========  =======  ==========  ===================
-1    depth trial           synthesis  0.02       0         n/a        n/a       n/a      272,093     synthesis_depth.rst
-2    first placement       placement  -0.254     -0.821    0.048      not run   not run  not read    placement_trial.rst
-3    stall on io only      placement  0.873      0         0.048      not run   not run  not read    placement_trial.rst
-4    stall margin in flow  placement  0.951 (1)  0         0.047      not run   not run  398,436     placement_trial.rst
-===  ====================  =========  =========  ========  =========  ========  =======  ==========  ===================
+===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
+No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)  Record
+===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
+1    depth trial           synthesis     0.02       0         n/a        n/a       n/a      272,093     synthesis_depth.rst
+2    first placement       placement     -0.254     -0.821    0.048      not run   not run  not read    placement_trial.rst
+3    stall on io only      placement     0.873      0         0.048      not run   not run  not read    placement_trial.rst
+4    stall margin in flow  placement     0.951 (1)  0         0.047      not run   not run  398,436     placement_trial.rst
+5    first full pass       sign-off      0.162      0         0.094      not read  0        384,180     first_full_pass.rst
+6    RTL freeze            sign-off      0.329      0         0.091      2,262     0        385,930     first_full_pass.rst
+7    density 0.45          global route  0.542      0         0.101      2,110     not run  not read    global_route_congestion.rst
+8    band beside macros    global route  not read   not read  not read   2,806     not run  not read    global_route_congestion.rst
+9    tree slew 0.15 ns     sign-off      0.862      0         0.092      not read  10 (2)   379,429     first_full_pass.rst
+===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
 specification's 3.3 ns budget the stall slack is 1.951 ns, and every other
 path has more slack than that.
+
+(2) All in the rule ct.1_b (mcon length), see signoff/pending.
