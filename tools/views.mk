@@ -44,8 +44,12 @@ $(ROUTE_DEF): $(GRT_DEF)
 	cp $(ORFS_RESULT)/5_route.odb $(BUILD)/route/vru.odb
 	cp $(ORFS_RESULT)/5_route.def $@
 
-$(FINAL_DEF): $(ROUTE_DEF)
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# The contact fix edits the final DEF, from which the GDS is streamed
+$(FINAL_DEF): $(ROUTE_DEF) flow/eco_contacts.py
 	$(STAGE_FLOW) do-finish
+	python3 flow/eco_contacts.py $(ORFS_RESULT)/6_final.def $(CELL_LEF) > $(BUILD)/eco_contacts.log
 	$(STAGE_FLOW) $(STREAM_LYT) do-gds
 	$(call keep_stage,6_final,final)
 	cp $(ORFS_RESULT)/6_final.gds $(BUILD)/final/vru.gds
