@@ -34,7 +34,7 @@ PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_r
 
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))
-$(eval $(call stamp_rule,tools,$(sort $(wildcard tools/*))))
+$(eval $(call stamp_rule,tools,tools/synth.tcl tools/tools.mk))
 
 include tools/tools.mk
 include tools/views.mk
