@@ -7,7 +7,9 @@
 # list. Where the router lands a contact of its own on that li1 beside it, the
 # two merge into one contact longer than the kit allows (rule ct.1_b). The
 # route's met1 already ends on the pin's met1 there, so the contact is dropped
-# and the route keeps its connection through met1.
+# and the route keeps its connection through met1. The contact's met1 pad
+# stays as a patch, because a bare 0.14 um line end there breaks met1's
+# end-of-line spacing.
 #
 # Usage: eco_contacts.py DEF CELL_LEF   (the DEF is rewritten in place)
 
@@ -17,6 +19,7 @@ import sys
 MASTER = re.compile(r"sky130_fd_sc_hd__sdfstp_\d+$")
 PIN = "SET_B"
 VIA = "L1M1_PR"
+VIA_MET1 = "RECT ( -145 -115 145 115 )"
 
 
 # ------------------------------------------------------------------------------
@@ -128,9 +131,9 @@ def main():
                                for rect in shapes[master]["rects"]))
                     if hit:
                         dropped.append((instance, x, y))
-                        if contact.group(4):
-                            # the net's last statement: end the previous one instead
-                            output[-1] = output[-1].rstrip() + " ;"
+                        ending = " ;" if contact.group(4) else ""
+                        output.append(f"{contact.group(1)}NEW met1 ( {contact.group(2)} {contact.group(3)} ) "
+                                      f"{VIA_MET1}{ending}")
                         break
                 else:
                     output.append(line)
