@@ -26,11 +26,14 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 6    RTL freeze            sign-off      0.329      0         0.091      2,262     0        385,930     first_full_pass.rst
 7    density 0.45          global route  0.542      0         0.101      2,110     not run  not read    global_route_congestion.rst
 8    band beside macros    global route  not read   not read  not read   2,806     not run  not read    global_route_congestion.rst
-9    tree slew 0.15 ns     sign-off      0.862      0         0.092      not read  10 (2)   379,429     first_full_pass.rst
+9    tree slew 0.15 ns     sign-off      0.862      0         0.092      2,231     10 (2)   379,429     first_full_pass.rst
+10   contacts dropped      sign-off      not read   not read  not read   2,231     not run  379,429     first_full_pass.rst
+11   contact pads kept     sign-off      0.862      0         0.092      2,231     0        379,429     first_full_pass.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
 specification's 3.3 ns budget the stall slack is 1.951 ns, and every other
 path has more slack than that.
 
-(2) All in the rule ct.1_b (mcon length), see signoff/pending.
+(2) All in the rule ct.1_b (contact length), fixed in run 11 by the contact
+step of the final stage (first_full_pass.rst, section 3.1).

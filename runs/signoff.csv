@@ -10,7 +10,7 @@ vru,die_area_um2,4.58807e+06
 vru,excepted_endpoints,9234
 vru,exceptions,17
 vru,full_rollback_cycles_at_256,140
-vru,hold_slack_ns,0.091925
+vru,hold_slack_ns,0.091923
 vru,max_delays_ns,13.333
 vru,minority_resync_cycles_at_256,301
 vru,period_ns,13.333

@@ -16,13 +16,16 @@ for a later metal-only respin.
 ## Status
 
 The block has been taken from RTL to a routed GDS and through the whole
-sign-off command. It is **not signed off** yet: the last whole run passes
-every check but DRC, whose ten markers stand in `signoff/pending` with their
-cause, beside the global router's overflow. The RTL is frozen at commit
-d1de6c6, with the outline given in the specification (section 12.1); later
-RTL changes need a reason from a report, a review or a failing test. The
-table gives each target of the specification against the latest measured
-figure and the run that gave it (`runs/`).
+sign-off command. Run 11 (commit 144a204) passed every sign-off check on the
+routed layout; its only failure was a pending row left for the contact
+markers that it had fixed, and the row has since been removed. Until a whole
+run on the committed pending list gives SIGNOFF PASS, the block counts as
+**not signed off**. `signoff/pending` keeps one project item, the global
+router's overflow. The RTL is frozen at commit d1de6c6, with the outline
+given in the specification (section 12.1); later RTL changes need a reason
+from a report, a review or a failing test. The table gives each target of
+the specification against the latest measured figure and the run that gave
+it (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,8 +33,8 @@ figure and the run that gave it (`runs/`).
 | Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 9 |
 | Minority resync, full interval of 128 | within 560 cycles | 301 cycles | bench `+test=escalation`, sign-off run 9 |
 | Full rollback, full interval of 128 | within 270 cycles | 140 cycles | bench `+test=escalation`, sign-off run 9 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.862 ns func, +3.254 ns shift | sign-off run 9, commit c58eb2f |
-| Hold, ff and all corners, 50 ps | no violation | +0.092 ns | sign-off run 9 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.862 ns func, +3.254 ns shift | sign-off runs 9 and 11 |
+| Hold, ff and all corners, 50 ps | no violation | +0.092 ns | sign-off runs 9 and 11 |
 | Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 9 |
 | Stall slack kept for the respin | 1.0 ns | 1.939 ns | `make stall-slack` on run 9 |
 | Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.6% placed | sign-off run 9 |
@@ -39,8 +42,8 @@ figure and the run that gave it (`runs/`).
 | Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 9 |
 | Spare cells | 3% of cell area, every type within 100 um | 3.36%, worst 97.8 um (buffer) | `make spares` on run 9 |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 9, `scripts/check_floorplan.tcl` |
-| DRC and LVS | clean | LVS clean, DRC 10 markers (ct.1_b) | sign-off run 9, `signoff/pending` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc alone | sign-off run 9 |
+| DRC and LVS | clean | clean (10 contact markers of run 9 fixed) | sign-off run 11 |
+| Sign-off | SIGNOFF PASS | every check passed; verdict FAIL on a stale pending row, since removed | sign-off run 11 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
