@@ -24,6 +24,7 @@ Run          Layout                                      Sign-off
                                                          routing failed
 11           run 9 with the contacts dropped and their   all checks passed
              met1 pads kept (commit 144a204)
+12           run 11 with the pending list as committed   SIGNOFF PASS
 ===========  ==========================================  =======================
 
 SRAM timing rests on the macros' typical-only view and SRAM power on 6 mW a
@@ -147,7 +148,11 @@ it::
             fail pending/rule/ct.1_b: nothing fails under the pending row vru:drc:rule/ct.1_b: remove the row
 
 The row was removed, and run 12, a whole run on the same layout with the
-pending list as committed, is recorded in the table of runs.
+pending list as committed, gave the verdict::
+
+    PASS  lvs          10 of 10 items passed, 1595 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vru: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 4 Flow figures of run 6
 =======================

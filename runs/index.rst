@@ -29,6 +29,7 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 9    tree slew 0.15 ns     sign-off      0.862      0         0.092      2,231     10 (2)   379,429     first_full_pass.rst
 10   contacts dropped      sign-off      not read   not read  not read   2,231     not run  379,429     first_full_pass.rst
 11   contact pads kept     sign-off      0.862      0         0.092      2,231     0        379,429     first_full_pass.rst
+12   SIGNOFF PASS          sign-off      0.862      0         0.092      2,231     0        379,429     first_full_pass.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

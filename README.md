@@ -16,16 +16,14 @@ for a later metal-only respin.
 ## Status
 
 The block has been taken from RTL to a routed GDS and through the whole
-sign-off command. Run 11 (commit 144a204) passed every sign-off check on the
-routed layout; its only failure was a pending row left for the contact
-markers that it had fixed, and the row has since been removed. Until a whole
-run on the committed pending list gives SIGNOFF PASS, the block counts as
-**not signed off**. `signoff/pending` keeps one project item, the global
-router's overflow. The RTL is frozen at commit d1de6c6, with the outline
-given in the specification (section 12.1); later RTL changes need a reason
-from a report, a review or a failing test. The table gives each target of
-the specification against the latest measured figure and the run that gave
-it (`runs/`).
+sign-off command. Run 12, a whole run on the layout of commit 144a204 with the
+pending list as committed, gave **SIGNOFF PASS** (30 checks passed, 4 not
+applicable). `signoff/pending` keeps one project item, the global router's
+overflow against its adjusted capacity. The RTL is frozen at commit d1de6c6,
+with the outline given in the specification (section 12.1); later RTL
+changes need a reason from a report, a review or a failing test. The table
+gives each target of the specification against the latest measured figure
+and the run that gave it (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,8 +40,8 @@ it (`runs/`).
 | Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 9 |
 | Spare cells | 3% of cell area, every type within 100 um | 3.36%, worst 97.8 um (buffer) | `make spares` on run 9 |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 9, `scripts/check_floorplan.tcl` |
-| DRC and LVS | clean | clean (10 contact markers of run 9 fixed) | sign-off run 11 |
-| Sign-off | SIGNOFF PASS | every check passed; verdict FAIL on a stale pending row, since removed | sign-off run 11 |
+| DRC and LVS | clean | clean (10 contact markers of run 9 fixed) | sign-off runs 11 and 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | sign-off run 12 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
