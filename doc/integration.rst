@@ -71,8 +71,16 @@ relies on the following behaviour.
   it is taken is ignored. Ready may be tied high.
 * A core accepts restore commands whenever it is stalled, also after it
   has taken a set-PC of a recovery that was then aborted. All three cores
-  receive set PC at the end of every recovery, and the majority cores may
-  receive one register write before it.
+  receive set PC at the end of every recovery. After a full rollback every
+  core also receives a register write of each of registers 1 to 31 before
+  it, and after a minority resync the majority cores may receive one.
+* Healthy cores present their first record after a set PC in the same
+  cycle. A core whose first record comes 8 or more cycles after another's is
+  accepted late, lags, and is voted out at the next close.
+* A minority resync repeats the newest agreed instruction when it is a
+  branch, a jump, or any other instruction that writes no register or writes
+  its own PC + 4. Software should not give such an instruction a side effect
+  that cannot be repeated, such as a device load to x0.
 
 In the base revision a device store leaves the core when it retires. An I/O
 store that closed an interval is therefore executed again when that
@@ -184,9 +192,11 @@ do not change. The base revision carries the following provisions.
 * The APB crossing carries a completion indication from the ``pclk`` side,
   so that the flag of respin (b) is cleared only by a read that completed on
   the bus and never by one that ``presetn`` cut short.
-* A registered vote-pending flag exists in the core domain, and the interval
-  already closes before each I/O store. Respin (a) uses them to hold a
-  retiring I/O store until every earlier retirement is agreed.
+* Registered flags for a pending vote and for a non-empty open interval
+  exist in the core domain, and the interval already closes before each I/O
+  store, whether or not the store is accepted in that cycle. Respin (a) uses
+  them to hold a retiring I/O store until every earlier retirement is
+  agreed.
 * The stall path keeps 1.0 ns of slack at the slow corner for the spare
   gates of respin (a). The flow times the stall outputs against an output
   delay 1.0 ns longer than their budget, while sign-off and the delivered

@@ -119,8 +119,10 @@ commands whenever it is stalled.
 
 Every recovery ends with a set-PC command on all three ports, presented in
 the same cycle. The recovery ends one cycle after the last of the three is
-taken, and the stalls stay high in that cycle and then until a cycle in
-which all three ``retK_valid`` inputs are high.
+taken, and the stalls stay high in that cycle and then through the restart
+wait. The wait ends in a cycle in which all three ``retK_valid`` inputs are
+high, or after 8 cycles counted from the first cycle in which any of them is
+high (specification, section 7.3).
 
 4 Registers
 ===========
@@ -201,7 +203,7 @@ Bits     Field          Access  Reset  Description
                                        that its vote started runs
 [1]      RECOVERY       RO      0      a minority resync or full rollback runs
 [2]      RESTART_WAIT   RO      0      a recovery has ended and the stalls wait for all three
-                                       valid inputs
+                                       valid inputs or the end of the restart window
 [3]      RESET_REQ      RO      0      ``reset_req`` is asserted
 [5:4]    STRIKE_COUNT   RO      0      strike count, 0 to 3
 [7:6]    LAST_MINORITY  RO      3      minority core of the last minority resync, 3 when none
@@ -433,7 +435,9 @@ command returns to idle and stays there. The recovery ends in the cycle after
 the last take, and LAST_RECOVERY counts to the cycle of the last take. A core
 that has taken its set-PC and restarts may present records at once. They stay
 stalled until a cycle in which all three valid inputs are high, and are
-accepted together in that cycle.
+accepted together in that cycle. When a core has presented a record and the
+others have not all followed within 8 cycles, the stalls fall and each
+record is accepted as it comes (specification, section 7.3).
 
 6.10 Restore command held while ready is low
 --------------------------------------------

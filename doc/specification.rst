@@ -158,7 +158,8 @@ each, reset to zero by ``rst_n``. A type 1 record writes its result to
 ``shadow[rd]`` in cycle 1. Register 0 does not exist and reads zero.
 
 For each core the unit keeps the PC, type, ``rd`` and old value of its
-newest logged record in registers, so that a recovery can choose its
+newest logged record in registers, with a flag that tells whether its
+successor is at PC + 4 (section 7.1), so that a recovery can choose its
 restart point without reading the log.
 
 4 Signature
@@ -219,6 +220,8 @@ fault.
 
 In the rules below, ``count_k`` is core k's count at the start of the cycle.
 The following table gives the two close rules in their order of priority.
+Both are decided in cycle 0 from the presented valid and I/O inputs and the
+registered flags.
 
 ========  ===========  ===========================================================  ====================================
 Priority  Close        Condition in a cycle                                         Records of this cycle
@@ -228,13 +231,20 @@ Priority  Close        Condition in a cycle                                     
 2         Count close  some core has a record accepted and ``count_k + 1`` >= L     are the last of the closing interval
 ========  ===========  ===========================================================  ====================================
 
-A close happens only in a cycle in which the stalls are low, so an I/O store
-presented in a stalled cycle closes nothing in that cycle.
+A close never happens while a vote is pending, a recovery runs or the
+restart wait of section 7.3 holds the stall. The retirements of a cycle
+that would close during a pending vote or a recovery are stalled on all
+three cores (section 8), so the log never holds more than two intervals. An
+I/O store whose own core has an empty open interval causes no close and is
+accepted at once.
 
-A close never happens while a vote is pending or a recovery runs. The
-retirements of such a cycle are stalled on all three cores (section 8), so
-the log never holds more than two intervals. An I/O store whose own core has
-an empty open interval causes no close and is accepted at once.
+A count close needs its records accepted, because they are the last of the
+closing interval. An I/O close does not. It is decided from the presented
+I/O store whether or not the stalls are low in that cycle, and the records
+of the cycle belong to the new interval only if they are accepted. In the
+base revision nothing else stalls such a cycle, so the I/O store is accepted
+in the cycle of its close. Respin (a) stalls it there and holds it until the
+vote, and relies on this rule to close the interval (section 15).
 
 5.2 Interval length
 -------------------
@@ -291,18 +301,29 @@ port. Its restart point comes from the unit's own records and never from a
 record that the cores have yet to present, because a core in a long divide
 or in ``wfi`` presents none. Let R be core a's newest log entry.
 
-* If R is a store (type 2 or 3) it is kept, and the restart PC is
-  R's PC + 4. A store never branches, so PC + 4 is its successor.
-* Otherwise R is dropped on every core and executed again, and the restart
-  PC is R's PC. If R is of type 1, cores a and b each receive a register
-  write of their own last old value to their own last ``rd`` on their own
-  ports, first in their sequence, and their shadow registers are written in
-  the same way.
+* If R is a store (type 2 or 3), or a register record (type 1) whose result
+  differs from its PC + 4, it is kept, and the restart PC is R's PC + 4.
+  Neither can be a jump, because a jump writes PC + 4 to its register, so
+  PC + 4 is the successor. R is kept whenever it can be, because executing
+  it again would repeat a side effect, such as a device load that removes a
+  byte from a receive FIFO or a CSR swap that has already replaced the CSR.
+* Otherwise (type 0, or type 1 with a result equal to PC + 4) R may be a
+  branch or a jump. It is dropped on every core and executed again, and the
+  restart PC is R's PC. If R is of type 1, cores a and b each receive a
+  register write of their own last old value to their own last ``rd`` on
+  their own ports, first in their sequence, and their shadow registers are
+  written in the same way.
+
+The flag of section 3 holds the outcome of the comparison, made in cycle 1
+from the registered record.
 
 A dropped R leaves the logs of cores a and b when the resync ends, so that a
 full rollback after an abort still undoes it on every core. If R was the
 last entry of C (O empty), the checkpoint then moves to R's index and O
-restarts empty with the initial CRC. If R was in O, O's count falls by one
+restarts empty with the initial CRC. The head therefore never falls behind
+the checkpoint, and the repeated R is logged as the first record of the new
+O, whose start PC is R's PC, so a later full rollback undoes it and restarts
+at it. If R was in O, O's count falls by one
 and its CRC returns to core a's CRC before R, which each lane keeps. The
 minority is undone from its own newest entry as it stood at the decision.
 
@@ -337,8 +358,19 @@ A full rollback runs on all three restore ports at once. Each core's
 entries are walked from its newest entry down to the checkpoint. Type 1
 sends a register write of the old value and writes the same value into that
 core's shadow register, type 2 sends a memory write of the old word, and
-types 0 and 3 send nothing. A set-PC command then follows on all three ports
-in the same cycle, once each port has taken its earlier commands.
+types 0 and 3 send nothing.
+
+The walk restores only registers that a logged record wrote. An upset in a
+core register that no record wrote, such as a register that the program
+reads in an interval but never writes, is in no log, and that core would
+restart with it and fail the next vote again. Once every walk has ended and
+its last shadow write is done, registers 1 to 31 are therefore written on all
+three ports from the bitwise 2-of-3 majority of the three shadow registers,
+one register per cycle, and all three shadow registers take the same value.
+The shadows track only presented results, so they hold the agreed state
+after the walk, and a single upset core register or a different upset in
+each core is removed. A set-PC command then follows on all three ports in
+the same cycle, once each port has taken its earlier commands.
 
 The restart PC is the bitwise 2-of-3 majority of the three cores' start PCs
 of the oldest interval in the log (C when a vote was pending, otherwise O).
@@ -360,15 +392,28 @@ last set-PC is taken.
 
 Every recovery ends with set-PC on all three ports, so that all three cores
 restart from a flushed pipeline together. The stalls stay high in the cycle
-in which the recovery ends, and then until a cycle in which all three
-``retK_valid`` inputs are high. In that cycle the stalls are low and the
-three records are accepted together.
+in which the recovery ends, and then through the restart wait. The wait ends
+in the first cycle in which all three ``retK_valid`` inputs are high, and
+the stalls are low in that cycle, so the three records are accepted
+together.
+
+The wait is not timed while no core presents a record, because a program
+that restarts at ``wfi`` can present none for a long time and must be left
+alone. Once any valid input is high, the wait lasts at most 8 cycles. Let
+t0 be the first cycle of the wait in which a valid input is high. If the
+wait has not ended by cycle t0 + 7, the stalls are low from cycle t0 + 8
+whatever the valid inputs, and each core's record is accepted when it is
+presented. A core that fails to restart then lags the others, and the next
+vote finds it like any other fault (section 5.1). The window is longer than
+any difference in restart latency between healthy lockstepped cores, which
+present their first records in the same cycle.
 
 7.4 Bounds and aborts
 ---------------------
 
 A recovery is timed from the first cycle after its decision (cycle 4 of
-section 2.3), which counts as its cycle 1. With ready high, one log entry is
+section 2.3), which counts as its cycle 1, to the cycle in which its last
+set-PC is taken. The restart wait that follows is not part of it. With ready high, one log entry is
 read per cycle whether or not it sends a command. The following table counts
 the phases up to the cycle in which the last set-PC is taken, for n_m, n_a
 and n_k entries in the logs of the minority, of core a and of core k at the
@@ -380,10 +425,11 @@ Phase                                                  Minority resync    Full r
 start and preparation                                  2                  2
 undo walk                                              n_m                max n_k
 redo walk (one less when R is dropped)                 n_a                0
-register copy, registers 1 to 31                       31                 0
+wait for the last undo's shadow write                  0                  1
+register copy or vote, registers 1 to 31               31                 31
 read latency and command register of the last read     3                  3
 set PC                                                 1                  1
-total to the last set-PC taken                         n_m + n_a + 37     max n_k + 6
+total to the last set-PC taken                         n_m + n_a + 37     max n_k + 38
 =====================================================  =================  ===============
 
 The recovery ends one cycle after the last set-PC is taken, because the
@@ -392,19 +438,20 @@ holds at most L + 3 entries at a decision. The closed interval holds at most
 L, and at most three records are accepted in cycles 1 to 3 (after an I/O
 close, C holds at most L - 1 and O the I/O store and three more). At
 L = D/2 = 128 that is 131 entries, or 299 cycles for a minority resync and
-137 for a full rollback up to the last set-PC taken. Short simulations of the
-RTL with a full interval of 128 gave these two figures, and the bench run
-records are to confirm them.
+169 for a full rollback up to the last set-PC taken.
 
-The following table holds the bounds against a log of D - 1 entries in
-every walk, which is more than a log can hold at a decision, counted to the
-end of the recovery.
+The following table holds the bounds, counted to the end of the recovery.
+The minority resync is counted against a log of D - 1 entries in every walk,
+which is more than a log can hold at a decision. The full rollback is
+counted against the most that a log holds at a decision, D/2 + 3 entries,
+because its register vote leaves too little room for D - 1. Its bound holds
+for every allowed depth, since D/2 + 42 <= D + 14 for D >= 56.
 
 ====================  ==================  ==========  ==============  ==========
 Recovery              Worst case          At D = 256  Bound           At D = 256
 ====================  ==================  ==========  ==============  ==========
 minority resync       2(D - 1) + 38       548         2D + 48         560
-full rollback         (D - 1) + 7         262         D + 14          270
+full rollback         (D/2 + 3) + 39      170         D + 14          270
 ====================  ==================  ==========  ==============  ==========
 
 A core that holds ready low stretches a recovery. The bound is checked in the
@@ -448,7 +495,12 @@ take restore commands whenever it is stalled.
 When the two agreeing cores have no entry since the checkpoint (one core ran
 alone), there is no R. The unit then restarts at core a's newest PC + 4 and
 drops nothing, which is the wrong restart point when that record was a
-branch. The next vote catches a wrong restart. Exact recovery of registers
+branch. The next vote catches a wrong restart.
+
+A dropped R is executed twice. When R has a side effect, the program's
+result changes and no vote can see it, because all three cores repeat it.
+This happens only for a device load or CSR access whose destination is x0
+(type 0), and for one whose result happens to equal its PC + 4. Exact recovery of registers
 also needs every core register to start at zero after ``rst_n``, because the
 shadow registers do.
 
@@ -462,8 +514,8 @@ one of the following holds.
   ``reset_req`` is set.
 * A recovery runs, from cycle 4 of the failed vote that starts it to the
   cycle in which it ends.
-* A recovery has ended and the restart wait of section 7.3 has not yet seen
-  all three valid inputs high.
+* A recovery has ended and the restart wait of section 7.3 has neither seen
+  all three valid inputs high nor run out its 8 cycles.
 * A vote is pending or a recovery runs, and the cycle would close an
   interval by either rule of section 5.1.
 
@@ -475,7 +527,9 @@ limit flag for ``count_k >= L - 1`` and an I/O flag for ``count_k /= 0``,
 both set only while a vote is pending or a recovery runs. Core k holds a
 close when its valid is high and either its limit flag is set or its I/O
 flag and ``io`` are both high. The stall is the OR of the three held closes
-with the hold flag and the restart-wait term.
+with the hold flag and the restart-wait term. The 8-cycle window of the
+restart wait is counted in registers and ends by clearing the restart-wait
+flag, so it adds nothing to the cone.
 
 The logic is built twice (``vru_stall_gate``). One copy with its own flag
 registers drives only the three stall outputs, and the other decides
@@ -815,13 +869,60 @@ RTL, and leaves everything at li1 and below and the clock tree unchanged.
 
 * Respin (a) holds a retiring I/O store until every earlier retirement is
   agreed. The base revision already closes the interval before each I/O
-  store and keeps a registered vote-pending flag, so the change is a few
-  spare gates on the stall output, within the 1.0 ns kept on that path.
+  store, decides that close whether or not the store is accepted (section
+  5.1), and keeps the registered flags for ``count_k /= 0`` and for a
+  pending vote or recovery. The change adds to both copies of the stall gate
+  the term ``retK_valid & retK_io & (count_k /= 0 | pending)`` for each core,
+  a few spare gates within the 1.0 ns kept on the stall path.
 * Respin (b) adds a sticky, clear-on-read flag for an escalated rollback.
   STATUS bit 8 is reserved for it and reads zero. The escalation exists as a
   net in the core domain. The flag may clear only on the completion
   indication of section 9.3, because a read cut short by ``presetn`` must not
   lose it.
+
+15.1 Held I/O store
+-------------------
+
+With respin (a), an I/O store presented with records ahead of it in the
+open interval is stalled in cycle 0. Its I/O close happens in that cycle all
+the same, with no record accepted, so the signatures of the closed interval
+are voted. The store is held in cycles 1 to 3 by the pending term, and after
+a unanimous vote it is accepted in cycle 4 as the first record of the new
+interval, so the vote latency stays at 4. After a failed vote it stays held
+through the recovery, and the restart repeats no device write.
+
+Two other readings of the change fail, and the base rules exclude both. A
+stall on the pending flag alone lets the store be accepted in the cycle of
+its close, before the flag rises, so the device write leaves before its
+vote. A close decided only on acceptance never happens once the store is
+stalled, so no vote starts, the interval stays open and all cores hang. In
+the base revision neither can be seen, because the store is accepted in
+the cycle of its close.
+
+15.2 Clear-on-read flag
+-----------------------
+
+With respin (b), the flag (STATUS bit 8) is set by each escalated rollback
+and stays set until a completed read has returned it as 1. A STATUS read is
+performed in the core domain some cycles before its completion indication
+returns (section 9.3), so an event can fall between the two. A second flop
+records that the last access performed was a STATUS read that returned the
+flag as 1. It is set by such a read, and cleared by any other access and by
+each new event. A completion indication clears the flag only while this
+flop is set, and clears the flop with it.
+
+The following table gives the outcomes that the respin bench checks.
+
+==============================================  ==============================
+Sequence                                        Flag afterwards
+==============================================  ==============================
+event, STATUS read completes                    clear, and the read returned 1
+STATUS read samples 0, event, read completes    set
+STATUS read samples 1, event, read completes    set
+STATUS read samples 1, ``presetn`` cuts it      set
+short, any later access other than a STATUS
+read completes
+==============================================  ==============================
 
 16 Findings of the models
 =========================
