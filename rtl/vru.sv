@@ -156,6 +156,7 @@ module vru #(
   logic [15:0]           interval_length;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  hold_next;
+  logic                  pending;
   logic                  pending_hold;
   logic                  recovery_done;
   logic [2:0]            load_en;
@@ -172,6 +173,7 @@ module vru #(
     .load_en         (load_en),
     .load_count      (load_count),
     .hold_next       (hold_next),
+    .pending         (pending),
     .pending_hold    (pending_hold),
     .recovery_done   (recovery_done),
     .stall           (stall),
@@ -200,7 +202,6 @@ module vru #(
   logic [1:0]       minority;
   logic [1:0]       reference;
   logic             advance;
-  logic             pending;
   logic             recovery;
   logic [1:0]       strikes;
   logic [1:0]       last_minority;
@@ -286,6 +287,7 @@ module vru #(
   logic [2:0][1:0]        load_last_type;
   logic [2:0][4:0]        load_last_rd;
   logic [2:0][31:0]       load_last_old;
+  logic [2:0]             load_last_sequential;
 
   logic [2:0][PTR_W-1:0]  head;
   logic [2:0][PTR_W-1:0]  close_index;
@@ -297,6 +299,7 @@ module vru #(
   logic [2:0][1:0]        last_type;
   logic [2:0][4:0]        last_rd;
   logic [2:0][31:0]       last_old;
+  logic [2:0]             last_sequential;
 
   logic [4:0]             shadow_read_addr;
   logic [2:0][31:0]       shadow_read_data;
@@ -360,50 +363,53 @@ module vru #(
     vru_undo_log #(
       .LOG_DEPTH (LOG_DEPTH)
     ) u_undo_log (
-      .clk               (clk),
-      .rst_n             (core_rst_n),
-      .scan_en           (scan_en),
-      .rec_valid         (rec_valid[k]),
-      .rec_type          (rec_type[k]),
-      .rec_pc            (rec_pc[k]),
-      .rec_rd            (rec_rd[k]),
-      .rec_old           (rec_old[k]),
-      .word_address      (word_address[k]),
-      .word_old          (word_old[k]),
-      .word_new          (word_new[k]),
-      .mark_before       (mark_before),
-      .mark_after        (mark_after),
-      .advance           (advance),
-      .copy_en           (copy_en[k]),
-      .copy_index        (copy_index),
-      .copy_address      (copy_address),
-      .copy_old          (copy_old),
-      .copy_new          (copy_new),
-      .read_en           (read_en[k]),
-      .read_index        (read_index[k]),
-      .read_address      (read_address[k]),
-      .read_old          (read_old[k]),
-      .read_new          (read_new[k]),
-      .load_en           (load_en[k]),
-      .load_head         (load_head[k]),
-      .load_close_index  (load_close_index[k]),
-      .load_checkpoint   (load_checkpoint[k]),
-      .load_start_closed (load_start_closed[k]),
-      .load_start_open   (load_start_open[k]),
-      .load_last_pc      (load_last_pc[k]),
-      .load_last_type    (load_last_type[k]),
-      .load_last_rd      (load_last_rd[k]),
-      .load_last_old     (load_last_old[k]),
-      .head              (head[k]),
-      .close_index       (close_index[k]),
-      .checkpoint        (checkpoint[k]),
-      .occupancy         (occupancy[k]),
-      .start_closed      (start_closed[k]),
-      .start_open        (start_open[k]),
-      .last_pc           (last_pc[k]),
-      .last_type         (last_type[k]),
-      .last_rd           (last_rd[k]),
-      .last_old          (last_old[k])
+      .clk                  (clk),
+      .rst_n                (core_rst_n),
+      .scan_en              (scan_en),
+      .rec_valid            (rec_valid[k]),
+      .rec_type             (rec_type[k]),
+      .rec_pc               (rec_pc[k]),
+      .rec_rd               (rec_rd[k]),
+      .rec_result           (rec_result[k]),
+      .rec_old              (rec_old[k]),
+      .word_address         (word_address[k]),
+      .word_old             (word_old[k]),
+      .word_new             (word_new[k]),
+      .mark_before          (mark_before),
+      .mark_after           (mark_after),
+      .advance              (advance),
+      .copy_en              (copy_en[k]),
+      .copy_index           (copy_index),
+      .copy_address         (copy_address),
+      .copy_old             (copy_old),
+      .copy_new             (copy_new),
+      .read_en              (read_en[k]),
+      .read_index           (read_index[k]),
+      .read_address         (read_address[k]),
+      .read_old             (read_old[k]),
+      .read_new             (read_new[k]),
+      .load_en              (load_en[k]),
+      .load_head            (load_head[k]),
+      .load_close_index     (load_close_index[k]),
+      .load_checkpoint      (load_checkpoint[k]),
+      .load_start_closed    (load_start_closed[k]),
+      .load_start_open      (load_start_open[k]),
+      .load_last_pc         (load_last_pc[k]),
+      .load_last_type       (load_last_type[k]),
+      .load_last_rd         (load_last_rd[k]),
+      .load_last_old        (load_last_old[k]),
+      .load_last_sequential (load_last_sequential[k]),
+      .head                 (head[k]),
+      .close_index          (close_index[k]),
+      .checkpoint           (checkpoint[k]),
+      .occupancy            (occupancy[k]),
+      .start_closed         (start_closed[k]),
+      .start_open           (start_open[k]),
+      .last_pc              (last_pc[k]),
+      .last_type            (last_type[k]),
+      .last_rd              (last_rd[k]),
+      .last_old             (last_old[k]),
+      .last_sequential      (last_sequential[k])
     );
 
     // Shadow writes come from records, or from the sequencer while the cores are stalled
@@ -453,6 +459,7 @@ module vru #(
     .last_type            (last_type),
     .last_rd              (last_rd),
     .last_old             (last_old),
+    .last_sequential      (last_sequential),
     .read_en              (read_en),
     .read_index           (read_index),
     .read_address         (read_address),
@@ -474,6 +481,7 @@ module vru #(
     .load_last_type       (load_last_type),
     .load_last_rd         (load_last_rd),
     .load_last_old        (load_last_old),
+    .load_last_sequential (load_last_sequential),
     .crc                  (crc),
     .crc_prev             (crc_prev),
     .crc_load_en          (crc_load_en),

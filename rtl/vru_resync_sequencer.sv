@@ -30,6 +30,7 @@ module vru_resync_sequencer #(
   input  logic [2:0][1:0]             last_type,
   input  logic [2:0][4:0]             last_rd,
   input  logic [2:0][31:0]            last_old,
+  input  logic [2:0]                  last_sequential,
 
   // Log reads
   output logic [2:0]                  read_en,
@@ -57,6 +58,7 @@ module vru_resync_sequencer #(
   output logic [2:0][1:0]             load_last_type,
   output logic [2:0][4:0]             load_last_rd,
   output logic [2:0][31:0]            load_last_old,
+  output logic [2:0]                  load_last_sequential,
 
   // Signatures
   input  logic [2:0][31:0]            crc,
@@ -92,7 +94,6 @@ module vru_resync_sequencer #(
   localparam int          FULL_BOUND     = LOG_DEPTH + 14;
   localparam int          QUEUE_W        = $clog2(QUEUE_DEPTH);
 
-  localparam logic [1:0] TYPE_NONE     = 2'd0;
   localparam logic [1:0] TYPE_REGISTER = 2'd1;
   localparam logic [1:0] TYPE_STORE    = 2'd2;
 
@@ -189,6 +190,14 @@ module vru_resync_sequencer #(
     endcase
   endfunction
 
+  function automatic logic pick_flag(input logic [2:0] values, input logic [1:0] core);
+    case (core)
+      2'd1:    return values[1];
+      2'd2:    return values[2];
+      default: return values[0];
+    endcase
+  endfunction
+
   function automatic logic [1:0] pick_type(input logic [2:0][1:0] values, input logic [1:0] core);
     case (core)
       2'd1:    return values[1];
@@ -207,6 +216,7 @@ module vru_resync_sequencer #(
   logic [1:0]        a_last_type;
   logic [4:0]        a_last_rd;
   logic [31:0]       a_last_old;
+  logic              a_last_sequential;
   logic [31:0]       a_crc;
   logic [31:0]       a_crc_prev;
   logic [31:0]       a_read_address;
@@ -224,6 +234,7 @@ module vru_resync_sequencer #(
   assign a_last_type    = pick_type(last_type, core_a);
   assign a_last_rd      = pick_register(last_rd, core_a);
   assign a_last_old     = pick_word(last_old, core_a);
+  assign a_last_sequential = pick_flag(last_sequential, core_a);
   assign a_crc          = pick_word(crc, core_a);
   assign a_crc_prev     = pick_word(crc_prev, core_a);
   assign a_read_address = pick_word(read_address, core_a);
@@ -235,8 +246,9 @@ module vru_resync_sequencer #(
   // Preparation
   // ==========================================================================
 
-  // The reference majority's newest record is undone and executed again,
-  // unless it is a store, which never branches and restarts after itself.
+  // The reference majority's newest record is kept when its successor is
+  // known to be PC + 4. Otherwise it may be a branch or a jump, and it is
+  // undone and executed again.
   logic              a_has_entries;
   logic              drop_candidate;
   logic [PTR_W-1:0]  a_occupancy;
@@ -244,7 +256,7 @@ module vru_resync_sequencer #(
 
   assign a_occupancy    = a_head - a_checkpoint;
   assign a_has_entries  = a_occupancy != '0;
-  assign drop_candidate = a_has_entries && (a_last_type == TYPE_NONE || a_last_type == TYPE_REGISTER);
+  assign drop_candidate = a_has_entries && !a_last_sequential;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
@@ -379,8 +391,22 @@ module vru_resync_sequencer #(
   // The redo and the register copy only run on the minority port, after its undo.
   assign issue_redo = (state == ISSUE) && mode_minority && m_can_issue && m_undo_done && (redo_left != '0);
 
-  assign issue_register = (state == ISSUE) && mode_minority && m_can_issue && m_undo_done
-                          && (redo_left == '0) && (register_left != '0);
+  // The register vote of a full rollback reads all three shadows, so it
+  // waits until the last undo has written its shadow register.
+  logic undo_in_flight;
+  logic vote_can_issue;
+
+  always_comb begin
+    undo_in_flight = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      undo_in_flight = undo_in_flight | (tag1[p].valid && tag1[p].kind == KIND_UNDO);
+    end
+  end
+
+  assign vote_can_issue = (&can_issue) && (undo_left == '0) && !undo_in_flight;
+
+  assign issue_register = (state == ISSUE) && (register_left != '0)
+                          && (mode_minority ? (m_can_issue && m_undo_done && (redo_left == '0)) : vote_can_issue);
 
   assign issue_done = (undo_left == '0) && (redo_left == '0) && (register_left == '0);
 
@@ -420,7 +446,7 @@ module vru_resync_sequencer #(
       end
       redo_index     <= a_checkpoint[ADDR_W-1:0];
       redo_left      <= mode_minority ? a_occupancy - PTR_W'(drop_candidate) : '0;
-      register_left  <= mode_minority ? 5'd31 : 5'd0;
+      register_left  <= 5'd31;
       register_index <= 5'd1;
     end else begin
       for (int k = 0; k < 3; k++) begin
@@ -463,7 +489,7 @@ module vru_resync_sequencer #(
           tag1[p].valid <= 1'b1;
           tag1[p].kind  <= KIND_REDO;
           tag1[p].index <= redo_index;
-        end else if (issue_register && core_m == 2'(p)) begin
+        end else if (issue_register && (!mode_minority || core_m == 2'(p))) begin
           tag1[p].valid <= 1'b1;
           tag1[p].kind  <= KIND_REGISTER;
           tag1[p].index <= ADDR_W'(register_index);
@@ -473,11 +499,17 @@ module vru_resync_sequencer #(
     end
   end
 
-  // Shadow data of the reference majority, registered on both sides of the mux
+  // Shadow data of the reference majority, or the bitwise majority of all
+  // three after a full rollback, registered on both sides of the mux
+  logic [31:0] shadow_vote;
   logic [31:0] shadow_data;
 
+  assign shadow_vote = (shadow_read_data[0] & shadow_read_data[1])
+                       | (shadow_read_data[0] & shadow_read_data[2])
+                       | (shadow_read_data[1] & shadow_read_data[2]);
+
   always_ff @(posedge clk) begin
-    shadow_data <= a_shadow;
+    shadow_data <= mode_minority ? a_shadow : shadow_vote;
   end
 
   // ==========================================================================
@@ -696,6 +728,7 @@ module vru_resync_sequencer #(
       load_last_type[k]    = from_reference ? a_last_type : last_type[k];
       load_last_rd[k]      = from_reference ? a_last_rd : last_rd[k];
       load_last_old[k]     = from_reference ? a_last_old : last_old[k];
+      load_last_sequential[k] = from_reference ? a_last_sequential : last_sequential[k];
 
       if (!mode_minority) begin
         load_head[k]        = checkpoint[k];

@@ -17,6 +17,7 @@ module vru_stall_control #(
   input  logic [2:0][COUNT_W-1:0]        load_count,
 
   input  logic                           hold_next,
+  input  logic                           pending,
   input  logic                           pending_hold,
   input  logic                           recovery_done,
 
@@ -83,25 +84,30 @@ module vru_stall_control #(
 
   logic io_close;
   logic count_close;
-  logic any_close;
+  logic all_valid;
+  logic close_open;
 
   assign io_close    = |(ret_valid & ret_io & not_empty);
   assign count_close = |(ret_valid & at_limit);
-  assign any_close   = io_close | count_close;
+  assign all_valid   = &ret_valid;
 
-  assign close_before = go & io_close;
+  // An I/O close does not wait for the store to be accepted. A stall added
+  // to hold the store, as in respin (a), must still close the interval, or
+  // no vote would ever start and every core would hang.
+  assign close_open   = ~hold & ~(restart_wait & ~all_valid) & ~pending;
+  assign close_before = close_open & io_close;
   assign close_after  = go & ~io_close & count_close;
 
   // ==========================================================================
   // Next state for both outcomes
   // ==========================================================================
 
-  // Every flag below is prepared from flops for a stalled and for an
-  // accepting cycle, and the stall selects between them last. A load from
+  // Every flag below is prepared from flops for a stalled cycle, an
+  // accepting cycle and an I/O close, and the close and the stall select
+  // between them last. A load from
   // the sequencer only comes while the recovery holds the stall.
   logic                     open_empty;
   logic [COUNT_W:0]         length_stay;
-  logic [COUNT_W:0]         length_go;
 
   logic                     limit_zero;
   logic                     limit_first_empty;
@@ -120,6 +126,11 @@ module vru_stall_control #(
   logic [2:0]               limit_armed_go;
   logic [2:0]               store_armed_stay;
   logic [2:0]               store_armed_go;
+  logic [2:0][COUNT_W-1:0]  count_io;
+  logic [2:0]               at_limit_io;
+  logic [2:0]               not_empty_io;
+  logic [2:0]               limit_armed_io;
+  logic [2:0]               store_armed_io;
   logic                     pending_go;
 
   // Length follows the register while the open interval is empty everywhere,
@@ -127,7 +138,6 @@ module vru_stall_control #(
   assign open_empty = (count[0] == '0) && (count[1] == '0) && (count[2] == '0);
 
   assign length_stay = open_empty ? interval_length : length;
-  assign length_go   = (open_empty | io_close) ? interval_length : length;
 
   // Limit flags for each possible count
   assign limit_zero        = {{COUNT_W{1'b0}}, 1'b1} >= length_stay;
@@ -142,7 +152,7 @@ module vru_stall_control #(
     end
   end
 
-  assign pending_go = any_close | pending_hold;
+  assign pending_go = count_close | pending_hold;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -157,12 +167,8 @@ module vru_stall_control #(
         not_empty_stay[k] = not_empty[k];
       end
 
-      // Accepting cycle
-      if (io_close) begin
-        count_go[k]     = {{(COUNT_W-1){1'b0}}, ret_valid[k]};
-        at_limit_go[k]  = ret_valid[k] ? limit_first_one : limit_first_empty;
-        not_empty_go[k] = ret_valid[k];
-      end else if (count_close) begin
+      // Accepting cycle without an I/O close
+      if (count_close) begin
         count_go[k]     = '0;
         at_limit_go[k]  = limit_zero;
         not_empty_go[k] = 1'b0;
@@ -176,11 +182,18 @@ module vru_stall_control #(
         not_empty_go[k] = not_empty[k];
       end
 
+      // I/O close, with or without the records of the cycle
+      count_io[k]     = {{(COUNT_W-1){1'b0}}, accept[k]};
+      at_limit_io[k]  = accept[k] ? limit_first_one : limit_first_empty;
+      not_empty_io[k] = accept[k];
+
       // Armed while a vote is pending
       limit_armed_stay[k] = at_limit_stay[k] & pending_hold;
       limit_armed_go[k]   = at_limit_go[k] & pending_go;
+      limit_armed_io[k]   = at_limit_io[k];
       store_armed_stay[k] = not_empty_stay[k] & pending_hold;
       store_armed_go[k]   = not_empty_go[k] & pending_go;
+      store_armed_io[k]   = not_empty_io[k];
     end
   end
 
@@ -188,18 +201,56 @@ module vru_stall_control #(
   // Registers
   // ==========================================================================
 
-  logic all_valid;
-  logic restart_wait_next;
+  logic                      restart_wait_next;
+  logic                      restart_done;
+  logic [2:0]                restart_count;
+  logic [2:0]                limit_armed_next;
+  logic [2:0]                store_armed_next;
+  logic [2:0][COUNT_W-1:0]   count_next;
+  logic [2:0]                at_limit_next;
+  logic [2:0]                not_empty_next;
+  logic [COUNT_W:0]          length_next;
 
-  assign all_valid = &ret_valid;
+  // Restart window of 8 cycles from the first valid record. Nothing is
+  // counted while no core presents one, so a program that idles in wfi
+  // after a recovery is left alone.
+  assign restart_done      = all_valid | (restart_count == 3'd7);
+  assign restart_wait_next = recovery_done | (restart_wait & ~restart_done);
 
-  assign restart_wait_next = recovery_done | (restart_wait & ~all_valid);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_count <= '0;
+    end else if (restart_wait && !restart_done && (|ret_valid || restart_count != '0)) begin
+      restart_count <= restart_count + 3'd1;
+    end else begin
+      restart_count <= '0;
+    end
+  end
 
-  logic [2:0] limit_armed_next;
-  logic [2:0] store_armed_next;
-
-  assign limit_armed_next = go ? limit_armed_go : limit_armed_stay;
-  assign store_armed_next = go ? store_armed_go : store_armed_stay;
+  always_comb begin
+    if (close_before) begin
+      limit_armed_next = limit_armed_io;
+      store_armed_next = store_armed_io;
+      count_next       = count_io;
+      at_limit_next    = at_limit_io;
+      not_empty_next   = not_empty_io;
+      length_next      = interval_length;
+    end else if (go) begin
+      limit_armed_next = limit_armed_go;
+      store_armed_next = store_armed_go;
+      count_next       = count_go;
+      at_limit_next    = at_limit_go;
+      not_empty_next   = not_empty_go;
+      length_next      = length_stay;
+    end else begin
+      limit_armed_next = limit_armed_stay;
+      store_armed_next = store_armed_stay;
+      count_next       = count_stay;
+      at_limit_next    = at_limit_stay;
+      not_empty_next   = not_empty_stay;
+      length_next      = length_stay;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,12 +265,12 @@ module vru_stall_control #(
     end else begin
       hold         <= hold_next;
       restart_wait <= restart_wait_next;
-      count        <= go ? count_go : count_stay;
+      count        <= count_next;
       limit_armed  <= limit_armed_next;
       store_armed  <= store_armed_next;
-      at_limit     <= go ? at_limit_go : at_limit_stay;
-      not_empty    <= go ? not_empty_go : not_empty_stay;
-      length       <= go ? length_go : length_stay;
+      at_limit     <= at_limit_next;
+      not_empty    <= not_empty_next;
+      length       <= length_next;
     end
   end
 

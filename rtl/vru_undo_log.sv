@@ -17,6 +17,7 @@ module vru_undo_log #(
   input  logic [1:0]        rec_type,
   input  logic [31:0]       rec_pc,
   input  logic [4:0]        rec_rd,
+  input  logic [31:0]       rec_result,
   input  logic [31:0]       rec_old,
   input  logic [31:0]       word_address,
   input  logic [31:0]       word_old,
@@ -52,6 +53,7 @@ module vru_undo_log #(
   input  logic [1:0]        load_last_type,
   input  logic [4:0]        load_last_rd,
   input  logic [31:0]       load_last_old,
+  input  logic              load_last_sequential,
 
   // State
   output logic [PTR_W-1:0]  head,
@@ -63,9 +65,11 @@ module vru_undo_log #(
   output logic [31:0]       last_pc,
   output logic [1:0]        last_type,
   output logic [4:0]        last_rd,
-  output logic [31:0]       last_old
+  output logic [31:0]       last_old,
+  output logic              last_sequential
 );
 
+  localparam logic [1:0] TYPE_REGISTER = 2'd1;
   localparam logic [1:0] TYPE_IO_STORE = 2'd3;
 
   // ==========================================================================
@@ -193,22 +197,31 @@ module vru_undo_log #(
   // Newest record
   // ==========================================================================
 
+  // A store, or a register write whose result is not PC + 4, cannot be a
+  // jump, so its successor is at PC + 4 and a resync can restart after it.
+  logic rec_sequential;
+
+  assign rec_sequential = rec_type[1] || (rec_type == TYPE_REGISTER && rec_result != rec_pc + 32'd4);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_pc   <= '0;
-      last_type <= '0;
-      last_rd   <= '0;
-      last_old  <= '0;
+      last_pc         <= '0;
+      last_type       <= '0;
+      last_rd         <= '0;
+      last_old        <= '0;
+      last_sequential <= 1'b0;
     end else if (load_en) begin
-      last_pc   <= load_last_pc;
-      last_type <= load_last_type;
-      last_rd   <= load_last_rd;
-      last_old  <= load_last_old;
+      last_pc         <= load_last_pc;
+      last_type       <= load_last_type;
+      last_rd         <= load_last_rd;
+      last_old        <= load_last_old;
+      last_sequential <= load_last_sequential;
     end else if (rec_valid) begin
-      last_pc   <= rec_pc;
-      last_type <= rec_type;
-      last_rd   <= rec_rd;
-      last_old  <= rec_old;
+      last_pc         <= rec_pc;
+      last_type       <= rec_type;
+      last_rd         <= rec_rd;
+      last_old        <= rec_old;
+      last_sequential <= rec_sequential;
     end
   end
 
