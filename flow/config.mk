@@ -51,6 +51,10 @@ export CORE_ASPECT_RATIO      = 1.3
 export CORE_MARGIN            = 10
 export MACRO_PLACE_HALO       = 4 4
 
+# Core width fixed at RTL freeze. A later RTL change keeps this outline, and
+# the floorplan step reports the utilization that it gives.
+export FLOORPLAN_CORE_WIDTH_UM = 1860.24
+
 export FLOORPLAN_STRIP_MIN_UM = 220
 export FLOORPLAN_GAP_MAX_UM   = 60
 export FLOORPLAN_GAP_MIN_UM   = 40

@@ -82,7 +82,13 @@ set std_area   [expr {$cell_area + $scan_extra}]
 set core_area  [expr {($std_area + $macro_area * (1.0 - $tap_share)) / ($target - $tap_share)}]
 
 set core_w [snap_down [expr {sqrt($core_area / $aspect)}] $site_w]
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH_UM)] && $::env(FLOORPLAN_CORE_WIDTH_UM) ne ""} {
+  utl::info FLW 13 [format "Core width %.2f um from the area, %.2f um as frozen." $core_w $::env(FLOORPLAN_CORE_WIDTH_UM)]
+  set core_w [snap_down $::env(FLOORPLAN_CORE_WIDTH_UM) $site_w]
+}
 set core_h [snap_down [expr {$core_w * $aspect}] $row_h]
+set core_util [expr {($std_area + $macro_area * (1.0 - $tap_share)) / ($core_w * $core_h) + $tap_share}]
+utl::info FLW 14 [format "Utilization %.1f%% of the core, target %.1f%%." [expr {100.0 * $core_util}] [expr {100.0 * $target}]]
 
 # ------------------------------------------------------------------------------
 # Macro row fit
