@@ -57,16 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=escalation",
-      "+test=upsets +seed=1",
-      "+test=upsets +seed=2",
+      "+test=upsets",
       "+test=closes",
       "+test=device",
       "+test=ready",
       "+test=valid",
       "+test=resets",
       "+test=apb",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random",
+      "+test=recovery",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,8 +20,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   sim/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
   $rtl $bench > "$OUT/build.log" 2>&1
 
-runs=("+test=escalation" "+test=upsets +seed=1" "+test=upsets +seed=2" "+test=closes"
-      "+test=device" "+test=ready" "+test=valid" "+test=resets" "+test=random +seed=3")
+runs=("+test=escalation" "+test=upsets" "+test=closes" "+test=device" "+test=ready"
+      "+test=valid" "+test=resets" "+test=random" "+test=recovery" "+test=restart")
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '__')

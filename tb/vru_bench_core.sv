@@ -65,9 +65,11 @@ module vru_bench_core
           control.faults_applied++;
           control.mark_diverged();
 
-          // A wrong old value or type leaves the core right but its log and
-          // shadow wrong, so a full rollback cannot put the core back
-          if (control.fault_field inside {FIELD_OLD, FIELD_IO})
+          // A wrong old value or type of a store leaves the core right but its
+          // log wrong, so a full rollback cannot put its memory back. The
+          // register vote of a full rollback repairs the same fault in a
+          // register record.
+          if (control.fault_field inside {FIELD_OLD, FIELD_IO} && record_type(effect) == 2)
             control.unlogged = 1;
         end
       end
@@ -122,7 +124,7 @@ module vru_bench_core
         effect = clean;
       end
 
-      ret_valid   <= !(control.hold_valid_low || flush_wait > 0);
+      ret_valid   <= !(control.hold_valid_low || control.silent || flush_wait > 0);
       ret_pc      <= shown.pc;
       ret_rd      <= shown.rd;
       ret_result  <= shown.result;

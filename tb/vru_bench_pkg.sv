@@ -20,7 +20,10 @@ package vru_bench_pkg;
     KIND_BRANCH,
     KIND_JUMP,
     KIND_IO_STORE,
-    KIND_IO_LOAD
+    KIND_IO_LOAD,
+    KIND_FIFO_LOAD,
+    KIND_CSR_SWAP,
+    KIND_CALL
   } kind_t;
 
   typedef enum int {
@@ -45,6 +48,9 @@ package vru_bench_pkg;
     logic [31:0] old;
     logic        io;
     logic [31:0] next_pc;
+    logic        fifo_pop;
+    logic        csr_write;
+    logic [31:0] csr_next;
   } record_t;
 
   typedef struct {
@@ -71,6 +77,11 @@ package vru_bench_pkg;
   int          io_store_rate = 0;
   kind_t       patch [logic [31:0]];
   longint      bench_cycle   = 0;
+
+  // Registers that the program reads but never writes, and ALU instructions
+  // patched to read a given register
+  logic [31:0] reserved_registers = 32'h0;
+  logic [4:0]  read_patch [logic [31:0]];
 
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;
@@ -148,6 +159,16 @@ package vru_bench_pkg;
     return ((address - memory_base) >> 2) % MEMORY_WORDS;
   endfunction
 
+  // A minority resync keeps the reference majority's newest record unless it
+  // may be a branch or a jump: type 0, or a register write of its own PC + 4
+  function automatic bit record_dropped(input record_t r);
+    return record_type(r) == 0 || (record_type(r) == 1 && r.result == r.pc + 32'd4);
+  endfunction
+
+  function automatic bit side_effect(input record_t r);
+    return r.fifo_pop || r.csr_write;
+  endfunction
+
   // ==========================================================================
   // CRC-32C over the 170-bit record
   // ==========================================================================
@@ -174,6 +195,8 @@ package vru_bench_pkg;
     logic [31:0]   memory [MEMORY_WORDS];
     logic [31:0]   pc;
     device_write_t device_log [$];
+    int            fifo_taken;
+    logic [31:0]   scratch;
 
     function new();
       reset();
@@ -186,6 +209,8 @@ package vru_bench_pkg;
         memory[i] = mix(i ^ 32'hc0de_0000);
       pc = code_base;
       device_log.delete();
+      fifo_taken = 0;
+      scratch    = 32'h0000_7f00;
     endfunction
 
     function logic [31:0] read_register(input logic [4:0] index);
@@ -207,19 +232,24 @@ package vru_bench_pkg;
       kind      = instruction_kind(pc);
       hash      = operand_hash(pc);
       rd        = hash[4:0];
+      while (reserved_registers[rd])
+        rd = rd + 5'd3;
       source1   = read_register(hash[9:5]);
       source2   = read_register(hash[14:10]);
       immediate = {{18{hash[31]}}, hash[31:18]};
 
-      r.pc      = pc;
-      r.rd      = 5'd0;
-      r.result  = 32'h0;
-      r.st_addr = 32'h0;
-      r.st_data = 32'h0;
-      r.st_mask = 4'h0;
-      r.old     = 32'h0;
-      r.io      = 1'b0;
-      r.next_pc = pc + 4;
+      r.pc        = pc;
+      r.rd        = 5'd0;
+      r.result    = 32'h0;
+      r.st_addr   = 32'h0;
+      r.st_data   = 32'h0;
+      r.st_mask   = 4'h0;
+      r.old       = 32'h0;
+      r.io        = 1'b0;
+      r.next_pc   = pc + 4;
+      r.fifo_pop  = 1'b0;
+      r.csr_write = 1'b0;
+      r.csr_next  = 32'h0;
 
       case (kind)
         KIND_ALU: begin
@@ -234,6 +264,8 @@ package vru_bench_pkg;
             3'd6: r.result = {source1[26:0], source1[31:27]} ^ source2;
             default: r.result = immediate << 12 | hash[11:0];
           endcase
+          if (read_patch.exists(pc))
+            r.result = read_register(read_patch[pc]) + immediate;
           r.old = read_register(rd);
         end
         KIND_LOAD: begin
@@ -289,6 +321,31 @@ package vru_bench_pkg;
           r.result = mix(pc ^ 32'h0000_10ad);
           r.old    = read_register(rd);
         end
+
+        // lw x5 from a receive FIFO: each load takes the next byte
+        KIND_FIFO_LOAD: begin
+          r.rd       = 5'd5;
+          r.result   = {24'h0, 8'h41 + 8'(fifo_taken)};
+          r.old      = read_register(5'd5);
+          r.fifo_pop = 1'b1;
+        end
+
+        // csrrw sp, mscratch, sp
+        KIND_CSR_SWAP: begin
+          r.rd        = 5'd2;
+          r.result    = scratch;
+          r.old       = read_register(5'd2);
+          r.csr_write = 1'b1;
+          r.csr_next  = read_register(5'd2);
+        end
+
+        // jal ra
+        KIND_CALL: begin
+          r.rd      = 5'd1;
+          r.result  = pc + 4;
+          r.old     = read_register(5'd1);
+          r.next_pc = code_target(pc, 2 + hash[25:22]);
+        end
         default: ;
       endcase
 
@@ -317,6 +374,10 @@ package vru_bench_pkg;
         end
         default: ;
       endcase
+      if (r.fifo_pop)
+        fifo_taken++;
+      if (r.csr_write)
+        scratch = r.csr_next;
       pc = r.next_pc;
     endfunction
 
@@ -398,6 +459,10 @@ package vru_bench_pkg;
       regs[source1] = regs[source1] ^ (32'h1 << (bit_index % 31));
       return 1;
     endfunction
+
+    function void flip_register(input logic [4:0] index, input int bit_index);
+      regs[index] = regs[index] ^ (32'h1 << (bit_index % 32));
+    endfunction
   endclass
 
   // ==========================================================================
@@ -415,6 +480,7 @@ package vru_bench_pkg;
     int          ready_period    = 300;
     logic [31:0] ready_seed      = 32'h0;
     bit          hold_valid_low  = 0;
+    bit          silent          = 0;
 
     bit          fault_armed     = 0;
     field_t      fault_field     = FIELD_PC;
@@ -457,12 +523,22 @@ package vru_bench_pkg;
       return 0;
     endfunction
 
+    // Settings of a run that has just started
+    function void defaults();
+      restart_latency = 0;
+      ready_mode      = READY_ALWAYS;
+      ready_period    = 300;
+      ready_seed      = 32'h0;
+      hold_valid_low  = 0;
+    endfunction
+
     function void reset();
       fault_armed   = 0;
       showing_fault = 0;
       diverged      = 0;
       unlogged      = 0;
       lagging       = 0;
+      silent        = 0;
       windows_start.delete();
       windows_end.delete();
     endfunction
@@ -476,6 +552,7 @@ package vru_bench_pkg;
     logic [3:0]  op;
     logic [31:0] addr;
     logic [31:0] data;
+    bit          check_data;
   } command_t;
 
   // Log since the checkpoint, shadow registers and newest record of one
@@ -566,12 +643,23 @@ package vru_bench_pkg;
       known  = 1;
     endfunction
 
-    function void expect_command(input int op, input logic [31:0] address, input logic [31:0] data);
+    function void expect_command(input int op, input logic [31:0] address, input logic [31:0] data,
+                                 input bit check_data = 1);
       command_t command;
-      command.op   = 4'(op);
-      command.addr = address;
-      command.data = data;
+      command.op         = 4'(op);
+      command.addr       = address;
+      command.data       = data;
+      command.check_data = check_data;
       expected.push_back(command);
+    endfunction
+
+    // Shadow registers as the undo walk of a full rollback leaves them
+    function bit undone_shadow(output logic [31:0] values [32]);
+      values = shadow;
+      for (int i = entries.size() - 1; i >= 0; i--)
+        if (record_type(entries[i]) == 1)
+          values[entries[i].rd] = entries[i].old;
+      return known && shadow_known;
     endfunction
 
     // Undo of a log, newest entry first
@@ -601,7 +689,7 @@ package vru_bench_pkg;
       if (dropped && record_type(reference.last) == 1)
         copied[reference.last.rd] = reference.last.old;
       for (int i = 1; i < 32; i++)
-        expect_command(1, 32'(i), reference.shadow_known ? copied[i] : 32'hx);
+        expect_command(1, 32'(i), copied[i], reference.shadow_known);
     endfunction
 
     function void start_commands(input bit check);
@@ -627,7 +715,7 @@ package vru_bench_pkg;
       end
       expected_command = expected[taken];
       if (command.op != expected_command.op || command.addr != expected_command.addr
-          || (!$isunknown(expected_command.data) && command.data != expected_command.data)) begin
+          || (expected_command.check_data && command.data != expected_command.data)) begin
         checked = 0;
         return $sformatf("took command %0d as %0d %08x %08x, expected %0d %08x %08x", taken, command.op,
                          command.addr, command.data, expected_command.op, expected_command.addr,
@@ -637,5 +725,30 @@ package vru_bench_pkg;
       return "";
     endfunction
   endclass
+
+  // Bitwise 2-of-3 of the three shadows after the undo walks. A lane whose
+  // log is not known after an aborted resync takes no part, and a register is
+  // known only where the two other lanes agree on every bit.
+  function automatic void vote_shadows(input lane_model lanes [3], output logic [31:0] voted [32],
+                                       output bit decided [32]);
+    logic [31:0] values [3][32];
+    bit          valid [3];
+    logic [31:0] ones;
+    logic [31:0] zeros;
+    for (int k = 0; k < 3; k++)
+      valid[k] = lanes[k].undone_shadow(values[k]);
+    for (int r = 0; r < 32; r++) begin
+      ones  = 32'h0;
+      zeros = 32'h0;
+      for (int k = 0; k < 3; k++)
+        for (int j = k + 1; j < 3; j++)
+          if (valid[k] && valid[j]) begin
+            ones  = ones | (values[k][r] & values[j][r]);
+            zeros = zeros | (~values[k][r] & ~values[j][r]);
+          end
+      voted[r]   = ones;
+      decided[r] = (ones | zeros) == 32'hFFFF_FFFF;
+    end
+  endfunction
 
 endpackage

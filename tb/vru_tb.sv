@@ -208,15 +208,18 @@ module vru_tb;
 
   function automatic record_t pin_record(input int k);
     record_t r;
-    r.pc      = ret_pc[k];
-    r.rd      = ret_rd[k];
-    r.result  = ret_result[k];
-    r.st_addr = ret_st_addr[k];
-    r.st_data = ret_st_data[k];
-    r.st_mask = ret_st_mask[k];
-    r.old     = ret_old[k];
-    r.io      = ret_io[k];
-    r.next_pc = 32'h0;
+    r.pc        = ret_pc[k];
+    r.rd        = ret_rd[k];
+    r.result    = ret_result[k];
+    r.st_addr   = ret_st_addr[k];
+    r.st_data   = ret_st_data[k];
+    r.st_mask   = ret_st_mask[k];
+    r.old       = ret_old[k];
+    r.io        = ret_io[k];
+    r.next_pc   = 32'h0;
+    r.fifo_pop  = 1'b0;
+    r.csr_write = 1'b0;
+    r.csr_next  = 32'h0;
     return r;
   endfunction
 
@@ -286,6 +289,8 @@ module vru_tb;
   bit           end_check       = 0;
   longint       end_cycle       = 0;
   bit           restart_wait    = 0;
+  longint       wait_first      = -1;
+  int           window_expiries = 0;
   bit           reset_expected  = 0;
   longint       reset_cycle     = 0;
   longint       rise_cycle      = 0;
@@ -296,6 +301,15 @@ module vru_tb;
   longint       accepted_total [3];
   lane_model    lanes [3];
   bit           resync_dropped  = 0;
+
+  // Held I/O store of respin (a)
+  bit           respin_a        = 0;
+  longint       io_first        = -1;
+  int           io_accepts      = 0;
+  int           io_wait         = 0;
+  bit           io_opened       = 0;
+  longint       io_accept_cycle = -1;
+  logic [31:0]  io_pc           = 32'h0;
 
   function automatic void model_reset();
     reference.reset();
@@ -322,6 +336,8 @@ module vru_tb;
     last_recovery   = 0;
     recovery_active = 0;
     restart_wait    = 0;
+    wait_first      = -1;
+    window_expiries = 0;
     reset_expected  = 0;
     end_check       = 0;
     waiting_closer  = 0;
@@ -354,6 +370,7 @@ module vru_tb;
     model_reset();
     trace      = $test$plusargs("trace");
     show_ports = $test$plusargs("ports");
+    respin_a   = $test$plusargs("respin_a");
   end
 
   always @(negedge rst_n) begin
@@ -430,6 +447,7 @@ module vru_tb;
     bit      any_valid;
     bit      would_io;
     bit      would_count;
+    bit      io_held;
     int      leaders_in;
     int      leaders_out;
 
@@ -447,6 +465,30 @@ module vru_tb;
         would_count = 1;
     end
 
+    // Respin (a) also stalls an I/O store that has unagreed records ahead of it
+    io_held = 0;
+    if (respin_a) begin
+      for (int k = 0; k < 3; k++)
+        if (ret_valid[k] && ret_io[k] && (counts[k] != 0 || pending))
+          io_held = 1;
+      if (!(|(ret_valid & ret_io)))
+        io_first = -1;
+      else if (io_first < 0)
+        io_first = cycle;
+    end
+
+    // The restart wait begins in the cycle after the recovery ends. Once a
+    // core is valid it lasts 8 cycles at most.
+    if (restart_wait && cycle > end_cycle + 1) begin
+      if (wait_first < 0 && any_valid)
+        wait_first = cycle;
+      if (wait_first >= 0 && cycle >= wait_first + 8 && !all_valid) begin
+        restart_wait = 0;
+        window_expiries++;
+        note($sformatf("restart wait ran out, first valid in cycle %0d, valid %b", wait_first, ret_valid));
+      end
+    end
+
     // Stall against the model
     if (recovery_active) begin
       if (!stall)
@@ -456,21 +498,29 @@ module vru_tb;
         fail("stall low after reset_req");
     end else if (restart_wait) begin
       // The unit may take one cycle after the last set-PC to end the recovery
-      if (all_valid && stall && cycle > end_cycle + 1)
+      if (all_valid && stall && cycle > end_cycle + 1 && !io_held)
         fail("stall still high in a cycle with all three cores valid after the restart");
       if (!all_valid && any_valid && !stall)
-        fail($sformatf("stall low before all three cores restarted (valid %b)", ret_valid));
+        fail($sformatf("stall low before all three cores restarted or 8 cycles passed (valid %b)", ret_valid));
     end else if (cycle < rise_cycle + release_cycles) begin
       if (!stall && any_valid)
         fail("stall low before the synchronized reset was released");
     end else if (stall && cycle >= rise_cycle + release_cycles) begin
       // An I/O store into an empty interval closes nothing, so it is not held
-      if (!(pending && (would_io || would_count)))
+      if (!(pending && (would_io || would_count)) && !io_held)
         fail($sformatf("unexpected stall (count %0d of %0d, pending %0d)", count, length_open, pending));
     end
 
+    // The I/O close of respin (a) happens in the cycle that holds the store,
+    // and a restart wait ends there too
+    if (io_held && stall && would_io && !pending && !recovery_active && !reset_expected
+        && !(restart_wait && !all_valid) && cycle >= rise_cycle + release_cycles)
+      close_interval();
+    if (io_held && restart_wait && all_valid)
+      restart_wait = 0;
+
     if (stall && pending && !recovery_active && !reset_expected && cycle < close_cycle + 4
-        && (would_io || would_count))
+        && (would_io || would_count || io_held))
       waiting_closer = 1;
 
     for (int k = 0; k < 3; k++) begin
@@ -485,7 +535,7 @@ module vru_tb;
     leaders_in  = 0;
     leaders_out = 0;
     for (int k = 0; k < 3; k++)
-      if (!controls[k].lagging) begin
+      if (!controls[k].lagging && !controls[k].silent) begin
         if (accept[k])
           leaders_in++;
         else
@@ -503,22 +553,25 @@ module vru_tb;
   function automatic void accept_cycle(input record_t pins [3], input bit accept [3], input bit leaders,
                                        input bit would_io, input bit would_count);
     record_t clean;
-    int      latency;
 
-    // Vote latency and closes during a pending vote
+    // Vote latency and closes during a pending vote. A store held by
+    // respin (a) closes nothing when it is accepted.
     if (would_io || would_count) begin
       if (pending)
         fail($sformatf("interval closed %0d cycles after the previous close, while its vote was pending",
                        cycle - close_cycle));
-      if (waiting_closer) begin
-        latency = int'(cycle - close_cycle);
-        if (latency > 5)
-          fail($sformatf("vote latency %0d cycles", latency));
-        if (latency > vote_latency_worst)
-          vote_latency_worst = latency;
-      end
-    end
+      if (waiting_closer)
+        measure_latency();
+    end else if (respin_a && waiting_closer)
+      measure_latency();
     waiting_closer = 0;
+
+    // A device write leaves only once every record ahead of it is agreed
+    if (respin_a)
+      for (int k = 0; k < 3; k++)
+        if (accept[k] && record_type(pins[k]) == 3 && (pending || counts[k] != 0))
+          fail($sformatf("device write of core %0d at pc %08x before the vote (open interval %0d, pending %0d)",
+                         k, pins[k].pc, counts[k], pending));
 
     // Reference step, with the cores in lockstep
     if (leaders) begin
@@ -526,8 +579,13 @@ module vru_tb;
       if (position < history.size()) begin
         if (!same_record(history[position].record, clean))
           note($sformatf("re-executed record differs at position %0d", position));
-        if (record_type(clean) == 3)
+        if (record_type(clean) == 3 && respin_a)
+          fail($sformatf("device write at pc %08x repeated after a rollback", clean.pc));
+        else if (record_type(clean) == 3)
           note($sformatf("speculative device write at pc %08x repeated after a rollback", clean.pc));
+        if (recovery_kind == KIND_MINORITY && side_effect(history[position].record))
+          fail($sformatf("record at pc %08x with a side effect executed again after a minority resync",
+                         clean.pc));
         history[position].record = clean;
         history[position].cycle  = cycle;
       end else begin
@@ -553,6 +611,14 @@ module vru_tb;
     // Interval bookkeeping and signatures
     if (would_io)
       close_interval();
+    if (leaders && respin_a && record_type(clean) == 3) begin
+      io_accepts++;
+      io_wait         = (io_first < 0) ? 0 : int'(cycle - io_first);
+      io_opened       = count == 0;
+      io_accept_cycle = cycle;
+      io_pc           = clean.pc;
+      io_first        = -1;
+    end
     if (leaders && count == 0) begin
       open_start  = position - 1;
       open_io     = record_type(clean) == 3;
@@ -569,6 +635,15 @@ module vru_tb;
     count = (counts[2] > count) ? counts[2] : count;
     if (!would_io && would_count)
       close_interval();
+  endfunction
+
+  function automatic void measure_latency();
+    int latency;
+    latency = int'(cycle - close_cycle);
+    if (latency > 5)
+      fail($sformatf("vote latency %0d cycles", latency));
+    if (latency > vote_latency_worst)
+      vote_latency_worst = latency;
   endfunction
 
   function automatic void close_interval();
@@ -651,21 +726,29 @@ module vru_tb;
     expect_commands(kind, escalated);
   endfunction
 
-  // Commands that each port must take, in order, before its set-PC. The
-  // reference majority's newest record is dropped unless it is a store, and
-  // a dropped register write is undone first on both majority ports.
+  // Commands that each port must take, in order, before its set-PC. A full
+  // rollback writes the voted registers after the undo walks. A minority
+  // resync drops the reference majority's newest record only when it may be
+  // a branch or a jump, and a dropped register write is undone first on both
+  // majority ports.
   function automatic void expect_commands(input int kind, input bit escalated);
-    record_t newest;
+    record_t     newest;
+    logic [31:0] voted [32];
+    bit          decided [32];
     for (int k = 0; k < 3; k++)
       lanes[k].start_commands(!escalated);
     if (kind == KIND_ROLLBACK) begin
-      for (int k = 0; k < 3; k++)
+      vote_shadows(lanes, voted, decided);
+      for (int k = 0; k < 3; k++) begin
         lanes[k].expect_undo(lanes[k]);
+        for (int r = 1; r < 32; r++)
+          lanes[k].expect_command(1, 32'(r), voted[r], decided[r]);
+      end
       return;
     end
 
     newest         = lanes[majority].newest();
-    resync_dropped = lanes[majority].size() != 0 && record_type(newest) <= 1;
+    resync_dropped = lanes[majority].size() != 0 && record_dropped(newest);
     if (resync_dropped && record_type(newest) == 1)
       for (int k = 0; k < 3; k++)
         if (k != minority)
@@ -678,10 +761,19 @@ module vru_tb;
 
   // Logs, shadows and newest records as a recovery leaves them
   function automatic void update_lanes();
-    bit in_closed;
+    bit          in_closed;
+    logic [31:0] voted [32];
+    bit          decided [32];
     if (recovery_kind == KIND_ROLLBACK) begin
-      for (int k = 0; k < 3; k++)
+      vote_shadows(lanes, voted, decided);
+      for (int k = 0; k < 3; k++) begin
         lanes[k].rollback();
+        lanes[k].shadow       = voted;
+        lanes[k].shadow_known = 1;
+        for (int r = 1; r < 32; r++)
+          if (!decided[r])
+            lanes[k].shadow_known = 0;
+      end
       return;
     end
     in_closed = lanes[majority].size() == lanes[majority].closed;
@@ -828,6 +920,7 @@ module vru_tb;
     if (recovery_active && setpc_taken[0] && setpc_taken[1] && setpc_taken[2]) begin
       recovery_active = 0;
       restart_wait    = 1;
+      wait_first      = -1;
       end_check       = 1;
       end_cycle       = cycle;
     end
@@ -879,7 +972,6 @@ module vru_tb;
     int  busy_ports;
     int  seen_minority;
     int  seen_kind;
-    int  last_type;
     int  cycles;
     bit  dropped;
     bit  in_closed;
@@ -914,10 +1006,9 @@ module vru_tb;
         restart = p;
         break;
       end
-    if (recovery_kind == KIND_MINORITY) begin
-      last_type = record_type(history[position - 1].record);
-      expected  = (last_type >= 2) ? position : position - 1;
-    end else
+    if (recovery_kind == KIND_MINORITY)
+      expected = record_dropped(history[position - 1].record) ? position - 1 : position;
+    else
       expected = closed_start + (closed_io ? 1 : 0);
     if (restart != expected) begin
       fail($sformatf("restart at pc %08x (position %0d), expected pc %08x (position %0d)",
@@ -971,7 +1062,8 @@ module vru_tb;
         crc[k] = CRC_INIT;
       set_events(4'b0010);
     end
-    pending = 0;
+    pending  = 0;
+    io_first = -1;
     recoveries_done++;
 
     // Figures and bounds
@@ -1348,7 +1440,6 @@ module vru_tb;
       end
     end
     controls[k].mark_diverged();
-    controls[k].unlogged = 1;
     tick();
   endtask
 
@@ -1444,50 +1535,178 @@ module vru_tb;
 
   `include "vru_tb_tests.svh"
 
+  typedef enum int {
+    PART_NONE,
+    PART_WORKLOAD,
+    PART_ESCALATION,
+    PART_UPSETS,
+    PART_CLOSES,
+    PART_DEVICE,
+    PART_READY,
+    PART_VALID,
+    PART_RESETS,
+    PART_APB,
+    PART_RANDOM,
+    PART_REGISTER_UPSETS,
+    PART_RESTART_POINT,
+    PART_IDLE_RESTART,
+    PART_DEAD_CORE,
+    PART_CHECKPOINT_DROP,
+    PART_HELD_IO
+  } part_t;
+
+  function automatic part_t part_of(input string name);
+    case (name)
+      "workload":         return PART_WORKLOAD;
+      "escalation":       return PART_ESCALATION;
+      "upsets":           return PART_UPSETS;
+      "closes":           return PART_CLOSES;
+      "device":           return PART_DEVICE;
+      "ready":            return PART_READY;
+      "valid":            return PART_VALID;
+      "resets":           return PART_RESETS;
+      "apb":              return PART_APB;
+      "random":           return PART_RANDOM;
+      "register_upsets":  return PART_REGISTER_UPSETS;
+      "restart_point":    return PART_RESTART_POINT;
+      "idle_restart":     return PART_IDLE_RESTART;
+      "dead_core":        return PART_DEAD_CORE;
+      "checkpoint_drop":  return PART_CHECKPOINT_DROP;
+      "held_io":          return PART_HELD_IO;
+      default:            return PART_NONE;
+    endcase
+  endfunction
+
   string       test_name = "workload";
   int          seed      = 1;
-  logic [31:0] placement;
-  bit    started   = 0;
+  string       parts [$];
+  int          part_seeds [$];
+  part_t       running   = PART_NONE;
+  bit          started   = 0;
+
+  // Code, data and devices of a part are placed from its own name and seed,
+  // so a part of a merged run retires the same program as the run alone
+  function automatic void place_part(input string name, input int part_seed);
+    logic [31:0] placement;
+    seed         = part_seed;
+    program_seed = mix(32'(part_seed) ^ 32'h5eed_0000);
+    placement    = program_seed;
+    for (int i = 0; i < name.len(); i++)
+      placement = mix(placement ^ 32'(name[i]));
+    place_program(placement);
+    patch.delete();
+    read_patch.delete();
+    reserved_registers = 32'h0;
+    io_store_rate      = 0;
+  endfunction
+
+  function automatic void add_part(input string name, input int part_seed);
+    parts.push_back(name);
+    part_seeds.push_back(part_seed);
+  endfunction
+
+  // Parts of a merged run are separated by an rst_n pulse with retirement
+  // paused, after which the next part starts as a run of its own would
+  task automatic next_part(input string name, input int part_seed);
+    wait_quiet();
+    hold_valid(1);
+    tick(4);
+    #3.1;
+    rst_n = 1'b0;
+    tick(2);
+    place_part(name, part_seed);
+    for (int k = 0; k < 3; k++) begin
+      machines[k].reset();
+      controls[k].defaults();
+    end
+    model_reset();
+    aborts_model = 0;
+    tick(8);
+    #5.3;
+    rst_n = 1'b1;
+    tick(8);
+    note($sformatf("part %s, seed %0d", name, part_seed));
+  endtask
 
   initial begin
+    bit seed_given;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    program_seed = mix(32'(seed) ^ 32'h5eed_0000);
-    placement    = program_seed;
-    for (int i = 0; i < test_name.len(); i++)
-      placement = mix(placement ^ 32'(test_name[i]));
-    place_program(placement);
+    seed_given = $value$plusargs("seed=%d", seed);
+
+    // A merged run without a seed runs both of its old seeds
+    case (test_name)
+      "upsets", "random": begin
+        if (seed_given)
+          add_part(test_name, seed);
+        else begin
+          seed = (test_name == "upsets") ? 1 : 3;
+          add_part(test_name, seed);
+          add_part(test_name, seed + 1);
+        end
+      end
+      "recovery": begin
+        add_part("register_upsets", seed);
+        add_part("restart_point", seed);
+        add_part("checkpoint_drop", seed);
+      end
+      "restart": begin
+        add_part("idle_restart", seed);
+        add_part("dead_core", seed);
+      end
+      default: add_part(test_name, seed);
+    endcase
+
+    place_part(parts[0], part_seeds[0]);
     #1;
     for (int k = 0; k < 3; k++)
       machines[k].reset();
     model_reset();
     power_up();
-    if (!(test_name inside {"workload", "escalation", "upsets", "closes", "device", "ready", "valid",
-                            "resets", "apb", "random"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
+    foreach (parts[i])
+      if (part_of(parts[i]) == PART_NONE) begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     started = 1;
   end
 
-  // Each test is a process of its own, which keeps the compiled code small
-  initial begin wait (started); if (test_name == "workload")   begin test_workload();   finish_run(); end end
-  initial begin wait (started); if (test_name == "escalation") begin test_escalation(); finish_run(); end end
-  initial begin wait (started); if (test_name == "upsets")     begin test_upsets();     finish_run(); end end
-  initial begin wait (started); if (test_name == "closes")     begin test_closes();     finish_run(); end end
-  initial begin wait (started); if (test_name == "device")     begin test_device();     finish_run(); end end
-  initial begin wait (started); if (test_name == "ready")      begin test_ready();      finish_run(); end end
-  initial begin wait (started); if (test_name == "valid")      begin test_valid();      finish_run(); end end
-  initial begin wait (started); if (test_name == "resets")     begin test_resets();     finish_run(); end end
-  initial begin wait (started); if (test_name == "apb")        begin test_apb();        finish_run(); end end
-  initial begin wait (started); if (test_name == "random")     begin test_random();     finish_run(); end end
+  initial begin
+    wait (started);
+    foreach (parts[i]) begin
+      if (i != 0)
+        next_part(parts[i], part_seeds[i]);
+      running = part_of(parts[i]);
+      wait (running == PART_NONE);
+    end
+    finish_run();
+  end
 
-  // Watchdog
+  // Each part is a process of its own, which keeps the compiled code small
+  initial forever begin wait (running == PART_WORKLOAD);        test_workload();        running = PART_NONE; end
+  initial forever begin wait (running == PART_ESCALATION);      test_escalation();      running = PART_NONE; end
+  initial forever begin wait (running == PART_UPSETS);          test_upsets();          running = PART_NONE; end
+  initial forever begin wait (running == PART_CLOSES);          test_closes();          running = PART_NONE; end
+  initial forever begin wait (running == PART_DEVICE);          test_device();          running = PART_NONE; end
+  initial forever begin wait (running == PART_READY);           test_ready();           running = PART_NONE; end
+  initial forever begin wait (running == PART_VALID);           test_valid();           running = PART_NONE; end
+  initial forever begin wait (running == PART_RESETS);          test_resets();          running = PART_NONE; end
+  initial forever begin wait (running == PART_APB);             test_apb();             running = PART_NONE; end
+  initial forever begin wait (running == PART_RANDOM);          test_random();          running = PART_NONE; end
+  initial forever begin wait (running == PART_REGISTER_UPSETS); test_register_upsets(); running = PART_NONE; end
+  initial forever begin wait (running == PART_RESTART_POINT);   test_restart_point();   running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_RESTART);    test_idle_restart();    running = PART_NONE; end
+  initial forever begin wait (running == PART_DEAD_CORE);       test_dead_core();       running = PART_NONE; end
+  initial forever begin wait (running == PART_CHECKPOINT_DROP); test_checkpoint_drop(); running = PART_NONE; end
+  initial forever begin wait (running == PART_HELD_IO);         test_held_io();         running = PART_NONE; end
+
+  // Watchdog. The wfi part idles for 66,000 cycles on purpose.
   initial begin
     longint limit;
-    limit = 60000;
+    wait (started);
+    limit = (test_name inside {"restart", "idle_restart"}) ? 120000 : 60000;
     void'($value$plusargs("max_cycles=%d", limit));
-    repeat (limit) @(posedge clk);
+    while (cycle < limit)
+      @(posedge clk);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;

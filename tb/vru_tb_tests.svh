@@ -933,3 +933,632 @@ task automatic test_random();
   end
   checkpoint("random");
 endtask
+
+// ============================================================================
+// Steps of the recovery tests
+// ============================================================================
+
+// Upset of a register that the program reads but no longer writes, so that
+// no log entry covers it
+task automatic upset_unwritten(input int k, input logic [4:0] index, input int bit_index);
+  machines[k].flip_register(index, bit_index);
+  controls[k].mark_diverged();
+endtask
+
+// ALU instructions from the record presented next, each reading one of the
+// given registers. They never branch, so their PCs follow each other.
+task automatic patch_reads(input logic [4:0] sources [3], input int number);
+  for (int tries = 0; tries < 8; tries++) begin
+    if (code_index(reference.pc) + number < CODE_WORDS - 1) begin
+      for (int i = 0; i < number; i++) begin
+        patch[reference.pc + 4 * i]      = KIND_ALU;
+        read_patch[reference.pc + 4 * i] = sources[i];
+      end
+      return;
+    end
+    tick();
+  end
+endtask
+
+function automatic logic [31:0] status_model();
+  return {22'h0, last_aborted, 1'b0, 2'(last_minority), 2'(strikes), reset_expected, restart_wait,
+          recovery_active, pending};
+endfunction
+
+// Retirement must be paused by the caller
+task automatic expect_occupancy(input int value, input string label);
+  apb_expect(REG_OCCUPANCY, {3'h0, 9'(value), 1'b0, 9'(value), 1'b0, 9'(value)}, 32'hFFFF_FFFF,
+             $sformatf("OCCUPANCY %s", label));
+endtask
+
+// While the cores retire, a read falls anywhere in an interval, so the bound
+// is the most that a log holds at a decision
+task automatic sample_occupancy(input string label);
+  logic [31:0] data;
+  apb_read(REG_OCCUPANCY, data);
+  if (data[8:0] != data[18:10] || data[8:0] != data[28:20] || int'(data[8:0]) > length_open + 3)
+    fail($sformatf("OCCUPANCY %s reads %08x with an interval length of %0d", label, data, length_open));
+endtask
+
+// Exactly one record from each core, accepted together
+task automatic release_one();
+  hold_valid(0);
+  tick();
+  hold_valid(1);
+  tick();
+endtask
+
+function automatic int fifo_loads();
+  int loads;
+  loads = 0;
+  for (int p = 0; p < position; p++)
+    if (history[p].record.fifo_pop)
+      loads++;
+  return loads;
+endfunction
+
+// The same fault on the record presented next in every core, each with its
+// own bit
+task automatic inject_each(input field_t field, input int bits [3]);
+  int applied [3];
+  int waited;
+  for (int k = 0; k < 3; k++) begin
+    applied[k]              = controls[k].faults_applied;
+    controls[k].fault_field = field;
+    controls[k].fault_bit   = bits[k];
+    controls[k].fault_armed = 1;
+  end
+  waited = 0;
+  while (controls[0].faults_applied == applied[0] || controls[1].faults_applied == applied[1]
+         || controls[2].faults_applied == applied[2]) begin
+    tick();
+    waited++;
+    if (waited > 2000) begin
+      fail($sformatf("fault on field %s never applied in every core", field.name()));
+      for (int k = 0; k < 3; k++)
+        controls[k].fault_armed = 0;
+      return;
+    end
+  end
+endtask
+
+task automatic wait_window(input int expiries);
+  int waited;
+  waited = 0;
+  while (window_expiries < expiries) begin
+    tick();
+    waited++;
+    if (waited > 200) begin
+      fail($sformatf("restart wait never ran out (%0d of %0d)", window_expiries, expiries));
+      return;
+    end
+  end
+endtask
+
+// ============================================================================
+// Register upsets that no log entry covers
+// ============================================================================
+
+task automatic test_register_upsets();
+  logic [4:0] sources [3];
+  int         bits [3];
+
+  io_store_rate      = 0;
+  reserved_registers = 32'h0000_0702;
+  set_latencies(0, 2, 5);
+  set_interval(32);
+  tick(100);
+
+  // Upset of x8 in core 1 after a resync of core 0, read in the interval
+  // whose vote is the second strike
+  upset_last_record(0, FIELD_RESULT, 6);
+  wait_recovery();
+  expect_totals(1, 0, "resync before the register upset");
+  wait_count(6);
+  upset_unwritten(1, 5'd8, 13);
+  sources = '{5'd8, 5'd0, 5'd0};
+  patch_reads(sources, 1);
+  wait_recovery();
+  expect_totals(1, 1, "register upset at the second strike");
+  for (int k = 0; k < 3; k++)
+    if (machines[k].regs[8] !== reference.regs[8])
+      fail($sformatf("core %0d keeps x8 = %08x after the full rollback", k, machines[k].regs[8]));
+  expect_unanimous("register upset at the second strike");
+  checkpoint("register upset at the second strike");
+
+  // A different register upset in each core
+  wait_count(4);
+  upset_unwritten(0, 5'd8, 3);
+  upset_unwritten(1, 5'd9, 17);
+  upset_unwritten(2, 5'd10, 29);
+  sources = '{5'd8, 5'd9, 5'd10};
+  patch_reads(sources, 3);
+  wait_recovery();
+  expect_totals(1, 2, "three registers upset");
+  expect_unanimous("three registers upset");
+  checkpoint("three registers upset");
+
+  // One register with a different bit upset in each core, which only a
+  // bitwise vote repairs
+  wait_count(4);
+  upset_unwritten(0, 5'd8, 3);
+  upset_unwritten(1, 5'd8, 17);
+  upset_unwritten(2, 5'd8, 29);
+  sources = '{5'd8, 5'd0, 5'd0};
+  patch_reads(sources, 1);
+  wait_recovery();
+  expect_totals(1, 3, "three bits of one register upset");
+  expect_unanimous("three bits of one register upset");
+  checkpoint("three bits of one register upset");
+
+  // A wrong old value of one call in every core, each in its own bit. Only
+  // calls write x1, so the undo walks leave three shadows of x1 that differ,
+  // and only a bitwise vote gives the value before the call.
+  wait_count(4);
+  patch_next(KIND_CALL);
+  bits = '{3, 17, 29};
+  inject_each(FIELD_OLD, bits);
+  wait_recovery();
+  expect_totals(1, 4, "three old values of x1");
+  expect_unanimous("three old values of x1");
+  tick(200);
+  checkpoint("three old values of x1");
+endtask
+
+// ============================================================================
+// Restart point of a minority resync
+// ============================================================================
+
+// Minority resync of core m whose reference majority ends on a given kind of
+// record, as the last record of the closed interval or in the open one. The
+// cores are idle from that record until the resync ends, and m's fault is on
+// the record path only, so its device and CSR state stay equal.
+task automatic restart_after(input int m, input kind_t kind, input bit in_open, input bit kept);
+  logic [31:0] patched;
+  logic [31:0] expected;
+  record_t     newest;
+
+  wait_count(6);
+  inject(m, FIELD_PC, 4 + m);
+  wait_count(length_open - 1);
+  if (in_open)
+    tick(2);
+  patch_next(kind);
+  patched = reference.pc;
+  tick();
+  hold_valid(1);
+  newest = history[position - 1].record;
+  if (newest.pc != patched)
+    fail($sformatf("%s at %08x was not the newest record", kind.name(), patched));
+
+  wait_recovery();
+  expected = kept ? newest.pc + 4 : newest.pc;
+  if (setpc_address != expected)
+    fail($sformatf("resync after %s at %08x restarted at %08x, expected %08x", kind.name(), newest.pc,
+                   setpc_address, expected));
+  tick(4);
+  hold_valid(0);
+  expect_unanimous($sformatf("resync after %s", kind.name()));
+endtask
+
+task automatic test_restart_point();
+  io_store_rate = 0;
+  set_latencies(1, 3, 0);
+  set_interval(32);
+  tick(100);
+
+  // Kept: a device load that takes a byte from a receive FIFO, and a CSR swap
+  restart_after(0, KIND_FIFO_LOAD, 1, 1);
+  restart_after(1, KIND_CSR_SWAP, 0, 1);
+  restart_after(2, KIND_FIFO_LOAD, 0, 1);
+  restart_after(0, KIND_CSR_SWAP, 1, 1);
+
+  // Dropped and executed again: a call, which writes its own PC + 4, and a branch
+  restart_after(1, KIND_CALL, 1, 0);
+  restart_after(2, KIND_BRANCH, 0, 0);
+  expect_totals(6, 0, "restart points");
+
+  tick(100);
+  hold_valid(1);
+  tick(8);
+  for (int k = 0; k < 3; k++) begin
+    if (machines[k].fifo_taken != fifo_loads())
+      fail($sformatf("core %0d took %0d bytes from the receive FIFO for %0d loads", k,
+                     machines[k].fifo_taken, fifo_loads()));
+    if (machines[k].scratch !== reference.scratch)
+      fail($sformatf("core %0d holds mscratch %08x, reference %08x", k, machines[k].scratch,
+                     reference.scratch));
+  end
+  if (fifo_loads() != 2)
+    fail($sformatf("%0d receive FIFO loads retired, expected 2", fifo_loads()));
+  hold_valid(0);
+  checkpoint("restart points");
+endtask
+
+// ============================================================================
+// Cores in wfi after a recovery
+// ============================================================================
+
+task automatic idle_wait(input int cycles, input string label);
+  int strikes_before;
+  strikes_before = strikes_model;
+  apb_expect(REG_STATUS, status_model(), 32'hFFFF_FFFF, $sformatf("STATUS in wfi %s", label));
+  tick(cycles);
+  apb_expect(REG_STATUS, status_model(), 32'hFFFF_FFFF, $sformatf("STATUS at the end of wfi %s", label));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after wfi");
+  apb_expect(REG_EVENTS, events_model, 32'hFFFF_FFFF, "EVENTS after wfi");
+  if (!restart_wait || strikes_model != strikes_before || aborts_model != 0 || reset_req)
+    fail($sformatf("wfi %s: restart wait %0d, strikes %0d to %0d, aborts %0d, reset_req %0d", label,
+                   restart_wait, strikes_before, strikes_model, aborts_model, reset_req));
+endtask
+
+// The cores leave wfi within a few cycles of each other
+task automatic wake();
+  controls[0].hold_valid_low = 0;
+  tick(3);
+  controls[2].hold_valid_low = 0;
+  tick(3);
+  controls[1].hold_valid_low = 0;
+endtask
+
+task automatic test_idle_restart();
+  logic [31:0] data;
+
+  io_store_rate = 0;
+  set_latencies(0, 3, 1);
+  set_interval(32);
+  tick(100);
+
+  // Minority resync, then 66,000 cycles of wfi on every core
+  wait_count(12);
+  inject(2, FIELD_RESULT, 4);
+  wait_recovery_start();
+  hold_valid(1);
+  wait_recovery();
+  idle_wait(66000, "after a minority resync");
+  wake();
+  expect_unanimous("wfi after a minority resync");
+  apb_read(REG_LAST_RECOVERY, data);
+  if (int'(data) < last_recovery - 1 || int'(data) > last_recovery + 2)
+    fail($sformatf("LAST_RECOVERY reads %0d after wfi, measured %0d", data, last_recovery));
+
+  // Three-way split, then wfi after the full rollback
+  wait_count(8);
+  inject(0, FIELD_RESULT, 9);
+  inject(1, FIELD_RESULT, 21);
+  wait_recovery_start();
+  hold_valid(1);
+  wait_recovery();
+  idle_wait(5000, "after a full rollback");
+  wake();
+  expect_unanimous("wfi after a full rollback");
+  apb_read(REG_LAST_RECOVERY, data);
+  if (int'(data) < last_recovery - 1 || int'(data) > last_recovery + 2)
+    fail($sformatf("LAST_RECOVERY reads %0d after wfi, measured %0d", data, last_recovery));
+  if (window_expiries != 0)
+    fail("restart wait ran out although every core woke within 8 cycles");
+  expect_totals(1, 1, "wfi after recoveries");
+  checkpoint("wfi after recoveries");
+endtask
+
+// ============================================================================
+// A core that never restarts
+// ============================================================================
+
+task automatic test_dead_core();
+  // Core 0 is valid already in the cycle in which the recovery ends, which is
+  // not part of the restart wait, so the window opens one cycle later
+  io_store_rate = 0;
+  set_latencies(0, 0, 5);
+  set_interval(32);
+  tick(100);
+
+  // Core 1 is restored by a resync and never presents a record again
+  wait_count(10);
+  inject(1, FIELD_RESULT, 7);
+  wait_recovery_start();
+  controls[1].silent = 1;
+  wait_recovery();
+  wait_window(1);
+  tick();
+  apb_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0036, "STATUS after the restart wait ran out");
+
+  // The next vote finds core 1: full rollback at the second strike
+  wait_recovery();
+  expect_totals(1, 1, "core 1 silent after its resync");
+  wait_window(2);
+
+  // And the third strike raises the reset request
+  wait_reset_request();
+  expect_totals(1, 1, "core 1 silent after the full rollback");
+  apb_expect(REG_STATUS, 32'h0000_0038, 32'h0000_003E, "STATUS with reset_req");
+  apb_expect(REG_EVENTS, 32'h7, 32'hF, "EVENTS with reset_req");
+  tick(40);
+
+  pulse_rst_n(10);
+  early_resync(0);
+  tick(200);
+  checkpoint("after the reset request");
+endtask
+
+// ============================================================================
+// Checkpoint moved to a dropped record
+// ============================================================================
+
+task automatic test_checkpoint_drop();
+  kind_t       kind;
+  record_t     dropped;
+  logic [31:0] patched;
+  int          m;
+
+  io_store_rate = 0;
+  set_latencies(2, 0, 4);
+  set_interval(32);
+  tick(100);
+
+  for (int variant = 0; variant < 2; variant++) begin
+    kind = (variant == 0) ? KIND_CALL : KIND_BRANCH;
+    m    = (variant == 0) ? 2 : 0;
+
+    // R closes the interval and a long divide leaves the open one empty
+    wait_count(8);
+    inject(m, FIELD_RESULT, 5 + variant);
+    wait_count(length_open - 1);
+    patch_next(kind);
+    patched = reference.pc;
+    tick();
+    hold_valid(1);
+    dropped = history[position - 1].record;
+    if (dropped.pc != patched || !record_dropped(dropped) || record_type(dropped) != 1 - variant)
+      fail($sformatf("%s at %08x did not close the interval as a record to drop", kind.name(), patched));
+    wait_recovery();
+    if (setpc_address != dropped.pc)
+      fail($sformatf("resync restarted at %08x, expected the dropped %s at %08x", setpc_address,
+                     kind.name(), dropped.pc));
+    expect_occupancy(0, "after the resync");
+
+    // R again, as the first record of the new interval
+    release_one();
+    if (history[position - 1].record.pc != dropped.pc)
+      fail($sformatf("first record after the resync at %08x, expected %08x", history[position - 1].record.pc,
+                     dropped.pc));
+    expect_occupancy(1, "after the dropped record ran again");
+    hold_valid(0);
+
+    // A three-way split in the interval that R opens. The full rollback
+    // undoes R and restarts at it.
+    wait_count(10);
+    inject((m + 1) % 3, FIELD_RESULT, 11);
+    inject((m + 2) % 3, FIELD_RESULT, 19);
+    wait_count(length_open - 1);
+    hold_valid(1);
+    tick(2);
+    expect_occupancy(length_open - 1, "at the end of the interval");
+    hold_valid(0);
+    wait_recovery_start();
+    hold_valid(1);
+    wait_recovery();
+    if (setpc_address != dropped.pc)
+      fail($sformatf("full rollback restarted at %08x, expected the %s at %08x", setpc_address, kind.name(),
+                     dropped.pc));
+    if (record_type(dropped) == 1)
+      for (int k = 0; k < 3; k++)
+        if (machines[k].regs[dropped.rd] !== dropped.old)
+          fail($sformatf("core %0d x%0d is %08x after the full rollback, expected %08x", k, dropped.rd,
+                         machines[k].regs[dropped.rd], dropped.old));
+    expect_occupancy(0, "after the full rollback");
+    hold_valid(0);
+    expect_unanimous($sformatf("full rollback to the %s", kind.name()));
+    for (int i = 0; i < 8; i++)
+      sample_occupancy("while retiring");
+  end
+  expect_totals(2, 2, "checkpoint moved to a dropped record");
+  checkpoint("checkpoint moved to a dropped record");
+endtask
+
+// ============================================================================
+// I/O store held until the records ahead of it are agreed (respin (a))
+// ============================================================================
+
+logic [31:0] held_pcs [$];
+
+task automatic wait_accepts(input int accepts);
+  int waited;
+  waited = 0;
+  while (io_accepts < accepts) begin
+    tick();
+    waited++;
+    if (waited > 3000) begin
+      fail($sformatf("I/O store %0d never accepted", accepts));
+      return;
+    end
+  end
+endtask
+
+// The I/O store was accepted in cycle 4 of its own close, as the first record
+// of the new interval
+task automatic expect_held(input logic [31:0] store_pc, input string label);
+  if (io_pc != store_pc)
+    fail($sformatf("%s: I/O store at %08x accepted, expected %08x", label, io_pc, store_pc));
+  if (io_wait != 4)
+    fail($sformatf("%s: I/O store accepted %0d cycles after its close, expected 4", label, io_wait));
+  if (!io_opened)
+    fail($sformatf("%s: I/O store not the first record of its interval", label));
+endtask
+
+function automatic int writes_at(input device_write_t writes [$], input logic [31:0] pc);
+  int found;
+  found = 0;
+  foreach (writes[i])
+    if (writes[i].pc == pc)
+      found++;
+  return found;
+endfunction
+
+// The I/O store presented next, with records ahead of it in the open interval
+task automatic held_store(input string label);
+  int          accepts;
+  int          votes;
+  logic [31:0] store_pc;
+  while (pending)
+    tick();
+  accepts = io_accepts;
+  votes   = votes_model;
+  patch_next(KIND_IO_STORE);
+  store_pc = reference.pc;
+  held_pcs.push_back(store_pc);
+  wait_accepts(accepts + 1);
+  hold_valid(1);
+  expect_held(store_pc, label);
+  if (votes_model != votes + 1 || strikes != 0)
+    fail($sformatf("%s: %0d votes and %0d strikes after the held I/O store, expected one unanimous vote",
+                   label, votes_model - votes, strikes));
+  tick(4);
+  expect_occupancy(1, label);
+  hold_valid(0);
+endtask
+
+// The records presented next, in order, none of them a branch
+task automatic patch_kinds(input kind_t kinds [$]);
+  for (int tries = 0; tries < 8; tries++) begin
+    if (code_index(reference.pc) + kinds.size() < CODE_WORDS - 1) begin
+      foreach (kinds[i]) begin
+        patch[reference.pc + 4 * i] = kinds[i];
+        if (kinds[i] == KIND_IO_STORE)
+          held_pcs.push_back(reference.pc + 4 * i);
+      end
+      return;
+    end
+    tick();
+  end
+endtask
+
+task automatic test_held_io();
+  kind_t       kinds [$];
+  logic [31:0] store_pc;
+  logic [31:0] opener_pc;
+  int          accepts;
+
+  respin_a      = 1;
+  io_store_rate = 0;
+  set_latencies(1, 0, 3);
+  set_interval(32);
+  tick(100);
+
+  // Held in its close cycle and in cycles 1 to 3, accepted in cycle 4
+  for (int i = 0; i < 3; i++) begin
+    wait_count(3 + 9 * i);
+    held_store($sformatf("I/O store after %0d records", 3 + 9 * i));
+  end
+  checkpoint("held I/O stores");
+
+  // Three back to back, each the only record of its interval
+  wait_count(12);
+  accepts = io_accepts;
+  kinds   = '{KIND_IO_STORE, KIND_IO_STORE, KIND_IO_STORE};
+  patch_kinds(kinds);
+  for (int i = 0; i < 3; i++) begin
+    wait_accepts(accepts + i + 1);
+    expect_held(held_pcs[held_pcs.size() - 3 + i], $sformatf("back-to-back I/O store %0d", i));
+  end
+  tick(20);
+  checkpoint("back-to-back I/O stores");
+
+  // On an empty open interval with no vote pending: accepted at once
+  wait_count(length_open - 1);
+  tick();
+  hold_valid(1);
+  tick(8);
+  if (pending || count != 0)
+    fail($sformatf("open interval holds %0d records, vote pending %0d", count, pending));
+  accepts = io_accepts;
+  patch_next(KIND_IO_STORE);
+  held_pcs.push_back(reference.pc);
+  hold_valid(0);
+  wait_accepts(accepts + 1);
+  if (io_wait != 0 || !io_opened)
+    fail($sformatf("I/O store on an empty interval waited %0d cycles (first record %0d)", io_wait, io_opened));
+  checkpoint("I/O store on an empty interval");
+
+  // In each of the four cycles after a count close
+  for (int offset = 1; offset <= 4; offset++) begin
+    wait_count(length_open - 1);
+    tick();
+    tick(offset - 1);
+    accepts = io_accepts;
+    patch_next(KIND_IO_STORE);
+    held_pcs.push_back(reference.pc);
+    wait_accepts(accepts + 1);
+    tick(12);
+  end
+  checkpoint("I/O stores after count closes");
+
+  // Minority resync: the store stays held through the recovery. The store
+  // ahead of it is kept by the resync, so the restart is at the I/O store.
+  wait_count(4);
+  inject(2, FIELD_RESULT, 7);
+  wait_count(12);
+  accepts = io_accepts;
+  kinds   = '{KIND_STORE, KIND_IO_STORE};
+  patch_kinds(kinds);
+  store_pc = held_pcs[held_pcs.size() - 1];
+  wait_recovery();
+  expect_totals(1, 0, "I/O store held through a minority resync");
+  if (setpc_address != store_pc)
+    fail($sformatf("resync restarted at %08x, expected the held I/O store at %08x", setpc_address, store_pc));
+  wait_accepts(accepts + 1);
+  if (io_accept_cycle <= end_cycle || !io_opened)
+    fail($sformatf("I/O store accepted in cycle %0d, the resync ended in cycle %0d", io_accept_cycle,
+                   end_cycle));
+  opener_pc = store_pc;
+
+  // Second strike in the interval that the store opened: full rollback to
+  // the record after it, and the next I/O store held through it
+  wait_count(6);
+  inject(0, FIELD_RESULT, 13);
+  wait_count(12);
+  accepts = io_accepts;
+  patch_next(KIND_IO_STORE);
+  store_pc = reference.pc;
+  held_pcs.push_back(store_pc);
+  wait_recovery();
+  expect_totals(1, 1, "I/O store held through a full rollback");
+  if (setpc_address != opener_pc + 4)
+    fail($sformatf("full rollback restarted at %08x, expected %08x", setpc_address, opener_pc + 4));
+  wait_accepts(accepts + 1);
+  expect_held(store_pc, "I/O store after a full rollback");
+  expect_unanimous("I/O store after a full rollback");
+  checkpoint("I/O stores held through recoveries");
+
+  // Three-way split in an interval opened by a held store
+  wait_count(8);
+  held_store("I/O store opening a split interval");
+  opener_pc = held_pcs[held_pcs.size() - 1];
+  wait_count(5);
+  inject(0, FIELD_RESULT, 9);
+  inject(1, FIELD_RESULT, 21);
+  wait_count(14);
+  accepts = io_accepts;
+  patch_next(KIND_IO_STORE);
+  store_pc = reference.pc;
+  held_pcs.push_back(store_pc);
+  wait_recovery();
+  expect_totals(1, 2, "I/O store held through a three-way split");
+  if (setpc_address != opener_pc + 4)
+    fail($sformatf("full rollback restarted at %08x, expected %08x", setpc_address, opener_pc + 4));
+  wait_accepts(accepts + 1);
+  expect_held(store_pc, "I/O store after a three-way split");
+  tick(200);
+  checkpoint("held I/O store");
+
+  // Every store reached the device exactly once
+  foreach (held_pcs[i]) begin
+    for (int k = 0; k < 3; k++)
+      if (writes_at(machines[k].device_log, held_pcs[i]) != 1)
+        fail($sformatf("core %0d sent the I/O store at %08x %0d times", k, held_pcs[i],
+                       writes_at(machines[k].device_log, held_pcs[i])));
+    if (writes_at(reference.device_log, held_pcs[i]) != 1)
+      fail($sformatf("the reference sent the I/O store at %08x %0d times", held_pcs[i],
+                     writes_at(reference.device_log, held_pcs[i])));
+  end
+endtask
