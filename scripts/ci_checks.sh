@@ -73,6 +73,12 @@ step trace_checker_cases python3 scripts/check_trace_cases.py
 step trace_against_model bash scripts/bench_trace.sh
 
 # ------------------------------------------------------------------------------
+# Respin (a) bench on the patched RTL, and on the base RTL where it must fail
+# ------------------------------------------------------------------------------
+step respin_bench bash scripts/bench_respin.sh patched
+step_fails respin_bench_base_rtl "before the vote" bash scripts/bench_respin.sh base
+
+# ------------------------------------------------------------------------------
 # Synthesis, equivalence, flow through placement
 # ------------------------------------------------------------------------------
 step synthesis make synth THREADS="$THREADS"
