@@ -13,6 +13,13 @@ be shown with a failing case were kept. Each was fixed in the specification,
 DR-4 only in part, and each is covered by a testbench run, a model check or a
 flow step.
 
+A second review of the plan was made after the base revision was built, with
+six further cases (DR-10 to DR-15). Each was given a directed testbench run
+and run on the RTL as it then stood. DR-10, DR-11 and DR-14 failed there and
+were fixed at their cause. DR-15 was already handled. DR-12 and DR-13 concern
+the respin changes, and their rules were written into the specification
+(section 15), with the base revision changed for DR-12.
+
 2 Findings
 ==========
 
@@ -98,3 +105,60 @@ of the runs will be recorded in the run records.
 |       |          |                                          |                                        | flag kept until a completed read, is     |         |
 |       |          |                                          |                                        | planned.                                 |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-10 | high     | After a minority resync, an upset        | After the undo walks a full rollback   | +test=recovery flips an unwritten        | run     |
+|       |          | flipped x8 of core 1, which the program  | writes registers 1 to 31 on all three  | register in one core after a resync, a   |         |
+|       |          | read but never wrote. The vote failed    | ports from the bitwise 2-of-3 majority | different register in each core, a       |         |
+|       |          | (strike 2), the full rollback undid only | of the three shadows, which track only | different bit of one register in each    |         |
+|       |          | logged writes, core 1 restarted with the | presented results, and all shadows     | core, and a logged old value of each     |         |
+|       |          | flipped bit and the rerun raised         | take the same values.                  | core in its own bit, and expects the     |         |
+|       |          | reset_req. A different register upset in |                                        | agreed registers, a unanimous next vote  |         |
+|       |          | each core failed alike.                  |                                        | and no reset_req. It failed on the base  |         |
+|       |          |                                          |                                        | RTL (core 1 kept the flipped x8, then    |         |
+|       |          |                                          |                                        | reset_req).                              |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-11 | high     | A minority resync whose reference record | A newest record that is a store, or a  | +test=recovery makes a FIFO load and a   | run     |
+|       |          | was a device load (lw x5 from a receive  | register write whose result differs    | CSR swap the newest record, in the       |         |
+|       |          | FIFO) or a CSR swap executed it again on | from its PC + 4, cannot be a jump, so  | closed and in the open interval, and     |         |
+|       |          | all three cores. A FIFO byte was lost or | it is kept and the restart is at its   | expects each byte taken once and         |         |
+|       |          | mscratch overwritten, and every later    | PC + 4. Only type 0 and a register     | mscratch kept. A call and a branch as    |         |
+|       |          | vote was unanimous.                      | write of PC + 4 are dropped and        | the newest record must be dropped and    |         |
+|       |          |                                          | repeated. The remaining cases are      | repeated. It failed on the base RTL      |         |
+|       |          |                                          | listed as limitations.                 | (restart at the load, three extra FIFO   |         |
+|       |          |                                          |                                        | bytes).                                  |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-12 | high     | With respin (a) stalling an I/O store on | The base revision decides the I/O      | +test=held_io, on the RTL with the       | part    |
+|       |          | the vote-pending flag alone, the store   | close from the presented store and the | respin (a) change applied                |         |
+|       |          | was accepted in the cycle that closed    | registered flags, whether or not the   | (eco/respin_a.patch), expects the store  |         |
+|       |          | its interval, before the flag rose, and  | store is accepted. Respin (a) stalls   | held through its vote and accepted in    |         |
+|       |          | left before its vote. Stalling it on a   | on a non-empty interval or a pending   | cycle 4, every device write once and no  |         |
+|       |          | non-empty interval as well suppressed    | vote, both registered.                 | hang. It fails on the base RTL without   |         |
+|       |          | the close, because the close needed      |                                        | the change. The respin's own sign-off is |         |
+|       |          | acceptance, and all cores hung.          |                                        | planned.                                 |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-13 | medium   | A clear-on-read flag cleared by the      | The flag clears on a completion only   | The respin bench runs the sequences of   | planned |
+|       |          | completion of a STATUS read lost an      | while a second flop records that the   | the specification's table in section     |         |
+|       |          | escalated rollback that was set after    | last access was a STATUS read that     | 15.2. Planned with respin (b).           |         |
+|       |          | the read had sampled the flag and before | returned the flag as 1. The flop is    |                                          |         |
+|       |          | its completion returned.                 | cleared by any other access and by     |                                          |         |
+|       |          |                                          | each new event (specification, section |                                          |         |
+|       |          |                                          | 15.2).                                 |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-14 | high     | After a recovery the stalls waited for   | The recovery timer stops at the last   | +test=restart idles all cores in wfi for | run     |
+|       |          | three valid records. A core that never   | set-PC taken. The restart wait is      | 66,000 cycles after a resync and 5,000   |         |
+|       |          | restarted kept all three stalled for     | untimed while no core presents a       | after a full rollback, and expects no    |         |
+|       |          | ever, with no vote, strike or reset_req. | record, and ends at most 8 cycles      | strike. It then silences one core after  |         |
+|       |          | Timing the wait instead would have       | after the first valid record, after    | its resync and expects the stalls low    |         |
+|       |          | counted a program idling in wfi as a     | which each record is accepted as it    | exactly 8 cycles after the first valid   |         |
+|       |          | failed recovery.                         | comes and the next vote finds a core   | record, a full rollback and then         |         |
+|       |          |                                          | that lags.                             | reset_req. The silent core hung the base |         |
+|       |          |                                          |                                        | RTL.                                     |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-15 | medium   | A dropped newest record that was the     | Already in the plan. The checkpoint    | +test=recovery drops a call and a branch | run     |
+|       |          | last of the closed interval, with the    | moves to the dropped record's index,   | that closed the interval while valid     |         |
+|       |          | open interval empty, could leave the log | so the repeated record is the first of | stays low, reads OCCUPANCY as 0 and then |         |
+|       |          | head one entry behind the new            | the new interval and its PC the start  | 1, forces a full rollback and expects    |         |
+|       |          | checkpoint, so a later full rollback     | PC.                                    | the call's register restored and the     |         |
+|       |          | left the repeated record's write in      |                                        | restart at its PC. It passed on the base |         |
+|       |          | place.                                   |                                        | RTL up to the register vote of DR-10.    |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+

@@ -121,8 +121,8 @@ Every recovery ends with a set-PC command on all three ports, presented in
 the same cycle. The recovery ends one cycle after the last of the three is
 taken, and the stalls stay high in that cycle and then through the restart
 wait. The wait ends in a cycle in which all three ``retK_valid`` inputs are
-high, or after 8 cycles counted from the first cycle in which any of them is
-high (specification, section 7.3).
+high, or after 8 cycles counted from the first cycle of the wait in which
+any of them is high (specification, section 7.3).
 
 4 Registers
 ===========

@@ -500,7 +500,17 @@ branch. The next vote catches a wrong restart.
 A dropped R is executed twice. When R has a side effect, the program's
 result changes and no vote can see it, because all three cores repeat it.
 This happens only for a device load or CSR access whose destination is x0
-(type 0), and for one whose result happens to equal its PC + 4. Exact recovery of registers
+(type 0), and for one whose result happens to equal its PC + 4.
+
+A full rollback executes every record since the checkpoint again on all
+three cores, so device loads and CSR accesses in the rolled-back intervals
+are repeated, and no vote can see it. Only device stores are kept from
+repeating (section 7.2).
+
+A minority resync restores the minority's registers, memory and PC, but not
+its CSRs or what it has taken from a device. When the fault changed the
+minority's path, such state can differ from the majority's after the resync,
+and the next vote sees it only once the value reaches a record. Exact recovery of registers
 also needs every core register to start at zero after ``rst_n``, because the
 shadow registers do.
 
@@ -712,10 +722,14 @@ therefore lie between 1,739 and 1,839 um, which at 46% and 1.3:1 holds
 freeze from the measured cell area, and the floorplan script stops on a row
 that does not fit.
 
-The RTL is frozen at commit d1de6c6. The following table gives the outline
-that the floorplan script derives at that commit from the synthesized cell
+The RTL was frozen at commit d1de6c6. The following table gives the outline
+that the floorplan script derived at that commit from the synthesized cell
 area, with the scan flops counted at their scan size (run record
-runs/first_full_pass.rst).
+runs/first_full_pass.rst). The fixes of DR-10 to DR-15 (doc/design_review.rst)
+changed the RTL after the freeze, at commit 6b22948, and added 0.003 mm2 of
+cells. The outline was kept. The floorplan script takes the frozen core width
+from the flow settings and reports the utilization that the measured area
+gives in it, 46.1% against the 46% target.
 
 =================================  ==========================
 Quantity                           At RTL freeze
@@ -743,7 +757,7 @@ core 2 south, in the order of the cores west of the unit. Each band holds its
 core's retire and restore pins on the west edge, its retire port, signature
 and shadow register file in the west strip, and a row of its three log
 macros flush with the east core edge. The macros in a row are, from west to
-east, the address and type macro, the old value macro and the new value
+east, the address and type macro, the new value macro and the old value
 macro. Soft blockages keep the placer out of the gaps between macros.
 
 In R0 the port 0 (write) pins of the macro lie on its bottom edge and the
