@@ -507,6 +507,15 @@ three cores, so device loads and CSR accesses in the rolled-back intervals
 are repeated, and no vote can see it. Only device stores are kept from
 repeating (section 7.2).
 
+A register upset in core a that a record of its open interval reads and
+overwrites before the decision puts the upset value into a's log as the old
+value. The resync copies that log into the minority, so after a following
+full rollback two of the three shadows hold the upset value and the register
+vote spreads it to every core. The same holds for a fault in the result of a
+jump that is core a's newest record: the result no longer equals its PC + 4,
+the record is kept and all three cores restart after the jump. In both cases
+the fault lies in the open interval that no vote has covered.
+
 A minority resync restores the minority's registers, memory and PC, but not
 its CSRs or what it has taken from a device. When the fault changed the
 minority's path, such state can differ from the majority's after the resync,
@@ -943,15 +952,18 @@ read completes
 
 The close, vote and recovery rules were model-checked before their RTL was
 written, with three cores, a log of 4 entries, an interval length of 2 and
-two faults (model/README.rst). The following table gives the runs of
-``make model``, which passed.
+two faults (model/README.rst). The models were extended for DR-10 to DR-15
+with a device load, a jump that writes PC + 4, register upsets without a
+record, the register vote, the kept newest record and the restart window.
+The following table gives the runs of ``make model`` on the extended models,
+which passed. Each of the earlier rules fails them with a counterexample.
 
 ===============================  ==========  ===================================================
 Check                            States      Rules
 ===============================  ==========  ===================================================
-protocol model                   2,291,978   the base rules of sections 5 to 8
-protocol model, I/O store held   1,490,193   respin (a), no device write ever repeated
-pipeline model                   11,012      cycles 0 to 4 of section 2.3
+protocol model                   3,471,020   the rules of sections 5 to 8
+protocol model, I/O store held   2,733,370   respin (a), no device write ever repeated
+pipeline model                   34,080      cycles 0 to 4 of section 2.3 and the restart wait
 ===============================  ==========  ===================================================
 
 The models led to the following rules, which this specification states.
@@ -973,6 +985,13 @@ The models led to the following rules, which this specification states.
   commands of the following rollback (section 7.5).
 * The decision is seen 4 cycles after the close. After idle cycles ahead of
   an I/O store, the vote latency counts from the I/O store.
+* Without the register vote, a register upset that no record wrote survives
+  a full rollback. Without the keep rule a device load is read twice, and
+  keeping every register record restarts past a jump. Without the restart
+  window a core that never restarts holds the restart wait for ever.
+* A register upset that core a's open interval reads and overwrites, and a
+  fault in the result of a jump that is a's newest record, pass through a
+  minority resync unseen (section 7.5).
 
 The models leave out faults in PCs, types and addresses, cores that lag
 each other, the APB side and interval lengths other than 2.

@@ -48,8 +48,79 @@ $(BUILD)/%.pass: $(BUILD)/%.exe
 	grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*/$*: /'
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Broken copies, each of which must fail with its own message
+# ----------------------------------------------------------------------------
+# Each copy undoes one rule, and the sed line is checked to have changed the
+# model, so that a copy cannot pass unchanged.
+BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
+                   strict_io keep_stores keep_registers jump_link register_vote \
+                   upset_copied
+BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
+
+close_stall_from          := vru_protocol.m
+close_stall_sed           := s/^\(  CLOSE_STALL *:\) true;/\1 false;/
+close_stall_expect        := close during a pending vote
+drop_at_decision_from     := vru_protocol.m
+drop_at_decision_sed      := s/^\(  DROP_AT_END *:\) true;/\1 false;/
+drop_at_decision_expect   := agreed copy held by two cores
+io_start_pc_from          := vru_protocol.m
+io_start_pc_sed           := s/^\(        start_open :=\) next_pc(p);/\1 p;/
+io_start_pc_expect        := device write repeated
+minority_bound_from       := vru_protocol.m
+minority_bound_sed        := s/^\(  MINORITY_BOUND *:\) 12;/\1 8;/
+minority_bound_expect     := recovery ran out of its bound with ready high
+strict_io_from            := vru_protocol.m
+strict_io_sed             := s/^\(  STRICT_IO *:\) false;/\1 true;/
+strict_io_expect          := device write repeated
+keep_stores_from          := vru_protocol.m
+keep_stores_sed           := s/^\(  KEEP_RULE *:\) 1;/\1 0;/
+keep_stores_expect        := device load repeated
+keep_registers_from       := vru_protocol.m
+keep_registers_sed        := s/^\(  KEEP_RULE *:\) 1;/\1 2;/
+keep_registers_expect     := resync keeps a jump and restarts past it
+jump_link_from            := vru_protocol.m
+jump_link_sed             := s/^\(  JUMP_FAULTS *:\) false;/\1 true;/
+jump_link_expect          := resync keeps a jump and restarts past it
+register_vote_from        := vru_protocol.m
+register_vote_sed         := s/^\(  VOTE_REGISTERS *:\) true;/\1 false;/
+register_vote_expect      := core differs from the agreed copy after a rollback
+upset_copied_from         := vru_protocol.m
+upset_copied_sed          := s/^    & (fault_core = CORES | victim != (fault_core + 1) % CORES)$$/    \& true/
+upset_copied_expect       := core lost the checkpoint in a resync\|agreed copy held by two cores
+compare_early_from        := vru_pipeline.m
+compare_early_sed         := s/^\(  COMPARE_STAGE *:\) 3;/\1 2;/
+compare_early_expect      := signature does not cover the closed interval
+pipeline_close_stall_from := vru_pipeline.m
+pipeline_close_stall_sed  := s/^\(  CLOSE_STALL *:\) true;/\1 false;/
+pipeline_close_stall_expect := third interval opened
+recovery_late_from        := vru_pipeline.m
+recovery_late_sed         := s/^\(  RECOVERY_DELAY *:\) 0;/\1 1;/
+recovery_late_expect      := third interval opened
+restart_window_from       := vru_pipeline.m
+restart_window_sed        := s/^\(  RESTART_WINDOW *:\) true;/\1 false;/
+restart_window_expect     := liveness property "restart wait ends" violated
+
+BROKEN := $(BROKEN_PROTOCOL) $(BROKEN_PIPELINE)
+
+broken: $(BROKEN:%=$(BUILD)/broken_%.fail)
+
+# A broken copy drops the covers, which only the fixed rules need to reach.
+NO_COVER := awk '/^cover/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }'
+
+$(BUILD)/broken_%.m: $(BUILD)/vru_protocol.m $(BUILD)/vru_pipeline.m
+	sed -e '$($*_sed)' $(BUILD)/$($*_from) | $(NO_COVER) > $@
+	$(NO_COVER) $(BUILD)/$($*_from) | cmp -s - $@ && exit 1 || true
+
+$(BUILD)/broken_%.fail: $(BUILD)/broken_%.exe
+	rm -f $@
+	timeout $(LIMIT) $< > $(BUILD)/broken_$*.log 2>&1 && exit 1 || true
+	grep -q '$($*_expect)' $(BUILD)/broken_$*.log || { tail -20 $(BUILD)/broken_$*.log; exit 1; }
+	grep -A2 'State Space Explored' $(BUILD)/broken_$*.log | tail -1 | sed 's/^[[:space:]]*/broken_$*: /'
+	touch $@
+
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all clean
+.PHONY: all broken clean
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.exe

@@ -3,39 +3,16 @@
 # ----------------------------------------------------------------------------
 """Reference model of the voter and resync unit at transaction level.
 
-The model is fed the accepted retirements in order, one call per cycle with
-the records of the cores that retired in that cycle, together with interval
-length writes and core-domain resets.  It follows the rules of the
-specification's sections on the retire record, the signature, intervals and
-votes, the minority resync and the full rollback.
+The caller gives the accepted retirements of each cycle, interval length
+writes and core-domain resets, and calls decide() once the records of the
+cycles before a decision have been given.  Each failed vote returns the
+restore commands of every port in order.
 
-Modelled:
-  - record type, log entry words (address and type, old, new), log pointers
-  - shadow register files (registers 1 to 31)
-  - running CRC-32C per core, crc_prev, signatures of closed intervals
-  - count close and I/O close, interval length latch and clamp
-  - interval start PCs, including PC + 4 for an interval opened by an I/O store
-  - vote outcome, strike count, action
-  - the ordered restore commands of every recovery on each port, and the
-    state after it (restart PC, dropped newest record, copied minority lane)
-  - reset request at the third strike
-
-Not modelled:
-  - cycles: vote latency, the vote-pending stall, recovery cycle counts,
-    restart wait, ready back-pressure and the APB side
-  - the moment at which a vote is decided.  The caller calls decide() once
-    the records of the cycles before the decision have been given.
-  - a recovery cut short on its bound.  abort() escalates, but the restore
-    commands of the escalated recovery are not predicted, because they
-    depend on how far the aborted one had gone.  resynchronise() rebuilds
-    the state from the commands that were seen.
-  - the cycle at which an interval length write reaches the core domain
-    (the write is taken to apply from the next interval opened after it)
-
-The interval length is latched when the first record enters an empty
-interval, or, with length_latch="close", at reset and at every close.  The
-undo of the minority starts at its own newest entry, before the newest
-record is dropped from the other lanes.
+Cycles are not modelled: vote latency, stalls, recovery cycle counts, the
+restart wait, ready and the APB side are left to the caller.  A recovery cut
+short on its bound is escalated by abort(), but the commands of the escalated
+rollback depend on how far the aborted one had gone, so they are not
+predicted and resynchronise() rebuilds the state from the commands seen.
 """
 
 import copy
@@ -246,6 +223,15 @@ def undo_command(entry):
 
 def majority(first, second, third):
     return (first & second) | (first & third) | (second & third)
+
+
+def kept_at_resync(record):
+    # A register record whose result is not its PC + 4 cannot be a jump, so
+    # it is kept rather than repeated, which would repeat a device load or a
+    # CSR swap.
+    if record.kind in (TYPE_STORE, TYPE_IO_STORE):
+        return True
+    return record.kind == TYPE_REGISTER and record.result != (record.pc + 4) & MASK32
 
 
 # ----------------------------------------------------------------------------
@@ -540,11 +526,11 @@ class VoterResyncUnit:
         lane_minority = self.lanes[minority]
         lane_reference = self.lanes[reference]
         newest = lane_reference.last
-        if lane_reference.occupancy == 0 or newest is None:
-            raise ModelGap("reference majority log is empty, so no restart record exists")
+        if newest is None:
+            raise ModelGap("reference majority has retired nothing, so no restart record exists")
 
         # Restart point
-        if newest.kind in (TYPE_STORE, TYPE_IO_STORE):
+        if lane_reference.occupancy == 0 or kept_at_resync(newest):
             decision.restart_pc = (newest.pc + 4) & MASK32
         else:
             decision.restart_pc = newest.pc
@@ -617,6 +603,8 @@ class VoterResyncUnit:
         decision = Decision(signatures, outcome, self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
         decision.restart_pc = self._restart_pc_vote()
+
+        # Undo walks
         for core in CORES:
             lane = self.lanes[core]
             for index in reversed(lane.entries()):
@@ -627,8 +615,18 @@ class VoterResyncUnit:
                 decision.commands[core].append(command)
                 if entry.kind == TYPE_REGISTER:
                     lane.write_shadow(entry.target, entry.word_old)
+
+        # Register vote over the shadows, which also clears an upset core
+        # register that no logged record wrote
+        for rd in range(1, 32):
+            value = majority(*(self.lanes[core].shadow[rd] for core in CORES))
+            for core in CORES:
+                decision.commands[core].append(register_write(rd, value))
+                self.lanes[core].shadow[rd] = value
+
+        for core in CORES:
             decision.commands[core].append(set_pc(decision.restart_pc))
-            lane.empty()
+            self.lanes[core].empty()
         self.vote_pending = False
         self.pending_close = None
         return decision

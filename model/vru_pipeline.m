@@ -6,9 +6,13 @@
 -- The CRC is replaced by an exact fingerprint of the folded records: their
 -- number, the interval they came from and a fault flag per lane.
 --
+-- After a recovery one core may fail to restart. Once the restart window
+-- lets the others go, that core lags, which the fingerprint shows as a fault
+-- on its lane in every later record until the next recovery.
+--
 -- Left out: recovery contents (it is a stall of free length that empties the
--- pipeline and restarts the interval), the restart wait, the APB side and
--- interval lengths other than 2.
+-- pipeline and restarts the interval), healthy cores that restart in
+-- different cycles, the APB side and interval lengths other than 2.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and options
@@ -30,11 +34,17 @@ const
   -- stalls from cycle 4
   RECOVERY_DELAY : 0;
 
+  -- the restart wait ends 8 cycles after its first valid input at the latest
+  RESTART_WINDOW : true;
+  WINDOW         : 8;
+
 type
   lane_t     : 0..LANES-1;
   count_t    : 0..LENGTH;
   interval_t : 0..INTERVALS-1;
   age_t      : 0..HORIZON;
+  window_t   : 0..WINDOW;
+  absent_t   : 0..LANES;
   flags_t    : array [lane_t] of boolean;
 
   record_t : record
@@ -82,6 +92,10 @@ var
   held       : boolean;
   held_io    : boolean;
   late_fail  : boolean;
+  waiting    : boolean;
+  elapsed    : window_t;
+  absent     : absent_t;
+  lagging    : absent_t;
 
   -- reference copies
   open_truth   : truth_t;
@@ -169,6 +183,10 @@ startstate "reset"
   held := false;
   undefine held_io;
   late_fail := false;
+  waiting := false;
+  undefine elapsed;
+  absent := LANES;
+  lagging := LANES;
   open_next(open_truth, 0);
   undefine closed_truth;
   closed_truth.active := false;
@@ -202,6 +220,8 @@ ruleset victim : 0..LANES do
     next_unanimous : boolean;
     start_recovery : boolean;
     next_late      : boolean;
+    all_valid      : boolean;
+    wait_stall     : boolean;
   begin
     -- cycle 4: decision seen
     if decision then
@@ -215,8 +235,11 @@ ruleset victim : 0..LANES do
     end;
 
     -- stall, from registered state and this cycle's inputs
+    all_valid := valid & absent = LANES;
+    wait_stall := waiting & !all_valid
+                & (!RESTART_WINDOW | isundefined(elapsed) | elapsed < WINDOW);
     would_close := valid & (io & count != 0 | count + 1 >= LENGTH);
-    stall := recovery | CLOSE_STALL & pending & would_close;
+    stall := recovery | wait_stall | CLOSE_STALL & pending & would_close;
     accept := valid & !stall;
     close_before := accept & io & count != 0;
     close_after := accept & !close_before & count + 1 >= LENGTH;
@@ -234,11 +257,11 @@ ruleset victim : 0..LANES do
       entry.valid := true;
       entry.close_before := close_before;
       entry.close_after := close_after;
-      for l : lane_t do entry.fault[l] := victim = l; end;
+      for l : lane_t do entry.fault[l] := victim = l | lagging = l; end;
       entry.interval := open_truth.interval;
       open_truth.count := open_truth.count + 1;
       for l : lane_t do
-        open_truth.fault[l] := open_truth.fault[l] | victim = l;
+        open_truth.fault[l] := open_truth.fault[l] | victim = l | lagging = l;
       end;
       since_last := 0;
     else
@@ -324,6 +347,21 @@ ruleset victim : 0..LANES do
     end;
     held := valid & stall;
     if held then held_io := io; else undefine held_io; end;
+
+    -- restart wait and its window
+    if waiting then
+      if !wait_stall then
+        waiting := false;
+        undefine elapsed;
+        if !all_valid then
+          lagging := absent;
+        end;
+      elsif !isundefined(elapsed) then
+        if elapsed < WINDOW then elapsed := elapsed + 1; end;
+      elsif valid then
+        elapsed := 1;
+      end;
+    end;
     if closed_truth.active & !isundefined(since_close) then
       since_close := older(since_close);
     end;
@@ -346,6 +384,7 @@ end;
 -- ----------------------------------------------------------------------------
 -- End of a recovery: the log is restored and the interval starts again
 -- ----------------------------------------------------------------------------
+ruleset missing : absent_t do
 rule "recovery ends"
   recovery & recovery_age >= 2
 ==>
@@ -362,6 +401,11 @@ begin
   closed_truth.active := false;
   undefine since_close;
   open_next(open_truth, (open_truth.interval + 1) % INTERVALS);
+  waiting := true;
+  undefine elapsed;
+  absent := missing;
+  lagging := LANES;
+end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -379,10 +423,18 @@ invariant "held record released by cycle 4"
 invariant "pending only with a closed interval"
   !pending | closed_truth.active;
 
+invariant "no record accepted in the restart wait before the window ends"
+  !waiting | !stage1.valid;
+
 liveness "vote resolves"
   !closed_truth.active;
+
+liveness "restart wait ends"
+  !waiting;
 
 -- reachability of the rare cases
 cover "failed vote" recovery;
 cover "record held by a pending vote" held & pending;
 cover "I/O close in flight" stage2.valid & stage2.close_before;
+cover "restart window runs out" lagging != LANES;
+cover "lagging core voted out" recovery & lagging != LANES;

@@ -3,12 +3,13 @@
 -- ============================================================================
 -- Sizes are the smallest at which a close, a pending vote, an I/O store and a
 -- recovery meet: three cores, a log of 4 entries, intervals of 2 records, two
--- memory words and one register. The cores run one looping program of seven
+-- memory words and one register. The cores run one looping program of nine
 -- instructions in lockstep, and the vote result may arrive at any point after
 -- the close, so every arrival time of an I/O store after a close is covered.
 --
--- Left out: faults on a PC, type or address (only data values are corrupted),
--- cores that lag each other between recoveries, the log as a ring (pointers
+-- Left out: faults on a PC, type or address (only data values are corrupted,
+-- and a jump's link value only with JUMP_FAULTS), cores that lag each other
+-- between recoveries and so the restart window, the log as a ring (pointers
 -- are kept relative to the checkpoint), the APB side and the cycle timing of
 -- the vote pipeline, which vru_pipeline.m covers.
 
@@ -21,11 +22,12 @@ const
   LENGTH         : 2;
   WORDS          : 2;
   VALUES         : 3;
-  PROGRAM        : 7;
-  INSTANCES      : 12;
+  PROGRAM        : 9;
+  INSTANCES      : 18;
   FAULTS         : 2;
   MINORITY_BOUND : 12;
-  ROLLBACK_BOUND : 7;
+  ROLLBACK_BOUND : 8;
+  LINK           : 0;
 
   -- stall a close while a vote is pending
   CLOSE_STALL    : true;
@@ -41,6 +43,19 @@ const
   -- rollback after an abort still undoes it on every core
   DROP_AT_END    : true;
 
+  -- newest record kept by a minority resync: 0 stores only, 1 also a register
+  -- record whose result is not its PC + 4, 2 every register record
+  KEEP_RULE      : 1;
+
+  -- registers voted from the three shadows after a full rollback's walks
+  VOTE_REGISTERS : true;
+
+  -- core register upsets outside any record
+  UPSETS         : true;
+
+  -- faults may also corrupt a jump's link value
+  JUMP_FAULTS    : false;
+
 type
   core_t     : 0..CORES-1;
   index_t    : 0..DEPTH-1;
@@ -53,14 +68,18 @@ type
   timer_t    : 0..MINORITY_BOUND;
   fault_t    : 0..FAULTS;
 
-  kind_t : enum { NONE, REGISTER, STORE, IOSTORE };
+  kind_t  : enum { NONE, REGISTER, STORE, IOSTORE };
+  instr_t : enum { ADD, LOAD, JUMP, SW, IOSW };
+  upset_t : 0..CORES;
 
+  -- link is set when the result is the record's PC + 4
   entry_t : record
     pc   : pc_t;
     kind : kind_t;
     word : word_t;
     old  : value_t;
     new  : value_t;
+    link : boolean;
   end;
 
   arch_t : record
@@ -78,7 +97,7 @@ type
   end;
 
   run_t   : enum { RUNNING, FLUSHED };
-  phase_t : enum { NORMAL, UNDO, REDO, COPY, RESTART, ROLLBACK, RESETREQ };
+  phase_t : enum { NORMAL, UNDO, REDO, COPY, RESTART, ROLLBACK, VOTE, RESETREQ };
   kindof_t: enum { MINORITY_RESYNC, FULL_ROLLBACK };
 
 -- ----------------------------------------------------------------------------
@@ -121,33 +140,79 @@ var
   device_early    : boolean;
   device_used     : boolean;
   faults          : fault_t;
+  fault_core      : upset_t;
+  upset_core      : upset_t;
+  load_instance   : instance_t;
+  load_used       : boolean;
   ready_missed    : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Program
 -- ----------------------------------------------------------------------------
-function kind_at(p : pc_t) : kind_t;
+-- The device load stands for a read that pops a receive FIFO. The jump at
+-- the end writes its link value and returns to 0, and its PC + 4 lies past
+-- the program. After the first loop the intervals are 1-2, 3-4, 5, 6-7 and
+-- 8-0, so the load and the jump each open an interval and can be the newest
+-- record of a pending vote's open interval.
+function instr_at(p : pc_t) : instr_t;
 begin
   switch p
-  case 0: return REGISTER;
-  case 1: return STORE;
-  case 2: return IOSTORE;
-  case 3: return STORE;
-  case 4: return IOSTORE;
-  case 5: return IOSTORE;
-  else return STORE;
+  case 0: return ADD;
+  case 1: return LOAD;
+  case 2: return SW;
+  case 3: return IOSW;
+  case 4: return SW;
+  case 5: return IOSW;
+  case 6: return IOSW;
+  case 7: return SW;
+  else return JUMP;
+  endswitch;
+end;
+
+function kind_at(p : pc_t) : kind_t;
+begin
+  switch instr_at(p)
+  case SW:   return STORE;
+  case IOSW: return IOSTORE;
+  else return REGISTER;
   endswitch;
 end;
 
 function word_at(p : pc_t) : word_t;
 begin
-  if p = 6 then return 1; end;
+  if p = 7 then return 1; end;
   return 0;
 end;
 
 function next_pc(p : pc_t) : pc_t;
 begin
-  return (p + 1) % PROGRAM;
+  if instr_at(p) = JUMP then return 0; end;
+  return p + 1;
+end;
+
+function fall_through(p : pc_t) : boolean;
+begin
+  return p + 1 < PROGRAM & next_pc(p) = p + 1;
+end;
+
+function vote3(x : value_t; y : value_t; z : value_t) : value_t;
+var
+  low  : 0..1;
+  high : 0..1;
+begin
+  low := 0;
+  high := 0;
+  if x % 2 + y % 2 + z % 2 >= 2 then low := 1; end;
+  if x / 2 + y / 2 + z / 2 >= 2 then high := 1; end;
+  return 2 * high + low;
+end;
+
+-- Instances count the reference program's retirements over two loops. A
+-- repeat goes back by at most DEPTH instances, and one loop goes forward by
+-- PROGRAM, so the two are told apart.
+function behind(distance : instance_t) : boolean;
+begin
+  return distance = 0 | distance >= INSTANCES - DEPTH;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -308,6 +373,17 @@ begin
   end;
 end;
 
+function kept(e : entry_t) : boolean;
+begin
+  if e.kind = STORE | e.kind = IOSTORE then
+    return true;
+  end;
+  if e.kind != REGISTER | KEEP_RULE = 0 then
+    return false;
+  end;
+  return KEEP_RULE = 2 | !e.link;
+end;
+
 procedure drop_newest();
 begin
   if opened != 0 then
@@ -333,7 +409,8 @@ begin
   end;
   dropped := false;
   alias r : log[a][head() - 1] do
-    if r.kind = STORE | r.kind = IOSTORE then
+    if kept(r) then
+      assert fall_through(r.pc) "resync keeps a jump and restarts past it";
       restart_pc := next_pc(r.pc);
     else
       restart_pc := r.pc;
@@ -400,14 +477,22 @@ begin
   end;
   -- The open interval is copied before it is voted, so a fault in the
   -- reference's open interval reaches the minority and only the next vote
-  -- sees it. Every core must hold the checkpoint, and the minority must be an
-  -- exact copy of the reference.
-  assert arch[minority] = arch[reference] "minority differs from the reference after a resync";
+  -- sees it. Every core must hold the checkpoint, and the minority must be a
+  -- copy of the reference as presented. An upset that no record has shown
+  -- yet is left for the next vote.
+  assert arch[minority].mem = arch[reference].mem & arch[minority].reg = shadow[reference]
+       "minority differs from the reference after a resync";
   assert log[minority] = log[reference] "minority log differs from the reference after a resync";
   for k : core_t do
-    assert holds_agreed(k) "core lost the checkpoint in a resync";
-    assert shadow[k] = arch[k].reg "shadow differs after a minority resync";
+    assert holds_agreed(k) | upset_core = k "core lost the checkpoint in a resync";
+    assert shadow[k] = arch[k].reg | upset_core = k "shadow differs after a minority resync";
     assert pc[k] = restart_pc "restart PCs differ";
+  end;
+  if fault_core = minority then
+    fault_core := CORES;
+  end;
+  if upset_core = minority then
+    upset_core := CORES;
   end;
   if closed != 0 then
     advance_agreed(reference, closed);
@@ -425,14 +510,22 @@ begin
     assert arch[k] = agreed "core differs from the agreed copy after a rollback";
     assert shadow[k] = agreed.reg "shadow differs after a rollback";
   end;
+  fault_core := CORES;
+  upset_core := CORES;
+
+  -- a full rollback repeats the device loads of the intervals it undoes
+  load_used := false;
+  undefine load_instance;
   assert restart_pc = agreed_pc
        | (kind_at(agreed_pc) = IOSTORE & restart_pc = next_pc(agreed_pc))
        "rollback restarts away from the checkpoint";
-  if restart_pc = agreed_pc then
-    instance := agreed_instance;
-  else
-    instance := (agreed_instance + 1) % INSTANCES;
+  -- The I/O store that opened the interval is not repeated, and it changes
+  -- no core state, so the checkpoint moves past it.
+  if restart_pc != agreed_pc then
+    agreed_pc := restart_pc;
+    agreed_instance := (agreed_instance + 1) % INSTANCES;
   end;
+  instance := agreed_instance;
   for k : core_t do
     for i : index_t do
       undefine log[k][i];
@@ -512,6 +605,10 @@ begin
   device_early := false;
   device_used := false;
   faults := 0;
+  fault_core := CORES;
+  upset_core := CORES;
+  undefine load_instance;
+  load_used := false;
   ready_missed := false;
 end;
 
@@ -529,9 +626,12 @@ ruleset delta : 1..2 do
     & (victim = CORES | faults < FAULTS)
     & (victim = CORES -> delta = 1)
     & (victim != CORES -> kind_at(pc[0]) = REGISTER | kind_at(pc[0]) = STORE)
+    & (victim != CORES & instr_at(pc[0]) = JUMP -> JUMP_FAULTS)
+    & (victim != CORES -> upset_core = CORES | upset_core = victim)
   ==>
   var
     p     : pc_t;
+    instr : instr_t;
     kind  : kind_t;
     io_close : boolean;
     early : boolean;
@@ -539,6 +639,7 @@ ruleset delta : 1..2 do
     distance : instance_t;
   begin
     p := pc[0];
+    instr := instr_at(p);
     kind := kind_at(p);
     for k : core_t do
       assert pc[k] = p "cores out of step";
@@ -574,12 +675,18 @@ ruleset delta : 1..2 do
         e.word := 0;
         e.old := 0;
         e.new := 0;
+        e.link := false;
         switch kind
         case REGISTER:
-          value := (arch[k].reg + 1) % VALUES;
+          switch instr
+          case ADD:  value := (arch[k].reg + 1) % VALUES;
+          case LOAD: value := (arch[k].reg + 1) % VALUES;
+          else       value := LINK;
+          endswitch;
           if k = victim then value := (value + delta) % VALUES; end;
           e.old := arch[k].reg;
           e.new := value;
+          e.link := instr = JUMP & value = LINK;
           arch[k].reg := value;
           shadow[k] := value;
         case STORE:
@@ -597,12 +704,23 @@ ruleset delta : 1..2 do
     end;
     if victim != CORES then
       faults := faults + 1;
+      fault_core := victim;
+    end;
+
+    -- device read, once for the three cores
+    if instr = LOAD then
+      if load_used then
+        distance := (instance + INSTANCES - load_instance) % INSTANCES;
+        assert !behind(distance) "device load repeated";
+      end;
+      load_instance := instance;
+      load_used := true;
     end;
 
     -- device write, once for the three cores
     if kind = IOSTORE then
       distance := (instance + INSTANCES - device_instance) % INSTANCES;
-      if device_used & (distance = 0 | distance >= INSTANCES / 2) then
+      if device_used & behind(distance) then
         assert !STRICT_IO & device_early "device write repeated";
       end;
       device_instance := instance;
@@ -621,6 +739,29 @@ ruleset delta : 1..2 do
       undefine start_open;
       pending := true;
     end;
+  end;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Upset of a core register, seen in no record
+-- ----------------------------------------------------------------------------
+-- While one core carries an upset, no record fault is put on another, because
+-- with values modulo 3 two faulty cores could agree. While one core carries a
+-- corrupted record, its reference majority takes no upset. An upset that the
+-- reference's open interval reads before the decision is copied to the
+-- minority, and no rule restores it.
+ruleset victim : core_t do
+ruleset delta : 1..2 do
+  rule "register upset"
+    UPSETS & phase = NORMAL & faults < FAULTS
+    & (fault_core = CORES | victim != (fault_core + 1) % CORES)
+    & (upset_core = CORES | upset_core = victim)
+  ==>
+  begin
+    arch[victim].reg := (arch[victim].reg + delta) % VALUES;
+    upset_core := victim;
+    faults := faults + 1;
   end;
 end;
 end;
@@ -670,7 +811,7 @@ begin
       if eq01 then
         start_resync(2, 0, 1);
       elsif eq02 then
-        start_resync(1, 0, 2);
+        start_resync(1, 2, 0);
       else
         start_resync(0, 1, 2);
       end;
@@ -700,6 +841,7 @@ ruleset ready : 0..7 do
     bound : timer_t;
     a : core_t;
     m : core_t;
+    value : value_t;
   begin
     -- ports take commands
     for k : core_t do
@@ -772,6 +914,19 @@ ruleset ready : 0..7 do
         end;
       end;
       if (forall k : core_t do undo_left[k] = 0 end) then
+        if VOTE_REGISTERS then
+          phase := VOTE;
+        else
+          phase := RESTART;
+        end;
+      end;
+    case VOTE:
+      if (forall k : core_t do port[k].op = IDLE end) then
+        value := vote3(shadow[0], shadow[1], shadow[2]);
+        for k : core_t do
+          send(k, REGWRITE, 0, value);
+          shadow[k] := value;
+        end;
         phase := RESTART;
       end;
     case RESTART:
@@ -840,7 +995,7 @@ invariant "agreed copy held by two cores"
     end end;
 
 invariant "shadow follows the core outside a recovery"
-  phase != NORMAL | forall k : core_t do shadow[k] = arch[k].reg end;
+  phase != NORMAL | forall k : core_t do shadow[k] = arch[k].reg | upset_core = k end;
 
 invariant "commands only during a recovery"
   phase != NORMAL & phase != RESETREQ | forall k : core_t do port[k].op = IDLE end;
@@ -860,5 +1015,12 @@ liveness "recovery ends"
 cover "reset request" phase = RESETREQ;
 cover "rollback after two strikes" phase = ROLLBACK & strikes = 2;
 cover "rollback on a three-way split" phase = ROLLBACK & strikes = 1;
-cover "newest register record dropped" dropped & phase = COPY;
+cover "newest jump dropped" dropped & phase = COPY;
+cover "newest register record kept"
+  phase = COPY & !dropped & log[reference][head() - 1].kind = REGISTER;
+cover "newest device load kept"
+  phase = COPY & !dropped & instr_at(log[reference][head() - 1].pc) = LOAD;
+cover "register vote repairs a core"
+  phase = VOTE & (forall k : core_t do port[k].op = IDLE end)
+  & exists k : core_t do arch[k].reg != vote3(shadow[0], shadow[1], shadow[2]) end;
 cover "I/O store held by a pending vote" pending & kind_at(pc[0]) = IOSTORE & opened != 0;

@@ -17,6 +17,12 @@ import vru_model as model  # noqa: E402
 DECISION_DELAY = 4
 BOUND_SLACK = 2
 
+# The restart wait opens two cycles after the last set-PC is taken.  A core
+# may be accepted without the others only once the wait has run 8 cycles
+# past its first valid, so never before the tenth cycle.
+RESTART_FIRST = 2
+RESTART_ALONE = 10
+
 EXIT_PASS = 0
 EXIT_MISMATCH = 1
 EXIT_UNREADABLE = 2
@@ -148,6 +154,8 @@ class Checker:
         self.escalation = None
         self.decision_cycle = None
         self.restart_pending = False
+        self.restart_cycle = None
+        self.restarts_alone = 0
         self.recovery_count = 0
         self.length_writes = []
 
@@ -187,11 +195,12 @@ class Checker:
     # Recovery bookkeeping
     # ------------------------------------------------------------------------
 
-    def recovery_done(self):
+    def recovery_done(self, cycle):
         self.recoveries_passed += 1
         self.log("recovery %d complete" % self.recovery.index)
         self.recovery = None
         self.restart_pending = True
+        self.restart_cycle = cycle
 
     def abort_recovery(self, reason):
         recovery = self.recovery
@@ -225,8 +234,9 @@ class Checker:
         self.unit.resynchronise(self.escalation["observed"])
         self.not_compared.append("escalated full rollback ending at cycle %d: not compared"
                                  % self.escalation["last_cycle"])
-        self.escalation = None
         self.restart_pending = True
+        self.restart_cycle = self.escalation["last_cycle"]
+        self.escalation = None
 
     def escalation_overrun(self):
         escalation = self.escalation
@@ -268,10 +278,8 @@ class Checker:
             records[event.core] = model.Record(event.pc, event.rd, event.result, event.st_addr,
                                                event.st_data, event.st_mask, event.old, event.io)
 
-        if self.restart_pending and len(records) != len(model.CORES):
-            raise Mismatch("first retirement after a recovery at cycle %d has cores %s, "
-                           "all three expected together (line %d)"
-                           % (cycle, sorted(records), batch[0].line_number))
+        if self.restart_pending:
+            self.check_restart(cycle, records, batch[0].line_number)
         self.restart_pending = False
 
         try:
@@ -283,6 +291,21 @@ class Checker:
             self.closes[close.kind] += 1
             self.decision_cycle = cycle + DECISION_DELAY
             self.log("cycle %d: %r" % (cycle, close))
+
+    def check_restart(self, cycle, records, line_number):
+        if cycle < self.restart_cycle + RESTART_FIRST:
+            raise Mismatch("retirement at cycle %d before the restart wait, last set-PC taken at "
+                           "cycle %d (line %d)" % (cycle, self.restart_cycle, line_number))
+        if len(records) == len(model.CORES):
+            return
+        if cycle < self.restart_cycle + RESTART_ALONE:
+            raise Mismatch("first retirement after a recovery at cycle %d has cores %s, all three "
+                           "expected together before cycle %d, last set-PC taken at cycle %d (line %d)"
+                           % (cycle, sorted(records), self.restart_cycle + RESTART_ALONE,
+                              self.restart_cycle, line_number))
+        self.restarts_alone += 1
+        self.log("cycle %d: restart without cores %s after the restart window"
+                 % (cycle, sorted(set(model.CORES) - set(records))))
 
     def on_command(self, event):
         command = model.Command(event.op, event.addr, event.data, event.mask)
@@ -326,7 +349,7 @@ class Checker:
         if command.op == model.OP_SET_PC:
             recovery.set_pc_seen.add(event.port)
             if recovery.complete():
-                self.recovery_done()
+                self.recovery_done(event.cycle)
 
     def on_reset(self, event):
         self.decide_if_due(event.cycle)
@@ -389,6 +412,7 @@ class Checker:
             % (sum(self.actions.values()), self.actions[model.ACTION_MINORITY],
                self.actions[model.ACTION_FULL], self.actions[model.ACTION_RESET], self.recoveries_passed),
             "commands     %d compared" % self.compared,
+            "restarts     %d without every core, after the restart window" % self.restarts_alone,
         ]
         for item in self.not_compared:
             lines.append("not compared: " + item)

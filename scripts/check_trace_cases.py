@@ -26,14 +26,20 @@ if not cases:
     print("no transcripts found")
     sys.exit(1)
 
+# A failing case may name the text that its verdict line must hold, so
+# that it cannot pass by failing for another reason.
 for path in cases:
     expected = None
+    reason = ""
     with open(path) as handle:
         for line in handle:
             if line.startswith("# expect:"):
-                expected = line.split(":", 1)[1].strip()
-    if expected not in ("pass", "fail"):
-        print("%-40s FAIL: no '# expect: pass' or '# expect: fail' line" % os.path.basename(path))
+                words = line.split(":", 1)[1].strip().split(None, 1)
+                expected = words[0] if words else None
+                reason = words[1] if len(words) > 1 else ""
+    if expected not in ("pass", "fail") or expected == "pass" and reason:
+        print("%-40s FAIL: no '# expect: pass' or '# expect: fail [reason]' line"
+              % os.path.basename(path))
         failures += 1
         continue
 
@@ -42,6 +48,9 @@ for path in cases:
     verdicts = [line for line in result.stdout.splitlines() if line.startswith("TRACE CHECK")]
     last = verdicts[-1] if verdicts else "(no verdict line)"
     good = verdict == expected and result.returncode in (0, 1, 2) and bool(verdicts)
+    if reason and reason not in last:
+        good = False
+        last += " (expected: %s)" % reason
     print("%-40s expected %s, got %s: %s" % (os.path.basename(path), expected, verdict, last))
     if not good:
         failures += 1

@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# trace_cases.py : transcripts of tests/cases for the trace checker
+# ==============================================================================
+# The passing transcripts are written from the reference model, and each
+# failing one is a passing one with a single line changed. Run it again after
+# a change of the recovery rules, then run scripts/check_trace_cases.py.
+
+import copy, os, sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import vru_model as model
+
+BASE = [
+ (10,0x1000,1,0x11,0,0,0,0,0),
+ (11,0x1004,2,0x22,0,0,0,0,0),
+ (12,0x1008,0,0,0x2000,0xaa,1,0x12345600,0),
+ (13,0x100c,0,0,0,0,0,0,0),
+ (14,0x1010,0,0,0x40000000,1,0xf,0,1),
+ (15,0x1014,1,0x12,0,0,0,0x11,0),
+ (16,0x1018,4,0x444,0,0,0,0,0),
+ (17,0x101c,0,0,0x2004,0xbb00,2,0,0),
+ (18,0x1020,5,0x555,0,0,0,0,0),
+ (19,0x1024,0,0,0,0,0,0,0),
+ (20,0x1028,6,0x666,0,0,0,0,0),
+ (21,0x102c,2,0x23,0,0,0,0x22,0),
+ (22,0x1030,0,0,0x2008,0xccccdddd,0xf,0x0badf00d,0),
+ (23,0x1034,7,0x777,0,0,0,0,0),
+ (24,0x1038,8,0x88,0,0,0,0,0),
+ (25,0x103c,9,0x999,0,0,0,0,0),
+ (26,0x1040,0,0,0x200c,0x11000000,8,0x22334455,0),
+ (27,0x1044,10,0xa,0,0,0,0,0),
+ (28,0x1048,0,0,0,0,0,0,0),
+ (29,0x104c,11,0xb,0,0,0,0,0),
+ (30,0x1050,0,0,0x2010,0x77,1,0xffffff00,0),
+ (31,0x1054,3,0x333,0,0,0,0,0),
+]
+
+def acc(cycle, core, r):
+    return "TRACE ACC %d %d %08x %d %08x %08x %08x %x %08x %d" % (cycle, core, *r)
+
+class Gen:
+    def __init__(self):
+        self.unit = model.VoterResyncUnit()
+        self.lines = ["TRACE RST 0", "TRACE LEN 2 00000010"]
+        self.unit.write_interval(0x10)
+        self.decision_cycle = None
+        self.decisions = []
+    def retire(self, cycle, rows, cores=(0, 1, 2)):
+        # rows: dict core -> tuple(pc, rd, result, st_addr, st_data, mask, old, io)
+        if self.unit.vote_pending and cycle >= self.decision_cycle:
+            d = self.unit.decide()
+            assert d.action == model.ACTION_NONE, d
+        records = {}
+        for core in cores:
+            r = rows[core]
+            self.lines.append(acc(cycle, core, r))
+            records[core] = model.Record(*r)
+        close = self.unit.retire(records, cycle)
+        if close is not None:
+            self.decision_cycle = cycle + 4
+    def decide(self):
+        d = self.unit.decide()
+        self.decisions.append(d)
+        return d
+    def commands(self, decision, start, count=None):
+        """Emit the commands from cycle start, one per port per cycle; returns the set-PC cycle."""
+        last = start
+        for core in model.CORES:
+            cycle = start
+            for c in decision.commands[core][:-1]:
+                self.lines.append("TRACE CMD %d %d %d %08x %08x %x" % (cycle, core, c.op, c.addr, c.data, c.mask))
+                cycle += 1
+            last = max(last, cycle)
+        for core in model.CORES:
+            c = decision.commands[core][-1]
+            self.lines.append("TRACE CMD %d %d %d %08x %08x %x" % (last, core, c.op, c.addr, c.data, c.mask))
+        return last
+
+def rows_of(row, faults=None, core_rows=None):
+    out = {}
+    for core in model.CORES:
+        r = list(row[1:])
+        if faults and core in faults:
+            for field, value in faults[core].items():
+                r[field] = value
+        out[core] = tuple(r)
+    return out
+
+# field indices within (pc, rd, result, st_addr, st_data, mask, old, io)
+PC, RD, RESULT, ADDR, DATA, MASK, OLD, IO = range(8)
+
+def program(gen, prog, faults, skip=()):
+    for row in prog:
+        if row[0] in skip:
+            continue
+        f = {core: fields for (cycle, core), fields in faults.items() if cycle == row[0]}
+        gen.retire(row[0], rows_of(row, f))
+
+def write(name, title, expect, lines):
+    with open(os.path.join(ROOT, "tests", "cases", name), "w") as handle:
+        handle.write("# %s\n# expect: %s\n" % (title, expect))
+        handle.write("# Written by scripts/trace_cases.py from the reference model\n")
+        handle.write("\n".join(lines) + "\n")
+
+def restart_rows(gen, cycle, pc, cores=(0, 1, 2), rd=12, result=0xc):
+    gen.retire(cycle, {k: (pc, rd, result, 0, 0, 0, 0, 0) for k in model.CORES}, cores)
+
+# ---------------------------------------------------------------------------
+# Minority resync, newest record kept (result differs from PC + 4)
+def minority(prog=BASE, faults=None):
+    gen = Gen()
+    program(gen, prog, faults or {(20, 2): {RESULT: 0xe66}})
+    d = gen.decide()
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+    return gen, d, setpc
+
+gen, d, setpc = minority()
+assert not d.dropped_newest and d.restart_pc == 0x1058, d
+restart_rows(gen, setpc + 4, d.restart_pc)
+restart_rows(gen, setpc + 5, d.restart_pc + 4, rd=13, result=0xd)
+base_lines = list(gen.lines)
+write("trace_minority_resync.txt", "Minority resync after a corrupted result on core 2, newest record kept", "pass", base_lines)
+
+def mutate(lines, old, new):
+    out = list(lines)
+    i = out.index(old)
+    if new is None:
+        del out[i]
+    elif isinstance(new, list):
+        out[i:i+1] = new
+    else:
+        out[i] = new
+    return out
+
+cmd = [l for l in base_lines if l.startswith("TRACE CMD")]
+# bad undo value: an undo memory write on port 2
+undo_mem = [l for l in cmd if l.split()[3] == "2" and l.split()[4] == "2"][2]
+w = undo_mem.split(); w[6] = "%08x" % (int(w[6], 16) ^ 3)
+write("trace_bad_undo_value.txt", "Minority resync with a wrong undo value on port 2", "fail differs",
+      mutate(base_lines, undo_mem, " ".join(w)))
+setpcs = [l for l in cmd if l.split()[4] == "3"]
+ends = base_lines[:base_lines.index(setpcs[0])]
+write("trace_ends_mid_recovery.txt", "Minority resync whose transcript stops before the set-PC commands",
+      "fail commands outstanding", ends)
+stray = "TRACE CMD %d 1 1 00000005 00000000 f" % (setpc + 1)
+write("trace_extra_command.txt", "Minority resync followed by a stray register write on port 1",
+      "fail command with no recovery due", mutate(base_lines, setpcs[2], [setpcs[2], stray]))
+write("trace_missing_set_pc.txt", "Minority resync without the set-PC on port 1", "fail while commands are outstanding",
+      mutate(base_lines, setpcs[1], None))
+garbled = [l for l in base_lines if l.startswith("TRACE ACC 16 1 ")][0]
+write("trace_garbled.txt", "Retirement line with a field missing", "fail 9 fields, 10 expected",
+      mutate(base_lines, garbled, garbled.rsplit(" ", 1)[0]))
+# old rule: the kept register record dropped and executed again
+old_rule = []
+for l in base_lines:
+    w = l.split()
+    if l == cmd[0]:
+        old_rule += ["TRACE CMD %s %d 1 00000003 00000000 f" % (w[2], k) for k in (0, 1)]
+    if w[1] == "CMD" and w[4] == "3":
+        w[5] = "00001054"
+    if w[1] == "ACC" and int(w[2]) > setpc:
+        w[4] = "%08x" % (int(w[4], 16) - 4)
+    old_rule.append(" ".join(w))
+write("trace_wrong_restart_pc.txt",
+      "Minority resync that executes its kept newest register record again", "fail command 0 on port 0 differs",
+      old_rule)
+
+# ---------------------------------------------------------------------------
+# Minority resync, newest record a jump (result equals PC + 4), dropped
+JUMP = list(BASE)
+JUMP[-1] = (31, 0x1054, 1, 0x1058, 0, 0, 0, 0x12, 0)
+gen, d, setpc = minority(JUMP)
+assert d.dropped_newest and d.restart_pc == 0x1054, d
+restart_rows(gen, setpc + 4, 0x1054, rd=1, result=0x1058)
+restart_rows(gen, setpc + 5, 0x2000)
+jump_lines = list(gen.lines)
+write("trace_resync_drops_jump.txt", "Minority resync whose newest record is a jump, dropped and executed again",
+      "pass", jump_lines)
+kept = []
+for l in jump_lines:
+    w = l.split()
+    if w[1] == "CMD" and w[4] == "1" and w[3] in ("0", "1"):
+        continue
+    if w[1] == "CMD" and w[4] == "3":
+        w[5] = "00001058"
+    kept.append(" ".join(w))
+write("trace_resync_keeps_jump.txt", "Minority resync that keeps a jump and restarts after it",
+      "fail command 0 on port 0 differs", kept)
+
+# ---------------------------------------------------------------------------
+# Newest record is the last of C with O empty: dropped, checkpoint moves to
+# it, and a second fault rolls back to it
+LAST = [r for r in BASE if r[0] <= 29]
+LAST[-1] = (29, 0x104c, 11, 0x1050, 0, 0, 0, 0, 0)
+gen, d, setpc = minority(LAST)
+assert d.dropped_newest and d.restart_pc == 0x104c, d
+snap = gen.unit.lanes[0]
+assert snap.occupancy == 0, snap.occupancy
+cycle = setpc + 3
+pc = 0x104c
+rows = []
+regs = {rd: gen.unit.lanes[0].shadow[rd] for rd in range(32)}
+memory = {0x2000: 0x123456aa, 0x2004: 0x0000bb00, 0x2008: 0xccccdddd, 0x200c: 0x11334455, 0x2010: 0}
+for i in range(16):
+    if i == 0:
+        r = (0x104c, 11, 0x1050, 0, 0, 0, regs[11], 0)
+    elif i % 4 == 1:
+        address = 0x2000 + 4 * (i % 5)
+        r = (pc, 0, 0, address, 0x100 + i, 0xf, memory[address], 0)
+        memory[address] = 0x100 + i
+    else:
+        rd = 13 + i % 6
+        r = (pc, rd, 0x300 + i, 0, 0, 0, regs[rd], 0)
+        regs[rd] = 0x300 + i
+    rows.append((cycle, r))
+    pc = 0x2000 if i == 0 else pc + 4
+    cycle += 1
+for i, (c, r) in enumerate(rows):
+    per = {k: r for k in model.CORES}
+    if i == 9:
+        per[1] = r[:2] + (r[2] ^ 0x10,) + r[3:]
+    gen.retire(c, per)
+d2 = gen.decide()
+assert d2.action == model.ACTION_FULL and d2.restart_pc == 0x104c, d2
+setpc2 = gen.commands(d2, gen.decision_cycle + 3)
+restart_rows(gen, setpc2 + 4, 0x104c, rd=11, result=0x1050)
+write("trace_drop_last_of_closed.txt",
+      "Newest record dropped as the last of a closed interval, then a full rollback back to it",
+      "pass", gen.lines)
+
+# ---------------------------------------------------------------------------
+# Full rollback after a three-way disagreement, with an upset x2 on core 1
+FULL_FAULTS = {(20, 2): {RESULT: 0xe66}, (26, 1): {OLD: 0x22334454},
+               (21, 1): {OLD: 0x2a, RESULT: 0x2b}}
+def full():
+    gen = Gen()
+    program(gen, BASE, FULL_FAULTS)
+    d = gen.decide()
+    assert d.action == model.ACTION_FULL and d.restart_pc == 0x1014, d
+    return gen, d
+gen, d = full()
+setpc = gen.commands(d, gen.decision_cycle + 3)
+restart_rows(gen, setpc + 4, 0x1014, rd=1, result=0x12)
+full_lines = list(gen.lines)
+write("trace_full_rollback.txt",
+      "Full rollback after a three-way disagreement, with an upset register on core 1 voted out",
+      "pass", full_lines)
+vote_x2 = [l for l in full_lines if l.startswith("TRACE CMD") and l.split()[3] == "1"
+           and l.split()[5] == "00000002" and l.split()[6] == "00000022"][-1]
+w = vote_x2.split(); w[6] = "0000002a"
+write("trace_full_rollback_bad_vote.txt", "Full rollback whose register vote keeps core 1's upset x2",
+      "fail differs", mutate(full_lines, vote_x2, " ".join(w)))
+no_vote = []
+for l in full_lines:
+    w = l.split()
+    if w[1] == "CMD" and int(w[2]) >= setpc - 31 and w[4] == "1" and int(w[2]) < setpc:
+        continue
+    if w[1] == "CMD" and w[4] == "3":
+        w[2] = str(setpc - 31)
+    no_vote.append(" ".join(w))
+write("trace_full_rollback_no_vote.txt", "Full rollback that sets the PC without the register vote",
+      "fail differs", no_vote)
+repeats = []
+for l in full_lines:
+    w = l.split()
+    if w[1] == "CMD" and w[4] == "3":
+        w[5] = "00001010"
+    repeats.append(" ".join(w))
+write("trace_rollback_repeats_io.txt", "Full rollback that restarts on the I/O store itself",
+      "fail differs", repeats)
+
+# ---------------------------------------------------------------------------
+# Minority resync cut at its bound, then an escalated full rollback
+gen = Gen()
+program(gen, BASE, {(20, 2): {RESULT: 0xe66}})
+unit_before = copy.deepcopy(gen.unit)
+d = gen.decide()
+start = gen.decision_cycle + 3
+for i, c in enumerate(d.commands[2][:10]):
+    gen.lines.append("TRACE CMD %d 2 %d %08x %08x %x" % (start + i, c.op, c.addr, c.data, c.mask))
+prefix_end = len(gen.lines)
+# escalated rollback as the model would give it from the state at the decision
+unit_before.strikes = 1
+
+esc = unit_before._full_rollback([0, 0, 0], "aborted")
+abort = gen.decision_cycle + d.bound + 2
+setpc = gen.commands(esc, abort + 5)
+restart_rows(gen, setpc + 10, 0x1014, rd=1, result=0x12)
+aborted = list(gen.lines)
+write("trace_aborted_resync.txt",
+      "Minority resync cut at its bound by a core holding ready low, then a full rollback", "pass", aborted)
+bad = aborted[prefix_end - 4]
+w = bad.split(); w[5] = "%08x" % (int(w[5], 16) ^ 0x10)
+write("trace_aborted_bad_prefix.txt", "Resync cut at its bound after a restore command with a wrong address",
+      "fail differs", mutate(aborted, bad, " ".join(w)))
+
+# ---------------------------------------------------------------------------
+# Restart window: core 2 does not restart
+gen, d, setpc = minority()
+restart_rows(gen, setpc + 10, d.restart_pc, cores=(0, 1))
+restart_rows(gen, setpc + 11, d.restart_pc + 4, cores=(0, 1), rd=13, result=0xd)
+gen.retire(setpc + 14, {2: (d.restart_pc, 12, 0xc, 0, 0, 0, 0, 0)}, (2,))
+write("trace_restart_window.txt", "Core 2 restarts late, after the restart window has run out", "pass", gen.lines)
+gen, d, setpc = minority()
+restart_rows(gen, setpc + 6, d.restart_pc, cores=(0, 1))
+write("trace_restart_alone_early.txt", "Two cores accepted without the third inside the restart window",
+      "fail all three expected together", gen.lines)
+gen, d, setpc = minority()
+restart_rows(gen, setpc + 1, d.restart_pc)
+write("trace_restart_before_wait.txt", "Records accepted in the last cycle of a recovery",
+      "fail before the restart wait", gen.lines)
+print("written")
