@@ -35,6 +35,7 @@ PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_r
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))
 $(eval $(call stamp_rule,tools,tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp_rule,route_repair,tools/route_repair.tcl))
 
 include tools/tools.mk
 include tools/views.mk
@@ -97,6 +98,11 @@ check-floorplan-bad: $(PLACE_DEF)
 
 check-trace:
 	$(PYTHON) scripts/check_trace_cases.py
+
+# Respin (a) runs on a patched copy of the RTL
+.PHONY: bench-respin
+bench-respin:
+	bash scripts/bench_respin.sh patched
 
 model:
 	$(MAKE) -C model THREADS=$(THREADS)

@@ -66,7 +66,7 @@ export GRT_CAP_MARGIN  = 40
 # Detailed route
 # ------------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route.tcl
+export POST_DETAIL_ROUTE_TCL       ?= $(FLOW_DIR)/route.tcl
 export POST_FILLCELL_TCL            = $(FLOW_DIR)/fill_cells.tcl
 
 # ------------------------------------------------------------------------------

@@ -314,19 +314,48 @@ foreach group [cluster $leaves [expr {round(600.0 * $dbu)}]] {
   incr count
 }
 
-# One port buffer beside the pin drives the branches.
+# Band buffers
+# One trunk from the north edge to every branch spans the whole height, and
+# left 2.7 ns of slew at the slow corner. Each lane band's branches therefore
+# hang on a buffer of their own, and the trunk only reaches the three.
+set core_box [$block getCoreArea]
+set band_h   [expr {[$core_box dy] / 3}]
+set banded   {0 {} 1 {} 2 {}}
+foreach iterm $branches {
+  lassign [location [$iterm getInst]] x y
+  set band [expr {min(2, max(0, ($y - [$core_box yMin]) / $band_h))}]
+  dict lappend banded $band $iterm
+}
+set bands {}
+foreach band {0 1 2} {
+  if {[llength [dict get $banded $band]] > 0} {
+    lappend bands [drive_group $block [$db findMaster sky130_fd_sc_hd__buf_8] "scan_en_band_$band" \
+      [dict get $banded $band]]
+  }
+}
+
+# One port buffer beside the pin drives the bands.
 set pin_box [lindex [[lindex [$scan_en_bterm getBPins] 0] getBoxes] 0]
 set root    [port_buffer $block [$db findMaster sky130_fd_sc_hd__buf_8] scan_en_root \
   [list [$pin_box xMin] [expr {[$pin_box yMin] - round(10.0 * $dbu)}]]]
 [$root findITerm A] connect $root_net
 set trunk [odb::dbNet_create $block scan_en_trunk]
 [$root findITerm X] connect $trunk
-foreach iterm $branches {
+foreach iterm $bands {
   $iterm connect $trunk
 }
-utl::info FLW 43 [format "scan_en tree: %d branches, %d leaves, %d loads (%d inverted)." \
-  [llength $branches] [llength $leaves] \
+utl::info FLW 43 [format "scan_en tree: %d bands, %d branches, %d leaves, %d loads (%d inverted)." \
+  [llength $bands] [llength $branches] [llength $leaves] \
   [expr {[llength [dict get $sinks 0]] + [llength [dict get $sinks 1]]}] [llength [dict get $sinks 1]]]
+
+# Repeaters on the scan_en tree
+# The functional constraints hold scan_en at 0, and the timer then gives its
+# nets no slew, so no later repair would see them. They are repaired here
+# with the case analysis lifted, and with a margin for the routes to come.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports scan_en]
 
 global_connect
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
