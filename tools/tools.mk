@@ -48,6 +48,11 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
            SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NET) \
            NUM_CORES=$(THREADS)
 
+# After detailed routing, laypnr's own repair on extracted wires runs before
+# the flow's route hook. The hold margin there covers the fast corner's OCV.
+export POST_DETAIL_ROUTE_TCL := $(CURDIR)/tools/route_repair.tcl
+export ROUTED_HOLD_MARGIN    := 0.05
+
 $(PLACE_DEF): $(SYNTH_NET) $(STAMPS)/flow.sha
 	$(ORFS) place
 	mkdir -p $(dir $@)

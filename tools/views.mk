@@ -38,7 +38,7 @@ $(GRT_DEF): $(CTS_DEF)
 	$(STAGE_FLOW) do-5_1_grt
 	$(call keep_stage,5_1_grt,grt)
 
-$(ROUTE_DEF): $(GRT_DEF)
+$(ROUTE_DEF): $(GRT_DEF) $(STAMPS)/route_repair.sha
 	$(STAGE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(BUILD)/route
 	cp $(ORFS_RESULT)/5_route.odb $(BUILD)/route/vru.odb

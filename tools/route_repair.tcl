@@ -1,0 +1,24 @@
+# ==============================================================================
+# route_repair.tcl : repair on extracted wires after detailed routing
+# ==============================================================================
+
+# The detailed routes load some nets more than their global routes promised,
+# most of all in the crowded column along the middle macro row's west edge,
+# and move the clock leaf arrivals a little. A few nets then end over their
+# slew or capacitance limit and a few port paths short of hold. laypnr
+# repairs them on extracted wires and routes and extracts again after each
+# round: limits and setup on the slow rules, then hold on the fast ones.
+#
+# Every net is extracted exactly, because the selective extraction read a
+# net of that column 12% low and left it over its capacitance limit. The
+# case analysis on scan_en is lifted for the first repair, or its tree would
+# have no slew to repair.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -skip_hold \
+  -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact]
+set_case_analysis 0 [get_ports scan_en]
+
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]
+
+source [file join [file dirname [info script]] .. flow route.tcl]
