@@ -417,7 +417,7 @@ proc scan_loads {net} {
       lassign [scan_loads [[$inst findITerm X] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
-    } elseif {[regexp {__(inv_\d+|clkinv_\d+|bufinv_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(inv_\d+|clkinv_\d+|clkinvlp_\d+|bufinv_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
       lassign [scan_loads [[$inst findITerm Y] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
@@ -531,7 +531,7 @@ while {[llength $pending] > 0} {
     set master [[[$iterm getInst] getMaster] getName]
     if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm X] getNet]
-    } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
+    } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
     }
   }

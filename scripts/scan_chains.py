@@ -11,7 +11,7 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 PASS_CELL = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERT_CELL = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+INVERT_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
 FIRST_STAGE = re.compile(r"first_stage")
 

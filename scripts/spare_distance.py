@@ -29,7 +29,7 @@ KINDS = {
     "flop": re.compile(r"__s?df[a-z]*_\d+$"),
 }
 PHYSICAL = re.compile(r"__(decap|fill|tapvpwrvgnd|diode|lpflow_decapkapwr)\w*$")
-PASS_CELL = re.compile(r"__(buf|clkbuf|bufbuf|clkdlybuf\w*|dlygate\w*|inv|clkinv)_\d+$")
+PASS_CELL = re.compile(r"__(buf|clkbuf|bufbuf|clkdlybuf\w*|dlygate\w*|inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 
 failures = []
