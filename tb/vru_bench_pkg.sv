@@ -35,7 +35,8 @@ package vru_bench_pkg;
     FIELD_ST_MASK,
     FIELD_OLD,
     FIELD_IO,
-    FIELD_REGISTER
+    FIELD_REGISTER,
+    FIELD_OLD_INVERTED
   } field_t;
 
   typedef struct {
@@ -79,9 +80,10 @@ package vru_bench_pkg;
   longint      bench_cycle   = 0;
 
   // Registers that the program reads but never writes, and ALU instructions
-  // patched to read a given register
+  // patched to read or write a given register
   logic [31:0] reserved_registers = 32'h0;
   logic [4:0]  read_patch [logic [31:0]];
+  logic [4:0]  write_patch [logic [31:0]];
 
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;
@@ -234,6 +236,8 @@ package vru_bench_pkg;
       rd        = hash[4:0];
       while (reserved_registers[rd])
         rd = rd + 5'd3;
+      if (write_patch.exists(pc))
+        rd = write_patch[pc];
       source1   = read_register(hash[9:5]);
       source2   = read_register(hash[14:10]);
       immediate = {{18{hash[31]}}, hash[31:18]};
@@ -439,6 +443,14 @@ package vru_bench_pkg;
           if (clean.io)
             return 0;
           shown.io = 1'b1;
+        end
+
+        // Every bit of a register record's old value, so that the undo walk
+        // leaves this core's shadow register the complement of the others'
+        FIELD_OLD_INVERTED: begin
+          if (record_type(clean) != 1)
+            return 0;
+          shown.old = ~clean.old;
         end
         default: return 0;
       endcase

@@ -302,6 +302,10 @@ module vru_tb;
   lane_model    lanes [3];
   bit           resync_dropped  = 0;
 
+  // Bits of the register vote in which the two cores other than k alone
+  // held a one, so that their AND term decided the bit
+  logic [31:0]  pair_ones [3];
+
   // Held I/O store of respin (a)
   bit           respin_a        = 0;
   longint       io_first        = -1;
@@ -350,6 +354,7 @@ module vru_tb;
       previous_taken[k] = 0;
       controls[k].reset();
       lanes[k].reset();
+      pair_ones[k]      = 32'h0;
     end
   endfunction
 
@@ -739,6 +744,7 @@ module vru_tb;
       lanes[k].start_commands(!escalated);
     if (kind == KIND_ROLLBACK) begin
       vote_shadows(lanes, voted, decided);
+      count_vote_pairs();
       for (int k = 0; k < 3; k++) begin
         lanes[k].expect_undo(lanes[k]);
         for (int r = 1; r < 32; r++)
@@ -757,6 +763,18 @@ module vru_tb;
     lanes[minority].expect_redo(lanes[majority], resync_dropped);
     if (!lanes[majority].known)
       lanes[minority].checked = 0;
+  endfunction
+
+  function automatic void count_vote_pairs();
+    logic [31:0] values [3][32];
+    bit          known [3];
+    for (int k = 0; k < 3; k++)
+      known[k] = lanes[k].undone_shadow(values[k]);
+    if (!(known[0] && known[1] && known[2]))
+      return;
+    for (int r = 1; r < 32; r++)
+      for (int k = 0; k < 3; k++)
+        pair_ones[k] = pair_ones[k] | (values[(k + 1) % 3][r] & values[(k + 2) % 3][r] & ~values[k][r]);
   endfunction
 
   // Logs, shadows and newest records as a recovery leaves them
@@ -1596,6 +1614,7 @@ module vru_tb;
     place_program(placement);
     patch.delete();
     read_patch.delete();
+    write_patch.delete();
     reserved_registers = 32'h0;
     io_store_rate      = 0;
   endfunction

@@ -1035,13 +1035,100 @@ task automatic wait_window(input int expiries);
   end
 endtask
 
+// ALU instructions from the record presented next, each writing one of the
+// given registers
+task automatic patch_writes(input logic [4:0] targets [3], input int number);
+  for (int tries = 0; tries < 8; tries++) begin
+    if (code_index(reference.pc) + number < CODE_WORDS - 1) begin
+      for (int i = 0; i < number; i++) begin
+        patch[reference.pc + 4 * i]       = KIND_ALU;
+        write_patch[reference.pc + 4 * i] = targets[i];
+      end
+      return;
+    end
+    tick();
+  end
+endtask
+
+// All 31 registers of every core against the reference
+task automatic expect_registers(input string label);
+  int differences;
+  differences = 0;
+  for (int k = 0; k < 3; k++)
+    for (int r = 1; r < 32; r++)
+      if (machines[k].regs[r] !== reference.regs[r]) begin
+        if (differences < 4)
+          fail($sformatf("%s: core %0d x%0d is %08x, reference %08x", label, k, r, machines[k].regs[r],
+                         reference.regs[r]));
+        differences++;
+      end
+endtask
+
+// Register in the range low to high for the inverted old value of core k.
+// One that no record has written since the checkpoint is preferred, so that
+// the undo walk leaves the inverted value in k's shadow, and among those the
+// one with the most ones that the AND term of the other two cores has not
+// yet decided alone.
+function automatic logic [4:0] vote_target(input int k, input int low, input int high,
+                                           input logic [31:0] taken);
+  logic [31:0] written;
+  logic [4:0]  best;
+  int          best_ones;
+  int          ones;
+  written = 32'h0;
+  foreach (lanes[0].entries[i])
+    if (record_type(lanes[0].entries[i]) == 1)
+      written[lanes[0].entries[i].rd] = 1'b1;
+  best      = 5'(low);
+  best_ones = -1;
+  for (int r = low; r <= high; r++) begin
+    if (taken[r] || reserved_registers[r])
+      continue;
+    ones = written[r] ? 0 : $countones(reference.regs[r] & ~pair_ones[k]);
+    if (ones > best_ones) begin
+      best      = 5'(r);
+      best_ones = ones;
+    end
+  end
+  return best;
+endfunction
+
+function automatic bit vote_pairs_done();
+  return pair_ones[0] == '1 && pair_ones[1] == '1 && pair_ones[2] == '1;
+endfunction
+
+// Three records in a row, each writing its own register, with every bit of
+// the old value inverted in core 0 on the first, core 1 on the second and
+// core 2 on the third. The three-way split gives a full rollback whose
+// register vote must take each core's register from the other two.
+task automatic invert_old_values(input int low, input int high);
+  logic [4:0]  targets [3];
+  logic [31:0] taken;
+  string       label;
+  wait_count(6);
+  taken = 32'h0;
+  for (int k = 0; k < 3; k++) begin
+    targets[k]        = vote_target(k, low, high, taken);
+    taken[targets[k]] = 1'b1;
+  end
+  label = $sformatf("old values of x%0d, x%0d, x%0d inverted", targets[0], targets[1], targets[2]);
+  patch_writes(targets, 3);
+  for (int k = 0; k < 3; k++)
+    inject(k, FIELD_OLD_INVERTED, 0);
+  wait_recovery();
+  expect_registers(label);
+  expect_unanimous(label);
+endtask
+
 // ============================================================================
 // Register upsets that no log entry covers
 // ============================================================================
 
 task automatic test_register_upsets();
   logic [4:0] sources [3];
+  logic [4:0] targets [3];
   int         bits [3];
+  int         rounds;
 
   io_store_rate      = 0;
   reserved_registers = 32'h0000_0702;
@@ -1103,6 +1190,41 @@ task automatic test_register_upsets();
   expect_unanimous("three old values of x1");
   tick(200);
   checkpoint("three old values of x1");
+
+  // Minority resync of each core in turn, with an upset in x24 to x26 that
+  // no record wrote and an inverted old value of x29 to x31 in the last
+  // record of the interval. Only the register copy repairs both.
+  for (int k = 0; k < 3; k++) begin
+    wait_count(length_open - 1);
+    upset_unwritten(k, 5'(24 + k), 7 + 9 * k);
+    sources = '{5'(24 + k), 5'd0, 5'd0};
+    targets = '{5'(29 + k), 5'd0, 5'd0};
+    patch_reads(sources, 1);
+    patch_writes(targets, 1);
+    inject(k, FIELD_OLD_INVERTED, 0);
+    wait_recovery();
+    expect_totals(2 + k, 4, $sformatf("resync of core %0d in x%0d and x%0d", k, 24 + k, 29 + k));
+    expect_registers($sformatf("resync of core %0d in x%0d and x%0d", k, 24 + k, 29 + k));
+    expect_unanimous($sformatf("resync of core %0d in x%0d and x%0d", k, 24 + k, 29 + k));
+  end
+  checkpoint("register copy of x24 to x31");
+
+  // Full rollbacks with inverted old values, alternately in x24 to x31 and
+  // in x2 to x23, until each AND term of the vote has decided every bit
+  rounds = 0;
+  while (rounds < 2 || (rounds < 12 && !vote_pairs_done())) begin
+    if (rounds % 2 == 0)
+      invert_old_values(24, 31);
+    else
+      invert_old_values(2, 23);
+    rounds++;
+  end
+  for (int k = 0; k < 3; k++)
+    if (pair_ones[k] != '1)
+      fail($sformatf("the vote never took bits %08x from cores %0d and %0d alone", ~pair_ones[k],
+                     (k + 1) % 3, (k + 2) % 3));
+  expect_totals(4, 4 + rounds, "inverted old values");
+  checkpoint("inverted old values");
 endtask
 
 // ============================================================================
