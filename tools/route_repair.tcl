@@ -10,13 +10,9 @@
 # round: limits and setup on the slow rules, then hold on the fast ones.
 #
 # Every net is extracted exactly, because the selective extraction read a
-# net of that column 12% low and left it over its capacitance limit. The
-# case analysis on scan_en is lifted for the first repair, or its tree would
-# have no slew to repair.
-unset_case_analysis [get_ports scan_en]
+# net of that column 12% low and left it over its capacitance limit.
 repair_routed_timing -skip_hold \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact]
-set_case_analysis 0 [get_ports scan_en]
 
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]
