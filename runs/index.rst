@@ -30,6 +30,11 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 10   contacts dropped      sign-off      not read   not read  not read   2,231     not run  379,429     first_full_pass.rst
 11   contact pads kept     sign-off      0.862      0         0.092      2,231     0        379,429     first_full_pass.rst
 12   SIGNOFF PASS          sign-off      0.862      0         0.092      2,231     0        379,429     first_full_pass.rst
+13   review fixes          sign-off (3)  0.705      0         -0.014     5,957     0        384,050     review_fixes.rst
+14   repair after routing  sign-off (4)  0.916      0         0.101      not read  not run  not read    review_fixes.rst
+15   scan_en repeaters     sign-off (4)  1.106      0         0.041      6,112     not run  not read    review_fixes.rst
+16   whole run on 15       sign-off      1.106      0         0.041      6,112     0        381,050     review_fixes.rst
+17   SIGNOFF PASS          sign-off      1.106      0         0.041      6,112     0        381,050     review_fixes.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -38,3 +43,7 @@ path has more slack than that.
 
 (2) All in the rule ct.1_b (contact length), fixed in run 11 by the contact
 step of the final stage (first_full_pass.rst, section 3.1).
+
+(3) The physical checks only, while the bench was being changed.
+
+(4) The slack and electrical checks only.

@@ -16,32 +16,32 @@ for a later metal-only respin.
 ## Status
 
 The block has been taken from RTL to a routed GDS and through the whole
-sign-off command. Run 12, a whole run on the layout of commit 144a204 with the
-pending list as committed, gave **SIGNOFF PASS** (30 checks passed, 4 not
-applicable). `signoff/pending` keeps one project item, the global router's
-overflow against its adjusted capacity. The RTL is frozen at commit d1de6c6,
-with the outline given in the specification (section 12.1); later RTL
-changes need a reason from a report, a review or a failing test. The table
-gives each target of the specification against the latest measured figure
-and the run that gave it (`runs/`).
+sign-off command. The RTL was frozen at commit d1de6c6 and changed once
+since, at commit 6b22948, for the review cases DR-10 to DR-15
+(`doc/design_review.rst`), keeping the frozen outline. Run 17, a whole run
+on the layout of commit 3f3111f with the bench of commit c687302, gave
+**SIGNOFF PASS** (29 checks passed, 5 not applicable). `signoff/pending` keeps one project item, the global router's
+overflow against its adjusted capacity. The table gives each target of the
+specification against the latest measured figure and the run that gave it
+(`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, sign-off run 9 |
-| Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 9 |
-| Minority resync, full interval of 128 | within 560 cycles | 301 cycles | bench `+test=escalation`, sign-off run 9 |
-| Full rollback, full interval of 128 | within 270 cycles | 140 cycles | bench `+test=escalation`, sign-off run 9 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.862 ns func, +3.254 ns shift | sign-off runs 9 and 11 |
-| Hold, ff and all corners, 50 ps | no violation | +0.092 ns | sign-off runs 9 and 11 |
-| Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 9 |
-| Stall slack kept for the respin | 1.0 ns | 1.939 ns | `make stall-slack` on run 9 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.6% placed | sign-off run 9 |
-| Size | about 32,000 cells | 23,556 synthesized, 32,559 placed with spares, taps excluded | sign-off run 9 |
-| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 9 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.36%, worst 97.8 um (buffer) | `make spares` on run 9 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 9, `scripts/check_floorplan.tcl` |
-| DRC and LVS | clean | clean (10 contact markers of run 9 fixed) | sign-off runs 11 and 12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | sign-off run 12 |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, sign-off run 17 |
+| Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 17 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | bench `+test=escalation`, sign-off run 17 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles, with the register vote | bench `+test=escalation`, sign-off run 17 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +1.106 ns func, +4.965 ns shift | sign-off run 17 |
+| Hold, ff and all corners, 50 ps | no violation | +0.041 ns (ff), +0.260 ns (ss) | sign-off run 17 |
+| Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 17 |
+| Stall slack kept for the respin | 1.0 ns | 2.099 ns | `make stall-slack` on run 17 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.6% placed | floorplan step and `scripts/check_floorplan.tcl`, run 17 |
+| Size | about 32,000 cells | 24,172 synthesized, 31,471 logic cells and 1,356 spares placed | sign-off run 17, `make spares` |
+| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 17 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 93.8 um (flop) | `make spares` on run 17 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 17, `scripts/check_floorplan.tcl` |
+| DRC and LVS | clean | clean (0 markers; LVS 0 opens, 0 shorts) | sign-off run 17 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | sign-off run 17 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
@@ -77,7 +77,9 @@ package `rumur`).
 
 The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the reference
-model against the bench transcripts, synthesis with its equivalence proof,
+model against the bench transcripts, the respin (a) bench run on the patched
+RTL (and on the base RTL, where it must fail), synthesis with its equivalence
+proof,
 the flow through placement with the placed-design, floorplan and scan checks,
 the four-state reset check and an early sign-off run on the placed layout.
 Each of the project's own checks is also run once on a bad input that it must
@@ -89,6 +91,7 @@ reject.
 | `make place` | placed database and DEF in `build/vru/place/` |
 | `make eq` | equivalence proof of the netlist against the RTL |
 | `make bench` | sign-off's design and bench checks |
+| `make bench-respin` | the respin (a) bench run on a patched copy of the RTL |
 | `make model` | Murphi model checks (outside CI, about 3 minutes) |
 | `make picture` | PNG of the placed layout |
 | `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
