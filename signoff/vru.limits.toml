@@ -106,3 +106,10 @@ max = 560
 figure = "full_rollback_cycles_at_256"
 value = "bench_full_rollback_cycles * 256 / bench_log_depth"
 max = 270
+
+# Outline fixed at RTL freeze: 46% utilization at 1.3:1 gives a core of
+# 1,860.24 x 2,418.08 um and a die of 1,880.48 x 2,439.84 um (4.588 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 4500000
+max = 4680000
