@@ -44,12 +44,10 @@ $(ROUTE_DEF): $(GRT_DEF) $(STAMPS)/route_repair.sha
 	cp $(ORFS_RESULT)/5_route.odb $(BUILD)/route/vru.odb
 	cp $(ORFS_RESULT)/5_route.def $@
 
-CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-
-# The contact fix edits the final DEF, from which the GDS is streamed
-$(FINAL_DEF): $(ROUTE_DEF) flow/eco_contacts.py
+# The GDS is streamed from the final database's DEF, and every view below
+# is written from that database
+$(FINAL_DEF): $(ROUTE_DEF)
 	$(STAGE_FLOW) do-finish
-	python3 flow/eco_contacts.py $(ORFS_RESULT)/6_final.def $(CELL_LEF) > $(BUILD)/eco_contacts.log
 	$(STAGE_FLOW) $(STREAM_LYT) do-gds
 	$(call keep_stage,6_final,final)
 	cp $(ORFS_RESULT)/6_final.gds $(BUILD)/final/vru.gds
