@@ -770,19 +770,23 @@ east, the address and type macro, the new value macro and the old value
 macro. Soft blockages keep the placer out of the gaps between macros.
 
 In R0 the port 0 (write) pins of the macro lie on its bottom edge and the
-port 1 (read) pins on its top edge. The rows are flipped so that each write
-side faces its lane's logic channel and each read side faces a channel
-toward the sequencer in the middle band. The following table gives the rows
-from north to south, with four horizontal channels of 282 to 299 um between
-and beside them.
+lower part of its west edge, and the port 1 (read) pins on its top edge and
+east edge. The north row is flipped so that its write side faces the lane 0
+channel at the north edge and its read side faces the channel toward the
+sequencer. The middle row is flipped too. In R0 its write pins met the
+sequencer, the stall control and the south end of the strip at one corner,
+where global routing overflowed, and flipped they lie on the north side of
+the row, away from that corner (run record runs/congestion_floorplan.rst).
+The following table gives the rows from north to south, with four horizontal
+channels of 282 to 299 um between and beside them.
 
 =====  ===========  ===========  ==============================  ================================
 Row    Position     Orientation  Write pins face                 Read pins face
 =====  ===========  ===========  ==============================  ================================
 0      south side   MX           north, lane 0 channel           south, channel between rows 0
        of band 0                                                 and 1
-1      north side   R0           south, lane 1 channel           north, channel between rows 0
-       of band 1                                                 and 1
+1      north side   MX           north, channel between rows 0   south, lane 1 channel
+       of band 1                 and 1
 2      north side   R0           south, lane 2 channel at the    north, lane 1 channel
        of band 2                 south edge
 =====  ===========  ===========  ==============================  ================================

@@ -32,6 +32,12 @@ export ADDITIONAL_LEFS = $(MACRO_VIEWS)/$(SRAM_NAME).lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/$(SRAM_NAME).lib
 export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 
+# The cell LEF is a run-time copy too: it lists the contact of the set
+# flops' SET_B pin that the kit's LEF leaves out, so that the router keeps
+# its own contacts clear of it. The override keeps the platform's setting
+# from replacing it.
+override export SC_LEF := $(MACRO_VIEWS)/sky130_fd_sc_hd_merged.lef
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
@@ -58,6 +64,11 @@ export FLOORPLAN_CORE_WIDTH_UM = 1860.24
 export FLOORPLAN_STRIP_MIN_UM = 220
 export FLOORPLAN_GAP_MAX_UM   = 60
 export FLOORPLAN_GAP_MIN_UM   = 40
+
+# Row orientations from north to south. The middle row is flipped like the
+# north one, so that its write pins leave the corner beside the sequencer
+# and face the channel north of it.
+export FLOORPLAN_ROW_ORIENTS  = MX MX R0
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/keep_cells.tcl
 export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl

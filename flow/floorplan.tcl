@@ -172,7 +172,10 @@ set row_bottom [dict create]
 dict set row_bottom 2 [macro_bottom [expr {$core_y0 + $channel_h}] $core_y0 $row_h $macro_h]
 dict set row_bottom 1 [macro_bottom [expr {$core_y0 + 2 * $channel_h + $macro_h}] $core_y0 $row_h $macro_h]
 dict set row_bottom 0 [macro_bottom [expr {$core_y0 + 3 * $channel_h + 2 * $macro_h}] $core_y0 $row_h $macro_h]
-set row_orient [dict create 0 MX 1 R0 2 R0]
+set row_orient [dict create]
+foreach lane {0 1 2} orient $::env(FLOORPLAN_ROW_ORIENTS) {
+  dict set row_orient $lane $orient
+}
 
 foreach lane {0 1 2} {
   set y [dict get $row_bottom $lane]

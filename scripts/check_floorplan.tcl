@@ -117,8 +117,8 @@ if {$wanted ne ""} {
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
-# Row 0 is flipped (write ports on top, facing the lane 0 channel); rows 1
-# and 2 keep their write ports at the bottom.
+# Rows 0 and 1 are flipped, with their write ports on top; row 2 keeps its
+# write ports at the bottom.
 set rows [dict create 0 {} 1 {} 2 {}]
 foreach inst $macros {
   if {![regexp {(?:u_log|lane\\?\[)(\d)(?:\\?\])?[./].*u_macro$} [$inst getName] -> lane]} {
@@ -128,7 +128,7 @@ foreach inst $macros {
   dict lappend rows $lane $inst
 }
 
-set allowed [dict create 0 {MX R180} 1 {R0 MY} 2 {R0 MY}]
+set allowed [dict create 0 {MX R180} 1 {MX R180} 2 {R0 MY}]
 set row_y   [dict create]
 foreach lane {0 1 2} {
   set row [dict get $rows $lane]
