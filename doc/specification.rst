@@ -799,10 +799,14 @@ west side of each macro, toward the strip.
 ------------------------------------
 
 The ``retK_valid``, ``retK_io`` and ``retK_stall`` pins of all three cores,
-nine in all, are placed together at the middle of the west edge, and the stall
-control is placed beside them. The other retire and restore pins of each core,
-the byte masks included, lie on the west edge within its band. The voter and
-the sequencer sit in the west strip of the middle band. The APB front end and
+nine in all, are placed together at the middle of the west edge. The stall
+control is left to the placer, which puts it beside the voter about 400 um
+north of these pins, where the stall path keeps 2.13 ns of slack (run 24,
+runs/congestion_floorplan.rst). Anchoring it beside the pins drew the
+signatures into the middle band and crowded the routes there. The other
+retire and restore pins of each core, the byte masks included, lie on the
+west edge within its band. The voter and the sequencer sit in the west strip
+of the middle band. The APB front end and
 the register file sit in the north-west corner, below the APB pins. The north
 edge holds the APB pins, ``clk`` above the west strip, ``pclk``, both resets,
 ``irq``, ``reset_req`` and the scan pins.
