@@ -39,8 +39,10 @@ APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift clock               20 MHz (50 ns) on both clock pins
 Resets                         ``rst_n`` (core domain), ``presetn`` (APB
                                domain), both active low
-Size after synthesis           24,299 cells at D = 256, nine SRAM macros
-                               among them (32,000 planned)
+Size after synthesis           24,172 standard cells and nine SRAM
+                               macros at D = 256 (run 24)
+Size placed and routed         31,640 cells and 1,582 spare cells, without
+                               taps and fill (run 24, section 1.1)
 =============================  ==========================================
 
 The RTL is partitioned into the units below, listed with a first estimate
@@ -61,8 +63,35 @@ Unit                       Instances  Function                                  
 
 The sum is about 17,000 cells. SRAMs, clock gates and synchronizers stand
 behind the wrappers ``vru_log_sram``, ``vru_clock_gate``, ``vru_sync`` and
-``vru_reset_sync``. The synthesized block holds 24,299 cells, and the
-outline is computed from its measured area (sections 11 and 12).
+``vru_reset_sync``. The outline is computed from the measured area of the
+synthesized block (sections 11 and 12).
+
+1.1 Size against the plan
+-------------------------
+
+The requirements estimated about 32,000 cells before any RTL existed. Trial
+synthesis chose D = 256 (section 11), and the corrected plan is the measured
+size below, from the routed layout of run 24. Taps (36,034) and fill and
+decap cells are not counted. The function is the one specified here, neither
+padded nor cut to meet the estimate.
+
+==============================================  ==========  =================
+Stage                                           Cells       Running total
+==============================================  ==========  =================
+synthesized standard cells                      24,172      24,172
+placed logic: flow buffers and tie cells under  +457        24,629
+the synthesis names, less removed inverters
+clock tree buffers and inverters                +752        25,381
+repair buffers (slew, capacitance, timing,      +6,075      31,456
+hold, ports and the scan enable tree)
+antenna diodes                                  +184        31,640
+spare cells (226 clusters of six, with ties)    +1,582      33,222
+==============================================  ==========  =================
+
+The placed and routed block therefore holds about 31,600 cells besides its
+spares, within 1.2% of the estimate, although synthesis gives only 24,172:
+the repair buffers alone add a quarter to the synthesized count. The nine
+SRAM macros come on top of every figure.
 
 2 Retirement and pipeline
 =========================

@@ -36,7 +36,7 @@ specification against the latest measured figure and the run that gave it
 | Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 17 |
 | Stall slack kept for the respin | 1.0 ns | 2.099 ns | `make stall-slack` on run 17 |
 | Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.6% placed | floorplan step and `scripts/check_floorplan.tcl`, run 17 |
-| Size | about 32,000 cells | 24,172 synthesized, 31,471 logic cells and 1,356 spares placed | sign-off run 17, `make spares` |
+| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed with the clock tree, repair buffers and antenna diodes; 1,582 spare cells (specification, section 1.1) | run 24 |
 | Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 17 |
 | Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 93.8 um (flop) | `make spares` on run 17 |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 17, `scripts/check_floorplan.tcl` |
