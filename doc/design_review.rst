@@ -161,4 +161,12 @@ of the runs will be recorded in the run records.
 |       |          | left the repeated record's write in      |                                        | restart at its PC. It passed on the base |         |
 |       |          | place.                                   |                                        | RTL up to the register vote of DR-10.    |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-
+| DR-16 | low      | A minority resync loads the reference's  | None in the base revision. The case    | No bench run reaches it. Found while     | open    |
+|       |          | newest record into the other majority    | needs two cores idle for a whole       | answering a mutant survivor              |         |
+|       |          | core. If that core then idles through an | interval, and it is raised for review  | (runs/mutant_survivors.rst, section 4).  |         |
+|       |          | agreed vote and sits in the majority of  | before any change.                     |                                          |         |
+|       |          | a later failed vote while one core runs  |                                        |                                          |         |
+|       |          | a whole interval alone, its dropped      |                                        |                                          |         |
+|       |          | newest record is undone although it was  |                                        |                                          |         |
+|       |          | agreed long before.                      |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+

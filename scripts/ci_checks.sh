@@ -67,6 +67,12 @@ run_signoff() {
 step signoff_function run_signoff build/signoff/ci_function --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
+# Internal claims on the RTL, and an RTL variant that breaks one
+# ------------------------------------------------------------------------------
+step bench_claims bash scripts/bench_claims.sh
+step_fails claims_bad_rtl "claim:" bash scripts/bench_claims.sh tests/cases/claims_resync_second_strike.patch +test=device
+
+# ------------------------------------------------------------------------------
 # Reference model against the bench transcript
 # ------------------------------------------------------------------------------
 step trace_checker_cases python3 scripts/check_trace_cases.py

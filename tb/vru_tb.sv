@@ -13,13 +13,14 @@ module vru_tb;
 
   real  period_ns = 13.333;
   logic clk       = 1'b0;
+  logic clk_held  = 1'b0;
   logic pclk      = 1'b0;
   logic rst_n     = 1'b0;
   logic presetn   = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk & ~clk_held;
   end
 
   // The APB clock starts at an offset that no multiple of the core period meets
@@ -1039,7 +1040,7 @@ module vru_tb;
 
     // Roll the reference back to the restart point
     dropped   = restart == position - 1;
-    in_closed = count == 0;
+    in_closed = counts[majority] == 0;
     for (int p = position - 1; p >= restart; p--) begin
       record_t r;
       r = history[p].record;
@@ -1064,8 +1065,13 @@ module vru_tb;
         for (int k = 0; k < 3; k++)
           crc[k] = CRC_INIT;
       end else begin
-        // Every lane takes the reference majority's running signature
-        set_counts(dropped ? count - 1 : count);
+        // Every lane takes the reference majority's running signature. The
+        // minority takes its count too, and a majority lane keeps its own.
+        counts[minority] = counts[majority];
+        for (int k = 0; k < 3; k++)
+          counts[k] = dropped ? counts[k] - 1 : counts[k];
+        count = (counts[0] > counts[1]) ? counts[0] : counts[1];
+        count = (counts[2] > count) ? counts[2] : count;
         signature[0] = dropped ? crc_prev[majority] : crc[majority];
         for (int k = 0; k < 3; k++) begin
           crc[k]      = signature[0];

@@ -474,6 +474,29 @@ task automatic test_ready();
   early_resync(2);
   tick(300);
   checkpoint("after the second reset request");
+
+  // Abort with commands held on the minority port, then a full rollback
+  // whose commands queue on every port behind pointers that the abort cleared
+  set_interval(32);
+  tick(100);
+  set_ready(READY_RANDOM);
+  controls[0].ready_mode = READY_LOW;
+  upset_last_record(0, FIELD_RESULT, 7);
+  wait_abort();
+  set_ready(READY_RANDOM);
+  wait_recovery();
+  set_ready(READY_ALWAYS);
+  expect_unanimous("full rollback with queued commands after an abort");
+
+  // The commands of a recovery after an abort are not checked one by one, so
+  // a resync with queued commands follows
+  set_ready(READY_RANDOM);
+  upset_last_record(1, FIELD_RESULT, 3);
+  wait_recovery();
+  set_ready(READY_ALWAYS);
+  expect_unanimous("resync with queued commands after an abort");
+  expect_totals(3, 1, "queued commands after an abort");
+  checkpoint("queues after an abort");
 endtask
 
 // ============================================================================
@@ -536,6 +559,49 @@ task automatic test_valid();
   end
   expect_totals(8, 0, "core behind");
   checkpoint("core behind");
+
+  // A core that alone presents the record at the interval length closes the
+  // interval for all three and is outvoted. The others' newest record is a
+  // call and the lone core's a branch, so the drop and the undo of the call
+  // must follow the reference majority's newest record alone.
+  for (int k = 0; k < 3; k++) begin
+    wait_count(length_open - 2);
+    patch_next(KIND_CALL);
+    tick();
+    step_alone(k, KIND_BRANCH);
+    wait_recovery();
+    tick(4);
+    hold_valid(0);
+    expect_unanimous($sformatf("core %0d alone at the interval length", k));
+  end
+  expect_totals(11, 0, "core alone at the interval length");
+
+  // Core 1 outvoted while core 0 is one record ahead in the open interval.
+  // Core 0 keeps its extra record and its pointers stay one ahead, so the
+  // resyncs of core 2 and core 0 that follow copy pointers that differ.
+  wait_count(40);
+  inject(1, FIELD_RESULT, 6);
+  wait_count(length_open - 1);
+  tick();
+  patch_next(KIND_STORE);
+  tick();
+  step_alone(0, KIND_BRANCH);
+  wait_recovery();
+  expect_lane_occupancy("with core 0 one record ahead");
+  hold_valid(0);
+  expect_unanimous("core 0 one record ahead");
+  for (int m = 2; m >= 0; m -= 2) begin
+    wait_count(20);
+    inject(m, FIELD_RESULT, 9 + m);
+    wait_recovery_start();
+    hold_valid(1);
+    wait_recovery();
+    expect_lane_occupancy($sformatf("after a resync of core %0d", m));
+    hold_valid(0);
+    expect_unanimous($sformatf("resync of core %0d with core 0's pointers ahead", m));
+  end
+  expect_totals(14, 0, "core 0 one record ahead");
+  checkpoint("core ahead");
 endtask
 
 // ============================================================================
@@ -616,6 +682,30 @@ task automatic test_resets();
   early_resync(2);
   tick(200);
   checkpoint("after rst_n in APB accesses");
+
+  // First access after rst_n, from rises at four pclk phases and starts in
+  // four pclk cycles. One that completes without an error was performed after
+  // the 15-cycle wait, which begins at the second clk edge after the rise,
+  // and its acknowledge then crossed two pclk flops.
+  for (int start = 0; start < 16; start++) begin
+    realtime risen;
+    realtime taken;
+    #3.1;
+    rst_n = 1'b0;
+    tick(12);
+    #(10.3 * (start % 4) + 1.1);
+    rst_n = 1'b1;
+    risen = $realtime;
+    #(40.0 * (start / 4) + 20.0);
+    apb_do(0, REG_ID, 32'h0);
+    taken = $realtime - 1.0 - risen;
+    if (apb_done && !apb_error && taken < 17.0 * period_ns + 80.0)
+      fail($sformatf("first read after rst_n completed %0.1f ns after the rise", taken));
+    tick(20);
+  end
+  early_resync(0);
+  tick(200);
+  checkpoint("first access after rst_n");
 
   // presetn alone in the access phase of a read; voting goes on
   votes = votes_model;
@@ -718,6 +808,21 @@ task automatic test_resets();
   early_resync(2);
   tick(300);
   checkpoint("test mode");
+
+  // rst_n in mid-traffic with clk stopped and the synchronizer bypassed, so
+  // that the reset alone must clear the record pipeline
+  tick(20);
+  @(negedge clk);
+  clk_held = 1'b1;
+  #20.0;
+  rst_n = 1'b0;
+  #150.0;
+  rst_n = 1'b1;
+  #20.0;
+  clk_held = 1'b0;
+  early_resync(0);
+  tick(300);
+  checkpoint("rst_n with clk stopped");
   test_mode = 1'b0;
   tick(2);
 
@@ -969,6 +1074,24 @@ endfunction
 task automatic expect_occupancy(input int value, input string label);
   apb_expect(REG_OCCUPANCY, {3'h0, 9'(value), 1'b0, 9'(value), 1'b0, 9'(value)}, 32'hFFFF_FFFF,
              $sformatf("OCCUPANCY %s", label));
+endtask
+
+// Each lane's own count, with retirement paused by the caller
+task automatic expect_lane_occupancy(input string label);
+  apb_expect(REG_OCCUPANCY, {3'h0, 9'(counts[2]), 1'b0, 9'(counts[1]), 1'b0, 9'(counts[0])}, 32'hFFFF_FFFF,
+             $sformatf("OCCUPANCY %s", label));
+endtask
+
+// Core k alone presents the record coming next, of the given kind, while the
+// two others skip the cycle. Every core then pauses.
+task automatic step_alone(input int k, input kind_t kind);
+  for (int j = 0; j < 3; j++)
+    controls[j].hold_valid_low = j != k;
+  controls[k].lagging = 1;
+  controls[k].mark_diverged();
+  patch_next(kind);
+  tick();
+  hold_valid(1);
 endtask
 
 // While the cores retire, a read falls anywhere in an interval, so the bound
