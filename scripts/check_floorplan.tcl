@@ -413,7 +413,7 @@ proc scan_loads {net} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend loads $inst
-    } elseif {[regexp {__(buf_\d+|clkbuf_\d+|bufbuf_\d+|dlygate\w+|dlymetal\w+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
+    } elseif {[regexp {__(buf_\d+|clkbuf_\d+|bufbuf_\d+|clkdlybuf\w+|dlygate\w+|dlymetal\w+|and2_\d+)$} [[$inst getMaster] getName]] && $pin eq "A"} {
       lassign [scan_loads [[$inst findITerm X] getNet]] more_loads more_ports
       set loads [concat $loads $more_loads]
       set ports [concat $ports $more_ports]
@@ -529,7 +529,7 @@ while {[llength $pending] > 0} {
     incr fanout
     if {[[$iterm getMTerm] getName] eq "SCE"} { incr enables }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+    if {[regexp {__(buf|clkbuf|bufbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm X] getNet]
     } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
