@@ -41,6 +41,7 @@ include tools/tools.mk
 include tools/views.mk
 include tools/checks.mk
 include scripts/checks.mk
+include eco/eco_bench.mk
 
 # ------------------------------------------------------------------------------
 # Implementation stages
@@ -99,11 +100,6 @@ check-floorplan-bad: $(PLACE_DEF)
 check-trace:
 	$(PYTHON) scripts/check_trace_cases.py
 
-# Respin (a) runs on a patched copy of the RTL
-.PHONY: bench-respin
-bench-respin:
-	bash scripts/bench_respin.sh patched
-
 model:
 	$(MAKE) -C model THREADS=$(THREADS)
 
@@ -119,9 +115,12 @@ picture: $(PLACE_DEF)
 # spare distance and the floorplan targets.
 .PHONY: signoff own-checks handoff
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_DEF) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vru || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/vru || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -19,6 +19,9 @@ and run on the RTL as it then stood. DR-10, DR-11 and DR-14 failed there and
 were fixed at their cause. DR-15 was already handled. DR-12 and DR-13 concern
 the respin changes, and their rules were written into the specification
 (section 15), with the base revision changed for DR-12.
+The respin bench later showed that the completion indication of the base
+handshake comes one pclk cycle before the master takes apb_pready, and
+respin (b) moves it (DR-9).
 
 2 Findings
 ==========
@@ -63,7 +66,14 @@ of the runs will be recorded in the run records.
 |       |          | repeated.                                | store that closed an interval before   | model checks that a device write is      |         |
 |       |          |                                          | that interval's vote failed into a     | repeated only in that base-revision      |         |
 |       |          |                                          | full rollback still runs again, and    | case, and never with the held I/O store  |         |
-|       |          |                                          | respin (a) removes this.               | of respin (a).                           |         |
+|       |          |                                          | respin (a) removes this.               | of respin (a). On the respin RTL,        |         |
+|       |          |                                          |                                        | +test=held_io and the held_positions run |         |
+|       |          |                                          |                                        | hold a store after the first record, in  |         |
+|       |          |                                          |                                        | mid-interval, at a count close and after |         |
+|       |          |                                          |                                        | a count close, each through a minority   |         |
+|       |          |                                          |                                        | resync and a full rollback, and expect   |         |
+|       |          |                                          |                                        | every device write once and none before  |         |
+|       |          |                                          |                                        | its vote. Both fail on the base RTL.     |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-5  | high     | A timeout of 1,024 cycles of ready held  | Each recovery is timed from its        | +test=ready holds ready low, and pulses  | run     |
 |       |          | low did not bound the sequences. A core  | decision, and one that passes its      | it once every 200 cycles, during a       |         |
@@ -97,13 +107,17 @@ of the runs will be recorded in the run records.
 |       |          |                                          |                                        | 97.8 um, at 3.30% of the cell area       |         |
 |       |          |                                          |                                        | (runs/first_full_pass.rst).              |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-9  | medium   | A clear-on-read flag cleared by the      | The flag clears only on the completion | +test=resets asserts presetn in the      | part    |
-|       |          | core-side read strobe was lost when      | indication from the pclk side, which   | access phase of a read, and at each step |         |
-|       |          | presetn cut the read short before        | the base handshake already carries.    | of the handshake, in the base revision.  |         |
-|       |          | apb_pready.                              |                                        | The respin bench, which asserts presetn  |         |
-|       |          |                                          |                                        | during a STATUS read and expects the     |         |
-|       |          |                                          |                                        | flag kept until a completed read, is     |         |
-|       |          |                                          |                                        | planned.                                 |         |
+| DR-9  | medium   | A clear-on-read flag cleared by the      | The flag clears only on the completion | +test=resets asserts presetn in the      | run     |
+|       |          | core-side read strobe was lost when      | indication from the pclk side. The     | access phase of a read, and at each step |         |
+|       |          | presetn cut the read short before        | base handshake raised it with          | of the handshake, in the base revision.  |         |
+|       |          | apb_pready.                              | apb_pready, one pclk cycle before the  | On the respin RTL the flag_table run     |         |
+|       |          |                                          | master takes it, and a presetn 133 to  | cuts a STATUS read with the flag set by  |         |
+|       |          |                                          | 153 ns into a STATUS read lost the     | presetn at 20 points 10 ns apart and     |         |
+|       |          |                                          | flag. Respin (b) sets done at the edge | expects the flag kept after every read   |         |
+|       |          |                                          | at which the master takes apb_pready.  | that the master did not complete. The    |         |
+|       |          |                                          |                                        | flag_resets run reads STATUS in the      |         |
+|       |          |                                          |                                        | first cycle after presetn and after      |         |
+|       |          |                                          |                                        | rst_n.                                   |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-10 | high     | After a minority resync, an upset        | After the undo walks a full rollback   | +test=recovery flips an unwritten        | run     |
 |       |          | flipped x8 of core 1, which the program  | writes registers 1 to 31 on all three  | register in one core after a resync, a   |         |
@@ -135,13 +149,14 @@ of the runs will be recorded in the run records.
 |       |          | the close, because the close needed      |                                        | the change. The respin's own sign-off is |         |
 |       |          | acceptance, and all cores hung.          |                                        | planned.                                 |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-13 | medium   | A clear-on-read flag cleared by the      | The flag clears on a completion only   | The respin bench runs the sequences of   | planned |
-|       |          | completion of a STATUS read lost an      | while a second flop records that the   | the specification's table in section     |         |
-|       |          | escalated rollback that was set after    | last access was a STATUS read that     | 15.2. Planned with respin (b).           |         |
-|       |          | the read had sampled the flag and before | returned the flag as 1. The flop is    |                                          |         |
-|       |          | its completion returned.                 | cleared by any other access and by     |                                          |         |
-|       |          |                                          | each new event (specification, section |                                          |         |
-|       |          |                                          | 15.2).                                 |                                          |         |
+| DR-13 | medium   | A clear-on-read flag cleared by the      | The flag clears on a completion only   | The flag_table run on the respin RTL     | run     |
+|       |          | completion of a STATUS read lost an      | while a second flop records that the   | starts a full rollback at 14 points      |         |
+|       |          | escalated rollback that was set after    | last access was a STATUS read that     | around a STATUS read, with the flag      |         |
+|       |          | the read had sampled the flag and before | returned the flag as 1. The flop is    | clear and with it set, and checks each   |         |
+|       |          | its completion returned.                 | written by every access and cleared by | row of the table in the specification,   |         |
+|       |          |                                          | each new event (specification, section | section 15.2. It fails on the base RTL   |         |
+|       |          |                                          | 15.2).                                 | and on a flag that clears on any         |         |
+|       |          |                                          |                                        | completion.                              |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-14 | high     | After a recovery the stalls waited for   | The recovery timer stops at the last   | +test=restart idles all cores in wfi for | run     |
 |       |          | three valid records. A core that never   | set-PC taken. The restart wait is      | 66,000 cycles after a resync and 5,000   |         |

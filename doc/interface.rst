@@ -195,6 +195,8 @@ Bits     Field   Access  Reset   Description
 ------------------
 
 The following table gives the fields of STATUS.
+Bit 8 belongs to respin (b) and reads zero in the base revision. RC marks a
+bit that a completed read clears.
 
 =======  =============  ======  =====  ==========================================================
 Bits     Field          Access  Reset  Description
@@ -208,7 +210,10 @@ Bits     Field          Access  Reset  Description
 [5:4]    STRIKE_COUNT   RO      0      strike count, 0 to 3
 [7:6]    LAST_MINORITY  RO      3      minority core of the last minority resync, 3 when none
                                        has run since reset
-[8]      unused         RO      0      reserved for respin (b), reads zero
+[8]      ESCALATED      RC      0      respin (b): set when a full rollback starts, and cleared
+                                       by the completion of a STATUS read that returned it as 1
+                                       unless a full rollback started after that read sampled it
+                                       (specification, section 15.2)
 [9]      ABORTED        RO      0      set when a recovery is aborted on its bound, cleared by the
                                        next vote that is not unanimous, whether it starts a
                                        recovery or raises ``reset_req``
@@ -371,8 +376,10 @@ The outcomes at the resets are as follows.
 * ``presetn`` asserted during an access. The access is abandoned, and its
   master must start it again. A write whose request had already crossed may
   or may not take effect in the core domain, so the master must not rely on
-  either. A read has no side effect. The completion indication is not
-  raised.
+  either. A read has no side effect. In the base revision the completion
+  indication can still be raised when ``presetn`` falls in the cycle in
+  which ``apb_pready`` is high. With respin (b) it is never raised, so a cut
+  read never clears the flag of STATUS bit 8.
 * First access after ``presetn`` rises. An access presented while the APB
   side is still held by its synchronized reset waits with ``apb_pready``
   low and is then performed normally. If the core side still holds the
@@ -448,3 +455,15 @@ independently, except that set PC waits for every port. The recovery bound
 goes on counting while ready is low. When the bound passes without every
 set-PC taken the command is withdrawn (section 3.2), and the abort follows the
 specification, section 7.4. An ``rst_n`` during the hold withdraws it at once.
+
+6.11 STATUS read while a full rollback starts
+---------------------------------------------
+
+With respin (b), a full rollback that starts before the core side performs a
+STATUS read is returned by that read, and its flag is cleared when the read
+completes. A full rollback that starts after the core side has performed the
+read, up to the cycle in which the completion reaches it, leaves the flag set,
+and the next STATUS read returns it. The core side performs the read 2
+``clk`` cycles after the ``pclk`` edge that takes the setup phase, and sees
+the completion 2 ``clk`` cycles after the edge at which the master takes
+``apb_pready``.

@@ -636,16 +636,23 @@ through two-flop synchronizers.
 2. The core side performs the access in one ``clk`` cycle, holds the read
    data and raises an acknowledge.
 3. The ``pclk`` side sees the acknowledge, drives ``apb_pready`` high for
-   one cycle with the read data and error flag, sets a ``done`` level and
-   drops the request.
+   one cycle with the read data and error flag, and drops the request. It
+   sets a ``done`` level in the same cycle in the base revision, and one
+   cycle later, at the edge at which the master takes ``apb_pready``, with
+   respin (b).
 4. The core side drops the acknowledge, and ``done`` falls when the ``pclk``
    side sees it low.
 
 The rising edge of the synchronized ``done`` is the completion indication.
-It tells the core domain that an access has completed on the APB side, and a
-``presetn`` that cuts an access short never raises it. The base revision
-carries it for the clear-on-read flag of respin (b). A new request is raised
-only after the acknowledge of the previous one has fallen.
+It tells the core domain that an access has completed on the APB side. The
+base revision carries it for the clear-on-read flag of respin (b). In the
+base revision ``done`` rises one ``pclk`` cycle before the master takes
+``apb_pready``, so a ``presetn`` in that cycle cuts short an access whose
+completion indication the core side still sees. With respin (b) an access
+cut short never raises it. A ``presetn`` within two ``clk`` periods after
+the master has taken ``apb_pready`` can then reset ``done`` before the core
+side sees it, and that completion is lost. A new request is raised only
+after the acknowledge of the previous one has fallen.
 
 Because the request and the acknowledge each cross two flops, an isolated
 access spends 4 ``pclk`` cycles in its access phase, and an access that
@@ -934,11 +941,14 @@ RTL, and leaves everything at li1 and below and the clock tree unchanged.
   pending vote or recovery. The change adds to both copies of the stall gate
   the term ``retK_valid & retK_io & (count_k /= 0 | pending)`` for each core,
   a few spare gates within the 1.0 ns kept on the stall path.
-* Respin (b) adds a sticky, clear-on-read flag for an escalated rollback.
-  STATUS bit 8 is reserved for it and reads zero. The escalation exists as a
-  net in the core domain. The flag may clear only on the completion
-  indication of section 9.3, because a read cut short by ``presetn`` must not
-  lose it.
+* Respin (b) adds a sticky, clear-on-read flag for an escalated rollback in
+  STATUS bit 8, which reads zero in the base revision. The flag is set by
+  the event that counts ROLLBACKS, so that every full rollback sets it,
+  one that follows an abort included. It may clear only on the completion
+  indication of section 9.3, because a read cut short by ``presetn`` must
+  not lose it, and the change sets ``done`` one ``pclk`` cycle later so
+  that the indication follows the completion on the bus. It takes about 15
+  spare gates and 2 spare flops.
 
 15.1 Held I/O store
 -------------------
@@ -951,6 +961,15 @@ a unanimous vote it is accepted in cycle 4 as the first record of the new
 interval, so the vote latency stays at 4. After a failed vote it stays held
 through the recovery, and the restart repeats no device write.
 
+The held term is combinational from ``retK_valid`` and ``retK_io`` and from
+registered flags only, like the other terms of section 8, so the store is
+stalled in the cycle in which it is presented. It is held wherever it falls
+in the interval: after the first record, in mid-interval, in the place of
+a count close, and in cycles 1 to 3 after a count close, where the open
+interval is empty and the pending term alone holds it. An I/O store that
+is the first record of an empty interval with no vote pending is accepted
+at once.
+
 Two other readings of the change fail, and the base rules exclude both. A
 stall on the pending flag alone lets the store be accepted in the cycle of
 its close, before the flag rises, so the device write leaves before its
@@ -962,14 +981,21 @@ the cycle of its close.
 15.2 Clear-on-read flag
 -----------------------
 
-With respin (b), the flag (STATUS bit 8) is set by each escalated rollback
-and stays set until a completed read has returned it as 1. A STATUS read is
-performed in the core domain some cycles before its completion indication
-returns (section 9.3), so an event can fall between the two. A second flop
-records that the last access performed was a STATUS read that returned the
-flag as 1. It is set by such a read, and cleared by any other access and by
-each new event. A completion indication clears the flag only while this
-flop is set, and clears the flop with it.
+With respin (b), the flag (STATUS bit 8) is set in the cycle after each
+full rollback starts, and stays set until a completed read has returned it
+as 1. A STATUS read is performed in the core domain some cycles before its
+completion indication returns (section 9.3), so an event can fall between
+the two. A second flop records that the last access performed was a STATUS
+read that returned the flag as 1. Every access writes it, and each new
+event clears it. A completion indication clears the flag only while this
+flop is set, and a new event in the same cycle wins. Both flops are reset
+by the synchronized ``rst_n`` at an edge of ``clk``, because the spare flops
+have no reset pin, and ``presetn`` leaves them unchanged.
+
+A ``presetn`` that resets ``done`` before the core side sees it loses the
+completion of a read that the master has taken (section 9.3). The flag then
+stays set and the next STATUS read returns it again, so an escalated
+rollback can be reported twice but is never lost.
 
 The following table gives the outcomes that the respin bench checks.
 
@@ -982,6 +1008,13 @@ STATUS read samples 1, event, read completes    set
 STATUS read samples 1, ``presetn`` cuts it      set
 short, any later access other than a STATUS
 read completes
+event, ``presetn`` with no access in flight,    clear, and the read returned 1
+STATUS read in the first cycle after it
+event, ``rst_n``, STATUS read in the first      clear, and the read returned 0
+cycle after it                                  or an error
+minority resync                                 unchanged
+write to STATUS, or a read outside the map      unchanged
+whose low address bits decode to STATUS
 ==============================================  ==============================
 
 16 Findings of the models

@@ -13,6 +13,12 @@ restart wait, ready and the APB side are left to the caller.  A recovery cut
 short on its bound is escalated by abort(), but the commands of the escalated
 rollback depend on how far the aborted one had gone, so they are not
 predicted and resynchronise() rebuilds the state from the commands seen.
+
+The respin changes are taken when named in respin.  With "a" an I/O store is
+accepted only once every record ahead of it is agreed, and the caller gives
+its close, which happens while the store is held, with close_held().  With
+"b" the unit keeps the clear-on-read flag of an escalated rollback, which
+access() and complete() read and clear as a STATUS read does.
 """
 
 import copy
@@ -383,12 +389,19 @@ class Decision:
 # The unit
 # ----------------------------------------------------------------------------
 
+RESPIN_CHANGES = ("a", "b")
+
+
 class VoterResyncUnit:
-    def __init__(self, depth=LOG_DEPTH, length_latch="first"):
+    def __init__(self, depth=LOG_DEPTH, length_latch="first", respin=()):
         if length_latch not in ("close", "first"):
             raise ValueError("length_latch must be close or first")
+        unknown = set(respin) - set(RESPIN_CHANGES)
+        if unknown:
+            raise ValueError("unknown respin change %s" % ",".join(sorted(unknown)))
         self.depth = depth
         self.length_latch = length_latch
+        self.respin = frozenset(respin)
         self.reset()
 
     def reset(self):
@@ -400,6 +413,8 @@ class VoterResyncUnit:
         self.strikes = 0
         self.reset_request = False
         self.recovery_snapshot = None
+        self.flag = False
+        self.flag_reported = False
 
     def write_interval(self, value):
         self.interval_register = max(16, min(self.depth // 2, value & 0xFFFF))
@@ -436,6 +451,8 @@ class VoterResyncUnit:
         kind = self.close_kind(records)
         if kind is not None and self.vote_pending:
             raise SequenceError("interval closed while a vote is pending")
+        if "a" in self.respin:
+            self._check_held(records)
 
         closed = None
         if kind == "io":
@@ -447,6 +464,27 @@ class VoterResyncUnit:
         if kind == "count":
             closed = self._close("count", cycle)
         return closed
+
+    def _check_held(self, records):
+        for core in sorted(records):
+            if records[core].kind != TYPE_IO_STORE:
+                continue
+            if self.vote_pending:
+                raise SequenceError("I/O store of core %d accepted while the vote of the interval ahead "
+                                    "of it is pending" % core)
+            if self.lanes[core].open_count != 0:
+                raise SequenceError("I/O store of core %d accepted with %d records ahead of it that "
+                                    "are not agreed" % (core, self.lanes[core].open_count))
+
+    def close_held(self, cycle=None):
+        """I/O close of a store that respin (a) holds: the store is not accepted."""
+        if "a" not in self.respin:
+            raise SequenceError("held I/O close without respin (a)")
+        if self.vote_pending:
+            raise SequenceError("held I/O close while a vote is pending")
+        if self.interval_empty():
+            raise SequenceError("held I/O close of an empty interval")
+        return self._close("io", cycle)
 
     def _close(self, kind, cycle):
         counts = [lane.open_count for lane in self.lanes]
@@ -600,6 +638,7 @@ class VoterResyncUnit:
         raise ModelGap("interval start PC missing on a core: %s" % starts)
 
     def _full_rollback(self, signatures, outcome):
+        self._escalated()
         decision = Decision(signatures, outcome, self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
         decision.restart_pc = self._restart_pc_vote()
@@ -651,6 +690,7 @@ class VoterResyncUnit:
             decision = self._raise_reset_request(signatures, "aborted")
             self.vote_pending = False
             return decision
+        self._escalated()
         decision = Decision(signatures, "aborted", self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
         decision.predicted = False
@@ -673,6 +713,26 @@ class VoterResyncUnit:
         self.pending_close = None
         self.recovery_snapshot = None
 
+    # ------------------------------------------------------------------------
+    # Clear-on-read flag of respin (b)
+    # ------------------------------------------------------------------------
+
+    def _escalated(self):
+        self.flag = True
+        self.flag_reported = False
+
+    def access(self, status_read):
+        """The core side performs an access; a STATUS read returns the flag."""
+        if "b" not in self.respin:
+            return False
+        self.flag_reported = status_read and self.flag
+        return self.flag if status_read else False
+
+    def complete(self):
+        """Completion indication of the access performed last."""
+        if self.flag_reported:
+            self.flag = False
+
     def snapshot(self):
         return {
             "interval_register": self.interval_register,
@@ -680,6 +740,7 @@ class VoterResyncUnit:
             "vote_pending": self.vote_pending,
             "strikes": self.strikes,
             "reset_request": self.reset_request,
+            "flag": self.flag,
             "lanes": [lane.snapshot() for lane in self.lanes],
         }
 

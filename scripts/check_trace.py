@@ -17,11 +17,25 @@ import vru_model as model  # noqa: E402
 DECISION_DELAY = 4
 BOUND_SLACK = 2
 
+# The first restore command of a recovery comes 3 cycles after its decision
+# at the earliest.
+COMMAND_DELAY = 3
+
 # The restart wait opens two cycles after the last set-PC is taken.  A core
 # may be accepted without the others only once the wait has run 8 cycles
 # past its first valid, so never before the tenth cycle.
 RESTART_FIRST = 2
 RESTART_ALONE = 10
+
+# With respin (a) a store held at its I/O close is accepted in the fourth
+# cycle after the close at the earliest, and the close comes at least one
+# cycle after the last record ahead of it.
+HELD_ACCEPT = 5
+
+# A STATUS read within this many cycles of a full rollback decision, or of a
+# reset of either domain, may or may not see it, so only its own value is
+# learnt from it.
+FLAG_MARGIN = 6
 
 EXIT_PASS = 0
 EXIT_MISMATCH = 1
@@ -45,9 +59,11 @@ FIELDS = {
     "CMD": ("cycle", "port", "op", "addr", "data", "mask"),
     "RST": ("cycle",),
     "LEN": ("cycle", "value"),
+    "STS": ("cycle", "start", "flag"),
+    "PRS": ("cycle",),
 }
 HEX_FIELDS = {"pc", "result", "st_addr", "st_data", "st_mask", "old", "addr", "data", "mask", "value"}
-LIMITS = {"core": 2, "port": 2, "rd": 31, "st_mask": 15, "io": 1, "op": 15, "mask": 15}
+LIMITS = {"core": 2, "port": 2, "rd": 31, "st_mask": 15, "io": 1, "op": 15, "mask": 15, "flag": 1}
 
 
 class Event:
@@ -140,8 +156,9 @@ class Recovery:
 
 
 class Checker:
-    def __init__(self, depth, verbose, length_latch="first"):
-        self.unit = model.VoterResyncUnit(depth, length_latch)
+    def __init__(self, depth, verbose, length_latch="first", respin=()):
+        self.unit = model.VoterResyncUnit(depth, length_latch, respin)
+        self.respin = self.unit.respin
         self.verbose = verbose
         self.records = 0
         self.closes = {"count": 0, "io": 0}
@@ -158,6 +175,13 @@ class Checker:
         self.restarts_alone = 0
         self.recovery_count = 0
         self.length_writes = []
+        self.last_accept = None
+        self.held_closes = 0
+        self.flag_events = []
+        self.flag_known = True
+        self.flag_compared = 0
+        self.last_status = None
+        self.last_reset = None
 
     def log(self, text):
         if self.verbose:
@@ -181,6 +205,8 @@ class Checker:
         self.actions[decision.action] += 1
         if decision.action == model.ACTION_RESET:
             return
+        if decision.action == model.ACTION_FULL:
+            self.flag_events.append(self.decision_cycle)
         self.recovery_count += 1
         self.recovery = Recovery(decision, self.decision_cycle, self.recovery_count)
 
@@ -221,6 +247,7 @@ class Checker:
             self.escalation = None
             self.log("escalated to reset request at about cycle %d" % abort_cycle)
             return
+        self.flag_events.append(abort_cycle)
         self.escalation = {
             "decision": decision,
             "window_end": abort_cycle + decision.bound + BOUND_SLACK,
@@ -282,6 +309,10 @@ class Checker:
             self.check_restart(cycle, records, batch[0].line_number)
         self.restart_pending = False
 
+        if "a" in self.respin:
+            self.held_store(cycle, records, batch[0].line_number)
+        self.last_accept = cycle
+
         try:
             close = self.unit.retire(records, cycle)
         except model.SequenceError as error:
@@ -291,6 +322,31 @@ class Checker:
             self.closes[close.kind] += 1
             self.decision_cycle = cycle + DECISION_DELAY
             self.log("cycle %d: %r" % (cycle, close))
+
+    def held_store(self, cycle, records, line_number):
+        """Respin (a): an I/O store accepted with records ahead of it was held
+        at an I/O close that the transcript does not show, and its vote must
+        have been unanimous."""
+        held = [core for core, record in records.items()
+                if record.kind == model.TYPE_IO_STORE and self.unit.lanes[core].open_count != 0]
+        if not held or self.unit.vote_pending:
+            return
+        if self.last_accept is not None and cycle - self.last_accept < HELD_ACCEPT:
+            raise Mismatch("I/O store of core %d accepted at cycle %d, %d cycles after the record ahead of "
+                           "it, before its vote (line %d)"
+                           % (held[0], cycle, cycle - self.last_accept, line_number))
+        self.close_held(cycle)
+        self.decide()
+        if self.recovery is not None or self.unit.reset_request:
+            raise Mismatch("I/O store of core %d accepted at cycle %d after a vote that failed (line %d)"
+                           % (held[0], cycle, line_number))
+
+    def close_held(self, decision_cycle):
+        close = self.unit.close_held(decision_cycle - DECISION_DELAY)
+        self.held_closes += 1
+        self.closes[close.kind] += 1
+        self.decision_cycle = decision_cycle
+        self.log("held I/O close, decided by cycle %d: %r" % (decision_cycle, close))
 
     def check_restart(self, cycle, records, line_number):
         if cycle < self.restart_cycle + RESTART_FIRST:
@@ -328,6 +384,12 @@ class Checker:
                 if len(escalation["set_pc"]) == len(model.CORES):
                     self.escalation_done()
             return
+
+        # Respin (a): a failed vote of a close made by a held I/O store
+        if (self.recovery is None and "a" in self.respin and not self.unit.vote_pending
+                and not self.unit.interval_empty() and not self.unit.reset_request):
+            self.close_held(event.cycle - COMMAND_DELAY)
+            self.decide()
 
         recovery = self.recovery
         if recovery is None:
@@ -367,7 +429,53 @@ class Checker:
         self.recovery = None
         self.escalation = None
         self.restart_pending = False
+        self.last_accept = None
+        self.flag_events = []
+        self.flag_known = True
+        self.last_reset = event.cycle
         self.log("cycle %d: reset" % event.cycle)
+
+    def on_status(self, event):
+        """Completed STATUS read of respin (b), compared where no rollback
+        decision or reset lies near it."""
+        if "b" not in self.respin:
+            return
+        self.decide_if_due(event.cycle)
+        if self.recovery is not None and event.cycle > self.recovery.window_end:
+            self.abort_recovery("STATUS read at cycle %d" % event.cycle)
+        while self.escalation is not None and event.cycle > self.escalation["window_end"]:
+            self.escalation_overrun()
+
+        near_event = any(event.start - FLAG_MARGIN <= cycle <= event.cycle + FLAG_MARGIN
+                         for cycle in self.flag_events)
+        near_reset = self.last_reset is not None and self.last_reset >= event.start - FLAG_MARGIN
+        self.last_status = event
+        if near_reset:
+            self.unit.flag = False
+            self.flag_known = True
+            return
+        if near_event:
+            # A read that returned 0 sampled ahead of the rollback, which sets the flag
+            self.unit.flag = not event.flag
+            self.unit.flag_reported = False
+            self.flag_known = not event.flag
+            return
+        if self.flag_known and event.flag != self.unit.flag:
+            raise Mismatch("STATUS read from cycle %d to %d returned the escalated-rollback flag as %d, "
+                           "the model holds %d (line %d)"
+                           % (event.start, event.cycle, event.flag, self.unit.flag, event.line_number))
+        if self.flag_known:
+            self.flag_compared += 1
+        self.unit.flag = bool(event.flag)
+        self.flag_known = True
+        self.unit.access(True)
+        self.unit.complete()
+
+    def on_apb_reset(self, event):
+        # presetn just after a completed read can drop its completion indication
+        status = self.last_status
+        if status is not None and status.flag and event.cycle - status.cycle <= FLAG_MARGIN:
+            self.flag_known = False
 
     def on_length(self, event):
         self.unit.write_interval(event.value)
@@ -398,6 +506,10 @@ class Checker:
                 self.on_reset(batch[0])
             elif kind == "LEN":
                 self.on_length(batch[0])
+            elif kind == "STS":
+                self.on_status(batch[0])
+            elif kind == "PRS":
+                self.on_apb_reset(batch[0])
         self.finish(events[-1].cycle)
 
     def summary(self):
@@ -414,6 +526,10 @@ class Checker:
             "commands     %d compared" % self.compared,
             "restarts     %d without every core, after the restart window" % self.restarts_alone,
         ]
+        if "a" in self.respin:
+            lines.append("held closes  %d, I/O stores held at their close" % self.held_closes)
+        if "b" in self.respin:
+            lines.append("flag reads   %d compared" % self.flag_compared)
         for item in self.not_compared:
             lines.append("not compared: " + item)
         return "\n".join(lines)
@@ -430,8 +546,13 @@ def main():
     parser.add_argument("--depth", type=int, default=model.LOG_DEPTH)
     parser.add_argument("--length-latch", choices=("close", "first"), default="first",
                         help="when a new interval length takes effect")
+    parser.add_argument("--respin", default="", metavar="a,b",
+                        help="respin changes of the RTL that made the transcript")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
+    respin = [change for change in arguments.respin.split(",") if change]
+    if set(respin) - set(model.RESPIN_CHANGES):
+        parser.error("--respin takes a comma-separated list of %s" % ", ".join(model.RESPIN_CHANGES))
 
     try:
         if arguments.transcript:
@@ -444,7 +565,7 @@ def main():
         print("TRACE CHECK FAIL: %s" % error)
         return EXIT_UNREADABLE
 
-    checker = Checker(arguments.depth, arguments.verbose, arguments.length_latch)
+    checker = Checker(arguments.depth, arguments.verbose, arguments.length_latch, respin)
     try:
         checker.run(events)
     except Mismatch as error:

@@ -31,19 +31,22 @@ if not cases:
 for path in cases:
     expected = None
     reason = ""
+    options = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("# expect:"):
                 words = line.split(":", 1)[1].strip().split(None, 1)
                 expected = words[0] if words else None
                 reason = words[1] if len(words) > 1 else ""
+            if line.startswith("# options:"):
+                options = line.split(":", 1)[1].split()
     if expected not in ("pass", "fail") or expected == "pass" and reason:
         print("%-40s FAIL: no '# expect: pass' or '# expect: fail [reason]' line"
               % os.path.basename(path))
         failures += 1
         continue
 
-    result = subprocess.run([sys.executable, checker, path], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, checker] + options + [path], capture_output=True, text=True)
     verdict = "pass" if result.returncode == 0 else "fail"
     verdicts = [line for line in result.stdout.splitlines() if line.startswith("TRACE CHECK")]
     last = verdicts[-1] if verdicts else "(no verdict line)"

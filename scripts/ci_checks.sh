@@ -79,10 +79,13 @@ step trace_checker_cases python3 scripts/check_trace_cases.py
 step trace_against_model bash scripts/bench_trace.sh
 
 # ------------------------------------------------------------------------------
-# Respin (a) bench on the patched RTL, and on the base RTL where it must fail
+# Respin bench on the patched copy of the respin, each change's runs on the
+# base RTL where they must fail, and the respin's transcripts
 # ------------------------------------------------------------------------------
-step respin_bench bash scripts/bench_respin.sh patched
-step_fails respin_bench_base_rtl "before the vote" bash scripts/bench_respin.sh base
+step respin_bench_ab bash scripts/bench_respin.sh ab
+step_fails respin_bench_a_base_rtl "before the vote" bash scripts/bench_respin.sh a base
+step_fails respin_bench_b_base_rtl "escalated-rollback flag" bash scripts/bench_respin.sh b base
+step respin_trace bash scripts/bench_trace.sh ab
 
 # ------------------------------------------------------------------------------
 # Synthesis, equivalence, flow through placement

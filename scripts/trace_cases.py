@@ -41,8 +41,8 @@ def acc(cycle, core, r):
     return "TRACE ACC %d %d %08x %d %08x %08x %08x %x %08x %d" % (cycle, core, *r)
 
 class Gen:
-    def __init__(self):
-        self.unit = model.VoterResyncUnit()
+    def __init__(self, respin=()):
+        self.unit = model.VoterResyncUnit(respin=respin)
         self.lines = ["TRACE RST 0", "TRACE LEN 2 00000010"]
         self.unit.write_interval(0x10)
         self.decision_cycle = None
@@ -98,9 +98,11 @@ def program(gen, prog, faults, skip=()):
         f = {core: fields for (cycle, core), fields in faults.items() if cycle == row[0]}
         gen.retire(row[0], rows_of(row, f))
 
-def write(name, title, expect, lines):
+def write(name, title, expect, lines, options=""):
     with open(os.path.join(ROOT, "tests", "cases", name), "w") as handle:
         handle.write("# %s\n# expect: %s\n" % (title, expect))
+        if options:
+            handle.write("# options: %s\n" % options)
         handle.write("# Written by scripts/trace_cases.py from the reference model\n")
         handle.write("\n".join(lines) + "\n")
 
@@ -311,4 +313,59 @@ gen, d, setpc = minority()
 restart_rows(gen, setpc + 1, d.restart_pc)
 write("trace_restart_before_wait.txt", "Records accepted in the last cycle of a recovery",
       "fail before the restart wait", gen.lines)
+# ---------------------------------------------------------------------------
+# Respin (a): the I/O store at 0x1010 is held at its close. A fault ahead of
+# it gives a minority resync that drops and repeats the record at 0x100c,
+# after which the store is held behind that record and leaves once its
+# one-record interval is agreed.
+STORE = BASE[4][1:]
+gen = Gen(respin=("a",))
+program(gen, [r for r in BASE if r[0] < 14], {(12, 2): {RESULT: 0x5}})
+gen.unit.close_held(14)
+d = gen.decide()
+assert d.action == model.ACTION_MINORITY and d.dropped_newest and d.restart_pc == 0x100c, d
+setpc = gen.commands(d, 14 + 4 + 3)
+gen.retire(setpc + 4, rows_of((0, 0x100c, 0, 0, 0, 0, 0, 0, 0)))
+gen.unit.close_held(setpc + 5)
+assert gen.decide().action == model.ACTION_NONE
+store_lines = len(gen.lines)
+gen.retire(setpc + 9, rows_of((0,) + STORE))
+for i, row in enumerate(r for r in BASE if r[0] > 14):
+    gen.retire(setpc + 10 + i, rows_of(row))
+held_lines = list(gen.lines)
+write("trace_held_io.txt", "Respin (a): I/O store held through a minority resync and then through its own vote",
+      "pass", held_lines, "--respin a")
+early = list(held_lines)
+for i in range(store_lines, store_lines + 3):
+    w = early[i].split(); w[2] = str(setpc + 5); early[i] = " ".join(w)
+write("trace_held_io_early.txt", "Respin (a): I/O store accepted in the cycle after the record ahead of it",
+      "fail before its vote", early, "--respin a")
+
+# Respin (a): an I/O store right after a count close waits for that vote
+PLAIN = [r if r[0] != 14 else (14, 0x1010, 3, 0x33, 0, 0, 0, 0, 0) for r in BASE]
+gen = Gen(respin=("a",))
+program(gen, PLAIN[:16], {})
+gen.retire(25 + 4, rows_of((0, 0x1050) + STORE[1:]))
+write("trace_held_io_after_close.txt", "Respin (a): I/O store after a count close, accepted at the decision",
+      "pass", gen.lines, "--respin a")
+in_vote = [l.replace("TRACE ACC 29 ", "TRACE ACC 27 ") for l in gen.lines]
+write("trace_held_io_in_vote.txt", "Respin (a): I/O store accepted while the vote of the count close pends",
+      "fail while the vote of the interval ahead of it is pending", in_vote, "--respin a")
+
+# ---------------------------------------------------------------------------
+# Respin (b): STATUS reads around a full rollback
+gen = Gen(respin=("b",))
+gen.lines.append("TRACE STS 20 8 0")
+program(gen, BASE, FULL_FAULTS)
+d = gen.decide()
+setpc = gen.commands(d, gen.decision_cycle + 3)
+restart_rows(gen, setpc + 4, 0x1014, rd=1, result=0x12)
+flag_lines = gen.lines + ["TRACE STS %d %d 1" % (setpc + 40, setpc + 28),
+                          "TRACE STS %d %d 0" % (setpc + 80, setpc + 68)]
+write("trace_flag_read.txt", "Respin (b): the flag set by a full rollback, read as 1 once and then as 0",
+      "pass", flag_lines, "--respin b")
+lost = list(flag_lines)
+lost[-2] = lost[-2][:-1] + "0"
+write("trace_flag_lost.txt", "Respin (b): a full rollback whose flag a STATUS read returns as 0",
+      "fail returned the escalated-rollback flag as 0", lost, "--respin b")
 print("written")

@@ -1,0 +1,31 @@
+# ==============================================================================
+# vru_respin_rtl.toml : function checks of the patched RTL of the respin
+# ==============================================================================
+# The design description is written with the patched copy by
+# scripts/bench_respin.sh REVISION. Only lock, design, bench and mutants are
+# run with it.
+
+include  = "signoff/vru.limits.toml"
+name     = "vru_respin_rtl-$revision"
+design   = "build/vru/respin/$revision/design.json"
+patience = 3
+
+[vars]
+revision = "ab"
+
+# ------------------------------------------------------------------------------
+# Log macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_en gates at the chain ends are added by the flow after synthesis"
