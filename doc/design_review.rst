@@ -185,3 +185,13 @@ of the runs will be recorded in the run records.
 |       |          | newest record is undone although it was  |                                        |                                          |         |
 |       |          | agreed long before.                      |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-17 | medium   | A minority resync that drops the         | None in the base revision. The         | Found by reading the RTL while the       | open    |
+|       |          | reference core's newest record while the | specification (section 7.1) assumes    | reference model was corrected. No bench  |         |
+|       |          | other majority core lags it by one       | both majority cores hold the dropped   | run reaches it, and it was not           |         |
+|       |          | record lowers that core's count by one   | record, and the models leave out cores | simulated.                               |         |
+|       |          | as well. With its open interval empty    | that lag each other (section 16).      |                                          |         |
+|       |          | the count wraps to 511 and its head      | Raised for review.                     |                                          |         |
+|       |          | falls behind its checkpoint; with        |                                        |                                          |         |
+|       |          | records, it drops one that is not the    |                                        |                                          |         |
+|       |          | dropped record.                          |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+

@@ -609,11 +609,18 @@ class VoterResyncUnit:
         lane_minority.checkpoint = lane_reference.checkpoint
         lane_minority.closed_count = lane_reference.closed_count
         lane_minority.open_count = lane_reference.open_count
-        lane_minority.crc = lane_reference.crc
-        lane_minority.crc_prev = lane_reference.crc_prev
         lane_minority.start_pc_closed = lane_reference.start_pc_closed
         lane_minority.start_pc_open = lane_reference.start_pc_open
         lane_minority.last = lane_reference.last
+
+        # Every lane takes the reference CRC, while core b keeps its own
+        # count. A core b that was a record ahead of a in the open interval
+        # stays ahead in count, yet signs the same records as a from here.
+        crc = lane_reference.crc
+        crc_prev = CRC_INIT if decision.dropped_newest else lane_reference.crc_prev
+        for lane in self.lanes:
+            lane.crc = crc
+            lane.crc_prev = crc_prev
 
         for lane in self.lanes:
             lane.agree()

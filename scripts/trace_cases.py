@@ -314,6 +314,69 @@ restart_rows(gen, setpc + 1, d.restart_pc)
 write("trace_restart_before_wait.txt", "Records accepted in the last cycle of a recovery",
       "fail before the restart wait", gen.lines)
 # ---------------------------------------------------------------------------
+# Minority resync of core 2 while core 1 is a branch ahead in O. Core 1 keeps
+# its own count but takes core 0's CRC, so the next interval closes on core
+# 1's 16th record and its vote is unanimous. A fault on core 2 in the record
+# after that close is voted out one interval later. The variants follow a
+# unit that leaves core 1 its own CRC, or loads core 1's count from core 0.
+BRANCH = (31, 0x1054, 0, 0, 0, 0, 0, 0, 0)
+
+def core_ahead(variant=None):
+    gen = Gen()
+    program(gen, BASE[:21], {(20, 2): {RESULT: 0xe66}})
+    gen.retire(31, rows_of(BRANCH), cores=(1,))
+    own_crc = gen.unit.lanes[1].crc
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.restart_pc == 0x1054, d
+    assert [lane.open_count for lane in gen.unit.lanes] == [1, 2, 1]
+    if variant == "own crc":
+        gen.unit.lanes[1].crc = own_crc
+    if variant == "count from a":
+        gen.unit.lanes[1].open_count = 1
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+
+    cycle = setpc + 4
+    rows = [BRANCH[1:]]
+    for i in range(1, 31):
+        rows.append((0x1054 + 4 * i, 13 + i % 8, 0x500 + i, 0, 0, 0, 0x500 + i - 8 if i > 8 else 0, 0))
+    faults = {14: {2: {RESULT: 0x5ff}}}
+    closes = []
+    for i, r in enumerate(rows):
+        if gen.unit.vote_pending and cycle >= gen.decision_cycle:
+            d = gen.decide()
+            if d.action != model.ACTION_NONE:
+                break
+        per = rows_of((cycle,) + r, faults.get(i))
+        close = gen.unit.pending_close
+        gen.retire(cycle, per)
+        if gen.unit.pending_close is not close:
+            closes.append((cycle, gen.unit.pending_close.counts))
+        cycle += 1
+    else:
+        d = gen.decide()
+    assert d.action != model.ACTION_NONE, d
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+    restart_rows(gen, setpc + 4, d.restart_pc)
+    return gen, d, closes
+
+gen, d, closes = core_ahead()
+assert d.action == model.ACTION_MINORITY and d.minority == 2, d
+assert [counts for cycle, counts in closes] == [[15, 16, 15], [16, 16, 16]], closes
+write("trace_resync_core_ahead.txt",
+      "Minority resync with core 1 a record ahead, then a close on core 1's count alone",
+      "pass", gen.lines)
+gen, d, closes = core_ahead("own crc")
+assert d.action == model.ACTION_FULL and closes[0][1] == [15, 16, 15], (d, closes)
+write("trace_resync_core_ahead_own_crc.txt",
+      "Minority resync after which core 1 keeps its own CRC and fails the next vote",
+      "fail command with no recovery due", gen.lines)
+gen, d, closes = core_ahead("count from a")
+assert d.action == model.ACTION_FULL and closes[0][1] == [16, 16, 16], (d, closes)
+write("trace_resync_core_ahead_late_close.txt",
+      "Minority resync that loads core 1's count from core 0, so the next close comes a record late",
+      "fail command with no recovery due", gen.lines)
+
+# ---------------------------------------------------------------------------
 # Respin (a): the I/O store at 0x1010 is held at its close. A fault ahead of
 # it gives a minority resync that drops and repeats the record at 0x100c,
 # after which the store is held behind that record and leaves once its
