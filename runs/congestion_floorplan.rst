@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Global route congestion and the macro rows
-=========================================
+==========================================
 
 1 Starting point
 ================

@@ -35,6 +35,14 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 15   scan_en repeaters     sign-off (4)  1.106      0         0.041      6,112     not run  not read    review_fixes.rst
 16   whole run on 15       sign-off      1.106      0         0.041      6,112     0        381,050     review_fixes.rst
 17   SIGNOFF PASS          sign-off      1.106      0         0.041      6,112     0        381,050     review_fixes.rst
+18   lane anchors          global route  stopped    stopped   stopped    73,575    not run  not read    congestion_floorplan.rst
+19   lane order anchors    global route  stopped    stopped   stopped    61,549    not run  not read    congestion_floorplan.rst
+20   middle row MX         global route  0.812      0         0.101      1,596     not run  not read    congestion_floorplan.rst
+21   20, stall anchored    global route  0.921      0         0.079      6,321     not run  not read    congestion_floorplan.rst
+22   middle row R180       global route  0.663      0         -0.020     3,814     not run  not read    congestion_floorplan.rst
+23   20, gaps of 40 um     global route  0.555      0         0.103      2,184     not run  not read    congestion_floorplan.rst
+24   20 to GDS, own LEF    sign-off (5)  0.971      0         0.096      1,596     0        not read    congestion_floorplan.rst
+25   clean make signoff    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -47,3 +55,7 @@ step of the final stage (first_full_pass.rst, section 3.1).
 (3) The physical checks only, while the bench was being changed.
 
 (4) The slack and electrical checks only.
+
+(5) The slack, electrical, clocks, routing, antenna, DRC and LVS checks
+only, on the layout of commit 9fecd81 with the cell LEF that lists the set
+flops' SET_B contact.

@@ -18,30 +18,35 @@ for a later metal-only respin.
 The block has been taken from RTL to a routed GDS and through the whole
 sign-off command. The RTL was frozen at commit d1de6c6 and changed once
 since, at commit 6b22948, for the review cases DR-10 to DR-15
-(`doc/design_review.rst`), keeping the frozen outline. Run 17, a whole run
-on the layout of commit 3f3111f with the bench of commit c687302, gave
-**SIGNOFF PASS** (29 checks passed, 5 not applicable). `signoff/pending` keeps one project item, the global router's
-overflow against its adjusted capacity. The table gives each target of the
-specification against the latest measured figure and the run that gave it
+(`doc/design_review.rst`), keeping the frozen outline. Run 25, `make
+signoff` on a clean checkout of commit 2f1d73f with `build/` empty, rebuilt
+the block to GDS and gave **SIGNOFF PASS** (29 checks passed, 5 not
+applicable), and every one of the project's own checks passed
+(`runs/clean_signoff.rst`). `signoff/pending` keeps one project item, the
+global router's overflow against its adjusted capacity, 1,596 after three
+attempts beyond the floorplan change that lowered it from 6,112
+(`runs/congestion_floorplan.rst`). The table gives each target of the
+specification against the measured figure and the run that gave it
 (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, sign-off run 17 |
-| Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 17 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | bench `+test=escalation`, sign-off run 17 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles, with the register vote | bench `+test=escalation`, sign-off run 17 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +1.106 ns func, +4.965 ns shift | sign-off run 17 |
-| Hold, ff and all corners, 50 ps | no violation | +0.041 ns (ff), +0.260 ns (ss) | sign-off run 17 |
-| Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 17 |
-| Stall slack kept for the respin | 1.0 ns | 2.099 ns | `make stall-slack` on run 17 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.6% placed | floorplan step and `scripts/check_floorplan.tcl`, run 17 |
-| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed with the clock tree, repair buffers and antenna diodes; 1,582 spare cells (specification, section 1.1) | run 24 |
-| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 17 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 93.8 um (flop) | `make spares` on run 17 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 17, `scripts/check_floorplan.tcl` |
-| DRC and LVS | clean | clean (0 markers; LVS 0 opens, 0 shorts) | sign-off run 17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | sign-off run 17 |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, sign-off run 25 |
+| Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 25 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | bench `+test=escalation`, sign-off run 25 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles, with the register vote | bench `+test=escalation`, sign-off run 25 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.971 ns func, +4.217 ns shift | sign-off run 25 |
+| Hold, ff and all corners, 50 ps | no violation | +0.096 ns (ff), +0.481 ns (ss) | sign-off run 25 |
+| Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 25 |
+| Stall slack kept for the respin | 1.0 ns | 2.134 ns | `make stall-slack` in run 25 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.7% placed | floorplan step and `scripts/check_floorplan.tcl`, run 25 |
+| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed with the clock tree, repair buffers and antenna diodes; 1,582 spare cells (specification, section 1.1) | run 24, layout equal to run 25 |
+| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 25 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 92.8 um (inverter) | `make spares` in run 25 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 25, `scripts/check_floorplan.tcl` |
+| DRC and LVS | clean | clean (0 markers; LVS 0 opens, 0 shorts) | sign-off run 25 |
+| Global route overflow | none before detailed routing (flow rule) | 1,596, open in `signoff/pending` | run 24, layout equal to run 25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | `make signoff`, run 25, commit 2f1d73f |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
