@@ -2,7 +2,7 @@
 # tools.mk : gatesyn, laypnr and eqcheck invocations
 # ==============================================================================
 
-THREADS   ?= 4
+THREADS   ?= 8
 LOG_DEPTH ?= 256
 BUILD     ?= build/vru
 STAMPS    ?= $(BUILD)/stamps
