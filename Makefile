@@ -5,7 +5,9 @@
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-THREADS   ?= 4
+# The layout repeats exactly at a fixed thread count; the signed-off layout
+# and the respin scripts' net names come from eight.
+THREADS   ?= 8
 LOG_DEPTH ?= 256
 BUILD     ?= build/vru
 STAMPS    ?= $(BUILD)/stamps
@@ -42,6 +44,9 @@ include tools/views.mk
 include tools/checks.mk
 include scripts/checks.mk
 include eco/eco_bench.mk
+include tools/eco.mk
+include eco/eco.mk
+include eco/respin_checks.mk
 
 # ------------------------------------------------------------------------------
 # Implementation stages
@@ -112,7 +117,8 @@ picture: $(PLACE_DEF)
 # ------------------------------------------------------------------------------
 # The whole sign-off run, then the project's own checks on the final layout:
 # scan shift through every chain, the unknown-after-reset simulation, the
-# spare distance and the floorplan targets.
+# spare distance and the floorplan targets. The respin revisions follow,
+# each built from the final database, proved, signed off and checked.
 .PHONY: signoff own-checks handoff
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -122,6 +128,8 @@ signoff: $(FINAL_DEF) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/vru || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) respin-eco || status=1; \
+	$(MAKE) respin-signoff || status=1; \
 	exit $$status
 
 own-checks: $(FINAL_DEF) views

@@ -1,0 +1,116 @@
+# ==============================================================================
+# respin_a.tcl : I/O store held until earlier records agree
+# ==============================================================================
+# ECO_DB=IN.odb ECO_OUT=DIR, run by the router on a routed database
+#
+# In the synthesized patched RTL the cones of the stall outputs and of the
+# accept copy differ from the base by one term for each core,
+# retK_valid & retK_io & (not_empty[k] | pending). It has the shape of the
+# stall gate's own store term retK_valid & retK_io & store_armed[k], and the
+# stall is monotone in store_armed, so each copy of the stall gate reads
+# store_armed[k] | not_empty[k] | pending in place of its armed flag. The
+# retire inputs keep their paths, and only flop outputs gain gates. Each
+# armed flag drives one gate of the stall cone besides the scan input of the
+# next flop in its chain, which keeps the flag.
+#
+#   Output              Spare  Function
+#   guard_n[k]          NOR2   ~(not_empty[k] | pending)
+#   guard[k]            INV    ~guard_n[k]
+#   accept_armed[k]     MUX2   store_armed[k] ? store_armed[k] : guard[k]
+#   pin_armed[k]        MUX2   pin_store_armed[k] ? pin_store_armed[k] : guard[k]
+#
+# 12 gates for the three cores, no flop. A MUX2 whose select also drives its
+# A1 input is an OR2.
+
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+set out $::env(ECO_OUT)
+file mkdir $out
+read_db $::env(ECO_DB)
+
+# ------------------------------------------------------------------------------
+# Routing settings of the flow
+# ------------------------------------------------------------------------------
+set_routing_layers -signal met1-met5 -clock met3-met5
+foreach layer {met1 met2 met3 met4 met5} adjustment {0.30 0.25 0.10 0.10 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Flags of the stall gate
+# ------------------------------------------------------------------------------
+proc flop {name k} {
+  return [format {u_stall_control.%s\[%d\]$_DFF_PP0_} $name $k]
+}
+
+# The one stall cone pin on an armed flag, apart from scan data
+proc cone_pin {register} {
+  set loads {}
+  foreach iterm [[pin_net $register Q] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    utl::error ECO 20 "$register drives [llength $loads] pins besides scan data, 1 expected."
+  }
+  return [lindex $loads 0]
+}
+
+set pending [pin_net {u_voter.pending$_DFF_PP0_} Q]
+
+# ------------------------------------------------------------------------------
+# Guard and accept copy
+# ------------------------------------------------------------------------------
+# Each guard and the accept copy's OR share the cluster nearest the flags,
+# so that pending only reaches nearby pins.
+set guards {}
+foreach k {0 1 2} {
+  set not_empty [pin_net [flop not_empty $k] Q]
+  set guard_n [spare_gate nor [list [flop not_empty $k]] eco_a_guard_n$k \
+    [list A $not_empty B $pending] a]
+  set cluster [spare_of $guard_n]
+  set guard [spare_gate inv [list $cluster] eco_a_guard$k [list A $guard_n] a]
+  lappend guards $guard
+
+  set register [flop store_armed $k]
+  set armed    [pin_net $register Q]
+  set load     [cone_pin $register]
+  set term [spare_gate mux [list $cluster] eco_a_accept_armed$k \
+    [list S $armed A0 $guard A1 $armed] a]
+  cut_pin [[$load getInst] getName] [[$load getMTerm] getName] $term
+}
+
+# ------------------------------------------------------------------------------
+# Pin copy
+# ------------------------------------------------------------------------------
+foreach k {0 1 2} {
+  set register [flop pin_store_armed $k]
+  set armed    [pin_net $register Q]
+  set load     [cone_pin $register]
+  set gate     [[$load getInst] getName]
+  set term [spare_gate mux [list $gate] eco_a_pin_armed$k \
+    [list S $armed A0 [lindex $guards $k] A1 $armed] a]
+  cut_pin $gate [[$load getMTerm] getName] $term
+}
+
+write_spare_table $out/spares_a.csv
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+# Antennas are cured with metal bridges only, because the router's default
+# cure may add diodes, which a metal-only change cannot take.
+set cells [cell_places]
+destroy_touched_wires
+global_route -end_incremental
+detailed_route -bridge_antennas -bottom_routing_layer met1 -top_routing_layer met5 \
+  -output_drc $out/route_drc_a.rpt -verbose 1
+check_antennas -report_file $out/antennas_a.rpt
+if {[cell_places] ne $cells} {
+  utl::error ECO 12 "Routing added, removed or moved cells."
+}
+
+write_db  $out/vru.odb
+write_def $out/vru.def
