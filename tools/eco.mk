@@ -82,6 +82,37 @@ $(ECO_DIR)/%/eq/.pass: $(ECO_DIR)/%/vru.v $(ECO_DIR)/%/rtl/.patched tools/eco_eq
 	cd $$(realpath $(ECO_DIR)/$*/eq) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1
 	touch $@
 
+# The patched RTL synthesized again against the patched RTL itself, which
+# needs no layout and runs in CI; and revision b's synthesis against the
+# respin's RTL, which lacks change (a) and must end in a difference.
+define eco_synth_equivalence
+.PHONY: respin-synth-eq-$(1)
+respin-synth-eq-$(1): $(ECO_DIR)/$(1)/synth/vru.v $(ECO_DIR)/$(1)/rtl/.patched tools/eqcheck.yaml
+	$$(call eco_synth_job,$(ECO_DIR)/$(1),$(ECO_DIR)/$(1),$(ECO_DIR)/$(1)/synth_eq)
+	cd $$$$(realpath $(ECO_DIR)/$(1)/synth_eq) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1
+endef
+
+# The base's own job, as in tools.mk: $(call eco_synth_job,SYNTH_FROM,RTL_FROM,FOLDER)
+define eco_synth_job
+rm -rf $(3) && mkdir -p $(3)/in
+$(GATESYN) ref --top vru -G LOG_DEPTH=$(LOG_DEPTH) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIB)) \
+    --findings $(3)/in/ref.found -o $(3)/in/ref.v $(addprefix $(2)/,$(RTL_FILES)) > $(3)/ref.log 2>&1
+cp $(1)/synth/vru.v $(3)/in/vru.v
+cp -r $(1)/synth/stages $(3)/in/stages
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(3)/in/ref.found; \
+    then unknowns='-e s|@REGISTERS@|free| -e s|@GOLDEN_X@|dont_care|'; \
+    else unknowns='-e s|@REGISTERS@|paired| -e s|@GOLDEN_X@|free|'; fi; \
+sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" $$unknowns tools/eqcheck.yaml > $(3)/job.yaml
+endef
+
+$(foreach rev,$(ECO_REVS),$(eval $(call eco_synth_equivalence,$(rev))))
+
+.PHONY: respin-synth-eq-bad
+
+respin-synth-eq-bad: $(ECO_DIR)/b/synth/vru.v $(ECO_DIR)/ab/rtl/.patched tools/eqcheck.yaml
+	$(call eco_synth_job,$(ECO_DIR)/b,$(ECO_DIR)/ab,$(ECO_DIR)/synth_eq_bad)
+	cd $$(realpath $(ECO_DIR)/synth_eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
+
 # Revision b's netlist against the full respin's RTL lacks change (a), so
 # the proof must end in a difference (exit 1); no answer counts as a miss.
 .PHONY: respin-eco-eq-bad

@@ -71,8 +71,9 @@ VIEW_RC_ss  := $(VIEW_RULES)/rules.openrcx.sky130A.max.calibre
 VIEW_RC_tt  := $(VIEW_RULES)/rules.openrcx.sky130A.nom.calibre
 VIEW_RC_ff  := $(VIEW_RULES)/rules.openrcx.sky130A.min.calibre
 
-FINAL_ODB := $(BUILD)/final/vru.odb
-VIEW_SDC  := $(VIEWS)/timing_model.sdc
+FINAL_ODB ?= $(BUILD)/final/vru.odb
+FINAL_GDS ?= $(BUILD)/final/vru.gds
+VIEW_SDC   = $(VIEWS)/timing_model.sdc
 
 .PHONY: views
 views: $(VIEWS)/vru.gds $(VIEWS)/vru.lef $(VIEWS)/vru.v \
@@ -81,7 +82,7 @@ views: $(VIEWS)/vru.gds $(VIEWS)/vru.lef $(VIEWS)/vru.v \
 
 $(VIEWS)/vru.gds: $(FINAL_DEF) scripts/gds_pins.py
 	mkdir -p $(VIEWS)
-	python3 scripts/gds_pins.py $(BUILD)/final/vru.gds $@ > $(VIEWS)/gds.log 2>&1
+	python3 scripts/gds_pins.py $(FINAL_GDS) $@ > $(VIEWS)/gds.log 2>&1
 
 $(VIEWS)/vru.lef $(VIEWS)/vru.v &: $(FINAL_DEF) flow/views_abstract.tcl
 	mkdir -p $(VIEWS)
