@@ -10,9 +10,9 @@ lockstepped RV32IM cores. It takes a retire record from each core in every
 cycle, votes the cores' signatures at each checkpoint and restores a core, or
 all three, over its restore ports when they disagree. After a third strike it
 asserts ``reset_req`` and holds the cores stalled until ``rst_n``. Its
-function is given in doc/specification.rst and its ports, registers and
-ordering rules in doc/interface.rst. These notes cover what the chip around
-it must provide.
+function is given in the specification and its ports, registers and
+ordering rules in the interface description. These notes cover what the chip
+around it must provide.
 
 2 Clocks and resets
 ===================
@@ -84,18 +84,16 @@ relies on the following behaviour.
 
 In the base revision a device store leaves the core when it retires. An I/O
 store that closed an interval is therefore executed again when that
-interval's vote fails into a full rollback (doc/specification.rst,
-section 7.2), and the software must tolerate the repeated device write until
+interval's vote fails into a full rollback (specification, section 7.2), and the software must tolerate the repeated device write until
 respin (a).
 
 4 Floorplan and pins
 ====================
 
-The block is a rectangle of about 1.3:1 with its long edges west and east,
-placed with its west edge facing the cores. The die adds a margin of 10 um
-around the core on each side. The exact outline is fixed from the measured
-cell area at RTL freeze and will be recorded in the run records and the LEF
-view. The following table gives the pin sides.
+The block is a rectangle of 1.3:1 with its long edges west and east, placed
+with its west edge facing the cores. The core is 1,860.24 x 2,418.08 um and
+the die 1,880.48 x 2,439.84 um, with a margin of 10 um on each side; the LEF
+view gives the same outline. The following table gives the pin sides.
 
 =====  ======  ==============================================================
 Edge   Layer   Pins
@@ -109,6 +107,28 @@ north  met2    APB, ``clk``, ``pclk``, both resets, ``irq``, ``reset_req``
 west   met5    VDD and VSS strap ends
 east   met5    VDD and VSS strap ends
 =====  ======  ==============================================================
+
+On the west edge the nine pins ``ret0_valid``, ``ret0_io``, ``ret0_stall``,
+``ret1_valid`` and so on to ``ret2_stall`` stand in that order from north to
+south, 2.72 um apart, from y = 1,231.14 um down to 1,209.38 um at the middle
+of the edge. The other 242 retire and restore pins of each core stand within
+its band: core 0 from y = 1,579 to 1,907 um, core 1 from 1,049 to 1,483 um
+and core 2 from 550 to 878 um (run 25). The LEF view gives every pin's
+exact place.
+
+The following table gives the port budgets that the block is signed off
+against. Each is the delay outside the block, from or to the clock edge at
+its pin, at the slow corner.
+
+=======================================  ================  ========
+Ports                                    Direction         Budget
+=======================================  ================  ========
+``retK_*`` inputs                        in, ``clk``       5.3 ns
+``retK_stall``                           out, ``clk``      3.3 ns
+``restoreK_*`` and ``restoreK_ready``    both, ``clk``     6.0 ns
+APB ports                                both, ``pclk``    20 ns
+``irq``, ``reset_req``                   out, ``clk``      5.3 ns
+=======================================  ================  ========
 
 The cores should be placed so that their commit stages face the middle of
 the west edge, because the stall path runs from their valid outputs through
@@ -126,9 +146,13 @@ the slow corner, measured from those strap ends. The drop of the chip's own
 ring and grid adds to it, so the chip must budget its share separately.
 
 The SRAM power is taken as 6 mW per macro, 54 mW for the nine, which is an
-estimate because the macros have a typical model only. The block's power at
-the sustained workload and its measured drop will be recorded in the run
-records.
+estimate because the macros have a typical model only. At the sustained
+workload the block takes 113.8 mW, and its drop from the strap ends is
+0.26% on VDD and 0.27% on VSS (4.3 mV), in sign-off run 25. The drops of the
+levels add: the block holds its own 3% from its strap ends, so the chip's
+ring and grid up to those strap ends must fit in the chip's total budget less
+the block's 3%, or less the measured 0.27% where the chip takes the measured
+figure.
 
 6 Modes and scan
 ================
@@ -147,9 +171,8 @@ Scan capture runs with ``scan_en`` low and ``test_mode`` high at the shift
 clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
-``scan_in`` to ``scan_out`` of its own number. In the first placed layout the
-``clk`` chains hold 777 or 778 flops and the ``pclk`` chain 70, and the final
-lengths will be recorded in the run records. Each ``scan_out`` is gated by
+``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
+``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25). Each ``scan_out`` is gated by
 ``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly. Every clock gate is
 enabled while ``scan_en`` is high. The SRAM chip selects are held inactive
@@ -159,55 +182,80 @@ has no memory self-test.
 7 Hand-off views
 ================
 
-The Makefile builds the hand-off views from a clean checkout with
-``make handoff``. The following table lists them.
+``make handoff`` builds the hand-off views from a clean checkout, for the
+base revision and for each respin revision, in ``build/vru/handoff/base``,
+``respin_b`` and ``respin_ab``, with the ECO scripts and their patches in
+``eco``. The following table lists the views of each revision.
 
 ===============  =====================================================================
 View             Contents
 ===============  =====================================================================
-GDS              the routed block with the nine macros merged in
+GDS              the routed block with the nine macros merged in, pins on their
+                 pin datatype
 LEF              outline, pins, obstructions and the met5 supply pins
-Liberty          the block's timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+Liberty          the block's timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                 each written in a session of its own corner
 netlist          the routed netlist, spare cells included
 SPEF             parasitics for each of the three corners
-SDC              one file for each mode, constraints/vru_func.sdc and
-                 constraints/vru_shift.sdc
-spare-cell map   the position and type of every spare cell
-ECO scripts      the two respin scripts, with their equivalence results
+SDC              one file for each mode, ``vru_func.sdc`` and ``vru_shift.sdc``
+spare-cell map   instance, type, place and clock of every spare cell, and the
+                 change that uses it
 ===============  =====================================================================
 
 Paths that pass through the macros rest on their typical model, so the
-Liberty arcs through them are estimates. The state of sign-off and every
-measured figure will be recorded in the run records.
+Liberty arcs through them are estimates. The respin revisions keep the
+base's LEF view: pins, outline and obstructions do not change.
 
-8 Respin provisions
-===================
+8 Respin
+========
 
-The next stepping changes metal only. No cell is added or moved, everything
-at li1 and below and the clock tree stay fixed, and the pins and the LEF view
-do not change. The base revision carries the following provisions.
+The next stepping changes metal only. No cell is added, removed or moved,
+everything at li1 and below and the clock tree stay as they are, and the
+pins and the LEF view do not change. Each change is a script of router
+commands that runs on the base's final database and uses spare cells only.
 
-* STATUS bit 8 is reserved and reads zero. Respin (b) makes it a sticky,
-  clear-on-read flag for an escalated rollback.
-* The APB crossing carries a completion indication from the ``pclk`` side,
-  so that the flag of respin (b) is cleared only by a read that completed on
-  the bus and never by one that ``presetn`` cut short.
-* Registered flags for a pending vote and for a non-empty open interval
-  exist in the core domain, and the interval already closes before each I/O
-  store, whether or not the store is accepted in that cycle. Respin (a) uses
-  them to hold a retiring I/O store until every earlier retirement is
-  agreed.
-* The stall path keeps 1.0 ns of slack at the slow corner for the spare
-  gates of respin (a). The flow times the stall outputs against an output
-  delay 1.0 ns longer than their budget, while sign-off and the delivered
-  constraints use the budget itself.
-* Spare clusters of NAND2, NOR2, inverter, mux2, buffer and scan flop stand
-  on a staggered lattice with added clusters in the gaps it misses, so that
-  they take at least 3% of the standard-cell area with a spare of each type
-  within 100 um of every logic cell. The first placed runs gave about 3.2% to
-  3.8%, and the measured share and distance will be recorded in the run
-  records.
+* Respin (b), ``eco/respin_b.tcl``, makes STATUS bit 8 a sticky,
+  clear-on-read flag for an escalated rollback (specification, section
+  15.2). It takes 17 spare gates and 2 spare flops on the ``clk`` tree.
+* Respin (a), ``eco/respin_a.tcl``, holds a retiring I/O store until every
+  earlier retirement is agreed (specification, section 15.1). It widens the
+  armed flags of both stall copies with 12 spare gates and adds no gate
+  between the retire inputs and the stall pins.
 
 After respin (a) a core may see its stall held on an I/O store for longer,
-until the vote on the interval ahead of it has resolved. After respin (b) the
-fault-management software reads STATUS to see and clear the flag.
+until the vote on the interval ahead of it has resolved. After respin (b)
+the fault-management software reads STATUS to see and clear the flag.
+
+Two revisions are built: ``b`` (base and respin (b)) and ``ab`` (base,
+then (b), then (a)), the respin itself. Revision ``b`` exists because (a)
+awaits the customer's approval of I/O handling. ``make respin-eco`` builds
+both from the base database: it synthesizes the patched RTL, runs the
+scripts, streams each GDS and proves each revision's netlist equal to its
+patched RTL. ``make respin-signoff`` signs both off against the same limits
+as the base, with a frozen table against the base, and runs the project's
+own checks on them: cells and spare gates against the base DEF, a layer XOR
+at li1 and below against the base GDS, the scan shift, the spare distance,
+the floorplan targets and the stall slack.
+
+The (b) script joins two internal nets of the base (the access strobe and
+the STATUS address decode) by their names in the base database. It checks
+each against its driver and stops if the base was rebuilt with other
+names, and the equivalence proof catches a wrong join.
+
+9 Known limits of the base revision
+===================================
+
+* DR-4 is fixed only in part. An I/O store that closed an interval is
+  executed again when that interval's vote fails into a full rollback, and
+  the software must tolerate the repeated device write until respin (a).
+* STATUS bit 8 reads zero until respin (b).
+* In the base handshake the completion indication rises one ``pclk`` cycle
+  before the master takes ``apb_pready``; respin (b) moves it (DR-9).
+* Two cases found after the review are open (DR-16 and DR-17 of the design
+  review table): a resync's loaded newest record on a majority core that
+  idles for a whole interval, and a lagging majority core's count at a
+  resync that drops the newest record. Neither is reached by the bench.
+* The global router reports an overflow of 1,596 against its adjusted
+  capacity, with detailed routing clean; a later metal change near the
+  north-west corner of the middle macro row finds the least room.
+* SRAM timing and power rest on a typical-only model.

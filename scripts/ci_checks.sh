@@ -88,6 +88,13 @@ step_fails respin_bench_b_base_rtl "escalated-rollback flag" bash scripts/bench_
 step respin_trace bash scripts/bench_trace.sh ab
 
 # ------------------------------------------------------------------------------
+# Equivalence of the respin's synthesis with its patched RTL, and of
+# revision b's synthesis with the respin's RTL, where the proof must fail
+# ------------------------------------------------------------------------------
+step respin_equivalence make respin-synth-eq-ab THREADS="$THREADS"
+step respin_equivalence_wrong_rtl make respin-synth-eq-bad THREADS="$THREADS"
+
+# ------------------------------------------------------------------------------
 # Synthesis, equivalence, flow through placement
 # ------------------------------------------------------------------------------
 step synthesis make synth THREADS="$THREADS"
