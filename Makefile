@@ -130,6 +130,7 @@ signoff: $(FINAL_DEF) views
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) respin-eco || status=1; \
 	$(MAKE) respin-signoff || status=1; \
+	$(MAKE) respin-stall-slack || status=1; \
 	exit $$status
 
 own-checks: $(FINAL_DEF) views
@@ -160,13 +161,38 @@ power-sources: $(PLACE_DEF)
 	{ sed -n '1,/^$$/p' signoff/vru_power.toml; echo "[power]"; cat $(FEED_POINTS); } > $(BUILD)/vru_power.toml
 	mv $(BUILD)/vru_power.toml signoff/vru_power.toml
 
-# Hand-off views, the spare-cell map and the constraints of each mode
-handoff: views
+# Hand-off views, the spare-cell map and the constraints of each mode, for
+# the base and for each respin revision, with the ECO scripts and patches
+HANDOFF    := $(BUILD)/handoff
+VIEW_FILES  = vru.gds vru.lef vru.v vru_ss.lib vru_tt.lib vru_ff.lib vru_ss.spef vru_tt.spef vru_ff.spef \
+              vru_func.sdc vru_shift.sdc
+ECO_FILES  := eco/respin_a.patch eco/respin_b.patch eco/respin_a.tcl eco/respin_b.tcl eco/spare_cells.tcl
+
+# Views of a revision come from its own database, by the base's rules
+respin_views = $(MAKE) views VIEWS=$(RESPIN_DIR)/eco/$(1)/views FINAL_DEF=$(RESPIN_DIR)/eco/$(1)/vru.def \
+                   FINAL_ODB=$(RESPIN_DIR)/eco/$(1)/vru.odb FINAL_GDS=$(RESPIN_DIR)/eco/$(1)/vru.gds
+
+.PHONY: respin-views respin-stall-slack
+respin-views: $(RESPIN_BUILT)
+	$(foreach revision,$(RESPIN_REVISIONS),$(call respin_views,$(revision)) &&) true
+
+# Stall slack of each revision on its own views, against the same budget
+respin-stall-slack: respin-views
+	$(foreach revision,$(RESPIN_REVISIONS), \
+	    $(MAKE) stall-slack VIEWS=$(RESPIN_DIR)/eco/$(revision)/views &&) true
+
+handoff: views respin-views
 	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF)
-	mkdir -p $(BUILD)/handoff
-	cp $(VIEWS)/vru.gds $(VIEWS)/vru.lef $(VIEWS)/vru.v $(BUILD)/handoff/
-	cp $(VIEWS)/vru_*.lib $(VIEWS)/vru_*.spef $(VIEWS)/vru_func.sdc $(VIEWS)/vru_shift.sdc $(BUILD)/handoff/
-	cp $(SPARE_MAP) $(BUILD)/handoff/vru_spares.csv
+	$(MAKE) respin-map
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/base/
+	cp $(SPARE_MAP) $(HANDOFF)/base/vru_spares.csv
+	$(foreach revision,$(RESPIN_REVISIONS), \
+	    mkdir -p $(HANDOFF)/respin_$(revision) && \
+	    cp $(addprefix $(RESPIN_DIR)/eco/$(revision)/views/,$(VIEW_FILES)) $(HANDOFF)/respin_$(revision)/ && \
+	    cp $(RESPIN_CHECKS)/$(revision)/vru_spares.csv $(HANDOFF)/respin_$(revision)/ &&) true
+	cp $(ECO_FILES) $(HANDOFF)/eco/
+	ls -R $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -80,15 +80,15 @@ package `rumur`).
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`, about 10 minutes). It runs
-sign-off's lock, design, bench, coverage and mutant checks, the reference
-model against the bench transcripts, the respin (a) bench run on the patched
-RTL (and on the base RTL, where it must fail), synthesis with its equivalence
-proof,
-the flow through placement with the placed-design, floorplan and scan checks,
-the four-state reset check and an early sign-off run on the placed layout.
-Each of the project's own checks is also run once on a bad input that it must
-reject.
+The test command is `make ci` (run by `.ci/run`, about 12 minutes). It runs
+sign-off's lock, design, bench, coverage and mutant checks, the claims run on
+the RTL, the reference model against the bench transcripts, the respin bench
+on its patched copy (and each change's runs on the base RTL, where they must
+fail) with its transcripts, the equivalence proof of the respin's synthesis,
+synthesis with its equivalence proof, the flow through placement with the
+placed-design, floorplan and scan checks, the four-state reset check and an
+early sign-off run on the placed layout. Each of the project's own checks is
+also run once on a bad input that it must reject.
 
 | Command | Result |
 |---|---|
@@ -96,13 +96,19 @@ reject.
 | `make place` | placed database and DEF in `build/vru/place/` |
 | `make eq` | equivalence proof of the netlist against the RTL |
 | `make bench` | sign-off's design and bench checks |
-| `make bench-respin` | the respin (a) bench run on a patched copy of the RTL |
+| `make bench-respin` | the respin bench runs on patched copies of the RTL (revisions a, b and ab) |
 | `make model` | Murphi model checks (outside CI, about 3 minutes) |
 | `make picture` | PNG of the placed layout |
 | `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
-| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
-| `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks |
-| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode and the spare-cell map in `build/vru/handoff/` |
+| `make respin-eco` | the respin revisions b and ab from the final database, with their equivalence proofs and timing |
+| `make signoff` | the whole sign-off and the project's own checks on the base, then the respin revisions built, signed off and checked |
+| `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks on the base |
+| `make respin-signoff` | the whole sign-off of both revisions and their own checks: cells and spare gates, layer XOR, scan, spares, floorplan and stall slack |
+| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode and the spare-cell map of the base and of each revision, with the ECO scripts and patches, in `build/vru/handoff/` |
+
+The threads default to eight (`THREADS`), the count at which the signed-off
+layout was built; the layout repeats exactly at a fixed count, and the (b)
+script joins two nets by the names that this count gives.
 
 `build/` is a working folder and may be a link to a cache folder; every result
 is rebuilt from the committed files.
