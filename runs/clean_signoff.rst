@@ -74,7 +74,32 @@ DRC markers                     0                0
 SRAM timing rests on the macros' typical-only view and SRAM power on 6 mW a
 macro, so slack, power and drop are estimates.
 
-3 Open
+3 Run 26: the release bars
+==========================
+
+Run 26 is ``signoff run signoff/vru.toml --release`` on the layout and
+build folder of run 25. It gave **SIGNOFF PASS** with the release bars (30
+checks passed; frozen, rebuilt, levels and faults not applicable), and the
+record check found every figure within 2% of runs/signoff.csv. It names no
+failure. Its notes, which the release accepts, are:
+
+- the synthesized design has 24,159 cells against the limits' ceiling of
+  64,000, twice the estimate;
+- 18 unread inputs, each listed with its reason in the configuration;
+- equivalence is compared with ``scan_en`` at 0, and the scan outputs are
+  not compared;
+- the rtl check is not a full proof: 97 of 19,692 compare points (the
+  signatures' first-stage terms) rest on 20,000 random cycles;
+- ``presetn`` and ``rst_n`` are timed by ``set_max_delay`` alone, with no
+  port budget;
+- power takes its activity from a run without cell delays, so glitch power
+  is left out, and the SRAM power and the drop are estimates;
+- the drop is static, with ideal supplies at the strap ends;
+- seven mutant survivors (four of the thirty, three of the twenty), each
+  answered in runs/mutant_survivors.rst;
+- the SRAM macros are black boxes to LVS, and density was not checked.
+
+4 Open
 ======
 
 - The global route overflow of 1,596 stays in signoff/pending

@@ -43,6 +43,7 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 23   20, gaps of 40 um     global route  0.555      0         0.103      2,184     not run  not read    congestion_floorplan.rst
 24   20 to GDS, own LEF    sign-off (5)  0.971      0         0.096      1,596     0        not read    congestion_floorplan.rst
 25   clean make signoff    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
+26   release bars on 25    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
