@@ -24,7 +24,7 @@ Soft-Processors Embedded in Systems On Programmable Chips*, section 4.1.
 The unit is one flat hardened block, ``vru``, in sky130hd with nine SRAM
 macros. It is flat because the stall path crosses all three core lanes in
 one cycle, and a partition edge on that path would cost a port budget on
-each side. The ports and registers are specified in doc/interface.rst.
+each side. The ports and registers are specified in the interface description.
 
 The following table lists the parameters and fixed names of the block.
 
@@ -618,7 +618,7 @@ and counters are zero and INTERVAL returns to D/2. The stalls fall at the
 third rising edge of ``clk`` after ``rst_n`` rises, one cycle after the
 synchronized reset releases. The APB side keeps running and completes every
 access with an error while it sees the core domain in reset
-(doc/interface.rst, section 5).
+(interface description, section 5).
 
 While ``presetn`` is low, the core domain goes on voting and keeps all its
 registers. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low, and no

@@ -17,8 +17,8 @@ for a later metal-only respin.
 
 The block has been taken from RTL to a routed GDS and through the whole
 sign-off command. The RTL was frozen at commit d1de6c6 and changed once
-since, at commit 6b22948, for the review cases DR-10 to DR-15
-(`doc/design_review.rst`), keeping the frozen outline. Run 25, `make
+since, at commit 6b22948, for the review cases DR-10 to DR-15 of the
+design review table, keeping the frozen outline. Run 25, `make
 signoff` on a clean checkout of commit 2f1d73f with `build/` empty, rebuilt
 the block to GDS and gave **SIGNOFF PASS** (29 checks passed, 5 not
 applicable), and every one of the project's own checks passed
