@@ -44,6 +44,8 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 24   20 to GDS, own LEF    sign-off (5)  0.971      0         0.096      1,596     0        not read    congestion_floorplan.rst
 25   clean make signoff    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
 26   release bars on 25    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
+27   respin revision b     sign-off (6)  0.711      0         0.096      n/a       0        381,906     respin_eco.rst
+28   respin revision ab    sign-off (6)  0.711      0         0.096      n/a       0        381,906     respin_eco.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -60,3 +62,6 @@ step of the final stage (first_full_pass.rst, section 3.1).
 (5) The slack, electrical, clocks, routing, antenna, DRC and LVS checks
 only, on the layout of commit 9fecd81 with the cell LEF that lists the set
 flops' SET_B contact.
+
+(6) The whole respin sign-off, with every check passed but record, which
+had no row of the revision yet.
