@@ -46,6 +46,9 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 26   release bars on 25    sign-off      0.971      0         0.096      1,596     0        381,906     clean_signoff.rst
 27   respin revision b     sign-off (6)  0.711      0         0.096      n/a       0        381,906     respin_eco.rst
 28   respin revision ab    sign-off (6)  0.711      0         0.096      n/a       0        381,906     respin_eco.rst
+29   release 1.0, base     sign-off      0.971      0         0.096      1,596     0        381,906     release.rst
+29   release 1.0, b        sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
+29   release 1.0, ab       sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

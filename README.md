@@ -15,41 +15,65 @@ for a later metal-only respin.
 
 ## Status
 
-The block has been taken from RTL to a routed GDS and through the whole
-sign-off command. The RTL was frozen at commit d1de6c6 and changed once
-since, at commit 6b22948, for the review cases DR-10 to DR-15 of the
-design review table, keeping the frozen outline. Run 25, `make
-signoff` on a clean checkout of commit 2f1d73f with `build/` empty, rebuilt
-the block to GDS and gave **SIGNOFF PASS** (29 checks passed, 5 not
-applicable), and every one of the project's own checks passed
-(`runs/clean_signoff.rst`). `signoff/pending` keeps one project item, the
-global router's overflow against its adjusted capacity, 1,596 after three
-attempts beyond the floorplan change that lowered it from 6,112
-(`runs/congestion_floorplan.rst`). The table gives each target of the
-specification against the measured figure and the run that gave it
-(`runs/`).
+Release 1.0 is commit 13d2d15, tagged `v1.0`. Run 29, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of that commit with `build/`
+empty, rebuilt the base block to GDS, built the two respin revisions from
+its final database by ECO, and ran the whole sign-off and the project's own
+checks on each: **SIGNOFF PASS** for the base and for revisions b and ab,
+and every own check passed (`runs/release.rst`). The figures of the three
+are in `runs/signoff.csv`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, sign-off run 25 |
-| Vote latency | at most 5 cycles | 4 cycles | bench, sign-off run 25 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | bench `+test=escalation`, sign-off run 25 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles, with the register vote | bench `+test=escalation`, sign-off run 25 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.971 ns func, +4.217 ns shift | sign-off run 25 |
-| Hold, ff and all corners, 50 ps | no violation | +0.096 ns (ff), +0.481 ns (ss) | sign-off run 25 |
-| Port budgets and skew at port registers | as specified | met (sdc, clocks) | sign-off run 25 |
-| Stall slack kept for the respin | 1.0 ns | 2.134 ns | `make stall-slack` in run 25 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.7% placed | floorplan step and `scripts/check_floorplan.tcl`, run 25 |
-| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed with the clock tree, repair buffers and antenna diodes; 1,582 spare cells (specification, section 1.1) | run 24, layout equal to run 25 |
-| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | sign-off run 25 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 92.8 um (inverter) | `make spares` in run 25 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off run 25, `scripts/check_floorplan.tcl` |
-| DRC and LVS | clean | clean (0 markers; LVS 0 opens, 0 shorts) | sign-off run 25 |
-| Global route overflow | none before detailed routing (flow rule) | 1,596, open in `signoff/pending` | run 24, layout equal to run 25 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, the project's own checks pass | `make signoff`, run 25, commit 2f1d73f |
+The block is not signed off in full. One project target stays open in
+`signoff/pending`: the global router reports an overflow of 1,596 against
+its adjusted capacity, where the flow's rule is none before detailed
+routing. The floorplan change that lowered it from 6,112 and three further
+attempts are in `runs/congestion_floorplan.rst`; detailed routing ends
+with no violation. The RTL was frozen at commit d1de6c6 and changed once
+since, at commit 6b22948, for the review cases DR-10 to DR-15 of the design
+review table, keeping the frozen outline. The respin changes stand as
+patches and ECO scripts in `eco/`, and revision b (respin (b) alone) is
+built because respin (a) awaits the customer's approval of I/O handling.
+
+The table gives each target of the specification against the measured
+figures of the base and the respin (revision ab) and the run that gave them
+(`runs/`). Revision b's figures equal the respin's but where noted in
+`runs/respin_eco.rst`.
+
+| Target | Specification | Base | Respin (ab) | Run |
+|---|---|---|---|---|
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 29 |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 29 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation`, run 29 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation`, run 29 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.971 ns func, +4.217 ns shift | +0.711 ns func, +3.944 ns shift | sign-off, run 29 |
+| Hold, ff and all corners, 50 ps | no violation | +0.096 ns (ff) | +0.096 ns (ff) | sign-off, run 29 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall +2.135 ns | met, stall +2.120 ns | sign-off, run 29 |
+| Stall slack kept for the respin | 1.0 ns | 2.134 ns | 2.119 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 29 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.7% placed | unchanged | floorplan check, run 29 |
+| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed; 1,582 spare cells (specification, section 1.1) | no cell added, removed or moved | run 24; `make respin-gates`, run 29 |
+| Static IR drop | at most 3% per rail | 0.27% (4.3 mV), SRAM at 6 mW each | 0.27% (4.29 mV) | sign-off, run 29 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 92.8 um | 31 spares used: (b) 17 gates and 2 flops, (a) 12 gates | `make spares`, `make respin-gates`, run 29 |
+| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 29 |
+| Respin equivalence | each revision equal to its patched RTL | n/a | proved (exit 0), b and ab | `make respin-eco`, sign-off, run 29 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 29 |
+| DRC and LVS | clean | 0 markers; 0 opens, 0 shorts | 0 markers; 0 opens, 0 shorts | sign-off, run 29 |
+| Global route overflow | none before detailed routing (flow rule) | 1,596, open in `signoff/pending` | routes of the base | run 24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, own checks pass | SIGNOFF PASS (b and ab), own checks pass | `make signoff`, run 29, commit 13d2d15 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
+
+What stays open at release 1.0:
+
+- the global route overflow of 1,596 (`signoff/pending`);
+- two cases of the design review table found after the review, DR-16 and
+  DR-17, which no bench run reaches;
+- seven mutant survivors of the default draws, answered by claims on
+  internal signals or by reasoning (`runs/mutant_survivors.rst`);
+- the two flops of respin (b) are on no scan chain, and its script joins two
+  internal nets of the base by name, checked against their drivers;
+- `signoff run --release` passed on the base (run 26); on the revisions see
+  `runs/release.rst`.
 
 ## Layout of the repository
 
