@@ -21,7 +21,10 @@ empty, rebuilt the base block to GDS, built the two respin revisions from
 its final database by ECO, and ran the whole sign-off and the project's own
 checks on each: **SIGNOFF PASS** for the base and for revisions b and ab,
 and every own check passed (`runs/release.rst`). The figures of the three
-are in `runs/signoff.csv`.
+are in `runs/signoff.csv`, which the release commit holds for the base only,
+so `make signoff` at that commit needs `SIGNOFF_ARGS=--record` for the
+revisions' record check; later commits carry all three, and their build
+inputs are those of the release.
 
 The block is not signed off in full. One project target stays open in
 `signoff/pending`: the global router reports an overflow of 1,596 against
