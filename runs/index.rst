@@ -49,6 +49,7 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 29   release 1.0, base     sign-off      0.971      0         0.096      1,596     0        381,906     release.rst
 29   release 1.0, b        sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
 29   release 1.0, ab       sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
+30   release bars on ab    sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

@@ -58,11 +58,21 @@ area is the same in all three, because the respin adds no cell. Run 29
 took 104 min 44 s in all.
 
 
-3 Not done
+3 Run 30: the release bars on the respin
+========================================
+
+Run 30 is ``signoff run signoff/vru_respin.toml -D variant=ab --release``
+on run 29's build folder, whose runs/signoff.csv then held the respin's
+figures. It gave SIGNOFF PASS with the release bars (31 checks passed;
+rebuilt, levels and faults not applicable), the record check included::
+
+    SIGNOFF PASS vru_respin-ab: 31 passed; not applicable: rebuilt, levels, faults
+
+4 Not done
 ==========
 
-- ``signoff run --release`` was run on the base (run 26, SIGNOFF PASS) and
-  on revision ab (run 30, section 4); not on revision b, for lack of time.
+- ``signoff run --release`` was run on the base (run 26) and on revision
+  ab (run 30, section 3), and not on revision b, for lack of time.
 - The global route overflow of the base stays open (signoff/pending).
 - The two flops of respin (b) are on no scan chain.
 - SRAM timing and power rest on the macros' typical-only model, so slack,

@@ -75,8 +75,8 @@ What stays open at release 1.0:
   internal signals or by reasoning (`runs/mutant_survivors.rst`);
 - the two flops of respin (b) are on no scan chain, and its script joins two
   internal nets of the base by name, checked against their drivers;
-- `signoff run --release` passed on the base (run 26); on the revisions see
-  `runs/release.rst`.
+- `signoff run --release` passed on the base (run 26) and on the respin
+  (run 30), and was not run on revision b.
 
 ## Layout of the repository
 
