@@ -3,12 +3,13 @@
 # ============================================================================
 
 BUILD   ?= ../build/model
-THREADS ?= 4
+THREADS ?= 8
 RUMUR   ?= rumur
 CC      ?= cc
 LIMIT   ?= 300
 
-CHECKS := vru_protocol vru_protocol_hold_io vru_pipeline
+CHECKS := vru_protocol vru_protocol_hold_io vru_protocol_lag vru_protocol_lag_long \
+          vru_pipeline
 
 all: $(CHECKS:%=$(BUILD)/%.pass)
 
@@ -30,6 +31,35 @@ $(BUILD)/vru_protocol_hold_io.m: vru_protocol.m | $(BUILD)
 	    -e 's/^\(  STRICT_IO *:\) false;/\1 true;/' $< > $@
 	grep -q '^  HOLD_IO *: true;' $@
 	grep -q '^  STRICT_IO *: true;' $@
+
+# Cores that idle while others retire, with the count compare of respin (c).
+# The lag checks keep one fault, no register upsets and ready high to stay
+# within the time limit.
+LAG_SED := -e 's/^\(  LAG *:\) false;/\1 true;/' \
+           -e 's/^\(  FAULTS *:\) 2;/\1 1;/' \
+           -e 's/^\(  UPSETS *:\) true;/\1 false;/' \
+           -e 's/^\(  READY_LOW *:\) true;/\1 false;/'
+
+$(BUILD)/vru_protocol_lag.m: vru_protocol.m | $(BUILD)
+	sed $(LAG_SED) $< > $@
+	grep -q '^  LAG *: true;' $@
+	grep -q '^  READY_LOW *: false;' $@
+
+# A majority core with records in its open interval at the decision needs
+# intervals of 3, and a program whose jump follows a store in one.
+$(BUILD)/vru_protocol_lag_long.m: vru_protocol.m | $(BUILD)
+	sed $(LAG_SED) \
+	    -e 's/^\(  LENGTH *:\) 2;/\1 3;/' \
+	    -e 's/^\(  DEPTH *:\) 4;/\1 6;/' \
+	    -e 's/^\(  INSTANCES *:\) 18;/\1 27;/' \
+	    -e 's/^\(  MINORITY_BOUND *:\) 12;/\1 16;/' \
+	    -e 's/^\(  ROLLBACK_BOUND *:\) 8;/\1 10;/' \
+	    -e 's/^\(  IDLES *:\) 3;/\1 1;/' \
+	    -e 's/^\(  SPREAD *:\) 2;/\1 1;/' \
+	    -e 's/^\(  IDLE_PENDING *:\) false;/\1 true;/' \
+	    -e 's/^\(  STORE_BEFORE_JUMP *:\) false;/\1 true;/' $< > $@
+	grep -q '^  LENGTH *: 3;' $@
+	grep -q '^  STORE_BEFORE_JUMP *: true;' $@
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -55,7 +85,7 @@ $(BUILD)/%.pass: $(BUILD)/%.exe
 # model, so that a copy cannot pass unchanged.
 BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    strict_io keep_stores keep_registers jump_link register_vote \
-                   upset_copied
+                   upset_copied lag_empty_open lag_idle_log lag_open_records
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -65,7 +95,7 @@ drop_at_decision_from     := vru_protocol.m
 drop_at_decision_sed      := s/^\(  DROP_AT_END *:\) true;/\1 false;/
 drop_at_decision_expect   := agreed copy held by two cores
 io_start_pc_from          := vru_protocol.m
-io_start_pc_sed           := s/^\(        start_open :=\) next_pc(p);/\1 p;/
+io_start_pc_sed           := s/^\(            start_open\[k\] :=\) next_pc(p);/\1 p;/
 io_start_pc_expect        := device write repeated
 minority_bound_from       := vru_protocol.m
 minority_bound_sed        := s/^\(  MINORITY_BOUND *:\) 12;/\1 8;/
@@ -88,6 +118,17 @@ register_vote_expect      := core differs from the agreed copy after a rollback
 upset_copied_from         := vru_protocol.m
 upset_copied_sed          := s/^    & (fault_core = CORES | victim != (fault_core + 1) % CORES)$$/    \& true/
 upset_copied_expect       := core lost the checkpoint in a resync\|agreed copy held by two cores
+# The base rule of the resync drops R on both majority cores whatever their
+# counts. Each copy limits the lags to reach one case of it.
+lag_empty_open_from       := vru_protocol_lag.m
+lag_empty_open_sed        := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  IDLES *:\) 3;/\1 1;/
+lag_empty_open_expect     := open interval count wraps at a resync
+lag_idle_log_from         := vru_protocol_lag.m
+lag_idle_log_sed          := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  SOLO_IDLE *:\) false;/\1 true;/;s/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/;s/^\(  FAULTS *:\) 1;/\1 0;/
+lag_idle_log_expect       := resync drops a record from an empty log
+lag_open_records_from     := vru_protocol_lag_long.m
+lag_open_records_sed      := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/
+lag_open_records_expect   := core lost the checkpoint in a resync
 compare_early_from        := vru_pipeline.m
 compare_early_sed         := s/^\(  COMPARE_STAGE *:\) 3;/\1 2;/
 compare_early_expect      := signature does not cover the closed interval
@@ -108,7 +149,8 @@ broken: $(BROKEN:%=$(BUILD)/broken_%.fail)
 # A broken copy drops the covers, which only the fixed rules need to reach.
 NO_COVER := awk '/^cover/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }'
 
-$(BUILD)/broken_%.m: $(BUILD)/vru_protocol.m $(BUILD)/vru_pipeline.m
+$(BUILD)/broken_%.m: $(BUILD)/vru_protocol.m $(BUILD)/vru_protocol_lag.m \
+                     $(BUILD)/vru_protocol_lag_long.m $(BUILD)/vru_pipeline.m
 	sed -e '$($*_sed)' $(BUILD)/$($*_from) | $(NO_COVER) > $@
 	$(NO_COVER) $(BUILD)/$($*_from) | cmp -s - $@ && exit 1 || true
 

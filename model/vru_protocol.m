@@ -8,10 +8,10 @@
 -- the close, so every arrival time of an I/O store after a close is covered.
 --
 -- Left out: faults on a PC, type or address (only data values are corrupted,
--- and a jump's link value only with JUMP_FAULTS), cores that lag each other
--- between recoveries and so the restart window, the log as a ring (pointers
--- are kept relative to the checkpoint), the APB side and the cycle timing of
--- the vote pipeline, which vru_pipeline.m covers.
+-- and a jump's link value only with JUMP_FAULTS), lags of more than IDLES
+-- cycles or SPREAD records and so the restart window, the log as a ring
+-- (pointers are kept relative to the checkpoint), the APB side and the cycle
+-- timing of the vote pipeline, which vru_pipeline.m covers.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and options
@@ -56,6 +56,31 @@ const
   -- faults may also corrupt a jump's link value
   JUMP_FAULTS    : false;
 
+  -- cycles in which some cores retire and others idle, and how many records
+  -- one core may run ahead of another
+  LAG            : false;
+  IDLES          : 3;
+  SPREAD         : 2;
+
+  -- idle cycles only while a vote is pending
+  IDLE_PENDING   : false;
+
+  -- a lag may outlive a unanimous vote, which otherwise waits for the
+  -- lagging cores
+  LAG_OUTLIVES_VOTE : true;
+
+  -- only one core retires in an idle cycle
+  SOLO_IDLE      : false;
+
+  -- restore ports may hold ready low
+  READY_LOW      : true;
+
+  -- a majority core drops R only when its count equals core a's (respin c)
+  COUNT_COMPARE  : true;
+
+  -- program with a store ahead of the jump in an open interval of 3
+  STORE_BEFORE_JUMP : false;
+
 type
   core_t     : 0..CORES-1;
   index_t    : 0..DEPTH-1;
@@ -71,6 +96,9 @@ type
   kind_t  : enum { NONE, REGISTER, STORE, IOSTORE };
   instr_t : enum { ADD, LOAD, JUMP, SW, IOSW };
   upset_t : 0..CORES;
+  mask_t  : 1..7;
+  idle_t  : 0..IDLES;
+  lead_t  : 0..SPREAD;
 
   -- link is set when the result is the record's PC + 4
   entry_t : record
@@ -111,11 +139,14 @@ var
   log       : array [core_t] of array [index_t] of entry_t;
   shadow    : array [core_t] of value_t;
 
-  closed    : count_t;
-  opened    : count_t;
+  closed    : array [core_t] of count_t;
+  opened    : array [core_t] of count_t;
   pending   : boolean;
-  start_closed : pc_t;
-  start_open   : pc_t;
+  start_closed : array [core_t] of pc_t;
+  start_open   : array [core_t] of pc_t;
+  newest    : array [core_t] of entry_t;
+  ahead     : array [core_t] of lead_t;
+  idles     : idle_t;
 
   strikes   : strike_t;
   phase     : phase_t;
@@ -130,6 +161,7 @@ var
   restart_pc : pc_t;
   dropped   : boolean;
   setpc_sent : boolean;
+  beyond    : boolean;
 
   -- reference copies
   agreed          : arch_t;
@@ -156,6 +188,15 @@ var
 -- record of a pending vote's open interval.
 function instr_at(p : pc_t) : instr_t;
 begin
+  if STORE_BEFORE_JUMP then
+    switch p
+    case 0: return ADD;
+    case 1: return LOAD;
+    case 4: return IOSW;
+    case 8: return JUMP;
+    else return SW;
+    endswitch;
+  end;
   switch p
   case 0: return ADD;
   case 1: return LOAD;
@@ -218,9 +259,18 @@ end;
 -- ----------------------------------------------------------------------------
 -- Log functions
 -- ----------------------------------------------------------------------------
-function head() : count_t;
+function head(k : core_t) : count_t;
 begin
-  return closed + opened;
+  return closed[k] + opened[k];
+end;
+
+function present(mask : mask_t; k : core_t) : boolean;
+begin
+  switch k
+  case 0: return mask % 2 = 1;
+  case 1: return (mask / 2) % 2 = 1;
+  else return mask / 4 = 1;
+  endswitch;
 end;
 
 function undo_all(k : core_t; upto : count_t) : arch_t;
@@ -248,14 +298,17 @@ function holds_agreed(k : core_t) : boolean;
 var
   state : arch_t;
 begin
-  state := undo_all(k, head());
+  state := undo_all(k, head(k));
   return state = agreed;
 end;
 
 function same_closed(x : core_t; y : core_t) : boolean;
 begin
+  if closed[x] != closed[y] then
+    return false;
+  end;
   for i : index_t do
-    if i < closed & log[x][i] != log[y][i] then
+    if i < closed[x] & log[x][i] != log[y][i] then
       return false;
     end;
   end;
@@ -279,17 +332,34 @@ begin
   agreed_instance := (agreed_instance + length) % INSTANCES;
 end;
 
-procedure shift_log(length : count_t);
+procedure shift_log();
 begin
   for k : core_t do
     for i : index_t do
-      if i + length < DEPTH & i + length < head() then
-        log[k][i] := log[k][i + length];
+      if i + closed[k] < DEPTH & i + closed[k] < head(k) then
+        log[k][i] := log[k][i + closed[k]];
       else
         undefine log[k][i];
       end;
     end;
+    closed[k] := 0;
+    undefine start_closed[k];
   end;
+end;
+
+procedure close_interval();
+begin
+  for k : core_t do
+    closed[k] := opened[k];
+    if isundefined(start_open[k]) then
+      undefine start_closed[k];
+    else
+      start_closed[k] := start_open[k];
+    end;
+    opened[k] := 0;
+    undefine start_open[k];
+  end;
+  pending := true;
 end;
 
 procedure clear_port(k : core_t);
@@ -309,36 +379,107 @@ end;
 -- ----------------------------------------------------------------------------
 -- Stall
 -- ----------------------------------------------------------------------------
-function would_close(p : pc_t) : boolean;
+function would_close(mask : mask_t) : boolean;
 begin
-  return (kind_at(p) = IOSTORE & opened != 0) | opened + 1 >= LENGTH;
+  return exists k : core_t do
+    present(mask, k)
+    & ((kind_at(pc[k]) = IOSTORE & opened[k] != 0) | opened[k] + 1 >= LENGTH)
+  end;
 end;
 
-function stall() : boolean;
+function blocked(mask : mask_t) : boolean;
 begin
   if phase != NORMAL | restart_wait & !(forall k : core_t do run[k] = RUNNING end) then
     return true;
   end;
-  if HOLD_IO & kind_at(pc[0]) = IOSTORE & (pending | opened != 0) then
+  if HOLD_IO & exists k : core_t do
+       present(mask, k) & kind_at(pc[k]) = IOSTORE & (pending | opened[k] != 0)
+     end then
     return true;
   end;
-  return CLOSE_STALL & pending & would_close(pc[0]);
+  return CLOSE_STALL & pending & would_close(mask);
+end;
+
+function stall() : boolean;
+begin
+  return blocked(7);
+end;
+
+function step(mask : mask_t; k : core_t) : 0..1;
+begin
+  if present(mask, k) then return 1; end;
+  return 0;
+end;
+
+function median(x : 0..SPREAD + 1; y : 0..SPREAD + 1; z : 0..SPREAD + 1) : 0..SPREAD + 1;
+begin
+  if x <= y & y <= z | z <= y & y <= x then return y; end;
+  if y <= x & x <= z | z <= x & x <= y then return x; end;
+  return z;
+end;
+
+-- A cycle in which exactly the cores behind the front retire costs no idle
+-- cycle, so that every lag can be caught up.
+function catch_up(mask : mask_t) : boolean;
+var
+  top : lead_t;
+begin
+  top := 0;
+  for k : core_t do
+    if ahead[k] > top then top := ahead[k]; end;
+  end;
+  return top != 0 & forall k : core_t do present(mask, k) = (ahead[k] < top) end;
+end;
+
+-- No core may run more than SPREAD records ahead of another.
+function spread_kept(mask : mask_t) : boolean;
+var
+  low  : 0..SPREAD + 1;
+  high : 0..SPREAD + 1;
+  step : 0..SPREAD + 1;
+begin
+  low := SPREAD + 1;
+  high := 0;
+  for k : core_t do
+    step := ahead[k];
+    if present(mask, k) then step := step + 1; end;
+    if step < low then low := step; end;
+    if step > high then high := step; end;
+  end;
+  return high - low <= SPREAD;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Recovery start and escalation
 -- ----------------------------------------------------------------------------
+-- Start PC of the oldest interval, 2-of-3 over the cores whose interval
+-- holds records. A core that ran an interval alone is the only one with a
+-- start PC when the other two idled through it.
+procedure choose_restart();
+begin
+  undefine restart_pc;
+  for k : core_t do
+    if pending & closed[k] != 0 | !pending & opened[k] != 0 then
+      if isundefined(restart_pc) then
+        if pending then restart_pc := start_closed[k]; else restart_pc := start_open[k]; end;
+      end;
+      for j : core_t do
+        if j > k & (pending & closed[j] != 0 & start_closed[j] = start_closed[k]
+                    | !pending & opened[j] != 0 & start_open[j] = start_open[k]) then
+          if pending then restart_pc := start_closed[k]; else restart_pc := start_open[k]; end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure start_rollback();
 begin
   for k : core_t do
     clear_port(k);
-    undo_left[k] := head();
+    undo_left[k] := head(k);
   end;
-  if pending then
-    restart_pc := start_closed;
-  else
-    restart_pc := start_open;
-  end;
+  choose_restart();
   undefine minority;
   undefine reference;
   undefine other;
@@ -351,26 +492,47 @@ begin
   ready_missed := false;
 end;
 
+procedure request_reset();
+begin
+  for k : core_t do
+    clear_port(k);
+    undefine undo_left[k];
+  end;
+  undefine minority;
+  undefine reference;
+  undefine other;
+  undefine cursor;
+  undefine restart_pc;
+  undefine timer;
+  undefine recovery;
+  dropped := false;
+  setpc_sent := false;
+  phase := RESETREQ;
+end;
+
 procedure escalate();
 begin
   if strikes = 3 then
-    for k : core_t do
-      clear_port(k);
-      undefine undo_left[k];
-    end;
-    undefine minority;
-    undefine reference;
-    undefine other;
-    undefine cursor;
-    undefine restart_pc;
-    undefine timer;
-    undefine recovery;
-    dropped := false;
-    setpc_sent := false;
-    phase := RESETREQ;
+    request_reset();
   else
     start_rollback();
   end;
+end;
+
+-- Two lag cases lie outside the rules, and the lag checks end them with a
+-- reset request: a majority core that leads core a at the decision executes
+-- R and the records after it again, and an abort after the redo has started
+-- leaves a lagging minority with writes past its own head (7.5 of the
+-- specification).
+function out_of_scope() : boolean;
+begin
+  if !LAG | recovery != MINORITY_RESYNC then
+    return false;
+  end;
+  if phase = UNDO & cursor != 0 then
+    return opened[other] > opened[reference];
+  end;
+  return opened[other] > opened[reference] | head(minority) < head(reference);
 end;
 
 function kept(e : entry_t) : boolean;
@@ -384,22 +546,48 @@ begin
   return KEEP_RULE = 2 | !e.link;
 end;
 
-procedure drop_newest();
+-- In the base rule every majority core drops its newest record. A core
+-- whose count is below core a's has not presented R, so its count wraps or
+-- it loses a record that it executed and will not execute again.
+procedure drop_newest(k : core_t; in_closed : boolean);
 begin
-  if opened != 0 then
-    opened := opened - 1;
-    if opened = 0 then
-      undefine start_open;
-    end;
+  if in_closed & opened[k] = 0 then
+    closed[k] := closed[k] - 1;
   else
-    closed := closed - 1;
+    assert opened[k] != 0 "open interval count wraps at a resync";
+    opened[k] := opened[k] - 1;
+    if opened[k] = 0 then
+      undefine start_open[k];
+    end;
   end;
-  for k : core_t do
-    undefine log[k][head()];
+  undefine log[k][head(k)];
+end;
+
+function drops_newest(k : core_t) : boolean;
+begin
+  return k != minority & dropped
+       & (!COUNT_COMPARE | opened[k] = opened[reference]);
+end;
+
+procedure undo_newest_register(k : core_t);
+var
+  e : entry_t;
+begin
+  if LAG then
+    e := newest[k];
+  else
+    e := log[k][head(k) - 1];
+  end;
+  if e.kind = REGISTER then
+    send(k, REGWRITE, 0, e.old);
+    shadow[k] := e.old;
   end;
 end;
 
 procedure start_resync(m : core_t; a : core_t; b : core_t);
+var
+  in_closed : boolean;
+  drop_b    : boolean;
 begin
   minority := m;
   reference := a;
@@ -408,26 +596,44 @@ begin
     undefine undo_left[k];
   end;
   dropped := false;
-  alias r : log[a][head() - 1] do
+  beyond := false;
+  if head(a) = 0 then
+    -- Core a has no entry since the checkpoint, so nothing is dropped and
+    -- the unit restarts after its newest record, which the checkpoint holds.
+    -- After a jump that restart is wrong (7.5 of the specification), and the
+    -- lag checks end the case with a reset request.
+    restart_pc := agreed_pc;
+    beyond := !fall_through(newest[a].pc);
+  else
+  alias r : log[a][head(a) - 1] do
     if kept(r) then
       assert fall_through(r.pc) "resync keeps a jump and restarts past it";
       restart_pc := next_pc(r.pc);
     else
       restart_pc := r.pc;
       dropped := true;
+      if drops_newest(b) then
+        assert head(b) != 0 "resync drops a record from an empty log";
+      end;
       if r.kind = REGISTER then
-        send(a, REGWRITE, 0, r.old);
-        send(b, REGWRITE, 0, log[b][head() - 1].old);
-        shadow[a] := r.old;
-        shadow[b] := log[b][head() - 1].old;
+        undo_newest_register(a);
+        if drops_newest(b) then
+          undo_newest_register(b);
+        end;
       end;
       if !DROP_AT_END then
-        drop_newest();
+        in_closed := opened[a] = 0;
+        drop_b := drops_newest(b);
+        drop_newest(a, in_closed);
+        if drop_b then
+          drop_newest(b, in_closed);
+        end;
         dropped := false;
       end;
     end;
   end;
-  cursor := head();
+  end;
+  cursor := head(m);
   setpc_sent := false;
   phase := UNDO;
   recovery := MINORITY_RESYNC;
@@ -463,18 +669,49 @@ end;
 function restart_instance() : instance_t;
 begin
   for i : index_t do
-    if i < head() & log[0][i].pc = restart_pc then
+    if i < head(reference) & log[reference][i].pc = restart_pc then
       return (agreed_instance + i) % INSTANCES;
     end;
   end;
-  return (agreed_instance + head()) % INSTANCES;
+  return (agreed_instance + head(reference)) % INSTANCES;
 end;
 
 procedure finish_resync();
+var
+  in_closed : boolean;
+  drop_b    : boolean;
 begin
+  in_closed := opened[reference] = 0;
+  drop_b := drops_newest(other);
   if dropped then
-    drop_newest();
+    drop_newest(reference, in_closed);
+    if drop_b then
+      drop_newest(other, in_closed);
+    end;
   end;
+
+  -- minority takes core a's pointers
+  closed[minority] := closed[reference];
+  opened[minority] := opened[reference];
+  if isundefined(start_closed[reference]) then
+    undefine start_closed[minority];
+  else
+    start_closed[minority] := start_closed[reference];
+  end;
+  if isundefined(start_open[reference]) then
+    undefine start_open[minority];
+  else
+    start_open[minority] := start_open[reference];
+  end;
+  if LAG then
+    newest[minority] := newest[reference];
+  end;
+  for i : index_t do
+    if i >= head(reference) then
+      undefine log[minority][i];
+    end;
+  end;
+
   -- The open interval is copied before it is voted, so a fault in the
   -- reference's open interval reaches the minority and only the next vote
   -- sees it. Every core must hold the checkpoint, and the minority must be a
@@ -494,13 +731,11 @@ begin
   if upset_core = minority then
     upset_core := CORES;
   end;
-  if closed != 0 then
-    advance_agreed(reference, closed);
-    shift_log(closed);
-  end;
-  closed := 0;
   instance := restart_instance();
-  undefine start_closed;
+  if closed[reference] != 0 then
+    advance_agreed(reference, closed[reference]);
+  end;
+  shift_log();
   pending := false;
 end;
 
@@ -530,11 +765,11 @@ begin
     for i : index_t do
       undefine log[k][i];
     end;
+    closed[k] := 0;
+    opened[k] := 0;
+    undefine start_closed[k];
+    undefine start_open[k];
   end;
-  closed := 0;
-  opened := 0;
-  undefine start_closed;
-  undefine start_open;
   pending := false;
 end;
 
@@ -554,6 +789,7 @@ begin
   undefine recovery;
   for k : core_t do
     undefine undo_left[k];
+    ahead[k] := 0;
   end;
   dropped := false;
   setpc_sent := false;
@@ -579,12 +815,23 @@ begin
     end;
     shadow[k] := 0;
     undefine undo_left[k];
+    closed[k] := 0;
+    opened[k] := 0;
+    undefine start_closed[k];
+    undefine start_open[k];
+    undefine newest[k];
+    if LAG then
+      newest[k].pc := 0;
+      newest[k].kind := NONE;
+      newest[k].word := 0;
+      newest[k].old := 0;
+      newest[k].new := 0;
+      newest[k].link := false;
+    end;
+    ahead[k] := 0;
   end;
-  closed := 0;
-  opened := 0;
+  idles := 0;
   pending := false;
-  undefine start_closed;
-  undefine start_open;
   strikes := 0;
   phase := NORMAL;
   undefine recovery;
@@ -597,6 +844,7 @@ begin
   undefine restart_pc;
   dropped := false;
   setpc_sent := false;
+  beyond := false;
   agreed := arch[0];
   agreed_pc := 0;
   agreed_instance := 0;
@@ -617,129 +865,192 @@ startstate "power on"
 end;
 
 -- ----------------------------------------------------------------------------
--- Retirement on all three cores, with an optional corrupted value
+-- Retirement on the presenting cores, with an optional corrupted value
 -- ----------------------------------------------------------------------------
+-- Each presenting core retires its own next record. Without LAG all three
+-- always present together. A device is read or written once, when the
+-- second core retires that instance, as a 2-of-3 bus would see it.
+ruleset mask : mask_t do
 ruleset victim : 0..CORES do
 ruleset delta : 1..2 do
   rule "retire"
-    !stall()
-    & (victim = CORES | faults < FAULTS)
+    (mask = 7 | LAG & !restart_wait
+               & (catch_up(mask)
+                  | idles < IDLES & (pending | !IDLE_PENDING)
+                    & (!SOLO_IDLE | mask = 1 | mask = 2 | mask = 4)))
+    & !blocked(mask)
+    & spread_kept(mask)
+    & (victim = CORES | faults < FAULTS & present(mask, victim))
     & (victim = CORES -> delta = 1)
-    & (victim != CORES -> kind_at(pc[0]) = REGISTER | kind_at(pc[0]) = STORE)
-    & (victim != CORES & instr_at(pc[0]) = JUMP -> JUMP_FAULTS)
+    & (victim != CORES -> kind_at(pc[victim]) = REGISTER | kind_at(pc[victim]) = STORE)
+    & (victim != CORES & instr_at(pc[victim]) = JUMP -> JUMP_FAULTS)
     & (victim != CORES -> upset_core = CORES | upset_core = victim)
   ==>
   var
     p     : pc_t;
     instr : instr_t;
     kind  : kind_t;
-    io_close : boolean;
+    io_close    : boolean;
+    count_close : boolean;
+    first : boolean;
+    first_instr : instr_t;
+    first_kind  : kind_t;
     early : boolean;
     value : value_t;
     distance : instance_t;
+    middle : lead_t;
+    low   : 0..SPREAD + 1;
   begin
-    p := pc[0];
-    instr := instr_at(p);
-    kind := kind_at(p);
-    for k : core_t do
-      assert pc[k] = p "cores out of step";
-    end;
     assert phase = NORMAL "record accepted during a recovery";
+    if !LAG then
+      for k : core_t do
+        assert pc[k] = pc[0] "cores out of step";
+      end;
+    end;
     restart_wait := false;
 
+    -- closes decided on the counts at the start of the cycle
+    io_close := false;
+    count_close := false;
+    for k : core_t do
+      if present(mask, k) then
+        if kind_at(pc[k]) = IOSTORE & opened[k] != 0 then io_close := true; end;
+        if opened[k] + 1 >= LENGTH then count_close := true; end;
+      end;
+    end;
+
     -- close before an I/O store
-    io_close := kind = IOSTORE & opened != 0;
     if io_close then
       assert !pending "I/O close during a pending vote";
-      closed := opened;
-      start_closed := start_open;
-      opened := 0;
-      undefine start_open;
-      pending := true;
+      close_interval();
+    end;
+
+    -- second core to retire this instance
+    middle := median(ahead[0], ahead[1], ahead[2]);
+    first := false;
+    early := false;
+    if median(ahead[0] + step(mask, 0), ahead[1] + step(mask, 1), ahead[2] + step(mask, 2))
+       > middle then
+      for k : core_t do
+        if present(mask, k) & ahead[k] = middle then
+          first := true;
+          first_instr := instr_at(pc[k]);
+          first_kind := kind_at(pc[k]);
+          early := early | head(k) != 0;
+        end;
+      end;
     end;
 
     -- log, shadow and core state
-    early := head() != 0;
-    assert head() < DEPTH "log overflow";
-    if opened = 0 then
-      if kind = IOSTORE then
-        start_open := next_pc(p);
-      else
-        start_open := p;
-      end;
-    end;
     for k : core_t do
-      alias e : log[k][head()] do
-        e.pc := p;
-        e.kind := kind;
-        e.word := 0;
-        e.old := 0;
-        e.new := 0;
-        e.link := false;
-        switch kind
-        case REGISTER:
-          switch instr
-          case ADD:  value := (arch[k].reg + 1) % VALUES;
-          case LOAD: value := (arch[k].reg + 1) % VALUES;
-          else       value := LINK;
+      if present(mask, k) then
+        p := pc[k];
+        instr := instr_at(p);
+        kind := kind_at(p);
+        assert head(k) < DEPTH "log overflow";
+        if opened[k] = 0 then
+          if kind = IOSTORE then
+            start_open[k] := next_pc(p);
+          else
+            start_open[k] := p;
+          end;
+        end;
+        alias e : log[k][head(k)] do
+          e.pc := p;
+          e.kind := kind;
+          e.word := 0;
+          e.old := 0;
+          e.new := 0;
+          e.link := false;
+          switch kind
+          case REGISTER:
+            switch instr
+            case ADD:  value := (arch[k].reg + 1) % VALUES;
+            case LOAD: value := (arch[k].reg + 1) % VALUES;
+            else       value := LINK;
+            endswitch;
+            if k = victim then value := (value + delta) % VALUES; end;
+            e.old := arch[k].reg;
+            e.new := value;
+            e.link := instr = JUMP & value = LINK;
+            arch[k].reg := value;
+            shadow[k] := value;
+          case STORE:
+            value := (arch[k].reg + p / 2) % VALUES;
+            if k = victim then value := (value + delta) % VALUES; end;
+            e.word := word_at(p);
+            e.old := arch[k].mem[word_at(p)];
+            e.new := value;
+            arch[k].mem[word_at(p)] := value;
+          case IOSTORE:
+            e.new := arch[k].reg;
           endswitch;
-          if k = victim then value := (value + delta) % VALUES; end;
-          e.old := arch[k].reg;
-          e.new := value;
-          e.link := instr = JUMP & value = LINK;
-          arch[k].reg := value;
-          shadow[k] := value;
-        case STORE:
-          value := (arch[k].reg + p / 2) % VALUES;
-          if k = victim then value := (value + delta) % VALUES; end;
-          e.word := word_at(p);
-          e.old := arch[k].mem[word_at(p)];
-          e.new := value;
-          arch[k].mem[word_at(p)] := value;
-        case IOSTORE:
-          e.new := arch[k].reg;
-        endswitch;
+          if LAG then
+            newest[k] := e;
+          end;
+        end;
+        pc[k] := next_pc(p);
+        opened[k] := opened[k] + 1;
       end;
-      pc[k] := next_pc(p);
     end;
     if victim != CORES then
       faults := faults + 1;
       fault_core := victim;
     end;
 
-    -- device read, once for the three cores
-    if instr = LOAD then
-      if load_used then
-        distance := (instance + INSTANCES - load_instance) % INSTANCES;
-        assert !behind(distance) "device load repeated";
+    if first then
+      -- device read, once for the three cores
+      if first_instr = LOAD then
+        if load_used then
+          distance := (instance + INSTANCES - load_instance) % INSTANCES;
+          assert !behind(distance) "device load repeated";
+        end;
+        load_instance := instance;
+        load_used := true;
       end;
-      load_instance := instance;
-      load_used := true;
+
+      -- device write, once for the three cores
+      if first_kind = IOSTORE then
+        distance := (instance + INSTANCES - device_instance) % INSTANCES;
+        if device_used & behind(distance) then
+          assert !STRICT_IO & device_early "device write repeated";
+        end;
+        device_instance := instance;
+        device_early := early;
+        device_used := true;
+      end;
+      instance := (instance + 1) % INSTANCES;
     end;
 
-    -- device write, once for the three cores
-    if kind = IOSTORE then
-      distance := (instance + INSTANCES - device_instance) % INSTANCES;
-      if device_used & behind(distance) then
-        assert !STRICT_IO & device_early "device write repeated";
+    -- lead over the slowest core
+    if LAG then
+      if mask != 7 & !catch_up(mask) then
+        idles := idles + 1;
       end;
-      device_instance := instance;
-      device_early := early;
-      device_used := true;
+      low := SPREAD + 1;
+      for k : core_t do
+        if present(mask, k) then
+          if ahead[k] + 1 < low then low := ahead[k] + 1; end;
+        elsif ahead[k] < low then
+          low := ahead[k];
+        end;
+      end;
+      for k : core_t do
+        if present(mask, k) then
+          ahead[k] := ahead[k] + 1 - low;
+        else
+          ahead[k] := ahead[k] - low;
+        end;
+      end;
     end;
-    instance := (instance + 1) % INSTANCES;
-    opened := opened + 1;
 
     -- close after the count
-    if !io_close & opened >= LENGTH then
+    if !io_close & count_close then
       assert !pending "count close during a pending vote";
-      closed := opened;
-      start_closed := start_open;
-      opened := 0;
-      undefine start_open;
-      pending := true;
+      close_interval();
     end;
   end;
+end;
 end;
 end;
 
@@ -770,16 +1081,13 @@ end;
 -- Close ahead of a held I/O store
 -- ----------------------------------------------------------------------------
 rule "close for a held I/O store"
-  HOLD_IO & kind_at(pc[0]) = IOSTORE & opened != 0 & !pending & phase = NORMAL
+  HOLD_IO & !pending & phase = NORMAL
+  & (exists k : core_t do kind_at(pc[k]) = IOSTORE & opened[k] != 0 end)
   & forall k : core_t do run[k] = RUNNING end
 ==>
 begin
   restart_wait := false;
-  closed := opened;
-  start_closed := start_open;
-  opened := 0;
-  undefine start_open;
-  pending := true;
+  close_interval();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -787,23 +1095,23 @@ end;
 -- ----------------------------------------------------------------------------
 rule "vote"
   pending & phase = NORMAL & !restart_wait
+  & (LAG_OUTLIVES_VOTE | (forall k : core_t do ahead[k] = 0 end)
+     | !(same_closed(0, 1) & same_closed(0, 2)))
 ==>
 var
   eq01 : boolean;
   eq02 : boolean;
   eq12 : boolean;
 begin
-  assert closed != 0 "vote on an empty interval";
+  assert exists k : core_t do closed[k] != 0 end "vote on an empty interval";
   eq01 := same_closed(0, 1);
   eq02 := same_closed(0, 2);
   eq12 := same_closed(1, 2);
 
   if eq01 & eq02 then
     strikes := 0;
-    advance_agreed(0, closed);
-    shift_log(closed);
-    closed := 0;
-    undefine start_closed;
+    advance_agreed(0, closed[0]);
+    shift_log();
     pending := false;
   else
     strikes := strikes + 1;
@@ -814,6 +1122,10 @@ begin
         start_resync(1, 2, 0);
       else
         start_resync(0, 1, 2);
+      end;
+      if opened[other] > opened[reference] | beyond then
+        assert LAG "majority cores out of step";
+        request_reset();
       end;
     else
       escalate();
@@ -835,7 +1147,7 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset ready : 0..7 do
   rule "sequencer cycle"
-    phase != NORMAL & phase != RESETREQ
+    phase != NORMAL & phase != RESETREQ & (READY_LOW | ready = 7)
   ==>
   var
     bound : timer_t;
@@ -879,7 +1191,7 @@ ruleset ready : 0..7 do
       m := minority;
       a := reference;
       if port[m].op = IDLE then
-        if cursor = head() | dropped & cursor + 1 = head() then
+        if cursor = head(a) | dropped & cursor + 1 = head(a) then
           phase := COPY;
         else
           alias e : log[a][cursor] do
@@ -956,7 +1268,11 @@ ruleset ready : 0..7 do
         assert ready_missed "recovery ran out of its bound with ready high";
         dropped := false;
         strikes := strikes + 1;
-        escalate();
+        if out_of_scope() then
+          request_reset();
+        else
+          escalate();
+        end;
       end;
     end;
   end;
@@ -985,8 +1301,10 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 invariant "two intervals at most"
-  closed + opened <= DEPTH & opened <= LENGTH & closed <= LENGTH
-  & (closed != 0 -> pending);
+  forall k : core_t do
+    head(k) <= DEPTH & opened[k] <= LENGTH & closed[k] <= LENGTH
+    & (closed[k] != 0 -> pending)
+  end;
 
 invariant "agreed copy held by two cores"
   phase = RESETREQ
@@ -1014,13 +1332,24 @@ liveness "recovery ends"
 -- reachability of the rare cases
 cover "reset request" phase = RESETREQ;
 cover "rollback after two strikes" phase = ROLLBACK & strikes = 2;
-cover "rollback on a three-way split" phase = ROLLBACK & strikes = 1;
+cover "rollback on a three-way split" LAG | phase = ROLLBACK & strikes = 1;
 cover "newest jump dropped" dropped & phase = COPY;
 cover "newest register record kept"
-  phase = COPY & !dropped & log[reference][head() - 1].kind = REGISTER;
+  LAG | phase = COPY & !dropped & log[reference][head(reference) - 1].kind = REGISTER;
 cover "newest device load kept"
-  phase = COPY & !dropped & instr_at(log[reference][head() - 1].pc) = LOAD;
+  LAG | phase = COPY & !dropped & instr_at(log[reference][head(reference) - 1].pc) = LOAD;
 cover "register vote repairs a core"
-  phase = VOTE & (forall k : core_t do port[k].op = IDLE end)
+  LAG | phase = VOTE & (forall k : core_t do port[k].op = IDLE end)
   & exists k : core_t do arch[k].reg != vote3(shadow[0], shadow[1], shadow[2]) end;
-cover "I/O store held by a pending vote" pending & kind_at(pc[0]) = IOSTORE & opened != 0;
+cover "I/O store held by a pending vote"
+  LAG | pending & kind_at(pc[0]) = IOSTORE & opened[0] != 0;
+
+-- the lag checks reach the three cases of respin (c)
+cover "lagging majority core with an empty open interval"
+  !LAG | LENGTH > 2 | phase = COPY & dropped & opened[other] = 0 & head(other) != 0
+                      & opened[other] < opened[reference];
+cover "lagging majority core with an empty log"
+  !LAG | SPREAD < 2 | phase = COPY & dropped & head(other) = 0 & head(reference) != 0;
+cover "lagging majority core with records in its open interval"
+  !LAG | LENGTH < 3 | phase = COPY & dropped & opened[other] != 0
+                      & opened[other] < opened[reference];
