@@ -18,7 +18,11 @@ The respin changes are taken when named in respin.  With "a" an I/O store is
 accepted only once every record ahead of it is agreed, and the caller gives
 its close, which happens while the store is held, with close_held().  With
 "b" the unit keeps the clear-on-read flag of an escalated rollback, which
-access() and complete() read and clear as a STATUS read does.
+access() and complete() read and clear as a STATUS read does.  With "c" a
+minority resync drops the reference majority's newest record only from the
+majority lanes whose open interval holds as many records as the reference's.
+A majority lane behind or ahead of it keeps its log and takes no register
+write.
 """
 
 import copy
@@ -389,7 +393,7 @@ class Decision:
 # The unit
 # ----------------------------------------------------------------------------
 
-RESPIN_CHANGES = ("a", "b")
+RESPIN_CHANGES = ("a", "b", "c")
 
 
 class VoterResyncUnit:
@@ -567,13 +571,20 @@ class VoterResyncUnit:
         if newest is None:
             raise ModelGap("reference majority has retired nothing, so no restart record exists")
 
-        # Restart point
+        # Restart point. Respin (c) drops the record only from the majority
+        # lanes level with the reference, and a lane behind or ahead of it
+        # keeps its log.
+        dropping = ()
         if lane_reference.occupancy == 0 or kept_at_resync(newest):
             decision.restart_pc = (newest.pc + 4) & MASK32
         else:
             decision.restart_pc = newest.pc
             decision.dropped_newest = True
-            for core in pair:
+            dropping = pair
+            if "c" in self.respin:
+                dropping = [core for core in pair
+                            if self.lanes[core].open_count == lane_reference.open_count]
+            for core in dropping:
                 lane = self.lanes[core]
                 if newest.kind == TYPE_REGISTER:
                     decision.commands[core].append(register_write(lane.last.rd, lane.last.old))
@@ -585,9 +596,8 @@ class VoterResyncUnit:
             if command is not None:
                 decision.commands[minority].append(command)
 
-        if decision.dropped_newest:
-            for core in pair:
-                self.lanes[core].drop_newest()
+        for core in dropping:
+            self.lanes[core].drop_newest()
 
         # Redo and log copy
         for index in lane_reference.entries():

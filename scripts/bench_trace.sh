@@ -6,7 +6,7 @@
 #
 # Without REVISION, builds the top-level bench in Verilator, runs the fault
 # runs with +trace and compares every restore command with the reference
-# model. With REVISION (a, b or ab), runs the runs of
+# model. With REVISION (a, b, ab, bc or abc), runs the runs of
 # tb/plusargs_respin_REVISION.txt with +trace on the patched copy that
 # scripts/bench_respin.sh REVISION has built, and the model follows the
 # revision's changes. A run whose bench fails, or whose transcript the

@@ -431,4 +431,58 @@ lost = list(flag_lines)
 lost[-2] = lost[-2][:-1] + "0"
 write("trace_flag_lost.txt", "Respin (b): a full rollback whose flag a STATUS read returns as 0",
       "fail returned the escalated-rollback flag as 0", lost, "--respin b")
+
+# ---------------------------------------------------------------------------
+# Respin (c): core 1 misses the cycle after the close, so its open interval
+# lacks the call at 0x1054 that core 0, the reference, ends on. The call is
+# dropped on cores 0 and 2 only, and core 1 keeps the register write at
+# 0x1050. With records=1 core 1 presents nothing before the vote.
+BEHIND = [r for r in BASE if r[0] <= 29]
+WRITE = (0x1050, 6, 0x606, 0, 0, 0, 0x666, 0)
+CALL = (0x1054, 1, 0x1058, 0, 0, 0, 0x12, 0)
+
+def core_behind(records, respin=("c",)):
+    gen = Gen(respin=respin)
+    program(gen, BEHIND, {(20, 2): {RESULT: 0xe66}})
+    if records == 2:
+        gen.retire(30, {0: WRITE, 2: WRITE}, cores=(0, 2))
+        gen.retire(31, {0: CALL, 1: WRITE, 2: CALL})
+    else:
+        gen.retire(30, {0: CALL, 2: CALL}, cores=(0, 2))
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.dropped_newest, d
+    assert d.restart_pc == 0x1054, d
+    setpc = gen.commands(d, 33 + 3 if records == 2 else 32 + 3)
+    restart_rows(gen, setpc + 4, 0x1054, rd=1, result=0x1058)
+    restart_rows(gen, setpc + 5, 0x2000, rd=13, result=0xd)
+    return gen, d, setpc
+
+for records, name in ((2, "trace_drop_core_behind.txt"), (1, "trace_drop_core_behind_empty.txt")):
+    gen, d, setpc = core_behind(records)
+    assert [command.op for command in d.commands[1]] == [model.OP_SET_PC], d.commands[1]
+    assert [lane.open_count for lane in gen.unit.lanes] == [records + 1] * 3
+    what = "one record" if records == 2 else "its only record"
+    write(name, "Respin (c): core 1 behind core 0 by %s when the call is dropped, no undo on port 1" % what,
+          "pass", gen.lines, "--respin c")
+    # The base rule undoes core 1's own newest record on port 1 first
+    base, base_decision, _ = core_behind(records, respin=())
+    undo = base_decision.commands[1][0]
+    assert undo.op == model.OP_REGISTER, base_decision.commands[1]
+    first = [l for l in gen.lines if l.startswith("TRACE CMD") and l.split()[3] == "1"][0]
+    extra = "TRACE CMD %s 1 1 %08x %08x f" % (first.split()[2], undo.addr, undo.data)
+    later = []
+    for l in gen.lines:
+        w = l.split()
+        if l == first:
+            later.append(extra)
+            w[2] = str(int(w[2]) + 1)
+        later.append(" ".join(w))
+    write(name.replace(".txt", "_undone.txt"),
+          "Respin (c): the dropped call's undo sent to core 1, which is behind core 0 by %s" % what,
+          "fail command 0 on port 1 differs", later, "--respin c")
+    if records == 2:
+        write("trace_drop_core_behind_base.txt",
+              "The transcript of respin (c) with core 1 behind, checked against the base rule",
+              "fail command 0 on port 1 differs", gen.lines)
+
 print("written")

@@ -565,6 +565,7 @@ package vru_bench_pkg;
     logic [31:0] addr;
     logic [31:0] data;
     bit          check_data;
+    int          gap;
   } command_t;
 
   // Log since the checkpoint, shadow registers and newest record of one
@@ -581,6 +582,7 @@ package vru_bench_pkg;
     command_t    expected [$];
     int          taken;
     bit          checked;
+    int          skipped;
 
     function new();
       reset();
@@ -595,6 +597,7 @@ package vru_bench_pkg;
       last         = '{default: '0};
       taken        = 0;
       checked      = 0;
+      skipped      = -1;
       for (int r = 0; r < 32; r++)
         shadow[r] = 32'h0;
     endfunction
@@ -655,6 +658,9 @@ package vru_bench_pkg;
       known  = 1;
     endfunction
 
+    // The gap of a command is the number of entries read between it and the
+    // command before it that send nothing, or -1 where its timing depends on
+    // more than its own port
     function void expect_command(input int op, input logic [31:0] address, input logic [31:0] data,
                                  input bit check_data = 1);
       command_t command;
@@ -662,7 +668,18 @@ package vru_bench_pkg;
       command.addr       = address;
       command.data       = data;
       command.check_data = check_data;
+      command.gap        = skipped;
       expected.push_back(command);
+      skipped = 0;
+    endfunction
+
+    function void skip_entry();
+      if (skipped >= 0)
+        skipped++;
+    endfunction
+
+    function void unbounded_next();
+      skipped = -1;
     endfunction
 
     // Shadow registers as the undo walk of a full rollback leaves them
@@ -682,7 +699,7 @@ package vru_bench_pkg;
         case (record_type(r))
           1: expect_command(1, {27'h0, r.rd}, r.old);
           2: expect_command(2, {r.st_addr[31:2], 2'b00}, r.old);
-          default: ;
+          default: skip_entry();
         endcase
       end
     endfunction
@@ -696,6 +713,8 @@ package vru_bench_pkg;
         r = reference.entries[i];
         if (record_type(r) == 2)
           expect_command(2, {r.st_addr[31:2], 2'b00}, merge_word(r.old, r.st_data, r.st_mask));
+        else
+          skip_entry();
       end
       copied = reference.shadow;
       if (dropped && record_type(reference.last) == 1)
@@ -708,6 +727,7 @@ package vru_bench_pkg;
       expected.delete();
       taken   = 0;
       checked = check && known;
+      skipped = -1;
     endfunction
 
     // A command taken on the port, against the list; returns the failure

@@ -303,6 +303,21 @@ module vru_tb;
   lane_model    lanes [3];
   bit           resync_dropped  = 0;
 
+  // Command rate on each restore port: the cycle by which the next command
+  // must be presented, and the last cycle in which a command was held
+  longint       rate_due      [3];
+  longint       held_cycle    [3];
+  int           rate_checks     = 0;
+  int           rate_after_hold = 0;
+
+  // Cycles in which each port first presented and took each register of
+  // the vote of a full rollback
+  longint       vote_presented [3][32];
+  longint       vote_taken     [3][32];
+  bit           vote_timed      = 0;
+  int           vote_checks     = 0;
+  int           vote_waits      = 0;
+
   // Bits of the register vote in which the two cores other than k alone
   // held a one, so that their AND term decided the bit
   logic [31:0]  pair_ones [3];
@@ -356,6 +371,8 @@ module vru_tb;
       controls[k].reset();
       lanes[k].reset();
       pair_ones[k]      = 32'h0;
+      rate_due[k]       = -1;
+      held_cycle[k]     = -100;
     end
   endfunction
 
@@ -724,6 +741,11 @@ module vru_tb;
     for (int k = 0; k < 3; k++) begin
       port_commands[k] = 0;
       setpc_taken[k]   = 0;
+      rate_due[k]      = -1;
+      for (int r = 0; r < 32; r++) begin
+        vote_presented[k][r] = -1;
+        vote_taken[k][r]     = -1;
+      end
     end
     if (kind == KIND_MINORITY)
       resyncs_model++;
@@ -743,13 +765,18 @@ module vru_tb;
     bit          decided [32];
     for (int k = 0; k < 3; k++)
       lanes[k].start_commands(!escalated);
+    vote_timed = kind == KIND_ROLLBACK && lanes[0].checked && lanes[1].checked && lanes[2].checked;
     if (kind == KIND_ROLLBACK) begin
       vote_shadows(lanes, voted, decided);
       count_vote_pairs();
+
+      // Each vote read serves all three ports, so a port can wait on another
       for (int k = 0; k < 3; k++) begin
         lanes[k].expect_undo(lanes[k]);
-        for (int r = 1; r < 32; r++)
+        for (int r = 1; r < 32; r++) begin
+          lanes[k].unbounded_next();
           lanes[k].expect_command(1, 32'(r), voted[r], decided[r]);
+        end
       end
       return;
     end
@@ -851,11 +878,14 @@ module vru_tb;
   // --------------------------------------------------------------------------
 
   function automatic void observe_restore();
+    int      vote_register;
     bit      in_abort;
     bit      any_setpc;
     record_t command;
 
     in_abort = (recovery_active && cycle >= deadline - 6) || cycle <= abort_window;
+    if (in_abort)
+      vote_timed = 0;
     if (show_ports && (recovery_active || restore_op[0] != 0 || restore_op[1] != 0 || restore_op[2] != 0))
       $display("PORTS %0d %0d/%0d %0d/%0d %0d/%0d stall %b", cycle, restore_op[0], restore_ready[0],
                restore_op[1], restore_ready[1], restore_op[2], restore_ready[2], ret_stall);
@@ -896,6 +926,32 @@ module vru_tb;
       if (op != 0 && !ret_stall[k])
         fail($sformatf("restore command on port %0d while its stall is low", k));
 
+      // After a take, the next command of the same walk follows one cycle
+      // later, plus one cycle for each entry between them that sends nothing
+      if (rate_due[k] >= 0 && op != 0) begin
+        rate_checks++;
+        if (cycle <= held_cycle[k] + 8)
+          rate_after_hold++;
+        rate_due[k] = -1;
+      end else if (rate_due[k] >= 0 && cycle >= rate_due[k]) begin
+        if (recovery_active && !in_abort && lanes[k].checked)
+          fail($sformatf("restore port %0d idle in cycle %0d, its next command was due (last held in cycle %0d)",
+                         k, cycle, held_cycle[k]));
+        rate_due[k] = -1;
+      end
+      if (op != 0 && !restore_ready[k])
+        held_cycle[k] = cycle;
+
+      vote_register = 0;
+      if (vote_timed && recovery_active && op == 4'd1 && lanes[k].checked
+          && lanes[k].taken >= lanes[k].expected.size() - 31) begin
+        vote_register = lanes[k].taken - (lanes[k].expected.size() - 31) + 1;
+        if (vote_presented[k][vote_register] < 0)
+          vote_presented[k][vote_register] = cycle;
+        if (restore_ready[k])
+          vote_taken[k][vote_register] = cycle;
+      end
+
       previous_op[k]      = op;
       previous_command[k] = command;
       previous_taken[k]   = op != 0 && restore_ready[k];
@@ -917,6 +973,9 @@ module vru_tb;
             problem    = lanes[k].take(taken);
             if (problem != "")
               fail($sformatf("port %0d %s", k, problem));
+            else if (op != 4'd3 && lanes[k].checked && lanes[k].taken < lanes[k].expected.size()
+                     && lanes[k].expected[lanes[k].taken].gap >= 0)
+              rate_due[k] = cycle + 1 + lanes[k].expected[lanes[k].taken].gap;
           end
           if (op == 4'd3)
             setpc_taken[k] = 1;
@@ -937,12 +996,40 @@ module vru_tb;
     end
 
     if (recovery_active && setpc_taken[0] && setpc_taken[1] && setpc_taken[2]) begin
+      if (vote_timed)
+        check_vote_rate();
       recovery_active = 0;
       restart_wait    = 1;
       wait_first      = -1;
       end_check       = 1;
       end_cycle       = cycle;
     end
+  endfunction
+
+  // Each vote read serves all three ports, and a port queues up to four
+  // commands behind the one it presents. Register r is read once every port
+  // presents register r - 4 and reaches the port 3 cycles later, or in the
+  // cycle after the port took register r - 1 if that is later.
+  function automatic void check_vote_rate();
+    longint bound;
+    longint others;
+    for (int r = 5; r < 32; r++)
+      for (int k = 0; k < 3; k++) begin
+        others = -1;
+        for (int j = 0; j < 3; j++)
+          if (vote_presented[j][r - 4] > others)
+            others = vote_presented[j][r - 4];
+        if (vote_presented[k][r] < 0 || vote_taken[k][r - 1] < 0 || vote_presented[0][r - 4] < 0
+            || vote_presented[1][r - 4] < 0 || vote_presented[2][r - 4] < 0)
+          continue;
+        bound = (others + 3 > vote_taken[k][r - 1] + 1) ? others + 3 : vote_taken[k][r - 1] + 1;
+        vote_checks++;
+        if (others + 3 > vote_taken[k][r - 1] + 1)
+          vote_waits++;
+        if (vote_presented[k][r] > bound)
+          fail($sformatf("register vote: port %0d presented x%0d in cycle %0d, due by cycle %0d", k, r,
+                         vote_presented[k][r], bound));
+      end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1545,6 +1632,11 @@ module vru_tb;
       $display("FIGURE minority_resync_cycles %0d", minority_worst);
     if (rollback_worst >= 0)
       $display("FIGURE full_rollback_cycles %0d", rollback_worst);
+    if (rate_checks != 0)
+      note($sformatf("command rate checked %0d times, %0d of them after a held command", rate_checks,
+                     rate_after_hold));
+    if (vote_checks != 0)
+      note($sformatf("vote rate checked %0d times, %0d of them waiting on another port", vote_checks, vote_waits));
     $display("cycles %0d, errors %0d", cycle, error_count);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -423,6 +423,9 @@ endtask
 // ============================================================================
 
 task automatic test_ready();
+  int holds;
+  int waits;
+
   io_store_rate = 0;
   set_latencies(0, 2, 4);
   tick(200);
@@ -497,6 +500,32 @@ task automatic test_ready();
   expect_unanimous("resync with queued commands after an abort");
   expect_totals(3, 1, "queued commands after an abort");
   checkpoint("queues after an abort");
+
+  // Command rate after held commands: a full rollback with random ready on
+  // one port at a time, so that the register vote waits on that port, then
+  // a resync of core 1 with random ready on its port
+  holds = rate_after_hold;
+  waits = vote_waits;
+  for (int k = 0; k < 3; k++) begin
+    controls[k].ready_mode = READY_RANDOM;
+    wait_count(10);
+    inject((k + 1) % 3, FIELD_RESULT, 5 + k);
+    inject((k + 2) % 3, FIELD_RESULT, 9 + k);
+    wait_recovery();
+    controls[k].ready_mode = READY_ALWAYS;
+    expect_unanimous($sformatf("full rollback with random ready on port %0d", k));
+  end
+  controls[1].ready_mode = READY_RANDOM;
+  upset_last_record(1, FIELD_RESULT, 14);
+  wait_recovery();
+  controls[1].ready_mode = READY_ALWAYS;
+  expect_unanimous("resync with random ready on port 1");
+  expect_totals(4, 4, "random ready on one port");
+  if (vote_waits == waits)
+    fail("no register of a vote waited on another port");
+  if (rate_after_hold == holds)
+    fail("no command followed a held command on its port");
+  checkpoint("command rate after held commands");
 endtask
 
 // ============================================================================
