@@ -28,7 +28,8 @@ $(SCAN_DIR)/vru.v: $(LAYOUT_DEF) scripts/def_to_verilog.tcl
 	NETLIST_DEF=$< NETLIST_OUT=$@ $(OPENROAD) -no_init -exit scripts/def_to_verilog.tcl > $(SCAN_DIR)/netlist.log 2>&1
 
 $(SCAN_DIR)/chains.args: $(SCAN_DIR)/vru.v scripts/scan_chains.py
-	$(PYTHON) scripts/scan_chains.py $< --csv $(SCAN_DIR)/chains.csv --plusargs $@.new | tee $(SCAN_DIR)/chains.log
+	$(PYTHON) scripts/scan_chains.py $< --csv $(SCAN_DIR)/chains.csv --order $(SCAN_DIR)/vru_scan_chains.csv \
+	    --plusargs $@.new | tee $(SCAN_DIR)/chains.log
 	mv $@.new $@
 
 scan-chains: $(SCAN_DIR)/chains.args

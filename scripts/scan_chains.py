@@ -14,6 +14,7 @@ PASS_CELL = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w
 INVERT_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
 FIRST_STAGE = re.compile(r"first_stage")
+SPARE_FLOP = re.compile(r"spare_\d+_flop$")
 
 # Chains 0..7 shift on clk and chain 8 on pclk.
 EXPECTED_CLOCKS = ["clk"] * 8 + ["pclk"]
@@ -152,6 +153,7 @@ def next_link(cells, loads, port_loads, net):
 def trace(cells, loads, drivers, inputs, port_loads, index):
     start = f"scan_in[{index}]"
     chain = []
+    parities = []
     errors = []
     parity = 0
     net = start
@@ -172,6 +174,7 @@ def trace(cells, loads, drivers, inputs, port_loads, index):
             seen.add(name)
             chain.append(name)
             parity ^= flops[0][2]
+            parities.append(parity)
             net = cells[name][1].get("Q")
             if net is None:
                 errors.append(f"{name} has no Q connection")
@@ -182,7 +185,7 @@ def trace(cells, loads, drivers, inputs, port_loads, index):
             break
         errors.append(f"chain breaks after {chain[-1] if chain else start}")
         break
-    return chain, parity, errors
+    return chain, parities, parity, errors
 
 
 def main():
@@ -192,6 +195,7 @@ def main():
     parser.add_argument("--chains", type=int, default=9)
     parser.add_argument("--csv", help="chain report")
     parser.add_argument("--plusargs", help="plusargs file for the shift testbench")
+    parser.add_argument("--order", help="every chained flop in shift order")
     args = parser.parse_args()
 
     cells, loads, drivers, inputs, port_loads = read_netlist(args.netlist, args.top)
@@ -200,9 +204,10 @@ def main():
 
     failures = []
     rows = []
+    order = []
     stitched = set()
     for index in range(args.chains):
-        chain, parity, errors = trace(cells, loads, drivers, inputs, port_loads, index)
+        chain, parities, parity, errors = trace(cells, loads, drivers, inputs, port_loads, index)
         clocks = {clock_root(cells, drivers, inputs, cells[name][1].get("CLK")) for name in chain}
         clock = clocks.pop() if len(clocks) == 1 else "mixed"
         expected = EXPECTED_CLOCKS[index] if index < len(EXPECTED_CLOCKS) else None
@@ -215,24 +220,45 @@ def main():
         if not chain:
             errors.append("holds no flop")
         stitched.update(chain)
+        order.extend({"chain": index, "clock": clock, "position": position, "flop": name, "inverted": inverted}
+                     for position, (name, inverted) in enumerate(zip(chain, parities), start=1))
         rows.append({"chain": index, "clock": clock, "length": len(chain),
                      "first": chain[0] if chain else "", "last": chain[-1] if chain else ""})
         status = "ok" if not errors else "FAIL " + "; ".join(errors)
         print(f"chain {index}  {clock:5s}  {len(chain):5d} flops  {status}")
         failures.extend(f"chain {index}: {error}" for error in errors)
 
-    # Spare flops have SCE tied low and stay out of the chains by intent.
-    loose = sorted(name for name in scan_flops - stitched
-                   if not re.match(r"spare_\d+_flop$", name))
-    for name in loose[:10]:
+    # A spare flop stays off the chains only while its output drives nothing.
+    # Once a respin uses it, it must be stitched like any other flop.
+    def unused_spare(name):
+        if not SPARE_FLOP.match(name):
+            return False
+        connections = cells[name][1]
+        return not any(loads.get(connections[pin]) or port_loads.get(connections[pin])
+                       for pin in ("Q", "Q_N") if pin in connections)
+
+    unstitched = scan_flops - stitched
+    spares = sorted(name for name in unstitched if unused_spare(name))
+    loose = sorted(name for name in unstitched if not unused_spare(name))
+    used = [name for name in loose if SPARE_FLOP.match(name)]
+    for name in used[:10]:
+        failures.append(f"used spare flop on no chain: {name}")
+    for name in [name for name in loose if name not in used][:10]:
         failures.append(f"scan flop on no chain: {name}")
-    print(f"{len(stitched)} flops on {args.chains} chains, {len(loose)} scan flops on no chain")
+    print(f"{len(stitched)} flops on {args.chains} chains, {len(loose)} scan flops on no chain "
+          f"({len(used)} of them used spares), {len(spares)} unused spare flops")
 
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.DictWriter(handle, fieldnames=["chain", "clock", "length", "first", "last"])
             writer.writeheader()
             writer.writerows(rows)
+    # Position 1 takes scan_in; inverted is the parity from scan_in to the flop
+    if args.order:
+        with open(args.order, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=["chain", "clock", "position", "flop", "inverted"])
+            writer.writeheader()
+            writer.writerows(order)
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
             handle.write(" ".join(f"+chain_length_{row['chain']}={row['length']}" for row in rows) + "\n")
