@@ -47,6 +47,7 @@ include eco/eco_bench.mk
 include tools/eco.mk
 include eco/eco.mk
 include eco/respin_checks.mk
+include eco/respin_scan.mk
 
 # ------------------------------------------------------------------------------
 # Implementation stages
@@ -166,7 +167,8 @@ power-sources: $(PLACE_DEF)
 HANDOFF    := $(BUILD)/handoff
 VIEW_FILES  = vru.gds vru.lef vru.v vru_ss.lib vru_tt.lib vru_ff.lib vru_ss.spef vru_tt.spef vru_ff.spef \
               vru_func.sdc vru_shift.sdc
-ECO_FILES  := eco/respin_a.patch eco/respin_b.patch eco/respin_a.tcl eco/respin_b.tcl eco/spare_cells.tcl
+ECO_FILES  := eco/respin_a.patch eco/respin_b.patch eco/respin_c.patch eco/respin_a.tcl eco/respin_b.tcl \
+              eco/respin_c.tcl eco/respin_scan.tcl eco/spare_cells.tcl
 
 # Views of a revision come from its own database, by the base's rules
 respin_views = $(MAKE) views VIEWS=$(RESPIN_DIR)/eco/$(1)/views FINAL_DEF=$(RESPIN_DIR)/eco/$(1)/vru.def \
@@ -187,10 +189,12 @@ handoff: views respin-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
 	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/base/
 	cp $(SPARE_MAP) $(HANDOFF)/base/vru_spares.csv
+	cp $(BUILD)/checks/scan_final/vru_scan_chains.csv $(HANDOFF)/base/
 	$(foreach revision,$(RESPIN_REVISIONS), \
 	    mkdir -p $(HANDOFF)/respin_$(revision) && \
 	    cp $(addprefix $(RESPIN_DIR)/eco/$(revision)/views/,$(VIEW_FILES)) $(HANDOFF)/respin_$(revision)/ && \
-	    cp $(RESPIN_CHECKS)/$(revision)/vru_spares.csv $(HANDOFF)/respin_$(revision)/ &&) true
+	    cp $(RESPIN_CHECKS)/$(revision)/vru_spares.csv $(HANDOFF)/respin_$(revision)/ && \
+	    cp $(RESPIN_CHECKS)/$(revision)/scan/vru_scan_chains.csv $(HANDOFF)/respin_$(revision)/ &&) true
 	cp $(ECO_FILES) $(HANDOFF)/eco/
 	ls -R $(HANDOFF)
 

@@ -4,14 +4,14 @@
 
 RESPIN_CONFIG := signoff/vru_respin_rtl.toml
 
-.PHONY: bench-respin bench-respin-a bench-respin-b bench-respin-ab
-.PHONY: bench-respin-a-bad bench-respin-b-bad bench-respin-trace
-.PHONY: respin-mutants-a respin-mutants-b respin-mutants-ab
+.PHONY: bench-respin bench-respin-a bench-respin-b bench-respin-bc bench-respin-abc
+.PHONY: bench-respin-a-bad bench-respin-b-bad bench-respin-c-bad bench-respin-trace
+.PHONY: respin-mutants-a respin-mutants-b respin-mutants-bc respin-mutants-abc
 
 # ------------------------------------------------------------------------------
-# Runs of each revision: a, b, and ab (the respin)
+# Runs of each change alone and of the revisions bc and abc (the respin)
 # ------------------------------------------------------------------------------
-bench-respin: bench-respin-a bench-respin-b bench-respin-ab
+bench-respin: bench-respin-a bench-respin-b bench-respin-bc bench-respin-abc
 
 bench-respin-a:
 	bash scripts/bench_respin.sh a
@@ -19,8 +19,11 @@ bench-respin-a:
 bench-respin-b:
 	bash scripts/bench_respin.sh b
 
-bench-respin-ab:
-	bash scripts/bench_respin.sh ab
+bench-respin-bc:
+	bash scripts/bench_respin.sh bc
+
+bench-respin-abc:
+	bash scripts/bench_respin.sh abc
 
 # Each change's runs on the base RTL, where they must fail
 bench-respin-a-bad:
@@ -29,9 +32,13 @@ bench-respin-a-bad:
 bench-respin-b-bad:
 	bash scripts/bench_respin.sh b base
 
+# The respin's runs on the RTL with (a) and (b) but without (c)
+bench-respin-c-bad:
+	bash scripts/bench_respin.sh abc ab
+
 # Transcripts of the respin against the reference model
-bench-respin-trace: bench-respin-ab
-	bash scripts/bench_trace.sh ab
+bench-respin-trace: bench-respin-abc
+	bash scripts/bench_trace.sh abc
 
 # ------------------------------------------------------------------------------
 # Function sign-off of a patched copy
@@ -42,5 +49,8 @@ respin-mutants-a: bench-respin-a
 respin-mutants-b: bench-respin-b
 	signoff run $(RESPIN_CONFIG) -D revision=b -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/respin_b_mut
 
-respin-mutants-ab: bench-respin-ab
-	signoff run $(RESPIN_CONFIG) -D revision=ab -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/respin_ab_mut
+respin-mutants-bc: bench-respin-bc
+	signoff run $(RESPIN_CONFIG) -D revision=bc -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/respin_bc_mut
+
+respin-mutants-abc: bench-respin-abc
+	signoff run $(RESPIN_CONFIG) -D revision=abc -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/respin_abc_mut

@@ -2,16 +2,17 @@
 # respin_checks.mk : checks and sign-off of the respin revisions
 # ==============================================================================
 
-RESPIN_REVISIONS := b ab
+RESPIN_REVISIONS := bc abc
 RESPIN_DIR       ?= $(BUILD)/respin
 RESPIN_BASE      ?= $(BUILD)/final
 RESPIN_CHECKS    ?= $(BUILD)/checks/respin
 RESPIN_SIGNOFF   := signoff/vru_respin.toml
 RESPIN_TARGETS   := signoff/vru_respin.targets.toml
 
-# Layouts after each change, in the order applied: revision ab is (b) then (a)
-RESPIN_STEPS_b  := b=$(RESPIN_DIR)/eco/b/vru.def
-RESPIN_STEPS_ab := $(RESPIN_STEPS_b) a=$(RESPIN_DIR)/eco/ab/vru.def
+# Layouts after each change, in the order applied: (b) with the restitch of
+# its flops, then (c), then (a)
+RESPIN_STEPS_bc  := b=$(RESPIN_DIR)/eco/b/vru.def c=$(RESPIN_DIR)/eco/bc/vru.def
+RESPIN_STEPS_abc := $(RESPIN_STEPS_bc) a=$(RESPIN_DIR)/eco/abc/vru.def
 
 # The checks read the built files as they stand and fail on a missing one;
 # only respin-signoff asks make for the revisions.
@@ -86,7 +87,8 @@ respin-own-checks:
 	    CHECK_DEF=$$layout $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
 	$(MAKE) respin-gates respin-xor respin-map || status=1; \
-	$(MAKE) respin-eco-timing-ab || status=1; \
+	$(MAKE) respin-eco-timing-bc respin-eco-timing-abc || status=1; \
+	$(MAKE) respin-shift-timing-bc respin-shift-timing-abc || status=1; \
 	exit $$status
 
 # Each revision's design description comes with its bench runs, from
@@ -95,7 +97,8 @@ RESPIN_BUILT := $(foreach revision,$(RESPIN_REVISIONS), \
                     $(addprefix $(RESPIN_DIR)/eco/$(revision)/,vru.def vru.gds synth/vru.v) \
                     $(RESPIN_DIR)/$(revision)/design.json)
 
-$(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch eco/respin_b.patch scripts/bench_respin.sh
+$(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch eco/respin_b.patch eco/respin_c.patch \
+    scripts/bench_respin.sh
 	bash scripts/bench_respin.sh $*
 
 # The frozen li1 exceptions of each revision, generated from its DEF: the

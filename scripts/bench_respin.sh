@@ -4,20 +4,21 @@
 # ==============================================================================
 # bench_respin.sh REVISION [RTL]
 #
-# REVISION is a, b or ab. The RTL and the bench are copied to
+# REVISION is a, b, ab, bc or abc. The RTL and the bench are copied to
 # build/vru/respin/REVISION, the revision's patches from eco/ are applied to
 # the copy, and the runs of tb/plusargs_respin_REVISION.txt are run on it.
 # The folder also gets a design.json for the sign-off of the copy.
 #
-# With RTL (base, a or b), the copy keeps the revision's bench but takes the
-# RTL of that other revision, in build/vru/respin/REVISION_on_RTL. The runs
-# must then fail, since that RTL lacks a change that they check.
+# With RTL (base or another revision), the copy keeps the revision's bench
+# but takes the RTL of that other revision, in
+# build/vru/respin/REVISION_on_RTL. The runs that check a change which that
+# RTL lacks must then fail.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 ROOT=$PWD
 
-REVISION=${1:?revision a, b or ab}
+REVISION=${1:?revision a, b, ab, bc or abc}
 RTL_REVISION=${2:-$REVISION}
 
 # Patches of each revision, in the order of the respin
@@ -27,6 +28,8 @@ patches() {
     a)    echo eco/respin_a.patch ;;
     b)    echo eco/respin_b.patch ;;
     ab)   echo eco/respin_b.patch eco/respin_a.patch ;;
+    bc)   echo eco/respin_b.patch eco/respin_c.patch ;;
+    abc)  echo eco/respin_b.patch eco/respin_c.patch eco/respin_a.patch ;;
     *)    echo "unknown revision $1" >&2; exit 2 ;;
   esac
 }

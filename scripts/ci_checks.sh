@@ -79,19 +79,21 @@ step trace_checker_cases python3 scripts/check_trace_cases.py
 step trace_against_model bash scripts/bench_trace.sh
 
 # ------------------------------------------------------------------------------
-# Respin bench on the patched copy of the respin, each change's runs on the
-# base RTL where they must fail, and the respin's transcripts
+# Respin bench on the patched copy of the respin, the runs of (a) and (b) on
+# the base RTL and those of (c) on the RTL without it, where they must fail,
+# and the respin's transcripts
 # ------------------------------------------------------------------------------
-step respin_bench_ab bash scripts/bench_respin.sh ab
+step respin_bench_abc bash scripts/bench_respin.sh abc
 step_fails respin_bench_a_base_rtl "before the vote" bash scripts/bench_respin.sh a base
 step_fails respin_bench_b_base_rtl "escalated-rollback flag" bash scripts/bench_respin.sh b base
-step respin_trace bash scripts/bench_trace.sh ab
+step_fails respin_bench_c_ab_rtl "in a resync that drops core" bash scripts/bench_respin.sh abc ab
+step respin_trace bash scripts/bench_trace.sh abc
 
 # ------------------------------------------------------------------------------
 # Equivalence of the respin's synthesis with its patched RTL, and of
-# revision b's synthesis with the respin's RTL, where the proof must fail
+# revision b's synthesis with revision bc's RTL, where the proof must fail
 # ------------------------------------------------------------------------------
-step respin_equivalence make respin-synth-eq-ab THREADS="$THREADS"
+step respin_equivalence make respin-synth-eq-abc THREADS="$THREADS"
 step respin_equivalence_wrong_rtl make respin-synth-eq-bad THREADS="$THREADS"
 
 # ------------------------------------------------------------------------------
@@ -106,6 +108,7 @@ step floorplan_targets make check-floorplan
 step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
 step scan_chains make scan-chains
 step_fails scan_chains_bad_input "chain breaks" make scan-chains-bad
+step scan_chains_unused_spare make scan-chains-unused-bad
 step xprop make xprop THREADS="$THREADS"
 step_fails xprop_bad_input "XPROP FAIL" make xprop-bad THREADS="$THREADS"
 step signoff_early run_signoff build/signoff/ci_early --early build/vru/place/vru.def

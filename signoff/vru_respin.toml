@@ -8,10 +8,10 @@ name     = "vru_respin-$variant"
 design   = "$respin/$variant/design.json"
 patience = 3
 
-# Revision b holds change (b) alone, revision ab holds (b) and then (a);
-# the other is judged with -D variant=b
+# Revision bc holds (b) and then (c), revision abc holds (b), (c) and then
+# (a); the other is judged with -D variant=bc
 [vars]
-variant = "ab"
+variant = "abc"
 respin  = "build/vru/respin"
 base    = "build/vru/final"
 

@@ -11,7 +11,7 @@ design   = "build/vru/respin/$revision/design.json"
 patience = 3
 
 [vars]
-revision = "ab"
+revision = "abc"
 
 # ------------------------------------------------------------------------------
 # Log macros
