@@ -23,6 +23,23 @@ The respin bench later showed that the completion indication of the base
 handshake comes one pclk cycle before the master takes apb_pready, and
 respin (b) moves it (DR-9).
 
+Respin (c) changes the recovery rules for DR-16 and DR-17, so it was
+reviewed in the same way, against the requirements, the specification and
+the change alone. Cases were worked through the changed RTL with directed
+simulation runs: a majority core that lags with R dropped and with R kept,
+open intervals empty on either majority core, a resync whose decision meets
+an I/O close, an abort at the bound followed by a full rollback, ``rst_n``
+and ``presetn`` in mid-resync, the three-bit compare and the choice of core
+b. One fault was shown (DR-18), in a case that the base revision shares.
+The review's notes on the wording of sections 7.1 and 7.5 were taken into
+the specification. DR-19 was found while the protocol model was extended.
+The final change compares two count bits instead of three and registers the
+compare, to fit the spare cells near the sequencer. It was reviewed again in
+the same way, with directed runs that compared the registered flags with the
+live counts at every read, after aborts, back-to-back recoveries, ``rst_n``
+in mid-resync and random start values. The flags were always current, and
+one case was shown (DR-20).
+
 2 Findings
 ==========
 
@@ -176,22 +193,49 @@ of the runs will be recorded in the run records.
 |       |          | left the repeated record's write in      |                                        | restart at its PC. It passed on the base |         |
 |       |          | place.                                   |                                        | RTL up to the register vote of DR-10.    |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-16 | low      | A minority resync loads the reference's  | None in the base revision. The case    | No bench run reaches it. Found while     | open    |
-|       |          | newest record into the other majority    | needs two cores idle for a whole       | answering a mutant survivor              |         |
-|       |          | core. If that core then idles through an | interval, and it is raised for review  | (runs/mutant_survivors.rst, section 4).  |         |
-|       |          | agreed vote and sits in the majority of  | before any change.                     |                                          |         |
-|       |          | a later failed vote while one core runs  |                                        |                                          |         |
-|       |          | a whole interval alone, its dropped      |                                        |                                          |         |
-|       |          | newest record is undone although it was  |                                        |                                          |         |
-|       |          | agreed long before.                      |                                        |                                          |         |
+| DR-16 | low      | A minority resync loads core a's newest- | Respin (c): core b drops R and takes   | The respin run +test=recovery            | run     |
+|       |          | record registers into the minority. If   | the register write only when its count | +respin_test=idle_majority fails on the  |         |
+|       |          | that core then idles through an agreed   | equals core a's (specification,        | RTL without (c) (port 1 takes the undo   |         |
+|       |          | vote and is a lagging majority core b of | sections 7.1 and 15.3). None in the    | at 0 records against 1) and passes on    |         |
+|       |          | a later resync that drops R, the base    | base revision.                         | revisions bc and abc. make model:        |         |
+|       |          | rule undoes that old record on it and    |                                        | lag_idle_log fails with the base rule.   |         |
+|       |          | wraps its count.                         |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-17 | medium   | A minority resync that drops the         | None in the base revision. The         | Found by reading the RTL while the       | open    |
-|       |          | reference core's newest record while the | specification (section 7.1) assumes    | reference model was corrected. No bench  |         |
-|       |          | other majority core lags it by one       | both majority cores hold the dropped   | run reaches it, and it was not           |         |
-|       |          | record lowers that core's count by one   | record, and the models leave out cores | simulated.                               |         |
-|       |          | as well. With its open interval empty    | that lag each other (section 16).      |                                          |         |
-|       |          | the count wraps to 511 and its head      | Raised for review.                     |                                          |         |
-|       |          | falls behind its checkpoint; with        |                                        |                                          |         |
-|       |          | records, it drops one that is not the    |                                        |                                          |         |
-|       |          | dropped record.                          |                                        |                                          |         |
+| DR-17 | medium   | A minority resync that drops R while     | Respin (c), as for DR-16. It compares  | The respin runs +test=valid              | run     |
+|       |          | core b lags core a by one record lowers  | the low two count bits, which is exact | +respin_test=lag_records and             |         |
+|       |          | b's count and head too. With b's open    | for lags and leads of one to three     | +test=device +respin_test=lag_empty fail |         |
+|       |          | interval empty its count wraps to 511,   | records; a core that lags by four,     | on the RTL without (c) and pass on       |         |
+|       |          | so its next record closes the interval   | having missed all four cycles of an    | revisions bc and abc. make model:        |         |
+|       |          | early and a later full rollback walks    | I/O close, is still handled by the     | lag_empty_open and lag_open_records fail |         |
+|       |          | stale entries; with records, b drops and | base rule (specification, section      | with the base rule, and the lag checks   |         |
+|       |          | undoes its own newest record, which it   | 7.5). None in the base revision.       | pass with the rule of (c). No run has a  |         |
+|       |          | has executed.                            |                                        | lag of four.                             |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-18 | high     | Found in the review of respin (c). Core  | None. The fix, a per-core select of    | Worked by a directed run in the review,  | open    |
+|       |          | b leads core a when R, dropped, was the  | the close index, checkpoint and count  | which ends in reset_req on revisions bc  |         |
+|       |          | last entry of C: b's checkpoint moves to | in that branch, needs at least 36      | and abc and on the base. No run of the   |         |
+|       |          | its own head with the other cores', so   | spare cells with the 27 of (c),        | project's bench; the extended model      |         |
+|       |          | its unvoted records count as agreed. It  | against fewer than 30 for a change     | treats a leading core as out of its      |         |
+|       |          | executes them again, and with a store    | (signoff/pending). A revision with new | scope.                                   |         |
+|       |          | among them its undo log no longer        | base layers would take it.             |                                          |         |
+|       |          | restores its memory, so the votes that   |                                        |                                          |         |
+|       |          | follow fail up to reset_req.             |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-19 | low      | Found while the protocol model was       | None. It needs two cores idle for a    | Not simulated, and not in the model,     | open    |
+|       |          | extended, by reading the RTL. At a count | whole interval while the third retires | which votes only the start PCs of cores  |         |
+|       |          | close, a core that presented no record   | it alone, the case in which section    | whose interval holds records.            |         |
+|       |          | in the whole interval loads its closed   | 7.5 already gives a minority resync    |                                          |         |
+|       |          | start PC from a stale open start PC. If  | the wrong restart point. Raised for    |                                          |         |
+|       |          | two such cores then vote the start PC of | review.                                |                                          |         |
+|       |          | a full rollback, the stale PC wins.      |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-20 | low      | Found in the second review of respin     | None in revision bc; the specification | Worked by directed runs in the review on | open    |
+|       |          | (c). Without respin (a), a majority core | (sections 7.1 and 7.5) and the         | revision bc, in both directions. No run  |         |
+|       |          | that misses all four cycles of an I/O    | interface description give the         | of the project's bench has a lag or lead |         |
+|       |          | close leaves open counts of zero and     | outcome. In revision abc the held I/O  | of four.                                 |         |
+|       |          | four, which the two-bit compare takes    | store keeps every open count at three  |                                          |         |
+|       |          | for equal. Core b then drops a record as | or less, so the compare is exact. A    |                                          |         |
+|       |          | in the base, and its port takes a        | gate on each port by its own newest    |                                          |         |
+|       |          | register write of its own newest record, | type would take about six more spare   |                                          |         |
+|       |          | which can carry rd 0 or a store's rd.    | cells.                                 |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+

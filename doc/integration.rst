@@ -172,7 +172,10 @@ clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
 ``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
-``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25). Each ``scan_out`` is gated by
+``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25). In
+the respin revisions chain 6 holds 784, with the four spare flops that
+respin (c) takes, and chain 7 holds 783, with the two of respin (b)
+(runs/respin_c_eco.rst). Each ``scan_out`` is gated by
 ``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly. Every clock gate is
 enabled while ``scan_en`` is high. The SRAM chip selects are held inactive
@@ -184,7 +187,7 @@ has no memory self-test.
 
 ``make handoff`` builds the hand-off views from a clean checkout, for the
 base revision and for each respin revision, in ``build/vru/handoff/base``,
-``respin_b`` and ``respin_ab``, with the ECO scripts and their patches in
+``respin_bc`` and ``respin_abc``, with the ECO scripts and their patches in
 ``eco``. The following table lists the views of each revision.
 
 ===============  =====================================================================
@@ -200,6 +203,8 @@ SPEF             parasitics for each of the three corners
 SDC              one file for each mode, ``vru_func.sdc`` and ``vru_shift.sdc``
 spare-cell map   instance, type, place and clock of every spare cell, and the
                  change that uses it
+chain order      chain, clock, position from ``scan_in`` and inversion of every
+                 scan flop, written from the revision's own layout
 ===============  =====================================================================
 
 Paths that pass through the macros rest on their typical model, so the
@@ -212,11 +217,20 @@ base's LEF view: pins, outline and obstructions do not change.
 The next stepping changes metal only. No cell is added, removed or moved,
 everything at li1 and below and the clock tree stay as they are, and the
 pins and the LEF view do not change. Each change is a script of router
-commands that runs on the base's final database and uses spare cells only.
+commands that runs on the database of the step before it and uses spare
+cells only. The changes are applied in the order (b), (c), (a).
 
 * Respin (b), ``eco/respin_b.tcl``, makes STATUS bit 8 a sticky,
   clear-on-read flag for an escalated rollback (specification, section
   15.2). It takes 17 spare gates and 2 spare flops on the ``clk`` tree.
+  ``eco/respin_scan.tcl`` then puts both flops on scan chain 7, between
+  flops of their own clock, with their scan enables on the ``scan_en``
+  tree, so that the revision stays full scan.
+* Respin (c), ``eco/respin_c.tcl``, sends the undo of a dropped newest
+  record only to a majority core that holds it, and keeps the log of one
+  that lags (specification, sections 7.1 and 15.3). It takes 23 spare
+  gates and 4 spare flops, which ``eco/respin_scan.tcl`` puts on the scan
+  chains after it.
 * Respin (a), ``eco/respin_a.tcl``, holds a retiring I/O store until every
   earlier retirement is agreed (specification, section 15.1). It widens the
   armed flags of both stall copies with 12 spare gates and adds no gate
@@ -226,21 +240,27 @@ After respin (a) a core may see its stall held on an I/O store for longer,
 until the vote on the interval ahead of it has resolved. After respin (b)
 the fault-management software reads STATUS to see and clear the flag.
 
-Two revisions are built: ``b`` (base and respin (b)) and ``ab`` (base,
-then (b), then (a)), the respin itself. Revision ``b`` exists because (a)
-awaits the customer's approval of I/O handling. ``make respin-eco`` builds
-both from the base database: it synthesizes the patched RTL, runs the
-scripts, streams each GDS and proves each revision's netlist equal to its
+Two revisions are built: ``bc`` (base, then (b) with its restitch, then
+(c)) and ``abc`` (``bc``, then (a)), the respin itself. Revision ``bc``
+exists because (a) awaits the customer's approval of I/O handling.
+Revisions ``b`` and ``ab`` of release 1.0 are built from that release's
+commit. ``make respin-eco`` builds both from the base database: it
+synthesizes the patched RTL, runs the scripts, streams each GDS and proves
+each revision's netlist, and the intermediate step after (b), equal to its
 patched RTL. ``make respin-signoff`` signs both off against the same limits
 as the base, with a frozen table against the base, and runs the project's
 own checks on them: cells and spare gates against the base DEF, a layer XOR
 at li1 and below against the base GDS, the scan shift, the spare distance,
-the floorplan targets and the stall slack.
+the floorplan targets, the stall slack and the shift timing of the
+restitched chains.
 
 The (b) script joins two internal nets of the base (the access strobe and
-the STATUS address decode) by their names in the base database. It checks
-each against its driver and stops if the base was rebuilt with other
-names, and the equivalence proof catches a wrong join.
+the STATUS address decode) by their names in the base database, and the
+(c) script eight (the two low bits of core a's count, two inverted copies
+of the drop flag, the buffered undo flag and three decodes of core a) and
+the 18 gate pins that it moves. Each script checks every such net against its
+driver and every moved pin against its net, and stops if the base was
+rebuilt with other names, and the equivalence proof catches a wrong join.
 
 9 Known limits of the base revision
 ===================================
@@ -251,10 +271,16 @@ names, and the equivalence proof catches a wrong join.
 * STATUS bit 8 reads zero until respin (b).
 * In the base handshake the completion indication rises one ``pclk`` cycle
   before the master takes ``apb_pready``; respin (b) moves it (DR-9).
-* Two cases found after the review are open (DR-16 and DR-17 of the design
-  review table): a resync's loaded newest record on a majority core that
-  idles for a whole interval, and a lagging majority core's count at a
-  resync that drops the newest record. Neither is reached by the bench.
+* A minority resync that drops core a's newest record lowers the count of
+  the other majority core and undoes that core's own newest record even
+  when it lags core a (DR-17 and DR-16 of the design review table). With
+  the core's open interval empty its count wraps, so its next record closes
+  the interval early. Respin (c) removes both, but for a core that lags by
+  four records, which needs its valid input low in all four cycles of an
+  I/O close.
+* In every revision a majority core that lags or leads core a at a minority
+  resync is not brought into step (specification, section 7.5); the next
+  vote finds it.
 * The global router reports an overflow of 1,596 against its adjusted
   capacity, with detailed routing clean; a later metal change near the
   north-west corner of the middle macro row finds the least room.

@@ -107,6 +107,12 @@ A command is taken in each cycle in which ``restoreK_op`` is not zero and
 ``restoreK_ready`` is high at the rising edge that ends the cycle. A command
 stays unchanged until it is taken, and the next command can follow in the
 next cycle, so a port with ready held high takes one command per cycle.
+After a command is taken, the next command on the port follows in the next
+cycle, or up to one cycle later for each log entry between them that sends
+no command, whatever ready did before. In the register vote of a full
+rollback the three ports share one read per register, so a port that holds
+ready low slows the other two once it is four commands behind
+(specification, section 7.4).
 Commands on one port are taken in the order sent. Ready has no effect while
 the op is idle, and a core that can always take a command may tie it high.
 
@@ -123,6 +129,25 @@ taken, and the stalls stay high in that cycle and then through the restart
 wait. The wait ends in a cycle in which all three ``retK_valid`` inputs are
 high, or after 8 cycles counted from the first cycle of the wait in which
 any of them is high (specification, section 7.3).
+
+3.3 Majority ports in a minority resync
+---------------------------------------
+
+A minority resync that drops core a's newest record R (specification,
+section 7.1) sends a majority core one register write before its set-PC
+only when R is a register record and the core's open interval holds as many
+records as core a's. The write carries the core's own last ``rd`` and old
+value. A majority core whose open interval holds fewer or more records than
+core a's takes only the set-PC, except that without respin (a) one holding
+four fewer or four more is treated as holding as many, and then takes the
+register write of its own newest record whatever its type, which can carry
+``rd`` 0 (specification, sections 7.1 and 7.5). One with fewer keeps every record of its
+open interval, so that its OCCUPANCY field after the resync equals its count
+at the decision. One with more keeps them too, except when R was the last
+entry of the closed interval, where its OCCUPANCY field reads 0 after the
+resync (DR-18). This holds from respin (c) on. In the
+base revision core b takes the write and loses one log entry whatever its
+count (DR-17 and DR-16 of the design review).
 
 4 Registers
 ===========

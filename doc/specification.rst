@@ -356,6 +356,44 @@ at it. If R was in O, O's count falls by one
 and its CRC returns to core a's CRC before R, which each lane keeps. The
 minority is undone from its own newest entry as it stood at the decision.
 
+Core b need not hold R. Its valid input can be low for a cycle between the
+close and the decision, so that its open interval holds fewer records than
+core a's (it lags), or more (it leads). Two cores that agree on C differ
+only in O, by at most the four records accepted from cycle 0 to cycle 3.
+From respin (c) on, the outcome for each majority core follows its own count
+at the decision, as the following table gives. The base revision drops the
+newest record of core b whatever its count, which is DR-17 and DR-16 of the
+design review (section 15.3).
+
+============================  ==================================================
+Core b's count against a's    Outcome for core b when R is dropped
+============================  ==================================================
+equal                         b's newest record is R. It drops R as core a does,
+                              and for a register record takes the register write
+                              of its own last old value first on its port, with
+                              its shadow register written in the same way
+lower                         b has not presented R. Its log, pointers, count and
+                              newest-record registers are kept, it takes no
+                              register write, and it presents R after the
+                              restart like the other cores. A core two or more
+                              records behind also misses the records between
+                              its newest and R (section 7.5)
+higher                        b keeps its head and takes no register write. It
+                              executes R and its later records again after the
+                              restart (section 7.5). When R was the last entry
+                              of C, b's checkpoint moves to its own head and its
+                              count to zero with the other cores', so its later
+                              records count as agreed (DR-18)
+============================  ==================================================
+
+The unit compares the low two bits of the two counts. Each open interval
+holds zero to four records at a decision, so the compare is exact but for
+zero against four, which needs one majority core to miss all four cycles of
+an I/O close. Core b is then handled as in the base revision (section 7.5).
+With respin (a) the I/O store waits for the vote, an open interval holds at
+most three records at a decision, and the compare is exact. When R is kept,
+core b's log is never changed.
+
 The sequence on port m then runs as follows, one command per cycle while the
 minority's ready input allows.
 
@@ -483,6 +521,16 @@ minority resync       2(D - 1) + 38       548         2D + 48         560
 full rollback         (D/2 + 3) + 39      170         D + 14          270
 ====================  ==================  ==========  ==============  ==========
 
+A port whose ready is low goes on reading its walk until four commands wait
+behind the one that it presents. Once a command is taken, the port presents
+the next command of its undo walk, redo walk or register copy in the
+following cycle, or at most one cycle later for each log entry between the
+two that sends nothing, whatever its ready input was before. The register
+vote of a full rollback reads each register once for all three ports, so
+register r (r of 5 or more) reaches a port no later than 3 cycles after
+every port has presented register r - 4, or in the cycle after that port
+took register r - 1 if that is later.
+
 A core that holds ready low stretches a recovery. The bound is checked in the
 cycle after it. A recovery whose set-PC commands have not all been taken by
 its bound cycle is aborted in the next cycle. The restore ports go idle,
@@ -544,6 +592,39 @@ vote spreads it to every core. The same holds for a fault in the result of a
 jump that is core a's newest record: the result no longer equals its PC + 4,
 the record is kept and all three cores restart after the jump. In both cases
 the fault lies in the open interval that no vote has covered.
+
+A minority resync does not bring a majority core that lags or leads core a
+into step. A core b one record behind is exact only when R is dropped. When
+R is kept, b restarts after R without having presented it, so its register
+or memory keeps R's old value, and a core two or more records behind also
+misses the records between its newest and R. A core b that leads executes R
+and its later records a second time. All three CRC lanes take core a's CRC,
+so the next vote finds core b only when the difference reaches a record, and
+a full rollback or a later resync then restores it. Exact recovery would
+need a redo of the missed records on a lagging core and an undo of the extra
+records on a leading one, which the restore sequence does not provide.
+
+Without respin (a), the compare of respin (c) takes counts of zero and four
+for equal. Only a majority core whose valid input was low in all four
+cycles of an I/O close, cycle 0 to cycle 3, leaves such a pair, and core b
+is then handled as in the base revision. When b is the core that missed
+them, it lags by four, its count wraps and it loses its newest record as in
+DR-17. When core a missed them, b leads by four, its head and checkpoint
+move past its three oldest open records, which then count as agreed, and
+its fourth leaves the log. In both cases b's port takes the register write
+of b's own newest record, which may be a record of C, a store, whose rd
+the write carries with the old word, or a record with rd 0, which the
+restore port encoding does not allow (interface description, section 3.1).
+
+A leading core b is not restored when R was the last entry of C (DR-18). Its
+checkpoint moves to its own head with the other cores', so the records that
+it presented after R count as agreed although no vote covered them. After
+the restart it executes them again and logs them a second time. A store
+among them then makes its undo log inconsistent, the full rollback that
+follows the next vote leaves b's memory word changed, and the vote after it
+fails again, so the strike count reaches 3 and ``reset_req`` is raised. The
+fix, a select of the close index, checkpoint and count for each core, does
+not fit the spare-gate budget of a metal-only change (section 15.3).
 
 A minority resync restores the minority's registers, memory and PC, but not
 its CSRs or what it has taken from a device. When the fault changed the
@@ -930,9 +1011,12 @@ synchronizer.
 15 Respin provisions
 ====================
 
-Two changes are prepared for the next stepping. Each is a script on the
-routed database that uses spare cells only, proved equivalent to the changed
-RTL, and leaves everything at li1 and below and the clock tree unchanged.
+Three changes are prepared for the next stepping, applied in the order
+(b), (c), (a). Each is a script on the routed database that uses spare cells
+only, proved equivalent to the changed RTL, and leaves everything at li1 and
+below and the clock tree unchanged. Every spare flop that a change uses is
+put on a scan chain by a further script on the database, so that each
+revision is full scan.
 
 * Respin (a) holds a retiring I/O store until every earlier retirement is
   agreed. The base revision already closes the interval before each I/O
@@ -949,6 +1033,9 @@ RTL, and leaves everything at li1 and below and the clock tree unchanged.
   not lose it, and the change sets ``done`` one ``pclk`` cycle later so
   that the indication follows the completion on the bus. It takes about 15
   spare gates and 2 spare flops.
+* Respin (c) applies the rule of section 7.1 for a majority core whose count
+  differs from core a's, which removes DR-16 and DR-17 but for a lag or
+  lead of four records. It takes 23 spare gates and 4 spare flops.
 
 15.1 Held I/O store
 -------------------
@@ -1017,6 +1104,44 @@ write to STATUS, or a read outside the map      unchanged
 whose low address bits decode to STATUS
 ==============================================  ==============================
 
+15.3 Majority core that lags
+----------------------------
+
+In the base revision a minority resync that drops R lowers the head and the
+count of both majority cores by one and sends each the register write of its
+own newest record. When core b lags core a by one record, b's newest record
+is not R (DR-17). With b's open interval empty, b's count wraps to 511 and
+its head falls behind its checkpoint, so the next record closes the interval
+at once and a later full rollback walks a log it does not hold. With records
+in b's open interval, b drops its own newest record, which it has executed
+and will not execute again, and the register write undoes it. A core that
+idles through an agreed vote after being the minority of an earlier resync
+keeps that resync's copy of core a's newest record, and a later resync in
+which it is a lagging majority core undoes that old record (DR-16).
+
+With respin (c), core b drops its newest record and takes the register write
+only when its count equals core a's (section 7.1). The minority and core a
+are not changed. The change compares the low two count bits of core b, the
+core after core a in rotation, with core a's, and gates the drop of each
+core's head and count and the undo on each port with it. The compare is
+registered once for the undo and once for each core's drop, since its
+inputs hold through the recovery. Two bits rather than three keep the
+change within the spare gates near the sequencer, which it shares with
+respin (a). A compare of three bits, exact for every lag, took 14 gates
+against 9, and its gates lay so far apart that its wires broke the slew and
+capacitance limits.
+
+A core b that leads core a when R was the last entry of C still has its
+checkpoint moved to its head with the other cores' (DR-18, section 7.5). The
+fix selects the close index, checkpoint and count of that branch for each
+core apart. In the base netlist the branch select is one signal, which with
+its inverse and its combination with the mode drives 59 pins shared by the
+three cores' logs and the CRC lanes, so the fix needs at least three more
+gates for each core. With the 27 spare cells of respin (c) that is at least 36,
+against the limit of fewer than 30 gates for a change, and it stays open in
+the metal-only respin. A revision with new base layers would synthesize
+the per-core select with the rest of the change.
+
 16 Findings of the models
 =========================
 
@@ -1025,7 +1150,10 @@ written, with three cores, a log of 4 entries, an interval length of 2 and
 two faults (model/README.rst). The models were extended for DR-10 to DR-15
 with a device load, a jump that writes PC + 4, register upsets without a
 record, the register vote, the kept newest record and the restart window.
-The following table gives the runs of ``make model`` on the extended models,
+For DR-16 and DR-17 the protocol model was extended with cores that idle in
+some cycles while the others retire, each with its own counts and
+newest-record registers, and with the count compare of respin (c). The
+following table gives the runs of ``make model`` on the extended models,
 which passed. Each of the earlier rules fails them with a counterexample.
 
 ===============================  ==========  ===================================================
@@ -1033,6 +1161,8 @@ Check                            States      Rules
 ===============================  ==========  ===================================================
 protocol model                   3,471,020   the rules of sections 5 to 8
 protocol model, I/O store held   2,733,370   respin (a), no device write ever repeated
+protocol model, lag              654,632     respin (c), L = 2, D = 4, three idle cycles
+protocol model, lag, L = 3       178,768     respin (c), one idle cycle during a pending vote
 pipeline model                   34,080      cycles 0 to 4 of section 2.3 and the restart wait
 ===============================  ==========  ===================================================
 
@@ -1062,6 +1192,25 @@ The models led to the following rules, which this specification states.
 * A register upset that core a's open interval reads and overwrites, and a
   fault in the result of a jump that is a's newest record, pass through a
   minority resync unseen (section 7.5).
+* With the rule of section 7.1, a majority core that lags core a by one record
+  when R is dropped loses a record it never presented. Its count wraps when
+  its open interval is empty (DR-17), it undoes a record agreed before the
+  checkpoint when its whole log is empty (DR-16), and it drops its own newest
+  record, whose write then stays outside its log, when its open interval
+  holds records (DR-17). The count compare of respin (c) passes all three
+  (section 15.3).
+* With lag the rules leave three cases open, which the lag models end with a
+  reset request: a majority core that leads core a at the decision executes
+  records again (with R kept, a device load), an abort after a lagging
+  minority's redo has started leaves writes beyond its head, and a core that
+  ran alone after a jump restarts past it. A majority core that lags when R
+  is kept restarts past R, and the next vote finds it.
 
-The models leave out faults in PCs, types and addresses, cores that lag
-each other, the APB side and interval lengths other than 2.
+The models leave out faults in PCs, types and addresses, the APB side and
+interval lengths other than 2 and 3. Cores lag each other only in the two
+lag models, which allow one fault, no register upset, no aborted recovery
+and at most three idle cycles (one at L = 3), with no core more than two
+records ahead (one at L = 3). The models compare whole counts. The two-bit
+compare of the RTL agrees with them wherever two counts differ by less than
+four, which covers every state that the lag models reach, so its alias of
+zero against four (section 7.5) is not modelled.
