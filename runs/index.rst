@@ -50,6 +50,10 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 29   release 1.0, b        sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
 29   release 1.0, ab       sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
 30   release bars on ab    sign-off      0.711      0         0.096      n/a       0        381,906     release.rst
+31   (c), compare unreg.   ECO timing    -15.580    not read  0.100      n/a       not run  not read    respin_c_eco.rst
+32   (c), compare reg.     ECO timing    -0.947     not read  0.100      n/a       not run  not read    respin_c_eco.rst
+33   (c), two-bit, flags   ECO timing    0.033      0         0.100      n/a       not run  not read    respin_c_eco.rst
+33   bc, slack and elec.   sign-off (7)  0.209      0         0.096      n/a       not run  not read    respin_c_eco.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -69,3 +73,5 @@ flops' SET_B contact.
 
 (6) The whole respin sign-off, with every check passed but record, which
 had no row of the revision yet.
+
+(7) The lock, slack, electrical and frozen checks only.
