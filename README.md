@@ -110,10 +110,12 @@ package `rumur`).
 The test command is `make ci` (run by `.ci/run`, about 12 minutes). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the claims run on
 the RTL, the reference model against the bench transcripts, the respin bench
-on its patched copy (and each change's runs on the base RTL, where they must
-fail) with its transcripts, the equivalence proof of the respin's synthesis,
+on its patched copy (with the runs of (a) and (b) on the base RTL and those
+of (c) on the RTL without it, where they must fail) and its transcripts, the
+equivalence proof of the respin's synthesis,
 synthesis with its equivalence proof, the flow through placement with the
-placed-design, floorplan and scan checks, the four-state reset check and an
+placed-design, floorplan and scan checks (a used spare flop off the chains
+included), the four-state reset check and an
 early sign-off run on the placed layout. Each of the project's own checks is
 also run once on a bad input that it must reject.
 
@@ -123,19 +125,19 @@ also run once on a bad input that it must reject.
 | `make place` | placed database and DEF in `build/vru/place/` |
 | `make eq` | equivalence proof of the netlist against the RTL |
 | `make bench` | sign-off's design and bench checks |
-| `make bench-respin` | the respin bench runs on patched copies of the RTL (revisions a, b and ab) |
-| `make model` | Murphi model checks (outside CI, about 3 minutes) |
+| `make bench-respin` | the respin bench runs on patched copies of the RTL (changes a and b alone, revisions bc and abc) |
+| `make model` | Murphi model checks, lagging cores included (outside CI, about 5 minutes) |
 | `make picture` | PNG of the placed layout |
 | `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
-| `make respin-eco` | the respin revisions b and ab from the final database, with their equivalence proofs and timing |
+| `make respin-eco` | the respin revisions bc and abc from the final database, through the step after (b), with their equivalence proofs and timing |
 | `make signoff` | the whole sign-off and the project's own checks on the base, then the respin revisions built, signed off and checked |
 | `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks on the base |
-| `make respin-signoff` | the whole sign-off of both revisions and their own checks: cells and spare gates, layer XOR, scan, spares, floorplan and stall slack |
-| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode and the spare-cell map of the base and of each revision, with the ECO scripts and patches, in `build/vru/handoff/` |
+| `make respin-signoff` | the whole sign-off of both revisions and their own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
+| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the base and of each revision, with the ECO scripts and patches, in `build/vru/handoff/` |
 
 The threads default to eight (`THREADS`), the count at which the signed-off
 layout was built; the layout repeats exactly at a fixed count, and the (b)
-script joins two nets by the names that this count gives.
+and (c) scripts join nets by the names that this count gives.
 
 `build/` is a working folder and may be a link to a cache folder; every result
 is rebuilt from the committed files.
