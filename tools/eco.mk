@@ -133,15 +133,17 @@ $(foreach rev,$(ECO_REVS),$(eval $(call eco_synth_equivalence,$(rev))))
 
 .PHONY: respin-synth-eq-bad
 
-respin-synth-eq-bad: $(ECO_DIR)/b/synth/vru.v $(ECO_DIR)/bc/rtl/.patched tools/eqcheck.yaml
-	$(call eco_synth_job,$(ECO_DIR)/b,$(ECO_DIR)/bc,$(ECO_DIR)/synth_eq_bad)
+respin-synth-eq-bad: $(ECO_DIR)/bc/synth/vru.v $(ECO_DIR)/abc/rtl/.patched tools/eqcheck.yaml
+	$(call eco_synth_job,$(ECO_DIR)/bc,$(ECO_DIR)/abc,$(ECO_DIR)/synth_eq_bad)
 	cd $$(realpath $(ECO_DIR)/synth_eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
 
-# Revision b's netlist against revision bc's RTL lacks change (c), so the
-# proof must end in a difference (exit 1); no answer counts as a miss.
+# Revision bc's netlist against revision abc's RTL lacks change (a), so the
+# proof must end in a difference (exit 1); no answer counts as a miss. Change
+# (c) adds registers, which leave a proof against its RTL without an answer,
+# so the pair without (a) is taken.
 .PHONY: respin-eco-eq-bad
-respin-eco-eq-bad: $(ECO_DIR)/b/vru.v $(ECO_DIR)/bc/rtl/.patched tools/eco_eqcheck.yaml
-	$(call eco_equivalence,$(ECO_DIR)/b/vru.v,$(ECO_DIR)/bc,$(ECO_DIR)/eq_bad)
+respin-eco-eq-bad: $(ECO_DIR)/bc/vru.v $(ECO_DIR)/abc/rtl/.patched tools/eco_eqcheck.yaml
+	$(call eco_equivalence,$(ECO_DIR)/bc/vru.v,$(ECO_DIR)/abc,$(ECO_DIR)/eq_bad)
 	cd $$(realpath $(ECO_DIR)/eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
 
 # The netlist copy without the scan_out port
