@@ -91,7 +91,7 @@ step respin_trace bash scripts/bench_trace.sh abc
 
 # ------------------------------------------------------------------------------
 # Equivalence of the respin's synthesis with its patched RTL, and of
-# revision b's synthesis with revision bc's RTL, where the proof must fail
+# revision bc's synthesis with revision abc's RTL, where the proof must fail
 # ------------------------------------------------------------------------------
 step respin_equivalence make respin-synth-eq-abc THREADS="$THREADS"
 step respin_equivalence_wrong_rtl make respin-synth-eq-bad THREADS="$THREADS"
