@@ -96,7 +96,7 @@ check-floorplan: $(PLACE_DEF)
 
 check-floorplan-bad: $(PLACE_DEF)
 	mkdir -p $(BUILD)/checks/floorplan_bad
-	for case in floorplan_macro_rotated floorplan_pin_moved; do \
+	for case in floorplan_macro_rotated floorplan_pin_moved floorplan_spare_used; do \
 	    sed -f tests/cases/$$case.sed $(PLACE_DEF) > $(BUILD)/checks/floorplan_bad/$$case.def; \
 	    if cmp -s $(PLACE_DEF) $(BUILD)/checks/floorplan_bad/$$case.def; then echo "$$case matches nothing"; exit 0; fi; \
 	    if CHECK_DEF=$(BUILD)/checks/floorplan_bad/$$case.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; \

@@ -6,6 +6,28 @@
 # flow/config.mk) gives the flow's settings; MACRO_VIEWS the macro LEF folder.
 # Exits 1 when any item fails or cannot be judged.
 
+# A spare flop is a scan cell once a change uses it, that is once its output
+# drives a load; only an unused one may stay off the chains and the tree.
+proc spare_unused {inst} {
+  if {![string match "spare_*" [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set failures 0
 
 proc fail {item message} {
@@ -506,7 +528,7 @@ if {$stitched == 0} {
     if {[regexp {__(df|edf)} $master]} {
       fail chains "[$inst getName] ($master) is not a scan flop"
     } elseif {[$inst findITerm SCD] ne "NULL" && ![string match "*dlclkp*" $master] &&
-              ![dict exists $scanned [$inst getName]] && ![string match "spare_*" [$inst getName]]} {
+              ![dict exists $scanned [$inst getName]] && ![spare_unused $inst]} {
       fail chains "[$inst getName] is on no chain"
     }
   }
@@ -542,7 +564,7 @@ while {[llength $pending] > 0} {
 }
 set scan_cells 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && ![string match "spare_*" [$inst getName]]} {
+  if {[$inst findITerm SCE] ne "NULL" && ![spare_unused $inst]} {
     incr scan_cells
   }
 }
