@@ -1129,7 +1129,7 @@ inputs hold through the recovery. Two bits rather than three keep the
 change within the spare gates near the sequencer, which it shares with
 respin (a). A compare of three bits, exact for every lag, took 14 gates
 against 9, and its gates lay so far apart that its wires broke the slew and
-capacitance limits.
+capacitance limits (ECO runs 31 and 32).
 
 A core b that leads core a when R was the last entry of C still has its
 checkpoint moved to its head with the other cores' (DR-18, section 7.5). The

@@ -54,6 +54,12 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 32   (c), compare reg.     ECO timing    -0.947     not read  0.100      n/a       not run  not read    respin_c_eco.rst
 33   (c), two-bit, flags   ECO timing    0.033      0         0.100      n/a       not run  not read    respin_c_eco.rst
 33   bc, slack and elec.   sign-off (7)  0.209      0         0.096      n/a       not run  not read    respin_c_eco.rst
+34   bc, figures recorded  sign-off (8)  0.209      0         0.096      n/a       not run  381,906     respin_c_eco.rst
+34   abc, figures recorded sign-off (8)  0.208      0         0.096      n/a       not run  381,906     respin_c_eco.rst
+35   release 1.1, base     sign-off      0.971      0         0.096      1,596     0        381,906     release_1_1.rst
+35   release 1.1, bc       sign-off      0.209      0         0.096      n/a       0        381,906     release_1_1.rst
+35   release 1.1, abc      sign-off      0.208      0         0.096      n/a       0        381,906     release_1_1.rst
+36   own checks at a641961 own checks    n/a        n/a       n/a        n/a       n/a      n/a         release_1_1.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -75,3 +81,7 @@ flops' SET_B contact.
 had no row of the revision yet.
 
 (7) The lock, slack, electrical and frozen checks only.
+
+(8) The lock, design, bench, size, placement, routing, power, slack, sdc,
+constrained, exceptions, goals, electrical and frozen checks, with
+``--record``.

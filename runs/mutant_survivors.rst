@@ -242,3 +242,20 @@ total           149,906         156,890         4.3 s        3.1 s
 
 Under more load the same runs took 5.6 s together, and the claims run
 4.9 to 6.7 s of wall time, against the limit of 40 s.
+
+6 After the rate rule and respin (c)
+====================================
+
+The specification now fixes the restore command rate after a low ready
+(section 7.4), and the ready run ends with a step that holds every port to
+it. The second draw (``signoff run signoff/vru.toml --only
+lock,design,bench,mutants --seed 2``) then caught 28 of the 30 mutants over
+all modules, survivor 23 among them. The survivors left there are 18 and
+19, answered by the claims of section 3. The control group of that draw was
+not counted again, and the default draw runs in CI.
+
+Control 106 of seed 2 stays open. On the base RTL it is DR-16. With respin
+(c), the loaded newest-record values that it corrupts are read only when
+the core's count equals core a's, and by then the core has retired a record
+of its own over them, so no port shows it there either. It is neither
+proved harmless nor covered by a claim.
