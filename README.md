@@ -64,7 +64,7 @@ abc's but where `runs/release_1_1.rst` gives its own.
 | Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.971 ns func, +2.583 ns shift | +0.208 ns func, +2.265 ns shift | sign-off, run 35 |
 | Hold, ff and all corners, 50 ps | no violation | +0.096 ns (ff) | +0.096 ns (ff) | sign-off, run 35 |
 | Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met | met | sign-off (sdc, slack), run 35 |
-| Stall slack kept for the respin | 1.0 ns | 2.134 ns | ABC_STALL | `make stall-slack`, `make respin-stall-slack`, run 35 |
+| Stall slack kept for the respin | 1.0 ns | 2.134 ns | 2.119 ns used after (a) and (c) (bc: 2.134 ns) | `make stall-slack`, `make respin-stall-slack`, run 35 |
 | Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.7% placed | unchanged | floorplan check, run 36 |
 | Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed; 1,582 spare cells (specification, section 1.1) | no cell added, removed or moved | run 24; `make respin-gates`, run 35 |
 | Static IR drop | at most 3% per rail | 0.27% (4.30 mV), SRAM at 6 mW each | 0.27% (4.30 mV) | sign-off, run 35 |
