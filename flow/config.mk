@@ -70,7 +70,6 @@ export FLOORPLAN_GAP_MIN_UM   = 40
 # and face the channel north of it.
 export FLOORPLAN_ROW_ORIENTS  = MX MX R0
 
-export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/keep_cells.tcl
 export FOOTPRINT_TCL          = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl

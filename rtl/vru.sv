@@ -448,7 +448,6 @@ module vru #(
     .start_full           (start_full),
     .minority             (minority),
     .reference            (reference),
-    .pending              (pending),
     .head                 (head),
     .close_index          (close_index),
     .checkpoint           (checkpoint),
@@ -521,13 +520,6 @@ module vru #(
   // Registers
   // ==========================================================================
 
-  // The completion pulse has no load in the base revision. It is kept through
-  // synthesis because the respin's clear-on-read flag is built on it from
-  // spare cells, which cannot rebuild its synchronizer.
-  /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic read_complete;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   vru_apb_regs #(
     .LOG_DEPTH (LOG_DEPTH)
   ) u_apb_regs (
@@ -563,8 +555,7 @@ module vru #(
     .occupancy1           (occupancy[1]),
     .occupancy2           (occupancy[2]),
     .interval_length      (interval_length),
-    .irq                  (irq),
-    .read_complete        (read_complete)
+    .irq                  (irq)
   );
 
   // ==========================================================================

@@ -38,11 +38,10 @@ module vru_apb_regs #(
   input  logic [8:0]  occupancy1,
   input  logic [8:0]  occupancy2,
   output logic [15:0] interval_length,
-  output logic        irq,
-  output logic        read_complete
+  output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5652_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h5652_0200;
   localparam logic [15:0] INTERVAL_MIN = 16'd16;
   localparam logic [15:0] INTERVAL_MAX = 16'(LOG_DEPTH / 2);
   localparam logic [9:0]  LAST_WORD    = 10'd10;
@@ -166,7 +165,6 @@ module vru_apb_regs #(
             apb_pready   <= 1'b1;
             apb_pslverr  <= held_error;
             apb_prdata   <= held_rdata;
-            done         <= 1'b1;
             bridge_state <= RELEASE;
           end else if (!core_running) begin
             apb_pready   <= 1'b1;
@@ -176,7 +174,12 @@ module vru_apb_regs #(
         end
 
         // RELEASE
+        // done rises at the edge at which the master takes apb_pready, so a
+        // presetn before that edge leaves no completion behind.
         default: begin
+          if (apb_pready) begin
+            done <= 1'b1;
+          end
           if (!acknowledge_seen) begin
             done         <= 1'b0;
             bridge_state <= IDLE;
@@ -192,6 +195,7 @@ module vru_apb_regs #(
 
   logic       request_seen;
   logic       done_seen;
+  logic       read_complete;
   logic       done_previous;
   logic [3:0] settle_count;
   logic       settled;
@@ -361,11 +365,38 @@ module vru_apb_regs #(
     end
   end
 
+  // Escalated-rollback flag
+  // A completion clears the flag only while flag_reported records that the
+  // last access performed was a STATUS read that returned the flag as 1, so
+  // an event after that read's sample survives it.
+  logic status_read;
+  logic rollback_flag;
+  logic flag_reported;
+
+  assign status_read = ~held_write & (held_address == ADDR_STATUS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rollback_flag <= 1'b0;
+      flag_reported <= 1'b0;
+    end else if (ev_rollback_start) begin
+      rollback_flag <= 1'b1;
+      flag_reported <= 1'b0;
+    end else begin
+      if (read_complete && flag_reported) begin
+        rollback_flag <= 1'b0;
+      end
+      if (access) begin
+        flag_reported <= status_read & rollback_flag;
+      end
+    end
+  end
+
   // Read data
   assign status = {
     22'd0,
     st_aborted,
-    1'b0,
+    rollback_flag,
     st_last_minority,
     st_strikes,
     st_reset_req,

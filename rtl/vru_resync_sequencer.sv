@@ -17,7 +17,6 @@ module vru_resync_sequencer #(
   input  logic                        start_full,
   input  logic [1:0]                  minority,
   input  logic [1:0]                  reference,
-  input  logic                        pending,
 
   // Log state
   input  logic [2:0][PTR_W-1:0]       head,
@@ -258,17 +257,76 @@ module vru_resync_sequencer #(
   assign a_has_entries  = a_occupancy != '0;
   assign drop_candidate = a_has_entries && !a_last_sequential;
 
+  // Start PCs of the closed interval. A full rollback always follows a
+  // vote, and the vote stays pending through every recovery, so the oldest
+  // interval in the log is C.
+  logic [2:0]       oldest_filled;
+  logic [2:0][31:0] oldest_start;
+  logic [2:0][31:0] start_vote;
+
   always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      if (pending) begin
-        majority_start[b] = (start_closed[0][b] & start_closed[1][b])
-                            | (start_closed[0][b] & start_closed[2][b])
-                            | (start_closed[1][b] & start_closed[2][b]);
+    for (int k = 0; k < 3; k++) begin
+      oldest_filled[k] = close_index[k] != checkpoint[k];
+      oldest_start[k]  = start_closed[k];
+    end
+  end
+
+  // A core that logged nothing in C holds a stale start PC, so its vote is
+  // taken from the next core in rotation that logged a record there.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (oldest_filled[k]) begin
+        start_vote[k] = oldest_start[k];
+      end else if (oldest_filled[(k + 1) % 3]) begin
+        start_vote[k] = oldest_start[(k + 1) % 3];
+      end else if (oldest_filled[(k + 2) % 3]) begin
+        start_vote[k] = oldest_start[(k + 2) % 3];
       end else begin
-        majority_start[b] = (start_open[0][b] & start_open[1][b])
-                            | (start_open[0][b] & start_open[2][b])
-                            | (start_open[1][b] & start_open[2][b]);
+        start_vote[k] = oldest_start[k];
       end
+    end
+  end
+
+  assign majority_start = (start_vote[0] & start_vote[1])
+                          | (start_vote[0] & start_vote[2])
+                          | (start_vote[1] & start_vote[2]);
+
+  // Core b, the majority core after a in rotation, holds R only when its
+  // open interval holds as many records as a's. A core b that lags has not
+  // presented R, so it keeps its newest record and takes no undo. A core b
+  // that leads walks back on its own port over the records beyond a's
+  // newest, and over R when R is dropped, and then takes a's log state.
+  logic [1:0]        core_b;
+  logic [PTR_W-1:0]  b_count;
+  logic              b_ahead;
+  logic              b_behind;
+  logic              b_differs;
+  logic [2:0]        keep_newest;
+  logic [2:0]        may_drop;
+  logic [2:0]        catch_up;
+
+  assign core_b  = (core_a == 2'd2) ? 2'd0 : ((core_a == 2'd1) ? 2'd2 : 2'd1);
+  assign b_count = pick_pointer(count, core_b);
+  assign b_ahead = b_count > a_count;
+
+  // The compare is registered for the single undo and once more, with core
+  // b's decode, for the log state loads, because it is too slow to sit
+  // ahead of the port gates. Its inputs hold from the cycle after the
+  // decision to the end of the recovery, so the registers are current from
+  // the first and the second issue cycle on, and the single undo reads them
+  // first in the first. They need no reset.
+  always_ff @(posedge clk) begin
+    b_behind  <= b_count < a_count;
+    b_differs <= b_count != a_count;
+    for (int k = 0; k < 3; k++) begin
+      may_drop[k] <= !(b_behind && (core_b == 2'(k)));
+      catch_up[k] <= b_differs && !b_behind && (core_b == 2'(k));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      keep_newest[k] = b_differs && (core_b == 2'(k));
     end
   end
 
@@ -440,6 +498,8 @@ module vru_resync_sequencer #(
         undo_index[k] <= ADDR_W'(head[k] - 1'b1);
         if (!mode_minority || core_m == 2'(k)) begin
           undo_left[k] <= head[k] - checkpoint[k];
+        end else if (core_b == 2'(k) && b_ahead) begin
+          undo_left[k] <= b_count - a_count + PTR_W'(drop_candidate);
         end else begin
           undo_left[k] <= '0;
         end
@@ -574,8 +634,8 @@ module vru_resync_sequencer #(
         end
       endcase
 
-      // Undo of the dropped record on both majority cores
-      if (undo_newest && core_m != 2'(p)) begin
+      // Undo of R on a majority core whose count equals a's
+      if (undo_newest && core_m != 2'(p) && !keep_newest[p]) begin
         shadow_write_en[p]   = 1'b1;
         shadow_write_addr[p] = last_rd[p];
         shadow_write_data[p] = last_old[p];
@@ -621,7 +681,7 @@ module vru_resync_sequencer #(
       direct[p]      = output_free[p] && (queue_count[p] == '0) && command_valid[p];
       push[p]        = command_valid[p] && !direct[p];
 
-      undo_last_load[p] = undo_newest && (core_m != 2'(p));
+      undo_last_load[p] = undo_newest && (core_m != 2'(p)) && !keep_newest[p];
 
       single[p].op   = undo_last_load[p] ? OP_REGISTER : OP_SET_PC;
       single[p].addr = undo_last_load[p] ? {27'd0, last_rd[p]} : restart_pc;
@@ -705,9 +765,10 @@ module vru_resync_sequencer #(
   // Log state at the end
   // ==========================================================================
 
-  // After a resync the minority takes the reference majority's state and
-  // both majority cores drop their newest record if it is re-executed.
-  // After a rollback every log is empty at its checkpoint.
+  // After a resync the minority takes the reference majority's state, a
+  // core b that has walked back takes a's count and newest record, and each
+  // majority core that holds R drops it when it is re-executed. After a
+  // rollback every log is empty at its checkpoint.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic             from_reference;
@@ -715,20 +776,24 @@ module vru_resync_sequencer #(
       logic [PTR_W-1:0] source_close_index;
       logic [PTR_W-1:0] source_count;
       logic [PTR_W-1:0] new_head;
+      logic             drop_own;
+      logic             like_reference;
       from_reference     = mode_minority && core_m == 2'(k);
-      source_head        = from_reference ? a_head : head[k];
+      like_reference     = from_reference || (mode_minority && catch_up[k]);
+      source_head        = from_reference ? a_head : (catch_up[k] ? close_index[k] + a_count : head[k]);
       source_close_index = from_reference ? a_close_index : close_index[k];
-      source_count       = from_reference ? a_count : count[k];
-      new_head           = source_head - PTR_W'(drop_last);
+      source_count       = like_reference ? a_count : count[k];
+      drop_own           = drop_last && may_drop[k];
+      new_head           = source_head - PTR_W'(drop_own);
 
       load_en[k]           = finished;
       load_start_closed[k] = from_reference ? a_start_closed : start_closed[k];
       load_start_open[k]   = from_reference ? a_start_open : start_open[k];
-      load_last_pc[k]      = from_reference ? a_last_pc : last_pc[k];
-      load_last_type[k]    = from_reference ? a_last_type : last_type[k];
-      load_last_rd[k]      = from_reference ? a_last_rd : last_rd[k];
-      load_last_old[k]     = from_reference ? a_last_old : last_old[k];
-      load_last_sequential[k] = from_reference ? a_last_sequential : last_sequential[k];
+      load_last_pc[k]      = like_reference ? a_last_pc : last_pc[k];
+      load_last_type[k]    = like_reference ? a_last_type : last_type[k];
+      load_last_rd[k]      = like_reference ? a_last_rd : last_rd[k];
+      load_last_old[k]     = like_reference ? a_last_old : last_old[k];
+      load_last_sequential[k] = like_reference ? a_last_sequential : last_sequential[k];
 
       if (!mode_minority) begin
         load_head[k]        = checkpoint[k];
@@ -744,7 +809,7 @@ module vru_resync_sequencer #(
         load_head[k]        = new_head;
         load_close_index[k] = source_close_index;
         load_checkpoint[k]  = source_close_index;
-        load_count[k]       = source_count - PTR_W'(drop_last);
+        load_count[k]       = source_count - PTR_W'(drop_own);
       end
     end
   end
