@@ -1,51 +1,22 @@
 # ==============================================================================
-# eco.mk : gatesyn, laypnr and eqcheck runs of the respin revisions
+# eco.mk : gatesyn, laypnr and eqcheck runs of the respin revision
 # ==============================================================================
 
 ECO_BASE ?= $(BUILD)/final
 ECO_DIR  ?= $(BUILD)/respin/eco
-ECO_REVS ?= b bc abc
+ECO_REVS ?= a
 
-# Revision b is the base database with respin_b.tcl, and revision bc is
-# revision b's with respin_c.tcl, each then with respin_scan.tcl, which puts
-# the spare flops that the change takes on the scan chains. Revision abc
-# runs respin_a.tcl on revision bc's database.
-ECO_SCRIPT_b   := eco/respin_scan.tcl
-ECO_SCRIPT_bc  := eco/respin_scan.tcl
-ECO_SCRIPT_abc := eco/respin_a.tcl
-ECO_START_b    := $(ECO_DIR)/b/change/vru.odb
-ECO_START_bc   := $(ECO_DIR)/bc/change/vru.odb
-ECO_START_abc  := $(ECO_DIR)/bc/vru.odb
-ECO_AFTER_b    := $(ECO_DIR)/b/change/vru.odb
-ECO_AFTER_bc   := $(ECO_DIR)/bc/change/vru.odb
-ECO_AFTER_abc  := $(ECO_DIR)/bc/vru.odb
-
-# The change of revisions b and bc, ahead of the restitch
-ECO_CHANGE_b      := eco/respin_b.tcl
-ECO_CHANGE_bc     := eco/respin_c.tcl
-ECO_CHANGE_FROM_b  := $(ECO_BASE)/vru.odb
-ECO_CHANGE_FROM_bc := $(ECO_DIR)/b/vru.odb
-ECO_CHANGE_AFTER_b  := $(ECO_BASE)/vru.def
-ECO_CHANGE_AFTER_bc := $(ECO_DIR)/b/vru.odb
-
-define eco_change
-$(ECO_DIR)/$(1)/change/vru.odb: $(ECO_CHANGE_AFTER_$(1)) $(ECO_CHANGE_$(1)) eco/spare_cells.tcl
-	mkdir -p $(ECO_DIR)/$(1)/change
-	ECO_DB=$(ECO_CHANGE_FROM_$(1)) ECO_OUT=$(ECO_DIR)/$(1)/change \
-	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(ECO_CHANGE_$(1)) > $(ECO_DIR)/$(1)/change/eco.log 2>&1
-endef
-
-$(foreach rev,b bc,$(eval $(call eco_change,$(rev))))
+# Revision a is the base database with respin_a.tcl. The change takes no
+# flop, so the scan chains stand as they are.
+ECO_SCRIPT_a := eco/respin_a.tcl
+ECO_START_a  := $(ECO_BASE)/vru.odb
+ECO_AFTER_a  := $(ECO_BASE)/vru.def
 
 # Databases whose netlist and parasitics are timed, the base among them
 ECO_DB_base    := $(ECO_BASE)/vru.odb
-ECO_DB_b       := $(ECO_DIR)/b/vru.odb
-ECO_DB_bc      := $(ECO_DIR)/bc/vru.odb
-ECO_DB_abc     := $(ECO_DIR)/abc/vru.odb
+ECO_DB_a       := $(ECO_DIR)/a/vru.odb
 ECO_READY_base := $(ECO_BASE)/vru.def
-ECO_READY_b    := $(ECO_DIR)/b/vru.odb
-ECO_READY_bc   := $(ECO_DIR)/bc/vru.odb
-ECO_READY_abc  := $(ECO_DIR)/abc/vru.odb
+ECO_READY_a    := $(ECO_DIR)/a/vru.odb
 
 ECO_EQ_LIBS = $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(CELL_LIB) $(SRAM_LIB))))
 
@@ -107,8 +78,7 @@ $(ECO_DIR)/%/eq/.pass: $(ECO_DIR)/%/vru.v $(ECO_DIR)/%/rtl/.patched tools/eco_eq
 	touch $@
 
 # The patched RTL synthesized again against the patched RTL itself, which
-# needs no layout and runs in CI; and revision b's synthesis against the
-# respin's RTL, which lacks change (a) and must end in a difference.
+# needs no layout and runs in CI
 define eco_synth_equivalence
 .PHONY: respin-synth-eq-$(1)
 respin-synth-eq-$(1): $(ECO_DIR)/$(1)/synth/vru.v $(ECO_DIR)/$(1)/rtl/.patched tools/eqcheck.yaml
@@ -131,19 +101,16 @@ endef
 
 $(foreach rev,$(ECO_REVS),$(eval $(call eco_synth_equivalence,$(rev))))
 
-.PHONY: respin-synth-eq-bad
-
-respin-synth-eq-bad: $(ECO_DIR)/bc/synth/vru.v $(ECO_DIR)/abc/rtl/.patched tools/eqcheck.yaml
-	$(call eco_synth_job,$(ECO_DIR)/bc,$(ECO_DIR)/abc,$(ECO_DIR)/synth_eq_bad)
+# Revision a, in its synthesis and in its layout, against the base RTL,
+# which lacks change (a): each proof must end in a difference (exit 1), and
+# no answer counts as a miss.
+.PHONY: respin-synth-eq-bad respin-eco-eq-bad
+respin-synth-eq-bad: $(ECO_DIR)/a/synth/vru.v $(STAMPS)/rtl.sha tools/eqcheck.yaml
+	$(call eco_synth_job,$(ECO_DIR)/a,.,$(ECO_DIR)/synth_eq_bad)
 	cd $$(realpath $(ECO_DIR)/synth_eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
 
-# Revision bc's netlist against revision abc's RTL lacks change (a), so the
-# proof must end in a difference (exit 1); no answer counts as a miss. Change
-# (c) adds registers, which leave a proof against its RTL without an answer,
-# so the pair without (a) is taken.
-.PHONY: respin-eco-eq-bad
-respin-eco-eq-bad: $(ECO_DIR)/bc/vru.v $(ECO_DIR)/abc/rtl/.patched tools/eco_eqcheck.yaml
-	$(call eco_equivalence,$(ECO_DIR)/bc/vru.v,$(ECO_DIR)/abc,$(ECO_DIR)/eq_bad)
+respin-eco-eq-bad: $(ECO_DIR)/a/vru.v $(STAMPS)/rtl.sha tools/eco_eqcheck.yaml
+	$(call eco_equivalence,$(ECO_DIR)/a/vru.v,.,$(ECO_DIR)/eq_bad)
 	cd $$(realpath $(ECO_DIR)/eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
 
 # The netlist copy without the scan_out port
