@@ -32,7 +32,7 @@ endef
 $(eval $(call stamp_rule,rtl,$(sort $(wildcard rtl/*.sv)) design.json))
 $(eval $(call stamp_rule,sdc,$(sort $(wildcard constraints/*.sdc))))
 PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_replace.tcl scan_stitch.tcl \
-                 spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc keep_cells.tcl
+                 spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc
 
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))
@@ -118,8 +118,8 @@ picture: $(PLACE_DEF)
 # ------------------------------------------------------------------------------
 # The whole sign-off run, then the project's own checks on the final layout:
 # scan shift through every chain, the unknown-after-reset simulation, the
-# spare distance and the floorplan targets. The respin revisions follow,
-# each built from the final database, proved, signed off and checked.
+# spare distance and the floorplan targets. The respin revision follows,
+# built from the final database, proved, signed off and checked.
 .PHONY: signoff own-checks handoff
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
@@ -167,8 +167,7 @@ power-sources: $(PLACE_DEF)
 HANDOFF    := $(BUILD)/handoff
 VIEW_FILES  = vru.gds vru.lef vru.v vru_ss.lib vru_tt.lib vru_ff.lib vru_ss.spef vru_tt.spef vru_ff.spef \
               vru_func.sdc vru_shift.sdc
-ECO_FILES  := eco/respin_a.patch eco/respin_b.patch eco/respin_c.patch eco/respin_a.tcl eco/respin_b.tcl \
-              eco/respin_c.tcl eco/respin_scan.tcl eco/spare_cells.tcl
+ECO_FILES  := eco/respin_a.patch eco/respin_a.tcl eco/spare_cells.tcl
 
 # Views of a revision come from its own database, by the base's rules
 respin_views = $(MAKE) views VIEWS=$(RESPIN_DIR)/eco/$(1)/views FINAL_DEF=$(RESPIN_DIR)/eco/$(1)/vru.def \
@@ -186,6 +185,10 @@ respin-stall-slack: respin-views
 handoff: views respin-views
 	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) respin-map
+	$(MAKE) scan-chains LAYOUT_DEF=$(FINAL_DEF) SCAN_DIR=$(BUILD)/checks/scan_final
+	$(foreach revision,$(RESPIN_REVISIONS), \
+	    $(MAKE) scan-chains LAYOUT_DEF=$(RESPIN_DIR)/eco/$(revision)/vru.def CHECKS_DIR=$(RESPIN_CHECKS)/$(revision) \
+	        SCAN_DIR=$(RESPIN_CHECKS)/$(revision)/scan &&) true
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
 	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/base/
 	cp $(SPARE_MAP) $(HANDOFF)/base/vru_spares.csv

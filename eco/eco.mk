@@ -1,14 +1,11 @@
 # ==============================================================================
-# eco.mk : patched RTL and timing of the respin revisions
+# eco.mk : patched RTL and timing of the respin revision
 # ==============================================================================
 
 ECO_DIR  ?= $(BUILD)/respin/eco
-ECO_REVS ?= b bc abc
+ECO_REVS ?= a
 
-# Changes in the order of the stepping: (b), then (c), then (a)
-ECO_PATCHES_b   := eco/respin_b.patch
-ECO_PATCHES_bc  := eco/respin_b.patch eco/respin_c.patch
-ECO_PATCHES_abc := eco/respin_b.patch eco/respin_c.patch eco/respin_a.patch
+ECO_PATCHES_a := eco/respin_a.patch
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL
@@ -57,7 +54,5 @@ $(foreach rev,base $(ECO_REVS),$(eval $(call eco_timing,$(rev))))
 .PHONY: respin-eco $(addprefix respin-eco-,$(ECO_REVS))
 respin-eco: $(addprefix respin-eco-,$(ECO_REVS))
 
-# Revision b is a step of the stepping only: it is proved, and streamed and
-# timed with its successors
 $(foreach rev,$(ECO_REVS),$(eval respin-eco-$(rev): respin-eco-synth-$(rev) respin-eco-eq-$(rev) \
-    $(if $(filter b,$(rev)),,respin-eco-layout-$(rev) respin-eco-timing-$(rev))))
+    respin-eco-layout-$(rev) respin-eco-timing-$(rev)))

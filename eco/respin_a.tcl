@@ -1,7 +1,10 @@
 # ==============================================================================
 # respin_a.tcl : I/O store held until earlier records agree
 # ==============================================================================
-# ECO_DB=IN.odb ECO_OUT=DIR, run by the router on a routed database
+# ECO_DB=IN.odb ECO_OUT=DIR, run by the router on the base's final database
+#
+# Every net is taken from a register or port pin and checked against its
+# driver, so that the script refuses a base whose stall control differs.
 #
 # In the synthesized patched RTL the cones of the stall outputs and of the
 # accept copy differ from the base by one term for each core,
@@ -40,14 +43,16 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Flags of the stall gate
 # ------------------------------------------------------------------------------
-proc flop {name k} {
-  return [format {u_stall_control.%s\[%d\]$_DFF_PP0_} $name $k]
+proc flag {name k} {
+  return [format {u_stall_control.%s\[%d\]} $name $k]
 }
 
-# The one stall cone pin on an armed flag, apart from scan data
-proc cone_pin {register} {
+# The one stall cone pin on an armed flag, apart from scan data. The same
+# cell must take core k's retK_io on another input, because the guard only
+# stands in for the armed flag where that flag is ANDed with the I/O input.
+proc cone_pin {register k} {
   set loads {}
-  foreach iterm [[pin_net $register Q] getITerms] {
+  foreach iterm [[register_net $register] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
       lappend loads $iterm
     }
@@ -55,10 +60,27 @@ proc cone_pin {register} {
   if {[llength $loads] != 1} {
     utl::error ECO 20 "$register drives [llength $loads] pins besides scan data, 1 expected."
   }
-  return [lindex $loads 0]
+  set load [lindex $loads 0]
+  set cell [$load getInst]
+
+  port_net ret${k}_io
+  set partners {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$iterm ne $load && [$iterm isInputSignal] && $net ne "NULL" && $net ne ""} {
+      if {[port_behind $net] eq "ret${k}_io"} {
+        lappend partners [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $partners] != 1} {
+    utl::error ECO 26 "[$cell getName] takes $register on [[$load getMTerm] getName] and\
+      ret${k}_io on [llength $partners] pins, 1 expected."
+  }
+  return $load
 }
 
-set pending [pin_net {u_voter.pending$_DFF_PP0_} Q]
+set pending [register_net u_voter.pending]
 
 # ------------------------------------------------------------------------------
 # Guard and accept copy
@@ -67,16 +89,19 @@ set pending [pin_net {u_voter.pending$_DFF_PP0_} Q]
 # so that pending only reaches nearby pins.
 set guards {}
 foreach k {0 1 2} {
-  set not_empty [pin_net [flop not_empty $k] Q]
-  set guard_n [spare_gate nor [list [flop not_empty $k]] eco_a_guard_n$k \
-    [list A $not_empty B $pending] a]
+  set flop      [[register [flag not_empty $k]] getName]
+  set not_empty [register_net [flag not_empty $k]]
+  set guard_n [spare_gate nor [list $flop] eco_a_guard_n$k [list A $not_empty B $pending] a]
   set cluster [spare_of $guard_n]
   set guard [spare_gate inv [list $cluster] eco_a_guard$k [list A $guard_n] a]
   lappend guards $guard
 
-  set register [flop store_armed $k]
-  set armed    [pin_net $register Q]
-  set load     [cone_pin $register]
+  set register [flag store_armed $k]
+  set armed    [register_net $register]
+  set load     [cone_pin $register $k]
+  if {[reaches_port [$load getInst] ret*_stall]} {
+    utl::error ECO 27 "$register reaches a stall port, so it is not the accept copy's flag."
+  }
   set term [spare_gate mux [list $cluster] eco_a_accept_armed$k \
     [list S $armed A0 $guard A1 $armed] a]
   cut_pin [[$load getInst] getName] [[$load getMTerm] getName] $term
@@ -86,10 +111,15 @@ foreach k {0 1 2} {
 # Pin copy
 # ------------------------------------------------------------------------------
 foreach k {0 1 2} {
-  set register [flop pin_store_armed $k]
-  set armed    [pin_net $register Q]
-  set load     [cone_pin $register]
+  set register [flag pin_store_armed $k]
+  set armed    [register_net $register]
+  set load     [cone_pin $register $k]
   set gate     [[$load getInst] getName]
+  foreach port {ret0_stall ret1_stall ret2_stall} {
+    if {![reaches_port [$load getInst] $port]} {
+      utl::error ECO 28 "$register does not reach $port through logic."
+    }
+  }
   set term [spare_gate mux [list $gate] eco_a_pin_armed$k \
     [list S $armed A0 [lindex $guards $k] A1 $armed] a]
   cut_pin $gate [[$load getMTerm] getName] $term

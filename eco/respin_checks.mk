@@ -1,18 +1,16 @@
 # ==============================================================================
-# respin_checks.mk : checks and sign-off of the respin revisions
+# respin_checks.mk : checks and sign-off of the respin revision
 # ==============================================================================
 
-RESPIN_REVISIONS := bc abc
+RESPIN_REVISIONS := a
 RESPIN_DIR       ?= $(BUILD)/respin
 RESPIN_BASE      ?= $(BUILD)/final
 RESPIN_CHECKS    ?= $(BUILD)/checks/respin
 RESPIN_SIGNOFF   := signoff/vru_respin.toml
 RESPIN_TARGETS   := signoff/vru_respin.targets.toml
 
-# Layouts after each change, in the order applied: (b) with the restitch of
-# its flops, then (c), then (a)
-RESPIN_STEPS_bc  := b=$(RESPIN_DIR)/eco/b/vru.def c=$(RESPIN_DIR)/eco/bc/vru.def
-RESPIN_STEPS_abc := $(RESPIN_STEPS_bc) a=$(RESPIN_DIR)/eco/abc/vru.def
+# Layout after each change, in the order applied
+RESPIN_STEPS_a := a=$(RESPIN_DIR)/eco/a/vru.def
 
 # The checks read the built files as they stand and fail on a missing one;
 # only respin-signoff asks make for the revisions.
@@ -68,7 +66,7 @@ respin-map:
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Sign-off of both revisions, then the own checks on each
+# Sign-off of each revision, then the own checks on it
 # ------------------------------------------------------------------------------
 # The own checks of the base, on each revision's DEF and patched RTL. The
 # stall slack comes from the revision's own extraction (eco/eco.mk), because a revision
@@ -87,8 +85,8 @@ respin-own-checks:
 	    CHECK_DEF=$$layout $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
 	$(MAKE) respin-gates respin-xor respin-map || status=1; \
-	$(MAKE) respin-eco-timing-bc respin-eco-timing-abc || status=1; \
-	$(MAKE) respin-shift-timing-bc respin-shift-timing-abc || status=1; \
+	$(MAKE) $(addprefix respin-eco-timing-,$(RESPIN_REVISIONS)) || status=1; \
+	$(MAKE) $(addprefix respin-shift-timing-,$(RESPIN_REVISIONS)) || status=1; \
 	exit $$status
 
 # Each revision's design description comes with its bench runs, from
@@ -97,8 +95,7 @@ RESPIN_BUILT := $(foreach revision,$(RESPIN_REVISIONS), \
                     $(addprefix $(RESPIN_DIR)/eco/$(revision)/,vru.def vru.gds synth/vru.v) \
                     $(RESPIN_DIR)/$(revision)/design.json)
 
-$(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch eco/respin_b.patch eco/respin_c.patch \
-    scripts/bench_respin.sh
+$(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch scripts/bench_respin.sh
 	bash scripts/bench_respin.sh $*
 
 # The frozen li1 exceptions of each revision, generated from its DEF: the

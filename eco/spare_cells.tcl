@@ -19,37 +19,6 @@ proc find_inst {name} {
   return $inst
 }
 
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || $net eq ""} {
-    utl::error ECO 2 "No net $name in the database."
-  }
-  return $net
-}
-
-proc pin_net {inst_name pin} {
-  set net [[[find_inst $inst_name] findITerm $pin] getNet]
-  if {$net eq "NULL" || $net eq ""} {
-    utl::error ECO 3 "$inst_name/$pin is not connected."
-  }
-  return $net
-}
-
-# A joined net must still have the driver that the patch was derived from
-proc driven_net {name master_pattern} {
-  set net [find_net $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[$iterm getInst] getMaster]
-      if {[string match $master_pattern [$master getName]]} {
-        return $net
-      }
-      utl::error ECO 4 "Net $name is driven by [$master getName], not $master_pattern."
-    }
-  }
-  utl::error ECO 5 "Net $name has no driver."
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -59,16 +28,142 @@ proc driver_of {net} {
   utl::error ECO 7 "Net [$net getName] has no driver."
 }
 
-# The same signal ahead of the buffers that repair put on it
-proc unbuffered {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set inst [driver_of $net]
-    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-      return $net
+# ------------------------------------------------------------------------------
+# Registers and ports
+# ------------------------------------------------------------------------------
+# Flops are found by register name whatever cell suffix synthesis gave them,
+# and every net taken from a register or a port must have that pin as its
+# only driver, so that a script written on one base refuses another base
+# whose structure differs.
+proc register {name} {
+  if {![info exists ::eco_registers]} {
+    set ::eco_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^(.*)\$_S?DFF[A-Z0-9_]*$} [$inst getName] -> register_name]} {
+        dict lappend ::eco_registers $register_name $inst
+      }
+    }
+  }
+  if {![dict exists $::eco_registers $name]} {
+    utl::error ECO 21 "No flop of register $name in the database."
+  }
+  set flops [dict get $::eco_registers $name]
+  if {[llength $flops] != 1} {
+    utl::error ECO 22 "Register $name has [llength $flops] flops, 1 expected."
+  }
+  return [lindex $flops 0]
+}
+
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
+proc check_driver {net expected} {
+  set found [drivers $net]
+  if {$found ne [list $expected]} {
+    utl::error ECO 23 "Net [$net getName] is driven by {[join $found {, }]}, not by $expected alone."
+  }
+}
+
+# Output net of a register, checked against the flop's own pin
+proc register_net {name {pin Q}} {
+  set inst  [register $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+    utl::error ECO 24 "Flop [$inst getName] of register $name has no output $pin."
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    utl::error ECO 3 "[$inst getName]/$pin is not connected."
+  }
+  check_driver $net "[$inst getName]/$pin"
+  return $net
+}
+
+# Net of an input port, checked against the port
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq "" || [$bterm getIoType] ne "INPUT"} {
+    utl::error ECO 25 "No input port $name in the database."
+  }
+  set net [$bterm getNet]
+  check_driver $net $name
+  return $net
+}
+
+# Input port behind a net, through the input buffers and the hold and
+# repair buffers only; empty when logic lies between
+proc port_behind {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_[0-9]+$} \
+        [[$inst getMaster] getName]]} {
+      return ""
     }
     set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
   }
-  utl::error ECO 9 "No driver found ahead of the buffers on [$net getName]."
+  return ""
+}
+
+# Whether an output port matching a pattern lies in the combinational
+# fan-out of an instance; flops, clock gates and macros end the search
+proc reaches_port {inst pattern {levels 24}} {
+  set front [list $inst]
+  set seen  [dict create [$inst getName] 1]
+  for {set level 0} {$level < $levels && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || $net eq ""} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          if {[string match $pattern [$bterm getName]]} {
+            return 1
+          }
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if {![$load isInputSignal] || [dict exists $seen [$other getName]]} {
+            continue
+          }
+          dict set seen [$other getName] 1
+          set clock [$other findITerm CLK]
+          if {[[$other getMaster] isBlock] || ($clock ne "NULL" && $clock ne "")} {
+            continue
+          }
+          lappend next $other
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
 }
 
 proc centre {inst} {
@@ -180,10 +275,6 @@ proc spare_of {net} {
 # ------------------------------------------------------------------------------
 # Pin edits
 # ------------------------------------------------------------------------------
-proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
 proc touch {net} {
   if {$net ne "NULL" && $net ne ""} {
     dict set ::eco_touched [$net getName] $net

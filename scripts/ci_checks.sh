@@ -79,21 +79,18 @@ step trace_checker_cases python3 scripts/check_trace_cases.py
 step trace_against_model bash scripts/bench_trace.sh
 
 # ------------------------------------------------------------------------------
-# Respin bench on the patched copy of the respin, the runs of (a) and (b) on
-# the base RTL and those of (c) on the RTL without it, where they must fail,
-# and the respin's transcripts
+# Respin bench on the patched copy of respin (a), its runs on the base RTL,
+# where they must fail, and its transcripts
 # ------------------------------------------------------------------------------
-step respin_bench_abc bash scripts/bench_respin.sh abc
+step respin_bench_a bash scripts/bench_respin.sh a
 step_fails respin_bench_a_base_rtl "before the vote" bash scripts/bench_respin.sh a base
-step_fails respin_bench_b_base_rtl "escalated-rollback flag" bash scripts/bench_respin.sh b base
-step_fails respin_bench_c_ab_rtl "in a resync that drops core" bash scripts/bench_respin.sh abc ab
-step respin_trace bash scripts/bench_trace.sh abc
+step respin_trace bash scripts/bench_trace.sh a
 
 # ------------------------------------------------------------------------------
 # Equivalence of the respin's synthesis with its patched RTL, and of
-# revision bc's synthesis with revision abc's RTL, where the proof must fail
+# revision a's synthesis with the base RTL, where the proof must fail
 # ------------------------------------------------------------------------------
-step respin_equivalence make respin-synth-eq-abc THREADS="$THREADS"
+step respin_equivalence make respin-synth-eq-a THREADS="$THREADS"
 step respin_equivalence_wrong_rtl make respin-synth-eq-bad THREADS="$THREADS"
 
 # ------------------------------------------------------------------------------

@@ -8,10 +8,9 @@ name     = "vru_respin-$variant"
 design   = "$respin/$variant/design.json"
 patience = 3
 
-# Revision bc holds (b) and then (c), revision abc holds (b), (c) and then
-# (a); the other is judged with -D variant=bc
+# Revision a holds respin (a) on the base
 [vars]
-variant = "abc"
+variant = "a"
 respin  = "build/vru/respin"
 base    = "build/vru/final"
 
