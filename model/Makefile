@@ -9,7 +9,7 @@ CC      ?= cc
 LIMIT   ?= 300
 
 CHECKS := vru_protocol vru_protocol_hold_io vru_protocol_lag vru_protocol_lag_long \
-          vru_pipeline
+          vru_protocol_lead vru_protocol_idle vru_protocol_four vru_pipeline
 
 all: $(CHECKS:%=$(BUILD)/%.pass)
 
@@ -61,6 +61,57 @@ $(BUILD)/vru_protocol_lag_long.m: vru_protocol.m | $(BUILD)
 	grep -q '^  LENGTH *: 3;' $@
 	grep -q '^  STORE_BEFORE_JUMP *: true;' $@
 
+# A majority core that leads core a by one record around a jump, with a
+# store after the jump. Intervals of 3 over a loop of 8 records put the jump
+# at each place of an interval, so R is kept, dropped in O and dropped as
+# the last entry of C.
+$(BUILD)/vru_protocol_lead.m: vru_protocol.m | $(BUILD)
+	sed $(LAG_SED) \
+	    -e 's/^\(  LENGTH *:\) 2;/\1 3;/' \
+	    -e 's/^\(  DEPTH *:\) 4;/\1 6;/' \
+	    -e 's/^\(  INSTANCES *:\) 18;/\1 27;/' \
+	    -e 's/^\(  MINORITY_BOUND *:\) 12;/\1 16;/' \
+	    -e 's/^\(  ROLLBACK_BOUND *:\) 8;/\1 10;/' \
+	    -e 's/^\(  IDLES *:\) 3;/\1 1;/' \
+	    -e 's/^\(  SPREAD *:\) 2;/\1 1;/' \
+	    -e 's/^\(  IDLE_PENDING *:\) false;/\1 true;/' \
+	    -e 's/^\(  PROGRAM *:\) 9;/\1 8;/' \
+	    -e 's/^\(  STORE_AFTER_JUMP *:\) false;/\1 true;/' $< > $@
+	grep -q '^  PROGRAM *: 8;' $@
+	grep -q '^  STORE_AFTER_JUMP *: true;' $@
+
+# Two cores idle through an interval that the third retires alone, and an
+# abort that turns the resync into a full rollback of that interval.
+$(BUILD)/vru_protocol_idle.m: vru_protocol.m | $(BUILD)
+	sed -e 's/^\(  LAG *:\) false;/\1 true;/' \
+	    -e 's/^\(  FAULTS *:\) 2;/\1 0;/' \
+	    -e 's/^\(  UPSETS *:\) true;/\1 false;/' \
+	    -e 's/^\(  SOLO_IDLE *:\) false;/\1 true;/' \
+	    -e 's/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/' $< > $@
+	grep -q '^  SOLO_IDLE *: true;' $@
+	grep -q '^  READY_LOW *: true;' $@
+
+# A majority core that misses the four cycles of an I/O close, ahead of or
+# behind core a. Intervals of 6 hold the I/O store and three more records
+# while the vote is pending.
+$(BUILD)/vru_protocol_four.m: vru_protocol.m | $(BUILD)
+	sed $(LAG_SED) \
+	    -e 's/^\(  PROGRAM *:\) 9;/\1 4;/' \
+	    -e 's/^\(  LENGTH *:\) 2;/\1 6;/' \
+	    -e 's/^\(  DEPTH *:\) 4;/\1 10;/' \
+	    -e 's/^\(  INSTANCES *:\) 18;/\1 32;/' \
+	    -e 's/^\(  MINORITY_BOUND *:\) 12;/\1 24;/' \
+	    -e 's/^\(  ROLLBACK_BOUND *:\) 8;/\1 14;/' \
+	    -e 's/^\(  IDLES *:\) 3;/\1 4;/' \
+	    -e 's/^\(  SPREAD *:\) 2;/\1 4;/' \
+	    -e 's/^\(  IDLE_PENDING *:\) false;/\1 true;/' \
+	    -e 's/^\(  IDLE_CLOSE *:\) false;/\1 true;/' \
+	    -e 's/^\(  ONE_IDLE *:\) false;/\1 true;/' \
+	    -e 's/^\(  VOTE_CYCLES *:\) 0;/\1 3;/' \
+	    -e 's/^\(  SHORT_LOOP *:\) false;/\1 true;/' $< > $@
+	grep -q '^  SHORT_LOOP *: true;' $@
+	grep -q '^  VOTE_CYCLES *: 3;' $@
+
 # ----------------------------------------------------------------------------
 # Verifiers
 # ----------------------------------------------------------------------------
@@ -85,7 +136,8 @@ $(BUILD)/%.pass: $(BUILD)/%.exe
 # model, so that a copy cannot pass unchanged.
 BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    strict_io keep_stores keep_registers jump_link register_vote \
-                   upset_copied lag_empty_open lag_idle_log lag_open_records
+                   upset_copied lag_empty_open lag_idle_log lag_open_records \
+                   lead_checkpoint lead_open idle_start_pc two_bit_compare
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -119,16 +171,33 @@ upset_copied_from         := vru_protocol.m
 upset_copied_sed          := s/^    & (fault_core = CORES | victim != (fault_core + 1) % CORES)$$/    \& true/
 upset_copied_expect       := core lost the checkpoint in a resync\|agreed copy held by two cores
 # The base rule of the resync drops R on both majority cores whatever their
-# counts. Each copy limits the lags to reach one case of it.
+# counts, and has no rule for a leading core, which then ends in a reset
+# request. Each copy limits the lags to reach one case of it.
+BASE_RULE                 := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  LEADS *:\) true;/\1 false;/
 lag_empty_open_from       := vru_protocol_lag.m
-lag_empty_open_sed        := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  IDLES *:\) 3;/\1 1;/
+lag_empty_open_sed        := $(BASE_RULE);s/^\(  IDLES *:\) 3;/\1 1;/
 lag_empty_open_expect     := open interval count wraps at a resync
 lag_idle_log_from         := vru_protocol_lag.m
-lag_idle_log_sed          := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  SOLO_IDLE *:\) false;/\1 true;/;s/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/;s/^\(  FAULTS *:\) 1;/\1 0;/
+lag_idle_log_sed          := $(BASE_RULE);s/^\(  SOLO_IDLE *:\) false;/\1 true;/;s/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/;s/^\(  FAULTS *:\) 1;/\1 0;/
 lag_idle_log_expect       := resync drops a record from an empty log
 lag_open_records_from     := vru_protocol_lag_long.m
-lag_open_records_sed      := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/
+lag_open_records_sed      := $(BASE_RULE)
 lag_open_records_expect   := core lost the checkpoint in a resync
+# The release 1.1 rules of the three cases that release 2.0 fixes.
+lead_checkpoint_from      := vru_protocol_lead.m
+lead_checkpoint_sed       := s/^\(  LEAD_RULE *:\) 2;/\1 0;/
+lead_checkpoint_expect    := checkpoint moved past a record that no vote covered
+# The first 2.0 rule for a leading core b, which keeps R and its later records
+# open and executes them again.
+lead_open_from            := vru_protocol_lead.m
+lead_open_sed             := s/^\(  LEAD_RULE *:\) 2;/\1 1;/
+lead_open_expect          := majority core differs from core a after a resync
+idle_start_pc_from        := vru_protocol_idle.m
+idle_start_pc_sed         := s/^\(  IDLE_START_PC *:\) true;/\1 false;/
+idle_start_pc_expect      := rollback restarts away from the checkpoint
+two_bit_compare_from      := vru_protocol_four.m
+two_bit_compare_sed       := s/^\(  TWO_BIT_COMPARE *:\) false;/\1 true;/
+two_bit_compare_expect    := open interval count wraps at a resync\|checkpoint moved past a record that no vote covered
 compare_early_from        := vru_pipeline.m
 compare_early_sed         := s/^\(  COMPARE_STAGE *:\) 3;/\1 2;/
 compare_early_expect      := signature does not cover the closed interval
@@ -150,7 +219,9 @@ broken: $(BROKEN:%=$(BUILD)/broken_%.fail)
 NO_COVER := awk '/^cover/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }'
 
 $(BUILD)/broken_%.m: $(BUILD)/vru_protocol.m $(BUILD)/vru_protocol_lag.m \
-                     $(BUILD)/vru_protocol_lag_long.m $(BUILD)/vru_pipeline.m
+                     $(BUILD)/vru_protocol_lag_long.m $(BUILD)/vru_protocol_lead.m \
+                     $(BUILD)/vru_protocol_idle.m $(BUILD)/vru_protocol_four.m \
+                     $(BUILD)/vru_pipeline.m
 	sed -e '$($*_sed)' $(BUILD)/$($*_from) | $(NO_COVER) > $@
 	$(NO_COVER) $(BUILD)/$($*_from) | cmp -s - $@ && exit 1 || true
 

@@ -10,7 +10,8 @@
 -- Left out: faults on a PC, type or address (only data values are corrupted,
 -- and a jump's link value only with JUMP_FAULTS), lags of more than IDLES
 -- cycles or SPREAD records and so the restart window, the log as a ring
--- (pointers are kept relative to the checkpoint), the APB side and the cycle
+-- (pointers are kept relative to the checkpoint), the signature lanes (the
+-- vote compares the logs of the closed interval), the APB side and the cycle
 -- timing of the vote pipeline, which vru_pipeline.m covers.
 
 -- ----------------------------------------------------------------------------
@@ -72,14 +73,49 @@ const
   -- only one core retires in an idle cycle
   SOLO_IDLE      : false;
 
+  -- only one core idles in an idle cycle
+  ONE_IDLE       : false;
+
   -- restore ports may hold ready low
   READY_LOW      : true;
 
   -- a majority core drops R only when its count equals core a's (respin c)
   COUNT_COMPARE  : true;
 
+  -- the count compare uses the low two bits only, so 0 and 4 alias (1.1)
+  TWO_BIT_COMPARE : false;
+
+  -- majority core b that leads core a: 2 walks back over its records beyond
+  -- a's newest (and R when dropped) and takes a's log state; 1 keeps R and
+  -- its later records open when R was the last entry of C (first DR-18
+  -- fix); 0 moves its checkpoint to its head with the others' (1.1)
+  LEAD_RULE      : 2;
+
+  -- a core whose oldest interval holds no record of its own votes the start
+  -- PC of the next core in rotation that has records; cleared, it votes its
+  -- own stale start PC (1.1)
+  IDLE_START_PC  : true;
+
+  -- a majority core that leads core a at the decision is recovered by the
+  -- rules; cleared, the case ends in a reset request
+  LEADS          : true;
+
+  -- records accepted on cycles 1 to 3 of a pending vote only (0 for any
+  -- number)
+  VOTE_CYCLES    : 0;
+
+  -- idle cycles also in the cycle of a close, with IDLE_PENDING
+  IDLE_CLOSE     : false;
+
   -- program with a store ahead of the jump in an open interval of 3
   STORE_BEFORE_JUMP : false;
+
+  -- program of 3-record intervals whose jump ends an interval and returns to
+  -- a store
+  STORE_AFTER_JUMP : false;
+
+  -- loop of four records opened by an I/O store, for PROGRAM = 4
+  SHORT_LOOP     : false;
 
 type
   core_t     : 0..CORES-1;
@@ -99,6 +135,8 @@ type
   mask_t  : 1..7;
   idle_t  : 0..IDLES;
   lead_t  : 0..SPREAD;
+  wait_t  : 0..3;
+  bits_t  : 0..15;
 
   -- link is set when the result is the record's PC + 4
   entry_t : record
@@ -147,6 +185,7 @@ var
   newest    : array [core_t] of entry_t;
   ahead     : array [core_t] of lead_t;
   idles     : idle_t;
+  waited    : wait_t;
 
   strikes   : strike_t;
   phase     : phase_t;
@@ -188,6 +227,22 @@ var
 -- record of a pending vote's open interval.
 function instr_at(p : pc_t) : instr_t;
 begin
+  if SHORT_LOOP then
+    switch p
+    case 0: return IOSW;
+    case 1: return SW;
+    case 2: return ADD;
+    else return JUMP;
+    endswitch;
+  end;
+  if STORE_AFTER_JUMP then
+    switch p
+    case 1: return LOAD;
+    case 4: return ADD;
+    case PROGRAM - 1: return JUMP;
+    else return SW;
+    endswitch;
+  end;
   if STORE_BEFORE_JUMP then
     switch p
     case 0: return ADD;
@@ -357,9 +412,14 @@ begin
       start_closed[k] := start_open[k];
     end;
     opened[k] := 0;
-    undefine start_open[k];
+    if !LAG then
+      undefine start_open[k];
+    end;
   end;
   pending := true;
+  if VOTE_CYCLES != 0 then
+    waited := 0;
+  end;
 end;
 
 procedure clear_port(k : core_t);
@@ -452,25 +512,56 @@ end;
 -- ----------------------------------------------------------------------------
 -- Recovery start and escalation
 -- ----------------------------------------------------------------------------
--- Start PC of the oldest interval, 2-of-3 over the cores whose interval
--- holds records. A core that ran an interval alone is the only one with a
--- start PC when the other two idled through it.
-procedure choose_restart();
+-- Bitwise 2-of-3 vote of three PCs, as the unit votes the start PCs. Three
+-- different PCs can give one outside the program.
+function vote_pc(x : pc_t; y : pc_t; z : pc_t) : bits_t;
+var
+  result : bits_t;
+  weight : bits_t;
 begin
-  undefine restart_pc;
+  result := 0;
+  weight := 1;
+  for i : 0..3 do
+    if (x / weight) % 2 + (y / weight) % 2 + (z / weight) % 2 >= 2 then
+      result := result + weight;
+    end;
+    if i < 3 then
+      weight := weight * 2;
+    end;
+  end;
+  return result;
+end;
+
+function holds_records(k : core_t) : boolean;
+begin
+  return closed[k] != 0;
+end;
+
+-- Start PC of C, voted bitwise over the three cores. A full rollback always
+-- follows a vote that stays pending through every recovery, so C is the
+-- oldest interval. A core whose C holds no record of its own has a stale
+-- start PC, so it votes the start PC of the next core in rotation that has
+-- records. Outside LAG every core has records, and only those start PCs are
+-- defined.
+procedure choose_restart();
+var
+  source : array [core_t] of core_t;
+  voted  : bits_t;
+begin
+  assert pending "full rollback without a pending vote";
   for k : core_t do
-    if pending & closed[k] != 0 | !pending & opened[k] != 0 then
-      if isundefined(restart_pc) then
-        if pending then restart_pc := start_closed[k]; else restart_pc := start_open[k]; end;
-      end;
-      for j : core_t do
-        if j > k & (pending & closed[j] != 0 & start_closed[j] = start_closed[k]
-                    | !pending & opened[j] != 0 & start_open[j] = start_open[k]) then
-          if pending then restart_pc := start_closed[k]; else restart_pc := start_open[k]; end;
-        end;
+    source[k] := k;
+    if (IDLE_START_PC | !LAG) & !holds_records(k) then
+      if holds_records((k + 1) % CORES) then
+        source[k] := (k + 1) % CORES;
+      elsif holds_records((k + 2) % CORES) then
+        source[k] := (k + 2) % CORES;
       end;
     end;
   end;
+  voted := vote_pc(start_closed[source[0]], start_closed[source[1]], start_closed[source[2]]);
+  assert voted < PROGRAM "restart PC voted outside the program";
+  restart_pc := voted;
 end;
 
 procedure start_rollback();
@@ -520,19 +611,18 @@ begin
 end;
 
 -- Two lag cases lie outside the rules, and the lag checks end them with a
--- reset request: a majority core that leads core a at the decision executes
--- R and the records after it again, and an abort after the redo has started
--- leaves a lagging minority with writes past its own head (7.5 of the
--- specification).
+-- reset request: an abort after the redo has started leaves a lagging
+-- minority with writes past its own head, and without LEADS a majority core
+-- that leads core a at the decision (7.5 of the specification).
 function out_of_scope() : boolean;
 begin
   if !LAG | recovery != MINORITY_RESYNC then
     return false;
   end;
   if phase = UNDO & cursor != 0 then
-    return opened[other] > opened[reference];
+    return opened[other] > opened[reference] & !LEADS;
   end;
-  return opened[other] > opened[reference] | head(minority) < head(reference);
+  return opened[other] > opened[reference] & !LEADS | head(minority) < head(reference);
 end;
 
 function kept(e : entry_t) : boolean;
@@ -556,17 +646,41 @@ begin
   else
     assert opened[k] != 0 "open interval count wraps at a resync";
     opened[k] := opened[k] - 1;
-    if opened[k] = 0 then
+    if opened[k] = 0 & !LAG then
       undefine start_open[k];
     end;
   end;
   undefine log[k][head(k)];
 end;
 
+function same_count(k : core_t) : boolean;
+begin
+  if TWO_BIT_COMPARE then
+    return opened[k] % 4 = opened[reference] % 4;
+  end;
+  return opened[k] = opened[reference];
+end;
+
 function drops_newest(k : core_t) : boolean;
 begin
-  return k != minority & dropped
-       & (!COUNT_COMPARE | opened[k] = opened[reference]);
+  return k != minority & dropped & (!COUNT_COMPARE | same_count(k));
+end;
+
+-- Core b walks back only when the compare sees it ahead of core a.
+function walks_back(k : core_t) : boolean;
+begin
+  return LEAD_RULE = 2 & COUNT_COMPARE & k = other & !same_count(k)
+       & opened[k] > opened[reference];
+end;
+
+-- Next entry of core b's walk, which ends at a's newest, or at R's index
+-- when R is dropped.
+function walk_index(k : core_t) : index_t;
+begin
+  if dropped then
+    return closed[k] + opened[reference] + undo_left[k] - 2;
+  end;
+  return closed[k] + opened[reference] + undo_left[k] - 1;
 end;
 
 procedure undo_newest_register(k : core_t);
@@ -593,7 +707,7 @@ begin
   reference := a;
   other := b;
   for k : core_t do
-    undefine undo_left[k];
+    undo_left[k] := 0;
   end;
   dropped := false;
   beyond := false;
@@ -621,6 +735,9 @@ begin
           undo_newest_register(b);
         end;
       end;
+      if walks_back(b) then
+        undo_left[b] := 1;
+      end;
       if !DROP_AT_END then
         in_closed := opened[a] = 0;
         drop_b := drops_newest(b);
@@ -632,6 +749,23 @@ begin
       end;
     end;
   end;
+  end;
+  -- A leading core b walks back on its own port over its records beyond
+  -- a's newest, and over R when R is dropped. All three cores execute those
+  -- records again after the restart, device accesses included, so the load
+  -- check starts afresh, and an I/O store among them that b and the
+  -- minority presented may leave again (7.5 of the specification).
+  if walks_back(b) then
+    undo_left[b] := undo_left[b] + opened[b] - opened[a];
+  end;
+  if LEADS & opened[b] > opened[a] then
+    load_used := false;
+    undefine load_instance;
+    for i : index_t do
+      if i >= closed[b] + opened[a] & i < head(b) & log[b][i].kind = IOSTORE then
+        device_early := true;
+      end;
+    end;
   end;
   cursor := head(m);
   setpc_sent := false;
@@ -679,14 +813,54 @@ end;
 procedure finish_resync();
 var
   in_closed : boolean;
-  drop_b    : boolean;
+  top       : count_t;
+  drop      : array [core_t] of boolean;
+  walked    : array [core_t] of boolean;
+  lagging   : array [core_t] of boolean;
 begin
+  -- majority cores
   in_closed := opened[reference] = 0;
-  drop_b := drops_newest(other);
+  for k : core_t do
+    drop[k] := drops_newest(k);
+    walked[k] := walks_back(k);
+    lagging[k] := k = other & opened[k] < opened[reference];
+  end;
   if dropped then
-    drop_newest(reference, in_closed);
-    if drop_b then
-      drop_newest(other, in_closed);
+    for k : core_t do
+      if k != minority & !walked[k] then
+        if drop[k] & in_closed then
+          top := head(k) - 1;
+          undefine log[k][top];
+          closed[k] := top;
+          opened[k] := 0;
+        elsif drop[k] then
+          drop_newest(k, false);
+        elsif in_closed & LEAD_RULE = 1 then
+          -- R and the records after it stay open on a leading core
+          closed[k] := closed[k] - 1;
+          opened[k] := opened[k] + 1;
+          start_open[k] := restart_pc;
+        elsif in_closed then
+          closed[k] := head(k);
+          opened[k] := 0;
+        end;
+      end;
+    end;
+  end;
+
+  -- a core b that walked back takes a's log state
+  for k : core_t do
+    if walked[k] then
+      closed[k] := closed[reference];
+      opened[k] := opened[reference];
+      if LAG then
+        newest[k] := newest[reference];
+      end;
+      for i : index_t do
+        if i >= head(k) then
+          undefine log[k][i];
+        end;
+      end;
     end;
   end;
 
@@ -737,6 +911,22 @@ begin
   end;
   shift_log();
   pending := false;
+  for k : core_t do
+    assert holds_agreed(k) | upset_core = k "checkpoint moved past a record that no vote covered";
+  end;
+
+  -- Every majority core but a lagging one now equals core a, unless a fault
+  -- or upset in an open interval, which the next vote sees, lies on either.
+  -- The rule of release 1.1 is held to the checkpoint properties above only.
+  for k : core_t do
+    if LEAD_RULE != 0 & k != minority & !lagging[k]
+       & fault_core != k & fault_core != reference
+       & upset_core != k & upset_core != reference then
+      assert arch[k] = arch[reference] & shadow[k] = shadow[reference]
+             & opened[k] = opened[reference] & log[k] = log[reference]
+           "majority core differs from core a after a resync";
+    end;
+  end;
 end;
 
 procedure finish_rollback();
@@ -768,7 +958,9 @@ begin
     closed[k] := 0;
     opened[k] := 0;
     undefine start_closed[k];
-    undefine start_open[k];
+    if !LAG then
+      undefine start_open[k];
+    end;
   end;
   pending := false;
 end;
@@ -821,6 +1013,7 @@ begin
     undefine start_open[k];
     undefine newest[k];
     if LAG then
+      start_open[k] := 0;
       newest[k].pc := 0;
       newest[k].kind := NONE;
       newest[k].word := 0;
@@ -831,6 +1024,7 @@ begin
     ahead[k] := 0;
   end;
   idles := 0;
+  waited := 0;
   pending := false;
   strikes := 0;
   phase := NORMAL;
@@ -876,9 +1070,11 @@ ruleset delta : 1..2 do
   rule "retire"
     (mask = 7 | LAG & !restart_wait
                & (catch_up(mask)
-                  | idles < IDLES & (pending | !IDLE_PENDING)
-                    & (!SOLO_IDLE | mask = 1 | mask = 2 | mask = 4)))
+                  | idles < IDLES & (pending | !IDLE_PENDING | IDLE_CLOSE & would_close(mask))
+                    & (!SOLO_IDLE | mask = 1 | mask = 2 | mask = 4)
+                    & (!ONE_IDLE | mask = 3 | mask = 5 | mask = 6)))
     & !blocked(mask)
+    & (VOTE_CYCLES = 0 | !pending | waited < VOTE_CYCLES)
     & spread_kept(mask)
     & (victim = CORES | faults < FAULTS & present(mask, victim))
     & (victim = CORES -> delta = 1)
@@ -908,6 +1104,9 @@ ruleset delta : 1..2 do
       end;
     end;
     restart_wait := false;
+    if VOTE_CYCLES != 0 & pending then
+      waited := waited + 1;
+    end;
 
     -- closes decided on the counts at the start of the cycle
     io_close := false;
@@ -1123,7 +1322,7 @@ begin
       else
         start_resync(0, 1, 2);
       end;
-      if opened[other] > opened[reference] | beyond then
+      if opened[other] > opened[reference] & !LEADS | beyond then
         assert LAG "majority cores out of step";
         request_reset();
       end;
@@ -1162,6 +1361,23 @@ ruleset ready : 0..7 do
           take(k);
         else
           ready_missed := true;
+        end;
+      end;
+    end;
+
+    -- walk of a leading core b, beside the minority's sequence
+    if recovery = MINORITY_RESYNC & phase != ROLLBACK & phase != VOTE then
+      for k : core_t do
+        if port[k].op = IDLE & undo_left[k] != 0 then
+          alias e : log[k][walk_index(k)] do
+            if e.kind = REGISTER then
+              send(k, REGWRITE, 0, e.old);
+              shadow[k] := e.old;
+            elsif e.kind = STORE then
+              send(k, MEMWRITE, e.word, e.old);
+            end;
+          end;
+          undo_left[k] := undo_left[k] - 1;
         end;
       end;
     end;
@@ -1245,7 +1461,8 @@ ruleset ready : 0..7 do
     endswitch;
 
     -- set-PC on all three ports in one cycle
-    if phase = RESTART & !setpc_sent & (forall k : core_t do port[k].op = IDLE end) then
+    if phase = RESTART & !setpc_sent
+       & (forall k : core_t do port[k].op = IDLE & undo_left[k] = 0 end) then
       for k : core_t do
         port[k].op := SETPC;
         port[k].pc := restart_pc;
@@ -1330,7 +1547,7 @@ liveness "recovery ends"
   phase = NORMAL & !restart_wait;
 
 -- reachability of the rare cases
-cover "reset request" phase = RESETREQ;
+cover "reset request" LAG & LEADS | phase = RESETREQ;
 cover "rollback after two strikes" phase = ROLLBACK & strikes = 2;
 cover "rollback on a three-way split" LAG | phase = ROLLBACK & strikes = 1;
 cover "newest jump dropped" dropped & phase = COPY;
@@ -1346,10 +1563,32 @@ cover "I/O store held by a pending vote"
 
 -- the lag checks reach the three cases of respin (c)
 cover "lagging majority core with an empty open interval"
-  !LAG | LENGTH > 2 | phase = COPY & dropped & opened[other] = 0 & head(other) != 0
+  !LAG | LENGTH > 2 | SOLO_IDLE | phase = COPY & dropped & opened[other] = 0 & head(other) != 0
                       & opened[other] < opened[reference];
 cover "lagging majority core with an empty log"
-  !LAG | SPREAD < 2 | phase = COPY & dropped & head(other) = 0 & head(reference) != 0;
+  !LAG | SPREAD < 2 | SHORT_LOOP | phase = COPY & dropped & head(other) = 0 & head(reference) != 0;
 cover "lagging majority core with records in its open interval"
-  !LAG | LENGTH < 3 | phase = COPY & dropped & opened[other] != 0
+  !LAG | LENGTH < 3 | STORE_AFTER_JUMP | phase = COPY & dropped & opened[other] != 0
                       & opened[other] < opened[reference];
+
+-- the lag checks reach the walk of a leading core b, and the lead, idle and
+-- four checks the cases of release 2.0
+cover "leading majority core when R is kept"
+  !LAG | !LEADS
+  | phase = COPY & !dropped & head(reference) != 0 & opened[other] > opened[reference];
+cover "leading majority core when R, dropped, was in O"
+  !STORE_AFTER_JUMP
+  | phase = COPY & dropped & opened[reference] != 0 & opened[other] > opened[reference];
+cover "leading majority core when R was the last entry of C"
+  !LAG | !LEADS | STORE_BEFORE_JUMP | phase = COPY & dropped & opened[reference] = 0 & opened[other] != 0;
+cover "leading majority core with a store after R"
+  !STORE_AFTER_JUMP | phase = COPY & dropped & opened[reference] = 0 & newest[other].kind = STORE;
+cover "full rollback with two cores idle through C"
+  !LAG | !SOLO_IDLE | !READY_LOW
+  | phase = ROLLBACK & timer = 0
+    & (exists k : core_t do closed[k] != 0 & closed[(k + 1) % CORES] = 0
+                            & closed[(k + 2) % CORES] = 0 end);
+cover "majority core four records behind"
+  !SHORT_LOOP | phase = COPY & dropped & opened[reference] = 4 & opened[other] = 0;
+cover "majority core four records ahead"
+  !SHORT_LOOP | phase = COPY & dropped & opened[reference] = 0 & opened[other] = 4;
