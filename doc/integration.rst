@@ -172,10 +172,9 @@ clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
 ``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
-``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25). In
-the respin revisions chain 6 holds 784, with the four spare flops that
-respin (c) takes, and chain 7 holds 783, with the two of respin (b)
-(runs/respin_c_eco.rst). Each ``scan_out`` is gated by
+``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25).
+Respin (a) takes no spare flop, so its revision keeps the base's chains.
+Each ``scan_out`` is gated by
 ``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly. Every clock gate is
 enabled while ``scan_en`` is high. The SRAM chip selects are held inactive
@@ -186,9 +185,9 @@ has no memory self-test.
 ================
 
 ``make handoff`` builds the hand-off views from a clean checkout, for the
-base revision and for each respin revision, in ``build/vru/handoff/base``,
-``respin_bc`` and ``respin_abc``, with the ECO scripts and their patches in
-``eco``. The following table lists the views of each revision.
+base revision and for the respin revision, in ``build/vru/handoff/base``
+and ``respin_a``, with the ECO script and its patch in ``eco``. The
+following table lists the views of each revision.
 
 ===============  =====================================================================
 View             Contents
@@ -208,80 +207,111 @@ chain order      chain, clock, position from ``scan_in`` and inversion of every
 ===============  =====================================================================
 
 Paths that pass through the macros rest on their typical model, so the
-Liberty arcs through them are estimates. The respin revisions keep the
-base's LEF view: pins, outline and obstructions do not change.
+Liberty arcs through them are estimates. The respin revision keeps the
+base's LEF view, because its pins, outline and obstructions do not change.
 
 8 Respin
 ========
 
-The next stepping changes metal only. No cell is added, removed or moved,
-everything at li1 and below and the clock tree stay as they are, and the
-pins and the LEF view do not change. Each change is a script of router
-commands that runs on the database of the step before it and uses spare
-cells only. The changes are applied in the order (b), (c), (a).
+The next stepping of the 2.0 base changes metal only. No cell is added,
+removed or moved, everything at li1 and below and the clock tree stay as
+they are, and the pins and the LEF view do not change. It holds one change,
+respin (a), which awaits the customer's approval of I/O handling.
 
-* Respin (b), ``eco/respin_b.tcl``, makes STATUS bit 8 a sticky,
-  clear-on-read flag for an escalated rollback (specification, section
-  15.2). It takes 17 spare gates and 2 spare flops on the ``clk`` tree.
-  ``eco/respin_scan.tcl`` then puts both flops on scan chain 7, between
-  flops of their own clock, with their scan enables on the ``scan_en``
-  tree, so that the revision stays full scan.
-* Respin (c), ``eco/respin_c.tcl``, sends the undo of a dropped newest
-  record only to a majority core that holds it, and keeps the log of one
-  that lags (specification, sections 7.1 and 15.3). It takes 23 spare
-  gates and 4 spare flops, which ``eco/respin_scan.tcl`` puts on the scan
-  chains after it.
-* Respin (a), ``eco/respin_a.tcl``, holds a retiring I/O store until every
-  earlier retirement is agreed (specification, section 15.1). It widens the
-  armed flags of both stall copies with 12 spare gates and adds no gate
-  between the retire inputs and the stall pins.
+Respin (a), ``eco/respin_a.tcl``, holds a retiring I/O store until every
+earlier retirement is agreed (specification, section 15.1). It is a script
+of router commands that runs on the routed database of the base and uses
+spare cells only. It widens the armed flags of both stall copies with 12
+spare gates, takes no spare flop and adds no gate between the retire inputs
+and the stall pins. After it a core may see its stall held on an I/O store
+for longer, until the vote on the interval ahead of it has resolved.
 
-After respin (a) a core may see its stall held on an I/O store for longer,
-until the vote on the interval ahead of it has resolved. After respin (b)
-the fault-management software reads STATUS to see and clear the flag.
+``make respin-eco`` builds the revision from the base database. It applies
+``eco/respin_a.patch`` to a copy of the RTL and synthesizes it, runs the
+script, streams the GDS and proves the revision's netlist equal to the
+patched RTL. ``make respin-signoff`` signs the revision off against the
+same limits as the base, with a frozen table against the base, and runs the
+project's own checks on it: cells and spare gates against the base DEF, a
+layer XOR at li1 and below against the base GDS, the scan shift, the spare
+distance, the floorplan targets and the stall slack.
 
-Two revisions are built: ``bc`` (base, then (b) with its restitch, then
-(c)) and ``abc`` (``bc``, then (a)), the respin itself. Revision ``bc``
-exists because (a) awaits the customer's approval of I/O handling.
-Revisions ``b`` and ``ab`` of release 1.0 are built from that release's
-commit. ``make respin-eco`` builds both from the base database: it
-synthesizes the patched RTL, runs the scripts, streams each GDS and proves
-each revision's netlist, and the intermediate step after (b), equal to its
-patched RTL. ``make respin-signoff`` signs both off against the same limits
-as the base, with a frozen table against the base, and runs the project's
-own checks on them: cells and spare gates against the base DEF, a layer XOR
-at li1 and below against the base GDS, the scan shift, the spare distance,
-the floorplan targets, the stall slack and the shift timing of the
-restitched chains.
+The script finds the armed flag flops of the stall control by their names
+in the base database and checks that each drives exactly one pin of the
+stall cone besides its scan data. It stops if the base was rebuilt with
+other names, and the equivalence proof catches a wrong join.
 
-The (b) script joins two internal nets of the base (the access strobe and
-the STATUS address decode) by their names in the base database, and the
-(c) script eight (the two low bits of core a's count, two inverted copies
-of the drop flag, the buffered undo flag and three decodes of core a) and
-the 18 gate pins that it moves. Each script checks every such net against its
-driver and every moved pin against its net, and stops if the base was
-rebuilt with other names, and the equivalence proof catches a wrong join.
+9 Changes from release 1.1
+==========================
 
-9 Known limits of the base revision
-===================================
+Release 2.0 is an all-layer stepping. Its base takes in the
+escalated-rollback flag and the count compare that were the metal-only
+respins (b) and (c) of release 1.1, and it fixes DR-18, DR-19 and DR-20 of
+the design review at their cause. The ports, their budgets and the register
+map are unchanged. The following table gives what is seen at the ports and
+registers against release 1.1, whose base lacks (b) and (c) and whose
+revisions bc and abc carry them.
+
++--------------------------+---------------------------------------+---------------------------------------+
+| Item                     | Release 1.1                           | Release 2.0                           |
++==========================+=======================================+=======================================+
+| STATUS bit 8             | Reads 0 in the base. Clear-on-read    | Clear-on-read escalated-rollback flag |
+|                          | escalated-rollback flag in revisions  | (specification, section 9.4).         |
+|                          | bc and abc.                           |                                       |
++--------------------------+---------------------------------------+---------------------------------------+
+| Completion indication    | In the base, ``done`` rises one       | ``done`` rises at the edge at which   |
+| of an APB access         | ``pclk`` cycle before the master      | the master takes ``apb_pready``, so   |
+|                          | takes ``apb_pready``, so an access    | an access cut short never completes   |
+|                          | cut short by ``presetn`` can still    | (DR-9). Nothing changes on the APB    |
+|                          | complete. Revisions bc and abc as in  | pins.                                 |
+|                          | 2.0.                                  |                                       |
++--------------------------+---------------------------------------+---------------------------------------+
+| Minority resync that     | In the base, core b drops its own     | Core b takes only the set-PC and      |
+| drops R, majority core b | newest record and takes its register  | keeps its log (DR-16, DR-17).         |
+| lags core a              | write, and its count wraps when its   |                                       |
+|                          | open interval is empty. Revisions bc  |                                       |
+|                          | and abc as in 2.0.                    |                                       |
++--------------------------+---------------------------------------+---------------------------------------+
+| Minority resync, core b  | In every revision core b keeps the    | Core b's port takes the undo of the   |
+| leads core a             | records that it presented beyond core | same records, at most five commands   |
+|                          | a's newest, and R when R is dropped,  | ahead of its set-PC. Core b then      |
+|                          | and executes them a second time, so a | takes core a's log state, so it is    |
+|                          | single upset can end in a full        | restored by its own walk, its         |
+|                          | rollback. When R was the last entry   | OCCUPANCY field reads as core a's,    |
+|                          | of the closed interval, b's           | and the next vote is unanimous        |
+|                          | checkpoint moves to its head, so its  | (specification, section 7.1, DR-18).  |
+|                          | unvoted records count as agreed, and  |                                       |
+|                          | with a store among them the following |                                       |
+|                          | votes fail up to ``reset_req``        |                                       |
+|                          | (DR-18).                              |                                       |
++--------------------------+---------------------------------------+---------------------------------------+
+| Minority resync that     | Core b is handled by the rule of the  | Handled like any other lag or lead.   |
+| drops R, core b lags or  | base, in revision bc because the      | No register write with ``rd`` 0 or a  |
+| leads by four records    | two-bit compare takes zero and four   | store's ``rd`` is sent (DR-20).       |
+| (it or core a missed all | for equal. Its port takes the         |                                       |
+| four cycles of an I/O    | register write of its own newest      |                                       |
+| close)                   | record, which can carry ``rd`` 0.     |                                       |
++--------------------------+---------------------------------------+---------------------------------------+
+| Restart PC of a full     | An idle core votes its stale start    | An idle core votes the start PC of    |
+| rollback when cores were | PC, and two idle cores outvote the    | the next core in rotation that holds  |
+| idle for the whole       | core that retired the interval        | records (specification, section 7.2,  |
+| closed interval          | (DR-19).                              | DR-19).                               |
++--------------------------+---------------------------------------+---------------------------------------+
+
+Releases 1.0 (commit 13d2d15) and 1.1 (commit a641961) stay buildable from
+their own commits. Each is built by checking out its commit and running
+``make signoff THREADS=8``, which builds its base and its respin revisions.
+
+10 Known limits of the base revision
+====================================
 
 * DR-4 is fixed only in part. An I/O store that closed an interval is
   executed again when that interval's vote fails into a full rollback, and
   the software must tolerate the repeated device write until respin (a).
-* STATUS bit 8 reads zero until respin (b).
-* In the base handshake the completion indication rises one ``pclk`` cycle
-  before the master takes ``apb_pready``; respin (b) moves it (DR-9).
-* A minority resync that drops core a's newest record lowers the count of
-  the other majority core and undoes that core's own newest record even
-  when it lags core a (DR-17 and DR-16 of the design review table). With
-  the core's open interval empty its count wraps, so its next record closes
-  the interval early. Respin (c) removes both, but for a core that lags by
-  four records, which needs its valid input low in all four cycles of an
-  I/O close.
-* In every revision a majority core that lags or leads core a at a minority
-  resync is not brought into step (specification, section 7.5); the next
-  vote finds it.
+* In every revision a majority core that lags core a at a minority resync
+  is not brought into step (specification, section 7.5). It can miss the
+  records between its newest and the restart point, and the next vote finds
+  it once the difference reaches a record.
 * The global router reports an overflow of 1,596 against its adjusted
-  capacity, with detailed routing clean; a later metal change near the
+  capacity, with detailed routing clean. A later metal change near the
   north-west corner of the middle macro row finds the least room.
 * SRAM timing and power rest on a typical-only model.

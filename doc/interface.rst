@@ -133,21 +133,32 @@ any of them is high (specification, section 7.3).
 3.3 Majority ports in a minority resync
 ---------------------------------------
 
-A minority resync that drops core a's newest record R (specification,
-section 7.1) sends a majority core one register write before its set-PC
-only when R is a register record and the core's open interval holds as many
-records as core a's. The write carries the core's own last ``rd`` and old
-value. A majority core whose open interval holds fewer or more records than
-core a's takes only the set-PC, except that without respin (a) one holding
-four fewer or four more is treated as holding as many, and then takes the
-register write of its own newest record whatever its type, which can carry
-``rd`` 0 (specification, sections 7.1 and 7.5). One with fewer keeps every record of its
-open interval, so that its OCCUPANCY field after the resync equals its count
-at the decision. One with more keeps them too, except when R was the last
-entry of the closed interval, where its OCCUPANCY field reads 0 after the
-resync (DR-18). This holds from respin (c) on. In the
-base revision core b takes the write and loses one log entry whatever its
-count (DR-17 and DR-16 of the design review).
+A minority resync (specification, section 7.1) sends the majority ports a
+few commands ahead of their set-PC in two cases. When it drops core a's
+newest record R and R is a register record, core a's port takes one
+register write of the core's own last ``rd`` and old value, and so does
+core b's when its open interval holds exactly as many records as core a's.
+When core b's open interval holds more records than core a's (it leads),
+b's port takes the undo of its newest entries, newest first, down to R,
+with R included when R is dropped and left out when R is kept. Each
+register record gives a register write of its old value, each store other
+than an I/O store a memory write of its old word, and other records give
+no command. These are at most five commands, and they run while the
+minority's sequence runs. In every other case a majority port takes only
+the set-PC.
+
+The following table gives core b's OCCUPANCY field after the resync, from
+the open-interval counts ``count_b`` and ``count_a`` at the decision. Core a
+and the minority read as core b does with an equal count.
+
+=====================  ===============  =====================  ================================
+``count_b`` against    R kept           R dropped, in the      R dropped, last entry of the
+``count_a``                             open interval          closed interval
+=====================  ===============  =====================  ================================
+equal                  ``count_b``      ``count_b`` - 1        0
+lower                  ``count_b``      ``count_b``            cannot occur
+higher                 ``count_a``      ``count_a`` - 1        0
+=====================  ===============  =====================  ================================
 
 4 Registers
 ===========
@@ -177,7 +188,7 @@ domain and is reset by ``rst_n`` alone.
 ======  =================  ======  ===========  ================================================
 Offset  Name               Access  Reset        Function
 ======  =================  ======  ===========  ================================================
-0x000   ID                 RO      0x56520100   block identification
+0x000   ID                 RO      0x56520200   block identification
 0x004   INTERVAL           RW      0x00000080   interval length
 0x008   STATUS             RO      0x000000C0   vote and recovery state
 0x00C   EVENTS             RW1C    0x00000000   completed recoveries and escalations
@@ -198,7 +209,7 @@ The following table gives the fields of ID.
 =======  ======  ======  ==========  ======================================
 Bits     Field   Access  Reset       Description
 =======  ======  ======  ==========  ======================================
-[31:0]   ID      RO      0x56520100  constant
+[31:0]   ID      RO      0x56520200  constant
 =======  ======  ======  ==========  ======================================
 
 4.4 INTERVAL (0x004)
@@ -219,9 +230,9 @@ Bits     Field   Access  Reset   Description
 4.5 STATUS (0x008)
 ------------------
 
-The following table gives the fields of STATUS.
-Bit 8 belongs to respin (b) and reads zero in the base revision. RC marks a
-bit that a completed read clears.
+The following table gives the fields of STATUS. RC marks a bit that a
+completed read clears. Bit 8 is part of the base from release 2.0, and it
+reads zero in the base of releases 1.0 and 1.1.
 
 =======  =============  ======  =====  ==========================================================
 Bits     Field          Access  Reset  Description
@@ -235,10 +246,10 @@ Bits     Field          Access  Reset  Description
 [5:4]    STRIKE_COUNT   RO      0      strike count, 0 to 3
 [7:6]    LAST_MINORITY  RO      3      minority core of the last minority resync, 3 when none
                                        has run since reset
-[8]      ESCALATED      RC      0      respin (b): set when a full rollback starts, and cleared
-                                       by the completion of a STATUS read that returned it as 1
-                                       unless a full rollback started after that read sampled it
-                                       (specification, section 15.2)
+[8]      ESCALATED      RC      0      set when a full rollback starts, and cleared by the
+                                       completion of a STATUS read that returned it as 1 unless
+                                       a full rollback started after that read sampled it
+                                       (specification, section 9.4)
 [9]      ABORTED        RO      0      set when a recovery is aborted on its bound, cleared by the
                                        next vote that is not unanimous, whether it starts a
                                        recovery or raises ``reset_req``
@@ -401,10 +412,9 @@ The outcomes at the resets are as follows.
 * ``presetn`` asserted during an access. The access is abandoned, and its
   master must start it again. A write whose request had already crossed may
   or may not take effect in the core domain, so the master must not rely on
-  either. A read has no side effect. In the base revision the completion
-  indication can still be raised when ``presetn`` falls in the cycle in
-  which ``apb_pready`` is high. With respin (b) it is never raised, so a cut
-  read never clears the flag of STATUS bit 8.
+  either. A read has no side effect. The completion indication is never
+  raised for an abandoned access, so a cut read never clears the flag of
+  STATUS bit 8.
 * First access after ``presetn`` rises. An access presented while the APB
   side is still held by its synchronized reset waits with ``apb_pready``
   low and is then performed normally. If the core side still holds the
@@ -484,11 +494,11 @@ specification, section 7.4. An ``rst_n`` during the hold withdraws it at once.
 6.11 STATUS read while a full rollback starts
 ---------------------------------------------
 
-With respin (b), a full rollback that starts before the core side performs a
-STATUS read is returned by that read, and its flag is cleared when the read
-completes. A full rollback that starts after the core side has performed the
-read, up to the cycle in which the completion reaches it, leaves the flag set,
-and the next STATUS read returns it. The core side performs the read 2
+A full rollback that starts before the core side performs a STATUS read is
+returned by that read, and its flag is cleared when the read completes. A
+full rollback that starts after the core side has performed the read, up to
+the cycle in which the completion reaches it, leaves the flag set, and the
+next STATUS read returns it. The core side performs the read 2
 ``clk`` cycles after the ``pclk`` edge that takes the setup phase, and sees
 the completion 2 ``clk`` cycles after the edge at which the master takes
 ``apb_pready``.

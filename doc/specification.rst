@@ -326,9 +326,13 @@ stay idle until ``rst_n``. Nothing else happens.
 -------------------
 
 A minority resync stalls all cores and drives the minority core's restore
-port. Its restart point comes from the unit's own records and never from a
-record that the cores have yet to present, because a core in a long divide
-or in ``wfi`` presents none. Let R be core a's newest log entry.
+port, with a few commands on the ports of the majority cores. Its restart
+point comes from the unit's own records and never from a record that the
+cores have yet to present, because a core in a long divide or in ``wfi``
+presents none. Let R be core a's newest log entry at the
+decision. For each core k, ``count_k`` is the number of records in its open
+interval at the decision, ``close_k`` the index at which its closed interval
+ends, and ``checkpoint_k`` its checkpoint.
 
 * If R is a store (type 2 or 3), or a register record (type 1) whose result
   differs from its PC + 4, it is kept, and the restart PC is R's PC + 4.
@@ -337,65 +341,91 @@ or in ``wfi`` presents none. Let R be core a's newest log entry.
   it again would repeat a side effect, such as a device load that removes a
   byte from a receive FIFO or a CSR swap that has already replaced the CSR.
 * Otherwise (type 0, or type 1 with a result equal to PC + 4) R may be a
-  branch or a jump. It is dropped on every core and executed again, and the
-  restart PC is R's PC. If R is of type 1, cores a and b each receive a
-  register write of their own last old value to their own last ``rd`` on
-  their own ports, first in their sequence, and their shadow registers are
-  written in the same way.
+  branch or a jump. It is dropped and executed again, and the restart PC is
+  R's PC. Core a drops R, and so does core b when it holds R (see below). If
+  R is of type 1, core a receives a register write of its own last old
+  value to its own last ``rd`` on its own port, first in its sequence, and
+  its shadow register is written in the same way. Core b receives the same
+  write only when R is its newest record.
 
 The flag of section 3 holds the outcome of the comparison, made in cycle 1
-from the registered record.
+from the registered record. When R is kept, core a's log, pointers, count
+and newest-record registers stay as they are, and its checkpoint moves to
+``close_a``.
 
-A dropped R leaves the logs of cores a and b when the resync ends, so that a
-full rollback after an abort still undoes it on every core. If R was the
-last entry of C (O empty), the checkpoint then moves to R's index and O
-restarts empty with the initial CRC. The head therefore never falls behind
-the checkpoint, and the repeated R is logged as the first record of the new
-O, whose start PC is R's PC, so a later full rollback undoes it and restarts
-at it. If R was in O, O's count falls by one
-and its CRC returns to core a's CRC before R, which each lane keeps. The
-minority is undone from its own newest entry as it stood at the decision.
+A dropped R leaves core a's log when the resync ends, so that a full
+rollback after an abort still undoes it. If R was in O (``count_a`` of 1 or
+more), a's head and count fall by one, its checkpoint moves to ``close_a``,
+and its CRC returns to its value before R, which each lane keeps. If R was
+the last entry of C (``count_a`` = 0), a's head, close index and checkpoint
+move to R's index and O restarts empty with the initial CRC. The head
+therefore never falls behind the checkpoint, and the repeated R is logged as
+the first record of the new O, whose start PC is R's PC, so a later full
+rollback undoes it and restarts at it. The minority is undone from its own
+newest entry as it stood at the decision.
 
 Core b need not hold R. Its valid input can be low for a cycle between the
 close and the decision, so that its open interval holds fewer records than
 core a's (it lags), or more (it leads). Two cores that agree on C differ
-only in O, by at most the four records accepted from cycle 0 to cycle 3.
-From respin (c) on, the outcome for each majority core follows its own count
-at the decision, as the following table gives. The base revision drops the
-newest record of core b whatever its count, which is DR-17 and DR-16 of the
-design review (section 15.3).
+only in O, by at most the four records accepted from cycle 0 to cycle 3. The
+unit compares ``count_b`` with ``count_a`` over all their bits, so a lag or
+a lead of four is handled like any other (DR-20). The compare is registered,
+because its inputs hold from the cycle after the decision to the end of the
+recovery.
 
-============================  ==================================================
-Core b's count against a's    Outcome for core b when R is dropped
-============================  ==================================================
-equal                         b's newest record is R. It drops R as core a does,
-                              and for a register record takes the register write
-                              of its own last old value first on its port, with
-                              its shadow register written in the same way
-lower                         b has not presented R. Its log, pointers, count and
-                              newest-record registers are kept, it takes no
-                              register write, and it presents R after the
-                              restart like the other cores. A core two or more
-                              records behind also misses the records between
-                              its newest and R (section 7.5)
-higher                        b keeps its head and takes no register write. It
-                              executes R and its later records again after the
-                              restart (section 7.5). When R was the last entry
-                              of C, b's checkpoint moves to its own head and its
-                              count to zero with the other cores', so its later
-                              records count as agreed (DR-18)
-============================  ==================================================
+A core b that leads has presented R and records after it that core a has
+not presented. It is walked back on its own restore port, from its
+newest entry down to its index of R, newest first. Type 1 sends a register
+write of the old value and writes the same value into b's shadow register,
+type 2 sends a memory write of the old word, and types 0 and 3 send
+nothing. The walk stops above R when R is kept and takes in R when R is
+dropped, and b takes no other register write. When the resync ends, b
+takes core a's count and newest-record registers, and its head is set to
+match. Core b then executes again from the restart PC with the other cores
+and logs each record once, so the next vote is unanimous. The following
+table gives core b's outcome.
 
-The unit compares the low two bits of the two counts. Each open interval
-holds zero to four records at a decision, so the compare is exact but for
-zero against four, which needs one majority core to miss all four cycles of
-an I/O close. Core b is then handled as in the base revision (section 7.5).
-With respin (a) the I/O store waits for the vote, an open interval holds at
-most three records at a decision, and the compare is exact. When R is kept,
-core b's log is never changed.
++-------------------+------------------------------+------------------------------+------------------------------+
+| ``count_b``       | R kept                       | R dropped, in O              | R dropped, last entry of C   |
+| against           |                              | (``count_a`` >= 1)           | (``count_a`` = 0)            |
+| ``count_a``       |                              |                              |                              |
++===================+==============================+==============================+==============================+
+| equal             | b keeps its log, pointers,   | b's newest record is R. It   | b drops R as core a does.    |
+|                   | count and newest-record      | drops R as core a does. Its  | Its head, close index and    |
+|                   | registers. Its checkpoint    | head and count fall by one,  | checkpoint move to its index |
+|                   | moves to ``close_b``.        | and for a register record    | of R (``close_b`` - 1) and   |
+|                   |                              | its port takes the register  | its count to 0. For a        |
+|                   |                              | write of its own last old    | register record its port     |
+|                   |                              | value first, with its shadow | takes the register write as  |
+|                   |                              | register written in the same | for core a.                  |
+|                   |                              | way. Its checkpoint moves to |                              |
+|                   |                              | ``close_b``.                 |                              |
++-------------------+------------------------------+------------------------------+------------------------------+
+| lower (b lags)    | As for an equal count.       | b has not presented R. Its   | Cannot occur.                |
+|                   |                              | log, pointers, count and     |                              |
+|                   |                              | newest-record registers are  |                              |
+|                   |                              | kept, and it takes no        |                              |
+|                   |                              | register write. Its          |                              |
+|                   |                              | checkpoint moves to          |                              |
+|                   |                              | ``close_b``.                 |                              |
++-------------------+------------------------------+------------------------------+------------------------------+
+| higher (b leads)  | b walks back over            | b walks back over            | b walks back over            |
+|                   | ``count_b`` - ``count_a``    | ``count_b`` - ``count_a`` +  | ``count_b`` + 1 entries, R   |
+|                   | entries, which leaves R in   | 1 entries, R included. Its   | included. Its head, close    |
+|                   | place. Its head moves to     | head moves to ``close_b`` +  | index and checkpoint move to |
+|                   | ``close_b`` + ``count_a``    | ``count_a`` - 1 and its      | its index of R (``close_b``  |
+|                   | and its count to             | count to ``count_a`` - 1.    | - 1) and its count to 0, as  |
+|                   | ``count_a``. Its checkpoint  | Its checkpoint moves to      | core a's do (DR-18).         |
+|                   | moves to ``close_b``.        | ``close_b``.                 |                              |
++-------------------+------------------------------+------------------------------+------------------------------+
+
+A core b that lags by one record when R is dropped presents R after the
+restart like the other cores. With R kept, or with a lag of two or more, it
+restarts without records that the other cores have presented (section 7.5).
 
 The sequence on port m then runs as follows, one command per cycle while the
-minority's ready input allows.
+minority's ready input allows. The walk of a leading core b runs on port b
+at the same time, from the cycle in which the minority's undo starts.
 
 1. Undo. The minority's entries are walked from its newest entry down to
    the checkpoint. Type 1 sends a register write of the old value, type 2 a
@@ -411,10 +441,10 @@ minority's ready input allows.
 
 I/O store entries are never undone or redone. The minority's pointers,
 counts, interval start PCs and newest-record registers are loaded from core
-a when the resync ends, and so is the CRC of all three lanes (core a's CRC,
-its CRC before R when R was dropped from O, or the initial value when R was
-the last entry of C). The resync ends one cycle after the last set-PC
-command is taken. The checkpoint then advances to the end of C, the
+a when the resync ends, and so is the CRC of all three lanes (core a's CRC
+when R is kept, its CRC before R when R was dropped from O, or the initial
+value when R was the last entry of C). The resync ends one cycle after the
+last set-PC command is taken. The checkpoints then move as given above, the
 vote-pending flag, which stays high through every recovery, clears, and the
 strike count stays at 1.
 
@@ -440,10 +470,28 @@ each core is removed. A set-PC command then follows on all three ports in
 the same cycle, once each port has taken its earlier commands.
 
 The restart PC is the bitwise 2-of-3 majority of the three cores' start PCs
-of the oldest interval in the log (C when a vote was pending, otherwise O).
-It is voted because no signature covers it. After the rollback the logs are
-empty at the checkpoint, the counts are zero, the CRCs hold their initial
-value and a new interval opens.
+of C, the oldest interval in the log. A full rollback always follows a
+vote, and the vote stays pending through every recovery, so C is in the log
+whenever a rollback starts. The start PC is voted because no signature
+covers it. A core whose C holds no record of its own (``close_k`` equals
+``checkpoint_k``) still holds a start PC from an earlier interval, which is
+stale. Its vote input is therefore replaced by the start PC of the next
+core in rotation (k + 1, then k + 2, modulo 3) whose C holds records
+(DR-19). The following table gives the outcome by the number of cores whose
+C holds records.
+
+===========================  ==========================================================
+Cores with records in C      Restart PC
+===========================  ==========================================================
+three                        majority of the three start PCs
+two                          the idle core k votes the start PC of core k + 1, so that
+                             core's start PC wins where the two differ
+one                          that core's start PC
+none                         majority of the three start PCs as they stand
+===========================  ==========================================================
+
+After the rollback the logs are empty at the checkpoint, the counts are
+zero, the CRCs hold their initial value and a new interval opens.
 
 A full rollback never repeats the I/O store that opened the oldest interval,
 because that interval's start PC is the store's PC + 4. An I/O store that
@@ -484,7 +532,13 @@ set-PC is taken. The restart wait that follows is not part of it. With ready hig
 read per cycle whether or not it sends a command. The following table counts
 the phases up to the cycle in which the last set-PC is taken, for n_m, n_a
 and n_k entries in the logs of the minority, of core a and of core k at the
-decision.
+decision. The walk of a leading core b in a minority resync (section 7.1)
+is not counted. It reads core b's own log for its own port in parallel with
+the minority's phases, from the cycle in which the minority's undo starts,
+and covers at most five entries (a lead of at most four records, and R).
+With b's ready high it therefore ends within the minority's undo, redo and
+register copy, which take at least 31 cycles, so the counts and bounds
+below are unchanged.
 
 =====================================================  =================  ===============
 Phase                                                  Minority resync    Full rollback
@@ -540,8 +594,9 @@ of section 6 is applied with the new count. An aborted minority resync (count
 another full rollback at count 2 or raises ``reset_req`` at count 3. The
 recovery that follows an abort starts one cycle later and is timed afresh. An
 abort leaves every log pointer as it was at the decision, with R still in the
-logs, so the full rollback that follows undoes R again on cores a and b, which
-is harmless because an undo writes old values. LAST_RECOVERY counts up to the
+logs, so the full rollback that follows undoes R again on cores a and b,
+and also every entry that the walk of a leading core b has undone. This is
+harmless, because an undo writes old values. LAST_RECOVERY counts up to the
 last set-PC taken and is not updated by an aborted recovery.
 
 The testbench cannot see the decision cycle. It measures from the closed
@@ -593,38 +648,25 @@ jump that is core a's newest record: the result no longer equals its PC + 4,
 the record is kept and all three cores restart after the jump. In both cases
 the fault lies in the open interval that no vote has covered.
 
-A minority resync does not bring a majority core that lags or leads core a
-into step. A core b one record behind is exact only when R is dropped. When
-R is kept, b restarts after R without having presented it, so its register
-or memory keeps R's old value, and a core two or more records behind also
-misses the records between its newest and R. A core b that leads executes R
-and its later records a second time. All three CRC lanes take core a's CRC,
-so the next vote finds core b only when the difference reaches a record, and
-a full rollback or a later resync then restores it. Exact recovery would
-need a redo of the missed records on a lagging core and an undo of the extra
-records on a leading one, which the restore sequence does not provide.
+A minority resync walks a leading core b back on its own port (section
+7.1), but it does not bring a lagging core b into step. A core b that lags
+when R is kept restarts after R without having presented R or the records
+between its newest and R, so its registers and memory keep their old values
+there. A core two or more records behind misses the records between its
+newest and R in the same way when R is dropped. Exact recovery would need a
+redo walk of core a's entries on b's port, which would share core a's log
+read port with the minority's redo. All three CRC lanes take core a's
+value, so the next vote finds such a core b when the difference has reached
+a record by then. That vote is the second strike, and its full rollback
+restores b. A difference that reaches a record only after a unanimous vote
+is found by a later vote as a first strike.
 
-Without respin (a), the compare of respin (c) takes counts of zero and four
-for equal. Only a majority core whose valid input was low in all four
-cycles of an I/O close, cycle 0 to cycle 3, leaves such a pair, and core b
-is then handled as in the base revision. When b is the core that missed
-them, it lags by four, its count wraps and it loses its newest record as in
-DR-17. When core a missed them, b leads by four, its head and checkpoint
-move past its three oldest open records, which then count as agreed, and
-its fourth leaves the log. In both cases b's port takes the register write
-of b's own newest record, which may be a record of C, a store, whose rd
-the write carries with the old word, or a record with rd 0, which the
-restore port encoding does not allow (interface description, section 3.1).
-
-A leading core b is not restored when R was the last entry of C (DR-18). Its
-checkpoint moves to its own head with the other cores', so the records that
-it presented after R count as agreed although no vote covered them. After
-the restart it executes them again and logs them a second time. A store
-among them then makes its undo log inconsistent, the full rollback that
-follows the next vote leaves b's memory word changed, and the vote after it
-fails again, so the strike count reaches 3 and ``reset_req`` is raised. The
-fix, a select of the close index, checkpoint and count for each core, does
-not fit the spare-gate budget of a metal-only change (section 15.3).
+The walk of a leading core b sends nothing for an I/O store. Without
+respin (a), b's records beyond core a's newest can include an I/O store that
+the device took before the decision, and all three cores execute it again
+after the restart. This is a case of the DR-4 limit of section 7.2. With
+respin (a) an I/O store is held while a vote is pending, so no core can
+present one beyond a's newest.
 
 A minority resync restores the minority's registers, memory and PC, but not
 its CSRs or what it has taken from a device. When the fault changed the
@@ -718,22 +760,19 @@ through two-flop synchronizers.
    data and raises an acknowledge.
 3. The ``pclk`` side sees the acknowledge, drives ``apb_pready`` high for
    one cycle with the read data and error flag, and drops the request. It
-   sets a ``done`` level in the same cycle in the base revision, and one
-   cycle later, at the edge at which the master takes ``apb_pready``, with
-   respin (b).
+   sets a ``done`` level one cycle later, at the edge at which the master
+   takes ``apb_pready``.
 4. The core side drops the acknowledge, and ``done`` falls when the ``pclk``
    side sees it low.
 
 The rising edge of the synchronized ``done`` is the completion indication.
-It tells the core domain that an access has completed on the APB side. The
-base revision carries it for the clear-on-read flag of respin (b). In the
-base revision ``done`` rises one ``pclk`` cycle before the master takes
-``apb_pready``, so a ``presetn`` in that cycle cuts short an access whose
-completion indication the core side still sees. With respin (b) an access
-cut short never raises it. A ``presetn`` within two ``clk`` periods after
-the master has taken ``apb_pready`` can then reset ``done`` before the core
-side sees it, and that completion is lost. A new request is raised only
-after the acknowledge of the previous one has fallen.
+It tells the core domain that an access has completed on the APB side, and
+it clears the flag of section 9.4. Because ``done`` rises only at the edge
+at which the master takes ``apb_pready``, an access cut short by ``presetn``
+never raises it (DR-9). A ``presetn`` within two ``clk`` periods after that
+edge can reset ``done`` before the core side sees it, and that completion
+is lost. A new request is raised only after the acknowledge of the previous
+one has fallen.
 
 Because the request and the acknowledge each cross two flops, an isolated
 access spends 4 ``pclk`` cycles in its access phase, and an access that
@@ -750,6 +789,49 @@ the APB side to see, is performed and answered normally. The completion
 indication is masked during the wait. The read data and error flag held for
 the APB side have no reset, so that a core reset cannot change them while
 ``pclk`` samples them.
+
+9.4 Escalated-rollback flag
+---------------------------
+
+STATUS bit 8 is a sticky, clear-on-read flag for an escalated rollback,
+which fault-management software reads. It is set in the cycle after each
+full rollback starts, by the event that counts ROLLBACKS, so that every full
+rollback sets it, one that follows an abort included. It stays set until a
+completed read has returned it as 1.
+
+A STATUS read is performed in the core domain some cycles before its
+completion indication returns (section 9.3), so an event can fall between
+the two. A second flop therefore records that the last access performed
+was a STATUS read that returned the flag as 1. Every access writes it, and
+each new event clears it. A completion indication clears the flag only while
+this flop is set, and a new event in the same cycle wins. Both flops are
+reset by the synchronized ``rst_n`` at an edge of ``clk``, and ``presetn``
+leaves them unchanged.
+
+A ``presetn`` that resets ``done`` before the core side sees it loses the
+completion of a read that the master has taken (section 9.3). The flag then
+stays set and the next STATUS read returns it again, so an escalated
+rollback can be reported twice but is never lost.
+
+The following table gives the flag after each sequence.
+
+==============================================  ==============================
+Sequence                                        Flag afterwards
+==============================================  ==============================
+event, STATUS read completes                    clear, and the read returned 1
+STATUS read samples 0, event, read completes    set
+STATUS read samples 1, event, read completes    set
+STATUS read samples 1, ``presetn`` cuts it      set
+short, any later access other than a STATUS
+read completes
+event, ``presetn`` with no access in flight,    clear, and the read returned 1
+STATUS read in the first cycle after it
+event, ``rst_n``, STATUS read in the first      clear, and the read returned 0
+cycle after it                                  or an error
+minority resync                                 unchanged
+write to STATUS, or a read outside the map      unchanged
+whose low address bits decode to STATUS
+==============================================  ==============================
 
 10 Test and clock gating
 ========================
@@ -1011,31 +1093,24 @@ synchronizer.
 15 Respin provisions
 ====================
 
-Three changes are prepared for the next stepping, applied in the order
-(b), (c), (a). Each is a script on the routed database that uses spare cells
-only, proved equivalent to the changed RTL, and leaves everything at li1 and
-below and the clock tree unchanged. Every spare flop that a change uses is
-put on a scan chain by a further script on the database, so that each
-revision is full scan.
+One change is prepared for a metal-only respin of the 2.0 base. It is a
+script on the routed database that uses spare cells only, proved equivalent
+to the changed RTL, and leaves everything at li1 and below and the clock
+tree unchanged.
 
-* Respin (a) holds a retiring I/O store until every earlier retirement is
-  agreed. The base revision already closes the interval before each I/O
-  store, decides that close whether or not the store is accepted (section
-  5.1), and keeps the registered flags for ``count_k /= 0`` and for a
-  pending vote or recovery. The change adds to both copies of the stall gate
-  the term ``retK_valid & retK_io & (count_k /= 0 | pending)`` for each core,
-  a few spare gates within the 1.0 ns kept on the stall path.
-* Respin (b) adds a sticky, clear-on-read flag for an escalated rollback in
-  STATUS bit 8, which reads zero in the base revision. The flag is set by
-  the event that counts ROLLBACKS, so that every full rollback sets it,
-  one that follows an abort included. It may clear only on the completion
-  indication of section 9.3, because a read cut short by ``presetn`` must
-  not lose it, and the change sets ``done`` one ``pclk`` cycle later so
-  that the indication follows the completion on the bus. It takes about 15
-  spare gates and 2 spare flops.
-* Respin (c) applies the rule of section 7.1 for a majority core whose count
-  differs from core a's, which removes DR-16 and DR-17 but for a lag or
-  lead of four records. It takes 23 spare gates and 4 spare flops.
+Respin (a) holds a retiring I/O store until every earlier retirement is
+agreed. The base revision already closes the interval before each I/O
+store, decides that close whether or not the store is accepted (section
+5.1), and keeps the registered flags for ``count_k /= 0`` and for a pending
+vote or recovery. The change adds to both copies of the stall gate the term
+``retK_valid & retK_io & (count_k /= 0 | pending)`` for each core, about 12
+spare gates within the 1.0 ns kept on the stall path. It takes no spare
+flop, so the revision stays full scan without a change to the chains.
+
+The escalated-rollback flag (section 9.4) and the count compare of the
+minority resync (section 7.1) were the metal-only respins (b) and (c) of
+the earlier releases and are base function from release 2.0. Releases 1.0
+and 1.1, with their respin revisions, are built from their own commits.
 
 15.1 Held I/O store
 -------------------
@@ -1065,83 +1140,6 @@ stalled, so no vote starts, the interval stays open and all cores hang. In
 the base revision neither can be seen, because the store is accepted in
 the cycle of its close.
 
-15.2 Clear-on-read flag
------------------------
-
-With respin (b), the flag (STATUS bit 8) is set in the cycle after each
-full rollback starts, and stays set until a completed read has returned it
-as 1. A STATUS read is performed in the core domain some cycles before its
-completion indication returns (section 9.3), so an event can fall between
-the two. A second flop records that the last access performed was a STATUS
-read that returned the flag as 1. Every access writes it, and each new
-event clears it. A completion indication clears the flag only while this
-flop is set, and a new event in the same cycle wins. Both flops are reset
-by the synchronized ``rst_n`` at an edge of ``clk``, because the spare flops
-have no reset pin, and ``presetn`` leaves them unchanged.
-
-A ``presetn`` that resets ``done`` before the core side sees it loses the
-completion of a read that the master has taken (section 9.3). The flag then
-stays set and the next STATUS read returns it again, so an escalated
-rollback can be reported twice but is never lost.
-
-The following table gives the outcomes that the respin bench checks.
-
-==============================================  ==============================
-Sequence                                        Flag afterwards
-==============================================  ==============================
-event, STATUS read completes                    clear, and the read returned 1
-STATUS read samples 0, event, read completes    set
-STATUS read samples 1, event, read completes    set
-STATUS read samples 1, ``presetn`` cuts it      set
-short, any later access other than a STATUS
-read completes
-event, ``presetn`` with no access in flight,    clear, and the read returned 1
-STATUS read in the first cycle after it
-event, ``rst_n``, STATUS read in the first      clear, and the read returned 0
-cycle after it                                  or an error
-minority resync                                 unchanged
-write to STATUS, or a read outside the map      unchanged
-whose low address bits decode to STATUS
-==============================================  ==============================
-
-15.3 Majority core that lags
-----------------------------
-
-In the base revision a minority resync that drops R lowers the head and the
-count of both majority cores by one and sends each the register write of its
-own newest record. When core b lags core a by one record, b's newest record
-is not R (DR-17). With b's open interval empty, b's count wraps to 511 and
-its head falls behind its checkpoint, so the next record closes the interval
-at once and a later full rollback walks a log it does not hold. With records
-in b's open interval, b drops its own newest record, which it has executed
-and will not execute again, and the register write undoes it. A core that
-idles through an agreed vote after being the minority of an earlier resync
-keeps that resync's copy of core a's newest record, and a later resync in
-which it is a lagging majority core undoes that old record (DR-16).
-
-With respin (c), core b drops its newest record and takes the register write
-only when its count equals core a's (section 7.1). The minority and core a
-are not changed. The change compares the low two count bits of core b, the
-core after core a in rotation, with core a's, and gates the drop of each
-core's head and count and the undo on each port with it. The compare is
-registered once for the undo and once for each core's drop, since its
-inputs hold through the recovery. Two bits rather than three keep the
-change within the spare gates near the sequencer, which it shares with
-respin (a). A compare of three bits, exact for every lag, took 14 gates
-against 9, and its gates lay so far apart that its wires broke the slew and
-capacitance limits (ECO runs 31 and 32).
-
-A core b that leads core a when R was the last entry of C still has its
-checkpoint moved to its head with the other cores' (DR-18, section 7.5). The
-fix selects the close index, checkpoint and count of that branch for each
-core apart. In the base netlist the branch select is one signal, which with
-its inverse and its combination with the mode drives 59 pins shared by the
-three cores' logs and the CRC lanes, so the fix needs at least three more
-gates for each core. With the 27 spare cells of respin (c) that is at least 36,
-against the limit of fewer than 30 gates for a change, and it stays open in
-the metal-only respin. A revision with new base layers would synthesize
-the per-core select with the rest of the change.
-
 16 Findings of the models
 =========================
 
@@ -1152,19 +1150,24 @@ with a device load, a jump that writes PC + 4, register upsets without a
 record, the register vote, the kept newest record and the restart window.
 For DR-16 and DR-17 the protocol model was extended with cores that idle in
 some cycles while the others retire, each with its own counts and
-newest-record registers, and with the count compare of respin (c). The
-following table gives the runs of ``make model`` on the extended models,
-which passed. Each of the earlier rules fails them with a counterexample.
+newest-record registers, and for release 2.0 with stale start PCs, the walk
+of a leading core and three checks of DR-18 to DR-20. The following table
+gives the runs of ``make model`` on the models of release 2.0 (run 38),
+which passed. Each earlier rule fails them with a counterexample, kept as a
+broken copy of the model (model/README.rst).
 
-===============================  ==========  ===================================================
-Check                            States      Rules
-===============================  ==========  ===================================================
-protocol model                   3,471,020   the rules of sections 5 to 8
-protocol model, I/O store held   2,733,370   respin (a), no device write ever repeated
-protocol model, lag              654,632     respin (c), L = 2, D = 4, three idle cycles
-protocol model, lag, L = 3       178,768     respin (c), one idle cycle during a pending vote
-pipeline model                   34,080      cycles 0 to 4 of section 2.3 and the restart wait
-===============================  ==========  ===================================================
+=================================  ==========  ==========================================================
+Check                              States      Rules
+=================================  ==========  ==========================================================
+protocol model                     3,471,020   the rules of sections 5 to 8
+protocol model, I/O store held     2,733,370   respin (a), no device write ever repeated
+protocol model, lag                776,577     section 7.1, L = 2, D = 4, three idle cycles
+protocol model, lag, L = 3         192,070     section 7.1, one idle cycle during a pending vote
+protocol model, lead (DR-18)       1,122,470   a core b one record ahead, R kept, dropped in O and at the end of C
+protocol model, idle (DR-19)       1,767,236   one core retires while two idle, ready low, start PC vote
+protocol model, four (DR-20)       2,474,907   L = 6, D = 10, a lag and a lead of four at an I/O close
+pipeline model                     34,080      cycles 0 to 4 of section 2.3 and the restart wait
+=================================  ==========  ==========================================================
 
 The models led to the following rules, which this specification states.
 
@@ -1192,25 +1195,35 @@ The models led to the following rules, which this specification states.
 * A register upset that core a's open interval reads and overwrites, and a
   fault in the result of a jump that is a's newest record, pass through a
   minority resync unseen (section 7.5).
-* With the rule of section 7.1, a majority core that lags core a by one record
-  when R is dropped loses a record it never presented. Its count wraps when
-  its open interval is empty (DR-17), it undoes a record agreed before the
-  checkpoint when its whole log is empty (DR-16), and it drops its own newest
-  record, whose write then stays outside its log, when its open interval
-  holds records (DR-17). The count compare of respin (c) passes all three
-  (section 15.3).
-* With lag the rules leave three cases open, which the lag models end with a
-  reset request: a majority core that leads core a at the decision executes
-  records again (with R kept, a device load), an abort after a lagging
-  minority's redo has started leaves writes beyond its head, and a core that
-  ran alone after a jump restarts past it. A majority core that lags when R
-  is kept restarts past R, and the next vote finds it.
+* With the rule of release 1.0, in which both majority cores drop R, a
+  majority core that lags core a by one record when R is dropped loses a
+  record it never presented. Its count wraps when its open interval is empty
+  (DR-17), it undoes a record agreed before the checkpoint when its whole
+  log is empty (DR-16), and it drops its own newest record, whose write then
+  stays outside its log, when its open interval holds records (DR-17). The
+  count compare of respin (c), which is the rule of section 7.1 for a
+  lagging core, passes all three.
+* With the rule of release 1.1, a core b that leads core a when R, dropped,
+  was the last entry of C has its checkpoint moved past records that no vote
+  covered (DR-18). With the first rule of release 2.0, which kept those
+  records in b's open interval, b differs from core a after the resync and
+  its second executions fail the next vote. The walk of section 7.1 passes
+  both, for R kept and dropped.
+* Voting the start PCs of cores that idled through C restarts a full
+  rollback at the interval before it (DR-19). Compared on two count bits, a
+  lag or lead of four drops a record from a core that does not hold it
+  (DR-20).
+* With lag the rules leave two cases open, which the lag models end with a
+  reset request: an abort after a lagging minority's redo has started leaves
+  writes beyond its head, and a core that ran alone after a jump restarts
+  past it. A majority core that lags when R is kept restarts past R, and the
+  next vote finds it. Without respin (a), a leading core b's records can
+  include an I/O store that the device has taken, and the restart executes
+  it again (section 7.5).
 
 The models leave out faults in PCs, types and addresses, the APB side and
-interval lengths other than 2 and 3. Cores lag each other only in the two
-lag models, which allow one fault, no register upset, no aborted recovery
-and at most three idle cycles (one at L = 3), with no core more than two
-records ahead (one at L = 3). The models compare whole counts. The two-bit
-compare of the RTL agrees with them wherever two counts differ by less than
-four, which covers every state that the lag models reach, so its alias of
-zero against four (section 7.5) is not modelled.
+interval lengths other than 2, 3 and 6. Cores lag each other only in the
+five lag checks, which allow one fault, no register upset and, but for the
+idle check, no aborted recovery, with at most four idle cycles. Only the
+lead check reaches the walk over an R dropped in O, with a lead of one, and
+only the four check a lead of four, at an I/O close.
