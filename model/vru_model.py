@@ -14,15 +14,18 @@ short on its bound is escalated by abort(), but the commands of the escalated
 rollback depend on how far the aborted one had gone, so they are not
 predicted and resynchronise() rebuilds the state from the commands seen.
 
-The respin changes are taken when named in respin.  With "a" an I/O store is
-accepted only once every record ahead of it is agreed, and the caller gives
-its close, which happens while the store is held, with close_held().  With
-"b" the unit keeps the clear-on-read flag of an escalated rollback, which
-access() and complete() read and clear as a STATUS read does.  With "c" a
-minority resync drops the reference majority's newest record only from the
-majority lanes whose open interval holds as many records as the reference's.
-A majority lane behind or ahead of it keeps its log and takes no register
-write.
+The unit keeps the clear-on-read flag of an escalated rollback, which
+access() and complete() read and clear as a STATUS read does.  A minority
+resync drops the reference majority's newest record from core b only when
+b's open interval holds as many records.  A core b that leads walks back
+over its records beyond the reference's newest, and over that record too
+when it is dropped, and then holds the reference's log state.  A core that
+logged nothing in the closed interval votes the start PC of the next core
+in rotation that did.
+
+Respin (a) is taken when named in respin.  An I/O store is then accepted
+only once every record ahead of it is agreed, and the caller gives its
+close, which happens while the store is held, with close_held().
 """
 
 import copy
@@ -374,6 +377,7 @@ class Decision:
         self.restart_pc = None
         self.dropped_newest = False
         self.commands = {core: [] for core in CORES}
+        self.cases = []
         self.bound = 0
         self.predicted = True
         self.close = None
@@ -386,6 +390,8 @@ class Decision:
             text += " minority=%d majority=%d,%d" % (self.minority, self.majority[0], self.majority[1])
         if self.restart_pc is not None:
             text += " restart=%08x" % self.restart_pc
+        if self.cases:
+            text += " cases: " + "; ".join(self.cases)
         return text + ")"
 
 
@@ -393,7 +399,7 @@ class Decision:
 # The unit
 # ----------------------------------------------------------------------------
 
-RESPIN_CHANGES = ("a", "b", "c")
+RESPIN_CHANGES = ("a",)
 
 
 class VoterResyncUnit:
@@ -571,24 +577,61 @@ class VoterResyncUnit:
         if newest is None:
             raise ModelGap("reference majority has retired nothing, so no restart record exists")
 
-        # Restart point. Respin (c) drops the record only from the majority
-        # lanes level with the reference, and a lane behind or ahead of it
-        # keeps its log.
+        # Restart point. Core b drops R only when its open interval holds as
+        # many records as core a's.
+        count_a = lane_reference.open_count
+        count_b = self.lanes[other].open_count
         dropping = ()
         if lane_reference.occupancy == 0 or kept_at_resync(newest):
             decision.restart_pc = (newest.pc + 4) & MASK32
         else:
             decision.restart_pc = newest.pc
             decision.dropped_newest = True
-            dropping = pair
-            if "c" in self.respin:
-                dropping = [core for core in pair
-                            if self.lanes[core].open_count == lane_reference.open_count]
+            dropping = [core for core in pair if self.lanes[core].open_count == count_a]
             for core in dropping:
                 lane = self.lanes[core]
                 if newest.kind == TYPE_REGISTER:
                     decision.commands[core].append(register_write(lane.last.rd, lane.last.old))
                     lane.write_shadow(lane.last.rd, lane.last.old)
+
+        # Core b against core a, every count bit compared
+        walk = 0
+        if count_b > count_a:
+            walk = count_b - count_a + (1 if decision.dropped_newest else 0)
+            case = "core %d leads core %d by %d, walked back over %d record%s" % (
+                other, reference, count_b - count_a, walk, "" if walk == 1 else "s")
+            if decision.dropped_newest and count_a == 0:
+                case += " with R the last of C (DR-18)"
+        elif count_b < count_a and decision.dropped_newest:
+            case = "core %d lags core %d by %d" % (other, reference, count_a - count_b)
+        else:
+            case = None
+        if case is not None and (count_b - count_a) % 4 == 0:
+            case += " (DR-20)"
+        if case is not None:
+            decision.cases.append(case)
+
+        # Walk back on core b, newest first and R included when R is
+        # dropped, so that b ends with a's records
+        if walk:
+            lane = self.lanes[other]
+            if walk > lane.occupancy:
+                raise ModelGap("core %d walks back over %d records but holds %d"
+                               % (other, walk, lane.occupancy))
+            for index in list(reversed(lane.entries()))[:walk]:
+                entry = lane.log[index]
+                command = undo_command(entry)
+                if command is None:
+                    continue
+                decision.commands[other].append(command)
+                if entry.kind == TYPE_REGISTER:
+                    lane.write_shadow(entry.target, entry.word_old)
+            lane.open_count = count_a
+            if count_a == 0:
+                lane.start_pc_open = None
+            lane.last = lane_reference.last
+            if decision.dropped_newest:
+                lane.drop_newest()
 
         # Undo on the minority
         for index in reversed(lane_minority.entries()):
@@ -623,9 +666,7 @@ class VoterResyncUnit:
         lane_minority.start_pc_open = lane_reference.start_pc_open
         lane_minority.last = lane_reference.last
 
-        # Every lane takes the reference CRC, while core b keeps its own
-        # count. A core b that was a record ahead of a in the open interval
-        # stays ahead in count, yet signs the same records as a from here.
+        # CRC of every lane from the reference
         crc = lane_reference.crc
         crc_prev = CRC_INIT if decision.dropped_newest else lane_reference.crc_prev
         for lane in self.lanes:
@@ -642,23 +683,35 @@ class VoterResyncUnit:
     # Full rollback
     # ------------------------------------------------------------------------
 
-    def _restart_pc_vote(self):
-        if self.vote_pending:
-            starts = [lane.start_pc_closed for lane in self.lanes]
-        else:
-            starts = [lane.start_pc_open for lane in self.lanes]
-        if None not in starts:
-            return majority(*starts)
-        known = [value for value in starts if value is not None]
-        if len(known) == 2 and known[0] == known[1]:
-            return known[0]
-        raise ModelGap("interval start PC missing on a core: %s" % starts)
+    def _restart_pc_vote(self, decision):
+        # A full rollback always follows a vote that stays pending through
+        # the recovery, so the oldest interval in the log is C.
+        if not self.vote_pending:
+            raise SequenceError("full rollback without a pending vote")
+        starts = [lane.start_pc_closed for lane in self.lanes]
+        filled = [lane.closed_count != 0 for lane in self.lanes]
+        if not any(filled):
+            raise ModelGap("no core holds a record in the closed interval, so every start PC is stale")
+
+        # An idle core votes the start PC of the next core in rotation that
+        # holds records, because its own start PC is stale.
+        votes = []
+        for core in CORES:
+            source = core
+            while not filled[source]:
+                source = (source + 1) % len(CORES)
+            if source != core:
+                decision.cases.append("start PC of idle core %d taken from core %d (DR-19)" % (core, source))
+            if starts[source] is None:
+                raise ModelGap("core %d holds records in the closed interval but no start PC" % source)
+            votes.append(starts[source])
+        return majority(*votes)
 
     def _full_rollback(self, signatures, outcome):
         self._escalated()
         decision = Decision(signatures, outcome, self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
-        decision.restart_pc = self._restart_pc_vote()
+        decision.restart_pc = self._restart_pc_vote(decision)
 
         # Undo walks
         for core in CORES:
@@ -731,7 +784,7 @@ class VoterResyncUnit:
         self.recovery_snapshot = None
 
     # ------------------------------------------------------------------------
-    # Clear-on-read flag of respin (b)
+    # Clear-on-read flag of an escalated rollback
     # ------------------------------------------------------------------------
 
     def _escalated(self):
@@ -740,8 +793,6 @@ class VoterResyncUnit:
 
     def access(self, status_read):
         """The core side performs an access; a STATUS read returns the flag."""
-        if "b" not in self.respin:
-            return False
         self.flag_reported = status_read and self.flag
         return self.flag if status_read else False
 

@@ -2,20 +2,24 @@
 # ==============================================================================
 # bench_trace.sh : bench transcripts compared with the reference model
 # ==============================================================================
-# bench_trace.sh [REVISION]
+# bench_trace.sh [a]
 #
-# Without REVISION, builds the top-level bench in Verilator, runs the fault
-# runs with +trace and compares every restore command with the reference
-# model. With REVISION (a, b, ab, bc or abc), runs the runs of
-# tb/plusargs_respin_REVISION.txt with +trace on the patched copy that
-# scripts/bench_respin.sh REVISION has built, and the model follows the
-# revision's changes. A run whose bench fails, or whose transcript the
+# Without an argument, builds the top-level bench in Verilator, runs every
+# run of tb/plusargs.txt but the sustained workload with +trace and compares
+# every restore command and STATUS read with the reference model. With a,
+# runs the runs of tb/plusargs_respin_a.txt with +trace on the patched copy
+# that scripts/bench_respin.sh a has built, and the model holds the I/O
+# store as respin (a) does. A run whose bench fails, or whose transcript the
 # checker rejects, fails the script.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 REVISION=${1:-}
+case $REVISION in
+  ""|a) ;;
+  *) echo "FAIL unknown revision $REVISION, only a is a respin"; exit 2 ;;
+esac
 
 if [ -z "$REVISION" ]; then
   OUT=build/vru/trace
@@ -31,12 +35,11 @@ if [ -z "$REVISION" ]; then
     sim/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
     $rtl $bench > "$OUT/build.log" 2>&1
 
-  runs=("+test=escalation" "+test=upsets" "+test=closes" "+test=device" "+test=ready"
-        "+test=valid" "+test=resets" "+test=random" "+test=recovery" "+test=restart")
+  mapfile -t runs < <(grep -v -e '^ *$' -e 'test=workload' tb/plusargs.txt)
 else
   OUT=build/vru/respin/$REVISION/trace
   BENCH=build/vru/respin/$REVISION/obj/vru_tb
-  RESPIN=$(echo "$REVISION" | sed 's/./&,/g; s/,$//')
+  RESPIN=a
   if [ ! -x "$BENCH" ]; then
     echo "FAIL no bench in build/vru/respin/$REVISION, run scripts/bench_respin.sh $REVISION first"
     exit 1

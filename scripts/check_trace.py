@@ -146,6 +146,11 @@ class Recovery:
                              % (core, position, len(expected), expected[position]))
         return "\n".join(lines)
 
+    def cases(self):
+        if not self.decision.cases:
+            return ""
+        return " [%s]" % "; ".join(self.decision.cases)
+
     def describe(self):
         close = self.decision.close
         text = "recovery %d: %r" % (self.index, self.decision)
@@ -280,8 +285,9 @@ class Checker:
         while self.escalation is not None and cycle > self.escalation["window_end"]:
             self.escalation_overrun()
         if self.recovery is not None:
-            raise Mismatch("%s at cycle %d while commands are outstanding\n%s\n%s"
-                           % (what, cycle, self.recovery.describe(), self.recovery.outstanding()))
+            raise Mismatch("%s at cycle %d while commands are outstanding%s\n%s\n%s"
+                           % (what, cycle, self.recovery.cases(), self.recovery.describe(),
+                              self.recovery.outstanding()))
         if self.escalation is not None:
             raise Mismatch("%s at cycle %d before the escalated full rollback ended" % (what, cycle))
 
@@ -398,13 +404,13 @@ class Checker:
         expected = recovery.decision.commands[event.port]
         position = recovery.taken[event.port]
         if position >= len(expected):
-            raise Mismatch("extra command on port %d, line %d: %s\n  model: %d commands, all taken\n%s"
-                           % (event.port, event.line_number, event.text, len(expected),
+            raise Mismatch("extra command on port %d%s, line %d: %s\n  model: %d commands, all taken\n%s"
+                           % (event.port, recovery.cases(), event.line_number, event.text, len(expected),
                               recovery.describe()))
         if command != expected[position]:
-            raise Mismatch("command %d on port %d differs, line %d\n  bench: %r\n  model: %r\n%s"
-                           % (position, event.port, event.line_number, command, expected[position],
-                              recovery.describe()))
+            raise Mismatch("command %d on port %d differs%s, line %d\n  bench: %r\n  model: %r\n%s"
+                           % (position, event.port, recovery.cases(), event.line_number, command,
+                              expected[position], recovery.describe()))
         recovery.taken[event.port] += 1
         recovery.observed[event.port].append(command)
         self.compared += 1
@@ -436,10 +442,8 @@ class Checker:
         self.log("cycle %d: reset" % event.cycle)
 
     def on_status(self, event):
-        """Completed STATUS read of respin (b), compared where no rollback
-        decision or reset lies near it."""
-        if "b" not in self.respin:
-            return
+        """Completed STATUS read, compared where no rollback decision or
+        reset lies near it."""
         self.decide_if_due(event.cycle)
         if self.recovery is not None and event.cycle > self.recovery.window_end:
             self.abort_recovery("STATUS read at cycle %d" % event.cycle)
@@ -491,8 +495,9 @@ class Checker:
         if self.recovery is not None and last_cycle > self.recovery.window_end:
             self.abort_recovery("end of transcript")
         if self.recovery is not None:
-            raise Mismatch("transcript ends at cycle %d with commands outstanding\n%s\n%s"
-                           % (last_cycle, self.recovery.describe(), self.recovery.outstanding()))
+            raise Mismatch("transcript ends at cycle %d with commands outstanding%s\n%s\n%s"
+                           % (last_cycle, self.recovery.cases(), self.recovery.describe(),
+                              self.recovery.outstanding()))
         if self.escalation is not None:
             self.not_compared.append("escalated full rollback still open at the end of the transcript")
 
@@ -528,8 +533,7 @@ class Checker:
         ]
         if "a" in self.respin:
             lines.append("held closes  %d, I/O stores held at their close" % self.held_closes)
-        if "b" in self.respin:
-            lines.append("flag reads   %d compared" % self.flag_compared)
+        lines.append("flag reads   %d compared" % self.flag_compared)
         for item in self.not_compared:
             lines.append("not compared: " + item)
         return "\n".join(lines)
@@ -546,13 +550,13 @@ def main():
     parser.add_argument("--depth", type=int, default=model.LOG_DEPTH)
     parser.add_argument("--length-latch", choices=("close", "first"), default="first",
                         help="when a new interval length takes effect")
-    parser.add_argument("--respin", default="", metavar="a,b",
-                        help="respin changes of the RTL that made the transcript")
+    parser.add_argument("--respin", default="", metavar="a",
+                        help="respin change of the RTL that made the transcript")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
     respin = [change for change in arguments.respin.split(",") if change]
     if set(respin) - set(model.RESPIN_CHANGES):
-        parser.error("--respin takes a comma-separated list of %s" % ", ".join(model.RESPIN_CHANGES))
+        parser.error("--respin takes %s" % ", ".join(model.RESPIN_CHANGES))
 
     try:
         if arguments.transcript:

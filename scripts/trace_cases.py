@@ -314,11 +314,14 @@ restart_rows(gen, setpc + 1, d.restart_pc)
 write("trace_restart_before_wait.txt", "Records accepted in the last cycle of a recovery",
       "fail before the restart wait", gen.lines)
 # ---------------------------------------------------------------------------
-# Minority resync of core 2 while core 1 is a branch ahead in O. Core 1 keeps
-# its own count but takes core 0's CRC, so the next interval closes on core
-# 1's 16th record and its vote is unanimous. A fault on core 2 in the record
-# after that close is voted out one interval later. The variants follow a
-# unit that leaves core 1 its own CRC, or loads core 1's count from core 0.
+# Minority resync of core 2 while core 1 is a branch ahead in O and R, the
+# store at 0x1050, is kept. Core 1 walks back over the branch, which sends
+# nothing, and takes core 0's count, so all three re-execute the branch and
+# the next interval closes on every count at once with a unanimous vote. A
+# fault on core 2 in the interval after that is a first strike again. The
+# variants follow release 1.1, in which core 1 kept its own count and closed
+# a record early, so that core 2's later undo walk reaches one record
+# further back, and a unit that leaves core 1 its own CRC.
 BRANCH = (31, 0x1054, 0, 0, 0, 0, 0, 0, 0)
 
 def core_ahead(variant=None):
@@ -328,18 +331,19 @@ def core_ahead(variant=None):
     own_crc = gen.unit.lanes[1].crc
     d = gen.decide()
     assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.restart_pc == 0x1054, d
-    assert [lane.open_count for lane in gen.unit.lanes] == [1, 2, 1]
+    assert d.commands[1] == [model.set_pc(0x1054)], d
+    assert [lane.open_count for lane in gen.unit.lanes] == [1, 1, 1]
     if variant == "own crc":
         gen.unit.lanes[1].crc = own_crc
-    if variant == "count from a":
-        gen.unit.lanes[1].open_count = 1
+    if variant == "release 1.1":
+        gen.unit.lanes[1].open_count = 2
     setpc = gen.commands(d, gen.decision_cycle + 3)
 
     cycle = setpc + 4
     rows = [BRANCH[1:]]
     for i in range(1, 31):
         rows.append((0x1054 + 4 * i, 13 + i % 8, 0x500 + i, 0, 0, 0, 0x500 + i - 8 if i > 8 else 0, 0))
-    faults = {14: {2: {RESULT: 0x5ff}}}
+    faults = {20: {2: {RESULT: 0x5ff}}}
     closes = []
     for i, r in enumerate(rows):
         if gen.unit.vote_pending and cycle >= gen.decision_cycle:
@@ -360,21 +364,21 @@ def core_ahead(variant=None):
     return gen, d, closes
 
 gen, d, closes = core_ahead()
-assert d.action == model.ACTION_MINORITY and d.minority == 2, d
-assert [counts for cycle, counts in closes] == [[15, 16, 15], [16, 16, 16]], closes
+assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.strikes == 1, d
+assert [counts for cycle, counts in closes] == [[16, 16, 16], [16, 16, 16]], closes
 write("trace_resync_core_ahead.txt",
-      "Minority resync with core 1 a record ahead, then a close on core 1's count alone",
+      "Minority resync with core 1 a branch ahead, walked back to core 0's count",
       "pass", gen.lines)
 gen, d, closes = core_ahead("own crc")
-assert d.action == model.ACTION_FULL and closes[0][1] == [15, 16, 15], (d, closes)
+assert d.action == model.ACTION_FULL and closes[0][1] == [16, 16, 16], (d, closes)
 write("trace_resync_core_ahead_own_crc.txt",
       "Minority resync after which core 1 keeps its own CRC and fails the next vote",
       "fail command with no recovery due", gen.lines)
-gen, d, closes = core_ahead("count from a")
-assert d.action == model.ACTION_FULL and closes[0][1] == [16, 16, 16], (d, closes)
-write("trace_resync_core_ahead_late_close.txt",
-      "Minority resync that loads core 1's count from core 0, so the next close comes a record late",
-      "fail command with no recovery due", gen.lines)
+gen, d, closes = core_ahead("release 1.1")
+assert d.action == model.ACTION_MINORITY and closes[0][1] == [15, 16, 15], (d, closes)
+write("trace_resync_core_ahead_early_close.txt",
+      "Minority resync after which core 1 keeps its own count, as in release 1.1, and closes a record early",
+      "fail command 16 on port 2 differs", gen.lines)
 
 # ---------------------------------------------------------------------------
 # Respin (a): the I/O store at 0x1010 is held at its close. A fault ahead of
@@ -416,8 +420,8 @@ write("trace_held_io_in_vote.txt", "Respin (a): I/O store accepted while the vot
       "fail while the vote of the interval ahead of it is pending", in_vote, "--respin a")
 
 # ---------------------------------------------------------------------------
-# Respin (b): STATUS reads around a full rollback
-gen = Gen(respin=("b",))
+# STATUS reads around a full rollback
+gen = Gen()
 gen.lines.append("TRACE STS 20 8 0")
 program(gen, BASE, FULL_FAULTS)
 d = gen.decide()
@@ -425,24 +429,24 @@ setpc = gen.commands(d, gen.decision_cycle + 3)
 restart_rows(gen, setpc + 4, 0x1014, rd=1, result=0x12)
 flag_lines = gen.lines + ["TRACE STS %d %d 1" % (setpc + 40, setpc + 28),
                           "TRACE STS %d %d 0" % (setpc + 80, setpc + 68)]
-write("trace_flag_read.txt", "Respin (b): the flag set by a full rollback, read as 1 once and then as 0",
-      "pass", flag_lines, "--respin b")
+write("trace_flag_read.txt", "The flag set by a full rollback, read as 1 once and then as 0",
+      "pass", flag_lines)
 lost = list(flag_lines)
 lost[-2] = lost[-2][:-1] + "0"
-write("trace_flag_lost.txt", "Respin (b): a full rollback whose flag a STATUS read returns as 0",
-      "fail returned the escalated-rollback flag as 0", lost, "--respin b")
+write("trace_flag_lost.txt", "A full rollback whose flag a STATUS read returns as 0",
+      "fail returned the escalated-rollback flag as 0", lost)
 
 # ---------------------------------------------------------------------------
-# Respin (c): core 1 misses the cycle after the close, so its open interval
-# lacks the call at 0x1054 that core 0, the reference, ends on. The call is
-# dropped on cores 0 and 2 only, and core 1 keeps the register write at
-# 0x1050. With records=1 core 1 presents nothing before the vote.
+# Core 1 misses the cycle after the close, so its open interval lacks the
+# call at 0x1054 that core 0, the reference, ends on. The call is dropped on
+# cores 0 and 2 only, and core 1 keeps the register write at 0x1050. With
+# records=1 core 1 presents nothing before the vote.
 BEHIND = [r for r in BASE if r[0] <= 29]
 WRITE = (0x1050, 6, 0x606, 0, 0, 0, 0x666, 0)
 CALL = (0x1054, 1, 0x1058, 0, 0, 0, 0x12, 0)
 
-def core_behind(records, respin=("c",)):
-    gen = Gen(respin=respin)
+def core_behind(records):
+    gen = Gen()
     program(gen, BEHIND, {(20, 2): {RESULT: 0xe66}})
     if records == 2:
         gen.retire(30, {0: WRITE, 2: WRITE}, cores=(0, 2))
@@ -457,32 +461,265 @@ def core_behind(records, respin=("c",)):
     restart_rows(gen, setpc + 5, 0x2000, rd=13, result=0xd)
     return gen, d, setpc
 
+def undo_first(lines, port, undo):
+    """The transcript with a register write sent first on port, the rest of
+    that port's commands a cycle later."""
+    first = [l for l in lines if l.startswith("TRACE CMD") and l.split()[3] == str(port)][0]
+    extra = "TRACE CMD %s %d 1 %08x %08x f" % (first.split()[2], port, undo.addr, undo.data)
+    out = []
+    for l in lines:
+        w = l.split()
+        if l == first:
+            out.append(extra)
+            w[2] = str(int(w[2]) + 1)
+        out.append(" ".join(w))
+    return out
+
 for records, name in ((2, "trace_drop_core_behind.txt"), (1, "trace_drop_core_behind_empty.txt")):
     gen, d, setpc = core_behind(records)
     assert [command.op for command in d.commands[1]] == [model.OP_SET_PC], d.commands[1]
     assert [lane.open_count for lane in gen.unit.lanes] == [records + 1] * 3
     what = "one record" if records == 2 else "its only record"
-    write(name, "Respin (c): core 1 behind core 0 by %s when the call is dropped, no undo on port 1" % what,
-          "pass", gen.lines, "--respin c")
-    # The base rule undoes core 1's own newest record on port 1 first
-    base, base_decision, _ = core_behind(records, respin=())
-    undo = base_decision.commands[1][0]
-    assert undo.op == model.OP_REGISTER, base_decision.commands[1]
-    first = [l for l in gen.lines if l.startswith("TRACE CMD") and l.split()[3] == "1"][0]
-    extra = "TRACE CMD %s 1 1 %08x %08x f" % (first.split()[2], undo.addr, undo.data)
-    later = []
-    for l in gen.lines:
-        w = l.split()
-        if l == first:
-            later.append(extra)
-            w[2] = str(int(w[2]) + 1)
-        later.append(" ".join(w))
+    write(name, "Core 1 behind core 0 by %s when the call is dropped, no undo on port 1" % what,
+          "pass", gen.lines)
+    # The base rule of release 1.1 sent core 1 the undo of its own newest record first
+    newest = gen.unit.recovery_snapshot[1].last
+    undo = model.register_write(newest.rd, newest.old)
     write(name.replace(".txt", "_undone.txt"),
-          "Respin (c): the dropped call's undo sent to core 1, which is behind core 0 by %s" % what,
-          "fail command 0 on port 1 differs", later, "--respin c")
-    if records == 2:
-        write("trace_drop_core_behind_base.txt",
-              "The transcript of respin (c) with core 1 behind, checked against the base rule",
-              "fail command 0 on port 1 differs", gen.lines)
+          "The dropped call's undo sent to core 1, which is behind core 0 by %s" % what,
+          "fail command 0 on port 1 differs", undo_first(gen.lines, 1, undo))
+
+# ---------------------------------------------------------------------------
+# Core 1 leads core 0 when R, a call dropped, was the last entry of C. Core 1
+# presented a store and a register write after the call before the vote, so
+# it walks back over both and over the call on its own port, takes core 0's
+# log state, and executes the three records again with the others and with
+# the same old values. The next vote is unanimous. The variants follow
+# release 1.1 (core 1 drops its own newest record), release 1.1 with
+# respin (c) (core 1 keeps its log, the records counted as agreed) and the
+# first 2.0 rule (core 1 keeps R and both records open). Each leaves x11
+# and the word at 0x2014 as core 1 wrote them, so its second execution logs
+# other old values, it fails the next vote and a full rollback follows.
+LEAD_CALL = (0x104c, 11, 0x1050, 0, 0, 0, 0, 0)
+LEAD_STORE = (0x2000, 0, 0, 0x2014, 0x55, 0xf, 0x0, 0)
+LEAD_WRITE = (0x2004, 13, 0xd, 0, 0, 0, 0, 0)
+
+def lead_variant(gen, d, variant):
+    """Core 1's lane and port 1 commands as an earlier rule left them."""
+    lanes = gen.unit.lanes
+    lane = copy.deepcopy(gen.unit.recovery_snapshot[1])
+    head = lane.head
+    lane.crc, lane.crc_prev = lanes[0].crc, lanes[0].crc_prev
+    lane.signature = None
+    lane.start_pc_closed = None
+    lane.closed_count = 0
+    lane.open_count = 0
+    lane.start_pc_open = None
+    d.commands[1] = [d.commands[1][-1]]
+    if variant == "release 1.1":
+        newest = lane.last
+        d.commands[1].insert(0, model.register_write(newest.rd, newest.old))
+        lane.write_shadow(newest.rd, newest.old)
+        lane.checkpoint = (head - 1) % lane.depth
+    elif variant == "respin c":
+        lane.checkpoint = head
+    elif variant == "open":
+        lane.open_count = 3
+        lane.checkpoint = (head - lane.open_count) % lane.depth
+        lane.start_pc_open = d.restart_pc
+    lanes[1] = lane
+
+def run_after_lead(gen, setpc, rows, core1_old):
+    """Rows from the restart on, with core 1's old value taken from core1_old
+    where it names the row. Returns the first decision that acts, or the
+    last one."""
+    cycle = setpc + 4
+    d2 = None
+    for i, r in enumerate(rows):
+        if gen.unit.vote_pending and cycle >= gen.decision_cycle:
+            d2 = gen.decide()
+            if d2.action != model.ACTION_NONE:
+                break
+        per = {k: r for k in model.CORES}
+        if i in core1_old:
+            per[1] = r[:OLD] + (core1_old[i],) + r[OLD + 1:]
+        gen.retire(cycle, per)
+        cycle += 1
+    if d2 is not None and d2.action != model.ACTION_NONE:
+        setpc2 = gen.commands(d2, gen.decision_cycle + 3)
+        restart_rows(gen, setpc2 + 4, d2.restart_pc)
+    return d2
+
+def core_leads(variant=None):
+    gen = Gen()
+    program(gen, [r for r in BASE if r[0] < 29], {(20, 2): {RESULT: 0xe66}})
+    gen.retire(29, rows_of((29,) + LEAD_CALL))
+    gen.retire(30, {1: LEAD_STORE}, cores=(1,))
+    gen.retire(31, {1: LEAD_WRITE}, cores=(1,))
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.dropped_newest, d
+    assert d.restart_pc == 0x104c, d
+    assert d.commands[1] == [model.register_write(13, 0), model.memory_write(0x2014 >> 2, 0),
+                             model.register_write(11, 0), model.set_pc(0x104c)], d
+    assert gen.unit.lanes[1].snapshot() == gen.unit.lanes[0].snapshot()
+    if variant is not None:
+        lead_variant(gen, d, variant)
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+
+    lane = gen.unit.lanes[1]
+    regs = {rd: gen.unit.lanes[0].shadow[rd] for rd in range(32)}
+    rows = [(0x104c, 11, 0x1050, 0, 0, 0, regs[11], 0), LEAD_STORE, LEAD_WRITE]
+    pc = 0x2008
+    for i in range(3, 20):
+        rd = 14 + i % 5
+        rows.append((pc, rd, 0x700 + i, 0, 0, 0, regs[rd], 0))
+        regs[rd] = 0x700 + i
+        pc += 4
+    core1_old = {0: lane.shadow[11], 1: 0 if variant is None else 0x55, 2: lane.shadow[13]}
+    d2 = run_after_lead(gen, setpc, rows, core1_old)
+    return gen, d, d2
+
+LEAD_CASE = "[core 1 leads core 0 by 2, walked back over 3 records with R the last of C (DR-18)]"
+gen, d, d2 = core_leads()
+assert d2.action == model.ACTION_NONE and d2.close.counts == [16, 16, 16], d2
+write("trace_dr18_lead_walks_back.txt",
+      "DR-18: core 1 leads core 0 when the dropped call was the last of C, and walks back over "
+      "two later records and the call", "pass", gen.lines)
+for variant, name, title, position in (
+        ("release 1.1", "trace_dr18_lead_drops_own.txt",
+         "core 1 drops its own newest record, as in release 1.1", 1),
+        ("respin c", "trace_dr18_lead_agreed.txt",
+         "core 1 keeps its records as agreed, as in release 1.1 with respin (c)", 0),
+        ("open", "trace_dr18_lead_keeps_open.txt",
+         "core 1 keeps the call and two later records open and executes them again", 0)):
+    gen, d, d2 = core_leads(variant)
+    assert d2.action == model.ACTION_FULL and d2.strikes == 2 and d2.minority is None, d2
+    write(name, "DR-18: " + title, "fail command %d on port 1 differs %s" % (position, LEAD_CASE),
+          gen.lines)
+
+# ---------------------------------------------------------------------------
+# Core 1 leads core 0 by one record when R, a call dropped, is in O. Core 1
+# walks back over its store after the call and over the call, and ends a
+# record behind its head as core 0 does. The variant follows release 1.1
+# with respin (c), in which core 1 kept its log and its count.
+OPEN_STORE = (0x3000, 0, 0, 0x2018, 0x66, 0xf, 0, 0)
+
+def core_leads_open(variant=None):
+    gen = Gen()
+    program(gen, JUMP, {(20, 2): {RESULT: 0xe66}})
+    gen.retire(32, {1: OPEN_STORE}, cores=(1,))
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.dropped_newest, d
+    assert d.restart_pc == 0x1054, d
+    assert d.commands[1] == [model.memory_write(0x2018 >> 2, 0), model.register_write(1, 0x12),
+                             model.set_pc(0x1054)], d
+    assert [lane.open_count for lane in gen.unit.lanes] == [1, 1, 1]
+    assert gen.unit.lanes[1].snapshot() == gen.unit.lanes[0].snapshot()
+    if variant == "respin c":
+        lane = copy.deepcopy(gen.unit.recovery_snapshot[1])
+        lane.agree()
+        lane.crc, lane.crc_prev = gen.unit.lanes[0].crc, gen.unit.lanes[0].crc_prev
+        gen.unit.lanes[1] = lane
+        d.commands[1] = [d.commands[1][-1]]
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+
+    lane = gen.unit.lanes[1]
+    rows = [(0x1054, 1, 0x1058, 0, 0, 0, 0x12, 0), OPEN_STORE]
+    pc = 0x3004
+    for i in range(2, 20):
+        rows.append((pc, 20 + i % 4, 0x800 + i, 0, 0, 0, 0x800 + i - 4 if i > 5 else 0, 0))
+        pc += 4
+    core1_old = {0: lane.shadow[1], 1: 0 if variant is None else 0x66}
+    d2 = run_after_lead(gen, setpc, rows, core1_old)
+    return gen, d, d2
+
+gen, d, d2 = core_leads_open()
+assert d2.action == model.ACTION_NONE and d2.close.counts == [16, 16, 16], d2
+write("trace_resync_core_leads_drop.txt",
+      "Core 1 a store ahead of core 0 when the call in O is dropped, walked back over both", "pass",
+      gen.lines)
+gen, d, d2 = core_leads_open("respin c")
+assert d2.action == model.ACTION_FULL and d2.strikes == 2, d2
+write("trace_resync_core_leads_drop_kept.txt",
+      "Core 1 a store ahead of core 0 keeps its log and count at a dropped call, as in release 1.1 "
+      "with respin (c)", "fail command 0 on port 1 differs [core 1 leads core 0 by 1, walked back "
+      "over 2 records]", gen.lines)
+
+# ---------------------------------------------------------------------------
+# Core 0 presents nothing from reset while cores 1 and 2 retire an interval
+# from different start PCs. The three-way disagreement gives a full
+# rollback, in which core 0 votes core 1's start PC. Release 1.1 voted core
+# 0's stale start PC (0 from reset) with the other two, and restarted at
+# 0x1000 & 0x2000.
+def idle_core():
+    gen = Gen()
+    for i in range(16):
+        pc = 0x1000 + 4 * i
+        row = (pc, 1 + i % 7, 0x900 + i, 0, 0, 0, 0, 0)
+        gen.retire(10 + i, {1: row, 2: (pc + 0x1000,) + row[1:]}, cores=(1, 2))
+    d = gen.decide()
+    assert d.action == model.ACTION_FULL and d.outcome == model.ALL_DIFFER, d
+    assert d.restart_pc == 0x1000, d
+    return gen, d
+
+gen, d = idle_core()
+setpc = gen.commands(d, gen.decision_cycle + 3)
+restart_rows(gen, setpc + 4, 0x1000)
+idle_lines = list(gen.lines)
+write("trace_dr19_idle_start_pc.txt",
+      "DR-19: full rollback with core 0 idle for the whole interval, restart at core 1's start PC",
+      "pass", idle_lines)
+stale = []
+for l in idle_lines:
+    w = l.split()
+    if w[1] == "CMD" and w[4] == "3":
+        w[5] = "%08x" % model.majority(0, 0x1000, 0x2000)
+    stale.append(" ".join(w))
+write("trace_dr19_stale_start_pc.txt",
+      "DR-19: full rollback that votes idle core 0's stale start PC, as in release 1.1",
+      "fail start PC of idle core 0 taken from core 1 (DR-19)", stale)
+
+# ---------------------------------------------------------------------------
+# Core 1 misses all four cycles of an I/O close, so at the vote its open
+# interval is empty and core 0's holds four records, the last a call. The
+# full compare finds core 1 four records behind, and it keeps its log and
+# takes only the set-PC. The two-bit compare of release 1.1 took the counts
+# for equal and sent core 1 the undo of its own newest record, a record of C.
+FOUR = [
+    (10, 0x1000, 1, 0x11, 0, 0, 0, 0, 0),
+    (11, 0x1004, 2, 0x22, 0, 0, 0, 0, 0),
+    (12, 0x1008, 0, 0, 0x2000, 0xaa, 1, 0x12345600, 0),
+    (13, 0x100c, 3, 0x33, 0, 0, 0, 0x3, 0),
+]
+FOUR_OPEN = [
+    (0x1010, 0, 0, 0x40000000, 1, 0xf, 0, 1),
+    (0x1014, 4, 0x44, 0, 0, 0, 0, 0),
+    (0x1018, 5, 0x55, 0, 0, 0, 0, 0),
+    (0x101c, 1, 0x1020, 0, 0, 0, 0x11, 0),
+]
+
+def four_behind():
+    gen = Gen()
+    program(gen, FOUR, {(11, 2): {RESULT: 0x2f}})
+    for i, r in enumerate(FOUR_OPEN):
+        gen.retire(14 + i, {0: r, 2: r}, cores=(0, 2))
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 2 and d.dropped_newest, d
+    assert d.restart_pc == 0x101c and d.commands[1] == [model.set_pc(0x101c)], d
+    assert any("DR-20" in case for case in d.cases), d
+    setpc = gen.commands(d, gen.decision_cycle + 3)
+    restart_rows(gen, setpc + 4, 0x101c, rd=1, result=0x1020)
+    restart_rows(gen, setpc + 5, 0x3000, rd=13, result=0xd)
+    return gen, d
+
+gen, d = four_behind()
+write("trace_dr20_four_behind.txt",
+      "DR-20: core 1 four records behind core 0 at a dropped call, no undo on port 1",
+      "pass", gen.lines)
+newest = gen.unit.recovery_snapshot[1].last
+write("trace_dr20_four_behind_undone.txt",
+      "DR-20: counts of zero and four taken for equal and core 1's own newest record undone, "
+      "as in release 1.1", "fail lags core 0 by 4 (DR-20)",
+      undo_first(gen.lines, 1, model.register_write(newest.rd, newest.old)))
 
 print("written")
