@@ -56,16 +56,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=escalation",
+      "+test=escalation,idle_start",
       "+test=upsets",
-      "+test=closes",
-      "+test=device",
+      "+test=closes,lag_four",
+      "+test=device,lag_empty",
       "+test=ready",
-      "+test=valid",
-      "+test=resets",
-      "+test=apb",
+      "+test=valid,lag_records",
+      "+test=resets,flag_resets",
+      "+test=apb,flag_table",
       "+test=random",
-      "+test=recovery",
+      "+test=recovery,idle_majority,leading_core",
       "+test=restart"
     ]
   },

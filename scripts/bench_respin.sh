@@ -1,62 +1,38 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# bench_respin.sh : respin bench runs on patched copies of the RTL
+# bench_respin.sh : respin bench runs on a patched copy of the RTL
 # ==============================================================================
-# bench_respin.sh REVISION [RTL]
+# bench_respin.sh a [base]
 #
-# REVISION is a, b, ab, bc or abc. The RTL and the bench are copied to
-# build/vru/respin/REVISION, the revision's patches from eco/ are applied to
-# the copy, and the runs of tb/plusargs_respin_REVISION.txt are run on it.
-# The folder also gets a design.json for the sign-off of the copy.
+# The RTL and the bench are copied to build/vru/respin/a, eco/respin_a.patch
+# is applied to the copy, and the runs of tb/plusargs_respin_a.txt are run on
+# it. The folder also gets a design.json for the sign-off of the copy.
 #
-# With RTL (base or another revision), the copy keeps the revision's bench
-# but takes the RTL of that other revision, in
-# build/vru/respin/REVISION_on_RTL. The runs that check a change which that
-# RTL lacks must then fail.
+# With base, the runs of revision a are run on the unpatched RTL in
+# build/vru/respin/a_on_base, where the runs that check the held I/O store
+# must fail.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-ROOT=$PWD
 
-REVISION=${1:?revision a, b, ab, bc or abc}
+REVISION=${1:?revision a}
 RTL_REVISION=${2:-$REVISION}
 
-# Patches of each revision, in the order of the respin
-patches() {
-  case $1 in
-    base) ;;
-    a)    echo eco/respin_a.patch ;;
-    b)    echo eco/respin_b.patch ;;
-    ab)   echo eco/respin_b.patch eco/respin_a.patch ;;
-    bc)   echo eco/respin_b.patch eco/respin_c.patch ;;
-    abc)  echo eco/respin_b.patch eco/respin_c.patch eco/respin_a.patch ;;
-    *)    echo "unknown revision $1" >&2; exit 2 ;;
-  esac
-}
-
-copy_revision() {
-  mkdir -p "$1"
-  cp -r rtl tb "$1/"
-  for patch in $(patches "$2"); do
-    patch -d "$1" -p1 --no-backup-if-mismatch --quiet < "$patch"
-  done
-}
+case $REVISION/$RTL_REVISION in
+  a/a | a/base) ;;
+  *) echo "unknown revision $REVISION on $RTL_REVISION, expected a or a base" >&2; exit 2 ;;
+esac
 
 RUNS=tb/plusargs_respin_$REVISION.txt
-[ -f "$RUNS" ] || { echo "no run list $RUNS"; exit 2; }
-
 OUT=build/vru/respin/$REVISION
 if [ "$RTL_REVISION" != "$REVISION" ]; then
   OUT=${OUT}_on_$RTL_REVISION
 fi
 rm -rf "$OUT"
-copy_revision "$OUT" "$REVISION"
-
-if [ "$RTL_REVISION" != "$REVISION" ]; then
-  copy_revision "$OUT/other" "$RTL_REVISION"
-  rm -rf "$OUT/rtl"
-  mv "$OUT/other/rtl" "$OUT/rtl"
-  rm -rf "$OUT/other"
+mkdir -p "$OUT"
+cp -r rtl tb "$OUT/"
+if [ "$RTL_REVISION" = a ]; then
+  patch -d "$OUT" -p1 --no-backup-if-mismatch --quiet < eco/respin_a.patch
 fi
 
 # ------------------------------------------------------------------------------
@@ -88,7 +64,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 status=0
 while read -r run; do
   [ -z "$run" ] && continue
-  name=$(echo "$run" | tr -d '+' | tr ' =' '__')
+  name=$(echo "$run" | tr -d '+' | tr ' =,' '___')
   # shellcheck disable=SC2086
   "$OUT/obj/vru_tb" $run +period_ns=13.333 > "$OUT/$name.log" 2>&1 || true
   if grep -q '^BENCH PASS' "$OUT/$name.log" && ! grep -q 'BENCH FAIL' "$OUT/$name.log"; then

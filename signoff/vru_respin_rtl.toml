@@ -1,8 +1,8 @@
 # ==============================================================================
 # vru_respin_rtl.toml : function checks of the patched RTL of the respin
 # ==============================================================================
-# The design description is written with the patched copy by
-# scripts/bench_respin.sh REVISION. Only lock, design, bench and mutants are
+# The design description is written with the patched copy of respin (a) by
+# scripts/bench_respin.sh a. Only lock, design, bench and mutants are
 # run with it.
 
 include  = "signoff/vru.limits.toml"
@@ -11,7 +11,7 @@ design   = "build/vru/respin/$revision/design.json"
 patience = 3
 
 [vars]
-revision = "abc"
+revision = "a"
 
 # ------------------------------------------------------------------------------
 # Log macros

@@ -704,6 +704,30 @@ package vru_bench_pkg;
       end
     endfunction
 
+    // Walk back of a leading majority core over its newest entries
+    function void expect_walk_back(input lane_model lane, input int number);
+      for (int i = lane.entries.size() - 1; i >= lane.entries.size() - number && i >= 0; i--) begin
+        record_t r;
+        r = lane.entries[i];
+        case (record_type(r))
+          1: expect_command(1, {27'h0, r.rd}, r.old);
+          2: expect_command(2, {r.st_addr[31:2], 2'b00}, r.old);
+          default: skip_entry();
+        endcase
+      end
+    endfunction
+
+    function void walk_back(input int number);
+      for (int i = 0; i < number && entries.size() != 0; i++) begin
+        record_t r;
+        r = entries.pop_back();
+        if (record_type(r) == 1)
+          shadow[r.rd] = r.old;
+      end
+      if (closed > entries.size())
+        closed = entries.size();
+    endfunction
+
     // Stores of the reference majority's log, oldest first, without the
     // dropped record, then registers 1 to 31 from its shadow
     function void expect_redo(input lane_model reference, input bit dropped);

@@ -186,10 +186,15 @@ module vru_tb;
   int     retire_per_kcycle   = -1;
   bit     figures_recovery    = 0;
 
+  // Directed case that is running, named ahead of each of its errors
+  string  case_name           = "";
+
   // A run stops at its hundredth error, so a broken design costs little time
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= 60)
+    if (error_count <= 60 && case_name != "")
+      $display("ERROR cycle %0d: %s: %s", cycle, case_name, message);
+    else if (error_count <= 60)
       $display("ERROR cycle %0d: %s", cycle, message);
     if (error_count == 100) begin
       $display("cycles %0d, errors %0d", cycle, error_count);
@@ -330,6 +335,13 @@ module vru_tb;
   bit           io_opened       = 0;
   longint       io_accept_cycle = -1;
   logic [31:0]  io_pc           = 32'h0;
+
+  // A dropped record leaves a majority lane alone only when that lane's
+  // open interval is as long as the reference majority's. A lane that leads
+  // walks back over the entries beyond the reference's newest, and over the
+  // dropped record too, on its own port.
+  bit           drops_newest [3];
+  int           walk_entries [3];
 
   function automatic void model_reset();
     reference.reset();
@@ -783,10 +795,19 @@ module vru_tb;
 
     newest         = lanes[majority].newest();
     resync_dropped = lanes[majority].size() != 0 && record_dropped(newest);
+    for (int k = 0; k < 3; k++) begin
+      drops_newest[k] = resync_dropped && (k == minority || counts[k] == counts[majority]);
+      walk_entries[k] = 0;
+      if (k != minority && counts[k] > counts[majority])
+        walk_entries[k] = counts[k] - counts[majority] + (resync_dropped ? 1 : 0);
+    end
     if (resync_dropped && record_type(newest) == 1)
       for (int k = 0; k < 3; k++)
-        if (k != minority)
+        if (k != minority && drops_newest[k])
           lanes[k].expect_command(1, {27'h0, lanes[k].last.rd}, lanes[k].last.old);
+    for (int k = 0; k < 3; k++)
+      if (walk_entries[k] != 0)
+        lanes[k].expect_walk_back(lanes[k], walk_entries[k]);
     lanes[minority].expect_undo(lanes[minority]);
     lanes[minority].expect_redo(lanes[majority], resync_dropped);
     if (!lanes[majority].known)
@@ -825,13 +846,17 @@ module vru_tb;
     in_closed = lanes[majority].size() == lanes[majority].closed;
     if (resync_dropped && record_type(lanes[majority].last) == 1)
       for (int k = 0; k < 3; k++)
-        if (k != minority)
+        if (k != minority && drops_newest[k])
           lanes[k].undo_last();
     lanes[minority].copy_from(lanes[majority]);
     for (int k = 0; k < 3; k++) begin
-      if (resync_dropped)
+      if (walk_entries[k] != 0) begin
+        lanes[k].walk_back(walk_entries[k]);
+        lanes[k].last = lanes[majority].last;
+      end
+      if (drops_newest[k])
         lanes[k].drop_newest();
-      if (resync_dropped && in_closed)
+      if (drops_newest[k] && in_closed)
         lanes[k].closed = lanes[k].size();
       lanes[k].advance();
     end
@@ -850,7 +875,7 @@ module vru_tb;
       lanes[minority].shadow_known = 0;
       if (resync_dropped && record_type(lanes[majority].last) == 1)
         for (int k = 0; k < 3; k++)
-          if (k != minority)
+          if (k != minority && drops_newest[k])
             lanes[k].undo_last();
     end
     note($sformatf("recovery started at cycle %0d ran past its bound", decision_cycle));
@@ -970,6 +995,12 @@ module vru_tb;
             taken.op   = op;
             taken.addr = address;
             taken.data = data;
+            if (recovery_kind == KIND_MINORITY && resync_dropped && k != minority && !drops_newest[k]
+                && walk_entries[k] == 0 && op != 4'd3)
+              fail($sformatf("port %0d took %0d %08x %08x in a resync that drops core %0d's newest record, %s",
+                             k, op, address, data, majority,
+                             $sformatf("with core %0d's open interval at %0d records against %0d", k, counts[k],
+                                       counts[majority])));
             problem    = lanes[k].take(taken);
             if (problem != "")
               fail($sformatf("port %0d %s", k, problem));
@@ -1082,7 +1113,9 @@ module vru_tb;
     bit  dropped;
     bit  in_closed;
 
-    // Which recovery ran, from the commands on the three ports
+    // Which recovery ran, from the commands on the three ports. Besides the
+    // minority's port, a resync sends one register write or a walk back of
+    // at most five entries to a majority port.
     busy_ports    = 0;
     seen_minority = -1;
     for (int k = 0; k < 3; k++)
@@ -1094,7 +1127,7 @@ module vru_tb;
     if (busy_ports == 1) begin
       seen_kind = KIND_MINORITY;
       for (int k = 0; k < 3; k++)
-        if (k != seen_minority && port_commands[k] > 1)
+        if (k != seen_minority && port_commands[k] > 5)
           seen_kind = KIND_ROLLBACK;
     end
     if (seen_kind != recovery_kind)
@@ -1151,12 +1184,17 @@ module vru_tb;
         set_counts(0);
         for (int k = 0; k < 3; k++)
           crc[k] = CRC_INIT;
+        count = (counts[0] > counts[1]) ? counts[0] : counts[1];
+        count = (counts[2] > count) ? counts[2] : count;
       end else begin
         // Every lane takes the reference majority's running signature. The
-        // minority takes its count too, and a majority lane keeps its own.
-        counts[minority] = counts[majority];
+        // minority and a lane that walked back take its count too, and a
+        // lane that lags keeps its own.
         for (int k = 0; k < 3; k++)
-          counts[k] = dropped ? counts[k] - 1 : counts[k];
+          if (k == minority || walk_entries[k] != 0)
+            counts[k] = counts[majority];
+        for (int k = 0; k < 3; k++)
+          counts[k] = (dropped && (drops_newest[k] || walk_entries[k] != 0)) ? counts[k] - 1 : counts[k];
         count = (counts[0] > counts[1]) ? counts[0] : counts[1];
         count = (counts[2] > count) ? counts[2] : count;
         signature[0] = dropped ? crc_prev[majority] : crc[majority];
@@ -1289,7 +1327,7 @@ module vru_tb;
   localparam logic [11:0] REG_ROLLBACKS     = 12'h020;
   localparam logic [11:0] REG_LAST_RECOVERY = 12'h024;
   localparam logic [11:0] REG_OCCUPANCY     = 12'h028;
-  localparam logic [31:0] ID_VALUE          = 32'h5652_0100;
+  localparam logic [31:0] ID_VALUE          = 32'h5652_0200;
 
   logic [31:0] apb_data;
   bit          apb_error;
@@ -1389,6 +1427,8 @@ module vru_tb;
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
                             input logic [31:0] mask, input string name);
+    if (address[11:2] == REG_STATUS[11:2])
+      mask[8] = 1'b0;
     apb_do(0, address, 32'h0);
     if (apb_done && apb_error)
       fail($sformatf("APB read of %03x answered pslverr", address));
@@ -1650,6 +1690,9 @@ module vru_tb;
   // ==========================================================================
 
   `include "vru_tb_tests.svh"
+  `include "vru_tb_flag.svh"
+  `include "vru_tb_lag.svh"
+  `include "vru_tb_respin.svh"
 
   typedef enum int {
     PART_NONE,
@@ -1668,7 +1711,16 @@ module vru_tb;
     PART_IDLE_RESTART,
     PART_DEAD_CORE,
     PART_CHECKPOINT_DROP,
-    PART_HELD_IO
+    PART_HELD_IO,
+    PART_HELD_POSITIONS,
+    PART_FLAG_TABLE,
+    PART_FLAG_RESETS,
+    PART_LAG_RECORDS,
+    PART_LAG_EMPTY,
+    PART_IDLE_MAJORITY,
+    PART_LEADING_CORE,
+    PART_IDLE_START,
+    PART_LAG_FOUR
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1689,6 +1741,15 @@ module vru_tb;
       "dead_core":        return PART_DEAD_CORE;
       "checkpoint_drop":  return PART_CHECKPOINT_DROP;
       "held_io":          return PART_HELD_IO;
+      "held_positions":   return PART_HELD_POSITIONS;
+      "flag_table":       return PART_FLAG_TABLE;
+      "flag_resets":      return PART_FLAG_RESETS;
+      "lag_records":      return PART_LAG_RECORDS;
+      "lag_empty":        return PART_LAG_EMPTY;
+      "idle_majority":    return PART_IDLE_MAJORITY;
+      "leading_core":     return PART_LEADING_CORE;
+      "idle_start":       return PART_IDLE_START;
+      "lag_four":         return PART_LAG_FOUR;
       default:            return PART_NONE;
     endcase
   endfunction
@@ -1745,20 +1806,15 @@ module vru_tb;
     note($sformatf("part %s, seed %0d", name, part_seed));
   endtask
 
-  initial begin
-    bit seed_given;
-    void'($value$plusargs("test=%s", test_name));
-    seed_given = $value$plusargs("seed=%d", seed);
-
-    // A merged run without a seed runs both of its old seeds
-    case (test_name)
+  // A merged run without a seed runs both of its old seeds
+  function automatic void add_test(input string name, input bit seed_given);
+    case (name)
       "upsets", "random": begin
         if (seed_given)
-          add_part(test_name, seed);
+          add_part(name, seed);
         else begin
-          seed = (test_name == "upsets") ? 1 : 3;
-          add_part(test_name, seed);
-          add_part(test_name, seed + 1);
+          add_part(name, (name == "upsets") ? 1 : 3);
+          add_part(name, (name == "upsets") ? 2 : 4);
         end
       end
       "recovery": begin
@@ -1770,8 +1826,22 @@ module vru_tb;
         add_part("idle_restart", seed);
         add_part("dead_core", seed);
       end
-      default: add_part(test_name, seed);
+      default: add_part(name, seed);
     endcase
+  endfunction
+
+  // +test takes a list of tests separated by commas, run in that order
+  initial begin
+    bit seed_given;
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    seed_given = $value$plusargs("seed=%d", seed);
+    first      = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        add_test(test_name.substr(first, i - 1), seed_given);
+        first = i + 1;
+      end
 
     place_part(parts[0], part_seeds[0]);
     #1;
@@ -1795,6 +1865,7 @@ module vru_tb;
       running = part_of(parts[i]);
       wait (running == PART_NONE);
     end
+    note($sformatf("%0d STATUS reads checked against the flag model", flag_checks));
     finish_run();
   end
 
@@ -1815,12 +1886,24 @@ module vru_tb;
   initial forever begin wait (running == PART_DEAD_CORE);       test_dead_core();       running = PART_NONE; end
   initial forever begin wait (running == PART_CHECKPOINT_DROP); test_checkpoint_drop(); running = PART_NONE; end
   initial forever begin wait (running == PART_HELD_IO);         test_held_io();         running = PART_NONE; end
+  initial forever begin wait (running == PART_HELD_POSITIONS);  test_held_positions();  running = PART_NONE; end
+  initial forever begin wait (running == PART_FLAG_TABLE);      test_flag_table();      running = PART_NONE; end
+  initial forever begin wait (running == PART_FLAG_RESETS);     test_flag_resets();     running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_RECORDS);     test_lag_records();     running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_EMPTY);       test_lag_empty();       running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_MAJORITY);   test_idle_majority();   running = PART_NONE; end
+  initial forever begin wait (running == PART_LEADING_CORE);    test_leading_core();    running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_START);      test_idle_start();      running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_FOUR);        test_lag_four();        running = PART_NONE; end
 
-  // Watchdog. The wfi part idles for 66,000 cycles on purpose.
+  // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
+  // purpose and gets twice that.
   initial begin
     longint limit;
     wait (started);
-    limit = (test_name inside {"restart", "idle_restart"}) ? 120000 : 60000;
+    limit = 0;
+    foreach (parts[i])
+      limit += (parts[i] == "idle_restart") ? 120000 : 60000;
     void'($value$plusargs("max_cycles=%d", limit));
     while (cycle < limit)
       @(posedge clk);

@@ -371,7 +371,7 @@ task automatic test_closes();
   set_interval(32);
   wait_count(60);
   patch_next(KIND_IO_STORE);
-  tick(2);
+  tick(respin_a ? 6 : 2);
   wait_count(length_open - 1);
   tick(2);
   patch_next(KIND_IO_STORE);
@@ -414,7 +414,12 @@ task automatic test_device();
   inject(1, FIELD_RESULT, 8);
   wait_recovery();
   expect_unanimous("escalation after an I/O store");
-  expect_totals(1, 2, "escalation after an I/O store");
+  // A held store closes its own interval behind the resync, whose
+  // unanimous vote clears the strike
+  if (respin_a)
+    expect_totals(2, 1, "second disagreement after a held I/O store");
+  else
+    expect_totals(1, 2, "escalation after an I/O store");
   checkpoint("escalation of an I/O-opened interval");
 endtask
 
@@ -576,7 +581,8 @@ task automatic test_valid();
   for (int variant = 0; variant < 4; variant++) begin
     minority_core = (variant + 1) % 3;
     wait_count(variant == 3 ? length_open - 1 : 30 + 10 * variant);
-    if (variant == 2)
+    // A held I/O store waits for the core behind, so respin (a) leaves no lag
+    if (variant == 2 && !respin_a)
       patch_next(KIND_IO_STORE);
     controls[minority_core].lagging = 1;
     controls[minority_core].mark_diverged();
