@@ -18,7 +18,6 @@ module vru_sequencer_claims #(
   input logic                        rst_n,
   input logic [1:0]                  state,
   input logic                        mode_minority,
-  input logic                        pending,
   input logic [1:0]                  core_m,
   input logic [1:0]                  core_a,
   input logic [4:0]                  register_left,
@@ -29,6 +28,7 @@ module vru_sequencer_claims #(
   input logic [2:0]                  command_valid,
   input logic [2:0]                  shadow_write_en,
   input logic                        undo_newest,
+  input logic [2:0]                  keep_newest,
   input logic [2:0]                  copy_en,
   input logic [ADDR_W-1:0]           copy_index,
   input logic                        issue_redo,
@@ -82,13 +82,6 @@ module vru_sequencer_claims #(
       crc_loaded     = 1'b0;
     end else begin
 
-      // Restart PC of a full rollback: the start PCs of the open interval are
-      // voted only when no vote is pending, and every full rollback starts
-      // from a failed vote or an abort, which both leave it pending
-      if (state == PREPARE && !mode_minority)
-        assert (pending && broken != "pending")
-          else $error("claim: full rollback prepared with no vote pending");
-
       // Register phase: the ports never all go idle between its first and its
       // last read, because reads stop only while a port holds four commands
       // and resume before that port empties
@@ -116,6 +109,17 @@ module vru_sequencer_claims #(
       if (state == PREPARE && mode_minority && a_has_entries)
         assert (!loaded[core_a])
           else $error("claim: resync read the newest record of core %0d, loaded by a recovery", core_a);
+
+      // The single undo of R on a majority port reads that core's own
+      // newest-record registers. Core a holds entries only after retiring
+      // them, because the agreed vote that must come between two resyncs
+      // moves its checkpoint past every entry of the last recovery. An equal
+      // core b with no record since then would have to agree with a core
+      // that retired R, which only a signature collision allows
+      for (int p = 0; p < 3; p++)
+        if (undo_newest && core_m != 2'(p) && !keep_newest[p])
+          assert (!loaded[p] && broken != "undo_loaded")
+            else $error("claim: undo of R on port %0d used newest-record registers loaded by a recovery", p);
 
       // The mode flag is read only while a recovery runs
       if (state == IDLE || broken == "mode_idle")
@@ -184,6 +188,55 @@ module vru_stall_claims #(
 
 endmodule
 
+module vru_top_claims (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [1:0] state,
+  input logic       mode_minority,
+  input logic       finished,
+  input logic       pending,
+  input logic       mark_before,
+  input logic       mark_after
+);
+
+  localparam logic [1:0] PREPARE = 2'd1;
+
+  string broken = "";
+
+  initial void'($value$plusargs("claim_broken=%s", broken));
+
+  // Start PCs of the closed interval that a resync loaded, until a close
+  // replaces them in every lane
+  logic resync_start;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      resync_start = 1'b0;
+    end else begin
+
+      // Restart PC of a full rollback: C is the oldest interval only while
+      // the vote stays pending, and every full rollback starts from a
+      // failed vote or an abort, which both leave it pending
+      if (state == PREPARE && !mode_minority)
+        assert (pending && broken != "pending")
+          else $error("claim: full rollback prepared with no vote pending");
+
+      // The start PCs that a resync loads into the minority are never voted.
+      // After a resync every closed interval is empty, and the next vote
+      // comes after a close, which copies the open start PC in every lane
+      if (state == PREPARE && !mode_minority)
+        assert (!resync_start && broken != "resync_start")
+          else $error("claim: full rollback voted start PCs loaded by a resync");
+
+      if (finished && mode_minority)
+        resync_start = 1'b1;
+      else if (mark_before || mark_after)
+        resync_start = 1'b0;
+    end
+  end
+
+endmodule
+
 bind vru_resync_sequencer vru_sequencer_claims #(
   .ADDR_W (ADDR_W),
   .PTR_W  (PTR_W)
@@ -192,7 +245,6 @@ bind vru_resync_sequencer vru_sequencer_claims #(
   .rst_n           (rst_n),
   .state           (state),
   .mode_minority   (mode_minority),
-  .pending         (pending),
   .core_m          (core_m),
   .core_a          (core_a),
   .register_left   (register_left),
@@ -203,6 +255,7 @@ bind vru_resync_sequencer vru_sequencer_claims #(
   .command_valid   (command_valid),
   .shadow_write_en (shadow_write_en),
   .undo_newest     (undo_newest),
+  .keep_newest     (keep_newest),
   .copy_en         (copy_en),
   .copy_index      (copy_index),
   .issue_redo      (issue_redo),
@@ -227,4 +280,15 @@ bind vru_stall_control vru_stall_claims #(
   .close_before (close_before),
   .load_en      (load_en),
   .count        (count)
+);
+
+bind vru vru_top_claims u_claims (
+  .clk           (clk),
+  .rst_n         (core_rst_n),
+  .state         (u_sequencer.state),
+  .mode_minority (u_sequencer.mode_minority),
+  .finished      (u_sequencer.finished),
+  .pending       (pending),
+  .mark_before   (mark_before),
+  .mark_after    (mark_after)
 );
