@@ -1720,7 +1720,8 @@ module vru_tb;
     PART_IDLE_MAJORITY,
     PART_LEADING_CORE,
     PART_IDLE_START,
-    PART_LAG_FOUR
+    PART_LAG_FOUR,
+    PART_IO_LEAD
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1750,6 +1751,7 @@ module vru_tb;
       "leading_core":     return PART_LEADING_CORE;
       "idle_start":       return PART_IDLE_START;
       "lag_four":         return PART_LAG_FOUR;
+      "io_lead":          return PART_IO_LEAD;
       default:            return PART_NONE;
     endcase
   endfunction
@@ -1895,6 +1897,7 @@ module vru_tb;
   initial forever begin wait (running == PART_LEADING_CORE);    test_leading_core();    running = PART_NONE; end
   initial forever begin wait (running == PART_IDLE_START);      test_idle_start();      running = PART_NONE; end
   initial forever begin wait (running == PART_LAG_FOUR);        test_lag_four();        running = PART_NONE; end
+  initial forever begin wait (running == PART_IO_LEAD);         test_io_lead();         running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

@@ -541,3 +541,124 @@ task automatic test_lag_four();
   tick(100);
   checkpoint("majority cores four records apart");
 endtask
+
+// ============================================================================
+// I/O store of a leading core after a count close
+// ============================================================================
+
+// The three cores present R, a register record that closes C by count and
+// is kept. In cycle 1 core b alone presents an I/O store into its empty open
+// interval, and the others pause. The base RTL accepts the store at once,
+// so its device write leaves before the decision, and b's walk back sends
+// nothing for it. All three cores execute it from the restart, so the device
+// sees it twice from core b. Respin (a) holds the store while the vote is
+// pending, so every core sends it once, after the resync.
+task automatic lead_io_store(input int m);
+  int          a;
+  int          b;
+  logic [31:0] newest_pc;
+  logic [31:0] store_pc;
+  int          resyncs_before;
+  int          strikes_before;
+  int          accepts;
+  int          expected_writes [3];
+  string       revision;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("DR-23, core %0d presents an I/O store alone after a count close, ahead of core %0d", b, a);
+
+  wait_count(6);
+  inject(m, FIELD_RESULT, 5 + m);
+  wait_count(length_open - 1);
+  newest_pc = reference.pc;
+  store_pc  = newest_pc + 4;
+  if (code_index(newest_pc) + 2 >= CODE_WORDS - 1) begin
+    fail($sformatf("no room for R and an I/O store at %08x", newest_pc));
+    case_name = "";
+    return;
+  end
+  patch[newest_pc]       = KIND_ALU;
+  write_patch[newest_pc] = 5'(20 + m);
+  patch[store_pc]        = KIND_IO_STORE;
+  resyncs_before         = resyncs_model;
+  accepts                = io_accepts;
+  tick();
+  controls[b].lagging = 1;
+  controls[b].mark_diverged();
+
+  // Core b keeps presenting the store up to the decision under respin (a)
+  if (respin_a) begin
+    for (int k = 0; k < 3; k++)
+      controls[k].hold_valid_low = k != b;
+    wait_recovery_start();
+    hold_valid(1);
+  end else
+    present_only(3'b001 << b, 1);
+
+  if (history[position - 1].record.pc != newest_pc || record_dropped(history[position - 1].record))
+    fail($sformatf("R at %08x, expected a kept register record at %08x", history[position - 1].record.pc,
+                   newest_pc));
+  if (counts[a] != 0 || counts[b] != (respin_a ? 0 : 1))
+    fail($sformatf("open intervals of cores %0d and %0d hold %0d and %0d records at the decision, expected 0 and %0d",
+                   a, b, counts[a], counts[b], respin_a ? 0 : 1));
+  if (writes_at(machines[b].device_log, store_pc) != (respin_a ? 0 : 1))
+    fail($sformatf("core %0d sent the I/O store %0d times before the decision, expected %0d", b,
+                   writes_at(machines[b].device_log, store_pc), respin_a ? 0 : 1));
+
+  wait_recovery();
+  strikes_before = strikes_model;
+  if (resyncs_model != resyncs_before + 1 || last_minority != m)
+    fail($sformatf("expected a minority resync of core %0d, the model saw %0d resyncs with minority %0d", m,
+                   resyncs_model - resyncs_before, last_minority));
+  if (setpc_address != store_pc)
+    fail($sformatf("restart at %08x, expected the I/O store at %08x after the kept R", setpc_address, store_pc));
+  if (port_commands[a] != 0 || port_commands[b] != 0)
+    fail($sformatf("ports %0d and %0d took %0d and %0d restore commands before their set-PC, expected none", a, b,
+                   port_commands[a], port_commands[b]));
+  for (int k = 0; k < 3; k++)
+    if (!same_state(k))
+      fail($sformatf("core %0d differs from the reference after the resync", k));
+  if (counts[b] != 0 || counts[a] != 0)
+    fail($sformatf("model holds %0d and %0d records in the open intervals of cores %0d and %0d, expected none",
+                   counts[a], counts[b], a, b));
+  tick(4);
+  expect_lane_occupancy("after the resync, core b with core a's log state");
+
+  // Every core executes the store from the restart
+  hold_valid(0);
+  expect_unanimous("the vote after the resync");
+  if (strikes_model != strikes_before)
+    fail($sformatf("%0d strikes after the resync, expected none", strikes_model - strikes_before));
+  if (respin_a && (io_accepts != accepts + 1 || io_pc != store_pc || io_accept_cycle <= end_cycle))
+    fail($sformatf("I/O store at %08x accepted in cycle %0d, expected once after the resync ended in cycle %0d",
+                   store_pc, io_accept_cycle, end_cycle));
+  expected_writes    = '{1, 1, 1};
+  expected_writes[b] = respin_a ? 1 : 2;
+  revision           = "base revision";
+  if (respin_a)
+    revision = "respin (a) hold";
+  for (int k = 0; k < 3; k++)
+    if (writes_at(machines[k].device_log, store_pc) != expected_writes[k])
+      fail($sformatf("core %0d sent the I/O store at %08x %0d times, the %s gives %0d", k, store_pc,
+                     writes_at(machines[k].device_log, store_pc), revision, expected_writes[k]));
+  if (writes_at(reference.device_log, store_pc) != 1)
+    fail($sformatf("the reference sent the I/O store at %08x %0d times", store_pc,
+                   writes_at(reference.device_log, store_pc)));
+  note($sformatf("%s: device writes at %08x from cores 0, 1 and 2: %0d %0d %0d", case_name, store_pc,
+                 writes_at(machines[0].device_log, store_pc), writes_at(machines[1].device_log, store_pc),
+                 writes_at(machines[2].device_log, store_pc)));
+  case_name = "";
+endtask
+
+task automatic test_io_lead();
+  io_store_rate = 0;
+  set_latencies(0, 2, 1);
+  set_interval(32);
+  tick(40);
+
+  lead_io_store(0);
+  lead_io_store(2);
+  expect_totals(2, 0, "I/O stores of a leading core");
+  tick(100);
+  checkpoint("I/O stores of a leading core");
+endtask
