@@ -40,6 +40,35 @@ live counts at every read, after aborts, back-to-back recoveries, ``rst_n``
 in mid-resync and random start values. The flags were always current, and
 one case was shown (DR-20).
 
+Release 2.0 is a stepping with new base layers. It makes the flag of
+respin (b) and the rule of respin (c) base function and fixes DR-18 to
+DR-20 in the RTL, so it was reviewed again against the requirements, the
+specification and the change alone. Cases were worked through the 2.0 RTL
+with directed simulation runs: DR-18 to DR-20, a majority core that lags or
+leads core a by one to four records with R kept and dropped and with and
+without a store among the records (126 runs), an abort at the bound followed
+by a full rollback, ``rst_n`` and ``presetn`` each alone in mid-recovery with
+a STATUS read in the first cycle after each, an I/O store that meets the
+decision, and the bounds at depth 256 at their edges. The first 2.0 fix of
+DR-18 kept a leading core's records in its open interval, and the review
+showed that their second execution logs different old values, so every
+such case escalated to a full rollback (DR-21). The fix that followed walks
+a leading core back on its own port. The review also showed that the
+start-PC vote's branch for the open interval never runs (DR-22).
+
+The final 2.0 RTL was reviewed once more in the same way, with directed
+runs that compared each core's registers, memory and shadow registers with
+a fault-free run: a core b one to four records ahead with R kept and
+dropped (35 runs), b's ready low during its walk and aborts at the bound
+with 0 to 3 walk commands taken, an I/O store in cycles 1 to 3 after a
+count close, ``rst_n`` and ``presetn`` each alone in mid minority resync
+with an access in the first cycle after each, DR-19 and DR-20, and a
+four-state run of a reset followed by a resync with a leading core (410
+samples, no unknown control output). One case was shown (DR-23). Not
+worked: a minority core that itself leads or lags core a, a lagging core b
+with ready low or an abort, DR-19 together with a leading core b, and
+interval lengths other than 16 and 32.
+
 2 Findings
 ==========
 
@@ -125,15 +154,14 @@ of the runs will be recorded in the run records.
 |       |          |                                          |                                        | (runs/first_full_pass.rst).              |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-9  | medium   | A clear-on-read flag cleared by the      | The flag clears only on the completion | +test=resets asserts presetn in the      | run     |
-|       |          | core-side read strobe was lost when      | indication from the pclk side. The     | access phase of a read, and at each step |         |
-|       |          | presetn cut the read short before        | base handshake raised it with          | of the handshake, in the base revision.  |         |
-|       |          | apb_pready.                              | apb_pready, one pclk cycle before the  | On the respin RTL the flag_table run     |         |
-|       |          |                                          | master takes it, and a presetn 133 to  | cuts a STATUS read with the flag set by  |         |
-|       |          |                                          | 153 ns into a STATUS read lost the     | presetn at 20 points 10 ns apart and     |         |
-|       |          |                                          | flag. Respin (b) sets done at the edge | expects the flag kept after every read   |         |
-|       |          |                                          | at which the master takes apb_pready.  | that the master did not complete. The    |         |
-|       |          |                                          |                                        | flag_resets run reads STATUS in the      |         |
-|       |          |                                          |                                        | first cycle after presetn and after      |         |
+|       |          | core-side read strobe was lost when      | indication from the pclk side. The 1.x | access phase of a read and at each step  |         |
+|       |          | presetn cut the read short before        | base handshake raised it with          | of the handshake. +test=apb,flag_table   |         |
+|       |          | apb_pready.                              | apb_pready, one pclk cycle before the  | cuts a STATUS read with the flag set by  |         |
+|       |          |                                          | master takes it, and a presetn 133 to  | presetn at 20 points 10 ns apart and     |         |
+|       |          |                                          | 153 ns into a STATUS read lost the     | expects the flag kept after every read   |         |
+|       |          |                                          | flag. From release 2.0 (respin (b) in  | that the master did not complete.        |         |
+|       |          |                                          | 1.x) done is set at the edge at which  | +test=resets,flag_resets reads STATUS in |         |
+|       |          |                                          | the master takes apb_pready.           | the first cycle after presetn and after  |         |
 |       |          |                                          |                                        | rst_n.                                   |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-10 | high     | After a minority resync, an upset        | After the undo walks a full rollback   | +test=recovery flips an unwritten        | run     |
@@ -166,14 +194,13 @@ of the runs will be recorded in the run records.
 |       |          | the close, because the close needed      |                                        | the change. The respin's own sign-off is |         |
 |       |          | acceptance, and all cores hung.          |                                        | planned.                                 |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-13 | medium   | A clear-on-read flag cleared by the      | The flag clears on a completion only   | The flag_table run on the respin RTL     | run     |
-|       |          | completion of a STATUS read lost an      | while a second flop records that the   | starts a full rollback at 14 points      |         |
-|       |          | escalated rollback that was set after    | last access was a STATUS read that     | around a STATUS read, with the flag      |         |
-|       |          | the read had sampled the flag and before | returned the flag as 1. The flop is    | clear and with it set, and checks each   |         |
-|       |          | its completion returned.                 | written by every access and cleared by | row of the table in the specification,   |         |
-|       |          |                                          | each new event (specification, section | section 15.2. It fails on the base RTL   |         |
-|       |          |                                          | 15.2).                                 | and on a flag that clears on any         |         |
-|       |          |                                          |                                        | completion.                              |         |
+| DR-13 | medium   | A clear-on-read flag cleared by the      | The flag clears on a completion only   | +test=apb,flag_table starts a full       | run     |
+|       |          | completion of a STATUS read lost an      | while a second flop records that the   | rollback at 14 points around a STATUS    |         |
+|       |          | escalated rollback that was set after    | last access was a STATUS read that     | read, with the flag clear and with it    |         |
+|       |          | the read had sampled the flag and before | returned the flag as 1. The flop is    | set, and checks each row of the table in |         |
+|       |          | its completion returned.                 | written by every access and cleared by | the specification, section 9.4. It       |         |
+|       |          |                                          | each new event (specification, section | failed on the release 1.1 base RTL and   |         |
+|       |          |                                          | 9.4).                                  | on a flag that clears on any completion. |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-14 | high     | After a recovery the stalls waited for   | The recovery timer stops at the last   | +test=restart idles all cores in wfi for | run     |
 |       |          | three valid records. A core that never   | set-PC taken. The restart wait is      | 66,000 cycles after a resync and 5,000   |         |
@@ -193,49 +220,91 @@ of the runs will be recorded in the run records.
 |       |          | left the repeated record's write in      |                                        | restart at its PC. It passed on the base |         |
 |       |          | place.                                   |                                        | RTL up to the register vote of DR-10.    |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-16 | low      | A minority resync loads core a's newest- | Respin (c): core b drops R and takes   | The respin run +test=recovery            | run     |
-|       |          | record registers into the minority. If   | the register write only when its count | +respin_test=idle_majority fails on the  |         |
-|       |          | that core then idles through an agreed   | equals core a's (specification,        | RTL without (c) (port 1 takes the undo   |         |
-|       |          | vote and is a lagging majority core b of | sections 7.1 and 15.3). None in the    | at 0 records against 1) and passes on    |         |
-|       |          | a later resync that drops R, the base    | base revision.                         | revisions bc and abc. make model:        |         |
-|       |          | rule undoes that old record on it and    |                                        | lag_idle_log fails with the base rule.   |         |
-|       |          | wraps its count.                         |                                        |                                          |         |
+| DR-16 | low      | A minority resync loads core a's newest- | Core b drops R and takes the register  | +test=recovery,idle_majority,leading_cor | run     |
+|       |          | record registers into the minority. If   | write only when its count equals core  | e fails on the 1.x base RTL (port 1      |         |
+|       |          | that core then idles through an agreed   | a's (specification, section 7.1).      | takes the undo at 0 records against 1)   |         |
+|       |          | vote and is a lagging majority core b of | Respin (c) in release 1.1, base        | and passes on 2.0. make model:           |         |
+|       |          | a later resync that drops R, the 1.x     | function from release 2.0.             | lag_idle_log fails with the base rule.   |         |
+|       |          | base rule undoes that old record on it   |                                        |                                          |         |
+|       |          | and wraps its count.                     |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-17 | medium   | A minority resync that drops R while     | Respin (c), as for DR-16. It compares  | The respin runs +test=valid              | run     |
-|       |          | core b lags core a by one record lowers  | the low two count bits, which is exact | +respin_test=lag_records and             |         |
-|       |          | b's count and head too. With b's open    | for lags and leads of one to three     | +test=device +respin_test=lag_empty fail |         |
-|       |          | interval empty its count wraps to 511,   | records; a core that lags by four,     | on the RTL without (c) and pass on       |         |
-|       |          | so its next record closes the interval   | having missed all four cycles of an    | revisions bc and abc. make model:        |         |
-|       |          | early and a later full rollback walks    | I/O close, is still handled by the     | lag_empty_open and lag_open_records fail |         |
-|       |          | stale entries; with records, b drops and | base rule (specification, section      | with the base rule, and the lag checks   |         |
-|       |          | undoes its own newest record, which it   | 7.5). None in the base revision.       | pass with the rule of (c). No run has a  |         |
-|       |          | has executed.                            |                                        | lag of four.                             |         |
+| DR-17 | medium   | A minority resync that drops R while     | As for DR-16. Release 1.1 compared the | +test=valid,lag_records and              | run     |
+|       |          | core b lags core a by one record lowers  | low two count bits (DR-20); release    | +test=device,lag_empty fail on the 1.x   |         |
+|       |          | b's count and head too. With b's open    | 2.0 compares every bit.                | base RTL and pass on 2.0. make model:    |         |
+|       |          | interval empty its count wraps to 511,   |                                        | lag_empty_open and lag_open_records fail |         |
+|       |          | so its next record closes the interval   |                                        | with the base rule, and the lag checks   |         |
+|       |          | early and a later full rollback walks    |                                        | pass with the 2.0 rule (run 38).         |         |
+|       |          | stale entries. With records, b drops and |                                        |                                          |         |
+|       |          | undoes its own newest record, which it   |                                        |                                          |         |
+|       |          | has executed.                            |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-18 | high     | Found in the review of respin (c). Core  | None. The fix, a per-core select of    | Worked by a directed run in the review,  | open    |
-|       |          | b leads core a when R, dropped, was the  | the close index, checkpoint and count  | which ends in reset_req on revisions bc  |         |
-|       |          | last entry of C: b's checkpoint moves to | in that branch, needs at least 36      | and abc and on the base. No run of the   |         |
-|       |          | its own head with the other cores', so   | spare cells with the 27 of (c),        | project's bench; the extended model      |         |
-|       |          | its unvoted records count as agreed. It  | against fewer than 30 for a change     | treats a leading core as out of its      |         |
-|       |          | executes them again, and with a store    | (signoff/pending). A revision with new | scope.                                   |         |
-|       |          | among them its undo log no longer        | base layers would take it.             |                                          |         |
-|       |          | restores its memory, so the votes that   |                                        |                                          |         |
-|       |          | follow fail up to reset_req.             |                                        |                                          |         |
+| DR-18 | high     | Found in the review of respin (c). Core  | Release 2.0 (specification, section    | +test=recovery,idle_majority,leading_cor | run     |
+|       |          | b leads core a when R, dropped, was the  | 7.1). A leading core b walks back on   | e: b three and one records ahead with R  |         |
+|       |          | last entry of C: b's checkpoint moves to | its own port over its records beyond   | a call that closed C, two ahead with R   |         |
+|       |          | its own head with the other cores', so   | core a's newest and over R when R is   | kept and with R a call in O, a store     |         |
+|       |          | its unvoted records count as agreed. It  | dropped, then takes core a's log       | among b's records; it checks b's port    |         |
+|       |          | executes them again, and with a store    | state. The first 2.0 fix, which kept   | commands, OCCUPANCY and the votes after. |         |
+|       |          | among them its undo log no longer        | those records in b's open interval,    | It fails on the release 1.1 base, bc and |         |
+|       |          | restores its memory, so the votes that   | failed the review (DR-21).             | abc RTL and passes on 2.0 (make bench-   |         |
+|       |          | follow fail up to reset_req.             |                                        | release, run 39). make model: lead check |         |
+|       |          |                                          |                                        | passes, lead_checkpoint fails with the   |         |
+|       |          |                                          |                                        | 1.1 rule (run 38). Trace cases           |         |
+|       |          |                                          |                                        | trace_dr18_*.                            |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-19 | low      | Found while the protocol model was       | None. It needs two cores idle for a    | Not simulated, and not in the model,     | open    |
-|       |          | extended, by reading the RTL. At a count | whole interval while the third retires | which votes only the start PCs of cores  |         |
-|       |          | close, a core that presented no record   | it alone, the case in which section    | whose interval holds records.            |         |
-|       |          | in the whole interval loads its closed   | 7.5 already gives a minority resync    |                                          |         |
-|       |          | start PC from a stale open start PC. If  | the wrong restart point. Raised for    |                                          |         |
-|       |          | two such cores then vote the start PC of | review.                                |                                          |         |
-|       |          | a full rollback, the stale PC wins.      |                                        |                                          |         |
+| DR-19 | low      | Found while the protocol model was       | Release 2.0 (specification, section    | +test=escalation,idle_start: two cores   | run     |
+|       |          | extended, by reading the RTL. At a count | 7.2). A core whose closed interval     | idle while the third retires an          |         |
+|       |          | close, a core that presented no record   | holds no record of its own votes the   | interval, in three rotations, then a     |         |
+|       |          | in the whole interval loads its closed   | start PC of the next core in rotation  | full rollback; it fails on the release   |         |
+|       |          | start PC from a stale open start PC. If  | whose interval holds records.          | 1.1 base, bc and abc RTL and passes on   |         |
+|       |          | two such cores then vote the start PC of |                                        | 2.0 (run 39). make model: idle check     |         |
+|       |          | a full rollback, the stale PC wins.      |                                        | passes, idle_start_pc fails (run 38).    |         |
+|       |          |                                          |                                        | One idle core with two that disagree is  |         |
+|       |          |                                          |                                        | not run.                                 |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-20 | low      | Found in the second review of respin     | None in revision bc; the specification | Worked by directed runs in the review on | open    |
-|       |          | (c). Without respin (a), a majority core | (sections 7.1 and 7.5) and the         | revision bc, in both directions. No run  |         |
-|       |          | that misses all four cycles of an I/O    | interface description give the         | of the project's bench has a lag or lead |         |
-|       |          | close leaves open counts of zero and     | outcome. In revision abc the held I/O  | of four.                                 |         |
-|       |          | four, which the two-bit compare takes    | store keeps every open count at three  |                                          |         |
-|       |          | for equal. Core b then drops a record as | or less, so the compare is exact. A    |                                          |         |
-|       |          | in the base, and its port takes a        | gate on each port by its own newest    |                                          |         |
-|       |          | register write of its own newest record, | type would take about six more spare   |                                          |         |
-|       |          | which can carry rd 0 or a store's rd.    | cells.                                 |                                          |         |
+| DR-20 | low      | Found in the second review of respin     | Release 2.0 compares every count bit   | +test=closes,lag_four: core b four       | run     |
+|       |          | (c). Without respin (a), a majority core | (specification, section 7.1). With     | behind and core a four behind at an I/O  |         |
+|       |          | that misses all four cycles of an I/O    | respin (a) the case cannot occur.      | close; it fails on the release 1.1 base  |         |
+|       |          | close leaves open counts of zero and     |                                        | and bc RTL and passes on 2.0 (run 39).   |         |
+|       |          | four, which the two-bit compare of       |                                        | make model: four check passes,           |         |
+|       |          | revision bc takes for equal. Core b then |                                        | two_bit_compare fails (run 38).          |         |
+|       |          | drops a record as in the base, and its   |                                        |                                          |         |
+|       |          | port takes a register write of its own   |                                        |                                          |         |
+|       |          | newest record, which can carry rd 0 or a |                                        |                                          |         |
+|       |          | store's rd.                              |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-21 | medium   | Found in the review of release 2.0, by   | The walk of section 7.1: b's records   | The DR-18 runs check b's walk and a      | run     |
+|       |          | directed runs (126 lead and lag cases).  | beyond core a's newest, and R when     | unanimous next vote. make model:         |         |
+|       |          | With the first 2.0 fix of DR-18, a       | dropped, are undone on b's own port in | lead_open (the first fix) fails with     |         |
+|       |          | leading core b kept R and its later      | parallel with the minority's sequence  | "majority core differs from core a after |         |
+|       |          | records in its open interval and         | (at most five entries, within the      | a resync" (run 38). Trace case           |         |
+|       |          | executed them again. The second          | bounds), and b then takes core a's log | trace_dr18_lead_keeps_open fails. The    |         |
+|       |          | executions log different old values, so  | state.                                 | second review of the final RTL worked    |         |
+|       |          | b's next signature differed, and with    |                                        | the walk with ready low, aborts and      |         |
+|       |          | the strike count at 1 every single fault |                                        | resets (section 1).                      |         |
+|       |          | of this kind became a full rollback with |                                        |                                          |         |
+|       |          | the escalated-rollback flag set; one     |                                        |                                          |         |
+|       |          | more disagreement raised reset_req.      |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-22 | low      | Found in the review of release 2.0. The  | Removed in release 2.0. The restart PC | make model asserts that a vote is        | run     |
+|       |          | start-PC vote of a full rollback had a   | is voted from C's start PCs            | pending whenever a full rollback starts, |         |
+|       |          | branch for the open interval, taken when | (specification, section 7.2).          | in every check (run 38).                 |         |
+|       |          | no vote is pending. A full rollback      |                                        |                                          |         |
+|       |          | always follows a vote, and the vote      |                                        |                                          |         |
+|       |          | stays pending through every recovery, so |                                        |                                          |         |
+|       |          | the branch never ran (0 of all           |                                        |                                          |         |
+|       |          | preparation cycles in the review's       |                                        |                                          |         |
+|       |          | runs).                                   |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-23 | medium   | Found in the second review of release    | None in the base revision: it is a     | +test=recovery,idle_majority,leading_cor | run     |
+|       |          | 2.0, and by the lag check of the         | case of the DR-4 limit, in which a     | e,io_lead counts the device writes of    |         |
+|       |          | protocol model. In the base revision a   | device write leaves before the records | each core in two rotations: 2 from core  |         |
+|       |          | core b presents an I/O store alone in    | ahead of it are agreed (specification, | b and 1 from the others on the base RTL, |         |
+|       |          | cycle 1 after a count close, with its    | sections 7.1 and 7.5; interface,       | 1 from every core with +respin_a         |         |
+|       |          | open interval empty, so it causes no     | section 3.3). Respin (a) holds every   | (scripts/bench_respin.sh a); either run  |         |
+|       |          | close and its device write leaves. At    | I/O store while a vote is pending, so  | fails naming DR-23 on the other RTL.     |         |
+|       |          | the decision b leads core a by that      | no core can present one beyond core    | make model: the lag check allows this    |         |
+|       |          | store. Its walk sends nothing for an I/O | a's newest.                            | repeat as a limit (model/README.rst,     |         |
+|       |          | store, and after the restart all three   |                                        | section 4.13).                           |         |
+|       |          | cores execute it, so core b sends the    |                                        |                                          |         |
+|       |          | device write twice and no vote sees it.  |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+

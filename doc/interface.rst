@@ -145,7 +145,11 @@ register record gives a register write of its old value, each store other
 than an I/O store a memory write of its old word, and other records give
 no command. These are at most five commands, and they run while the
 minority's sequence runs. In every other case a majority port takes only
-the set-PC.
+the set-PC. An I/O store that core b presented beyond core a's newest
+record is executed again by all three cores after the restart, so the
+device sees it twice from core b. Only the base revision can present such a
+store, because respin (a) holds every I/O store while a vote is pending
+(specification, section 7.5).
 
 The following table gives core b's OCCUPANCY field after the resync, from
 the open-interval counts ``count_b`` and ``count_a`` at the decision. Core a

@@ -382,8 +382,9 @@ nothing. The walk stops above R when R is kept and takes in R when R is
 dropped, and b takes no other register write. When the resync ends, b
 takes core a's count and newest-record registers, and its head is set to
 match. Core b then executes again from the restart PC with the other cores
-and logs each record once, so the next vote is unanimous. The following
-table gives core b's outcome.
+and logs each record once, so the next vote is unanimous. An I/O store among
+b's records beyond core a's newest is not undone, and it is executed again
+(section 7.5). The following table gives core b's outcome.
 
 +-------------------+------------------------------+------------------------------+------------------------------+
 | ``count_b``       | R kept                       | R dropped, in O              | R dropped, last entry of C   |

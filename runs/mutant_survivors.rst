@@ -259,3 +259,66 @@ Control 106 of seed 2 stays open. On the base RTL it is DR-16. With respin
 the core's count equals core a's, and by then the core has retired a record
 of its own over them, so no port shows it there either. It is neither
 proved harmless nor covered by a claim.
+
+7 Release 2.0
+=============
+
+Both draws were run again on the 2.0 RTL and bench (run 40,
+``signoff run signoff/vru.toml -j 4 --only lock,design,bench,mutants`` and
+the same with ``--seed 2``). The mutants are drawn afresh, so their numbers
+do not match those of the earlier sections. The following table gives the
+caught counts against the bars.
+
+=================  ====================  =====================  ========================
+Draw               All modules (bar 85)  Control logic (bar 70)  Proved equivalent
+=================  ====================  =====================  ========================
+default            27 of 30, 90.0%       18 of 20, 90.0%         1 (control)
+seed 2             26 of 30, 86.7%       18 of 20, 90.0%         1 (all modules)
+=================  ====================  =====================  ========================
+
+No survivor can be caught by a bench run that passes on the unchanged RTL.
+Each is answered by a claim on internal signals (scripts/bench_claims.sh),
+as in section 3, and stays listed here.
+
+* Default 0, lane 1's ``copy_new`` bit 6 stuck at 1. A copied new word
+  reaches a port only through a redo of a copied entry, which never
+  happens. The undo and the walk of a leading core read old words only.
+  Claim ``copied_redo``.
+* Default 10, the old word of a type 0 record. A type 0 entry sends no
+  command and writes no shadow register, in the walk of a leading core too.
+  Claim ``type_zero``.
+* Default 18, ``register_left`` bit 3 stuck at 0. The register phase would
+  end with 8 registers left only if every port went idle, which never
+  happens. Claim ``register_phase``.
+* Default 96, ``mode_minority`` set while idle. The mode is read only while a
+  recovery runs. Claim ``mode_idle``.
+* Default 98, lane 2's count bit 5 lost in a stalled cycle. No count reaches
+  32 in a stalled cycle without a load. Claim ``stall_count``.
+* Seed 2, 18 and 19, lane 1's ``crc_prev``. All lanes load the same
+  signature. Claim ``common_signature``.
+* Seed 2, 30 and 108, ``a_start_closed``. Both change only the minority's
+  loaded closed start PC. After a minority resync every closed interval is
+  empty, and the close that precedes the next vote copies the open start PC
+  into the closed one on every lane, so the loaded value is replaced before
+  the start-PC vote reads it. New claim ``resync_start``: a full rollback
+  never votes start PCs that a minority resync loaded.
+* Seed 2, 23 and 106 (control 106 of the earlier sections is the same
+  change of ``a_last_old``, and 23 changes ``last_rd`` in the load of a core
+  that takes core a's newest record). The loaded newest-record registers
+  reach a port only through the single undo of R on core a, or on a core b
+  with a count equal to a's. Between two resyncs an agreed vote moves every
+  checkpoint past the entries of the last recovery, so core a holds entries
+  only after retiring them, which writes those registers anew. A core b
+  with an equal count of 0 and no record since the load would have to agree
+  with a core that retired R in C, which needs a CRC-32C collision, and the
+  unchanged RTL would then undo an agreed record as well. New claim
+  ``undo_loaded``: the single undo of R never uses newest-record registers
+  loaded by a recovery. This is reasoning, not a proof.
+
+The claims run failed on the 2.0 RTL at first (11 of 12 runs), because its
+vote-pending claim was bound to a sequencer input that 2.0 removes (DR-22).
+The claim now binds at the top, where the signal lives. Each new claim
+fails when broken on purpose (``+claim_broken=pending`` and
+``resync_start`` fail ``+test=escalation``, ``undo_loaded`` fails
+``+test=recovery,idle_majority,leading_core``), and the three committed
+patch cases still fail on their claims.
