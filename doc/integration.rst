@@ -113,7 +113,8 @@ On the west edge the nine pins ``ret0_valid``, ``ret0_io``, ``ret0_stall``,
 south, 2.72 um apart, from y = 1,231.14 um down to 1,209.38 um at the middle
 of the edge. The other 242 retire and restore pins of each core stand within
 its band: core 0 from y = 1,579 to 1,907 um, core 1 from 1,049 to 1,483 um
-and core 2 from 550 to 878 um (run 25). The LEF view gives every pin's
+and core 2 from 550 to 878 um (run 25, and the same pins in release 2.0,
+whose floorplan is unchanged). The LEF view gives every pin's
 exact place.
 
 The following table gives the port budgets that the block is signed off
@@ -147,8 +148,8 @@ ring and grid adds to it, so the chip must budget its share separately.
 
 The SRAM power is taken as 6 mW per macro, 54 mW for the nine, which is an
 estimate because the macros have a typical model only. At the sustained
-workload the block takes 113.8 mW, and its drop from the strap ends is
-0.26% on VDD and 0.27% on VSS (4.3 mV), in sign-off run 25. The drops of the
+workload the block takes 113.5 mW, and its largest drop from the strap
+ends is 0.27% (4.28 mV), in sign-off run 41 of release 2.0. The drops of the
 levels add: the block holds its own 3% from its strap ends, so the chip's
 ring and grid up to those strap ends must fit in the chip's total budget less
 the block's 3%, or less the measured 0.27% where the chip takes the measured
@@ -172,7 +173,7 @@ clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
 ``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
-``clk`` chains hold 780 or 781 flops and the ``pclk`` chain 71 (run 25).
+``clk`` chains hold 781 or 782 flops and the ``pclk`` chain 71 (run 41).
 Respin (a) takes no spare flop, so its revision keeps the base's chains.
 Each ``scan_out`` is gated by
 ``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
@@ -247,13 +248,17 @@ Release 2.0 is an all-layer stepping. Its base takes in the
 escalated-rollback flag and the count compare that were the metal-only
 respins (b) and (c) of release 1.1, and it fixes DR-18, DR-19 and DR-20 of
 the design review at their cause. The ports, their budgets and the register
-map are unchanged. The following table gives what is seen at the ports and
+map are unchanged, but for the value of ID. The following table gives what is seen at the ports and
 registers against release 1.1, whose base lacks (b) and (c) and whose
 revisions bc and abc carry them.
 
 +--------------------------+---------------------------------------+---------------------------------------+
 | Item                     | Release 1.1                           | Release 2.0                           |
 +==========================+=======================================+=======================================+
+| ID register              | 0x56520100 in every revision.         | 0x56520200, so that software can tell |
+|                          |                                       | a 2.0 base, whose STATUS bit 8 is     |
+|                          |                                       | live, from a 1.x base.                |
++--------------------------+---------------------------------------+---------------------------------------+
 | STATUS bit 8             | Reads 0 in the base. Clear-on-read    | Clear-on-read escalated-rollback flag |
 |                          | escalated-rollback flag in revisions  | (specification, section 9.4).         |
 |                          | bc and abc.                           |                                       |
@@ -311,7 +316,7 @@ their own commits. Each is built by checking out its commit and running
   is not brought into step (specification, section 7.5). It can miss the
   records between its newest and the restart point, and the next vote finds
   it once the difference reaches a record.
-* The global router reports an overflow of 1,596 against its adjusted
+* The global router reports an overflow of 1,572 against its adjusted
   capacity, with detailed routing clean. A later metal change near the
   north-west corner of the middle macro row finds the least room.
 * SRAM timing and power rest on a typical-only model.

@@ -216,6 +216,9 @@ Bits     Field   Access  Reset       Description
 [31:0]   ID      RO      0x56520200  constant
 =======  ======  ======  ==========  ======================================
 
+Releases 1.0 and 1.1 read 0x56520100. The value changed with release 2.0,
+whose STATUS bit 8 is live in the base.
+
 4.4 INTERVAL (0x004)
 --------------------
 

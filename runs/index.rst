@@ -55,11 +55,18 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 33   (c), two-bit, flags   ECO timing    0.033      0         0.100      n/a       not run  not read    respin_c_eco.rst
 33   bc, slack and elec.   sign-off (7)  0.209      0         0.096      n/a       not run  not read    respin_c_eco.rst
 34   bc, figures recorded  sign-off (8)  0.209      0         0.096      n/a       not run  381,906     respin_c_eco.rst
-34   abc, figures recorded sign-off (8)  0.208      0         0.096      n/a       not run  381,906     respin_c_eco.rst
+34   abc figures recorded  sign-off (8)  0.208      0         0.096      n/a       not run  381,906     respin_c_eco.rst
 35   release 1.1, base     sign-off      0.971      0         0.096      1,596     0        381,906     release_1_1.rst
 35   release 1.1, bc       sign-off      0.209      0         0.096      n/a       0        381,906     release_1_1.rst
 35   release 1.1, abc      sign-off      0.208      0         0.096      n/a       0        381,906     release_1_1.rst
-36   own checks at a641961 own checks    n/a        n/a       n/a        n/a       n/a      n/a         release_1_1.rst
+36   own checks, a641961   own checks    n/a        n/a       n/a        n/a       n/a      n/a         release_1_1.rst
+37   2.0 base layout       GDS (9)       0.742      0         0.073      1,572     not run  not read    release_2_0.rst
+37   2.0 base, partial     partial (10)  0.795      0         0.058      n/a       0        382,740     release_2_0.rst
+38   2.0 models            model         n/a        n/a       n/a        n/a       n/a      n/a         release_2_0.rst
+39   DR runs on 1.1 RTL    bench         n/a        n/a       n/a        n/a       n/a      n/a         release_2_0.rst
+40   2.0 mutant draws      mutants       n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
+41   2.0 base, recorded    sign-off      0.795      0         0.058      1,572     0        382,740     release_2_0.rst
+41   2.0 a, recorded       sign-off      0.802      0         0.058      n/a       0        382,743     release_2_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -85,3 +92,9 @@ had no row of the revision yet.
 (8) The lock, design, bench, size, placement, routing, power, slack, sdc,
 constrained, exceptions, goals, electrical and frozen checks, with
 ``--record``.
+
+(9) The flow's own figures after the final stage; the overflow is the
+global router's of the same run.
+
+(10) Two partial runs: the layout, logic and timing checks, then power, IR
+drop, DRC and LVS.

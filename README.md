@@ -15,18 +15,20 @@ for a later metal-only respin.
 
 ## Status
 
-Release 1.1 is commit a641961. Run 35, `make signoff THREADS=8
-SIGNOFF_ARGS=--release` on a clean checkout of commit c8ac591 with `build/`
-empty, rebuilt the base block to GDS, built the respin revisions bc and abc
-from its final database by ECO, and ran the whole sign-off with the release
-bars on each: **SIGNOFF PASS** for the base and for revisions bc and abc,
-each record check comparing against the committed `runs/signoff.csv`. Of
-the project's own checks, only the floorplan check's scan_en item failed on
-both revisions, because it exempted every spare flop by name; the release
-commit exempts only unused ones, and run 36 ran all own checks of the three
-levels again at the release commit on run 35's build, where they passed
-(`runs/release_1_1.rst`). make signoff's build inputs are the same at both
-commits.
+Release 2.0 is a stepping with new base layers. The escalated-rollback flag
+of respin (b) and the per-core drop rule of respin (c) are base function, and
+DR-18 to DR-20 of the design review are fixed in the RTL: a majority core
+that leads the reference core walks back on its own restore port, the count
+compare uses every bit, and a core that idled through an interval no longer
+votes its stale start PC. Respin (a), which awaits the customer's approval
+of I/O handling, stays a metal-only change of the 2.0 base (revision a).
+
+The release commit is the one that `runs/release_2_0.rst` names, at which
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` ran on a clean checkout with
+`build/` empty (run 42). Run 41, the same command with `--record` on the
+same build inputs, gave **SIGNOFF PASS** for the base (29 passed) and for
+revision a, and every own check passed; its figures are those of
+`runs/signoff.csv` and of the table below.
 
 Releases, by commit:
 
@@ -34,70 +36,62 @@ Releases, by commit:
 |---|---|---|
 | 1.0 | 13d2d15 | base, revisions b (respin (b)) and ab ((b) then (a)) |
 | 1.1 | a641961 | base as in 1.0, revisions bc ((b), its restitch, (c)) and abc (bc, then (a)), all full scan |
+| 2.0 | named in `runs/release_2_0.rst` | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
 
-Revisions b and ab of release 1.0 are built from that release's commit. In
-release 1.1, respin (c) corrects the minority resync for a majority core
-that lags the reference core (DR-17 and DR-16 of the design review), and the
-spare flops that (b) and (c) take are put on the scan chains. Revision bc is
-built because respin (a) awaits the customer's approval of I/O handling.
+An earlier release is built from its own commit: `git checkout a641961`
+(release 1.1) or `git checkout 13d2d15` (release 1.0), then
+`make signoff THREADS=8` with `build/` empty. Its documents,
+scripts and sign-off configuration are those of that commit.
 
-The block is not signed off in full. Two rows stay open in
-`signoff/pending`. The global router reports an overflow of 1,596 against
-its adjusted capacity, where the flow's rule is none before detailed routing
-(`runs/congestion_floorplan.rst`); detailed routing ends with no violation.
-The fix of DR-18, a case found in the review of respin (c), needs at least
-36 spare cells against fewer than 30 for a change. The RTL was frozen at
-commit d1de6c6 and changed once since, at commit 6b22948, for the review
-cases DR-10 to DR-15, keeping the frozen outline.
+The block is not signed off in full. One row stays open in
+`signoff/pending`: the global router reports an overflow of 1,572 against
+its adjusted capacity in run 37, the first 2.0 layout, where the flow's rule
+is none before detailed routing; detailed routing ends with no violation
+(`runs/congestion_floorplan.rst`).
 
 The table gives each target of the specification against the measured
-figures of the base and of the respin (revision abc), from run 35 at commit
-c8ac591 and run 36 at commit a641961 unless the row names another run. Revision bc's figures equal
-abc's but where `runs/release_1_1.rst` gives its own.
+figures of the 2.0 base and of revision a, from run 41 unless the row names
+another run.
 
-| Target | Specification | Base | Respin (abc) | Run |
+| Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 35 |
-| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 35 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation`, run 35 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation`, run 35 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.971 ns func, +2.583 ns shift | +0.208 ns func, +2.265 ns shift | sign-off, run 35 |
-| Hold, ff and all corners, 50 ps | no violation | +0.096 ns (ff) | +0.096 ns (ff) | sign-off, run 35 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met | met | sign-off (sdc, slack), run 35 |
-| Stall slack kept for the respin | 1.0 ns | 2.134 ns | 2.119 ns used after (a) and (c) (bc: 2.134 ns) | `make stall-slack`, `make respin-stall-slack`, run 35 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 46.1% synthesized, 47.7% placed | unchanged | floorplan check, run 36 |
-| Size | about 32,000 cells (estimate) | 24,172 synthesized; 31,640 placed and routed; 1,582 spare cells (specification, section 1.1) | no cell added, removed or moved | run 24; `make respin-gates`, run 35 |
-| Static IR drop | at most 3% per rail | 0.27% (4.30 mV), SRAM at 6 mW each | 0.27% (4.30 mV) | sign-off, run 35 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.34%, worst 92.8 um | 58 spares used: (b) 17 gates and 2 flops, (c) 23 gates and 4 flops, (a) 12 gates | `make spares`, `make respin-gates`, run 35 |
-| Respin change size | each under 30 gates | n/a | (b) 19, (c) 27, (a) 12 spare cells | `make respin-gates`, run 35 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,312 flops | 9 chains, 6,318 flops, no used spare flop off a chain | `make scan-chains scan-shift`, run 35 |
-| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 35 |
-| Respin equivalence | each revision equal to its patched RTL | n/a | proved (exit 0): step b, bc and abc | `make respin-eco`, sign-off, run 35 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 35 |
-| DRC and LVS | clean | 0 markers; 0 opens, 0 shorts | 0 markers; 0 opens, 0 shorts | sign-off, run 35 |
-| Global route overflow | none before detailed routing (flow rule) | 1,596, open in `signoff/pending` | routes of the base | run 24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, own checks pass | SIGNOFF PASS with the release bars (bc and abc), own checks pass | `make signoff SIGNOFF_ARGS=--release`, run 35 (commit c8ac591), own checks run 36 (commit a641961) |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 41 |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 41 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 41 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 41 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.795 ns func, +2.852 ns shift | +0.802 ns func, +2.845 ns shift | sign-off, run 41 |
+| Hold, ff and all corners, 50 ps | no violation | +0.058 ns (ff) | +0.058 ns (ff) | sign-off, run 41 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.151 ns | met, stall output +2.146 ns | sign-off (sdc, slack), run 41 |
+| Stall slack kept for the respin | 1.0 ns | 2.155 ns | 2.149 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 41 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.7% placed | unchanged | floorplan check, run 41 |
+| Size | about 32,000 cells (estimate) | 24,812 synthesized; 32,037 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 41 |
+| Static IR drop | at most 3% per rail | 0.27% (4.28 mV), SRAM at 6 mW each | 0.27% (4.27 mV) | sign-off, run 41 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.33%, worst 92.7 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 41 |
+| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 41 |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,322 flops | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 41 |
+| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 41 |
+| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, sign-off, run 41 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 41 |
+| DRC and LVS | clean | 0 markers; 0 opens, 0 shorts | 0 markers; 0 opens, 0 shorts | sign-off, run 41 |
+| Global route overflow | none before detailed routing (flow rule) | 1,572, open in `signoff/pending` | routes of the base | run 37 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), own checks pass | SIGNOFF PASS (30 passed), own checks pass | `make signoff SIGNOFF_ARGS=--record`, run 41; with the release bars, run 42 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
-What stays open at release 1.1:
+What stays open at release 2.0:
 
-- the global route overflow of 1,596 (`signoff/pending`);
-- DR-18 (high): a majority core that leads the reference core when the
-  dropped record was the last of the closed interval can end in
-  `reset_req`; its fix does not fit the spare cells of a metal-only change
-  (`signoff/pending`, specification, section 15.3);
-- DR-19 and DR-20 (low), found by reading and by review, with no run of
-  the project's bench; in revision bc a majority core that misses all four
-  cycles of an I/O close is handled by the base rule (DR-20);
-- the respin's setup slack at ss is about 0.2 ns, against 0.7 ns in release
-  1.0's revisions, because the undo of (c) crosses from the decrements to
-  the port gates (`runs/respin_c_eco.rst`);
-- mutant survivors answered by claims or by reasoning, and control 106 of
-  the second draw (`runs/mutant_survivors.rst`);
-- the (b) and (c) scripts join base nets by name, each checked against its
-  driver.
+- the global route overflow of 1,572 (`signoff/pending`);
+- without respin (a), a leading majority core's I/O store is executed again
+  after a minority resync (DR-23, a case of the DR-4 limit, specification
+  section 7.5); revision a removes it;
+- a majority core that lags the reference core is not brought into step by
+  a minority resync, and the next vote finds it (specification, section
+  7.5);
+- mutant survivors answered by claims on internal signals or by reasoning,
+  control 106 of the second draw among them (`runs/mutant_survivors.rst`,
+  section 7);
+- DR-19 with one idle core and two that disagree has no bench run.
 
 ## Layout of the repository
 
@@ -128,17 +122,17 @@ package `rumur`).
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`, about 12 minutes). It runs
+The test command is `make ci` (run by `.ci/run`, about 15 minutes). It runs
 sign-off's lock, design, bench, coverage and mutant checks, the claims run on
-the RTL, the reference model against the bench transcripts, the respin bench
-on its patched copy (with the runs of (a) and (b) on the base RTL and those
-of (c) on the RTL without it, where they must fail) and its transcripts, the
-equivalence proof of the respin's synthesis,
-synthesis with its equivalence proof, the flow through placement with the
-placed-design, floorplan and scan checks (a used spare flop off the chains
-included), the four-state reset check and an
-early sign-off run on the placed layout. Each of the project's own checks is
-also run once on a bad input that it must reject.
+the RTL, the reference model against the bench transcripts, the bench of
+respin (a) on its patched copy (with its runs on the base RTL, where they
+must fail) and its transcripts, the equivalence proof of the respin's
+synthesis and a proof against the wrong RTL that must fail, synthesis with
+its equivalence proof, the flow through placement with the placed-design,
+floorplan and scan checks (a used spare flop off the chains included), the
+four-state reset check and an early sign-off run on the placed layout. Each
+of the project's own checks is also run once on a bad input that it must
+reject.
 
 | Command | Result |
 |---|---|
@@ -146,19 +140,19 @@ also run once on a bad input that it must reject.
 | `make place` | placed database and DEF in `build/vru/place/` |
 | `make eq` | equivalence proof of the netlist against the RTL |
 | `make bench` | sign-off's design and bench checks |
-| `make bench-respin` | the respin bench runs on patched copies of the RTL (changes a and b alone, revisions bc and abc) |
-| `make model` | Murphi model checks, lagging cores included (outside CI, about 5 minutes) |
+| `make bench-respin` | the bench of respin (a) on a patched copy of the RTL |
+| `make bench-release` | the runs of DR-18, DR-19 and DR-20 on the RTL of release 1.1 (base, bc and abc, taken from git), where they must fail, and on this RTL (outside CI) |
+| `make model` | Murphi model checks, lagging and leading cores included (outside CI, about 12 minutes) |
 | `make picture` | PNG of the placed layout |
 | `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
-| `make respin-eco` | the respin revisions bc and abc from the final database, through the step after (b), with their equivalence proofs and timing |
-| `make signoff` | the whole sign-off and the project's own checks on the base, then the respin revisions built, signed off and checked |
+| `make respin-eco` | revision a from the final database, with its equivalence proof and timing |
+| `make signoff` | the whole sign-off and the project's own checks on the base, then revision a built, signed off and checked |
 | `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks on the base |
-| `make respin-signoff` | the whole sign-off of both revisions and their own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
-| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the base and of each revision, with the ECO scripts and patches, in `build/vru/handoff/` |
+| `make respin-signoff` | the whole sign-off of revision a and its own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
+| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the base and of revision a, with the ECO script and patch, in `build/vru/handoff/` |
 
 The threads default to eight (`THREADS`), the count at which the signed-off
-layout was built; the layout repeats exactly at a fixed count, and the (b)
-and (c) scripts join nets by the names that this count gives.
+layout was built; the layout repeats exactly at a fixed count.
 
 `build/` is a working folder and may be a link to a cache folder; every result
 is rebuilt from the committed files.
