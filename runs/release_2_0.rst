@@ -65,7 +65,10 @@ section 7): 27 of 30 and 18 of 20 in the default draw, 26 of 30 and 18 of
 20 with seed 2, every survivor answered by a claim.
 
 Run 41 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on the build
-folder of run 37, for which make rebuilt nothing. It wrote the figures of
+folder of run 37. The bench's run list in design.json, an input of
+synthesis, had changed since run 37, so make rebuilt the base from
+synthesis to GDS first. The rebuilt layout gives the same slack figures as
+run 37's partial runs (setup 0.79458 ns, hold 0.057607 ns). Run 41 wrote the figures of
 both levels to runs/signoff.csv, and gave::
 
     SIGNOFF PASS vru: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
