@@ -173,8 +173,10 @@ clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 ``pclk``, with ``scan_in[8:0]`` and ``scan_out[8:0]`` at 20 ns each way in a
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
 ``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
-``clk`` chains hold 781 or 782 flops and the ``pclk`` chain 71 (run 41).
-Respin (a) takes no spare flop, so its revision keeps the base's chains.
+``clk`` chains hold 809 or 810 flops and the ``pclk`` chain 73, the 226
+spare flops included, so a change that uses a spare flop keeps the chains
+as they are. Respin (a) takes no spare flop, so its revision keeps the
+base's chains.
 Each ``scan_out`` is gated by
 ``scan_en`` and is low in functional use. ``test_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly. Every clock gate is

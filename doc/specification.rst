@@ -1032,7 +1032,12 @@ must lie within 100 um of a spare of each type. Each cluster holds a NAND2,
 a NOR2, an inverter, a mux2, a buffer and a scan flop, the smallest drive of
 each, with their inputs tied low by one tie cell. A cluster is 20.7 um long
 and 56.3 um2. Spare flops are clocked from the ``clk`` tree, and from the
-``pclk`` tree in the APB corner.
+``pclk`` tree in the APB corner. From release 2.0 the clusters are placed
+before the scan chains are stitched, and each spare flop takes ``scan_en``
+at its scan enable, so that it stands on a chain like any other flop. A
+change that uses a spare flop then keeps the chains as they are. In release
+1.x the spare flops stood off the chains, and each respin put the flops that
+it used on a chain by a further script.
 
 The clusters stand on a staggered lattice over every row, on which no point
 lies farther than p/sqrt(3) from a cluster at pitch p. The pitch starts at

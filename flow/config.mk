@@ -85,7 +85,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(FLOW_DIR)/spares.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/placed.tcl
 

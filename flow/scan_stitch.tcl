@@ -2,6 +2,9 @@
 # scan_stitch.tcl : scan chains by location and the scan_en tree
 # ==============================================================================
 
+# Spare clusters come first, so that their flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

@@ -10,9 +10,11 @@ set core  [$block getCoreArea]
 # ------------------------------------------------------------------------------
 # Cluster contents
 # ------------------------------------------------------------------------------
-# Every input is tied low. The logic cells are kept from repair by
-# dont_touch; the flop is left free, because the tree builder refuses a
-# dont_touch sink.
+# Every input is tied low but the flop's scan enable, which joins scan_en,
+# so that the stitch that follows puts the flop on a chain like any other.
+# A change that uses the flop then needs no restitch. The logic cells are
+# kept from repair by dont_touch; the flop is left free, because the tree
+# builder refuses a dont_touch sink.
 set cluster_cells {
   nand   sky130_fd_sc_hd__nand2_1
   nor    sky130_fd_sc_hd__nor2_1
@@ -25,6 +27,7 @@ set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
 set clock_nets [dict create \
   clk  [[$block findBTerm clk] getNet] \
   pclk [[$block findBTerm pclk] getNet]]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -37,7 +40,8 @@ foreach {kind master_name} $cluster_cells {
 set count 0
 proc add_cluster {x y clock} {
   upvar block block db db cluster_cells cluster_cells tie_master tie_master \
-    clock_nets clock_nets count count spare_area spare_area cluster_width cluster_width
+    clock_nets clock_nets count count spare_area spare_area cluster_width cluster_width \
+    scan_enable scan_enable
   set name  "spare_$count"
   set x     [expr {$x - $cluster_width / 2}]
   set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -56,8 +60,11 @@ proc add_cluster {x y clock} {
       if {[$iterm isSpecial] || ![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
         $iterm connect [dict get $clock_nets $clock]
+      } elseif {$pin eq "SCE"} {
+        $iterm connect $scan_enable
       } else {
         $iterm connect $low
       }
