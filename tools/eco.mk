@@ -113,7 +113,11 @@ respin-eco-eq-bad: $(ECO_DIR)/a/vru.v $(STAMPS)/rtl.sha tools/eco_eqcheck.yaml
 	$(call eco_equivalence,$(ECO_DIR)/a/vru.v,.,$(ECO_DIR)/eq_bad)
 	cd $$(realpath $(ECO_DIR)/eq_bad) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; test $$? -eq 1
 
-# The netlist copy without the scan_out port
+# The netlist copy without the scan_out port, and with every scan data input
+# tied low. The job holds scan_en at 0, which every flop's scan enable
+# follows, so no scan data input is read; tied off, the spare flops on the
+# chains, which have no partner in the RTL, reach nothing. A scan enable
+# left high would still load the tied value and show as a difference.
 define ECO_NO_SCAN_OUT
 import re, sys
 text = open(sys.argv[1]).read()
@@ -121,6 +125,9 @@ text, ports = re.subn(r",\s*\n\s*scan_out\);", ");", text, count=1)
 text, outputs = re.subn(r"\n\s*output \[8:0\] scan_out;", "\n wire [8:0] scan_out;", text, count=1)
 if ports != 1 or outputs != 1:
     sys.exit("eco: scan_out not found in " + sys.argv[1])
+text, links = re.subn(r"\.SCD\((?:\\\S+ |[^)]*)\)", ".SCD(1'b0)", text)
+if links == 0:
+    sys.exit("eco: no scan data input found in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 endef
 export ECO_NO_SCAN_OUT

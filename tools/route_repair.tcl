@@ -11,8 +11,11 @@
 #
 # Every net is extracted exactly, because the selective extraction read a
 # net of that column 12% low and left it over its capacitance limit.
+# Sign-off's extraction reads the slew of a few long detoured nets up to a
+# tenth above laypnr's, so the limits are repaired with that margin.
 repair_routed_timing -skip_hold \
-  -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact]
+  -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact] \
+  -design_args [list -slew_margin 10 -cap_margin 10]
 
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]
