@@ -184,11 +184,21 @@ set index 0
 foreach chain $chains {
   set chain [safe_end $chain $first_stage]
 
-  # scan_in through an input buffer
+  # scan_in through an input buffer beside the first flop, and a repeater
+  # halfway from the pin, because a chain can start 2 mm from its pin and a
+  # single wire that long came out over the slew limit at sign-off
   set in_bterm [$block findBTerm "scan_in\[$index\]"]
   set in_net   [$in_bterm getNet]
-  set buffer   [port_buffer $block $port_buffer "scan_in_buffer_$index" [location [lindex $chain 0]]]
-  [$buffer findITerm A] connect $in_net
+  set in_box   [lindex [[lindex [$in_bterm getBPins] 0] getBoxes] 0]
+  lassign [location [lindex $chain 0]] head_x head_y
+  set half_x   [expr {([$in_box xMin] + $head_x) / 2}]
+  set half_y   [expr {([$in_box yMin] + $head_y) / 2}]
+  set repeater [port_buffer $block $buffer_master "scan_in_repeater_$index" [list $half_x $half_y]]
+  [$repeater findITerm A] connect $in_net
+  set half [odb::dbNet_create $block "scan_in_half_$index"]
+  [$repeater findITerm X] connect $half
+  set buffer   [port_buffer $block $port_buffer "scan_in_buffer_$index" [list $head_x $head_y]]
+  [$buffer findITerm A] connect $half
   set link [odb::dbNet_create $block "scan_in_$index"]
   [$buffer findITerm X] connect $link
 
