@@ -148,8 +148,8 @@ ring and grid adds to it, so the chip must budget its share separately.
 
 The SRAM power is taken as 6 mW per macro, 54 mW for the nine, which is an
 estimate because the macros have a typical model only. At the sustained
-workload the block takes 113.5 mW, and its largest drop from the strap
-ends is 0.27% (4.28 mV), in sign-off run 41 of release 2.0. The drops of the
+workload the block takes 113.8 mW, and its largest drop from the strap
+ends is 0.27% (4.29 mV), in sign-off run 43 of release 2.0. The drops of the
 levels add: the block holds its own 3% from its strap ends, so the chip's
 ring and grid up to those strap ends must fit in the chip's total budget less
 the block's 3%, or less the measured 0.27% where the chip takes the measured
@@ -174,7 +174,7 @@ clock. Every flop is on one of nine chains, eight on ``clk`` and one on
 50 ns cycle. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, each from
 ``scan_in`` to ``scan_out`` of its own number. In the signed-off layout the
 ``clk`` chains hold 809 or 810 flops and the ``pclk`` chain 73, the 226
-spare flops included, so a change that uses a spare flop keeps the chains
+spare flops included (run 43), so a change that uses a spare flop keeps the chains
 as they are. Respin (a) takes no spare flop, so its revision keeps the
 base's chains.
 Each ``scan_out`` is gated by
@@ -318,7 +318,7 @@ their own commits. Each is built by checking out its commit and running
   is not brought into step (specification, section 7.5). It can miss the
   records between its newest and the restart point, and the next vote finds
   it once the difference reaches a record.
-* The global router reports an overflow of 1,572 against its adjusted
+* The global router reports an overflow of 1,579 against its adjusted
   capacity, with detailed routing clean. A later metal change near the
   north-west corner of the middle macro row finds the least room.
 * SRAM timing and power rest on a typical-only model.

@@ -40,10 +40,10 @@ Scan shift clock               20 MHz (50 ns) on both clock pins
 Resets                         ``rst_n`` (core domain), ``presetn`` (APB
                                domain), both active low
 Size after synthesis           24,812 standard cells and nine SRAM
-                               macros at D = 256 (release 2.0, run 41)
-Size placed and routed         32,037 logic cells and 1,582 spare cells
+                               macros at D = 256 (release 2.0, run 43)
+Size placed and routed         32,129 logic cells and 1,582 spare cells
                                with their ties, without taps and fill
-                               (run 41, section 1.1)
+                               (run 43, section 1.1)
 =============================  ==========================================
 
 The RTL is partitioned into the units below, listed with a first estimate
@@ -93,9 +93,9 @@ The placed and routed block therefore holds about 31,600 cells besides its
 spares, within 1.2% of the estimate, although synthesis gives only 24,172:
 the repair buffers alone add a quarter to the synthesized count. The nine
 SRAM macros come on top of every figure. Release 2.0 synthesizes to 24,812
-cells, and its final layout holds 32,037 logic cells counted as the spare
+cells, and its final layout holds 32,129 logic cells counted as the spare
 check counts them (31,456 in release 1.1), with the same 226 spare clusters
-(run 41).
+(run 43).
 
 2 Retirement and pipeline
 =========================
@@ -944,7 +944,7 @@ cells. The outline was kept. The floorplan script takes the frozen core width
 from the flow settings and reports the utilization that the measured area
 gives in it, 46.1% against the 46% target. Release 2.0 keeps the outline
 and the floorplan of release 1.x, and its placed layout fills 47.7% of the
-core with cells, taps and macros (run 41).
+core with cells, taps and macros (run 43).
 
 =================================  ==========================
 Quantity                           At RTL freeze
@@ -1007,8 +1007,8 @@ west side of each macro, toward the strip.
 The ``retK_valid``, ``retK_io`` and ``retK_stall`` pins of all three cores,
 nine in all, are placed together at the middle of the west edge. The stall
 control is left to the placer, which puts it beside the voter about 400 um
-north of these pins, where the stall path keeps 2.13 ns of slack (2.155 ns
-in release 2.0, run 41; run 24,
+north of these pins, where the stall path keeps 2.13 ns of slack (1.817 ns
+in release 2.0, run 43; run 24,
 runs/congestion_floorplan.rst). Anchoring it beside the pins drew the
 signatures into the middle band and crowded the routes there. The other
 retire and restore pins of each core, the byte masks included, lie on the
@@ -1118,7 +1118,7 @@ store, decides that close whether or not the store is accepted (section
 vote or recovery. The change adds to both copies of the stall gate the term
 ``retK_valid & retK_io & (count_k /= 0 | pending)`` for each core, 12
 spare gates (3 NOR2, 3 inverters and 6 MUX2) within the 1.0 ns kept on the
-stall path, which leave 2.149 ns of stall slack in revision a (run 41). It
+stall path, which leave 1.806 ns of stall slack in revision a (run 43). It
 takes no spare flop, so the revision stays full scan without a change to
 the chains.
 

@@ -67,6 +67,11 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 40   2.0 mutant draws      mutants       n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
 41   2.0 base, recorded    sign-off      0.795      0         0.058      1,572     0        382,740     release_2_0.rst
 41   2.0 a, recorded       sign-off      0.802      0         0.058      n/a       0        382,743     release_2_0.rst
+42   d9c040d, base         sign-off      0.795      0         0.058      1,572     0        382,740     release_2_0.rst
+42   d9c040d, a            sign-off      0.802      0         0.058      n/a       0        382,743     release_2_0.rst
+43   spare flops, chains   GDS (9)       0.202      0         0.073      1,579     not run  not read    release_2_0.rst
+43   base, recorded        partial (11)  0.510      0         0.017      1,579     not run  384,510     release_2_0.rst
+43   a, recorded           partial (11)  0.512      0         0.017      n/a       not run  384,510     release_2_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -98,3 +103,6 @@ global router's of the same run.
 
 (10) Two partial runs: the layout, logic and timing checks, then power, IR
 drop, DRC and LVS.
+
+(11) Every check but coverage, mutants, gate-level simulation, DRC and LVS,
+with ``--record``.

@@ -93,28 +93,84 @@ design.json lists the bench runs and is an input of synthesis, the last
 step of run 41 (the stall slack of revision a) built revision a again from
 its patched RTL, with the same 12 spare gates.
 
-3 Figures
+3 Spare flops on the chains
+===========================
+
+Run 41's layout kept the spare flops off the scan chains, as release 1.x
+did, where each respin put the flops that it used on a chain by a further
+script. From commit be77d38 the spare clusters are placed before the stitch
+and each spare flop takes scan_en at its scan enable, so that the stitch
+puts it on a chain like any other flop (226 more flops, 6,548 on 9 chains).
+The chain and floorplan checks' bad cases now take a spare flop off its
+chain and off the scan_en tree, and both checks reject them. Revision a's
+equivalence copy ties every scan data input low, since the job holds
+scan_en at 0; without that the spare flops, which have no partner in the
+RTL, left the proof without an answer (exit 2). Revision a against the base
+RTL still ends in a difference (exit 1).
+
+The first layout with the spare flops on the chains failed two sign-off
+items, each on one pin. A macro clock pin had been hung on a leaf that
+clocked a lone spare flop, whose buf_2 driver then gave it a clock slew of
+197.5 ps at tt (at most 150). The post-tree step now sizes a leaf driver
+that takes a macro pin up to clkbuf_8 at least; leaving such leaves out
+instead moved two macro pins to leaves 262 and 566 um away, so that was not
+kept. The input of the antenna buffer on scan_in[1] then read 1.6 ns of slew
+at ss (at most 1.5): its net ran 1,500 um through the crowded west strip,
+and the flow's own extraction had read it under the repair's margin. Each
+scan input now gets a repeater halfway between its pin and its chain's
+first flop, and the repair after routing works with a tenth of margin on
+slew and capacitance. Run 43 is that layout::
+
+    global route   overflow 8 / 5 / 1579, tightest (303.6, 1393.8) (331.2, 1421.4) um: 120%
+    6_final        setup_wns_ns 0.202, hold_wns_ns 0.073 (the flow's own figures)
+    clocks, slack, electrical, parasitics, corners: PASS (sign-off, setup 0.510 ns, hold 0.017 ns)
+    SCAN PASS: 9 chains, 4115 shift cycles
+    check_floorplan: PASS   (chains of 809 to 810 flops and 73 on pclk, 6641 scan enables)
+    SPARES PASS   (3.31% of cell area, farthest spare 94.9 um)
+    STALL PASS: worst stall slack 1.817 ns (base), 1.806 ns (revision a), margin 1.0 ns
+
+Revision a was built again on it, with the same 12 spare gates, proved equal
+to its patched RTL (exit 0), and its frozen table written again (38 nets).
+Two partial sign-off runs with ``--record``, one a level, ran every check but
+coverage, mutants, gate-level simulation, DRC and LVS, and passed::
+
+    SIGNOFF PARTIAL vru (not signed off): 24 passed; not applicable: frozen, record; not run: coverage, mutants, gatesim, drc, lvs, rebuilt, levels, faults
+    SIGNOFF PARTIAL vru_respin-a (not signed off): 25 passed; not applicable: record; not run: coverage, mutants, gatesim, drc, lvs, rebuilt, levels, faults
+
+They wrote the rows of both levels in runs/signoff.csv. Setup at ss fell
+from 0.795 to 0.510 ns and hold at ff from 0.058 to 0.017 ns against run
+41, both still met with the uncertainties.
+
+Run 42 was ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
+clone of commit d9c040d, the inputs of run 41, while run 43 was prepared.
+It gave SIGNOFF PASS with the release bars for the base (30 passed) and for
+revision a (31 passed), and every own check passed. That commit keeps the
+spare flops off the chains, so it is not the release.
+
+4 Figures
 =========
 
 The following table gives the main figures of each level, as
-runs/signoff.csv records them after run 41.
+runs/signoff.csv records them.
 
-==============================  ===========  ===========  ===========
-Figure                          1.1 base     2.0 base     2.0 a
-==============================  ===========  ===========  ===========
-setup slack, func, ss (ns)      0.971        0.795        0.802
-setup slack, shift, ss (ns)     2.583        2.852        2.845
-hold slack, ff (ns)             0.096        0.058        0.058
-stall slack, own check (ns)     2.134        2.155        2.149
-synthesized cells               24,172       24,812       24,839
-cell area (um2)                 381,906      382,740      382,740
-wire length (mm)                2.928        2.902        2.904
-power (mW, estimate)            113.8        113.5        113.1
-static IR drop (%)              0.27         0.27         0.27
-scan flops on chains            6,312        6,322        6,322
-==============================  ===========  ===========  ===========
+==============================  ===========  ===========  ===========  ===========
+Figure                          1.1 base     2.0 base,    2.0 base,    2.0 a,
+                                             run 41       run 43       run 43
+==============================  ===========  ===========  ===========  ===========
+setup slack, func, ss (ns)      0.971        0.795        0.510        0.512
+setup slack, shift, ss (ns)     2.583        2.852        2.823        2.813
+hold slack, ff (ns)             0.096        0.058        0.017        0.017
+stall slack, own check (ns)     2.134        2.155        1.817        1.806
+synthesized cells               24,172       24,812       24,812       24,839
+cell area (um2)                 381,906      382,740      384,510      384,510
+wire length (mm)                2.928        2.902        2.997        2.998
+power (mW, estimate)            113.8        113.5        113.8        113.4
+static IR drop (%)              0.27         0.27         0.27         0.27
+scan flops on chains            6,312        6,322        6,548        6,548
+==============================  ===========  ===========  ===========  ===========
 
-4 Not done
+5 Not done
+
 ==========
 
 - The global route overflow of the base stays open (signoff/pending).
@@ -125,5 +181,7 @@ scan flops on chains            6,312        6,322        6,322
 - DR-19 with one idle core and two that disagree has no bench run.
 - The mutant survivors are answered by claims and reasoning, not by runs
   that the ports show; control 106 of the earlier draws is among them.
+- Hold at ff keeps 17 ps beyond the 50 ps uncertainty, and setup at ss
+  about 0.5 ns, less than before the spare flops joined the chains.
 - SRAM timing and power rest on the macros' typical-only model, so slack,
   power and drop are estimates.

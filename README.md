@@ -23,12 +23,18 @@ compare uses every bit, and a core that idled through an interval no longer
 votes its stale start PC. Respin (a), which awaits the customer's approval
 of I/O handling, stays a metal-only change of the 2.0 base (revision a).
 
+From release 2.0 the spare flops stand on the scan chains of the base, so a
+change that uses one keeps the chains as they are.
+
 The release commit is the one that `runs/release_2_0.rst` names, at which
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran on a clean checkout with
-`build/` empty (run 42). Run 41, the same command with `--record` on the
-same build inputs, gave **SIGNOFF PASS** for the base (29 passed) and for
-revision a, and every own check passed; its figures are those of
-`runs/signoff.csv` and of the table below.
+`build/` empty (run 44); the record gives its verdict. On the same layout,
+run 43 ran every sign-off check of both levels but coverage, mutants,
+gate-level simulation, DRC and LVS, with `--record`, and all passed, as did
+every own check; its figures are those of `runs/signoff.csv` and of the table
+below. Run 41, a whole `make signoff` on the layout before the spare flops
+joined the chains, gave **SIGNOFF PASS** for both levels
+(`runs/release_2_0.rst`).
 
 Releases, by commit:
 
@@ -44,44 +50,44 @@ An earlier release is built from its own commit: `git checkout a641961`
 scripts and sign-off configuration are those of that commit.
 
 The block is not signed off in full. One row stays open in
-`signoff/pending`: the global router reports an overflow of 1,572 against
-its adjusted capacity in run 37, the first 2.0 layout, where the flow's rule
+`signoff/pending`: the global router reports an overflow of 1,579 against
+its adjusted capacity in run 43, the 2.0 layout, where the flow's rule
 is none before detailed routing; detailed routing ends with no violation
 (`runs/congestion_floorplan.rst`).
 
 The table gives each target of the specification against the measured
-figures of the 2.0 base and of revision a, from run 41 unless the row names
+figures of the 2.0 base and of revision a, from run 43 unless the row names
 another run.
 
 | Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 41 |
-| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 41 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 41 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 41 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.795 ns func, +2.852 ns shift | +0.802 ns func, +2.845 ns shift | sign-off, run 41 |
-| Hold, ff and all corners, 50 ps | no violation | +0.058 ns (ff) | +0.058 ns (ff) | sign-off, run 41 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.151 ns | met, stall output +2.146 ns | sign-off (sdc, slack), run 41 |
-| Stall slack kept for the respin | 1.0 ns | 2.155 ns | 2.149 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 41 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.7% placed | unchanged | floorplan check, run 41 |
-| Size | about 32,000 cells (estimate) | 24,812 synthesized; 32,037 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 41 |
-| Static IR drop | at most 3% per rail | 0.27% (4.28 mV), SRAM at 6 mW each | 0.27% (4.27 mV) | sign-off, run 41 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.33%, worst 92.7 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 41 |
-| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 41 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,322 flops | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 41 |
-| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 41 |
-| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, sign-off, run 41 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 41 |
-| DRC and LVS | clean | 0 markers; 0 opens, 0 shorts | 0 markers; 0 opens, 0 shorts | sign-off, run 41 |
-| Global route overflow | none before detailed routing (flow rule) | 1,572, open in `signoff/pending` | routes of the base | run 37 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), own checks pass | SIGNOFF PASS (30 passed), own checks pass | `make signoff SIGNOFF_ARGS=--record`, run 41; with the release bars, run 42 |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 43 |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 43 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 43 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 43 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.510 ns func, +2.823 ns shift | +0.512 ns func, +2.813 ns shift | sign-off, run 43 |
+| Hold, ff and all corners, 50 ps | no violation | +0.017 ns (ff) | +0.017 ns (ff) | sign-off, run 43 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.816 ns | met, stall output +1.808 ns | sign-off (sdc, slack), run 43 |
+| Stall slack kept for the respin | 1.0 ns | 1.817 ns | 1.806 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 43 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.7% placed | unchanged | floorplan check, run 43 |
+| Size | about 32,000 cells (estimate) | 24,812 synthesized; 32,129 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 43 |
+| Static IR drop | at most 3% per rail | 0.27% (4.29 mV), SRAM at 6 mW each | 0.27% (4.29 mV) | sign-off, run 43 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.31%, worst 94.9 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 43 |
+| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 43 |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,548 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 43 |
+| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 43 |
+| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, sign-off, run 43 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 43 |
+| DRC and LVS | clean | given by run 44 in `runs/release_2_0.rst`; 0 markers, 0 opens and 0 shorts in run 41, on the layout before the spare flops joined the chains | as the base | sign-off, runs 41 and 44 |
+| Global route overflow | none before detailed routing (flow rule) | 1,579, open in `signoff/pending` | routes of the base | run 43 |
+| Sign-off | SIGNOFF PASS | every check run passes, own checks pass | every check run passes, own checks pass | partial sign-off with `--record`, run 43; whole sign-off with the release bars, run 44 (`runs/release_2_0.rst`) |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open at release 2.0:
 
-- the global route overflow of 1,572 (`signoff/pending`);
+- the global route overflow of 1,579 (`signoff/pending`);
 - without respin (a), a leading majority core's I/O store is executed again
   after a minority resync (DR-23, a case of the DR-4 limit, specification
   section 7.5); revision a removes it;
@@ -91,7 +97,10 @@ What stays open at release 2.0:
 - mutant survivors answered by claims on internal signals or by reasoning,
   control 106 of the second draw among them (`runs/mutant_survivors.rst`,
   section 7);
-- DR-19 with one idle core and two that disagree has no bench run.
+- DR-19 with one idle core and two that disagree has no bench run;
+- hold at the fast corner keeps 17 ps beyond the 50 ps uncertainty, and setup
+  at ss about 0.5 ns, against 0.096 and 0.795 ns before the spare flops
+  joined the chains (run 41).
 
 ## Layout of the repository
 
