@@ -72,6 +72,8 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 43   spare flops, chains   GDS (9)       0.202      0         0.073      1,579     not run  not read    release_2_0.rst
 43   base, recorded        partial (11)  0.510      0         0.017      1,579     not run  384,510     release_2_0.rst
 43   a, recorded           partial (11)  0.512      0         0.017      n/a       not run  384,510     release_2_0.rst
+44   release 2.0, base     sign-off      0.510      0         0.017      1,579     0        384,510     release_2_0.rst
+44   release 2.0, a        sign-off      0.512      0         0.017      n/a       0        384,510     release_2_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

@@ -147,7 +147,46 @@ It gave SIGNOFF PASS with the release bars for the base (30 passed) and for
 revision a (31 passed), and every own check passed. That commit keeps the
 spare flops off the chains, so it is not the release.
 
-4 Figures
+4 Release run
+=============
+
+Run 44 is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
+clone of commit 4dcecda, with ``build/`` empty. Its final DEFs of the base
+and of revision a equal those of run 43 byte for byte. The base gave::
+
+    SIGNOFF PASS vru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS: 9 chains, 4115 shift cycles; SPARES PASS; XPROP PASS; check_floorplan: PASS
+    STALL PASS: worst stall slack 1.817 ns at the slow corner, margin 1.0 ns
+
+with 27 of 30 and 18 of 20 mutants caught and the record check passing.
+Revision a's first sign-off then stopped on a full disk ("No space left on
+device") after 13 checks had passed, because the build folders of earlier
+runs filled the machine, and the session's shell that ran the command was
+restarted while the revision's own checks ran, which ended the run. Those
+folders were removed. On the same build folder, for which make rebuilt
+nothing, ``make respin-signoff respin-stall-slack SIGNOFF_ARGS=--release``
+then ran the revision's whole sign-off again (25 min)::
+
+    SIGNOFF PASS vru_respin-a: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own-check step failed once, on the netlist of revision a's chain check,
+which the ended run had left cut short ("module vru not found"). With that
+folder removed, ``make respin-own-checks respin-stall-slack`` passed::
+
+    SCAN PASS: 9 chains, 4115 shift cycles; SPARES PASS; XPROP PASS; check_floorplan: PASS
+    GATES PASS   (12 spare gates, 0 cells added, removed or moved)
+    XOR PASS: 28 layers at li1 and below equal
+    STALL PASS: worst stall slack 1.806 ns at the slow corner, margin 1.0 ns
+
+A local CI run on a clean clone of commit 4dcecda passed all 23 steps in
+14 min 52 s. ``make handoff`` on run 44's build wrote ``base``,
+``respin_a`` and ``eco`` under ``build/vru/handoff``: GDS, LEF, Liberty at
+ss, tt and ff, netlist, SPEF per corner, SDC per mode, spare map and scan
+chain order of each level, with the ECO script and patch.
+
+Release 2.0 is commit 4dcecda.
+
+5 Figures
 =========
 
 The following table gives the main figures of each level, as
@@ -169,7 +208,7 @@ static IR drop (%)              0.27         0.27         0.27         0.27
 scan flops on chains            6,312        6,322        6,548        6,548
 ==============================  ===========  ===========  ===========  ===========
 
-5 Not done
+6 Not done
 
 ==========
 
