@@ -3,8 +3,15 @@
 // Triple-core checkpoint voter and resync unit
 // ----------------------------------------------------------------------------
 
+// Log depth
+// The base design keeps 256 entries; a derivative sets VRU_LOG_DEPTH in its
+// own design file.
+`ifndef VRU_LOG_DEPTH
+`define VRU_LOG_DEPTH 256
+`endif
+
 module vru #(
-  parameter int LOG_DEPTH = 256
+  parameter int LOG_DEPTH = `VRU_LOG_DEPTH
 ) (
   // Clocks and resets
   input  logic        clk,

@@ -4,7 +4,8 @@
 // ----------------------------------------------------------------------------
 
 module vru_apb_regs #(
-  parameter int LOG_DEPTH = 256
+  parameter int LOG_DEPTH   = 256,
+  parameter int OCCUPANCY_W = $clog2(LOG_DEPTH) + 1
 ) (
   input  logic        pclk,
   input  logic        presetn,
@@ -34,14 +35,15 @@ module vru_apb_regs #(
   input  logic        ev_reset_req,
   input  logic        ev_abort,
   input  logic [15:0] last_recovery_cycles,
-  input  logic [8:0]  occupancy0,
-  input  logic [8:0]  occupancy1,
-  input  logic [8:0]  occupancy2,
+  input  logic [OCCUPANCY_W-1:0] occupancy0,
+  input  logic [OCCUPANCY_W-1:0] occupancy1,
+  input  logic [OCCUPANCY_W-1:0] occupancy2,
   output logic [15:0] interval_length,
   output logic        irq
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5652_0200;
+  // The low byte of the ID tells a 512-entry log (0x01) from the base (0x00).
+  localparam logic [31:0] ID_VALUE     = (LOG_DEPTH > 256) ? 32'h5652_0201 : 32'h5652_0200;
   localparam logic [15:0] INTERVAL_MIN = 16'd16;
   localparam logic [15:0] INTERVAL_MAX = 16'(LOG_DEPTH / 2);
   localparam logic [9:0]  LAST_WORD    = 10'd10;
@@ -405,7 +407,7 @@ module vru_apb_regs #(
     st_vote_pending
   };
 
-  assign occupancy = {3'd0, occupancy2, 1'b0, occupancy1, 1'b0, occupancy0};
+  assign occupancy = {2'd0, 10'(occupancy2), 10'(occupancy1), 10'(occupancy0)};
 
   always_comb begin
     case (held_address)
