@@ -5,14 +5,14 @@
 POPPY          ?= poppy
 XPROP_DIR      := $(BUILD)/checks/xprop
 XPROP_BAD_DIR  := $(BUILD)/checks/xprop_bad
-XPROP_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XPROP_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 XPROP_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # $(1): folder of the run, $(2): prefix of the RTL paths
 define xprop_files
 	mkdir -p $(1)
 	printf '%s\n' $(addprefix $(2),$(XPROP_RTL)) $(sort $(wildcard sim/sky130_sram_*.v)) \
-	    -DFUNCTIONAL '-DUNIT_DELAY=#1' -v $(XPROP_MODELS)/primitives.v -v $(XPROP_MODELS)/sky130_fd_sc_hd.v \
+	    -DFUNCTIONAL '-DUNIT_DELAY=#1' -DVRU_LOG_DEPTH=$(LOG_DEPTH) -v $(XPROP_MODELS)/primitives.v -v $(XPROP_MODELS)/sky130_fd_sc_hd.v \
 	    tb/xprop_tb.sv > $(1)/files.f
 endef
 

@@ -7,7 +7,9 @@ LOG_DEPTH ?= 256
 BUILD     ?= build/vru
 STAMPS    ?= $(BUILD)/stamps
 
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC  ?= constraints/vru_func.sdc
 
 GATESYN ?= gatesyn
@@ -42,7 +44,7 @@ ORFS_RESULT := $(ORFS_HOME)/results/sky130hd/vru/base
 PLACE_DEF   := $(BUILD)/place/vru.def
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
            WORK_HOME=$(CURDIR)/$(ORFS_HOME) \
            OPENROAD_EXE=$(LAYPNR) \
            SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NET) \

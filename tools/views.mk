@@ -2,7 +2,7 @@
 # views.mk : laypnr from clock tree to GDS, and hand-off views
 # ==============================================================================
 
-BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
+BACKEND_CONFIG ?= $(CURDIR)/$(FLOW_CONFIG)
 STAGE_FLOW      = $(ORFS) DESIGN_CONFIG=$(BACKEND_CONFIG)
 ORFS_REPORTS   := $(ORFS_HOME)/reports/sky130hd/vru/base
 STREAM_LYT     := $(CURDIR)/$(ORFS_HOME)/objects/sky130hd_stream.lyt
@@ -61,7 +61,7 @@ $(FINAL_DEF): $(ROUTE_DEF)
 # The views' constraints drop the driving cells, which would otherwise be
 # counted into every arc of the model.
 VIEW_CELL_LIBS := $(LIB_DIR)/sky130_fd_sc_hd/lib
-VIEW_MACRO_LIB  = $(or $(MACRO_VIEWS),build/macros)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+VIEW_MACRO_LIB  = $(or $(MACRO_VIEWS),build/macros)/$(SRAM_NAME).lib
 VIEW_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 VIEW_LIB_ss := $(VIEW_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
