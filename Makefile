@@ -8,11 +8,32 @@ SHELL     := /bin/bash
 # The layout repeats exactly at a fixed thread count; the signed-off layout
 # and the respin scripts' net names come from eight.
 THREADS   ?= 8
-LOG_DEPTH ?= 256
-BUILD     ?= build/vru
-STAMPS    ?= $(BUILD)/stamps
 PYTHON    ?= python3
 OPENROAD  ?= openroad
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+# LEVEL=vru is the base design with a 256-entry log; LEVEL=vru512 is the
+# derivative with a 512-entry log, its own design file, flow settings and
+# sign-off configuration, built in a folder of its own.
+LEVEL ?= vru
+ifeq ($(LEVEL),vru)
+LOG_DEPTH   ?= 256
+DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+export SRAM_NAME ?= sky130_sram_1kbyte_1rw1r_32x256_8
+else ifeq ($(LEVEL),vru512)
+LOG_DEPTH   ?= 512
+DESIGN_JSON ?= designs/vru512.json
+FLOW_CONFIG ?= flow/config_vru512.mk
+export SRAM_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
+else
+$(error LEVEL is vru or vru512, not $(LEVEL))
+endif
+export FLOW_CONFIG
+BUILD     ?= build/$(LEVEL)
+STAMPS    ?= $(BUILD)/stamps
 
 .PHONY: all FORCE
 all: place
@@ -29,9 +50,9 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
-$(eval $(call stamp_rule,rtl,$(sort $(wildcard rtl/*.sv)) design.json))
+$(eval $(call stamp_rule,rtl,$(sort $(wildcard rtl/*.sv)) $(DESIGN_JSON)))
 $(eval $(call stamp_rule,sdc,$(sort $(wildcard constraints/*.sdc))))
-PLACE_SCRIPTS := config.mk floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_replace.tcl scan_stitch.tcl \
+PLACE_SCRIPTS := $(sort config.mk $(notdir $(FLOW_CONFIG))) floorplan.tcl tapcell.tcl pdn.tcl pdn_done.tcl scan_replace.tcl scan_stitch.tcl \
                  spares.tcl tie_padding.tcl placed.tcl vru_flow.sdc
 
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
@@ -68,19 +89,19 @@ $(PLACE_DEF): $(MACRO_VIEWS)/.views
 # ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/vru.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 .PHONY: bench mutants early check-placed check-placed-bad check-floorplan check-floorplan-bad
 .PHONY: check-trace model picture
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench_$(LEVEL)
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants_$(LEVEL)
 
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early_$(LEVEL)
 
 check-placed: $(PLACE_DEF)
 	for sdc in constraints/vru_func.sdc constraints/vru_shift.sdc; do \
@@ -92,14 +113,14 @@ check-placed-bad: $(PLACE_DEF)
 	    $(OPENROAD) -no_init -exit scripts/check_placed.tcl
 
 check-floorplan: $(PLACE_DEF)
-	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACE_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(PLACE_DEF)
 	mkdir -p $(BUILD)/checks/floorplan_bad
 	for case in floorplan_macro_rotated floorplan_pin_moved floorplan_spare_used; do \
 	    sed -f tests/cases/$$case.sed $(PLACE_DEF) > $(BUILD)/checks/floorplan_bad/$$case.def; \
 	    if cmp -s $(PLACE_DEF) $(BUILD)/checks/floorplan_bad/$$case.def; then echo "$$case matches nothing"; exit 0; fi; \
-	    if CHECK_DEF=$(BUILD)/checks/floorplan_bad/$$case.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; \
+	    if CHECK_DEF=$(BUILD)/checks/floorplan_bad/$$case.def CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; \
 	    then echo "$$case passed"; exit 0; fi; \
 	done; exit 1
 
@@ -120,14 +141,21 @@ picture: $(PLACE_DEF)
 # scan shift through every chain, the unknown-after-reset simulation, the
 # spare distance and the floorplan targets. The respin revision follows,
 # built from the final database, proved, signed off and checked.
-.PHONY: signoff own-checks handoff
+.PHONY: signoff signoff-level own-checks handoff
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_DEF) views
+# Both levels, the base and then the derivative, each with its revision
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/vru || status=1; \
+	$(MAKE) signoff-level LEVEL=vru || status=1; \
+	$(MAKE) signoff-level LEVEL=vru512 || status=1; \
+	exit $$status
+
+signoff-level: $(FINAL_DEF) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) respin-eco || status=1; \
 	$(MAKE) respin-signoff || status=1; \
@@ -139,7 +167,7 @@ own-checks: $(FINAL_DEF) views
 	$(MAKE) scan-chains scan-shift LAYOUT_DEF=$(FINAL_DEF) SCAN_DIR=$(BUILD)/checks/scan_final || status=1; \
 	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) xprop || status=1; \
-	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) stall-slack || status=1; \
 	exit $$status
 
@@ -159,8 +187,8 @@ FEED_POINTS := $(ORFS_RESULT)/feed_points.toml
 
 .PHONY: power-sources
 power-sources: $(PLACE_DEF)
-	{ sed -n '1,/^$$/p' signoff/vru_power.toml; echo "[power]"; cat $(FEED_POINTS); } > $(BUILD)/vru_power.toml
-	mv $(BUILD)/vru_power.toml signoff/vru_power.toml
+	{ sed -n '1,/^$$/p' signoff/$(LEVEL)_power.toml; echo "[power]"; cat $(FEED_POINTS); } > $(BUILD)/power.toml
+	mv $(BUILD)/power.toml signoff/$(LEVEL)_power.toml
 
 # Hand-off views, the spare-cell map and the constraints of each mode, for
 # the base and for each respin revision, with the ECO scripts and patches
@@ -205,8 +233,17 @@ handoff: views respin-views
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: ci
-ci:
-	bash scripts/ci_checks.sh
+# The base's and the derivative's steps run side by side, each with its own
+# log; the macro views that both read are made first.
+ci: $(MACRO_VIEWS)/.views
+	mkdir -p build/ci
+	status=0; \
+	bash scripts/ci_checks.sh vru > build/ci/vru.out 2>&1 & base=$$!; \
+	bash scripts/ci_checks.sh vru512 > build/ci/vru512.out 2>&1 & derivative=$$!; \
+	wait $$base || status=1; \
+	wait $$derivative || status=1; \
+	cat build/ci/vru.out build/ci/vru512.out; \
+	exit $$status
 
 .PHONY: clean
 clean:

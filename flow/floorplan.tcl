@@ -91,25 +91,52 @@ set core_util [expr {($std_area + $macro_area * (1.0 - $tap_share)) / ($core_w *
 utl::info FLW 14 [format "Utilization %.1f%% of the core, target %.1f%%." [expr {100.0 * $core_util}] [expr {100.0 * $target}]]
 
 # ------------------------------------------------------------------------------
-# Macro row fit
+# Macro arrangement
 # ------------------------------------------------------------------------------
-# Each lane's three macros stand in one row, flush with the east core edge,
-# and the lane's logic strip takes the rest of the width.
+# Where a row of three macros and the narrowest strip fit the core width,
+# each lane's three macros stand in one row, flush with the east core edge,
+# and the lane's logic strip takes the rest of the width. Wider macros stand
+# in two columns flush with the east edge, two rows to a lane: a row of two,
+# and below it one macro in the east column beside a slot for the lane's log
+# registers.
 set strip_min $::env(FLOORPLAN_STRIP_MIN_UM)
 set gap_max   $::env(FLOORPLAN_GAP_MAX_UM)
 set gap_min   $::env(FLOORPLAN_GAP_MIN_UM)
 
-set gap [expr {min($gap_max, ($core_w - 3 * $macro_w - $strip_min) / 2.0)}]
-set gap [snap_down $gap $site_w]
-if {$gap < $gap_min} {
-  utl::error FLW 3 [format "Macro row of %.2f um and %.0f um strip exceed the core width of %.2f um." \
-    [expr {3 * $macro_w + 2 * $gap_min}] $strip_min $core_w]
+if {3 * $macro_w + 2 * $gap_min + $strip_min <= $core_w} {
+  set columns 3
+} else {
+  set columns 2
 }
-set strip [expr {$core_w - 3 * $macro_w - 2 * $gap}]
 
-set channel_h [expr {($core_h - 3 * $macro_h) / 4.0}]
-if {$channel_h < 100.0} {
-  utl::error FLW 4 [format "Channels of %.1f um between macro rows are too narrow." $channel_h]
+if {$columns == 3} {
+  set gap [expr {min($gap_max, ($core_w - 3 * $macro_w - $strip_min) / 2.0)}]
+  set gap [snap_down $gap $site_w]
+  if {$gap < $gap_min} {
+    utl::error FLW 3 [format "Macro row of %.2f um and %.0f um strip exceed the core width of %.2f um." \
+      [expr {3 * $macro_w + 2 * $gap_min}] $strip_min $core_w]
+  }
+  set strip [expr {$core_w - 3 * $macro_w - 2 * $gap}]
+
+  set channel_h [expr {($core_h - 3 * $macro_h) / 4.0}]
+  if {$channel_h < 100.0} {
+    utl::error FLW 4 [format "Channels of %.1f um between macro rows are too narrow." $channel_h]
+  }
+} else {
+  # Every row has pins on both long edges, so six rows need seven channels.
+  # The top and bottom ones take pins from one side only.
+  set gap   [snap_down $gap_max $site_w]
+  set strip [expr {$core_w - 2 * $macro_w - $gap}]
+  if {$strip < $strip_min} {
+    utl::error FLW 6 [format "Two macro columns of %.2f um leave a strip of %.2f um, under %.0f um." \
+      [expr {2 * $macro_w + $gap}] $strip $strip_min]
+  }
+  set edge_channel $::env(FLOORPLAN_EDGE_CHANNEL_UM)
+  set channel_h    [expr {($core_h - 6 * $macro_h - 2 * $edge_channel) / 5.0}]
+  if {$channel_h < $::env(FLOORPLAN_CHANNEL_MIN_UM)} {
+    utl::error FLW 7 [format "Six macro rows leave inner channels of %.1f um, under %.1f um." \
+      $channel_h $::env(FLOORPLAN_CHANNEL_MIN_UM)]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -143,7 +170,12 @@ if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
 
 utl::info FLW 10 [format "Cells %.0f um2 (scan %+.0f), macros %.0f um2." $cell_area $scan_extra $macro_area]
 utl::info FLW 11 [format "Core %.2f x %.2f um, die %.2f x %.2f um." $core_w $core_h $die_x1 $die_y1]
-utl::info FLW 12 [format "West strip %.2f um, macro gaps %.2f um, channels %.1f um." $strip $gap $channel_h]
+if {$columns == 3} {
+  utl::info FLW 12 [format "West strip %.2f um, macro gaps %.2f um, channels %.1f um." $strip $gap $channel_h]
+} else {
+  utl::info FLW 15 [format "West strip %.2f um, column gap %.2f um, channels %.1f um inside and %.1f um at the edges." \
+    $strip $gap $channel_h $edge_channel]
+}
 
 # ------------------------------------------------------------------------------
 # Macro rows
@@ -168,59 +200,123 @@ proc macro_bottom {nominal core_y0 row_h macro_h} {
   utl::error FLW 5 "No macro row position near $nominal um meets the 6.9 um rule."
 }
 
-set row_bottom [dict create]
-dict set row_bottom 2 [macro_bottom [expr {$core_y0 + $channel_h}] $core_y0 $row_h $macro_h]
-dict set row_bottom 1 [macro_bottom [expr {$core_y0 + 2 * $channel_h + $macro_h}] $core_y0 $row_h $macro_h]
-dict set row_bottom 0 [macro_bottom [expr {$core_y0 + 3 * $channel_h + 2 * $macro_h}] $core_y0 $row_h $macro_h]
-set row_orient [dict create]
-foreach lane {0 1 2} orient $::env(FLOORPLAN_ROW_ORIENTS) {
-  dict set row_orient $lane $orient
-}
-
-foreach lane {0 1 2} {
-  set y [dict get $row_bottom $lane]
-  set x [expr {$core_x1 - 3 * $macro_w - 2 * $gap}]
-  foreach name [lindex $lanes $lane] {
-    place_macro -macro_name $name -location [list $x $y] \
-      -orientation [dict get $row_orient $lane] -exact
-    [$block findInst $name] setPlacementStatus LOCKED
-    set x [expr {$x + $macro_w + $gap}]
+if {$columns == 3} {
+  set row_bottom [dict create]
+  dict set row_bottom 2 [macro_bottom [expr {$core_y0 + $channel_h}] $core_y0 $row_h $macro_h]
+  dict set row_bottom 1 [macro_bottom [expr {$core_y0 + 2 * $channel_h + $macro_h}] $core_y0 $row_h $macro_h]
+  dict set row_bottom 0 [macro_bottom [expr {$core_y0 + 3 * $channel_h + 2 * $macro_h}] $core_y0 $row_h $macro_h]
+  set row_orient [dict create]
+  foreach lane {0 1 2} orient $::env(FLOORPLAN_ROW_ORIENTS) {
+    dict set row_orient $lane $orient
   }
-}
 
-# ------------------------------------------------------------------------------
-# Keep-outs
-# ------------------------------------------------------------------------------
-# Soft blockages fill each gap between macros and reach into the channels
-# above and below, because routes fan out of a gap there and the placer would
-# otherwise crowd the gap's mouths.
-set mouth 20.0
-foreach lane {0 1 2} {
-  set y0 [expr {[dict get $row_bottom $lane] - $mouth}]
-  set y1 [expr {[dict get $row_bottom $lane] + $macro_h + $mouth}]
-  foreach gap_index {1 2} {
-    set gx0 [expr {$core_x1 - (3 - $gap_index) * ($macro_w + $gap)}]
-    set gx1 [expr {$gx0 + $gap}]
+  foreach lane {0 1 2} {
+    set y [dict get $row_bottom $lane]
+    set x [expr {$core_x1 - 3 * $macro_w - 2 * $gap}]
+    foreach name [lindex $lanes $lane] {
+      place_macro -macro_name $name -location [list $x $y] \
+        -orientation [dict get $row_orient $lane] -exact
+      [$block findInst $name] setPlacementStatus LOCKED
+      set x [expr {$x + $macro_w + $gap}]
+    }
+  }
+
+  # Keep-outs
+  # Soft blockages fill each gap between macros and reach into the channels
+  # above and below, because routes fan out of a gap there and the placer would
+  # otherwise crowd the gap's mouths.
+  set mouth 20.0
+  foreach lane {0 1 2} {
+    set y0 [expr {[dict get $row_bottom $lane] - $mouth}]
+    set y1 [expr {[dict get $row_bottom $lane] + $macro_h + $mouth}]
+    foreach gap_index {1 2} {
+      set gx0 [expr {$core_x1 - (3 - $gap_index) * ($macro_w + $gap)}]
+      set gx1 [expr {$gx0 + $gap}]
+      set blockage [odb::dbBlockage_create $block \
+        [expr {round($gx0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($gx1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      $blockage setSoft
+    }
+  }
+
+  # Band edges lie in the middle of the channels between the rows.
+  set band_top [dict create \
+    0 $core_y1 \
+    1 [expr {([dict get $row_bottom 1] + $macro_h + [dict get $row_bottom 0]) / 2.0}] \
+    2 [expr {([dict get $row_bottom 2] + $macro_h + [dict get $row_bottom 1]) / 2.0}]]
+  set band_bottom [dict create \
+    0 [dict get $band_top 1] \
+    1 [dict get $band_top 2] \
+    2 $core_y0]
+} else {
+  # North to south, each lane: row a (R0) with the west and east columns,
+  # its write channel, row b (MX) with the east column and the slot. The
+  # write pins of both rows face the channel between them, and the read pins
+  # face the channels shared with the neighbouring lanes.
+  set row_orients $::env(FLOORPLAN_ROW_ORIENTS)
+  if {[llength $row_orients] != 6} {
+    utl::error FLW 8 "FLOORPLAN_ROW_ORIENTS names [llength $row_orients] rows, not 6."
+  }
+  set west_x [expr {$core_x1 - 2 * $macro_w - $gap}]
+  set east_x [expr {$core_x1 - $macro_w}]
+  set row_bottom [dict create]
+  foreach row {0 1 2 3 4 5} {
+    set nominal [expr {$core_y1 - $edge_channel - ($row + 1) * $macro_h - $row * $channel_h}]
+    dict set row_bottom $row [macro_bottom $nominal $core_y0 $row_h $macro_h]
+  }
+
+  foreach lane {0 1 2} {
+    lassign [lindex $lanes $lane] first second third
+    set row_a [expr {2 * $lane}]
+    set row_b [expr {2 * $lane + 1}]
+    foreach name [list $first $second $third] \
+            x    [list $west_x $east_x $east_x] \
+            row  [list $row_a $row_a $row_b] {
+      place_macro -macro_name $name -location [list $x [dict get $row_bottom $row]] \
+        -orientation [lindex $row_orients $row] -exact
+      [$block findInst $name] setPlacementStatus LOCKED
+    }
+  }
+
+  # Keep-outs
+  # Soft blockages fill the column gap beside each row of two and every
+  # channel east of the strip, so that the placer leaves the macro pins'
+  # routes room and keeps the logic in the strip and the slots.
+  set mouth 20.0
+  foreach lane {0 1 2} {
+    set row [expr {2 * $lane}]
+    set y0  [expr {[dict get $row_bottom $row] - $mouth}]
+    set y1  [expr {[dict get $row_bottom $row] + $macro_h + $mouth}]
     set blockage [odb::dbBlockage_create $block \
-      [expr {round($gx0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($gx1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      [expr {round(($west_x + $macro_w) * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($east_x * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
   }
-}
+  set edges [list $core_y1]
+  foreach row {0 1 2 3 4 5} {
+    lappend edges [expr {[dict get $row_bottom $row] + $macro_h}] [dict get $row_bottom $row]
+  }
+  lappend edges $core_y0
+  foreach {upper lower} $edges {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($west_x * $dbu)}] [expr {round($lower * $dbu)}] \
+      [expr {round($core_x1 * $dbu)}] [expr {round($upper * $dbu)}]]
+    $blockage setSoft
+  }
 
+  # Band edges lie in the middle of the channels between lanes.
+  set band_top [dict create \
+    0 $core_y1 \
+    1 [expr {([dict get $row_bottom 1] + [dict get $row_bottom 2] + $macro_h) / 2.0}] \
+    2 [expr {([dict get $row_bottom 3] + [dict get $row_bottom 4] + $macro_h) / 2.0}]]
+  set band_bottom [dict create \
+    0 [dict get $band_top 1] \
+    1 [dict get $band_top 2] \
+    2 $core_y0]
+}
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-# Band edges lie in the middle of the channels between the rows.
-set band_top [dict create \
-  0 $core_y1 \
-  1 [expr {([dict get $row_bottom 1] + $macro_h + [dict get $row_bottom 0]) / 2.0}] \
-  2 [expr {([dict get $row_bottom 2] + $macro_h + [dict get $row_bottom 1]) / 2.0}]]
-set band_bottom [dict create \
-  0 [dict get $band_top 1] \
-  1 [dict get $band_top 2] \
-  2 $core_y0]
-
 set west_layer  met3
 set north_layer met2
 

@@ -37,8 +37,16 @@ add_pdn_connect -grid core -layers {met4 met5}
 # macro's own met4 supply stripes.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [lsearch -exact $macro_masters [$master getName]] < 0} {
+    lappend macro_masters [$master getName]
+  }
+}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells sky130_sram_1kbyte_1rw1r_32x256_8 \
+  -cells $macro_masters \
   -orient {R0 MX MY R180} \
   -halo [list $halo_x $halo_y $halo_x $halo_y] \
   -grid_over_boundary

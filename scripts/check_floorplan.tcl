@@ -63,17 +63,25 @@ if {![info exists ::env(MACRO_VIEWS)]} {
   set ::env(MACRO_VIEWS) build/macros
 }
 
-set settings [dict create]
-set config   [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# A level's settings file may include the base's, whose values it overrides.
+proc read_settings {path} {
+  global settings
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*include\s+\S*?([A-Za-z0-9_]+\.mk)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
+
+set settings [dict create]
+read_settings $::env(CHECK_CONFIG)
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram     sky130_sram_1kbyte_1rw1r_32x256_8
+set sram     [setting SRAM_NAME]
 if {[catch {
   read_lef $platform/lef/sky130_fd_sc_hd.tlef
   read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
@@ -139,67 +147,156 @@ if {$wanted ne ""} {
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
-# Rows 0 and 1 are flipped, with their write ports on top; row 2 keeps its
-# write ports at the bottom.
-set rows [dict create 0 {} 1 {} 2 {}]
-foreach inst $macros {
-  if {![regexp {(?:u_log|lane\\?\[)(\d)(?:\\?\])?[./].*u_macro$} [$inst getName] -> lane]} {
-    fail macros "[$inst getName] is not a log macro"
-    continue
+# Two columns, two rows to a lane: each lane's row a holds a west and an
+# east macro with the write ports at the bottom, its row b one east macro
+# flipped, with the write ports on top. Rows run 0a, 0b, 1a, 1b, 2a, 2b from
+# north to south, and the channels between them are at least as wide as the
+# settings ask.
+proc two_columns {} {
+  global macros core_x0 core_y0 core_x1 core_y1 rows row_y
+  set lanes [dict create 0 {} 1 {} 2 {}]
+  foreach inst $macros {
+    if {![regexp {(?:u_log|lane\\?\[)(\d)(?:\\?\])?[./].*u_macro$} [$inst getName] -> lane]} {
+      fail macros "[$inst getName] is not a log macro"
+      continue
+    }
+    dict lappend lanes $lane $inst
   }
-  dict lappend rows $lane $inst
+  set edges {}
+  foreach lane {0 1 2} {
+    set insts [dict get $lanes $lane]
+    if {[llength $insts] != 3} {
+      fail macros "lane $lane has [llength $insts] macros"
+      return
+    }
+    set boxes {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    set boxes [lsort -real -decreasing -index 1 $boxes]
+    set upper [lsort -real -index 0 [lrange $boxes 0 1]]
+    set lower [lindex $boxes 2]
+    if {abs([lindex $upper 0 1] - [lindex $upper 1 1]) > 1e-6 || [lindex $lower 1] >= [lindex $upper 0 1]} {
+      fail macros "lane $lane has no row of two above a single macro"
+      continue
+    }
+    foreach box [concat $upper [list $lower]] allowed [list {R0 MY} {R0 MY} {MX R180}] {
+      lassign $box x0 y0 x1 y1 name orient status
+      if {[lsearch -exact $allowed $orient] < 0} {
+        fail macros "$name is $orient, its row takes $allowed"
+      }
+      if {$status ni {FIRM LOCKED COVER}} {
+        fail macros "$name is $status, not fixed"
+      }
+      set rem [expr {$y1 - 6.9 * floor($y1 / 6.9)}]
+      if {$rem < 0.8 - 1e-6 || $rem > 1.5 + 1e-6} {
+        fail macros [format "%s top edge %.3f um is %.3f um above the 6.9 um grid" $name $y1 $rem]
+      }
+    }
+    if {abs([lindex $upper 1 2] - $core_x1) > 0.01 || abs([lindex $lower 2] - $core_x1) > 0.01} {
+      fail macros "lane $lane east column is not flush with the core edge"
+    }
+    if {abs([lindex $upper 1 0] - [lindex $lower 0]) > 1e-6} {
+      fail macros "lane $lane single macro is not in the east column"
+    }
+    set gap [expr {[lindex $upper 1 0] - [lindex $upper 0 2]}]
+    if {$gap < 40.0 - 1e-6 || $gap > 60.0 + 1e-6} {
+      fail macros [format "lane %d column gap is %.2f um" $lane $gap]
+    }
+    dict set rows $lane [list $upper $lower]
+    lappend edges [lindex $upper 0 3] [lindex $upper 0 1] [lindex $lower 3] [lindex $lower 1]
+  }
+  if {[llength $edges] != 12} {
+    return
+  }
+  set edge_min  [expr {[setting FLOORPLAN_EDGE_CHANNEL_UM] - 10.0}]
+  set inner_min [setting FLOORPLAN_CHANNEL_MIN_UM]
+  set channels [list [expr {$core_y1 - [lindex $edges 0]}]]
+  for {set i 1} {$i < 11} {incr i 2} {
+    lappend channels [expr {[lindex $edges $i] - [lindex $edges [expr {$i + 1}]]}]
+  }
+  lappend channels [expr {[lindex $edges 11] - $core_y0}]
+  foreach channel $channels index {0 1 2 3 4 5 6} {
+    set least [expr {$index == 0 || $index == 6 ? $edge_min : $inner_min}]
+    if {$channel < $least - 1e-6} {
+      fail macros [format "channel %d is %.1f um, under %.1f um" $index $channel $least]
+    }
+  }
+  return $channels
 }
 
-set allowed [dict create 0 {MX R180} 1 {MX R180} 2 {R0 MY}]
+set columns [expr {[llength [setting FLOORPLAN_ROW_ORIENTS]] == 6 ? 2 : 3}]
+set rows    [dict create 0 {} 1 {} 2 {}]
 set row_y   [dict create]
-foreach lane {0 1 2} {
-  set row [dict get $rows $lane]
-  if {[llength $row] != 3} {
-    fail macros "lane $lane has [llength $row] macros"
-    continue
+if {$columns == 2} {
+  set channels [two_columns]
+  if {$failures == 0} {
+    pass macros [format "9 macros in two columns, unrotated, flush east, 6.9 um rule, channels %s um" \
+      [join [lmap channel $channels {format %.1f $channel}] " "]]
   }
-  set boxes {}
-  foreach inst $row {
-    set box    [$inst getBBox]
-    set orient [$inst getOrient]
-    set name   [$inst getName]
-    if {[lsearch -exact [dict get $allowed $lane] $orient] < 0} {
-      fail macros "$name is $orient, lane $lane takes [dict get $allowed $lane]"
+} else {
+  # Rows 0 and 1 are flipped, with their write ports on top; row 2 keeps its
+  # write ports at the bottom.
+  foreach inst $macros {
+    if {![regexp {(?:u_log|lane\\?\[)(\d)(?:\\?\])?[./].*u_macro$} [$inst getName] -> lane]} {
+      fail macros "[$inst getName] is not a log macro"
+      continue
     }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      fail macros "$name is [$inst getPlacementStatus], not fixed"
-    }
-    set top [um [$box yMax]]
-    set rem [expr {$top - 6.9 * floor($top / 6.9)}]
-    if {$rem < 0.8 - 1e-6 || $rem > 1.5 + 1e-6} {
-      fail macros [format "%s top edge %.3f um is %.3f um above the 6.9 um grid" $name $top $rem]
-    }
-    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $name]
+    dict lappend rows $lane $inst
   }
-  set boxes [lsort -real -index 0 $boxes]
-  dict set row_y $lane [list [lindex $boxes 0 1] [lindex $boxes 0 3]]
-  if {abs([lindex $boxes end 2] - $core_x1) > 0.01} {
-    fail macros [format "lane %d row ends at %.2f um, core edge at %.2f um" $lane [lindex $boxes end 2] $core_x1]
-  }
-  for {set i 1} {$i < 3} {incr i} {
-    set gap [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 2]}]
-    if {$gap < 40.0 - 1e-6 || $gap > 60.0 + 1e-6} {
-      fail macros [format "lane %d gap %d is %.2f um" $lane $i $gap]
+
+  set allowed [dict create 0 {MX R180} 1 {MX R180} 2 {R0 MY}]
+  foreach lane {0 1 2} {
+    set row [dict get $rows $lane]
+    if {[llength $row] != 3} {
+      fail macros "lane $lane has [llength $row] macros"
+      continue
     }
-    if {abs([lindex $boxes $i 1] - [lindex $boxes 0 1]) > 1e-6} {
-      fail macros "lane $lane macros are not in one row"
+    set boxes {}
+    foreach inst $row {
+      set box    [$inst getBBox]
+      set orient [$inst getOrient]
+      set name   [$inst getName]
+      if {[lsearch -exact [dict get $allowed $lane] $orient] < 0} {
+        fail macros "$name is $orient, lane $lane takes [dict get $allowed $lane]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail macros "$name is [$inst getPlacementStatus], not fixed"
+      }
+      set top [um [$box yMax]]
+      set rem [expr {$top - 6.9 * floor($top / 6.9)}]
+      if {$rem < 0.8 - 1e-6 || $rem > 1.5 + 1e-6} {
+        fail macros [format "%s top edge %.3f um is %.3f um above the 6.9 um grid" $name $top $rem]
+      }
+      lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $name]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    dict set row_y $lane [list [lindex $boxes 0 1] [lindex $boxes 0 3]]
+    if {abs([lindex $boxes end 2] - $core_x1) > 0.01} {
+      fail macros [format "lane %d row ends at %.2f um, core edge at %.2f um" $lane [lindex $boxes end 2] $core_x1]
+    }
+    for {set i 1} {$i < 3} {incr i} {
+      set gap [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 2]}]
+      if {$gap < 40.0 - 1e-6 || $gap > 60.0 + 1e-6} {
+        fail macros [format "lane %d gap %d is %.2f um" $lane $i $gap]
+      }
+      if {abs([lindex $boxes $i 1] - [lindex $boxes 0 1]) > 1e-6} {
+        fail macros "lane $lane macros are not in one row"
+      }
+    }
+    dict set rows $lane $boxes
+  }
+  if {[dict size $row_y] == 3} {
+    if {[lindex [dict get $row_y 0] 0] <= [lindex [dict get $row_y 1] 1] ||
+        [lindex [dict get $row_y 1] 0] <= [lindex [dict get $row_y 2] 1]} {
+      fail macros "lane rows are not in order 0, 1, 2 from north to south"
     }
   }
-  dict set rows $lane $boxes
-}
-if {[dict size $row_y] == 3} {
-  if {[lindex [dict get $row_y 0] 0] <= [lindex [dict get $row_y 1] 1] ||
-      [lindex [dict get $row_y 1] 0] <= [lindex [dict get $row_y 2] 1]} {
-    fail macros "lane rows are not in order 0, 1, 2 from north to south"
+  if {$failures == 0} {
+    pass macros "9 macros, unrotated, flush east, gaps 40 to 60 um, 6.9 um rule"
   }
-}
-if {$failures == 0} {
-  pass macros "9 macros, unrotated, flush east, gaps 40 to 60 um, 6.9 um rule"
 }
 
 # ------------------------------------------------------------------------------
@@ -235,6 +332,36 @@ if {[dict size $row_y] == 3} {
   }
 }
 
+proc soft_covers {soft x0 y0 x1 y1} {
+  foreach box $soft {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 + 1e-3 && $bx1 >= $x1 - 1e-3 && $by0 <= $y0 + 1e-3 && $by1 >= $y1 - 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$columns == 2 && [llength [dict get $rows 2]] == 2} {
+  set column_x0 [lindex [dict get $rows 0] 0 0 0]
+  set tops {}
+  foreach lane {0 1 2} {
+    lassign [dict get $rows $lane] upper lower
+    set gx0 [lindex $upper 0 2]
+    set gx1 [lindex $upper 1 0]
+    if {![soft_covers $soft $gx0 [expr {[lindex $upper 0 1] - 10.0}] $gx1 [expr {[lindex $upper 0 3] + 10.0}]]} {
+      fail keep-outs "no soft blockage covers lane $lane column gap and its mouths"
+    }
+    lappend tops [lindex $upper 0 3] [lindex $upper 0 1] [lindex $lower 3] [lindex $lower 1]
+  }
+  set bounds [concat [list $core_y1] $tops [list $core_y0]]
+  foreach {upper lower} $bounds {
+    if {![soft_covers $soft $column_x0 $lower $core_x1 $upper]} {
+      fail keep-outs [format "no soft blockage covers the channel from %.1f to %.1f um east of the strip" $lower $upper]
+    }
+  }
+}
+
 # Halo: no row, so no cell, within the halo of a macro
 lassign [setting MACRO_PLACE_HALO] halo_x halo_y
 foreach row [$block getRows] {
@@ -249,7 +376,11 @@ foreach row [$block getRows] {
   }
 }
 if {$failures == $before} {
-  pass keep-outs "soft blockages over all six gaps, halos of $halo_x x $halo_y um free of rows"
+  if {$columns == 2} {
+    pass keep-outs "soft blockages over the column gaps and the seven channels, halos of $halo_x x $halo_y um free of rows"
+  } else {
+    pass keep-outs "soft blockages over all six gaps, halos of $halo_x x $halo_y um free of rows"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -307,6 +438,12 @@ if {[dict size $row_y] == 3} {
     2 [expr {([lindex [dict get $row_y 2] 1] + [lindex [dict get $row_y 1] 0]) / 2.0}]]
   set band_bottom [dict create 0 [dict get $band_top 1] 1 [dict get $band_top 2] 2 $core_y0]
   set strip_x1 [lindex [dict get $rows 0] 0 0]
+} elseif {$columns == 2 && [llength [dict get $rows 2]] == 2} {
+  set band_top [dict create 0 $core_y1 \
+    1 [expr {([lindex [dict get $rows 0] 1 1] + [lindex [dict get $rows 1] 0 0 3]) / 2.0}] \
+    2 [expr {([lindex [dict get $rows 1] 1 1] + [lindex [dict get $rows 2] 0 0 3]) / 2.0}]]
+  set band_bottom [dict create 0 [dict get $band_top 1] 1 [dict get $band_top 2] 2 $core_y0]
+  set strip_x1 [lindex [dict get $rows 0] 0 0 0]
 } else {
   set band_top    [dict create 0 1e9 1 1e9 2 1e9]
   set band_bottom [dict create 0 -1e9 1 -1e9 2 -1e9]

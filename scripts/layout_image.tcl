@@ -9,7 +9,9 @@ set macros   [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "bu
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+foreach lef [lsort [glob $macros/sky130_sram_*.lef]] {
+  read_lef $lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # Cells, macros and blockages; no wires, grid, tracks or taps

@@ -19,7 +19,12 @@ import os
 import re
 import sys
 
-MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# Log macros of the base and of the 512-entry derivative, with their count
+# of input pins
+MACROS = {
+    "sky130_sram_1kbyte_1rw1r_32x256_8": 57,
+    "sky130_sram_2kbyte_1rw1r_32x512_8": 59,
+}
 GATE_AREA_UM2 = 0.06
 DEFAULT_MAX_TRANSITION_NS = 1.5
 
@@ -76,16 +81,17 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.output, exist_ok=True)
 
-    lef_in = os.path.join(args.kit, "lef", MACRO + ".lef")
-    lib_in = os.path.join(args.kit, "lib", MACRO + "_TT_1p8V_25C.lib")
-    lef, lef_pins = antenna_lef(open(lef_in).read())
-    lib, lib_pins = relaxed_liberty(open(lib_in).read())
-    if lef_pins != 57 or lib_pins == 0:
-        sys.exit(f"macro_views: unexpected views ({lef_pins} input pins, {lib_pins} limits)")
+    for macro, inputs in MACROS.items():
+        lef_in = os.path.join(args.kit, "lef", macro + ".lef")
+        lib_in = os.path.join(args.kit, "lib", macro + "_TT_1p8V_25C.lib")
+        lef, lef_pins = antenna_lef(open(lef_in).read())
+        lib, lib_pins = relaxed_liberty(open(lib_in).read())
+        if lef_pins != inputs or lib_pins == 0:
+            sys.exit(f"macro_views: unexpected views of {macro} ({lef_pins} input pins, {lib_pins} limits)")
 
-    open(os.path.join(args.output, MACRO + ".lef"), "w").write(lef)
-    open(os.path.join(args.output, MACRO + ".lib"), "w").write(lib)
-    print(f"macro_views: {lef_pins} input pins with antenna area, {lib_pins} transition limits dropped")
+        open(os.path.join(args.output, macro + ".lef"), "w").write(lef)
+        open(os.path.join(args.output, macro + ".lib"), "w").write(lib)
+        print(f"macro_views: {macro}: {lef_pins} input pins with antenna area, {lib_pins} transition limits dropped")
 
     cells, ports = contact_lef(open(os.path.join(args.platform, "lef", CELL_LEF)).read())
     if ports != len(SET_MASTERS):
