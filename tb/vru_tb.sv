@@ -4,6 +4,11 @@
 
 `timescale 1ns / 1ps
 
+// A derivative's design file sets the log depth for the RTL and the bench alike
+`ifndef VRU_LOG_DEPTH
+`define VRU_LOG_DEPTH 256
+`endif
+
 module vru_tb;
   import vru_bench_pkg::*;
 
@@ -170,7 +175,8 @@ module vru_tb;
   // Errors, figures and trace
   // ==========================================================================
 
-  localparam int LOG_DEPTH        = 256;
+  localparam int LOG_DEPTH        = `VRU_LOG_DEPTH;
+  localparam int INTERVAL_MAX     = LOG_DEPTH / 2;
   localparam int MINORITY_BOUND   = 2 * LOG_DEPTH + 48;
   localparam int ROLLBACK_BOUND   = LOG_DEPTH + 14;
   localparam int KIND_MINORITY    = 1;
@@ -184,6 +190,7 @@ module vru_tb;
   int     minority_worst      = -1;
   int     rollback_worst      = -1;
   int     retire_per_kcycle   = -1;
+  int     log_depth_measured  = -1;
   bit     figures_recovery    = 0;
 
   // Directed case that is running, named ahead of each of its errors
@@ -252,8 +259,9 @@ module vru_tb;
   int           counts [3];
   int           open_start      = 0;
   bit           open_io         = 0;
-  int           length_open     = LOG_DEPTH / 2;
-  int           length_register = LOG_DEPTH / 2;
+  logic [31:0]  interval_starts [$];
+  int           length_open     = INTERVAL_MAX;
+  int           length_register = INTERVAL_MAX;
   bit           pending         = 0;
   longint       close_cycle     = -100;
   int           closed_start    = 0;
@@ -350,8 +358,9 @@ module vru_tb;
     set_counts(0);
     open_start      = 0;
     open_io         = 0;
-    length_open     = LOG_DEPTH / 2;
-    length_register = LOG_DEPTH / 2;
+    interval_starts.delete();
+    length_open     = INTERVAL_MAX;
+    length_register = INTERVAL_MAX;
     pending         = 0;
     close_cycle     = -100;
     strikes         = 0;
@@ -658,6 +667,9 @@ module vru_tb;
       open_start  = position - 1;
       open_io     = record_type(clean) == 3;
       length_open = length_register;
+      interval_starts.push_back(open_io ? clean.pc + 4 : clean.pc);
+      if (interval_starts.size() > 8)
+        void'(interval_starts.pop_front());
     end
     for (int k = 0; k < 3; k++)
       if (accept[k]) begin
@@ -1327,7 +1339,12 @@ module vru_tb;
   localparam logic [11:0] REG_ROLLBACKS     = 12'h020;
   localparam logic [11:0] REG_LAST_RECOVERY = 12'h024;
   localparam logic [11:0] REG_OCCUPANCY     = 12'h028;
-  localparam logic [31:0] ID_VALUE          = 32'h5652_0200;
+  localparam logic [31:0] ID_VALUE          = (LOG_DEPTH == 512) ? 32'h5652_0201 : 32'h5652_0200;
+
+  // OCCUPANCY holds a 10-bit count for each core at any depth
+  function automatic logic [31:0] occupancy_fields(input int core0, input int core1, input int core2);
+    return {2'b00, 10'(core2), 10'(core1), 10'(core0)};
+  endfunction
 
   logic [31:0] apb_data;
   bit          apb_error;
@@ -1378,7 +1395,7 @@ module vru_tb;
     if (apb_done && write && address[11:2] == REG_INTERVAL[11:2] && !apb_error) begin
       if (trace)
         $display("TRACE LEN %0d %08x", cycle, data);
-      length_register = (data[15:0] < 16) ? 16 : ((data[15:0] > LOG_DEPTH / 2) ? LOG_DEPTH / 2 : int'(data[15:0]));
+      length_register = (data[15:0] < 16) ? 16 : ((data[15:0] > INTERVAL_MAX) ? INTERVAL_MAX : int'(data[15:0]));
     end
     if (apb_done && write && address[11:2] == REG_IRQ_ENABLE[11:2] && !apb_error) begin
       enable_model = data[3:0];
@@ -1615,7 +1632,6 @@ module vru_tb;
   // Cores, counters and status against the model, with retirement paused
   task automatic run_checkpoint(input string label);
       logic [31:0] status;
-    logic [31:0] occupancy;
     wait_quiet();
     hold_valid(1);
     tick(8);
@@ -1630,8 +1646,7 @@ module vru_tb;
     status = {22'h0, last_aborted, 1'b0, 2'(last_minority), 2'(strikes), 4'b0000};
     status[3] = reset_expected;
     apb_expect(REG_STATUS, status, minority_known ? 32'hFFFF_FFFF : 32'hFFFF_FF3F, "STATUS");
-    occupancy = {3'h0, 9'(count), 1'b0, 9'(count), 1'b0, 9'(count)};
-    apb_expect(REG_OCCUPANCY, occupancy, 32'hFFFF_FFFF, "OCCUPANCY");
+    apb_expect(REG_OCCUPANCY, occupancy_fields(count, count, count), 32'hFFFF_FFFF, "OCCUPANCY");
     if (error_count == 0)
       note($sformatf("checkpoint %s: %0d votes, %0d strikes, %0d resyncs, %0d rollbacks",
                      label, votes_model, strikes_model, resyncs_model, rollbacks_model));
@@ -1664,10 +1679,10 @@ module vru_tb;
       tick(4);
     if (vote_latency_worst >= 0)
       $display("FIGURE vote_latency_cycles %0d", vote_latency_worst);
-    if (retire_per_kcycle >= 0) begin
+    if (retire_per_kcycle >= 0)
       $display("FIGURE retire_per_kcycle %0d", retire_per_kcycle);
-      $display("FIGURE log_depth %0d", LOG_DEPTH);
-    end
+    if (log_depth_measured >= 0)
+      $display("FIGURE log_depth %0d", log_depth_measured);
     if (minority_worst >= 0)
       $display("FIGURE minority_resync_cycles %0d", minority_worst);
     if (rollback_worst >= 0)

@@ -432,6 +432,90 @@ task automatic idle_at_rollback(input int x, input int m);
   case_name = "";
 endtask
 
+// Lowest PC bit in which pc differs from zero and from the start PCs of the
+// last three intervals, or -1 when there is none
+function automatic int stale_bit(input logic [31:0] pc);
+  logic [31:0] differs;
+  differs = pc;
+  for (int i = interval_starts.size() - 3; i < interval_starts.size(); i++)
+    if (i >= 0)
+      differs = differs & (pc ^ interval_starts[i]);
+  for (int b = 2; b < 32; b++)
+    if (differs[b])
+      return b;
+  return -1;
+endfunction
+
+// Core k idles through a whole interval while the two others retire it, and
+// core k + 2 shows a PC fault on its first record, so the vote is a
+// three-way split. Core k holds a stale start PC, so its vote input must be
+// core k + 1's start PC, which then wins. The fault is placed in a bit in
+// which the right start PC differs from every stale value that core k can
+// hold, so a vote that takes the stale value restarts at the fault. With
+// last_only, core k presents its first record in the cycle of the count
+// close, so its closed interval holds that record alone and its own start
+// PC takes part in the vote.
+task automatic idle_at_split(input int k, input bit last_only);
+  int          x;
+  int          y;
+  int          fault_bit;
+  logic [31:0] start_pc;
+  logic [31:0] faulty_pc;
+  x         = (k + 1) % 3;
+  y         = (k + 2) % 3;
+  case_name = $sformatf("DR-19, core %0d idle for an interval on which cores %0d and %0d split", k, x, y);
+  if (last_only)
+    case_name = $sformatf("DR-19, core %0d with one record at the close of an interval on which cores %0d and %0d split",
+                          k, x, y);
+
+  // Paused at an empty open interval whose start PC has a usable bit
+  fault_bit = -1;
+  for (int tries = 0; tries < 12 && fault_bit < 0; tries++) begin
+    hold_valid(0);
+    wait_count(length_open - 1);
+    tick();
+    hold_valid(1);
+    wait_quiet();
+    start_pc  = reference.pc;
+    fault_bit = stale_bit(start_pc);
+  end
+  if (fault_bit < 0) begin
+    fail($sformatf("no start PC differs from the earlier ones in a bit, last %08x", start_pc));
+    hold_valid(0);
+    case_name = "";
+    return;
+  end
+  faulty_pc = start_pc ^ (32'h1 << fault_bit);
+  note($sformatf("%s: start PC %08x, core %0d shows %08x", case_name, start_pc, y, faulty_pc));
+
+  controls[k].silent = 1;
+  hold_valid(0);
+  inject(y, FIELD_PC, fault_bit - 2);
+  if (last_only) begin
+    controls[k].lagging = 1;
+    controls[k].mark_diverged();
+    wait_count(length_open - 1);
+    controls[k].silent = 0;
+    tick();
+    controls[k].silent = 1;
+  end
+  wait_recovery_start();
+  if (recovery_kind != KIND_ROLLBACK || lanes[k].closed != int'(last_only) || lanes[x].closed != length_open)
+    fail($sformatf("expected a full rollback with %0d records of core %0d in C (kind %0d, C of %0d, %0d, %0d records)",
+                   int'(last_only), k, recovery_kind, lanes[0].closed, lanes[1].closed, lanes[2].closed));
+  hold_valid(1);
+  controls[k].silent = 0;
+  wait_recovery();
+  if (setpc_address == faulty_pc)
+    fail($sformatf("full rollback restarted at %08x, core %0d's faulty start PC, which a stale start PC of core %0d elects; expected core %0d's start PC %08x",
+                   setpc_address, y, k, x, start_pc));
+  else if (setpc_address != start_pc)
+    fail($sformatf("full rollback restarted at %08x, expected core %0d's start PC %08x", setpc_address, x, start_pc));
+  hold_valid(0);
+  expect_unanimous("after the full rollback");
+  case_name = "";
+endtask
+
 task automatic test_idle_start();
   io_store_rate = 0;
   set_latencies(0, 1, 2);
@@ -442,8 +526,13 @@ task automatic test_idle_start();
   idle_at_rollback(1, 1);
   idle_at_rollback(2, 0);
   expect_totals(3, 3, "two cores idle for a whole interval");
+
+  for (int k = 0; k < 3; k++)
+    idle_at_split(k, 0);
+  idle_at_split(1, 1);
+  expect_totals(3, 7, "one core idle for an interval split two ways");
   tick(100);
-  checkpoint("two cores idle for a whole interval");
+  checkpoint("idle cores at full rollbacks");
 endtask
 
 // ============================================================================

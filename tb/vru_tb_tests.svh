@@ -43,7 +43,7 @@ task automatic wait_recovery_start();
   while (!recovery_active) begin
     tick();
     waited++;
-    if (waited > 200) begin
+    if (waited > INTERVAL_MAX + 100) begin
       fail("no recovery started");
       return;
     end
@@ -154,6 +154,47 @@ endtask
 // Sustained workload
 // ============================================================================
 
+// The depth is taken from the unit: twice the longest interval that INTERVAL
+// accepts, checked against the log entries of an interval of that length one
+// record before its close and the close that the next record makes
+task automatic measure_log_depth();
+  logic [31:0] data;
+  int          longest;
+  int          highest;
+  int          votes;
+
+  set_interval(32'h0000_FFFF);
+  apb_read(REG_INTERVAL, data);
+  longest = int'(data[15:0]);
+  if (longest != length_register)
+    fail($sformatf("INTERVAL reads %0d after a write of 0xFFFF, expected %0d", longest, length_register));
+
+  wait_count(length_open - 1);
+  tick();
+  wait_count(longest - 1);
+  hold_valid(1);
+  tick(2);
+  apb_read(REG_OCCUPANCY, data);
+  highest = int'(data[9:0]);
+  for (int k = 1; k < 3; k++)
+    if (int'(data[10 * k +: 10]) > highest)
+      highest = int'(data[10 * k +: 10]);
+  if (data != occupancy_fields(longest - 1, longest - 1, longest - 1))
+    fail($sformatf("OCCUPANCY reads %08x one record before the close of an interval of %0d", data, longest));
+
+  votes = votes_model;
+  release_one();
+  tick(8);
+  apb_read(REG_OCCUPANCY, data);
+  if (votes_model != votes + 1 || data != 32'h0)
+    fail($sformatf("the record after %0d log entries closed no interval (OCCUPANCY %08x)", highest, data));
+  log_depth_measured = 2 * longest;
+  if (2 * (highest + 1) != log_depth_measured)
+    fail($sformatf("log depth %0d from INTERVAL, %0d from the entries of a full interval", log_depth_measured,
+                   2 * (highest + 1)));
+  hold_valid(0);
+endtask
+
 task automatic test_workload();
   longint start_count [3];
   longint rate;
@@ -176,6 +217,7 @@ task automatic test_workload();
   if (retire_per_kcycle < 1000)
     fail($sformatf("%0d retirements per 1000 cycles", retire_per_kcycle));
   checkpoint("sustained retirement");
+  measure_log_depth();
 
   // Device traffic, with I/O stores placed in the four cycles after a close
   io_store_rate = 8;
@@ -348,9 +390,9 @@ task automatic test_closes();
   end
   checkpoint("length 0");
 
-  // Length back to 128, then a length below the current count
+  // Longest length again, then a length below the current count
   wait_count(8);
-  set_interval(128);
+  set_interval(INTERVAL_MAX);
   wait_count(80);
   set_interval(40);
   wait_count(length_open - 1);
@@ -365,7 +407,7 @@ task automatic test_closes();
     fail("no record met a pending vote");
 
   // A new length also applies to an interval that an I/O store opens
-  set_interval(128);
+  set_interval(INTERVAL_MAX);
   wait_vote();
   wait_count(20);
   set_interval(32);
@@ -377,7 +419,7 @@ task automatic test_closes();
   patch_next(KIND_IO_STORE);
   tick(40);
   checkpoint("length after an I/O close");
-  set_interval(128);
+  set_interval(INTERVAL_MAX);
   tick(300);
   checkpoint("closes");
 endtask
@@ -673,7 +715,7 @@ task automatic test_resets();
     fail("read after the core reset did not complete");
   else if (apb_error ? apb_data != 32'h0 : apb_data != ID_VALUE)
     fail($sformatf("read after the core reset: pslverr %0d data %08x", apb_error, apb_data));
-  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after a refused write");
+  apb_expect(REG_INTERVAL, INTERVAL_MAX, 32'hFFFF_FFFF, "INTERVAL after a refused write");
   early_resync(0);
   tick(400);
   checkpoint("after rst_n");
@@ -704,14 +746,14 @@ task automatic test_resets();
         rst_n = 1'b0;
       end
     join
-    if (!apb_done || (apb_error ? apb_data != 32'h0 : (apb_data != 32'(length) && apb_data != 32'd128)))
+    if (!apb_done || (apb_error ? apb_data != 32'h0 : (apb_data != 32'(length) && apb_data != INTERVAL_MAX)))
       fail($sformatf("read cut by rst_n at step %0d: done %0d pslverr %0d data %08x", step, apb_done,
                      apb_error, apb_data));
     tick(12);
     #2.2;
     rst_n = 1'b1;
     tick(6);
-    apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after rst_n");
+    apb_expect(REG_INTERVAL, INTERVAL_MAX, 32'hFFFF_FFFF, "INTERVAL after rst_n");
     tick(40);
   end
   early_resync(2);
@@ -903,7 +945,7 @@ task automatic test_apb();
   // Values after reset
   hold_valid(1);
   tick(8);
-  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL after reset");
+  apb_expect(REG_INTERVAL, INTERVAL_MAX, 32'hFFFF_FFFF, "INTERVAL after reset");
   apb_expect(REG_STATUS, 32'h0000_00C0, 32'hFFFF_FFFF, "STATUS after reset");
   apb_expect(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
   apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after reset");
@@ -918,15 +960,15 @@ task automatic test_apb();
   apb_write(REG_INTERVAL, 32'd0);
   apb_expect(REG_INTERVAL, 32'd16, 32'hFFFF_FFFF, "INTERVAL written 0");
   apb_write(REG_INTERVAL, 32'd1000);
-  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL written 1000");
+  apb_expect(REG_INTERVAL, INTERVAL_MAX, 32'hFFFF_FFFF, "INTERVAL written 1000");
   apb_write(REG_INTERVAL, 32'h0001_0040);
   apb_expect(REG_INTERVAL, 32'd64, 32'hFFFF_FFFF, "INTERVAL written 0x10040");
   apb_write(REG_INTERVAL, 32'd15);
   apb_expect(REG_INTERVAL, 32'd16, 32'hFFFF_FFFF, "INTERVAL written 15");
   apb_write(REG_INTERVAL, 32'd17);
   apb_expect(REG_INTERVAL, 32'd17, 32'hFFFF_FFFF, "INTERVAL written 17");
-  apb_write(REG_INTERVAL, 32'd129);
-  apb_expect(REG_INTERVAL, 32'd128, 32'hFFFF_FFFF, "INTERVAL written 129");
+  apb_write(REG_INTERVAL, INTERVAL_MAX + 1);
+  apb_expect(REG_INTERVAL, INTERVAL_MAX, 32'hFFFF_FFFF, $sformatf("INTERVAL written %0d", INTERVAL_MAX + 1));
   apb_write(REG_INTERVAL, 32'd48);
   apb_expect(REG_INTERVAL, 32'd48, 32'hFFFF_FFFF, "INTERVAL written 48");
 
@@ -1007,7 +1049,7 @@ endtask
 // ============================================================================
 
 task automatic test_random();
-  int     lengths [4] = '{16, 32, 64, 128};
+  int     lengths [4] = '{16, 32, 64, INTERVAL_MAX};
   field_t field;
   int     first;
   int     second;
@@ -1107,13 +1149,12 @@ endfunction
 
 // Retirement must be paused by the caller
 task automatic expect_occupancy(input int value, input string label);
-  apb_expect(REG_OCCUPANCY, {3'h0, 9'(value), 1'b0, 9'(value), 1'b0, 9'(value)}, 32'hFFFF_FFFF,
-             $sformatf("OCCUPANCY %s", label));
+  apb_expect(REG_OCCUPANCY, occupancy_fields(value, value, value), 32'hFFFF_FFFF, $sformatf("OCCUPANCY %s", label));
 endtask
 
 // Each lane's own count, with retirement paused by the caller
 task automatic expect_lane_occupancy(input string label);
-  apb_expect(REG_OCCUPANCY, {3'h0, 9'(counts[2]), 1'b0, 9'(counts[1]), 1'b0, 9'(counts[0])}, 32'hFFFF_FFFF,
+  apb_expect(REG_OCCUPANCY, occupancy_fields(counts[0], counts[1], counts[2]), 32'hFFFF_FFFF,
              $sformatf("OCCUPANCY %s", label));
 endtask
 
@@ -1134,7 +1175,8 @@ endtask
 task automatic sample_occupancy(input string label);
   logic [31:0] data;
   apb_read(REG_OCCUPANCY, data);
-  if (data[8:0] != data[18:10] || data[8:0] != data[28:20] || int'(data[8:0]) > length_open + 3)
+  if (data[9:0] != data[19:10] || data[9:0] != data[29:20] || data[31:30] != 2'b00
+      || int'(data[9:0]) > length_open + 3)
     fail($sformatf("OCCUPANCY %s reads %08x with an interval length of %0d", label, data, length_open));
 endtask
 
