@@ -169,6 +169,7 @@ own-checks: $(FINAL_DEF) views
 	$(MAKE) xprop || status=1; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) stall-slack || status=1; \
+	$(if $(filter vru512,$(LEVEL)),$(MAKE) grt-overflow || status=1;) \
 	exit $$status
 
 # Stall slack at the slow corner against the 1.0 ns kept for the respin,

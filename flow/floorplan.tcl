@@ -132,10 +132,86 @@ if {$columns == 3} {
       [expr {2 * $macro_w + $gap}] $strip $strip_min]
   }
   set edge_channel $::env(FLOORPLAN_EDGE_CHANNEL_UM)
+  set edge_min     $::env(FLOORPLAN_EDGE_CHANNEL_MIN_UM)
+  set inner_min    $::env(FLOORPLAN_CHANNEL_MIN_UM)
   set channel_h    [expr {($core_h - 6 * $macro_h - 2 * $edge_channel) / 5.0}]
-  if {$channel_h < $::env(FLOORPLAN_CHANNEL_MIN_UM)} {
+  if {$channel_h < $inner_min} {
     utl::error FLW 7 [format "Six macro rows leave inner channels of %.1f um, under %.1f um." \
-      $channel_h $::env(FLOORPLAN_CHANNEL_MIN_UM)]
+      $channel_h $inner_min]
+  }
+
+  # Row positions
+  # A macro's bottom edge stands on a placement row and its top edge 0.8 to
+  # 1.5 um above a multiple of 6.9 um, so only a few positions in every
+  # 60 um serve. The six rows take the positions that keep every channel
+  # at or above its minimum and nearest its share; where none do, the core
+  # grows by one placement row at a time, which raises the aspect a little.
+  set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_h) * $row_h}]
+  set grown    0
+  while 1 {
+    set top    [expr {$margin_y + $core_h}]
+    set inner  [expr {($core_h - 6 * $macro_h - 2 * $edge_channel) / 5.0}]
+    set states [dict create]
+    for {set row 0} {$row < 6} {incr row} {
+      set nominal [expr {$top - $edge_channel - ($row + 1) * $macro_h - $row * $inner}]
+      set next    [dict create]
+      for {set step -25} {$step <= 25} {incr step} {
+        set y   [expr {$margin_y + (round(($nominal - $margin_y) / $row_h) + $step) * $row_h}]
+        set rem [expr {($y + $macro_h) - 6.9 * floor(($y + $macro_h) / 6.9)}]
+        if {$rem < 0.8 || $rem > 1.5} {
+          continue
+        }
+        if {$row == 0} {
+          set channel [expr {$top - $y - $macro_h}]
+          if {$channel < $edge_min} {
+            continue
+          }
+          dict set next $y [list [expr {pow($channel - $edge_channel, 2)}] [list $y]]
+          continue
+        }
+        set best ""
+        dict for {above state} $states {
+          lassign $state cost path
+          set channel [expr {$above - $y - $macro_h}]
+          if {$channel < $inner_min} {
+            continue
+          }
+          set total [expr {$cost + pow($channel - $inner, 2)}]
+          if {$best eq "" || $total < [lindex $best 0]} {
+            set best [list $total [concat $path [list $y]]]
+          }
+        }
+        if {$best ne ""} {
+          dict set next $y $best
+        }
+      }
+      set states $next
+    }
+    set best ""
+    dict for {y state} $states {
+      lassign $state cost path
+      set channel [expr {$y - $margin_y}]
+      if {$channel < $edge_min} {
+        continue
+      }
+      set total [expr {$cost + pow($channel - $edge_channel, 2)}]
+      if {$best eq "" || $total < [lindex $best 0]} {
+        set best [list $total $path]
+      }
+    }
+    if {$best ne ""} {
+      set row_positions [lindex $best 1]
+      break
+    }
+    if {$grown >= $::env(FLOORPLAN_GROW_ROWS_MAX)} {
+      utl::error FLW 9 [format "No macro row positions keep the channels at %.1f and %.1f um within %d extra rows." \
+        $edge_min $inner_min $grown]
+    }
+    set core_h [expr {$core_h + $row_h}]
+    incr grown
+  }
+  if {$grown > 0} {
+    utl::info FLW 17 [format "Core grown by %d placement rows to %.2f um for the macro rows." $grown $core_h]
   }
 }
 
@@ -173,8 +249,13 @@ utl::info FLW 11 [format "Core %.2f x %.2f um, die %.2f x %.2f um." $core_w $cor
 if {$columns == 3} {
   utl::info FLW 12 [format "West strip %.2f um, macro gaps %.2f um, channels %.1f um." $strip $gap $channel_h]
 } else {
-  utl::info FLW 15 [format "West strip %.2f um, column gap %.2f um, channels %.1f um inside and %.1f um at the edges." \
-    $strip $gap $channel_h $edge_channel]
+  set channels [list [expr {$core_y1 - [lindex $row_positions 0] - $macro_h}]]
+  foreach upper [lrange $row_positions 0 4] lower [lrange $row_positions 1 5] {
+    lappend channels [expr {$upper - $lower - $macro_h}]
+  }
+  lappend channels [expr {[lindex $row_positions 5] - $core_y0}]
+  utl::info FLW 15 [format "West strip %.2f um, column gap %.2f um, channels north to south %s um." \
+    $strip $gap [join [lmap channel $channels {format %.2f $channel}] " "]]
 }
 
 # ------------------------------------------------------------------------------
@@ -260,9 +341,8 @@ if {$columns == 3} {
   set west_x [expr {$core_x1 - 2 * $macro_w - $gap}]
   set east_x [expr {$core_x1 - $macro_w}]
   set row_bottom [dict create]
-  foreach row {0 1 2 3 4 5} {
-    set nominal [expr {$core_y1 - $edge_channel - ($row + 1) * $macro_h - $row * $channel_h}]
-    dict set row_bottom $row [macro_bottom $nominal $core_y0 $row_h $macro_h]
+  foreach row {0 1 2 3 4 5} y $row_positions {
+    dict set row_bottom $row $y
   }
 
   foreach lane {0 1 2} {
@@ -297,9 +377,10 @@ if {$columns == 3} {
     lappend edges [expr {[dict get $row_bottom $row] + $macro_h}] [dict get $row_bottom $row]
   }
   lappend edges $core_y0
+  set channel_mouth $::env(FLOORPLAN_CHANNEL_MOUTH_UM)
   foreach {upper lower} $edges {
     set blockage [odb::dbBlockage_create $block \
-      [expr {round($west_x * $dbu)}] [expr {round($lower * $dbu)}] \
+      [expr {round(($west_x - $channel_mouth) * $dbu)}] [expr {round($lower * $dbu)}] \
       [expr {round($core_x1 * $dbu)}] [expr {round($upper * $dbu)}]]
     $blockage setSoft
   }

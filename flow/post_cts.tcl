@@ -84,10 +84,15 @@ foreach entry $::macro_clock_pins {
 
   # A leaf that clocked a lone spare flop has a driver too weak for the
   # macro's pin and wire, so a leaf driver below the 8x clock buffer is
-  # swapped up to it. Detailed placement below legalizes the larger cell.
+  # swapped up to it, or to the 8x clock inverter where the tree ends in an
+  # inverter. Detailed placement below legalizes the larger cell.
   set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
   if {[regexp {_(\d+)$} [[$leaf_driver getMaster] getName] -> drive] && $drive < 8} {
-    $leaf_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set stronger sky130_fd_sc_hd__clkbuf_8
+    if {[get_property [lindex [get_lib_cells */[[$leaf_driver getMaster] getName]] 0] is_inverter]} {
+      set stronger sky130_fd_sc_hd__clkinv_8
+    }
+    $leaf_driver swapMaster [[ord::get_db] findMaster $stronger]
   }
   utl::info FLW 42 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name $best \
     [expr {double($best_distance) / $dbu}]]

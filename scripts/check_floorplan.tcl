@@ -68,7 +68,7 @@ proc read_settings {path} {
   global settings
   set config [open $path]
   foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*include\s+\S*?([A-Za-z0-9_]+\.mk)\s*$} $line -> included]} {
+    if {[regexp {^\s*include\s+.*?([A-Za-z0-9_]+\.mk)\s*$} $line -> included]} {
       read_settings [file join [file dirname $path] $included]
     } elseif {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
@@ -211,7 +211,7 @@ proc two_columns {} {
   if {[llength $edges] != 12} {
     return
   }
-  set edge_min  [expr {[setting FLOORPLAN_EDGE_CHANNEL_UM] - 10.0}]
+  set edge_min  [setting FLOORPLAN_EDGE_CHANNEL_MIN_UM]
   set inner_min [setting FLOORPLAN_CHANNEL_MIN_UM]
   set channels [list [expr {$core_y1 - [lindex $edges 0]}]]
   for {set i 1} {$i < 11} {incr i 2} {
@@ -778,11 +778,15 @@ if {[dict size $spares] == 0} {
       }
     }
   }
-  set share [expr {100.0 * $spare_area / $logic_area}]
+  set share     [expr {100.0 * $spare_area / $logic_area}]
+  set share_max 4.0
+  if {[dict exists $settings SPARE_AREA_MAX_PCT]} {
+    set share_max [dict get $settings SPARE_AREA_MAX_PCT]
+  }
   if {$worst > 100.0} {
     fail spares [format "%s is %s um away" $worst_cell [expr {$worst > 1e8 ? "over 100" : [format %.1f $worst]}]]
-  } elseif {$share < 2.5 || $share > 4.0} {
-    fail spares [format "spares take %.2f%% of the cell area" $share]
+  } elseif {$share < 2.5 || $share > $share_max} {
+    fail spares [format "spares take %.2f%% of the cell area, outside 2.5 to %s%%" $share $share_max]
   } else {
     pass spares [format "farthest spare %.1f um (%s), %.2f%% of cell area" $worst $worst_cell $share]
   }

@@ -72,3 +72,17 @@ spares-bad: $(LAYOUT_DEF) scripts/spare_distance.py
 	SPARE_DEF=$(SPARE_DIR)/mux_hole.def $(OPENROAD) -python -exit -no_init scripts/spare_distance.py \
 	    2>&1 | grep -v -E '^\[INFO|^OpenROAD|^Features|license' | tee $(SPARE_DIR)/mux_hole_check.log
 	grep -q '^SPARES PASS' $(SPARE_DIR)/mux_hole_check.log
+
+# ------------------------------------------------------------------------------
+# Global route overflow
+# ------------------------------------------------------------------------------
+# The last congestion table of the global route stage must show no overflow
+# over the adjusted capacity; the bad case holds a table with three.
+GRT_LOG := $(ORFS_HOME)/logs/sky130hd/vru/base/5_1_grt.log
+
+.PHONY: grt-overflow grt-overflow-bad
+grt-overflow: $(GRT_DEF)
+	$(PYTHON) scripts/grt_overflow.py $(GRT_LOG)
+
+grt-overflow-bad:
+	$(PYTHON) scripts/grt_overflow.py tests/cases/grt_overflow_table.txt

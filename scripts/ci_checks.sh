@@ -8,8 +8,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The level to check: vru, the base design, or vru512, the derivative
+LEVEL=${1:-vru}
 THREADS=${THREADS:-4}
-LOG=build/ci
+LOG=build/ci/$LEVEL
 mkdir -p "$LOG"
 
 passed=0
@@ -58,8 +60,34 @@ step_fails() {
 run_signoff() {
   local out=$1
   shift
-  signoff run signoff/vru.toml -j "$THREADS" "$@" --out "$out"
+  signoff run "signoff/$LEVEL.toml" -j "$THREADS" "$@" --out "$out"
 }
+
+# ------------------------------------------------------------------------------
+# Derivative: function, synthesis, equivalence, flow through placement
+# ------------------------------------------------------------------------------
+# The derivative shares the RTL, the bench and the flow scripts with the
+# base, so the base's claims, trace, respin and bad-input steps stand for
+# both; the derivative gets its own design, bench, layout and early checks.
+if [ "$LEVEL" = vru512 ]; then
+  step signoff_function run_signoff build/signoff/ci_vru512_function --only lock,design,bench
+  step synthesis make synth LEVEL=vru512 THREADS="$THREADS"
+  step equivalence make eq LEVEL=vru512 THREADS="$THREADS"
+  step placement make place LEVEL=vru512 THREADS="$THREADS"
+  step placed_constraints make check-placed LEVEL=vru512
+  step floorplan_targets make check-floorplan LEVEL=vru512
+  step scan_chains make scan-chains LEVEL=vru512
+  step xprop make xprop LEVEL=vru512 THREADS="$THREADS"
+  step signoff_early run_signoff build/signoff/ci_vru512_early --early build/vru512/place/vru.def
+
+  echo
+  if [ "$failed" -gt 0 ]; then
+    echo "missed: ${missed[*]}"
+  fi
+  echo "$LEVEL: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 
 # ------------------------------------------------------------------------------
 # Function: lock, design, bench, coverage, mutants
@@ -117,5 +145,5 @@ echo
 if [ "$failed" -gt 0 ]; then
   echo "missed: ${missed[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$LEVEL: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
