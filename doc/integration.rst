@@ -12,7 +12,8 @@ all three, over its restore ports when they disagree. After a third strike it
 asserts ``reset_req`` and holds the cores stalled until ``rst_n``. Its
 function is given in the specification and its ports, registers and
 ordering rules in the interface description. These notes cover what the chip
-around it must provide.
+around it must provide. The derivative ``vru512``, the same block with a log
+of 512 entries per core, differs only as section 11 gives.
 
 2 Clocks and resets
 ===================
@@ -322,3 +323,87 @@ their own commits. Each is built by checking out its commit and running
   capacity, with detailed routing clean. A later metal change near the
   north-west corner of the middle macro row finds the least room.
 * SRAM timing and power rest on a typical-only model.
+
+11 Derivative ``vru512``
+========================
+
+The derivative ``vru512`` is the block with an undo log of 512 entries per
+core, for a chip whose software wants intervals of 256 retirements. Its top
+module is ``vru``, and its ports, port budgets, clocks, resets, modes and
+scan pins are those of the base. Sections 2 and 3 hold for it unchanged, and
+so does section 6 but for the number of flops on each chain, which the
+derivative's chain order gives. Its function differs only in the values
+that follow the log depth (specification, section 17, and interface
+description, section 4.11).
+
+11.1 Outline and pins
+---------------------
+
+The derivative is a rectangle of 1.31:1 with its long edges west and east,
+placed like the base with its west edge facing the cores. The core is
+2,217.20 x 2,904.96 um and the die 2,237.44 x 2,926.72 um (6.548 mm2), with
+a margin of about 10 um on each side. The nine macros stand in two columns
+at the east edge, and the logic in a west strip of 791.20 um. The following
+table gives the pin sides, which are those of the base.
+
+=====  ======  ==============================================================
+Edge   Layer   Pins
+=====  ======  ==============================================================
+west   met3    retire, stall and restore pins, each core within its band
+               (core 0 north, core 1 middle, core 2 south), with the valid,
+               I/O and stall pins of all three cores grouped at the middle
+               of the edge
+north  met2    APB, ``clk``, ``pclk``, both resets, ``irq``, ``reset_req``,
+               the scan pins and ``test_mode``, above the west strip
+west   met5    VDD and VSS strap ends
+east   met5    VDD and VSS strap ends
+=====  ======  ==============================================================
+
+The bands are taller than in the base, and their edges lie in the middle of
+the channels between the macro rows of neighbouring lanes. The LEF view of
+the derivative gives every pin's exact place. The cores should be placed so
+that their commit stages face the middle of the west edge, as for the base.
+The block routes on met1 to met5, so the chip routes no signal over it.
+The overflow that the global router reports for the derivative is recorded
+with its sign-off run.
+
+11.2 Power
+----------
+
+The supply and its feed are those of section 5. The met5 straps end in pins
+on the west and east edges, and the chip's ring must connect to the strap
+ends on both edges. The SRAM power is taken as 6 mW per macro, 54 mW for the
+nine, which is an estimate because the macros have a typical model only.
+The block's power at the sustained workload and its largest drop from the
+strap ends are recorded with the derivative's sign-off run. The chip budgets
+its own ring and grid against the block's 3% as for the base.
+
+11.3 Hand-off views
+-------------------
+
+``make handoff LEVEL=vru512`` builds the views of the derivative and of its
+revision a in the derivative's hand-off folders, with the ECO script of
+respin (a) and its patch beside them. Each revision has the views of
+section 7: the GDS with the nine macros merged in, the LEF view, Liberty
+views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the routed netlist,
+SPEF for each corner, one SDC file for each mode, the spare-cell map and the
+scan chain order. Revision a keeps the derivative's LEF view. Respin (a) is
+applied to the derivative by the same script as to the base, and its
+revision is signed off under the derivative's limits.
+
+11.4 Telling the derivative from the base
+-----------------------------------------
+
+Software reads ID, which is 0x56520201 in the derivative and 0x56520200 in
+the base. After a core reset INTERVAL reads 256 in the derivative and 128
+in the base, and OCCUPANCY fields can exceed 256 only in the derivative. The
+two levels differ in their LEF and GDS views by outline and by macro, and in
+their netlists by the log macro ``sky130_sram_2kbyte_1rw1r_32x512_8``.
+
+11.5 Release 3.0
+----------------
+
+Release 3.0 holds both levels. The base with its 256-entry log is the 2.0
+base as released, with its revision a, and the derivative comes with its own
+revision a. ``make signoff`` builds and signs off both levels from a clean
+checkout, each with its revision.

@@ -187,7 +187,8 @@ is not in the map reads zero, writes nothing and completes with
 ----------------
 
 The following table lists the registers. Every register is in the core
-domain and is reset by ``rst_n`` alone.
+domain and is reset by ``rst_n`` alone. The reset values of ID and INTERVAL
+are those of the base and follow the log depth (sections 4.3 and 4.4).
 
 ======  =================  ======  ===========  ================================================
 Offset  Name               Access  Reset        Function
@@ -208,27 +209,31 @@ Offset  Name               Access  Reset        Function
 4.3 ID (0x000)
 --------------
 
-The following table gives the fields of ID.
+The following table gives the field of ID, a constant whose value depends
+on the level.
 
 =======  ======  ======  ==========  ======================================
-Bits     Field   Access  Reset       Description
+Bits     Field   Access  Value       Level
 =======  ======  ======  ==========  ======================================
-[31:0]   ID      RO      0x56520200  constant
+[31:0]   ID      RO      0x56520200  base ``vru``, 256-entry log
+[31:0]   ID      RO      0x56520201  derivative ``vru512``, 512-entry log
 =======  ======  ======  ==========  ======================================
 
-Releases 1.0 and 1.1 read 0x56520100. The value changed with release 2.0,
-whose STATUS bit 8 is live in the base.
+The low byte tells the log depth, and software reads it to tell the
+derivative from the base. Releases 1.0 and 1.1 read 0x56520100. The value
+changed with release 2.0, whose STATUS bit 8 is live in the base.
 
 4.4 INTERVAL (0x004)
 --------------------
 
-The following table gives the fields of INTERVAL. The reset value is D/2 for
-a log depth D of 256.
+The following table gives the fields of INTERVAL. The reset value and the
+upper clamp are D/2, which is 0x0080 (128) in the base and 0x0100 (256) in
+the derivative ``vru512``.
 
 =======  ======  ======  ======  =============================================================
 Bits     Field   Access  Reset   Description
 =======  ======  ======  ======  =============================================================
-[15:0]   LENGTH  RW      0x0080  interval length in retirements. A write is clamped to 16 to
+[15:0]   LENGTH  RW      D/2     interval length in retirements. A write is clamped to 16 to
                                  D/2 and reads back clamped. It applies from the next
                                  interval whose first record is accepted after the write.
 [31:16]  unused  RO      0       reads zero, writes ignored
@@ -331,18 +336,43 @@ Bits     Field   Access  Reset  Description
 ----------------------
 
 The following table gives the fields of OCCUPANCY. Each field counts the
-entries of that core's log since the last agreed checkpoint, 0 to D.
+entries of that core's log since the last agreed checkpoint, 0 to D, which
+is 0 to 256 in the base and 0 to 512 in the derivative ``vru512``. The
+fields are 10 bits wide at both depths. In the base the top bit of each
+field reads zero, so the register reads as in release 2.0.
 
 =======  ======  ======  =====  ========================================
 Bits     Field   Access  Reset  Description
 =======  ======  ======  =====  ========================================
-[8:0]    CORE0   RO      0      log entries of core 0
-[9]      unused  RO      0      reads zero
-[18:10]  CORE1   RO      0      log entries of core 1
-[19]     unused  RO      0      reads zero
-[28:20]  CORE2   RO      0      log entries of core 2
-[31:29]  unused  RO      0      reads zero
+[9:0]    CORE0   RO      0      log entries of core 0
+[19:10]  CORE1   RO      0      log entries of core 1
+[29:20]  CORE2   RO      0      log entries of core 2
+[31:30]  unused  RO      0      reads zero
 =======  ======  ======  =====  ========================================
+
+4.11 Derivative ``vru512``
+--------------------------
+
+The derivative ``vru512`` has a log of 512 entries per core. Its ports are
+those of section 1, with the same names, widths, clocks and budgets, and its
+register map is that of section 4.2. It differs only where a value follows
+the log depth D. These are the values of ID, the reset value and clamp of
+INTERVAL and the range of OCCUPANCY (sections 4.3, 4.4 and 4.10), and the
+recovery bounds at the restore ports. A recovery whose set-PC commands have
+not all been taken by its bound is aborted (section 3.2). The following
+table gives the bounds in cycles, timed as in the specification, section
+7.4.
+
+================  ==========  ==========
+Recovery          Base        ``vru512``
+================  ==========  ==========
+minority resync   560         1,072
+full rollback     270         526
+================  ==========  ==========
+
+Both lie within the specification's limits (specification, section 17.3).
+LAST_RECOVERY reads at most the bound of its recovery, so its 16 bits hold
+every value at both depths.
 
 5 Resets at the ports
 =====================

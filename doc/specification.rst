@@ -33,6 +33,8 @@ Item                           Value
 =============================  ==========================================
 Top module                     ``vru``
 Log depth ``LOG_DEPTH`` (D)    256 entries per core (128 to 512 allowed)
+Derivative                     ``vru512``, the same design with D = 512
+                               (section 17)
 Default interval length        D/2 = 128 retirements
 Core clock ``clk``             75 MHz (13.333 ns)
 APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
@@ -875,20 +877,25 @@ The log depth moves the placed size most. The following table gives what
 each allowed depth implies. At 128 the 256-word macro is used with its upper
 half unused, because the kit has no shallower macro.
 
-=====  =====================================  ==========  ========  =========  ==========  ================
-D      Macro                                  Macro area  Interval  Minority   Full        Macro row
-                                                                    bound      bound       length
-=====  =====================================  ==========  ========  =========  ==========  ================
-128    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   64        304        142         1,519 to 1,559 um
-256    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   128       560        270         1,519 to 1,559 um
-512    ``sky130_sram_2kbyte_1rw1r_32x512_8``  2.561 mm2   256       1,072      526         2,129 to 2,169 um
-=====  =====================================  ==========  ========  =========  ==========  ================
+=====  =====================================  ==========  ========  =========  ==========  ==============================
+D      Macro                                  Macro area  Interval  Minority   Full        Macro arrangement
+                                                                    bound      bound
+=====  =====================================  ==========  ========  =========  ==========  ==============================
+128    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   64        304        142         one row of three per lane,
+                                                                                           1,519 to 1,559 um long
+256    ``sky130_sram_1kbyte_1rw1r_32x256_8``  1.716 mm2   128       560        270         one row of three per lane,
+                                                                                           1,519 to 1,559 um long
+512    ``sky130_sram_2kbyte_1rw1r_32x512_8``  2.561 mm2   256       1,072      526         two columns 1,426 um wide,
+                                                                                           two rows per lane
+=====  =====================================  ==========  ========  =========  ==========  ==============================
 
 The depth is chosen by a trial synthesis at 128, 256 and 512. The depth whose
 cell count lies nearest the estimate of 32,000 is chosen. Where the counts
 lie within 2% of each other, 256 is kept, because 512 grows the macro area by
-half for no function. A depth of 512 also needs a new floorplan, because its
-macro row is longer than the core is wide (section 12.2). The following
+half for no function. A depth of 512 also needs a new floorplan, because a
+row of three of its macros is 2,129 to 2,169 um long, more than the core is
+wide. The derivative ``vru512`` therefore stands its macros in two columns
+(section 17.5). The following
 table holds the trial counts from the run record runs/synthesis_depth.rst,
 at the slow corner with registers kept one to one. The cells include the
 nine macros.
@@ -1242,3 +1249,293 @@ five lag checks, which allow one fault, no register upset and, but for the
 idle check, no aborted recovery, with at most four idle cycles. Only the
 lead check reaches the walk over an R dropped in O, with a lead of one, and
 only the four check a lead of four, at an I/O close.
+
+The models hold for a log of 512 entries without change. They are written at
+their smallest size, with logs of 4 to 10 entries and intervals of 2 to 6
+records, and no rule depends on the value of the depth. Pointers and counts
+are compared by relation (a count against the interval length, core b's
+count against core a's, the head against the checkpoint), and the log is
+kept relative to the checkpoint rather than as a ring, so the wrap of the
+pointers lies outside the models at either depth. The pipeline model holds
+no log and does not use the depth. In the protocol model the depth sets the
+size of each log and enters three rules, each as a relation that holds at
+any depth or as a figure that the model sets for its own size.
+
+* The head must stay below D when a record is logged, and a log holds two
+  intervals at most. Both follow from L <= D/2 at any depth (section 3).
+* A recovery is aborted at its bound, which the model sets for each of its
+  sizes as 2D + 4 cycles for a minority resync and D + 4 for a full
+  rollback, because it copies a single register. The unit's bounds follow
+  from the count of section 7.4 at any depth.
+* A repeated instruction is told from the next loop of the program by its
+  distance in instances. This rule belongs to the model's program and not
+  to the unit.
+
+A check at 512 would therefore reach no state that the smallest size does
+not. The reference model and the trace checker take the depth as a
+parameter.
+
+17 Derivative ``vru512``
+========================
+
+The derivative ``vru512`` is the design of this specification with a log of
+D = 512 entries per core. It serves a chip whose software wants intervals of
+256 retirements. Its top module is ``vru``, and its ports, port prefixes and
+budgets, clocks (``clk`` at 75 MHz, ``pclk`` at 25 MHz) and modes (``func``
+and ``shift``) are those of the base. Sections 2 to 11, 14 and 15 hold for
+it with D = 512 and its own log macro, and sections 17.4 to 17.9 take the
+place of sections 12 and 13. The 2.0 base with 256 entries stays as
+released.
+
+17.1 Depth and widths
+---------------------
+
+The depth is set by the define ``VRU_LOG_DEPTH`` in the derivative's design
+file. The RTL defaults it to 256, so the base builds from the same sources,
+and no unit is copied. The following table gives what changes with the
+depth.
+
+=====================================  =====================================  =====================================
+Item                                   Base, D = 256                          ``vru512``, D = 512
+=====================================  =====================================  =====================================
+log macro                              ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macro size                             479.78 x 397.5 um                      683.1 x 416.54 um
+nine macros                            1.716 mm2                              2.561 mm2
+log address                            8 bits                                 9 bits
+head, close index, checkpoint, count   9 bits                                 10 bits
+interval length at the stall control   10 bits                                11 bits
+interval after reset                   128 retirements                        256 retirements
+INTERVAL write clamp                   16 to 128                              16 to 256
+OCCUPANCY field value                  0 to 256                               0 to 512
+ID                                     0x56520200                             0x56520201
+=====================================  =====================================  =====================================
+
+The OCCUPANCY fields are 10 bits wide at both depths, and in the base the
+top bit of each reads zero, as in release 2.0. LAST_RECOVERY and the
+sequencer's cycle counter stay 16 bits. The vote latency of at most 5 cycles
+and the rate of one retirement per core per cycle are those of the base,
+because the depth changes no stage of the pipeline of section 2.3.
+
+17.2 Telling the derivative from the base
+-----------------------------------------
+
+Software reads ID to tell the two apart. The upper three bytes are equal,
+and the low byte is 0x01 for a 512-entry log and 0x00 for the base. INTERVAL
+also resets to a different value, but software may have written it since,
+so ID is the register to read.
+
+17.3 Interval and recovery bounds
+---------------------------------
+
+The interval after reset is D/2 = 256 retirements, and a write to INTERVAL
+is clamped to 16 to 256 (section 5.2). A log then holds at most 259 entries
+at a decision (section 7.4).
+
+The requirements give the recovery limits at D = 256, 560 cycles for a
+minority resync and 270 for a full rollback, and scale them with the depth.
+The sequencer aborts a recovery at the bounds of section 7.4, which equal
+the limits at D = 256 and lie within them at 512. The following table gives
+the worst case of section 7.4, the sequencer's bound and the specification's
+limit at D = 512, each counted to the end of the recovery.
+
+================  =========================  ===================  ====================
+Recovery          Worst case                 Sequencer bound      Limit
+================  =========================  ===================  ====================
+minority resync   2(D - 1) + 38 = 1,060      2D + 48 = 1,072      560 x D/256 = 1,120
+full rollback     (D/2 + 3) + 39 = 298       D + 14 = 526         270 x D/256 = 540
+================  =========================  ===================  ====================
+
+The testbench's recovery figures are scaled to a depth of 256 before they
+are held to 560 and 270 cycles (section 7.4), which holds them to 1,120 and
+540 cycles at 512.
+
+17.4 Outline
+------------
+
+The outline is derived as in section 12.1, from the measured area, as a
+rectangle of 1.3:1 with its long edges west and east, at 46% utilization
+counting cells, taps and macros over the core. Taps stand once in every
+28 um of each row that is not under a macro, so they take 0.46/28 = 1.64%
+of the area outside the macros. The floorplan script derives the outline
+from the derivative's synthesized netlist until the outline is frozen, with
+the flops counted at their scan size. The following table gives the
+derivation.
+
+===========================================================  ===========================
+Quantity                                                     Value
+===========================================================  ===========================
+macros, 9 x 683.1 x 416.54 um                                2.561 mm2
+standard cells after synthesis                               0.276 mm2 (276,224 um2)
+added by the scan twins                                      0.040 mm2 (39,967 um2)
+core area, (cells + macros x 0.9836)/(0.46 - 0.0164)         6.391 mm2
+width, sqrt(area/1.3), down to the 0.46 um site              2,217.20 um
+height, 1.3 x width, down to the 2.72 um row                 2,880.48 um
+height after nine rows added for the macro rows (17.6)       2,904.96 um
+die, with the 10 um margin rounded up to the site and row    2,237.44 x 2,926.72 um
+die area                                                     6.548 mm2
+===========================================================  ===========================
+
+The core of 2,217.20 x 2,880.48 um gives 46.0% by the same count. The rows
+added for the macro positions (section 17.6) take it to 45.6% and an aspect
+of 1.310. The die lies inside the derivative's die-area goal of 6.37 to
+6.63 mm2.
+
+17.5 Macro arrangement
+----------------------
+
+A row of three macros with two gaps of 40 um and the narrowest strip of
+220 um needs 3 x 683.1 + 2 x 40 + 220 = 2,349 um, more than the core width
+of 2,217.20 um. The floorplan script chooses the arrangement from the macro
+size, and here it stands the macros in two columns flush with the east core
+edge, with a gap of 59.80 um between the columns (60 um on the site grid).
+The columns take 2 x 683.1 + 59.80 = 1,426.00 um, and the west strip the
+remaining 791.20 um.
+
+Each lane has two macro rows, and the lanes follow each other from north to
+south as in section 12.2. Row a holds the address and type macro in the
+west column and the new value macro in the east column. Row b holds the old
+value macro in the east column, and the slot beside it in the west column
+is open to logic.
+
+The following table gives the pin sides of the macro in R0, from its LEF
+view.
+
+=====  =====  ============================================================================
+Edge   Layer  Pins in R0
+=====  =====  ============================================================================
+south  met4   write data ``din0``, write mask ``wmask0``, write address ``addr0[1:0]`` and
+              read address ``addr1[8:7]``
+west   met3   write address ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0``
+north  met4   read data ``dout1``, ``clk1`` and read address ``addr1[1:0]``
+east   met3   read address ``addr1[6:2]`` and ``csb1``
+=====  =====  ============================================================================
+
+MX mirrors the macro about its horizontal axis, which swaps the south and
+north edges and keeps the west and east edges. Row a of each lane is placed
+in R0 and row b in MX, so the write pins of both rows face the lane's own
+channel between them, and the read pins face the channels shared with the
+neighbouring lanes. Because ``addr1[8:7]`` lie on the write edge, every
+write channel also carries two read address bits of each macro of its lane.
+The following table gives the rows from north to south.
+
+===  ====  ========  ===========  ===========  ===============================  ===================================
+Row  Lane  Lane row  Columns      Orientation  Write pins face                  Read pins face
+===  ====  ========  ===========  ===========  ===============================  ===================================
+0    0     a         west, east   R0           south, lane 0 write channel      north, channel at the north edge
+1    0     b         east         MX           north, lane 0 write channel      south, channel between lanes 0 and 1
+2    1     a         west, east   R0           south, lane 1 write channel      north, channel between lanes 0 and 1
+3    1     b         east         MX           north, lane 1 write channel      south, channel between lanes 1 and 2
+4    2     a         west, east   R0           south, lane 2 write channel      north, channel between lanes 1 and 2
+5    2     b         east         MX           north, lane 2 write channel      south, channel at the south edge
+===  ====  ========  ===========  ===========  ===============================  ===================================
+
+Only R0 and MX are used, so the macros stay unrotated and the met5 straps
+cross their met4 supply stripes. Each macro's top edge is placed 0.8 to
+1.5 um above a multiple of 6.9 um, where the router reaches the SRAM pins,
+and its bottom edge on a row boundary, as in the base.
+
+17.6 Channels and placement
+---------------------------
+
+Six rows with pins on both long edges need seven horizontal channels. The
+channels at the north and south edges take pins from one side only, and
+their share is 38.0 um with a minimum of 35 um. The five inner channels
+share the rest of the height, (2,880.48 - 6 x 416.54 - 2 x 38.0)/5 = 61.0
+um each, with a minimum of 55 um.
+
+A row's bottom edge stands on a placement row and its top edge 0.8 to
+1.5 um above a multiple of 6.9 um, and only one position in about 26 meets
+both, 13.6 to 62.6 um apart. The floorplan script therefore chooses the six
+positions together, so that every channel keeps its minimum and lies
+nearest its share. Where no choice fits, the core grows by one placement
+row at a time, at most twelve, and the script stops beyond that. Nine rows
+were needed. The following table gives the channels from north to south.
+
+=======  ===========================  ======  ==================================================
+Channel  Position                     Height  Pins
+                                      (um)
+=======  ===========================  ======  ==================================================
+1        north edge                   37.70   read pins of lane 0 row a
+2        lane 0 write channel         59.46   write pins of lane 0 rows a and b
+3        between lanes 0 and 1        59.46   read pins of lane 0 row b and lane 1 row a
+4        lane 1 write channel         59.46   write pins of lane 1 rows a and b
+5        between lanes 1 and 2        59.46   read pins of lane 1 row b and lane 2 row a
+6        lane 2 write channel         59.46   write pins of lane 2 rows a and b
+7        south edge                   70.72   read pins of lane 2 row b
+=======  ===========================  ======  ==================================================
+
+Soft placement blockages cover the column gap beside each row of two,
+reaching 20 um into the channels above and below it, and every channel east
+of the strip, reaching 40 um into the strip where the channel's routes fan
+out. The placer then keeps the logic in the strip and the slots and leaves
+room for the routes of the macro pins, while repair and clock buffers can
+still stand in the channels.
+
+The placement density is 0.30, against the base's 0.55, so that the logic
+spreads over the wider strip and the slots, and covers about 2.0 mm2. The
+run record of the derivative's floorplan trials gives the trials that led
+to it. The read data of a row a macro leaves its north edge into a channel
+that holds no registers, so it is registered in the strip or a slot, after
+the channel, and not beside the macro as in section 14. The read data
+arrives about 7 ns into the cycle, which leaves time for the longer route.
+
+17.7 Placement of the pins
+--------------------------
+
+The pins are placed as in the base (section 12.3). The retire and restore
+pins of each core lie on the west edge (met3) within its band, and the band
+edges lie in the middle of channels 3 and 5, between the lanes. The valid,
+I/O and stall pins of all three cores stand together at the middle of the
+west edge. The APB pins, both clocks, both resets, ``irq``, ``reset_req``,
+the scan pins and ``test_mode`` lie on the north edge above the west strip
+(met2). The west edge carries the 735 signal pins of section 12.3 over
+2,904.96 um, one every 4.0 um, and the north edge its 107 over the strip of
+791.20 um, one every 7.4 um.
+
+17.8 Power grid
+---------------
+
+The grid is planned as in section 13. Met1 rails, met4 vertical straps at a
+pitch of 27.14 um and met5 horizontal straps at a pitch of 27.20 um cover
+the die, and the met5 straps are fed from their west and east ends. The
+met5 straps join the macros' met4 supply stripes. The macro grid finds the
+macro type by query, so one grid script serves both depths.
+
+The SRAM power is taken as 6 mW per macro, an estimate from a typical-only
+model, which gives 54 mW or 34 mA at 1.60 V for the nine. The macros stand
+flush with the east edge, so the east feed reaches them over the shortest
+length of met5. The block's power at the sustained workload and its static
+drop against the limit of 3% per rail are recorded with the derivative's
+sign-off run.
+
+17.9 Spare cells
+----------------
+
+The clusters are those of section 12.4. Each holds a NAND2, a NOR2, an
+inverter, a mux2, a buffer and a scan flop with one tie cell. They stand on
+a staggered lattice over every placement row that is not under a macro, and
+gap fillers cover the points that the lattice misses. The pitch starts at 90
+um and is widened toward 3% of the cell area, but never beyond 151 um, the
+pitch at which every point stays within 87.65 um of a cluster centre (87.65
+x sqrt(3) = 151.8 um). At this outline the lattice also covers the seven
+channels and the column gaps, where repair and clock buffers stand beside
+the macro pins, so the pitch reaches its limit and the spares take about 4%
+of the cell area, against 3.3% in the base. The floorplan check holds the
+derivative's share between 2.5% and 5%. The measured share and the largest
+distance from a logic cell to a spare of each type are recorded with the
+derivative's sign-off run.
+
+17.10 Respin (a)
+----------------
+
+Respin (a) of section 15 is applied to the derivative by the same script,
+which finds its nets by query in the derivative's routed database. The
+stall path of the derivative must keep the 1.0 ns of section 14 for the
+change, and the derivative's revision a is signed off under the
+derivative's limits, the retire budgets included.
+
+17.11 Protocol models
+---------------------
+
+The protocol and pipeline models need no change for the derivative, for the
+reasons given at the end of section 16.
