@@ -69,6 +69,25 @@ worked: a minority core that itself leads or lags core a, a lagging core b
 with ready low or an abort, DR-19 together with a leading core b, and
 interval lengths other than 16 and 32.
 
+The derivative ``vru512`` changes the floorplan architecture, so its plan
+was reviewed before its layout, against the requirements and the whole plan
+and its limits. Two findings were fixed in the plan (DR-24, DR-25) and one
+was answered without a change (DR-26). After the first floorplan it was
+reviewed again by a reviewer who had no part in it and got only the
+requirements, the specification and the derivative's plan with the facts
+of its first floorplan. Cases were worked through it with numbers: the
+outline and macro fit with the 6.9 um rule, the west-edge pin pitch, spare
+coverage against the area that the logic spreads over, the stall path with
+taller lane bands, the recovery bounds with two intervals of 256, counter
+and pointer widths, the read path across the narrower channels, and the
+static drop on the longer met5 straps. Six faults were shown (DR-27 to
+DR-32). The pin pitch (735 west-edge pins at about 4 um), the stall budget,
+the widths and the drop on met5 (about 3 to 5 mV against 48 mV) were found
+to hold. Not worked: the drop in vias, met4 and the macros, the standard
+cells' power, the exact top-edge rule, access to the east-edge read address
+pins, the clock tree to the 18 macro clock pins, hold, scan and the chip's
+wires from cores 0 and 2 to the middle pin group.
+
 2 Findings
 ==========
 
@@ -258,8 +277,13 @@ of the runs will be recorded in the run records.
 |       |          | start PC from a stale open start PC. If  | whose interval holds records.          | 1.1 base, bc and abc RTL and passes on   |         |
 |       |          | two such cores then vote the start PC of |                                        | 2.0 (run 39). make model: idle check     |         |
 |       |          | a full rollback, the stale PC wins.      |                                        | passes, idle_start_pc fails (run 38).    |         |
-|       |          |                                          |                                        | One idle core with two that disagree is  |         |
-|       |          |                                          |                                        | not run.                                 |         |
+|       |          |                                          |                                        | The same run also idles each core in     |         |
+|       |          |                                          |                                        | turn for an interval on which the other  |         |
+|       |          |                                          |                                        | two disagree, and expects the restart at |         |
+|       |          |                                          |                                        | the start PC of the next core with       |         |
+|       |          |                                          |                                        | records; it fails on an RTL copy that    |         |
+|       |          |                                          |                                        | keeps the idle core's stale start PC, at |         |
+|       |          |                                          |                                        | both depths (run 49).                    |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-20 | low      | Found in the second review of respin     | Release 2.0 compares every count bit   | +test=closes,lag_four: core b four       | run     |
 |       |          | (c). Without respin (a), a majority core | (specification, section 7.1). With     | behind and core a four behind at an I/O  |         |
@@ -307,4 +331,83 @@ of the runs will be recorded in the run records.
 |       |          | store, and after the restart all three   |                                        | section 4.13).                           |         |
 |       |          | cores execute it, so core b sends the    |                                        |                                          |         |
 |       |          | device write twice and no vote sees it.  |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-24 | high     | Found in the review of the derivative's  | The clusters keep the base's staggered | The own spare check on the derivative's  | run     |
+|       |          | plan. About 230 spare clusters on a 120  | lattice, whose pitch is widened toward | routed layout, every logic cell against  |         |
+|       |          | um square pitch over 3 mm2 of logic      | 3% only while every point stays within | each of the six types: farthest spare    |         |
+|       |          | leave a cell in the middle of a square   | 87.65 um of a cluster centre           | 91.5 um, 4.09% of the cell area (run     |         |
+|       |          | 116 to 127 um from its farthest spare    | (specification, section 17.9). The     | 48); the floorplan check holds 2.5% to   |         |
+|       |          | type, scaled from the base's 94.9 um at  | logic is spread at density 0.30 and    | 5%. scripts/logic_area.py records the    |         |
+|       |          | a 90 um grid; covering 3 mm2 at 90 um    | covers about 2.0 mm2 (section 17.6).   | area that the logic covers in each trial |         |
+|       |          | would take about 5% spares.              |                                        | (runs 45 and 48).                        |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-25 | medium   | Found in the review of the derivative's  | Seven channels, 35 um or more at the   | The floorplan script stops on a channel  | run     |
+|       |          | plan. Every macro row has pins on both   | top and bottom and 55 um or more       | that does not fit (FLW-0007, FLW-0009),  |         |
+|       |          | long edges, but five gaps were counted   | inside, from the specification's pin   | and the floorplan check's channel,       |         |
+|       |          | for six rows, and lane 0's top row in R0 | sides taken from the macro's LEF       | orientation and pin-side rules pass on   |         |
+|       |          | put 70 read pins against the north core  | (specification, sections 17.5 and      | run 48 (channels 37.70, 59.46 five times |         |
+|       |          | edge, with about 43 tracks in the 10 um  | 17.6).                                 | and 70.72 um). Global route of run 48:   |         |
+|       |          | margin. The pin sides were misstated     |                                        | no overflow at any macro edge; its four  |         |
+|       |          | (addr1[8:7] and all write data on the    |                                        | cells lie in the strip (section 5 of the |         |
+|       |          | south edge, clk0 on the west).           |                                        | run record of the derivative's floorplan |         |
+|       |          |                                          |                                        | trials).                                 |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-26 | medium   | Found in the review of the derivative's  | No change. The command has no figure   | The own spare check on vru512 and its    | run     |
+|       |          | plan. The locked limits carry no goal on | for spare share or distance; the       | revision a in the release run.           |         |
+|       |          | spare share or spare distance, so a      | project's own spare check measures     |                                          |         |
+|       |          | build with a 120 um pitch would pass the | both, was seen to fail on a bad input, |                                          |         |
+|       |          | sign-off command.                        | and runs in make signoff for every     |                                          |         |
+|       |          |                                          | level.                                 |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-27 | high     | Found in the review of the derivative's  | The floorplan script chooses the six   | The floorplan check failed on run 46's   | run     |
+|       |          | plan and then in run 46. A macro's top   | row positions together so that each    | layout (channel 3 is 45.9 um, channel 6  |         |
+|       |          | edge must stand 0.8 to 1.5 um above a    | channel keeps its minimum, and grows   | is 8.2 um) and passes on runs 47 and 48; |         |
+|       |          | multiple of 6.9 um and its bottom on a   | the core by up to twelve placement     | CI runs it on the derivative's           |         |
+|       |          | placement row, and each row was snapped  | rows where none fit (nine were needed: | placement.                               |         |
+|       |          | on its own: in run 46 lane 1's write     | die 6.548 mm2, aspect 1.310;           |                                          |         |
+|       |          | channel kept 45.9 um and the south       | specification, section 17.6).          |                                          |         |
+|       |          | channel 8.2 um.                          |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-28 | medium   | Found in the review of the derivative's  | No change to the lattice: the channels | The own spare check on run 48: 4.09%,    | run     |
+|       |          | plan. The staggered lattice covers every | hold 1,331 repair and clock buffers    | farthest spare 91.5 um.                  |         |
+|       |          | free placement row wherever the logic    | beside the macro pins (run 46), which  |                                          |         |
+|       |          | stands, so holding the logic within 1.8  | need cover. The share is about 4% and  |                                          |         |
+|       |          | to 2.0 mm2 does not change the spare     | the floorplan check holds the          |                                          |         |
+|       |          | share; at the widest pitch the clusters  | derivative to 2.5% to 5%               |                                          |         |
+|       |          | cover more than the free core, and the   | (specification, section 17.9).         |                                          |         |
+|       |          | excess comes from the gap fillers and    |                                        |                                          |         |
+|       |          | the lattice in the channels and column   |                                        |                                          |         |
+|       |          | gaps.                                    |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-29 | medium   | Found in the review of the derivative's  | No change to the RTL. The              | +test=ready at depth 512 predicts each   | run     |
+|       |          | plan. The specification's limits at 512  | specification gives both (section      | abort at the sequencer's bound; the      |         |
+|       |          | are 1,120 and 540 cycles, but the        | 17.3), and the bench and the reference | bench figures at 512 (558 and 300        |         |
+|       |          | sequencer aborts at 2D+48 = 1,072 and    | model take the sequencer's bounds      | cycles, 279 and 150 scaled to 256) meet  |         |
+|       |          | D+14 = 526; a model that completes a     | 2D+48 and D+14 at either depth.        | the goals.                               |         |
+|       |          | recovery up to 1,120 differs at the      |                                        |                                          |         |
+|       |          | ports from the RTL for a resync with     |                                        |                                          |         |
+|       |          | ready held low 520 cycles.               |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-30 | medium   | Found in the review of the derivative's  | The specification states it for the    | Static timing of run 48's routed netlist | run     |
+|       |          | plan. Row a's read edge faces a channel  | derivative (section 17.6). The read    | and parasitics at ss with the 5% derate: |         |
+|       |          | that holds no registers, so the read     | data arrives about 7 ns into the cycle | the worst path from a macro's read data  |         |
+|       |          | data of six of the nine macros is        | and has time for the longer route.     | to its register has 2.99 ns of slack;    |         |
+|       |          | registered in the strip or a slot, after |                                        | sign-off setup at ss is 0.956 ns, on a   |         |
+|       |          | crossing a channel, against              |                                        | sequencer path.                          |         |
+|       |          | specification section 14.                |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-31 | low      | Found in the review of the derivative's  | The outline is derived from the        | The floorplan's report and the die-area  | run     |
+|       |          | plan. Its outline text gave 0.30 to 0.34 | measured area by the floorplan script  | goal of the sign-off run (6.548 mm2, run |         |
+|       |          | mm2 of cells and taps, which yields a    | (specification, section 17.4).         | 48).                                     |         |
+|       |          | die of 6.325 to 6.413 mm2, partly under  |                                        |                                          |         |
+|       |          | the goal, while its listed cores imply   |                                        |                                          |         |
+|       |          | 0.362 to 0.405 mm2.                      |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-32 | low      | Found in the review of the derivative's  | No change to the script, which the     | The own spare check on every level's     | run     |
+|       |          | plan. The gap fillers are placed from a  | base shares unchanged; the measured    | routed layout (91.5 um on run 48).       |         |
+|       |          | scan on a 15 um grid, which can pass a   | distance on each routed layout         |                                          |         |
+|       |          | hole: in a worked case four samples lie  | decides.                               |                                          |         |
+|       |          | within 87.65 um of a centre, while a     |                                        |                                          |         |
+|       |          | point between them is 94.41 um away,     |                                        |                                          |         |
+|       |          | 104.8 um from a spare.                   |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
