@@ -322,3 +322,40 @@ fails when broken on purpose (``+claim_broken=pending`` and
 ``resync_start`` fail ``+test=escalation``, ``undo_loaded`` fails
 ``+test=recovery,idle_majority,leading_core``), and the three committed
 patch cases still fail on their claims.
+
+8 Derivative vru512
+===================
+
+Run 49 ran coverage and mutants on the derivative, at a log depth of 512
+(``signoff run signoff/vru512.toml --only lock,design,bench,coverage,mutants``),
+on the bench that takes the depth from the design's define. Lines were
+covered in full (821 of 821) and branches at 315 of 316; the branch left
+is the voter's strike count already at 3, which no input reaches, because
+nothing is voted once ``reset_req`` is raised.
+
+The following table gives the draws.
+
+=================  ====================  =====================
+Draw               All modules (26/30)   Control logic (14/20)
+=================  ====================  =====================
+default, D = 512   27/30                 18/20
+=================  ====================  =====================
+
+Five mutants survive, each with its reason. None is reached by a legal test.
+
+* 0, bit 6 of the new word copied into the minority's log stuck at 1. A
+  copied entry leaves the log at the next unanimous vote, or is undone by
+  the full rollback of a second strike, which reads only old words, so a
+  copied new word is never read.
+* 10, the store-type condition of ``word_old`` stuck at 1. It only puts a
+  type-0 record's old value into the log, and undo and redo send nothing
+  for type 0.
+* 18, ``register_left[3]`` stuck at 0 in ``issue_done``. It matters only
+  with eight registers left and every port idle; reads are in flight for
+  three cycles after each issue, so that never happens.
+* 96, ``mode_minority`` stuck at 1 on its hold path while idle. It is read
+  only while a recovery runs, and each recovery loads it in its first
+  cycle.
+* 98, lane 2's count bit 5 lost in a stalled cycle, as in the base (section
+  7, claim ``stall_count``). An open interval holds at most four records
+  in a stalled cycle.
