@@ -211,7 +211,12 @@ respin-stall-slack: respin-views
 	$(foreach revision,$(RESPIN_REVISIONS), \
 	    $(MAKE) stall-slack VIEWS=$(RESPIN_DIR)/eco/$(revision)/views &&) true
 
-handoff: views respin-views
+handoff:
+	$(MAKE) handoff-level LEVEL=vru
+	$(MAKE) handoff-level LEVEL=vru512
+
+.PHONY: handoff-level
+handoff-level: views respin-views
 	$(MAKE) spares LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) respin-map
 	$(MAKE) scan-chains LAYOUT_DEF=$(FINAL_DEF) SCAN_DIR=$(BUILD)/checks/scan_final

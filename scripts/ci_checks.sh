@@ -71,6 +71,7 @@ run_signoff() {
 # both; the derivative gets its own design, bench, layout and early checks.
 if [ "$LEVEL" = vru512 ]; then
   step signoff_function run_signoff build/signoff/ci_vru512_function --only lock,design,bench
+  step trace_against_model env DESIGN_JSON=designs/vru512.json BUILD=build/vru512 bash scripts/bench_trace.sh
   step synthesis make synth LEVEL=vru512 THREADS="$THREADS"
   step equivalence make eq LEVEL=vru512 THREADS="$THREADS"
   step placement make place LEVEL=vru512 THREADS="$THREADS"
@@ -78,6 +79,7 @@ if [ "$LEVEL" = vru512 ]; then
   step floorplan_targets make check-floorplan LEVEL=vru512
   step scan_chains make scan-chains LEVEL=vru512
   step xprop make xprop LEVEL=vru512 THREADS="$THREADS"
+  step_fails grt_overflow_bad_input "GRT OVERFLOW FAIL" make grt-overflow-bad LEVEL=vru512
   step signoff_early run_signoff build/signoff/ci_vru512_early --early build/vru512/place/vru.def
 
   echo
