@@ -17,17 +17,20 @@ OPENROAD  ?= openroad
 # LEVEL=vru is the base design with a 256-entry log; LEVEL=vru512 is the
 # derivative with a 512-entry log, its own design file, flow settings and
 # sign-off configuration, built in a folder of its own.
+# The level's settings are assigned, not defaulted, so that a make run for
+# one level from inside another does not take the outer level's settings
+# from the environment; the command line still overrides them.
 LEVEL ?= vru
 ifeq ($(LEVEL),vru)
-LOG_DEPTH   ?= 256
-DESIGN_JSON ?= design.json
-FLOW_CONFIG ?= flow/config.mk
-export SRAM_NAME ?= sky130_sram_1kbyte_1rw1r_32x256_8
+LOG_DEPTH   := 256
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+export SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
 else ifeq ($(LEVEL),vru512)
-LOG_DEPTH   ?= 512
-DESIGN_JSON ?= designs/vru512.json
-FLOW_CONFIG ?= flow/config_vru512.mk
-export SRAM_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
+LOG_DEPTH   := 512
+DESIGN_JSON := designs/vru512.json
+FLOW_CONFIG := flow/config_vru512.mk
+export SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 else
 $(error LEVEL is vru or vru512, not $(LEVEL))
 endif
