@@ -40,7 +40,7 @@ $(ECO_DIR)/$(1)/vru.odb $(ECO_DIR)/$(1)/vru.def &: $(ECO_AFTER_$(1)) $(ECO_SCRIP
 $(ECO_DIR)/$(1)/vru.gds: $(ECO_DIR)/$(1)/vru.def
 	mkdir -p $(ECO_DIR)/$(1)/orfs/results/sky130hd/vru/base $(ECO_DIR)/$(1)/orfs/logs/sky130hd/vru/base
 	cp $(ECO_DIR)/$(1)/vru.def $(ECO_DIR)/$(1)/orfs/results/sky130hd/vru/base/6_final.def
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	    WORK_HOME=$(CURDIR)/$(ECO_DIR)/$(1)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	    $(CURDIR)/$(ECO_DIR)/$(1)/orfs/objects/sky130hd_stream.lyt do-gds > $(ECO_DIR)/$(1)/gds.log 2>&1
 	cp $(ECO_DIR)/$(1)/orfs/results/sky130hd/vru/base/6_final.gds $$@
