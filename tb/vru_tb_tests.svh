@@ -429,6 +429,8 @@ endtask
 // ============================================================================
 
 task automatic test_device();
+  bit restart_at_store;
+
   io_store_rate = 0;
   set_latencies(1, 5, 0);
   tick(200);
@@ -452,13 +454,17 @@ task automatic test_device();
   wait_count(70);
   patch_next(KIND_IO_STORE);
   wait_recovery();
+  restart_at_store = instruction_kind(setpc_address) == KIND_IO_STORE;
   wait_count(30);
   inject(1, FIELD_RESULT, 8);
   wait_recovery();
   expect_unanimous("escalation after an I/O store");
-  // A held store closes its own interval behind the resync, whose
-  // unanimous vote clears the strike
-  if (respin_a)
+  // A held store closes its own interval behind the resync when the
+  // restart re-executes the record ahead of it, and that interval's
+  // unanimous vote clears the strike. Where the resync restarts at the
+  // store itself, the store opens the next interval as without (a), and
+  // the strike stands.
+  if (respin_a && !restart_at_store)
     expect_totals(2, 1, "second disagreement after a held I/O store");
   else
     expect_totals(1, 2, "escalation after an I/O store");
