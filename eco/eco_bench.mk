@@ -2,7 +2,10 @@
 # eco_bench.mk : respin bench runs on a patched copy of the RTL
 # ==============================================================================
 
-RESPIN_CONFIG := signoff/vru_respin_rtl.toml
+RESPIN_CONFIG := signoff/$(LEVEL)_respin_rtl.toml
+
+# The bench script takes the level's design file and build folder
+RESPIN_BENCH := DESIGN_JSON=$(DESIGN_JSON) BUILD=$(BUILD) bash scripts/bench_respin.sh
 
 .PHONY: bench-respin bench-respin-a bench-respin-a-bad bench-respin-trace bench-release respin-mutants-a
 
@@ -12,15 +15,15 @@ RESPIN_CONFIG := signoff/vru_respin_rtl.toml
 bench-respin: bench-respin-a
 
 bench-respin-a:
-	bash scripts/bench_respin.sh a
+	$(RESPIN_BENCH) a
 
 # The runs of (a) on the base RTL, where they must fail
 bench-respin-a-bad:
-	bash scripts/bench_respin.sh a base
+	$(RESPIN_BENCH) a base
 
 # Transcripts of revision a against the reference model
 bench-respin-trace: bench-respin-a
-	bash scripts/bench_trace.sh a
+	DESIGN_JSON=$(DESIGN_JSON) BUILD=$(BUILD) bash scripts/bench_trace.sh a
 
 # The runs of the design-review cases on the release 1.1 RTL, where they
 # must fail, and on this RTL, where they must pass
@@ -31,4 +34,4 @@ bench-release:
 # Function sign-off of the patched copy
 # ------------------------------------------------------------------------------
 respin-mutants-a: bench-respin-a
-	signoff run $(RESPIN_CONFIG) -D revision=a -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/respin_a_mut
+	signoff run $(RESPIN_CONFIG) -D revision=a -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$(LEVEL)_respin_a_mut

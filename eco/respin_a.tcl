@@ -50,6 +50,9 @@ proc flag {name k} {
 # The one stall cone pin on an armed flag, apart from scan data. The same
 # cell must take core k's retK_io on another input, because the guard only
 # stands in for the armed flag where that flag is ANDed with the I/O input.
+# Repair may put buffers or inverter pairs between the flop and that cell.
+# The chain is kept to drive its long wire, so the pin returned is its first
+# input, on the flag's own net, and each stage must drive the next alone.
 proc cone_pin {register k} {
   set loads {}
   foreach iterm [[register_net $register] getITerms] {
@@ -60,7 +63,34 @@ proc cone_pin {register k} {
   if {[llength $loads] != 1} {
     utl::error ECO 20 "$register drives [llength $loads] pins besides scan data, 1 expected."
   }
-  set load [lindex $loads 0]
+  set first [lindex $loads 0]
+  set load  $first
+
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set stage [$load getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$stage getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind in {inv clkinv}} {
+      set inverted [expr {!$inverted}]
+    }
+    set output [[$stage findITerm [expr {$kind in {inv clkinv} ? "Y" : "X"}]] getNet]
+    set next {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1 || [llength [$output getBTerms]] > 0} {
+      utl::error ECO 29 "[$stage getName] between $register and the stall cone drives\
+        [expr {[llength $next] + [llength [$output getBTerms]]}] pins, 1 expected."
+    }
+    set load [lindex $next 0]
+  }
+  if {$inverted} {
+    utl::error ECO 30 "$register reaches [[$load getInst] getName] through an odd number of inverters."
+  }
   set cell [$load getInst]
 
   port_net ret${k}_io
@@ -77,7 +107,7 @@ proc cone_pin {register k} {
     utl::error ECO 26 "[$cell getName] takes $register on [[$load getMTerm] getName] and\
       ret${k}_io on [llength $partners] pins, 1 expected."
   }
-  return $load
+  return $first
 }
 
 set pending [register_net u_voter.pending]

@@ -6,7 +6,7 @@ RESPIN_REVISIONS := a
 RESPIN_DIR       ?= $(BUILD)/respin
 RESPIN_BASE      ?= $(BUILD)/final
 RESPIN_CHECKS    ?= $(BUILD)/checks/respin
-RESPIN_SIGNOFF   := signoff/vru_respin.toml
+RESPIN_SIGNOFF   := signoff/$(LEVEL)_respin.toml
 RESPIN_TARGETS   := signoff/vru_respin.targets.toml
 
 # Layout after each change, in the order applied
@@ -82,7 +82,7 @@ respin-own-checks:
 	        $(RESPIN_DIR)/$$revision/design.json); \
 	    then $(MAKE) xprop XPROP_DIR=$(RESPIN_CHECKS)/$$revision/xprop XPROP_RTL="$$rtl" || status=1; \
 	    else status=1; fi; \
-	    CHECK_DEF=$$layout $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	    CHECK_DEF=$$layout CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
 	$(MAKE) respin-gates respin-xor respin-map || status=1; \
 	$(MAKE) $(addprefix respin-eco-timing-,$(RESPIN_REVISIONS)) || status=1; \
@@ -96,7 +96,7 @@ RESPIN_BUILT := $(foreach revision,$(RESPIN_REVISIONS), \
                     $(RESPIN_DIR)/$(revision)/design.json)
 
 $(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch scripts/bench_respin.sh
-	bash scripts/bench_respin.sh $*
+	$(RESPIN_BENCH) $*
 
 # The frozen li1 exceptions of each revision, generated from its DEF: the
 # nets whose met1 contacts land at new places on li1 pins
@@ -104,12 +104,12 @@ $(RESPIN_DIR)/%/design.json: $(STAMPS)/rtl.sha eco/respin_a.patch scripts/bench_
 respin-except: $(RESPIN_BUILT)
 	$(foreach revision,$(RESPIN_REVISIONS), \
 	    $(PYTHON) scripts/frozen_except.py $(RESPIN_BASE)/vru.def $(RESPIN_DIR)/eco/$(revision)/vru.def \
-	        $(revision) signoff/vru_respin_$(revision).toml &&) true
+	        $(revision) signoff/$(LEVEL)_respin_$(revision).toml &&) true
 
 respin-signoff: $(RESPIN_BUILT) respin-except
 	status=0; \
 	for revision in $(RESPIN_REVISIONS); do \
-	    signoff run $(RESPIN_SIGNOFF) -D variant=$$revision -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/respin_$$revision || status=1; \
+	    signoff run $(RESPIN_SIGNOFF) -D variant=$$revision -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)_respin_$$revision || status=1; \
 	done; \
 	$(MAKE) respin-own-checks || status=1; \
 	exit $$status

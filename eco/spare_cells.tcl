@@ -102,12 +102,14 @@ proc port_net {name} {
   return $net
 }
 
-# Input port behind a net, through the input buffers and the hold and
-# repair buffers only; empty when logic lies between
+# Input port behind a net, through the input buffers, the hold and repair
+# buffers and pairs of repair inverters only; empty when logic or an odd
+# number of inverters lies between
 proc port_behind {net} {
+  set inverted 0
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
+      if {[$bterm getIoType] eq "INPUT" && !$inverted} {
         return [$bterm getName]
       }
     }
@@ -117,9 +119,12 @@ proc port_behind {net} {
         set inst [$iterm getInst]
       }
     }
-    if {$inst eq "" || ![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_[0-9]+$} \
-        [[$inst getMaster] getName]]} {
+    if {$inst eq "" || ![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_[0-9]+$} \
+        [[$inst getMaster] getName] -> kind]} {
       return ""
+    }
+    if {$kind in {inv clkinv}} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL" || $net eq ""} {

@@ -2,19 +2,20 @@
 # timing.tcl : slack of a revision at one corner
 # ==============================================================================
 # ECO_NETLIST, ECO_SPEF, ECO_CORNER (ss or ff) and ECO_SDC; one corner a
-# session, as at sign-off
+# session, as at sign-off. SRAM_NAME names the log macro of the level.
 
 set corner $::env(ECO_CORNER)
 set views  [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/macros"}]
+set sram   [expr {[info exists ::env(SRAM_NAME)] ? $::env(SRAM_NAME) : "sky130_sram_1kbyte_1rw1r_32x256_8"}]
 set libs   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set cell_lib [dict get {ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef $views/$sram.lef
 read_liberty $libs/$cell_lib
-read_liberty $views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+read_liberty $views/$sram.lib
 read_verilog $::env(ECO_NETLIST)
 link_design vru
 read_spef $::env(ECO_SPEF)

@@ -4,12 +4,14 @@
 # ==============================================================================
 # bench_respin.sh a [base]
 #
-# The RTL and the bench are copied to build/vru/respin/a, eco/respin_a.patch
-# is applied to the copy, and the runs of tb/plusargs_respin_a.txt are run on
-# it. The folder also gets a design.json for the sign-off of the copy.
+# The RTL and the bench are copied to BUILD/respin/a, eco/respin_a.patch is
+# applied to the copy, and the runs of tb/plusargs_respin_a.txt are run on
+# it. The folder also gets a design.json for the sign-off of the copy, made
+# from DESIGN_JSON with its defines and macros. DESIGN_JSON and BUILD give
+# the level and default to the base (design.json, build/vru).
 #
 # With base, the runs of revision a are run on the unpatched RTL in
-# build/vru/respin/a_on_base, where the runs that check the held I/O store
+# BUILD/respin/a_on_base, where the runs that check the held I/O store
 # must fail.
 
 set -euo pipefail
@@ -23,8 +25,10 @@ case $REVISION/$RTL_REVISION in
   *) echo "unknown revision $REVISION on $RTL_REVISION, expected a or a base" >&2; exit 2 ;;
 esac
 
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+BUILD=${BUILD:-build/vru}
 RUNS=tb/plusargs_respin_$REVISION.txt
-OUT=build/vru/respin/$REVISION
+OUT=$BUILD/respin/$REVISION
 if [ "$RTL_REVISION" != "$REVISION" ]; then
   OUT=${OUT}_on_$RTL_REVISION
 fi
@@ -38,10 +42,10 @@ fi
 # ------------------------------------------------------------------------------
 # Design description of the copy
 # ------------------------------------------------------------------------------
-python3 - "$OUT" "$RUNS" <<'EOF'
+python3 - "$OUT" "$RUNS" "$DESIGN_JSON" <<'EOF'
 import json, sys
-out, runs = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+out, runs, source = sys.argv[1:4]
+design = json.load(open(source))
 design["files"] = [out + "/" + name for name in design["files"]]
 bench = design["bench"]
 bench["files"] = [out + "/" + name for name in bench["files"]]
@@ -55,10 +59,12 @@ EOF
 # ------------------------------------------------------------------------------
 read -r -a rtl_files < <(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$OUT/design.json")
 read -r -a bench_files < <(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$OUT/design.json")
+read -r -a macro_models < <(python3 -c "import json,sys; print(' '.join('sim/' + name + '.v' for name in json.load(open(sys.argv[1]))['macros']))" "$OUT/design.json")
+read -r -a defines < <(python3 -c "import json,sys; print(' '.join('-D%s=%s' % item for item in json.load(open(sys.argv[1])).get('defines', {}).items()))" "$OUT/design.json")
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module vru_tb -I"$OUT/tb" -Mdir "$OUT/obj" -o vru_tb \
-  sim/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
+  --top-module vru_tb -I"$OUT/tb" -Mdir "$OUT/obj" -o vru_tb ${defines[@]+"${defines[@]}"} \
+  "${macro_models[@]}" tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
   "${rtl_files[@]}" "${bench_files[@]}" > "$OUT/build.log" 2>&1
 
 status=0

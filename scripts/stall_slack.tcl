@@ -5,6 +5,7 @@
 # and STALL_SDC set (the routed netlist, its slow-corner parasitics and the
 # functional constraints). The specification keeps 1.0 ns of slack on the
 # stall outputs at the slow corner for the respin's spare gates.
+# SRAM_NAME names the level's log macro, the base's by default.
 
 set margin 1.0
 
@@ -15,6 +16,7 @@ foreach name {STALL_NETLIST STALL_SPEF STALL_SDC} {
   }
 }
 set views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/macros"}]
+set sram  [expr {[info exists ::env(SRAM_NAME)] ? $::env(SRAM_NAME) : "sky130_sram_1kbyte_1rw1r_32x256_8"}]
 
 # ------------------------------------------------------------------------------
 # Design at the slow corner
@@ -22,9 +24,9 @@ set views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef $views/$sram.lef
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+read_liberty $views/$sram.lib
 read_verilog $::env(STALL_NETLIST)
 link_design vru
 read_spef $::env(STALL_SPEF)
