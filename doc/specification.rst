@@ -1472,7 +1472,10 @@ room for the routes of the macro pins, while repair and clock buffers can
 still stand in the channels.
 
 The placement density is 0.30, against the base's 0.55, so that the logic
-spreads over the wider strip and the slots, and covers about 2.0 mm2. The
+spreads over the wider strip and the slots, and covers about 2.0 mm2. At
+that density the logic's pins take about half as many met2 tracks per area
+as in the base, so the global router holds back 20% of met2, against 25% in
+the base. The
 run record of the derivative's floorplan trials gives the trials that led
 to it. The read data of a row a macro leaves its north edge into a channel
 that holds no registers, so it is registered in the strip or a slot, after

@@ -61,6 +61,13 @@ export CTS_ARGS = -max_skew $(CTS_MAX_SKEW_NS) -max_slew $(CTS_MAX_SLEW_NS) -app
 # smaller one left a scan input 17 ps over the uncertainty in the 2.0 base.
 export SHIFT_HOLD_SLACK_MARGIN = 0.10
 
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# At a density of 0.30 the cells' pins take about half as many met2 tracks
+# per area as in the base, so met2 gives up 20% of its capacity, not 25%.
+export GRT_LAYER_ADJUSTMENTS = 0.30 0.20 0.10 0.10 0.05
+
 # Spares
 # Repair and clock buffers stand in every channel beside the macro pins, so
 # the lattice covers the seven channels and the column gaps as well as the
