@@ -335,22 +335,21 @@ of the runs will be recorded in the run records.
 | DR-24 | high     | Found in the review of the derivative's  | The clusters keep the base's staggered | The own spare check on the derivative's  | run     |
 |       |          | plan. About 230 spare clusters on a 120  | lattice, whose pitch is widened toward | routed layout, every logic cell against  |         |
 |       |          | um square pitch over 3 mm2 of logic      | 3% only while every point stays within | each of the six types: farthest spare    |         |
-|       |          | leave a cell in the middle of a square   | 87.65 um of a cluster centre           | 91.5 um, 4.09% of the cell area (run     |         |
-|       |          | 116 to 127 um from its farthest spare    | (specification, section 17.9). The     | 48); the floorplan check holds 2.5% to   |         |
-|       |          | type, scaled from the base's 94.9 um at  | logic is spread at density 0.30 and    | 5%. scripts/logic_area.py records the    |         |
+|       |          | leave a cell in the middle of a square   | 87.65 um of a cluster centre           | 91.5 um, 3.94% of the standard-cell area |         |
+|       |          | 116 to 127 um from its farthest spare    | (specification, section 17.9). The     | (run 50); the floorplan check holds 2.5% |         |
+|       |          | type, scaled from the base's 94.9 um at  | logic is spread at density 0.30 and    | to 5%. scripts/logic_area.py records the |         |
 |       |          | a 90 um grid; covering 3 mm2 at 90 um    | covers about 2.0 mm2 (section 17.6).   | area that the logic covers in each trial |         |
-|       |          | would take about 5% spares.              |                                        | (runs 45 and 48).                        |         |
+|       |          | would take about 5% spares.              |                                        | (run 45).                                |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-25 | medium   | Found in the review of the derivative's  | Seven channels, 35 um or more at the   | The floorplan script stops on a channel  | run     |
 |       |          | plan. Every macro row has pins on both   | top and bottom and 55 um or more       | that does not fit (FLW-0007, FLW-0009),  |         |
 |       |          | long edges, but five gaps were counted   | inside, from the specification's pin   | and the floorplan check's channel,       |         |
 |       |          | for six rows, and lane 0's top row in R0 | sides taken from the macro's LEF       | orientation and pin-side rules pass on   |         |
-|       |          | put 70 read pins against the north core  | (specification, sections 17.5 and      | run 48 (channels 37.70, 59.46 five times |         |
-|       |          | edge, with about 43 tracks in the 10 um  | 17.6).                                 | and 70.72 um). Global route of run 48:   |         |
-|       |          | margin. The pin sides were misstated     |                                        | no overflow at any macro edge; its four  |         |
-|       |          | (addr1[8:7] and all write data on the    |                                        | cells lie in the strip (section 5 of the |         |
-|       |          | south edge, clk0 on the west).           |                                        | run record of the derivative's floorplan |         |
-|       |          |                                          |                                        | trials).                                 |         |
+|       |          | put 70 read pins against the north core  | (specification, sections 17.5 and      | run 50 (channels 37.70, 59.46 five times |         |
+|       |          | edge, with about 43 tracks in the 10 um  | 17.6).                                 | and 70.72 um). The global route of run   |         |
+|       |          | margin. The pin sides were misstated     |                                        | 50 ends with no overflow (make grt-      |         |
+|       |          | (addr1[8:7] and all write data on the    |                                        | overflow).                               |         |
+|       |          | south edge, clk0 on the west).           |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-26 | medium   | Found in the review of the derivative's  | No change. The command has no figure   | The own spare check on vru512 and its    | run     |
 |       |          | plan. The locked limits carry no goal on | for spare share or distance; the       | revision a in the release run.           |         |
@@ -361,14 +360,14 @@ of the runs will be recorded in the run records.
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-27 | high     | Found in the review of the derivative's  | The floorplan script chooses the six   | The floorplan check failed on run 46's   | run     |
 |       |          | plan and then in run 46. A macro's top   | row positions together so that each    | layout (channel 3 is 45.9 um, channel 6  |         |
-|       |          | edge must stand 0.8 to 1.5 um above a    | channel keeps its minimum, and grows   | is 8.2 um) and passes on runs 47 and 48; |         |
-|       |          | multiple of 6.9 um and its bottom on a   | the core by up to twelve placement     | CI runs it on the derivative's           |         |
+|       |          | edge must stand 0.8 to 1.5 um above a    | channel keeps its minimum, and grows   | is 8.2 um) and passes on runs 47, 48 and |         |
+|       |          | multiple of 6.9 um and its bottom on a   | the core by up to twelve placement     | 50; CI runs it on the derivative's       |         |
 |       |          | placement row, and each row was snapped  | rows where none fit (nine were needed: | placement.                               |         |
 |       |          | on its own: in run 46 lane 1's write     | die 6.548 mm2, aspect 1.310;           |                                          |         |
 |       |          | channel kept 45.9 um and the south       | specification, section 17.6).          |                                          |         |
 |       |          | channel 8.2 um.                          |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-28 | medium   | Found in the review of the derivative's  | No change to the lattice: the channels | The own spare check on run 48: 4.09%,    | run     |
+| DR-28 | medium   | Found in the review of the derivative's  | No change to the lattice: the channels | The own spare check on run 50: 3.94%,    | run     |
 |       |          | plan. The staggered lattice covers every | hold 1,331 repair and clock buffers    | farthest spare 91.5 um.                  |         |
 |       |          | free placement row wherever the logic    | beside the macro pins (run 46), which  |                                          |         |
 |       |          | stands, so holding the logic within 1.8  | need cover. The share is about 4% and  |                                          |         |
@@ -388,23 +387,23 @@ of the runs will be recorded in the run records.
 |       |          | ports from the RTL for a resync with     |                                        |                                          |         |
 |       |          | ready held low 520 cycles.               |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-30 | medium   | Found in the review of the derivative's  | The specification states it for the    | Static timing of run 48's routed netlist | run     |
+| DR-30 | medium   | Found in the review of the derivative's  | The specification states it for the    | Static timing of run 50's routed netlist | run     |
 |       |          | plan. Row a's read edge faces a channel  | derivative (section 17.6). The read    | and parasitics at ss with the 5% derate: |         |
 |       |          | that holds no registers, so the read     | data arrives about 7 ns into the cycle | the worst path from a macro's read data  |         |
-|       |          | data of six of the nine macros is        | and has time for the longer route.     | to its register has 2.99 ns of slack;    |         |
-|       |          | registered in the strip or a slot, after |                                        | sign-off setup at ss is 0.956 ns, on a   |         |
-|       |          | crossing a channel, against              |                                        | sequencer path.                          |         |
+|       |          | data of six of the nine macros is        | and has time for the longer route.     | to its register has 2.96 ns of slack.    |         |
+|       |          | registered in the strip or a slot, after |                                        |                                          |         |
+|       |          | crossing a channel, against              |                                        |                                          |         |
 |       |          | specification section 14.                |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-31 | low      | Found in the review of the derivative's  | The outline is derived from the        | The floorplan's report and the die-area  | run     |
 |       |          | plan. Its outline text gave 0.30 to 0.34 | measured area by the floorplan script  | goal of the sign-off run (6.548 mm2, run |         |
-|       |          | mm2 of cells and taps, which yields a    | (specification, section 17.4).         | 48).                                     |         |
+|       |          | mm2 of cells and taps, which yields a    | (specification, section 17.4).         | 50).                                     |         |
 |       |          | die of 6.325 to 6.413 mm2, partly under  |                                        |                                          |         |
 |       |          | the goal, while its listed cores imply   |                                        |                                          |         |
 |       |          | 0.362 to 0.405 mm2.                      |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-32 | low      | Found in the review of the derivative's  | No change to the script, which the     | The own spare check on every level's     | run     |
-|       |          | plan. The gap fillers are placed from a  | base shares unchanged; the measured    | routed layout (91.5 um on run 48).       |         |
+|       |          | plan. The gap fillers are placed from a  | base shares unchanged; the measured    | routed layout (91.5 um on run 50).       |         |
 |       |          | scan on a 15 um grid, which can pass a   | distance on each routed layout         |                                          |         |
 |       |          | hole: in a worked case four samples lie  | decides.                               |                                          |         |
 |       |          | within 87.65 um of a centre, while a     |                                        |                                          |         |

@@ -74,6 +74,13 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 43   a, recorded           partial (11)  0.512      0         0.017      n/a       not run  384,510     release_2_0.rst
 44   release 2.0, base     sign-off      0.510      0         0.017      1,579     0        384,510     release_2_0.rst
 44   release 2.0, a        sign-off      0.512      0         0.017      n/a       0        384,510     release_2_0.rst
+45   vru512 trials         global route  0.848      0         0.105      5         not run  not read    vru512_floorplan.rst
+46   vru512 first layout   partial (12)  n/a        n/a       n/a        5         not run  not read    vru512_floorplan.rst
+47   vru512 rows chosen    global route  1.029      0         0.112      1         not run  not read    vru512_floorplan.rst
+48   vru512 named tree     partial (13)  0.956      0         0.087      4         not run  not read    vru512_floorplan.rst
+49   vru512 bench, mutants mutants       n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
+50   vru512, recorded      sign-off      0.927      0         0.084      0         0        396,344     vru512_floorplan.rst
+51   vru512 a, recorded    partial (14)  0.922      0         0.084      n/a       not run  396,344     release_3_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -108,3 +115,14 @@ drop, DRC and LVS.
 
 (11) Every check but coverage, mutants, gate-level simulation, DRC and LVS,
 with ``--record``.
+
+(12) The floorplan check failed on two channels (45.9 and 8.2 um), and the
+sign-off run was stopped after its logic, timing and layout checks had
+passed.
+
+(13) The logic, timing and layout checks, which passed; the run was stopped
+before DRC and LVS when the layout of run 50 replaced it.
+
+(14) The lock, design, bench, size, placement, routing, power, parasitics,
+corners, slack, sdc, constrained, exceptions, goals, electrical and frozen
+checks, with ``--record``.

@@ -139,17 +139,35 @@ at ff in both modes, against +0.510 and +0.017 ns for the 2.0 base::
     func ff_n40C_1v95   worst hold   0.0865
     shift ff_n40C_1v95  worst hold   0.0865
 
-5 What remains
-==============
+5 Capacity of met2
+==================
 
-The first congestion table of run 48 shows 4 cells, each one track over
+The first congestion table of run 48 showed 4 cells, each one track over
 its adjusted capacity, in the strip at x = 440 to 650 um, y = 1,360 to
 1,455 um, where lane 1's write data and the sequencer's buses to the three
-address-log macros cross. The incremental routes after repair end with 1.
-Detailed routing ends with no violation. The row stays in signoff/pending
-with this cause.
+address-log macros cross, and all four were vertical or at met2's turns.
+Each had free tracks. The global router's capacity cuts were set for the
+base, whose logic stands at a density of 0.55; they hold back tracks for the
+access to cell pins and the vias down to them, which met2, the first
+vertical layer, serves. The derivative's logic stands at 0.30, so met2 loses
+about half as many tracks to pin access per area, and its cut was lowered
+from 0.25 to 0.20 for the derivative alone. Detailed routing is the test of
+the cut.
 
-The spares take 4.09% of the cell area, more than the base's 3.31%,
+Run 50 is run 48 with that cut (T16 in the trials' terms). Its global route
+ends with no overflow in the first table and none after the incremental
+routes, and detailed routing ends with no violation::
+
+    Total          2802509        527649           18.83%             0 /  0 /  0
+    [INFO FLW-0050] Detailed route left 0 violations.
+
+The flow's estimates of run 50 were setup +0.814 ns and hold +0.100 ns at
+global route, and +0.687 ns and +0.093 ns after the final stage.
+
+6 What remains
+==============
+
+The spares take 4.10% of the cell area, more than the base's 3.31%,
 because the lattice must also cover the seven channels and the column
 gaps, where 1,331 repair and clock buffers stand beside the macro pins
 (run 46). The farthest spare is 91.5 um away.
@@ -165,4 +183,4 @@ within a lane.
    :width: 45%
 
 The maps show trial T1 and run 48, red for horizontal and yellow for
-vertical overflow, macros in grey.
+vertical overflow, macros in grey. Run 50's map has no cell over.

@@ -4,8 +4,9 @@ The VRU is the hardened block that keeps three lockstepped RV32IM cores of a
 radiation-tolerant satellite microcontroller in agreement. Every cycle it takes
 one retire record from each core, folds it into that core's CRC-32C
 signature, logs the old and new values in an undo log of 256 entries per core
-(nine SRAM macros), and votes the three signatures 2-of-3 every 128
-retirements and before each I/O store. A minority core is rolled back, redone
+(nine SRAM macros; 512 entries in the derivative `vru512`), and votes the
+three signatures 2-of-3 every 128 retirements (256 in the derivative) and
+before each I/O store. A minority core is rolled back, redone
 from the majority and given the majority's registers; repeated disagreement
 rolls back all cores and then requests a reset. The block is flat, in
 sky130hd, at 75 MHz, with an APB3 port for control and status and spare cells
@@ -15,26 +16,22 @@ for a later metal-only respin.
 
 ## Status
 
-Release 2.0 is a stepping with new base layers. The escalated-rollback flag
-of respin (b) and the per-core drop rule of respin (c) are base function, and
-DR-18 to DR-20 of the design review are fixed in the RTL: a majority core
-that leads the reference core walks back on its own restore port, the count
-compare uses every bit, and a core that idled through an interval no longer
-votes its stale start PC. Respin (a), which awaits the customer's approval
-of I/O handling, stays a metal-only change of the 2.0 base (revision a).
+Release 3.0 adds the derivative `vru512`: the same design with an undo log
+of 512 entries per core in nine `sky130_sram_2kbyte_1rw1r_32x512_8` macros,
+for a chip whose software wants intervals of 256 retirements. The depth is
+a define that the derivative's design file (`designs/vru512.json`) sets, so
+both levels build from the same RTL, bench and scripts; software tells them
+apart by ID (0x56520200 for the base, 0x56520201 for the derivative). The
+macros stand in two columns at the east edge, two rows to a lane, on the
+derivative's own outline (specification, section 17). The 2.0 base is
+unchanged: its final DEF, rebuilt with the 3.0 scripts, equals run 44's
+byte for byte. Respin (a), which awaits the customer's approval of I/O
+handling, stays a metal-only change of each level (revision a).
 
-From release 2.0 the spare flops stand on the scan chains of the base, so a
-change that uses one keeps the chains as they are.
-
-The release commit is the one that `runs/release_2_0.rst` names, at which
+The release commit is the one that `runs/release_3_0.rst` names, at which
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran on a clean checkout with
-`build/` empty (run 44); the record gives its verdict. On the same layout,
-run 43 ran every sign-off check of both levels but coverage, mutants,
-gate-level simulation, DRC and LVS, with `--record`, and all passed, as did
-every own check; its figures are those of `runs/signoff.csv` and of the table
-below. Run 41, a whole `make signoff` on the layout before the spare flops
-joined the chains, gave **SIGNOFF PASS** for both levels
-(`runs/release_2_0.rst`).
+`build/` empty, for the base, its revision a, the derivative and its
+revision a; the record gives the verdicts.
 
 Releases, by commit:
 
@@ -42,22 +39,24 @@ Releases, by commit:
 |---|---|---|
 | 1.0 | 13d2d15 | base, revisions b (respin (b)) and ab ((b) then (a)) |
 | 1.1 | a641961 | base as in 1.0, revisions bc ((b), its restitch, (c)) and abc (bc, then (a)), all full scan |
-| 2.0 | named in `runs/release_2_0.rst` | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
+| 2.0 | 4dcecda | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
+| 3.0 | named in `runs/release_3_0.rst` | the 2.0 base and its revision a unchanged; the derivative `vru512` and its revision a |
 
-An earlier release is built from its own commit: `git checkout a641961`
-(release 1.1) or `git checkout 13d2d15` (release 1.0), then
-`make signoff THREADS=8` with `build/` empty. Its documents,
-scripts and sign-off configuration are those of that commit.
+An earlier release is built from its own commit: `git checkout 4dcecda`
+(release 2.0), `git checkout a641961` (release 1.1) or `git checkout
+13d2d15` (release 1.0), then `make signoff THREADS=8` with `build/` empty.
+Its documents, scripts and sign-off configuration are those of that commit.
 
-The block is not signed off in full. One row stays open in
+The base is not signed off in full. One row stays open in
 `signoff/pending`: the global router reports an overflow of 1,579 against
-its adjusted capacity in run 43, the 2.0 layout, where the flow's rule
-is none before detailed routing; detailed routing ends with no violation
-(`runs/congestion_floorplan.rst`).
+its adjusted capacity in run 43, the 2.0 layout, where the flow's rule is
+none before detailed routing; detailed routing ends with no violation
+(`runs/congestion_floorplan.rst`). The derivative's global route ends with
+no overflow (run 50, `runs/vru512_floorplan.rst`).
 
-The table gives each target of the specification against the measured
-figures of the 2.0 base and of revision a, from run 43 unless the row names
-another run.
+The first table gives each target of the specification against the
+measured figures of the base and of its revision a, from run 43 unless the
+row names another run; the layout is that of release 2.0.
 
 | Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
@@ -78,29 +77,61 @@ another run.
 | Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 43 |
 | Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, sign-off, run 43 |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 43 |
-| DRC and LVS | clean | given by run 44 in `runs/release_2_0.rst`; 0 markers, 0 opens and 0 shorts in run 41, on the layout before the spare flops joined the chains | as the base | sign-off, runs 41 and 44 |
+| DRC and LVS | clean | 0 markers, LVS clean | as the base | sign-off, run 44 |
 | Global route overflow | none before detailed routing (flow rule) | 1,579, open in `signoff/pending` | routes of the base | run 43 |
-| Sign-off | SIGNOFF PASS | every check run passes, own checks pass | every check run passes, own checks pass | partial sign-off with `--record`, run 43; whole sign-off with the release bars, run 44 (`runs/release_2_0.rst`) |
+| Sign-off | SIGNOFF PASS | given for release 3.0 by `runs/release_3_0.rst` | as the base | release run |
+
+The second table gives the targets of the derivative, whose limits are
+those of the base with the 32x512 macro, a log depth of 512, recovery
+bounds scaled by the depth and its own outline. Figures are from run 50, whose layout
+equals the one that commit 6a6e26e builds, unless the row names another run.
+
+| Target | Specification | `vru512` | Run |
+|---|---|---|---|
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, run 50 |
+| Vote latency | at most 5 cycles | 4 cycles | bench, run 50 |
+| Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | bench `+test=workload`, run 50 |
+| Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | bench `+test=escalation,idle_start`, run 50 |
+| Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | bench `+test=escalation,idle_start`, run 50 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.927 ns func, +4.328 ns shift | sign-off, run 50 |
+| Hold, ff and all corners, 50 ps | no violation | +0.084 ns (ff) | sign-off, run 50 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.420 ns | sign-off (sdc, slack), run 50 |
+| Stall slack kept for the respin | 1.0 ns | 2.397 ns | `make stall-slack LEVEL=vru512`, run 50 |
+| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.20 x 2904.96 um (1.31:1), 46.9% placed; die 6.548 mm2 | floorplan check, sign-off goals, run 50 |
+| Size | about 32,000 cells (estimate) | 25,080 synthesized; 33,391 logic cells and 1,662 spare cells in the final layout | sign-off size, `make spares`, run 50 |
+| Static IR drop | at most 3% per rail | 0.27% (4.31 mV), SRAM at 6 mW each | sign-off, run 50 with the final feed points |
+| Power | estimate | 127.6 mW at the sustained workload | sign-off, run 50 |
+| Spare cells | 3% of cell area, every type within 100 um | 3.94%, worst 91.5 um | `make spares`, run 50 |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,626 flops, the 277 spare flops among them | `make scan-chains scan-shift`, run 50 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off, floorplan check, run 50 |
+| DRC and LVS | clean | 0 markers, 0 opens, 0 shorts | sign-off, run 50 |
+| Global route overflow | none before detailed routing (flow rule) | 0 | `make grt-overflow LEVEL=vru512`, run 50 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | sign-off with `--record`, run 50; release run in `runs/release_3_0.rst` |
+| Revision a | under 30 spare gates, equal to its patched RTL, li1 and below unchanged | 12 spare gates, no flop, no cell added, removed or moved; proved equal to its patched RTL at depth 512; stall slack 2.397 ns after (a); 25 frozen nets; XOR, DRC and LVS in the release run | `make respin-eco respin-gates respin-except LEVEL=vru512` at commit 6a6e26e (run 51); `runs/release_3_0.rst` |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
-What stays open at release 2.0:
+What stays open at release 3.0:
 
-- the global route overflow of 1,579 (`signoff/pending`);
+- the base's global route overflow of 1,579 (`signoff/pending`);
 - without respin (a), a leading majority core's I/O store is executed again
   after a minority resync (DR-23, a case of the DR-4 limit, specification
-  section 7.5); revision a removes it;
+  section 7.5); revision a removes it, at either depth;
 - a majority core that lags the reference core is not brought into step by
   a minority resync, and the next vote finds it (specification, section
   7.5);
 - mutant survivors answered by claims on internal signals or by reasoning,
-  control 106 of the second draw among them (`runs/mutant_survivors.rst`,
-  section 7);
-- DR-19 with one idle core and two that disagree has no bench run;
-- hold at the fast corner keeps 17 ps beyond the 50 ps uncertainty, and setup
-  at ss about 0.5 ns, against 0.096 and 0.795 ns before the spare flops
-  joined the chains (run 41).
+  control 106 of the base's second draw among them, and five survivors of
+  the derivative's draw (`runs/mutant_survivors.rst`, sections 7 and 8);
+- the base keeps its 2.0 margins, hold 17 ps beyond the 50 ps uncertainty
+  at ff and setup about 0.5 ns at ss; their cause, a buffer-only clock tree,
+  is removed in the derivative only, because the base's layout stays as
+  released (`runs/spare_chain_margins.rst`);
+- the derivative's spares take about 4% of the cell area, against 3.3% in
+  the base, because its channels need cover too (DR-28);
+- the derivative's read data of the row a macros is registered after a
+  channel, not beside the macro (DR-30).
 
 ## Layout of the repository
 
@@ -131,37 +162,50 @@ package `rumur`).
 
 ## Use
 
-The test command is `make ci` (run by `.ci/run`, about 15 minutes). It runs
-sign-off's lock, design, bench, coverage and mutant checks, the claims run on
-the RTL, the reference model against the bench transcripts, the bench of
-respin (a) on its patched copy (with its runs on the base RTL, where they
-must fail) and its transcripts, the equivalence proof of the respin's
-synthesis and a proof against the wrong RTL that must fail, synthesis with
-its equivalence proof, the flow through placement with the placed-design,
-floorplan and scan checks (a used spare flop off the chains included), the
-four-state reset check and an early sign-off run on the placed layout. Each
-of the project's own checks is also run once on a bad input that it must
-reject.
+The test command is `make ci` (run by `.ci/run`, about 20 minutes). It runs
+the base's steps and the derivative's steps side by side, each with its own
+log in `build/ci/`.
+
+For the base it runs sign-off's lock, design, bench, coverage and mutant
+checks, the claims run on the RTL, the reference model against the bench
+transcripts, the bench of respin (a) on its patched copy (with its runs on
+the base RTL, where they must fail) and its transcripts, the equivalence
+proof of the respin's synthesis and a proof against the wrong RTL that must
+fail, synthesis with its equivalence proof, the flow through placement with
+the placed-design, floorplan and scan checks (a used spare flop off the
+chains included), the four-state reset check and an early sign-off run on
+the placed layout. Each of the project's own checks is also run once on a
+bad input that it must reject.
+
+For the derivative it runs sign-off's lock, design and bench checks at a
+log depth of 512, synthesis with its equivalence proof, the flow through
+placement with the placed-design, floorplan and scan checks, the four-state
+reset check, the global route overflow check on a bad input, and an early
+sign-off run on its placed layout. The claims, trace, respin and other
+bad-input steps of the base cover the RTL and scripts that both share.
+
+`LEVEL=vru512` selects the derivative for any target below; the default is
+the base, `LEVEL=vru`. Each level builds in `build/LEVEL/`.
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesized netlist in `build/vru/synth/` |
-| `make place` | placed database and DEF in `build/vru/place/` |
+| `make synth` | synthesized netlist in `build/LEVEL/synth/` |
+| `make place` | placed database and DEF in `build/LEVEL/place/` |
 | `make eq` | equivalence proof of the netlist against the RTL |
 | `make bench` | sign-off's design and bench checks |
 | `make bench-respin` | the bench of respin (a) on a patched copy of the RTL |
 | `make bench-release` | the runs of DR-18, DR-19 and DR-20 on the RTL of release 1.1 (base, bc and abc, taken from git), where they must fail, and on this RTL (outside CI) |
 | `make model` | Murphi model checks, lagging and leading cores included (outside CI, about 12 minutes) |
 | `make picture` | PNG of the placed layout |
-| `make final` | clock trees, routing, fill and GDS in `build/vru/final/` |
+| `make final` | clock trees, routing, fill and GDS in `build/LEVEL/final/` |
 | `make respin-eco` | revision a from the final database, with its equivalence proof and timing |
-| `make signoff` | the whole sign-off and the project's own checks on the base, then revision a built, signed off and checked |
-| `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks on the base |
+| `make signoff` | for the base and then the derivative: the whole sign-off and the project's own checks, then revision a built, signed off and checked |
+| `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks, and for the derivative the global route overflow |
 | `make respin-signoff` | the whole sign-off of revision a and its own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
-| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the base and of revision a, with the ECO script and patch, in `build/vru/handoff/` |
+| `make handoff` | for each level: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the level and of its revision a, with the ECO script and patch, in `build/LEVEL/handoff/` |
 
 The threads default to eight (`THREADS`), the count at which the signed-off
-layout was built; the layout repeats exactly at a fixed count.
+layouts were built; a layout repeats exactly at a fixed count.
 
 `build/` is a working folder and may be a link to a cache folder; every result
 is rebuilt from the committed files.
