@@ -78,9 +78,13 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 46   vru512 first layout   partial (12)  n/a        n/a       n/a        5         not run  not read    vru512_floorplan.rst
 47   vru512 rows chosen    global route  1.029      0         0.112      1         not run  not read    vru512_floorplan.rst
 48   vru512 named tree     partial (13)  0.956      0         0.087      4         not run  not read    vru512_floorplan.rst
-49   vru512 bench, mutants mutants       n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
+49   512 bench, mutants    mutants       n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
 50   vru512, recorded      sign-off      0.927      0         0.084      0         0        396,344     vru512_floorplan.rst
 51   vru512 a, recorded    partial (14)  0.922      0         0.084      n/a       not run  396,344     release_3_0.rst
+52   release 3.0, base     sign-off      0.510      0         0.017      1,579     0        384,510     release_3_0.rst
+52   release 3.0, a        sign-off      0.512      0         0.017      n/a       0        384,510     release_3_0.rst
+52   release 3.0, vru512   sign-off      0.927      0         0.084      0         0        396,344     release_3_0.rst
+52   release 3.0, 512 a    sign-off      0.922      0         0.084      n/a       0        396,344     release_3_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
