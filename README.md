@@ -31,8 +31,7 @@ handling, stays a metal-only change of each level (revision a).
 The release commit is the one that `runs/release_3_0.rst` names, at which
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran on a clean checkout with
 `build/` empty, for the base, its revision a, the derivative and its
-revision a (run 52). All four gave SIGNOFF PASS with the release bars, and
-every own check passed.
+revision a; the record gives the verdicts.
 
 Releases, by commit:
 
@@ -80,7 +79,7 @@ row names another run; the layout is that of release 2.0.
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 43 |
 | DRC and LVS | clean | 0 markers, LVS clean | as the base | sign-off, run 44 |
 | Global route overflow | none before detailed routing (flow rule) | 1,579, open in `signoff/pending` | routes of the base | run 43 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; own checks pass | SIGNOFF PASS with the release bars, 31 checks; own checks pass | release run 52 (`runs/release_3_0.rst`) |
+| Sign-off | SIGNOFF PASS | given for release 3.0 by `runs/release_3_0.rst` | as the base | release run |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
@@ -107,8 +106,8 @@ equals the one that commit 6a6e26e builds, unless the row names another run.
 | Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off, floorplan check, run 50 |
 | DRC and LVS | clean | 0 markers, 0 opens, 0 shorts | sign-off, run 50 |
 | Global route overflow | none before detailed routing (flow rule) | 0 | `make grt-overflow LEVEL=vru512`, run 50 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks, and revision a 31; own checks of both pass | sign-off with `--record`, run 50; release run 52 (`runs/release_3_0.rst`) |
-| Revision a | under 30 spare gates, equal to its patched RTL, li1 and below unchanged | 12 spare gates, no flop, no cell added, removed or moved; proved equal to its patched RTL at depth 512; stall slack 2.397 ns after (a); 25 frozen nets; XOR of 28 layers equal; DRC 0, LVS clean | `make respin-eco respin-gates respin-except LEVEL=vru512` at commit 6a6e26e (run 51); release run 52 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | sign-off with `--record`, run 50; release run in `runs/release_3_0.rst` |
+| Revision a | under 30 spare gates, equal to its patched RTL, li1 and below unchanged | 12 spare gates, no flop, no cell added, removed or moved; proved equal to its patched RTL at depth 512; stall slack 2.397 ns after (a); 25 frozen nets; XOR, DRC and LVS in the release run | `make respin-eco respin-gates respin-except LEVEL=vru512` at commit 6a6e26e (run 51); `runs/release_3_0.rst` |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
