@@ -87,6 +87,12 @@ top_supply_layer = "met5"
 corner = "ss_100C_1v60"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 
+# Power on the sustained workload at ss, at least 15% below the
+# 127.6 mW of run 50, with the same 6 mW added for each SRAM
+[[goal]]
+figure = "power_mw"
+max = 108.4
+
 # Sustained retirement: one per core per cycle
 [[goal]]
 figure = "bench_retire_per_kcycle"
