@@ -1542,3 +1542,148 @@ derivative's limits, the retire budgets included.
 
 The protocol and pipeline models need no change for the derivative, for the
 reasons given at the end of section 16.
+
+18 Power
+========
+
+Release 4.0 lowers the power of both levels on the sustained workload by at
+least 15% against release 3.0, with the same function, ports, cycle bounds,
+outline and budgets. The goals are 96.7 mW for the base and 108.4 mW for the
+derivative, judged by the sign-off power check at ss, 1.60 V and 100 C with
+6 mW added for each SRAM. Revision a of each level has the same goal.
+
+18.1 Power of release 3.0
+-------------------------
+
+The following table gives the sign-off power of the 3.0 layouts by group,
+in mW (run 53, runs/power_3_0.rst). The macro figures rest on the typical
+SRAM view and are estimates.
+
+======================  ======  ==========
+Group                   Base    Derivative
+======================  ======  ==========
+Clock tree              9.20    10.69
+Flops                   11.34   11.38
+Combinational cells     13.25   14.09
+Macros, Liberty         25.98   37.44
+Macros, fixed adder     54.00   54.00
+Total                   113.77  127.61
+======================  ======  ==========
+
+The Liberty power of a macro is the energy of its two clock pins, 9.59 pJ for
+each edge of ``clk0`` or ``clk1`` on the 32x256 macro and 13.81 pJ on the
+32x512 macro, whether the port is selected or not. Port 1 is read only by
+the sequencer during a recovery, and the workload runs none. About 1,900
+flops hold their value through the whole workload (section 18.5).
+
+18.2 Measures
+-------------
+
+The following table gives the measures in order of expected return, with
+the saving that each is expected to give before the new gates' own power.
+
+==================================================  =========  ==========
+Measure                                             Base (mW)  Derivative
+                                                               (mW)
+==================================================  =========  ==========
+Gated ``clk1`` on every macro (section 18.3)        12.95      18.64
+Gated read data registers beside the macros         0.6        0.6
+Gated idle registers (section 18.5)                 3.8        3.8
+Clock tree of named buffers and inverters (base)    not known  none
+Downsizing on paths with slack after routing        not known  not known
+Lane logic placed by lane (derivative)              none       not known
+==================================================  =========  ==========
+
+The gates take 13.6 mW off the 17.1 mW that the base must find and 23 mW
+off the derivative's 19.2 mW, so the base also relies on its clock tree and
+on sizing. The figure of each measure is recorded in the run records.
+
+18.3 Read-port clocks
+---------------------
+
+Each macro's ``clk1`` is the output of its own clock gate inside
+``vru_log_sram``. The gate is enabled in a cycle in which any of the
+following holds, and then passes the rising edge that ends that cycle.
+
+* The sequencer requests a read of the macro (``rd_en``), so the edge at
+  which the macro samples ``csb1`` low passes.
+* A read was sampled at the previous edge, so one more edge passes after
+  each read burst. The macro then samples ``csb1`` high and the read data
+  register takes the data of the last read.
+* The core domain is in reset (synchronized ``rst_n`` low).
+
+The test enable is ``scan_en``. ``clk0`` stays ungated, because every
+retirement writes one entry into each of its core's three macros. The read
+data register and the flag that marks a read sampled at the last edge are
+clocked from the gated clock, so the register keeps its half-cycle relation
+to the macro's read port. It loads at the edge after a read and holds
+between reads, and an address presented in cycle N gives data in cycle
+N + 2, as in section 11.
+
+18.4 A read and a write of one entry
+------------------------------------
+
+The two clock pins of a macro have different insertion delays once
+``clk1`` is gated, so a read on port 1 and a write on port 0 of the same
+entry at the same edge have no defined outcome. The sequencer never issues
+one. Every core is stalled from cycle 4 of the vote that starts a recovery
+(section 2.3), so the last retirement's entry is written at the edge that
+ends cycle 4. The sequencer registers the log state in cycle 5 and issues
+its first read in cycle 6, which the macro samples two edges after that
+write. During a recovery port 0 writes only the minority's log, by the copy
+of section 7.1, and the copy starts after the minority's last undo read.
+A simulation assertion in ``vru_log_sram`` fails on a port 0 write and a
+port 1 read of one address at the same edge outside scan shift.
+
+18.5 Read port and gated registers after reset
+----------------------------------------------
+
+While the core domain is in reset every read-port gate is enabled and
+``rd_en`` is low, so each macro samples ``csb1`` high at every edge of the
+reset and leaves it with its read port deselected. The read-sampled flag
+is low from the first edge of the reset. The read data registers have no
+reset. They are unknown until the first read of each macro and are used by
+the sequencer only with a valid tag, so no output depends on them before
+then. Every port stops deselected after a burst, so the first read of the
+next recovery finds the port as after reset.
+
+The following registers move behind clock gates of their own, each
+enabled exactly when the register takes a new value, so every register
+shows the same values as before.
+
+==================================  =====  ====================================
+Registers                           Gates  Enable
+==================================  =====  ====================================
+Sequencer state, read issue, tags,  4      a recovery starts or runs, one gate
+command queues, restore outputs            for the control and one for each
+and last recovery cycles                   lane's queue and restore outputs
+Interval start PCs of a log         3      a load, either close marker, or a
+                                           record into an empty open interval
+Close index and checkpoint          3      a load, either close marker, or an
+                                           agreement
+VOTES, STRIKES, RESYNCS and         4      the counter's own event
+ROLLBACKS
+==================================  =====  ====================================
+
+The status pulses of the sequencer and the registers that hold the count
+compare of the first issue cycle stay on the free clock. The tags and the
+queue keep their last values between recoveries, and neither is read
+without a valid flag.
+
+18.6 Clock tree and sizing
+--------------------------
+
+The base takes the derivative's tree of named buffers and inverters, with
+a clkbuf_8 or clkinv_8 at least on every leaf that drives a macro clock pin,
+and 0.10 ns of hold margin in both modes. After routing, cells on paths
+with slack are downsized, while at least 0.5 ns of setup slack stays at ss
+in the functional mode, 50 ps of hold slack beyond the uncertainty at ff in
+both modes, and 1.0 ns of stall slack for respin (a). The drivers of the
+macros' address and mask pins are left at their size, because those pins
+carry the 0.04 ns transition limit of section 11.
+
+18.7 Ports
+----------
+
+No measure changes what the ports show. The cycle of every output, the
+recovery bounds and the register values are those of release 3.0.
