@@ -40,11 +40,12 @@ Releases, by commit:
 | 1.0 | 13d2d15 | base, revisions b (respin (b)) and ab ((b) then (a)) |
 | 1.1 | a641961 | base as in 1.0, revisions bc ((b), its restitch, (c)) and abc (bc, then (a)), all full scan |
 | 2.0 | 4dcecda | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
-| 3.0 | named in `runs/release_3_0.rst` | the 2.0 base and its revision a unchanged; the derivative `vru512` and its revision a |
+| 3.0 | bd3b1cc | the 2.0 base and its revision a unchanged; the derivative `vru512` and its revision a |
 
-An earlier release is built from its own commit: `git checkout 4dcecda`
-(release 2.0), `git checkout a641961` (release 1.1) or `git checkout
-13d2d15` (release 1.0), then `make signoff THREADS=8` with `build/` empty.
+An earlier release is built from its own commit: `git checkout bd3b1cc`
+(release 3.0), `git checkout 4dcecda` (release 2.0), `git checkout a641961`
+(release 1.1) or `git checkout 13d2d15` (release 1.0), then
+`make signoff THREADS=8` with `build/` empty.
 Its documents, scripts and sign-off configuration are those of that commit.
 
 The base is not signed off in full. One row stays open in
