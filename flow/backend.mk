@@ -28,9 +28,16 @@ export MACRO_BUFFER_REACH_UM  = 100
 # every port path.
 export CTS_MAX_SKEW_NS  = 0.15
 export CTS_MAX_SLEW_NS  = 0.15
-export CTS_ARGS         = -max_skew $(CTS_MAX_SKEW_NS) \
-                          -max_slew $(CTS_MAX_SLEW_NS) \
-                          -apply_ndr root_only
+
+# The tree builder keeps to one family of buffers unless it is given a list.
+# The buffer-only tree of the 2.0 base came out 1.3 ns later and twice as
+# skewed as a mixed one, which cost setup at ss and hold at ff on the port
+# paths, so both levels may use inverters and clock cells too.
+CTS_CELLS = $(foreach kind,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 \
+                clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
+                buf_1 buf_2 buf_4 buf_8 buf_16 inv_1 inv_2 inv_4 inv_8 inv_16,sky130_fd_sc_hd__$(kind))
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW_NS) -max_slew $(CTS_MAX_SLEW_NS) -apply_ndr root_only \
+                  -buf_list {$(CTS_CELLS)}
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -39,7 +46,10 @@ export CTS_ARGS         = -max_skew $(CTS_MAX_SKEW_NS) \
 # clock-gate enables lost up to 0.35 ns there, and 0.05 ns left one short.
 export SETUP_SLACK_MARGIN       = 0.20
 export HOLD_SLACK_MARGIN        = 0.10
-export SHIFT_HOLD_SLACK_MARGIN  = 0.02
+
+# Shift-mode hold is repaired with the same margin as functional hold; a
+# smaller one left a scan input 17 ps over the uncertainty in the 2.0 base.
+export SHIFT_HOLD_SLACK_MARGIN  = 0.10
 export TNS_END_PERCENT          = 100
 
 # ------------------------------------------------------------------------------

@@ -45,23 +45,6 @@ export FLOORPLAN_CHANNEL_MOUTH_UM    = 40
 export PLACE_DENSITY = 0.30
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
-# ------------------------------------------------------------------------------
-# The tree builder keeps to one family of buffers unless it is given a list.
-# A buffer-only tree of the 2.0 base came out 1.3 ns later and twice as
-# skewed as a mixed one, which cost setup at ss and hold at ff on the port
-# paths, so the derivative's tree may use inverters and clock cells too.
-CTS_CELLS = $(foreach kind,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 \
-                clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 \
-                buf_1 buf_2 buf_4 buf_8 buf_16 inv_1 inv_2 inv_4 inv_8 inv_16,sky130_fd_sc_hd__$(kind))
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW_NS) -max_slew $(CTS_MAX_SLEW_NS) -apply_ndr root_only \
-                  -buf_list {$(CTS_CELLS)}
-
-# Shift-mode hold is repaired with the same margin as functional hold; a
-# smaller one left a scan input 17 ps over the uncertainty in the 2.0 base.
-export SHIFT_HOLD_SLACK_MARGIN = 0.10
-
-# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # At a density of 0.30 the cells' pins take about half as many met2 tracks
