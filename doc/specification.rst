@@ -1573,30 +1573,39 @@ Total                   113.77  127.61
 The Liberty power of a macro is the energy of its two clock pins, 9.59 pJ for
 each edge of ``clk0`` or ``clk1`` on the 32x256 macro and 13.81 pJ on the
 32x512 macro, whether the port is selected or not. Port 1 is read only by
-the sequencer during a recovery, and the workload runs none. About 1,900
-flops hold their value through the whole workload (section 18.5).
+the sequencer during a recovery, and the workload runs none. Of the
+flops, 1,926 take a new value at most once an interval in the workload
+(section 18.5), and each of them costs 2.3 to 2.85 uW for its clock alone.
 
 18.2 Measures
 -------------
 
 The following table gives the measures in order of expected return, with
-the saving that each is expected to give before the new gates' own power.
+the saving that each is expected to give. A flop behind a closed gate costs
+about 0.22 uW, as in the shadow register files, and the gates' own power is
+about 0.05 mW in all.
 
-==================================================  =========  ==========
-Measure                                             Base (mW)  Derivative
-                                                               (mW)
-==================================================  =========  ==========
-Gated ``clk1`` on every macro (section 18.3)        12.95      18.64
-Gated read data registers beside the macros         0.6        0.6
-Gated idle registers (section 18.5)                 3.8        3.8
-Clock tree of named buffers and inverters (base)    not known  none
-Downsizing on paths with slack after routing        not known  not known
-Lane logic placed by lane (derivative)              none       not known
-==================================================  =========  ==========
+==================================================  =====  =========  ==========
+Measure                                             Flops  Base (mW)  Derivative
+                                                                      (mW)
+==================================================  =====  =========  ==========
+Gated ``clk1`` on every macro (section 18.3)        none   12.95      18.64
+Gated sequencer registers (section 18.5)            1,255  2.86       2.90
+Gated read data registers and read flags            297    0.62       0.62
+Gated interval start PCs                            192    0.51       0.51
+Gated event counters                                128    0.34       0.34
+Gated close indexes and checkpoints                 54     0.14       0.15
+Clock tree of named buffers and inverters (base)    none   0.61       none
+Downsizing on paths with slack after routing        none   not known  not known
+Lane logic placed by lane (derivative)              none   none       not known
+==================================================  =====  =========  ==========
 
-The gates take 13.6 mW off the 17.1 mW that the base must find and 23 mW
-off the derivative's 19.2 mW, so the base also relies on its clock tree and
-on sizing. The figure of each measure is recorded in the run records.
+The savings must reach 17.07 mW in the base and 19.21 mW in the derivative.
+The gates are expected to give 17.37 mW in the base, 0.30 mW over its need,
+and 23.11 mW in the derivative. The base's goal therefore rests on the
+figures of the idle registers within about 6%, and the clock tree, whose
+saving was measured on the 3.0 placement (run 54), and sizing are its
+margin. The figure of each measure is recorded in the run records.
 
 18.3 Read-port clocks
 ---------------------
@@ -1632,7 +1641,10 @@ ends cycle 4. The sequencer registers the log state in cycle 5 and issues
 its first read in cycle 6, which the macro samples two edges after that
 write. During a recovery port 0 writes only the minority's log, by the copy
 of section 7.1, and the copy starts after the minority's last undo read.
-A simulation assertion in ``vru_log_sram`` fails on a port 0 write and a
+An abort clears the read tags at the edge that ends the abort cycle, so no
+copy is written after that edge, and the recovery that follows starts one
+cycle later and reads first two cycles after its start (section 7.4). A
+simulation assertion in ``vru_log_sram`` fails on a port 0 write and a
 port 1 read of one address at the same edge outside scan shift.
 
 18.5 Read port and gated registers after reset
@@ -1647,16 +1659,19 @@ the sequencer only with a valid tag, so no output depends on them before
 then. Every port stops deselected after a burst, so the first read of the
 next recovery finds the port as after reset.
 
-The following registers move behind clock gates of their own, each
-enabled exactly when the register takes a new value, so every register
-shows the same values as before.
+The following registers move behind clock gates of their own. Each gate is
+enabled in every cycle in which its register can take a new value, so every
+register shows the same values as before. Every gated register that has a
+reset value takes it asynchronously from ``rst_n``, so a reset needs no
+edge through the gate.
 
 ==================================  =====  ====================================
 Registers                           Gates  Enable
 ==================================  =====  ====================================
-Sequencer state, read issue, tags,  4      a recovery starts or runs, one gate
-command queues, restore outputs            for the control and one for each
-and last recovery cycles                   lane's queue and restore outputs
+Sequencer state, read issue, tags,  4      the decision cycle of a recovery and
+command queues, restore outputs            every cycle in which the sequencer
+and last recovery cycles                   is not idle; one gate for the
+                                           control and one for each lane
 Interval start PCs of a log         3      a load, either close marker, or a
                                            record into an empty open interval
 Close index and checkpoint          3      a load, either close marker, or an
@@ -1665,10 +1680,16 @@ VOTES, STRIKES, RESYNCS and         4      the counter's own event
 ROLLBACKS
 ==================================  =====  ====================================
 
-The status pulses of the sequencer and the registers that hold the count
-compare of the first issue cycle stay on the free clock. The tags and the
-queue keep their last values between recoveries, and neither is read
-without a valid flag.
+The sequencer is not idle in the last cycle of a recovery, whether it ends
+or is aborted, so the edge that ends that cycle passes the gates. At that
+edge the restore outputs go idle, the queues empty and the tags clear, and
+the sequencer's gates close with every port idle, also where an abort
+raises ``reset_req`` and no recovery follows. The status pulses of the
+sequencer, the registers that hold the count compare of the first issue
+cycle, the restart wait of section 7.3 and the stall flags stay on the free
+clock. The tags and the queue keep their last values between recoveries,
+and neither is read without a valid flag. The counters are written by no
+APB access, so their own events are their only loads.
 
 18.6 Clock tree and sizing
 --------------------------
