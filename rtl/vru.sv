@@ -451,6 +451,7 @@ module vru #(
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .start_minority       (start_minority),
     .start_full           (start_full),
     .minority             (minority),
@@ -534,6 +535,7 @@ module vru #(
     .presetn              (apb_rst_n),
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),
     .apb_pwrite           (apb_pwrite),

@@ -11,6 +11,7 @@ module vru_apb_regs #(
   input  logic        presetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -335,7 +336,22 @@ module vru_apb_regs #(
   end
 
   // Counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter moves only on its own event, so it takes a gated clock.
+  logic [3:0] counter_event;
+  logic [3:0] counter_clk;
+
+  assign counter_event = {ev_rollback_start, ev_resync_start, ev_strike, ev_vote};
+
+  for (genvar i = 0; i < 4; i++) begin : g_counter_gate
+    vru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (counter_event[i]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk[i])
+    );
+  end
+
+  always_ff @(posedge counter_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       votes <= '0;
     end else if (ev_vote) begin
@@ -343,7 +359,7 @@ module vru_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       strikes <= '0;
     end else if (ev_strike) begin
@@ -351,7 +367,7 @@ module vru_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       resyncs <= '0;
     end else if (ev_resync_start) begin
@@ -359,7 +375,7 @@ module vru_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       rollbacks <= '0;
     end else if (ev_rollback_start) begin

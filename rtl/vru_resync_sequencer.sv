@@ -11,6 +11,7 @@ module vru_resync_sequencer #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Decision
   input  logic                        start_minority,
@@ -146,6 +147,22 @@ module vru_resync_sequencer #(
   logic [15:0] bound;
 
   assign starting = start_minority | start_full;
+
+  // Sequencer clocks
+  // Every register that a recovery moves is clocked only from the decision
+  // cycle to the last cycle of the recovery, its abort included, so that
+  // the edge which leaves the ports idle still passes.
+  logic control_clk;
+  logic sequencer_busy;
+
+  assign sequencer_busy = starting | (state != IDLE);
+
+  vru_clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (sequencer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   // The set-PC takes are registered before the recovery ends, so that no
   // ready input reaches the voter or the stall flags. The end and the bound
@@ -333,7 +350,7 @@ module vru_resync_sequencer #(
   // The dropped register record is undone on the majority ports in the first
   // issue cycle, from a flag registered here, so that the choice of the
   // reference core stays off the shadow register and restore port inputs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       undo_newest <= 1'b0;
     end else begin
@@ -341,7 +358,7 @@ module vru_resync_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       mode_minority  <= 1'b0;
@@ -480,7 +497,7 @@ module vru_resync_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       undo_left        <= '0;
       undo_index       <= '0;
@@ -531,7 +548,7 @@ module vru_resync_sequencer #(
   // Read pipeline tags
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1 <= '0;
       tag2 <= '0;
@@ -693,27 +710,36 @@ module vru_resync_sequencer #(
 
   assign set_pc_load = all_drained && !over_bound;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count  <= '0;
-      queue_read   <= '0;
-      queue_write  <= '0;
-      restore_op   <= '0;
-      restore_addr <= '0;
-      restore_data <= '0;
-      restore_mask <= '0;
-      pc_waiting   <= '0;
-    end else if (over_bound) begin
-      queue_count  <= '0;
-      queue_read   <= '0;
-      queue_write  <= '0;
-      restore_op   <= '0;
-      restore_addr <= '0;
-      restore_data <= '0;
-      restore_mask <= '0;
-      pc_waiting   <= '0;
-    end else begin
-      for (int p = 0; p < 3; p++) begin
+  for (genvar p = 0; p < 3; p++) begin : g_port
+    logic lane_clk;
+
+    vru_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (sequencer_busy),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_count[p]  <= '0;
+        queue_read[p]   <= '0;
+        queue_write[p]  <= '0;
+        restore_op[p]   <= '0;
+        restore_addr[p] <= '0;
+        restore_data[p] <= '0;
+        restore_mask[p] <= '0;
+        pc_waiting[p]   <= 1'b0;
+      end else if (over_bound) begin
+        queue_count[p]  <= '0;
+        queue_read[p]   <= '0;
+        queue_write[p]  <= '0;
+        restore_op[p]   <= '0;
+        restore_addr[p] <= '0;
+        restore_data[p] <= '0;
+        restore_mask[p] <= '0;
+        pc_waiting[p]   <= 1'b0;
+      end else begin
         if (push[p]) begin
           queue_write[p] <= queue_write[p] + 1'b1;
         end
@@ -743,18 +769,16 @@ module vru_resync_sequencer #(
           restore_data[p] <= '0;
           restore_mask[p] <= '0;
         end
-      end
 
-      if (set_pc_load) begin
-        pc_waiting <= 3'b111;
-      end else begin
-        pc_waiting <= pc_waiting & ~taken;
+        if (set_pc_load) begin
+          pc_waiting[p] <= 1'b1;
+        end else begin
+          pc_waiting[p] <= pc_waiting[p] & ~taken[p];
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
+    always_ff @(posedge lane_clk) begin
       if (push[p]) begin
         queue[p][queue_write[p]] <= command[p];
       end
@@ -834,15 +858,19 @@ module vru_resync_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_resync_done    <= 1'b0;
-      event_rollback_done  <= 1'b0;
-      last_recovery_cycles <= '0;
+      event_resync_done   <= 1'b0;
+      event_rollback_done <= 1'b0;
     end else begin
       event_resync_done   <= finished && mode_minority;
       event_rollback_done <= finished && !mode_minority;
-      if (finished) begin
-        last_recovery_cycles <= cycles - 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_recovery_cycles <= '0;
+    end else if (finished) begin
+      last_recovery_cycles <= cycles - 16'd1;
     end
   end
 

@@ -92,6 +92,7 @@ module vru_undo_log #(
     .DEPTH (LOG_DEPTH)
   ) u_address_log (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (write_en),
     .wr_addr (write_index),
@@ -105,6 +106,7 @@ module vru_undo_log #(
     .DEPTH (LOG_DEPTH)
   ) u_old_log (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (write_en),
     .wr_addr (write_index),
@@ -118,6 +120,7 @@ module vru_undo_log #(
     .DEPTH (LOG_DEPTH)
   ) u_new_log (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (write_en),
     .wr_addr (write_index),
@@ -132,21 +135,40 @@ module vru_undo_log #(
   // ==========================================================================
 
   logic [PTR_W-1:0] head_after;
+  logic             pointer_clk_enable;
+  logic             pointer_clk;
 
   assign head_after = head + {{(PTR_W-1){1'b0}}, rec_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head        <= '0;
+      head <= '0;
+    end else if (load_en) begin
+      head <= load_head;
+    end else begin
+      head <= head_after;
+    end
+  end
+
+  // The close index and checkpoint move at a close or an agreement only,
+  // so they take their own gated clock.
+  assign pointer_clk_enable = load_en | mark_before | mark_after | advance;
+
+  vru_clock_gate u_pointer_clock_gate (
+    .clk         (clk),
+    .enable      (pointer_clk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_index <= '0;
       checkpoint  <= '0;
     end else if (load_en) begin
-      head        <= load_head;
       close_index <= load_close_index;
       checkpoint  <= load_checkpoint;
     end else begin
-      head <= head_after;
-
       if (mark_before) begin
         close_index <= head;
       end else if (mark_after) begin
@@ -169,12 +191,23 @@ module vru_undo_log #(
   // rollback never repeats the device write.
   logic        open_is_empty;
   logic [31:0] rec_start;
+  logic        start_clk_enable;
+  logic        start_clk;
 
   assign open_is_empty = head == close_index;
 
   assign rec_start = (rec_type == TYPE_IO_STORE) ? rec_pc + 32'd4 : rec_pc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign start_clk_enable = load_en | mark_before | mark_after | (rec_valid & open_is_empty);
+
+  vru_clock_gate u_start_clock_gate (
+    .clk         (clk),
+    .enable      (start_clk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_closed <= '0;
       start_open   <= '0;
