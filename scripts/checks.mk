@@ -86,3 +86,29 @@ grt-overflow: $(GRT_DEF)
 
 grt-overflow-bad:
 	$(PYTHON) scripts/grt_overflow.py tests/cases/grt_overflow_table.txt
+
+# ------------------------------------------------------------------------------
+# Log entry read and written at one edge
+# ------------------------------------------------------------------------------
+# The log wrapper's assertion must stay quiet on a read of another entry and
+# fire on a read of the entry that port 0 writes at the same edge.
+COLLISION_DIR := $(CHECKS_DIR)/collision
+COLLISION_SIM = $(IVERILOG) -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 -s log_collision_tb \
+                    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+                    sim/sky130_sram_1kbyte_1rw1r_32x256_8.v rtl/vru_clock_gate.sv rtl/vru_log_sram.sv \
+                    tests/cases/log_collision_tb.sv
+
+.PHONY: log-collision log-collision-bad
+log-collision:
+	mkdir -p $(COLLISION_DIR)
+	$(COLLISION_SIM) -o $(COLLISION_DIR)/collision.vvp > $(COLLISION_DIR)/compile.log 2>&1
+	$(VVP) -n $(COLLISION_DIR)/collision.vvp | tee $(COLLISION_DIR)/other_entry.log
+	grep -q '^COLLISION RUN END' $(COLLISION_DIR)/other_entry.log
+	! grep -q 'read on port 1 at one edge' $(COLLISION_DIR)/other_entry.log
+
+log-collision-bad:
+	mkdir -p $(COLLISION_DIR)
+	$(COLLISION_SIM) -o $(COLLISION_DIR)/collision.vvp > $(COLLISION_DIR)/compile.log 2>&1
+	$(VVP) -n $(COLLISION_DIR)/collision.vvp +same_entry | tee $(COLLISION_DIR)/same_entry.log
+	grep -q '^COLLISION RUN END' $(COLLISION_DIR)/same_entry.log
+	! grep -q 'read on port 1 at one edge' $(COLLISION_DIR)/same_entry.log

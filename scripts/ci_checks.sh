@@ -124,6 +124,12 @@ step respin_equivalence make respin-synth-eq-a THREADS="$THREADS"
 step respin_equivalence_wrong_rtl make respin-synth-eq-bad THREADS="$THREADS"
 
 # ------------------------------------------------------------------------------
+# Assertion on one log entry read and written at one edge
+# ------------------------------------------------------------------------------
+step log_collision make log-collision
+step_fails log_collision_bad_input "read on port 1 at one edge" make log-collision-bad
+
+# ------------------------------------------------------------------------------
 # Synthesis, equivalence, flow through placement
 # ------------------------------------------------------------------------------
 step synthesis make synth THREADS="$THREADS"
