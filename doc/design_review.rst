@@ -88,6 +88,23 @@ cells' power, the exact top-edge rule, access to the east-edge read address
 pins, the clock tree to the 18 macro clock pins, hold, scan and the chip's
 wires from cores 0 and 2 to the middle pin group.
 
+Release 4.0 changes the clock architecture for power, so its plan was
+reviewed against the requirements, the whole plan, the locked limits and the
+SRAM views (DR-33 to DR-37). After section 18 of the specification was
+written, a reviewer who had no part in it and got only the requirements, the
+specification and the power plan worked cases through it before the RTL was
+written: the first recovery after reset, recoveries under full-rate
+retirement for a minority resync, a full rollback, a leading core and the
+minority copy, back-to-back recoveries, aborts at the bound, a reset of each
+domain alone in mid-burst, scan shift and capture, the half-cycle read path
+at ss and ff, the gate enables, the gated registers against every load in
+the specification, respin (a) and the power figures. Four faults were shown
+(DR-38 to DR-41), all in the specification's wording or its figures, and
+the RTL was written to the corrected text. Not worked: whether the sign-off
+power check takes the workload's activity on the gated clocks, the enable
+timing and the tree below the gates, and the savings of the clock tree and
+sizing.
+
 2 Findings
 ==========
 
@@ -409,4 +426,70 @@ of the runs will be recorded in the run records.
 |       |          | within 87.65 um of a centre, while a     |                                        |                                          |         |
 |       |          | point between them is 94.41 um away,     |                                        |                                          |         |
 |       |          | 104.8 um from a spare.                   |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-33 | low      | Found in the review of the power plan.   | The goal is 108.4 mW in the locked     | The power goal of the sign-off runs of   | planned |
+|       |          | The derivative's goal of 108.5 mW lay    | limits of the derivative and its       | vru512 and its revision a.               |         |
+|       |          | above 85% of 127.608 mW (108.47 mW), so  | revision a. The base's 96.7 mW is 85%  |                                          |         |
+|       |          | it did not ask for a 15% recovery.       | of 113.789 mW rounded down.            |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-34 | high     | Found in the review of the power plan. A | The first read comes in cycle 6 of the | The bench at both depths, whose          | part    |
+|       |          | recovery that reads the head entry on    | vote, two edges after the last write   | recoveries run under full-rate           |         |
+|       |          | port 1 at the edge at which the last     | at the end of cycle 4 (specification,  | retirement with the assertion compiled   |         |
+|       |          | retirement writes it on port 0 gets the  | section 18.4). An assertion in the log | in (make bench). make log-collision-bad  |         |
+|       |          | old or the new word once clk1 is gated   | wrapper fails on a write and a read of | shows the assertion firing. Sign-off     |         |
+|       |          | and clk0 is not, so a recovery under     | one entry at one edge.                 | setup and hold on the macro read paths.  |         |
+|       |          | full-rate traffic could restore a wrong  |                                        |                                          |         |
+|       |          | value.                                   |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-35 | medium   | Found in the review of the power plan. A | The gate passes one edge after each    | +test=recovery, +test=ready and          | run     |
+|       |          | gate that passes only read edges stops   | read burst and every edge while the    | +test=restart, which resume full-rate    |         |
+|       |          | the port with csb1 active on the entry   | core domain is in reset, with csb1     | retirement after resyncs and rollbacks,  |         |
+|       |          | that a restart or the minority copy      | inactive (specification, sections 18.3 | at both depths; the four-state reset     |         |
+|       |          | writes next, and after reset the port    | and 18.5).                             | check with the gated read ports (make    |         |
+|       |          | has sampled nothing.                     |                                        | xprop) at both depths.                   |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-36 | medium   | Found in the review of the power plan.   | The clock tree and sizing were tried   | The power report by group and instance   | part    |
+|       |          | Read-port gating saves 12.95 mW in the   | on the 3.0 layouts first (runs 54 and  | of the 3.0 layouts (runs/power_3_0.rst)  |         |
+|       |          | base and 18.64 mW in the derivative,     | 55). The read data registers are gated | and of each measure                      |         |
+|       |          | which leaves 100.85 mW against 96.7 mW   | with the port, and the registers that  | (runs/power_4_0.rst); sign-off power of  |         |
+|       |          | and 108.97 mW against 108.4 mW before    | idle in the workload by run 53's       | both levels.                             |         |
+|       |          | the gates' own power.                    | report are gated too (specification,   |                                          |         |
+|       |          |                                          | section 18.5).                         |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-37 | low      | Found in the review of the power plan.   | The power recovery keeps the drivers   | Sign-off slew, capacitance and hold      | planned |
+|       |          | The macros' address and mask pins carry  | of every macro address and mask pin at | after the sizing pass, with the macro    |         |
+|       |          | a 0.04 ns transition limit, and their    | their size (179 in the base).          | pins treated as in release 3.0.          |         |
+|       |          | drivers have several ns of setup slack,  |                                        |                                          |         |
+|       |          | so downsizing on slack picks them first. |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-38 | medium   | Found in the review of the changed       | One rule, with the flops of each gated | The power of the new layouts by group    | planned |
+|       |          | specification. The expected savings were | group: 17.37 mW expected in the base   | and register against the table of        |         |
+|       |          | added on two rules, the base's without   | against its 17.07 mW, the clock tree's | section 18.2 (runs/power_4_0.rst).       |         |
+|       |          | the idle registers and the derivative's  | 0.61 mW (run 54) and sizing as its     |                                          |         |
+|       |          | with them, and the 1,900 idle flops      | margin (specification, section 18.2).  |                                          |         |
+|       |          | seemed to count the read data registers  |                                        |                                          |         |
+|       |          | twice.                                   |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-39 | medium   | Found in the review of the changed       | Every gated register with a reset      | +test=resets (rst_n alone in mid-traffic | run     |
+|       |          | specification. The enables of the gated  | value takes it asynchronously from     | and mid-recovery, with an access in the  |         |
+|       |          | registers left out reset, so a counter   | rst_n, as each of them did before the  | first cycle after it) and the four-state |         |
+|       |          | or pointer cleared at a clock edge would | gates (specification, section 18.5).   | reset check, at both depths.             |         |
+|       |          | keep its value through a reset that      |                                        |                                          |         |
+|       |          | passes no edge.                          |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-40 | medium   | Found in the review of the changed       | The sequencer's gates are enabled in   | +test=ready at both depths: aborts at    | run     |
+|       |          | specification. A sequencer gate enabled  | the decision cycle and in every cycle  | the bound with ready held low, into a    |         |
+|       |          | only while a recovery runs passes no     | in which the sequencer is not idle,    | full rollback and into the reset         |         |
+|       |          | edge at an abort that raises the reset   | the abort cycle included, so the edge  | request, with ready raised again before  |         |
+|       |          | request, so a restore port would keep    | that leaves the ports idle passes. The | the reset.                               |         |
+|       |          | presenting a held command.               | restart wait and the stall flags stay  |                                          |         |
+|       |          |                                          | on the free clock (specification,      |                                          |         |
+|       |          |                                          | section 18.5).                         |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-41 | low      | Found in the review of the changed       | No change to the RTL. The abort clears | The assertion of DR-34 in every bench    | part    |
+|       |          | specification. A minority copy still in  | the read tags at the edge that ends    | run. The held bench has no directed      |         |
+|       |          | flight when a resync is aborted during   | the abort cycle, so no copy is written | abort during a redo, so this case rests  |         |
+|       |          | its redo could be written at the edge of | after it, and the rollback that        | on the argument of section 18.4.         |         |
+|       |          | the following rollback's first read of   | follows reads first three edges later  |                                          |         |
+|       |          | the same entry.                          | (specification, section 18.4).         |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
