@@ -359,3 +359,26 @@ Five mutants survive, each with its reason. None is reached by a legal test.
 * 98, lane 2's count bit 5 lost in a stalled cycle, as in the base (section
   7, claim ``stall_count``). An open interval holds at most four records
   in a stalled cycle.
+
+9 Respin (a) of the derivative
+==============================
+
+Run 62 ran the function checks of the derivative's revision a, on the RTL
+that eco/respin_a.patch gives at a log depth of 512
+(``make respin-mutants-a LEVEL=vru512``, with the new configuration
+signoff/vru512_respin_rtl.toml), on the build of release 3.0 (commit
+bd3b1cc with the locked limits of this release). The bench passed 16 of 16
+items, with 1000 retirements per 1000 cycles, a vote latency of 4, and a
+minority resync of 558 and a full rollback of 300 cycles.
+
+The following table gives the draw.
+
+=================  ====================  =====================
+Draw               All modules           Control logic
+=================  ====================  =====================
+default, D = 512   27/30                 18/20
+=================  ====================  =====================
+
+The survivors are the five of section 8 (0, 10, 18, 96 and 98), for the
+same reasons. Respin (a) changes only the stall's hold of an I/O store, and
+no survivor lies in that logic.
