@@ -49,6 +49,10 @@ Its own checks passed::
     STALL PASS: worst stall slack 2.397 ns at the slow corner, margin 1.0 ns
     GRT OVERFLOW PASS
 
+The two spare figures differ in their measure only. The floorplan check
+then divided by the cell area without the spares, and the specification's
+share, which counts them, is 3.94% (runs/release_4_0.rst, section 1).
+
 The feed points of the derivative had been written from the floorplan of
 run 46, before its core grew by nine rows, so run 50's drop analysis missed
 the feeds of the two top met5 straps. They were written again from the

@@ -167,8 +167,10 @@ global route, and +0.687 ns and +0.093 ns after the final stage.
 6 What remains
 ==============
 
-The spares take 4.10% of the cell area, more than the base's 3.31%,
-because the lattice must also cover the seven channels and the column
+The spares take 3.94% of the standard-cell area, the specification's
+measure, which counts the spares among the cells (the floorplan check
+printed 4.10%, against the cell area without the spares). That is more
+than the base's 3.31%, because the lattice must also cover the seven channels and the column
 gaps, where 1,331 repair and clock buffers stand beside the macro pins
 (run 46). The farthest spare is 91.5 um away.
 
