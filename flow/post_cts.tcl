@@ -39,6 +39,42 @@ proc buffered_from_port {net} {
   return 0
 }
 
+# Below a clock gate, a leaf is a net that clocks registers and reaches the
+# gate's output through buffers and pairs of inverters alone.
+proc gated_leaves {net} {
+  set leaves [dict create]
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net inversions
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst isBlock]} {
+        continue
+      }
+      set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set step [expr {[get_property $cell is_inverter] ? 1 : 0}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] [expr {$inversions + $step}]]
+          }
+        }
+      } elseif {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers && $inversions % 2 == 0} {
+      dict set leaves [$net getName] [[[$net getFirstOutput] getInst] getLocation]
+    }
+  }
+  return $leaves
+}
+
 proc register_leaves {clock_name} {
   set leaves [dict create]
   foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
@@ -54,15 +90,26 @@ proc register_leaves {clock_name} {
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# Each pin goes to the nearest leaf of the clock that it was taken from, so
-# that a macro sees the latency of the registers beside it. Clocks are named
-# after their ports.
+# Each pin goes to the nearest leaf of the clock net that it was taken from,
+# so that a macro sees the latency of the registers beside it. A write port
+# was on the clock port's net and takes a free leaf of that clock, which is
+# named after its port. A read port was on its own clock gate's output and
+# takes a leaf below that gate, with the read data registers.
 set leaves_of [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
-  set clock_name [[lindex [[$block findNet $root_name] getBTerms] 0] getName]
+  set root [$block findNet $root_name]
+  if {[llength [$root getBTerms]] > 0} {
+    set clock_name [[lindex [$root getBTerms] 0] getName]
+  } else {
+    set clock_name $root_name
+  }
   if {![dict exists $leaves_of $clock_name]} {
-    dict set leaves_of $clock_name [register_leaves $clock_name]
+    if {[llength [$root getBTerms]] > 0} {
+      dict set leaves_of $clock_name [register_leaves $clock_name]
+    } else {
+      dict set leaves_of $clock_name [gated_leaves $root]
+    }
   }
 
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -85,11 +132,17 @@ foreach entry $::macro_clock_pins {
   # A leaf that clocked a lone spare flop has a driver too weak for the
   # macro's pin and wire, so a leaf driver below the 8x clock buffer is
   # swapped up to it, or to the 8x clock inverter where the tree ends in an
-  # inverter. Detailed placement below legalizes the larger cell.
+  # inverter. A clock gate that drives the pin itself takes its 4x size.
+  # Detailed placement below legalizes the larger cell.
   set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
-  if {[regexp {_(\d+)$} [[$leaf_driver getMaster] getName] -> drive] && $drive < 8} {
+  set leaf_master [[$leaf_driver getMaster] getName]
+  if {[string match *sdlclkp_* $leaf_master]} {
+    if {![string match *sdlclkp_4 $leaf_master]} {
+      $leaf_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    }
+  } elseif {[regexp {_(\d+)$} $leaf_master -> drive] && $drive < 8} {
     set stronger sky130_fd_sc_hd__clkbuf_8
-    if {[get_property [lindex [get_lib_cells */[[$leaf_driver getMaster] getName]] 0] is_inverter]} {
+    if {[get_property [lindex [get_lib_cells */$leaf_master] 0] is_inverter]} {
       set stronger sky130_fd_sc_hd__clkinv_8
     }
     $leaf_driver swapMaster [[ord::get_db] findMaster $stronger]

@@ -223,7 +223,9 @@ proc covering {pitch} {
   return [list $points $filled]
 }
 
-set budget  [expr {$::env(SPARE_AREA_PCT) / 100.0 * $cell_area / double($dbu) / $dbu}]
+# The share counts against all standard cells, the spares among them, as the
+# specification defines it.
+set budget  [expr {$::env(SPARE_AREA_PCT) / (100.0 - $::env(SPARE_AREA_PCT)) * $cell_area / double($dbu) / $dbu}]
 set longest [expr {int(floor($::reach * sqrt(3.0)))}]
 for {set pitch $::env(SPARE_PITCH_UM)} {$pitch <= $longest} {incr pitch 4} {
   lassign [covering $pitch] points filled
@@ -272,7 +274,7 @@ foreach {pattern clock} {*stall* clk *apb* pclk} {
   add_cluster $x [expr {$y + 4 * $row_height}] $clock
 }
 
-set share [expr {100.0 * $spare_area / $cell_area}]
+set share [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
 utl::info FLW 51 [format "%d spare clusters (%d on a %d um lattice, %d filling gaps), %.2f%% of cell area." \
   $count $lattice_count $pitch [expr {$grid_clusters - $lattice_count}] $share]
 

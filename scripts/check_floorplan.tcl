@@ -778,7 +778,7 @@ if {[dict size $spares] == 0} {
       }
     }
   }
-  set share     [expr {100.0 * $spare_area / $logic_area}]
+  set share     [expr {100.0 * $spare_area / ($logic_area + $spare_area)}]
   set share_max 4.0
   if {[dict exists $settings SPARE_AREA_MAX_PCT]} {
     set share_max [dict get $settings SPARE_AREA_MAX_PCT]
