@@ -407,3 +407,32 @@ Release 3.0 holds both levels. The base with its 256-entry log is the 2.0
 base as released, with its revision a, and the derivative comes with its own
 revision a. ``make signoff`` builds and signs off both levels from a clean
 checkout, each with its revision.
+
+12 Release 4.0
+==============
+
+Release 4.0 is a new all-layer stepping of both levels that lowers their
+power on the sustained workload by at least 15% against release 3.0. The
+ports, their budgets, the register map, ID and the recovery bounds are
+those of release 3.0, and the outlines, pin positions and supply feeds are
+unchanged, so the chip's views, constraints and software need no change.
+
+The following table gives the sign-off power at ss, 1.60 V and 100 C, with
+6 mW taken for each SRAM. The SRAM figures rest on a typical-only model and
+are estimates.
+
+==========  ===================  ===================  =========
+Level       Release 3.0          Release 4.0          Goal
+==========  ===================  ===================  =========
+``vru``     113.8 mW (run 43)    95.7 mW (run 63)     96.7 mW
+``vru512``  127.6 mW (run 50)    DERIV_POWER          108.4 mW
+==========  ===================  ===================  =========
+
+The saving comes from clock gates. Each macro's read-port clock ``clk1``
+runs only during a recovery, and about 1,900 registers that idle in normal
+running are clocked only when they load (specification, section 18). A
+recovery therefore draws more than the figures above, by up to 13 mW in the
+base and 19 mW in the derivative while the read ports run. Every gate is
+enabled while ``scan_en`` is high, so scan shift is as before, and the
+chains hold the same number of flops.
+

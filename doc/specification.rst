@@ -1691,17 +1691,29 @@ clock. The tags and the queue keep their last values between recoveries,
 and neither is read without a valid flag. The counters are written by no
 APB access, so their own events are their only loads.
 
-18.6 Clock tree and sizing
---------------------------
+18.6 Clock tree, sizing and placement
+-------------------------------------
 
 The base takes the derivative's tree of named buffers and inverters, with
 a clkbuf_8 or clkinv_8 at least on every leaf that drives a macro clock pin,
-and 0.10 ns of hold margin in both modes. After routing, cells on paths
-with slack are downsized, while at least 0.5 ns of setup slack stays at ss
-in the functional mode, 50 ps of hold slack beyond the uncertainty at ff in
-both modes, and 1.0 ns of stall slack for respin (a). The drivers of the
-macros' address and mask pins are left at their size, because those pins
-carry the 0.04 ns transition limit of section 11.
+and 0.10 ns of hold margin in both modes. A macro's ``clk1`` pin is hung
+after the tree on the nearest leaf below its own gate, whose driver is
+sized to sdlclkp_4 where the gate drives it alone. Those leaves stand with
+the read data registers, which placement can put far from their macro, so
+a ``clk1`` wire runs up to 1.5 mm (run 63). It toggles only during a
+recovery.
+
+Sizing on paths with slack was tried after the tree and on the global
+routes, keeping at least 0.5 ns of setup slack at ss, and gave nothing
+(runs 55, 56 and 58, runs/power_4_0.rst), so the flow has no sizing pass.
+The drivers of the macros' address and mask pins keep the treatment of
+section 11 in every case.
+
+The derivative's lanes were tried in placement regions of their own, which
+lengthened the wires and left the global route over capacity (run 60). Its
+placer instead swells cells where the routes would fill 90% of a gcell, so
+that the logic beside the stall pins spreads and the global route ends with
+no overflow.
 
 18.7 Ports
 ----------

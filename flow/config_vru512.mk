@@ -44,6 +44,13 @@ export FLOORPLAN_CHANNEL_MOUTH_UM    = 40
 # spare lattice still reaches at its widest pitch.
 export PLACE_DENSITY = 0.30
 
+# The placer swells cells where the routes would fill 90% of a gcell, not
+# 100%. With the gated clocks the logic beside the stall pins at the middle
+# of the west edge left four met2 gcell edges one track over their adjusted
+# capacity (run 59); the lower aim spreads that spot and the global route
+# ends with none (run 64).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
