@@ -425,7 +425,7 @@ are estimates.
 Level       Release 3.0          Release 4.0          Goal
 ==========  ===================  ===================  =========
 ``vru``     113.8 mW (run 43)    95.7 mW (run 63)     96.7 mW
-``vru512``  127.6 mW (run 50)    DERIV_POWER          108.4 mW
+``vru512``  127.6 mW (run 50)    101.3 mW (run 64)    108.4 mW
 ==========  ===================  ===================  =========
 
 The saving comes from clock gates. Each macro's read-port clock ``clk1``
