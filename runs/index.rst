@@ -85,6 +85,19 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 52   release 3.0, a        sign-off      0.512      0         0.017      n/a       0        384,510     release_3_0.rst
 52   release 3.0, vru512   sign-off      0.927      0         0.084      0         0        396,344     release_3_0.rst
 52   release 3.0, 512 a    sign-off      0.922      0         0.084      n/a       0        396,344     release_3_0.rst
+53   3.0 power read        power         n/a        n/a       n/a        n/a       n/a      n/a         power_3_0.rst
+54   base tree, 3.0 place  partial (15)  1.096      0         0.076      1,480     not run  not read    power_4_0.rst
+55   sizing estimate       global route  n/a        n/a       n/a        n/a       not run  not read    power_4_0.rst
+56   sizing in the flow    partial (15)  1.101      0         0.081      1,480     not run  not read    power_4_0.rst
+57   gated base, first     partial (15)  0.600      0         0.090      2,847     not run  not read    power_4_0.rst
+58   sizing, gated base    global route  n/a        n/a       n/a        n/a       not run  not read    power_4_0.rst
+59   gated vru512          partial (15)  0.944      0         0.087      4         not run  not read    power_4_0.rst
+60   vru512 lane regions   GDS (16)      0.719      0         0.049      25        not run  not read    power_4_0.rst
+61   placement trials      placement     n/a        n/a       n/a        n/a       not run  not read    power_4_0.rst
+62   vru512 a, 3.0 checks  mutants       n/a        n/a       n/a        n/a       n/a      n/a         release_4_0.rst
+63   gated base            partial (15)  0.643      0         0.091      2,847     not run  not read    power_4_0.rst
+64   vru512, placer aim    partial (15)  0.978      0         0.092      0         not run  not read    power_4_0.rst
+65   base, placer aim      global route  n/a        n/a       n/a        3,271     not run  not read    power_4_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -130,3 +143,7 @@ before DRC and LVS when the layout of run 50 replaced it.
 (14) The lock, design, bench, size, placement, routing, power, parasitics,
 corners, slack, sdc, constrained, exceptions, goals, electrical and frozen
 checks, with ``--record``.
+
+(15) The power and slack checks only.
+
+(16) The flow's own figures after the final stage.
