@@ -53,10 +53,32 @@ proc flag {name k} {
 # Repair may put buffers or inverter pairs between the flop and that cell.
 # The chain is kept to drive its long wire, so the pin returned is its first
 # input, on the flag's own net, and each stage must drive the next alone.
+# A pin counts as scan data where it is a scan input, or a buffer whose
+# output reaches scan inputs alone, as hold repair on a shift path leaves.
+proc scan_data {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![scan_data $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc cone_pin {register k} {
   set loads {}
   foreach iterm [[register_net $register] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+    if {[$iterm isInputSignal] && ![scan_data $iterm]} {
       lappend loads $iterm
     }
   }
