@@ -852,7 +852,10 @@ an AND2 with ``scan_en``, so every ``scan_out`` is low in functional use.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``vru_clock_gate``,
 with the test enable on ``scan_en``, so every gated clock runs during shift.
-The shadow register files use one gate per register. ``test_mode`` bypasses
+The shadow register files use one gate per register. From release 4.0 the
+read port of every log macro, the sequencer, the interval start PCs, the
+close indexes and checkpoints and the event counters have gates of their own
+(section 18), 116 in all. ``test_mode`` bypasses
 the reset synchronizers, so the tester controls both resets directly. The
 SRAM chip selects are held inactive while ``scan_en`` is high.
 
@@ -863,8 +866,9 @@ Each core's log uses three ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros
 (479.78 x 397.5 um), nine in all. Port 0 is only written, on retirement or by
 the minority copy. Port 1 is only read, by the sequencer. The wrapper holds
 both chip selects inactive while ``scan_en`` is high. Read data appears after
-the falling edge of ``clk`` and is registered beside the macro at the next
-rising edge, so an address presented in cycle N gives data in cycle N + 2.
+the falling edge of the read-port clock and is registered at the next rising
+edge, so an address presented in cycle N gives data in cycle N + 2. From
+release 4.0 the read-port clock is gated (section 18.3).
 
 The macros come with a typical Liberty view only. Every SRAM timing and power
 figure in this document is therefore an estimate. The view also sets a

@@ -382,3 +382,30 @@ default, D = 512   27/30                 18/20
 The survivors are the five of section 8 (0, 10, 18, 96 and 98), for the
 same reasons. Respin (a) changes only the stall's hold of an I/O store, and
 no survivor lies in that logic.
+
+10 Release 4.0
+==============
+
+The clock gates of release 4.0 change the RTL of the log wrapper, the undo
+log, the sequencer and the APB registers, so the draws are new. Run 66, the
+base's whole sign-off of the gated layout, drew them on the bench held as
+at release 3.0. The following table gives the caught counts against the
+bars.
+
+=================  ====================  =====================  =======================
+Draw               All modules (bar 85)  Control logic (bar 70)  Proved equivalent
+=================  ====================  =====================  =======================
+default, D = 256   26 of 30, 86.7%       19 of 20, 95.0%         1 (control), 1 set aside
+=================  ====================  =====================  =======================
+
+Four survivors are those of section 7 under their old numbers and with the
+same claims: 0 (``copy_new`` bit 6, claim ``copied_redo``), 10 (the old word
+of a type 0 record, claim ``type_zero``), 18 (``register_left`` bit 3,
+claim ``register_phase``) and control 100 (a count bit lost in a stalled
+cycle, section 7's 98, claim ``stall_count``). One is new.
+
+* 6, bit 13 of ROLLBACKS stuck at 0. The counter counts full rollbacks from
+  reset, and no bench run reaches 8,192 of them, so the bit is never 1. No
+  bench run of practical length catches it, and the held bench cannot be
+  given one. It stays listed. The counter's clock gate does not bear on it,
+  because the mutant sits on the register's output.
