@@ -374,6 +374,15 @@ Both lie within the specification's limits (specification, section 17.3).
 LAST_RECOVERY reads at most the bound of its recovery, so its 16 bits hold
 every value at both depths.
 
+4.12 Release 4.0
+----------------
+
+Release 4.0 gates the clocks of the log macros' read ports and of registers
+that idle in normal running, for power. Nothing that the ports or the
+registers show changes: every output keeps its cycle, every register its
+value and reset value, and ID reads 0x56520200 in the base and 0x56520201
+in the derivative, as in release 3.0.
+
 5 Resets at the ports
 =====================
 
