@@ -39,42 +39,6 @@ proc buffered_from_port {net} {
   return 0
 }
 
-# Below a clock gate, a leaf is a net that clocks registers and reaches the
-# gate's output through buffers and pairs of inverters alone.
-proc gated_leaves {net} {
-  set leaves [dict create]
-  set nets [list [list $net 0]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net inversions
-    set clocks_registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[$inst isBlock]} {
-        continue
-      }
-      set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        set step [expr {[get_property $cell is_inverter] ? 1 : 0}]
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [list [$output getNet] [expr {$inversions + $step}]]
-          }
-        }
-      } elseif {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-        set clocks_registers 1
-      }
-    }
-    if {$clocks_registers && $inversions % 2 == 0} {
-      dict set leaves [$net getName] [[[$net getFirstOutput] getInst] getLocation]
-    }
-  }
-  return $leaves
-}
-
 proc register_leaves {clock_name} {
   set leaves [dict create]
   foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
@@ -95,21 +59,31 @@ proc register_leaves {clock_name} {
 # was on the clock port's net and takes a free leaf of that clock, which is
 # named after its port. A read port was on its own clock gate's output and
 # takes a leaf below that gate, with the read data registers.
-set leaves_of [dict create]
+set leaves_of  [dict create]
+set read_clock_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   set root [$block findNet $root_name]
-  if {[llength [$root getBTerms]] > 0} {
-    set clock_name [[lindex [$root getBTerms] 0] getName]
-  } else {
-    set clock_name $root_name
-  }
-  if {![dict exists $leaves_of $clock_name]} {
-    if {[llength [$root getBTerms]] > 0} {
-      dict set leaves_of $clock_name [register_leaves $clock_name]
-    } else {
-      dict set leaves_of $clock_name [gated_leaves $root]
+
+  # A read port goes back on its gate's output through a clock buffer of its
+  # own beside the gate (below). The read data registers below the gate can
+  # stand a millimetre from the macro, and that wire would slow their clock
+  # edges on a shared leaf, and break the slew and load limits of the gate
+  # on its own.
+  if {[llength [$root getBTerms]] == 0} {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    $iterm connect $root
+    set gate [[$root getFirstOutput] getInst]
+    if {![string match *sdlclkp_4 [[$gate getMaster] getName]]} {
+      $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     }
+    lappend read_clock_pins $iterm
+    continue
+  }
+
+  set clock_name [[lindex [$root getBTerms] 0] getName]
+  if {![dict exists $leaves_of $clock_name]} {
+    dict set leaves_of $clock_name [register_leaves $clock_name]
   }
 
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -132,15 +106,10 @@ foreach entry $::macro_clock_pins {
   # A leaf that clocked a lone spare flop has a driver too weak for the
   # macro's pin and wire, so a leaf driver below the 8x clock buffer is
   # swapped up to it, or to the 8x clock inverter where the tree ends in an
-  # inverter. A clock gate that drives the pin itself takes its 4x size.
-  # Detailed placement below legalizes the larger cell.
+  # inverter. Detailed placement below legalizes the larger cell.
   set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
   set leaf_master [[$leaf_driver getMaster] getName]
-  if {[string match *sdlclkp_* $leaf_master]} {
-    if {![string match *sdlclkp_4 $leaf_master]} {
-      $leaf_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-    }
-  } elseif {[regexp {_(\d+)$} $leaf_master -> drive] && $drive < 8} {
+  if {[regexp {_(\d+)$} $leaf_master -> drive] && $drive < 8} {
     set stronger sky130_fd_sc_hd__clkbuf_8
     if {[get_property [lindex [get_lib_cells */$leaf_master] 0] is_inverter]} {
       set stronger sky130_fd_sc_hd__clkinv_8
@@ -249,6 +218,18 @@ foreach iterm $bus_pins {
 }
 utl::info FLW 45 "[llength $bus_pins] macro pins on buses or far from their drivers buffered."
 
+# Read-port clock buffers beside their gates, kept from repair
+foreach iterm $read_clock_pins {
+  set gate [[[$iterm getNet] getFirstOutput] getInst]
+  set box  [$gate getBBox]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -load_pins [sta::db_to_sta_pin $iterm] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name read_clock -net_name read_clock]
+  set_dont_touch $buffer
+}
+utl::info FLW 48 "[llength $read_clock_pins] read-port clock pins on buffers of their own."
+
 # ------------------------------------------------------------------------------
 # Spare flops
 # ------------------------------------------------------------------------------
@@ -268,6 +249,52 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 44 "$spare_count spare flops, $on_root of them off the tree."
+
+# ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+# The tree step moves a clock gate to its registers, up to 600 um from the
+# scan_en leaf that placement gave it, whose wire then breaks the slew limit
+# at the slow corner. Each gate's test enable moves to the nearest leaf of
+# the same polarity.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend leaf_drivers $inst
+  }
+}
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable [$gate findITerm SCE]
+  set driver [[$enable getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match scan_en_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set x [[$gate getBBox] xCenter]
+  set y [[$gate getBBox] yCenter]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_drivers {
+    if {[$leaf getMaster] ne $master} {
+      continue
+    }
+    set distance [expr {abs([[$leaf getBBox] xCenter] - $x) + abs([[$leaf getBBox] yCenter] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne [$driver getInst]} {
+    $enable disconnect
+    $enable connect [[$best findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+    incr moved
+  }
+}
+utl::info FLW 49 "$moved clock gate test enables moved to their nearest scan_en leaf."
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
