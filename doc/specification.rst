@@ -1700,12 +1700,13 @@ APB access, so their own events are their only loads.
 
 The base takes the derivative's tree of named buffers and inverters, with
 a clkbuf_8 or clkinv_8 at least on every leaf that drives a macro clock pin,
-and 0.10 ns of hold margin in both modes. A macro's ``clk1`` pin is hung
-after the tree on the nearest leaf below its own gate, whose driver is
-sized to sdlclkp_4 where the gate drives it alone. Those leaves stand with
-the read data registers, which placement can put far from their macro, so
-a ``clk1`` wire runs up to 1.5 mm (run 63). It toggles only during a
-recovery.
+and 0.10 ns of hold margin in both modes. A macro's ``clk1`` pin goes back
+after the tree on its gate's output, through a clkbuf_16 beside the gate,
+and the gate is sized to sdlclkp_4. The read data registers below a gate
+can stand up to 1.5 mm from their macro, and that wire on a shared leaf
+slowed the registers' clock edges beyond the 150 ps limit (run 66). Each
+gate's test enable moves after the tree to its nearest ``scan_en`` leaf,
+because the tree step moves gates toward their registers.
 
 Sizing on paths with slack was tried after the tree and on the global
 routes, keeping at least 0.5 ns of setup slack at ss, and gave nothing

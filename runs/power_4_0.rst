@@ -21,6 +21,7 @@ Layout                         Clock  Flops  Comb.  Macro  Total   Setup   Hold
 Release 3.0 (run 53)           9.20   11.34  13.25  25.98  113.77  +0.510  +0.017
 New tree, 3.0 placement (54)   8.63   11.34  13.22  25.98  113.16  +1.096  +0.076
 Gated RTL, new tree (run 63)   7.15   6.54   15.01  13.05  95.75   +0.643  +0.091
+Read-port buffers (run 67)     7.15   6.54   15.04  13.05  95.79   +0.358  +0.092
 =============================  =====  =====  =====  =====  ======  ======  ======
 
 The macro column is the Liberty power; each total also holds the fixed
@@ -32,14 +33,32 @@ Layout                         Clock  Flops  Comb.  Macro  Total   Setup   Hold
 Release 3.0 (run 53)           10.69  11.38  14.09  37.44  127.61  +0.927  +0.084
 Gated RTL (run 59)             7.93   6.38   14.07  18.81  101.19  +0.944  +0.087
 Placer aim 0.9 (run 64)        8.10   6.37   14.05  18.81  101.34  +0.978  +0.092
+Read-port buffers (run 67)     8.09   6.38   14.05  18.81  101.32  +0.763  +0.093
 =============================  =====  =====  =====  =====  ======  ======  ======
 
-Both levels meet their goals, the base at 95.75 mW against 96.7 mW and the
-derivative at 101.34 mW against 108.4 mW. Run 59's global route ended four
+Both levels meet their goals, the base at 95.79 mW against 96.7 mW and the
+derivative at 101.32 mW against 108.4 mW (run 67, the released layouts). Run 59's global route ended four
 met2 gcell edges over the adjusted capacity, each with free tracks, around
 the stall logic at the middle of the west edge. With the placer swelling
 cells where the routes fill 90% of a gcell (run 64) it ended with none, for
 0.15 mW more power.
+
+The whole sign-off of run 63's base (run 66) failed two checks, both on the
+new gates. The read data registers below a gate stood up to 1.5 mm from
+their macro, and the macro's ``clk1`` pin on their leaf slowed their clock
+edges to 248 ps at tt (103 register pins over 150 ps). A gate that the tree
+step had moved 560 um from its ``scan_en`` leaf saw 1.63 ns of slew on its
+test enable at ss (limit 1.5 ns). Run 67 gives each read-port pin a
+clkbuf_16 beside its gate and moves each gate's test enable to its nearest
+leaf; the electrical, clock and slack checks then pass on both levels. Its
+base loses setup slack on the restore-port inputs into the gated restore
+registers, which the lane's gated branch clocks 0.42 ns before the mean
+arrival: +0.358 ns at ss, against +0.643 ns in run 63. Putting those
+registers back on the free clock (run 68) gave the flow 0.11 ns and an
+overflow of 6,146 in the base, and four edges over in the derivative, so
+run 67 stands. No sizing pass is in the flow, so the 0.5 ns that a sizing
+pass had to keep does not bind, and the slack is listed as open in the
+README.
 
 Read-port gating halved each macro's Liberty power, as planned: each
 32x256 macro reads 1.45 mW against 2.89 mW in release 3.0, because only
@@ -89,10 +108,29 @@ built gave 2.45 m at placement but 3.60 m of routed wire and an overflow of
 wire and 95.74 mW, the same power, with setup of +0.447 ns at ss, under the
 0.5 ns kept. The placer's swelling of cells at 90% of a gcell's routes,
 which cleared the derivative (run 64), left the base at 3,271 (run 65).
-None was adopted. The base's global-route overflow is 2,847 over the
-adjusted capacity (run 63), against 1,579 in release 3.0, with its tightest
-area at the north-west corner of the middle macro row as before, and
-detailed routing ends clean.
+None was adopted. The base's global-route overflow is 2,725 over the
+adjusted capacity in run 67 (2,847 in run 63), against 1,579 in release
+3.0, with its tightest area at the north-west corner of the middle macro
+row as before, and detailed routing ends clean.
+
+The routed layouts and the global route's overflow are drawn below, the
+base on the left (runs/routed_layout_4_0.png, runs/congestion_4_0.png) and
+the derivative on the right. In the maps each gcell edge over its adjusted
+capacity is a hatched box of 20 um, drawn by scripts/congestion_image.tcl
+from the router's congestion report. The derivative's global route ends
+with no edge over, so the router writes no report and its map has none.
+
+.. image:: routed_layout_4_0.png
+   :width: 45%
+
+.. image:: vru512_routed_layout_4_0.png
+   :width: 45%
+
+.. image:: congestion_4_0.png
+   :width: 45%
+
+.. image:: vru512_congestion_4_0.png
+   :width: 45%
 
 4 Not tried
 ===========
