@@ -427,19 +427,19 @@ of the runs will be recorded in the run records.
 |       |          | point between them is 94.41 um away,     |                                        |                                          |         |
 |       |          | 104.8 um from a spare.                   |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-33 | low      | Found in the review of the power plan.   | The goal is 108.4 mW in the locked     | The power goal of the sign-off runs of   | planned |
-|       |          | The derivative's goal of 108.5 mW lay    | limits of the derivative and its       | vru512 and its revision a.               |         |
-|       |          | above 85% of 127.608 mW (108.47 mW), so  | revision a. The base's 96.7 mW is 85%  |                                          |         |
+| DR-33 | low      | Found in the review of the power plan.   | The goal is 108.4 mW in the locked     | The power goal of the sign-off of vru512 | part    |
+|       |          | The derivative's goal of 108.5 mW lay    | limits of the derivative and its       | (101.32 mW, run 67) and of its revision  |         |
+|       |          | above 85% of 127.608 mW (108.47 mW), so  | revision a. The base's 96.7 mW is 85%  | a.                                       |         |
 |       |          | it did not ask for a 15% recovery.       | of 113.789 mW rounded down.            |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-34 | high     | Found in the review of the power plan. A | The first read comes in cycle 6 of the | The bench at both depths, whose          | part    |
+| DR-34 | high     | Found in the review of the power plan. A | The first read comes in cycle 6 of the | The bench at both depths, whose          | run     |
 |       |          | recovery that reads the head entry on    | vote, two edges after the last write   | recoveries run under full-rate           |         |
 |       |          | port 1 at the edge at which the last     | at the end of cycle 4 (specification,  | retirement with the assertion compiled   |         |
-|       |          | retirement writes it on port 0 gets the  | section 18.4). An assertion in the log | in (make bench). make log-collision-bad  |         |
-|       |          | old or the new word once clk1 is gated   | wrapper fails on a write and a read of | shows the assertion firing. Sign-off     |         |
-|       |          | and clk0 is not, so a recovery under     | one entry at one edge.                 | setup and hold on the macro read paths.  |         |
-|       |          | full-rate traffic could restore a wrong  |                                        |                                          |         |
-|       |          | value.                                   |                                        |                                          |         |
+|       |          | retirement writes it on port 0 gets the  | section 18.4). An assertion in the log | in (make bench; run 69). make log-       |         |
+|       |          | old or the new word once clk1 is gated   | wrapper fails on a write and a read of | collision-bad shows the assertion        |         |
+|       |          | and clk0 is not, so a recovery under     | one entry at one edge.                 | firing, and CI runs it. Sign-off setup   |         |
+|       |          | full-rate traffic could restore a wrong  |                                        | and hold on the macro read paths pass at |         |
+|       |          | value.                                   |                                        | both depths (run 67).                    |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-35 | medium   | Found in the review of the power plan. A | The gate passes one edge after each    | +test=recovery, +test=ready and          | run     |
 |       |          | gate that passes only read edges stops   | read burst and every edge while the    | +test=restart, which resume full-rate    |         |
@@ -448,25 +448,25 @@ of the runs will be recorded in the run records.
 |       |          | writes next, and after reset the port    | and 18.5).                             | check with the gated read ports (make    |         |
 |       |          | has sampled nothing.                     |                                        | xprop) at both depths.                   |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-36 | medium   | Found in the review of the power plan.   | The clock tree and sizing were tried   | The power report by group and instance   | part    |
-|       |          | Read-port gating saves 12.95 mW in the   | on the 3.0 layouts first (runs 54 and  | of the 3.0 layouts (runs/power_3_0.rst)  |         |
-|       |          | base and 18.64 mW in the derivative,     | 55). The read data registers are gated | and of each measure                      |         |
-|       |          | which leaves 100.85 mW against 96.7 mW   | with the port, and the registers that  | (runs/power_4_0.rst); sign-off power of  |         |
-|       |          | and 108.97 mW against 108.4 mW before    | idle in the workload by run 53's       | both levels.                             |         |
-|       |          | the gates' own power.                    | report are gated too (specification,   |                                          |         |
+| DR-36 | medium   | Found in the review of the power plan.   | The clock tree and sizing were tried   | The power report by group and register   | run     |
+|       |          | Read-port gating saves 12.95 mW in the   | on the 3.0 layouts first (runs 54 to   | of the 3.0 layouts (runs/power_3_0.rst)  |         |
+|       |          | base and 18.64 mW in the derivative,     | 56). The read data registers are gated | and of each measure                      |         |
+|       |          | which leaves 100.85 mW against 96.7 mW   | with the port, and the registers that  | (runs/power_4_0.rst): 95.79 mW in the    |         |
+|       |          | and 108.97 mW against 108.4 mW before    | idle in the workload by run 53's       | base and 101.32 mW in the derivative     |         |
+|       |          | the gates' own power.                    | report are gated too (specification,   | (run 67).                                |         |
 |       |          |                                          | section 18.5).                         |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-37 | low      | Found in the review of the power plan.   | The power recovery keeps the drivers   | Sign-off slew, capacitance and hold      | planned |
-|       |          | The macros' address and mask pins carry  | of every macro address and mask pin at | after the sizing pass, with the macro    |         |
-|       |          | a 0.04 ns transition limit, and their    | their size (179 in the base).          | pins treated as in release 3.0.          |         |
-|       |          | drivers have several ns of setup slack,  |                                        |                                          |         |
-|       |          | so downsizing on slack picks them first. |                                        |                                          |         |
+| DR-37 | low      | Found in the review of the power plan.   | The sizing trials kept the drivers of  | Sign-off slew, capacitance and hold of   | run     |
+|       |          | The macros' address and mask pins carry  | every macro address and mask pin at    | both levels with the macro pins treated  |         |
+|       |          | a 0.04 ns transition limit, and their    | their size (179 in the base). Sizing   | as in release 3.0 (run 67).              |         |
+|       |          | drivers have several ns of setup slack,  | gave nothing and no sizing pass stays  |                                          |         |
+|       |          | so downsizing on slack picks them first. | in the flow (runs 55, 56 and 58).      |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-38 | medium   | Found in the review of the changed       | One rule, with the flops of each gated | The power of the new layouts by group    | planned |
-|       |          | specification. The expected savings were | group: 17.37 mW expected in the base   | and register against the table of        |         |
-|       |          | added on two rules, the base's without   | against its 17.07 mW, the clock tree's | section 18.2 (runs/power_4_0.rst).       |         |
-|       |          | the idle registers and the derivative's  | 0.61 mW (run 54) and sizing as its     |                                          |         |
-|       |          | with them, and the 1,900 idle flops      | margin (specification, section 18.2).  |                                          |         |
+| DR-38 | medium   | Found in the review of the changed       | One rule, with the flops of each gated | The power of the new layouts by group    | run     |
+|       |          | specification. The expected savings were | group: 17.37 mW expected in the base   | and register (runs/power_4_0.rst): the   |         |
+|       |          | added on two rules, the base's without   | against its 17.07 mW, with the clock   | base's flops fell by 4.80 mW and its     |         |
+|       |          | the idle registers and the derivative's  | tree's 0.61 mW (run 54) as its margin  | macros by 12.93 mW (run 67).             |         |
+|       |          | with them, and the 1,900 idle flops      | (specification, section 18.2).         |                                          |         |
 |       |          | seemed to count the read data registers  |                                        |                                          |         |
 |       |          | twice.                                   |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
