@@ -4,21 +4,21 @@ vru,bench_log_depth,256
 vru,bench_minority_resync_cycles,302
 vru,bench_retire_per_kcycle,1000
 vru,bench_vote_latency_cycles,4
-vru,cell_area_um2,384510
+vru,cell_area_um2,401475
 vru,core_area_um2,4.49821e+06
 vru,die_area_um2,4.58807e+06
-vru,excepted_endpoints,9254
+vru,excepted_endpoints,9272
 vru,exceptions,17
 vru,full_rollback_cycles_at_256,172
-vru,hold_slack_ns,0.017115
+vru,hold_slack_ns,0.091695
 vru,max_delays_ns,13.333
 vru,minority_resync_cycles_at_256,302
 vru,period_ns,13.333
-vru,power_mw,113.789
-vru,setup_slack_ns,0.510111
-vru,synth_cells,24812
-vru,timed_endpoints,36169
-vru,wire_length_um,2.99662e+06
+vru,power_mw,95.7847
+vru,setup_slack_ns,0.357684
+vru,synth_cells,24800
+vru,timed_endpoints,36215
+vru,wire_length_um,3.45312e+06
 vru512,bench_full_rollback_cycles,300
 vru512,bench_log_depth,512
 vru512,bench_minority_resync_cycles,558
