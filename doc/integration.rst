@@ -424,8 +424,8 @@ are estimates.
 ==========  ===================  ===================  =========
 Level       Release 3.0          Release 4.0          Goal
 ==========  ===================  ===================  =========
-``vru``     113.8 mW (run 43)    95.7 mW (run 63)     96.7 mW
-``vru512``  127.6 mW (run 50)    101.3 mW (run 64)    108.4 mW
+``vru``     113.8 mW (run 43)    95.8 mW (run 67)     96.7 mW
+``vru512``  127.6 mW (run 50)    101.3 mW (run 67)    108.4 mW
 ==========  ===================  ===================  =========
 
 The saving comes from clock gates. Each macro's read-port clock ``clk1``

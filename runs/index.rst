@@ -98,6 +98,11 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 63   gated base            partial (15)  0.643      0         0.091      2,847     not run  not read    power_4_0.rst
 64   vru512, placer aim    partial (15)  0.978      0         0.092      0         not run  not read    power_4_0.rst
 65   base, placer aim      global route  n/a        n/a       n/a        3,271     not run  not read    power_4_0.rst
+66   gated base, whole     whole (17)    0.643      0         0.091      2,847     0        401,540     power_4_0.rst
+67   read-port buffers     partial (18)  0.358      0         0.092      2,725     not run  not read    power_4_0.rst
+67   read-port buffers     partial (18)  0.763      0         0.093      0         not run  not read    power_4_0.rst
+68   restore free clock    GDS (16)      0.114      0         0.096      6,146     not run  not read    power_4_0.rst
+69   4.0 base, recorded    sign-off      0.358      0         0.092      2,725     0        401,475     release_4_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -147,3 +152,9 @@ checks, with ``--record``.
 (15) The power and slack checks only.
 
 (16) The flow's own figures after the final stage.
+
+(17) The whole sign-off, with ``--record``; it failed the clock slew and the
+electrical checks on the new gates, and its row was not kept.
+
+(18) The slack, electrical, clock and power checks; the second row is the
+derivative's.

@@ -38,3 +38,37 @@ The log lines::
     change bad: 30 spare gates, not under 30
     FAIL layer li1.drawing 67/20 differs in 7 places, all within (1821.225, 59.925) to (1822.895, 62.475)
     XOR FAIL: 13 misses
+
+2 Layouts and sign-off
+======================
+
+The layouts of release 4.0 are run 67's, built at eight threads at commit
+cd4e6f3, whose RTL and flow the later commits keep. Run 69 was the whole sign-off of the base
+with ``--record``::
+
+    PASS  power        4 of 4 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=95.785 ... setup_slack_ns=0.35768 hold_slack_ns=0.091695
+    SIGNOFF PASS vru: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path at ss is ``restore2_ready`` into
+``u_sequencer.restore_addr[69]``, with 0.358 ns, and the stall output has
+1.889 ns against its 3.3 ns budget. The drop is 0.23% (3.62 mV). The
+project's own checks passed on the same layout::
+
+    SCAN PASS: 9 chains, 4115 shift cycles
+    spare area 12728 um2 of 400970 um2 standard-cell area: 3.17%
+    XPROP PASS
+    pass  spares       farthest spare 92.5 um (_34463_ to a mux), 3.17% of cell area
+    STALL PASS: worst stall slack 1.894 ns at the slow corner, margin 1.0 ns
+
+The spare check and the floorplan check now give the same share. The
+base's global route ends 2,725 over the adjusted capacity, the open row of
+signoff/pending, and its detailed routing ends with no violation.
+
+Revision a was built on each level by the same script. The base's takes 12
+spare gates and no cell is added, removed or moved; its netlist is proved
+equal to its patched RTL, and 36 frozen nets were generated. The
+derivative's takes 12 spare gates too, with 25 frozen nets, and keeps 2.030
+ns of stall slack.
