@@ -409,3 +409,8 @@ cycle, section 7's 98, claim ``stall_count``). One is new.
   bench run of practical length catches it, and the held bench cannot be
   given one. It stays listed. The counter's clock gate does not bear on it,
   because the mutant sits on the register's output.
+
+Run 70, the derivative's whole sign-off at a log depth of 512, drew the
+same sites: 26 of 30 (86.7%) and 19 of 20 (95.0%), with two control mutants
+proved equivalent and one set aside. The survivors are the same five, the
+ROLLBACKS bit numbered 5 in this draw.
