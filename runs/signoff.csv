@@ -24,21 +24,21 @@ vru512,bench_log_depth,512
 vru512,bench_minority_resync_cycles,558
 vru512,bench_retire_per_kcycle,1000
 vru512,bench_vote_latency_cycles,4
-vru512,cell_area_um2,396344
+vru512,cell_area_um2,398332
 vru512,core_area_um2,6.44088e+06
 vru512,die_area_um2,6.54836e+06
-vru512,excepted_endpoints,9308
+vru512,excepted_endpoints,9326
 vru512,exceptions,17
 vru512,full_rollback_cycles_at_256,150
-vru512,hold_slack_ns,0.083829
+vru512,hold_slack_ns,0.092711
 vru512,max_delays_ns,13.333
 vru512,minority_resync_cycles_at_256,279
 vru512,period_ns,13.333
-vru512,power_mw,127.608
-vru512,setup_slack_ns,0.927082
-vru512,synth_cells,25080
-vru512,timed_endpoints,36469
-vru512,wire_length_um,3.68531e+06
+vru512,power_mw,101.324
+vru512,setup_slack_ns,0.763414
+vru512,synth_cells,25082
+vru512,timed_endpoints,36515
+vru512,wire_length_um,3.7086e+06
 vru512_respin-a,bench_full_rollback_cycles,300
 vru512_respin-a,bench_log_depth,512
 vru512_respin-a,bench_minority_resync_cycles,558
