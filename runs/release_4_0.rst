@@ -67,6 +67,21 @@ The spare check and the floorplan check now give the same share. The
 base's global route ends 2,725 over the adjusted capacity, the open row of
 signoff/pending, and its detailed routing ends with no violation.
 
+Run 70 was the whole sign-off of the derivative with ``--record``::
+
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=101.32 ... setup_slack_ns=0.76341 hold_slack_ns=0.092711
+    SIGNOFF PASS vru512: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its worst setup path at ss runs from ``u_sequencer.core_a[0]`` to
+``u_sequencer.undo_left[19]``, the stall output has 2.043 ns against its
+budget, and the drop is 0.21% (3.29 mV). Its own checks passed: 9 chains of
+6,626 flops, the spares at 3.92% with the farthest 92.9 um away, the
+four-state check, the floorplan check, 2.030 ns of stall slack and a global
+route with no overflow. Coverage and mutants at both depths are in
+runs/mutant_survivors.rst, section 10.
+
 Revision a was built on each level by the same script. The base's takes 12
 spare gates and no cell is added, removed or moved; its netlist is proved
 equal to its patched RTL, and 36 frozen nets were generated. The
