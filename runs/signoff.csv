@@ -64,18 +64,18 @@ vru_respin-a,bench_log_depth,256
 vru_respin-a,bench_minority_resync_cycles,302
 vru_respin-a,bench_retire_per_kcycle,1000
 vru_respin-a,bench_vote_latency_cycles,4
-vru_respin-a,cell_area_um2,384510
+vru_respin-a,cell_area_um2,401475
 vru_respin-a,core_area_um2,4.49821e+06
 vru_respin-a,die_area_um2,4.58807e+06
-vru_respin-a,excepted_endpoints,9254
+vru_respin-a,excepted_endpoints,9272
 vru_respin-a,exceptions,17
 vru_respin-a,full_rollback_cycles_at_256,172
-vru_respin-a,hold_slack_ns,0.016977
+vru_respin-a,hold_slack_ns,0.091695
 vru_respin-a,max_delays_ns,13.333
 vru_respin-a,minority_resync_cycles_at_256,302
 vru_respin-a,period_ns,13.333
-vru_respin-a,power_mw,113.398
-vru_respin-a,setup_slack_ns,0.512314
-vru_respin-a,synth_cells,24839
-vru_respin-a,timed_endpoints,36169
-vru_respin-a,wire_length_um,2.99848e+06
+vru_respin-a,power_mw,95.3746
+vru_respin-a,setup_slack_ns,0.357645
+vru_respin-a,synth_cells,24695
+vru_respin-a,timed_endpoints,36215
+vru_respin-a,wire_length_um,3.45586e+06
