@@ -44,21 +44,21 @@ vru512_respin-a,bench_log_depth,512
 vru512_respin-a,bench_minority_resync_cycles,558
 vru512_respin-a,bench_retire_per_kcycle,1000
 vru512_respin-a,bench_vote_latency_cycles,4
-vru512_respin-a,cell_area_um2,396344
+vru512_respin-a,cell_area_um2,398332
 vru512_respin-a,core_area_um2,6.44088e+06
 vru512_respin-a,die_area_um2,6.54836e+06
-vru512_respin-a,excepted_endpoints,9308
+vru512_respin-a,excepted_endpoints,9326
 vru512_respin-a,exceptions,17
 vru512_respin-a,full_rollback_cycles_at_256,150
-vru512_respin-a,hold_slack_ns,0.083829
+vru512_respin-a,hold_slack_ns,0.092711
 vru512_respin-a,max_delays_ns,13.333
 vru512_respin-a,minority_resync_cycles_at_256,279
 vru512_respin-a,period_ns,13.333
-vru512_respin-a,power_mw,127.058
-vru512_respin-a,setup_slack_ns,0.921593
-vru512_respin-a,synth_cells,25043
-vru512_respin-a,timed_endpoints,36469
-vru512_respin-a,wire_length_um,3.68791e+06
+vru512_respin-a,power_mw,100.787
+vru512_respin-a,setup_slack_ns,0.763414
+vru512_respin-a,synth_cells,25034
+vru512_respin-a,timed_endpoints,36515
+vru512_respin-a,wire_length_um,3.71082e+06
 vru_respin-a,bench_full_rollback_cycles,172
 vru_respin-a,bench_log_depth,256
 vru_respin-a,bench_minority_resync_cycles,302
