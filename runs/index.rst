@@ -103,6 +103,9 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 67   read-port buffers     partial (18)  0.763      0         0.093      0         not run  not read    power_4_0.rst
 68   restore free clock    GDS (16)      0.114      0         0.096      6,146     not run  not read    power_4_0.rst
 69   4.0 base, recorded    sign-off      0.358      0         0.092      2,725     0        401,475     release_4_0.rst
+70   4.0 vru512, recorded  sign-off      0.763      0         0.093      0         0        398,332     release_4_0.rst
+71   4.0 base a, recorded  sign-off      0.358      0         0.092      n/a       0        401,475     release_4_0.rst
+72   4.0 512 a, recorded   sign-off      0.763      0         0.093      n/a       0        398,332     release_4_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

@@ -87,3 +87,29 @@ spare gates and no cell is added, removed or moved; its netlist is proved
 equal to its patched RTL, and 36 frozen nets were generated. The
 derivative's takes 12 spare gates too, with 25 frozen nets, and keeps 2.030
 ns of stall slack.
+
+Run 71 was the whole sign-off of the base's revision a with ``--record``
+(``make respin-signoff SIGNOFF_ARGS=--record``), and run 72 the same for
+the derivative's::
+
+    SIGNOFF PASS vru_respin-a: 30 passed; not applicable: rebuilt, levels, faults, record
+    GATES PASS
+    XOR PASS: 28 layers at li1 and below equal
+    STALL PASS: worst stall slack 1.892 ns at the slow corner, margin 1.0 ns
+
+    SIGNOFF PASS vru512_respin-a: 30 passed; not applicable: rebuilt, levels, faults, record
+    GATES PASS
+    XOR PASS: 28 layers at li1 and below equal
+    STALL PASS: worst stall slack 2.030 ns at the slow corner, margin 1.0 ns
+
+Revision a's power is 95.37 mW on the base and 100.79 mW on the derivative,
+both within the goal, with the setup and hold slack of their levels.
+runs/signoff.csv holds the rows of all four levels from runs 69 to 72.
+
+3 Not run
+=========
+
+The release run, one clean ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+with ``build/`` empty for the four levels, and ``make handoff`` on its
+build, have not been run at this point.
+

@@ -12,26 +12,29 @@ rolls back all cores and then requests a reset. The block is flat, in
 sky130hd, at 75 MHz, with an APB3 port for control and status and spare cells
 for a later metal-only respin.
 
-![Routed layout](runs/routed_layout.png)
+![Routed layout](runs/routed_layout_4_0.png)
 
 ## Status
 
-Release 3.0 adds the derivative `vru512`: the same design with an undo log
-of 512 entries per core in nine `sky130_sram_2kbyte_1rw1r_32x512_8` macros,
-for a chip whose software wants intervals of 256 retirements. The depth is
-a define that the derivative's design file (`designs/vru512.json`) sets, so
-both levels build from the same RTL, bench and scripts; software tells them
-apart by ID (0x56520200 for the base, 0x56520201 for the derivative). The
-macros stand in two columns at the east edge, two rows to a lane, on the
-derivative's own outline (specification, section 17). The 2.0 base is
-unchanged: its final DEF, rebuilt with the 3.0 scripts, equals run 44's
-byte for byte. Respin (a), which awaits the customer's approval of I/O
-handling, stays a metal-only change of each level (revision a).
+Release 4.0 is a new all-layer stepping of both levels, the base with a
+256-entry log and the derivative `vru512` with 512 entries, which lowers
+their power on the sustained workload by more than 15% against release
+3.0. Each macro's read port, used only during a recovery, and about 1,900
+registers that idle in normal running are clocked through gates of their
+own, and the base takes the derivative's clock tree of named buffers and
+inverters (specification, section 18; `runs/power_4_0.rst`). Function,
+ports, registers, ID, cycle bounds, outlines and budgets are those of
+release 3.0, and the testbench is held as at release 3.0. Respin (a), which
+awaits the customer's approval of I/O handling, stays a metal-only change
+of each level (revision a).
 
-The release commit is the one that `runs/release_3_0.rst` names, at which
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` ran on a clean checkout with
-`build/` empty, for the base, its revision a, the derivative and its
-revision a; the record gives the verdicts.
+The layouts of release 4.0 are run 67's. The release run, one clean
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` for the four levels, has
+not been made, so release 4.0 has no commit yet and the latest release is
+3.0. Runs 69 to 72 signed off the four levels on these layouts with
+`--record`, each with SIGNOFF PASS, and `runs/signoff.csv` holds their
+rows; the project's own checks passed on each, but for the base's global
+route overflow below.
 
 Releases, by commit:
 
@@ -49,73 +52,79 @@ An earlier release is built from its own commit: `git checkout bd3b1cc`
 Its documents, scripts and sign-off configuration are those of that commit.
 
 The base is not signed off in full. One row stays open in
-`signoff/pending`: the global router reports an overflow of 1,579 against
-its adjusted capacity in run 43, the 2.0 layout, where the flow's rule is
-none before detailed routing; detailed routing ends with no violation
-(`runs/congestion_floorplan.rst`). The derivative's global route ends with
-no overflow (run 50, `runs/vru512_floorplan.rst`).
+`signoff/pending`: the global router reports an overflow of 2,725 against
+its adjusted capacity in run 67 (1,579 in release 3.0), where the flow's
+rule is none before detailed routing; detailed routing ends with no
+violation. The derivative's global route ends with no overflow.
 
 The first table gives each target of the specification against the
-measured figures of the base and of its revision a, from run 43 unless the
-row names another run; the layout is that of release 2.0.
+measured figures of the base and of its revision a, from run 67 and the
+sign-off of run 69 on the same layout, unless the row names another run.
 
 | Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 43 |
-| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 43 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 43 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 43 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.510 ns func, +2.823 ns shift | +0.512 ns func, +2.813 ns shift | sign-off, run 43 |
-| Hold, ff and all corners, 50 ps | no violation | +0.017 ns (ff) | +0.017 ns (ff) | sign-off, run 43 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.816 ns | met, stall output +1.808 ns | sign-off (sdc, slack), run 43 |
-| Stall slack kept for the respin | 1.0 ns | 1.817 ns | 1.806 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 43 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 47.7% placed | unchanged | floorplan check, run 43 |
-| Size | about 32,000 cells (estimate) | 24,812 synthesized; 32,129 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 43 |
-| Static IR drop | at most 3% per rail | 0.27% (4.29 mV), SRAM at 6 mW each | 0.27% (4.29 mV) | sign-off, run 43 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.31%, worst 94.9 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 43 |
-| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 43 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,548 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 43 |
-| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 43 |
-| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, sign-off, run 43 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 43 |
-| DRC and LVS | clean | 0 markers, LVS clean | as the base | sign-off, run 44 |
-| Global route overflow | none before detailed routing (flow rule) | 1,579, open in `signoff/pending` | routes of the base | run 43 |
-| Sign-off | SIGNOFF PASS | given for release 3.0 by `runs/release_3_0.rst` | as the base | release run |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 69 |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 69 |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 69 |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 69 |
+| Power, sustained workload, ss | goal 96.7 mW, 15% below release 3.0 | 95.8 mW (113.8 mW in release 3.0, run 43) | 95.4 mW | sign-off, run 67; revision a, run 71 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.358 ns func, +2.431 ns shift | +0.358 ns func, +2.431 ns shift | sign-off, run 67 |
+| Hold, ff and all corners, 50 ps | no violation | +0.092 ns (ff) | +0.092 ns (ff) | sign-off, run 67 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.889 ns | met | sign-off (sdc, slack), run 69 |
+| Stall slack kept for the respin | 1.0 ns | 1.894 ns | 1.892 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 69 |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 48.1% placed | unchanged | floorplan check, run 69 |
+| Size | about 32,000 cells (estimate) | 24,800 synthesized; 33,931 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 69 |
+| Static IR drop | at most 3% per rail | 0.23% (3.62 mV), SRAM at 6 mW each | as the base | sign-off, run 69 |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.17%, worst 92.5 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 69 |
+| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 69 |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,548 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 69 |
+| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 71 |
+| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, run 69 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 69 |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 69 |
+| Global route overflow | none before detailed routing (flow rule) | 2,725, open in `signoff/pending` | routes of the base | run 67 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 69) | SIGNOFF PASS, 30 checks; own checks pass (run 71) | runs 69 and 71; release run not made |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
-bounds scaled by the depth and its own outline. Figures are from run 50, whose layout
-equals the one that commit 6a6e26e builds, unless the row names another run.
+bounds scaled by the depth and its own outline, from run 67 and the
+sign-off of run 70 on the same layout unless the row names another run.
 
-| Target | Specification | `vru512` | Run |
-|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | bench `+test=workload`, run 50 |
-| Vote latency | at most 5 cycles | 4 cycles | bench, run 50 |
-| Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | bench `+test=workload`, run 50 |
-| Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | bench `+test=escalation,idle_start`, run 50 |
-| Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | bench `+test=escalation,idle_start`, run 50 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.927 ns func, +4.328 ns shift | sign-off, run 50 |
-| Hold, ff and all corners, 50 ps | no violation | +0.084 ns (ff) | sign-off, run 50 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.420 ns | sign-off (sdc, slack), run 50 |
-| Stall slack kept for the respin | 1.0 ns | 2.397 ns | `make stall-slack LEVEL=vru512`, run 50 |
-| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.20 x 2904.96 um (1.31:1), 46.9% placed; die 6.548 mm2 | floorplan check, sign-off goals, run 50 |
-| Size | about 32,000 cells (estimate) | 25,080 synthesized; 33,391 logic cells and 1,662 spare cells in the final layout | sign-off size, `make spares`, run 50 |
-| Static IR drop | at most 3% per rail | 0.27% (4.31 mV), SRAM at 6 mW each | sign-off, run 50 with the final feed points |
-| Power | estimate | 127.6 mW at the sustained workload | sign-off, run 50 |
-| Spare cells | 3% of cell area, every type within 100 um | 3.94%, worst 91.5 um | `make spares`, run 50 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,626 flops, the 277 spare flops among them | `make scan-chains scan-shift`, run 50 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | sign-off, floorplan check, run 50 |
-| DRC and LVS | clean | 0 markers, 0 opens, 0 shorts | sign-off, run 50 |
-| Global route overflow | none before detailed routing (flow rule) | 0 | `make grt-overflow LEVEL=vru512`, run 50 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | sign-off with `--record`, run 50; release run in `runs/release_3_0.rst` |
-| Revision a | under 30 spare gates, equal to its patched RTL, li1 and below unchanged | 12 spare gates, no flop, no cell added, removed or moved; proved equal to its patched RTL at depth 512; stall slack 2.397 ns after (a); 25 frozen nets; XOR, DRC and LVS in the release run | `make respin-eco respin-gates respin-except LEVEL=vru512` at commit 6a6e26e (run 51); `runs/release_3_0.rst` |
+| Target | Specification | `vru512` | Revision a | Run |
+|---|---|---|---|---|
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 70 |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 70 |
+| Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload`, run 70 |
+| Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start`, run 70 |
+| Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start`, run 70 |
+| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 101.3 mW (127.6 mW in release 3.0, run 50) | 100.8 mW | sign-off, run 67; revision a, run 72 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.763 ns func, +2.756 ns shift | +0.763 ns func, +2.756 ns shift | sign-off, run 67 |
+| Hold, ff and all corners, 50 ps | no violation | +0.093 ns (ff) | +0.093 ns (ff) | sign-off, run 67 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.043 ns | met | sign-off (sdc, slack), run 70 |
+| Stall slack kept for the respin | 1.0 ns | 2.030 ns | 2.030 ns used after (a) | `make stall-slack LEVEL=vru512`, run 70 |
+| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.20 x 2904.96 um (1.31:1), 46.9% placed; die 6.548 mm2 | unchanged | floorplan check, sign-off goals, run 70 |
+| Size | about 32,000 cells (estimate) | 25,082 synthesized; 33,534 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 70 |
+| Static IR drop | at most 3% per rail | 0.21% (3.29 mV), SRAM at 6 mW each | as the derivative | sign-off, run 70 |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.92%, worst 92.9 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 70 |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,626 flops, the 277 spare flops among them | unchanged | `make scan-chains scan-shift`, run 70 |
+| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | XOR of 28 layers equal; proved (exit 0) | `make respin-eco respin-xor LEVEL=vru512`, run 72 |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 70 |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 70 |
+| Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512`, run 67 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 70) | SIGNOFF PASS, 30 checks; own checks pass (run 72) | runs 70 and 72; release run not made |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
-What stays open at release 3.0:
+What stays open:
 
-- the base's global route overflow of 1,579 (`signoff/pending`);
+- the release run of 4.0 for the four levels;
+- the base's global route overflow of 2,725 (`signoff/pending`);
+- the base's setup slack at ss is +0.358 ns, under the 0.5 ns that a
+  sizing pass had to keep (no sizing pass is in the flow, because it gave
+  nothing); its worst paths run from the restore-port inputs into the gated
+  restore registers, which their gated branch clocks 0.42 ns early
+  (`runs/power_4_0.rst`);
 - without respin (a), a leading majority core's I/O store is executed again
   after a minority resync (DR-23, a case of the DR-4 limit, specification
   section 7.5); revision a removes it, at either depth;
@@ -123,13 +132,11 @@ What stays open at release 3.0:
   a minority resync, and the next vote finds it (specification, section
   7.5);
 - mutant survivors answered by claims on internal signals or by reasoning,
-  control 106 of the base's second draw among them, and five survivors of
-  the derivative's draw (`runs/mutant_survivors.rst`, sections 7 and 8);
-- the base keeps its 2.0 margins, hold 17 ps beyond the 50 ps uncertainty
-  at ff and setup about 0.5 ns at ss; their cause, a buffer-only clock tree,
-  is removed in the derivative only, because the base's layout stays as
-  released (`runs/spare_chain_margins.rst`);
-- the derivative's spares take about 4% of the cell area, against 3.3% in
+  bit 13 of ROLLBACKS among them, which no bench run of practical length
+  reaches (`runs/mutant_survivors.rst`, sections 7 to 10);
+- an abort during a redo has no directed run in the held bench, so DR-41
+  rests on the argument of specification section 18.4;
+- the derivative's spares take about 4% of the cell area, against 3.2% in
   the base, because its channels need cover too (DR-28);
 - the derivative's read data of the row a macros is registered after a
   channel, not beside the macro (DR-30).
@@ -175,8 +182,9 @@ proof of the respin's synthesis and a proof against the wrong RTL that must
 fail, synthesis with its equivalence proof, the flow through placement with
 the placed-design, floorplan and scan checks (a used spare flop off the
 chains included), the four-state reset check and an early sign-off run on
-the placed layout. Each of the project's own checks is also run once on a
-bad input that it must reject.
+the placed layout, and the log wrapper's assertion on a read and a write of
+one entry at one edge. Each of the project's own checks is also run once on
+a bad input that it must reject.
 
 For the derivative it runs sign-off's lock, design and bench checks at a
 log depth of 512, synthesis with its equivalence proof, the flow through
@@ -203,6 +211,8 @@ the base, `LEVEL=vru`. Each level builds in `build/LEVEL/`.
 | `make signoff` | for the base and then the derivative: the whole sign-off and the project's own checks, then revision a built, signed off and checked |
 | `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks, and for the derivative the global route overflow |
 | `make respin-signoff` | the whole sign-off of revision a and its own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
+| `make log-collision` | the log wrapper's assertion stays quiet on a read of another entry (`log-collision-bad`: fires on the entry written at the same edge) |
+| `python3 scripts/power_groups.py build/signoff/LEVEL build/LEVEL/final/vru.def` | sign-off power by group, unit and register, from the power check's tables |
 | `make handoff` | for each level: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner, SDC per mode, the spare-cell map and the scan chain order of the level and of its revision a, with the ECO script and patch, in `build/LEVEL/handoff/` |
 
 The threads default to eight (`THREADS`), the count at which the signed-off
