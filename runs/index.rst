@@ -106,6 +106,10 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 70   4.0 vru512, recorded  sign-off      0.763      0         0.093      0         0        398,332     release_4_0.rst
 71   4.0 base a, recorded  sign-off      0.358      0         0.092      n/a       0        401,475     release_4_0.rst
 72   4.0 512 a, recorded   sign-off      0.763      0         0.093      n/a       0        398,332     release_4_0.rst
+73   release 4.0, base     sign-off      0.358      0         0.092      2,725     0        401,475     release_4_0.rst
+73   release 4.0, a        sign-off      0.358      0         0.092      n/a       0        401,475     release_4_0.rst
+73   release 4.0, vru512   sign-off      0.763      0         0.093      0         0        398,332     release_4_0.rst
+73   release 4.0, 512 a    sign-off      0.763      0         0.093      n/a       0        398,332     release_4_0.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

@@ -106,10 +106,87 @@ Revision a's power is 95.37 mW on the base and 100.79 mW on the derivative,
 both within the goal, with the setup and hold slack of their levels.
 runs/signoff.csv holds the rows of all four levels from runs 69 to 72.
 
-3 Not run
-=========
+3 Release run
+=============
 
-The release run, one clean ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
-with ``build/`` empty for the four levels, and ``make handoff`` on its
-build, have not been run at this point.
+Run 73 is the release run. Before it, the build folders of earlier runs
+other than run 67's were removed, which left 98 GB free on the machine
+(252 GB). It was ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
+clean clone of the release commit 5b90da0, with ``build/`` a link to an
+empty folder. It ran once, to the end, in 2 h 45 min 8 s with at most
+12.0 GB of memory, and exited 0: every level gave SIGNOFF PASS with the
+release bars, and every own check passed::
 
+    SIGNOFF PASS vru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vru_respin-a: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vru512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vru512_respin-a: 31 passed; not applicable: rebuilt, levels, faults
+    EXIT=0
+
+The following table gives the main figures of the four levels in run 73.
+
+=================  ==========  ==========  =========  =========  ===========  =======
+Level              Setup (ns)  Hold (ns)   Power      IR drop    Mutants      DRC
+                   ss, func    ff          (mW)       (%)        (all/ctrl)
+=================  ==========  ==========  =========  =========  ===========  =======
+vru                +0.358      +0.092      95.78      0.23       87% / 95%    0
+vru_respin-a       +0.358      +0.092      95.37      0.23       87% / 90%    0
+vru512             +0.763      +0.093      101.32     0.21       87% / 95%    0
+vru512_respin-a    +0.763      +0.093      100.79     0.21       87% / 90%    0
+=================  ==========  ==========  =========  =========  ===========  =======
+
+Both levels and both revisions meet their power goals, 96.7 mW for the base
+and 108.4 mW for the derivative, under the release bars (check goals: 7 of
+7 items on the base, 9 of 9 on the derivative). The check record passed 22
+of 22 items on each level, against the rows of runs/signoff.csv.
+
+The own checks of each level passed: scan chains and shift through all 9
+chains (4,115 shift cycles on the base, 4,165 on the derivative), the
+four-state reset, the spares (3.17% with the farthest 92.5 um on the base,
+3.92% and 92.9 um on the derivative), the floorplan and stall slack (1.894
+and 1.892 ns for the base and its revision a, 2.030 ns for the derivative
+and its revision a), the derivative's global route overflow (0), and for
+each revision the gate count (12 spare gates), the layer XOR (28 layers at
+li1 and below equal), its scan chains, spares, four-state reset and
+floorplan. The base's global route overflow is not among its own checks;
+it stays open in signoff/pending (section 2).
+
+The final DEFs of the base and of the derivative equal run 67's byte for
+byte. The base's GDS has the same size and the same records as run 67's,
+but for the date stamps of the library and cell headers (compared record
+by record with the dates left out). The frozen tables that the run
+generated (36 nets on the base, 25 on the derivative), and
+runs/signoff.csv, equal the committed ones. Power and drop rest on the
+SRAMs' typical-only model and are estimates.
+
+Local CI (``.ci/run`` with an empty HOME) on a clean clone of the same
+commit, run beside the release run, passed in 1,147 s: base 25 of 25 and
+derivative 11 of 11.
+
+4 Hand-off
+==========
+
+``make handoff THREADS=8`` on run 73's build took 58 s and wrote, for each
+level, the folders base, respin_a and eco: GDS, LEF, Liberty at ss, tt and
+ff, the netlist, SPEF for each corner, SDC for each mode, the spare-cell
+map and the scan chain order of the level and of its revision a, and the
+ECO script and patch (``build/vru/handoff`` and ``build/vru512/handoff``).
+It rebuilt no layout. Each corner's Liberty is written in a session of its
+own; the stall output ``ret0_stall`` of the base rises 6.01, 3.22 and
+2.08 ns after the clock at ss, tt and ff for the smallest load, so the fast
+view does not carry the slow corner's delays.
+
+5 Not run or open
+=================
+
+- The base's global route overflow of 2,725 stays open in signoff/pending,
+  with its cause and the three placement attempts (section 2 and
+  runs/power_4_0.rst).
+- The base's setup slack at ss is +0.358 ns, under the 0.5 ns that a
+  sizing pass had to keep; no sizing pass is in the flow, because it gave
+  nothing (runs/power_4_0.rst).
+- The held bench has no abort during a redo, so DR-41 rests on an
+  argument and no run.
+- Mutant survivors of the held bench stay listed (runs/mutant_survivors.rst,
+  sections 9 and 10).
+- SRAM timing, power and drop are estimates from a typical-only model.

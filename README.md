@@ -28,13 +28,14 @@ release 3.0, and the testbench is held as at release 3.0. Respin (a), which
 awaits the customer's approval of I/O handling, stays a metal-only change
 of each level (revision a).
 
-The layouts of release 4.0 are run 67's. The release run, one clean
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` for the four levels, has
-not been made, so release 4.0 has no commit yet and the latest release is
-3.0. Runs 69 to 72 signed off the four levels on these layouts with
-`--record`, each with SIGNOFF PASS, and `runs/signoff.csv` holds their
-rows; the project's own checks passed on each, but for the base's global
-route overflow below.
+Release 4.0 is commit 5b90da0. Its release run, run 73, was one clean
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` with `build/` empty, and
+gave SIGNOFF PASS with the release bars for the base, its revision a, the
+derivative and its revision a, with every own check passing
+(`runs/release_4_0.rst`, section 3). Its layouts equal run 67's, and
+`runs/signoff.csv` holds the four levels' rows of runs 69 to 72, which the
+release run's record check compared and passed. The base's global route
+overflow, below, is not among its own checks and stays open.
 
 Releases, by commit:
 
@@ -44,11 +45,13 @@ Releases, by commit:
 | 1.1 | a641961 | base as in 1.0, revisions bc ((b), its restitch, (c)) and abc (bc, then (a)), all full scan |
 | 2.0 | 4dcecda | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
 | 3.0 | bd3b1cc | the 2.0 base and its revision a unchanged; the derivative `vru512` and its revision a |
+| 4.0 | 5b90da0 | new steppings of the base and of `vru512` with clock-gated read ports and idle registers, the base on the named-buffer tree; revision a of each (release run 73) |
 
-An earlier release is built from its own commit: `git checkout bd3b1cc`
-(release 3.0), `git checkout 4dcecda` (release 2.0), `git checkout a641961`
-(release 1.1) or `git checkout 13d2d15` (release 1.0), then
-`make signoff THREADS=8` with `build/` empty.
+A release is built from its own commit: `git checkout 5b90da0` (release
+4.0), `git checkout bd3b1cc` (release 3.0), `git checkout 4dcecda`
+(release 2.0), `git checkout a641961` (release 1.1) or
+`git checkout 13d2d15` (release 1.0), then `make signoff THREADS=8` with
+`build/` empty.
 Its documents, scripts and sign-off configuration are those of that commit.
 
 The base is not signed off in full. One row stays open in
@@ -83,7 +86,7 @@ sign-off of run 69 on the same layout, unless the row names another run.
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 69 |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 69 |
 | Global route overflow | none before detailed routing (flow rule) | 2,725, open in `signoff/pending` | routes of the base | run 67 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 69) | SIGNOFF PASS, 30 checks; own checks pass (run 71) | runs 69 and 71; release run not made |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 69); with the release bars, 30 checks (run 73) | SIGNOFF PASS, 30 checks; own checks pass (run 71); with the release bars, 31 checks (run 73) | runs 69, 71 and 73 |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
@@ -111,14 +114,13 @@ sign-off of run 70 on the same layout unless the row names another run.
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 70 |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 70 |
 | Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512`, run 67 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 70) | SIGNOFF PASS, 30 checks; own checks pass (run 72) | runs 70 and 72; release run not made |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 70); with the release bars, 30 checks (run 73) | SIGNOFF PASS, 30 checks; own checks pass (run 72); with the release bars, 31 checks (run 73) | runs 70, 72 and 73 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open:
 
-- the release run of 4.0 for the four levels;
 - the base's global route overflow of 2,725 (`signoff/pending`);
 - the base's setup slack at ss is +0.358 ns, under the 0.5 ns that a
   sizing pass had to keep (no sizing pass is in the flow, because it gave
