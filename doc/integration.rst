@@ -314,7 +314,10 @@ their own commits. Each is built by checking out its commit and running
 
 * DR-4 is fixed only in part. An I/O store that closed an interval is
   executed again when that interval's vote fails into a full rollback, and
-  the software must tolerate the repeated device write until respin (a).
+  the software must tolerate the repeated device write until respin (a). In
+  the same way, a minority core that presented an I/O store beyond core a's
+  newest record executes it again after its minority resync, and the device
+  sees that store twice from that core.
 * In every revision a majority core that lags core a at a minority resync
   is not brought into step (specification, section 7.5). It can miss the
   records between its newest and the restart point, and the next vote finds

@@ -149,7 +149,10 @@ the set-PC. An I/O store that core b presented beyond core a's newest
 record is executed again by all three cores after the restart, so the
 device sees it twice from core b. Only the base revision can present such a
 store, because respin (a) holds every I/O store while a vote is pending
-(specification, section 7.5).
+(specification, section 7.5). In the base revision a minority core that
+presented an I/O store beyond core a's newest record also executes it again
+after the restart, and the device sees that store twice from the minority
+core.
 
 The following table gives core b's OCCUPANCY field after the resync, from
 the open-interval counts ``count_b`` and ``count_a`` at the decision. Core a
@@ -173,12 +176,12 @@ higher                 ``count_a``      ``count_a`` - 1        0
 The registers are reached over APB3 with 32-bit accesses at byte offsets,
 and ``apb_paddr[1:0]`` is ignored. Each access goes through the clock
 crossing of the specification, section 9.3, and ``apb_pready`` stays low
-until it completes. An isolated access spends 4 ``pclk`` cycles in its
-access phase, and an access that follows another directly up to 6. The first
-access after a core reset can wait up to 15 ``clk`` cycles longer (section
-5). A bus master must therefore accept any number of wait states. A read
-returns the value of the register in the
-``clk`` cycle in which the core side performs the access. A write to a
+until it completes. An isolated access spends 4 or 5 ``pclk`` cycles in its
+access phase, as the phases of the two clocks fall, and an access that
+follows another directly up to 8. The first access after a core reset can
+wait up to 15 ``clk`` cycles longer (section 5). A bus master must therefore
+accept any number of wait states. A read returns the value of the register
+in the ``clk`` cycle in which the core side performs the access. A write to a
 read-only register is ignored without an error. An access to an offset that
 is not in the map reads zero, writes nothing and completes with
 ``apb_pslverr`` high.
@@ -250,7 +253,8 @@ reads zero in the base of releases 1.0 and 1.1.
 Bits     Field          Access  Reset  Description
 =======  =============  ======  =====  ==========================================================
 [0]      VOTE_PENDING   RO      0      a closed interval awaits its vote, or the recovery
-                                       that its vote started runs
+                                       that its vote started runs. It stays 1 while
+                                       ``reset_req`` is asserted.
 [1]      RECOVERY       RO      0      a minority resync or full rollback runs
 [2]      RESTART_WAIT   RO      0      a recovery has ended and the stalls wait for all three
                                        valid inputs or the end of the restart window
@@ -271,19 +275,20 @@ Bits     Field          Access  Reset  Description
 4.6 EVENTS (0x00C)
 ------------------
 
-The following table gives the fields of EVENTS. Each bit is set by the unit
-in the cycle of its event and is cleared by writing 1 to it. Writing 0 has no
-effect.
+The following table gives the fields of EVENTS and the cycle in which the
+unit sets each bit. A bit reads 1 from the cycle after the one in which it is
+set, and it is cleared by writing 1 to it. Writing 0 has no effect.
 
 =======  ==============  ======  =====  ======================================================
-Bits     Field           Access  Reset  Set when
+Bits     Field           Access  Reset  Set
 =======  ==============  ======  =====  ======================================================
-[0]      RESYNC_DONE     RW1C    0      a minority resync ends, one cycle after its last set-PC
-                                        is taken
-[1]      ROLLBACK_DONE   RW1C    0      a full rollback ends, one cycle after its last set-PC is
-                                        taken
-[2]      RESET_REQUEST   RW1C    0      ``reset_req`` rises
-[3]      ABORT           RW1C    0      a recovery is aborted on its bound
+[0]      RESYNC_DONE     RW1C    0      in the cycle after a minority resync ends, two cycles
+                                        after its last set-PC is taken
+[1]      ROLLBACK_DONE   RW1C    0      in the cycle after a full rollback ends, two cycles
+                                        after its last set-PC is taken
+[2]      RESET_REQUEST   RW1C    0      in the cycle in which ``reset_req`` rises
+[3]      ABORT           RW1C    0      in the cycle in which a recovery is aborted on its
+                                        bound
 [31:4]   unused          RO      0      reads zero
 =======  ==============  ======  =====  ======================================================
 
@@ -316,6 +321,11 @@ Offset  Field      Access  Reset  Counts
 0x01C   RESYNCS    RO      0      minority resyncs started
 0x020   ROLLBACKS  RO      0      full rollbacks started, including those that follow an abort
 ======  =========  ======  =====  ==================================================================
+
+A counter counts the event of a vote at the edge that ends cycle 4 of that
+vote (specification, section 2.3), so a read performed from cycle 5 returns
+the new value. After an abort, STRIKES and ROLLBACKS show the new value from
+the second cycle after the abort cycle.
 
 4.9 LAST_RECOVERY (0x024)
 -------------------------
@@ -493,12 +503,14 @@ The length follows INTERVAL while the open interval is empty on all three
 cores and is frozen when its first record is accepted. A write in mid-interval
 therefore applies from the next interval, and a write while the open interval
 is still empty, for example after a reset or a full rollback, applies to that
-interval. An interval that an I/O store opens on an I/O close takes the length
-held in that cycle. A value below the current count does not close the current
-interval early. A write performed by the core side in the cycle in which the
-first record is accepted applies from the interval after. The testbench cannot
-see that cycle, so it must either pause retirement around the write or accept
-either length for the interval that starts then.
+interval. An interval opened by an I/O close also takes the length held when
+its first record is accepted. With respin (a) that is cycle 4 of the vote at
+the earliest when the first record is the held I/O store. A value below the
+current count does not close the current interval early. A write performed by
+the core side in the cycle in which the first record is accepted applies from
+the interval after. The testbench cannot see that cycle, so it must either
+pause retirement around the write or accept either length for the interval
+that starts then.
 
 6.7 EVENTS set and cleared in one cycle
 ---------------------------------------

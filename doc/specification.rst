@@ -247,11 +247,12 @@ bits (86 on average), which takes seven levels of XOR2. Stage 2 has at most
 A checkpoint is the boundary between two intervals. Each core counts the
 records accepted into its open interval. The interval length L follows the
 INTERVAL register while the open interval is empty on all three cores, and is
-frozen when its first record is accepted. After an I/O close the I/O store
-opens the new interval, and L is taken from the register in that cycle as
-well. All three cores close in the same cycle, so a core that lags, hangs or
-closes early shows a different signature and is voted out like any other
-fault.
+frozen when its first record is accepted. An interval opened by an I/O close
+also takes the length held when its first record is accepted. With respin (a)
+that is cycle 4 of the vote at the earliest when the first record is the held
+I/O store (section 15.1). All three cores close in the same cycle, so a core
+that lags, hangs or closes early shows a different signature and is voted out
+like any other fault.
 
 In the rules below, ``count_k`` is core k's count at the start of the cycle.
 The following table gives the two close rules in their order of priority.
@@ -583,10 +584,12 @@ full rollback         (D/2 + 3) + 39      170         D + 14          270
 ====================  ==================  ==========  ==============  ==========
 
 A port whose ready is low goes on reading its walk until four commands wait
-behind the one that it presents. Once a command is taken, the port presents
-the next command of its undo walk, redo walk or register copy in the
-following cycle, or at most one cycle later for each log entry between the
-two that sends nothing, whatever its ready input was before. The register
+behind the one that it presents. Reads in flight count toward the four, so
+with three commands waiting the port reads one entry every third cycle. Once
+a command is taken, the port presents the next command of its undo walk,
+redo walk or register copy in the following cycle, or at most one cycle
+later for each log entry between the two that sends nothing, whatever its
+ready input was before. The register
 vote of a full rollback reads each register once for all three ports, so
 register r (r of 5 or more) reaches a port no later than 3 cycles after
 every port has presented register r - 4, or in the cycle after that port
@@ -782,10 +785,13 @@ is lost. A new request is raised only after the acknowledge of the previous
 one has fallen.
 
 Because the request and the acknowledge each cross two flops, an isolated
-access spends 4 ``pclk`` cycles in its access phase, and an access that
-follows another directly up to 6, while it waits for the previous
-acknowledge to fall. An access made while the APB side sees the core domain
-in reset completes in its first access-phase cycle with an error.
+access spends 4 or 5 ``pclk`` cycles in its access phase, as the phases of
+the two clocks fall, and an access that follows another directly up to 8.
+The acknowledge takes one ``pclk`` cycle more when it reaches the ``pclk``
+side just after an edge. An access that follows another also waits for the
+previous acknowledge to fall, and that fall can take one cycle more in the
+same way. An access made while the APB side sees the core domain in reset
+completes in its first access-phase cycle with an error.
 
 After the synchronized ``rst_n`` releases, the core side waits 15 ``clk``
 cycles (200 ns) before it performs a request. The APB side can take up to
