@@ -314,10 +314,12 @@ their own commits. Each is built by checking out its commit and running
 
 * DR-4 is fixed only in part. An I/O store that closed an interval is
   executed again when that interval's vote fails into a full rollback, and
-  the software must tolerate the repeated device write until respin (a). In
-  the same way, a minority core that presented an I/O store beyond core a's
-  newest record executes it again after its minority resync, and the device
-  sees that store twice from that core.
+  the software must tolerate the repeated device write until respin (a).
+  The same holds for a minority core that presented an I/O store beyond
+  core a's newest record, and the device sees it twice from that core. With
+  respin (a) this remains possible only for an I/O store that was the first
+  record of the minority's open interval with no vote pending, which is
+  accepted at once.
 * In every revision a majority core that lags core a at a minority resync
   is not brought into step (specification, section 7.5). It can miss the
   records between its newest and the restart point, and the next vote finds

@@ -149,10 +149,12 @@ the set-PC. An I/O store that core b presented beyond core a's newest
 record is executed again by all three cores after the restart, so the
 device sees it twice from core b. Only the base revision can present such a
 store, because respin (a) holds every I/O store while a vote is pending
-(specification, section 7.5). In the base revision a minority core that
-presented an I/O store beyond core a's newest record also executes it again
-after the restart, and the device sees that store twice from the minority
-core.
+(specification, section 7.5). The same holds for a minority core that
+presented an I/O store beyond core a's newest record, and the device sees it
+twice from that core. With respin (a) this remains possible only for an I/O
+store that was the first record of the minority's open interval with no vote
+pending, because such a store is accepted at once (specification, section
+15.1).
 
 The following table gives core b's OCCUPANCY field after the resync, from
 the open-interval counts ``count_b`` and ``count_a`` at the decision. Core a
