@@ -218,6 +218,7 @@ module vru #(
   logic             event_resync_start;
   logic             event_rollback_start;
   logic             event_reset_req;
+  logic [2:0]       last_known;
 
   vru_voter u_voter (
     .clk                  (clk),
@@ -232,6 +233,7 @@ module vru #(
     .signature2           (signature[2]),
     .recovery_done        (recovery_done),
     .recovery_abort       (recovery_abort),
+    .successor_known      (last_known),
     .start_minority       (start_minority),
     .start_full           (start_full),
     .minority             (minority),
@@ -295,6 +297,7 @@ module vru #(
   logic [2:0][4:0]        load_last_rd;
   logic [2:0][31:0]       load_last_old;
   logic [2:0]             load_last_sequential;
+  logic [2:0]             load_last_known;
 
   logic [2:0][PTR_W-1:0]  head;
   logic [2:0][PTR_W-1:0]  close_index;
@@ -406,6 +409,7 @@ module vru #(
       .load_last_rd         (load_last_rd[k]),
       .load_last_old        (load_last_old[k]),
       .load_last_sequential (load_last_sequential[k]),
+      .load_last_known      (load_last_known[k]),
       .head                 (head[k]),
       .close_index          (close_index[k]),
       .checkpoint           (checkpoint[k]),
@@ -416,7 +420,8 @@ module vru #(
       .last_type            (last_type[k]),
       .last_rd              (last_rd[k]),
       .last_old             (last_old[k]),
-      .last_sequential      (last_sequential[k])
+      .last_sequential      (last_sequential[k]),
+      .last_known           (last_known[k])
     );
 
     // Shadow writes come from records, or from the sequencer while the cores are stalled
@@ -467,6 +472,7 @@ module vru #(
     .last_rd              (last_rd),
     .last_old             (last_old),
     .last_sequential      (last_sequential),
+    .last_known           (last_known),
     .read_en              (read_en),
     .read_index           (read_index),
     .read_address         (read_address),
@@ -489,6 +495,7 @@ module vru #(
     .load_last_rd         (load_last_rd),
     .load_last_old        (load_last_old),
     .load_last_sequential (load_last_sequential),
+    .load_last_known      (load_last_known),
     .crc                  (crc),
     .crc_prev             (crc_prev),
     .crc_load_en          (crc_load_en),

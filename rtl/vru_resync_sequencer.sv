@@ -31,6 +31,7 @@ module vru_resync_sequencer #(
   input  logic [2:0][4:0]             last_rd,
   input  logic [2:0][31:0]            last_old,
   input  logic [2:0]                  last_sequential,
+  input  logic [2:0]                  last_known,
 
   // Log reads
   output logic [2:0]                  read_en,
@@ -59,6 +60,7 @@ module vru_resync_sequencer #(
   output logic [2:0][4:0]             load_last_rd,
   output logic [2:0][31:0]            load_last_old,
   output logic [2:0]                  load_last_sequential,
+  output logic [2:0]                  load_last_known,
 
   // Signatures
   input  logic [2:0][31:0]            crc,
@@ -136,6 +138,7 @@ module vru_resync_sequencer #(
   logic        drop_last;
   logic        undo_newest;
   logic        last_in_closed;
+  logic        redo_agreed;
   logic [31:0] restart_pc;
   logic [15:0] cycles;
 
@@ -233,6 +236,7 @@ module vru_resync_sequencer #(
   logic [4:0]        a_last_rd;
   logic [31:0]       a_last_old;
   logic              a_last_sequential;
+  logic              a_last_known;
   logic [31:0]       a_crc;
   logic [31:0]       a_crc_prev;
   logic [31:0]       a_read_address;
@@ -251,6 +255,7 @@ module vru_resync_sequencer #(
   assign a_last_rd      = pick_register(last_rd, core_a);
   assign a_last_old     = pick_word(last_old, core_a);
   assign a_last_sequential = pick_flag(last_sequential, core_a);
+  assign a_last_known   = pick_flag(last_known, core_a);
   assign a_crc          = pick_word(crc, core_a);
   assign a_crc_prev     = pick_word(crc_prev, core_a);
   assign a_read_address = pick_word(read_address, core_a);
@@ -264,7 +269,8 @@ module vru_resync_sequencer #(
 
   // The reference majority's newest record is kept when its successor is
   // known to be PC + 4. Otherwise it may be a branch or a jump, and it is
-  // undone and executed again.
+  // undone and executed again. With no entry since the checkpoint, that
+  // record is the last one agreed, just below the checkpoint.
   logic              a_has_entries;
   logic              drop_candidate;
   logic [PTR_W-1:0]  a_occupancy;
@@ -272,7 +278,7 @@ module vru_resync_sequencer #(
 
   assign a_occupancy    = a_head - a_checkpoint;
   assign a_has_entries  = a_occupancy != '0;
-  assign drop_candidate = a_has_entries && !a_last_sequential;
+  assign drop_candidate = !a_last_sequential;
 
   // Start PCs of the closed interval. A full rollback always follows a
   // vote, and the vote stays pending through every recovery, so the oldest
@@ -390,7 +396,7 @@ module vru_resync_sequencer #(
           end else begin
             drop_last      <= 1'b0;
             last_in_closed <= 1'b0;
-            restart_pc     <= majority_start;
+            restart_pc     <= redo_agreed ? restart_pc : majority_start;
           end
         end
         ISSUE: begin
@@ -408,6 +414,20 @@ module vru_resync_sequencer #(
       if (state != IDLE) begin
         cycles <= cycles + 16'd1;
       end
+    end
+  end
+
+  // A resync that executes an agreed record again has already written its
+  // old value into the majority shadows. That record lies below the
+  // checkpoint, out of reach of a rollback's walk, so the full rollback
+  // after an abort restarts at it too.
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      redo_agreed <= 1'b0;
+    end else if (state == PREPARE && mode_minority) begin
+      redo_agreed <= drop_candidate && !a_has_entries;
+    end else if (finished) begin
+      redo_agreed <= 1'b0;
     end
   end
 
@@ -522,7 +542,7 @@ module vru_resync_sequencer #(
         end
       end
       redo_index     <= a_checkpoint[ADDR_W-1:0];
-      redo_left      <= mode_minority ? a_occupancy - PTR_W'(drop_candidate) : '0;
+      redo_left      <= (mode_minority && a_has_entries) ? a_occupancy - PTR_W'(drop_candidate) : '0;
       register_left  <= 5'd31;
       register_index <= 5'd1;
     end else begin
@@ -793,6 +813,13 @@ module vru_resync_sequencer #(
   // core b that has walked back takes a's count and newest record, and each
   // majority core that holds R drops it when it is re-executed. After a
   // rollback every log is empty at its checkpoint.
+  // Where the restart is not after a kept newest record, every core's newest
+  // record becomes the restart point, as a sequential record at its PC - 4,
+  // so that a later resync with no entry restarts there.
+  logic restart_as_newest;
+
+  assign restart_as_newest = !mode_minority || drop_last;
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic             from_reference;
@@ -813,11 +840,21 @@ module vru_resync_sequencer #(
       load_en[k]           = finished;
       load_start_closed[k] = from_reference ? a_start_closed : start_closed[k];
       load_start_open[k]   = from_reference ? a_start_open : start_open[k];
-      load_last_pc[k]      = like_reference ? a_last_pc : last_pc[k];
-      load_last_type[k]    = like_reference ? a_last_type : last_type[k];
-      load_last_rd[k]      = like_reference ? a_last_rd : last_rd[k];
-      load_last_old[k]     = like_reference ? a_last_old : last_old[k];
-      load_last_sequential[k] = like_reference ? a_last_sequential : last_sequential[k];
+      if (restart_as_newest) begin
+        load_last_pc[k]         = restart_pc - 32'd4;
+        load_last_type[k]       = '0;
+        load_last_rd[k]         = '0;
+        load_last_old[k]        = '0;
+        load_last_sequential[k] = 1'b1;
+        load_last_known[k]      = 1'b1;
+      end else begin
+        load_last_pc[k]         = like_reference ? a_last_pc : last_pc[k];
+        load_last_type[k]       = like_reference ? a_last_type : last_type[k];
+        load_last_rd[k]         = like_reference ? a_last_rd : last_rd[k];
+        load_last_old[k]        = like_reference ? a_last_old : last_old[k];
+        load_last_sequential[k] = like_reference ? a_last_sequential : last_sequential[k];
+        load_last_known[k]      = like_reference ? a_last_known : last_known[k];
+      end
 
       if (!mode_minority) begin
         load_head[k]        = checkpoint[k];

@@ -54,6 +54,7 @@ module vru_undo_log #(
   input  logic [4:0]        load_last_rd,
   input  logic [31:0]       load_last_old,
   input  logic              load_last_sequential,
+  input  logic              load_last_known,
 
   // State
   output logic [PTR_W-1:0]  head,
@@ -66,7 +67,8 @@ module vru_undo_log #(
   output logic [1:0]        last_type,
   output logic [4:0]        last_rd,
   output logic [31:0]       last_old,
-  output logic              last_sequential
+  output logic              last_sequential,
+  output logic              last_known
 );
 
   localparam logic [1:0] TYPE_REGISTER = 2'd1;
@@ -236,6 +238,9 @@ module vru_undo_log #(
 
   assign rec_sequential = rec_type[1] || (rec_type == TYPE_REGISTER && rec_result != rec_pc + 32'd4);
 
+  // The successor is unknown from rst_n to the first record or recovery,
+  // because the cores' reset PC is no input of the unit.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_pc         <= '0;
@@ -243,18 +248,21 @@ module vru_undo_log #(
       last_rd         <= '0;
       last_old        <= '0;
       last_sequential <= 1'b0;
+      last_known      <= 1'b0;
     end else if (load_en) begin
       last_pc         <= load_last_pc;
       last_type       <= load_last_type;
       last_rd         <= load_last_rd;
       last_old        <= load_last_old;
       last_sequential <= load_last_sequential;
+      last_known      <= load_last_known;
     end else if (rec_valid) begin
       last_pc         <= rec_pc;
       last_type       <= rec_type;
       last_rd         <= rec_rd;
       last_old        <= rec_old;
       last_sequential <= rec_sequential;
+      last_known      <= 1'b1;
     end
   end
 
