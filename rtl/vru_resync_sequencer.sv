@@ -605,8 +605,16 @@ module vru_resync_sequencer #(
                        | (shadow_read_data[0] & shadow_read_data[2])
                        | (shadow_read_data[1] & shadow_read_data[2]);
 
+  // In the rollback after an abort of a resync that executes an agreed
+  // record again, that record's register takes its old value whatever the
+  // shadows vote, because the walks can leave a later value in two of them.
+  logic redo_register;
+
+  assign redo_register = redo_agreed && !mode_minority && (a_last_type == TYPE_REGISTER)
+                         && (shadow_read_addr == a_last_rd);
+
   always_ff @(posedge clk) begin
-    shadow_data <= mode_minority ? a_shadow : shadow_vote;
+    shadow_data <= mode_minority ? a_shadow : (redo_register ? a_last_old : shadow_vote);
   end
 
   // ==========================================================================
