@@ -13,7 +13,11 @@
 # net of that column 12% low and left it over its capacitance limit.
 # Sign-off's extraction reads the slew of a few long detoured nets up to a
 # tenth above laypnr's, so the limits are repaired with that margin.
-repair_routed_timing -skip_hold \
+#
+# The sequencer's gated control clock reaches its registers about 1.7 ns
+# after the main tree's leaves, which leaves its paths into the shadow
+# clock-gate enables short, so setup is repaired to 0.5 ns of slack.
+repair_routed_timing -skip_hold -setup_margin 0.5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact] \
   -design_args [list -slew_margin 10 -cap_margin 10]
 
