@@ -9,7 +9,9 @@ Voter and Resync Unit: Integration Notes
 lockstepped RV32IM cores. It takes a retire record from each core in every
 cycle, votes the cores' signatures at each checkpoint and restores a core, or
 all three, over its restore ports when they disagree. After a third strike it
-asserts ``reset_req`` and holds the cores stalled until ``rst_n``. Its
+asserts ``reset_req`` and holds the cores stalled until ``rst_n``, and it
+does the same when one core disagrees before the other two have a restart
+point after ``rst_n``. Its
 function is given in the specification and its ports, registers and
 ordering rules in the interface description. These notes cover what the chip
 around it must provide. The derivative ``vru512``, the same block with a log
@@ -37,8 +39,10 @@ it. ``presetn`` resets only the APB front end, and the block keeps voting
 through it. Both releases are synchronized inside the block, so they need no
 timing relation to either clock.
 
-``reset_req`` is a registered output that rises after the third strike and
-stays high until ``rst_n`` is asserted. The chip's reset controller must
+``reset_req`` is a registered output that rises after the third strike, or
+at a first vote with one core against two while the reference majority core
+holds no restart point after ``rst_n`` (specification, sections 6 and 7.5),
+and stays high until ``rst_n`` is asserted. The chip's reset controller must
 answer it by asserting ``rst_n``. ``irq`` is a registered, active-high level
 that goes to the interrupt controller. Both leave on ``clk`` with an output
 budget of 5.3 ns.

@@ -44,7 +44,7 @@ Name                Dir    Width  Clock  Budget          Description
 ``apb_pready``      out    1      pclk   20 ns           APB ready
 ``apb_pslverr``     out    1      pclk   20 ns           APB error
 ``irq``             out    1      clk    5.3 ns          interrupt, registered
-``reset_req``       out    1      clk    5.3 ns          reset request after the third strike, registered
+``reset_req``       out    1      clk    5.3 ns          reset request (specification, section 6), registered
 ``scan_en``         in     1      test   20 ns shift     scan shift enable, low in functional use
 ``test_mode``       in     1      test   20 ns shift     bypasses the reset synchronizers, low in functional use
 ``scan_in``         in     9      test   20 ns shift     scan chain inputs
@@ -135,7 +135,8 @@ any of them is high (specification, section 7.3).
 
 A minority resync (specification, section 7.1) sends the majority ports a
 few commands ahead of their set-PC in two cases. When it drops core a's
-newest record R and R is a register record, core a's port takes one
+newest record R, which lies just below the checkpoint when core a has no
+entry since it, and R is a register record, core a's port takes one
 register write of the core's own last ``rd`` and old value, and so does
 core b's when its open interval holds exactly as many records as core a's.
 When core b's open interval holds more records than core a's (it leads),
@@ -162,7 +163,8 @@ and the minority read as core b does with an equal count.
 
 =====================  ===============  =====================  ================================
 ``count_b`` against    R kept           R dropped, in the      R dropped, last entry of the
-``count_a``                             open interval          closed interval
+``count_a``                             open interval          closed interval or below the
+                                                               checkpoint
 =====================  ===============  =====================  ================================
 equal                  ``count_b``      ``count_b`` - 1        0
 lower                  ``count_b``      ``count_b``            cannot occur

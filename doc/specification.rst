@@ -156,8 +156,8 @@ Cycle  Action
        at the end of the cycle.
 4      The decision is visible. The vote-pending flag falls after a
        unanimous vote, and a retirement held by a close stall can be
-       accepted. After any other vote the recovery flag is set and
-       every core is stalled from this cycle.
+       accepted. After any other vote the recovery flag is set, or
+       ``reset_req`` rises, and every core is stalled from this cycle.
 =====  =================================================================
 
 The vote latency is the cycle in which a close-stalled record is accepted
@@ -195,7 +195,15 @@ each, reset to zero by ``rst_n``. A type 1 record writes its result to
 For each core the unit keeps the PC, type, ``rd`` and old value of its
 newest logged record in registers, with a flag that tells whether its
 successor is at PC + 4 (section 7.1), so that a recovery can choose its
-restart point without reading the log.
+restart point without reading the log. A recovery that restarts anywhere but
+after a kept newest record loads these registers on every core with its
+restart point, as a record of type 0 at the restart PC - 4 whose successor
+is at PC + 4. A second flag tells that the registers hold a record or a
+restart point. It is clear from ``rst_n`` until the core's first record is
+registered (cycle 1 of that record) or a recovery ends, because the cores'
+reset PC is not an input of the unit. A vote reads core a's flag in its
+cycle 3, so it counts the records that core a has accepted up to cycle 1 of
+the vote.
 
 4 Signature
 ===========
@@ -317,7 +325,9 @@ vote by the strike count after it.
 Vote            Strike count after vote   Action                                 Checkpoint
 ==============  ========================  =====================================  ===============================
 unanimous       0                         none                                   advances to the end of C
-two agree       1                         minority resync                        advances when the resync ends
+two agree       1                         minority resync                        moves when the resync ends
+two agree       1, with no restart point  ``reset_req`` asserted (section 7.5)   stays
+                on core a (section 3)
 all differ      1                         full rollback                          stays
 not unanimous   2                         full rollback                          stays
 not unanimous   3                         ``reset_req`` asserted                 stays
@@ -336,13 +346,18 @@ A minority resync stalls all cores and drives the minority core's restore
 port, with a few commands on the ports of the majority cores. Its restart
 point comes from the unit's own records and never from a record that the
 cores have yet to present, because a core in a long divide or in ``wfi``
-presents none. Let R be core a's newest log entry at the
-decision. For each core k, ``count_k`` is the number of records in its open
-interval at the decision, ``close_k`` the index at which its closed interval
+presents none. Let R be the record that core a's newest-record registers
+hold at the decision (section 3). It is a's newest log entry, or, when core
+a has no entry since the checkpoint, the last record of the interval that
+the last vote agreed, which lies just below the checkpoint. Where the last
+recovery left its restart point in the registers, R is that point. For each
+core k, ``count_k`` is the number of records in its open interval at the
+decision, ``close_k`` the index at which its closed interval
 ends, and ``checkpoint_k`` its checkpoint.
 
-* If R is a store (type 2 or 3), or a register record (type 1) whose result
-  differs from its PC + 4, it is kept, and the restart PC is R's PC + 4.
+* If R is a store (type 2 or 3), a register record (type 1) whose result
+  differs from its PC + 4, or a restart point, it is kept, and the restart
+  PC is R's PC + 4.
   Neither can be a jump, because a jump writes PC + 4 to its register, so
   PC + 4 is the successor. R is kept whenever it can be, because executing
   it again would repeat a side effect, such as a device load that removes a
@@ -364,12 +379,14 @@ A dropped R leaves core a's log when the resync ends, so that a full
 rollback after an abort still undoes it. If R was in O (``count_a`` of 1 or
 more), a's head and count fall by one, its checkpoint moves to ``close_a``,
 and its CRC returns to its value before R, which each lane keeps. If R was
-the last entry of C (``count_a`` = 0), a's head, close index and checkpoint
-move to R's index and O restarts empty with the initial CRC. The head
-therefore never falls behind the checkpoint, and the repeated R is logged as
-the first record of the new O, whose start PC is R's PC, so a later full
-rollback undoes it and restarts at it. The minority is undone from its own
-newest entry as it stood at the decision.
+the last entry of C, or lies below the checkpoint (``count_a`` = 0 in both
+cases), a's head, close index and checkpoint move to R's index and O
+restarts empty with the initial CRC. The head therefore never falls behind
+the checkpoint, and the repeated R is logged as the first record of the new
+O, whose start PC is R's PC, so a later full rollback undoes it and restarts
+at it. An R below the checkpoint is out of reach of the walks of a full
+rollback that follows an abort, which section 7.4 covers. The minority is
+undone from its own newest entry as it stood at the decision.
 
 Core b need not hold R. Its valid input can be low for a cycle between the
 close and the decision, so that its open interval holds fewer records than
@@ -395,8 +412,8 @@ b's records beyond core a's newest is not undone, and it is executed again
 
 +-------------------+------------------------------+------------------------------+------------------------------+
 | ``count_b``       | R kept                       | R dropped, in O              | R dropped, last entry of C   |
-| against           |                              | (``count_a`` >= 1)           | (``count_a`` = 0)            |
-| ``count_a``       |                              |                              |                              |
+| against           |                              | (``count_a`` >= 1)           | or below the checkpoint      |
+| ``count_a``       |                              |                              | (``count_a`` = 0)            |
 +===================+==============================+==============================+==============================+
 | equal             | b keeps its log, pointers,   | b's newest record is R. It   | b drops R as core a does.    |
 |                   | count and newest-record      | drops R as core a does. Its  | Its head, close index and    |
@@ -410,8 +427,7 @@ b's records beyond core a's newest is not undone, and it is executed again
 |                   |                              | ``close_b``.                 |                              |
 +-------------------+------------------------------+------------------------------+------------------------------+
 | lower (b lags)    | As for an equal count.       | b has not presented R. Its   | Cannot occur.                |
-|                   |                              | log, pointers, count and     |                              |
-|                   |                              | newest-record registers are  |                              |
+|                   |                              | log, pointers and count are  |                              |
 |                   |                              | kept, and it takes no        |                              |
 |                   |                              | register write. Its          |                              |
 |                   |                              | checkpoint moves to          |                              |
@@ -451,7 +467,9 @@ I/O store entries are never undone or redone. The minority's pointers,
 counts, interval start PCs and newest-record registers are loaded from core
 a when the resync ends, and so is the CRC of all three lanes (core a's CRC
 when R is kept, its CRC before R when R was dropped from O, or the initial
-value when R was the last entry of C). The resync ends one cycle after the
+value when R was the last entry of C or below the checkpoint). When R was
+dropped, the newest-record registers of all three cores take the restart
+point instead (section 3). The resync ends one cycle after the
 last set-PC command is taken. The checkpoints then move as given above, the
 vote-pending flag, which stays high through every recovery, clears, and the
 strike count stays at 1.
@@ -486,7 +504,9 @@ covers it. A core whose C holds no record of its own (``close_k`` equals
 stale. Its vote input is therefore replaced by the start PC of the next
 core in rotation (k + 1, then k + 2, modulo 3) whose C holds records
 (DR-19). The following table gives the outcome by the number of cores whose
-C holds records.
+C holds records. The full rollback that follows the abort of a minority
+resync that dropped an R below the checkpoint restarts at R's PC instead
+(section 7.4).
 
 ===========================  ==========================================================
 Cores with records in C      Restart PC
@@ -499,7 +519,8 @@ none                         majority of the three start PCs as they stand
 ===========================  ==========================================================
 
 After the rollback the logs are empty at the checkpoint, the counts are
-zero, the CRCs hold their initial value and a new interval opens.
+zero, the CRCs hold their initial value, the newest-record registers hold
+the restart point (section 3) and a new interval opens.
 
 A full rollback never repeats the I/O store that opened the oldest interval,
 because that interval's start PC is the store's PC + 4. An I/O store that
@@ -553,7 +574,7 @@ Phase                                                  Minority resync    Full r
 =====================================================  =================  ===============
 start and preparation                                  2                  2
 undo walk                                              n_m                max n_k
-redo walk (one less when R is dropped)                 n_a                0
+redo walk (one less when a dropped R is in the log)    n_a                0
 wait for the last undo's shadow write                  0                  1
 register copy or vote, registers 1 to 31               31                 31
 read latency and command register of the last read     3                  3
@@ -595,19 +616,28 @@ register r (r of 5 or more) reaches a port no later than 3 cycles after
 every port has presented register r - 4, or in the cycle after that port
 took register r - 1 if that is later.
 
-A core that holds ready low stretches a recovery. The bound is checked in the
-cycle after it. A recovery whose set-PC commands have not all been taken by
-its bound cycle is aborted in the next cycle. The restore ports go idle,
-dropping any command being held, the strike count rises by one, and the table
-of section 6 is applied with the new count. An aborted minority resync (count
-2) therefore becomes a full rollback, and an aborted full rollback becomes
-another full rollback at count 2 or raises ``reset_req`` at count 3. The
-recovery that follows an abort starts one cycle later and is timed afresh. An
-abort leaves every log pointer as it was at the decision, with R still in the
-logs, so the full rollback that follows undoes R again on cores a and b,
-and also every entry that the walk of a leading core b has undone. This is
-harmless, because an undo writes old values. LAST_RECOVERY counts up to the
-last set-PC taken and is not updated by an aborted recovery.
+A core that holds ready low stretches a recovery. The bound is checked in
+the cycle after it. A recovery whose set-PC commands have not all been taken
+by its bound cycle is aborted in the next cycle. The restore ports go idle,
+dropping any command being held, the strike count rises by one, and the
+table of section 6 is applied with the new count. An aborted minority resync
+(count 2) therefore becomes a full rollback, and an aborted full rollback
+becomes another full rollback at count 2 or raises ``reset_req`` at count 3.
+The recovery that follows an abort starts one cycle later and is timed
+afresh. An abort leaves every log pointer as it was at the decision, with R
+still in the logs, so the full rollback that follows undoes R again on cores
+a and b, and also every entry that the walk of a leading core b has undone.
+This is harmless, because an undo writes old values. A dropped R below the
+checkpoint is the exception, because no walk of the rollback reaches it. The
+full rollback that follows the abort of such a resync therefore restarts at
+R's PC, the restart PC of the aborted resync, instead of at the start PCs of
+C. When R is a register record, its register takes R's old value from core
+a's newest-record registers in the register vote, on all three ports and
+shadows, whatever the shadows hold, so R is executed again from the state
+before it. A kept R below the checkpoint needs neither. The rollback then
+restarts at the start PC of the minority's C, which is R's PC + 4 unless the
+minority's own PC is at fault (DR-19). LAST_RECOVERY counts up to the last
+set-PC taken and is not updated by an aborted recovery.
 
 The testbench cannot see the decision cycle. It measures from the closed
 interval's last retirement (cycle 0), which is four cycles longer, so its
@@ -634,10 +664,16 @@ Those cores are flushed but stay stalled, take the commands of the full
 rollback that follows and restart again at its set-PC. A core must therefore
 take restore commands whenever it is stalled.
 
-When the two agreeing cores have no entry since the checkpoint (one core ran
-alone), there is no R. The unit then restarts at core a's newest PC + 4 and
-drops nothing, which is the wrong restart point when that record was a
-branch. The next vote catches a wrong restart.
+When the two agreeing cores have no entry since the checkpoint (the
+minority ran alone), R is the last record agreed, just below the checkpoint,
+or the restart point of the last recovery. A record whose successor is not
+known to be PC + 4 is executed again, as any dropped R is, so all three
+cores restart where the agreeing cores stand. From ``rst_n`` until core a's
+first record or the end of a recovery the unit holds neither. The agreeing
+cores then stand at their reset PC, which is not an input of the unit, so
+no restart point exists, and the vote asserts ``reset_req`` instead of
+starting a resync (section 6). The reset restarts every core at its reset
+PC.
 
 A dropped R is executed twice. When R has a side effect, the program's
 result changes and no vote can see it, because all three cores repeat it.
