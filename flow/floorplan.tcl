@@ -261,10 +261,13 @@ if {$columns == 3} {
 # ------------------------------------------------------------------------------
 # Macro rows
 # ------------------------------------------------------------------------------
-# North to south: lane 0 channel, row 0 (MX), shared read channel, row 1 (R0),
-# lane 1 channel, row 2 (R0), lane 2 channel. Write ports sit on the bottom
-# edge in R0, so each row's write side faces its own lane's channel and its
-# read side the channel that it shares with a neighbour.
+# North to south: lane 0 channel, row 0, the channel between rows 0 and 1,
+# row 1, lane 1 channel, row 2, lane 2 channel, with the orientations of
+# FLOORPLAN_ROW_ORIENTS (MX MX R0). Write ports sit on the bottom edge in R0
+# and on the top edge in MX. Row 0 writes into the lane 0 channel and reads
+# into the channel below it, row 1 writes into that channel and reads into
+# the lane 1 channel, and row 2 reads into the lane 1 channel and writes into
+# the lane 2 channel.
 #
 # Each top edge sits 0.8 to 1.5 um above a multiple of 6.9 um, where the router
 # finds the SRAM pins; the bottom edge stays on a row boundary.
