@@ -23,6 +23,13 @@ when it is dropped, and then holds the reference's log state.  A core that
 logged nothing in the closed interval votes the start PC of the next core
 in rotation that did.
 
+When the reference has no entry since the checkpoint, its newest record is
+the one just below the checkpoint, and it is dropped as the last entry of C
+would be.  Each recovery that does not restart after a kept record leaves
+the restart point as every core's newest record.  A reference with no
+record since reset has no restart point, and the vote raises the reset
+request instead of a resync.
+
 Respin (a) is taken when named in respin.  An I/O store is then accepted
 only once every record ahead of it is agreed, and the caller gives its
 close, which happens while the store is held, with close_held().
@@ -247,6 +254,34 @@ def kept_at_resync(record):
     return record.kind == TYPE_REGISTER and record.result != (record.pc + 4) & MASK32
 
 
+class Newest:
+    """Newest-record registers of one core."""
+
+    __slots__ = ("pc", "kind", "rd", "old", "sequential")
+
+    def __init__(self, pc, kind, rd, old, sequential):
+        self.pc = pc & MASK32
+        self.kind = kind
+        self.rd = rd
+        self.old = old
+        self.sequential = sequential
+
+    @classmethod
+    def from_record(cls, record):
+        return cls(record.pc, record.kind, record.rd, record.old, kept_at_resync(record))
+
+    @classmethod
+    def restart_point(cls, pc):
+        return cls(pc - 4, TYPE_NONE, 0, 0, True)
+
+    def fields(self):
+        return (self.pc, self.kind, self.rd, self.old, self.sequential)
+
+    def __repr__(self):
+        return "Newest(pc=%08x type=%d rd=%d old=%08x sequential=%d)" % (
+            self.pc, self.kind, self.rd, self.old, self.sequential)
+
+
 # ----------------------------------------------------------------------------
 # One core's lane
 # ----------------------------------------------------------------------------
@@ -264,6 +299,8 @@ class Lane:
         self.signature = None
         self.start_pc_closed = None
         self.start_pc_open = None
+
+        # None until the first record or recovery after reset
         self.last = None
 
     @property
@@ -290,7 +327,7 @@ class Lane:
             self.shadow[record.rd] = record.result
         self.crc_prev = self.crc
         self.crc = crc_bytes(self.crc, record.vector(), RECORD_BITS)
-        self.last = record
+        self.last = Newest.from_record(record)
 
     def close(self):
         self.signature = self.crc
@@ -308,7 +345,11 @@ class Lane:
         self.signature = None
 
     def drop_newest(self):
-        if self.open_count > 0:
+        # With no entry since the checkpoint the newest record is the one
+        # below it, and the checkpoint moves back onto it.
+        if self.occupancy == 0:
+            self.checkpoint = (self.checkpoint - 1) % self.depth
+        elif self.open_count > 0:
             self.open_count -= 1
             self.crc = self.crc_prev
             if self.open_count == 0:
@@ -319,8 +360,6 @@ class Lane:
             self.crc_prev = CRC_INIT
             if self.closed_count == 0:
                 self.start_pc_closed = None
-        else:
-            raise ModelGap("newest record dropped from an empty log")
 
     def empty(self):
         self.closed_count = 0
@@ -347,6 +386,7 @@ class Lane:
             "start_pc_open": self.start_pc_open,
             "shadow": list(self.shadow),
             "log": [self.log[index].words() for index in self.entries()],
+            "last": None if self.last is None else self.last.fields(),
         }
 
 
@@ -550,6 +590,11 @@ class VoterResyncUnit:
         self.recovery_snapshot = copy.deepcopy(self.lanes)
         if self.strikes == 3:
             decision = self._raise_reset_request(signatures, outcome)
+        elif self.strikes == 1 and outcome == TWO_AGREE and self.lanes[pair[0]].last is None:
+            decision = self._raise_reset_request(signatures, outcome)
+            decision.minority = minority
+            decision.majority = pair
+            decision.cases.append("core %d has no record since reset, so no restart point" % pair[0])
         elif self.strikes == 1 and outcome == TWO_AGREE:
             decision = self._minority_resync(signatures, outcome, minority, pair)
         else:
@@ -574,23 +619,26 @@ class VoterResyncUnit:
         lane_minority = self.lanes[minority]
         lane_reference = self.lanes[reference]
         newest = lane_reference.last
-        if newest is None:
-            raise ModelGap("reference majority has retired nothing, so no restart record exists")
 
         # Restart point. Core b drops R only when its open interval holds as
-        # many records as core a's.
+        # many records as core a's. With no entry since the checkpoint, R is
+        # core a's last agreed record, just below the checkpoint.
         count_a = lane_reference.open_count
         count_b = self.lanes[other].open_count
+        below = lane_reference.occupancy == 0
         dropping = ()
-        if lane_reference.occupancy == 0 or kept_at_resync(newest):
+        if newest.sequential:
             decision.restart_pc = (newest.pc + 4) & MASK32
         else:
             decision.restart_pc = newest.pc
             decision.dropped_newest = True
+            if below:
+                decision.cases.append("core %d has no entry since the checkpoint, R below it executed again"
+                                      % reference)
             dropping = [core for core in pair if self.lanes[core].open_count == count_a]
             for core in dropping:
                 lane = self.lanes[core]
-                if newest.kind == TYPE_REGISTER:
+                if lane.last.kind == TYPE_REGISTER:
                     decision.commands[core].append(register_write(lane.last.rd, lane.last.old))
                     lane.write_shadow(lane.last.rd, lane.last.old)
 
@@ -600,7 +648,9 @@ class VoterResyncUnit:
             walk = count_b - count_a + (1 if decision.dropped_newest else 0)
             case = "core %d leads core %d by %d, walked back over %d record%s" % (
                 other, reference, count_b - count_a, walk, "" if walk == 1 else "s")
-            if decision.dropped_newest and count_a == 0:
+            if decision.dropped_newest and below:
+                case += " with R below the checkpoint"
+            elif decision.dropped_newest and count_a == 0:
                 case += " with R the last of C (DR-18)"
         elif count_b < count_a and decision.dropped_newest:
             case = "core %d lags core %d by %d" % (other, reference, count_a - count_b)
@@ -615,10 +665,15 @@ class VoterResyncUnit:
         # dropped, so that b ends with a's records
         if walk:
             lane = self.lanes[other]
-            if walk > lane.occupancy:
+            indices = list(reversed(lane.entries()))
+            if below and decision.dropped_newest:
+                indices.append((lane.checkpoint - 1) % lane.depth)
+                if lane.log[indices[-1]].pc != newest.pc:
+                    raise ModelGap("core %d holds no copy of R below its checkpoint" % other)
+            if walk > len(indices):
                 raise ModelGap("core %d walks back over %d records but holds %d"
                                % (other, walk, lane.occupancy))
-            for index in list(reversed(lane.entries()))[:walk]:
+            for index in indices[:walk]:
                 entry = lane.log[index]
                 command = undo_command(entry)
                 if command is None:
@@ -672,6 +727,11 @@ class VoterResyncUnit:
         for lane in self.lanes:
             lane.crc = crc
             lane.crc_prev = crc_prev
+
+        # A dropped R is executed again from the restart point on every core
+        if decision.dropped_newest:
+            for lane in self.lanes:
+                lane.last = Newest.restart_point(decision.restart_pc)
 
         for lane in self.lanes:
             lane.agree()
@@ -736,6 +796,7 @@ class VoterResyncUnit:
         for core in CORES:
             decision.commands[core].append(set_pc(decision.restart_pc))
             self.lanes[core].empty()
+            self.lanes[core].last = Newest.restart_point(decision.restart_pc)
         self.vote_pending = False
         self.pending_close = None
         return decision
@@ -770,14 +831,17 @@ class VoterResyncUnit:
         """Finish an unpredicted full rollback from the commands seen.
 
         observed maps each core to the commands taken on its port since the
-        recovery started.  Register writes land in the shadows, and the logs
-        are left empty as after any full rollback.
+        recovery started.  Register writes land in the shadows, the logs are
+        left empty as after any full rollback, and the set-PC gives every core
+        its restart point.
         """
         for core in CORES:
             lane = self.lanes[core]
             for command in observed.get(core, []):
                 if command.op == OP_REGISTER:
                     lane.write_shadow(command.addr & 0x1F, command.data)
+                if command.op == OP_SET_PC:
+                    lane.last = Newest.restart_point(command.addr)
             lane.empty()
         self.vote_pending = False
         self.pending_close = None

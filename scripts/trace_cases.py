@@ -41,10 +41,10 @@ def acc(cycle, core, r):
     return "TRACE ACC %d %d %08x %d %08x %08x %08x %x %08x %d" % (cycle, core, *r)
 
 class Gen:
-    def __init__(self, respin=()):
+    def __init__(self, respin=(), interval=0x10):
         self.unit = model.VoterResyncUnit(respin=respin)
-        self.lines = ["TRACE RST 0", "TRACE LEN 2 00000010"]
-        self.unit.write_interval(0x10)
+        self.lines = ["TRACE RST 0", "TRACE LEN 2 %08x" % interval]
+        self.unit.write_interval(interval)
         self.decision_cycle = None
         self.decisions = []
     def retire(self, cycle, rows, cores=(0, 1, 2)):
@@ -721,5 +721,128 @@ write("trace_dr20_four_behind_undone.txt",
       "DR-20: counts of zero and four taken for equal and core 1's own newest record undone, "
       "as in release 1.1", "fail lags core 0 by 4 (DR-20)",
       undo_first(gen.lines, 1, model.register_write(newest.rd, newest.old)))
+
+# ---------------------------------------------------------------------------
+# Cores 1 and 2 idle (a long divide or wfi at the call's target) while core 0
+# retires an interval alone, so core 1, the reference, has no entry since the
+# checkpoint. Its newest record, the call that ended the agreed interval, is
+# executed again: ports 1 and 2 take the write of the call's old link value,
+# port 0 gets it with the register copy, and all three restart at the call.
+# The earlier rule restarted all three at the call's PC + 4, which the
+# program never reaches from there.
+CALL_PC = 0x0081011c
+CALL_TARGET = 0x00810130
+DATA_BASE = 0x00820000
+
+def straight(pc, count, regs, memory, value):
+    """count records from pc, register writes and stores, whose old values
+    follow regs and memory."""
+    rows = []
+    for i in range(count):
+        if i % 3 == 2:
+            address = DATA_BASE + 4 * (i % 4)
+            rows.append((pc, 0, 0, address, value + i, 0xf, memory[address], 0))
+            memory[address] = value + i
+        else:
+            rd = 1 + i % 6
+            rows.append((pc, rd, value + i, 0, 0, 0, regs[rd], 0))
+            regs[rd] = value + i
+        pc += 4
+    return rows
+
+def agreed_call():
+    gen = Gen(interval=23)
+    regs = [0] * 32
+    memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
+    rows = straight(CALL_PC - 22 * 4, 22, regs, memory, 0x100)
+    call = (CALL_PC, 1, CALL_PC + 4, 0, 0, 0, regs[1], 0)
+    rows.append(call)
+    regs[1] = CALL_PC + 4
+    for i, r in enumerate(rows):
+        gen.retire(100 + i, rows_of((0,) + r))
+    after = (list(regs), dict(memory))
+    cycle = gen.decision_cycle + 1
+    for i, r in enumerate(straight(CALL_TARGET, 23, regs, memory, 0x200)):
+        gen.retire(cycle + i, {0: r}, cores=(0,))
+    d = gen.decide()
+    assert d.action == model.ACTION_MINORITY and d.minority == 0 and d.majority == (1, 2), d
+    return gen, d, call, after
+
+def run_again(gen, start, call, after):
+    regs, memory = after
+    regs[1] = call[OLD]
+    rows = [call] + straight(CALL_TARGET, 27, regs, memory, 0x200)
+    for i, r in enumerate(rows):
+        gen.retire(start + i, rows_of((0,) + r))
+
+gen, d, call, after = agreed_call()
+assert d.dropped_newest and d.restart_pc == CALL_PC, d
+assert d.commands[1] == d.commands[2] == [model.register_write(1, call[OLD]), model.set_pc(CALL_PC)], d
+assert model.register_write(1, call[OLD]) in d.commands[0], d
+setpc = gen.commands(d, gen.decision_cycle + 3)
+run_again(gen, setpc + 4, call, after)
+assert gen.decisions[-1] is d and gen.unit.strikes == 0 and not gen.unit.vote_pending
+write("trace_agreed_call_redone.txt",
+      "Core 0 alone after an agreed call: the call is executed again on every core, the next vote "
+      "unanimous", "pass", gen.lines)
+
+gen, d, call, after = agreed_call()
+port0 = d.commands[0][:-1]
+position = len(port0) - 31
+assert port0[position] == model.register_write(1, call[OLD])
+port0[position] = model.register_write(1, CALL_PC + 4)
+d.commands = {0: port0 + [model.set_pc(CALL_PC + 4)], 1: [model.set_pc(CALL_PC + 4)],
+              2: [model.set_pc(CALL_PC + 4)]}
+setpc = gen.commands(d, gen.decision_cycle + 3)
+gen.lines += [acc(setpc + 4, k, (CALL_PC + 4, 10, 0x0abc, 0, 0, 0, 0, 0)) for k in model.CORES]
+write("trace_agreed_call_skipped.txt",
+      "Core 0 alone after an agreed call: every core restarts past the call, as in the earlier rule",
+      "fail command %d on port 0 differs [core 1 has no entry since the checkpoint, R below it "
+      "executed again]" % position, gen.lines)
+
+# Core 1 retires an interval alone from the first instruction after reset.
+# Core 2, the reference, has no record since reset and the unit holds no
+# restart point, so the vote raises the reset request, and after the reset
+# all three cores run from the first instruction. The earlier rule resynced
+# core 1 and restarted all three at 0x00000004.
+FIRST_PC = 0x008100b0
+
+def reset_first(gen, start):
+    regs = [0] * 32
+    memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
+    rows = straight(FIRST_PC, 19, regs, memory, 0x300)
+    for i, r in enumerate(rows):
+        gen.retire(start + i, {1: r}, cores=(1,))
+    return rows
+
+gen = Gen(interval=19)
+reset_first(gen, 10)
+d = gen.decide()
+assert d.action == model.ACTION_RESET and d.strikes == 1 and d.majority == (2, 0), d
+assert gen.unit.reset_request
+reset_cycle = gen.decision_cycle + 40
+gen.lines += ["TRACE RST %d" % reset_cycle, "TRACE LEN %d 00000013" % (reset_cycle + 10)]
+gen.unit.reset()
+gen.unit.write_interval(19)
+regs = [0] * 32
+memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
+for i, r in enumerate(straight(FIRST_PC, 24, regs, memory, 0x300)):
+    gen.retire(reset_cycle + 20 + i, rows_of((0,) + r))
+assert gen.decisions[-1] is d and gen.unit.strikes == 0 and not gen.unit.vote_pending
+write("trace_no_record_reset.txt",
+      "Core 1 alone from reset: the vote raises the reset request and every core starts again "
+      "at the first instruction", "pass", gen.lines)
+
+gen = Gen(interval=19)
+rows = reset_first(gen, 10)
+d.commands = {0: [model.set_pc(4)], 2: [model.set_pc(4)], 1: []}
+for r in reversed(rows):
+    d.commands[1].append(model.undo_command(model.LogEntry.from_record(model.Record(*r))))
+d.commands[1] += [model.register_write(rd, 0) for rd in range(1, 32)] + [model.set_pc(4)]
+setpc = gen.commands(d, gen.decision_cycle + 3)
+gen.lines += [acc(setpc + 4, k, (4, 10, 0x0abc, 0, 0, 0, 0, 0)) for k in model.CORES]
+write("trace_no_record_set_pc.txt",
+      "Core 1 alone from reset: core 1 resynced and every core restarted at 0x00000004, as in the "
+      "earlier rule", "fail command while the reset request is raised", gen.lines)
 
 print("written")
