@@ -216,7 +216,9 @@ class Checker:
         self.recovery = Recovery(decision, self.decision_cycle, self.recovery_count)
 
     def vote_due(self):
-        return self.unit.vote_pending and self.recovery is None and self.escalation is None
+        # No vote is decided while the reset request stands, whatever its strike count.
+        return (self.unit.vote_pending and self.recovery is None and self.escalation is None
+                and not self.unit.reset_request)
 
     def decide_if_due(self, cycle):
         if self.vote_due() and cycle >= self.decision_cycle:

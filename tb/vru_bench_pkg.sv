@@ -572,6 +572,8 @@ package vru_bench_pkg;
   // lane as the unit holds them, and the commands that its restore port must
   // take in the running recovery. A lane is not known after an aborted
   // resync, which may have copied part of the reference majority's log.
+  // The newest record is a restart point after most recoveries, and there is
+  // none from rst_n until the lane's first record or recovery.
   class lane_model;
     record_t     entries [$];
     int          closed;
@@ -579,7 +581,10 @@ package vru_bench_pkg;
     bit          shadow_known;
     logic [31:0] shadow [32];
     record_t     last;
+    bit          last_known;
+    bit          last_sequential;
     command_t    expected [$];
+    command_t    seen [$];
     int          taken;
     bit          checked;
     int          skipped;
@@ -591,20 +596,25 @@ package vru_bench_pkg;
     function void reset();
       entries.delete();
       expected.delete();
-      closed       = 0;
-      known        = 1;
-      shadow_known = 1;
-      last         = '{default: '0};
-      taken        = 0;
-      checked      = 0;
-      skipped      = -1;
+      seen.delete();
+      closed          = 0;
+      known           = 1;
+      shadow_known    = 1;
+      last            = '{default: '0};
+      last_known      = 0;
+      last_sequential = 1;
+      taken           = 0;
+      checked         = 0;
+      skipped         = -1;
       for (int r = 0; r < 32; r++)
         shadow[r] = 32'h0;
     endfunction
 
     function void accept(input record_t r);
       entries.push_back(r);
-      last = r;
+      last            = r;
+      last_known      = 1;
+      last_sequential = !record_dropped(r);
       if (record_type(r) == 1)
         shadow[r.rd] = r.result;
     endfunction
@@ -637,13 +647,28 @@ package vru_bench_pkg;
       shadow[last.rd] = last.old;
     endfunction
 
+    function void copy_newest(input lane_model source);
+      last            = source.last;
+      last_known      = source.last_known;
+      last_sequential = source.last_sequential;
+    endfunction
+
+    // Newest record as a recovery leaves it: type 0 just ahead of the
+    // restart PC, whose successor is that PC
+    function void hold_restart(input logic [31:0] pc);
+      last            = '{default: '0};
+      last.pc         = pc - 32'd4;
+      last_known      = 1;
+      last_sequential = 1;
+    endfunction
+
     function void copy_from(input lane_model source);
       entries      = source.entries;
       closed       = source.closed;
       known        = source.known;
       shadow       = source.shadow;
       shadow_known = source.shadow_known;
-      last         = source.last;
+      copy_newest(source);
     endfunction
 
     // Full rollback: every entry undone, newest first
@@ -704,6 +729,20 @@ package vru_bench_pkg;
       end
     endfunction
 
+    // Undo command of one record that lies below the checkpoint
+    function void expect_undo_below(input record_t r);
+      case (record_type(r))
+        1: expect_command(1, {27'h0, r.rd}, r.old);
+        2: expect_command(2, {r.st_addr[31:2], 2'b00}, r.old);
+        default: skip_entry();
+      endcase
+    endfunction
+
+    function void undo_below(input record_t r);
+      if (record_type(r) == 1)
+        shadow[r.rd] = r.old;
+    endfunction
+
     // Walk back of a leading majority core over its newest entries
     function void expect_walk_back(input lane_model lane, input int number);
       for (int i = lane.entries.size() - 1; i >= lane.entries.size() - number && i >= 0; i--) begin
@@ -749,9 +788,21 @@ package vru_bench_pkg;
 
     function void start_commands(input bit check);
       expected.delete();
+      seen.delete();
       taken   = 0;
       checked = check && known;
       skipped = -1;
+    endfunction
+
+    // Every command taken on the port in the running recovery
+    function void note_taken(input logic [3:0] op, input logic [31:0] address, input logic [31:0] data);
+      command_t command;
+      command.op         = op;
+      command.addr       = address;
+      command.data       = data;
+      command.check_data = 1;
+      command.gap        = 0;
+      seen.push_back(command);
     endfunction
 
     // A command taken on the port, against the list; returns the failure

@@ -315,6 +315,9 @@ module vru_tb;
   longint       accepted_total [3];
   lane_model    lanes [3];
   bit           resync_dropped  = 0;
+  bit           resync_below    = 0;
+  bit           redo_agreed     = 0;
+  bit           kept_agreed     = 0;
 
   // Command rate on each restore port: the cycle by which the next command
   // must be presented, and the last cycle in which a command was held
@@ -383,6 +386,8 @@ module vru_tb;
     end_check       = 0;
     waiting_closer  = 0;
     abort_window    = -100;
+    redo_agreed     = 0;
+    kept_agreed     = 0;
     for (int k = 0; k < 3; k++) begin
       crc[k]            = CRC_INIT;
       crc_prev[k]       = CRC_INIT;
@@ -663,10 +668,13 @@ module vru_tb;
       io_pc           = clean.pc;
       io_first        = -1;
     end
+
+    // Any core's first record into an empty interval freezes its length
+    if (count == 0)
+      length_open = length_register;
     if (leaders && count == 0) begin
       open_start  = position - 1;
       open_io     = record_type(clean) == 3;
-      length_open = length_register;
       interval_starts.push_back(open_io ? clean.pc + 4 : clean.pc);
       if (interval_starts.size() > 8)
         void'(interval_starts.pop_front());
@@ -742,6 +750,14 @@ module vru_tb;
     if (strikes == 1 && (equal01 || equal02 || equal12)) begin
       minority       = equal12 ? 0 : (equal02 ? 1 : 2);
       majority       = (minority + 1) % 3;
+
+      // The reference majority has had no record and no recovery since
+      // rst_n, so the unit knows no restart point and requests a reset
+      if (!lanes[majority].last_known) begin
+        note($sformatf("core %0d outvoted with no restart point on core %0d since rst_n", minority, majority));
+        expect_reset(cycle);
+        return;
+      end
       last_minority  = minority;
       minority_known = 1;
       start_recovery(KIND_MINORITY, cycle, 0);
@@ -782,7 +798,9 @@ module vru_tb;
   // rollback writes the voted registers after the undo walks. A minority
   // resync drops the reference majority's newest record only when it may be
   // a branch or a jump, and a dropped register write is undone first on both
-  // majority ports.
+  // majority ports. With no entry since the checkpoint, that record is the
+  // one below the checkpoint, or the restart point of the last recovery,
+  // which is never dropped.
   function automatic void expect_commands(input int kind, input bit escalated);
     record_t     newest;
     logic [31:0] voted [32];
@@ -791,7 +809,7 @@ module vru_tb;
       lanes[k].start_commands(!escalated);
     vote_timed = kind == KIND_ROLLBACK && lanes[0].checked && lanes[1].checked && lanes[2].checked;
     if (kind == KIND_ROLLBACK) begin
-      vote_shadows(lanes, voted, decided);
+      vote_agreed(voted, decided);
       count_vote_pairs();
 
       // Each vote read serves all three ports, so a port can wait on another
@@ -806,7 +824,11 @@ module vru_tb;
     end
 
     newest         = lanes[majority].newest();
-    resync_dropped = lanes[majority].size() != 0 && record_dropped(newest);
+    resync_below   = lanes[majority].size() == 0;
+    if (resync_below)
+      resync_dropped = !lanes[majority].last_sequential;
+    else
+      resync_dropped = record_dropped(newest);
     for (int k = 0; k < 3; k++) begin
       drops_newest[k] = resync_dropped && (k == minority || counts[k] == counts[majority]);
       walk_entries[k] = 0;
@@ -818,12 +840,27 @@ module vru_tb;
         if (k != minority && drops_newest[k])
           lanes[k].expect_command(1, {27'h0, lanes[k].last.rd}, lanes[k].last.old);
     for (int k = 0; k < 3; k++)
-      if (walk_entries[k] != 0)
+      if (walk_entries[k] != 0) begin
         lanes[k].expect_walk_back(lanes[k], walk_entries[k]);
+        if (walk_entries[k] > lanes[k].size())
+          lanes[k].expect_undo_below(newest);
+      end
     lanes[minority].expect_undo(lanes[minority]);
     lanes[minority].expect_redo(lanes[majority], resync_dropped);
     if (!lanes[majority].known)
       lanes[minority].checked = 0;
+  endfunction
+
+  // Register vote of a full rollback. After the abort of a resync that was
+  // to execute an agreed register record again, that record's register takes
+  // its old value from the reference majority's newest record, whatever the
+  // shadows hold.
+  function automatic void vote_agreed(output logic [31:0] voted [32], output bit decided [32]);
+    vote_shadows(lanes, voted, decided);
+    if (redo_agreed && record_type(lanes[majority].last) == 1) begin
+      voted[lanes[majority].last.rd]   = lanes[majority].last.old;
+      decided[lanes[majority].last.rd] = 1;
+    end
   endfunction
 
   function automatic void count_vote_pairs();
@@ -841,10 +878,11 @@ module vru_tb;
   // Logs, shadows and newest records as a recovery leaves them
   function automatic void update_lanes();
     bit          in_closed;
+    bit          below;
     logic [31:0] voted [32];
     bit          decided [32];
     if (recovery_kind == KIND_ROLLBACK) begin
-      vote_shadows(lanes, voted, decided);
+      vote_agreed(voted, decided);
       for (int k = 0; k < 3; k++) begin
         lanes[k].rollback();
         lanes[k].shadow       = voted;
@@ -852,6 +890,7 @@ module vru_tb;
         for (int r = 1; r < 32; r++)
           if (!decided[r])
             lanes[k].shadow_known = 0;
+        lanes[k].hold_restart(reference.pc);
       end
       return;
     end
@@ -863,8 +902,11 @@ module vru_tb;
     lanes[minority].copy_from(lanes[majority]);
     for (int k = 0; k < 3; k++) begin
       if (walk_entries[k] != 0) begin
+        below = walk_entries[k] > lanes[k].size();
         lanes[k].walk_back(walk_entries[k]);
-        lanes[k].last = lanes[majority].last;
+        if (below)
+          lanes[k].undo_below(lanes[majority].last);
+        lanes[k].copy_newest(lanes[majority]);
       end
       if (drops_newest[k])
         lanes[k].drop_newest();
@@ -872,6 +914,11 @@ module vru_tb;
         lanes[k].closed = lanes[k].size();
       lanes[k].advance();
     end
+
+    // A dropped record leaves the restart point as every lane's newest
+    if (resync_dropped)
+      for (int k = 0; k < 3; k++)
+        lanes[k].hold_restart(reference.pc);
   endfunction
 
   function automatic void expect_reset(input longint decision);
@@ -889,6 +936,12 @@ module vru_tb;
         for (int k = 0; k < 3; k++)
           if (k != minority && drops_newest[k])
             lanes[k].undo_last();
+
+      // A record below the checkpoint that the resync was to execute again
+      // is out of reach of the rollback's walks, so the rollback restarts at
+      // it. A kept one leaves the restart at the minority's start PC, after it.
+      redo_agreed = resync_below && resync_dropped;
+      kept_agreed = resync_below && !resync_dropped;
     end
     note($sformatf("recovery started at cycle %0d ran past its bound", decision_cycle));
     aborts_model++;
@@ -1020,6 +1073,7 @@ module vru_tb;
                      && lanes[k].expected[lanes[k].taken].gap >= 0)
               rate_due[k] = cycle + 1 + lanes[k].expected[lanes[k].taken].gap;
           end
+          lanes[k].note_taken(op, address, data);
           if (op == 4'd3)
             setpc_taken[k] = 1;
           else
@@ -1157,8 +1211,17 @@ module vru_tb;
         restart = p;
         break;
       end
-    if (recovery_kind == KIND_MINORITY)
+    if (recovery_kind == KIND_MINORITY && resync_below) begin
+      expected = resync_dropped ? position - 1 : position;
+      if (resync_dropped && position > 0 && history[position - 1].record.pc != lanes[majority].last.pc)
+        fail($sformatf("core %0d's newest record at %08x below the checkpoint is not the reference's newest at %08x",
+                       majority, lanes[majority].last.pc, history[position - 1].record.pc));
+    end else if (recovery_kind == KIND_MINORITY)
       expected = record_dropped(history[position - 1].record) ? position - 1 : position;
+    else if (redo_agreed)
+      expected = position - 1;
+    else if (kept_agreed)
+      expected = position;
     else
       expected = closed_start + (closed_io ? 1 : 0);
     if (restart != expected) begin
@@ -1188,6 +1251,8 @@ module vru_tb;
     compare_states(1);
     compare_devices();
     update_lanes();
+    redo_agreed = 0;
+    kept_agreed = 0;
 
     // Intervals after the recovery
     if (recovery_kind == KIND_MINORITY) begin
@@ -1736,7 +1801,10 @@ module vru_tb;
     PART_LEADING_CORE,
     PART_IDLE_START,
     PART_LAG_FOUR,
-    PART_IO_LEAD
+    PART_IO_LEAD,
+    PART_ALONE_JUMP,
+    PART_ALONE_RESET,
+    PART_ALONE_ABORT
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1767,6 +1835,9 @@ module vru_tb;
       "idle_start":       return PART_IDLE_START;
       "lag_four":         return PART_LAG_FOUR;
       "io_lead":          return PART_IO_LEAD;
+      "alone_jump":       return PART_ALONE_JUMP;
+      "alone_reset":      return PART_ALONE_RESET;
+      "alone_abort":      return PART_ALONE_ABORT;
       default:            return PART_NONE;
     endcase
   endfunction
@@ -1913,6 +1984,9 @@ module vru_tb;
   initial forever begin wait (running == PART_IDLE_START);      test_idle_start();      running = PART_NONE; end
   initial forever begin wait (running == PART_LAG_FOUR);        test_lag_four();        running = PART_NONE; end
   initial forever begin wait (running == PART_IO_LEAD);         test_io_lead();         running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_JUMP);      test_alone_jump();      running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_RESET);     test_alone_reset();     running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_ABORT);     test_alone_abort();     running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

@@ -230,7 +230,7 @@ endtask
 task automatic patch_call_to(input kind_t kinds [$], output logic [31:0] call_pc);
   logic [31:0] hash;
   logic [31:0] target;
-  call_pc = reference.pc;
+  call_pc   = reference.pc;
   hash    = operand_hash(call_pc);
   target  = code_target(call_pc, 32'd2 + 32'(hash[25:22]));
   if (code_index(call_pc) + 1 >= CODE_WORDS - 1 || code_index(target) + kinds.size() >= CODE_WORDS - 1) begin
@@ -750,4 +750,620 @@ task automatic test_io_lead();
   expect_totals(2, 0, "I/O stores of a leading core");
   tick(100);
   checkpoint("I/O stores of a leading core");
+endtask
+
+// ============================================================================
+// Minority alone since the checkpoint
+// ============================================================================
+
+task automatic wait_length(input int length);
+  int waited;
+  waited = 0;
+  while (length_open != length) begin
+    tick();
+    waited++;
+    if (waited > 3 * INTERVAL_MAX) begin
+      fail($sformatf("no interval of %0d records opened", length));
+      return;
+    end
+  end
+endtask
+
+// PCs of the next two records accepted from each core
+task automatic next_accepted(output logic [31:0] pcs [3][2]);
+  longint earlier [3];
+  int     taken;
+  int     waited;
+  for (int k = 0; k < 3; k++) begin
+    earlier[k] = accepted_total[k];
+    pcs[k]     = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  end
+  waited = 0;
+  while (accepted_total[0] < earlier[0] + 2 || accepted_total[1] < earlier[1] + 2
+         || accepted_total[2] < earlier[2] + 2) begin
+    tick();
+    for (int k = 0; k < 3; k++) begin
+      taken = int'(accepted_total[k] - earlier[k]);
+      if (taken == 1 || taken == 2)
+        pcs[k][taken - 1] = ret_pc[k];
+    end
+    waited++;
+    if (waited > 200) begin
+      fail($sformatf("cores accepted %0d, %0d and %0d records in 200 cycles, expected two each",
+                     accepted_total[0] - earlier[0], accepted_total[1] - earlier[1], accepted_total[2] - earlier[2]));
+      return;
+    end
+  end
+endtask
+
+function automatic string taken_text(input int k);
+  string text;
+  text = "";
+  for (int i = 0; i < lanes[k].seen.size(); i++)
+    text = {text, $sformatf(" [%0d %08x %08x]", lanes[k].seen[i].op, lanes[k].seen[i].addr, lanes[k].seen[i].data)};
+  return (text == "") ? " nothing" : text;
+endfunction
+
+// The three cores retire an interval in lockstep that ends on a call, and
+// its vote is unanimous. Core m alone then retires a whole interval from the
+// call's target while the two others idle there, so at the decision core a
+// has no entry since the checkpoint and its newest record is the call just
+// below it. The call writes its own PC + 4, so it is executed again: ports
+// a and b write back its register's old value, port m gets that value in
+// the register copy, and every core restarts at the call. With aborted, port
+// m holds ready low until the resync runs past its bound. The call is then
+// out of reach of the full rollback's walks, so that rollback restarts at
+// the call too, and its register vote gives the call's old value.
+task automatic alone_after_call(input int m, input bit aborted);
+  int          a;
+  int          b;
+  int          lone;
+  int          votes;
+  int          resyncs;
+  int          rollbacks;
+  int          writes;
+  logic [31:0] call_pc;
+  logic [31:0] target;
+  logic [31:0] copied;
+  logic [31:0] pcs [3][2];
+  record_t     call;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone for an interval after a call, cores %0d and %0d idle at its target", m, a, b);
+  if (aborted)
+    case_name = {case_name, $sformatf(", resync aborted on port %0d", m)};
+
+  // Lockstep interval that ends on the call
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(KIND_CALL);
+  call_pc   = reference.pc;
+  votes     = votes_model;
+  resyncs   = resyncs_model;
+  rollbacks = rollbacks_model;
+  lone      = length_open;
+  tick();
+
+  // Core m alone for a whole interval from the target
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  present_only(3'b001 << m, lone);
+  call   = history[position - 1].record;
+  target = reference.pc;
+  if (call.pc != call_pc || record_type(call) != 1 || call.rd == 0 || call.result != call_pc + 4
+      || target == call_pc + 4)
+    fail($sformatf("the lockstep interval ended on [%s] with the next PC %08x, expected a taken call at %08x",
+                   record_text(call), target, call_pc));
+  if (call.old == call.result)
+    fail($sformatf("x%0d already held %08x before the call, so its write-back shows nothing", call.rd,
+                   call.result));
+  if (votes_model != votes + 1 || strikes != 0)
+    fail("the vote on the interval that ends on the call was not unanimous");
+  if (lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != target)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), lone, target));
+
+  if (aborted) begin
+    controls[m].ready_mode = READY_LOW;
+    wait_abort();
+    controls[m].ready_mode = READY_ALWAYS;
+  end
+  wait_recovery();
+  if (resyncs_model != resyncs + 1 || last_minority != m || rollbacks_model != rollbacks + int'(aborted))
+    fail($sformatf("expected a minority resync of core %0d%s (%0d resyncs, %0d rollbacks, minority %0d)", m,
+                   aborted ? " and a full rollback" : "", resyncs_model - resyncs, rollbacks_model - rollbacks,
+                   last_minority));
+
+  // Set-PC to the call on every port
+  for (int k = 0; k < 3; k++)
+    if (lanes[k].seen.size() == 0 || lanes[k].seen[$].op != 4'd3)
+      fail($sformatf("port %0d took no set-PC, expected one at the call %08x", k, call_pc));
+    else if (lanes[k].seen[$].addr != call_pc)
+      fail($sformatf("port %0d took set-PC %08x, expected the call at %08x", k, lanes[k].seen[$].addr, call_pc));
+
+  // One write-back of the call's register on each majority port
+  for (int j = 1; j < 3 && !aborted; j++) begin
+    int k;
+    k = (m + j) % 3;
+    if (lanes[k].seen.size() != 2 || lanes[k].seen[0].op != 4'd1 || lanes[k].seen[0].addr != {27'h0, call.rd}
+        || lanes[k].seen[0].data != call.old)
+      fail($sformatf("majority port %0d took%s, expected only a write of x%0d = %08x and the set-PC", k,
+                     taken_text(k), call.rd, call.old));
+  end
+
+  // The register copy on port m, or the register vote on every port, gives
+  // the old value too
+  for (int k = 0; k < 3; k++) begin
+    if (k != m && !aborted)
+      continue;
+    writes = 0;
+    copied = 32'h0;
+    for (int i = 0; i < lanes[k].seen.size(); i++)
+      if (lanes[k].seen[i].op == 4'd1 && lanes[k].seen[i].addr == {27'h0, call.rd}) begin
+        writes++;
+        copied = lanes[k].seen[i].data;
+      end
+    if (writes == 0 || copied != call.old)
+      fail($sformatf("port %0d wrote x%0d %0d times, last %08x, expected the call's old value %08x", k, call.rd,
+                     writes, copied, call.old));
+  end
+
+  for (int k = 0; k < 3; k++)
+    if (machines[k].regs[call.rd] !== call.old || machines[k].pc !== call_pc)
+      fail($sformatf("core %0d holds x%0d = %08x and restarts at %08x, expected %08x and the call at %08x", k,
+                     call.rd, machines[k].regs[call.rd], machines[k].pc, call.old, call_pc));
+
+  // Every core executes the call again and goes on at its target
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != call_pc || pcs[k][1] != target)
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected the call at %08x and its target %08x",
+                     k, pcs[k][0], pcs[k][1], call_pc, target));
+  hold_valid(1);
+  tick(2);
+  expect_registers("after the call ran again");
+  hold_valid(0);
+  expect_unanimous("the vote after the call ran again");
+  case_name = "";
+endtask
+
+task automatic test_alone_jump();
+  io_store_rate = 0;
+  set_latencies(0, 1, 2);
+  set_interval(23);
+  wait_length(23);
+
+  for (int m = 0; m < 3; m++)
+    alone_after_call(m, 0);
+  alone_after_call(1, 1);
+  expect_totals(4, 1, "minority alone after a call");
+  tick(100);
+  checkpoint("minority alone after a call");
+endtask
+
+// After rst_n core m alone retires an interval of 19 records from the
+// program's first instruction while the two others idle there. Core a then
+// holds neither a record nor a restart point, and the cores' reset PC is
+// not an input of the unit, so the vote raises reset_req and no port takes
+// a command. Every core presents records while the request stands, and
+// after the next rst_n all three go on from the first instruction.
+task automatic alone_from_reset(input int m);
+  int          a;
+  int          b;
+  int          offset;
+  int          raised;
+  bit          command_seen [3];
+  bit          setpc_seen [3];
+  bit          stall_seen;
+  bit          request_seen;
+  longint      accepted [3];
+  logic [31:0] first_pc;
+  logic [31:0] pcs [3][2];
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone for an interval from rst_n, cores %0d and %0d idle at the first instruction",
+                        m, a, b);
+
+  // rst_n with every core paused, then a length of 19
+  wait_quiet();
+  hold_valid(1);
+  tick(4);
+  pulse_rst_n(8);
+  tick(20);
+  apb_write(REG_INTERVAL, 32'd19);
+  tick();
+  first_pc = code_base;
+  for (int k = 0; k < 3; k++)
+    if (machines[k].pc != first_pc)
+      fail($sformatf("core %0d stands at %08x after rst_n, expected the first instruction %08x", k, machines[k].pc,
+                     first_pc));
+
+  // Core m alone closes the first interval
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  present_only(3'b001 << m, 19);
+  if (!pending || lanes[m].closed != 19 || lanes[m].entries[0].pc != first_pc || lanes[a].size() != 0
+      || lanes[b].size() != 0)
+    fail($sformatf("core %0d closed no interval of 19 records from %08x (pending %0d, %0d records)", m, first_pc,
+                   pending, lanes[m].closed));
+
+  // From the close to rst_n: reset_req from the decision, stalls high and
+  // every port idle, also once every core presents records
+  raised       = -1;
+  stall_seen   = 0;
+  request_seen = 0;
+  command_seen = '{0, 0, 0};
+  setpc_seen   = '{0, 0, 0};
+  for (int k = 0; k < 3; k++)
+    accepted[k] = accepted_total[k];
+  for (int i = 0; i < 120; i++) begin
+    offset = int'(cycle - close_cycle);
+    if (offset == 60)
+      hold_valid(0);
+    if (reset_req && raised < 0)
+      raised = offset;
+    if (!reset_req && offset >= 8 && !request_seen) begin
+      fail($sformatf("reset_req low in cycle %0d after the close", offset));
+      request_seen = 1;
+    end
+    if (ret_stall !== 3'b111 && offset >= 4 && !stall_seen) begin
+      fail($sformatf("stalls %b in cycle %0d after the close, expected high until rst_n", ret_stall, offset));
+      stall_seen = 1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (restore_op[k] == 4'd3 && !setpc_seen[k]) begin
+        fail($sformatf("port %0d presents set-PC %08x in cycle %0d after the close, expected reset_req and no restore command",
+                       k, restore_addr[k], offset));
+        setpc_seen[k] = 1;
+      end else if (restore_op[k] != 4'd0 && !command_seen[k]) begin
+        fail($sformatf("port %0d presents op %0d %08x %08x in cycle %0d after the close, expected no restore command",
+                       k, restore_op[k], restore_addr[k], restore_data[k], offset));
+        command_seen[k] = 1;
+      end
+    end
+    tick();
+  end
+  for (int k = 0; k < 3; k++)
+    if (accepted_total[k] != accepted[k])
+      fail($sformatf("core %0d had %0d records accepted while reset_req stood", k, accepted_total[k] - accepted[k]));
+  note($sformatf("%s: reset_req high from cycle %0d after the close", case_name, raised));
+
+  // Registers with the request standing
+  apb_expect(REG_STATUS, 32'h0000_0018, 32'h0000_003E, "STATUS with reset_req and no resync");
+  apb_expect(REG_EVENTS, 32'h0000_0004, 32'h0000_000F, "EVENTS with reset_req and no resync");
+  apb_expect(REG_VOTES, 32'd1, 32'hFFFF_FFFF, "VOTES with reset_req and no resync");
+  apb_expect(REG_STRIKES, 32'd1, 32'hFFFF_FFFF, "STRIKES with reset_req and no resync");
+  apb_expect(REG_RESYNCS, 32'd0, 32'hFFFF_FFFF, "RESYNCS with reset_req and no resync");
+  apb_expect(REG_ROLLBACKS, 32'd0, 32'hFFFF_FFFF, "ROLLBACKS with reset_req and no resync");
+  tick(40);
+
+  // Every core goes on from the first instruction
+  pulse_rst_n(10);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (history.size() < 2 || pcs[k][0] != first_pc || pcs[k][1] != history[1].record.pc)
+      fail($sformatf("core %0d retired %08x and then %08x after rst_n, expected the first instruction %08x and then %08x",
+                     k, pcs[k][0], pcs[k][1], first_pc, history[1].record.pc));
+  expect_unanimous("the vote after rst_n");
+  case_name = "";
+endtask
+
+task automatic test_alone_reset();
+  io_store_rate = 0;
+  set_latencies(0, 1, 2);
+  tick(40);
+
+  alone_from_reset(1);
+  alone_from_reset(2);
+  alone_from_reset(0);
+  tick(100);
+  checkpoint("minority alone from rst_n");
+endtask
+
+// Waits for the abort of the running resync. Gives the commands other than
+// set-PC that each port took in it and had to take, and the set-PC that the
+// port took, or zero.
+task automatic watch_abort(output int taken [3], output int due [3], output logic [31:0] restart [3]);
+  int aborts;
+  int waited;
+  aborts  = aborts_model;
+  waited  = 0;
+  taken   = '{0, 0, 0};
+  due     = '{0, 0, 0};
+  restart = '{32'h0, 32'h0, 32'h0};
+  while (aborts_model == aborts && !reset_expected) begin
+    tick();
+    waited++;
+    if (waited > 3000) begin
+      fail("no recovery was aborted");
+      return;
+    end
+    if (aborts_model != aborts || !recovery_active || recovery_kind != KIND_MINORITY)
+      continue;
+    for (int k = 0; k < 3; k++) begin
+      taken[k] = 0;
+      due[k]   = lanes[k].expected.size();
+      foreach (lanes[k].seen[i])
+        if (lanes[k].seen[i].op == 4'd3)
+          restart[k] = lanes[k].seen[i].addr;
+        else
+          taken[k]++;
+    end
+  end
+endtask
+
+// Set-PC of the full rollback on every port
+task automatic expect_rollback_restart(input logic [31:0] restart_pc);
+  for (int k = 0; k < 3; k++)
+    if (lanes[k].seen.size() == 0 || lanes[k].seen[$].op != 4'd3)
+      fail($sformatf("port %0d took no set-PC in the full rollback, expected one at %08x", k, restart_pc));
+    else if (lanes[k].seen[$].addr != restart_pc)
+      fail($sformatf("port %0d took set-PC %08x in the full rollback, expected %08x", k, lanes[k].seen[$].addr,
+                     restart_pc));
+endtask
+
+task automatic expect_abort_totals(input int resyncs, input int rollbacks, input int aborts, input int m);
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks + 1 || aborts_model != aborts + 1
+      || last_minority != m)
+    fail($sformatf("expected a resync of core %0d, its abort and a full rollback (%0d resyncs, %0d aborts, %0d rollbacks, minority %0d)",
+                   m, resyncs_model - resyncs, aborts_model - aborts, rollbacks_model - rollbacks, last_minority));
+endtask
+
+// DR-43. The three cores retire an interval in lockstep that ends on R, of
+// the given kind, and core m alone retires the next interval. R is kept, so
+// the resync sends nothing to ports a and b before its set-PC at R's PC + 4.
+// Port held keeps ready low until the resync runs past its bound. The full
+// rollback restarts at the minority's start PC, which is R's PC + 4, and R is
+// not executed again, so its register keeps R's result.
+task automatic kept_alone_abort(input int m, input kind_t kind, input int held);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          taken [3];
+  int          due [3];
+  logic [31:0] restart [3];
+  logic [31:0] agreed_pc;
+  logic [31:0] word;
+  logic [31:0] pcs [3][2];
+  record_t     agreed;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("DR-43, core %0d alone after a kept %s, resync aborted on port %0d", m, kind.name(), held);
+
+  // Lockstep interval that ends on R
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(kind);
+  agreed_pc = reference.pc;
+  if (kind == KIND_ALU)
+    write_patch[agreed_pc] = 5'(11 + m);
+  resyncs   = resyncs_model;
+  rollbacks = rollbacks_model;
+  aborts    = aborts_model;
+  lone      = length_open;
+  tick();
+
+  // Core m alone for a whole interval
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  present_only(3'b001 << m, lone);
+  agreed = history[position - 1].record;
+  if (agreed.pc != agreed_pc || record_type(agreed) != ((kind == KIND_ALU) ? 1 : 2) || record_dropped(agreed))
+    fail($sformatf("the lockstep interval ended on [%s], expected a kept %s at %08x", record_text(agreed),
+                   kind.name(), agreed_pc));
+  if (kind == KIND_ALU && agreed.old == agreed.result)
+    fail($sformatf("x%0d already held %08x before R", agreed.rd, agreed.result));
+  if (lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != agreed_pc + 4)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), lone, agreed_pc + 4));
+
+  // Resync held on one port until its bound
+  controls[held].ready_mode = READY_LOW;
+  watch_abort(taken, due, restart);
+  controls[held].ready_mode = READY_ALWAYS;
+  for (int k = 0; k < 3; k++) begin
+    if (k != m && (taken[k] != 0 || due[k] != 0))
+      fail($sformatf("majority port %0d took %0d commands before the abort and had %0d to take, expected none", k,
+                     taken[k], due[k]));
+    if (restart[k] != 32'h0 && restart[k] != agreed_pc + 4)
+      fail($sformatf("port %0d took the resync's set-PC at %08x, expected %08x after the kept R", k, restart[k],
+                     agreed_pc + 4));
+  end
+  if (held != m && (taken[m] != due[m] || restart[m] == 32'h0))
+    fail($sformatf("port %0d took %0d of its %0d commands and %s set-PC before the abort, expected all", m, taken[m],
+                   due[m], (restart[m] == 32'h0) ? "no" : "its"));
+
+  // Full rollback to R's successor, with R's effect in place
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, m);
+  expect_rollback_restart(agreed_pc + 4);
+  word = memory_word(agreed.st_addr);
+  for (int k = 0; k < 3; k++) begin
+    if (kind == KIND_ALU && machines[k].regs[agreed.rd] !== agreed.result)
+      fail($sformatf("core %0d holds x%0d = %08x after the rollback, expected R's result %08x (old value %08x)", k,
+                     agreed.rd, machines[k].regs[agreed.rd], agreed.result, agreed.old));
+    if (kind == KIND_STORE && machines[k].memory[word] !== merge_word(agreed.old, agreed.st_data, agreed.st_mask))
+      fail($sformatf("core %0d holds %08x at %08x after the rollback, expected R's new word %08x", k,
+                     machines[k].memory[word], agreed.st_addr, merge_word(agreed.old, agreed.st_data, agreed.st_mask)));
+  end
+
+  // Every core goes on after R
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != agreed_pc + 4 || pcs[k][1] != pcs[0][1])
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected %08x first and the others' second %08x",
+                     k, pcs[k][0], pcs[k][1], agreed_pc + 4, pcs[0][1]));
+  hold_valid(1);
+  tick(2);
+  expect_registers("after the rollback to R's successor");
+  hold_valid(0);
+  expect_unanimous("the vote after the rollback");
+  case_name = "";
+endtask
+
+// DR-44. The lockstep interval ends on a call, R, which is dropped, and core
+// m alone retires the next interval from the call's target. Core b then
+// presents the given records at the target alone, in cycles 1 to 3 after the
+// close, and one of them writes the call's register, so b leads and its walk
+// covers its records and R. Port m, port b or both keep ready low. With
+// release_b, port b takes its whole walk after a while and port m stays low,
+// so the abort comes after b's walk and before the minority's. The full
+// rollback walks b's and m's records again, which leaves the call's result in
+// their shadows, and restarts at the call with the call's old value in its
+// register on every port.
+task automatic lead_alone_abort(input int m, input kind_t kinds [$], input bit hold_m, input bit hold_b,
+                                input bit release_b);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          writes;
+  int          taken [3];
+  int          due [3];
+  logic [31:0] restart [3];
+  logic [31:0] call_pc;
+  logic [31:0] hash;
+  logic [31:0] target;
+  logic [31:0] written;
+  logic [31:0] pcs [3][2];
+  bit          overwrites;
+  record_t     call;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("DR-44, core %0d alone after a call, core %0d %0d ahead of core %0d, ready low on%s%s", m, b,
+                        kinds.size(), a, hold_m ? $sformatf(" port %0d", m) : "",
+                        hold_b ? $sformatf(" port %0d", b) : "");
+  if (release_b)
+    case_name = {case_name, " until its walk"};
+
+  // Lockstep interval that ends on the call; the records that b presents
+  // alone fall through from its target, and each ALU record writes ra
+  hold_valid(0);
+  wait_count(length_open - 1);
+  call_pc = reference.pc;
+  hash    = operand_hash(call_pc);
+  target  = code_target(call_pc, 32'd2 + 32'(hash[25:22]));
+  if (code_index(call_pc) + 1 >= CODE_WORDS - 1 || code_index(target) + kinds.size() >= CODE_WORDS - 1) begin
+    fail($sformatf("no room for a call at %08x and %0d records at its target", call_pc, kinds.size()));
+    case_name = "";
+    return;
+  end
+  patch[call_pc] = KIND_CALL;
+  foreach (kinds[i]) begin
+    patch[target + 4 * i] = kinds[i];
+    if (kinds[i] == KIND_ALU)
+      write_patch[target + 4 * i] = 5'd1;
+  end
+  resyncs   = resyncs_model;
+  rollbacks = rollbacks_model;
+  aborts    = aborts_model;
+  lone      = length_open;
+  tick();
+
+  // Core m alone for a whole interval, then core b alone after its close
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  present_only(3'b001 << m, lone);
+  controls[b].lagging = 1;
+  controls[b].mark_diverged();
+  present_only(3'b001 << b, kinds.size());
+  call = history[position - 1].record;
+  if (call.pc != call_pc || record_type(call) != 1 || call.rd != 5'd1 || !record_dropped(call))
+    fail($sformatf("the lockstep interval ended on [%s], expected a call at %08x", record_text(call), call_pc));
+  if (call.old == call.result)
+    fail($sformatf("ra already held %08x before the call, so its old value shows nothing", call.result));
+  overwrites = 0;
+  foreach (lanes[b].entries[i])
+    if (record_type(lanes[b].entries[i]) == 1 && lanes[b].entries[i].rd == call.rd)
+      overwrites = 1;
+  if (lanes[a].size() != 0 || counts[b] != kinds.size() || lanes[b].size() != kinds.size() || !overwrites
+      || lanes[m].closed != lone || !pending || lanes[b].entries[0].pc != target)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries, expected %0d, 0 and %0d from %08x with a write of ra",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), lone, kinds.size(), target));
+
+  // Resync held until its bound
+  if (hold_m)
+    controls[m].ready_mode = READY_LOW;
+  if (hold_b)
+    controls[b].ready_mode = READY_LOW;
+  if (release_b) begin
+    wait_recovery_start();
+    tick(24);
+    controls[b].ready_mode = READY_ALWAYS;
+  end
+  watch_abort(taken, due, restart);
+  for (int k = 0; k < 3; k++)
+    controls[k].ready_mode = READY_ALWAYS;
+  if (taken[a] != 1 || due[a] != 1)
+    fail($sformatf("port %0d took %0d commands before the abort, expected only the write of ra", a, taken[a]));
+  if ((!hold_b || release_b) && (due[b] != kinds.size() + 1 || taken[b] != due[b]))
+    fail($sformatf("port %0d took %0d of %0d walk commands before the abort, expected a walk over its %0d records and the call",
+                   b, taken[b], due[b], kinds.size()));
+  if (hold_b && !release_b && taken[b] != 0)
+    fail($sformatf("port %0d took %0d commands before the abort with ready low", b, taken[b]));
+  if (hold_m && taken[m] >= due[m])
+    fail($sformatf("port %0d took all its %0d commands before the abort with ready low", m, due[m]));
+
+  // Full rollback to the call, with the call's old value in ra
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, m);
+  expect_rollback_restart(call_pc);
+  for (int k = 0; k < 3; k++) begin
+    writes  = 0;
+    written = 32'h0;
+    foreach (lanes[k].seen[i])
+      if (lanes[k].seen[i].op == 4'd1 && lanes[k].seen[i].addr == {27'h0, call.rd}) begin
+        writes++;
+        written = lanes[k].seen[i].data;
+      end
+    if (writes == 0 || written != call.old)
+      fail($sformatf("port %0d wrote ra %0d times in the full rollback, last %08x, expected the call's old value %08x",
+                     k, writes, written, call.old));
+    if (machines[k].regs[call.rd] !== call.old || machines[k].pc !== call_pc)
+      fail($sformatf("core %0d holds ra = %08x and restarts at %08x, expected %08x and the call at %08x", k,
+                     machines[k].regs[call.rd], machines[k].pc, call.old, call_pc));
+  end
+
+  // Every core executes the call again and goes on at its target
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != call_pc || pcs[k][1] != target)
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected the call at %08x and its target %08x",
+                     k, pcs[k][0], pcs[k][1], call_pc, target));
+  hold_valid(1);
+  tick(2);
+  expect_registers("after the call ran again");
+  hold_valid(0);
+  expect_unanimous("the vote after the call ran again");
+  case_name = "";
+endtask
+
+task automatic test_alone_abort();
+  io_store_rate = 0;
+  set_latencies(2, 0, 1);
+  set_interval(16);
+  wait_length(16);
+
+  kept_alone_abort(0, KIND_ALU, 0);
+  kept_alone_abort(2, KIND_STORE, 0);
+  kept_alone_abort(1, KIND_ALU, 2);
+  expect_totals(3, 3, "aborted resyncs after a kept R");
+
+  lead_alone_abort(1, '{KIND_CALL}, 1, 0, 0);
+  lead_alone_abort(2, '{KIND_ALU, KIND_STORE}, 0, 1, 0);
+  lead_alone_abort(0, '{KIND_STORE, KIND_CALL}, 1, 1, 0);
+  lead_alone_abort(2, '{KIND_ALU}, 1, 1, 1);
+  expect_totals(7, 7, "aborted resyncs after a call, core b ahead");
+  tick(100);
+  checkpoint("aborted resyncs of a minority alone");
 endtask
