@@ -199,9 +199,10 @@ restart point without reading the log. A recovery that restarts anywhere but
 after a kept newest record loads these registers on every core with its
 restart point, as a record of type 0 at the restart PC - 4 whose successor
 is at PC + 4. A second flag tells that the registers hold a record or a
-restart point. It is clear from ``rst_n`` until the core's first record is
-registered (cycle 1 of that record) or a recovery ends, because the cores'
-reset PC is not an input of the unit. A vote reads core a's flag in its
+restart point. It is clear from ``rst_n``, because the cores' reset PC is
+not an input of the unit, and is set when the core's first record is
+registered (cycle 1 of that record) or when a recovery loads the registers
+with a restart point or with core a's record (section 7.1). A vote reads core a's flag in its
 cycle 3, so it counts the records that core a has accepted up to cycle 1 of
 the vote.
 
