@@ -51,6 +51,13 @@ export PLACE_DENSITY = 0.30
 # ends with none (run 64).
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
+# The global router weighs nets by their slack unless told not to. On this
+# placement the weighted routes leave one met2 edge a track over its
+# adjusted capacity beside the lane 1 stall logic, where routes without
+# weights fit (run 78), and the slack that weighting keeps is small against
+# the derivative's margin.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
