@@ -1245,8 +1245,8 @@ task automatic lead_alone_abort(input int m, input kind_t kinds [$], input bit h
   if (release_b)
     case_name = {case_name, " until its walk"};
 
-  // Lockstep interval that ends on the call; the records that b presents
-  // alone fall through from its target, and each ALU record writes ra
+  // Lockstep interval that ends on the call. The records that b presents
+  // alone fall through from the call's target, and an ALU record writes ra.
   hold_valid(0);
   wait_count(length_open - 1);
   call_pc = reference.pc;
