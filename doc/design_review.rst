@@ -105,6 +105,22 @@ power check takes the workload's activity on the gated clocks, the enable
 timing and the tree below the gates, and the savings of the clock tree and
 sizing.
 
+The minority resync whose reference majority has no entry since the
+checkpoint restarted the cores where no vote could see it (DR-42). The
+changed sections 3, 6 and 7 of the specification were reviewed in the same
+way, by a reviewer who got only the requirements, the specification and the
+interface description. The cases worked were both cases of DR-42, a
+branch, a non-jump record whose result is its PC + 4, kept stores and
+register records, a core b one to four records ahead, aborts at the bound
+with ready held before and after b's walk, recoveries in a row, a full
+rollback as the first vote after rst_n, respin (a), the recovery bounds and
+the registers after the reset request. Two faults were shown in the text
+and one in the design, and four places where the text read two ways (DR-43
+to DR-45). The RTL took the fix of DR-44.
+Not worked: interrupts taken by cores stalled in wfi during a recovery,
+faults in PCs, CRC collisions, the derivative, the APB side and double
+faults.
+
 2 Findings
 ==========
 
@@ -492,4 +508,42 @@ of the runs will be recorded in the run records.
 |       |          | its redo could be written at the edge of | after it, and the rollback that        | on the argument of section 18.4.         |         |
 |       |          | the following rollback's first read of   | follows reads first three edges later  |                                          |         |
 |       |          | the same entry.                          | (specification, section 18.4).         |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-42 | high     | Found after release 4.0. A minority      | The newest agreed record, just below   | +test=alone_jump and +test=alone_reset   | run     |
+|       |          | resync whose reference majority had no   | the checkpoint, is dropped and         | at both depths and with respin (a), both |         |
+|       |          | entry since the checkpoint restarted all | executed again when its successor is   | failing on the RTL before the fix. Trace |         |
+|       |          | three cores at that core's newest PC +   | not known to be PC + 4. Every recovery | cases of both. The lag and idle checks   |         |
+|       |          | 4: after a taken jump ending a unanimous | that restarts elsewhere leaves its     | of make model, and the broken copies     |         |
+|       |          | interval (0x0081011C, target 0x00810130) | restart point in the newest-record     | no_entry_reset_pc and no_entry_jump.     |         |
+|       |          | at 0x00810120, and after rst_n at        | registers. With neither since rst_n    |                                          |         |
+|       |          | address 4. Every later vote was          | the vote asserts reset_req             |                                          |         |
+|       |          | unanimous.                               | (specification, sections 3, 6, 7.1 and |                                          |         |
+|       |          |                                          | 7.5).                                  |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-43 | high     | Found in the review of the change. The   | Only a dropped R below the checkpoint  | +test=alone_abort at both depths and     | run     |
+|       |          | text restarted the full rollback after   | moves that restart. After a kept one   | with respin (a): a kept addi and a kept  |         |
+|       |          | an aborted resync at R's PC also for a   | the rollback restarts at the start PCs | store, ready held on each port in turn.  |         |
+|       |          | kept R below the checkpoint, which       | of C, which give R's PC + 4            | It fails when the RTL restarts at R for  |         |
+|       |          | executes R again: a kept addi x5,x5,1    | (specification, section 7.4). The RTL  | a kept R.                                |         |
+|       |          | ran twice and x5 ended one high on all   | already did so.                        |                                          |         |
+|       |          | three cores.                             |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-44 | high     | Found in the review of the change. After | In that rollback's register vote, R's  | +test=alone_abort at both depths and     | run     |
+|       |          | the abort of a resync that dropped R =   | register takes R's old value from core | with respin (a): a dropped call with     |         |
+|       |          | jalr ra,4(ra) below the checkpoint, with | a's newest-record registers on all     | core b one or two records ahead, ready   |         |
+|       |          | core b leading by a call that wrote ra,  | three ports and shadows, and the       | held on the minority's port, on b's or   |         |
+|       |          | the rollback's walk and an unfinished    | rollback restarts at R (specification, | on both. It fails without the override   |         |
+|       |          | register copy left ra at R's new value   | section 7.4).                          | and with the rollback at the start PCs.  |         |
+|       |          | in two shadows, so the register vote     |                                        | The idle check of make model and the     |         |
+|       |          | gave it to all three cores and R jumped  |                                        | broken copy abort_lead.                  |         |
+|       |          | to the wrong target.                     |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-45 | low      | Found in the review of the change. The   | All three cores take the restart       | Text only. The flag's cycle is the       | run     |
+|       |          | text let a lagging core b keep its       | point, the vote reads the flag in      | vote's in the RTL, and +test=alone_reset |         |
+|       |          | newest-record registers when R was       | cycle 3, the redo loses one entry only | sees reset_req rise in the decision      |         |
+|       |          | dropped, gave no cycle in which the vote | for a dropped R in the log, and        | cycle.                                   |         |
+|       |          | reads core a's flag, counted a redo of   | reset_req rises in cycle 4             |                                          |         |
+|       |          | one entry less than none, and named no   | (specification, sections 2.3, 3, 7.1   |                                          |         |
+|       |          | reset request in cycle 4 of the          | and 7.4).                              |                                          |         |
+|       |          | pipeline.                                |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
