@@ -9,7 +9,8 @@ CC      ?= cc
 LIMIT   ?= 300
 
 CHECKS := vru_protocol vru_protocol_hold_io vru_protocol_lag vru_protocol_lag_long \
-          vru_protocol_lead vru_protocol_idle vru_protocol_four vru_pipeline
+          vru_protocol_lead vru_protocol_idle vru_protocol_abort vru_protocol_four \
+          vru_pipeline
 
 all: $(CHECKS:%=$(BUILD)/%.pass)
 
@@ -40,10 +41,13 @@ LAG_SED := -e 's/^\(  LAG *:\) false;/\1 true;/' \
            -e 's/^\(  UPSETS *:\) true;/\1 false;/' \
            -e 's/^\(  READY_LOW *:\) true;/\1 false;/'
 
+# Four idle cycles let core b lead core a by one record when core a has no
+# entry since the checkpoint.
 $(BUILD)/vru_protocol_lag.m: vru_protocol.m | $(BUILD)
-	sed $(LAG_SED) $< > $@
+	sed $(LAG_SED) -e 's/^\(  IDLES *:\) 3;/\1 4;/' $< > $@
 	grep -q '^  LAG *: true;' $@
 	grep -q '^  READY_LOW *: false;' $@
+	grep -q '^  IDLES *: 4;' $@
 
 # A majority core with records in its open interval at the decision needs
 # intervals of 3, and a program whose jump follows a store in one.
@@ -91,6 +95,15 @@ $(BUILD)/vru_protocol_idle.m: vru_protocol.m | $(BUILD)
 	grep -q '^  SOLO_IDLE *: true;' $@
 	grep -q '^  READY_LOW *: true;' $@
 
+# A fourth idle cycle lets core b lead core a by one record at a resync
+# that executes the last agreed record again, and ready low aborts it. The
+# three ports take the same ready in a cycle to stay within the time limit.
+$(BUILD)/vru_protocol_abort.m: $(BUILD)/vru_protocol_idle.m
+	sed -e 's/^\(  IDLES *:\) 3;/\1 4;/' \
+	    -e 's/^\(  READY_MIXED *:\) true;/\1 false;/' $< > $@
+	grep -q '^  IDLES *: 4;' $@
+	grep -q '^  READY_MIXED *: false;' $@
+
 # A majority core that misses the four cycles of an I/O close, ahead of or
 # behind core a. Intervals of 6 hold the I/O store and three more records
 # while the vote is pending.
@@ -137,7 +150,8 @@ $(BUILD)/%.pass: $(BUILD)/%.exe
 BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    strict_io keep_stores keep_registers jump_link register_vote \
                    upset_copied lag_empty_open lag_idle_log lag_open_records \
-                   lead_checkpoint lead_open idle_start_pc two_bit_compare
+                   lead_checkpoint lead_open idle_start_pc two_bit_compare \
+                   no_entry_reset_pc no_entry_jump abort_start_pc abort_lead
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -175,10 +189,10 @@ upset_copied_expect       := core lost the checkpoint in a resync\|agreed copy h
 # request. Each copy limits the lags to reach one case of it.
 BASE_RULE                 := s/^\(  COUNT_COMPARE *:\) true;/\1 false;/;s/^\(  LEADS *:\) true;/\1 false;/
 lag_empty_open_from       := vru_protocol_lag.m
-lag_empty_open_sed        := $(BASE_RULE);s/^\(  IDLES *:\) 3;/\1 1;/
+lag_empty_open_sed        := $(BASE_RULE);s/^\(  IDLES *:\) 4;/\1 1;/
 lag_empty_open_expect     := open interval count wraps at a resync
 lag_idle_log_from         := vru_protocol_lag.m
-lag_idle_log_sed          := $(BASE_RULE);s/^\(  SOLO_IDLE *:\) false;/\1 true;/;s/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/;s/^\(  FAULTS *:\) 1;/\1 0;/
+lag_idle_log_sed          := $(BASE_RULE);s/^\(  SOLO_IDLE *:\) false;/\1 true;/;s/^\(  LAG_OUTLIVES_VOTE *:\) true;/\1 false;/;s/^\(  FAULTS *:\) 1;/\1 0;/;s/^\(  IDLES *:\) 4;/\1 3;/
 lag_idle_log_expect       := resync drops a record from an empty log
 lag_open_records_from     := vru_protocol_lag_long.m
 lag_open_records_sed      := $(BASE_RULE)
@@ -198,6 +212,24 @@ idle_start_pc_expect      := rollback restarts away from the checkpoint
 two_bit_compare_from      := vru_protocol_four.m
 two_bit_compare_sed       := s/^\(  TWO_BIT_COMPARE *:\) false;/\1 true;/
 two_bit_compare_expect    := open interval count wraps at a resync\|checkpoint moved past a record that no vote covered
+# The release 2.0 rule for a core a with no entry since the checkpoint, which
+# restarts at a's newest PC + 4 and drops nothing, after reset as well, and
+# the same with the reset request for a core a with no record since reset.
+no_entry_reset_pc_from    := vru_protocol_lag.m
+no_entry_reset_pc_sed     := s/^\(  NO_ENTRY_RULE *:\) 2;/\1 0;/
+no_entry_reset_pc_expect  := resync restarts away from the agreed successor
+no_entry_jump_from        := vru_protocol_lag.m
+no_entry_jump_sed         := s/^\(  NO_ENTRY_RULE *:\) 2;/\1 1;/
+no_entry_jump_expect      := resync restarts past a jump\|resync restarts away from the agreed successor
+# The full rollback after an aborted resync that executes the last agreed
+# record again, restarted at C's start PC, and restarted at the record with
+# the register vote alone, which a core b that leads core a defeats.
+abort_start_pc_from       := vru_protocol_idle.m
+abort_start_pc_sed        := s/^\(  ABORT_RESTARTS_AT_R *:\) true;/\1 false;/
+abort_start_pc_expect     := agreed copy held by two cores
+abort_lead_from           := vru_protocol_abort.m
+abort_lead_sed            := s/^\(  ABORT_OLD_VALUE *:\) true;/\1 false;/
+abort_lead_expect         := core differs from the agreed copy after a rollback
 compare_early_from        := vru_pipeline.m
 compare_early_sed         := s/^\(  COMPARE_STAGE *:\) 3;/\1 2;/
 compare_early_expect      := signature does not cover the closed interval
@@ -220,7 +252,8 @@ NO_COVER := awk '/^cover/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 
 
 $(BUILD)/broken_%.m: $(BUILD)/vru_protocol.m $(BUILD)/vru_protocol_lag.m \
                      $(BUILD)/vru_protocol_lag_long.m $(BUILD)/vru_protocol_lead.m \
-                     $(BUILD)/vru_protocol_idle.m $(BUILD)/vru_protocol_four.m \
+                     $(BUILD)/vru_protocol_idle.m $(BUILD)/vru_protocol_abort.m \
+                     $(BUILD)/vru_protocol_four.m \
                      $(BUILD)/vru_pipeline.m
 	sed -e '$($*_sed)' $(BUILD)/$($*_from) | $(NO_COVER) > $@
 	$(NO_COVER) $(BUILD)/$($*_from) | cmp -s - $@ && exit 1 || true

@@ -79,6 +79,10 @@ const
   -- restore ports may hold ready low
   READY_LOW      : true;
 
+  -- ports may differ in ready within a cycle; cleared, all three ports are
+  -- ready or none is
+  READY_MIXED    : true;
+
   -- a majority core drops R only when its count equals core a's (respin c)
   COUNT_COMPARE  : true;
 
@@ -99,6 +103,24 @@ const
   -- a majority core that leads core a at the decision is recovered by the
   -- rules; cleared, the case ends in a reset request
   LEADS          : true;
+
+  -- core a with no entry since the checkpoint: 2 drops its newest record,
+  -- the last agreed one, unless its successor is known to be PC + 4, and a
+  -- core a with no record since reset raises the reset request, while a
+  -- recovery that drops R or rolls back leaves its restart point as every
+  -- core's newest record; 1 restarts at a's newest PC + 4 and drops nothing,
+  -- with the reset request of 2; 0 restarts at PC + 4 after reset too (2.0)
+  NO_ENTRY_RULE  : 2;
+
+  -- the full rollback after the abort of a resync that executes the last
+  -- agreed record again restarts at that record; cleared, it restarts at the
+  -- start PC of C as any full rollback does
+  ABORT_RESTARTS_AT_R : true;
+
+  -- in the register vote of that rollback, the register that the record
+  -- wrote takes the record's old value from core a's newest record whatever
+  -- the shadows vote; cleared, it takes the vote
+  ABORT_OLD_VALUE : true;
 
   -- records accepted on cycles 1 to 3 of a pending vote only (0 for any
   -- number)
@@ -183,6 +205,7 @@ var
   start_closed : array [core_t] of pc_t;
   start_open   : array [core_t] of pc_t;
   newest    : array [core_t] of entry_t;
+  known     : array [core_t] of boolean;
   ahead     : array [core_t] of lead_t;
   idles     : idle_t;
   waited    : wait_t;
@@ -200,7 +223,7 @@ var
   restart_pc : pc_t;
   dropped   : boolean;
   setpc_sent : boolean;
-  beyond    : boolean;
+  below     : boolean;
 
   -- reference copies
   agreed          : arch_t;
@@ -348,12 +371,18 @@ begin
 end;
 
 -- Rumur cannot call a record-valued function inside a quantifier, so the
--- comparison is wrapped here.
+-- comparison is wrapped here. While a recovery executes the last agreed
+-- record again, the agreed copy is the state before that record, which the
+-- logs reach by undoing it as well. It is a register record, whose old
+-- value the agreed copy holds.
 function holds_agreed(k : core_t) : boolean;
 var
   state : arch_t;
 begin
   state := undo_all(k, head(k));
+  if below then
+    state.reg := agreed.reg;
+  end;
   return state = agreed;
 end;
 
@@ -571,8 +600,26 @@ begin
     undo_left[k] := head(k);
   end;
   choose_restart();
+
+  -- A resync that executes the last agreed record again has written that
+  -- record's old value on the majority ports. The record lies below the
+  -- checkpoint, out of reach of the walks, so the rollback after its abort
+  -- restarts at the record too. Cleared, the rollback restarts after it,
+  -- and the agreed copy returns to the state after it.
+  if below & ABORT_RESTARTS_AT_R then
+    restart_pc := agreed_pc;
+  elsif below then
+    agreed.reg := newest[reference].new;
+    agreed_pc := next_pc(newest[reference].pc);
+    agreed_instance := (agreed_instance + 1) % INSTANCES;
+    below := false;
+  end;
+
+  -- core a stays chosen for the register vote
   undefine minority;
-  undefine reference;
+  if !below then
+    undefine reference;
+  end;
   undefine other;
   undefine cursor;
   dropped := false;
@@ -597,6 +644,7 @@ begin
   undefine timer;
   undefine recovery;
   dropped := false;
+  below := false;
   setpc_sent := false;
   phase := RESETREQ;
 end;
@@ -634,6 +682,25 @@ begin
     return false;
   end;
   return KEEP_RULE = 2 | !e.link;
+end;
+
+-- The newest-record registers hold a restart point as a record of kind
+-- NONE whose pc is the restart PC itself, because the unit's restart PC - 4
+-- of the program's first instruction lies outside pc_t. The program has no
+-- type 0 record, so kind NONE marks a restart point only.
+function sequential(e : entry_t) : boolean;
+begin
+  return e.kind = NONE | kept(e);
+end;
+
+procedure load_restart_point(k : core_t; p : pc_t);
+begin
+  newest[k].pc := p;
+  newest[k].kind := NONE;
+  newest[k].word := 0;
+  newest[k].old := 0;
+  newest[k].new := 0;
+  newest[k].link := false;
 end;
 
 -- In the base rule every majority core drops its newest record. A core
@@ -674,13 +741,18 @@ begin
 end;
 
 -- Next entry of core b's walk, which ends at a's newest, or at R's index
--- when R is dropped.
-function walk_index(k : core_t) : index_t;
+-- when R is dropped. R below the checkpoint is read from core a's newest
+-- record, because the unanimous vote behind the checkpoint found b's copy
+-- equal to it.
+function walk_entry(k : core_t) : entry_t;
 begin
-  if dropped then
-    return closed[k] + opened[reference] + undo_left[k] - 2;
+  if below & undo_left[k] = 1 then
+    return newest[reference];
   end;
-  return closed[k] + opened[reference] + undo_left[k] - 1;
+  if dropped then
+    return log[k][closed[k] + opened[reference] + undo_left[k] - 2];
+  end;
+  return log[k][closed[k] + opened[reference] + undo_left[k] - 1];
 end;
 
 procedure undo_newest_register(k : core_t);
@@ -710,14 +782,35 @@ begin
     undo_left[k] := 0;
   end;
   dropped := false;
-  beyond := false;
-  if head(a) = 0 then
-    -- Core a has no entry since the checkpoint, so nothing is dropped and
-    -- the unit restarts after its newest record, which the checkpoint holds.
-    -- After a jump that restart is wrong (7.5 of the specification), and the
-    -- lag checks end the case with a reset request.
-    restart_pc := agreed_pc;
-    beyond := !fall_through(newest[a].pc);
+  below := false;
+  if head(a) = 0 & NO_ENTRY_RULE != 2 then
+    assert newest[a].pc + 1 < PROGRAM "resync restarts past a jump";
+    restart_pc := newest[a].pc + 1;
+  elsif head(a) = 0 & sequential(newest[a]) then
+    if newest[a].kind = NONE then
+      restart_pc := newest[a].pc;
+    else
+      assert fall_through(newest[a].pc) "resync keeps a jump and restarts past it";
+      restart_pc := next_pc(newest[a].pc);
+    end;
+  elsif head(a) = 0 then
+    -- R is a's last agreed record, just below the checkpoint. It is dropped
+    -- as the last entry of C is, and the agreed copy goes back to the state
+    -- before it.
+    assert newest[a].kind = REGISTER "record below the checkpoint writes no register";
+    restart_pc := newest[a].pc;
+    dropped := true;
+    below := true;
+    agreed.reg := newest[a].old;
+    agreed_pc := restart_pc;
+    agreed_instance := (agreed_instance + INSTANCES - 1) % INSTANCES;
+    undo_newest_register(a);
+    if drops_newest(b) then
+      undo_newest_register(b);
+    end;
+    if walks_back(b) then
+      undo_left[b] := 1;
+    end;
   else
   alias r : log[a][head(a) - 1] do
     if kept(r) then
@@ -828,7 +921,10 @@ begin
   if dropped then
     for k : core_t do
       if k != minority & !walked[k] then
-        if drop[k] & in_closed then
+        if below then
+          closed[k] := 0;
+          opened[k] := 0;
+        elsif drop[k] & in_closed then
           top := head(k) - 1;
           undefine log[k][top];
           closed[k] := top;
@@ -856,6 +952,7 @@ begin
       if LAG then
         newest[k] := newest[reference];
       end;
+      known[k] := known[reference];
       for i : index_t do
         if i >= head(k) then
           undefine log[k][i];
@@ -880,9 +977,20 @@ begin
   if LAG then
     newest[minority] := newest[reference];
   end;
+  known[minority] := known[reference];
   for i : index_t do
     if i >= head(reference) then
       undefine log[minority][i];
+    end;
+  end;
+
+  -- a dropped R is executed again from the restart point on every core
+  if NO_ENTRY_RULE = 2 & dropped then
+    for k : core_t do
+      if LAG then
+        load_restart_point(k, restart_pc);
+      end;
+      known[k] := true;
     end;
   end;
 
@@ -911,8 +1019,15 @@ begin
   end;
   shift_log();
   pending := false;
+  below := false;
   for k : core_t do
     assert holds_agreed(k) | upset_core = k "checkpoint moved past a record that no vote covered";
+  end;
+  if head(reference) = 0 then
+    assert restart_pc = agreed_pc "resync restarts away from the agreed successor";
+  else
+    assert restart_pc = next_pc(log[reference][head(reference) - 1].pc)
+         "resync restarts away from the agreed successor";
   end;
 
   -- Every majority core but a lagging one now equals core a, unless a fault
@@ -951,7 +1066,12 @@ begin
     agreed_instance := (agreed_instance + 1) % INSTANCES;
   end;
   instance := agreed_instance;
+  below := false;
   for k : core_t do
+    if LAG & NO_ENTRY_RULE = 2 then
+      load_restart_point(k, restart_pc);
+    end;
+    known[k] := true;
     for i : index_t do
       undefine log[k][i];
     end;
@@ -1012,6 +1132,7 @@ begin
     undefine start_closed[k];
     undefine start_open[k];
     undefine newest[k];
+    known[k] := false;
     if LAG then
       start_open[k] := 0;
       newest[k].pc := 0;
@@ -1038,7 +1159,7 @@ begin
   undefine restart_pc;
   dropped := false;
   setpc_sent := false;
-  beyond := false;
+  below := false;
   agreed := arch[0];
   agreed_pc := 0;
   agreed_instance := 0;
@@ -1188,6 +1309,7 @@ ruleset delta : 1..2 do
             newest[k] := e;
           end;
         end;
+        known[k] := true;
         pc[k] := next_pc(p);
         opened[k] := opened[k] + 1;
       end;
@@ -1301,6 +1423,9 @@ var
   eq01 : boolean;
   eq02 : boolean;
   eq12 : boolean;
+  m    : core_t;
+  a    : core_t;
+  b    : core_t;
 begin
   assert exists k : core_t do closed[k] != 0 end "vote on an empty interval";
   eq01 := same_closed(0, 1);
@@ -1316,15 +1441,29 @@ begin
     strikes := strikes + 1;
     if strikes = 1 & (eq01 | eq02 | eq12) then
       if eq01 then
-        start_resync(2, 0, 1);
+        m := 2;
+        a := 0;
+        b := 1;
       elsif eq02 then
-        start_resync(1, 2, 0);
+        m := 1;
+        a := 2;
+        b := 0;
       else
-        start_resync(0, 1, 2);
+        m := 0;
+        a := 1;
+        b := 2;
       end;
-      if opened[other] > opened[reference] & !LEADS | beyond then
-        assert LAG "majority cores out of step";
+
+      -- with no record since reset on core a there is no restart point
+      if NO_ENTRY_RULE != 0 & !known[a] then
+        assert LAG "core without a record at a vote";
         request_reset();
+      else
+        start_resync(m, a, b);
+        if opened[other] > opened[reference] & !LEADS then
+          assert LAG "majority cores out of step";
+          request_reset();
+        end;
       end;
     else
       escalate();
@@ -1347,12 +1486,14 @@ end;
 ruleset ready : 0..7 do
   rule "sequencer cycle"
     phase != NORMAL & phase != RESETREQ & (READY_LOW | ready = 7)
+    & (READY_MIXED | ready = 0 | ready = 7)
   ==>
   var
     bound : timer_t;
     a : core_t;
     m : core_t;
     value : value_t;
+    e : entry_t;
   begin
     -- ports take commands
     for k : core_t do
@@ -1369,13 +1510,12 @@ ruleset ready : 0..7 do
     if recovery = MINORITY_RESYNC & phase != ROLLBACK & phase != VOTE then
       for k : core_t do
         if port[k].op = IDLE & undo_left[k] != 0 then
-          alias e : log[k][walk_index(k)] do
-            if e.kind = REGISTER then
-              send(k, REGWRITE, 0, e.old);
-              shadow[k] := e.old;
-            elsif e.kind = STORE then
-              send(k, MEMWRITE, e.word, e.old);
-            end;
+          e := walk_entry(k);
+          if e.kind = REGISTER then
+            send(k, REGWRITE, 0, e.old);
+            shadow[k] := e.old;
+          elsif e.kind = STORE then
+            send(k, MEMWRITE, e.word, e.old);
           end;
           undo_left[k] := undo_left[k] - 1;
         end;
@@ -1451,6 +1591,12 @@ ruleset ready : 0..7 do
     case VOTE:
       if (forall k : core_t do port[k].op = IDLE end) then
         value := vote3(shadow[0], shadow[1], shadow[2]);
+
+        -- The walks of a leading core b and of the rollback can leave R's
+        -- result in two shadows, so R's register takes R's old value.
+        if below & ABORT_OLD_VALUE & newest[reference].kind = REGISTER then
+          value := newest[reference].old;
+        end;
         for k : core_t do
           send(k, REGWRITE, 0, value);
           shadow[k] := value;
@@ -1592,3 +1738,17 @@ cover "majority core four records behind"
   !SHORT_LOOP | phase = COPY & dropped & opened[reference] = 4 & opened[other] = 0;
 cover "majority core four records ahead"
   !SHORT_LOOP | phase = COPY & dropped & opened[reference] = 0 & opened[other] = 4;
+
+-- the lag checks reach the cases of a core a with no entry since the
+-- checkpoint
+cover "reset request with no record since reset"
+  !LAG | IDLE_PENDING | phase = RESETREQ & strikes = 1;
+cover "newest agreed record executed again"
+  !LAG | IDLE_PENDING | phase = COPY & below;
+cover "leading majority core when R lies below the checkpoint"
+  !LAG | IDLE_PENDING | SOLO_IDLE | phase = COPY & below & opened[other] != 0;
+cover "abort of a resync that executes the newest agreed record again"
+  !LAG | !READY_LOW | phase = ROLLBACK & below;
+cover "register vote overridden by the old value of R"
+  !LAG | !READY_LOW | IDLES < 4
+  | phase = VOTE & below & vote3(shadow[0], shadow[1], shadow[2]) != newest[reference].old;
