@@ -1220,21 +1220,24 @@ record, the register vote, the kept newest record and the restart window.
 For DR-16 and DR-17 the protocol model was extended with cores that idle in
 some cycles while the others retire, each with its own counts and
 newest-record registers, and for release 2.0 with stale start PCs, the walk
-of a leading core and three checks of DR-18 to DR-20. The following table
-gives the runs of ``make model`` on the models of release 2.0 (run 38),
-which passed. Each earlier rule fails them with a counterexample, kept as a
-broken copy of the model (model/README.rst).
+of a leading core and three checks of DR-18 to DR-20. For DR-42 and DR-44
+it keeps restart points and the known flag beside the newest-record
+registers, and a check that every resync restarts at the agreed successor.
+The following table gives the runs of ``make model`` on the current models
+(run 81), which passed. Each earlier rule fails them with a counterexample,
+kept as a broken copy of the model (model/README.rst).
 
 =================================  ==========  ==========================================================
 Check                              States      Rules
 =================================  ==========  ==========================================================
 protocol model                     3,471,020   the rules of sections 5 to 8
 protocol model, I/O store held     2,733,370   respin (a), no device write ever repeated
-protocol model, lag                776,577     section 7.1, L = 2, D = 4, three idle cycles
-protocol model, lag, L = 3         192,070     section 7.1, one idle cycle during a pending vote
-protocol model, lead (DR-18)       1,122,470   a core b one record ahead, R kept, dropped in O and at the end of C
-protocol model, idle (DR-19)       1,767,236   one core retires while two idle, ready low, start PC vote
-protocol model, four (DR-20)       2,474,907   L = 6, D = 10, a lag and a lead of four at an I/O close
+protocol model, lag                1,318,153   section 7.1, L = 2, D = 4, four idle cycles
+protocol model, lag, L = 3         171,494     section 7.1, one idle cycle during a pending vote
+protocol model, lead (DR-18)       985,310     a core b one record ahead, R kept, dropped in O and at the end of C
+protocol model, idle (DR-19)       1,763,163   one core retires while two idle, ready low, start PC vote
+protocol model, abort (DR-44)      431,845     the idle check with four idle cycles, ports ready together
+protocol model, four (DR-20)       2,331,227   L = 6, D = 10, a lag and a lead of four at an I/O close
 pipeline model                     34,080      cycles 0 to 4 of section 2.3 and the restart wait
 =================================  ==========  ==========================================================
 
@@ -1282,18 +1285,28 @@ The models led to the following rules, which this specification states.
   rollback at the interval before it (DR-19). Compared on two count bits, a
   lag or lead of four drops a record from a core that does not hold it
   (DR-20).
-* With lag the rules leave two cases open, which the lag models end with a
+* With lag the rules leave one case open, which the lag models end with a
   reset request: an abort after a lagging minority's redo has started leaves
-  writes beyond its head, and a core that ran alone after a jump restarts
-  past it. A majority core that lags when R is kept restarts past R, and the
-  next vote finds it. Without respin (a), a leading core b's records can
+  writes beyond its head. A majority core that lags when R is kept restarts
+  past R, and the next vote finds it.
+* When the reference majority has no entry since the checkpoint, a restart
+  at its newest PC + 4 runs every core past a jump that ended the last
+  agreed interval, and after ``rst_n`` at PC 4, where no vote can see it
+  (DR-42). Executing the newest agreed record again, with restart points
+  left by every recovery and the reset request where no record exists,
+  passes. The full rollback after an abort of such a resync must restart at
+  R, or the link register is lost, and must give R's register its old value
+  whatever the shadows vote, or a core b that led with a write of that
+  register leaves it in two shadows (DR-44). Without respin (a), a leading core b's records can
   include an I/O store that the device has taken, and the restart executes
   it again (section 7.5).
 
 The models leave out faults in PCs, types and addresses, the APB side and
 interval lengths other than 2, 3 and 6. Cores lag each other only in the
-five lag checks, which allow one fault, no register upset and, but for the
-idle check, no aborted recovery, with at most four idle cycles. Only the
+six lag checks, which allow one fault, no register upset and, but for the
+idle and abort checks, no aborted recovery, with at most four idle cycles.
+At four idle cycles the abort check holds the ready inputs of all three
+ports together. Only the
 lead check reaches the walk over an R dropped in O, with a lead of one, and
 only the four check a lead of four, at an I/O close.
 
