@@ -188,15 +188,22 @@ module vru_stall_claims #(
 
 endmodule
 
-module vru_top_claims (
-  input logic       clk,
-  input logic       rst_n,
-  input logic [1:0] state,
-  input logic       mode_minority,
-  input logic       finished,
-  input logic       pending,
-  input logic       mark_before,
-  input logic       mark_after
+module vru_top_claims #(
+  parameter int PTR_W = 9
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [1:0]            state,
+  input logic                  mode_minority,
+  input logic [1:0]            core_a,
+  input logic                  finished,
+  input logic                  pending,
+  input logic                  mark_before,
+  input logic                  mark_after,
+  input logic                  first_split,
+  input logic [1:0]            vote_reference,
+  input logic [2:0]            load_en,
+  input logic [2:0][PTR_W-1:0] head
 );
 
   localparam logic [1:0] PREPARE = 2'd1;
@@ -206,13 +213,25 @@ module vru_top_claims (
   initial void'($value$plusargs("claim_broken=%s", broken));
 
   // Start PCs of the closed interval that a resync loaded, until a close
-  // replaces them in every lane
-  logic resync_start;
+  // replaces them in every lane, and lanes whose newest-record registers
+  // hold a full rollback's restart point, until a record overwrites them
+  logic                  resync_start;
+  logic [2:0]            rollback_newest;
+  logic [2:0]            previous_load;
+  logic [2:0][PTR_W-1:0] previous_head;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      resync_start = 1'b0;
+      resync_start    = 1'b0;
+      rollback_newest = '0;
+      previous_load   = '0;
     end else begin
+
+      // A record retired in the last cycle clears its lane ahead of the
+      // checks, because it has already written the registers they read
+      for (int k = 0; k < 3; k++)
+        if (!previous_load[k] && head[k] == previous_head[k] + 1'b1)
+          rollback_newest[k] = 1'b0;
 
       // Restart PC of a full rollback: C is the oldest interval only while
       // the vote stays pending, and every full rollback starts from a
@@ -228,10 +247,28 @@ module vru_top_claims (
         assert (!resync_start && broken != "resync_start")
           else $error("claim: full rollback voted start PCs loaded by a resync");
 
+      // The restart point that a full rollback loads as every core's newest
+      // record is never read. The rollback leaves a strike, so a resync needs
+      // an agreed vote first, and with every log empty that vote agrees on
+      // records that all three cores retired over the restart point
+      if (first_split)
+        assert (!rollback_newest[vote_reference] && broken != "rollback_newest")
+          else $error("claim: resync decision read the known flag of core %0d, loaded by a full rollback",
+                      vote_reference);
+      if (state == PREPARE && mode_minority)
+        assert (!rollback_newest[core_a] && broken != "rollback_newest")
+          else $error("claim: resync read the newest record of core %0d, loaded by a full rollback", core_a);
+
+      // Bookkeeping
       if (finished && mode_minority)
         resync_start = 1'b1;
       else if (mark_before || mark_after)
         resync_start = 1'b0;
+      for (int k = 0; k < 3; k++)
+        if (load_en[k] && !mode_minority)
+          rollback_newest[k] = 1'b1;
+      previous_head = head;
+      previous_load = load_en;
     end
   end
 
@@ -282,13 +319,20 @@ bind vru_stall_control vru_stall_claims #(
   .count        (count)
 );
 
-bind vru vru_top_claims u_claims (
-  .clk           (clk),
-  .rst_n         (core_rst_n),
-  .state         (u_sequencer.state),
-  .mode_minority (u_sequencer.mode_minority),
-  .finished      (u_sequencer.finished),
-  .pending       (pending),
-  .mark_before   (mark_before),
-  .mark_after    (mark_after)
+bind vru vru_top_claims #(
+  .PTR_W (PTR_W)
+) u_claims (
+  .clk            (clk),
+  .rst_n          (core_rst_n),
+  .state          (u_sequencer.state),
+  .mode_minority  (u_sequencer.mode_minority),
+  .core_a         (u_sequencer.core_a),
+  .finished       (u_sequencer.finished),
+  .pending        (pending),
+  .mark_before    (mark_before),
+  .mark_after     (mark_after),
+  .first_split    (u_voter.first_split),
+  .vote_reference (u_voter.vote_reference),
+  .load_en        (load_en),
+  .head           (head)
 );
