@@ -534,7 +534,7 @@ of the runs will be recorded in the run records.
 |       |          | core b leading by a call that wrote ra,  | three ports and shadows, and the       | held on the minority's port, on b's or   |         |
 |       |          | the rollback's walk and an unfinished    | rollback restarts at R (specification, | on both. It fails without the override   |         |
 |       |          | register copy left ra at R's new value   | section 7.4).                          | and with the rollback at the start PCs.  |         |
-|       |          | in two shadows, so the register vote     |                                        | The idle check of make model and the     |         |
+|       |          | in two shadows, so the register vote     |                                        | The abort check of make model and its    |         |
 |       |          | gave it to all three cores and R jumped  |                                        | broken copy abort_lead.                  |         |
 |       |          | to the wrong target.                     |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
