@@ -110,6 +110,20 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 73   release 4.0, a        sign-off      0.358      0         0.092      n/a       0        401,475     release_4_0.rst
 73   release 4.0, vru512   sign-off      0.763      0         0.093      0         0        398,332     release_4_0.rst
 73   release 4.0, 512 a    sign-off      0.763      0         0.093      n/a       0        398,332     release_4_0.rst
+74   mended RTL, base      partial (4)   0.042      0         0.026      4,820     not run  not read    minority_alone.rst
+74   mended RTL, vru512    partial (4)   0.835      0         0.097      2         not run  not read    minority_alone.rst
+75   repair to 0.5 ns      partial (4)   0.968      0         0.094      7,994     not run  not read    minority_alone.rst
+75   repair, vru512        GDS (16)      0.610      0         0.094      1         not run  not read    minority_alone.rst
+76   vru512, aim 85%       GDS (16)      0.224      0         0.099      2         not run  not read    minority_alone.rst
+77   vru512, 100 rounds    global route  n/a        n/a       n/a        1         not run  not read    minority_alone.rst
+78   vru512, no weights    global route  n/a        n/a       n/a        0 (19)    not run  not read    minority_alone.rst
+79   vru512, no weights    GDS (16)      0.846      0         0.085      0         not run  not read    minority_alone.rst
+80   base, no weights      global route  n/a        n/a       n/a        6,999     not run  not read    minority_alone.rst
+81   mended models         model         n/a        n/a       n/a        n/a       n/a      n/a         minority_alone.rst
+82   mended base           sign-off      0.968      0         0.094      7,994     0        395,835     minority_alone.rst
+82   mended base, a        sign-off      0.951      0         0.094      n/a       0        395,835     minority_alone.rst
+82   mended vru512         sign-off      1.000      0         0.063      0         0        400,249     minority_alone.rst
+82   mended vru512, a      sign-off      0.997      0         0.063      n/a       0        400,249     minority_alone.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
@@ -165,3 +179,6 @@ electrical checks on the new gates, and its row was not kept.
 
 (18) The slack, electrical, clock and power checks; the second row is the
 derivative's.
+
+(19) The router's routability check on run 75's placement, which routes a
+copy without slack weights.

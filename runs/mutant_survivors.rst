@@ -269,12 +269,12 @@ the same with ``--seed 2``). The mutants are drawn afresh, so their numbers
 do not match those of the earlier sections. The following table gives the
 caught counts against the bars.
 
-=================  ====================  =====================  ========================
+=================  ====================  ======================  ========================
 Draw               All modules (bar 85)  Control logic (bar 70)  Proved equivalent
-=================  ====================  =====================  ========================
+=================  ====================  ======================  ========================
 default            27 of 30, 90.0%       18 of 20, 90.0%         1 (control)
 seed 2             26 of 30, 86.7%       18 of 20, 90.0%         1 (all modules)
-=================  ====================  =====================  ========================
+=================  ====================  ======================  ========================
 
 No survivor can be caught by a bench run that passes on the unchanged RTL.
 Each is answered by a claim on internal signals (scripts/bench_claims.sh),
@@ -392,11 +392,11 @@ base's whole sign-off of the gated layout, drew them on the bench held as
 at release 3.0. The following table gives the caught counts against the
 bars.
 
-=================  ====================  =====================  =======================
+=================  ====================  ======================  =======================
 Draw               All modules (bar 85)  Control logic (bar 70)  Proved equivalent
-=================  ====================  =====================  =======================
+=================  ====================  ======================  =======================
 default, D = 256   26 of 30, 86.7%       19 of 20, 95.0%         1 (control), 1 set aside
-=================  ====================  =====================  =======================
+=================  ====================  ======================  =======================
 
 Four survivors are those of section 7 under their old numbers and with the
 same claims: 0 (``copy_new`` bit 6, claim ``copied_redo``), 10 (the old word
@@ -414,3 +414,46 @@ Run 70, the derivative's whole sign-off at a log depth of 512, drew the
 same sites: 26 of 30 (86.7%) and 19 of 20 (95.0%), with two control mutants
 proved equivalent and one set aside. The survivors are the same five, the
 ROLLBACKS bit numbered 5 in this draw.
+
+11 Resync after a minority ran alone
+====================================
+
+The mend of DR-42 changes the RTL of the voter, the undo log and the
+sequencer, so the draws are new. Run 82, the whole sign-off of the mended
+layouts, drew them on the bench with the parts alone_jump, alone_reset and
+alone_abort. The following table gives the caught counts against the bars.
+
+=================  ====================  ======================  =======================
+Draw               All modules (bar 85)  Control logic (bar 70)  Proved equivalent
+=================  ====================  ======================  =======================
+default, D = 256   26 of 30, 86.7%       18 of 20, 90.0%         1 (control), 1 set aside
+=================  ====================  ======================  =======================
+
+Five survivors are those of section 10 under the same numbers and with the
+same claims: 0, 6 (bit 13 of ROLLBACKS), 10, 18 and control 100. One is
+new.
+
+* Control 107, ``!mode_minority`` stuck at 0 in ``restart_as_newest``: a
+  full rollback leaves the newest-record registers as they were instead of
+  loading its restart point. A full rollback leaves a strike and every log
+  empty, so the next resync needs an agreed vote first, and with every log
+  empty that vote agrees on records that all three cores retired, which
+  overwrite the registers. No port can see the mutant. The claim
+  ``rollback_newest`` checks that neither the vote's known flag nor a
+  resync's preparation ever reads registers that a full rollback loaded,
+  and breaking it fails the escalation run. A scratch copy of the RTL with
+  the mutant passed every bench run with the claims.
+
+Revision a's draw on the base (run 82, the RTL with eco/respin_a.patch)
+caught 26 of 30 (86.7%) and 17 of 20 (85.0%). Its survivors are 0, 6, 10,
+18, control 100 and 107 as above, and control 94: ``load_en |
+mark_before`` inverted in the clock enable of lane 2's start PC registers.
+That lane's start PCs then miss their updates, but the full rollback votes
+the start PCs of the three lanes bitwise, so the two other lanes outvote
+it. No claim covers it yet, and it stays listed.
+
+The derivative's draws at a log depth of 512 (run 82) caught 26 of 30
+(86.7%) and 18 of 20 (90.0%), with two control mutants proved equivalent
+and one set aside, and 26 of 30 and 17 of 20 (85.0%) for its revision a.
+The survivors are those of the base, the ROLLBACKS bit numbered 5 in this
+draw.

@@ -12,30 +12,38 @@ rolls back all cores and then requests a reset. The block is flat, in
 sky130hd, at 75 MHz, with an APB3 port for control and status and spare cells
 for a later metal-only respin.
 
-![Routed layout](runs/routed_layout_4_0.png)
+![Routed layout](runs/routed_layout_82.png)
 
 ## Status
 
-Release 4.0 is a new all-layer stepping of both levels, the base with a
-256-entry log and the derivative `vru512` with 512 entries, which lowers
-their power on the sustained workload by more than 15% against release
-3.0. Each macro's read port, used only during a recovery, and about 1,900
-registers that idle in normal running are clocked through gates of their
-own, and the base takes the derivative's clock tree of named buffers and
-inverters (specification, section 18; `runs/power_4_0.rst`). Function,
-ports, registers, ID, cycle bounds, outlines and budgets are those of
-release 3.0, and the testbench is held as at release 3.0. Respin (a), which
-awaits the customer's approval of I/O handling, stays a metal-only change
-of each level (revision a).
+Release 4.0 (commit 5b90da0) is the last release: a stepping of both
+levels, the base with a 256-entry log and the derivative `vru512` with 512
+entries, whose clock gates lower their power on the sustained workload by
+more than 15% against release 3.0 (specification, section 18;
+`runs/power_4_0.rst`). Respin (a), which awaits the customer's approval of
+I/O handling, stays a metal-only change of each level (revision a).
 
-Release 4.0 is commit 5b90da0. Its release run, run 73, was one clean
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` with `build/` empty, and
-gave SIGNOFF PASS with the release bars for the base, its revision a, the
-derivative and its revision a, with every own check passing
-(`runs/release_4_0.rst`, section 3). Its layouts equal run 67's, and
-`runs/signoff.csv` holds the four levels' rows of runs 69 to 72, which the
-release run's record check compared and passed. The base's global route
-overflow, below, is not among its own checks and stays open.
+The RTL after release 4.0 takes the fix of DR-42 (specification, sections
+7.1 and 7.5; `runs/minority_alone.rst`). When the minority has run a whole
+interval alone and the two agreeing cores have no entry since the
+checkpoint, a minority resync now executes the newest agreed record again
+where its successor is not known, instead of restarting every core after
+it, past a jump. When the reference majority has no record since `rst_n`,
+the unit holds no restart point, because the cores' reset PC is not one of
+its inputs, and the vote asserts `reset_req` instead of a resync that
+restarted every core at address 4. Ports, registers, ID, cycle bounds,
+outlines and budgets are those of release 4.0. Both levels and both
+revisions a were laid out again, and the routed repair now keeps 0.5 ns of
+setup slack.
+
+Run 82 was the whole sign-off of commit 893eda7: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean clone with `build/` empty. It gave
+SIGNOFF PASS for the base, its revision a, the derivative and its revision
+a, with every own check passing (`runs/minority_alone.rst`, section 4), and
+`runs/signoff.csv` holds its rows. No release has been cut from it. Later
+commits add run records, documents, the open row's figure, a claim and a
+bad input of CI, none of which changes the design or its sign-off
+configuration.
 
 Releases, by commit:
 
@@ -55,78 +63,78 @@ A release is built from its own commit: `git checkout 5b90da0` (release
 Its documents, scripts and sign-off configuration are those of that commit.
 
 The base is not signed off in full. One row stays open in
-`signoff/pending`: the global router reports an overflow of 2,725 against
-its adjusted capacity in run 67 (1,579 in release 3.0), where the flow's
-rule is none before detailed routing; detailed routing ends with no
-violation. The derivative's global route ends with no overflow.
+`signoff/pending`: the global router reports an overflow of 7,994 against
+its adjusted capacity in run 82 (2,725 in release 4.0, 1,579 in release
+3.0), where the flow's rule is none before detailed routing; detailed
+routing ends with no violation. The derivative's global route ends with no
+overflow.
 
 The first table gives each target of the specification against the
-measured figures of the base and of its revision a, from run 67 and the
-sign-off of run 69 on the same layout, unless the row names another run.
+measured figures of the base and of its revision a, from run 82, unless the
+row names another run.
 
 | Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 69 |
-| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 69 |
-| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start`, run 69 |
-| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start`, run 69 |
-| Power, sustained workload, ss | goal 96.7 mW, 15% below release 3.0 | 95.8 mW (113.8 mW in release 3.0, run 43) | 95.4 mW | sign-off, run 67; revision a, run 71 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.358 ns func, +2.431 ns shift | +0.358 ns func, +2.431 ns shift | sign-off, run 67 |
-| Hold, ff and all corners, 50 ps | no violation | +0.092 ns (ff) | +0.092 ns (ff) | sign-off, run 67 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.889 ns | met | sign-off (sdc, slack), run 69 |
-| Stall slack kept for the respin | 1.0 ns | 1.894 ns | 1.892 ns used after (a) | `make stall-slack`, `make respin-stall-slack`, run 69 |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 48.1% placed | unchanged | floorplan check, run 69 |
-| Size | about 32,000 cells (estimate) | 24,800 synthesized; 33,931 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 69 |
-| Static IR drop | at most 3% per rail | 0.23% (3.62 mV), SRAM at 6 mW each | as the base | sign-off, run 69 |
-| Spare cells | 3% of standard-cell area, every type within 100 um | 3.17%, worst 92.5 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 69 |
-| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates`, run 69 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,548 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift`, run 69 |
-| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off, run 71 |
-| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco`, run 69 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 69 |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 69 |
-| Global route overflow | none before detailed routing (flow rule) | 2,725, open in `signoff/pending` | routes of the base | run 67 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 69); with the release bars, 30 checks (run 73) | SIGNOFF PASS, 30 checks; own checks pass (run 71); with the release bars, 31 checks (run 73) | runs 69, 71 and 73 |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload` |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench |
+| Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start` |
+| Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start` |
+| Power, sustained workload, ss | goal 96.7 mW, 15% below release 3.0 | 95.8 mW (113.8 mW in release 3.0, run 43) | 95.4 mW | sign-off |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.968 ns func, +3.554 ns shift | +0.951 ns func, +3.554 ns shift | sign-off |
+| Hold, ff and all corners, 50 ps | no violation | +0.094 ns (ff) | +0.094 ns (ff) | sign-off |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.046 ns | met, stall output +2.043 ns | sign-off (sdc, slack) |
+| Stall slack kept for the respin | 1.0 ns | 2.041 ns | 2.038 ns used after (a) | `make stall-slack`, `make respin-stall-slack` |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 48.0% placed | unchanged | floorplan check |
+| Size | about 32,000 cells (estimate) | 25,097 synthesized; 33,427 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
+| Static IR drop | at most 3% per rail | 0.23% (3.65 mV), SRAM at 6 mW each | 0.23% | sign-off |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.22%, worst 99.5 um | 12 spare gates used by (a) | `make spares`, `make respin-gates` |
+| Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates` |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,552 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift` |
+| Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off |
+| Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco` |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
+| Global route overflow | none before detailed routing (flow rule) | 7,994, open in `signoff/pending` | routes of the base | flow |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 82 |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
-bounds scaled by the depth and its own outline, from run 67 and the
-sign-off of run 70 on the same layout unless the row names another run.
+bounds scaled by the depth and its own outline, from run 82 unless the row
+names another run.
 
 | Target | Specification | `vru512` | Revision a | Run |
 |---|---|---|---|---|
-| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload`, run 70 |
-| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench, run 70 |
-| Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload`, run 70 |
-| Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start`, run 70 |
-| Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start`, run 70 |
-| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 101.3 mW (127.6 mW in release 3.0, run 50) | 100.8 mW | sign-off, run 67; revision a, run 72 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.763 ns func, +2.756 ns shift | +0.763 ns func, +2.756 ns shift | sign-off, run 67 |
-| Hold, ff and all corners, 50 ps | no violation | +0.093 ns (ff) | +0.093 ns (ff) | sign-off, run 67 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.043 ns | met | sign-off (sdc, slack), run 70 |
-| Stall slack kept for the respin | 1.0 ns | 2.030 ns | 2.030 ns used after (a) | `make stall-slack LEVEL=vru512`, run 70 |
-| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.20 x 2904.96 um (1.31:1), 46.9% placed; die 6.548 mm2 | unchanged | floorplan check, sign-off goals, run 70 |
-| Size | about 32,000 cells (estimate) | 25,082 synthesized; 33,534 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares`, run 70 |
-| Static IR drop | at most 3% per rail | 0.21% (3.29 mV), SRAM at 6 mW each | as the derivative | sign-off, run 70 |
-| Spare cells | 3% of standard-cell area, every type within 100 um | 3.92%, worst 92.9 um | 12 spare gates used by (a) | `make spares`, `make respin-gates`, run 70 |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,626 flops, the 277 spare flops among them | unchanged | `make scan-chains scan-shift`, run 70 |
-| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | XOR of 28 layers equal; proved (exit 0) | `make respin-eco respin-xor LEVEL=vru512`, run 72 |
-| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check, run 70 |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off, run 70 |
-| Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512`, run 67 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass (run 70); with the release bars, 30 checks (run 73) | SIGNOFF PASS, 30 checks; own checks pass (run 72); with the release bars, 31 checks (run 73) | runs 70, 72 and 73 |
+| Sustained retirement | 1 per core per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | bench `+test=workload` |
+| Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench |
+| Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload` |
+| Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start` |
+| Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start` |
+| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 101.8 mW (127.6 mW in release 3.0, run 50) | 101.2 mW | sign-off |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +1.000 ns func, +4.110 ns shift | +0.997 ns func, +4.110 ns shift | sign-off |
+| Hold, ff and all corners, 50 ps | no violation | +0.063 ns (ff) | +0.063 ns (ff) | sign-off |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.941 ns | met, stall output +1.941 ns | sign-off (sdc, slack) |
+| Stall slack kept for the respin | 1.0 ns | 1.917 ns | 1.917 ns used after (a) | `make stall-slack LEVEL=vru512`, `make respin-stall-slack LEVEL=vru512` |
+| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.7 x 2905.0 um (1.31:1), 47.0% placed; die 6.550 mm2 | unchanged | floorplan check, sign-off goals |
+| Size | about 32,000 cells (estimate) | 25,513 synthesized; 34,095 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
+| Static IR drop | at most 3% per rail | 0.20% (3.28 mV), SRAM at 6 mW each | 0.20% | sign-off |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.90%, worst 93.0 um | 12 spare gates used by (a) | `make spares`, `make respin-gates` |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,630 flops, the 277 spare flops among them | unchanged | `make scan-chains scan-shift` |
+| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | XOR of 28 layers equal; proved (exit 0) | `make respin-eco respin-xor LEVEL=vru512` |
+| Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
+| Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 82 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open:
 
-- the base's global route overflow of 2,725 (`signoff/pending`);
-- the base's setup slack at ss is +0.358 ns, under the 0.5 ns that a
-  sizing pass had to keep (no sizing pass is in the flow, because it gave
-  nothing); its worst paths run from the restore-port inputs into the gated
-  restore registers, which their gated branch clocks 0.42 ns early
-  (`runs/power_4_0.rst`);
+- the base's global route overflow of 7,994 (`signoff/pending`);
+- requirement 1 asks for a minority resync on every first two-to-one vote;
+  from `rst_n` until the reference majority's first record the unit holds
+  no restart point, and such a vote asserts `reset_req` instead
+  (specification, section 7.5);
 - without respin (a), a leading majority core's I/O store is executed again
   after a minority resync (DR-23, a case of the DR-4 limit, specification
   section 7.5); revision a removes it, at either depth;
@@ -135,8 +143,11 @@ What stays open:
   7.5);
 - mutant survivors answered by claims on internal signals or by reasoning,
   bit 13 of ROLLBACKS among them, which no bench run of practical length
-  reaches (`runs/mutant_survivors.rst`, sections 7 to 10);
-- an abort during a redo has no directed run in the held bench, so DR-41
+  reaches, and the restart point that a full rollback loads, which no
+  resync reads (claim `rollback_newest`); in revision a's draw, the
+  inverted clock enable of lane 2's start PC registers survives with no
+  claim (`runs/mutant_survivors.rst`, sections 7 to 11);
+- an abort during a redo has no directed run in the bench, so DR-41
   rests on the argument of specification section 18.4;
 - the derivative's spares take about 4% of the cell area, against 3.2% in
   the base, because its channels need cover too (DR-28);
