@@ -10,8 +10,12 @@
 `define VRU_LOG_DEPTH 256
 `endif
 
+// The cores' reset PC is fixed at hardening. It is the restart point from
+// rst_n to each core's first record.
+
 module vru #(
-  parameter int LOG_DEPTH = `VRU_LOG_DEPTH
+  parameter int          LOG_DEPTH = `VRU_LOG_DEPTH,
+  parameter logic [31:0] RESET_PC  = 32'h0000_1000
 ) (
   // Clocks and resets
   input  logic        clk,
@@ -218,7 +222,6 @@ module vru #(
   logic             event_resync_start;
   logic             event_rollback_start;
   logic             event_reset_req;
-  logic [2:0]       last_known;
 
   vru_voter u_voter (
     .clk                  (clk),
@@ -233,7 +236,6 @@ module vru #(
     .signature2           (signature[2]),
     .recovery_done        (recovery_done),
     .recovery_abort       (recovery_abort),
-    .successor_known      (last_known),
     .start_minority       (start_minority),
     .start_full           (start_full),
     .minority             (minority),
@@ -297,7 +299,6 @@ module vru #(
   logic [2:0][4:0]        load_last_rd;
   logic [2:0][31:0]       load_last_old;
   logic [2:0]             load_last_sequential;
-  logic [2:0]             load_last_known;
 
   logic [2:0][PTR_W-1:0]  head;
   logic [2:0][PTR_W-1:0]  close_index;
@@ -371,7 +372,8 @@ module vru #(
     );
 
     vru_undo_log #(
-      .LOG_DEPTH (LOG_DEPTH)
+      .LOG_DEPTH (LOG_DEPTH),
+      .RESET_PC  (RESET_PC)
     ) u_undo_log (
       .clk                  (clk),
       .rst_n                (core_rst_n),
@@ -409,7 +411,6 @@ module vru #(
       .load_last_rd         (load_last_rd[k]),
       .load_last_old        (load_last_old[k]),
       .load_last_sequential (load_last_sequential[k]),
-      .load_last_known      (load_last_known[k]),
       .head                 (head[k]),
       .close_index          (close_index[k]),
       .checkpoint           (checkpoint[k]),
@@ -420,8 +421,7 @@ module vru #(
       .last_type            (last_type[k]),
       .last_rd              (last_rd[k]),
       .last_old             (last_old[k]),
-      .last_sequential      (last_sequential[k]),
-      .last_known           (last_known[k])
+      .last_sequential      (last_sequential[k])
     );
 
     // Shadow writes come from records, or from the sequencer while the cores are stalled
@@ -472,7 +472,6 @@ module vru #(
     .last_rd              (last_rd),
     .last_old             (last_old),
     .last_sequential      (last_sequential),
-    .last_known           (last_known),
     .read_en              (read_en),
     .read_index           (read_index),
     .read_address         (read_address),
@@ -495,7 +494,6 @@ module vru #(
     .load_last_rd         (load_last_rd),
     .load_last_old        (load_last_old),
     .load_last_sequential (load_last_sequential),
-    .load_last_known      (load_last_known),
     .crc                  (crc),
     .crc_prev             (crc_prev),
     .crc_load_en          (crc_load_en),

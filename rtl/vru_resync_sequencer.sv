@@ -31,7 +31,6 @@ module vru_resync_sequencer #(
   input  logic [2:0][4:0]             last_rd,
   input  logic [2:0][31:0]            last_old,
   input  logic [2:0]                  last_sequential,
-  input  logic [2:0]                  last_known,
 
   // Log reads
   output logic [2:0]                  read_en,
@@ -60,7 +59,6 @@ module vru_resync_sequencer #(
   output logic [2:0][4:0]             load_last_rd,
   output logic [2:0][31:0]            load_last_old,
   output logic [2:0]                  load_last_sequential,
-  output logic [2:0]                  load_last_known,
 
   // Signatures
   input  logic [2:0][31:0]            crc,
@@ -236,7 +234,6 @@ module vru_resync_sequencer #(
   logic [4:0]        a_last_rd;
   logic [31:0]       a_last_old;
   logic              a_last_sequential;
-  logic              a_last_known;
   logic [31:0]       a_crc;
   logic [31:0]       a_crc_prev;
   logic [31:0]       a_read_address;
@@ -255,7 +252,6 @@ module vru_resync_sequencer #(
   assign a_last_rd      = pick_register(last_rd, core_a);
   assign a_last_old     = pick_word(last_old, core_a);
   assign a_last_sequential = pick_flag(last_sequential, core_a);
-  assign a_last_known   = pick_flag(last_known, core_a);
   assign a_crc          = pick_word(crc, core_a);
   assign a_crc_prev     = pick_word(crc_prev, core_a);
   assign a_read_address = pick_word(read_address, core_a);
@@ -284,28 +280,52 @@ module vru_resync_sequencer #(
   // vote, and the vote stays pending through every recovery, so the oldest
   // interval in the log is C.
   logic [2:0]       oldest_filled;
-  logic [2:0][31:0] oldest_start;
+  logic [2:0]       open_filled;
   logic [2:0][31:0] start_vote;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       oldest_filled[k] = close_index[k] != checkpoint[k];
-      oldest_start[k]  = start_closed[k];
+      open_filled[k]   = head[k] != close_index[k];
     end
   end
 
-  // A core that logged nothing in C holds a stale start PC, so its vote is
-  // taken from the next core in rotation that logged a record there.
+  // A core that logged nothing in C went on from the checkpoint with its
+  // first record of the open interval, or, with no entry since the
+  // checkpoint, stands after its newest record: the last agreed one or the
+  // restart point of the last recovery. That successor is known where the
+  // record is sequential. Two cores with no entry hold the same newest
+  // record, so where its successor is not known they vote to execute it
+  // again.
+  logic [2:0] idle;
+  logic       two_idle;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      idle[k] = !oldest_filled[k] && !open_filled[k];
+    end
+  end
+
+  assign two_idle = (idle[0] & idle[1]) | (idle[0] & idle[2]) | (idle[1] & idle[2]);
+
+  // Any other core holds a stale start PC, so its vote is taken from the
+  // next core in rotation that logged a record in C.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       if (oldest_filled[k]) begin
-        start_vote[k] = oldest_start[k];
+        start_vote[k] = start_closed[k];
+      end else if (open_filled[k]) begin
+        start_vote[k] = start_open[k];
+      end else if (last_sequential[k]) begin
+        start_vote[k] = last_pc[k] + 32'd4;
+      end else if (two_idle) begin
+        start_vote[k] = last_pc[k];
       end else if (oldest_filled[(k + 1) % 3]) begin
-        start_vote[k] = oldest_start[(k + 1) % 3];
+        start_vote[k] = start_closed[(k + 1) % 3];
       end else if (oldest_filled[(k + 2) % 3]) begin
-        start_vote[k] = oldest_start[(k + 2) % 3];
+        start_vote[k] = start_closed[(k + 2) % 3];
       end else begin
-        start_vote[k] = oldest_start[k];
+        start_vote[k] = start_closed[k];
       end
     end
   end
@@ -313,6 +333,14 @@ module vru_resync_sequencer #(
   assign majority_start = (start_vote[0] & start_vote[1])
                           | (start_vote[0] & start_vote[2])
                           | (start_vote[1] & start_vote[2]);
+
+  // A rollback that executes the idle cores' newest record again writes its
+  // old value back in the register vote, from the first idle core's view.
+  logic [1:0] core_idle;
+  logic       idle_redo;
+
+  assign core_idle = idle[0] ? 2'd0 : 2'd1;
+  assign idle_redo = two_idle && !pick_flag(last_sequential, core_idle);
 
   // Core b, the majority core after a in rotation, holds R only when its
   // open interval holds as many records as a's. A core b that lags has not
@@ -393,10 +421,16 @@ module vru_resync_sequencer #(
             drop_last      <= drop_candidate;
             last_in_closed <= a_head == a_close_index;
             restart_pc     <= drop_candidate ? a_last_pc : a_last_pc + 32'd4;
+          end else if (redo_agreed) begin
+            drop_last      <= 1'b0;
+            last_in_closed <= 1'b0;
           end else begin
             drop_last      <= 1'b0;
             last_in_closed <= 1'b0;
-            restart_pc     <= redo_agreed ? restart_pc : majority_start;
+            restart_pc     <= majority_start;
+            if (idle_redo) begin
+              core_a <= core_idle;
+            end
           end
         end
         ISSUE: begin
@@ -420,12 +454,15 @@ module vru_resync_sequencer #(
   // A resync that executes an agreed record again has already written its
   // old value into the majority shadows. That record lies below the
   // checkpoint, out of reach of a rollback's walk, so the full rollback
-  // after an abort restarts at it too.
+  // after an abort restarts at it too. A rollback that executes the idle
+  // cores' newest record again is marked the same way.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       redo_agreed <= 1'b0;
     end else if (state == PREPARE && mode_minority) begin
       redo_agreed <= drop_candidate && !a_has_entries;
+    end else if (state == PREPARE && idle_redo) begin
+      redo_agreed <= 1'b1;
     end else if (finished) begin
       redo_agreed <= 1'b0;
     end
@@ -854,14 +891,12 @@ module vru_resync_sequencer #(
         load_last_rd[k]         = '0;
         load_last_old[k]        = '0;
         load_last_sequential[k] = 1'b1;
-        load_last_known[k]      = 1'b1;
       end else begin
         load_last_pc[k]         = like_reference ? a_last_pc : last_pc[k];
         load_last_type[k]       = like_reference ? a_last_type : last_type[k];
         load_last_rd[k]         = like_reference ? a_last_rd : last_rd[k];
         load_last_old[k]        = like_reference ? a_last_old : last_old[k];
         load_last_sequential[k] = like_reference ? a_last_sequential : last_sequential[k];
-        load_last_known[k]      = like_reference ? a_last_known : last_known[k];
       end
 
       if (!mode_minority) begin

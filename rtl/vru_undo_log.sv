@@ -4,9 +4,10 @@
 // ----------------------------------------------------------------------------
 
 module vru_undo_log #(
-  parameter int LOG_DEPTH = 256,
-  parameter int ADDR_W    = $clog2(LOG_DEPTH),
-  parameter int PTR_W     = ADDR_W + 1
+  parameter int          LOG_DEPTH = 256,
+  parameter int          ADDR_W    = $clog2(LOG_DEPTH),
+  parameter int          PTR_W     = ADDR_W + 1,
+  parameter logic [31:0] RESET_PC  = 32'h0000_1000
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -54,7 +55,6 @@ module vru_undo_log #(
   input  logic [4:0]        load_last_rd,
   input  logic [31:0]       load_last_old,
   input  logic              load_last_sequential,
-  input  logic              load_last_known,
 
   // State
   output logic [PTR_W-1:0]  head,
@@ -67,8 +67,7 @@ module vru_undo_log #(
   output logic [1:0]        last_type,
   output logic [4:0]        last_rd,
   output logic [31:0]       last_old,
-  output logic              last_sequential,
-  output logic              last_known
+  output logic              last_sequential
 );
 
   localparam logic [1:0] TYPE_REGISTER = 2'd1;
@@ -238,31 +237,27 @@ module vru_undo_log #(
 
   assign rec_sequential = rec_type[1] || (rec_type == TYPE_REGISTER && rec_result != rec_pc + 32'd4);
 
-  // The successor is unknown from rst_n to the first record or recovery,
-  // because the cores' reset PC is no input of the unit.
-
+  // After rst_n the cores stand at their reset PC, which is held as the
+  // restart point, a sequential record at RESET_PC - 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_pc         <= '0;
+      last_pc         <= RESET_PC - 32'd4;
       last_type       <= '0;
       last_rd         <= '0;
       last_old        <= '0;
-      last_sequential <= 1'b0;
-      last_known      <= 1'b0;
+      last_sequential <= 1'b1;
     end else if (load_en) begin
       last_pc         <= load_last_pc;
       last_type       <= load_last_type;
       last_rd         <= load_last_rd;
       last_old        <= load_last_old;
       last_sequential <= load_last_sequential;
-      last_known      <= load_last_known;
     end else if (rec_valid) begin
       last_pc         <= rec_pc;
       last_type       <= rec_type;
       last_rd         <= rec_rd;
       last_old        <= rec_old;
       last_sequential <= rec_sequential;
-      last_known      <= 1'b1;
     end
   end
 

@@ -24,7 +24,6 @@ module vru_voter (
   // Sequencer
   input  logic        recovery_done,
   input  logic        recovery_abort,
-  input  logic [2:0]  successor_known,
   output logic        start_minority,
   output logic        start_full,
   output logic [1:0]  minority,
@@ -130,21 +129,14 @@ module vru_voter (
     end
   end
 
-  // A first two-to-one vote needs a restart point on the reference majority.
-  // From rst_n to its first record the unit holds none, because the cores'
-  // reset PC is no input, so that vote requests a reset instead of a resync.
-  logic reference_known;
   logic first_split;
-  logic no_restart;
 
-  assign reference_known = successor_known[vote_reference];
-  assign first_split     = vote_failed & two_agree & (strikes_next == 2'd1);
-  assign no_restart      = first_split & ~reference_known;
+  assign first_split = vote_failed & two_agree & (strikes_next == 2'd1);
 
   assign escalate       = failure & (strikes_next == 2'd3);
-  assign resync_next    = first_split & reference_known;
+  assign resync_next    = first_split;
   assign rollback_next  = failure & ~escalate & ~first_split;
-  assign reset_req_next = reset_req | escalate | no_restart;
+  assign reset_req_next = reset_req | escalate;
   assign recovery_next  = (resync_next | rollback_next) | (recovery & ~recovery_done & ~escalate);
 
   assign hold_next    = reset_req_next | recovery_next;
@@ -212,7 +204,7 @@ module vru_voter (
       event_strike         <= failure;
       event_resync_start   <= resync_next;
       event_rollback_start <= rollback_next;
-      event_reset_req      <= escalate | no_restart;
+      event_reset_req      <= escalate;
     end
   end
 
