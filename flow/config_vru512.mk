@@ -44,12 +44,12 @@ export FLOORPLAN_CHANNEL_MOUTH_UM    = 40
 # spare lattice still reaches at its widest pitch.
 export PLACE_DENSITY = 0.30
 
-# The placer swells cells where the routes would fill 90% of a gcell, not
-# 100%. With the gated clocks the logic beside the stall pins at the middle
-# of the west edge left four met2 gcell edges one track over their adjusted
-# capacity (run 59); the lower aim spreads that spot and the global route
-# ends with none (run 64).
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# The placer swells cells where the routes would fill 85% of a gcell, not
+# 100%. The global route still fills its tightest gcells to 98 to 102% of
+# what detailed routing can use, so an aim of 90% left single edges one
+# track over their adjusted capacity at places that move with each netlist,
+# beside the west pins and the lane 1 stall logic.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 
 # The global router weighs nets by their slack unless told not to. On this
 # placement the weighted routes leave one met2 edge a track over its
