@@ -10,6 +10,7 @@ package vru_bench_pkg;
 
   localparam int          CODE_WORDS   = 8192;
   localparam int          MEMORY_WORDS = 256;
+  localparam logic [31:0] RESET_PC     = 32'h0000_1000;
   localparam logic [31:0] CRC_INIT     = 32'hFFFF_FFFF;
   localparam logic [31:0] CRC_POLY     = 32'h1EDC_6F41;
 
@@ -70,7 +71,10 @@ package vru_bench_pkg;
   // chosen PCs into I/O stores, so a test can place a device write exactly and
   // a re-execution after a restore meets the same instruction again.
   // Each run places code, data and devices at its own addresses, so that
-  // every PC and address bit is seen both high and low over the runs
+  // every PC and address bit is seen both high and low over the runs. The
+  // cores start at the unit's reset PC, which is fixed at hardening, and the
+  // image maps it like any other PC, so the program reaches the placed code
+  // at its first taken branch or jump.
   logic [31:0] code_base     = 32'h0000_1000;
   logic [31:0] memory_base   = 32'h0002_0000;
   logic [31:0] device_base   = 32'h4000_0000;
@@ -209,7 +213,7 @@ package vru_bench_pkg;
         regs[i] = 32'h0;
       for (int i = 0; i < MEMORY_WORDS; i++)
         memory[i] = mix(i ^ 32'hc0de_0000);
-      pc = code_base;
+      pc = RESET_PC;
       device_log.delete();
       fifo_taken = 0;
       scratch    = 32'h0000_7f00;
@@ -572,8 +576,8 @@ package vru_bench_pkg;
   // lane as the unit holds them, and the commands that its restore port must
   // take in the running recovery. A lane is not known after an aborted
   // resync, which may have copied part of the reference majority's log.
-  // The newest record is a restart point after most recoveries, and there is
-  // none from rst_n until the lane's first record or recovery.
+  // The newest record is a restart point after rst_n and after most
+  // recoveries.
   class lane_model;
     record_t     entries [$];
     int          closed;
@@ -581,7 +585,6 @@ package vru_bench_pkg;
     bit          shadow_known;
     logic [31:0] shadow [32];
     record_t     last;
-    bit          last_known;
     bit          last_sequential;
     command_t    expected [$];
     command_t    seen [$];
@@ -600,20 +603,17 @@ package vru_bench_pkg;
       closed          = 0;
       known           = 1;
       shadow_known    = 1;
-      last            = '{default: '0};
-      last_known      = 0;
-      last_sequential = 1;
       taken           = 0;
       checked         = 0;
       skipped         = -1;
       for (int r = 0; r < 32; r++)
         shadow[r] = 32'h0;
+      hold_restart(RESET_PC);
     endfunction
 
     function void accept(input record_t r);
       entries.push_back(r);
       last            = r;
-      last_known      = 1;
       last_sequential = !record_dropped(r);
       if (record_type(r) == 1)
         shadow[r.rd] = r.result;
@@ -649,16 +649,14 @@ package vru_bench_pkg;
 
     function void copy_newest(input lane_model source);
       last            = source.last;
-      last_known      = source.last_known;
       last_sequential = source.last_sequential;
     endfunction
 
-    // Newest record as a recovery leaves it: type 0 just ahead of the
-    // restart PC, whose successor is that PC
+    // Newest record as rst_n or a recovery leaves it: type 0 just ahead of
+    // the restart PC, whose successor is that PC
     function void hold_restart(input logic [31:0] pc);
       last            = '{default: '0};
       last.pc         = pc - 32'd4;
-      last_known      = 1;
       last_sequential = 1;
     endfunction
 

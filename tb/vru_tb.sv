@@ -318,6 +318,8 @@ module vru_tb;
   bit           resync_below    = 0;
   bit           redo_agreed     = 0;
   bit           kept_agreed     = 0;
+  bit           idle_rollback   = 0;
+  int           idle_core       = 0;
 
   // Command rate on each restore port: the cycle by which the next command
   // must be presented, and the last cycle in which a command was held
@@ -388,6 +390,8 @@ module vru_tb;
     abort_window    = -100;
     redo_agreed     = 0;
     kept_agreed     = 0;
+    idle_rollback   = 0;
+    idle_core       = 0;
     for (int k = 0; k < 3; k++) begin
       crc[k]            = CRC_INIT;
       crc_prev[k]       = CRC_INIT;
@@ -750,14 +754,6 @@ module vru_tb;
     if (strikes == 1 && (equal01 || equal02 || equal12)) begin
       minority       = equal12 ? 0 : (equal02 ? 1 : 2);
       majority       = (minority + 1) % 3;
-
-      // The reference majority has had no record and no recovery since
-      // rst_n, so the unit knows no restart point and requests a reset
-      if (!lanes[majority].last_known) begin
-        note($sformatf("core %0d outvoted with no restart point on core %0d since rst_n", minority, majority));
-        expect_reset(cycle);
-        return;
-      end
       last_minority  = minority;
       minority_known = 1;
       start_recovery(KIND_MINORITY, cycle, 0);
@@ -791,6 +787,20 @@ module vru_tb;
       resyncs_model++;
     else
       rollbacks_model++;
+
+    // Two cores with no entry since the checkpoint give the restart of a
+    // full rollback, unless an aborted resync left an agreed record to
+    // execute again
+    idle_rollback = 0;
+    if (kind == KIND_ROLLBACK && !redo_agreed) begin
+      int idle_lanes;
+      idle_lanes = 0;
+      for (int k = 0; k < 3; k++)
+        if (lanes[k].size() == 0)
+          idle_lanes++;
+      idle_rollback = idle_lanes >= 2;
+      idle_core     = (lanes[0].size() == 0) ? 0 : 1;
+    end
     expect_commands(kind, escalated);
   endfunction
 
@@ -799,8 +809,8 @@ module vru_tb;
   // resync drops the reference majority's newest record only when it may be
   // a branch or a jump, and a dropped register write is undone first on both
   // majority ports. With no entry since the checkpoint, that record is the
-  // one below the checkpoint, or the restart point of the last recovery,
-  // which is never dropped.
+  // one below the checkpoint, or the restart point of rst_n or of the last
+  // recovery, which is never dropped.
   function automatic void expect_commands(input int kind, input bit escalated);
     record_t     newest;
     logic [31:0] voted [32];
@@ -854,12 +864,17 @@ module vru_tb;
   // Register vote of a full rollback. After the abort of a resync that was
   // to execute an agreed register record again, that record's register takes
   // its old value from the reference majority's newest record, whatever the
-  // shadows hold.
+  // shadows hold. A rollback that executes the newest record of the first
+  // idle core again does the same with that record.
   function automatic void vote_agreed(output logic [31:0] voted [32], output bit decided [32]);
     vote_shadows(lanes, voted, decided);
     if (redo_agreed && record_type(lanes[majority].last) == 1) begin
       voted[lanes[majority].last.rd]   = lanes[majority].last.old;
       decided[lanes[majority].last.rd] = 1;
+    end
+    if (idle_rollback && !lanes[idle_core].last_sequential && record_type(lanes[idle_core].last) == 1) begin
+      voted[lanes[idle_core].last.rd]   = lanes[idle_core].last.old;
+      decided[lanes[idle_core].last.rd] = 1;
     end
   endfunction
 
@@ -1169,6 +1184,19 @@ module vru_tb;
     return (p >= position) ? reference.pc : history[p].record.pc;
   endfunction
 
+  // Restart of a full rollback with two idle cores: after the first idle
+  // core's newest record, or at that record where it is not sequential
+  function automatic int idle_position();
+    logic [31:0] pc;
+    pc = lanes[idle_core].last_sequential ? lanes[idle_core].last.pc + 32'd4 : lanes[idle_core].last.pc;
+    for (int p = position; p >= 0 && p >= position - 700; p--)
+      if (pc_at(p) == pc)
+        return p;
+    fail($sformatf("core %0d, idle since the checkpoint, has its newest record at %08x, which the reference has not retired",
+                   idle_core, lanes[idle_core].last.pc));
+    return closed_start + (closed_io ? 1 : 0);
+  endfunction
+
   function automatic void finish_recovery();
     int  restart;
     int  expected;
@@ -1220,6 +1248,8 @@ module vru_tb;
       expected = record_dropped(history[position - 1].record) ? position - 1 : position;
     else if (redo_agreed)
       expected = position - 1;
+    else if (idle_rollback)
+      expected = idle_position();
     else if (kept_agreed)
       expected = position;
     else
@@ -1804,7 +1834,9 @@ module vru_tb;
     PART_IO_LEAD,
     PART_ALONE_JUMP,
     PART_ALONE_RESET,
-    PART_ALONE_ABORT
+    PART_ALONE_ABORT,
+    PART_ABORT_KEPT,
+    PART_STRIKE_ALONE
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1838,6 +1870,8 @@ module vru_tb;
       "alone_jump":       return PART_ALONE_JUMP;
       "alone_reset":      return PART_ALONE_RESET;
       "alone_abort":      return PART_ALONE_ABORT;
+      "abort_kept":       return PART_ABORT_KEPT;
+      "strike_alone":     return PART_STRIKE_ALONE;
       default:            return PART_NONE;
     endcase
   endfunction
@@ -1987,6 +2021,8 @@ module vru_tb;
   initial forever begin wait (running == PART_ALONE_JUMP);      test_alone_jump();      running = PART_NONE; end
   initial forever begin wait (running == PART_ALONE_RESET);     test_alone_reset();     running = PART_NONE; end
   initial forever begin wait (running == PART_ALONE_ABORT);     test_alone_abort();     running = PART_NONE; end
+  initial forever begin wait (running == PART_ABORT_KEPT);      test_abort_kept();      running = PART_NONE; end
+  initial forever begin wait (running == PART_STRIKE_ALONE);    test_strike_alone();    running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

@@ -944,27 +944,22 @@ task automatic test_alone_jump();
 endtask
 
 // After rst_n core m alone retires an interval of 19 records from the
-// program's first instruction while the two others idle there. Core a then
-// holds neither a record nor a restart point, and the cores' reset PC is
-// not an input of the unit, so the vote raises reset_req and no port takes
-// a command. Every core presents records while the request stands, and
-// after the next rst_n all three go on from the first instruction.
+// cores' reset PC while the two others idle there. Core a holds the restart
+// point that rst_n loads, so the vote starts a minority resync of core m and
+// raises no reset request. Port m undoes m's records and copies the
+// registers of rst_n, ports a and b take only the set-PC, and every core
+// restarts at the reset PC, where all three go on together. After the next
+// rst_n they start there again.
 task automatic alone_from_reset(input int m);
   int          a;
   int          b;
-  int          offset;
-  int          raised;
-  bit          command_seen [3];
-  bit          setpc_seen [3];
-  bit          stall_seen;
-  bit          request_seen;
-  longint      accepted [3];
-  logic [31:0] first_pc;
+  int          undo;
+  int          votes;
+  int          differences;
   logic [31:0] pcs [3][2];
   a         = (m + 1) % 3;
   b         = (m + 2) % 3;
-  case_name = $sformatf("core %0d alone for an interval from rst_n, cores %0d and %0d idle at the first instruction",
-                        m, a, b);
+  case_name = $sformatf("core %0d alone for an interval from rst_n, cores %0d and %0d idle at the reset PC", m, a, b);
 
   // rst_n with every core paused, then a length of 19
   wait_quiet();
@@ -974,78 +969,82 @@ task automatic alone_from_reset(input int m);
   tick(20);
   apb_write(REG_INTERVAL, 32'd19);
   tick();
-  first_pc = code_base;
   for (int k = 0; k < 3; k++)
-    if (machines[k].pc != first_pc)
-      fail($sformatf("core %0d stands at %08x after rst_n, expected the first instruction %08x", k, machines[k].pc,
-                     first_pc));
+    if (machines[k].pc != RESET_PC)
+      fail($sformatf("core %0d stands at %08x after rst_n, expected the reset PC %08x", k, machines[k].pc,
+                     RESET_PC));
 
   // Core m alone closes the first interval
   controls[m].lagging = 1;
   controls[m].mark_diverged();
+  votes = votes_model;
   present_only(3'b001 << m, 19);
-  if (!pending || lanes[m].closed != 19 || lanes[m].entries[0].pc != first_pc || lanes[a].size() != 0
+  if (!pending || lanes[m].closed != 19 || lanes[m].entries[0].pc != RESET_PC || lanes[a].size() != 0
       || lanes[b].size() != 0)
-    fail($sformatf("core %0d closed no interval of 19 records from %08x (pending %0d, %0d records)", m, first_pc,
+    fail($sformatf("core %0d closed no interval of 19 records from %08x (pending %0d, %0d records)", m, RESET_PC,
                    pending, lanes[m].closed));
+  undo = walk_commands(m, 19);
 
-  // From the close to rst_n: reset_req from the decision, stalls high and
-  // every port idle, also once every core presents records
-  raised       = -1;
-  stall_seen   = 0;
-  request_seen = 0;
-  command_seen = '{0, 0, 0};
-  setpc_seen   = '{0, 0, 0};
+  // Minority resync of core m, with no reset request
+  wait_recovery();
+  if (reset_expected || reset_req)
+    fail($sformatf("reset_req raised on the first vote after rst_n, expected a minority resync of core %0d", m));
+  if (votes_model != votes + 1 || strikes != 1 || resyncs_model != 1 || rollbacks_model != 0 || last_minority != m)
+    fail($sformatf("expected one vote, strike 1 and a minority resync of core %0d (%0d votes, strike %0d, %0d resyncs, %0d rollbacks, minority %0d)",
+                   m, votes_model - votes, strikes, resyncs_model, rollbacks_model, last_minority));
   for (int k = 0; k < 3; k++)
-    accepted[k] = accepted_total[k];
-  for (int i = 0; i < 120; i++) begin
-    offset = int'(cycle - close_cycle);
-    if (offset == 60)
-      hold_valid(0);
-    if (reset_req && raised < 0)
-      raised = offset;
-    if (!reset_req && offset >= 8 && !request_seen) begin
-      fail($sformatf("reset_req low in cycle %0d after the close", offset));
-      request_seen = 1;
-    end
-    if (ret_stall !== 3'b111 && offset >= 4 && !stall_seen) begin
-      fail($sformatf("stalls %b in cycle %0d after the close, expected high until rst_n", ret_stall, offset));
-      stall_seen = 1;
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (restore_op[k] == 4'd3 && !setpc_seen[k]) begin
-        fail($sformatf("port %0d presents set-PC %08x in cycle %0d after the close, expected reset_req and no restore command",
-                       k, restore_addr[k], offset));
-        setpc_seen[k] = 1;
-      end else if (restore_op[k] != 4'd0 && !command_seen[k]) begin
-        fail($sformatf("port %0d presents op %0d %08x %08x in cycle %0d after the close, expected no restore command",
-                       k, restore_op[k], restore_addr[k], restore_data[k], offset));
-        command_seen[k] = 1;
-      end
-    end
-    tick();
+    if (lanes[k].seen.size() == 0 || lanes[k].seen[$].op != 4'd3)
+      fail($sformatf("port %0d took no set-PC, expected one at the reset PC %08x", k, RESET_PC));
+    else if (lanes[k].seen[$].addr != RESET_PC)
+      fail($sformatf("port %0d took set-PC %08x, expected the reset PC %08x", k, lanes[k].seen[$].addr, RESET_PC));
+  for (int j = 1; j < 3; j++) begin
+    int k;
+    k = (m + j) % 3;
+    if (port_commands[k] != 0)
+      fail($sformatf("majority port %0d took%s, expected only the set-PC at the reset PC", k, taken_text(k)));
   end
-  for (int k = 0; k < 3; k++)
-    if (accepted_total[k] != accepted[k])
-      fail($sformatf("core %0d had %0d records accepted while reset_req stood", k, accepted_total[k] - accepted[k]));
-  note($sformatf("%s: reset_req high from cycle %0d after the close", case_name, raised));
+  if (port_commands[m] != undo + 31)
+    fail($sformatf("port %0d took %0d commands before its set-PC, expected %0d undo writes and 31 register copies", m,
+                   port_commands[m], undo));
+  for (int k = 0; k < 3; k++) begin
+    differences = 0;
+    for (int r = 1; r < 32; r++)
+      if (machines[k].regs[r] !== 32'h0)
+        differences++;
+    if (differences != 0 || machines[k].pc !== RESET_PC)
+      fail($sformatf("core %0d holds %0d registers other than the zero of rst_n and restarts at %08x, expected none and %08x",
+                     k, differences, machines[k].pc, RESET_PC));
+  end
 
-  // Registers with the request standing
-  apb_expect(REG_STATUS, 32'h0000_0018, 32'h0000_003E, "STATUS with reset_req and no resync");
-  apb_expect(REG_EVENTS, 32'h0000_0004, 32'h0000_000F, "EVENTS with reset_req and no resync");
-  apb_expect(REG_VOTES, 32'd1, 32'hFFFF_FFFF, "VOTES with reset_req and no resync");
-  apb_expect(REG_STRIKES, 32'd1, 32'hFFFF_FFFF, "STRIKES with reset_req and no resync");
-  apb_expect(REG_RESYNCS, 32'd0, 32'hFFFF_FFFF, "RESYNCS with reset_req and no resync");
-  apb_expect(REG_ROLLBACKS, 32'd0, 32'hFFFF_FFFF, "ROLLBACKS with reset_req and no resync");
-  tick(40);
+  // Registers after the resync
+  apb_expect(REG_STATUS, 32'h0000_0010 | (32'(m) << 6), 32'h0000_00FA, "STATUS after the resync from rst_n");
+  apb_expect(REG_EVENTS, 32'h0000_0001, 32'h0000_000F, "EVENTS after the resync from rst_n");
+  apb_expect(REG_VOTES, 32'd1, 32'hFFFF_FFFF, "VOTES after the resync from rst_n");
+  apb_expect(REG_STRIKES, 32'd1, 32'hFFFF_FFFF, "STRIKES after the resync from rst_n");
+  apb_expect(REG_RESYNCS, 32'd1, 32'hFFFF_FFFF, "RESYNCS after the resync from rst_n");
+  apb_expect(REG_ROLLBACKS, 32'd0, 32'hFFFF_FFFF, "ROLLBACKS after the resync from rst_n");
 
-  // Every core goes on from the first instruction
-  pulse_rst_n(10);
+  // Every core goes on from the reset PC
+  hold_valid(0);
   next_accepted(pcs);
   for (int k = 0; k < 3; k++)
-    if (history.size() < 2 || pcs[k][0] != first_pc || pcs[k][1] != history[1].record.pc)
-      fail($sformatf("core %0d retired %08x and then %08x after rst_n, expected the first instruction %08x and then %08x",
-                     k, pcs[k][0], pcs[k][1], first_pc, history[1].record.pc));
+    if (history.size() < 2 || pcs[k][0] != RESET_PC || pcs[k][1] != history[1].record.pc)
+      fail($sformatf("core %0d retired %08x and then %08x after the resync, expected the reset PC %08x and then %08x",
+                     k, pcs[k][0], pcs[k][1], RESET_PC, history[1].record.pc));
+  expect_unanimous("the vote after the resync");
+  apb_expect(REG_STATUS, 32'(m) << 6, 32'h0000_00F8, "STATUS after the vote that follows the resync");
+
+  // Every core starts at the reset PC again after rst_n
+  wait_quiet();
+  hold_valid(1);
+  tick(4);
+  pulse_rst_n(10);
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (history.size() < 2 || pcs[k][0] != RESET_PC || pcs[k][1] != history[1].record.pc)
+      fail($sformatf("core %0d retired %08x and then %08x after rst_n, expected the reset PC %08x and then %08x",
+                     k, pcs[k][0], pcs[k][1], RESET_PC, history[1].record.pc));
   expect_unanimous("the vote after rst_n");
   case_name = "";
 endtask
@@ -1366,4 +1365,261 @@ task automatic test_alone_abort();
   expect_totals(7, 7, "aborted resyncs after a call, core b ahead");
   tick(100);
   checkpoint("aborted resyncs of a minority alone");
+endtask
+
+// ============================================================================
+// Full rollback with two cores idle since the checkpoint
+// ============================================================================
+
+// Core k alone until the given number of its records is accepted, then
+// every core pauses. A restart wait that the others never end runs out first.
+task automatic alone_records(input int k, input int records);
+  longint first;
+  int     waited;
+  first  = accepted_total[k];
+  waited = 0;
+  for (int j = 0; j < 3; j++)
+    controls[j].hold_valid_low = j != k;
+  while (accepted_total[k] < first + records) begin
+    tick();
+    waited++;
+    if (waited > records + 40) begin
+      fail($sformatf("core %0d had %0d of %0d records accepted alone", k, accepted_total[k] - first, records));
+      break;
+    end
+  end
+  hold_valid(1);
+endtask
+
+// Upset of the PC field of the next record of core k, which the core itself
+// executes right
+task automatic arm_pc_upset(input int k, input int pc_bit);
+  controls[k].fault_field = FIELD_PC;
+  controls[k].fault_bit   = pc_bit - 2;
+  controls[k].fault_armed = 1;
+endtask
+
+// Set-PC of the full rollback on every port, named against the upset start
+// PC that a vote of the cores' start PCs of C would elect
+task automatic expect_idle_restart(input logic [31:0] restart_pc, input logic [31:0] upset_pc, input int m);
+  for (int k = 0; k < 3; k++)
+    if (lanes[k].seen.size() == 0 || lanes[k].seen[$].op != 4'd3)
+      fail($sformatf("port %0d took no set-PC in the full rollback, expected one at %08x", k, restart_pc));
+    else if (lanes[k].seen[$].addr == upset_pc)
+      fail($sformatf("port %0d took set-PC %08x in the full rollback, the upset PC of core %0d's first record; expected %08x after the idle cores' newest record",
+                     k, upset_pc, m, restart_pc));
+    else if (lanes[k].seen[$].addr != restart_pc)
+      fail($sformatf("port %0d took set-PC %08x in the full rollback, expected %08x after the idle cores' newest record",
+                     k, lanes[k].seen[$].addr, restart_pc));
+endtask
+
+// R's result in every core, its successor as every core's first record, and
+// later votes unanimous with the strike count back at zero
+task automatic expect_after_idle_restart(input record_t agreed, input int m, input string label);
+  logic [31:0] pcs [3][2];
+  for (int k = 0; k < 3; k++)
+    if (machines[k].regs[agreed.rd] !== agreed.result || machines[k].pc !== agreed.pc + 32'd4)
+      fail($sformatf("core %0d holds x%0d = %08x and restarts at %08x, expected R's result %08x and %08x", k,
+                     agreed.rd, machines[k].regs[agreed.rd], machines[k].pc, agreed.result, agreed.pc + 32'd4));
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != agreed.pc + 32'd4 || pcs[k][1] != pcs[0][1])
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected %08x first and the others' second %08x",
+                     k, pcs[k][0], pcs[k][1], agreed.pc + 32'd4, pcs[0][1]));
+  hold_valid(1);
+  tick(2);
+  expect_registers(label);
+  hold_valid(0);
+  expect_unanimous($sformatf("%s, first vote after the restart", label));
+  expect_unanimous($sformatf("%s, second vote after the restart", label));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, $sformatf("STRIKES %s", label));
+  apb_expect(REG_STATUS, 32'(m) << 6, 32'h0000_00F8, $sformatf("STATUS %s", label));
+endtask
+
+// Case 1. The three cores retire an interval of 16 in lockstep that ends on
+// R, a kept register write, and the vote is unanimous. Core m alone retires
+// the next interval, and its first record shows R's PC + 4 with a high bit
+// flipped. Port m keeps ready low from the resync's first command until the
+// bound, so the resync is aborted and the full rollback follows with every
+// ready high. Cores a and b are idle, so that rollback restarts every core
+// after their newest record R, and never at the start PC that m showed.
+task automatic abort_kept_upset(input int m, input int pc_bit);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          strikes_before;
+  int          taken [3];
+  int          due [3];
+  logic [31:0] restart [3];
+  logic [31:0] agreed_pc;
+  logic [31:0] upset_pc;
+  record_t     agreed;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone after a kept R with PC bit %0d of its first record upset, resync aborted on port %0d",
+                        m, pc_bit, m);
+
+  // Lockstep interval that ends on R
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(KIND_ALU);
+  agreed_pc              = reference.pc;
+  write_patch[agreed_pc] = 5'(11 + m);
+  upset_pc               = (agreed_pc + 32'd4) ^ (32'h1 << pc_bit);
+  resyncs                = resyncs_model;
+  rollbacks              = rollbacks_model;
+  aborts                 = aborts_model;
+  strikes_before         = strikes_model;
+  lone                   = length_open;
+  tick();
+
+  // Core m alone for a whole interval, its first PC upset
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  present_only(3'b001 << m, lone);
+  agreed = history[position - 1].record;
+  if (agreed.pc != agreed_pc || record_type(agreed) != 1 || record_dropped(agreed) || agreed.old == agreed.result)
+    fail($sformatf("the lockstep interval ended on [%s], expected a kept register write at %08x that changes its register",
+                   record_text(agreed), agreed_pc));
+  if (strikes != 0 || lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, lone, upset_pc));
+
+  // Resync held on port m until its bound
+  controls[m].ready_mode = READY_LOW;
+  watch_abort(taken, due, restart);
+  controls[m].ready_mode = READY_ALWAYS;
+  if (taken[m] != 0 || restart[m] != 32'h0)
+    fail($sformatf("port %0d took %0d commands with ready low", m, taken[m]));
+  for (int k = 0; k < 3; k++)
+    if (k != m && (taken[k] != 0 || due[k] != 0))
+      fail($sformatf("majority port %0d took %0d commands before the abort and had %0d to take, expected none", k,
+                     taken[k], due[k]));
+
+  // Full rollback to R's successor
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, m);
+  expect_idle_restart(agreed_pc + 32'd4, upset_pc, m);
+  if (strikes != 2 || strikes_model != strikes_before + 2)
+    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 2 and %0d", strikes,
+                   strikes_model - strikes_before, 2));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
+  apb_expect(REG_STATUS, 32'h0000_0220 | (32'(m) << 6), 32'h0000_02FA, "STATUS after the abort and the full rollback");
+  expect_after_idle_restart(agreed, m, "after the rollback to R's successor");
+  case_name = "";
+endtask
+
+task automatic test_abort_kept();
+  io_store_rate = 0;
+  set_latencies(2, 0, 1);
+  set_interval(16);
+  wait_length(16);
+
+  abort_kept_upset(0, 30);
+  abort_kept_upset(1, 27);
+  abort_kept_upset(2, 22);
+  expect_totals(3, 3, "aborted resyncs after a kept R, upset start PC");
+  tick(100);
+  checkpoint("aborted resyncs after a kept R, upset start PC");
+endtask
+
+// Case 2. The three cores retire an interval of 19 in lockstep with a result
+// upset in one of core m's records, and the interval ends on R, a kept
+// register write. The minority resync restarts at R's PC + 4 and leaves the
+// strike count at 1. Core m alone then retires the next interval with a
+// high bit of its first PC flipped, and the second strike gives a full
+// rollback. Cores a and b are idle, so it restarts at R's PC + 4 again.
+task automatic strike_alone_upset(input int m, input int pc_bit);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          strikes_before;
+  logic [31:0] agreed_pc;
+  logic [31:0] upset_pc;
+  record_t     agreed;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone after its resync to a kept R, PC bit %0d of its first record upset", m,
+                        pc_bit);
+
+  // Lockstep interval with a result upset in core m, ending on R
+  hold_valid(0);
+  wait_count(6);
+  inject(m, FIELD_RESULT, 5 + m);
+  wait_count(length_open - 1);
+  patch_next(KIND_ALU);
+  agreed_pc              = reference.pc;
+  write_patch[agreed_pc] = 5'(14 + m);
+  upset_pc               = (agreed_pc + 32'd4) ^ (32'h1 << pc_bit);
+  resyncs                = resyncs_model;
+  rollbacks              = rollbacks_model;
+  aborts                 = aborts_model;
+  strikes_before         = strikes_model;
+  lone                   = length_open;
+  tick();
+  hold_valid(1);
+
+  // Minority resync to R's successor
+  wait_recovery();
+  agreed = history[position - 1].record;
+  if (agreed.pc != agreed_pc || record_type(agreed) != 1 || record_dropped(agreed) || agreed.old == agreed.result)
+    fail($sformatf("the lockstep interval ended on [%s], expected a kept register write at %08x that changes its register",
+                   record_text(agreed), agreed_pc));
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks || last_minority != m || strikes != 1
+      || strikes_model != strikes_before + 1)
+    fail($sformatf("expected a minority resync of core %0d at strike 1 (%0d resyncs, %0d rollbacks, minority %0d, strike %0d)",
+                   m, resyncs_model - resyncs, rollbacks_model - rollbacks, last_minority, strikes));
+  if (setpc_address != agreed_pc + 32'd4)
+    fail($sformatf("the resync of core %0d restarted at %08x, expected %08x after the kept R", m, setpc_address,
+                   agreed_pc + 32'd4));
+  apb_expect(REG_STATUS, 32'h0000_0010 | (32'(m) << 6), 32'h0000_02FA, "STATUS after the resync");
+
+  // Core m alone for a whole interval, its first PC upset
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  alone_records(m, lone);
+  if (lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, lone, upset_pc));
+
+  // Second strike, full rollback to R's successor
+  wait_recovery();
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks + 1 || aborts_model != aborts)
+    fail($sformatf("expected a resync and a full rollback without an abort (%0d resyncs, %0d rollbacks, %0d aborts)",
+                   resyncs_model - resyncs, rollbacks_model - rollbacks, aborts_model - aborts));
+  expect_idle_restart(agreed_pc + 32'd4, upset_pc, m);
+  if (strikes != 2 || strikes_model != strikes_before + 2)
+    fail($sformatf("strike count %0d after the second vote with %0d strikes counted, expected 2 and %0d", strikes,
+                   strikes_model - strikes_before, 2));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the second strike");
+  apb_expect(REG_STATUS, 32'h0000_0020 | (32'(m) << 6), 32'h0000_02FA, "STATUS after the second strike");
+  expect_after_idle_restart(agreed, m, "after the second strike");
+  case_name = "";
+endtask
+
+task automatic test_strike_alone();
+  io_store_rate = 0;
+  set_latencies(1, 2, 0);
+  set_interval(19);
+  wait_length(19);
+
+  strike_alone_upset(0, 29);
+  strike_alone_upset(2, 25);
+  strike_alone_upset(1, 18);
+  expect_totals(3, 3, "second strikes after a minority alone, upset start PC");
+  tick(100);
+  checkpoint("second strikes after a minority alone, upset start PC");
 endtask

@@ -118,10 +118,11 @@ task automatic resync_after_reset(input int k);
   expect_unanimous($sformatf("resync of core %0d right after rst_n", k));
 endtask
 
-// Lowest PC bit above the code window that is low in every PC of the run
+// Lowest PC bit above the code window that is low in every PC of the run,
+// the reset PC and the records before the first jump included
 function automatic int low_pc_bit();
   for (int i = 16; i < 32; i++)
-    if (!code_base[i])
+    if (!code_base[i] && !RESET_PC[i])
       return i;
   return 15;
 endfunction
@@ -219,8 +220,13 @@ task automatic test_workload();
   checkpoint("sustained retirement");
   measure_log_depth();
 
-  // Device traffic, with I/O stores placed in the four cycles after a close
+  // Device traffic, with I/O stores placed in the four cycles after a close.
+  // Intervals of 128 are used at every depth, because at 256 records the
+  // random I/O stores close most intervals early and a count close may not
+  // come within the wait.
   io_store_rate = 8;
+  set_interval(128);
+  wait_length(128);
   for (int i = 0; i < 12; i++) begin
     wait_count(length_open - 1);
     tick();
