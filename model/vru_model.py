@@ -21,14 +21,21 @@ b's open interval holds as many records.  A core b that leads walks back
 over its records beyond the reference's newest, and over that record too
 when it is dropped, and then holds the reference's log state.  A core that
 logged nothing in the closed interval votes the start PC of the next core
-in rotation that did.
+in rotation that did, unless it stands at a known PC.
 
 When the reference has no entry since the checkpoint, its newest record is
 the one just below the checkpoint, and it is dropped as the last entry of C
 would be.  Each recovery that does not restart after a kept record leaves
-the restart point as every core's newest record.  A reference with no
-record since reset has no restart point, and the vote raises the reset
-request instead of a resync.
+the restart point as every core's newest record.  Reset leaves the cores'
+reset PC as that restart point, so a first two-to-one vote is always a
+minority resync, and only a third strike raises the reset request.
+
+A full rollback with two idle cores, which have no entry since the
+checkpoint, restarts after their newest record, or executes that record
+again with its register's old value when it is not sequential.  Otherwise
+a core with an empty C votes the start PC of its open interval, or, when
+idle, the PC after a sequential newest record.  The rollback after an abort
+of a resync that executed an agreed record again restarts at that record.
 
 Respin (a) is taken when named in respin.  An I/O store is then accepted
 only once every record ahead of it is agreed, and the caller gives its
@@ -47,6 +54,7 @@ CRC_POLY = 0x1EDC6F41
 CRC_INIT = 0xFFFFFFFF
 RECORD_BITS = 170
 LOG_DEPTH = 256
+RESET_PC = 0x00001000
 CORES = (0, 1, 2)
 
 TYPE_NONE = 0
@@ -287,7 +295,7 @@ class Newest:
 # ----------------------------------------------------------------------------
 
 class Lane:
-    def __init__(self, depth):
+    def __init__(self, depth, reset_pc=RESET_PC):
         self.depth = depth
         self.log = [LogEntry() for _ in range(depth)]
         self.checkpoint = 0
@@ -299,9 +307,7 @@ class Lane:
         self.signature = None
         self.start_pc_closed = None
         self.start_pc_open = None
-
-        # None until the first record or recovery after reset
-        self.last = None
+        self.last = Newest.restart_point(reset_pc)
 
     @property
     def head(self):
@@ -386,7 +392,7 @@ class Lane:
             "start_pc_open": self.start_pc_open,
             "shadow": list(self.shadow),
             "log": [self.log[index].words() for index in self.entries()],
-            "last": None if self.last is None else self.last.fields(),
+            "last": self.last.fields(),
         }
 
 
@@ -443,7 +449,7 @@ RESPIN_CHANGES = ("a",)
 
 
 class VoterResyncUnit:
-    def __init__(self, depth=LOG_DEPTH, length_latch="first", respin=()):
+    def __init__(self, depth=LOG_DEPTH, length_latch="first", respin=(), reset_pc=RESET_PC):
         if length_latch not in ("close", "first"):
             raise ValueError("length_latch must be close or first")
         unknown = set(respin) - set(RESPIN_CHANGES)
@@ -452,10 +458,11 @@ class VoterResyncUnit:
         self.depth = depth
         self.length_latch = length_latch
         self.respin = frozenset(respin)
+        self.reset_pc = reset_pc & MASK32
         self.reset()
 
     def reset(self):
-        self.lanes = [Lane(self.depth) for _ in CORES]
+        self.lanes = [Lane(self.depth, self.reset_pc) for _ in CORES]
         self.interval_register = self.depth // 2
         self.length = self.interval_register
         self.vote_pending = False
@@ -463,6 +470,7 @@ class VoterResyncUnit:
         self.strikes = 0
         self.reset_request = False
         self.recovery_snapshot = None
+        self.redo_restart = None
         self.flag = False
         self.flag_reported = False
 
@@ -588,13 +596,9 @@ class VoterResyncUnit:
 
         self.strikes = min(3, self.strikes + 1)
         self.recovery_snapshot = copy.deepcopy(self.lanes)
+        self.redo_restart = None
         if self.strikes == 3:
             decision = self._raise_reset_request(signatures, outcome)
-        elif self.strikes == 1 and outcome == TWO_AGREE and self.lanes[pair[0]].last is None:
-            decision = self._raise_reset_request(signatures, outcome)
-            decision.minority = minority
-            decision.majority = pair
-            decision.cases.append("core %d has no record since reset, so no restart point" % pair[0])
         elif self.strikes == 1 and outcome == TWO_AGREE:
             decision = self._minority_resync(signatures, outcome, minority, pair)
         else:
@@ -627,6 +631,8 @@ class VoterResyncUnit:
         count_b = self.lanes[other].open_count
         below = lane_reference.occupancy == 0
         dropping = ()
+        if below and newest.fields() == Newest.restart_point(self.reset_pc).fields():
+            decision.cases.append("core %d stands at the reset PC" % reference)
         if newest.sequential:
             decision.restart_pc = (newest.pc + 4) & MASK32
         else:
@@ -635,6 +641,7 @@ class VoterResyncUnit:
             if below:
                 decision.cases.append("core %d has no entry since the checkpoint, R below it executed again"
                                       % reference)
+                self.redo_restart = decision.restart_pc
             dropping = [core for core in pair if self.lanes[core].open_count == count_a]
             for core in dropping:
                 lane = self.lanes[core]
@@ -750,28 +757,68 @@ class VoterResyncUnit:
             raise SequenceError("full rollback without a pending vote")
         starts = [lane.start_pc_closed for lane in self.lanes]
         filled = [lane.closed_count != 0 for lane in self.lanes]
-        if not any(filled):
-            raise ModelGap("no core holds a record in the closed interval, so every start PC is stale")
 
-        # An idle core votes the start PC of the next core in rotation that
-        # holds records, because its own start PC is stale.
+        # A core without records in C went on from the checkpoint with the
+        # first record of its open interval. An idle core stands after its
+        # newest record and votes the PC after it when that is known. Any
+        # other core votes the start PC of the next core in rotation that
+        # holds records in C, because its own start PC is stale.
         votes = []
         for core in CORES:
-            source = core
-            while not filled[source]:
-                source = (source + 1) % len(CORES)
-            if source != core:
+            lane = self.lanes[core]
+            if filled[core]:
+                source = core
+            elif lane.open_count != 0:
+                decision.cases.append("core %d with C empty votes the start PC of O" % core)
+                votes.append(lane.start_pc_open)
+                continue
+            elif lane.last.sequential:
+                decision.cases.append("idle core %d votes its newest PC + 4" % core)
+                votes.append((lane.last.pc + 4) & MASK32)
+                continue
+            else:
+                source = (core + 1) % len(CORES)
+                if not filled[source]:
+                    source = (source + 1) % len(CORES)
+                if not filled[source]:
+                    raise ModelGap("no core holds a record in the closed interval, so the start PC "
+                                   "of core %d is stale" % core)
                 decision.cases.append("start PC of idle core %d taken from core %d (DR-19)" % (core, source))
             if starts[source] is None:
                 raise ModelGap("core %d holds records in the closed interval but no start PC" % source)
             votes.append(starts[source])
         return majority(*votes)
 
+    def _idle_newest(self, decision):
+        """Newest record of the first of two idle cores, or None."""
+        idle = [core for core in CORES if self.lanes[core].occupancy == 0]
+        if len(idle) < 2:
+            return None
+        newest = self.lanes[idle[0]].last
+        for core in idle[1:]:
+            if self.lanes[core].last.fields() != newest.fields():
+                raise ModelGap("idle cores %d and %d hold different newest records" % (idle[0], core))
+        decision.cases.append("cores %s idle, restart from their newest record"
+                              % " and ".join(str(core) for core in idle))
+        return newest
+
+    def _rollback_restart(self, decision, redo_restart=None):
+        """Restart PC of a full rollback, and the record executed again."""
+        if redo_restart is not None:
+            decision.cases.append("after an abort of a resync that executed an agreed record again")
+            return redo_restart, None
+        newest = self._idle_newest(decision)
+        if newest is None:
+            return self._restart_pc_vote(decision), None
+        if newest.sequential:
+            return (newest.pc + 4) & MASK32, None
+        return newest.pc, newest
+
     def _full_rollback(self, signatures, outcome):
         self._escalated()
         decision = Decision(signatures, outcome, self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
-        decision.restart_pc = self._restart_pc_vote(decision)
+        decision.restart_pc, redo = self._rollback_restart(decision)
 
         # Undo walks
         for core in CORES:
@@ -786,9 +833,12 @@ class VoterResyncUnit:
                     lane.write_shadow(entry.target, entry.word_old)
 
         # Register vote over the shadows, which also clears an upset core
-        # register that no logged record wrote
+        # register that no logged record wrote. A record executed again
+        # takes its old value, which no shadow holds.
         for rd in range(1, 32):
             value = majority(*(self.lanes[core].shadow[rd] for core in CORES))
+            if redo is not None and redo.kind == TYPE_REGISTER and rd == redo.rd:
+                value = redo.old
             for core in CORES:
                 decision.commands[core].append(register_write(rd, value))
                 self.lanes[core].shadow[rd] = value
@@ -809,7 +859,8 @@ class VoterResyncUnit:
         """Escalate a recovery that ran past its bound.
 
         The state goes back to the one before the recovery.  The returned
-        Decision carries no predicted commands (predicted is False).
+        Decision carries no predicted commands (predicted is False), only
+        the restart PC, which the log state alone gives.
         """
         if self.recovery_snapshot is None:
             raise SequenceError("abort without a recovery")
@@ -825,6 +876,11 @@ class VoterResyncUnit:
         decision = Decision(signatures, "aborted", self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
         decision.predicted = False
+        try:
+            decision.restart_pc, _ = self._rollback_restart(decision, self.redo_restart)
+        except ModelGap as gap:
+            decision.cases.append("restart PC not predicted: %s" % gap)
+        self.redo_restart = None
         return decision
 
     def resynchronise(self, observed):

@@ -62,6 +62,13 @@ else
   mapfile -t runs < <(grep -v '^ *$' "tb/plusargs_respin_$REVISION.txt")
 fi
 
+# The model restarts at the reset PC that the RTL is hardened with
+RESET_PC=$(sed -n "s/.*parameter logic \[31:0\] RESET_PC *= *32'h\([0-9a-fA-F_]*\).*/\1/p" rtl/vru.sv | tr -d _)
+if [ -z "$RESET_PC" ]; then
+  echo "FAIL no RESET_PC parameter in rtl/vru.sv"
+  exit 1
+fi
+
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '__')
@@ -72,7 +79,8 @@ for run in "${runs[@]}"; do
     status=1
     continue
   fi
-  if python3 scripts/check_trace.py --respin "$RESPIN" ${DEPTH:+--depth "$DEPTH"} "$OUT/$name.log" > "$OUT/$name.check" 2>&1; then
+  if python3 scripts/check_trace.py --respin "$RESPIN" --reset-pc "$RESET_PC" ${DEPTH:+--depth "$DEPTH"} \
+      "$OUT/$name.log" > "$OUT/$name.check" 2>&1; then
     echo "pass $run: $(tail -n 1 "$OUT/$name.check")"
   else
     echo "FAIL $run: $(grep -m 1 'TRACE CHECK FAIL' "$OUT/$name.check")"

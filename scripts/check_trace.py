@@ -161,8 +161,8 @@ class Recovery:
 
 
 class Checker:
-    def __init__(self, depth, verbose, length_latch="first", respin=()):
-        self.unit = model.VoterResyncUnit(depth, length_latch, respin)
+    def __init__(self, depth, verbose, length_latch="first", respin=(), reset_pc=model.RESET_PC):
+        self.unit = model.VoterResyncUnit(depth, length_latch, respin, reset_pc)
         self.respin = self.unit.respin
         self.verbose = verbose
         self.records = 0
@@ -262,12 +262,13 @@ class Checker:
             "set_pc": set(),
             "last_cycle": abort_cycle,
         }
-        self.log("escalated to an unpredicted full rollback at about cycle %d" % abort_cycle)
+        self.log("escalated to a full rollback at about cycle %d: %r" % (abort_cycle, decision))
 
     def escalation_done(self):
         self.unit.resynchronise(self.escalation["observed"])
-        self.not_compared.append("escalated full rollback ending at cycle %d: not compared"
-                                 % self.escalation["last_cycle"])
+        what = "commands before the set-PC" if self.escalation["decision"].restart_pc is not None else "commands"
+        self.not_compared.append("escalated full rollback ending at cycle %d: %s not compared"
+                                 % (self.escalation["last_cycle"], what))
         self.restart_pending = True
         self.restart_cycle = self.escalation["last_cycle"]
         self.escalation = None
@@ -388,6 +389,7 @@ class Checker:
             escalation["observed"][event.port].append(command)
             escalation["last_cycle"] = event.cycle
             if command.op == model.OP_SET_PC:
+                self.check_escalated_set_pc(event, escalation["decision"])
                 escalation["set_pc"].add(event.port)
                 if len(escalation["set_pc"]) == len(model.CORES):
                     self.escalation_done()
@@ -420,6 +422,18 @@ class Checker:
             recovery.set_pc_seen.add(event.port)
             if recovery.complete():
                 self.recovery_done(event.cycle)
+
+    def check_escalated_set_pc(self, event, decision):
+        """The set-PC of an escalated full rollback, which the log state
+        that the aborted recovery left gives."""
+        if decision.restart_pc is None:
+            return
+        if event.addr != decision.restart_pc:
+            cases = " [%s]" % "; ".join(decision.cases) if decision.cases else ""
+            raise Mismatch("set-PC on port %d of the escalated full rollback differs%s, line %d\n"
+                           "  bench: %08x\n  model: %08x"
+                           % (event.port, cases, event.line_number, event.addr, decision.restart_pc))
+        self.compared += 1
 
     def on_reset(self, event):
         self.decide_if_due(event.cycle)
@@ -554,6 +568,8 @@ def main():
                         help="when a new interval length takes effect")
     parser.add_argument("--respin", default="", metavar="a",
                         help="respin change of the RTL that made the transcript")
+    parser.add_argument("--reset-pc", type=lambda text: int(text, 16), default=model.RESET_PC,
+                        metavar="HEX", help="the cores' reset PC that the unit was hardened with")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
     respin = [change for change in arguments.respin.split(",") if change]
@@ -571,7 +587,7 @@ def main():
         print("TRACE CHECK FAIL: %s" % error)
         return EXIT_UNREADABLE
 
-    checker = Checker(arguments.depth, arguments.verbose, arguments.length_latch, respin)
+    checker = Checker(arguments.depth, arguments.verbose, arguments.length_latch, respin, arguments.reset_pc)
     try:
         checker.run(events)
     except Mismatch as error:

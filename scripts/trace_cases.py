@@ -646,38 +646,60 @@ write("trace_resync_core_leads_drop_kept.txt",
       "over 2 records]", gen.lines)
 
 # ---------------------------------------------------------------------------
-# Core 0 presents nothing from reset while cores 1 and 2 retire an interval
-# from different start PCs. The three-way disagreement gives a full
-# rollback, in which core 0 votes core 1's start PC. Release 1.1 voted core
-# 0's stale start PC (0 from reset) with the other two, and restarted at
-# 0x1000 & 0x2000.
+# Core 0 is idle after an agreed interval that ends on a call, so the PC
+# after its newest record is not known, while cores 1 and 2 retire an
+# interval from different start PCs. The three-way disagreement gives a
+# full rollback, in which core 0 votes core 1's start PC. Release 1.1 voted
+# core 0's stale start PC, that of the agreed interval, with the other two,
+# and restarted at majority(0x1000, 0x2000, 0x3000).
 def idle_core():
     gen = Gen()
     for i in range(16):
         pc = 0x1000 + 4 * i
-        row = (pc, 1 + i % 7, 0x900 + i, 0, 0, 0, 0, 0)
-        gen.retire(10 + i, {1: row, 2: (pc + 0x1000,) + row[1:]}, cores=(1, 2))
+        row = (pc, 1 + i % 7, 0x900 + i, 0, 0, 0, 0, 0) if i < 15 else (pc, 1, pc + 4, 0, 0, 0, 0x907, 0)
+        gen.retire(10 + i, rows_of((0,) + row))
+    cycle = gen.decision_cycle + 1
+    for i in range(16):
+        pc = 0x2000 + 4 * i
+        row = (pc, 2 + i % 7, 0xa00 + i, 0, 0, 0, 0, 0)
+        gen.retire(cycle + i, {1: row, 2: (pc + 0x1000,) + row[1:]}, cores=(1, 2))
     d = gen.decide()
     assert d.action == model.ACTION_FULL and d.outcome == model.ALL_DIFFER, d
-    assert d.restart_pc == 0x1000, d
+    assert d.restart_pc == 0x2000, d
     return gen, d
 
 gen, d = idle_core()
 setpc = gen.commands(d, gen.decision_cycle + 3)
-restart_rows(gen, setpc + 4, 0x1000)
+restart_rows(gen, setpc + 4, 0x2000)
 idle_lines = list(gen.lines)
 write("trace_dr19_idle_start_pc.txt",
-      "DR-19: full rollback with core 0 idle for the whole interval, restart at core 1's start PC",
+      "DR-19: full rollback with core 0 idle after an agreed call, restart at core 1's start PC",
       "pass", idle_lines)
 stale = []
 for l in idle_lines:
     w = l.split()
     if w[1] == "CMD" and w[4] == "3":
-        w[5] = "%08x" % model.majority(0, 0x1000, 0x2000)
+        w[5] = "%08x" % model.majority(0x1000, 0x2000, 0x3000)
     stale.append(" ".join(w))
 write("trace_dr19_stale_start_pc.txt",
       "DR-19: full rollback that votes idle core 0's stale start PC, as in release 1.1",
       "fail start PC of idle core 0 taken from core 1 (DR-19)", stale)
+
+# Core 0 presents nothing from reset while cores 1 and 2 retire an interval
+# from different start PCs. In the full rollback core 0 stands at the reset
+# PC and votes it, and every core restarts there.
+gen = Gen()
+for i in range(16):
+    pc = model.RESET_PC + 4 * i
+    row = (pc, 1 + i % 7, 0x900 + i, 0, 0, 0, 0, 0)
+    gen.retire(10 + i, {1: row, 2: (pc + 0x1000,) + row[1:]}, cores=(1, 2))
+d = gen.decide()
+assert d.action == model.ACTION_FULL and d.restart_pc == model.RESET_PC, d
+assert "idle core 0 votes its newest PC + 4" in d.cases, d
+setpc = gen.commands(d, gen.decision_cycle + 3)
+restart_rows(gen, setpc + 4, model.RESET_PC)
+write("trace_idle_reset_pc.txt",
+      "Full rollback with core 0 idle since reset, which votes the reset PC", "pass", gen.lines)
 
 # ---------------------------------------------------------------------------
 # Core 1 misses all four cycles of an I/O close, so at the vote its open
@@ -801,16 +823,13 @@ write("trace_agreed_call_skipped.txt",
       "executed again]" % position, gen.lines)
 
 # Core 1 retires an interval alone from the first instruction after reset.
-# Core 2, the reference, has no record since reset and the unit holds no
-# restart point, so the vote raises the reset request, and after the reset
-# all three cores run from the first instruction. The earlier rule resynced
-# core 1 and restarted all three at 0x00000004.
-FIRST_PC = 0x008100b0
-
+# Cores 0 and 2 stand at the reset PC, the restart point that reset leaves,
+# so the vote resyncs core 1 from core 2 and every core restarts at the
+# reset PC. The variant restarts at 0x00000004, as an earlier rule did.
 def reset_first(gen, start):
     regs = [0] * 32
     memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
-    rows = straight(FIRST_PC, 19, regs, memory, 0x300)
+    rows = straight(model.RESET_PC, 19, regs, memory, 0x300)
     for i, r in enumerate(rows):
         gen.retire(start + i, {1: r}, cores=(1,))
     return rows
@@ -818,31 +837,150 @@ def reset_first(gen, start):
 gen = Gen(interval=19)
 reset_first(gen, 10)
 d = gen.decide()
-assert d.action == model.ACTION_RESET and d.strikes == 1 and d.majority == (2, 0), d
-assert gen.unit.reset_request
-reset_cycle = gen.decision_cycle + 40
-gen.lines += ["TRACE RST %d" % reset_cycle, "TRACE LEN %d 00000013" % (reset_cycle + 10)]
-gen.unit.reset()
-gen.unit.write_interval(19)
+assert d.action == model.ACTION_MINORITY and d.minority == 1 and d.majority == (2, 0), d
+assert d.restart_pc == model.RESET_PC and not d.dropped_newest, d
+assert d.commands[0] == d.commands[2] == [model.set_pc(model.RESET_PC)], d
+reset_commands = {core: list(d.commands[core]) for core in model.CORES}
+setpc = gen.commands(d, gen.decision_cycle + 3)
 regs = [0] * 32
 memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
-for i, r in enumerate(straight(FIRST_PC, 24, regs, memory, 0x300)):
-    gen.retire(reset_cycle + 20 + i, rows_of((0,) + r))
+for i, r in enumerate(straight(model.RESET_PC, 24, regs, memory, 0x300)):
+    gen.retire(setpc + 4 + i, rows_of((0,) + r))
 assert gen.decisions[-1] is d and gen.unit.strikes == 0 and not gen.unit.vote_pending
 write("trace_no_record_reset.txt",
-      "Core 1 alone from reset: the vote raises the reset request and every core starts again "
-      "at the first instruction", "pass", gen.lines)
+      "Core 1 alone from reset: core 1 resynced, and every core restarts at the reset PC",
+      "pass", gen.lines)
 
 gen = Gen(interval=19)
-rows = reset_first(gen, 10)
-d.commands = {0: [model.set_pc(4)], 2: [model.set_pc(4)], 1: []}
-for r in reversed(rows):
-    d.commands[1].append(model.undo_command(model.LogEntry.from_record(model.Record(*r))))
-d.commands[1] += [model.register_write(rd, 0) for rd in range(1, 32)] + [model.set_pc(4)]
+reset_first(gen, 10)
+d = gen.decide()
+d.commands = {core: commands[:-1] + [model.set_pc(4)] for core, commands in reset_commands.items()}
 setpc = gen.commands(d, gen.decision_cycle + 3)
 gen.lines += [acc(setpc + 4, k, (4, 10, 0x0abc, 0, 0, 0, 0, 0)) for k in model.CORES]
 write("trace_no_record_set_pc.txt",
-      "Core 1 alone from reset: core 1 resynced and every core restarted at 0x00000004, as in the "
-      "earlier rule", "fail command while the reset request is raised", gen.lines)
+      "Core 1 alone from reset: core 1 resynced and every core restarted at 0x00000004, as in an "
+      "earlier rule", "fail command 0 on port 0 differs [core 2 stands at the reset PC]", gen.lines)
+
+# ---------------------------------------------------------------------------
+# Cores 1 and 2 stop after an agreed interval that ends on a kept register
+# write, and core 0 runs on alone with the PC of its first record upset. The
+# resync of core 0 restarts after the kept record, but port 0 holds ready
+# low from its first command, so the resync is cut at its bound. The full
+# rollback that follows restarts after the kept record too, where cores 1
+# and 2 stand. The variants set the upset PC on every port, as the rotation
+# vote of start PCs did.
+UPSET = 0x00800000
+
+def set_pcs(lines, first, pc):
+    """The transcript with the set-PC commands from line first on at pc."""
+    out = list(lines)
+    for i in range(first, len(out)):
+        w = out[i].split()
+        if w[1] == "CMD" and w[4] == "3":
+            w[5] = "%08x" % pc
+            out[i] = " ".join(w)
+    return out
+
+def agreed_then_alone(interval, fault=None):
+    gen = Gen(interval=interval)
+    regs = [0] * 32
+    memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
+    rows = straight(model.RESET_PC, interval, regs, memory, 0x400)
+    for i, r in enumerate(rows):
+        per = {k: r for k in model.CORES}
+        if i == fault:
+            per[0] = r[:RESULT] + (r[RESULT] ^ 0x40,) + r[RESULT + 1:]
+        gen.retire(10 + i, per)
+    kept = rows[-1]
+    assert model.kept_at_resync(model.Record(*kept)), kept
+    return gen, kept[PC], regs, memory
+
+def alone(gen, start, pc, count, regs, memory):
+    rows = straight(pc, count, regs, memory, 0x500)
+    rows[0] = (rows[0][PC] ^ UPSET,) + rows[0][RD:]
+    for i, r in enumerate(rows):
+        gen.retire(start + i, {0: r}, cores=(0,))
+
+def together(gen, start, pc, count, regs, memory):
+    for i, r in enumerate(straight(pc, count, regs, memory, 0x700)):
+        gen.retire(start + i, rows_of((0,) + r))
+
+gen, kept_pc, regs, memory = agreed_then_alone(16)
+agreed = (list(regs), dict(memory))
+alone(gen, gen.decision_cycle + 1, kept_pc + 4, 16, regs, memory)
+d = gen.decide()
+assert d.action == model.ACTION_MINORITY and d.minority == 0 and not d.dropped_newest, d
+assert d.restart_pc == kept_pc + 4 and d.commands[1] == [model.set_pc(kept_pc + 4)], d
+abort = gen.decision_cycle + d.bound + 2
+escalated = gen.unit.abort()
+assert escalated.strikes == 2 and escalated.restart_pc == kept_pc + 4, escalated
+esc = gen.unit._full_rollback(escalated.signatures, "aborted")
+assert esc.restart_pc == kept_pc + 4, esc
+first_command = len(gen.lines)
+setpc = gen.commands(esc, abort + 5)
+together(gen, setpc + 4, kept_pc + 4, 24, *agreed)
+assert gen.unit.strikes == 0 and not gen.unit.vote_pending
+kept_lines = list(gen.lines)
+write("trace_abort_kept.txt",
+      "Core 0 alone after an agreed kept record, its resync cut at its bound, then a full rollback "
+      "that restarts after the kept record", "pass", kept_lines)
+write("trace_abort_kept_upset_pc.txt",
+      "Full rollback after the cut resync of core 0 alone, restarted at core 0's upset start PC",
+      "fail set-PC on port 0 of the escalated full rollback differs [cores 1 and 2 idle",
+      set_pcs(kept_lines, first_command, (kept_pc + 4) ^ UPSET))
+
+# Core 0 is resynced after a fault in one of its results, which restarts
+# every core after the kept newest record R. Cores 1 and 2 then stop, and
+# core 0 runs on alone with the PC of its first record upset. The second
+# strike rolls every core back to the PC after R, where cores 1 and 2 stand.
+gen, kept_pc, regs, memory = agreed_then_alone(19, fault=15)
+d = gen.decide()
+assert d.action == model.ACTION_MINORITY and d.minority == 0 and not d.dropped_newest, d
+assert d.restart_pc == kept_pc + 4, d
+setpc = gen.commands(d, gen.decision_cycle + 3)
+agreed = (list(regs), dict(memory))
+alone(gen, setpc + 12, kept_pc + 4, 19, regs, memory)
+d2 = gen.decide()
+assert d2.action == model.ACTION_FULL and d2.strikes == 2 and d2.restart_pc == kept_pc + 4, d2
+first_command = len(gen.lines)
+setpc = gen.commands(d2, gen.decision_cycle + 3)
+together(gen, setpc + 4, kept_pc + 4, 24, *agreed)
+assert gen.unit.strikes == 0 and not gen.unit.vote_pending
+strike_lines = list(gen.lines)
+write("trace_strike_alone.txt",
+      "Second strike after a resync of core 0, which then ran alone: full rollback to the PC after R",
+      "pass", strike_lines)
+write("trace_strike_alone_upset_pc.txt",
+      "Second strike after a resync of core 0 alone, restarted at core 0's upset start PC",
+      "fail command %d on port 0 differs [cores 1 and 2 idle" % (len(d2.commands[0]) - 1),
+      set_pcs(strike_lines, first_command, (kept_pc + 4) ^ UPSET))
+
+# Core 2 runs alone from an upset PC after a resync, while cores 0 and 1
+# spend the interval in a divide, which they retire into O after core 2's
+# count close. The second strike rolls every core back, and cores 0 and 1,
+# with C empty, vote the start PC of O, where the program goes on. The
+# variant votes core 2's start PC for them, as the rotation did.
+gen, kept_pc, regs, memory = agreed_then_alone(16, fault=10)
+d = gen.decide()
+assert d.action == model.ACTION_MINORITY and d.minority == 0 and d.restart_pc == kept_pc + 4, d
+setpc = gen.commands(d, gen.decision_cycle + 3)
+divide = (d.restart_pc, 12, 0xc, 0, 0, 0, 0, 0)
+for i, r in enumerate(straight(d.restart_pc ^ UPSET, 16, regs, memory, 0x600)):
+    gen.retire(setpc + 12 + i, {2: r}, cores=(2,))
+gen.retire(gen.decision_cycle - 2, {0: divide, 1: divide}, cores=(0, 1))
+d2 = gen.decide()
+assert d2.action == model.ACTION_FULL and d2.strikes == 2 and d2.restart_pc == d.restart_pc, d2
+first_command = len(gen.lines)
+setpc = gen.commands(d2, gen.decision_cycle + 3)
+restart_rows(gen, setpc + 4, d.restart_pc)
+open_lines = list(gen.lines)
+write("trace_open_start_pc.txt",
+      "Second strike with cores 0 and 1 a divide into O after core 2 ran alone: restart at the start PC of O",
+      "pass", open_lines)
+write("trace_open_start_pc_rotation.txt",
+      "Second strike with cores 0 and 1 a divide into O, restarted at core 2's upset start PC",
+      "fail command %d on port 0 differs [core 0 with C empty votes the start PC of O"
+      % (len(d2.commands[0]) - 1),
+      set_pcs(open_lines, first_command, d.restart_pc ^ UPSET))
 
 print("written")

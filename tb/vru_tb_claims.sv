@@ -200,13 +200,21 @@ module vru_top_claims #(
   input logic                  pending,
   input logic                  mark_before,
   input logic                  mark_after,
-  input logic                  first_split,
-  input logic [1:0]            vote_reference,
   input logic [2:0]            load_en,
-  input logic [2:0][PTR_W-1:0] head
+  input logic [2:0][PTR_W-1:0] head,
+  input logic [2:0][PTR_W-1:0] checkpoint,
+  input logic [2:0][31:0]      last_pc,
+  input logic [2:0][1:0]       last_type,
+  input logic [2:0][4:0]       last_rd,
+  input logic [2:0][31:0]      last_old,
+  input logic [2:0]            last_sequential,
+  input logic [2:0][3:0]       restore_op,
+  input logic [2:0][31:0]      restore_addr
 );
 
-  localparam logic [1:0] PREPARE = 2'd1;
+  localparam logic [1:0] IDLE      = 2'd0;
+  localparam logic [1:0] PREPARE   = 2'd1;
+  localparam logic [3:0] OP_SET_PC = 4'd3;
 
   string broken = "";
 
@@ -220,11 +228,21 @@ module vru_top_claims #(
   logic [2:0]            previous_load;
   logic [2:0][PTR_W-1:0] previous_head;
 
+  // Where the cores with no entry since the checkpoint stand, taken when a
+  // full rollback prepares with two of them
+  logic                  idle_rollback;
+  logic [31:0]           idle_restart;
+
+  function automatic logic [31:0] successor(input logic [31:0] pc, input logic sequential);
+    return sequential ? pc + 32'd4 : pc;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       resync_start    = 1'b0;
       rollback_newest = '0;
       previous_load   = '0;
+      idle_rollback   = 1'b0;
     end else begin
 
       // A record retired in the last cycle clears its lane ahead of the
@@ -247,17 +265,46 @@ module vru_top_claims #(
         assert (!resync_start && broken != "resync_start")
           else $error("claim: full rollback voted start PCs loaded by a resync");
 
-      // The restart point that a full rollback loads as every core's newest
-      // record is never read. The rollback leaves a strike, so a resync needs
-      // an agreed vote first, and with every log empty that vote agrees on
-      // records that all three cores retired over the restart point
-      if (first_split)
-        assert (!rollback_newest[vote_reference] && broken != "rollback_newest")
-          else $error("claim: resync decision read the known flag of core %0d, loaded by a full rollback",
-                      vote_reference);
+      // A resync never reads the restart point that a full rollback loads as
+      // every core's newest record. The rollback leaves a strike, so a resync
+      // needs an agreed vote first, and with every log empty that vote agrees
+      // on records that all three cores retired over the restart point. Only
+      // a later full rollback reads it, on cores that have not moved since.
       if (state == PREPARE && mode_minority)
         assert (!rollback_newest[core_a] && broken != "rollback_newest")
           else $error("claim: resync read the newest record of core %0d, loaded by a full rollback", core_a);
+
+      // Two cores with no entry since the checkpoint hold the same newest
+      // record, because the agreed vote, rst_n or the recovery that set
+      // their checkpoints left it on both. A core b that lagged at a resync
+      // keeps an older one, but the resync leaves core a with entries, so
+      // no second core is idle until the next agreed vote.
+      if (state == PREPARE && !mode_minority) begin
+        idle_rollback = 1'b0;
+        for (int j = 0; j < 3; j++)
+          for (int k = j + 1; k < 3; k++)
+            if (head[j] == checkpoint[j] && head[k] == checkpoint[k]) begin
+              if (!idle_rollback)
+                idle_restart = successor(last_pc[j], last_sequential[j]);
+              idle_rollback = 1'b1;
+              assert (last_pc[j] == last_pc[k] && last_sequential[j] == last_sequential[k]
+                      && (last_sequential[j] || (last_type[j] == last_type[k] && last_rd[j] == last_rd[k]
+                                                 && last_old[j] == last_old[k]))
+                      && broken != "idle_newest")
+                else $error("claim: idle cores %0d and %0d hold different newest records, %08x and %08x",
+                            j, k, last_pc[j], last_pc[k]);
+            end
+      end
+
+      // A full rollback with two idle cores restarts where they stand, after
+      // their newest record or on it, also after an aborted resync that
+      // executes that record again
+      if (state != IDLE && !mode_minority && idle_rollback)
+        for (int p = 0; p < 3; p++)
+          if (restore_op[p] == OP_SET_PC)
+            assert (restore_addr[p] == idle_restart && broken != "idle_restart")
+              else $error("claim: full rollback with two idle cores sets the PC of port %0d to %08x, not %08x",
+                          p, restore_addr[p], idle_restart);
 
       // Bookkeeping
       if (finished && mode_minority)
@@ -322,17 +369,23 @@ bind vru_stall_control vru_stall_claims #(
 bind vru vru_top_claims #(
   .PTR_W (PTR_W)
 ) u_claims (
-  .clk            (clk),
-  .rst_n          (core_rst_n),
-  .state          (u_sequencer.state),
-  .mode_minority  (u_sequencer.mode_minority),
-  .core_a         (u_sequencer.core_a),
-  .finished       (u_sequencer.finished),
-  .pending        (pending),
-  .mark_before    (mark_before),
-  .mark_after     (mark_after),
-  .first_split    (u_voter.first_split),
-  .vote_reference (u_voter.vote_reference),
-  .load_en        (load_en),
-  .head           (head)
+  .clk             (clk),
+  .rst_n           (core_rst_n),
+  .state           (u_sequencer.state),
+  .mode_minority   (u_sequencer.mode_minority),
+  .core_a          (u_sequencer.core_a),
+  .finished        (u_sequencer.finished),
+  .pending         (pending),
+  .mark_before     (mark_before),
+  .mark_after      (mark_after),
+  .load_en         (load_en),
+  .head            (head),
+  .checkpoint      (checkpoint),
+  .last_pc         (last_pc),
+  .last_type       (last_type),
+  .last_rd         (last_rd),
+  .last_old        (last_old),
+  .last_sequential (last_sequential),
+  .restore_op      (restore_op),
+  .restore_addr    (restore_addr)
 );
