@@ -91,13 +91,13 @@ proc cone_pin {register k} {
   set inverted 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set stage [$load getInst]
-    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$stage getMaster] getName] -> kind]} {
+    if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_[0-9]+$} [[$stage getMaster] getName] -> kind]} {
       break
     }
-    if {$kind in {inv clkinv}} {
+    if {$kind in {inv clkinv bufinv}} {
       set inverted [expr {!$inverted}]
     }
-    set output [[$stage findITerm [expr {$kind in {inv clkinv} ? "Y" : "X"}]] getNet]
+    set output [[$stage findITerm [expr {$kind in {inv clkinv bufinv} ? "Y" : "X"}]] getNet]
     set next {}
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {

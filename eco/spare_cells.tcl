@@ -119,11 +119,11 @@ proc port_behind {net} {
         set inst [$iterm getInst]
       }
     }
-    if {$inst eq "" || ![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_[0-9]+$} \
+    if {$inst eq "" || ![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|bufinv)_[0-9]+$} \
         [[$inst getMaster] getName] -> kind]} {
       return ""
     }
-    if {$kind in {inv clkinv}} {
+    if {$kind in {inv clkinv bufinv}} {
       set inverted [expr {!$inverted}]
     }
     set net [[$inst findITerm A] getNet]
