@@ -42,12 +42,15 @@ LAG_SED := -e 's/^\(  LAG *:\) false;/\1 true;/' \
            -e 's/^\(  READY_LOW *:\) true;/\1 false;/'
 
 # Four idle cycles let core b lead core a by one record when core a has no
-# entry since the checkpoint.
+# entry since the checkpoint. Idle cycles right after a recovery let two
+# cores miss the interval after a resync, which a second strike ends.
 $(BUILD)/vru_protocol_lag.m: vru_protocol.m | $(BUILD)
-	sed $(LAG_SED) -e 's/^\(  IDLES *:\) 3;/\1 4;/' $< > $@
+	sed $(LAG_SED) -e 's/^\(  IDLES *:\) 3;/\1 4;/' \
+	    -e 's/^\(  RESTART_WINDOW *:\) false;/\1 true;/' $< > $@
 	grep -q '^  LAG *: true;' $@
 	grep -q '^  READY_LOW *: false;' $@
 	grep -q '^  IDLES *: 4;' $@
+	grep -q '^  RESTART_WINDOW *: true;' $@
 
 # A majority core with records in its open interval at the decision needs
 # intervals of 3, and a program whose jump follows a store in one.
@@ -151,7 +154,8 @@ BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    strict_io keep_stores keep_registers jump_link register_vote \
                    upset_copied lag_empty_open lag_idle_log lag_open_records \
                    lead_checkpoint lead_open idle_start_pc two_bit_compare \
-                   no_entry_reset_pc no_entry_jump abort_start_pc abort_lead
+                   no_entry_reset_pc no_entry_jump no_entry_reset_request \
+                   idle_rotation abort_rotation abort_start_pc abort_lead
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -206,27 +210,47 @@ lead_checkpoint_expect    := checkpoint moved past a record that no vote covered
 lead_open_from            := vru_protocol_lead.m
 lead_open_sed             := s/^\(  LEAD_RULE *:\) 2;/\1 1;/
 lead_open_expect          := majority core differs from core a after a resync
+# The release 1.1 rule has neither of the idle rules of the full rollback.
+OLD_ROLLBACK              := s/^\(  TWO_IDLE_RESTART *:\) true;/\1 false;/;s/^\(  IDLE_SUCCESSOR *:\) true;/\1 false;/
 idle_start_pc_from        := vru_protocol_idle.m
-idle_start_pc_sed         := s/^\(  IDLE_START_PC *:\) true;/\1 false;/
+idle_start_pc_sed         := $(OLD_ROLLBACK);s/^\(  IDLE_START_PC *:\) true;/\1 false;/
 idle_start_pc_expect      := rollback restarts away from the checkpoint
 two_bit_compare_from      := vru_protocol_four.m
 two_bit_compare_sed       := s/^\(  TWO_BIT_COMPARE *:\) false;/\1 true;/
 two_bit_compare_expect    := open interval count wraps at a resync\|checkpoint moved past a record that no vote covered
 # The release 2.0 rule for a core a with no entry since the checkpoint, which
-# restarts at a's newest PC + 4 and drops nothing, after reset as well, and
-# the same with the reset request for a core a with no record since reset.
+# restarts at a's newest PC + 4 and drops nothing, after reset as well, the
+# same with the reset PC as restart point, and the rule before the reset PC
+# was known, with the reset request for a core a with no record since reset.
+# The first two leave out the restart window, because their second strikes
+# with two idle cores read newest records that no restart point replaced.
 no_entry_reset_pc_from    := vru_protocol_lag.m
-no_entry_reset_pc_sed     := s/^\(  NO_ENTRY_RULE *:\) 2;/\1 0;/
+no_entry_reset_pc_sed     := s/^\(  NO_ENTRY_RULE *:\) 3;/\1 0;/;s/^\(  RESTART_WINDOW *:\) true;/\1 false;/
 no_entry_reset_pc_expect  := resync restarts away from the agreed successor
 no_entry_jump_from        := vru_protocol_lag.m
-no_entry_jump_sed         := s/^\(  NO_ENTRY_RULE *:\) 2;/\1 1;/
+no_entry_jump_sed         := s/^\(  NO_ENTRY_RULE *:\) 3;/\1 1;/;s/^\(  RESTART_WINDOW *:\) true;/\1 false;/
 no_entry_jump_expect      := resync restarts past a jump\|resync restarts away from the agreed successor
+no_entry_reset_request_from   := vru_protocol_lag.m
+no_entry_reset_request_sed    := s/^\(  NO_ENTRY_RULE *:\) 3;/\1 2;/
+no_entry_reset_request_expect := reset request before a third strike
+# The start PC vote of the full rollback with two idle cores, whose rotation
+# takes both their votes from the core that ran C alone: on a second strike
+# (lag check, ready high) and after the abort of a resync that kept R.
+idle_rotation_from        := vru_protocol_lag.m
+idle_rotation_sed         := $(OLD_ROLLBACK)
+idle_rotation_expect      := rollback restart PC given by the minority alone
+abort_rotation_from       := vru_protocol_idle.m
+abort_rotation_sed        := $(OLD_ROLLBACK)
+abort_rotation_expect     := rollback restart PC given by the minority alone
 # The full rollback after an aborted resync that executes the last agreed
 # record again, restarted at C's start PC, and restarted at the record with
-# the register vote alone, which a core b that leads core a defeats.
+# the register vote alone, which a core b that leads core a defeats. Two idle
+# cores execute the record again by their own rule, so the first copy keeps
+# the start PC vote, in which idle cores with a sequential newest record
+# vote its successor.
 abort_start_pc_from       := vru_protocol_idle.m
-abort_start_pc_sed        := s/^\(  ABORT_RESTARTS_AT_R *:\) true;/\1 false;/
-abort_start_pc_expect     := agreed copy held by two cores
+abort_start_pc_sed        := s/^\(  TWO_IDLE_RESTART *:\) true;/\1 false;/;s/^\(  ABORT_RESTARTS_AT_R *:\) true;/\1 false;/
+abort_start_pc_expect     := rollback restart PC given by the minority alone
 abort_lead_from           := vru_protocol_abort.m
 abort_lead_sed            := s/^\(  ABORT_OLD_VALUE *:\) true;/\1 false;/
 abort_lead_expect         := core differs from the agreed copy after a rollback

@@ -9,7 +9,8 @@
 --
 -- Left out: faults on a PC, type or address (only data values are corrupted,
 -- and a jump's link value only with JUMP_FAULTS), lags of more than IDLES
--- cycles or SPREAD records and so the restart window, the log as a ring
+-- cycles or SPREAD records and so the restart window beyond an idle cycle
+-- right after a recovery (RESTART_WINDOW), the log as a ring
 -- (pointers are kept relative to the checkpoint), the signature lanes (the
 -- vote compares the logs of the closed interval), the APB side and the cycle
 -- timing of the vote pipeline, which vru_pipeline.m covers.
@@ -73,6 +74,10 @@ const
   -- only one core retires in an idle cycle
   SOLO_IDLE      : false;
 
+  -- the first cycle after a recovery may be an idle cycle, as the restart
+  -- window lets cores go without one that does not restart
+  RESTART_WINDOW : false;
+
   -- only one core idles in an idle cycle
   ONE_IDLE       : false;
 
@@ -104,13 +109,14 @@ const
   -- rules; cleared, the case ends in a reset request
   LEADS          : true;
 
-  -- core a with no entry since the checkpoint: 2 drops its newest record,
+  -- core a with no entry since the checkpoint: 3 drops its newest record,
   -- the last agreed one, unless its successor is known to be PC + 4, and a
-  -- core a with no record since reset raises the reset request, while a
   -- recovery that drops R or rolls back leaves its restart point as every
-  -- core's newest record; 1 restarts at a's newest PC + 4 and drops nothing,
-  -- with the reset request of 2; 0 restarts at PC + 4 after reset too (2.0)
-  NO_ENTRY_RULE  : 2;
+  -- core's newest record, as reset leaves the reset PC; 2 is 3 with the
+  -- reset request for a core a with no record since reset; 1 restarts at
+  -- a's newest PC + 4 and drops nothing, and at the reset PC after reset;
+  -- 0 restarts at the newest PC + 4 after reset too (2.0)
+  NO_ENTRY_RULE  : 3;
 
   -- the full rollback after the abort of a resync that executes the last
   -- agreed record again restarts at that record; cleared, it restarts at the
@@ -121,6 +127,15 @@ const
   -- wrote takes the record's old value from core a's newest record whatever
   -- the shadows vote; cleared, it takes the vote
   ABORT_OLD_VALUE : true;
+
+  -- a full rollback with two cores idle since the checkpoint restarts after
+  -- the first idle core's newest record, or executes it again when it is
+  -- not sequential; cleared, it takes the start PC vote
+  TWO_IDLE_RESTART : true;
+
+  -- an idle core whose newest record is sequential votes its successor as
+  -- its start PC; cleared, it votes as IDLE_START_PC says
+  IDLE_SUCCESSOR : true;
 
   -- records accepted on cycles 1 to 3 of a pending vote only (0 for any
   -- number)
@@ -239,6 +254,7 @@ var
   load_instance   : instance_t;
   load_used       : boolean;
   ready_missed    : boolean;
+  aborted         : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Program
@@ -566,53 +582,151 @@ begin
   return closed[k] != 0;
 end;
 
+function kept(e : entry_t) : boolean;
+begin
+  if e.kind = STORE | e.kind = IOSTORE then
+    return true;
+  end;
+  if e.kind != REGISTER | KEEP_RULE = 0 then
+    return false;
+  end;
+  return KEEP_RULE = 2 | !e.link;
+end;
+
+-- The newest-record registers hold a restart point as a record of kind
+-- NONE whose pc is the restart PC itself, because the unit's restart PC - 4
+-- of the program's first instruction lies outside pc_t. The program has no
+-- type 0 record, so kind NONE marks a restart point only.
+function sequential(e : entry_t) : boolean;
+begin
+  return e.kind = NONE | kept(e);
+end;
+
 -- Start PC of C, voted bitwise over the three cores. A full rollback always
 -- follows a vote that stays pending through every recovery, so C is the
 -- oldest interval. A core whose C holds no record of its own has a stale
--- start PC, so it votes the start PC of the next core in rotation that has
--- records. Outside LAG every core has records, and only those start PCs are
--- defined.
-procedure choose_restart();
+-- start PC. With no entry since the checkpoint and a sequential newest
+-- record it votes that record's successor, and otherwise the start PC of
+-- the next core in rotation that has records. Outside LAG every core has
+-- records, and only those start PCs are defined.
+function idle(k : core_t) : boolean;
+begin
+  return LAG & head(k) = 0;
+end;
+
+function two_idle() : boolean;
+begin
+  return exists k : core_t do
+    !idle(k) & idle((k + 1) % CORES) & idle((k + 2) % CORES)
+  end;
+end;
+
+-- The unit's newest PC + 4 of a restart point is the restart PC itself.
+function successor(e : entry_t) : pc_t;
+begin
+  if e.kind = NONE then
+    return e.pc;
+  end;
+  assert fall_through(e.pc) "rollback restarts past a jump";
+  return next_pc(e.pc);
+end;
+
+procedure vote_restart();
 var
   source : array [core_t] of core_t;
+  start  : array [core_t] of pc_t;
   voted  : bits_t;
+  alone  : 0..CORES;
 begin
-  assert pending "full rollback without a pending vote";
+  alone := 0;
   for k : core_t do
     source[k] := k;
-    if (IDLE_START_PC | !LAG) & !holds_records(k) then
-      if holds_records((k + 1) % CORES) then
-        source[k] := (k + 1) % CORES;
-      elsif holds_records((k + 2) % CORES) then
-        source[k] := (k + 2) % CORES;
+    if holds_records(k) then
+      start[k] := start_closed[k];
+    elsif IDLE_SUCCESSOR & idle(k) & sequential(newest[k]) then
+      start[k] := successor(newest[k]);
+    else
+      if IDLE_START_PC | !LAG then
+        if holds_records((k + 1) % CORES) then
+          source[k] := (k + 1) % CORES;
+        elsif holds_records((k + 2) % CORES) then
+          source[k] := (k + 2) % CORES;
+        end;
       end;
+      start[k] := start_closed[source[k]];
+    end;
+    if holds_records(source[k]) then
+      alone := alone + 1;
     end;
   end;
-  voted := vote_pc(start_closed[source[0]], start_closed[source[1]], start_closed[source[2]]);
+  voted := vote_pc(start[0], start[1], start[2]);
   assert voted < PROGRAM "restart PC voted outside the program";
   restart_pc := voted;
+
+  -- With two cores idle, only the third holds records of C, and two votes
+  -- taken from them let its records alone decide the restart PC.
+  assert !two_idle() | alone < 2 "rollback restart PC given by the minority alone";
+end;
+
+-- Two idle cores stand after their newest record, which the core that ran
+-- C alone cannot move. One that is not sequential is executed again, as a
+-- resync does with an agreed R, and the agreed copy goes back to the state
+-- before it. The unit reads the first idle core only, which is safe because
+-- every recovery leaves its restart point on all three cores.
+procedure restart_after_idle();
+var
+  c : core_t;
+begin
+  if idle(0) then c := 0; else c := 1; end;
+  for k : core_t do
+    if idle(k) & NO_ENTRY_RULE >= 2 then
+      assert newest[k] = newest[c] "idle cores differ in their newest record";
+    end;
+  end;
+  alias e : newest[c] do
+    if sequential(e) then
+      restart_pc := successor(e);
+    else
+      assert e.kind = REGISTER "record below the checkpoint writes no register";
+      assert next_pc(e.pc) = agreed_pc & e.new = agreed.reg
+           "idle core's newest record is not the newest agreed one";
+      restart_pc := e.pc;
+      reference := c;
+      below := true;
+      agreed.reg := e.old;
+      agreed_pc := e.pc;
+      agreed_instance := (agreed_instance + INSTANCES - 1) % INSTANCES;
+    end;
+  end;
 end;
 
 procedure start_rollback();
 begin
+  assert pending "full rollback without a pending vote";
   for k : core_t do
     clear_port(k);
     undo_left[k] := head(k);
   end;
-  choose_restart();
 
   -- A resync that executes the last agreed record again has written that
   -- record's old value on the majority ports. The record lies below the
   -- checkpoint, out of reach of the walks, so the rollback after its abort
-  -- restarts at the record too. Cleared, the rollback restarts after it,
-  -- and the agreed copy returns to the state after it.
+  -- restarts at the record too. Cleared, the rollback restarts as any other,
+  -- and the agreed copy returns to the state after the record.
   if below & ABORT_RESTARTS_AT_R then
     restart_pc := agreed_pc;
-  elsif below then
-    agreed.reg := newest[reference].new;
-    agreed_pc := next_pc(newest[reference].pc);
-    agreed_instance := (agreed_instance + 1) % INSTANCES;
-    below := false;
+  else
+    if below then
+      agreed.reg := newest[reference].new;
+      agreed_pc := next_pc(newest[reference].pc);
+      agreed_instance := (agreed_instance + 1) % INSTANCES;
+      below := false;
+    end;
+    if TWO_IDLE_RESTART & two_idle() then
+      restart_after_idle();
+    else
+      vote_restart();
+    end;
   end;
 
   -- core a stays chosen for the register vote
@@ -630,8 +744,11 @@ begin
   ready_missed := false;
 end;
 
+-- A reset request follows a third strike, or ends a lag case that the rules
+-- leave open.
 procedure request_reset();
 begin
+  assert strikes = 3 | LAG & phase != NORMAL "reset request before a third strike";
   for k : core_t do
     clear_port(k);
     undefine undo_left[k];
@@ -671,26 +788,6 @@ begin
     return opened[other] > opened[reference] & !LEADS;
   end;
   return opened[other] > opened[reference] & !LEADS | head(minority) < head(reference);
-end;
-
-function kept(e : entry_t) : boolean;
-begin
-  if e.kind = STORE | e.kind = IOSTORE then
-    return true;
-  end;
-  if e.kind != REGISTER | KEEP_RULE = 0 then
-    return false;
-  end;
-  return KEEP_RULE = 2 | !e.link;
-end;
-
--- The newest-record registers hold a restart point as a record of kind
--- NONE whose pc is the restart PC itself, because the unit's restart PC - 4
--- of the program's first instruction lies outside pc_t. The program has no
--- type 0 record, so kind NONE marks a restart point only.
-function sequential(e : entry_t) : boolean;
-begin
-  return e.kind = NONE | kept(e);
 end;
 
 procedure load_restart_point(k : core_t; p : pc_t);
@@ -783,9 +880,13 @@ begin
   end;
   dropped := false;
   below := false;
-  if head(a) = 0 & NO_ENTRY_RULE != 2 then
-    assert newest[a].pc + 1 < PROGRAM "resync restarts past a jump";
-    restart_pc := newest[a].pc + 1;
+  if head(a) = 0 & NO_ENTRY_RULE < 2 then
+    if NO_ENTRY_RULE = 1 & newest[a].kind = NONE then
+      restart_pc := newest[a].pc;
+    else
+      assert newest[a].pc + 1 < PROGRAM "resync restarts past a jump";
+      restart_pc := newest[a].pc + 1;
+    end;
   elsif head(a) = 0 & sequential(newest[a]) then
     if newest[a].kind = NONE then
       restart_pc := newest[a].pc;
@@ -985,7 +1086,7 @@ begin
   end;
 
   -- a dropped R is executed again from the restart point on every core
-  if NO_ENTRY_RULE = 2 & dropped then
+  if NO_ENTRY_RULE >= 2 & dropped then
     for k : core_t do
       if LAG then
         load_restart_point(k, restart_pc);
@@ -1068,7 +1169,7 @@ begin
   instance := agreed_instance;
   below := false;
   for k : core_t do
-    if LAG & NO_ENTRY_RULE = 2 then
+    if LAG & NO_ENTRY_RULE >= 2 then
       load_restart_point(k, restart_pc);
     end;
     known[k] := true;
@@ -1104,6 +1205,7 @@ begin
     ahead[k] := 0;
   end;
   dropped := false;
+  aborted := false;
   setpc_sent := false;
   phase := NORMAL;
   restart_wait := true;
@@ -1173,6 +1275,7 @@ begin
   undefine load_instance;
   load_used := false;
   ready_missed := false;
+  aborted := false;
 end;
 
 startstate "power on"
@@ -1189,7 +1292,7 @@ ruleset mask : mask_t do
 ruleset victim : 0..CORES do
 ruleset delta : 1..2 do
   rule "retire"
-    (mask = 7 | LAG & !restart_wait
+    (mask = 7 | LAG & (!restart_wait | RESTART_WINDOW)
                & (catch_up(mask)
                   | idles < IDLES & (pending | !IDLE_PENDING | IDLE_CLOSE & would_close(mask))
                     & (!SOLO_IDLE | mask = 1 | mask = 2 | mask = 4)
@@ -1247,8 +1350,10 @@ ruleset delta : 1..2 do
 
     -- second core to retire this instance
     middle := median(ahead[0], ahead[1], ahead[2]);
+    -- A device write leaves early while a vote is pending, even from a
+    -- lagging core whose own log is empty.
     first := false;
-    early := false;
+    early := pending;
     if median(ahead[0] + step(mask, 0), ahead[1] + step(mask, 1), ahead[2] + step(mask, 2))
        > middle then
       for k : core_t do
@@ -1454,8 +1559,8 @@ begin
         b := 2;
       end;
 
-      -- with no record since reset on core a there is no restart point
-      if NO_ENTRY_RULE != 0 & !known[a] then
+      -- the earlier rule held no restart point from reset to the first record
+      if NO_ENTRY_RULE = 2 & !known[a] then
         assert LAG "core without a record at a vote";
         request_reset();
       else
@@ -1630,6 +1735,7 @@ ruleset ready : 0..7 do
       if timer = bound then
         assert ready_missed "recovery ran out of its bound with ready high";
         dropped := false;
+        aborted := true;
         strikes := strikes + 1;
         if out_of_scope() then
           request_reset();
@@ -1741,8 +1847,8 @@ cover "majority core four records ahead"
 
 -- the lag checks reach the cases of a core a with no entry since the
 -- checkpoint
-cover "reset request with no record since reset"
-  !LAG | IDLE_PENDING | phase = RESETREQ & strikes = 1;
+cover "resync at the reset PC with no record since reset"
+  !LAG | IDLE_PENDING | phase = COPY & !known[reference] & restart_pc = 0;
 cover "newest agreed record executed again"
   !LAG | IDLE_PENDING | phase = COPY & below;
 cover "leading majority core when R lies below the checkpoint"
@@ -1752,3 +1858,10 @@ cover "abort of a resync that executes the newest agreed record again"
 cover "register vote overridden by the old value of R"
   !LAG | !READY_LOW | IDLES < 4
   | phase = VOTE & below & vote3(shadow[0], shadow[1], shadow[2]) != newest[reference].old;
+
+-- the lag checks reach a full rollback with two cores idle since the
+-- checkpoint, on a second strike and after the abort of a resync that kept R
+cover "rollback after the newest record of two idle cores on a second strike"
+  !LAG | IDLE_PENDING | READY_LOW | phase = ROLLBACK & timer = 0 & two_idle() & !aborted;
+cover "rollback after the newest record of two idle cores after an abort"
+  !LAG | !READY_LOW | phase = ROLLBACK & timer = 0 & two_idle() & aborted & !below;
