@@ -294,22 +294,8 @@ module vru_resync_sequencer #(
   // first record of the open interval, or, with no entry since the
   // checkpoint, stands after its newest record: the last agreed one or the
   // restart point of the last recovery. That successor is known where the
-  // record is sequential. Two cores with no entry hold the same newest
-  // record, so where its successor is not known they vote to execute it
-  // again.
-  logic [2:0] idle;
-  logic       two_idle;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      idle[k] = !oldest_filled[k] && !open_filled[k];
-    end
-  end
-
-  assign two_idle = (idle[0] & idle[1]) | (idle[0] & idle[2]) | (idle[1] & idle[2]);
-
-  // Any other core holds a stale start PC, so its vote is taken from the
-  // next core in rotation that logged a record in C.
+  // record is sequential. Any other core holds a stale start PC, so its
+  // vote is taken from the next core in rotation that logged a record in C.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       if (oldest_filled[k]) begin
@@ -318,8 +304,6 @@ module vru_resync_sequencer #(
         start_vote[k] = start_open[k];
       end else if (last_sequential[k]) begin
         start_vote[k] = last_pc[k] + 32'd4;
-      end else if (two_idle) begin
-        start_vote[k] = last_pc[k];
       end else if (oldest_filled[(k + 1) % 3]) begin
         start_vote[k] = start_closed[(k + 1) % 3];
       end else if (oldest_filled[(k + 2) % 3]) begin
@@ -333,14 +317,6 @@ module vru_resync_sequencer #(
   assign majority_start = (start_vote[0] & start_vote[1])
                           | (start_vote[0] & start_vote[2])
                           | (start_vote[1] & start_vote[2]);
-
-  // A rollback that executes the idle cores' newest record again writes its
-  // old value back in the register vote, from the first idle core's view.
-  logic [1:0] core_idle;
-  logic       idle_redo;
-
-  assign core_idle = idle[0] ? 2'd0 : 2'd1;
-  assign idle_redo = two_idle && !pick_flag(last_sequential, core_idle);
 
   // Core b, the majority core after a in rotation, holds R only when its
   // open interval holds as many records as a's. A core b that lags has not
@@ -428,9 +404,6 @@ module vru_resync_sequencer #(
             drop_last      <= 1'b0;
             last_in_closed <= 1'b0;
             restart_pc     <= majority_start;
-            if (idle_redo) begin
-              core_a <= core_idle;
-            end
           end
         end
         ISSUE: begin
@@ -454,15 +427,12 @@ module vru_resync_sequencer #(
   // A resync that executes an agreed record again has already written its
   // old value into the majority shadows. That record lies below the
   // checkpoint, out of reach of a rollback's walk, so the full rollback
-  // after an abort restarts at it too. A rollback that executes the idle
-  // cores' newest record again is marked the same way.
+  // after an abort restarts at it too.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       redo_agreed <= 1'b0;
     end else if (state == PREPARE && mode_minority) begin
       redo_agreed <= drop_candidate && !a_has_entries;
-    end else if (state == PREPARE && idle_redo) begin
-      redo_agreed <= 1'b1;
     end else if (finished) begin
       redo_agreed <= 1'b0;
     end
