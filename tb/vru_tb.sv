@@ -320,6 +320,8 @@ module vru_tb;
   bit           kept_agreed     = 0;
   bit           idle_rollback   = 0;
   int           idle_core       = 0;
+  bit           open_rollback   = 0;
+  logic [31:0]  open_pc         = 32'h0;
 
   // Command rate on each restore port: the cycle by which the next command
   // must be presented, and the last cycle in which a command was held
@@ -392,6 +394,8 @@ module vru_tb;
     kept_agreed     = 0;
     idle_rollback   = 0;
     idle_core       = 0;
+    open_rollback   = 0;
+    open_pc         = 32'h0;
     for (int k = 0; k < 3; k++) begin
       crc[k]            = CRC_INIT;
       crc_prev[k]       = CRC_INIT;
@@ -801,7 +805,38 @@ module vru_tb;
       idle_rollback = idle_lanes >= 2;
       idle_core     = (lanes[0].size() == 0) ? 0 : 1;
     end
+    open_vote(kind);
     expect_commands(kind, escalated);
+  endfunction
+
+  // Start PC that two cores with no record of their own in C vote alike in
+  // a full rollback: the start of their open interval, where they went on
+  // from the checkpoint, or the successor of a sequential newest record.
+  // Where they do not vote alike the restart stays C's start.
+  function automatic void open_vote(input int kind);
+    int          empty_lanes;
+    bit          decided;
+    logic [31:0] pc;
+    open_rollback = 0;
+    if (kind != KIND_ROLLBACK || redo_agreed || idle_rollback)
+      return;
+    empty_lanes = 0;
+    decided     = 1;
+    for (int k = 0; k < 3; k++) begin
+      if (lanes[k].closed != 0)
+        continue;
+      if (lanes[k].size() != 0)
+        pc = lanes[k].entries[0].pc + ((record_type(lanes[k].entries[0]) == 3) ? 32'd4 : 32'd0);
+      else if (lanes[k].last_sequential)
+        pc = lanes[k].last.pc + 32'd4;
+      else
+        decided = 0;
+      if (empty_lanes != 0 && pc != open_pc)
+        decided = 0;
+      open_pc = pc;
+      empty_lanes++;
+    end
+    open_rollback = empty_lanes >= 2 && decided;
   endfunction
 
   // Commands that each port must take, in order, before its set-PC. A full
@@ -1197,6 +1232,16 @@ module vru_tb;
     return closed_start + (closed_io ? 1 : 0);
   endfunction
 
+  // Restart of a full rollback that two cores with no record in C decide
+  function automatic int open_position();
+    for (int p = position; p >= 0 && p >= position - 700; p--)
+      if (pc_at(p) == open_pc)
+        return p;
+    fail($sformatf("two cores with no record in C vote the start PC %08x, which the reference has not retired",
+                   open_pc));
+    return closed_start + (closed_io ? 1 : 0);
+  endfunction
+
   function automatic void finish_recovery();
     int  restart;
     int  expected;
@@ -1252,6 +1297,8 @@ module vru_tb;
       expected = idle_position();
     else if (kept_agreed)
       expected = position;
+    else if (open_rollback)
+      expected = open_position();
     else
       expected = closed_start + (closed_io ? 1 : 0);
     if (restart != expected) begin
@@ -1836,7 +1883,10 @@ module vru_tb;
     PART_ALONE_RESET,
     PART_ALONE_ABORT,
     PART_ABORT_KEPT,
-    PART_STRIKE_ALONE
+    PART_STRIKE_ALONE,
+    PART_OPEN_START,
+    PART_IDLE_JUMP,
+    PART_IDLE_VOTE
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1872,6 +1922,9 @@ module vru_tb;
       "alone_abort":      return PART_ALONE_ABORT;
       "abort_kept":       return PART_ABORT_KEPT;
       "strike_alone":     return PART_STRIKE_ALONE;
+      "open_start":       return PART_OPEN_START;
+      "idle_jump":        return PART_IDLE_JUMP;
+      "idle_vote":        return PART_IDLE_VOTE;
       default:            return PART_NONE;
     endcase
   endfunction
@@ -2023,6 +2076,9 @@ module vru_tb;
   initial forever begin wait (running == PART_ALONE_ABORT);     test_alone_abort();     running = PART_NONE; end
   initial forever begin wait (running == PART_ABORT_KEPT);      test_abort_kept();      running = PART_NONE; end
   initial forever begin wait (running == PART_STRIKE_ALONE);    test_strike_alone();    running = PART_NONE; end
+  initial forever begin wait (running == PART_OPEN_START);      test_open_start();      running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_JUMP);       test_idle_jump();       running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_VOTE);       test_idle_vote();       running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

@@ -1623,3 +1623,487 @@ task automatic test_strike_alone();
   tick(100);
   checkpoint("second strikes after a minority alone, upset start PC");
 endtask
+
+// ============================================================================
+// Start PC votes of cores with no record in C
+// ============================================================================
+
+// Set-PC of a full rollback on every port, named against the start PC that
+// only an upset record gives
+task automatic expect_rollback_setpc(input logic [31:0] restart_pc, input logic [31:0] upset_pc, input int u,
+                                     input string source);
+  for (int k = 0; k < 3; k++)
+    if (lanes[k].seen.size() == 0 || lanes[k].seen[$].op != 4'd3)
+      fail($sformatf("port %0d took no set-PC in the full rollback, expected one at %08x, %s", k, restart_pc,
+                     source));
+    else if (lanes[k].seen[$].addr == upset_pc)
+      fail($sformatf("port %0d took set-PC %08x in the full rollback, the upset PC of core %0d's first record; expected %08x, %s",
+                     k, upset_pc, u, restart_pc, source));
+    else if (lanes[k].seen[$].addr != restart_pc)
+      fail($sformatf("port %0d took set-PC %08x in the full rollback, expected %08x, %s", k,
+                     lanes[k].seen[$].addr, restart_pc, source));
+endtask
+
+// Every core at the restart PC with the reference's registers and memory,
+// the same first two records from each, later votes unanimous and the
+// strike count back at zero
+task automatic expect_after_restart(input logic [31:0] restart_pc, input string label);
+  logic [31:0] pcs [3][2];
+  for (int k = 0; k < 3; k++)
+    if (machines[k].pc !== restart_pc)
+      fail($sformatf("core %0d restarts at %08x, expected %08x", k, machines[k].pc, restart_pc));
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != restart_pc || pcs[k][1] != pcs[0][1])
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected %08x first and the others' second %08x",
+                     k, pcs[k][0], pcs[k][1], restart_pc, pcs[0][1]));
+  hold_valid(1);
+  tick(2);
+  expect_registers(label);
+  hold_valid(0);
+  expect_unanimous($sformatf("%s, first vote after the restart", label));
+  expect_unanimous($sformatf("%s, second vote after the restart", label));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, $sformatf("STRIKES %s", label));
+  apb_expect(REG_STATUS, {22'h0, 2'b00, 2'(last_minority), 2'(strikes), 4'h0},
+             minority_known ? 32'h0000_00F8 : 32'h0000_0038, $sformatf("STATUS %s", label));
+endtask
+
+// STATUS after a recovery, from the model's strikes, abort and minority
+task automatic expect_status(input string label);
+  apb_expect(REG_STATUS, {22'h0, last_aborted, 1'b0, 2'(last_minority), 2'(strikes), 4'h0},
+             minority_known ? 32'h0000_02FA : 32'h0000_023A, label);
+endtask
+
+// DR-49. The three cores retire an interval in lockstep with a result upset
+// in core m's records, and it ends on R, a store. The minority resync
+// restarts at R's PC + 4 and leaves the strike count at 1. Core m alone then
+// retires the next interval with a high bit of its first PC flipped, while
+// cores a and b present nothing, as in a long divide. In cycle gap + 1 of
+// the vote cores a and b retire the divide, their first record, into the
+// open interval, and the second strike gives a full rollback. Their C is
+// empty and their O starts at R's PC + 4, which they vote, so every core
+// restarts there and never at the upset PC.
+task automatic open_start_upset(input int m, input int pc_bit, input int gap);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          strikes_before;
+  longint      accepted [3];
+  logic [31:0] agreed_pc;
+  logic [31:0] upset_pc;
+  record_t     agreed;
+  record_t     divide;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("DR-49, core %0d alone after its resync to a store R, PC bit %0d of its first record upset, cores %0d and %0d open O in cycle %0d",
+                        m, pc_bit, a, b, gap + 1);
+
+  // Lockstep interval with a result upset in core m, ending on R. The
+  // divide after R writes a register, so the rollback undoes it on a and b.
+  hold_valid(0);
+  wait_count(6);
+  inject(m, FIELD_RESULT, 5 + m);
+  wait_count(length_open - 1);
+  patch_next(KIND_STORE);
+  agreed_pc = reference.pc;
+  if (code_index(agreed_pc) + 1 < CODE_WORDS - 1) begin
+    patch[agreed_pc + 32'd4]       = KIND_ALU;
+    write_patch[agreed_pc + 32'd4] = 5'(17 + m);
+  end
+  upset_pc       = (agreed_pc + 32'd4) ^ (32'h1 << pc_bit);
+  resyncs        = resyncs_model;
+  rollbacks      = rollbacks_model;
+  aborts         = aborts_model;
+  strikes_before = strikes_model;
+  lone           = length_open;
+  tick();
+  hold_valid(1);
+
+  // Minority resync to R's successor
+  wait_recovery();
+  agreed = history[position - 1].record;
+  if (agreed.pc != agreed_pc || record_type(agreed) != 2)
+    fail($sformatf("the lockstep interval ended on [%s], expected a store at %08x", record_text(agreed), agreed_pc));
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks || last_minority != m || strikes != 1
+      || strikes_model != strikes_before + 1)
+    fail($sformatf("expected a minority resync of core %0d at strike 1 (%0d resyncs, %0d rollbacks, minority %0d, strike %0d)",
+                   m, resyncs_model - resyncs, rollbacks_model - rollbacks, last_minority, strikes));
+  if (setpc_address != agreed_pc + 32'd4)
+    fail($sformatf("the resync of core %0d restarted at %08x, expected %08x after the store R", m, setpc_address,
+                   agreed_pc + 32'd4));
+
+  // Core m alone for a whole interval, its first PC upset
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  alone_records(m, lone);
+  if (lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, lone, upset_pc));
+
+  // Cores a and b retire the divide into O before the decision
+  tick(gap);
+  for (int k = 0; k < 3; k++)
+    accepted[k] = accepted_total[k];
+  controls[a].hold_valid_low = 0;
+  controls[b].hold_valid_low = 0;
+  tick();
+  hold_valid(1);
+  if (accepted_total[a] != accepted[a] + 1 || accepted_total[b] != accepted[b] + 1
+      || accepted_total[m] != accepted[m] || cycle - 1 != close_cycle + gap + 1 || recovery_active
+      || lanes[a].size() != 1 || lanes[a].closed != 0 || lanes[b].size() != 1 || lanes[b].closed != 0)
+    fail($sformatf("cores %0d and %0d retired %0d and %0d records in cycle %0d of the vote, expected one each in cycle %0d with C empty",
+                   a, b, accepted_total[a] - accepted[a], accepted_total[b] - accepted[b], cycle - 1 - close_cycle,
+                   gap + 1));
+  divide = lanes[a].newest();
+  if (divide.pc != agreed_pc + 32'd4)
+    fail($sformatf("cores %0d and %0d opened O at %08x, expected R's successor %08x", a, b, divide.pc,
+                   agreed_pc + 32'd4));
+
+  // Second strike, full rollback to the start PC of their O
+  wait_recovery();
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks + 1 || aborts_model != aborts)
+    fail($sformatf("expected a resync and a full rollback without an abort (%0d resyncs, %0d rollbacks, %0d aborts)",
+                   resyncs_model - resyncs, rollbacks_model - rollbacks, aborts_model - aborts));
+  expect_rollback_setpc(agreed_pc + 32'd4, upset_pc, m,
+                        $sformatf("the start PC of O of cores %0d and %0d", a, b));
+  if (strikes != 2 || strikes_model != strikes_before + 2)
+    fail($sformatf("strike count %0d after the second vote with %0d strikes counted, expected 2 and 2", strikes,
+                   strikes_model - strikes_before));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the second strike");
+  expect_status("STATUS after the second strike");
+  for (int k = 0; k < 3; k++) begin
+    if (machines[k].memory[memory_word(agreed.st_addr)] !== reference.memory[memory_word(agreed.st_addr)])
+      fail($sformatf("core %0d holds %08x at R's address %08x, expected the agreed %08x", k,
+                     machines[k].memory[memory_word(agreed.st_addr)], agreed.st_addr,
+                     reference.memory[memory_word(agreed.st_addr)]));
+    if (record_type(divide) == 1 && machines[k].regs[divide.rd] !== divide.old)
+      fail($sformatf("core %0d holds x%0d = %08x, expected %08x from before the divide", k, divide.rd,
+                     machines[k].regs[divide.rd], divide.old));
+  end
+  expect_after_restart(agreed_pc + 32'd4, "after the rollback to the start of O");
+  case_name = "";
+endtask
+
+task automatic test_open_start();
+  io_store_rate = 0;
+  set_latencies(0, 2, 1);
+  set_interval(16);
+  wait_length(16);
+
+  open_start_upset(0, 28, 0);
+  open_start_upset(1, 24, 1);
+  open_start_upset(2, 30, 2);
+  expect_totals(3, 3, "second strikes with the agreeing cores in O only, upset start PC");
+  tick(100);
+  checkpoint("second strikes with the agreeing cores in O only, upset start PC");
+endtask
+
+// The three cores retire an interval in lockstep that ends on a jump that
+// writes its link register, and the vote is unanimous. Core m alone then
+// retires the next interval from the jump's target with a high bit of its
+// first PC flipped, while the two others idle. The resync of core m drops
+// the jump, its reference's newest record below the checkpoint, and port m
+// holds ready low until the bound. The full rollback after the abort finds
+// two idle cores whose newest record is the jump, so every core restarts at
+// the jump with the link register's old value from the register vote.
+task automatic jump_redo_upset(input int m, input int pc_bit);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          writes;
+  logic [31:0] jump_pc;
+  logic [31:0] target;
+  logic [31:0] written;
+  logic [31:0] upset_pc;
+  logic [31:0] pcs [3][2];
+  record_t     jump;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone after an agreed jump with PC bit %0d of its first record upset, resync aborted on port %0d",
+                        m, pc_bit, m);
+
+  // Lockstep interval that ends on the jump
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(KIND_JUMP);
+  jump_pc              = reference.pc;
+  write_patch[jump_pc] = 5'(6 + 3 * m);
+  resyncs              = resyncs_model;
+  rollbacks            = rollbacks_model;
+  aborts               = aborts_model;
+  lone                 = length_open;
+  tick();
+  jump     = history[position - 1].record;
+  target   = reference.pc;
+  upset_pc = target ^ (32'h1 << pc_bit);
+
+  // Core m alone for a whole interval from the target
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  present_only(3'b001 << m, lone);
+  if (jump.pc != jump_pc || record_type(jump) != 1 || jump.result != jump_pc + 32'd4 || target == jump_pc + 32'd4
+      || jump.old == jump.result)
+    fail($sformatf("the lockstep interval ended on [%s] with the next PC %08x, expected a taken jump at %08x that changes its link register",
+                   record_text(jump), target, jump_pc));
+  if (strikes != 0 || lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, lone, upset_pc));
+
+  // Resync held on port m until its bound, then the full rollback
+  controls[m].ready_mode = READY_LOW;
+  wait_abort();
+  controls[m].ready_mode = READY_ALWAYS;
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, m);
+  expect_rollback_setpc(jump_pc, upset_pc, m, "the jump, executed again");
+  if (strikes != 2)
+    fail($sformatf("strike count %0d after the abort and the full rollback, expected 2", strikes));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
+  expect_status("STATUS after the abort and the full rollback");
+
+  // The link register's old value on every port and in every core
+  for (int k = 0; k < 3; k++) begin
+    writes  = 0;
+    written = 32'h0;
+    foreach (lanes[k].seen[i])
+      if (lanes[k].seen[i].op == 4'd1 && lanes[k].seen[i].addr == {27'h0, jump.rd}) begin
+        writes++;
+        written = lanes[k].seen[i].data;
+      end
+    if (writes == 0 || written != jump.old)
+      fail($sformatf("port %0d wrote x%0d %0d times in the full rollback, last %08x, expected the jump's old value %08x",
+                     k, jump.rd, writes, written, jump.old));
+    if (machines[k].regs[jump.rd] !== jump.old || machines[k].pc !== jump_pc)
+      fail($sformatf("core %0d holds x%0d = %08x and restarts at %08x, expected %08x and the jump at %08x", k,
+                     jump.rd, machines[k].regs[jump.rd], machines[k].pc, jump.old, jump_pc));
+  end
+
+  // Every core executes the jump again and goes on at its target
+  hold_valid(0);
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != jump_pc || pcs[k][1] != target)
+      fail($sformatf("core %0d retired %08x and then %08x after the restart, expected the jump at %08x and its target %08x",
+                     k, pcs[k][0], pcs[k][1], jump_pc, target));
+  hold_valid(1);
+  tick(2);
+  expect_registers("after the jump ran again");
+  hold_valid(0);
+  expect_unanimous("first vote after the jump ran again");
+  expect_unanimous("second vote after the jump ran again");
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the jump ran again");
+  case_name = "";
+endtask
+
+// The three cores retire an interval in lockstep that ends on a jump that
+// writes its link register, and the vote is unanimous. Result upsets in
+// cores m and a then split the next vote three ways, and the full rollback
+// restarts at the jump's target, which every core then holds as its newest
+// record, a sequential restart point. Core m alone retires the next
+// interval from there with a high bit of its first PC flipped while the two
+// others idle. The second strike finds two idle cores that stand after the
+// restart point, so every core restarts at the jump's target again. The jump
+// is agreed, so it is not executed again and its link register keeps the
+// jump's result.
+task automatic jump_rollback_upset(input int m, input int pc_bit);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          strikes_before;
+  logic [31:0] jump_pc;
+  logic [31:0] target;
+  logic [31:0] upset_pc;
+  record_t     jump;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone after a split rolled back to a jump's target, PC bit %0d of its first record upset",
+                        m, pc_bit);
+
+  // Lockstep interval that ends on the jump
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(KIND_JUMP);
+  jump_pc              = reference.pc;
+  write_patch[jump_pc] = 5'(7 + 3 * m);
+  resyncs              = resyncs_model;
+  rollbacks            = rollbacks_model;
+  strikes_before       = strikes_model;
+  lone                 = length_open;
+  tick();
+  jump     = history[position - 1].record;
+  target   = reference.pc;
+  upset_pc = target ^ (32'h1 << pc_bit);
+  if (jump.pc != jump_pc || record_type(jump) != 1 || jump.result != jump_pc + 32'd4 || target == jump_pc + 32'd4
+      || jump.old == jump.result)
+    fail($sformatf("the lockstep interval ended on [%s] with the next PC %08x, expected a taken jump at %08x that changes its link register",
+                   record_text(jump), target, jump_pc));
+
+  // Three-way split on the next interval, rolled back to the target
+  inject(m, FIELD_RESULT, 3 + m);
+  inject(a, FIELD_RESULT, 11 + m);
+  wait_count(length_open - 1);
+  tick();
+  hold_valid(1);
+  wait_recovery();
+  if (rollbacks_model != rollbacks + 1 || resyncs_model != resyncs || strikes != 1)
+    fail($sformatf("expected a full rollback at strike 1 after the split (%0d rollbacks, %0d resyncs, strike %0d)",
+                   rollbacks_model - rollbacks, resyncs_model - resyncs, strikes));
+  expect_rollback_setpc(target, upset_pc, m, "the jump's target after the split");
+
+  // Core m alone for a whole interval from the target, its first PC upset
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  alone_records(m, lone);
+  if (lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc || lanes[a].last.pc != target - 32'd4 || !lanes[a].last_sequential)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, and core %0d's newest is at %08x; expected %0d from %08x, 0 and 0, and the restart point %08x",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, a, lanes[a].last.pc, lone, upset_pc,
+                   target - 32'd4));
+
+  // Second strike, full rollback to the target once more
+  wait_recovery();
+  if (rollbacks_model != rollbacks + 2 || resyncs_model != resyncs)
+    fail($sformatf("expected a second full rollback (%0d rollbacks, %0d resyncs)", rollbacks_model - rollbacks,
+                   resyncs_model - resyncs));
+  expect_rollback_setpc(target, upset_pc, m, "after the idle cores' restart point, the jump's target");
+  if (strikes != 2 || strikes_model != strikes_before + 2)
+    fail($sformatf("strike count %0d after the second vote with %0d strikes counted, expected 2 and 2", strikes,
+                   strikes_model - strikes_before));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the second strike");
+  expect_status("STATUS after the second strike");
+  for (int k = 0; k < 3; k++)
+    if (machines[k].regs[jump.rd] !== jump.result)
+      fail($sformatf("core %0d holds x%0d = %08x, expected the agreed jump's link %08x", k, jump.rd,
+                     machines[k].regs[jump.rd], jump.result));
+  expect_after_restart(target, "after the rollback to the jump's target");
+  case_name = "";
+endtask
+
+task automatic test_idle_jump();
+  io_store_rate = 0;
+  set_latencies(1, 0, 2);
+  set_interval(16);
+  wait_length(16);
+
+  jump_redo_upset(0, 29);
+  jump_redo_upset(2, 26);
+  expect_totals(2, 2, "aborted resyncs after an agreed jump, upset start PC");
+  jump_rollback_upset(1, 27);
+  jump_rollback_upset(0, 23);
+  expect_totals(2, 6, "second strikes after a split rolled back to a jump's target, upset start PC");
+  tick(100);
+  checkpoint("idle cores whose newest record is a jump or follows one");
+endtask
+
+// Core i idles through an interval that cores u = i + 1 and h = i + 2
+// retire, and u shows a high bit flipped in its first PC, so the vote is a
+// three-way split, or a second strike after a minority resync of core h.
+// The record below the checkpoint is a kept register write, so core i votes
+// its successor, C's right start PC, which h votes too. Core u is next to i
+// in rotation, so a vote that gives i u's start PC restarts at the upset.
+task automatic idle_split_upset(input int i, input int pc_bit, input bit after_resync);
+  int          u;
+  int          h;
+  int          resyncs;
+  int          rollbacks;
+  int          strikes_before;
+  logic [31:0] newest_pc;
+  logic [31:0] upset_pc;
+  record_t     newest;
+  u         = (i + 1) % 3;
+  h         = (i + 2) % 3;
+  case_name = $sformatf("core %0d idle for an interval that cores %0d and %0d split, PC bit %0d of core %0d's first record upset",
+                        i, u, h, pc_bit, u);
+  if (after_resync)
+    case_name = {case_name, $sformatf(", after a resync of core %0d", h)};
+
+  // Interval that ends on a kept register write, with a result upset in
+  // core h when a resync comes first
+  hold_valid(0);
+  if (after_resync) begin
+    wait_count(4);
+    inject(h, FIELD_RESULT, 9 + i);
+  end
+  wait_count(length_open - 1);
+  patch_next(KIND_ALU);
+  newest_pc              = reference.pc;
+  write_patch[newest_pc] = 5'(20 + i);
+  upset_pc               = (newest_pc + 32'd4) ^ (32'h1 << pc_bit);
+  resyncs                = resyncs_model;
+  rollbacks              = rollbacks_model;
+  strikes_before         = strikes_model;
+  tick();
+  newest = history[position - 1].record;
+  if (newest.pc != newest_pc || record_type(newest) != 1 || record_dropped(newest) || newest.old == newest.result)
+    fail($sformatf("the interval ended on [%s], expected a kept register write at %08x that changes its register",
+                   record_text(newest), newest_pc));
+  if (after_resync) begin
+    hold_valid(1);
+    wait_recovery();
+    if (resyncs_model != resyncs + 1 || last_minority != h || strikes != 1 || setpc_address != newest_pc + 32'd4)
+      fail($sformatf("expected a resync of core %0d to %08x at strike 1 (%0d resyncs, minority %0d, strike %0d, restart %08x)",
+                     h, newest_pc + 32'd4, resyncs_model - resyncs, last_minority, strikes, setpc_address));
+    hold_valid(0);
+  end
+
+  // Core i idle, core u's first PC upset
+  controls[i].silent = 1;
+  arm_pc_upset(u, pc_bit);
+  wait_recovery_start();
+  hold_valid(1);
+  controls[i].silent = 0;
+  if (recovery_kind != KIND_ROLLBACK || lanes[i].size() != 0 || lanes[u].closed != length_open
+      || lanes[h].closed != length_open || lanes[u].entries[0].pc != upset_pc
+      || lanes[h].entries[0].pc != newest_pc + 32'd4 || lanes[i].last.pc != newest_pc || !lanes[i].last_sequential)
+    fail($sformatf("expected a full rollback with core %0d idle after %08x and %0d records of cores %0d and %0d from %08x and %08x (kind %0d, %0d, %0d and %0d entries, newest of %0d at %08x)",
+                   i, newest_pc, length_open, u, h, upset_pc, newest_pc + 32'd4, recovery_kind, lanes[i].size(),
+                   lanes[u].closed, lanes[h].closed, i, lanes[i].last.pc));
+  wait_recovery();
+  if (rollbacks_model != rollbacks + 1 || resyncs_model != resyncs + int'(after_resync)
+      || strikes != 1 + int'(after_resync) || strikes_model != strikes_before + 1 + int'(after_resync))
+    fail($sformatf("expected %0d resyncs and a full rollback at strike %0d (%0d resyncs, %0d rollbacks, strike %0d)",
+                   int'(after_resync), 1 + int'(after_resync), resyncs_model - resyncs, rollbacks_model - rollbacks,
+                   strikes));
+  expect_rollback_setpc(newest_pc + 32'd4, upset_pc, u, $sformatf("core %0d's newest PC + 4", i));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the split");
+  expect_status("STATUS after the split");
+  for (int k = 0; k < 3; k++)
+    if (machines[k].regs[newest.rd] !== newest.result)
+      fail($sformatf("core %0d holds x%0d = %08x, expected the agreed result %08x of the record at %08x", k,
+                     newest.rd, machines[k].regs[newest.rd], newest.result, newest_pc));
+  expect_after_restart(newest_pc + 32'd4, "after the rollback to the idle core's successor");
+  case_name = "";
+endtask
+
+task automatic test_idle_vote();
+  io_store_rate = 0;
+  set_latencies(2, 1, 0);
+  set_interval(16);
+  wait_length(16);
+
+  idle_split_upset(0, 27, 0);
+  idle_split_upset(1, 30, 0);
+  idle_split_upset(2, 25, 0);
+  expect_totals(0, 3, "one idle core in a three-way split, upset start PC next in rotation");
+  idle_split_upset(1, 22, 1);
+  expect_totals(1, 4, "one idle core in a second strike, upset start PC next in rotation");
+  tick(100);
+  checkpoint("idle cores voting their successor");
+endtask
