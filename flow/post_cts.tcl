@@ -309,6 +309,89 @@ estimate_parasitics -placement
 report_stage 4_cts_before_repair
 
 # ------------------------------------------------------------------------------
+# Respin (a) gates
+# ------------------------------------------------------------------------------
+# The respin (a) script moves each armed flag of the stall gate off the cell
+# that ANDs it with that core's I/O input. Repair may rebuild such a cell
+# into other gates, so each one is kept from repair from here on.
+proc input_port_behind {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && $inversions % 2 == 0} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+    if {[get_property $cell is_inverter]} {
+      incr inversions
+    } elseif {![get_property $cell is_buffer]} {
+      return ""
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc io_and_gates {flop port} {
+  set inst [[ord::get_db_block] findInst $flop]
+  if {$inst eq "NULL"} {
+    utl::error FLW 52 "No flop $flop."
+  }
+  set gates {}
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set net   [lindex $nets 0]
+    set nets  [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      set inst [$load getInst]
+      set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {$iterm ne $load && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+            && [input_port_behind [$iterm getNet]] eq $port} {
+          lappend gates $inst
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+foreach flag {store_armed pin_store_armed} {
+  foreach k {0 1 2} {
+    set flop  [format {u_stall_control.%s\[%d\]$_DFF_PP0_} $flag $k]
+    set gates [io_and_gates $flop ret${k}_io]
+    if {[llength $gates] == 0} {
+      utl::error FLW 50 "No cell ANDs the output of $flop with ret${k}_io."
+    }
+    foreach inst $gates {
+      set_dont_touch [sta::db_inst_to_sta $inst]
+    }
+  }
+}
+utl::info FLW 51 "Cells of the respin (a) flags kept from repair."
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
