@@ -61,9 +61,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-# At a density of 0.30 the cells' pins take about half as many met2 tracks
-# per area as in the base, so met2 gives up 20% of its capacity, not 25%.
-export GRT_LAYER_ADJUSTMENTS = 0.30 0.20 0.10 0.10 0.05
+# At a density of 0.30 the cells' pins take about half as many met1 and met2
+# tracks per area as in the base, so met1 gives up 25% of its capacity and
+# met2 20%, not 30% and 25%.
+export GRT_LAYER_ADJUSTMENTS = 0.25 0.20 0.10 0.10 0.05
 
 # Spares
 # Repair and clock buffers stand in every channel beside the macro pins, so
