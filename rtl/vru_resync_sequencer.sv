@@ -295,7 +295,13 @@ module vru_resync_sequencer #(
   // checkpoint, stands after its newest record: the last agreed one or the
   // restart point of the last recovery. That successor is known where the
   // record is sequential. Any other core holds a stale start PC, so its
-  // vote is taken from the next core in rotation that logged a record in C.
+  // vote is taken from the next core in rotation that went on from the
+  // checkpoint in the open interval alone, and otherwise from the next
+  // core in rotation that logged a record in C.
+  logic [2:0] open_only;
+
+  assign open_only = ~oldest_filled & open_filled;
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       if (oldest_filled[k]) begin
@@ -304,6 +310,10 @@ module vru_resync_sequencer #(
         start_vote[k] = start_open[k];
       end else if (last_sequential[k]) begin
         start_vote[k] = last_pc[k] + 32'd4;
+      end else if (open_only[(k + 1) % 3]) begin
+        start_vote[k] = start_open[(k + 1) % 3];
+      end else if (open_only[(k + 2) % 3]) begin
+        start_vote[k] = start_open[(k + 2) % 3];
       end else if (oldest_filled[(k + 1) % 3]) begin
         start_vote[k] = start_closed[(k + 1) % 3];
       end else if (oldest_filled[(k + 2) % 3]) begin
