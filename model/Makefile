@@ -155,7 +155,8 @@ BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    upset_copied lag_empty_open lag_idle_log lag_open_records \
                    lead_checkpoint lead_open idle_start_pc two_bit_compare \
                    no_entry_reset_pc no_entry_jump no_entry_reset_request \
-                   idle_rotation abort_rotation abort_start_pc abort_lead
+                   idle_rotation abort_rotation open_rotation idle_jump_rotation \
+                   abort_start_pc abort_lead
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -210,8 +211,9 @@ lead_checkpoint_expect    := checkpoint moved past a record that no vote covered
 lead_open_from            := vru_protocol_lead.m
 lead_open_sed             := s/^\(  LEAD_RULE *:\) 2;/\1 1;/
 lead_open_expect          := majority core differs from core a after a resync
-# The release 1.1 rule has neither of the idle rules of the full rollback.
-OLD_ROLLBACK              := s/^\(  TWO_IDLE_RESTART *:\) true;/\1 false;/;s/^\(  IDLE_SUCCESSOR *:\) true;/\1 false;/
+# The release 1.1 rule has none of the idle and open rules of the full
+# rollback.
+OLD_ROLLBACK              := s/^\(  TWO_IDLE_RESTART *:\) true;/\1 false;/;s/^\(  IDLE_SUCCESSOR *:\) true;/\1 false;/;s/^\(  OPEN_START_PC *:\) true;/\1 false;/;s/^\(  IDLE_OPEN_VOTE *:\) true;/\1 false;/
 idle_start_pc_from        := vru_protocol_idle.m
 idle_start_pc_sed         := $(OLD_ROLLBACK);s/^\(  IDLE_START_PC *:\) true;/\1 false;/
 idle_start_pc_expect      := rollback restarts away from the checkpoint
@@ -242,6 +244,17 @@ idle_rotation_expect      := rollback restart PC given by the minority alone
 abort_rotation_from       := vru_protocol_idle.m
 abort_rotation_sed        := $(OLD_ROLLBACK)
 abort_rotation_expect     := rollback restart PC given by the minority alone
+# The same rotation for a core with records in O but none in C, on a second
+# strike whose agreeing cores retired C's first record after the close.
+open_rotation_from        := vru_protocol_lag.m
+open_rotation_sed         := s/^\(  OPEN_START_PC *:\) true;/\1 false;/
+open_rotation_expect      := rollback restart PC given by the minority alone
+# The rotation for a single idle core whose newest record is not sequential,
+# which takes the vote of the core that ran C alone while the other holds
+# records in O only, after an aborted resync.
+idle_jump_rotation_from   := vru_protocol_abort.m
+idle_jump_rotation_sed    := s/^\(  IDLE_OPEN_VOTE *:\) true;/\1 false;/
+idle_jump_rotation_expect := rollback restart PC given by the minority alone
 # The full rollback after an aborted resync that executes the last agreed
 # record again, restarted at C's start PC, and restarted at the record with
 # the register vote alone, which a core b that leads core a defeats. Two idle

@@ -137,6 +137,15 @@ const
   -- its start PC; cleared, it votes as IDLE_START_PC says
   IDLE_SUCCESSOR : true;
 
+  -- a core whose C holds no record but whose O does votes its start PC of
+  -- O, its first record since the checkpoint; cleared, it takes the start
+  -- PC of the next core in rotation, as a core that is not idle did before
+  OPEN_START_PC  : true;
+
+  -- an idle core whose newest record is not sequential takes the start PC
+  -- of O of a core with records in O only, ahead of the rotation
+  IDLE_OPEN_VOTE : true;
+
   -- records accepted on cycles 1 to 3 of a pending vote only (0 for any
   -- number)
   VOTE_CYCLES    : 0;
@@ -605,10 +614,13 @@ end;
 -- Start PC of C, voted bitwise over the three cores. A full rollback always
 -- follows a vote that stays pending through every recovery, so C is the
 -- oldest interval. A core whose C holds no record of its own has a stale
--- start PC. With no entry since the checkpoint and a sequential newest
--- record it votes that record's successor, and otherwise the start PC of
--- the next core in rotation that has records. Outside LAG every core has
--- records, and only those start PCs are defined.
+-- start PC. With records in O it votes the start PC of O, which its first
+-- record since the checkpoint set. With no entry since the checkpoint and a
+-- sequential newest record it votes that record's successor. Otherwise it
+-- takes the start PC of O of a core whose records all lie in O, and failing
+-- that the start PC of C of the next core in rotation that has records in
+-- C. Outside LAG every core has records, and only those start PCs are
+-- defined.
 function idle(k : core_t) : boolean;
 begin
   return LAG & head(k) = 0;
@@ -618,6 +630,18 @@ function two_idle() : boolean;
 begin
   return exists k : core_t do
     !idle(k) & idle((k + 1) % CORES) & idle((k + 2) % CORES)
+  end;
+end;
+
+function open_only(k : core_t) : boolean;
+begin
+  return LAG & closed[k] = 0 & opened[k] != 0;
+end;
+
+function one_holds_closed() : boolean;
+begin
+  return exists k : core_t do
+    holds_records(k) & !holds_records((k + 1) % CORES) & !holds_records((k + 2) % CORES)
   end;
 end;
 
@@ -643,8 +667,14 @@ begin
     source[k] := k;
     if holds_records(k) then
       start[k] := start_closed[k];
+    elsif OPEN_START_PC & opened[k] != 0 then
+      start[k] := start_open[k];
     elsif IDLE_SUCCESSOR & idle(k) & sequential(newest[k]) then
       start[k] := successor(newest[k]);
+    elsif IDLE_OPEN_VOTE & idle(k) & open_only((k + 1) % CORES) then
+      start[k] := start_open[(k + 1) % CORES];
+    elsif IDLE_OPEN_VOTE & idle(k) & open_only((k + 2) % CORES) then
+      start[k] := start_open[(k + 2) % CORES];
     else
       if IDLE_START_PC | !LAG then
         if holds_records((k + 1) % CORES) then
@@ -663,9 +693,9 @@ begin
   assert voted < PROGRAM "restart PC voted outside the program";
   restart_pc := voted;
 
-  -- With two cores idle, only the third holds records of C, and two votes
-  -- taken from them let its records alone decide the restart PC.
-  assert !two_idle() | alone < 2 "rollback restart PC given by the minority alone";
+  -- When one core alone holds records of C, two votes taken from them let
+  -- its records alone decide the restart PC.
+  assert !one_holds_closed() | alone < 2 "rollback restart PC given by the minority alone";
 end;
 
 -- Two idle cores stand after their newest record, which the core that ran
@@ -1865,3 +1895,10 @@ cover "rollback after the newest record of two idle cores on a second strike"
   !LAG | IDLE_PENDING | READY_LOW | phase = ROLLBACK & timer = 0 & two_idle() & !aborted;
 cover "rollback after the newest record of two idle cores after an abort"
   !LAG | !READY_LOW | phase = ROLLBACK & timer = 0 & two_idle() & aborted & !below;
+
+-- the lag, idle and abort checks reach a full rollback in which a core with
+-- no record in C votes the start PC of its open interval
+cover "rollback start PC voted from an open interval"
+  !LAG | IDLE_PENDING
+  | phase = ROLLBACK & timer = 0 & one_holds_closed()
+    & exists k : core_t do closed[k] = 0 & opened[k] != 0 end;
