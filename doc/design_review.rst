@@ -121,14 +121,25 @@ Not worked: interrupts taken by cores stalled in wfi during a recovery,
 faults in PCs, CRC collisions, the derivative, the APB side and double
 faults.
 
+Three further cases of the restart rules were found after release 4.0
+(DR-46 to DR-48). The RTL and sections 3, 6 and 7 of the specification
+were changed for them. The changed rules were reviewed in the same way,
+against the requirements, the specification and the interface description
+alone. Five faults were shown (DR-49 to DR-53). The RTL took the fix of
+DR-49, and the interface description and the integration notes that of
+DR-50. DR-51 to DR-53 were in the design before the change and stay open.
+The notes on the wording of sections 3, 6 and 7.2 were taken into the
+specification. The protocol model's check of the changed rules then showed
+DR-54, which the RTL fixed as well.
+
 2 Findings
 ==========
 
 The following table lists the findings. D is the log depth. A run named
 +test=NAME is a run of the testbench, as listed in tb/plusargs.txt, and make
 model runs the model checks (model/README.rst). The state is "run" when the
-covering runs and steps have been run, "part" when some of them have, and
-"planned" otherwise. The results
+covering runs and steps have been run, "part" when some of them have,
+"open" for a finding left without a fix, and "planned" otherwise. The results
 of the runs will be recorded in the run records.
 
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
@@ -515,17 +526,17 @@ of the runs will be recorded in the run records.
 |       |          | three cores at that core's newest PC +   | not known to be PC + 4. Every recovery | cases of both. The lag and idle checks   |         |
 |       |          | 4: after a taken jump ending a unanimous | that restarts elsewhere leaves its     | of make model, and the broken copies     |         |
 |       |          | interval (0x0081011C, target 0x00810130) | restart point in the newest-record     | no_entry_reset_pc and no_entry_jump.     |         |
-|       |          | at 0x00810120, and after rst_n at        | registers. With neither since rst_n    |                                          |         |
-|       |          | address 4. Every later vote was          | the vote asserts reset_req             |                                          |         |
-|       |          | unanimous.                               | (specification, sections 3, 6, 7.1 and |                                          |         |
-|       |          |                                          | 7.5).                                  |                                          |         |
+|       |          | at 0x00810120, and after rst_n at        | registers. After rst_n the restart     |                                          |         |
+|       |          | address 4. Every later vote was          | point is the one at the reset PC       |                                          |         |
+|       |          | unanimous.                               | (DR-48, specification, sections 3, 6,  |                                          |         |
+|       |          |                                          | 7.1 and 7.5).                          |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-43 | high     | Found in the review of the change. The   | Only a dropped R below the checkpoint  | +test=alone_abort at both depths and     | run     |
 |       |          | text restarted the full rollback after   | moves that restart. After a kept one   | with respin (a): a kept addi and a kept  |         |
-|       |          | an aborted resync at R's PC also for a   | the rollback restarts at the start PCs | store, ready held on each port in turn.  |         |
-|       |          | kept R below the checkpoint, which       | of C, which give R's PC + 4            | It fails when the RTL restarts at R for  |         |
-|       |          | executes R again: a kept addi x5,x5,1    | (specification, section 7.4). The RTL  | a kept R.                                |         |
-|       |          | ran twice and x5 ended one high on all   | already did so.                        |                                          |         |
+|       |          | an aborted resync at R's PC also for a   | the rollback restarts after R, at R's  | store, ready held on each port in turn.  |         |
+|       |          | kept R below the checkpoint, which       | PC + 4 (specification, sections 7.2    | It fails when the RTL restarts at R for  |         |
+|       |          | executes R again: a kept addi x5,x5,1    | and 7.4, DR-46).                       | a kept R.                                |         |
+|       |          | ran twice and x5 ended one high on all   |                                        |                                          |         |
 |       |          | three cores.                             |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-44 | high     | Found in the review of the change. After | In that rollback's register vote, R's  | +test=alone_abort at both depths and     | run     |
@@ -538,12 +549,114 @@ of the runs will be recorded in the run records.
 |       |          | gave it to all three cores and R jumped  |                                        | broken copy abort_lead.                  |         |
 |       |          | to the wrong target.                     |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-45 | low      | Found in the review of the change. The   | All three cores take the restart       | Text only. The flag's cycle is the       | run     |
-|       |          | text let a lagging core b keep its       | point, the vote reads the flag in      | vote's in the RTL, and +test=alone_reset |         |
-|       |          | newest-record registers when R was       | cycle 3, the redo loses one entry only | sees reset_req rise in the decision      |         |
-|       |          | dropped, gave no cycle in which the vote | for a dropped R in the log, and        | cycle.                                   |         |
+| DR-45 | low      | Found in the review of the change. The   | All three cores take the restart       | Text only. The flag that the vote read   | run     |
+|       |          | text let a lagging core b keep its       | point, the vote reads the flag in      | was removed with DR-48.                  |         |
+|       |          | newest-record registers when R was       | cycle 3, the redo loses one entry only |                                          |         |
+|       |          | dropped, gave no cycle in which the vote | for a dropped R in the log, and        |                                          |         |
 |       |          | reads core a's flag, counted a redo of   | reset_req rises in cycle 4             |                                          |         |
 |       |          | one entry less than none, and named no   | (specification, sections 2.3, 3, 7.1   |                                          |         |
 |       |          | reset request in cycle 4 of the          | and 7.4).                              |                                          |         |
 |       |          | pipeline.                                |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-46 | high     | Found after release 4.0. The three cores | An idle core (no entry since the       | Bench part abort_kept of the recovery    | run     |
+|       |          | agreed an interval of 16 that ended with | checkpoint) whose newest record is     | run, at both depths and with respin (a), |         |
+|       |          | a kept register record R at P. Cores 1   | sequential votes its PC + 4 as its     | expecting a set-PC of P + 4 on all three |         |
+|       |          | and 2 then presented nothing while core  | start PC, so two idle cores outvote    | ports; it fails on the RTL before the    |         |
+|       |          | 0 ran an interval alone, with an upset   | the third core's records. Two idle     | fix. make model (lag and abort models):  |         |
+|       |          | high bit in the PC of its first record.  | cores hold a sequential newest record, | no full rollback with two idle cores     |         |
+|       |          | Its resync (m = 0, R kept below the      | a kept R or a restart point, except    | restarts at a PC that only the third     |         |
+|       |          | checkpoint, restart at P + 4) was        | after the abort of a resync that       | core's records give, with the broken     |         |
+|       |          | aborted at its bound with ready low on   | dropped R, whose rollback restarts at  | copy abort_rotation.                     |         |
+|       |          | port 0. Both idle cores voted core 0's   | R (specification, sections 7.2 and     |                                          |         |
+|       |          | start PC of C in rotation, so the full   | 7.4).                                  |                                          |         |
+|       |          | rollback restarted all three cores at    |                                        |                                          |         |
+|       |          | the upset PC.                            |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-47 | high     | Found after release 4.0. A fault in a    | As for DR-46. Both idle cores stand    | Bench parts strike_alone and idle_jump   | run     |
+|       |          | result of core 0 in an interval of 19    | after R, whose successor is at PC + 4, | (a jump-and-link as the agreed newest    |         |
+|       |          | gave a minority resync with R kept, and  | so the rollback restarts at R's PC + 4 | record) of the recovery run, at both     |         |
+|       |          | the strike count stayed at 1. Cores 1    | (specification, section 7.2).          | depths and with respin (a); both fail on |         |
+|       |          | and 2 then presented nothing while core  |                                        | the RTL before the fix. make model (lag  |         |
+|       |          | 0 ran the next interval alone, with an   |                                        | model), with the broken copy             |         |
+|       |          | upset bit in the PC of its first record. |                                        | idle_rotation.                           |         |
+|       |          | That vote was the second strike, and the |                                        |                                          |         |
+|       |          | full rollback restarted all three cores  |                                        |                                          |         |
+|       |          | at the upset PC, core 0's start PC of C, |                                        |                                          |         |
+|       |          | instead of R's PC + 4.                   |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-48 | medium   | Found after release 4.0. After rst_n     | The parameter RESET_PC holds the       | Bench part alone_reset of the recovery   | run     |
+|       |          | core 1 alone retired an interval of 19   | cores' reset PC, 0x0000_1000, fixed at | run, at both depths and with respin (a), |         |
+|       |          | records from the cores' reset PC while   | hardening. rst_n loads it as the       | expecting a minority resync of core 1    |         |
+|       |          | cores 0 and 2 presented nothing. With no | restart point into every core's        | and a set-PC of 0x00001000 on all three  |         |
+|       |          | restart point on core a before its first | newest-record registers, so a two-to-  | ports; it fails on the RTL before the    |         |
+|       |          | record, the vote asserted reset_req with | one vote at a strike count of 0 always | fix. make model (lag model): the resync  |         |
+|       |          | STRIKES at 1 and started no recovery,    | starts a minority resync, here         | at the reset PC, and no reset request    |         |
+|       |          | where the requirements ask for a         | restarting every core at the reset PC, | before a third strike, with the broken   |         |
+|       |          | minority resync.                         | and reset_req follows only a third     | copy no_entry_reset_request.             |         |
+|       |          |                                          | strike (specification, sections 3, 6   |                                          |         |
+|       |          |                                          | and 7.1; integration notes, section    |                                          |         |
+|       |          |                                          | 2).                                    |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-49 | high     | Found in the review of the change. L =   | A core whose C is empty and whose O    | Bench part open_start of the recovery    | run     |
+|       |          | 16, strike count 1 after a resync. The   | holds records votes its start PC of O, | run, at both depths and with respin (a), |         |
+|       |          | last agreed record R was a store at      | taken from its first record since the  | expecting a set-PC of R's PC + 4 on all  |         |
+|       |          | 0x2000 that ended an interval, and cores | checkpoint. A core is idle only when C | three ports; it fails on the RTL before  |         |
+|       |          | 0 and 1 spent the new interval in a      | and O are both empty (specification,   | the fix. Bench part idle_vote covers an  |         |
+|       |          | divide at 0x2004. Core 2 took a PC upset | sections 7.2 and 7.4).                 | idle core's vote against a PC upset on   |         |
+|       |          | and retired 16 records from 0x6004,      |                                        | the next core in rotation. Trace case    |         |
+|       |          | which closed the interval, and cores 0   |                                        | trace_open_start_pc, with its rotation   |         |
+|       |          | and 1 retired the divide into O in cycle |                                        | transcript rejected.                     |         |
+|       |          | 2 of the vote. With C empty and O not,   |                                        |                                          |         |
+|       |          | both voted core 2's start PC in          |                                        |                                          |         |
+|       |          | rotation, so the full rollback of the    |                                        |                                          |         |
+|       |          | second strike restarted all three cores  |                                        |                                          |         |
+|       |          | at 0x6004. The abort of a resync that    |                                        |                                          |         |
+|       |          | kept R while core b leads gives the      |                                        |                                          |         |
+|       |          | same.                                    |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-50 | medium   | Found in the review of the change.       | rst_n must reset the three cores with  | Text only.                               | run     |
+|       |          | Nothing required rst_n to reset the      | the unit, so that they start at        |                                          |         |
+|       |          | three cores with the unit. Cores that    | RESET_PC with registers 1 to 31 at     |                                          |         |
+|       |          | kept their state through rst_n would     | zero (integration notes, section 2;    |                                          |         |
+|       |          | take shadow registers of zero in a later | interface description, section 5).     |                                          |         |
+|       |          | recovery and restart at RESET_PC in      |                                        |                                          |         |
+|       |          | mid-program.                             |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-51 | medium   | Found in the review of the change. An    | No change. A change of the strike rule | None.                                    | open    |
+|       |          | aborted recovery counts as a strike.     | lies outside this change of the        |                                          |         |
+|       |          | After a first-strike minority resync     | restart rules, and the departure stays |                                          |         |
+|       |          | that is aborted and its full rollback,   | open (specification, section 7.5).     |                                          |         |
+|       |          | the strike count is 2, so the next       |                                        |                                          |         |
+|       |          | disagreement, only the second, raises    |                                        |                                          |         |
+|       |          | reset_req where requirement 1 asks for a |                                        |                                          |         |
+|       |          | full rollback.                           |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-52 | low      | Found in the review of the change. An    | No change now. The proposed fix starts | None. The bench has no directed abort    | open    |
+|       |          | abort during the redo of a resync with   | the minority's walk at the greater of  | during a redo (DR-41).                   |         |
+|       |          | n_a > n_m leaves core a's new words at   | its newest entry and the highest index |                                          |         |
+|       |          | log indices above the minority's newest  | that the redo wrote (specification,    |                                          |         |
+|       |          | entry in the minority's memory, because  | section 7.5).                          |                                          |         |
+|       |          | the full rollback walks the minority     |                                        |                                          |         |
+|       |          | only from its newest entry at the        |                                        |                                          |         |
+|       |          | decision. A later read of such a word    |                                        |                                          |         |
+|       |          | disagrees, so it is never silent.        |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-53 | low      | Found in the review of the change. A PC  | No change now. The record lies in the  | None.                                    | open    |
+|       |          | upset in an R that lies in core a's open | open interval, which no vote has       |                                          |         |
+|       |          | interval (accepted in cycles 1 to 3)     | covered (specification, section 7.5).  |                                          |         |
+|       |          | restarts all three cores after the upset |                                        |                                          |         |
+|       |          | PC, where no vote can see it.            |                                        |                                          |         |
++-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
+| DR-54 | high     | Found by the protocol model's check of   | An idle core whose newest record is    | make model (abort model), with the       | run     |
+|       |          | the change. An interval that ended on a  | not sequential takes the start PC of O | broken copy idle_jump_rotation. Bench    |         |
+|       |          | jump was voted unanimous. Core 0 then    | of a core whose C is empty and whose O | part idle_vote of the recovery run, at   |         |
+|       |          | ran an interval alone with an upset PC   | holds records before it takes a start  | both depths and with respin (a).         |         |
+|       |          | in its first record, core 1 retired its  | PC of C in rotation (specification,    |                                          |         |
+|       |          | first record into O during the vote, and | section 7.2).                          |                                          |         |
+|       |          | core 2 stayed idle with the jump as its  |                                        |                                          |         |
+|       |          | newest record. After the resync was      |                                        |                                          |         |
+|       |          | aborted on its bound, core 2 voted core  |                                        |                                          |         |
+|       |          | 0's start PC of C in rotation, so the    |                                        |                                          |         |
+|       |          | full rollback restarted every core at    |                                        |                                          |         |
+|       |          | core 0's PC.                             |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+

@@ -9,9 +9,7 @@ Voter and Resync Unit: Integration Notes
 lockstepped RV32IM cores. It takes a retire record from each core in every
 cycle, votes the cores' signatures at each checkpoint and restores a core, or
 all three, over its restore ports when they disagree. After a third strike it
-asserts ``reset_req`` and holds the cores stalled until ``rst_n``, and it
-does the same when one core disagrees before the other two have a restart
-point after ``rst_n``. Its
+asserts ``reset_req`` and holds the cores stalled until ``rst_n``. Its
 function is given in the specification and its ports, registers and
 ordering rules in the interface description. These notes cover what the chip
 around it must provide. The derivative ``vru512``, the same block with a log
@@ -33,18 +31,34 @@ Pin          Requirement
 ``presetn``  the APB reset, active low, asserted asynchronously
 ===========  ===============================================================
 
-Each reset may be asserted alone. ``rst_n`` must reset the three cores and
-the block together, because the block's shadow registers start at zero after
-it. ``presetn`` resets only the APB front end, and the block keeps voting
-through it. Both releases are synchronized inside the block, so they need no
-timing relation to either clock.
+Each reset may be asserted alone. ``presetn`` resets only the APB front
+end, and the block keeps voting through it. Both releases are synchronized
+inside the block, so they need no timing relation to either clock.
 
-``reset_req`` is a registered output that rises after the third strike, or
-at a first vote with one core against two while the reference majority core
-holds no restart point after ``rst_n`` (specification, sections 6 and 7.5),
-and stays high until ``rst_n`` is asserted. The chip's reset controller must
-answer it by asserting ``rst_n``. ``irq`` is a registered, active-high level
-that goes to the interrupt controller. Both leave on ``clk`` with an output
+The block holds the cores' reset PC as its parameter ``RESET_PC``, which is
+fixed when the block is hardened and is 0x0000_1000 in this stepping. After
+``rst_n`` it takes every core to stand at that PC, and a recovery before the
+cores' first records restarts them there (specification, section 3).
+Integration must check that the reset PC of the three cores equals
+0x0000_1000. A chip whose cores reset to another PC needs the block hardened
+again with that value, because a wrong value restarts every core at the
+wrong PC and no vote can see it.
+
+``rst_n`` must reset the three cores together with the block, and every
+core must start after it at its reset PC with registers 1 to 31 at zero.
+The block's shadow registers start at zero and its restart point at
+``RESET_PC``. A core that kept its state through ``rst_n`` would have every
+register that no record has written since set to zero by a later recovery,
+and a recovery before its first record would restart it at ``RESET_PC`` in
+mid-program.
+
+``reset_req`` is a registered output that rises only after the third strike
+(specification, section 6), and stays high until ``rst_n`` is asserted.
+The chip's reset controller must answer it by asserting ``rst_n``. A vote
+of one core against two at a strike count of 0 never raises it, also before
+the cores' first records after ``rst_n``, and starts a minority resync
+instead. ``irq`` is a registered, active-high level that goes to the
+interrupt controller. Both leave on ``clk`` with an output
 budget of 5.3 ns.
 
 3 What the cores must do
@@ -53,8 +67,7 @@ budget of 5.3 ns.
 The cores are hard blocks carried over from the previous part, and the block
 relies on the following behaviour.
 
-* Every core register is reset to zero by ``rst_n``, because exact recovery
-  compares with shadow registers that start at zero.
+* The cores are reset by ``rst_n`` as section 2 gives.
 * Each retired instruction gives exactly one record in program order,
   branches and writes to x0 included, with every field driven whenever
   ``retK_valid`` is high. The inputs arrive within 5.3 ns of the clock edge.

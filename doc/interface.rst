@@ -44,7 +44,8 @@ Name                Dir    Width  Clock  Budget          Description
 ``apb_pready``      out    1      pclk   20 ns           APB ready
 ``apb_pslverr``     out    1      pclk   20 ns           APB error
 ``irq``             out    1      clk    5.3 ns          interrupt, registered
-``reset_req``       out    1      clk    5.3 ns          reset request (specification, section 6), registered
+``reset_req``       out    1      clk    5.3 ns          reset request after a third strike (specification,
+                                                         section 6), registered
 ``scan_en``         in     1      test   20 ns shift     scan shift enable, low in functional use
 ``test_mode``       in     1      test   20 ns shift     bypasses the reset synchronizers, low in functional use
 ``scan_in``         in     9      test   20 ns shift     scan chain inputs
@@ -406,6 +407,15 @@ fall at the third rising edge of ``clk``, so a record presented in the
 following cycle is accepted at the fourth edge. With ``test_mode`` high the
 synchronizer is bypassed and the stalls fall at the first rising edge after
 ``rst_n`` rises.
+
+The unit holds the cores' reset PC as the parameter ``RESET_PC``,
+0x0000_1000 in this stepping, which is fixed when the block is hardened.
+After ``rst_n`` it takes every core to stand at that PC. A recovery whose
+agreeing cores have presented no record since ``rst_n`` therefore ends with
+a set PC of 0x0000_1000 on all three ports (specification, sections 3, 7.1
+and 7.2). ``rst_n`` must therefore reset the three cores together with the
+unit, so that each starts at ``RESET_PC`` with its registers at zero
+(integration notes, section 2).
 
 The APB side learns of a core-domain reset through a two-flop synchronizer
 on ``pclk``. While it sees the core domain in reset, every access completes

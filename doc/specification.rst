@@ -36,6 +36,8 @@ Log depth ``LOG_DEPTH`` (D)    256 entries per core (128 to 512 allowed)
 Derivative                     ``vru512``, the same design with D = 512
                                (section 17)
 Default interval length        D/2 = 128 retirements
+Cores' reset PC ``RESET_PC``   0x0000_1000 in this stepping, fixed at
+                               hardening (section 3)
 Core clock ``clk``             75 MHz (13.333 ns)
 APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift clock               20 MHz (50 ns) on both clock pins
@@ -195,16 +197,19 @@ each, reset to zero by ``rst_n``. A type 1 record writes its result to
 For each core the unit keeps the PC, type, ``rd`` and old value of its
 newest logged record in registers, with a flag that tells whether its
 successor is at PC + 4 (section 7.1), so that a recovery can choose its
-restart point without reading the log. A recovery that restarts anywhere but
-after a kept newest record loads these registers on every core with its
-restart point, as a record of type 0 at the restart PC - 4 whose successor
-is at PC + 4. A second flag tells that the registers hold a record or a
-restart point. It is clear from ``rst_n``, because the cores' reset PC is
-not an input of the unit, and is set when the core's first record is
-registered (cycle 1 of that record) or when a recovery loads the registers
-with a restart point or with core a's record (section 7.1). A vote reads core a's flag in its
-cycle 3, so it counts the records that core a has accepted up to cycle 1 of
-the vote.
+restart point without reading the log. After ``rst_n``, after every full
+rollback and after a minority resync that drops R, the registers of all
+three cores hold the restart point instead, as a record of type 0 at the
+restart PC - 4 whose successor is at PC + 4. The restart point of ``rst_n``
+is the cores' reset PC, ``RESET_PC``. After a minority resync that keeps R,
+cores a and m hold R, and so does core b unless it lagged core a, in which
+case it keeps its own older newest record (section 7.1). A core's next
+record replaces what the registers hold when the record is registered
+(cycle 1).
+
+``RESET_PC`` is a parameter of the block, 0x0000_1000 in this stepping. It is
+fixed when the block is hardened and must equal the reset PC of the three
+cores (integration notes, section 2).
 
 4 Signature
 ===========
@@ -327,15 +332,18 @@ Vote            Strike count after vote   Action                                
 ==============  ========================  =====================================  ===============================
 unanimous       0                         none                                   advances to the end of C
 two agree       1                         minority resync                        moves when the resync ends
-two agree       1, with no restart point  ``reset_req`` asserted (section 7.5)   stays
-                on core a (section 3)
 all differ      1                         full rollback                          stays
 not unanimous   2                         full rollback                          stays
 not unanimous   3                         ``reset_req`` asserted                 stays
 ==============  ========================  =====================================  ===============================
 
-With ``reset_req`` asserted, all stalls stay high and the restore ports
-stay idle until ``rst_n``. Nothing else happens.
+A two-to-one vote at a strike count of 0 always starts a minority resync,
+also before core a's first record after ``rst_n``, when R is the restart
+point at the reset PC (section 7.1). After a first strike in which all three
+signatures differ, a two-to-one vote is the second strike and gives a full
+rollback. ``reset_req`` is asserted only at the third strike. With
+``reset_req`` asserted, all stalls stay high and the restore ports stay idle
+until ``rst_n``. Nothing else happens.
 
 7 Recovery
 ==========
@@ -350,11 +358,13 @@ cores have yet to present, because a core in a long divide or in ``wfi``
 presents none. Let R be the record that core a's newest-record registers
 hold at the decision (section 3). It is a's newest log entry, or, when core
 a has no entry since the checkpoint, the last record of the interval that
-the last vote agreed, which lies just below the checkpoint. Where the last
-recovery left its restart point in the registers, R is that point. For each
-core k, ``count_k`` is the number of records in its open interval at the
-decision, ``close_k`` the index at which its closed interval
-ends, and ``checkpoint_k`` its checkpoint.
+the last vote agreed, which lies just below the checkpoint. Where
+``rst_n`` or the last recovery left its restart point in the registers, R
+is that point. Before core a's first record after ``rst_n``, R is therefore
+the restart point at ``RESET_PC`` - 4, and the resync restarts every core at
+the reset PC. For each core k, ``count_k`` is the number of records in its
+open interval at the decision, ``close_k`` the index at which its closed
+interval ends, and ``checkpoint_k`` its checkpoint.
 
 * If R is a store (type 2 or 3), a register record (type 1) whose result
   differs from its PC + 4, or a restart point, it is kept, and the restart
@@ -496,28 +506,59 @@ after the walk, and a single upset core register or a different upset in
 each core is removed. A set-PC command then follows on all three ports in
 the same cycle, once each port has taken its earlier commands.
 
-The restart PC is the bitwise 2-of-3 majority of the three cores' start PCs
-of C, the oldest interval in the log. A full rollback always follows a
-vote, and the vote stays pending through every recovery, so C is in the log
-whenever a rollback starts. The start PC is voted because no signature
-covers it. A core whose C holds no record of its own (``close_k`` equals
-``checkpoint_k``) still holds a start PC from an earlier interval, which is
-stale. Its vote input is therefore replaced by the start PC of the next
-core in rotation (k + 1, then k + 2, modulo 3) whose C holds records
-(DR-19). The following table gives the outcome by the number of cores whose
-C holds records. The full rollback that follows the abort of a minority
-resync that dropped an R below the checkpoint restarts at R's PC instead
-(section 7.4).
+The restart PC is given by the first row of the following table that
+applies.
 
-===========================  ==========================================================
-Cores with records in C      Restart PC
-===========================  ==========================================================
-three                        majority of the three start PCs
-two                          the idle core k votes the start PC of core k + 1, so that
-                             core's start PC wins where the two differ
-one                          that core's start PC
-none                         majority of the three start PCs as they stand
-===========================  ==========================================================
+========================================  ===============================================================
+Case                                      Restart PC
+========================================  ===============================================================
+the rollback follows the abort of a       R's PC, and R is executed again (section 7.4)
+minority resync that dropped an R below
+the checkpoint
+any other case                            bitwise 2-of-3 majority of the three cores' start PC votes
+========================================  ===============================================================
+
+A full rollback always follows a vote, and the vote stays pending through
+every recovery, so C, the oldest interval in the log, is in the log whenever
+a rollback starts. The start PCs are voted because the rollback can follow a
+vote in which all three signatures differ, and a signature covers a start PC
+only as the PC of the interval's first record. An empty interval has no such
+record, and the start PC of an interval opened by an I/O store is the
+store's PC + 4 (section 5.3). A core whose C holds no record of its own
+(``close_k`` equals ``checkpoint_k``) still holds a start PC of C from an
+earlier interval, which is stale (DR-19). A core is idle when neither C nor
+O holds a record of its own (its head equals ``checkpoint_k``). It then
+stands after its newest record as its registers of section 3 hold it, which
+is the last record that a vote agreed, the restart point of the last
+recovery, or the restart point at ``RESET_PC`` after ``rst_n``. Each core k
+gives the start PC vote of the first row of the following table that
+applies to it.
+
+========================================  ===============================================================
+Core k                                    Start PC vote
+========================================  ===============================================================
+C holds records of core k                 core k's start PC of C
+O holds records of core k                 core k's start PC of O, taken from its first record since the
+                                          checkpoint (DR-49)
+idle, with a newest record whose          core k's newest PC + 4
+successor is at PC + 4
+idle, while the C of another core is      the start PC of O of the next such core in rotation (k + 1,
+empty and its O holds records             then k + 2, modulo 3)
+idle                                      the start PC of C of the next core in rotation whose C holds
+                                          records
+========================================  ===============================================================
+
+At most two cores are idle, because the close of C took records of at least
+one core, and the last row therefore always finds a core. Two idle cores
+stand after the same newest record and vote alike, so the rollback restarts
+where they stand, whatever the third core's records give. Their newest
+record is a kept R or a restart point, whose successor is at PC + 4, except
+after the abort of a resync that dropped R below the checkpoint, which the
+first row of the restart table covers. An idle core whose newest record is
+not sequential follows a core that went on from the checkpoint in O alone,
+which stands where the agreeing cores went on. When it takes the last row
+and the C of both others holds records, it votes the start PC of core k + 1,
+so that core's start PC wins where the two differ, even where it is upset.
 
 After the rollback the logs are empty at the checkpoint, the counts are
 zero, the CRCs hold their initial value, the newest-record registers hold
@@ -631,14 +672,17 @@ a and b, and also every entry that the walk of a leading core b has undone.
 This is harmless, because an undo writes old values. A dropped R below the
 checkpoint is the exception, because no walk of the rollback reaches it. The
 full rollback that follows the abort of such a resync therefore restarts at
-R's PC, the restart PC of the aborted resync, instead of at the start PCs of
-C. When R is a register record, its register takes R's old value from core
-a's newest-record registers in the register vote, on all three ports and
-shadows, whatever the shadows hold, so R is executed again from the state
-before it. A kept R below the checkpoint needs neither. The rollback then
-restarts at the start PC of the minority's C, which is R's PC + 4 unless the
-minority's own PC is at fault (DR-19). LAST_RECOVERY counts up to the last
-set-PC taken and is not updated by an aborted recovery.
+R's PC, the restart PC of the aborted resync, before the other rules of
+section 7.2. When R is a register record, its register takes R's old value
+from core a's newest-record registers in the register vote, on all three
+ports and shadows, whatever the shadows hold, so R is executed again from
+the state before it. A kept R below the checkpoint needs neither. Core a is then
+idle with R as its newest record, whose successor is at PC + 4, and votes
+R's PC + 4 in the start PC vote of section 7.2. Core b is idle too and
+votes the same, or it leads and votes the start PC of its open interval,
+which is R's successor, so the rollback restarts at R's PC + 4 whatever
+the minority's records give. LAST_RECOVERY counts up to the last set-PC
+taken and is not updated by an aborted recovery.
 
 The testbench cannot see the decision cycle. It measures from the closed
 interval's last retirement (cycle 0), which is four cycles longer, so its
@@ -649,9 +693,21 @@ before they are held to the bounds.
 ---------------
 
 An aborted minority resync may leave the minority's log partly copied from
-core a. The full rollback that follows restores the minority exactly only if
-the abort came during the undo phase. Any remaining difference is found by
-the next vote.
+core a. The full rollback that follows walks the minority from its newest
+entry at the decision, so it restores the minority exactly when the abort
+came during the undo phase. After the redo has started, the walk reads
+core a's copied entries in place of the minority's own, and it reaches none
+of core a's entries above the minority's newest (n_a > n_m), whose memory
+writes therefore stay in the minority's memory (DR-52). A word left
+different in this way is never silent, because the first record that reads
+it differs from the other cores' records, and the vote of that interval
+finds it.
+
+An aborted recovery counts as a strike (section 7.4), while requirement 1
+counts disagreements. After a minority resync that is aborted and the full
+rollback that follows, the strike count is 2, so the next failed vote before
+an agreement asserts ``reset_req``, although it is only the second
+disagreement and requirement 1 asks for a full rollback there (DR-51).
 
 A minority resync copies core a's open interval, which no vote has covered
 yet. If core a has a fault there, the minority inherits it, the next vote
@@ -667,14 +723,13 @@ take restore commands whenever it is stalled.
 
 When the two agreeing cores have no entry since the checkpoint (the
 minority ran alone), R is the last record agreed, just below the checkpoint,
-or the restart point of the last recovery. A record whose successor is not
-known to be PC + 4 is executed again, as any dropped R is, so all three
-cores restart where the agreeing cores stand. From ``rst_n`` until core a's
-first record or the end of a recovery the unit holds neither. The agreeing
-cores then stand at their reset PC, which is not an input of the unit, so
-no restart point exists, and the vote asserts ``reset_req`` instead of
-starting a resync (section 6). The reset restarts every core at its reset
-PC.
+the restart point of the last recovery, or the restart point at the reset PC
+after ``rst_n``. A record whose successor is not known to be PC + 4 is
+executed again, as any dropped R is, so all three cores restart where the
+agreeing cores stand. The unit cannot see the cores' reset PC and takes
+``RESET_PC`` for it. If the two differ, a recovery while the agreeing
+cores have presented no record since ``rst_n`` restarts every core at
+``RESET_PC``, and no vote can see it.
 
 A dropped R is executed twice. When R has a side effect, the program's
 result changes and no vote can see it, because all three cores repeat it.
@@ -692,8 +747,11 @@ value. The resync copies that log into the minority, so after a following
 full rollback two of the three shadows hold the upset value and the register
 vote spreads it to every core. The same holds for a fault in the result of a
 jump that is core a's newest record: the result no longer equals its PC + 4,
-the record is kept and all three cores restart after the jump. In both cases
-the fault lies in the open interval that no vote has covered.
+the record is kept and all three cores restart after the jump. An upset in
+the PC of an R that lies in core a's open interval (accepted in cycles 1 to
+3) restarts all three cores from the upset PC, at that PC + 4 when R is
+kept and at that PC when R is dropped (DR-53). In all three cases the fault lies in the open interval that no
+vote has covered.
 
 A minority resync walks a leading core b back on its own port (section
 7.1), but it does not bring a lagging core b into step. A core b that lags
@@ -718,9 +776,10 @@ present one beyond a's newest.
 A minority resync restores the minority's registers, memory and PC, but not
 its CSRs or what it has taken from a device. When the fault changed the
 minority's path, such state can differ from the majority's after the resync,
-and the next vote sees it only once the value reaches a record. Exact recovery of registers
-also needs every core register to start at zero after ``rst_n``, because the
-shadow registers do.
+and the next vote sees it only once the value reaches a record. Exact
+recovery also needs ``rst_n`` to reset the three cores with the unit, so
+that they start at ``RESET_PC`` with every register at zero, as the restart
+point and the shadow registers do (integration notes, section 2).
 
 8 Stall
 =======
@@ -784,7 +843,8 @@ bypasses.
 
 While ``rst_n`` is low, all stalls are high, the restore ports are idle,
 ``irq`` and ``reset_req`` are low, the logs are empty, the shadow registers
-and counters are zero and INTERVAL returns to D/2. The stalls fall at the
+and counters are zero, the newest-record registers hold the restart point at
+``RESET_PC`` (section 3) and INTERVAL returns to D/2. The stalls fall at the
 third rising edge of ``clk`` after ``rst_n`` rises, one cycle after the
 synchronized reset releases. The APB side keeps running and completes every
 access with an error while it sees the core domain in reset
@@ -1174,7 +1234,10 @@ vote or recovery. The change adds to both copies of the stall gate the term
 spare gates (3 NOR2, 3 inverters and 6 MUX2) within the 1.0 ns kept on the
 stall path, which leave 1.806 ns of stall slack in revision a (run 43). It
 takes no spare flop, so the revision stays full scan without a change to
-the chains.
+the chains. The script moves each armed flag off the cell of both copies
+that ANDs it with that core's ``io`` input, so the layout flow keeps those
+six cells from the repair after the clock tree, which may rebuild logic
+cones into other gates.
 
 The escalated-rollback flag (section 9.4) and the count compare of the
 minority resync (section 7.1) were the metal-only respins (b) and (c) of
@@ -1220,23 +1283,27 @@ record, the register vote, the kept newest record and the restart window.
 For DR-16 and DR-17 the protocol model was extended with cores that idle in
 some cycles while the others retire, each with its own counts and
 newest-record registers, and for release 2.0 with stale start PCs, the walk
-of a leading core and three checks of DR-18 to DR-20. For DR-42 and DR-44
-it keeps restart points and the known flag beside the newest-record
-registers, and a check that every resync restarts at the agreed successor.
+of a leading core and three checks of DR-18 to DR-20. For DR-42 to DR-54
+it keeps restart points beside the newest-record registers, that of
+``rst_n`` at the reset PC among them, and the start PC votes of section
+7.2. It checks that every resync restarts at the agreed successor, that no
+full rollback in which one core alone holds records of C restarts where
+only that core's records vote, and that a reset request follows only a
+third strike or the open lag case below.
 The following table gives the runs of ``make model`` on the current models
-(run 81), which passed. Each earlier rule fails them with a counterexample,
+(run 91), which passed. Each earlier rule fails them with a counterexample,
 kept as a broken copy of the model (model/README.rst).
 
 =================================  ==========  ==========================================================
 Check                              States      Rules
 =================================  ==========  ==========================================================
-protocol model                     3,471,020   the rules of sections 5 to 8
-protocol model, I/O store held     2,733,370   respin (a), no device write ever repeated
-protocol model, lag                1,318,153   section 7.1, L = 2, D = 4, four idle cycles
+protocol model                     3,530,846   the rules of sections 5 to 8
+protocol model, I/O store held     2,783,266   respin (a), no device write ever repeated
+protocol model, lag                2,254,209   section 7.1, L = 2, D = 4, four idle cycles, an idle restart cycle
 protocol model, lag, L = 3         171,494     section 7.1, one idle cycle during a pending vote
 protocol model, lead (DR-18)       985,310     a core b one record ahead, R kept, dropped in O and at the end of C
-protocol model, idle (DR-19)       1,763,163   one core retires while two idle, ready low, start PC vote
-protocol model, abort (DR-44)      431,845     the idle check with four idle cycles, ports ready together
+protocol model, idle (DR-19)       1,786,142   one core retires while two idle, ready low, section 7.2
+protocol model, abort (DR-44)      441,056     the idle check with four idle cycles, ports ready together
 protocol model, four (DR-20)       2,331,227   L = 6, D = 10, a lag and a lead of four at an I/O close
 pipeline model                     34,080      cycles 0 to 4 of section 2.3 and the restart wait
 =================================  ==========  ==========================================================
@@ -1293,13 +1360,25 @@ The models led to the following rules, which this specification states.
   at its newest PC + 4 runs every core past a jump that ended the last
   agreed interval, and after ``rst_n`` at PC 4, where no vote can see it
   (DR-42). Executing the newest agreed record again, with restart points
-  left by every recovery and the reset request where no record exists,
-  passes. The full rollback after an abort of such a resync must restart at
-  R, or the link register is lost, and must give R's register its old value
-  whatever the shadows vote, or a core b that led with a write of that
-  register leaves it in two shadows (DR-44). Without respin (a), a leading core b's records can
-  include an I/O store that the device has taken, and the restart executes
-  it again (section 7.5).
+  left by every recovery and by ``rst_n`` at the reset PC, passes, so a
+  first two-to-one vote never needs a reset request (DR-48). The full
+  rollback after an abort of such a resync must restart at R, or the link
+  register is lost, and must give R's register its old value whatever the
+  shadows vote, or a core b that led with a write of that register leaves
+  it in two shadows (DR-44). Without respin (a), a leading core b's records
+  can include an I/O store that the device has taken, and the restart
+  executes it again (section 7.5).
+* When two cores have no entry since the checkpoint, votes taken in
+  rotation from the start PCs of C give both of them the start PC of the
+  third core, so that core's records alone decide where a full rollback
+  restarts, on a second strike and after the abort of a resync that kept R
+  below the checkpoint (DR-46, DR-47). The same holds for agreeing cores
+  whose C is empty and whose O holds records (DR-49), and for an idle core
+  whose newest record is a jump beside such a core (DR-54). The votes of
+  section 7.2, after the newest record, from the start PC of O, and from
+  the start PC of O of another core before the rotation, pass: no full
+  rollback in which one core alone holds records of C takes its restart
+  from that core alone.
 
 The models leave out faults in PCs, types and addresses, the APB side and
 interval lengths other than 2, 3 and 6. Cores lag each other only in the
