@@ -809,13 +809,22 @@ module vru_tb;
     expect_commands(kind, escalated);
   endfunction
 
+  // Start PC of a lane's open interval
+  function automatic logic [31:0] open_start_pc(input int k);
+    return lanes[k].entries[0].pc + ((record_type(lanes[k].entries[0]) == 3) ? 32'd4 : 32'd0);
+  endfunction
+
   // Start PC that two cores with no record of their own in C vote alike in
   // a full rollback: the start of their open interval, where they went on
-  // from the checkpoint, or the successor of a sequential newest record.
-  // Where they do not vote alike the restart stays C's start.
+  // from the checkpoint, or the successor of a sequential newest record. An
+  // idle core whose newest record is not sequential takes the start of the
+  // open interval of the next core in rotation that holds records in O
+  // alone. Where they do not vote alike the restart stays C's start.
   function automatic void open_vote(input int kind);
     int          empty_lanes;
+    int          next;
     bit          decided;
+    bit          found;
     logic [31:0] pc;
     open_rollback = 0;
     if (kind != KIND_ROLLBACK || redo_agreed || idle_rollback)
@@ -825,11 +834,22 @@ module vru_tb;
     for (int k = 0; k < 3; k++) begin
       if (lanes[k].closed != 0)
         continue;
+      found = 1;
       if (lanes[k].size() != 0)
-        pc = lanes[k].entries[0].pc + ((record_type(lanes[k].entries[0]) == 3) ? 32'd4 : 32'd0);
+        pc = open_start_pc(k);
       else if (lanes[k].last_sequential)
         pc = lanes[k].last.pc + 32'd4;
-      else
+      else begin
+        found = 0;
+        for (int step = 1; step <= 2 && !found; step++) begin
+          next = (k + step) % 3;
+          if (lanes[next].closed == 0 && lanes[next].size() != 0) begin
+            pc    = open_start_pc(next);
+            found = 1;
+          end
+        end
+      end
+      if (!found)
         decided = 0;
       if (empty_lanes != 0 && pc != open_pc)
         decided = 0;

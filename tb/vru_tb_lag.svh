@@ -2092,6 +2092,124 @@ task automatic idle_split_upset(input int i, input int pc_bit, input bit after_r
   case_name = "";
 endtask
 
+// The three cores retire an interval in lockstep that ends on a jump, and
+// the vote is unanimous. Core m alone then retires the next interval from
+// the jump's target with a high bit of its first PC flipped. In cycle gap + 1
+// of the vote core a retires the record at the target, a kept register
+// write, into O, and core b stays idle with the jump as its newest record.
+// The resync of core m keeps a's record as R, and port m holds ready low
+// until the bound. In the full rollback after the abort, core b takes its
+// start PC vote from a, the next core in rotation that holds records in O
+// alone, before m's start PC of C, so every core restarts at the target.
+task automatic jump_open_upset(input int m, input int pc_bit, input int gap);
+  int          a;
+  int          b;
+  int          lone;
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          strikes_before;
+  int          taken [3];
+  int          due [3];
+  longint      accepted [3];
+  logic [31:0] restart [3];
+  logic [31:0] hash;
+  logic [31:0] jump_pc;
+  logic [31:0] target;
+  logic [31:0] upset_pc;
+  record_t     jump;
+  record_t     first;
+  a         = (m + 1) % 3;
+  b         = (m + 2) % 3;
+  case_name = $sformatf("core %0d alone after an agreed jump with PC bit %0d of its first record upset, core %0d in O from cycle %0d of the vote, core %0d idle, resync aborted on port %0d",
+                        m, pc_bit, a, gap + 1, b, m);
+
+  // Lockstep interval that ends on the jump, a register write at its target
+  hold_valid(0);
+  wait_count(length_open - 1);
+  patch_next(KIND_JUMP);
+  jump_pc              = reference.pc;
+  hash                 = operand_hash(jump_pc);
+  target               = code_target(jump_pc, 32'd2 + 32'(hash[25:22]));
+  write_patch[jump_pc] = 5'(8 + 3 * m);
+  patch[target]        = KIND_ALU;
+  write_patch[target]  = 5'(23 + m);
+  upset_pc             = target ^ (32'h1 << pc_bit);
+  resyncs              = resyncs_model;
+  rollbacks            = rollbacks_model;
+  aborts               = aborts_model;
+  strikes_before       = strikes_model;
+  lone                 = length_open;
+  tick();
+  jump = history[position - 1].record;
+  if (jump.pc != jump_pc || record_type(jump) != 1 || jump.result != jump_pc + 32'd4 || reference.pc != target
+      || target == jump_pc + 32'd4)
+    fail($sformatf("the lockstep interval ended on [%s] with the next PC %08x, expected a taken jump at %08x to %08x",
+                   record_text(jump), reference.pc, jump_pc, target));
+
+  // Core m alone for a whole interval from the target, its first PC upset
+  controls[m].lagging = 1;
+  controls[m].mark_diverged();
+  arm_pc_upset(m, pc_bit);
+  alone_records(m, lone);
+  if (strikes != 0 || lanes[a].size() != 0 || lanes[b].size() != 0 || lanes[m].closed != lone || !pending
+      || lanes[m].entries[0].pc != upset_pc)
+    fail($sformatf("cores %0d, %0d and %0d hold %0d, %0d and %0d entries since the checkpoint, the first of %0d at %08x, expected %0d from %08x, 0 and 0",
+                   m, a, b, lanes[m].size(), lanes[a].size(), lanes[b].size(), m,
+                   (lanes[m].size() != 0) ? lanes[m].entries[0].pc : 32'h0, lone, upset_pc));
+
+  // Core a retires the target into O before the decision, core b stays idle
+  tick(gap);
+  for (int k = 0; k < 3; k++)
+    accepted[k] = accepted_total[k];
+  controls[b].silent         = 1;
+  controls[a].hold_valid_low = 0;
+  tick();
+  hold_valid(1);
+  controls[b].silent = 0;
+  if (accepted_total[a] != accepted[a] + 1 || accepted_total[b] != accepted[b] || accepted_total[m] != accepted[m]
+      || cycle - 1 != close_cycle + gap + 1 || recovery_active || lanes[a].size() != 1 || lanes[a].closed != 0
+      || lanes[b].size() != 0)
+    fail($sformatf("cores %0d and %0d retired %0d and %0d records in cycle %0d of the vote, expected one and none in cycle %0d",
+                   a, b, accepted_total[a] - accepted[a], accepted_total[b] - accepted[b], cycle - 1 - close_cycle,
+                   gap + 1));
+  first = lanes[a].newest();
+  if (first.pc != target || record_type(first) != 1 || record_dropped(first) || first.old == first.result)
+    fail($sformatf("core %0d opened O with [%s], expected a kept register write at the target %08x that changes its register",
+                   a, record_text(first), target));
+
+  // Resync that keeps a's record as R, held on port m until its bound
+  controls[m].ready_mode = READY_LOW;
+  watch_abort(taken, due, restart);
+  controls[m].ready_mode = READY_ALWAYS;
+  if (taken[m] != 0 || restart[m] != 32'h0)
+    fail($sformatf("port %0d took %0d commands with ready low", m, taken[m]));
+  for (int k = 0; k < 3; k++)
+    if (k != m && restart[k] != 32'h0 && restart[k] != target + 32'd4)
+      fail($sformatf("port %0d took the resync's set-PC at %08x, expected %08x after the kept R", k, restart[k],
+                     target + 32'd4));
+
+  // Full rollback to the start PC of a's O
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, m);
+  expect_rollback_setpc(target, upset_pc, m, $sformatf("the start PC of O of core %0d, which core %0d votes", a, b));
+  if (strikes != 2 || strikes_model != strikes_before + 2)
+    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 2 and 2", strikes,
+                   strikes_model - strikes_before));
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
+  expect_status("STATUS after the abort and the full rollback");
+  for (int k = 0; k < 3; k++) begin
+    if (machines[k].regs[jump.rd] !== jump.result)
+      fail($sformatf("core %0d holds x%0d = %08x, expected the agreed jump's link %08x", k, jump.rd,
+                     machines[k].regs[jump.rd], jump.result));
+    if (machines[k].regs[first.rd] !== first.old)
+      fail($sformatf("core %0d holds x%0d = %08x, expected %08x from before the record at the target", k, first.rd,
+                     machines[k].regs[first.rd], first.old));
+  end
+  expect_after_restart(target, "after the rollback to the jump's target");
+  case_name = "";
+endtask
+
 task automatic test_idle_vote();
   io_store_rate = 0;
   set_latencies(2, 1, 0);
@@ -2104,6 +2222,10 @@ task automatic test_idle_vote();
   expect_totals(0, 3, "one idle core in a three-way split, upset start PC next in rotation");
   idle_split_upset(1, 22, 1);
   expect_totals(1, 4, "one idle core in a second strike, upset start PC next in rotation");
+  jump_open_upset(0, 28, 0);
+  jump_open_upset(1, 24, 1);
+  jump_open_upset(2, 30, 2);
+  expect_totals(4, 7, "aborted resyncs after an agreed jump with one agreeing core in O, upset start PC");
   tick(100);
-  checkpoint("idle cores voting their successor");
+  checkpoint("idle cores voting their successor or a core in O");
 endtask
