@@ -21,7 +21,8 @@ b's open interval holds as many records.  A core b that leads walks back
 over its records beyond the reference's newest, and over that record too
 when it is dropped, and then holds the reference's log state.  A core that
 logged nothing in the closed interval votes the start PC of the next core
-in rotation that did, unless it stands at a known PC.
+in rotation that did, unless it stands at a known PC or a core next in
+rotation went on from the checkpoint in its open interval alone.
 
 When the reference has no entry since the checkpoint, its newest record is
 the one just below the checkpoint, and it is dropped as the last entry of C
@@ -761,11 +762,15 @@ class VoterResyncUnit:
         # A core without records in C went on from the checkpoint with the
         # first record of its open interval. An idle core stands after its
         # newest record and votes the PC after it when that is known. Any
-        # other core votes the start PC of the next core in rotation that
-        # holds records in C, because its own start PC is stale.
+        # other core's own start PC is stale. It votes the start PC of O of
+        # the next core in rotation that went on from the checkpoint in O
+        # alone, and otherwise the start PC of the next core in rotation
+        # that holds records in C.
+        open_only = [not filled[core] and self.lanes[core].open_count != 0 for core in CORES]
         votes = []
         for core in CORES:
             lane = self.lanes[core]
+            followers = [(core + 1) % len(CORES), (core + 2) % len(CORES)]
             if filled[core]:
                 source = core
             elif lane.open_count != 0:
@@ -776,11 +781,14 @@ class VoterResyncUnit:
                 decision.cases.append("idle core %d votes its newest PC + 4" % core)
                 votes.append((lane.last.pc + 4) & MASK32)
                 continue
+            elif any(open_only[other] for other in followers):
+                source = next(other for other in followers if open_only[other])
+                decision.cases.append("start PC of idle core %d taken from the O of core %d" % (core, source))
+                votes.append(self.lanes[source].start_pc_open)
+                continue
             else:
-                source = (core + 1) % len(CORES)
-                if not filled[source]:
-                    source = (source + 1) % len(CORES)
-                if not filled[source]:
+                source = next((other for other in followers if filled[other]), None)
+                if source is None:
                     raise ModelGap("no core holds a record in the closed interval, so the start PC "
                                    "of core %d is stale" % core)
                 decision.cases.append("start PC of idle core %d taken from core %d (DR-19)" % (core, source))

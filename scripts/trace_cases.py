@@ -983,4 +983,54 @@ write("trace_open_start_pc_rotation.txt",
       % (len(d2.commands[0]) - 1),
       set_pcs(open_lines, first_command, d.restart_pc ^ UPSET))
 
+# The agreed interval ends on a jump. Core 0 runs on alone from the jump's
+# target with the PC of its first record upset, core 1 retires the record at
+# the target into O in the second cycle of the vote, and core 2 stays idle
+# with the jump as its newest record. The resync of core 0 keeps core 1's
+# record as R, and port 0 holds ready low until its bound. In the full
+# rollback that follows, core 2 votes core 1's start PC of O, so every core
+# restarts at the target. The variant restarts at core 0's upset start PC,
+# which core 2 took from core 0's C by the rotation alone.
+JUMP_TARGET = 0x00001200
+
+gen = Gen(interval=16)
+regs = [0] * 32
+memory = {DATA_BASE + 4 * i: 0 for i in range(4)}
+rows = straight(model.RESET_PC, 15, regs, memory, 0x800)
+jump_pc = model.RESET_PC + 4 * 15
+rows.append((jump_pc, 7, jump_pc + 4, 0, 0, 0, regs[7], 0))
+regs[7] = jump_pc + 4
+for i, r in enumerate(rows):
+    gen.retire(10 + i, rows_of((0,) + r))
+agreed = (list(regs), dict(memory))
+first = straight(JUMP_TARGET, 1, list(regs), dict(memory), 0x500)[0]
+alone(gen, gen.decision_cycle + 1, JUMP_TARGET, 16, regs, memory)
+gen.retire(gen.decision_cycle - 2, {1: first}, cores=(1,))
+d = gen.decide()
+assert d.action == model.ACTION_MINORITY and d.minority == 0 and d.majority == (1, 2), d
+assert not d.dropped_newest and d.restart_pc == JUMP_TARGET + 4, d
+assert d.commands[1] == d.commands[2] == [model.set_pc(JUMP_TARGET + 4)], d
+for core in (1, 2):
+    c = d.commands[core][0]
+    gen.lines.append("TRACE CMD %d %d %d %08x %08x %x" % (gen.decision_cycle + 3, core, c.op, c.addr, c.data, c.mask))
+abort = gen.decision_cycle + d.bound + 2
+escalated = gen.unit.abort()
+assert escalated.strikes == 2 and escalated.restart_pc == JUMP_TARGET, escalated
+esc = gen.unit._full_rollback(escalated.signatures, "aborted")
+assert esc.restart_pc == JUMP_TARGET, esc
+first_command = len(gen.lines)
+setpc = gen.commands(esc, abort + 5)
+together(gen, setpc + 4, JUMP_TARGET, 24, *agreed)
+assert gen.unit.strikes == 0 and not gen.unit.vote_pending
+jump_open_lines = list(gen.lines)
+write("trace_jump_open_start_pc.txt",
+      "Core 0 alone after an agreed jump, core 1 in O and core 2 idle, the resync cut at its bound, "
+      "then a full rollback to the start PC of core 1's O", "pass", jump_open_lines)
+write("trace_jump_open_rotation.txt",
+      "Full rollback after the cut resync of core 0 alone after a jump, restarted at core 0's upset "
+      "start PC, which core 2 took by rotation",
+      "fail set-PC on port 0 of the escalated full rollback differs [core 1 with C empty votes the start PC "
+      "of O; start PC of idle core 2 taken from the O of core 1",
+      set_pcs(jump_open_lines, first_command, JUMP_TARGET ^ UPSET))
+
 print("written")
