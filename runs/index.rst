@@ -124,6 +124,10 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 82   mended base, a        sign-off      0.951      0         0.094      n/a       0        395,835     minority_alone.rst
 82   mended vru512         sign-off      1.000      0         0.063      0         0        400,249     minority_alone.rst
 82   mended vru512, a      sign-off      0.997      0         0.063      n/a       0        400,249     minority_alone.rst
+92   restart rules base    global route  0.697      0         0.096      7,109     not run  not read    restart_points.rst
+92   restart rules vru512  global route  0.688      0         0.045      0         not run  not read    restart_points.rst
+93   restart rules vru512  sign-off (p)  0.739      0         0.092      0         not run  404,650     restart_points.rst
+94   restart rules base    sign-off (p)  0.362      0         0.036      not read  not run  399,127     restart_points.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

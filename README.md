@@ -23,27 +23,27 @@ more than 15% against release 3.0 (specification, section 18;
 `runs/power_4_0.rst`). Respin (a), which awaits the customer's approval of
 I/O handling, stays a metal-only change of each level (revision a).
 
-The RTL after release 4.0 takes the fix of DR-42 (specification, sections
-7.1 and 7.5; `runs/minority_alone.rst`). When the minority has run a whole
-interval alone and the two agreeing cores have no entry since the
-checkpoint, a minority resync now executes the newest agreed record again
-where its successor is not known, instead of restarting every core after
-it, past a jump. When the reference majority has no record since `rst_n`,
-the unit holds no restart point, because the cores' reset PC is not one of
-its inputs, and the vote asserts `reset_req` instead of a resync that
-restarted every core at address 4. Ports, registers, ID, cycle bounds,
-outlines and budgets are those of release 4.0. Both levels and both
-revisions a were laid out again, and the routed repair now keeps 0.5 ns of
-setup slack.
+The RTL after release 4.0 takes the fixes of DR-42 to DR-49 and DR-54 to the restart
+rules (specification, sections 3, 6 and 7). `rst_n` leaves a restart point
+at the cores' reset PC `RESET_PC` (0x0000_1000, fixed at hardening), as
+recoveries do, so a two-to-one vote at a strike count of 0 always starts a
+minority resync, and a full rollback votes each core's restart PC from its
+own closed interval, open interval or newest record before it takes another
+core's.
+Ports, registers, ID, cycle bounds, outlines and budgets are those of
+release 4.0.
 
-Run 82 was the whole sign-off of commit 893eda7: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a clean clone with `build/` empty. It gave
-SIGNOFF PASS for the base, its revision a, the derivative and its revision
-a, with every own check passing (`runs/minority_alone.rst`, section 4), and
-`runs/signoff.csv` holds its rows. No release has been cut from it. Later
-commits add run records, documents, the open row's figure, a claim and a
-bad input of CI, none of which changes the design or its sign-off
-configuration.
+The RTL of the restart rules was laid out at both levels in run 92
+(commit 69a28f5) and judged by partial sign-off runs 93 and 94, not by the
+whole sign-off and not by a release run (`runs/restart_points.rst`).
+The derivative passed every check that ran (setup +0.739 ns, hold
++0.092 ns, 100.7 mW, no global route overflow). The base failed the
+electrical check: three pins over the 1.5 ns slew limit at the slow
+corner, worst 2.243 ns on an antenna buffer's input and 1.921 ns at a scan
+input repeater (setup +0.362 ns, hold +0.036 ns, 94.5 mW, global route
+overflow 7,109). The tables below are still those of run 82, the whole
+sign-off of commit 893eda7, and are not true of the current RTL;
+`runs/signoff.csv` holds the rows of runs 93 and 94.
 
 Releases, by commit:
 
@@ -63,8 +63,8 @@ A release is built from its own commit: `git checkout 5b90da0` (release
 Its documents, scripts and sign-off configuration are those of that commit.
 
 The base is not signed off in full. One row stays open in
-`signoff/pending`: the global router reports an overflow of 7,994 against
-its adjusted capacity in run 82 (2,725 in release 4.0, 1,579 in release
+`signoff/pending`: the global router reports an overflow of 7,109 against
+its adjusted capacity in run 92 (7,994 in run 82) (2,725 in release 4.0, 1,579 in release
 3.0), where the flow's rule is none before detailed routing; detailed
 routing ends with no violation. The derivative's global route ends with no
 overflow.
@@ -130,11 +130,13 @@ power and drop figure above is an estimate.
 
 What stays open:
 
-- the base's global route overflow of 7,994 (`signoff/pending`);
-- requirement 1 asks for a minority resync on every first two-to-one vote;
-  from `rst_n` until the reference majority's first record the unit holds
-  no restart point, and such a vote asserts `reset_req` instead
-  (specification, section 7.5);
+- the base's slow-corner slew violations of run 94 (electrical check), so the
+  current base is not signed off;
+- the whole sign-off, release run and hand-off views of the layouts of the
+  restart rules have not been run;
+- the base's global route overflow of 7,109 in run 92 (`signoff/pending`);
+- the hardened `RESET_PC` (0x0000_1000) must equal the cores' reset PC,
+  which the requirements do not give (integration notes, section 2);
 - without respin (a), a leading majority core's I/O store is executed again
   after a minority resync (DR-23, a case of the DR-4 limit, specification
   section 7.5); revision a removes it, at either depth;
@@ -148,7 +150,14 @@ What stays open:
   inverted clock enable of lane 2's start PC registers survives with no
   claim (`runs/mutant_survivors.rst`, sections 7 to 11);
 - an abort during a redo has no directed run in the bench, so DR-41
-  rests on the argument of specification section 18.4;
+  rests on the argument of specification section 18.4; such an abort of a
+  resync in which core a has more entries than the minority leaves words
+  in the minority's memory that the following full rollback does not walk,
+  which a later read of each finds (DR-52, specification section 7.5);
+- an aborted recovery counts as a strike, so after an aborted minority
+  resync and its full rollback the next disagreement, only the second,
+  asserts `reset_req` where requirement 1 asks for a full rollback (DR-51,
+  specification section 7.5);
 - the derivative's spares take about 4% of the cell area, against 3.2% in
   the base, because its channels need cover too (DR-28);
 - the derivative's read data of the row a macros is registered after a
