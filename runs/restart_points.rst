@@ -140,7 +140,10 @@ not the whole sign-off:
 - base: SIGNOFF FAIL on electrical, 14 passed; setup +0.362 ns, hold
   +0.036 ns, power 94.48 mW, 25,508 synthesized cells. The slew check at
   the slow corner finds three pins over 1.5 ns, worst ``antbuf10796/A``
-  2.243 ns and ``scan_in_repeater_4/X`` 1.921 ns, in both modes.
+  2.243 ns and ``scan_in_repeater_4/X`` 1.921 ns, in both modes;
+- revision a of the base (run 94): SIGNOFF FAIL on the same electrical
+  check, 14 passed, 25,641 synthesized cells; revision a of the derivative
+  (run 94): SIGNOFF PARTIAL, 15 passed, 26,019 synthesized cells.
 
 DRC, LVS, antenna, IR drop, equivalence, gate-level simulation, mutants
 and the frozen-layer check were not run on these layouts, and no release
