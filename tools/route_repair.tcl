@@ -17,9 +17,16 @@
 # The sequencer's gated control clock reaches its registers about 1.7 ns
 # after the main tree's leaves, which leaves its paths into the shadow
 # clock-gate enables short, so setup is repaired to 0.5 ns of slack.
+#
+# The functional constraints hold scan_en and scan_in at 0, and the timer
+# then gives the scan-enable tree and the scan input nets no slew. Their
+# case analysis is lifted for this pass, so that their routed slew is
+# repaired to the same limit as every other net's.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
 repair_routed_timing -skip_hold -setup_margin 0.5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW) -exact] \
   -design_args [list -slew_margin 10 -cap_margin 10]
+set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]
