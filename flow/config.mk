@@ -79,7 +79,10 @@ export POST_PDN_TCL           = $(FLOW_DIR)/pdn_done.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.55
+# The logic is spread at a low density over the west strip and the
+# channels, because at 0.55 it packed into the strip beside the middle macro
+# row and its routes overflowed there.
+export PLACE_DENSITY          = 0.30
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
@@ -102,6 +105,11 @@ export SPARE_AREA_PCT         = 3
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met5
 export MIN_CLK_ROUTING_LAYER  = met3
+
+# The mouth of the north channel at the middle row's write pins stays over
+# the adjusted capacity (signoff/pending), so the router is allowed to end
+# there, and detailed routing is judged on its own violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finishing

@@ -40,9 +40,11 @@ export FLOORPLAN_CHANNEL_MOUTH_UM    = 40
 # ------------------------------------------------------------------------------
 # The strip is 2.6 times as wide as the base's, and the logic is spread over
 # it at a lower density, so that the routes between the lanes and the
-# sequencer find tracks. At 0.30 the logic covers about 2.0 mm2, which the
-# spare lattice still reaches at its widest pitch.
-export PLACE_DENSITY = 0.30
+# sequencer find tracks. At 0.28 the logic covers about 2.1 mm2, which the
+# spare lattice still reaches at its widest pitch. At 0.30 the routes of the
+# restart rules' logic left one met2 edge a track over its adjusted capacity
+# among the lanes' open-interval start PC nets.
+export PLACE_DENSITY = 0.28
 
 # The placer swells cells where the routes would fill 85% of a gcell, not
 # 100%. The global route still fills its tightest gcells to 98 to 102% of
