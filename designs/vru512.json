@@ -65,7 +65,7 @@
       "+test=resets,flag_resets",
       "+test=apb,flag_table",
       "+test=random",
-      "+test=recovery,idle_majority,leading_core,io_lead,alone_jump,alone_reset,alone_abort,abort_kept,strike_alone,open_start,idle_jump,idle_vote",
+      "+test=recovery,idle_majority,leading_core,io_lead,alone_jump,alone_reset,alone_abort,abort_kept,strike_alone,open_start,idle_jump,idle_vote,abort_second_vote",
       "+test=restart"
     ]
   },

@@ -127,7 +127,8 @@ were changed for them. The changed rules were reviewed in the same way,
 against the requirements, the specification and the interface description
 alone. Five faults were shown (DR-49 to DR-53). The RTL took the fix of
 DR-49, and the interface description and the integration notes that of
-DR-50. DR-51 to DR-53 were in the design before the change and stay open.
+DR-50. DR-51 to DR-53 were in the design before the change. The strike rule
+was changed later for DR-51, and DR-52 and DR-53 stay open.
 The notes on the wording of sections 3, 6 and 7.2 were taken into the
 specification. The protocol model's check of the changed rules then showed
 DR-54, which the RTL fixed as well.
@@ -186,10 +187,10 @@ of the runs will be recorded in the run records.
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-5  | high     | A timeout of 1,024 cycles of ready held  | Each recovery is timed from its        | +test=ready holds ready low, and pulses  | run     |
 |       |          | low did not bound the sequences. A core  | decision, and one that passes its      | it once every 200 cycles, during a       |         |
-|       |          | that toggled ready kept all cores        | bound is aborted, counts as a strike   | minority resync and during a full        |         |
-|       |          | stalled for about 133,000 cycles, and    | and escalates.                         | rollback. make model checks that no      |         |
-|       |          | the 560 and 270 cycle bounds held under  |                                        | recovery runs past its bound and that    |         |
-|       |          | no condition.                            |                                        | none reaches it with ready high.         |         |
+|       |          | that toggled ready kept all cores        | bound is aborted. A full rollback      | minority resync and during a full        |         |
+|       |          | stalled for about 133,000 cycles, and    | follows an aborted minority resync,    | rollback. make model checks that no      |         |
+|       |          | the 560 and 270 cycle bounds held under  | and an aborted full rollback raises    | recovery runs past its bound and that    |         |
+|       |          | no condition.                            | reset_req.                             | none reaches it with ready high.         |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-6  | medium   | The resync took its restart PC from a    | The restart follows the majority's     | +test=valid keeps valid low on the       | run     |
 |       |          | record held stalled by the majority. No  | last logged record, which is undone    | majority cores through the resync and    |         |
@@ -622,14 +623,15 @@ of the runs will be recorded in the run records.
 |       |          | recovery and restart at RESET_PC in      |                                        |                                          |         |
 |       |          | mid-program.                             |                                        |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
-| DR-51 | medium   | Found in the review of the change. An    | No change. A change of the strike rule | None.                                    | open    |
-|       |          | aborted recovery counts as a strike.     | lies outside this change of the        |                                          |         |
-|       |          | After a first-strike minority resync     | restart rules, and the departure stays |                                          |         |
-|       |          | that is aborted and its full rollback,   | open (specification, section 7.5).     |                                          |         |
-|       |          | the strike count is 2, so the next       |                                        |                                          |         |
-|       |          | disagreement, only the second, raises    |                                        |                                          |         |
-|       |          | reset_req where requirement 1 asks for a |                                        |                                          |         |
-|       |          | full rollback.                           |                                        |                                          |         |
+| DR-51 | medium   | Found in the review of the change. An    | Only a failed vote is a strike, and    | Bench part abort_second_vote, at both    | run     |
+|       |          | aborted recovery counted as a strike.    | the strike count is the number of      | depths and with respin (a): after an     |         |
+|       |          | After a first-strike minority resync     | failed votes since the last agreement. | aborted first-strike resync and its full |         |
+|       |          | that was aborted and its full rollback,  | An aborted minority resync is followed | rollback, a second failed vote must      |         |
+|       |          | the strike count was 2, so the next      | by a full rollback, and an aborted     | start a full rollback with no reset      |         |
+|       |          | disagreement, only the second, raised    | full rollback raises reset_req, both   | request. make model, with the broken     |         |
+|       |          | reset_req where requirement 1 asks for a | with the strike count unchanged        | copy abort_strike, which counts an abort |         |
+|       |          | full rollback.                           | (specification, sections 6 and 7.4;    | as a strike.                             |         |
+|       |          |                                          | interface description, section 4.8).   |                                          |         |
 +-------+----------+------------------------------------------+----------------------------------------+------------------------------------------+---------+
 | DR-52 | low      | Found in the review of the change. An    | No change now. The proposed fix starts | None. The bench has no directed abort    | open    |
 |       |          | abort during the redo of a resync with   | the minority's walk at the greater of  | during a redo (DR-41).                   |         |

@@ -8,8 +8,9 @@ Voter and Resync Unit: Integration Notes
 ``vru`` is a hardened block in sky130hd that stands beside the three
 lockstepped RV32IM cores. It takes a retire record from each core in every
 cycle, votes the cores' signatures at each checkpoint and restores a core, or
-all three, over its restore ports when they disagree. After a third strike it
-asserts ``reset_req`` and holds the cores stalled until ``rst_n``. Its
+all three, over its restore ports when they disagree. After a third strike,
+or a full rollback that a core's ready holds past its bound, it asserts
+``reset_req`` and holds the cores stalled until ``rst_n``. Its
 function is given in the specification and its ports, registers and
 ordering rules in the interface description. These notes cover what the chip
 around it must provide. The derivative ``vru512``, the same block with a log
@@ -53,7 +54,8 @@ and a recovery before its first record would restart it at ``RESET_PC`` in
 mid-program.
 
 ``reset_req`` is a registered output that rises only after the third strike
-(specification, section 6), and stays high until ``rst_n`` is asserted.
+or an aborted full rollback (specification, section 6), and stays high until
+``rst_n`` is asserted.
 The chip's reset controller must answer it by asserting ``rst_n``. A vote
 of one core against two at a strike count of 0 never raises it, also before
 the cores' first records after ``rst_n``, and starts a minority resync

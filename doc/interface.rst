@@ -44,8 +44,9 @@ Name                Dir    Width  Clock  Budget          Description
 ``apb_pready``      out    1      pclk   20 ns           APB ready
 ``apb_pslverr``     out    1      pclk   20 ns           APB error
 ``irq``             out    1      clk    5.3 ns          interrupt, registered
-``reset_req``       out    1      clk    5.3 ns          reset request after a third strike (specification,
-                                                         section 6), registered
+``reset_req``       out    1      clk    5.3 ns          reset request after a third strike or an aborted
+                                                         full rollback (specification, section 6),
+                                                         registered
 ``scan_en``         in     1      test   20 ns shift     scan shift enable, low in functional use
 ``test_mode``       in     1      test   20 ns shift     bypasses the reset synchronizers, low in functional use
 ``scan_in``         in     9      test   20 ns shift     scan chain inputs
@@ -207,7 +208,7 @@ Offset  Name               Access  Reset        Function
 0x00C   EVENTS             RW1C    0x00000000   completed recoveries and escalations
 0x010   IRQ_ENABLE         RW      0x00000000   interrupt enables for EVENTS
 0x014   VOTES              RO      0x00000000   votes held
-0x018   STRIKES            RO      0x00000000   non-unanimous votes and aborted recoveries
+0x018   STRIKES            RO      0x00000000   votes that were not unanimous
 0x01C   RESYNCS            RO      0x00000000   minority resyncs started
 0x020   ROLLBACKS          RO      0x00000000   full rollbacks started
 0x024   LAST_RECOVERY      RO      0x00000000   length of the last completed recovery
@@ -321,16 +322,15 @@ that wraps from 0xFFFFFFFF to 0 and is written only by the unit.
 Offset  Field      Access  Reset  Counts
 ======  =========  ======  =====  ==================================================================
 0x014   VOTES      RO      0      votes decided, one at each close
-0x018   STRIKES    RO      0      votes that were not unanimous, plus recoveries aborted on their
-                                  bound
+0x018   STRIKES    RO      0      votes that were not unanimous, never an aborted recovery
 0x01C   RESYNCS    RO      0      minority resyncs started
 0x020   ROLLBACKS  RO      0      full rollbacks started, including those that follow an abort
 ======  =========  ======  =====  ==================================================================
 
 A counter counts the event of a vote at the edge that ends cycle 4 of that
 vote (specification, section 2.3), so a read performed from cycle 5 returns
-the new value. After an abort, STRIKES and ROLLBACKS show the new value from
-the second cycle after the abort cycle.
+the new value. After an abort, ROLLBACKS shows the new value from the second
+cycle after the abort cycle.
 
 4.9 LAST_RECOVERY (0x024)
 -------------------------

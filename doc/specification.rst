@@ -323,27 +323,32 @@ the core that follows m in rotation (core 1 for m = 0, core 2 for m = 1 and
 core 0 for m = 2), and b is the other. The rotation lets every core serve as
 the reference, so no core's shadow register file or new-value macro is left
 unread and removed by synthesis. A strike is a
-vote that is not unanimous, and the strike count (0 to 3, saturating) is
-cleared by a unanimous vote. The following table gives the outcome of each
-vote by the strike count after it.
+vote that is not unanimous. The strike count (0 to 3, saturating) is the
+number of failed votes since the last unanimous vote, which clears it. A
+recovery aborted on its bound (section 7.4) is not a strike and leaves the
+count unchanged. The following table gives the outcome of each vote by the
+strike count after it, and of each abort.
 
-==============  ========================  =====================================  ===============================
-Vote            Strike count after vote   Action                                 Checkpoint
-==============  ========================  =====================================  ===============================
-unanimous       0                         none                                   advances to the end of C
-two agree       1                         minority resync                        moves when the resync ends
-all differ      1                         full rollback                          stays
-not unanimous   2                         full rollback                          stays
-not unanimous   3                         ``reset_req`` asserted                 stays
-==============  ========================  =====================================  ===============================
+========================  ========================  =====================================  ===============================
+Event                     Strike count after it     Action                                 Checkpoint
+========================  ========================  =====================================  ===============================
+unanimous vote            0                         none                                   advances to the end of C
+two agree                 1                         minority resync                        moves when the resync ends
+all differ                1                         full rollback                          stays
+not unanimous             2                         full rollback                          stays
+not unanimous             3                         ``reset_req`` asserted                 stays
+minority resync aborted   unchanged (1)             full rollback                          stays
+full rollback aborted     unchanged (1 or 2)        ``reset_req`` asserted                 stays
+========================  ========================  =====================================  ===============================
 
 A two-to-one vote at a strike count of 0 always starts a minority resync,
 also before core a's first record after ``rst_n``, when R is the restart
 point at the reset PC (section 7.1). After a first strike in which all three
-signatures differ, a two-to-one vote is the second strike and gives a full
-rollback. ``reset_req`` is asserted only at the third strike. With
-``reset_req`` asserted, all stalls stay high and the restore ports stay idle
-until ``rst_n``. Nothing else happens.
+signatures differ, or a minority resync that was aborted, a failed vote is
+the second strike and gives a full rollback. ``reset_req`` is asserted only
+at the third strike or when a full rollback is aborted. With ``reset_req``
+asserted, all stalls stay high and the restore ports stay idle until
+``rst_n``. Nothing else happens.
 
 7 Recovery
 ==========
@@ -661,15 +666,14 @@ took register r - 1 if that is later.
 A core that holds ready low stretches a recovery. The bound is checked in
 the cycle after it. A recovery whose set-PC commands have not all been taken
 by its bound cycle is aborted in the next cycle. The restore ports go idle,
-dropping any command being held, the strike count rises by one, and the
-table of section 6 is applied with the new count. An aborted minority resync
-(count 2) therefore becomes a full rollback, and an aborted full rollback
-becomes another full rollback at count 2 or raises ``reset_req`` at count 3.
-The recovery that follows an abort starts one cycle later and is timed
-afresh. An abort leaves every log pointer as it was at the decision, with R
-still in the logs, so the full rollback that follows undoes R again on cores
-a and b, and also every entry that the walk of a leading core b has undone.
-This is harmless, because an undo writes old values. A dropped R below the
+dropping any command being held, and the strike count stays as it is. An
+aborted minority resync is followed by a full rollback, and an aborted full
+rollback raises ``reset_req`` (section 6). The full rollback that follows an
+abort starts one cycle later and is timed afresh. An abort leaves every log
+pointer as it was at the decision, with R still in the logs, so the full
+rollback that follows undoes R again on cores a and b, and also every
+entry that the walk of a leading core b has undone. This is harmless,
+because an undo writes old values. A dropped R below the
 checkpoint is the exception, because no walk of the rollback reaches it. The
 full rollback that follows the abort of such a resync therefore restarts at
 R's PC, the restart PC of the aborted resync, before the other rules of
@@ -702,12 +706,6 @@ writes therefore stay in the minority's memory (DR-52). A word left
 different in this way is never silent, because the first record that reads
 it differs from the other cores' records, and the vote of that interval
 finds it.
-
-An aborted recovery counts as a strike (section 7.4), while requirement 1
-counts disagreements. After a minority resync that is aborted and the full
-rollback that follows, the strike count is 2, so the next failed vote before
-an agreement asserts ``reset_req``, although it is only the second
-disagreement and requirement 1 asks for a full rollback there (DR-51).
 
 A minority resync copies core a's open interval, which no vote has covered
 yet. If core a has a fault there, the minority inherits it, the next vote
@@ -1289,21 +1287,21 @@ it keeps restart points beside the newest-record registers, that of
 7.2. It checks that every resync restarts at the agreed successor, that no
 full rollback in which one core alone holds records of C restarts where
 only that core's records vote, and that a reset request follows only a
-third strike or the open lag case below.
+third strike, the abort of a full rollback or the open lag case below.
 The following table gives the runs of ``make model`` on the current models
-(run 91), which passed. Each earlier rule fails them with a counterexample,
+(run 95), which passed. Each earlier rule fails them with a counterexample,
 kept as a broken copy of the model (model/README.rst).
 
 =================================  ==========  ==========================================================
 Check                              States      Rules
 =================================  ==========  ==========================================================
-protocol model                     3,530,846   the rules of sections 5 to 8
-protocol model, I/O store held     2,783,266   respin (a), no device write ever repeated
+protocol model                     3,111,149   the rules of sections 5 to 8
+protocol model, I/O store held     2,476,863   respin (a), no device write ever repeated
 protocol model, lag                2,254,209   section 7.1, L = 2, D = 4, four idle cycles, an idle restart cycle
 protocol model, lag, L = 3         171,494     section 7.1, one idle cycle during a pending vote
 protocol model, lead (DR-18)       985,310     a core b one record ahead, R kept, dropped in O and at the end of C
-protocol model, idle (DR-19)       1,786,142   one core retires while two idle, ready low, section 7.2
-protocol model, abort (DR-44)      441,056     the idle check with four idle cycles, ports ready together
+protocol model, idle (DR-19)       1,738,503   one core retires while two idle, ready low, section 7.2
+protocol model, abort (DR-44)      445,321     the idle check with four idle cycles, ports ready together
 protocol model, four (DR-20)       2,331,227   L = 6, D = 10, a lag and a lead of four at an I/O close
 pipeline model                     34,080      cycles 0 to 4 of section 2.3 and the restart wait
 =================================  ==========  ==========================================================

@@ -156,7 +156,7 @@ BROKEN_PROTOCOL := close_stall drop_at_decision io_start_pc minority_bound \
                    lead_checkpoint lead_open idle_start_pc two_bit_compare \
                    no_entry_reset_pc no_entry_jump no_entry_reset_request \
                    idle_rotation abort_rotation open_rotation idle_jump_rotation \
-                   abort_start_pc abort_lead
+                   abort_start_pc abort_lead abort_strike
 BROKEN_PIPELINE := compare_early pipeline_close_stall recovery_late restart_window
 
 close_stall_from          := vru_protocol.m
@@ -267,6 +267,12 @@ abort_start_pc_expect     := rollback restart PC given by the minority alone
 abort_lead_from           := vru_protocol_abort.m
 abort_lead_sed            := s/^\(  ABORT_OLD_VALUE *:\) true;/\1 false;/
 abort_lead_expect         := core differs from the agreed copy after a rollback
+# The earlier strike rule, in which an abort raises the strike count, so a
+# failed vote after an aborted resync and its rollback is a third strike and
+# requests a reset at the second disagreement.
+abort_strike_from         := vru_protocol.m
+abort_strike_sed          := s/^\(  ABORT_STRIKES *:\) false;/\1 true;/
+abort_strike_expect       := reset request before a third strike
 compare_early_from        := vru_pipeline.m
 compare_early_sed         := s/^\(  COMPARE_STAGE *:\) 3;/\1 2;/
 compare_early_expect      := signature does not cover the closed interval

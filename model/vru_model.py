@@ -10,9 +10,11 @@ restore commands of every port in order.
 
 Cycles are not modelled: vote latency, stalls, recovery cycle counts, the
 restart wait, ready and the APB side are left to the caller.  A recovery cut
-short on its bound is escalated by abort(), but the commands of the escalated
-rollback depend on how far the aborted one had gone, so they are not
-predicted and resynchronise() rebuilds the state from the commands seen.
+short on its bound is ended by abort(), which leaves the strike count as it
+is.  An aborted minority resync is followed by a full rollback, whose
+commands depend on how far the resync had gone, so they are not predicted
+and resynchronise() rebuilds the state from the commands seen.  An aborted
+full rollback raises the reset request.
 
 The unit keeps the clear-on-read flag of an escalated rollback, which
 access() and complete() read and clear as a STATUS read does.  A minority
@@ -29,7 +31,8 @@ the one just below the checkpoint, and it is dropped as the last entry of C
 would be.  Each recovery that does not restart after a kept record leaves
 the restart point as every core's newest record.  Reset leaves the cores'
 reset PC as that restart point, so a first two-to-one vote is always a
-minority resync, and only a third strike raises the reset request.
+minority resync.  Only failed votes are strikes, and the reset request is
+raised by a third one or by the abort of a full rollback.
 
 A full rollback with two idle cores, which have no entry since the
 checkpoint, restarts after their newest record, or executes that record
@@ -471,6 +474,7 @@ class VoterResyncUnit:
         self.strikes = 0
         self.reset_request = False
         self.recovery_snapshot = None
+        self.recovery_action = None
         self.redo_restart = None
         self.flag = False
         self.flag_reported = False
@@ -604,6 +608,7 @@ class VoterResyncUnit:
             decision = self._minority_resync(signatures, outcome, minority, pair)
         else:
             decision = self._full_rollback(signatures, outcome)
+        self.recovery_action = decision.action
         decision.close = close
         return decision
 
@@ -864,22 +869,25 @@ class VoterResyncUnit:
     # ------------------------------------------------------------------------
 
     def abort(self):
-        """Escalate a recovery that ran past its bound.
+        """End a recovery that ran past its bound.
 
-        The state goes back to the one before the recovery.  The returned
-        Decision carries no predicted commands (predicted is False), only
-        the restart PC, which the log state alone gives.
+        The strike count stays as it is.  The state goes back to the one
+        before the recovery.  After a minority resync the returned full
+        rollback carries no predicted commands (predicted is False), only
+        the restart PC, which the log state alone gives.  After a full
+        rollback the reset request is raised.
         """
-        if self.recovery_snapshot is None:
+        if self.recovery_snapshot is None or self.recovery_action not in (ACTION_MINORITY, ACTION_FULL):
             raise SequenceError("abort without a recovery")
         self.lanes = copy.deepcopy(self.recovery_snapshot)
         self.vote_pending = True
-        self.strikes = min(3, self.strikes + 1)
         signatures = [lane.signature for lane in self.lanes]
-        if self.strikes == 3:
+        if self.recovery_action == ACTION_FULL:
             decision = self._raise_reset_request(signatures, "aborted")
+            self.recovery_action = None
             self.vote_pending = False
             return decision
+        self.recovery_action = ACTION_FULL
         self._escalated()
         decision = Decision(signatures, "aborted", self.strikes, ACTION_FULL)
         decision.bound = self.depth + 14
@@ -910,6 +918,7 @@ class VoterResyncUnit:
         self.vote_pending = False
         self.pending_close = None
         self.recovery_snapshot = None
+        self.recovery_action = None
 
     # ------------------------------------------------------------------------
     # Clear-on-read flag of an escalated rollback

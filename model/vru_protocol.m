@@ -150,6 +150,11 @@ const
   -- number)
   VOTE_CYCLES    : 0;
 
+  -- an abort raises the strike count and the strike table decides what
+  -- follows, so an aborted resync leaves a count of 2 (earlier rule);
+  -- cleared, only a failed vote is a strike
+  ABORT_STRIKES  : false;
+
   -- idle cycles also in the cycle of a close, with IDLE_PENDING
   IDLE_CLOSE     : false;
 
@@ -264,6 +269,7 @@ var
   load_used       : boolean;
   ready_missed    : boolean;
   aborted         : boolean;
+  failed_votes    : strike_t;
 
 -- ----------------------------------------------------------------------------
 -- Program
@@ -774,11 +780,12 @@ begin
   ready_missed := false;
 end;
 
--- A reset request follows a third strike, or ends a lag case that the rules
--- leave open.
+-- A reset request follows a third failed vote since the last agreement or
+-- the abort of a full rollback, or ends a lag case that the rules leave open.
 procedure request_reset();
 begin
-  assert strikes = 3 | LAG & phase != NORMAL "reset request before a third strike";
+  assert failed_votes = 3 | phase != NORMAL & recovery = FULL_ROLLBACK | LAG & phase != NORMAL
+         "reset request before a third strike";
   for k : core_t do
     clear_port(k);
     undefine undo_left[k];
@@ -1306,6 +1313,7 @@ begin
   load_used := false;
   ready_missed := false;
   aborted := false;
+  failed_votes := 0;
 end;
 
 startstate "power on"
@@ -1569,11 +1577,13 @@ begin
 
   if eq01 & eq02 then
     strikes := 0;
+    failed_votes := 0;
     advance_agreed(0, closed[0]);
     shift_log();
     pending := false;
   else
     strikes := strikes + 1;
+    failed_votes := failed_votes + 1;
     if strikes = 1 & (eq01 | eq02 | eq12) then
       if eq01 then
         m := 2;
@@ -1766,11 +1776,20 @@ ruleset ready : 0..7 do
         assert ready_missed "recovery ran out of its bound with ready high";
         dropped := false;
         aborted := true;
-        strikes := strikes + 1;
+        if ABORT_STRIKES then
+          strikes := strikes + 1;
+        end;
+
+        -- An aborted resync falls back to a full rollback and an aborted full
+        -- rollback requests a reset, with the strike count unchanged.
         if out_of_scope() then
           request_reset();
-        else
+        elsif ABORT_STRIKES then
           escalate();
+        elsif recovery = MINORITY_RESYNC then
+          start_rollback();
+        else
+          request_reset();
         end;
       end;
     end;
@@ -1831,7 +1850,10 @@ liveness "recovery ends"
 -- reachability of the rare cases
 cover "reset request" LAG & LEADS | phase = RESETREQ;
 cover "rollback after two strikes" phase = ROLLBACK & strikes = 2;
-cover "rollback on a three-way split" LAG | phase = ROLLBACK & strikes = 1;
+cover "rollback on a three-way split" LAG | phase = ROLLBACK & strikes = 1 & !aborted;
+cover "rollback after an aborted resync" !READY_LOW | phase = ROLLBACK & strikes = 1 & aborted;
+cover "reset request after an aborted rollback" LAG | phase = RESETREQ & strikes < 3;
+cover "reset request on a third strike" !SOLO_IDLE | IDLES < 4 | phase = RESETREQ & strikes = 3;
 cover "newest jump dropped" dropped & phase = COPY;
 cover "newest register record kept"
   LAG | phase = COPY & !dropped & log[reference][head(reference) - 1].kind = REGISTER;

@@ -107,7 +107,9 @@ module vru_voter (
 
   logic       agreed;
   logic       vote_failed;
-  logic       failure;
+  logic       resync_abort;
+  logic       rollback_abort;
+  logic       full_running;
   logic [1:0] strikes_next;
   logic       escalate;
   logic       resync_next;
@@ -115,12 +117,16 @@ module vru_voter (
   logic       reset_req_next;
   logic       recovery_next;
 
-  assign agreed      = vote & unanimous & ~reset_req;
-  assign vote_failed = vote & ~unanimous & ~reset_req;
-  assign failure     = vote_failed | (recovery_abort & ~reset_req);
+  // Only a failed vote is a strike. An abort is not a disagreement, so an
+  // aborted resync falls back to a full rollback and an aborted full rollback
+  // requests a reset, both with the strike count unchanged.
+  assign agreed         = vote & unanimous & ~reset_req;
+  assign vote_failed    = vote & ~unanimous & ~reset_req;
+  assign resync_abort   = recovery_abort & ~full_running & ~reset_req;
+  assign rollback_abort = recovery_abort & full_running & ~reset_req;
 
   always_comb begin
-    if (failure) begin
+    if (vote_failed) begin
       strikes_next = (strikes == 2'd3) ? 2'd3 : strikes + 2'd1;
     end else if (agreed) begin
       strikes_next = 2'd0;
@@ -133,9 +139,9 @@ module vru_voter (
 
   assign first_split = vote_failed & two_agree & (strikes_next == 2'd1);
 
-  assign escalate       = failure & (strikes_next == 2'd3);
-  assign resync_next    = first_split;
-  assign rollback_next  = failure & ~escalate & ~first_split;
+  assign escalate       = (vote_failed & (strikes_next == 2'd3)) | rollback_abort;
+  assign resync_next    = first_split & ~resync_abort;
+  assign rollback_next  = (vote_failed & ~escalate & ~first_split) | resync_abort;
   assign reset_req_next = reset_req | escalate;
   assign recovery_next  = (resync_next | rollback_next) | (recovery & ~recovery_done & ~escalate);
 
@@ -146,15 +152,22 @@ module vru_voter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strikes   <= 2'd0;
-      reset_req <= 1'b0;
-      recovery  <= 1'b0;
-      pending   <= 1'b0;
+      strikes      <= 2'd0;
+      reset_req    <= 1'b0;
+      recovery     <= 1'b0;
+      pending      <= 1'b0;
+      full_running <= 1'b0;
     end else begin
       strikes   <= strikes_next;
       reset_req <= reset_req_next;
       recovery  <= recovery_next;
       pending   <= close_before | close_after | pending_hold;
+
+      if (rollback_next) begin
+        full_running <= 1'b1;
+      end else if (resync_next) begin
+        full_running <= 1'b0;
+      end
     end
   end
 
@@ -201,7 +214,7 @@ module vru_voter (
       event_reset_req      <= 1'b0;
     end else begin
       event_vote           <= vote & ~reset_req;
-      event_strike         <= failure;
+      event_strike         <= vote_failed;
       event_resync_start   <= resync_next;
       event_rollback_start <= rollback_next;
       event_reset_req      <= escalate;

@@ -913,7 +913,7 @@ assert d.action == model.ACTION_MINORITY and d.minority == 0 and not d.dropped_n
 assert d.restart_pc == kept_pc + 4 and d.commands[1] == [model.set_pc(kept_pc + 4)], d
 abort = gen.decision_cycle + d.bound + 2
 escalated = gen.unit.abort()
-assert escalated.strikes == 2 and escalated.restart_pc == kept_pc + 4, escalated
+assert escalated.strikes == 1 and escalated.restart_pc == kept_pc + 4, escalated
 esc = gen.unit._full_rollback(escalated.signatures, "aborted")
 assert esc.restart_pc == kept_pc + 4, esc
 first_command = len(gen.lines)
@@ -1015,7 +1015,7 @@ for core in (1, 2):
     gen.lines.append("TRACE CMD %d %d %d %08x %08x %x" % (gen.decision_cycle + 3, core, c.op, c.addr, c.data, c.mask))
 abort = gen.decision_cycle + d.bound + 2
 escalated = gen.unit.abort()
-assert escalated.strikes == 2 and escalated.restart_pc == JUMP_TARGET, escalated
+assert escalated.strikes == 1 and escalated.restart_pc == JUMP_TARGET, escalated
 esc = gen.unit._full_rollback(escalated.signatures, "aborted")
 assert esc.restart_pc == JUMP_TARGET, esc
 first_command = len(gen.lines)

@@ -1015,14 +1015,15 @@ module vru_tb;
     end
     note($sformatf("recovery started at cycle %0d ran past its bound", decision_cycle));
     aborts_model++;
-    strikes_model++;
-    if (strikes < 3)
-      strikes++;
     last_aborted = 1;
     set_events(4'b1000);
     abort_window = cycle + 6;
     recovery_active = 0;
-    if (strikes <= 2)
+
+    // An abort is no disagreement and leaves the strike count as it is. An
+    // aborted resync falls back to a full rollback, and an aborted full
+    // rollback raises the reset request.
+    if (recovery_kind == KIND_MINORITY)
       start_recovery(KIND_ROLLBACK, cycle - 3, 1);
     else
       expect_reset(cycle - 4);
@@ -1207,9 +1208,9 @@ module vru_tb;
     bit expected_irq;
     if (reset_req) begin
       if (!reset_expected && !(recovery_active && cycle >= deadline - 8))
-        fail("reset_req raised without a third strike");
+        fail("reset_req raised without a third strike or an aborted full rollback");
     end else if (reset_expected && cycle >= reset_cycle + 3)
-      fail("reset_req not raised after the third strike");
+      fail("reset_req not raised after the third strike or an aborted full rollback");
     if (reset_expected && cycle >= reset_cycle + 3)
       for (int k = 0; k < 3; k++)
         if (restore_op[k] != 4'd0)
@@ -1906,46 +1907,48 @@ module vru_tb;
     PART_STRIKE_ALONE,
     PART_OPEN_START,
     PART_IDLE_JUMP,
-    PART_IDLE_VOTE
+    PART_IDLE_VOTE,
+    PART_ABORT_SECOND_VOTE
   } part_t;
 
   function automatic part_t part_of(input string name);
     case (name)
-      "workload":         return PART_WORKLOAD;
-      "escalation":       return PART_ESCALATION;
-      "upsets":           return PART_UPSETS;
-      "closes":           return PART_CLOSES;
-      "device":           return PART_DEVICE;
-      "ready":            return PART_READY;
-      "valid":            return PART_VALID;
-      "resets":           return PART_RESETS;
-      "apb":              return PART_APB;
-      "random":           return PART_RANDOM;
-      "register_upsets":  return PART_REGISTER_UPSETS;
-      "restart_point":    return PART_RESTART_POINT;
-      "idle_restart":     return PART_IDLE_RESTART;
-      "dead_core":        return PART_DEAD_CORE;
-      "checkpoint_drop":  return PART_CHECKPOINT_DROP;
-      "held_io":          return PART_HELD_IO;
-      "held_positions":   return PART_HELD_POSITIONS;
-      "flag_table":       return PART_FLAG_TABLE;
-      "flag_resets":      return PART_FLAG_RESETS;
-      "lag_records":      return PART_LAG_RECORDS;
-      "lag_empty":        return PART_LAG_EMPTY;
-      "idle_majority":    return PART_IDLE_MAJORITY;
-      "leading_core":     return PART_LEADING_CORE;
-      "idle_start":       return PART_IDLE_START;
-      "lag_four":         return PART_LAG_FOUR;
-      "io_lead":          return PART_IO_LEAD;
-      "alone_jump":       return PART_ALONE_JUMP;
-      "alone_reset":      return PART_ALONE_RESET;
-      "alone_abort":      return PART_ALONE_ABORT;
-      "abort_kept":       return PART_ABORT_KEPT;
-      "strike_alone":     return PART_STRIKE_ALONE;
-      "open_start":       return PART_OPEN_START;
-      "idle_jump":        return PART_IDLE_JUMP;
-      "idle_vote":        return PART_IDLE_VOTE;
-      default:            return PART_NONE;
+      "workload":          return PART_WORKLOAD;
+      "escalation":        return PART_ESCALATION;
+      "upsets":            return PART_UPSETS;
+      "closes":            return PART_CLOSES;
+      "device":            return PART_DEVICE;
+      "ready":             return PART_READY;
+      "valid":             return PART_VALID;
+      "resets":            return PART_RESETS;
+      "apb":               return PART_APB;
+      "random":            return PART_RANDOM;
+      "register_upsets":   return PART_REGISTER_UPSETS;
+      "restart_point":     return PART_RESTART_POINT;
+      "idle_restart":      return PART_IDLE_RESTART;
+      "dead_core":         return PART_DEAD_CORE;
+      "checkpoint_drop":   return PART_CHECKPOINT_DROP;
+      "held_io":           return PART_HELD_IO;
+      "held_positions":    return PART_HELD_POSITIONS;
+      "flag_table":        return PART_FLAG_TABLE;
+      "flag_resets":       return PART_FLAG_RESETS;
+      "lag_records":       return PART_LAG_RECORDS;
+      "lag_empty":         return PART_LAG_EMPTY;
+      "idle_majority":     return PART_IDLE_MAJORITY;
+      "leading_core":      return PART_LEADING_CORE;
+      "idle_start":        return PART_IDLE_START;
+      "lag_four":          return PART_LAG_FOUR;
+      "io_lead":           return PART_IO_LEAD;
+      "alone_jump":        return PART_ALONE_JUMP;
+      "alone_reset":       return PART_ALONE_RESET;
+      "alone_abort":       return PART_ALONE_ABORT;
+      "abort_kept":        return PART_ABORT_KEPT;
+      "strike_alone":      return PART_STRIKE_ALONE;
+      "open_start":        return PART_OPEN_START;
+      "idle_jump":         return PART_IDLE_JUMP;
+      "idle_vote":         return PART_IDLE_VOTE;
+      "abort_second_vote": return PART_ABORT_SECOND_VOTE;
+      default:             return PART_NONE;
     endcase
   endfunction
 
@@ -2065,40 +2068,41 @@ module vru_tb;
   end
 
   // Each part is a process of its own, which keeps the compiled code small
-  initial forever begin wait (running == PART_WORKLOAD);        test_workload();        running = PART_NONE; end
-  initial forever begin wait (running == PART_ESCALATION);      test_escalation();      running = PART_NONE; end
-  initial forever begin wait (running == PART_UPSETS);          test_upsets();          running = PART_NONE; end
-  initial forever begin wait (running == PART_CLOSES);          test_closes();          running = PART_NONE; end
-  initial forever begin wait (running == PART_DEVICE);          test_device();          running = PART_NONE; end
-  initial forever begin wait (running == PART_READY);           test_ready();           running = PART_NONE; end
-  initial forever begin wait (running == PART_VALID);           test_valid();           running = PART_NONE; end
-  initial forever begin wait (running == PART_RESETS);          test_resets();          running = PART_NONE; end
-  initial forever begin wait (running == PART_APB);             test_apb();             running = PART_NONE; end
-  initial forever begin wait (running == PART_RANDOM);          test_random();          running = PART_NONE; end
-  initial forever begin wait (running == PART_REGISTER_UPSETS); test_register_upsets(); running = PART_NONE; end
-  initial forever begin wait (running == PART_RESTART_POINT);   test_restart_point();   running = PART_NONE; end
-  initial forever begin wait (running == PART_IDLE_RESTART);    test_idle_restart();    running = PART_NONE; end
-  initial forever begin wait (running == PART_DEAD_CORE);       test_dead_core();       running = PART_NONE; end
-  initial forever begin wait (running == PART_CHECKPOINT_DROP); test_checkpoint_drop(); running = PART_NONE; end
-  initial forever begin wait (running == PART_HELD_IO);         test_held_io();         running = PART_NONE; end
-  initial forever begin wait (running == PART_HELD_POSITIONS);  test_held_positions();  running = PART_NONE; end
-  initial forever begin wait (running == PART_FLAG_TABLE);      test_flag_table();      running = PART_NONE; end
-  initial forever begin wait (running == PART_FLAG_RESETS);     test_flag_resets();     running = PART_NONE; end
-  initial forever begin wait (running == PART_LAG_RECORDS);     test_lag_records();     running = PART_NONE; end
-  initial forever begin wait (running == PART_LAG_EMPTY);       test_lag_empty();       running = PART_NONE; end
-  initial forever begin wait (running == PART_IDLE_MAJORITY);   test_idle_majority();   running = PART_NONE; end
-  initial forever begin wait (running == PART_LEADING_CORE);    test_leading_core();    running = PART_NONE; end
-  initial forever begin wait (running == PART_IDLE_START);      test_idle_start();      running = PART_NONE; end
-  initial forever begin wait (running == PART_LAG_FOUR);        test_lag_four();        running = PART_NONE; end
-  initial forever begin wait (running == PART_IO_LEAD);         test_io_lead();         running = PART_NONE; end
-  initial forever begin wait (running == PART_ALONE_JUMP);      test_alone_jump();      running = PART_NONE; end
-  initial forever begin wait (running == PART_ALONE_RESET);     test_alone_reset();     running = PART_NONE; end
-  initial forever begin wait (running == PART_ALONE_ABORT);     test_alone_abort();     running = PART_NONE; end
-  initial forever begin wait (running == PART_ABORT_KEPT);      test_abort_kept();      running = PART_NONE; end
-  initial forever begin wait (running == PART_STRIKE_ALONE);    test_strike_alone();    running = PART_NONE; end
-  initial forever begin wait (running == PART_OPEN_START);      test_open_start();      running = PART_NONE; end
-  initial forever begin wait (running == PART_IDLE_JUMP);       test_idle_jump();       running = PART_NONE; end
-  initial forever begin wait (running == PART_IDLE_VOTE);       test_idle_vote();       running = PART_NONE; end
+  initial forever begin wait (running == PART_WORKLOAD);          test_workload();           running = PART_NONE; end
+  initial forever begin wait (running == PART_ESCALATION);        test_escalation();         running = PART_NONE; end
+  initial forever begin wait (running == PART_UPSETS);            test_upsets();             running = PART_NONE; end
+  initial forever begin wait (running == PART_CLOSES);            test_closes();             running = PART_NONE; end
+  initial forever begin wait (running == PART_DEVICE);            test_device();             running = PART_NONE; end
+  initial forever begin wait (running == PART_READY);             test_ready();              running = PART_NONE; end
+  initial forever begin wait (running == PART_VALID);             test_valid();              running = PART_NONE; end
+  initial forever begin wait (running == PART_RESETS);            test_resets();             running = PART_NONE; end
+  initial forever begin wait (running == PART_APB);               test_apb();                running = PART_NONE; end
+  initial forever begin wait (running == PART_RANDOM);            test_random();             running = PART_NONE; end
+  initial forever begin wait (running == PART_REGISTER_UPSETS);   test_register_upsets();    running = PART_NONE; end
+  initial forever begin wait (running == PART_RESTART_POINT);     test_restart_point();      running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_RESTART);      test_idle_restart();       running = PART_NONE; end
+  initial forever begin wait (running == PART_DEAD_CORE);         test_dead_core();          running = PART_NONE; end
+  initial forever begin wait (running == PART_CHECKPOINT_DROP);   test_checkpoint_drop();    running = PART_NONE; end
+  initial forever begin wait (running == PART_HELD_IO);           test_held_io();            running = PART_NONE; end
+  initial forever begin wait (running == PART_HELD_POSITIONS);    test_held_positions();     running = PART_NONE; end
+  initial forever begin wait (running == PART_FLAG_TABLE);        test_flag_table();         running = PART_NONE; end
+  initial forever begin wait (running == PART_FLAG_RESETS);       test_flag_resets();        running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_RECORDS);       test_lag_records();        running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_EMPTY);         test_lag_empty();          running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_MAJORITY);     test_idle_majority();      running = PART_NONE; end
+  initial forever begin wait (running == PART_LEADING_CORE);      test_leading_core();       running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_START);        test_idle_start();         running = PART_NONE; end
+  initial forever begin wait (running == PART_LAG_FOUR);          test_lag_four();           running = PART_NONE; end
+  initial forever begin wait (running == PART_IO_LEAD);           test_io_lead();            running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_JUMP);        test_alone_jump();         running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_RESET);       test_alone_reset();        running = PART_NONE; end
+  initial forever begin wait (running == PART_ALONE_ABORT);       test_alone_abort();        running = PART_NONE; end
+  initial forever begin wait (running == PART_ABORT_KEPT);        test_abort_kept();         running = PART_NONE; end
+  initial forever begin wait (running == PART_STRIKE_ALONE);      test_strike_alone();       running = PART_NONE; end
+  initial forever begin wait (running == PART_OPEN_START);        test_open_start();         running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_JUMP);         test_idle_jump();          running = PART_NONE; end
+  initial forever begin wait (running == PART_IDLE_VOTE);         test_idle_vote();          running = PART_NONE; end
+  initial forever begin wait (running == PART_ABORT_SECOND_VOTE); test_abort_second_vote();  running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

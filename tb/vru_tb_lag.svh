@@ -1507,11 +1507,11 @@ task automatic abort_kept_upset(input int m, input int pc_bit);
   wait_recovery();
   expect_abort_totals(resyncs, rollbacks, aborts, m);
   expect_idle_restart(agreed_pc + 32'd4, upset_pc, m);
-  if (strikes != 2 || strikes_model != strikes_before + 2)
-    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 2 and %0d", strikes,
-                   strikes_model - strikes_before, 2));
+  if (strikes != 1 || strikes_model != strikes_before + 1)
+    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 1 and %0d", strikes,
+                   strikes_model - strikes_before, 1));
   apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
-  apb_expect(REG_STATUS, 32'h0000_0220 | (32'(m) << 6), 32'h0000_02FA, "STATUS after the abort and the full rollback");
+  apb_expect(REG_STATUS, 32'h0000_0210 | (32'(m) << 6), 32'h0000_02FA, "STATUS after the abort and the full rollback");
   expect_after_idle_restart(agreed, m, "after the rollback to R's successor");
   case_name = "";
 endtask
@@ -1869,8 +1869,8 @@ task automatic jump_redo_upset(input int m, input int pc_bit);
   wait_recovery();
   expect_abort_totals(resyncs, rollbacks, aborts, m);
   expect_rollback_setpc(jump_pc, upset_pc, m, "the jump, executed again");
-  if (strikes != 2)
-    fail($sformatf("strike count %0d after the abort and the full rollback, expected 2", strikes));
+  if (strikes != 1)
+    fail($sformatf("strike count %0d after the abort and the full rollback, expected 1", strikes));
   apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
   expect_status("STATUS after the abort and the full rollback");
 
@@ -2193,8 +2193,8 @@ task automatic jump_open_upset(input int m, input int pc_bit, input int gap);
   wait_recovery();
   expect_abort_totals(resyncs, rollbacks, aborts, m);
   expect_rollback_setpc(target, upset_pc, m, $sformatf("the start PC of O of core %0d, which core %0d votes", a, b));
-  if (strikes != 2 || strikes_model != strikes_before + 2)
-    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 2 and 2", strikes,
+  if (strikes != 1 || strikes_model != strikes_before + 1)
+    fail($sformatf("strike count %0d after the abort with %0d strikes counted, expected 1 and 1", strikes,
                    strikes_model - strikes_before));
   apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
   expect_status("STATUS after the abort and the full rollback");
@@ -2228,4 +2228,144 @@ task automatic test_idle_vote();
   expect_totals(4, 7, "aborted resyncs after an agreed jump with one agreeing core in O, upset start PC");
   tick(100);
   checkpoint("idle cores voting their successor or a core in O");
+endtask
+
+// ============================================================================
+// Failed votes after an aborted resync
+// ============================================================================
+
+// PCs of the first two records of every core, which must start at the reset
+// PC together
+task automatic expect_reset_pc_start(input string label);
+  logic [31:0] pcs [3][2];
+  next_accepted(pcs);
+  for (int k = 0; k < 3; k++)
+    if (pcs[k][0] != RESET_PC || pcs[k][1] != pcs[0][1])
+      fail($sformatf("%s: core %0d retired %08x and then %08x, expected the reset PC %08x and then the others' %08x",
+                     label, k, pcs[k][0], pcs[k][1], RESET_PC, pcs[0][1]));
+endtask
+
+// After rst_n and a length of 16 the three cores retire from the reset PC,
+// and core 0 shows one upset result. Port 0 keeps ready low from the first
+// command of the resync until its bound, and the full rollback that follows
+// the abort runs with every ready high. An abort is no failed vote, so the
+// strike count stays at 1. The cores retire from the reset PC again, and a
+// second upset result of core 0 fails the second vote before any agreement,
+// which gives a full rollback at strike 2 and no reset request. With third,
+// a third upset of core 0 fails the next vote and raises reset_req at
+// strike 3. Otherwise the next vote agrees and clears the strike count,
+// while the STRIKES counter keeps its two failed votes.
+task automatic abort_then_strikes(input bit third);
+  int          resyncs;
+  int          rollbacks;
+  int          aborts;
+  int          taken [3];
+  int          due [3];
+  logic [31:0] restart [3];
+  case_name = third ? "resync aborted on port 0, then a second and a third failed vote"
+                    : "resync aborted on port 0, then a second failed vote and an agreed one";
+
+  // rst_n with every core paused, then a length of 16
+  wait_quiet();
+  hold_valid(1);
+  tick(4);
+  pulse_rst_n(8);
+  tick(20);
+  apb_write(REG_INTERVAL, 32'd16);
+  tick();
+  for (int k = 0; k < 3; k++)
+    if (machines[k].pc != RESET_PC)
+      fail($sformatf("core %0d stands at %08x after rst_n, expected the reset PC %08x", k, machines[k].pc,
+                     RESET_PC));
+  resyncs   = resyncs_model;
+  rollbacks = rollbacks_model;
+  aborts    = aborts_model;
+
+  // First failed vote, a minority resync of core 0 held on port 0
+  hold_valid(0);
+  expect_reset_pc_start("first interval after rst_n");
+  wait_count(5);
+  inject(0, FIELD_RESULT, 4);
+  controls[0].ready_mode = READY_LOW;
+  watch_abort(taken, due, restart);
+  hold_valid(1);
+  controls[0].ready_mode = READY_ALWAYS;
+  if (taken[0] != 0 || restart[0] != 32'h0 || due[0] == 0)
+    fail($sformatf("port 0 took %0d of its %0d commands with ready low", taken[0], due[0]));
+  if (last_minority != 0 || resyncs_model != resyncs + 1)
+    fail($sformatf("expected a resync of core 0 on the first failed vote (%0d resyncs, minority %0d)",
+                   resyncs_model - resyncs, last_minority));
+
+  // Full rollback after the abort, at strike 1
+  wait_recovery();
+  expect_abort_totals(resyncs, rollbacks, aborts, 0);
+  expect_rollback_restart(RESET_PC);
+  if (reset_req || reset_expected)
+    fail("reset_req raised by the abort of a minority resync");
+  if (strikes != 1 || strikes_model != 1)
+    fail($sformatf("strike count %0d with %0d strikes counted after the abort and the full rollback, expected 1 and 1",
+                   strikes, strikes_model));
+  apb_expect(REG_STRIKES, 32'd1, 32'hFFFF_FFFF, "STRIKES after the abort and the full rollback");
+  apb_expect(REG_STATUS, 32'h0000_0210, 32'h0000_02FA, "STATUS after the abort and the full rollback");
+  apb_expect(REG_EVENTS, 32'h0000_000A, 32'h0000_000E, "EVENTS after the abort and the full rollback");
+
+  // Second failed vote before any agreement, a full rollback at strike 2
+  hold_valid(0);
+  expect_reset_pc_start("interval after the full rollback");
+  wait_count(6);
+  inject(0, FIELD_RESULT, 9);
+  wait_recovery_start();
+  hold_valid(1);
+  if (reset_expected || recovery_kind != KIND_ROLLBACK)
+    fail($sformatf("the second failed vote gave %s, expected a full rollback",
+                   reset_expected ? "a reset request" : "a minority resync"));
+  wait_recovery();
+  if (reset_req || reset_expected)
+    fail("reset_req raised by the second failed vote after an aborted resync");
+  if (resyncs_model != resyncs + 1 || rollbacks_model != rollbacks + 2 || aborts_model != aborts + 1)
+    fail($sformatf("expected one resync, its abort and two full rollbacks (%0d resyncs, %0d aborts, %0d rollbacks)",
+                   resyncs_model - resyncs, aborts_model - aborts, rollbacks_model - rollbacks));
+  expect_rollback_restart(RESET_PC);
+  if (strikes != 2 || strikes_model != 2)
+    fail($sformatf("strike count %0d with %0d strikes counted after the second failed vote, expected 2 and 2", strikes,
+                   strikes_model));
+  apb_expect(REG_STRIKES, 32'd2, 32'hFFFF_FFFF, "STRIKES after the second failed vote");
+  apb_expect(REG_ROLLBACKS, 32'd2, 32'hFFFF_FFFF, "ROLLBACKS after the second failed vote");
+  apb_expect(REG_STATUS, 32'h0000_0020, 32'h0000_02FA, "STATUS after the second failed vote");
+  apb_expect(REG_EVENTS, 32'h0000_000A, 32'h0000_000E, "EVENTS after the second failed vote");
+  hold_valid(0);
+  expect_reset_pc_start("interval after the second full rollback");
+  expect_registers("after the second full rollback");
+
+  // Third failed vote, or an agreed vote that clears the strike count
+  if (third) begin
+    wait_count(3);
+    inject(0, FIELD_RESULT, 13);
+    wait_reset_request();
+    if (strikes != 3 || strikes_model != 3 || rollbacks_model != rollbacks + 2)
+      fail($sformatf("strike count %0d with %0d strikes counted and %0d rollbacks after the third failed vote, expected 3, 3 and 2",
+                     strikes, strikes_model, rollbacks_model - rollbacks));
+    apb_expect(REG_STRIKES, 32'd3, 32'hFFFF_FFFF, "STRIKES after the third failed vote");
+    apb_expect(REG_STATUS, 32'h0000_0038, 32'h0000_02FA, "STATUS after the third failed vote");
+    apb_expect(REG_EVENTS, 32'h0000_000C, 32'h0000_000C, "EVENTS after the third failed vote");
+    tick(20);
+    pulse_rst_n(8);
+  end else begin
+    expect_unanimous("the vote after the second full rollback");
+    apb_expect(REG_STRIKES, 32'd2, 32'hFFFF_FFFF, "STRIKES after the agreed vote");
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_02FA, "STATUS after the agreed vote");
+    apb_expect(REG_EVENTS, 32'h0000_0008, 32'h0000_000C, "EVENTS after the agreed vote");
+  end
+  case_name = "";
+endtask
+
+task automatic test_abort_second_vote();
+  io_store_rate = 0;
+  set_latencies(0, 1, 2);
+  tick(40);
+
+  abort_then_strikes(0);
+  abort_then_strikes(1);
+  tick(100);
+  checkpoint("failed votes after an aborted resync");
 endtask

@@ -72,13 +72,13 @@ task automatic wait_reset_request();
     tick();
     waited++;
     if (waited > 4000) begin
-      fail("no third strike came");
+      fail("no reset request came");
       return;
     end
   end
   tick(12);
   if (!reset_req)
-    fail("reset_req low after the third strike");
+    fail("reset_req low after the escalation");
 endtask
 
 task automatic expect_unanimous(input string label);
@@ -499,7 +499,8 @@ task automatic test_ready();
   expect_totals(1, 1, "minority resync aborted");
   checkpoint("minority resync aborted");
 
-  // Ready low on one port during a full rollback: abort, then a second rollback
+  // Ready low on one port during a full rollback of a three-way split. The
+  // abort raises the reset request with the strike count still at 1.
   controls[2].ready_mode = READY_LOW;
   wait_count(30);
   inject(0, FIELD_RESULT, 6);
@@ -507,30 +508,40 @@ task automatic test_ready();
   wait_abort();
   controls[2].ready_mode = READY_ALWAYS;
   wait_recovery();
-  expect_unanimous("full rollback aborted");
-  expect_totals(1, 3, "full rollback aborted");
+  wait_reset_request();
+  expect_totals(1, 2, "full rollback aborted");
+  apb_expect(REG_STATUS, 32'h0000_0218, 32'h0000_0238, "STATUS after an aborted full rollback");
+  apb_expect(REG_EVENTS, 32'hC, 32'hC, "EVENTS after an aborted full rollback");
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after an aborted full rollback");
+  pulse_rst_n(8);
+  early_resync(0);
+  tick(300);
   checkpoint("full rollback aborted");
 
   // Ready pulsed every 200 cycles: the resync and the rollback after it both
-  // run out of time, and the third strike raises the reset request
+  // run out of time, and the aborted rollback raises the reset request at
+  // strike 1
   set_ready(READY_PULSE, 200);
   upset_last_record(2, FIELD_OLD, 3);
   wait_reset_request();
-  apb_expect(REG_STATUS, 32'h0000_0208, 32'h0000_0208, "STATUS after two aborts");
+  apb_expect(REG_STATUS, 32'h0000_0218, 32'h0000_0238, "STATUS after two aborts");
   apb_expect(REG_EVENTS, 32'hC, 32'hC, "EVENTS after two aborts");
+  apb_expect(REG_STRIKES, strikes_model, 32'hFFFF_FFFF, "STRIKES after two aborts");
   set_ready(READY_ALWAYS);
   pulse_rst_n(8);
   early_resync(1);
   tick(300);
   checkpoint("after the reset request");
 
-  // Ready held low on every port in a rollback at the second strike
+  // Ready held low on every port in a rollback at the second strike, whose
+  // abort raises the reset request at strike 2
   upset_last_record(0, FIELD_RESULT, 2);
   wait_recovery();
   set_ready(READY_LOW);
   wait_count(30);
   inject(2, FIELD_RESULT, 12);
   wait_reset_request();
+  apb_expect(REG_STATUS, 32'h0000_0228, 32'h0000_0238, "STATUS after an aborted rollback at the second strike");
   set_ready(READY_ALWAYS);
   pulse_rst_n(8);
   early_resync(2);

@@ -29,7 +29,9 @@ at the cores' reset PC `RESET_PC` (0x0000_1000, fixed at hardening), as
 recoveries do, so a two-to-one vote at a strike count of 0 always starts a
 minority resync, and a full rollback votes each core's restart PC from its
 own closed interval, open interval or newest record before it takes another
-core's.
+core's. Only a failed vote is a strike (DR-51): an aborted minority resync
+is followed by a full rollback and an aborted full rollback requests a
+reset, both with the strike count unchanged (specification, section 6).
 Ports, registers, ID, cycle bounds, outlines and budgets are those of
 release 4.0.
 
@@ -154,10 +156,6 @@ What stays open:
   resync in which core a has more entries than the minority leaves words
   in the minority's memory that the following full rollback does not walk,
   which a later read of each finds (DR-52, specification section 7.5);
-- an aborted recovery counts as a strike, so after an aborted minority
-  resync and its full rollback the next disagreement, only the second,
-  asserts `reset_req` where requirement 1 asks for a full rollback (DR-51,
-  specification section 7.5);
 - the derivative's spares take about 4% of the cell area, against 3.2% in
   the base, because its channels need cover too (DR-28);
 - the derivative's read data of the row a macros is registered after a
