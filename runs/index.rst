@@ -128,6 +128,10 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 92   restart rules vru512  global route  0.688      0         0.045      0         not run  not read    restart_points.rst
 93   restart rules vru512  sign-off (p)  0.739      0         0.092      0         not run  404,650     restart_points.rst
 94   restart rules base    sign-off (p)  0.362      0         0.036      not read  not run  399,127     restart_points.rst
+96   abort rule base       global route  0.613      0         -0.094     945       not run  not read    abort_rule.rst
+96   abort rule vru512     global route  0.420      0         0.105      0         not run  not read    abort_rule.rst
+97   abort rule base       sign-off      0.718      0         0.093      not read  0        407,432     abort_rule.rst
+97   abort rule vru512     sign-off      0.898      0         0.080      not read  0        404,221     abort_rule.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the
