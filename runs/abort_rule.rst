@@ -115,7 +115,10 @@ Run 97 was ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
 clone of commit 3e3e5e4, with ``build/`` empty. Its base layout equals run
 96's DEF byte for byte. A first attempt with ``--release --record`` together
 was refused by sign-off (figures must be recorded in a run of their own),
-so no run with the release bars was made.
+so no run with the release bars was made. Run 97 ran the levels one after
+another and was stopped at the end of the session, during the bench of
+the derivative's revision a, so that revision has no sign-off of these
+layouts, and its rows in ``runs/signoff.csv`` are still those of run 94.
 
 =======================  ==============================================  ===========  ==========  =========  ===========
 Level                    Verdict                                         Setup (ns)   Hold (ns)   Power      IR drop
@@ -123,7 +126,7 @@ Level                    Verdict                                         Setup (
 vru                      SIGNOFF PASS, 29 checks                         +0.718       +0.093      96.0 mW    0.23%
 vru_respin-a             SIGNOFF PASS, 30 checks                         +0.716       +0.093      95.6 mW    0.23%
 vru512                   SIGNOFF FAIL, 28 checks passed, antenna failed  +0.898       +0.080      100.7 mW   0.20%
-vru512_respin-a          @D_A_VERDICT@
+vru512_respin-a          not run (run 97 stopped before it)           n/a          n/a         n/a        n/a
 =======================  ==============================================  ===========  ==========  =========  ===========
 
 The derivative's antenna check found one net::
@@ -139,11 +142,13 @@ The project's own checks of the base passed: scan (9 chains, 6,550 flops,
 reset, floorplan (48.2% placed) and stall slack (1.934 ns). For revision a
 of the base: 12 spare gates rewired, XOR of the 28 layers at li1 and below
 equal, equivalence proved, stall slack 1.936 ns. The derivative's scan
-(6,628 flops), spares (3.86%) and four-state checks passed; @D_OWN@
+(6,628 flops), spares (3.86%) and four-state checks passed; its floorplan
+check (47.0% placed, farthest spare 95.6 um), stall slack (1.860 ns) and
+global route overflow check (none) passed as well.
 
-Setup at the base rose from +0.362 ns (run 94) to +0.718 ns and power from
-94.5 to 96.0 mW, against the goal of 96.7 mW, because the spread placement
-has 16% more wire (3.80 against 3.28 m). The base's hand-off views
+The base's power rose from 94.5 mW (run 94) to 96.0 mW, against the goal
+of 96.7 mW, because the spread placement has 16% more wire (3.80 against
+3.28 m). Its setup slack rose from +0.362 ns to +0.718 ns. The base's hand-off views
 (``make handoff-level LEVEL=vru``) were written from run 97's build.
 
 

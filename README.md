@@ -12,7 +12,7 @@ rolls back all cores and then requests a reset. The block is flat, in
 sky130hd, at 75 MHz, with an APB3 port for control and status and spare cells
 for a later metal-only respin.
 
-![Routed layout](runs/routed_layout_82.png)
+![Routed layout](runs/routed_layout_96.png)
 
 ## Status
 
@@ -23,29 +23,30 @@ more than 15% against release 3.0 (specification, section 18;
 `runs/power_4_0.rst`). Respin (a), which awaits the customer's approval of
 I/O handling, stays a metal-only change of each level (revision a).
 
-The RTL after release 4.0 takes the fixes of DR-42 to DR-49 and DR-54 to the restart
-rules (specification, sections 3, 6 and 7). `rst_n` leaves a restart point
+The RTL after release 4.0 takes the fixes of DR-42 to DR-49, DR-51 and
+DR-54 (specification, sections 3, 6 and 7). `rst_n` leaves a restart point
 at the cores' reset PC `RESET_PC` (0x0000_1000, fixed at hardening), as
 recoveries do, so a two-to-one vote at a strike count of 0 always starts a
 minority resync, and a full rollback votes each core's restart PC from its
 own closed interval, open interval or newest record before it takes another
-core's. Only a failed vote is a strike (DR-51): an aborted minority resync
-is followed by a full rollback and an aborted full rollback requests a
-reset, both with the strike count unchanged (specification, section 6).
-Ports, registers, ID, cycle bounds, outlines and budgets are those of
-release 4.0.
+core's. Only a failed vote is a strike: an aborted minority resync is
+followed by a full rollback and an aborted full rollback requests a reset,
+both with the strike count unchanged, and the STRIKES counter counts
+failed votes only. Ports, register addresses, ID, cycle bounds and outlines
+are those of release 4.0. The base is placed at a density of 0.30 and the
+derivative at 0.28.
 
-The RTL of the restart rules was laid out at both levels in run 92
-(commit 69a28f5) and judged by partial sign-off runs 93 and 94, not by the
-whole sign-off and not by a release run (`runs/restart_points.rst`).
-The derivative passed every check that ran (setup +0.739 ns, hold
-+0.092 ns, 100.7 mW, no global route overflow). The base failed the
-electrical check: three pins over the 1.5 ns slew limit at the slow
-corner, worst 2.243 ns on an antenna buffer's input and 1.921 ns at a scan
-input repeater (setup +0.362 ns, hold +0.036 ns, 94.5 mW, global route
-overflow 7,109). The tables below are still those of run 82, the whole
-sign-off of commit 893eda7, and are not true of the current RTL;
-`runs/signoff.csv` holds the rows of runs 93 and 94.
+Run 97 was `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone
+of commit 3e3e5e4 with `build/` empty (`runs/abort_rule.rst`). The base and
+its revision a gave SIGNOFF PASS, and every own check passed. The derivative
+gave SIGNOFF FAIL on the antenna check, one net at a macro's csb1 pin
+(`signoff/pending`), with every other check and every own check passed, so
+the derivative is not signed off. Revision a of the derivative was built,
+but run 97 was stopped before its sign-off, so it has no sign-off of these
+layouts. The tables below are from run 97. No release run (`--release`) has
+been made of these layouts, so release 4.0 stays the last release. The
+base's hand-off views were written from run 97's build (`make handoff-level
+LEVEL=vru`); the derivative's were not.
 
 Releases, by commit:
 
@@ -64,15 +65,14 @@ A release is built from its own commit: `git checkout 5b90da0` (release
 `build/` empty.
 Its documents, scripts and sign-off configuration are those of that commit.
 
-The base is not signed off in full. One row stays open in
-`signoff/pending`: the global router reports an overflow of 7,109 against
-its adjusted capacity in run 92 (7,994 in run 82) (2,725 in release 4.0, 1,579 in release
-3.0), where the flow's rule is none before detailed routing; detailed
-routing ends with no violation. The derivative's global route ends with no
-overflow.
+The global router's overflow stays open in `signoff/pending`: the base ends
+global routing 945 tracks over its adjusted capacity in run 96 (7,109 in
+run 92, 2,725 in release 4.0), where the flow's rule is none before
+detailed routing; detailed routing ends with no violation. The derivative's
+global route ends with no overflow.
 
 The first table gives each target of the specification against the
-measured figures of the base and of its revision a, from run 82, unless the
+measured figures of the base and of its revision a, from run 97, unless the
 row names another run.
 
 | Target | Specification | Base | Revision a | Run |
@@ -81,27 +81,27 @@ row names another run.
 | Vote latency | at most 5 cycles | 4 cycles | 4 cycles | bench |
 | Minority resync, full interval of 128 | within 560 cycles | 302 cycles | 302 cycles | bench `+test=escalation,idle_start` |
 | Full rollback, full interval of 128 | within 270 cycles | 172 cycles | 172 cycles | bench `+test=escalation,idle_start` |
-| Power, sustained workload, ss | goal 96.7 mW, 15% below release 3.0 | 95.8 mW (113.8 mW in release 3.0, run 43) | 95.4 mW | sign-off |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.968 ns func, +3.554 ns shift | +0.951 ns func, +3.554 ns shift | sign-off |
-| Hold, ff and all corners, 50 ps | no violation | +0.094 ns (ff) | +0.094 ns (ff) | sign-off |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +2.046 ns | met, stall output +2.043 ns | sign-off (sdc, slack) |
-| Stall slack kept for the respin | 1.0 ns | 2.041 ns | 2.038 ns used after (a) | `make stall-slack`, `make respin-stall-slack` |
-| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 48.0% placed | unchanged | floorplan check |
-| Size | about 32,000 cells (estimate) | 25,097 synthesized; 33,427 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
-| Static IR drop | at most 3% per rail | 0.23% (3.65 mV), SRAM at 6 mW each | 0.23% | sign-off |
-| Spare cells | 3% of standard-cell area, every type within 100 um | 3.22%, worst 99.5 um | 12 spare gates used by (a) | `make spares`, `make respin-gates` |
+| Power, sustained workload, ss | goal 96.7 mW, 15% below release 3.0 | 96.0 mW (113.8 mW in release 3.0, run 43) | 95.6 mW | sign-off |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.718 ns func, +2.516 ns shift | +0.716 ns func, +2.516 ns shift | sign-off |
+| Hold, ff and all corners, 50 ps | no violation | +0.093 ns (ff) | +0.093 ns (ff) | sign-off |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.942 ns | met, stall output +1.945 ns | sign-off (sdc, slack) |
+| Stall slack kept for the respin | 1.0 ns | 1.934 ns | 1.936 ns used after (a) | `make stall-slack`, `make respin-stall-slack` |
+| Outline | about 1.3:1, 46% | core 1860.24 x 2418.08 um (1.30:1), 48.2% placed | unchanged | floorplan check |
+| Size | about 32,000 cells (estimate) | 25,766 synthesized; 35,394 logic cells and 1,356 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
+| Static IR drop | at most 3% per rail | 0.23% (3.61 mV), SRAM at 6 mW each | 0.23% | sign-off |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.13%, worst 93.5 um | 12 spare gates used by (a) | `make spares`, `make respin-gates` |
 | Respin change size | each under 30 gates | n/a | (a) 12 spare gates, no flop | `make respin-gates` |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,552 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift` |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,550 flops, the 226 spare flops among them | unchanged, (a) uses no spare flop | `make scan-chains scan-shift` |
 | Respin layers | li1 and below unchanged | n/a | XOR of 28 layers equal; frozen check passes | `make respin-xor`, sign-off |
 | Respin equivalence | the revision equal to its patched RTL | n/a | proved (exit 0) | `make respin-eco` |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
-| Global route overflow | none before detailed routing (flow rule) | 7,994, open in `signoff/pending` | routes of the base | flow |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 82 |
+| Global route overflow | none before detailed routing (flow rule) | 945 (run 96), open in `signoff/pending` | routes of the base | flow |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 97 |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
-bounds scaled by the depth and its own outline, from run 82 unless the row
+bounds scaled by the depth and its own outline, from run 97 unless the row
 names another run.
 
 | Target | Specification | `vru512` | Revision a | Run |
@@ -111,32 +111,33 @@ names another run.
 | Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload` |
 | Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start` |
 | Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start` |
-| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 101.8 mW (127.6 mW in release 3.0, run 50) | 101.2 mW | sign-off |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +1.000 ns func, +4.110 ns shift | +0.997 ns func, +4.110 ns shift | sign-off |
-| Hold, ff and all corners, 50 ps | no violation | +0.063 ns (ff) | +0.063 ns (ff) | sign-off |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.941 ns | met, stall output +1.941 ns | sign-off (sdc, slack) |
-| Stall slack kept for the respin | 1.0 ns | 1.917 ns | 1.917 ns used after (a) | `make stall-slack LEVEL=vru512`, `make respin-stall-slack LEVEL=vru512` |
-| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2217.7 x 2905.0 um (1.31:1), 47.0% placed; die 6.550 mm2 | unchanged | floorplan check, sign-off goals |
-| Size | about 32,000 cells (estimate) | 25,513 synthesized; 34,095 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
-| Static IR drop | at most 3% per rail | 0.20% (3.28 mV), SRAM at 6 mW each | 0.20% | sign-off |
-| Spare cells | 3% of standard-cell area, every type within 100 um | 3.90%, worst 93.0 um | 12 spare gates used by (a) | `make spares`, `make respin-gates` |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,630 flops, the 277 spare flops among them | unchanged | `make scan-chains scan-shift` |
-| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | XOR of 28 layers equal; proved (exit 0) | `make respin-eco respin-xor LEVEL=vru512` |
+| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 100.7 mW (127.6 mW in release 3.0, run 50) | not run | sign-off |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.898 ns func, +3.176 ns shift | not run | sign-off |
+| Hold, ff and all corners, 50 ps | no violation | +0.080 ns (ff) | not run | sign-off |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.879 ns | not run | sign-off (sdc, slack) |
+| Stall slack kept for the respin | 1.0 ns | 1.860 ns | not run | `make stall-slack LEVEL=vru512`, `make respin-stall-slack LEVEL=vru512` |
+| Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2219.04 x 2904.96 um (1.31:1), 47.0% placed; die 6.554 mm2 | unchanged | floorplan check, sign-off goals |
+| Size | about 32,000 cells (estimate) | 26,045 synthesized; 34,911 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
+| Static IR drop | at most 3% per rail | 0.20% (3.24 mV), SRAM at 6 mW each | not run | sign-off |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.86%, worst 95.6 um | not run | `make spares`, `make respin-gates` |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,628 flops, the 277 spare flops among them | not run | `make scan-chains scan-shift` |
+| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | not run | `make respin-eco respin-xor LEVEL=vru512` |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | not run | sign-off |
 | Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 82 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, antenna fails on one net (`signoff/pending`); own checks pass | not run: run 97 was stopped before it | run 97 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open:
 
-- the base's slow-corner slew violations of run 94 (electrical check), so the
-  current base is not signed off;
-- the whole sign-off, release run and hand-off views of the layouts of the
-  restart rules have not been run;
-- the base's global route overflow of 7,109 in run 92 (`signoff/pending`);
+- the derivative's antenna violation of run 97 on one net at a macro pin
+  (`signoff/pending`), so the derivative is not signed off;
+- no release run with the release bars, and no hand-off views of the
+  derivative, have been made of these layouts; the base's hand-off views
+  were written from run 97's build;
+- the base's global route overflow of 945 in run 96 (`signoff/pending`);
 - the hardened `RESET_PC` (0x0000_1000) must equal the cores' reset PC,
   which the requirements do not give (integration notes, section 2);
 - without respin (a), a leading majority core's I/O store is executed again
