@@ -31,4 +31,6 @@ set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]
 
+source [file join [file dirname [info script]] antenna_reroute.tcl]
+
 source [file join [file dirname [info script]] .. flow route.tcl]
