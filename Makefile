@@ -61,7 +61,7 @@ PLACE_SCRIPTS := $(sort config.mk $(notdir $(FLOW_CONFIG))) floorplan.tcl tapcel
 $(eval $(call stamp_rule,flow,$(addprefix flow/,$(PLACE_SCRIPTS)) scripts/macro_views.py))
 $(eval $(call stamp_rule,backend,$(filter-out $(addprefix flow/,$(PLACE_SCRIPTS)),$(sort $(wildcard flow/*)))))
 $(eval $(call stamp_rule,tools,tools/synth.tcl tools/tools.mk))
-$(eval $(call stamp_rule,route_repair,tools/route_repair.tcl))
+$(eval $(call stamp_rule,route_repair,tools/route_repair.tcl tools/antenna_reroute.tcl))
 
 include tools/tools.mk
 include tools/views.mk
