@@ -146,8 +146,11 @@ picture: $(PLACE_DEF)
 # built from the final database, proved, signed off and checked.
 .PHONY: signoff signoff-level own-checks handoff
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets the sign-off's parallel jobs apart from the layout's
+# THREADS, which fix the layout; it changes no result, only the run time.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 # Both levels, the base and then the derivative, each with its revision
 signoff:
@@ -158,7 +161,7 @@ signoff:
 
 signoff-level: $(FINAL_DEF) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) respin-eco || status=1; \
 	$(MAKE) respin-signoff || status=1; \

@@ -109,7 +109,7 @@ respin-except: $(RESPIN_BUILT)
 respin-signoff: $(RESPIN_BUILT) respin-except
 	status=0; \
 	for revision in $(RESPIN_REVISIONS); do \
-	    signoff run $(RESPIN_SIGNOFF) -D variant=$$revision -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)_respin_$$revision || status=1; \
+	    signoff run $(RESPIN_SIGNOFF) -D variant=$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)_respin_$$revision || status=1; \
 	done; \
 	$(MAKE) respin-own-checks || status=1; \
 	exit $$status
