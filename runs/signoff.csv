@@ -38,27 +38,27 @@ vru512,power_mw,100.682
 vru512,setup_slack_ns,0.897507
 vru512,synth_cells,26045
 vru512,timed_endpoints,36527
-vru512,wire_length_um,3.82821e+06
+vru512,wire_length_um,3.82825e+06
 vru512_respin-a,bench_full_rollback_cycles,300
 vru512_respin-a,bench_log_depth,512
 vru512_respin-a,bench_minority_resync_cycles,558
 vru512_respin-a,bench_retire_per_kcycle,1000
 vru512_respin-a,bench_vote_latency_cycles,4
-vru512_respin-a,cell_area_um2,404647
-vru512_respin-a,core_area_um2,6.44489e+06
-vru512_respin-a,die_area_um2,6.5524e+06
-vru512_respin-a,excepted_endpoints,9328
+vru512_respin-a,cell_area_um2,404221
+vru512_respin-a,core_area_um2,6.44622e+06
+vru512_respin-a,die_area_um2,6.55375e+06
+vru512_respin-a,excepted_endpoints,9330
 vru512_respin-a,exceptions,17
 vru512_respin-a,full_rollback_cycles_at_256,150
-vru512_respin-a,hold_slack_ns,0.09225
+vru512_respin-a,hold_slack_ns,0.080171
 vru512_respin-a,max_delays_ns,13.333
 vru512_respin-a,minority_resync_cycles_at_256,279
 vru512_respin-a,period_ns,13.333
-vru512_respin-a,power_mw,100.287
-vru512_respin-a,setup_slack_ns,0.738227
-vru512_respin-a,synth_cells,26019
-vru512_respin-a,timed_endpoints,36521
-vru512_respin-a,wire_length_um,3.77632e+06
+vru512_respin-a,power_mw,100.286
+vru512_respin-a,setup_slack_ns,0.891454
+vru512_respin-a,synth_cells,26050
+vru512_respin-a,timed_endpoints,36527
+vru512_respin-a,wire_length_um,3.83077e+06
 vru_respin-a,bench_full_rollback_cycles,172
 vru_respin-a,bench_log_depth,256
 vru_respin-a,bench_minority_resync_cycles,302

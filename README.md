@@ -16,7 +16,8 @@ for a later metal-only respin.
 
 ## Status
 
-Release 4.0 (commit 5b90da0) is the last release: a stepping of both
+Release 4.0 (commit 5b90da0) is the last release with a passed release
+run: a stepping of both
 levels, the base with a 256-entry log and the derivative `vru512` with 512
 entries, whose clock gates lower their power on the sustained workload by
 more than 15% against release 3.0 (specification, section 18;
@@ -36,17 +37,21 @@ failed votes only. Ports, register addresses, ID, cycle bounds and outlines
 are those of release 4.0. The base is placed at a density of 0.30 and the
 derivative at 0.28.
 
-Run 97 was `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone
-of commit 3e3e5e4 with `build/` empty (`runs/abort_rule.rst`). The base and
-its revision a gave SIGNOFF PASS, and every own check passed. The derivative
-gave SIGNOFF FAIL on the antenna check, one net at a macro's csb1 pin
-(`signoff/pending`), with every other check and every own check passed, so
-the derivative is not signed off. Revision a of the derivative was built,
-but run 97 was stopped before its sign-off, so it has no sign-off of these
-layouts. The tables below are from run 97. No release run (`--release`) has
-been made of these layouts, so release 4.0 stays the last release. The
-base's hand-off views were written from run 97's build (`make handoff-level
-LEVEL=vru`); the derivative's were not.
+This commit is release 5.0: a stepping of both levels with the restart
+rules and the abort rule. Its layouts are run 98's, built at eight threads
+(`runs/release_5_0.rst`). Run 97 was `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean clone of commit 3e3e5e4
+(`runs/abort_rule.rst`): the base and its revision a gave SIGNOFF PASS with
+every own check passed. Run 98's base DEF is byte for byte the one that the
+same build gives without the step below; it was not compared with run 97's
+DEF, which was built on another machine. The derivative failed there on one
+net at a macro's csb1 pin, whose route dropped from met5 onto the pin. The
+routed stage now routes such a net again below met5; on run 98's
+derivative the antenna check passes, and partial runs with `--record` (run
+99) passed every check that they ran on the derivative and its revision a.
+The whole sign-off of all four levels with the release bars is the release
+run of this commit; until its record lands, release 4.0 stays the last
+release that has passed one.
 
 Releases, by commit:
 
@@ -101,8 +106,9 @@ row names another run.
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
-bounds scaled by the depth and its own outline, from run 97 unless the row
-names another run.
+bounds scaled by the depth and its own outline, from run 97 for checks
+that the antenna step does not touch and from runs 98 and 99 for the rest,
+as the last column gives.
 
 | Target | Specification | `vru512` | Revision a | Run |
 |---|---|---|---|---|
@@ -111,32 +117,31 @@ names another run.
 | Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload` |
 | Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start` |
 | Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start` |
-| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 100.7 mW (127.6 mW in release 3.0, run 50) | not run | sign-off |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.898 ns func, +3.176 ns shift | not run | sign-off |
-| Hold, ff and all corners, 50 ps | no violation | +0.080 ns (ff) | not run | sign-off |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.879 ns | not run | sign-off (sdc, slack) |
-| Stall slack kept for the respin | 1.0 ns | 1.860 ns | not run | `make stall-slack LEVEL=vru512`, `make respin-stall-slack LEVEL=vru512` |
+| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 100.7 mW (127.6 mW in release 3.0, run 50) | 100.3 mW | sign-off, run 99 |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.898 ns func, +3.176 ns shift | +0.891 ns func | sign-off, run 99 |
+| Hold, ff and all corners, 50 ps | no violation | +0.080 ns (ff) | +0.080 ns (ff) | sign-off, run 99 |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.879 ns | met (sdc, slack) | sign-off (sdc, slack), run 99 |
+| Stall slack kept for the respin | 1.0 ns | 1.860 ns | 1.860 ns (run 98) | `make stall-slack LEVEL=vru512`, `make respin-eco LEVEL=vru512` |
 | Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2219.04 x 2904.96 um (1.31:1), 47.0% placed; die 6.554 mm2 | unchanged | floorplan check, sign-off goals |
 | Size | about 32,000 cells (estimate) | 26,045 synthesized; 34,911 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
 | Static IR drop | at most 3% per rail | 0.20% (3.24 mV), SRAM at 6 mW each | not run | sign-off |
 | Spare cells | 3% of standard-cell area, every type within 100 um | 3.86%, worst 95.6 um | not run | `make spares`, `make respin-gates` |
 | Full scan | every flop on a chain, both modes | 9 chains, 6,628 flops, the 277 spare flops among them | not run | `make scan-chains scan-shift` |
-| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | not run | `make respin-eco respin-xor LEVEL=vru512` |
+| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | proved (exit 0, run 98); frozen check passes with 25 li1 exceptions (run 99); XOR not run | `make respin-eco respin-xor LEVEL=vru512`, sign-off |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
 | DRC and LVS | clean | 0 markers, LVS clean | not run | sign-off |
 | Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, antenna fails on one net (`signoff/pending`); own checks pass | not run: run 97 was stopped before it | run 97 |
+| Antenna | no violation | one net in run 97; passes on run 98's layout | passes | sign-off, run 99 |
+| Sign-off | SIGNOFF PASS | run 97: 28 checks pass, antenna failed; run 99 (partial): antenna, slack, electrical and 10 more pass; own checks passed in run 97 | run 99 (partial): 12 checks pass | runs 97 and 99 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open:
 
-- the derivative's antenna violation of run 97 on one net at a macro pin
-  (`signoff/pending`), so the derivative is not signed off;
-- no release run with the release bars, and no hand-off views of the
-  derivative, have been made of these layouts; the base's hand-off views
-  were written from run 97's build;
+- the whole sign-off of the derivative and its revision a on run 98's
+  layout, and the hand-off views of both levels, come from this commit's
+  release run, whose record is not yet written;
 - the base's global route overflow of 945 in run 96 (`signoff/pending`);
 - the hardened `RESET_PC` (0x0000_1000) must equal the cores' reset PC,
   which the requirements do not give (integration notes, section 2);
@@ -229,7 +234,7 @@ the base, `LEVEL=vru`. Each level builds in `build/LEVEL/`.
 | `make picture` | PNG of the placed layout |
 | `make final` | clock trees, routing, fill and GDS in `build/LEVEL/final/` |
 | `make respin-eco` | revision a from the final database, with its equivalence proof and timing |
-| `make signoff` | for the base and then the derivative: the whole sign-off and the project's own checks, then revision a built, signed off and checked |
+| `make signoff` | for the base and then the derivative: the whole sign-off and the project's own checks, then revision a built, signed off and checked; `SIGNOFF_JOBS=N` gives the sign-off N jobs (default `THREADS`), which changes its run time and no layout |
 | `make own-checks` | scan shift, four-state reset, spare distance, floorplan and stall slack checks, and for the derivative the global route overflow |
 | `make respin-signoff` | the whole sign-off of revision a and its own checks: cells and spare gates, layer XOR, scan chains and shift, spares, floorplan, stall slack and shift timing |
 | `make log-collision` | the log wrapper's assertion stays quiet on a read of another entry (`log-collision-bad`: fires on the entry written at the same edge) |
