@@ -12,10 +12,13 @@
 # net as one that leads into a block and leaves it (GRT-0243).
 #
 # Each net into a macro input pin that still breaks a rule here is routed
-# again on met2 to met4. On those layers the route round the macro meets the
-# driver's output diffusion on every layer that reaches the pin, so no layer
-# is formed on the pin's side alone. Where no net breaks a rule, nothing is
-# routed again and the layout is unchanged.
+# again with met2 to met4 asked of set_net_routing, which the router keeps
+# to as far as it can (on the derivative it laid the net on met1 to met3).
+# Below met5 the route goes round the macro and meets the driver's output
+# diffusion on every layer that reaches the pin, so no layer is formed on
+# the pin's side alone. The check after it tells whether a rule still
+# breaks. Where no net breaks a rule, nothing is routed again and the
+# layout is unchanged.
 
 set ::antenna_reroute_layers met2-met4
 set block [ord::get_db_block]
@@ -67,6 +70,6 @@ if {[llength $failing] > 0} {
   if {[llength $left] > 0} {
     utl::warn FLW 61 "[llength $left] nets into macro input pins still break an antenna rule on $::antenna_reroute_layers: $left"
   } else {
-    utl::info FLW 62 "[llength $failing] nets into macro input pins routed again on $::antenna_reroute_layers, with no antenna violation left."
+    utl::info FLW 62 "[llength $failing] nets into macro input pins routed again with $::antenna_reroute_layers asked, with no antenna violation left."
   }
 }
