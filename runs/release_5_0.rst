@@ -29,10 +29,12 @@ then, had no violation.
 
 The routed stage now ends with a step of its own (in the router's scripts,
 after the repair on routed wires): every net into a macro input pin that
-still breaks an antenna rule is routed again on met2 to met4. On those
-layers the route goes round the macro, and every layer that reaches the pin
-also reaches the driver's output diffusion, so no layer is formed on the
-pin's side alone. Where no net breaks a rule the step routes nothing.
+still breaks an antenna rule is routed again with met2 to met4 asked of the
+router, which keeps to them as far as it can. Below met5 the route goes
+round the macro, and every layer that reaches the pin also reaches the
+driver's output diffusion, so no layer is formed on the pin's side alone.
+The antenna check that follows tells whether a rule still breaks. Where no
+net breaks a rule the step routes nothing.
 
 3 Layouts (run 98)
 ==================
@@ -43,17 +45,20 @@ sources with the new step (``make final THREADS=8``):
 - the base: the step found 0 of 512 nets into macro input pins over a rule,
   and the final DEF is byte for byte the DEF built before the step was
   added; flow estimate setup +0.697 ns, hold +0.097 ns;
-- the derivative: the step found 1 of 529 nets (``net11268``), routed it
-  on met3 and met4 along the macro's south edge and up its east edge, and
-  detailed routing ended with 0 violations; no global route overflow
+- the derivative: the step found 1 of 529 nets (``net11268``); the router
+  laid it on met1 along the macro's south edge, met3 for its last 66 um
+  and met2 up the macro's east edge to the pin, with no met4 or met5
+  (``runs/vru512_net11268_98.png``, drawn by ``scripts/net_picture.py``
+  from the DEFs built with and without the step), and detailed routing
+  ended with 0 violations; no global route overflow
   (``make grt-overflow LEVEL=vru512``); flow estimate setup +0.673 ns,
   hold +0.095 ns.
 
 Revision a of the derivative was built and proved on the new layout
 (``make respin-eco LEVEL=vru512``, exit 0; stall slack 1.860 ns), and
 ``make respin-except LEVEL=vru512`` froze 25 nets, ``net11268`` among them:
-revision a's router lays that net again, still on met3 and met4, with new
-contacts.
+revision a's router lays that net again, on met3 and met4 without met5,
+with new contacts.
 
 4 Partial sign-off runs with ``--record`` (run 99)
 ==================================================
