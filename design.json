@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=escalation,idle_start",
-      "+test=upsets",
+      "+test=upsets,signature_bits",
       "+test=closes,lag_four",
       "+test=device,lag_empty",
       "+test=ready",

@@ -192,6 +192,55 @@ package vru_bench_pkg;
     return value;
   endfunction
 
+  // XOR pattern of the result field whose CRC-32C term is bit b of the
+  // running CRC alone. The term of a record is linear in its bits, and the
+  // 32 result bits map one to one onto the 32 CRC bits, so the pattern is
+  // found by elimination over the terms of the single result bits. A record
+  // upset by it leaves the running CRC different in bit b only, which the
+  // signature then shows only through the folds of the records after it.
+  function automatic logic [31:0] result_pattern(input int b);
+    logic [31:0] basis_term [32];
+    logic [31:0] basis_bits [32];
+    bit          have       [32];
+    record_t     r;
+    logic [31:0] term;
+    logic [31:0] bits;
+    bit          placed;
+    for (int t = 0; t < 32; t++)
+      have[t] = 0;
+    for (int j = 0; j < 32; j++) begin
+      r        = '{default: '0};
+      r.result = 32'h1 << j;
+      term     = crc_fold(32'h0, r);
+      bits     = 32'h1 << j;
+      placed   = 0;
+      for (int t = 31; t >= 0; t--) begin
+        if (!placed && term[t]) begin
+          if (have[t]) begin
+            term ^= basis_term[t];
+            bits ^= basis_bits[t];
+          end else begin
+            basis_term[t] = term;
+            basis_bits[t] = bits;
+            have[t]       = 1;
+            placed        = 1;
+          end
+        end
+      end
+    end
+    term = 32'h1 << b;
+    bits = 32'h0;
+    for (int t = 31; t >= 0; t--) begin
+      if (term[t]) begin
+        if (!have[t])
+          return 32'h0;
+        term ^= basis_term[t];
+        bits ^= basis_bits[t];
+      end
+    end
+    return bits;
+  endfunction
+
   // ==========================================================================
   // Architectural state of one core
   // ==========================================================================
@@ -203,6 +252,9 @@ package vru_bench_pkg;
     device_write_t device_log [$];
     int            fifo_taken;
     logic [31:0]   scratch;
+    // Pattern of a result upset on the record path, in place of a single
+    // bit in the datapath, where not zero
+    logic [31:0]   result_mask = 32'h0;
 
     function new();
       reset();
@@ -403,8 +455,14 @@ package vru_bench_pkg;
           shown.pc = clean.pc ^ (32'h1 << (2 + bit_index % 30));
         end
         FIELD_RESULT: begin
-          shown.result = clean.result ^ (32'h1 << (bit_index % 32));
-          effect = shown;
+          // A pattern is an upset on the record path: the core stays right
+          // and only the record that it shows is wrong
+          if (result_mask != 32'h0) begin
+            shown.result = clean.result ^ result_mask;
+          end else begin
+            shown.result = clean.result ^ (32'h1 << (bit_index % 32));
+            effect = shown;
+          end
         end
         FIELD_RD: begin
           if (record_type(clean) != 1)

@@ -1908,7 +1908,8 @@ module vru_tb;
     PART_OPEN_START,
     PART_IDLE_JUMP,
     PART_IDLE_VOTE,
-    PART_ABORT_SECOND_VOTE
+    PART_ABORT_SECOND_VOTE,
+    PART_SIGNATURE_BITS
   } part_t;
 
   function automatic part_t part_of(input string name);
@@ -1948,6 +1949,7 @@ module vru_tb;
       "idle_jump":         return PART_IDLE_JUMP;
       "idle_vote":         return PART_IDLE_VOTE;
       "abort_second_vote": return PART_ABORT_SECOND_VOTE;
+      "signature_bits":    return PART_SIGNATURE_BITS;
       default:             return PART_NONE;
     endcase
   endfunction
@@ -2103,6 +2105,7 @@ module vru_tb;
   initial forever begin wait (running == PART_IDLE_JUMP);         test_idle_jump();          running = PART_NONE; end
   initial forever begin wait (running == PART_IDLE_VOTE);         test_idle_vote();          running = PART_NONE; end
   initial forever begin wait (running == PART_ABORT_SECOND_VOTE); test_abort_second_vote();  running = PART_NONE; end
+  initial forever begin wait (running == PART_SIGNATURE_BITS);    test_signature_bits();     running = PART_NONE; end
 
   // Watchdog, 60,000 cycles a part. The wfi part idles for 66,000 cycles on
   // purpose and gets twice that.

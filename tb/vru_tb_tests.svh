@@ -341,6 +341,49 @@ task automatic test_upsets();
 endtask
 
 // ============================================================================
+// Every bit of the running signature reaches the next fold
+// ============================================================================
+
+// For each bit b of the running CRC, one core's record in the middle of an
+// interval carries the result pattern whose CRC-32C term is bit b alone
+// (result_pattern). The upset is on the record path, so the core's later
+// records stay right, and the signatures differ only if bit b is carried
+// through the folds of the records after it. Each difference must be voted
+// out by a minority resync.
+task automatic test_signature_bits();
+  logic [31:0] mask;
+  record_t     r;
+  int          resyncs;
+  int          k;
+
+  io_store_rate = 0;
+  set_latencies(0, 2, 5);
+  set_interval(32);
+  tick(100);
+
+  resyncs = 0;
+  for (int b = 0; b < 32; b++) begin
+    mask     = result_pattern(b);
+    r        = '{default: '0};
+    r.result = mask;
+    if (mask == 32'h0 || crc_fold(32'h0, r) != (32'h1 << b)) begin
+      fail($sformatf("no result pattern for bit %0d of the running CRC", b));
+      continue;
+    end
+    k = b % 3;
+    wait_count(4 + b % 16);
+    machines[k].result_mask = mask;
+    inject(k, FIELD_RESULT, 0);
+    machines[k].result_mask = 32'h0;
+    wait_recovery();
+    expect_unanimous($sformatf("result pattern %08x for CRC bit %0d in core %0d", mask, b, k));
+    resyncs++;
+    expect_totals(resyncs, 0, $sformatf("result pattern for CRC bit %0d in core %0d", b, k));
+  end
+  checkpoint("signature bits");
+endtask
+
+// ============================================================================
 // Closes: corrupted last records, I/O stores after a close, length writes
 // ============================================================================
 
