@@ -134,8 +134,10 @@ The derivative's antenna check found one net::
     1 nets break an antenna rule: net11268 on via4 at
     g_lane[2].u_undo_log.u_old_log.g_macro.u_macro/csb1 (ratio 10.67, at most 6.00)
 
-The flow's own antenna check after detailed routing found no violation on
-the same layout. The net is listed in ``signoff/pending``.
+The report of the flow's detailed route stage lists the same net, and the
+router's repair reported it as a net into a block that it could not mend
+(``runs/release_5_0.rst``, section 1). The net was listed in
+``signoff/pending``.
 
 The project's own checks of the base passed: scan (9 chains, 6,550 flops,
 4,115 shift cycles), spares (3.13% of cell area, worst 93.5 um), four-state

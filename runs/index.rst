@@ -134,6 +134,9 @@ No.  Run                   Stage         WNS (ns)   TNS (ns)  Hold (ns)  Overflo
 97   abort rule vru512     sign-off      0.898      0         0.080      not read  0        404,221     abort_rule.rst
 98   reroute vru512        GDS (16)      0.673      0         0.095      0         not run  not read    release_5_0.rst
 99   reroute vru512        sign-off (p)  0.898      0         0.080      not read  not run  404,221     release_5_0.rst
+100  release 5.0 base      sign-off      0.718      0         0.093      not read  0        407,432     release_5_0.rst
+100  release 5.0 vru512    sign-off      0.898      0         0.080      not read  0        404,221     release_5_0.rst
+101  signature_bits        bench         n/a        n/a       n/a        n/a       n/a      n/a         mutant_survivors.rst
 ===  ====================  ============  =========  ========  =========  ========  =======  ==========  ===========================
 
 (1) Against the flow's stall output delay of 4.3 ns. Against the

@@ -457,3 +457,59 @@ The derivative's draws at a log depth of 512 (run 82) caught 26 of 30
 and one set aside, and 26 of 30 and 17 of 20 (85.0%) for its revision a.
 The survivors are those of the base, the ROLLBACKS bit numbered 5 in this
 draw.
+
+12 A bit of the running CRC left out of the fold
+================================================
+
+A one-line fault in ``rtl/vru_signature.sv`` passed every bench run, at
+both depths and with respin (a)::
+
+    old: crc_term[i] = ^(crc & FOLD[i][31:0]);
+    new: crc_term[i] = ^(crc & FOLD[i][30:0]);
+
+It drops bit 31 of the running CRC from the fold of every later record,
+so two record streams whose running CRCs differ in bit 31 alone end with
+equal signatures, and the vote misses the fault. The bench's upsets never
+made such a difference: a datapath upset changes the core's later records
+too, and an upset in the interval's last record reaches the signature with
+no later fold. The fault is not among the survivors of sign-off's mutant
+draws in sections 7 to 11.
+
+The bench part ``signature_bits``, run with ``upsets`` at both depths and
+with respin (a), takes each of the 32 bits of the running CRC in turn. One
+core's record in the middle of an interval carries, on the record path, the
+result pattern whose CRC-32C term is that bit alone (``result_pattern`` in
+the bench package, found by elimination over the terms of the single
+result bits; 0x95ECBC83 for bit 31), so the core's later records stay
+right and the signatures differ only through the later folds. Each of the
+32 differences must be voted out by a minority resync. Run with the
+simulator on scratch copies of the RTL (run 101):
+
+========================  =========  ==============================================
+RTL                       Depth      Bench run with ``signature_bits``
+========================  =========  ==============================================
+this RTL                  256, 512   pass
+this RTL, respin (a)      256, 512   pass
+the fault                 256, 512   fail: no resync after bit 31's pattern
+the fault, respin (a)     256, 512   fail
+========================  =========  ==============================================
+
+The run is ``+test=upsets,signature_bits``, with ``held_positions`` as
+well for respin (a). With the new bench, every run of ``tb/plusargs.txt``
+and ``tb/plusargs_respin_a.txt`` passed on this RTL at both depths.
+
+On this tree, ``signoff run signoff/vru.toml --only
+lock,design,bench,coverage,mutants,gatesim`` and the same for
+``signoff/vru512.toml`` (run 101) passed every check that they ran:
+
+=========  ==========  ===========  ===============  ======================
+Level      Bench       Gate-level   All modules      Control logic
+=========  ==========  ===========  ===============  ======================
+vru        16 of 16    24 of 24     26 of 30, 86.7%  18 of 20, 90.0%
+vru512     16 of 16    24 of 24     26 of 30, 86.7%  18 of 20, 90.0%
+=========  ==========  ===========  ===============  ======================
+
+The draws are those of the release's RTL; the new part catches no
+mutant of them that the bench missed before. The other checks of a whole
+sign-off were not run on this tree: the RTL, constraints and layouts are
+release 5.0's, whose release run passed them.

@@ -16,15 +16,13 @@ for a later metal-only respin.
 
 ## Status
 
-Release 4.0 (commit 5b90da0) is the last release with a passed release
-run: a stepping of both
+Release 5.0 (commit 5cc4051) is the last release: a stepping of both
 levels, the base with a 256-entry log and the derivative `vru512` with 512
-entries, whose clock gates lower their power on the sustained workload by
-more than 15% against release 3.0 (specification, section 18;
-`runs/power_4_0.rst`). Respin (a), which awaits the customer's approval of
-I/O handling, stays a metal-only change of each level (revision a).
+entries, with the restart rules and the abort rule below. Respin (a), which
+awaits the customer's approval of I/O handling, stays a metal-only change
+of each level (revision a).
 
-The RTL after release 4.0 takes the fixes of DR-42 to DR-49, DR-51 and
+The RTL of release 5.0 takes the fixes of DR-42 to DR-49, DR-51 and
 DR-54 (specification, sections 3, 6 and 7). `rst_n` leaves a restart point
 at the cores' reset PC `RESET_PC` (0x0000_1000, fixed at hardening), as
 recoveries do, so a two-to-one vote at a strike count of 0 always starts a
@@ -37,21 +35,19 @@ failed votes only. Ports, register addresses, ID, cycle bounds and outlines
 are those of release 4.0. The base is placed at a density of 0.30 and the
 derivative at 0.28.
 
-This commit is release 5.0: a stepping of both levels with the restart
-rules and the abort rule. Its layouts are run 98's, built at eight threads
-(`runs/release_5_0.rst`). Run 97 was `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a clean clone of commit 3e3e5e4
-(`runs/abort_rule.rst`): the base and its revision a gave SIGNOFF PASS with
-every own check passed. Run 98's base DEF is byte for byte the one that the
-same build gives without the step below; it was not compared with run 97's
-DEF, which was built on another machine. The derivative failed there on one
-net at a macro's csb1 pin, whose route dropped from met5 onto the pin. The
-routed stage now routes such a net again below met5; on run 98's
-derivative the antenna check passes, and partial runs with `--record` (run
-99) passed every check that they ran on the derivative and its revision a.
-The whole sign-off of all four levels with the release bars is the release
-run of this commit; until its record lands, release 4.0 stays the last
-release that has passed one.
+Run 100, the release run, was `make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--release` on a clean clone of commit 5cc4051 with `build/`
+empty, then `make handoff THREADS=8` (`runs/release_5_0.rst`). The base,
+its revision a, the derivative and its revision a each gave SIGNOFF PASS
+with the release bars (30, 31, 30 and 31 checks), every own check passed,
+and the hand-off views of all four were written. The base's figures equal
+run 97's. The derivative's route of one net into a macro's csb1 pin, which
+dropped from met5 onto the pin and broke the antenna rule in run 97, is now
+routed again below met5 by a step at the end of the routed stage.
+
+The commits after release 5.0 add the bench part `signature_bits` (run
+101; `runs/mutant_survivors.rst`, section 12), with no change to the RTL,
+the constraints or the layout. The release's own bench does not hold it.
 
 Releases, by commit:
 
@@ -62,9 +58,10 @@ Releases, by commit:
 | 2.0 | 4dcecda | new base with (b), (c) and the fixes of DR-18 to DR-22; revision a ((a) on the 2.0 base) |
 | 3.0 | bd3b1cc | the 2.0 base and its revision a unchanged; the derivative `vru512` and its revision a |
 | 4.0 | 5b90da0 | new steppings of the base and of `vru512` with clock-gated read ports and idle registers, the base on the named-buffer tree; revision a of each (release run 73) |
+| 5.0 | 5cc4051 | new steppings of the base and of `vru512` with the restart rules (a restart point at `RESET_PC` after `rst_n`, restart PCs voted from the agreeing cores) and the abort rule (only a failed vote is a strike); revision a of each (release run 100) |
 
-A release is built from its own commit: `git checkout 5b90da0` (release
-4.0), `git checkout bd3b1cc` (release 3.0), `git checkout 4dcecda`
+A release is built from its own commit: `git checkout 5cc4051` (release
+5.0), `git checkout 5b90da0` (release 4.0), `git checkout bd3b1cc` (release 3.0), `git checkout 4dcecda`
 (release 2.0), `git checkout a641961` (release 1.1) or
 `git checkout 13d2d15` (release 1.0), then `make signoff THREADS=8` with
 `build/` empty.
@@ -77,8 +74,8 @@ detailed routing; detailed routing ends with no violation. The derivative's
 global route ends with no overflow.
 
 The first table gives each target of the specification against the
-measured figures of the base and of its revision a, from run 97, unless the
-row names another run.
+measured figures of the base and of its revision a, from release run 100,
+whose figures equal run 97's, unless the row names another run.
 
 | Target | Specification | Base | Revision a | Run |
 |---|---|---|---|---|
@@ -102,13 +99,12 @@ row names another run.
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
 | Global route overflow | none before detailed routing (flow rule) | 945 (run 96), open in `signoff/pending` | routes of the base | flow |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | SIGNOFF PASS, 30 checks; own checks pass | run 97 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; own checks pass | SIGNOFF PASS with the release bars, 31 checks; own checks pass | run 100 |
 
 The second table gives the targets of the derivative, whose limits are
 those of the base with the 32x512 macro, a log depth of 512, recovery
-bounds scaled by the depth and its own outline, from run 97 for checks
-that the antenna step does not touch and from runs 98 and 99 for the rest,
-as the last column gives.
+bounds scaled by the depth and its own outline, from release run 100
+unless the row names another run.
 
 | Target | Specification | `vru512` | Revision a | Run |
 |---|---|---|---|---|
@@ -117,31 +113,31 @@ as the last column gives.
 | Log depth | 512 entries | 512, measured from the interval clamp and the occupancy at a close | 512 | bench `+test=workload` |
 | Minority resync, full interval of 256 | within 1,120 cycles | 558 cycles (279 scaled to 256) | 558 cycles | bench `+test=escalation,idle_start` |
 | Full rollback, full interval of 256 | within 540 cycles | 300 cycles (150 scaled to 256) | 300 cycles | bench `+test=escalation,idle_start` |
-| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 100.7 mW (127.6 mW in release 3.0, run 50) | 100.3 mW | sign-off, run 99 |
-| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.898 ns func, +3.176 ns shift | +0.891 ns func | sign-off, run 99 |
-| Hold, ff and all corners, 50 ps | no violation | +0.080 ns (ff) | +0.080 ns (ff) | sign-off, run 99 |
-| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.879 ns | met (sdc, slack) | sign-off (sdc, slack), run 99 |
-| Stall slack kept for the respin | 1.0 ns | 1.860 ns | 1.860 ns (run 98) | `make stall-slack LEVEL=vru512`, `make respin-eco LEVEL=vru512` |
+| Power, sustained workload, ss | goal 108.4 mW, 15% below release 3.0 | 100.7 mW (127.6 mW in release 3.0, run 50) | 100.3 mW | sign-off |
+| Setup, ss 1.60 V 100 C, 5% OCV, 0.4 ns | 13.333 ns (func), 50 ns (shift) | +0.898 ns func, +3.176 ns shift | +0.891 ns func | sign-off |
+| Hold, ff and all corners, 50 ps | no violation | +0.080 ns (ff) | +0.080 ns (ff) | sign-off |
+| Retire budgets: 5.3 ns in, 3.3 ns stall out | met | met, stall output +1.879 ns (run 97) | met | sign-off (sdc, slack) |
+| Stall slack kept for the respin | 1.0 ns | 1.860 ns | 1.860 ns | `make stall-slack LEVEL=vru512`, `make respin-stall-slack LEVEL=vru512` |
 | Outline | about 1.3:1, 46%; die 6.37 to 6.63 mm2 | core 2219.04 x 2904.96 um (1.31:1), 47.0% placed; die 6.554 mm2 | unchanged | floorplan check, sign-off goals |
 | Size | about 32,000 cells (estimate) | 26,045 synthesized; 34,911 logic cells and 1,662 spare cells in the final layout | no cell added, removed or moved | sign-off size, `make spares` |
-| Static IR drop | at most 3% per rail | 0.20% (3.24 mV), SRAM at 6 mW each | not run | sign-off |
-| Spare cells | 3% of standard-cell area, every type within 100 um | 3.86%, worst 95.6 um | not run | `make spares`, `make respin-gates` |
-| Full scan | every flop on a chain, both modes | 9 chains, 6,628 flops, the 277 spare flops among them | not run | `make scan-chains scan-shift` |
-| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | proved (exit 0, run 98); frozen check passes with 25 li1 exceptions (run 99); XOR not run | `make respin-eco respin-xor LEVEL=vru512`, sign-off |
+| Static IR drop | at most 3% per rail | 0.20% (3.24 mV), SRAM at 6 mW each | 0.20% (3.23 mV) | sign-off |
+| Spare cells | 3% of standard-cell area, every type within 100 um | 3.86%, worst 95.6 um | 12 spare gates used by (a), no cell added, removed or moved | `make spares`, `make respin-gates` |
+| Full scan | every flop on a chain, both modes | 9 chains, 6,628 flops, the 277 spare flops among them | unchanged, 4,165 shift cycles | `make scan-chains scan-shift` |
+| Respin layers and equivalence | li1 and below unchanged; equal to its patched RTL | n/a | XOR of 28 layers equal; proved (exit 0); frozen check passes with 25 li1 exceptions | `make respin-eco respin-xor LEVEL=vru512`, sign-off |
 | Layers | met1 to met5, grid on met4 and met5 | as specified | as specified | sign-off, floorplan check |
-| DRC and LVS | clean | 0 markers, LVS clean | not run | sign-off |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off |
 | Global route overflow | none before detailed routing (flow rule) | 0 | routes of the derivative | `make grt-overflow LEVEL=vru512` |
-| Antenna | no violation | one net in run 97; passes on run 98's layout | passes | sign-off, run 99 |
-| Sign-off | SIGNOFF PASS | run 97: 28 checks pass, antenna failed; run 99 (partial): antenna, slack, electrical and 10 more pass; own checks passed in run 97 | run 99 (partial): 12 checks pass | runs 97 and 99 |
+| Antenna | no violation | passes (one net over the rule in run 97, routed again since) | passes | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks; own checks pass | SIGNOFF PASS with the release bars, 31 checks; own checks pass | run 100 |
 
 SRAM timing and power rest on the macros' typical-only model, so every slack,
 power and drop figure above is an estimate.
 
 What stays open:
 
-- the whole sign-off of the derivative and its revision a on run 98's
-  layout, and the hand-off views of both levels, come from this commit's
-  release run, whose record is not yet written;
+- the bench part `signature_bits` came after release 5.0, so the
+  release's own bench lacks it; on this tree the bench, coverage, mutant
+  and gate-level checks were run with it (run 101), not a whole sign-off;
 - the base's global route overflow of 945 in run 96 (`signoff/pending`);
 - the hardened `RESET_PC` (0x0000_1000) must equal the cores' reset PC,
   which the requirements do not give (integration notes, section 2);
